@@ -1,0 +1,77 @@
+{
+  "top": "ring_stop",
+  "files": [
+    "rtl/ring_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/stop_queue.sv",
+    "rtl/stop_inject.sv",
+    "rtl/stop_arbiter.sv",
+    "rtl/stop_eject.sv",
+    "rtl/stop_order.sv",
+    "rtl/stop_resv.sv",
+    "rtl/stop_slot.sv",
+    "rtl/ring_stop.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ring_tb",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/ring_link.sv",
+      "rtl/ring_master.sv",
+      "rtl/ring_starve.sv",
+      "rtl/ring_counters.sv",
+      "rtl/ring_regs.sv",
+      "rtl/reg_port.sv",
+      "rtl/ring_top.sv",
+      "model/ring_ref.sv",
+      "tb/ring_tb.sv"
+    ],
+    "inc": [],
+    "data": null,
+    "seconds": 40,
+    "instance": "dut.u_stop0",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=neighbor",
+      "+test=latency",
+      "+test=order",
+      "+test=reservation",
+      "+test=token",
+      "+test=registers",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ring_ref.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ring_stop/config.mk",
+    "sdc": [
+      "constraints/ring_stop/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_neighbor_flits_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,233 @@
+Altair-RS ring interface
+========================
+
+The ring joins eight agents. Agent N (N = 0 to 7) is served by stop N and
+talks to it through one valid/ready port in each direction. A register port
+on its own clock gives access to control, status and counters. This note
+gives everything that is seen at these ports, and the outcome wherever two
+requests can meet on one resource.
+
+Flit format
+-----------
+
+A flit is a 272-bit word, 256 bits of payload and a 16-bit header. The same
+layout is used on the agent ports and on the ring.
+
+=========  ========  ==========================================================
+Bits       Field     Meaning
+=========  ========  ==========================================================
+255:0      payload   Carried unchanged from source to destination
+256        valid     The slot carries a flit
+259:257    dst       Destination stop
+262:260    src       Source stop
+263        tok       The reservation token rides in this slot
+264        own       The token is claimed
+267:265    own_id    The stop that claimed the token
+271:268    par       par[k] is the XOR of payload bits 64k+63 to 64k
+=========  ========  ==========================================================
+
+On ``agentN_in_data`` the stop reads only the payload (255:0) and ``dst``
+(259:257). The stop writes ``src`` with its own number and generates ``par``
+itself, and the ring fields are its own, so bits 256 and 271:260 of
+``agentN_in_data`` are not read. An agent must not address a flit to its own
+stop. Such a flit is accepted and discarded, and no counter counts it.
+
+On ``agentN_out_data`` the stop drives:
+
+=========  ==================================================================
+Bits       Value
+=========  ==================================================================
+255:0      payload as carried
+256        1
+259:257    dst as carried (equal to N)
+262:260    src as carried
+263        1 when the parity of the payload does not match ``par``, else 0
+264        0
+267:265    0
+271:268    par as carried
+=========  ==================================================================
+
+Agent ports
+-----------
+
+Both directions use the usual valid/ready handshake. A transfer takes place
+at a rising edge of ``clk`` at which valid and ready are both 1.
+
+==================  =====  ====================================================
+Port                Dir    Description
+==================  =====  ====================================================
+agentN_in_valid     in     The agent offers a flit
+agentN_in_ready     out    The stop can accept a flit. Driven from a register
+agentN_in_data      in     Flit, 272 bits
+agentN_out_valid    out    The stop offers a flit. Driven from a register
+agentN_out_ready    in     The agent accepts the flit
+agentN_out_data     out    Flit, 272 bits
+==================  =====  ====================================================
+
+Rules for the agent:
+
+- Once ``agentN_in_valid`` is 1 it stays 1, with ``agentN_in_data`` stable,
+  until the transfer takes place.
+- The agent must go on accepting flits on ``agentN_out`` without waiting for
+  any of its own ``agentN_in`` transfers. An agent that needs to send a
+  response before it can take the next request must buffer its outstanding
+  requests itself. ``agentN_out_ready`` may be held at 0 while
+  ``agentN_out_valid`` is 1 for at most 1,024 cycles in a row. The ring keeps
+  bounced flits in its slots, so an agent that stops draining can fill every
+  slot with flits addressed to itself, and its own responses then find no
+  slot. The testbench asserts this rule at every agent port.
+
+Rules for the stop:
+
+- ``agentN_out_valid`` stays 1, with ``agentN_out_data`` stable, until the
+  transfer takes place.
+- Flits from one agent to one destination are delivered in the order in
+  which they were accepted. Flits from different agents to one destination
+  may arrive in any order.
+- Every accepted flit is delivered exactly once.
+- Without contention the first cycle of ``agentN_out_valid`` at destination
+  stop ``(N + h) mod 8`` comes 2 + 2h cycles after the cycle of the
+  ``agentN_in`` transfer (h = 1 to 7). The farthest stop, h = 7, is reached
+  in 16 cycles.
+- A stop accepts one flit per cycle and can send one flit per cycle to any
+  single destination, and delivers one flit per cycle to its agent.
+- While the stop is in reset ``agentN_in_ready`` and ``agentN_out_valid`` are
+  0, and a flit that was accepted before the reset is discarded.
+
+Register port
+-------------
+
+The register port runs on ``reg_clk`` with a four-phase handshake. All
+inputs are sampled and all outputs change at rising edges of ``reg_clk``.
+
+==============  =====  ========================================================
+Port            Dir    Description
+==============  =====  ========================================================
+reg_req         in     Request, held until reg_ack rises, then lowered
+reg_we          in     1 for a write, 0 for a read
+reg_addr[11:0]  in     Byte address. Bits 1:0 are ignored
+reg_wdata[31:0] in     Write data
+reg_ack         out    The access has been performed. Lowered after reg_req
+reg_rdata[31:0] out    Read data, valid while reg_ack is 1
+reg_irq         out    1 while a starvation flag is set and its interrupt is
+                       enabled
+==============  =====  ========================================================
+
+A transfer runs as follows:
+
+1. The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
+   ``reg_wdata`` stable.
+2. The access is performed once in the ring clock domain, and ``reg_ack``
+   rises. For a read, ``reg_rdata`` is valid from the same edge.
+3. The requester lowers ``reg_req``. It may change the other inputs now.
+4. ``reg_ack`` falls. A new transfer may start in the next cycle.
+
+``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` must not change
+between step 1 and step 2. A transfer takes about 14 ``reg_clk`` cycles with
+the 1.06 GHz ring clock.
+
+Register map
+------------
+
+Every register is 32 bits wide and lies in the ring clock domain. Unlisted
+addresses read as 0 and ignore writes, and are acknowledged like any other.
+Bits not listed read as 0. Every register is set to its reset value by
+``rst_n``.
+
+=======  ================  ======  =======  =====================================
+Address  Name              Access  Reset    Description
+=======  ================  ======  =======  =====================================
+0x000    CTRL              RW      0        Bit 0 TOKEN_DROP: write 1 to remove the
+                                            token once at its next pass of link 7
+                                            to 0. Reads 1 until done. Bit 8
+                                            IRQ_ENABLE
+0x004    STARVE_FLAGS      RW1C    0        Bit k is set when stop k has waited
+                                            STARVE_THRESHOLD cycles in a row.
+                                            Write 1 to clear
+0x008    STARVE_THRESHOLD  RW      0x400    Bits 15:0, wait cycles in a row that
+                                            count as starvation. 0 acts as 1
+0x00C    REGEN_COUNT       RO      0        Tokens issued by the ring master to
+                                            replace a lost one. The first token
+                                            after reset is not counted
+0x010    PARITY_INJECT     RW      0        Bit k: stop k inverts par[0] of the
+                                            next flit that it accepts. Reads 1
+                                            until the stop has taken the request
+0x100    COUNTERS          RO      0        Per-stop counters, see below
+=======  ================  ======  =======  =====================================
+
+The counters of stop k lie at 0x100 + 0x20 k. Each is 32 bits wide and wraps
+around.
+
+======  =============  ========================================================
+Offset  Name           Counts
+======  =============  ========================================================
+0x00    INJECTED       Flits that stop k inserted into the ring
+0x04    EJECTED        Flits that stop k moved into its ejection buffer
+0x08    BOUNCED        Passes of a flit for stop k that stayed on the ring
+0x0C    PARITY_ERRORS  Flits ejected at stop k with a parity mismatch
+0x10    STARVE_EVENTS  Times that stop k's wait reached STARVE_THRESHOLD
+======  =============  ========================================================
+
+Offsets 0x14 to 0x1C of each stop read as 0.
+
+Resets
+------
+
+========== ========= ==============  ===========================================
+Port       Clock     Minimum length  Effect of this reset alone
+========== ========= ==============  ===========================================
+rst_n      clk       32 clk cycles   Discards every flit, clears the registers
+                                     and counters, and restarts the token. The
+                                     register port stays usable, see below
+reg_rst_n  reg_clk   8 reg_clk       Returns the register port to idle. The ring
+                     cycles          keeps running
+========== ========= ==============  ===========================================
+
+Both are active low and may be asserted and released at any time. Their
+effect is synchronous to their own clocks after synchronization inside the
+top.
+
+Where requests meet
+-------------------
+
+Two agents to one destination
+    Each agent's flits arrive in order. Between agents the order is free.
+
+Ejection back-pressure
+    A flit that finds the ejection buffer full, or that would overtake an
+    older flit from its source, stays on the ring and returns one lap (16
+    cycles) later. No flit is lost or duplicated and each agent's order is
+    kept. While stop k has such flits on the ring, every stop holds back new
+    flits for stop k, so the bounced flits drain as soon as agent k accepts
+    data. A flit already chosen for insertion when the hold arrives may still
+    be inserted.
+
+A register access during a ring reset
+    An access that the ring side performed before ``rst_n`` took effect
+    completes with its data. An access not yet performed waits and is
+    performed in the first cycle after the ring reset ends, on the reset
+    values. Either way it is acknowledged exactly once, and ``reg_ack`` never
+    rises while the ring is in reset for an access that has not been
+    performed. Which of the two applies depends on the cycle in which the
+    reset arrives, and the testbench accepts either.
+
+A register access during a register-port reset
+    The transfer is abandoned. If the ring side has already performed it, its
+    effect stays. ``reg_ack`` is 0 during the reset, and the port accepts a new
+    request once its handshake with the ring side has returned to idle.
+
+Counters read while counting
+    A read returns a value between the count at the rise of ``reg_req`` and
+    the count at the rise of ``reg_ack``.
+
+Clearing a starvation flag as it is set again
+    Setting wins, so the flag stays 1.
+
+PARITY_INJECT while flits are being accepted
+    The request applies to the first flit that stop k accepts after the
+    request has reached it. Whether a flit accepted in the cycle of the write
+    is the one that carries the error is free.
+
+TOKEN_DROP while the token is held in a stop
+    The token is removed at its next pass of link 7 to 0, after the stop has
+    put it back on the ring.

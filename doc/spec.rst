@@ -1,0 +1,262 @@
+Altair-RS ring specification
+============================
+
+Altair-RS is one ring of the GPU fabric die. Eight stops form a
+unidirectional slotted ring, and each stop serves one agent, a compute-die
+bridge or an L2 slice. A slot is a 272-bit word that advances one register
+every cycle of the ring clock ``clk`` (1.06 GHz). Each stop has one ring stage
+register and each link has one pipeline register in the top, so the ring
+always holds exactly 16 slots, a hop takes exactly two cycles and every slot
+passes a given point once every 16 cycles (one lap).
+
+The design is built at two levels.
+
+=========  ==========================================  ========================
+Level      Contents                                    Copies
+=========  ==========================================  ========================
+ring_stop  Ring stage, injection queues, ejection      8 hardened tiles,
+           buffer, parity, reservation and order       u_stop0 to u_stop7
+ring_top   Link registers, ring master, starvation     1
+           detection, counters, register port
+=========  ==========================================  ========================
+
+The ports, the flit format, the register map and the outcome of every
+meeting of requests are given in the interface note (*Altair-RS ring
+interface*). This document gives the behaviour behind them, the floorplan,
+the clocking and the budgets.
+
+Stop tile
+---------
+
+The tile is split into these units, one module each.
+
+============  ================================================================
+Unit          Function
+============  ================================================================
+stop_slot     Slot decision and the ring stage register
+stop_resv     Reservation state, token register and wait counter
+stop_order    Bounce tracker that keeps each source's order
+stop_inject   Skid buffer on agent_in, destination decode, parity generation,
+              queue write enables
+stop_queue    One per destination (7), QUEUE_DEPTH entries of 260 bits
+stop_arbiter  Round robin over the queues, with a bypass from the skid buffer
+stop_eject    Two-entry ejection buffer, parity check and agent_out
+clock_gate    Wrapper of the kit's integrated clock gate, test enable on
+              scan_en
+sync_2ff      Wrapper of a two-flop synchronizer
+============  ================================================================
+
+Pipeline
+~~~~~~~~
+
+Cycle 0 is the cycle of the ``agent_in`` transfer. Without contention a flit
+moves as follows (h is the distance in hops, 1 to 7).
+
+=========  ==================================================================
+Cycle      Where the flit is
+=========  ==================================================================
+0          Transfer on agent_in
+1          Skid buffer head. If its queue is empty and the slot on ring_in is
+           usable, it is inserted into the ring stage register (bypass).
+           Otherwise it is written to its queue
+2          Ring stage register of the source stop (ring_out)
+1 + 2h     ring_in of the destination, ejected into the ejection buffer
+2 + 2h     agent_out_valid
+=========  ==================================================================
+
+The farthest stop is therefore reached in 16 cycles through the bypass and
+17 through a queue, within the limit of 19. The testbench measures the first
+figure (far_latency_cycles).
+
+Slot decision
+~~~~~~~~~~~~~
+
+Every cycle stop k takes the slot on ``ring_in`` and decides, within that
+cycle, what leaves on ``ring_out``. The rules apply in this order.
+
+1. A flit for stop k (valid, dst = k) is ejected when the ejection rule below
+   allows it. Otherwise it stays on the ring and returns after exactly one lap
+   (a bounce).
+2. The slot is free when it arrived empty or its flit was ejected here.
+3. A free slot is reserved for stop j when it carries a claimed token
+   (tok = 1, own = 1, own_id = j). Stop k may insert into a free slot that is
+   unreserved or reserved for itself. Inserting into its own reserved slot
+   releases the token (own = 0, tok stays 1).
+4. A stop whose candidate has waited 16 cycles in a row without a usable slot,
+   and which holds no claim, claims a passing free token (tok = 1, own = 0)
+   that rides a slot it cannot use, by setting own = 1 and own_id = k.
+5. A claimed token rides in its slot, full or empty. When its flit is ejected,
+   the slot becomes the reserved slot, so no stop on the way back to the
+   claimant can fill it.
+6. When a flit that carries a claimed token bounces, the stop takes the token
+   into its token register and puts it on the next slot that leaves the stop
+   and does not carry a flit that bounced here. If that slot is empty, it is
+   the reserved slot, otherwise the token rides the new flit as in rule 5.
+7. A stop that holds a claim and inserts into a slot that is not its reserved
+   slot cancels the claim. The next time its token passes, in any slot, it
+   clears own, and the slot then serves every stop.
+8. When the claimant's reserved slot, or its own token in its token register,
+   reaches it with no candidate to send, the stop clears own. So does a stop
+   that sees its own claimed token while it holds no claim, which happens
+   only after a regeneration.
+
+A free token stays in whatever slot it rides. Only rule 6 moves a token out
+of a slot, so there is never more than one token, and a token is never on the
+ring and in a token register at once.
+
+Rules 5 and 6 together guarantee that a claimant is served within a bounded
+time. A token bound to a full slot reaches the flit's destination within
+seven hops. There it becomes the reserved slot, or moves to the next slot
+that does not bounce, and only an agent that stops draining can delay that
+(see the agent rule in the interface note). An earlier form of rule 5, which
+took every claimed token off a full slot at the next stop, left the claimant
+waiting for ever when an upstream stop kept every slot full up to a
+destination beyond it.
+
+Ejection and order
+~~~~~~~~~~~~~~~~~~
+
+Flits from one source to one destination must be delivered in order. A
+bounced flit returns exactly one lap after its previous pass, and flits from
+one source pass their destination for the first time in the order in which
+they were sent. The stop keeps a bounce tracker with one entry for each of
+the 16 slots, indexed by the slot's position in the lap (a free-running
+4-bit counter). An entry holds the source of the bounced flit in that slot,
+its rank among the bounced flits from the same source (src_rank), and its
+rank among all bounced flits (age_rank). Rank 0 is the oldest.
+
+- A flit for stop k that arrives with no tracker entry is fresh. A fresh flit
+  is ejected when the tracker is empty and an ejection entry is free.
+  Otherwise it bounces and gets an entry, with src_rank equal to the number of
+  bounced flits from its source and age_rank equal to the number of bounced
+  flits.
+- A returning flit (one with an entry) is ejected when its src_rank is 0 and
+  either both ejection entries are free, or one is free and its age_rank is 0.
+  Otherwise it bounces again and keeps its entry.
+- When a returning flit is ejected, its entry is cleared, the src_rank of every
+  entry from the same source drops by one, and the age_rank of every younger
+  entry drops by one.
+
+So a fresh flit never overtakes a bounced flit from its source, a bounced
+flit never overtakes an older one, and the last free ejection entry is kept
+for the oldest bounced flit. That flit is therefore ejected within one lap of
+an entry becoming free, even when the agent frees an entry once a lap just
+before some other bounced flit arrives. The ejection buffer's free count is
+taken from its register, without this cycle's pop, so that the decision does
+not wait for ``agent_out_ready``.
+
+While stop k's tracker is not empty it raises ``ev_bouncing``. The top
+registers the eight flags and returns them to every stop as ``dst_hold``.
+A stop's arbiter does not choose a flit for a held destination, so no fresh
+flits for stop k arrive once the hold has reached every stop, and the
+tracker empties as soon as agent k accepts data. Without the hold, one short
+stall of an agent that receives every second cycle leaves the bounced and the
+fresh flits alternating for ever, each making a full lap.
+
+Token and ring master
+~~~~~~~~~~~~~~~~~~~~~
+
+The ring master sits on link 7 to 0. It issues the first token once every
+tile is out of reset, by setting tok on the slot that enters the link
+register, and watches the token pass every lap. Each tile reports a held
+token (``ev_token_held``, its token register's valid flag). The master counts
+the cycles in which the token has not passed and no tile holds it. When the
+count reaches 16 without a pass, the token is lost. The master then issues a
+new one, adds one to REGEN_COUNT and pulses ``token_regen`` to every stop.
+A stop drops its claimed or cancelled state on that pulse and makes no claim
+in that cycle. The pulse reaches every stop no later than the new token.
+
+TOKEN_DROP removes the token at its next pass (tok and own are cleared in the
+slot, and the slot's flit goes on). The next regeneration follows one lap
+later.
+
+Injection
+~~~~~~~~~
+
+``agent_in`` feeds a two-entry skid buffer with a registered ready, so that a
+flit can be accepted every cycle. The stop generates ``par`` and ``src`` there,
+decodes ``dst`` into one of seven queues and discards a flit addressed to
+itself. Each queue holds QUEUE_DEPTH entries of 260 bits (payload and
+parity), has its own write-data bus and gives each entry its own clock gate.
+
+The arbiter chooses the candidate for the next cycle and registers the
+choice. It picks round robin among the non-empty queues and the skid buffer's
+head. The head may bypass its queue only when that queue is empty and no
+write to it is pending, which keeps each destination's order. The choice
+counts this cycle's writes and pops, so a flit written in one cycle can leave
+in the next, and a queue of two entries sustains one flit per cycle to one
+destination. A flit for a held destination is not chosen.
+
+A queue entry's clock gate is enabled by its registered write enable and by
+"not bypassed" from the slot decision, so a flit that leaves through the
+bypass loads no queue entry. These gates therefore sit low in the tree,
+beside their queues.
+
+Ejection buffer and parity
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ejection buffer holds two flits, each entry behind its own clock gate
+that opens on the slot decision. The parity of each 64-bit lane is checked
+as the flit is ejected, and a mismatch sets bit 263 of the delivered flit and
+raises ``ev_parity_err``. PARITY_INJECT makes the stop invert par[0] of the
+next flit that it accepts, so the error is found at its destination.
+
+Top
+---
+
+- ring_link (8): the link register between two stops. The header is always
+  clocked, and the payload loads only when the incoming slot is valid, through
+  a clock gate beside the register. Its enable is the upstream tile's
+  ``ring_out`` valid bit, which leaves the tile from a flop at its east edge.
+- ring_master: token issue, loss detection and regeneration, TOKEN_DROP.
+- ring_starve: per stop, counts consecutive cycles of ``ev_wait`` against
+  STARVE_THRESHOLD, sets the sticky flag, counts the event once per wait and
+  raises an alert that reaches ``reg_irq`` through a synchronizer in the
+  ``reg_clk`` domain.
+- ring_counters: the five 32-bit counters of each stop, from event outputs
+  that each tile registers.
+- ring_regs: the register file in the ring clock domain.
+- reg_port: the ``reg_clk`` side of the register port. The four-phase
+  handshake crosses to the ring domain through sync_2ff in each direction.
+  Address, write data and read data cross as held data, qualified by the
+  synchronized handshake.
+
+Clocks, resets and modes
+------------------------
+
+=========  ==============  ===========  ==========
+Clock      Port            func         shift
+=========  ==============  ===========  ==========
+clk        clk             943 ps       10 ns
+reg_clk    reg_clk         5 ns         10 ns
+=========  ==============  ===========  ==========
+
+The two clocks are asynchronous. Setup uncertainty is 28 ps and hold
+uncertainty 8 ps for both in both modes. In mode func ``scan_en`` is 0, and
+in mode shift it is 1. Setup is timed at SS (0.63 V, 100 C) and hold at SS
+and FF, with 5% derates.
+
+Every register has a synchronous reset or none (payload registers), because
+no ASAP7 scan flop has an asynchronous reset.
+
+- ``rst_n`` passes a sync_2ff in the top and reaches each tile through one
+  register placed near it. Its minimum length is 32 ``clk`` cycles, which
+  covers the synchronizer, the distribution register, the master's wait for
+  the tiles and a margin for the link registers.
+- ``reg_rst_n`` passes a sync_2ff in the ``reg_clk`` domain. Its minimum length
+  is 8 ``reg_clk`` cycles, which covers its synchronizer and the crossing of
+  the handshake's idle state to the ring side.
+- A ring reset alone discards every flit and restarts the token.
+  ``agent_in_ready`` and ``agent_out_valid`` stay 0. The ring side's
+  acknowledge and read-data hold follow the handshake and are reset only from
+  the register port's reset, so an acknowledged access completes with its data
+  and is never cut into a short pulse. An access that is not yet performed
+  waits for the end of the reset.
+- A register-port reset alone leaves the ring running. The port accepts
+  nothing until its handshake with the ring side has returned to idle.
+
+Full scan: every flop is a scan flop and every clock gate's test enable is on
+``scan_en``. Each tile has four chains, and the top three in the ring domain
+and one in the ``reg_clk`` domain. The top's ``scan_in[35:0]`` and
+``scan_out[35:0]`` carry tile k on bits 4k+3 to 4k and the top's own chains
+on bits 35 to 32.
