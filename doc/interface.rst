@@ -123,8 +123,9 @@ A transfer runs as follows:
 4. ``reg_ack`` falls. A new transfer may start in the next cycle.
 
 ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` must not change
-between step 1 and step 2. A transfer takes about 14 ``reg_clk`` cycles with
-the 1.06 GHz ring clock.
+between step 1 and step 2. A transfer takes about 8 ``reg_clk`` cycles from
+the rise of ``reg_req`` to the fall of ``reg_ack`` with the 1.06 GHz ring
+clock.
 
 Register map
 ------------
@@ -139,7 +140,8 @@ Address  Name              Access  Reset    Description
 =======  ================  ======  =======  =====================================
 0x000    CTRL              RW      0        Bit 0 TOKEN_DROP: write 1 to remove the
                                             token once at its next pass of link 7
-                                            to 0. Reads 1 until done. Bit 8
+                                            to 0. Reads 1 until done, and a
+                                            write of 0 cancels it. Bit 8
                                             IRQ_ENABLE
 0x004    STARVE_FLAGS      RW1C    0        Bit k is set when stop k has waited
                                             STARVE_THRESHOLD cycles in a row.
@@ -149,9 +151,11 @@ Address  Name              Access  Reset    Description
 0x00C    REGEN_COUNT       RO      0        Tokens issued by the ring master to
                                             replace a lost one. The first token
                                             after reset is not counted
-0x010    PARITY_INJECT     RW      0        Bit k: stop k inverts par[0] of the
-                                            next flit that it accepts. Reads 1
-                                            until the stop has taken the request
+0x010    PARITY_INJECT     WO      0        Bit k: stop k inverts par[0] of the
+                                            next flit that it accepts. The
+                                            request reaches the stop in the
+                                            cycle of the write, so the register
+                                            reads as 0
 0x100    COUNTERS          RO      0        Per-stop counters, see below
 =======  ================  ======  =======  =====================================
 
