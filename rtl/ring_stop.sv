@@ -35,4 +35,207 @@ module ring_stop #(
   output logic [271:0] agent_out_data
 );
 
+  import ring_pkg::*;
+
+  localparam int QUEUES      = STOPS - 1;
+  localparam int ENTRY_WIDTH = PAYLOAD_WIDTH + PAR_WIDTH;
+
+  // Chains are stitched by the flow after synthesis.
+  assign scan_out = '0;
+
+  // STOP NUMBER
+  logic [2:0] stop_number;
+
+  always_ff @(posedge clk) begin
+    stop_number <= stop_id;
+  end
+
+  // TILE ENTRY GATE
+  // The enable is a flop beside the gate or'ed with ring_in valid, because the
+  // gate sits near the clock pin with almost no insertion delay ahead of it.
+  logic              entry_clk;
+  logic              tile_active;
+  logic              choice_valid;
+  logic [QUEUES-1:0] write_request;
+
+  clock_gate u_entry_gate (
+    .clk       (clk),
+    .enable    (tile_active | ring_in[VALID_BIT]),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_active <= 1'b0;
+    end else begin
+      tile_active <= choice_valid | (|write_request);
+    end
+  end
+
+  // INJECTION
+  logic [QUEUES-1:0]      write_pending;
+  logic [QUEUES-1:0]      queue_space;
+  logic [QUEUES-1:0]      next_head;
+  logic [ENTRY_WIDTH-1:0] skid_head;
+
+  stop_inject u_inject (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .stop_id        (stop_number),
+    .parity_inject  (parity_inject),
+    .agent_in_valid (agent_in_valid),
+    .agent_in_ready (agent_in_ready),
+    .agent_in_data  (agent_in_data),
+    .head_leaving   (|write_pending),
+    .queue_space    (queue_space),
+    .next_head      (next_head),
+    .write_request  (write_request),
+    .head_data      (skid_head)
+  );
+
+  // QUEUES
+  logic                   insert;
+  logic                   candidate_valid;
+  logic                   candidate_bypass;
+  logic [2:0]             candidate_dst;
+  logic [QUEUES-1:0]      candidate_queue;
+  logic [QUEUES-1:0]      queue_select;
+  logic [ENTRY_WIDTH-1:0] candidate_data;
+  logic [ENTRY_WIDTH-1:0] queue_head [QUEUES];
+  logic [QUEUES-1:0]      occupied_any;
+  logic [QUEUES-1:0]      occupied_two;
+  logic [QUEUES-1:0]      occupied_all;
+
+  // An inserted candidate always leaves room in its queue for next cycle.
+  assign queue_space = ~occupied_all | ({QUEUES{insert}} & candidate_queue);
+
+  for (genvar queue = 0; queue < QUEUES; queue++) begin : gen_queue
+    stop_queue #(
+      .DEPTH (QUEUE_DEPTH)
+    ) u_queue (
+      .clk           (clk),
+      .entry_clk     (entry_clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .write_request (write_request[queue]),
+      .bypassed      (insert & candidate_bypass),
+      .write_data    (skid_head),
+      .write_pending (write_pending[queue]),
+      .popped        (insert & queue_select[queue]),
+      .head_data     (queue_head[queue]),
+      .occupied_any  (occupied_any[queue]),
+      .occupied_two  (occupied_two[queue]),
+      .occupied_all  (occupied_all[queue])
+    );
+  end
+
+  // ARBITER
+  stop_arbiter u_arbiter (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .stop_id          (stop_number),
+    .dst_hold         (dst_hold),
+    .insert           (insert),
+    .occupied_any     (occupied_any),
+    .occupied_two     (occupied_two),
+    .next_head        (next_head),
+    .queue_head       (queue_head),
+    .skid_head        (skid_head),
+    .choice_valid     (choice_valid),
+    .candidate_valid  (candidate_valid),
+    .candidate_bypass (candidate_bypass),
+    .candidate_dst    (candidate_dst),
+    .candidate_queue  (candidate_queue),
+    .queue_select     (queue_select),
+    .candidate_data   (candidate_data)
+  );
+
+  // SLOT DECISION AND RING STAGE
+  logic       eject_allowed;
+  logic       for_this_stop;
+  logic       eject;
+  logic       bounced;
+  logic       out_tok;
+  logic       out_own;
+  logic [2:0] out_own_id;
+
+  stop_slot u_slot (
+    .clk             (clk),
+    .entry_clk       (entry_clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .stop_id         (stop_number),
+    .ring_in         (ring_in),
+    .ring_out        (ring_out),
+    .eject_allowed   (eject_allowed),
+    .for_this_stop   (for_this_stop),
+    .eject           (eject),
+    .bounced         (bounced),
+    .candidate_valid (candidate_valid),
+    .candidate_dst   (candidate_dst),
+    .candidate_data  (candidate_data),
+    .insert          (insert),
+    .out_tok         (out_tok),
+    .out_own         (out_own),
+    .out_own_id      (out_own_id),
+    .ev_inject       (ev_inject)
+  );
+
+  // RESERVATION
+  stop_resv u_resv (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .stop_id       (stop_number),
+    .token_regen   (token_regen),
+    .slot_tok      (ring_in[TOK_BIT]),
+    .slot_own      (ring_in[OWN_BIT]),
+    .slot_own_id   (ring_in[OWN_ID_LSB +: 3]),
+    .bounced       (bounced),
+    .presented     (candidate_valid),
+    .insert        (insert),
+    .out_tok       (out_tok),
+    .out_own       (out_own),
+    .out_own_id    (out_own_id),
+    .ev_wait       (ev_wait),
+    .ev_token_held (ev_token_held)
+  );
+
+  // ORDER
+  logic free_any;
+  logic free_both;
+
+  stop_order u_order (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .slot_src      (ring_in[SRC_LSB +: 3]),
+    .for_this_stop (for_this_stop),
+    .eject         (eject),
+    .free_any      (free_any),
+    .free_both     (free_both),
+    .eject_allowed (eject_allowed),
+    .ev_bounce     (ev_bounce),
+    .ev_bouncing   (ev_bouncing)
+  );
+
+  // EJECTION
+  stop_eject u_eject (
+    .clk             (clk),
+    .entry_clk       (entry_clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .stop_id         (stop_number),
+    .ring_in         (ring_in),
+    .eject           (eject),
+    .free_any        (free_any),
+    .free_both       (free_both),
+    .agent_out_valid (agent_out_valid),
+    .agent_out_ready (agent_out_ready),
+    .agent_out_data  (agent_out_data),
+    .ev_eject        (ev_eject),
+    .ev_parity_err   (ev_parity_err)
+  );
+
 endmodule

@@ -1,0 +1,131 @@
+// Round-robin choice of the next candidate among the queues and the skid buffer head.
+module stop_arbiter
+  import ring_pkg::*;
+#(
+  parameter int QUEUES = STOPS - 1,
+  localparam int ENTRY_WIDTH = PAYLOAD_WIDTH + PAR_WIDTH
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [2:0]             stop_id,
+  input  logic [STOPS-1:0]       dst_hold,
+
+  // THIS CYCLE
+  input  logic                   insert,          // the candidate was inserted
+  input  logic [QUEUES-1:0]      occupied_any,
+  input  logic [QUEUES-1:0]      occupied_two,
+  input  logic [QUEUES-1:0]      next_head,
+
+  // DATA
+  input  logic [ENTRY_WIDTH-1:0] queue_head [QUEUES],
+  input  logic [ENTRY_WIDTH-1:0] skid_head,
+
+  // CANDIDATE
+  output logic                   choice_valid,    // a candidate is chosen for next cycle
+  output logic                   candidate_valid,
+  output logic                   candidate_bypass,
+  output logic [2:0]             candidate_dst,
+  output logic [QUEUES-1:0]      candidate_queue,
+  output logic [QUEUES-1:0]      queue_select,
+  output logic [ENTRY_WIDTH-1:0] candidate_data
+);
+
+  // DESTINATIONS
+  logic [2:0]        queue_dst [QUEUES];
+  logic [QUEUES-1:0] held;
+
+  always_comb begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      queue_dst[queue] = stop_id + 3'(queue + 1);
+      held[queue]      = dst_hold[queue_dst[queue]];
+    end
+  end
+
+  // REQUESTS
+  // Both outcomes of this cycle's slot decision are arbitrated in parallel,
+  // and the decision only picks one at the end, because insert comes late.
+  logic [QUEUES-1:0] occupied_if_inserted;
+  logic [QUEUES-1:0] request_if_waiting;
+  logic [QUEUES-1:0] request_if_inserted;
+  logic [QUEUES-1:0] from_current;
+  logic [QUEUES-1:0] after_current;
+
+  assign occupied_if_inserted = (occupied_two & candidate_queue) | (occupied_any & ~candidate_queue);
+  assign request_if_waiting   = (occupied_any | next_head) & ~held;
+  assign request_if_inserted  = (occupied_if_inserted | next_head) & ~held;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      after_current[queue] = seen;
+      seen                 = seen | candidate_queue[queue];
+    end
+  end
+
+  assign from_current = after_current | candidate_queue;
+
+  // ROUND ROBIN
+  function automatic logic [QUEUES-1:0] lowest(input logic [QUEUES-1:0] bits);
+    logic seen;
+    seen = 1'b0;
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      lowest[queue] = bits[queue] & ~seen;
+      seen          = seen | bits[queue];
+    end
+  endfunction
+
+  function automatic logic [QUEUES-1:0] rotate_pick(input logic [QUEUES-1:0] request,
+                                                    input logic [QUEUES-1:0] window);
+    logic [QUEUES-1:0] windowed;
+    windowed = request & window;
+    rotate_pick = lowest((|windowed) ? windowed : request);
+  endfunction
+
+  logic [QUEUES-1:0] grant_if_waiting;
+  logic [QUEUES-1:0] grant_if_inserted;
+  logic [QUEUES-1:0] grant;
+  logic [QUEUES-1:0] occupied_chosen;
+
+  // Without an insert the waiting candidate keeps its turn.
+  assign grant_if_waiting  = rotate_pick(request_if_waiting, from_current);
+  assign grant_if_inserted = rotate_pick(request_if_inserted, after_current);
+  assign grant             = insert ? grant_if_inserted : grant_if_waiting;
+  assign occupied_chosen   = insert ? occupied_if_inserted : occupied_any;
+  assign choice_valid      = |grant;
+
+  // CHOICE
+  logic [2:0] grant_dst;
+
+  always_comb begin
+    grant_dst = '0;
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      grant_dst = grant_dst | (queue_dst[queue] & {3{grant[queue]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= choice_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_queue  <= grant;
+    candidate_bypass <= |(grant & ~occupied_chosen);
+    candidate_dst    <= grant_dst;
+  end
+
+  // CANDIDATE DATA
+  assign queue_select = candidate_queue & ~{QUEUES{candidate_bypass}};
+
+  always_comb begin
+    candidate_data = skid_head & {ENTRY_WIDTH{candidate_bypass}};
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      candidate_data = candidate_data | (queue_head[queue] & {ENTRY_WIDTH{queue_select[queue]}});
+    end
+  end
+
+endmodule

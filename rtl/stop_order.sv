@@ -1,0 +1,153 @@
+// Bounce tracker that keeps the order of each source's flits at this stop.
+module stop_order
+  import ring_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       scan_en,
+
+  // SLOT ON RING_IN
+  input  logic [2:0] slot_src,
+  input  logic       for_this_stop,    // valid flit with dst equal to this stop
+  input  logic       eject,
+
+  // EJECTION BUFFER, FROM REGISTERS
+  input  logic       free_any,
+  input  logic       free_both,
+
+  output logic       eject_allowed,
+  output logic       ev_bounce,
+  output logic       ev_bouncing       // the tracker holds an entry
+);
+
+  localparam int ENTRIES = LAP_CYCLES;
+
+  // SLOT POSITION
+  // A bounced flit comes back after exactly one lap, so a free-running
+  // counter of the lap finds its entry again.
+  logic [3:0] position;
+  logic [3:0] next_position;
+
+  assign next_position = position + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      position <= '0;
+    end else begin
+      position <= next_position;
+    end
+  end
+
+  // LOOKAHEAD OF THIS SLOT'S ENTRY
+  logic       ahead_valid;
+  logic [2:0] ahead_src;
+  logic       ahead_src_first;             // src_rank is 0
+  logic [3:0] ahead_age_rank;
+
+  // DECISION
+  logic bounce_fresh;
+  logic eject_returning;
+
+  assign eject_allowed = ahead_valid ? ahead_src_first & (free_both | (free_any & (ahead_age_rank == 4'd0)))
+                                     : ~ev_bouncing & free_any;
+
+  assign bounce_fresh    = for_this_stop & ~ahead_valid & ~eject;
+  assign eject_returning = ahead_valid & eject;
+
+  // RANK COUNTERS
+  // Counts wrap at 16, which only happens with every entry in use, when no
+  // fresh flit can arrive to read them.
+  logic [STOPS-1:0][3:0] source_count;
+  logic [3:0]            total_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      source_count <= '0;
+      total_count  <= '0;
+    end else begin
+      for (int source = 0; source < STOPS; source++) begin
+        source_count[source] <= source_count[source]
+                              + 4'(bounce_fresh & (slot_src == 3'(source)))
+                              - 4'(eject_returning & (ahead_src == 3'(source)));
+      end
+      total_count <= total_count + 4'(bounce_fresh) - 4'(eject_returning);
+    end
+  end
+
+  // ENTRIES
+  logic [ENTRIES-1:0]       entry_valid;
+  logic [ENTRIES-1:0]       entry_valid_next;
+  logic [ENTRIES-1:0][2:0] entry_src;
+  logic [ENTRIES-1:0][3:0] entry_src_rank;
+  logic [ENTRIES-1:0][3:0] entry_age_rank;
+  logic                     tracker_clk;
+
+  always_comb begin
+    entry_valid_next = entry_valid;
+    entry_valid_next[position] = bounce_fresh | (entry_valid[position] & ~eject_returning);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      ev_bouncing <= 1'b0;
+      ev_bounce   <= 1'b0;
+    end else begin
+      entry_valid <= entry_valid_next;
+      ev_bouncing <= |entry_valid_next;
+      ev_bounce   <= for_this_stop & ~eject;
+    end
+  end
+
+  // Ranks and sources change only when a fresh flit bounces or a returning
+  // flit is ejected, so they are clocked only then.
+  clock_gate u_tracker_gate (
+    .clk       (clk),
+    .enable    (bounce_fresh | eject_returning),
+    .scan_en   (scan_en),
+    .gated_clk (tracker_clk)
+  );
+
+  // When a returning flit leaves, the younger flits of its source and the
+  // younger bounced flits move up one rank.
+  logic [ENTRIES-1:0][3:0] src_rank_after;
+  logic [ENTRIES-1:0][3:0] age_rank_after;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      src_rank_after[entry] = entry_src_rank[entry] - 4'(eject_returning & (entry_src[entry] == ahead_src));
+      age_rank_after[entry] = entry_age_rank[entry] - 4'(eject_returning & (entry_age_rank[entry] > ahead_age_rank));
+    end
+  end
+
+  always_ff @(posedge tracker_clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (bounce_fresh & (position == 4'(entry))) begin
+        entry_src[entry]      <= slot_src;
+        entry_src_rank[entry] <= source_count[slot_src];
+        entry_age_rank[entry] <= total_count;
+      end else begin
+        entry_src_rank[entry] <= src_rank_after[entry];
+        entry_age_rank[entry] <= age_rank_after[entry];
+      end
+    end
+  end
+
+  // NEXT LOOKAHEAD
+  // The next slot's entry is never the one written this cycle, so only the
+  // rank updates of this cycle apply to it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_valid <= 1'b0;
+    end else begin
+      ahead_valid <= entry_valid[next_position];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ahead_src       <= entry_src[next_position];
+    ahead_src_first <= src_rank_after[next_position] == 4'd0;
+    ahead_age_rank  <= age_rank_after[next_position];
+  end
+
+endmodule

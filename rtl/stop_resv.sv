@@ -1,0 +1,123 @@
+// Reservation state, token register and wait counter of the stop.
+module stop_resv
+  import ring_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic [2:0] stop_id,
+  input  logic       token_regen,
+
+  // SLOT ON RING_IN
+  input  logic       slot_tok,
+  input  logic       slot_own,
+  input  logic [2:0] slot_own_id,
+  input  logic       bounced,           // a flit for this stop stays on the ring
+
+  // CANDIDATE
+  input  logic       presented,
+  input  logic       insert,
+
+  // SLOT ON RING_OUT
+  output logic       out_tok,
+  output logic       out_own,
+  output logic [2:0] out_own_id,
+
+  output logic       ev_wait,
+  output logic       ev_token_held      // valid flag of the token register
+);
+
+  // TOKEN AT THIS STOP
+  // The token register holds only claimed tokens, and never at the same
+  // time as a token arrives on the slot.
+  logic [2:0] held_own_id;
+  logic       token_present;
+  logic       token_own;
+  logic [2:0] token_own_id;
+
+  assign token_present = ev_token_held | slot_tok;
+  assign token_own     = ev_token_held | slot_own;
+  assign token_own_id  = ev_token_held ? held_own_id : slot_own_id;
+
+  // CLAIM STATE
+  logic claim_held;
+  logic claim_cancelled;
+  logic held_now;
+  logic cancelled_now;
+  logic mine;
+  logic stale;
+  logic own_token;
+  logic release_token;
+  logic claim_now;
+  logic wait_full;
+  logic own_after;
+
+  assign held_now      = claim_held & ~token_regen;
+  assign cancelled_now = claim_cancelled & ~token_regen;
+
+  assign mine      = token_present & token_own & (token_own_id == stop_id);
+  assign own_token = mine & held_now;
+
+  // Rules 7 and 8: an own token seen after a cancel, or with no claim at all,
+  // is freed.
+  assign stale = mine & ~held_now;
+
+  // The claimant frees its token when it inserts, or when it has nothing to send.
+  assign release_token = own_token & (insert | ~presented);
+
+  assign claim_now = ~token_regen & ~held_now & (~cancelled_now | stale) & presented & ~insert
+                   & wait_full & token_present & (~token_own | stale);
+
+  assign own_after = (token_own & ~stale & ~release_token) | claim_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_held      <= 1'b0;
+      claim_cancelled <= 1'b0;
+    end else begin
+      claim_held      <= claim_now | (held_now & ~insert & ~release_token);
+      claim_cancelled <= (held_now & insert & ~own_token) | (cancelled_now & ~stale);
+    end
+  end
+
+  // TOKEN OUT
+  // A claimed token whose flit bounces here waits in the token register for
+  // the next slot that does not bounce.
+  logic to_register;
+
+  assign to_register = token_present & own_after & bounced;
+
+  assign out_tok    = token_present & ~to_register;
+  assign out_own    = own_after & ~bounced;
+  assign out_own_id = claim_now ? stop_id : token_own_id;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_token_held <= 1'b0;
+    end else begin
+      ev_token_held <= to_register;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_own_id <= out_own_id;
+  end
+
+  // WAIT COUNTER
+  // Counts to one lap and stays there until the candidate is inserted.
+  logic [4:0] wait_cycles;
+  logic       counting;
+
+  assign wait_full = wait_cycles[4];
+  assign counting  = presented & ~wait_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_cycles <= '0;
+      ev_wait     <= 1'b0;
+    end else begin
+      wait_cycles <= insert ? 5'd0 : wait_cycles + 5'(counting);
+      ev_wait     <= presented & ~insert;
+    end
+  end
+
+endmodule

@@ -1,0 +1,103 @@
+// Slot decision and ring stage register of the stop.
+module stop_slot
+  import ring_pkg::*;
+#(
+  localparam int ENTRY_WIDTH = PAYLOAD_WIDTH + PAR_WIDTH
+) (
+  input  logic                   clk,
+  input  logic                   entry_clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic [2:0]             stop_id,
+
+  // RING
+  input  logic [SLOT_WIDTH-1:0]  ring_in,
+  output logic [SLOT_WIDTH-1:0]  ring_out,
+
+  // EJECTION AND ORDER
+  input  logic                   eject_allowed,
+  output logic                   for_this_stop,
+  output logic                   eject,
+  output logic                   bounced,
+
+  // CANDIDATE
+  input  logic                   candidate_valid,
+  input  logic [2:0]             candidate_dst,
+  input  logic [ENTRY_WIDTH-1:0] candidate_data,
+  output logic                   insert,
+
+  // TOKEN FIELDS FROM THE RESERVATION STATE
+  input  logic                   out_tok,
+  input  logic                   out_own,
+  input  logic [2:0]             out_own_id,
+
+  output logic                   ev_inject
+);
+
+  // DECISION
+  logic reserved_elsewhere;
+  logic free;
+  logic out_valid;
+
+  assign for_this_stop = ring_in[VALID_BIT] & (ring_in[DST_LSB +: 3] == stop_id);
+  assign eject         = for_this_stop & eject_allowed;
+  assign bounced       = for_this_stop & ~eject_allowed;
+  assign free          = ~ring_in[VALID_BIT] | eject;
+
+  // A slot reserved for this stop is usable whatever the claim state: the
+  // claim either releases the token or was already given up.
+  assign reserved_elsewhere = ring_in[TOK_BIT] & ring_in[OWN_BIT] & (ring_in[OWN_ID_LSB +: 3] != stop_id);
+
+  assign insert    = candidate_valid & free & ~reserved_elsewhere;
+  assign out_valid = (ring_in[VALID_BIT] & ~eject) | insert;
+
+  // HEADER STAGE
+  logic                 valid_q;        // own flop, placed at the east edge
+  logic                 tok_q;
+  logic                 own_q;
+  logic [2:0]           dst_q;
+  logic [2:0]           src_q;
+  logic [2:0]           own_id_q;
+  logic [PAR_WIDTH-1:0] par_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q   <= 1'b0;
+      tok_q     <= 1'b0;
+      own_q     <= 1'b0;
+      ev_inject <= 1'b0;
+    end else begin
+      valid_q   <= out_valid;
+      tok_q     <= out_tok;
+      own_q     <= out_own;
+      ev_inject <= insert;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dst_q    <= insert ? candidate_dst : ring_in[DST_LSB +: 3];
+    src_q    <= insert ? stop_id : ring_in[SRC_LSB +: 3];
+    own_id_q <= out_own_id;
+    par_q    <= insert ? candidate_data[PAYLOAD_WIDTH +: PAR_WIDTH] : ring_in[PAR_LSB +: PAR_WIDTH];
+  end
+
+  // PAYLOAD STAGE
+  // Clocked only when a flit leaves the stop. The select and the gate enable
+  // are the slot decision, the tile's critical path.
+  logic                     payload_clk;
+  logic [PAYLOAD_WIDTH-1:0] payload_q;
+
+  clock_gate u_payload_gate (
+    .clk       (entry_clk),
+    .enable    (out_valid),
+    .scan_en   (scan_en),
+    .gated_clk (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
+    payload_q <= insert ? candidate_data[PAYLOAD_WIDTH-1:0] : ring_in[PAYLOAD_WIDTH-1:0];
+  end
+
+  assign ring_out = {par_q, own_id_q, own_q, tok_q, src_q, dst_q, valid_q, payload_q};
+
+endmodule
