@@ -63,8 +63,10 @@
       "+test=reservation",
       "+test=token",
       "+test=registers",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=reset_ring",
+      "+test=reset_port",
+      "+test=reset_both",
+      "+test=stress"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,1609 @@
+module ring_tb;
+
+  localparam int STOPS = 8;
+  localparam int LAP = 16;
+
+  // REGISTER MAP
+  localparam logic [11:0] CTRL             = 12'h000;
+  localparam logic [11:0] STARVE_FLAGS     = 12'h004;
+  localparam logic [11:0] STARVE_THRESHOLD = 12'h008;
+  localparam logic [11:0] REGEN_COUNT      = 12'h00C;
+  localparam logic [11:0] PARITY_INJECT    = 12'h010;
+  localparam logic [11:0] COUNTERS         = 12'h100;
+  localparam logic [11:0] INJECTED         = 12'h000;
+  localparam logic [11:0] EJECTED          = 12'h004;
+  localparam logic [11:0] BOUNCED          = 12'h008;
+  localparam logic [11:0] PARITY_ERRORS    = 12'h00C;
+  localparam logic [11:0] STARVE_EVENTS    = 12'h010;
+  localparam logic [31:0] THRESHOLD_RESET  = 32'h0000_0400;
+
+  // AGENT BEHAVIOUR
+  localparam int SOURCE_OFF     = 0;
+  localparam int SOURCE_UNIFORM = 1;   // any other stop
+  localparam int SOURCE_FIXED   = 2;
+  localparam int SOURCE_ANY     = 3;   // now and then its own stop, which the stop must discard
+  localparam int SINK_READY     = 0;
+  localparam int SINK_STALL     = 1;
+  localparam int SINK_RANDOM    = 2;
+  localparam int SINK_SCHEDULE  = 3;
+
+  // LIMITS
+  localparam int     QUIET_CYCLES      = 48;
+  localparam int     RESERVATION_BOUND = 80;    // wait 16, token pass 16, lap 16, margin
+  localparam int     REGEN_BOUND       = 160;   // the above plus a lost lap and a regeneration
+  localparam int     WORKLOAD_WINDOW   = 2000;
+  localparam int     NEIGHBOR_WINDOW   = 1000;
+  localparam int     IDLE_WINDOW       = 2000;
+  localparam int     ACK_TIMEOUT       = 400;   // reg_clk cycles
+  localparam int     REG_RESET_GRACE   = 4;     // reg_clk edges until reg_ack must be 0
+  localparam longint NEVER             = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // CLOCKS AND RESETS
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  real  period_ns = 0.943;
+  int   clk_high_ps = 472;
+  int   clk_low_ps = 471;
+  int   reg_phase_ps = 0;
+  int   seed = 1;
+  string test_name = "workload";
+
+  // AGENT PORTS
+  logic [7:0]   in_valid = '0;
+  logic [7:0]   in_ready;
+  logic [271:0] in_data [STOPS];
+  logic [7:0]   out_valid;
+  logic [7:0]   out_ready = '0;
+  logic [271:0] out_data [STOPS];
+
+  // REGISTER PORT
+  logic        reg_req = 1'b0;
+  logic        reg_we = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        reg_irq;
+
+  // SCAN
+  logic        scan_en = 1'b0;
+  logic [35:0] scan_in = '0;
+  logic [35:0] scan_out;
+
+  // DESIGN
+
+  ring_top dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .reg_clk          (reg_clk),
+    .reg_rst_n        (reg_rst_n),
+    .agent0_in_valid  (in_valid[0]),
+    .agent0_in_ready  (in_ready[0]),
+    .agent0_in_data   (in_data[0]),
+    .agent0_out_valid (out_valid[0]),
+    .agent0_out_ready (out_ready[0]),
+    .agent0_out_data  (out_data[0]),
+    .agent1_in_valid  (in_valid[1]),
+    .agent1_in_ready  (in_ready[1]),
+    .agent1_in_data   (in_data[1]),
+    .agent1_out_valid (out_valid[1]),
+    .agent1_out_ready (out_ready[1]),
+    .agent1_out_data  (out_data[1]),
+    .agent2_in_valid  (in_valid[2]),
+    .agent2_in_ready  (in_ready[2]),
+    .agent2_in_data   (in_data[2]),
+    .agent2_out_valid (out_valid[2]),
+    .agent2_out_ready (out_ready[2]),
+    .agent2_out_data  (out_data[2]),
+    .agent3_in_valid  (in_valid[3]),
+    .agent3_in_ready  (in_ready[3]),
+    .agent3_in_data   (in_data[3]),
+    .agent3_out_valid (out_valid[3]),
+    .agent3_out_ready (out_ready[3]),
+    .agent3_out_data  (out_data[3]),
+    .agent4_in_valid  (in_valid[4]),
+    .agent4_in_ready  (in_ready[4]),
+    .agent4_in_data   (in_data[4]),
+    .agent4_out_valid (out_valid[4]),
+    .agent4_out_ready (out_ready[4]),
+    .agent4_out_data  (out_data[4]),
+    .agent5_in_valid  (in_valid[5]),
+    .agent5_in_ready  (in_ready[5]),
+    .agent5_in_data   (in_data[5]),
+    .agent5_out_valid (out_valid[5]),
+    .agent5_out_ready (out_ready[5]),
+    .agent5_out_data  (out_data[5]),
+    .agent6_in_valid  (in_valid[6]),
+    .agent6_in_ready  (in_ready[6]),
+    .agent6_in_data   (in_data[6]),
+    .agent6_out_valid (out_valid[6]),
+    .agent6_out_ready (out_ready[6]),
+    .agent6_out_data  (out_data[6]),
+    .agent7_in_valid  (in_valid[7]),
+    .agent7_in_ready  (in_ready[7]),
+    .agent7_in_data   (in_data[7]),
+    .agent7_out_valid (out_valid[7]),
+    .agent7_out_ready (out_ready[7]),
+    .agent7_out_data  (out_data[7]),
+    .reg_req          (reg_req),
+    .reg_we           (reg_we),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata),
+    .reg_irq          (reg_irq),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // REFERENCE MODEL
+
+  ring_ref u_ref (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (in_valid),
+    .in_ready  (in_ready),
+    .in_data   (in_data),
+    .out_valid (out_valid),
+    .out_ready (out_ready),
+    .out_data  (out_data)
+  );
+
+  // BENCH STATE
+
+  typedef struct packed {
+    logic [63:0]  not_before;   // edge at which the flit is offered at the earliest
+    logic [2:0]   dst;
+    logic [255:0] payload;
+  } plan_t;
+
+  longint      cycle = 0;
+  int          errors = 0;
+
+  plan_t       script [STOPS][$];
+  int          source_mode [STOPS];
+  int          source_dst [STOPS];
+  int          source_gap [STOPS];
+  int          source_idle_percent [STOPS];
+  int          source_left [STOPS];
+  int          source_self_percent [STOPS];
+  bit [7:0]    offering = '0;
+  int          gap_left [STOPS];
+
+  int          sink_mode [STOPS];
+  int          sink_stall_permille [STOPS];
+  int          sink_stall_max [STOPS];
+  longint      sink_ready_from [STOPS];
+  longint      sink_pulses [STOPS][$];
+  int          stall_left [STOPS];
+
+  int          bounce_expect [STOPS];       // -1 where only the bound applies
+  int          regen_expect = 0;
+  bit          starve_expect_zero = 1;
+
+  bit          reg_monitor_on = 1'b0;
+  bit          transfer_active = 1'b0;
+  bit          transfer_write = 1'b0;
+  int          transfer_acks = 0;
+  int          transfer_cycles = 0;
+  int          reg_reset_edges = 0;
+  logic        ack_before = 1'b0;
+  logic        req_before = 1'b0;
+  logic [31:0] rdata_before = '0;
+  realtime     ack_time = 0;
+  realtime     ring_release_time = 0;
+  event        request_raised;
+  bit          request_write [$];
+  logic [11:0] request_address [$];
+  logic [31:0] request_data [$];
+  int          requests_made = 0;
+  int          requests_done = 0;
+  logic [31:0] result_data = '0;
+  bit          result_acked = 1'b0;
+
+  bit          irq_enable_shadow = 1'b0;
+  int          irq_grace = 0;
+
+  int unsigned snapshot_delivered [2][STOPS];
+  int unsigned snapshot_accepted [2][STOPS];
+  int unsigned snapshot_from [2][STOPS];
+
+  initial begin
+    for (int k = 0; k < STOPS; k++) begin
+      in_data[k] = '0;
+      source_mode[k] = SOURCE_OFF;
+      source_dst[k] = (k + 1) % STOPS;
+      source_gap[k] = 0;
+      source_idle_percent[k] = 0;
+      source_left[k] = -1;
+      source_self_percent[k] = 0;
+      gap_left[k] = 0;
+      sink_mode[k] = SINK_READY;
+      sink_stall_permille[k] = 0;
+      sink_stall_max[k] = 1;
+      sink_ready_from[k] = NEVER;
+      stall_left[k] = 0;
+      bounce_expect[k] = -1;
+      for (int copy = 0; copy < 2; copy++) begin
+        snapshot_delivered[copy][k] = 0;
+        snapshot_accepted[copy][k] = 0;
+        snapshot_from[copy][k] = 0;
+      end
+    end
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (errors >= 30) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic logic [255:0] random_payload();
+    logic [255:0] payload;
+    for (int word = 0; word < 8; word++)
+      payload[32*word +: 32] = $urandom;
+    return payload;
+  endfunction
+
+  function automatic int stop_at(int stop);
+    return (stop + 2 * STOPS) % STOPS;
+  endfunction
+
+  // CLOCKS
+
+  task automatic run_clk();
+    forever begin
+      #(clk_low_ps * 1ps);
+      clk = 1'b1;
+      #(clk_high_ps * 1ps);
+      clk = 1'b0;
+    end
+  endtask
+
+  task automatic run_reg_clk();
+    #(reg_phase_ps * 1ps);
+    forever begin
+      reg_clk = 1'b1;
+      #(2500 * 1ps);
+      reg_clk = 1'b0;
+      #(2500 * 1ps);
+    end
+  endtask
+
+  // AGENTS
+
+  function automatic void present(int k, int destination, logic [255:0] payload);
+    logic [271:0] flit;
+    flit[255:0] = payload;
+    flit[271:256] = 16'($urandom);       // the stop must ignore every header bit but dst
+    flit[259:257] = 3'(destination);
+    in_data[k] <= flit;
+    in_valid[k] <= 1'b1;
+    offering[k] = 1'b1;
+  endfunction
+
+  function automatic int next_destination(int k);
+    case (source_mode[k])
+      SOURCE_FIXED: return source_dst[k];
+      SOURCE_ANY:   if ($urandom_range(99) < source_self_percent[k]) return k;
+      default:      ;
+    endcase
+    return (k + 1 + $urandom_range(STOPS - 2)) % STOPS;
+  endfunction
+
+  function automatic void drive_source(int k);
+    bit transferred = in_valid[k] && in_ready[k];
+
+    if (offering[k] && !transferred)
+      return;
+    if (transferred) begin
+      offering[k] = 1'b0;
+      gap_left[k] = source_gap[k];
+    end
+    if (gap_left[k] > 0) begin
+      gap_left[k]--;
+      in_valid[k] <= 1'b0;
+      return;
+    end
+
+    if (script[k].size() > 0) begin
+      if (longint'(script[k][0].not_before) <= cycle) begin
+        plan_t plan = script[k].pop_front();
+        present(k, int'(plan.dst), plan.payload);
+      end else begin
+        in_valid[k] <= 1'b0;
+      end
+      return;
+    end
+
+    if (source_mode[k] != SOURCE_OFF && source_left[k] != 0 && $urandom_range(99) >= source_idle_percent[k]) begin
+      present(k, next_destination(k), random_payload());
+      if (source_left[k] > 0)
+        source_left[k]--;
+    end else begin
+      in_valid[k] <= 1'b0;
+    end
+  endfunction
+
+  function automatic void drive_sink(int k);
+    bit ready = 1'b1;
+    case (sink_mode[k])
+      SINK_STALL: ready = 1'b0;
+      SINK_RANDOM: begin
+        if (stall_left[k] > 0) begin
+          stall_left[k]--;
+          ready = 1'b0;
+        end else if ($urandom_range(999) < sink_stall_permille[k]) begin
+          stall_left[k] = $urandom_range(sink_stall_max[k] - 1);
+          ready = 1'b0;
+        end
+      end
+      SINK_SCHEDULE: begin
+        ready = (cycle + 1 >= sink_ready_from[k]);
+        foreach (sink_pulses[k][i])
+          if (sink_pulses[k][i] == cycle + 1)
+            ready = 1'b1;
+      end
+      default: ;
+    endcase
+    out_ready[k] <= ready;
+  endfunction
+
+  always @(posedge clk) begin
+    for (int k = 0; k < STOPS; k++) begin
+      drive_source(k);
+      drive_sink(k);
+    end
+    cycle = cycle + 1;
+  end
+
+  // AGENT CONTROL
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic void set_sources(int mode);
+    for (int k = 0; k < STOPS; k++) begin
+      source_mode[k] = mode;
+      source_gap[k] = 0;
+      source_idle_percent[k] = 0;
+      source_left[k] = -1;
+    end
+  endfunction
+
+  function automatic void set_sinks(int mode, int permille, int longest);
+    for (int k = 0; k < STOPS; k++) begin
+      sink_mode[k] = mode;
+      sink_stall_permille[k] = permille;
+      sink_stall_max[k] = longest;
+    end
+  endfunction
+
+  function automatic logic [255:0] queue_flit(int source, int destination, longint not_before);
+    logic [255:0] payload = random_payload();
+    script[source].push_back('{not_before: not_before, dst: 3'(destination), payload: payload});
+    return payload;
+  endfunction
+
+  function automatic bit sources_idle();
+    for (int k = 0; k < STOPS; k++)
+      if (script[k].size() > 0 || offering[k] || (source_mode[k] != SOURCE_OFF && source_left[k] != 0))
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_drained(int limit);
+    int waited = 0;
+    while (!(sources_idle() && u_ref.outstanding == 0 && out_valid == 8'h00)) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("traffic did not drain within %0d cycles (%0d flits outstanding)", limit, u_ref.outstanding));
+        return;
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_quiet();
+    while (!(sources_idle() && u_ref.outstanding == 0 && u_ref.now - u_ref.last_activity >= QUIET_CYCLES))
+      wait_cycles(1);
+  endtask
+
+  // One flit on an otherwise empty ring, so the model checks its latency.
+  task automatic send_lone(int source, int destination);
+    int measured = u_ref.lone_total();
+    wait_quiet();
+    void'(queue_flit(source, destination, cycle));
+    wait_drained(200);
+    if (u_ref.lone_total() != measured + 1)
+      fail($sformatf("flit from stop %0d to stop %0d was not measured alone", source, destination));
+  endtask
+
+  // REGISTER PORT
+
+  task automatic take_snapshot(int copy);
+    for (int k = 0; k < STOPS; k++) begin
+      snapshot_delivered[copy][k] = u_ref.delivered_count[k];
+      snapshot_accepted[copy][k] = u_ref.accepted_count[k];
+      snapshot_from[copy][k] = u_ref.delivered_from[k];
+    end
+  endtask
+
+  // The requester works on the falling edge of reg_clk. A task resumed on the rising edge can
+  // see the design's registers already updated, so reg_ack is read half a cycle later.
+  task automatic perform_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                output logic [31:0] read_data, output bit acked);
+    int waited = 0;
+    acked = 1'b0;
+    read_data = '0;
+
+    while (!reg_rst_n)
+      @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    transfer_active = 1'b1;
+    transfer_write = write;
+    transfer_acks = 0;
+    transfer_cycles = 0;
+    if (write && address[11:2] == CTRL[11:2] && data[8])
+      irq_enable_shadow = 1'b1;
+    take_snapshot(0);
+    -> request_raised;
+
+    forever begin
+      @(negedge reg_clk);
+      transfer_cycles++;
+      if (!reg_rst_n) begin
+        reg_req = 1'b0;
+        transfer_active = 1'b0;
+        return;
+      end
+      if (reg_ack)
+        break;
+      waited++;
+      if (waited > ACK_TIMEOUT) begin
+        fail($sformatf("no reg_ack within %0d reg_clk cycles for address %h", ACK_TIMEOUT, address));
+        reg_req = 1'b0;
+        transfer_active = 1'b0;
+        return;
+      end
+    end
+    acked = 1'b1;
+    read_data = reg_rdata;
+    ack_time = $realtime;
+    take_snapshot(1);
+    reg_req = 1'b0;
+    if (write && address[11:2] == CTRL[11:2] && !data[8] && irq_enable_shadow) begin
+      irq_enable_shadow = 1'b0;
+      irq_grace = 8;
+    end
+
+    waited = 0;
+    forever begin
+      @(negedge reg_clk);
+      transfer_cycles++;
+      if (!reg_rst_n) begin
+        transfer_active = 1'b0;
+        return;
+      end
+      if (!reg_ack)
+        break;
+      waited++;
+      if (waited > ACK_TIMEOUT) begin
+        fail($sformatf("reg_ack did not fall within %0d reg_clk cycles", ACK_TIMEOUT));
+        break;
+      end
+    end
+    transfer_active = 1'b0;
+    if (transfer_acks != 1)
+      fail($sformatf("access to %h acknowledged %0d times", address, transfer_acks));
+  endtask
+
+  // One requester process serves every access, so that the access sequence is built once.
+  initial begin
+    logic [31:0] data;
+    bit          acked;
+    forever begin
+      @(negedge reg_clk);
+      if (request_write.size() > 0) begin
+        perform_access(request_write[0], request_address[0], request_data[0], data, acked);
+        result_data = data;
+        result_acked = acked;
+        void'(request_write.pop_front());
+        void'(request_address.pop_front());
+        void'(request_data.pop_front());
+        requests_done++;
+      end
+    end
+  end
+
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit acked);
+    int ticket = requests_made;
+    requests_made++;
+    request_write.push_back(write);
+    request_address.push_back(address);
+    request_data.push_back(data);
+    while (requests_done <= ticket)
+      @(negedge clk);
+    read_data = result_data;
+    acked = result_acked;
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit acked;
+    reg_access(1'b0, address, '0, data, acked);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit acked;
+    reg_access(1'b1, address, data, unused, acked);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected)
+      fail($sformatf("register %h reads %h, expected %h", address, data, expected));
+  endtask
+
+  function automatic logic [11:0] counter_address(int k, logic [11:0] offset);
+    return COUNTERS + 12'(32 * k) + offset;
+  endfunction
+
+  // A counter read while the stop is busy must lie between the counts at reg_req and reg_ack.
+  task automatic read_while_counting(int k, logic [11:0] offset);
+    logic [31:0] value;
+    int unsigned low;
+    int unsigned high;
+    reg_read(counter_address(k, offset), value);
+    if (offset == INJECTED) begin
+      low = snapshot_from[0][k];
+      high = snapshot_accepted[1][k];
+    end else begin
+      low = snapshot_delivered[0][k];
+      high = snapshot_delivered[1][k] + 2;
+    end
+    if (value < low || value > high)
+      fail($sformatf("stop %0d counter %h read %0d while counting, outside %0d to %0d", k, offset, value, low, high));
+  endtask
+
+  // REGISTER PORT MONITOR
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n)
+      reg_reset_edges++;
+    else
+      reg_reset_edges = 0;
+
+    if (reg_monitor_on) begin
+      if (!reg_rst_n) begin
+        if (reg_reset_edges > REG_RESET_GRACE && reg_ack)
+          fail("reg_ack is 1 during the register port reset");
+      end else if (reg_reset_edges == 0) begin
+        if (reg_ack && !ack_before) begin
+          if (!req_before || !transfer_active)
+            fail("reg_ack rose without a request");
+          else
+            transfer_acks++;
+        end
+        if (!reg_ack && ack_before && req_before)
+          fail("reg_ack fell while reg_req was still 1");
+        if (reg_ack && ack_before && !transfer_write && reg_rdata != rdata_before)
+          fail("reg_rdata changed while reg_ack was 1");
+      end
+      if (reg_irq && !irq_enable_shadow && irq_grace == 0)
+        fail("reg_irq is 1 while IRQ_ENABLE is 0");
+    end
+    if (irq_grace > 0)
+      irq_grace--;
+    ack_before = reg_ack;
+    req_before = reg_req;
+    rdata_before = reg_rdata;
+  end
+
+  // RESETS
+
+  // rst_n is low for exactly its minimum length, counted in clk edges.
+  task automatic pulse_ring_reset();
+    rst_n = 1'b0;
+    irq_enable_shadow = 1'b0;
+    irq_grace = 12;
+    repeat (32) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    ring_release_time = $realtime;
+  endtask
+
+  task automatic pulse_reg_reset();
+    reg_rst_n = 1'b0;
+    repeat (8) @(posedge reg_clk);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_both_resets();
+    fork
+      pulse_ring_reset();
+      pulse_reg_reset();
+    join
+  endtask
+
+  // Length of a register read in reg_clk cycles, from the raise of reg_req to the fall of reg_ack.
+  task automatic measure_transfer(output int length);
+    logic [31:0] data;
+    reg_read(CTRL, data);
+    length = transfer_cycles;
+    $display("register transfer takes %0d reg_clk cycles", length);
+  endtask
+
+  // kind: 0 rst_n, 1 reg_rst_n, 2 both
+  task automatic reset_in_transfer(input int kind, input int offset, input bit write,
+                                   input logic [11:0] address, input logic [31:0] data,
+                                   output logic [31:0] read_data, output bit acked);
+    fork
+      reg_access(write, address, data, read_data, acked);
+      begin
+        @(request_raised);
+        repeat (offset) @(posedge reg_clk);
+        #($urandom_range(100, 4800) * 1ps);
+        case (kind)
+          0: pulse_ring_reset();
+          1: pulse_reg_reset();
+          default: pulse_both_resets();
+        endcase
+      end
+    join
+  endtask
+
+  // CHECKS AT THE END OF A RUN
+
+  task automatic check_counters();
+    logic [31:0] value;
+    for (int k = 0; k < STOPS; k++) begin
+      reg_expect(counter_address(k, INJECTED), u_ref.accepted_count[k]);
+      reg_expect(counter_address(k, EJECTED), u_ref.delivered_count[k]);
+      reg_expect(counter_address(k, PARITY_ERRORS), u_ref.parity_count[k]);
+      reg_read(counter_address(k, BOUNCED), value);
+      if (bounce_expect[k] >= 0) begin
+        if (value != bounce_expect[k])
+          fail($sformatf("stop %0d BOUNCED is %0d, the ejection replay gives %0d", k, value, bounce_expect[k]));
+      end else if (!u_ref.stalled[k]) begin
+        if (value != 0)
+          fail($sformatf("stop %0d BOUNCED is %0d although its agent never stalled", k, value));
+      end else if (longint'(value) > u_ref.bounce_limit[k]) begin
+        fail($sformatf("stop %0d BOUNCED is %0d, above the %0d laps that its flits spent on the ring",
+                       k, value, u_ref.bounce_limit[k]));
+      end
+      if (starve_expect_zero)
+        reg_expect(counter_address(k, STARVE_EVENTS), 0);
+    end
+    if (starve_expect_zero)
+      reg_expect(STARVE_FLAGS, 0);
+    reg_expect(REGEN_COUNT, regen_expect);
+  endtask
+
+  // Every stop sends to its downstream neighbour at line rate from one edge on. A reserved slot or
+  // a destination hold left over from earlier traffic shows as a gap in one of the streams.
+  task automatic check_ring_clear();
+    localparam int BURST = 24;
+    longint start;
+
+    wait_quiet();
+    u_ref.clear_logs();
+    u_ref.log_enable = 1'b1;
+    start = cycle + 2;
+    for (int k = 0; k < STOPS; k++)
+      repeat (BURST)
+        void'(queue_flit(k, stop_at(k + 1), start));
+    wait_drained(400);
+    for (int k = 0; k < STOPS; k++) begin
+      int received = u_ref.deliver_log[k].size();
+      if (received != BURST)
+        fail($sformatf("stop %0d received %0d of the %0d flits of its neighbour", k, received, BURST));
+      else if (u_ref.deliver_log[k][BURST - 1].cycle - u_ref.deliver_log[k][0].cycle != BURST - 1)
+        fail($sformatf("stop %0d received %0d flits at line rate in %0d cycles", k, BURST,
+                       u_ref.deliver_log[k][BURST - 1].cycle - u_ref.deliver_log[k][0].cycle + 1));
+    end
+    u_ref.log_enable = 1'b0;
+    u_ref.clear_logs();
+  endtask
+
+  task automatic finish_run();
+    set_sources(SOURCE_OFF);
+    set_sinks(SINK_READY, 0, 1);
+    wait_drained(3000);
+    check_ring_clear();
+    u_ref.check_drained();
+    check_counters();
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // WORKLOAD
+
+  task automatic test_workload();
+    int unsigned first;
+    longint      start;
+    real         rate;
+
+    set_sources(SOURCE_UNIFORM);
+    wait_cycles(300);
+
+    first = u_ref.delivered_total;
+    start = cycle;
+    $display("FIGURE workload_start_ns %0.1f", $realtime / 1ns);
+    fork
+      wait_cycles(WORKLOAD_WINDOW);
+      repeat (4)
+        read_while_counting($urandom_range(STOPS - 1), $urandom_range(1) ? EJECTED : INJECTED);
+    join
+    rate = real'(u_ref.delivered_total - first) / real'(cycle - start);
+    $display("FIGURE workload_end_ns %0.1f", $realtime / 1ns);
+    $display("FIGURE uniform_flits_per_cycle %0.3f", rate);
+  endtask
+
+  // IDLE AND THE FIRST FLIT INTO AN IDLE TILE
+
+  task automatic test_idle();
+    int measured;
+
+    wait_cycles(100);
+    $display("FIGURE idle_start_ns %0.1f", $realtime / 1ns);
+    wait_cycles(IDLE_WINDOW);
+    $display("FIGURE idle_end_ns %0.1f", $realtime / 1ns);
+    if (u_ref.delivered_total != 0)
+      fail($sformatf("%0d flits delivered on an idle ring", u_ref.delivered_total));
+    reg_expect(REGEN_COUNT, 0);
+    reg_expect(STARVE_FLAGS, 0);
+
+    measured = u_ref.lone_total();
+    for (int flit = 0; flit < 3; flit++) begin
+      int source = $urandom_range(STOPS - 1);
+      wait_cycles(300);
+      send_lone(source, (source + 1 + $urandom_range(STOPS - 2)) % STOPS);
+    end
+    if (u_ref.lone_total() != measured + 3)
+      fail("first flits after idle were not all measured");
+  endtask
+
+  // NEIGHBOUR PAIR
+
+  task automatic test_neighbor();
+    int unsigned first [2];
+    int unsigned last [2];
+    real         rate [2];
+    longint      start;
+
+    source_mode[0] = SOURCE_FIXED;
+    source_dst[0] = 1;
+    source_mode[4] = SOURCE_FIXED;
+    source_dst[4] = 5;
+    wait_cycles(200);
+
+    first[0] = u_ref.delivered_count[1];
+    first[1] = u_ref.delivered_count[5];
+    start = cycle;
+    $display("FIGURE neighbor_start_ns %0.1f", $realtime / 1ns);
+    wait_cycles(NEIGHBOR_WINDOW);
+    last[0] = u_ref.delivered_count[1];
+    last[1] = u_ref.delivered_count[5];
+    $display("FIGURE neighbor_end_ns %0.1f", $realtime / 1ns);
+    for (int pair = 0; pair < 2; pair++)
+      rate[pair] = real'(last[pair] - first[pair]) / real'(cycle - start);
+    $display("stop 0 to stop 1: %0.3f flits per cycle", rate[0]);
+    $display("stop 4 to stop 5: %0.3f flits per cycle", rate[1]);
+    $display("FIGURE neighbor_flits_per_cycle %0.3f", rate[0] < rate[1] ? rate[0] : rate[1]);
+  endtask
+
+  // LATENCY WITHOUT CONTENTION
+
+  task automatic test_latency();
+    for (int round = 0; round < 2; round++)
+      for (int h = 1; h < STOPS; h++) begin
+        int source = $urandom_range(STOPS - 1);
+        send_lone(source, (source + h) % STOPS);
+      end
+    for (int source = 0; source < STOPS; source++)
+      send_lone(source, (source + 7) % STOPS);
+
+    for (int h = 1; h < STOPS; h++) begin
+      $display("h = %0d: %0d lone flits, %0d cycles to agent_out_valid (2 + 2h = %0d)",
+               h, u_ref.lone_count[h], u_ref.lone_latency[h], 2 + 2 * h);
+      if (u_ref.lone_count[h] < 2)
+        fail($sformatf("latency at h = %0d was not measured", h));
+    end
+    if (u_ref.lone_latency[7] >= 0)
+      $display("FIGURE far_latency_cycles %0d", u_ref.lone_latency[7]);
+  endtask
+
+  // ORDER AND EJECTION BACK-PRESSURE
+
+  // Replays the ejection at one stop from the logged arrivals and compares every delivery.
+  task automatic compare_with_replay(input int destination, input longint pulses [$], input longint ready_from,
+                                     output int bounces);
+    longint       arrivals [$];
+    int           sources [$];
+    logic [255:0] payloads [$];
+    longint       delivered_at [$];
+    int           delivered_index [$];
+
+    for (int source = 0; source < STOPS; source++)
+      foreach (u_ref.accept_log[source][i])
+        if (int'(u_ref.accept_log[source][i].peer) == destination) begin
+          int h = (destination - source + STOPS) % STOPS;
+          arrivals.push_back(longint'(u_ref.accept_log[source][i].cycle) + 1 + 2 * h);
+          sources.push_back(source);
+          payloads.push_back(u_ref.accept_log[source][i].payload);
+        end
+    bounces = u_ref.predict_ejection(arrivals, sources, pulses, ready_from, delivered_at, delivered_index);
+
+    if (u_ref.deliver_log[destination].size() != delivered_at.size())
+      fail($sformatf("stop %0d delivered %0d flits, the ejection replay %0d",
+                     destination, u_ref.deliver_log[destination].size(), delivered_at.size()));
+    foreach (delivered_at[i]) begin
+      if (i >= u_ref.deliver_log[destination].size())
+        break;
+      if (u_ref.deliver_log[destination][i].payload != payloads[delivered_index[i]] ||
+          longint'(u_ref.deliver_log[destination][i].cycle) != delivered_at[i]) begin
+        fail($sformatf("stop %0d delivery %0d: cycle %0d from stop %0d, the ejection replay gives cycle %0d from stop %0d",
+                       destination, i, u_ref.deliver_log[destination][i].cycle, u_ref.deliver_log[destination][i].peer,
+                       delivered_at[i], sources[delivered_index[i]]));
+        break;
+      end
+    end
+    $display("stop %0d: %0d flits delivered as replayed, %0d bounces", destination, delivered_at.size(), bounces);
+  endtask
+
+  function automatic void clear_schedule(int k);
+    sink_pulses[k].delete();
+    sink_ready_from[k] = NEVER;
+    sink_mode[k] = SINK_SCHEDULE;
+  endfunction
+
+  task automatic add_bounces(int destination, int bounces);
+    bounce_expect[destination] = (bounce_expect[destination] < 0 ? 0 : bounce_expect[destination]) + bounces;
+    reg_expect(counter_address(destination, BOUNCED), bounce_expect[destination]);
+  endtask
+
+  // Two flits from one source bounce at t and t + 1 on a full buffer, and the agent pops at t + 16.
+  task automatic order_pair(int destination);
+    int     source = stop_at(destination - 4);
+    longint base = cycle + 2;
+    longint arrival;
+    longint no_pulses [$];
+    int     bounces;
+
+    u_ref.clear_logs();
+    clear_schedule(destination);
+    repeat (2)
+      void'(queue_flit(stop_at(destination - 1), destination, base));
+    repeat (2)
+      void'(queue_flit(source, destination, base + 8));
+    while (u_ref.accept_log[source].size() == 0)
+      wait_cycles(1);
+    arrival = longint'(u_ref.accept_log[source][0].cycle) + 9;
+    sink_ready_from[destination] = arrival + LAP;
+    wait_drained(400);
+    compare_with_replay(destination, no_pulses, arrival + LAP, bounces);
+    add_bounces(destination, bounces);
+    sink_mode[destination] = SINK_READY;
+    wait_quiet();
+  endtask
+
+  // Three bounced flits from one source and four fresh ones from the next, with the agent freeing
+  // one entry a lap just ahead of the fresh flits and of the oldest bounced flit, or at random.
+  task automatic order_drain(int destination, bit random_pops);
+    int     source = stop_at(destination - 4);
+    longint base = cycle + 2;
+    longint accepted;
+    longint arrival;
+    int     bounces;
+
+    u_ref.clear_logs();
+    clear_schedule(destination);
+    repeat (2)
+      void'(queue_flit(stop_at(destination - 1), destination, base));
+    repeat (3)
+      void'(queue_flit(source, destination, base + 8));
+    while (u_ref.accept_log[source].size() == 0)
+      wait_cycles(1);
+    accepted = longint'(u_ref.accept_log[source][0].cycle);
+    repeat (4)
+      void'(queue_flit(stop_at(destination - 3), destination, accepted + 4));
+    arrival = accepted + 9;
+    if (random_pops) begin
+      for (longint pop = arrival - 4; pop < arrival + 200; pop++)
+        if ($urandom_range(11) == 0)
+          sink_pulses[destination].push_back(pop);
+      sink_ready_from[destination] = arrival + 200;
+    end else begin
+      for (int pop = 0; pop < 9; pop++)
+        sink_pulses[destination].push_back(arrival + 2 + LAP * pop);
+      sink_ready_from[destination] = arrival + 2 + LAP * 10;
+    end
+    wait_drained(600);
+    compare_with_replay(destination, sink_pulses[destination], sink_ready_from[destination], bounces);
+    add_bounces(destination, bounces);
+    sink_mode[destination] = SINK_READY;
+    wait_quiet();
+  endtask
+
+  // Flits from two sources, interleaved slot by slot on their way to a full buffer. Six from each
+  // take the bounce ranks above 8, and come from 7 and 6 hops away so that every insertion ends
+  // before the first bounce raises the destination hold.
+  task automatic order_interleave(int destination, bit random_pops);
+    int     count = random_pops ? 6 : 3;
+    int     distance = random_pops ? 7 : 4;
+    int     first_source = stop_at(destination - distance);
+    int     second_source = stop_at(destination - distance + 1);
+    longint base = cycle + 2;
+    longint accepted;
+    longint arrival;
+    int     bounces;
+
+    u_ref.clear_logs();
+    clear_schedule(destination);
+    repeat (2)
+      void'(queue_flit(stop_at(destination - 1), destination, base));
+    for (int flit = 0; flit < count; flit++)
+      void'(queue_flit(first_source, destination, base + 8 + 2 * flit));
+    while (u_ref.accept_log[first_source].size() == 0)
+      wait_cycles(1);
+    accepted = longint'(u_ref.accept_log[first_source][0].cycle);
+    for (int flit = 0; flit < count; flit++)
+      void'(queue_flit(second_source, destination, accepted + 2 + 2 * flit));
+    arrival = accepted + 1 + 2 * distance;
+    if (random_pops) begin
+      for (longint pop = arrival - 4; pop < arrival + 240; pop++)
+        if ($urandom_range(9) == 0)
+          sink_pulses[destination].push_back(pop);
+      sink_ready_from[destination] = arrival + 240;
+    end else begin
+      for (int pop = 0; pop < 8; pop++)
+        sink_pulses[destination].push_back(arrival + 1 + LAP * pop);
+      sink_ready_from[destination] = arrival + 1 + LAP * 9;
+    end
+    wait_drained(600);
+    compare_with_replay(destination, sink_pulses[destination], sink_ready_from[destination], bounces);
+    add_bounces(destination, bounces);
+    sink_mode[destination] = SINK_READY;
+    wait_quiet();
+  endtask
+
+  // The upstream neighbour sends every second cycle and the agent stalls once for 8 cycles.
+  task automatic order_stall(int destination);
+    int          source = stop_at(destination - 1);
+    logic [31:0] first_count;
+    logic [31:0] second_count;
+    int unsigned first;
+    longint      start;
+    real         rate;
+
+    reg_read(counter_address(destination, BOUNCED), first_count);
+    source_mode[source] = SOURCE_FIXED;
+    source_dst[source] = destination;
+    source_gap[source] = 1;
+    source_left[source] = 260;
+    wait_cycles(60);
+    sink_mode[destination] = SINK_STALL;
+    wait_cycles(8);
+    sink_mode[destination] = SINK_READY;
+    wait_cycles(100);
+    reg_read(counter_address(destination, BOUNCED), second_count);
+    if (second_count == first_count)
+      fail($sformatf("the stall of agent %0d caused no bounce", destination));
+    first = u_ref.delivered_count[destination];
+    start = cycle;
+    wait_cycles(200);
+    rate = real'(u_ref.delivered_count[destination] - first) / real'(cycle - start);
+    $display("stop %0d after the stall: %0.3f flits per cycle, offered 0.5", destination, rate);
+    if (rate < 0.48)
+      fail($sformatf("delivery to stop %0d did not return to the offered rate (%0.3f)", destination, rate));
+    first_count = second_count;
+    reg_read(counter_address(destination, BOUNCED), second_count);
+    if (second_count != first_count)
+      fail($sformatf("stop %0d BOUNCED still growing after the stall (%0d, then %0d)",
+                     destination, first_count, second_count));
+    wait_drained(800);
+    bounce_expect[destination] = second_count;
+  endtask
+
+  task automatic test_order();
+    u_ref.log_enable = 1'b1;
+    for (int destination = 0; destination < STOPS; destination++) begin
+      order_pair(destination);
+      order_drain(destination, destination % 2);
+      order_interleave(destination, 1'b1);
+      if (destination % 2)
+        order_interleave(destination, 1'b0);
+    end
+    order_stall($urandom_range(STOPS - 1));
+    u_ref.log_enable = 1'b0;
+  endtask
+
+  // RESERVATION AND STARVATION
+
+  task automatic wait_irq(logic level, int limit);
+    for (int waited = 0; waited < limit && reg_irq !== level; waited++)
+      @(negedge reg_clk);
+    if (reg_irq !== level)
+      fail($sformatf("reg_irq did not go to %b within %0d reg_clk cycles", level, limit));
+  endtask
+
+  // The upstream neighbour fills every slot that passes the claimant, which must still be served.
+  // With bursts the neighbour pauses now and then, so that a claimant can insert into a free slot
+  // while it holds a claim and must cancel it.
+  task automatic starve_behind(int claimant, int window, bit bursts);
+    int          feeder = stop_at(claimant - 1);
+    int unsigned first;
+    longint      start;
+
+    source_mode[feeder] = SOURCE_FIXED;
+    source_dst[feeder] = stop_at(claimant + 2);
+    source_mode[claimant] = SOURCE_FIXED;
+    source_dst[claimant] = stop_at(claimant + 4);
+    wait_cycles(100);
+    u_ref.reset_gap_statistics();
+    first = u_ref.delivered_from[claimant];
+    start = cycle;
+    if (bursts) begin
+      repeat (window / 48) begin
+        wait_cycles(40);
+        source_mode[feeder] = SOURCE_OFF;
+        wait_cycles(8);
+        source_mode[feeder] = SOURCE_FIXED;
+      end
+    end else begin
+      wait_cycles(window);
+    end
+    $display("stop %0d behind stop %0d%s: %0d flits in %0d cycles, longest gap %0d cycles", claimant, feeder,
+             bursts ? string'(" in bursts") : string'(""), u_ref.delivered_from[claimant] - first, cycle - start,
+             u_ref.max_gap_from[claimant]);
+    if (u_ref.max_gap_from[claimant] > RESERVATION_BOUND ||
+        u_ref.delivered_from[claimant] - first < (cycle - start) / RESERVATION_BOUND)
+      fail($sformatf("stop %0d was not served within %0d cycles", claimant, RESERVATION_BOUND));
+    source_mode[feeder] = SOURCE_OFF;
+    source_mode[claimant] = SOURCE_OFF;
+    wait_drained(400);
+  endtask
+
+  // The claimant's next flit must be served while the agent at stop offset + 6 stalls with the
+  // claimed token riding a flit that bounces there.
+  task automatic token_on_bounced_flit(int offset);
+    int           feeder = offset;
+    int           claimant = stop_at(offset + 1);
+    int           stalled = stop_at(offset + 6);
+    int           target = stop_at(offset + 5);
+    int unsigned  first;
+    logic [255:0] probe;
+    longint       stall_start;
+    longint       probe_accepted = 0;
+    bit           probe_seen = 0;
+
+    source_mode[feeder] = SOURCE_FIXED;
+    source_dst[feeder] = stop_at(offset + 2);
+    clear_schedule(stalled);
+    stall_start = cycle;
+    wait_cycles(40);
+    repeat (2)
+      void'(queue_flit(target, stalled, cycle));
+    first = u_ref.accepted_count[claimant];
+    void'(queue_flit(claimant, stalled, cycle));
+    while (u_ref.accepted_count[claimant] == first)
+      wait_cycles(1);
+    wait_cycles(RESERVATION_BOUND);
+    probe = queue_flit(claimant, target, cycle);
+    repeat (2)
+      void'(queue_flit(claimant, target, cycle));
+    sink_ready_from[stalled] = stall_start + 300;
+
+    while (!probe_seen && cycle < stall_start + 300) begin
+      wait_cycles(1);
+      foreach (u_ref.deliver_log[target][i])
+        if (u_ref.deliver_log[target][i].payload == probe)
+          probe_seen = 1;
+    end
+    foreach (u_ref.accept_log[claimant][i])
+      if (u_ref.accept_log[claimant][i].payload == probe)
+        probe_accepted = longint'(u_ref.accept_log[claimant][i].cycle);
+    if (!probe_seen)
+      fail($sformatf("stop %0d was not served while agent %0d stalled with the claimed token on its flit",
+                     claimant, stalled));
+    else
+      $display("stop %0d served %0d cycles after acceptance while agent %0d stalled", claimant,
+               cycle - probe_accepted, stalled);
+
+    wait_cycles(40);
+    source_mode[feeder] = SOURCE_OFF;
+    wait_drained(1000);
+    sink_mode[stalled] = SINK_READY;
+  endtask
+
+  task automatic test_reservation();
+    logic [31:0] value;
+    int          claimant;
+    int          offset;
+
+    starve_expect_zero = 0;
+    u_ref.log_enable = 1'b1;
+    reg_write(STARVE_THRESHOLD, 10);
+
+    // Every stop in turn, behind a steady and then a pausing neighbour, with the interrupt on the first
+    for (claimant = 0; claimant < STOPS; claimant++) begin
+      starve_behind(claimant, 150, 1'b0);
+      starve_behind(claimant, 240, 1'b1);
+      reg_expect(STARVE_FLAGS, 32'(1 << claimant));
+      if (claimant == 0) begin
+        if (reg_irq !== 1'b0)
+          fail("reg_irq is 1 with IRQ_ENABLE 0");
+        reg_write(CTRL, 32'h100);
+        wait_irq(1'b1, 8);
+        reg_write(STARVE_FLAGS, 0);
+        reg_expect(STARVE_FLAGS, 32'h01);
+      end
+      reg_write(STARVE_FLAGS, 32'(1 << claimant));
+      if (claimant == 0) begin
+        wait_irq(1'b0, 8);
+        reg_write(CTRL, 0);
+      end
+    end
+    reg_expect(STARVE_FLAGS, 0);
+    for (int k = 0; k < STOPS; k++) begin
+      reg_read(counter_address(k, STARVE_EVENTS), value);
+      if (value == 0)
+        fail($sformatf("STARVE_EVENTS of stop %0d is 0 after it starved", k));
+    end
+
+    offset = $urandom_range(STOPS - 1);
+    token_on_bounced_flit(offset);
+    reg_expect(STARVE_FLAGS, 32'(1 << stop_at(offset + 1)));
+
+    u_ref.log_enable = 1'b0;
+  endtask
+
+  // TOKEN LOSS AND REGENERATION
+
+  task automatic drop_token();
+    logic [31:0] value;
+    reg_write(CTRL, 32'h1);
+    for (int poll = 0; poll < 8; poll++) begin
+      reg_read(CTRL, value);
+      if (value == 0)
+        break;
+      if (value != 32'h1)
+        fail($sformatf("CTRL reads %h after TOKEN_DROP", value));
+    end
+    if (value != 0)
+      fail("TOKEN_DROP still reads 1");
+  endtask
+
+  task automatic test_token();
+    int     claimant = $urandom_range(STOPS - 1);
+    int     feeder = stop_at(claimant - 1);
+    longint last_drop;
+
+    // The claimant starves behind its upstream neighbour and holds a claim most of the time.
+    source_mode[feeder] = SOURCE_FIXED;
+    source_dst[feeder] = stop_at(claimant + 2);
+    source_mode[claimant] = SOURCE_FIXED;
+    source_dst[claimant] = stop_at(claimant + 4);
+    wait_cycles(200);
+    u_ref.reset_gap_statistics();
+    for (int drop = 1; drop <= 4; drop++) begin
+      drop_token();
+      last_drop = cycle;
+      wait_cycles(100);
+      reg_expect(REGEN_COUNT, drop);
+      wait_cycles($urandom_range(60));
+    end
+    wait_cycles(REGEN_BOUND);
+    $display("stop %0d longest gap across the drops: %0d cycles", claimant, u_ref.max_gap_from[claimant]);
+    if (u_ref.max_gap_from[claimant] > REGEN_BOUND)
+      fail($sformatf("stop %0d waited %0d cycles around a token drop", claimant, u_ref.max_gap_from[claimant]));
+    if (u_ref.last_delivery_from[claimant] < last_drop)
+      fail($sformatf("stop %0d sent nothing after the last token drop", claimant));
+
+    source_mode[feeder] = SOURCE_OFF;
+    source_mode[claimant] = SOURCE_OFF;
+    wait_drained(600);
+
+    // REGEN_COUNT after a ring reset
+    @(negedge clk);
+    pulse_ring_reset();
+    reg_expect(REGEN_COUNT, 0);
+    wait_cycles(300);
+    reg_expect(REGEN_COUNT, 0);
+
+    // Drop on an idle ring, then a flit through the new token's lap
+    drop_token();
+    wait_cycles(100);
+    reg_expect(REGEN_COUNT, 1);
+    regen_expect = 1;
+    send_lone(claimant, feeder);
+  endtask
+
+  // REGISTERS
+
+  task automatic parity_request(logic [7:0] stops);
+    for (int k = 0; k < STOPS; k++)
+      if (stops[k])
+        u_ref.open_parity_window(k);
+    reg_write(PARITY_INJECT, 32'(stops));
+    for (int k = 0; k < STOPS; k++)
+      if (stops[k])
+        u_ref.close_parity_window(k, cycle + 8);
+  endtask
+
+  task automatic test_registers();
+    logic [11:0] unmapped [$] = '{12'h014, 12'h018, 12'h01C, 12'h020, 12'h040, 12'h0FC,
+                                  12'h200, 12'h204, 12'h400, 12'h800, 12'hFFC};
+    logic [11:0] ignored [$] = '{12'h00C, 12'h100, 12'h104, 12'h108, 12'h10C, 12'h110,
+                                 12'h1E0, 12'h014, 12'h200, 12'hFFC, 12'h11C};
+    logic [31:0] flags;
+    logic [31:0] value;
+
+    starve_expect_zero = 0;
+
+    // RESET VALUES
+    reg_expect(CTRL, 0);
+    reg_expect(STARVE_FLAGS, 0);
+    reg_expect(STARVE_THRESHOLD, THRESHOLD_RESET);
+    reg_expect(REGEN_COUNT, 0);
+    reg_expect(PARITY_INJECT, 0);
+    for (int k = 0; k < STOPS; k++)
+      for (int offset = 0; offset < 32; offset += 4)
+        reg_expect(counter_address(k, 12'(offset)), 0);
+    foreach (unmapped[i])
+      reg_expect(unmapped[i], 0);
+
+    // BYTE ADDRESS BITS 1:0
+    reg_expect(12'h009, THRESHOLD_RESET);
+    reg_expect(12'h00A, THRESHOLD_RESET);
+    reg_expect(12'h00B, THRESHOLD_RESET);
+
+    // READ AND WRITE
+    reg_write(CTRL, 32'hFFFF_FFFE);
+    reg_expect(CTRL, 32'h100);
+    reg_write(CTRL, 0);
+    reg_expect(CTRL, 0);
+    reg_write(STARVE_THRESHOLD, 32'hABCD_5678);
+    reg_expect(STARVE_THRESHOLD, 32'h5678);
+    reg_write(12'h00B, 32'h1234);
+    reg_expect(STARVE_THRESHOLD, 32'h1234);
+    reg_write(PARITY_INJECT, 0);
+    reg_expect(PARITY_INJECT, 0);
+
+    // READ-ONLY AND UNMAPPED WRITES
+    foreach (ignored[i])
+      reg_write(ignored[i], 32'hFFFF_FFFF);
+    foreach (ignored[i])
+      reg_expect(ignored[i], 0);
+    reg_expect(CTRL, 0);
+    reg_expect(STARVE_FLAGS, 0);
+    reg_expect(STARVE_THRESHOLD, 32'h1234);
+    reg_expect(PARITY_INJECT, 0);
+
+    // STARVE_FLAGS, THRESHOLD 0 ACTS AS 1
+    reg_write(STARVE_THRESHOLD, 0);
+    reg_expect(STARVE_THRESHOLD, 0);
+    source_mode[0] = SOURCE_FIXED;
+    source_dst[0] = 3;
+    source_mode[1] = SOURCE_FIXED;
+    source_dst[1] = 5;
+    wait_cycles(300);
+    source_mode[0] = SOURCE_OFF;
+    source_mode[1] = SOURCE_OFF;
+    wait_drained(400);
+    wait_cycles(50);
+    reg_read(STARVE_FLAGS, flags);
+    if (!flags[1] || flags[31:8] != 0)
+      fail($sformatf("STARVE_FLAGS reads %h with stop 1 starved at threshold 0", flags));
+    reg_write(STARVE_FLAGS, 0);
+    reg_expect(STARVE_FLAGS, flags);
+    reg_write(STARVE_FLAGS, 32'h02);
+    reg_expect(STARVE_FLAGS, flags & ~32'h02);
+    reg_write(STARVE_FLAGS, 32'hFFFF_FFFF);
+    reg_expect(STARVE_FLAGS, 0);
+    reg_read(counter_address(1, STARVE_EVENTS), value);
+    if (value == 0)
+      fail("STARVE_EVENTS of stop 1 is 0 at threshold 0");
+    reg_write(STARVE_THRESHOLD, THRESHOLD_RESET);
+
+    // TOKEN_DROP
+    drop_token();
+    wait_cycles(100);
+    reg_expect(REGEN_COUNT, 1);
+    regen_expect = 1;
+
+    // COUNTERS WHILE COUNTING AND PARITY_INJECT UNDER TRAFFIC
+    set_sources(SOURCE_UNIFORM);
+    wait_cycles(200);
+    for (int read = 0; read < 8; read++)
+      read_while_counting($urandom_range(STOPS - 1), read % 2 ? EJECTED : INJECTED);
+    parity_request(8'(1 << $urandom_range(STOPS - 1)));
+    wait_cycles(50);
+    set_sources(SOURCE_OFF);
+    wait_drained(1000);
+
+    // PARITY_INJECT ON IDLE STOPS
+    parity_request(8'h81);
+    reg_read(PARITY_INJECT, value);
+    if ((value & ~32'h81) != 0)
+      fail($sformatf("PARITY_INJECT reads %h", value));
+    wait_cycles(20);
+    repeat (2) begin
+      void'(queue_flit(0, $urandom_range(1, 7), cycle));
+      void'(queue_flit(7, $urandom_range(6), cycle));
+    end
+    wait_drained(200);
+    reg_expect(PARITY_INJECT, 0);
+  endtask
+
+  // RESET RUNS
+
+  task automatic random_traffic(int idle_percent, bit stalls);
+    set_sources(SOURCE_UNIFORM);
+    for (int k = 0; k < STOPS; k++)
+      source_idle_percent[k] = idle_percent;
+    if (stalls)
+      set_sinks(SINK_RANDOM, 20, 40);
+    else
+      set_sinks(SINK_READY, 0, 1);
+  endtask
+
+  task automatic quiet_reset_with_flit(int kind);
+    int measured;
+    int source = $urandom_range(STOPS - 1);
+    set_sources(SOURCE_OFF);
+    set_sinks(SINK_READY, 0, 1);
+    wait_quiet();
+    measured = u_ref.lone_total();
+    @(negedge clk);
+    fork
+      if (kind == 0)
+        pulse_ring_reset();
+      else
+        pulse_both_resets();
+      begin
+        wait_cycles(12);
+        void'(queue_flit(source, (source + 1 + $urandom_range(STOPS - 2)) % STOPS, cycle));
+      end
+    join
+    wait_drained(300);
+    if (u_ref.lone_total() != measured + 1)
+      fail("first flit after the reset was not measured alone");
+  endtask
+
+  task automatic test_reset_ring();
+    int          length;
+    logic [31:0] data;
+    bit          acked;
+    logic [31:0] previous;
+    logic [31:0] written;
+
+    // From random traffic, with agents that keep offering through the reset
+    for (int round = 0; round < 3; round++) begin
+      reg_write(STARVE_THRESHOLD, 32'h300 + round);
+      reg_write(CTRL, 32'h100);
+      random_traffic(20, 1);
+      wait_cycles($urandom_range(150, 400));
+      #($urandom_range(1, 900) * 1ps);
+      pulse_ring_reset();
+      reg_expect(STARVE_THRESHOLD, THRESHOLD_RESET);
+      reg_expect(CTRL, 0);
+      reg_expect(REGEN_COUNT, 0);
+    end
+
+    quiet_reset_with_flit(0);
+
+    // In each cycle of a register transfer
+    measure_transfer(length);
+    for (int offset = 0; offset <= length; offset++) begin
+      previous = 32'h500 + offset;
+      reg_write(STARVE_THRESHOLD, previous);
+      reset_in_transfer(0, offset, 1'b0, STARVE_THRESHOLD, 0, data, acked);
+      if (!acked)
+        fail($sformatf("read with rst_n in cycle %0d was not acknowledged", offset));
+      else if (data != previous && data != THRESHOLD_RESET)
+        fail($sformatf("read with rst_n in cycle %0d returned %h", offset, data));
+      else if (data == THRESHOLD_RESET && ack_time < ring_release_time)
+        fail($sformatf("read with rst_n in cycle %0d acknowledged during the reset with reset data", offset));
+
+      written = 32'h600 + offset;
+      reg_write(STARVE_THRESHOLD, previous);
+      reset_in_transfer(0, offset, 1'b1, STARVE_THRESHOLD, written, data, acked);
+      if (!acked)
+        fail($sformatf("write with rst_n in cycle %0d was not acknowledged", offset));
+      reg_read(STARVE_THRESHOLD, data);
+      if (data != written && data != THRESHOLD_RESET)
+        fail($sformatf("write with rst_n in cycle %0d left %h", offset, data));
+    end
+    reg_expect(REGEN_COUNT, 0);
+
+    random_traffic(30, 1);
+    wait_cycles(300);
+  endtask
+
+  task automatic test_reset_port();
+    int          length;
+    logic [31:0] data;
+    bit          acked;
+    logic [31:0] previous;
+    logic [31:0] written;
+
+    reg_write(CTRL, 32'h100);
+    random_traffic(40, 0);
+
+    // From a random point, with the ring running
+    for (int round = 0; round < 2; round++) begin
+      previous = 32'h700 + round;
+      reg_write(STARVE_THRESHOLD, previous);
+      wait_cycles($urandom_range(50, 200));
+      #($urandom_range(1, 900) * 1ps);
+      pulse_reg_reset();
+      reg_expect(CTRL, 32'h100);
+      reg_expect(STARVE_THRESHOLD, previous);
+    end
+
+    // In each cycle of a register transfer
+    measure_transfer(length);
+    for (int offset = 0; offset <= length; offset++) begin
+      previous = 32'h800 + offset;
+      written = 32'h900 + offset;
+      reg_write(STARVE_THRESHOLD, previous);
+      reset_in_transfer(1, offset, 1'b1, STARVE_THRESHOLD, written, data, acked);
+      reg_read(STARVE_THRESHOLD, data);
+      if (data != previous && data != written)
+        fail($sformatf("write with reg_rst_n in cycle %0d left %h", offset, data));
+      reg_expect(CTRL, 32'h100);
+
+      reset_in_transfer(1, offset, 1'b0, STARVE_THRESHOLD, 0, data, acked);
+      if (acked && data != previous && data != written)
+        fail($sformatf("read with reg_rst_n in cycle %0d returned %h", offset, data));
+      reg_expect(CTRL, 32'h100);
+    end
+  endtask
+
+  task automatic test_reset_both();
+    int          length;
+    logic [31:0] data;
+    bit          acked;
+    logic [31:0] written;
+
+    // From random traffic
+    for (int round = 0; round < 2; round++) begin
+      reg_write(STARVE_THRESHOLD, 32'h300 + round);
+      random_traffic(20, 1);
+      wait_cycles($urandom_range(150, 400));
+      #($urandom_range(1, 900) * 1ps);
+      pulse_both_resets();
+      reg_expect(STARVE_THRESHOLD, THRESHOLD_RESET);
+      reg_expect(REGEN_COUNT, 0);
+    end
+
+    quiet_reset_with_flit(2);
+
+    // In each cycle of a register transfer
+    measure_transfer(length);
+    for (int offset = 0; offset <= length; offset++) begin
+      written = 32'hA00 + offset;
+      reg_write(STARVE_THRESHOLD, 32'h500 + offset);
+      reset_in_transfer(2, offset, 1'b1, STARVE_THRESHOLD, written, data, acked);
+      reg_read(STARVE_THRESHOLD, data);
+      if (data != written && data != THRESHOLD_RESET)
+        fail($sformatf("write with both resets in cycle %0d left %h", offset, data));
+
+      reg_write(STARVE_THRESHOLD, 32'h500 + offset);
+      reset_in_transfer(2, offset, 1'b0, STARVE_THRESHOLD, 0, data, acked);
+      if (acked && data != 32'h500 + offset && data != THRESHOLD_RESET)
+        fail($sformatf("read with both resets in cycle %0d returned %h", offset, data));
+      reg_expect(STARVE_THRESHOLD, THRESHOLD_RESET);
+    end
+    reg_expect(REGEN_COUNT, 0);
+
+    random_traffic(30, 1);
+    wait_cycles(300);
+  endtask
+
+  // MIXED TRAFFIC WITH STALLS
+
+  task automatic test_stress();
+    set_sources(SOURCE_ANY);
+    for (int k = 0; k < STOPS; k++) begin
+      source_idle_percent[k] = 10;
+      source_self_percent[k] = k < 4 ? 5 : 0;   // PARITY_INJECT goes to stops 4 to 7 only
+    end
+    set_sinks(SINK_RANDOM, 15, 60);
+
+    wait_cycles(300);
+    for (int round = 0; round < 3; round++) begin
+      parity_request(8'(1 << $urandom_range(4, 7)));
+      read_while_counting($urandom_range(STOPS - 1), INJECTED);
+      read_while_counting($urandom_range(STOPS - 1), EJECTED);
+      wait_cycles($urandom_range(200, 400));
+    end
+    drop_token();
+    regen_expect = 1;
+    wait_cycles(400);
+    if (u_ref.self_count[0] + u_ref.self_count[1] + u_ref.self_count[2] + u_ref.self_count[3] == 0)
+      fail("no agent sent a flit to its own stop");
+  endtask
+
+  // MAIN
+
+  initial begin
+    int watchdog = 60000;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($urandom(seed));
+    clk_high_ps = int'(period_ns * 500.0);
+    clk_low_ps = int'(period_ns * 1000.0) - clk_high_ps;
+    reg_phase_ps = $urandom_range(4999);
+    $display("test %s, seed %0d, clk %0d ps, reg_clk phase %0d ps", test_name, seed,
+             clk_high_ps + clk_low_ps, reg_phase_ps);
+
+    fork
+      run_clk();
+      run_reg_clk();
+      begin
+        repeat (watchdog) @(posedge clk);
+        fail($sformatf("watchdog: run still going after %0d cycles", watchdog));
+        $finish;
+      end
+    join_none
+
+    // Both resets start at time 0 and last exactly their minimum length.
+    fork
+      begin
+        repeat (32) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (8) @(posedge reg_clk);
+        @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+    join
+    repeat (2) @(posedge reg_clk);
+    reg_monitor_on = 1'b1;
+    wait_cycles(4);
+
+    case (test_name)
+      "workload":    test_workload();
+      "idle":        test_idle();
+      "neighbor":    test_neighbor();
+      "latency":     test_latency();
+      "order":       test_order();
+      "reservation": test_reservation();
+      "token":       test_token();
+      "registers":   test_registers();
+      "reset_ring":  test_reset_ring();
+      "reset_port":  test_reset_port();
+      "reset_both":  test_reset_both();
+      "stress":      test_stress();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+
+    if (errors + u_ref.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors + u_ref.errors);
+    $finish;
+  end
+
+endmodule
