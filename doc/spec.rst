@@ -175,17 +175,25 @@ Injection
 
 ``agent_in`` feeds a two-entry skid buffer with a registered ready, so that a
 flit can be accepted every cycle. The stop generates ``par`` and ``src`` there,
-decodes ``dst`` into one of seven queues and discards a flit addressed to
-itself. Each queue holds QUEUE_DEPTH entries of 260 bits (payload and
+and decodes ``dst`` into one of seven queues. Each queue holds QUEUE_DEPTH entries of 260 bits (payload and
 parity), has its own write-data bus and gives each entry its own clock gate.
 
 The arbiter chooses the candidate for the next cycle and registers the
-choice. It picks round robin among the non-empty queues and the skid buffer's
-head. The head may bypass its queue only when that queue is empty and no
-write to it is pending, which keeps each destination's order. The choice
-counts this cycle's writes and pops, so a flit written in one cycle can leave
-in the next, and a queue of two entries sustains one flit per cycle to one
-destination. A flit for a held destination is not chosen.
+choice. It picks round robin among the non-empty queues. When no queue whose
+destination is not held has a flit, it offers the bypass to the next cycle's
+skid buffer head instead, which is then inserted unless its destination is
+held. Every queue is empty in that case, so the bypass never overtakes a
+flit of its destination. The choice counts this cycle's writes and pops, so
+a flit written in one cycle can leave in the next, and a queue of two
+entries sustains one flit per cycle to one destination. A flit for a held
+destination is not chosen.
+
+The choice never depends on ``agent_in`` within the cycle of the transfer,
+whose data arrives 420 ps after the clock. The head's destination is
+registered with it in the skid buffer, and the candidate's valid and
+destination are resolved from registers in the next cycle. For the same
+reason every transfer enters the skid buffer, and a flit addressed to the
+stop itself is dropped when it reaches the head.
 
 A queue entry's clock gate is enabled by its registered write enable and by
 "not bypassed" from the slot decision, so a flit that leaves through the

@@ -56,7 +56,7 @@ module ring_stop #(
   logic              entry_clk;
   logic              tile_active;
   logic              choice_valid;
-  logic [QUEUES-1:0] write_request;
+  logic              skid_filled;
 
   clock_gate u_entry_gate (
     .clk       (clk),
@@ -69,14 +69,15 @@ module ring_stop #(
     if (!rst_n) begin
       tile_active <= 1'b0;
     end else begin
-      tile_active <= choice_valid | (|write_request);
+      tile_active <= choice_valid | skid_filled;
     end
   end
 
   // INJECTION
   logic [QUEUES-1:0]      write_pending;
   logic [QUEUES-1:0]      queue_space;
-  logic [QUEUES-1:0]      next_head;
+  logic [QUEUES-1:0]      write_request;
+  logic [QUEUES-1:0]      head_queue;
   logic [ENTRY_WIDTH-1:0] skid_head;
 
   stop_inject u_inject (
@@ -88,11 +89,12 @@ module ring_stop #(
     .agent_in_valid (agent_in_valid),
     .agent_in_ready (agent_in_ready),
     .agent_in_data  (agent_in_data),
-    .head_leaving   (|write_pending),
+    .head_written   (|write_pending),
     .queue_space    (queue_space),
-    .next_head      (next_head),
     .write_request  (write_request),
-    .head_data      (skid_head)
+    .head_queue     (head_queue),
+    .head_data      (skid_head),
+    .filled_next    (skid_filled)
   );
 
   // QUEUES
@@ -140,7 +142,7 @@ module ring_stop #(
     .insert           (insert),
     .occupied_any     (occupied_any),
     .occupied_two     (occupied_two),
-    .next_head        (next_head),
+    .head_queue       (head_queue),
     .queue_head       (queue_head),
     .skid_head        (skid_head),
     .choice_valid     (choice_valid),

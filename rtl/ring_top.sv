@@ -76,7 +76,7 @@ module ring_top (
   logic                  ring_rst_n;
   logic                  port_rst_n;
   logic                  handshake_rst_n;
-  logic [STOPS-1:0]      rst_tile_q;
+  (* keep *) logic [STOPS-1:0] rst_tile_q;  // one register beside each tile
 
   logic [SLOT_WIDTH-1:0] ring_in  [STOPS];
   logic [SLOT_WIDTH-1:0] ring_out [STOPS];

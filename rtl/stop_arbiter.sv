@@ -14,19 +14,19 @@ module stop_arbiter
   input  logic                   insert,          // the candidate was inserted
   input  logic [QUEUES-1:0]      occupied_any,
   input  logic [QUEUES-1:0]      occupied_two,
-  input  logic [QUEUES-1:0]      next_head,
+  input  logic [QUEUES-1:0]      head_queue,      // queue of the skid head, one-hot
 
   // DATA
   input  logic [ENTRY_WIDTH-1:0] queue_head [QUEUES],
   input  logic [ENTRY_WIDTH-1:0] skid_head,
 
   // CANDIDATE
-  output logic                   choice_valid,    // a candidate is chosen for next cycle
+  output logic                   choice_valid,    // a queue is chosen for next cycle
   output logic                   candidate_valid,
   output logic                   candidate_bypass,
   output logic [2:0]             candidate_dst,
   output logic [QUEUES-1:0]      candidate_queue,
-  output logic [QUEUES-1:0]      queue_select,
+  output logic [QUEUES-1:0]      queue_select,    // registered grant, zero with the bypass
   output logic [ENTRY_WIDTH-1:0] candidate_data
 );
 
@@ -41,6 +41,24 @@ module stop_arbiter
     end
   end
 
+  // CURRENT CANDIDATE
+  // With no queue chosen, the candidate is the skid head. Every queue that
+  // was not held was empty when the bypass was offered, so the head's queue
+  // is empty and its write is pending unless its destination was held then.
+  logic              chosen_valid;
+  logic [QUEUES-1:0] bypass_open;     // destinations not held when the bypass was offered
+
+  assign candidate_bypass = ~chosen_valid;
+  assign candidate_queue  = candidate_bypass ? head_queue : queue_select;
+  assign candidate_valid  = chosen_valid | (|(head_queue & bypass_open));
+
+  always_comb begin
+    candidate_dst = '0;
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      candidate_dst = candidate_dst | (queue_dst[queue] & {3{candidate_queue[queue]}});
+    end
+  end
+
   // REQUESTS
   // Both outcomes of this cycle's slot decision are arbitrated in parallel,
   // and the decision only picks one at the end, because insert comes late.
@@ -51,8 +69,8 @@ module stop_arbiter
   logic [QUEUES-1:0] after_current;
 
   assign occupied_if_inserted = (occupied_two & candidate_queue) | (occupied_any & ~candidate_queue);
-  assign request_if_waiting   = (occupied_any | next_head) & ~held;
-  assign request_if_inserted  = (occupied_if_inserted | next_head) & ~held;
+  assign request_if_waiting   = occupied_any & ~held;
+  assign request_if_inserted  = occupied_if_inserted & ~held;
 
   always_comb begin
     logic seen;
@@ -85,42 +103,30 @@ module stop_arbiter
   logic [QUEUES-1:0] grant_if_waiting;
   logic [QUEUES-1:0] grant_if_inserted;
   logic [QUEUES-1:0] grant;
-  logic [QUEUES-1:0] occupied_chosen;
 
   // Without an insert the waiting candidate keeps its turn.
   assign grant_if_waiting  = rotate_pick(request_if_waiting, from_current);
   assign grant_if_inserted = rotate_pick(request_if_inserted, after_current);
   assign grant             = insert ? grant_if_inserted : grant_if_waiting;
-  assign occupied_chosen   = insert ? occupied_if_inserted : occupied_any;
-  assign choice_valid      = |grant;
+  assign choice_valid      = insert ? |request_if_inserted : |request_if_waiting;
 
   // CHOICE
-  logic [2:0] grant_dst;
-
-  always_comb begin
-    grant_dst = '0;
-    for (int queue = 0; queue < QUEUES; queue++) begin
-      grant_dst = grant_dst | (queue_dst[queue] & {3{grant[queue]}});
-    end
-  end
-
+  // The bypass is offered whenever no queue is chosen, without knowing the
+  // queue of next cycle's head, so that the choice never waits for agent_in.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      candidate_valid <= 1'b0;
+      chosen_valid <= 1'b0;
     end else begin
-      candidate_valid <= choice_valid;
+      chosen_valid <= choice_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    candidate_queue  <= grant;
-    candidate_bypass <= |(grant & ~occupied_chosen);
-    candidate_dst    <= grant_dst;
+    queue_select <= grant;
+    bypass_open  <= ~held;
   end
 
   // CANDIDATE DATA
-  assign queue_select = candidate_queue & ~{QUEUES{candidate_bypass}};
-
   always_comb begin
     candidate_data = skid_head & {ENTRY_WIDTH{candidate_bypass}};
     for (int queue = 0; queue < QUEUES; queue++) begin
