@@ -1,6 +1,6 @@
 // Stop tile of the Altair-RS ring: ring stage, injection queues, ejection buffer and reservation.
 module ring_stop #(
-  parameter int QUEUE_DEPTH = 2
+  parameter int QUEUE_DEPTH = 3
 ) (
   // CLOCK, RESET AND CONTROL (south edge)
   input  logic         clk,

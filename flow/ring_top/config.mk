@@ -28,3 +28,4 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
+export SYNTH_CANONICALIZE_TCL = $(BLOCK_DIR)/canonicalize.tcl

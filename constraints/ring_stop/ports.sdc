@@ -1,0 +1,50 @@
+# DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [concat [all_inputs] [all_outputs]]
+
+# Budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set ring [at_mean_arrival clk]
+
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_input_delay {*}$ring -min 0 $inputs
+set_output_delay {*}$ring -min 0 $outputs
+
+if {$mode eq "shift"} {
+
+  # TESTER
+  set tester [expr {0.4 * $clk_period}]
+  set_input_delay {*}$ring -max $tester $inputs
+  set_output_delay {*}$ring -max $tester $outputs
+
+} else {
+
+  # RING LINK
+  # ring_in comes from the link register in the top through the channel.
+  set_input_delay {*}$ring -max 120 [get_ports {ring_in[*]}]
+
+  # The valid bit enables the payload gate of the next link register, so it
+  # must reach the pin within 250 ps of the clock (693 = 943 - 250).
+  set ring_payload {}
+  for {set bit 0} {$bit < 272} {incr bit} {
+    if {$bit != 256} { lappend ring_payload "ring_out\[$bit\]" }
+  }
+  set_output_delay {*}$ring -max 80 [get_ports $ring_payload]
+  set_output_delay {*}$ring -max 693 [get_ports {ring_out[256]}]
+
+  # AGENT
+  # 380 ps at the agent plus 40 ps for the top's port buffers and wire
+  set_input_delay {*}$ring -max 420 [get_ports {agent_in_valid agent_in_data[*] agent_out_ready}]
+  set_output_delay {*}$ring -max 420 [get_ports {agent_in_ready agent_out_valid agent_out_data[*]}]
+
+  # CONTROL FROM THE TOP
+  set_input_delay {*}$ring -max 300 [get_ports {rst_n stop_id[*] token_regen dst_hold[*] parity_inject}]
+  set_output_delay {*}$ring -max 500 [get_ports {ev_*}]
+
+  # SCAN
+  set tester [expr {0.4 * $clk_period}]
+  set_input_delay {*}$ring -max $tester [get_ports {scan_en scan_in[*]}]
+  set_output_delay {*}$ring -max $tester [get_ports {scan_out[*]}]
+
+}

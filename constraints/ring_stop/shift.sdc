@@ -1,0 +1,10 @@
+set mode shift
+set clk_period 10000
+source constraints/ring_stop/clocks.sdc
+
+# SCAN ENABLE
+# Held high while the chains shift. Capture cycles run at the functional
+# period and are timed in func.sdc.
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/ring_stop/ports.sdc

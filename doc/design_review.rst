@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: ordinary operation, limits, errors and mode changes, and the budgets.
+A second pass over the plan and the requirements added the cases C1 to C5.
+Each row gives the failing case, its severity, the fix now in the
+specification and the test or run that covers it, named as it is in the
+repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An idle tile with a ready agent_in loses the first flit, because the
+       entry gate gives the input register no edge. A lone ejected flit is
+       delivered twice, and a reset of an idle tile never reaches gated
+       control flops.
+     - High
+     - Every control flop is on the ungated clock. The skid buffer has its
+       own gate enabled by valid and ready. The entry gate's enable is
+       registered terms or ring_in valid.
+     - Bench runs ``latency`` (first flit into an idle tile) and ``resets``
+       (a flit in the first cycle after each reset), the scoreboard's
+       duplicate check in every run, the four-state reset simulation.
+   * - R2
+     - Back-to-back flits overwrite each other in the queue entry, or the
+       inject path cannot sustain one flit per cycle.
+     - High
+     - Two-entry skid buffer, write data staged with the registered write
+       enables, queue space and arbiter choice counting this cycle's writes
+       and pops, bypass of empty queues.
+     - Bench run ``neighbor`` (figure neighbor_flits_per_cycle), the
+       back-to-back payload check in every run.
+   * - R3
+     - A later bounced flit overtakes an earlier one from the same source, or
+       a bounced flit circulates for ever.
+     - High
+     - Eject a flit only when it is the oldest from its source on the ring,
+       and hold a freed entry for returning bounced flits.
+     - Murphi model ``ring_slots``, bench run ``order`` (the R3 trace, and
+       another source filling the buffer every lap).
+   * - R4
+     - A claimant waits for ever after the token is lost, and the first token
+       is issued into tiles that are still in reset.
+     - High
+     - Regenerations are broadcast and drop every claim. The first token
+       follows the tiles' reset.
+     - Bench run ``token`` (drop during a claim), ``resets`` (REGEN_COUNT stays
+       0), Murphi model ``ring_slots``.
+   * - R5
+     - The neighbour pair cannot reach the 40% power ratio as drawn.
+     - High
+     - An energy budget per flit: bypass, a write-data bus per queue, exact
+       payload enables, gated tracker, SLVT only where needed.
+     - Power estimate on the placed design, power script on the routed
+       netlists.
+   * - R6
+     - A claim bound to the token's slot is blocked by a stalled agent.
+     - Medium
+     - A claimed token that bounces moves into the stop's token register and
+       onto the next slot that does not bounce. The master counts a lap only
+       while no stop holds the token.
+     - Murphi model ``ring_slots``, bench run ``reservation`` (stalled agent
+       whose flit carries the claimed token).
+   * - R7
+     - A ring reset during a register transfer acknowledges during reset or
+       repeats the access. reg_irq is launched from clk.
+     - Medium
+     - The ring side's acknowledge and read-data hold follow the handshake.
+       The alert reaches reg_irq through sync_2ff.
+     - Bench run ``resets`` (each reset in each cycle of a transfer), the
+       crossings check.
+   * - R8
+     - The link's payload gate has no time under the shared ring_out budget.
+     - Medium
+     - ring_out valid leaves the tile from its own flop with a tighter output
+       budget (693 ps).
+     - Tile SDC, flat timing with the link gates' gating checks.
+   * - R9
+     - The tile outline and the depth rule rest on a cell count that the
+       design will not reach.
+     - Medium
+     - Outline from the first synthesis, depth chosen by count and power,
+       planned size corrected.
+     - First synthesis record in runs/, the floorplan check's utilization.
+   * - R10
+     - Enables that may not come from the slot decision cannot open the
+       ejection and payload gates.
+     - Medium
+     - The rule binds only the entry gate. The ejection and ring stage
+       payload gates sit low in the tree and take the slot decision.
+     - Gating checks in the tile's timing report at SS.
+   * - R11
+     - agent_out drops the source, so a slice cannot address its responses.
+     - Medium
+     - agent_out carries src, dst, par and the payload. Bit 263 flags a
+       parity error.
+     - Scoreboard's src check in every bench run.
+   * - C1
+     - A starved stop claims the token in a full slot, but no slot ever
+       leaves it empty, because an upstream stop refills every slot emptied
+       at a destination beyond it. The stop waits for as long as that
+       traffic lasts.
+     - High
+     - A claimed token stays in its full slot, which becomes the reserved
+       slot when its flit is ejected. Only a bounce moves the token into a
+       token register.
+     - Murphi model ``ring_slots``, bench run ``reservation``.
+   * - C2
+     - An agent that frees one ejection entry once a lap, just before another
+       bounced flit passes, lets that flit take it every lap, and an older
+       bounced flit is never delivered.
+     - High
+     - The last free ejection entry is kept for the oldest bounced flit.
+     - Murphi model ``ring_slots``, bench run ``order``.
+   * - C3
+     - An agent that stops draining until its own response leaves lets
+       bounced requests fill all 16 slots, and ring and agent wait on each
+       other.
+     - High
+     - The interface note requires agents to keep accepting without waiting
+       for their own agent_in, with at most 1,024 stalled cycles in a row.
+     - Assertion at every agent port in every bench run.
+   * - C4
+     - After one short stall, the flits from an upstream neighbour alternate
+       between bounced and fresh for ever, each making a full lap.
+     - Medium
+     - Each stop's non-empty tracker holds back new flits for it at every
+       stop (dst_hold) until the tracker empties.
+     - Murphi model ``ring_slots``, bench run ``order`` (BOUNCED stops
+       growing after the stall).
+   * - C5
+     - The queue entry is clocked even when its flit leaves through the
+       bypass, which costs the neighbour pair a fifth register load a flit.
+     - Medium
+     - A queue entry's gate is enabled by its write enable and "not
+       bypassed", and sits low in the tree beside its queue.
+     - Power estimate on the placed design.

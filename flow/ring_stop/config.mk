@@ -1,0 +1,42 @@
+BLOCK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(BLOCK_DIR)/../..)
+
+# SETUP
+export DESIGN_NAME = ring_stop
+export PLATFORM = asap7
+export ASAP7_USE_VT ?= LVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/ring_stop/flow.sdc
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# SYNTHESIS
+include $(BLOCK_DIR)/sources.mk
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(RING_STOP_RTL))
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+ifneq ($(QUEUE_DEPTH),)
+export VERILOG_TOP_PARAMS = QUEUE_DEPTH $(QUEUE_DEPTH)
+endif
+
+# FLOORPLAN
+# The outline is derived from the synthesized area by flow/lib/outline.tcl.
+-include $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(or $(FLOW_VARIANT),base)/outline.mk
+export FOOTPRINT_TCL = $(BLOCK_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
+export POST_TAPCELL_TCL = $(BLOCK_DIR)/clock_entry.tcl
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.66
+export DONT_BUFFER_PORTS = 1
+export SCAN_CHAINS = 4
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl

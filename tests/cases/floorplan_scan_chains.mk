@@ -1,0 +1,2 @@
+# expect: is on no chain
+export SCAN_CHAINS = 3
