@@ -268,3 +268,82 @@ Full scan: every flop is a scan flop and every clock gate's test enable is on
 and one in the ``reg_clk`` domain. The top's ``scan_in[35:0]`` and
 ``scan_out[35:0]`` carry tile k on bits 4k+3 to 4k and the top's own chains
 on bits 35 to 32.
+
+Sizes and floorplan
+-------------------
+
+The first synthesis of the tile (LVT, scan-capable flops, before the scan
+swap) counted these cells.
+
+=============  ===========  ========  ============  ==================
+QUEUE_DEPTH    Cells        Flops     Clock gates   Area (um2)
+=============  ===========  ========  ============  ==================
+2              16,735       5,324     21            2,878
+3              20,719       7,172     28            3,519
+=============  ===========  ========  ============  ==================
+
+Depth 3 is nearer the planned 28,000 cells, so it is the RTL default. The
+placed power estimate of the three workloads can still rule it out (the
+neighbour ratio), in which case the default returns to 2. The planned size
+is corrected to the count, with nothing padded: about 20,700 cells a tile
+and 15,400 for the top's own logic, so about 181,000 cells in all at
+synthesis, before scan, clock tree and repair buffers.
+
+Tile outline. The scan swap adds about 523 um2, so the core at 60%
+utilization is (3,519 + 523) / 0.60 = 6,737 um2, a square of 82.08 um on
+the placement grid, and the die is 84.24 um square with a 1.08 um margin.
+
+Tile pins. ring_in stands on the west edge and ring_out on the east edge at
+the same heights, so that each link runs straight across its channel. The
+agent pins are on the north edge, agent_out on the west half above the
+ejection buffer and agent_in on the east half above the skid buffer. clk is
+at the middle of the south edge with the entry clock gate fixed beside it,
+and the other control, event and scan pins sit beside it. Placement
+follows the pins: the queues surround the arbiter, which reads all seven
+queue heads, and the ring stage register sits at the east edge.
+
+Top. Two rows of four tiles, the upper row R0 (stops 0 to 3 west to east)
+and the lower row R180 (stops 4 to 7 east to west), with channels of at
+most 12 um for the link registers, end columns for links 3 to 4 and 7 to 0
+and a spine between the rows for the clock root and the top's logic.
+With 84.24 um tiles, 12 um channels and end columns of about 20 um, a row
+is about 4 x 84.24 + 3 x 12 + 2 x 20 = 413 um, and the die is 440 um wide
+on the 40 um bump grid. Two rows, a spine of about 40 um and port-buffer
+bands of about 15 um give about 213 um, so the die is 240 um high. The
+bumps stand at x = 20 + 40i and y = 20 + 40j um, VDD on even columns and
+VSS on odd ones.
+
+Budgets
+-------
+
+Tile ports, against the 943 ps period (hold delays are 0 on every port):
+
+==============================  ==============  ==========================================
+Port                            Delay (ps)      Derivation
+==============================  ==============  ==========================================
+ring_in (input)                 120             link register clock-to-output and channel
+ring_out except valid (output)  80              channel wire and link register setup
+ring_out[256], valid (output)   693             at the pin within 250 ps, to enable the
+                                                link's payload gate (943 - 250)
+agent ports (in and out)        420             380 ps at the agent and 40 ps for the
+                                                top's port buffers and wire
+control inputs from the top     300             from the top's registers in the spine
+ev_* outputs                    500             into the top's counters and master
+scan ports                      377 (func),     40% of the period
+                                4,000 (shift)
+==============================  ==============  ==========================================
+
+Clock. The insertion delay is at most 595 ps from the root in the spine,
+planned as 200 ps to a tile's clock pin and at most 350 ps inside, with
+skew at most 100 ps overall and 80 ps inside a tile.
+
+IR drop. 3% at 1.25 times full-load power is 2.4% at full-load power,
+shared as 0.8% inside a tile and 1.6% from the bumps to the tile pins.
+
+Energy per flit. Both power ratios compare workloads that move 2.0 flits
+per cycle. Counting 272-bit register loads, full load spends about 22 a
+cycle (8 ring stages, 8 links, 6 of fixed work) and the neighbour pair
+about 8 (skid buffer, ring stage, link and ejection entry for each of two
+flits a cycle, with the bypass loading no queue entry), so the pair ratio
+is about 36% before idle power, and the idle power must stay near 5% of
+full load.
