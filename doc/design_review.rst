@@ -26,9 +26,10 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - Every control flop is on the ungated clock. The skid buffer has its
        own gate enabled by valid and ready. The entry gate's enable is
        registered terms or ring_in valid.
-     - Bench runs ``latency`` (first flit into an idle tile) and ``resets``
-       (a flit in the first cycle after each reset), the scoreboard's
-       duplicate check in every run, the four-state reset simulation.
+     - Bench runs ``idle`` (lone flits into an idle tile), ``reset_ring`` and
+       ``reset_both`` (a flit in the first cycle after each reset), the
+       scoreboard's duplicate check in every run. The four-state reset
+       simulation is not written yet.
    * - R2
      - Back-to-back flits overwrite each other in the queue entry, or the
        inject path cannot sustain one flit per cycle.
@@ -52,15 +53,15 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - High
      - Regenerations are broadcast and drop every claim. The first token
        follows the tiles' reset.
-     - Bench run ``token`` (drop during a claim), ``resets`` (REGEN_COUNT stays
-       0), Murphi model ``ring_slots``.
+     - Bench runs ``token`` (drops while a stop holds a claim), ``reset_ring``
+       and ``reset_both`` (REGEN_COUNT stays 0), Murphi model ``ring_slots``.
    * - R5
      - The neighbour pair cannot reach the 40% power ratio as drawn.
      - High
      - An energy budget per flit: bypass, a write-data bus per queue, exact
        payload enables, gated tracker, SLVT only where needed.
-     - Power estimate on the placed design, power script on the routed
-       netlists.
+     - Power estimate on the placed design and power script on the routed
+       netlists, neither run yet.
    * - R6
      - A claim bound to the token's slot is blocked by a stalled agent.
      - Medium
@@ -75,28 +76,32 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - Medium
      - The ring side's acknowledge and read-data hold follow the handshake.
        The alert reaches reg_irq through sync_2ff.
-     - Bench run ``resets`` (each reset in each cycle of a transfer), the
-       crossings check.
+     - Bench runs ``reset_ring``, ``reset_port`` and ``reset_both`` (each
+       reset in each cycle of a transfer), the crossings check (not run
+       yet).
    * - R8
      - The link's payload gate has no time under the shared ring_out budget.
      - Medium
      - ring_out valid leaves the tile from its own flop with a tighter output
        budget (693 ps).
-     - Tile SDC, flat timing with the link gates' gating checks.
+     - Tile SDC (``constraints/ring_stop/ports.sdc``). Flat timing with the
+       link gates' gating checks is not run yet.
    * - R9
      - The tile outline and the depth rule rest on a cell count that the
        design will not reach.
      - Medium
      - Outline from the first synthesis, depth chosen by count and power,
        planned size corrected.
-     - First synthesis record in runs/, the floorplan check's utilization.
+     - First synthesis counts in ``runs/ring_stop/placement.rst``, the
+       floorplan check's utilization (``tests/flow/check_floorplan.tcl``).
    * - R10
      - Enables that may not come from the slot decision cannot open the
        ejection and payload gates.
      - Medium
      - The rule binds only the entry gate. The ejection and ring stage
        payload gates sit low in the tree and take the slot decision.
-     - Gating checks in the tile's timing report at SS.
+     - Gating checks in the tile's placement timing at SS (no violation).
+       After the clock tree they are still to be read.
    * - R11
      - agent_out drops the source, so a slice cannot address its responses.
      - Medium
@@ -142,4 +147,4 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - Medium
      - A queue entry's gate is enabled by its write enable and "not
        bypassed", and sits low in the tree beside its queue.
-     - Power estimate on the placed design.
+     - Power estimate on the placed design, not run yet.

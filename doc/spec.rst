@@ -309,7 +309,7 @@ and a spine between the rows for the clock root and the top's logic.
 With 84.24 um tiles, 12 um channels and end columns of about 20 um, a row
 is about 4 x 84.24 + 3 x 12 + 2 x 20 = 413 um, and the die is 440 um wide
 on the 40 um bump grid. Two rows, a spine of about 40 um and port-buffer
-bands of about 15 um give about 213 um, so the die is 240 um high. The
+bands of about 15 um give about 238 um, so the die is 240 um high. The
 bumps stand at x = 20 + 40i and y = 20 + 40j um, VDD on even columns and
 VSS on odd ones.
 

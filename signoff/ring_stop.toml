@@ -14,6 +14,58 @@ sdc = ["constraints/ring_stop/func.sdc"]
 name = "shift"
 sdc = ["constraints/ring_stop/shift.sdc"]
 
+# PORT BUDGETS
+# Derived from the top's budgets in the specification (Budgets). The valid
+# bit of ring_out enables the next link's payload gate, so it has its own,
+# tighter budget.
+[[timing.port]]
+name = ["ring_out[256]"]
+modes = ["func"]
+output_ns = [0.0, 0.693]
+
+[[timing.port]]
+name = ["ring_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.08]
+
+[[timing.port]]
+name = ["ring_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.12]
+
+[[timing.port]]
+name = ["agent*"]
+modes = ["func"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = ["rst_n", "stop_id*", "token_regen", "dst_hold*", "parity_inject"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["ev_*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
