@@ -29,8 +29,9 @@ module ring_tb;
 
   // LIMITS
   localparam int     QUIET_CYCLES      = 48;
+  localparam int     SERVICE_BOUND     = 48;    // arbiter 1, wait 16, token pass 15, lap 16
   localparam int     RESERVATION_BOUND = 80;    // wait 16, token pass 16, lap 16, margin
-  localparam int     REGEN_BOUND       = 160;   // the above plus a lost lap and a regeneration
+  localparam int     REGEN_BOUND       = 80;    // service, the lost lap and one lap to claim the new token
   localparam int     WORKLOAD_WINDOW   = 2000;
   localparam int     NEIGHBOR_WINDOW   = 1000;
   localparam int     IDLE_WINDOW       = 2000;
@@ -981,6 +982,42 @@ module ring_tb;
     wait_quiet();
   endtask
 
+  // Flits from random distances whose first passes fill up to 15 slots in a row, so that the
+  // tracker entries and both ranks take most values. Each flit is accepted before the first one
+  // arrives, which keeps every insertion ahead of the destination hold, and every flit passes
+  // in its own slot, so each is inserted through the bypass.
+  task automatic order_random(int destination);
+    longint first_arrival = cycle + 24;
+    longint planned [STOPS][$];
+    int     pop_chance = $urandom_range(4, 14);
+    int     bounces;
+
+    u_ref.clear_logs();
+    clear_schedule(destination);
+    for (int offset = 0; offset < 15; offset++) begin
+      int lowest = offset < 2 ? 1 : (offset + 1) / 2;
+      int distance = $urandom_range(lowest, STOPS - 1);
+      if (offset > 0 && $urandom_range(99) < 15)
+        continue;
+      planned[distance].push_back(first_arrival + offset - 1 - 2 * distance);
+    end
+    for (int distance = 1; distance < STOPS; distance++) begin
+      planned[distance].sort();
+      foreach (planned[distance][i])
+        void'(queue_flit(stop_at(destination - distance), destination, planned[distance][i] - 1));
+    end
+
+    for (longint pop = first_arrival - 4; pop < first_arrival + 240; pop++)
+      if ($urandom_range(pop_chance - 1) == 0)
+        sink_pulses[destination].push_back(pop);
+    sink_ready_from[destination] = first_arrival + 240;
+    wait_drained(600);
+    compare_with_replay(destination, sink_pulses[destination], sink_ready_from[destination], bounces);
+    add_bounces(destination, bounces);
+    sink_mode[destination] = SINK_READY;
+    wait_quiet();
+  endtask
+
   // The upstream neighbour sends every second cycle and the agent stalls once for 8 cycles.
   task automatic order_stall(int destination);
     int          source = stop_at(destination - 1);
@@ -1027,6 +1064,8 @@ module ring_tb;
       order_interleave(destination, 1'b1);
       if (destination % 2)
         order_interleave(destination, 1'b0);
+      repeat (6)
+        order_random(destination);
     end
     order_stall($urandom_range(STOPS - 1));
     u_ref.log_enable = 1'b0;
@@ -1057,11 +1096,12 @@ module ring_tb;
     u_ref.reset_gap_statistics();
     first = u_ref.delivered_from[claimant];
     start = cycle;
+    // Pauses of random length and spacing, so that they meet every phase of the claim.
     if (bursts) begin
-      repeat (window / 48) begin
-        wait_cycles(40);
+      while (cycle - start < window) begin
+        wait_cycles($urandom_range(24, 56));
         source_mode[feeder] = SOURCE_OFF;
-        wait_cycles(8);
+        wait_cycles($urandom_range(4, 12));
         source_mode[feeder] = SOURCE_FIXED;
       end
     end else begin
@@ -1070,9 +1110,9 @@ module ring_tb;
     $display("stop %0d behind stop %0d%s: %0d flits in %0d cycles, longest gap %0d cycles", claimant, feeder,
              bursts ? string'(" in bursts") : string'(""), u_ref.delivered_from[claimant] - first, cycle - start,
              u_ref.max_gap_from[claimant]);
-    if (u_ref.max_gap_from[claimant] > RESERVATION_BOUND ||
-        u_ref.delivered_from[claimant] - first < (cycle - start) / RESERVATION_BOUND)
-      fail($sformatf("stop %0d was not served within %0d cycles", claimant, RESERVATION_BOUND));
+    if (u_ref.max_gap_from[claimant] > SERVICE_BOUND ||
+        u_ref.delivered_from[claimant] - first < (cycle - start) / SERVICE_BOUND)
+      fail($sformatf("stop %0d was not served within %0d cycles", claimant, SERVICE_BOUND));
     source_mode[feeder] = SOURCE_OFF;
     source_mode[claimant] = SOURCE_OFF;
     wait_drained(400);
@@ -1120,6 +1160,9 @@ module ring_tb;
     if (!probe_seen)
       fail($sformatf("stop %0d was not served while agent %0d stalled with the claimed token on its flit",
                      claimant, stalled));
+    else if (cycle - probe_accepted > RESERVATION_BOUND)
+      fail($sformatf("stop %0d served %0d cycles after acceptance while agent %0d stalled, above %0d",
+                     claimant, cycle - probe_accepted, stalled, RESERVATION_BOUND));
     else
       $display("stop %0d served %0d cycles after acceptance while agent %0d stalled", claimant,
                cycle - probe_accepted, stalled);
@@ -1141,8 +1184,16 @@ module ring_tb;
 
     // Every stop in turn, behind a steady and then a pausing neighbour, with the interrupt on the first
     for (claimant = 0; claimant < STOPS; claimant++) begin
+      // A wait behind a steady neighbour lasts at most SERVICE_BOUND - 1 cycles, and passes 32.
+      reg_write(STARVE_THRESHOLD, SERVICE_BOUND);
       starve_behind(claimant, 150, 1'b0);
-      starve_behind(claimant, 240, 1'b1);
+      reg_expect(STARVE_FLAGS, 0);
+      reg_write(STARVE_THRESHOLD, 40);
+      starve_behind(claimant, 150, 1'b0);
+      reg_expect(STARVE_FLAGS, 32'(1 << claimant));
+      reg_write(STARVE_FLAGS, 32'hFF);
+      reg_write(STARVE_THRESHOLD, 10);
+      starve_behind(claimant, 480, 1'b1);
       reg_expect(STARVE_FLAGS, 32'(1 << claimant));
       if (claimant == 0) begin
         if (reg_irq !== 1'b0)
@@ -1165,9 +1216,12 @@ module ring_tb;
         fail($sformatf("STARVE_EVENTS of stop %0d is 0 after it starved", k));
     end
 
-    offset = $urandom_range(STOPS - 1);
-    token_on_bounced_flit(offset);
-    reg_expect(STARVE_FLAGS, 32'(1 << stop_at(offset + 1)));
+    // Claimed token on a bounced flit, held by every stop in turn
+    for (offset = 0; offset < STOPS; offset++) begin
+      token_on_bounced_flit(offset);
+      reg_expect(STARVE_FLAGS, 32'(1 << stop_at(offset + 1)));
+      reg_write(STARVE_FLAGS, 32'hFF);
+    end
 
     u_ref.log_enable = 1'b0;
   endtask
@@ -1188,24 +1242,30 @@ module ring_tb;
       fail("TOKEN_DROP still reads 1");
   endtask
 
-  task automatic test_token();
-    int     claimant = $urandom_range(STOPS - 1);
+  // The claimant starves behind its upstream neighbour, which fills every slot that it could use.
+  task automatic drop_during_claim(int claimant, ref int drops);
     int     feeder = stop_at(claimant - 1);
     longint last_drop;
 
-    // The claimant starves behind its upstream neighbour and holds a claim most of the time.
     source_mode[feeder] = SOURCE_FIXED;
     source_dst[feeder] = stop_at(claimant + 2);
     source_mode[claimant] = SOURCE_FIXED;
     source_dst[claimant] = stop_at(claimant + 4);
-    wait_cycles(200);
+    wait_cycles(100);
     u_ref.reset_gap_statistics();
-    for (int drop = 1; drop <= 4; drop++) begin
+
+    // The claimant is served every 48 cycles and holds its claim for one lap of them. Requests
+    // raised 8 cycles apart from its last delivery drop the token both while claimed and while free.
+    for (int phase = 0; phase < 48; phase += 8) begin
+      longint seen = u_ref.last_delivery_from[claimant];
+      while (u_ref.last_delivery_from[claimant] == seen)
+        wait_cycles(1);
+      wait_cycles(phase);
       drop_token();
+      drops++;
       last_drop = cycle;
       wait_cycles(100);
-      reg_expect(REGEN_COUNT, drop);
-      wait_cycles($urandom_range(60));
+      reg_expect(REGEN_COUNT, drops);
     end
     wait_cycles(REGEN_BOUND);
     $display("stop %0d longest gap across the drops: %0d cycles", claimant, u_ref.max_gap_from[claimant]);
@@ -1217,6 +1277,15 @@ module ring_tb;
     source_mode[feeder] = SOURCE_OFF;
     source_mode[claimant] = SOURCE_OFF;
     wait_drained(600);
+  endtask
+
+  task automatic test_token();
+    int claimant = $urandom_range(STOPS - 1);
+    int feeder = stop_at(claimant - 1);
+    int drops = 0;
+
+    for (int turn = 0; turn < STOPS; turn++)
+      drop_during_claim(stop_at(claimant + turn), drops);
 
     // REGEN_COUNT after a ring reset
     @(negedge clk);

@@ -29,27 +29,38 @@ synthesized area (um2)    2,878         3,519
 
 Depth 3 was synthesized only (``make ring_stop-synth QUEUE_DEPTH=3``).
 
-============================== ===========================
-figure                         depth 2, detailed placement
-============================== ===========================
-scan growth (um2)              388
-core, die (um)                 73.98 square, 76.14 square
-utilization after placement    61.6%
-setup WNS, TNS (ps)            +92.4, 0
-hold WNS (ps)                  +4.9 (no hold repair yet)
-scan chains                    4 x 1,331 flops, all on clk
-full-load power estimate (mW)  11.1 (typical corner)
-worst static drop, VDD and VSS 0.35% and 0.46%
-============================== ===========================
+The depth-2 placement was made first, and the RTL default then moved to
+depth 3, the count nearer the planned 28,000 cells (see the specification,
+Sizes and floorplan). Both were placed with the same scripts.
 
-The five worst setup paths::
+============================== ================  ================
+figure                         depth 2           depth 3 (current)
+============================== ================  ================
+scan growth (um2)              388               523
+core, die (um)                 73.98, 76.14      82.08, 84.24
+utilization after placement    61.6%             61.9%
+setup WNS, TNS (ps)            +92.4, 0          +77.3, 0
+hold WNS, ideal clock (ps)     +4.9              +4.7
+scan chains                    4 x 1,331 flops   4 x 1,793 flops
+full-load power estimate (mW)  11.1 (typical)    not run
+worst static drop VDD, VSS     0.35%, 0.46%      not run
+============================== ================  ================
+
+The five worst setup paths at depth 3::
 
    Endpoint                                            Required Actual  Slack
-   ring_out[256] (output)                                 222.0  129.6   92.4
-   gen_queue[0].u_queue/write_entry[0]$_SDFF_PN0_/D       891.7  794.0   97.7
-   gen_queue[0].u_queue/write_entry[1]$_SDFF_PN0_/D       891.7  793.8   97.9
-   gen_queue[4].u_queue/write_entry[0]$_SDFF_PN0_/D       892.4  793.9   98.6
-   gen_queue[4].u_queue/write_entry[1]$_SDFF_PN0_/D       892.5  793.7   98.8
+   gen_queue[4].u_queue/write_entry[0]$_SDFF_PN0_/D       892.5  815.2   77.3
+   gen_queue[0].u_queue/write_entry[0]$_SDFF_PN0_/D       892.8  815.3   77.5
+   gen_queue[4].u_queue/write_entry[2]$_SDFF_PN0_/D       892.6  814.9   77.7
+   gen_queue[0].u_queue/write_entry[2]$_SDFF_PN0_/D       892.8  815.1   77.7
+   gen_queue[4].u_queue/write_entry[1]$_SDFF_PN0_/D       892.6  814.9   77.7
+
+All five start at ``agent_in_data[258]`` (420 ps input budget) and go
+through the destination decode to the queue write enables. At depth 2 the
+worst path ran from ``u_slot/valid_q`` to ``ring_out[256]``::
+
+   Endpoint                                            Required Actual  Slack
+   ring_out[256] (output)                                 222.0  131.2   90.8
 
 The first starts at ``u_slot/valid_q`` and meets the 693 ps output budget of
 the valid bit. The other four start at ``agent_in_data[259]`` (420 ps input
@@ -158,7 +169,9 @@ Not run or not met
   ideal clocks.
 - The power and drop figures rest on estimated activity, not on the
   gate-level workload, and on placement parasitics.
-- ``signoff run --early`` was not run, since no sign-off configuration
-  for the tile exists yet.
+- ``signoff run --early`` on the depth-3 global placement passes lock,
+  placement (taps), exceptions, constrained and sdc in both modes, once the
+  tile's port budgets were given to it (it first failed on ports with no
+  budget).
 - The queues do not follow the planned north-east and south placement (see
   above).
