@@ -175,9 +175,7 @@ ring_top-synth: $(TOP_RESULTS)/1_2_yosys.v
 
 # PROTOCOL MODELS
 # Outside CI: each model takes minutes.
-.PHONY: model
-model:
-	$(MAKE) --no-print-directory -C model
+include model/model.mk
 
 # SIGN-OFF IN CI
 # The function checks at both levels, and the early constraint check on the

@@ -18,11 +18,33 @@ ring_stop, QUEUE_DEPTH 3 (current)         placement       +77.3     0          
 ring_top, tiles as black boxes             synthesis                                                          2,102 own
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 
-Function checks, ``make ci-function`` on the commit named in the README:
+Function checks, ``make ci-function`` on commit ``213a59c`` (mutants of the
+first draw, seed 1):
 
 =============  ==========  ==========  ===============  ==================  =====================
 Level          Bench runs  Lines       Branches         Mutants (all)       Mutants (control)
 =============  ==========  ==========  ===============  ==================  =====================
-ring_top       (pending)
-ring_stop      (pending)
+ring_top       12 of 12    100%        100%             29 of 30 (96.7%)    19 of 20 (95%)
+ring_stop      12 of 12    100%        100%             28 of 30 (93.3%)    16 of 20 (80%)
 =============  ==========  ==========  ===============  ==================  =====================
+
+Both levels meet the bars (85% and 70%), but survivors remain and are
+listed here as open:
+
+- ring_top: ``~release_token`` inverted in ``claim_held`` (u_stop2) and
+  ``~cancelled_now | stale`` stuck at 1 (u_stop6). With the single token
+  carrying the claim, a stop in the cancelled state never sees a free token,
+  and a claimant that loses its claim state takes it back through the stale
+  path, so no port shows a difference. The cancelled state looks redundant
+  with rule 8, which the specification and the RTL keep for now.
+- ring_stop (the tile where it stands, u_stop0): ``own_token`` stuck at 0,
+  ``held_now`` stuck at 0 in ``stale``, ``~token_regen`` inverted in
+  ``held_now`` (the same reservation paths), ``occupied[2]`` of queue 6
+  stuck at 0 in ``occupied_two``, ``choice_valid`` stuck at 1 in
+  ``tile_active`` (the entry gate's enable, power only) and the reset of
+  ``ev_parity_err`` (the counters are in reset in that cycle too). No test
+  reaches these yet.
+- A second draw (``--seed 2``) of the top gives 25 of 30, under the 85% bar.
+  Two of its survivors are long counter bits (REGEN_COUNT bit 15 and a
+  PARITY_ERRORS bit 12) that no short run reaches, and one is the power-only
+  ``~bypassed`` term of a queue entry's gate.

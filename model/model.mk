@@ -1,0 +1,75 @@
+# MODEL CHECKING
+# Each run is name:model:constant overrides:expected result. A run expected
+# to fail names a pattern of its error message, so it must fail for that
+# reason. A build error, a time-out or a missing tool fails the target.
+
+MODEL_DIR     := model
+MODEL_BUILD   := build/model
+MODEL_THREADS := 4
+MODEL_TIMEOUT := 300
+MODEL_CC      := cc
+MODEL_CFLAGS  := -O2 -mcx16
+RUMUR         := rumur
+
+MODEL_SLOTS_PROGRESS := PROGRESS_CHECK=true,TOKEN_DROP=false
+
+MODEL_RUNS := \
+  slots_safety:ring_slots::PASS \
+  slots_progress:ring_slots:$(MODEL_SLOTS_PROGRESS):PASS \
+  slots_no_hold:ring_slots:$(MODEL_SLOTS_PROGRESS),DST_HOLD=false:tracker.of.WATCH_STOP.busy \
+  slots_no_source_order:ring_slots:SOURCE_ORDER=false:delivered.ahead.of.an.older \
+  slots_no_last_entry:ring_slots:$(MODEL_SLOTS_PROGRESS),KEEP_LAST_ENTRY=false:WATCH_STOP \
+  slots_token_leaves_full_slot:ring_slots:$(MODEL_SLOTS_PROGRESS),TOKEN_RIDES_FULL_SLOT=false:queue.head.of.WATCH_STOP \
+  slots_no_held_report:ring_slots:HELD_REPORT=false:token.regenerated.while \
+  pipeline:ring_pipeline::PASS \
+  pipeline_hold_one_flop:ring_pipeline:HOLD_DELAY=1:PASS \
+  pipeline_regen_same_cycle:ring_pipeline:REGEN_DELAY=0:PASS \
+  pipeline_late_held_report:ring_pipeline:HELD_DELAY=1:token.regenerated.while \
+  pipeline_late_regen_pulse:ring_pipeline:REGEN_DELAY=2:claimed.token.without.its.claim \
+  pipeline_short_loss_count:ring_pipeline:LOSS_LIMIT=TOKEN_LAP-1:token.regenerated.while \
+  pipeline_no_hold:ring_pipeline:DST_HOLD=false:tracker.busy.for.DRAIN_LIMIT \
+  pipeline_pop_in_free_count:ring_pipeline:REGISTERED_FREE_COUNT=false:age_rank.not.dense
+
+.PHONY: model
+model:
+	@mkdir -p $(MODEL_BUILD)
+	@set -e; \
+	command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found"; exit 1; }; \
+	failed=0; \
+	: > $(MODEL_BUILD)/summary.txt; \
+	for run in $(MODEL_RUNS); do \
+	  name=$${run%%:*}; rest=$${run#*:}; \
+	  source=$${rest%%:*}; rest=$${rest#*:}; \
+	  overrides=$${rest%%:*}; expect=$${rest#*:}; \
+	  model=$(MODEL_BUILD)/$$name.m; \
+	  cp $(MODEL_DIR)/$$source.m $$model; \
+	  for setting in $$(echo $$overrides | tr ',' ' '); do \
+	    constant=$${setting%%=*}; value=$${setting#*=}; \
+	    sed -i "s/^  $$constant: [^;]*;/  $$constant: $$value;/" $$model; \
+	    grep -q "^  $$constant: $$value;" $$model || { echo "model: $$name cannot set $$constant"; exit 1; }; \
+	  done; \
+	  $(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection stuck $$model -o $(MODEL_BUILD)/$$name.c; \
+	  $(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread; \
+	  start=$$(date +%s); \
+	  status=0; \
+	  timeout $(MODEL_TIMEOUT) stdbuf -oL $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1 || status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $(MODEL_BUILD)/$$name.log | tail -1); \
+	  if [ $$status -eq 124 ]; then \
+	    verdict="FAIL time-out after $(MODEL_TIMEOUT) s"; \
+	  elif [ "$$expect" = PASS ]; then \
+	    if [ $$status -eq 0 ] && grep -q 'No error found' $(MODEL_BUILD)/$$name.log; then \
+	      verdict=pass; \
+	    else \
+	      verdict="FAIL $$(grep -A2 'error trace for' $(MODEL_BUILD)/$$name.log | tail -1 | sed 's/^[[:space:]]*//')"; \
+	      grep -q 'not hit' $(MODEL_BUILD)/$$name.log && verdict="$$verdict, cover not hit"; \
+	    fi; \
+	  elif [ $$status -ne 0 ] && grep -A2 'error trace for' $(MODEL_BUILD)/$$name.log | grep -q "$$expect"; then \
+	    verdict="pass, fails as expected"; \
+	  else \
+	    verdict="FAIL did not fail with $$expect"; \
+	  fi; \
+	  printf '%-30s %-6s %s, %s\n' $$name "$${seconds}s" "$$states" "$$verdict" | tee -a $(MODEL_BUILD)/summary.txt; \
+	  case "$$verdict" in FAIL*) failed=1;; esac; \
+	done; \
+	exit $$failed

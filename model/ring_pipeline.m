@@ -1,0 +1,602 @@
+-- SIZES
+const
+  LAP: 4;                          -- slots past the ejecting stop
+  SOURCES: 2;                      -- stops upstream that send to it
+  PAIR_DEPTH: 3;                   -- flits of one source in flight
+  QUEUE_DEPTH: 2;
+  DRAIN_LIMIT: 24;                 -- busy tracker while the agent takes every flit
+
+  TOKEN_STOPS: 8;
+  TOKEN_LAP: 2 * TOKEN_STOPS;      -- stage and link register per hop
+  LOSS_LIMIT: TOKEN_LAP;           -- master count that declares the token lost
+
+-- PIPELINE
+  HOLD_DELAY: 2;                   -- ev_bouncing flop in the tile, dst_hold flop in the top
+  HELD_DELAY: 0;                   -- 0 when ev_token_held is the token register valid flop
+  REGEN_DELAY: 1;                  -- token_regen flops between the master and the stops
+
+-- RULE SWITCHES
+-- Every switch is true in the design. The model target clears one at a time
+-- and expects the checker to fail.
+  REGISTERED_FREE_COUNT: true;     -- ejection decision ignores this cycle's pop
+  DST_HOLD: true;
+
+-- TYPES
+type
+  part_t: enum { PART_EJECT, PART_TOKEN };
+
+  index_t: 0..LAP-1;
+  count_t: 0..LAP;
+  source_t: 1..SOURCES;
+  rank_t: 0..PAIR_DEPTH-1;
+  depth_t: 0..PAIR_DEPTH;
+  queue_t: 0..QUEUE_DEPTH;
+  fill_t: 0..2;
+  drain_t: 0..DRAIN_LIMIT;
+  hold_stage_t: 1..HOLD_DELAY;
+
+  flit_t: record
+    valid: boolean;
+    src: source_t;
+    rank: rank_t;                  -- model only, place among its source's flits
+  end;
+
+  entry_t: record
+    valid: boolean;
+    src: source_t;
+    src_rank: index_t;
+    age_rank: index_t;
+  end;
+
+  source_state_t: record
+    queued: queue_t;               -- flits for the ejecting stop in its queue
+    chosen: boolean;               -- registered arbiter choice
+  end;
+
+  token_stop_t: 0..TOKEN_STOPS-1;
+  position_t: 0..TOKEN_LAP-1;
+  loss_t: 0..LOSS_LIMIT-1;
+  claim_t: enum { CLAIM_NONE, CLAIM_HELD, CLAIM_CANCELLED };
+  where_t: enum { TOKEN_NONE, TOKEN_RING, TOKEN_REGISTER };
+
+-- STATE
+var
+  part: part_t;
+
+  -- EJECTING STOP AND ITS SOURCES
+  ring: array [index_t] of flit_t;
+  phase: index_t;                  -- slot counter, index of the slot on ring_in
+  tracker: array [index_t] of entry_t;
+  lookahead: entry_t;              -- registered tracker entry of the slot on ring_in
+  eject: array [0..1] of flit_t;
+  eject_count: fill_t;
+  hold: array [hold_stage_t] of boolean;   -- ev_bouncing, then dst_hold
+  source: array [source_t] of source_state_t;
+  in_flight: array [source_t] of depth_t;  -- model only
+  drain: drain_t;                  -- model only
+
+  -- TOKEN, RING MASTER AND CLAIMS
+  where: where_t;
+  position: position_t;            -- ring register that holds the token
+  holder: token_stop_t;            -- stop whose token register holds it
+  own: boolean;
+  own_id: token_stop_t;
+  slot_full: boolean;              -- the token's slot carries a flit
+  claim: array [token_stop_t] of claim_t;
+  held_flag: boolean;              -- registered copy of the token register valid
+  loss_count: loss_t;
+  regen_pipe: array [1..2] of boolean;     -- token_regen flops
+  token_lost: boolean;             -- model only
+
+-- EJECTION HELPERS
+procedure clear_flit(var flit: flit_t);
+begin
+  undefine flit;
+  flit.valid := false;
+end;
+
+procedure clear_entry(var entry: entry_t);
+begin
+  undefine entry;
+  entry.valid := false;
+end;
+
+function tracker_busy(): boolean;
+begin
+  return exists i: index_t do tracker[i].valid end;
+end;
+
+function entry_count(): count_t;
+var
+  count: count_t;
+begin
+  count := 0;
+  for i: index_t do
+    if tracker[i].valid then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function source_count(origin: source_t): count_t;
+var
+  count: count_t;
+begin
+  count := 0;
+  for i: index_t do
+    if tracker[i].valid & tracker[i].src = origin then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+procedure lower_rank(var flit: flit_t; origin: source_t);
+begin
+  if flit.valid & flit.src = origin then
+    assert flit.rank > 0 "two flits of one source at rank 0";
+    flit.rank := flit.rank - 1;
+  end;
+end;
+
+procedure deliver(flit: flit_t);
+begin
+  if flit.rank != 0 then
+    error "flit delivered ahead of an older flit of its source";
+  end;
+  for i: index_t do
+    lower_rank(ring[i], flit.src);
+  end;
+  lower_rank(eject[0], flit.src);
+  lower_rank(eject[1], flit.src);
+  in_flight[flit.src] := in_flight[flit.src] - 1;
+end;
+
+function choice_of(s: source_t; pick1: boolean; pick2: boolean): boolean;
+begin
+  if s = 1 then
+    return pick1;
+  end;
+  return pick2;
+end;
+
+-- EJECTION CYCLE
+-- Ring position LAP-1 is ring_in of the ejecting stop, which writes position
+-- 0. Source s takes position s-1 and writes position s. The parameters are
+-- agent_out_ready, a new flit at each source and each source's arbiter
+-- picking the queue of the ejecting stop.
+ruleset ready: boolean; offer1: boolean; offer2: boolean; pick1: boolean; pick2: boolean do
+rule "ejection cycle"
+  part = PART_EJECT & (!ready | eject_count > 0)
+==>
+var
+  start: array [index_t] of entry_t;
+  busy: boolean;
+  slot: flit_t;
+  entry: entry_t;
+  gone: entry_t;
+  arrival: flit_t;
+  delivered: flit_t;
+  carried: flit_t;
+  room: fill_t;
+  ejected: boolean;
+  stalled: boolean;
+  next_phase: index_t;
+  old_ring: array [index_t] of flit_t;
+  dst_hold: boolean;
+begin
+  start := tracker;
+  busy := tracker_busy();
+  old_ring := ring;
+  dst_hold := DST_HOLD & hold[HOLD_DELAY];
+
+  -- SLOT DECISION
+  slot := old_ring[LAP-1];
+  entry := lookahead;
+  room := 2 - eject_count;
+  if !REGISTERED_FREE_COUNT & ready then
+    room := room + 1;
+  end;
+  ejected := false;
+  if entry.valid then
+    if !slot.valid then
+      error "lookahead entry on an empty slot";
+    end;
+    if slot.src != entry.src then
+      error "lookahead entry on another flit";
+    end;
+  end;
+  if slot.valid then
+    if !entry.valid then
+      if !busy & room > 0 then
+        ejected := true;
+      else
+        entry.valid := true;
+        entry.src := slot.src;
+        entry.src_rank := source_count(slot.src);
+        entry.age_rank := entry_count();
+        tracker[phase] := entry;
+        cover "second bounced flit from one source" entry.src_rank > 0;
+      end;
+    elsif entry.src_rank = 0 & (room = 2 | (room = 1 & entry.age_rank = 0)) then
+      ejected := true;
+      gone := entry;
+      clear_entry(tracker[phase]);
+      for i: index_t do
+        if tracker[i].valid then
+          if tracker[i].src = gone.src then
+            tracker[i].src_rank := tracker[i].src_rank - 1;
+          end;
+          if tracker[i].age_rank > gone.age_rank then
+            tracker[i].age_rank := tracker[i].age_rank - 1;
+          end;
+        end;
+      end;
+      cover "returning flit takes the last free entry" room = 1;
+    else
+      cover "returning flit bounces behind an older one" entry.src_rank > 0;
+      cover "returning flit bounces, last entry kept" room = 1;
+    end;
+  end;
+  if ejected then
+    arrival := slot;
+    clear_flit(slot);
+  end;
+
+  -- LOOKAHEAD
+  -- The entry of the next slot is registered from the tracker as it stands at
+  -- the start of this cycle, so it misses this cycle's rank updates.
+  next_phase := (phase + 1) % LAP;
+  lookahead := start[next_phase];
+  phase := next_phase;
+
+  -- AGENT OUT
+  stalled := eject_count > 0 & !ready;
+  clear_flit(delivered);
+  if ready then
+    delivered := eject[0];
+    eject[0] := eject[1];
+    clear_flit(eject[1]);
+    eject_count := eject_count - 1;
+  end;
+  if ejected then
+    eject[eject_count] := arrival;
+    eject_count := eject_count + 1;
+  end;
+  ring[0] := slot;
+
+  -- SOURCES
+  -- Positions past the last source only pass their slot on.
+  for i: index_t do
+    if i > 0 then
+      carried := old_ring[i - 1];
+      if i <= SOURCES then
+        alias state: source[i] do
+          if state.chosen & !carried.valid then
+            carried.valid := true;
+            carried.src := i;
+            carried.rank := in_flight[i] - state.queued;
+            state.queued := state.queued - 1;
+            cover "flit inserted while its destination is held" dst_hold;
+          end;
+        end;
+      end;
+      ring[i] := carried;
+    end;
+  end;
+  if delivered.valid then
+    deliver(delivered);
+  end;
+  for s: source_t do
+    alias state: source[s] do
+      if (s = 1 & offer1) | (s = 2 & offer2) then
+        if state.queued < QUEUE_DEPTH & in_flight[s] < PAIR_DEPTH then
+          state.queued := state.queued + 1;
+          in_flight[s] := in_flight[s] + 1;
+        end;
+      end;
+      state.chosen := choice_of(s, pick1, pick2) & state.queued > 0 & !dst_hold;
+    end;
+  end;
+
+  -- HOLD PIPELINE
+  for j: hold_stage_t do
+    if j < HOLD_DELAY then
+      hold[HOLD_DELAY + 1 - j] := hold[HOLD_DELAY - j];
+    end;
+  end;
+  hold[1] := busy;
+
+  -- bounces end once the agent stops stalling
+  if !tracker_busy() | stalled then
+    drain := 0;
+  else
+    if drain = DRAIN_LIMIT then
+      error "tracker busy for DRAIN_LIMIT cycles without a stall";
+    end;
+    drain := drain + 1;
+  end;
+end;
+end;
+
+-- TOKEN CYCLE
+-- The token moves one register per cycle unless a token register holds it.
+-- Stop k takes its slot from link register 2k-1 and writes stage register
+-- 2k. The ring master sits between the last stage register and the last link
+-- register. The parameters choose what happens to the token's slot at the
+-- stop it reaches (0 passes, 1 ejected here, 2 bounces here), whether that
+-- stop has a candidate (1) that has waited long enough to claim (2), a claim
+-- cancelled elsewhere, TOKEN_DROP and whether a new token's slot is full.
+procedure clear_claims_on_pulse(pulse: boolean);
+begin
+  if pulse then
+    for k: token_stop_t do
+      claim[k] := CLAIM_NONE;
+    end;
+  end;
+end;
+
+ruleset slot_event: 0..2; candidate: 0..2; cancel: 0..TOKEN_STOPS; drop: boolean;
+        issue_full: boolean do
+rule "token cycle"
+  part = PART_TOKEN
+  & (cancel = 0 | claim[cancel - 1] = CLAIM_HELD)
+  & (!drop | (where = TOKEN_RING & position = TOKEN_LAP - 2))
+==>
+var
+  held: boolean;
+  pass: boolean;
+  regen: boolean;
+  pulse: boolean;
+  at_stop: boolean;
+  stop: token_stop_t;
+  bounced: boolean;
+  inserted: boolean;
+  from_register: boolean;
+begin
+  held := (HELD_DELAY = 0 & where = TOKEN_REGISTER) | (HELD_DELAY = 1 & held_flag);
+  held_flag := where = TOKEN_REGISTER;
+  pass := where = TOKEN_RING & position = TOKEN_LAP - 2;
+
+  -- RING MASTER
+  regen := false;
+  if pass then
+    loss_count := 0;
+  elsif !held then
+    if loss_count = LOSS_LIMIT - 1 then
+      regen := true;
+      loss_count := 0;
+    else
+      loss_count := loss_count + 1;
+    end;
+  end;
+  if regen then
+    cover "regeneration during a claim" exists k: token_stop_t do claim[k] != CLAIM_NONE end;
+  end;
+  pulse := (REGEN_DELAY = 0 & regen) | (REGEN_DELAY > 0 & regen_pipe[REGEN_DELAY]);
+  regen_pipe[2] := regen_pipe[1];
+  regen_pipe[1] := regen;
+  clear_claims_on_pulse(pulse);
+
+  -- token at a stop this cycle
+  at_stop := false;
+  from_register := false;
+  if where = TOKEN_RING & position % 2 = 1 then
+    at_stop := true;
+    stop := ((position + 1) % TOKEN_LAP) / 2;
+  elsif where = TOKEN_REGISTER then
+    at_stop := true;
+    from_register := true;
+    stop := holder;
+  end;
+
+  -- claim cancelled by an insertion elsewhere
+  if cancel != 0 then
+    if !(at_stop & stop = cancel - 1) & claim[cancel - 1] = CLAIM_HELD then
+      claim[cancel - 1] := CLAIM_CANCELLED;
+    end;
+  end;
+
+  -- MOVE
+  if where = TOKEN_RING & !at_stop then
+    if pass & drop then
+      where := TOKEN_NONE;
+      undefine position;
+      undefine own;
+      undefine own_id;
+      undefine slot_full;
+      token_lost := true;
+      cover "claimed token dropped" claim[0] != CLAIM_NONE | claim[1] != CLAIM_NONE
+                                    | claim[2] != CLAIM_NONE | claim[3] != CLAIM_NONE;
+    else
+      position := position + 1;
+    end;
+  elsif at_stop then
+    alias k: stop do
+
+    -- own token after a cancel, or at a stop without a claim
+    if own & own_id = k & claim[k] != CLAIM_HELD then
+      own := false;
+      undefine own_id;
+      claim[k] := CLAIM_NONE;
+    end;
+
+    bounced := false;
+    if from_register then
+      -- slot_event describes the slot that leaves the stop
+      bounced := slot_event = 2;
+      slot_full := slot_event = 0;
+    elsif slot_full then
+      if slot_event = 1 then
+        slot_full := false;
+      end;
+      bounced := slot_event = 2;
+    end;
+
+    -- insertion into a free slot that is not reserved for another stop
+    inserted := false;
+    if !bounced & !slot_full & candidate > 0 & (!own | own_id = k) then
+      slot_full := true;
+      inserted := true;
+      if own then
+        own := false;
+        undefine own_id;
+        claim[k] := CLAIM_NONE;
+        cover "claimant inserts with its token" true;
+      end;
+    end;
+
+    if !inserted & own & candidate = 0 then
+      if own_id = k then
+        own := false;
+        undefine own_id;
+        claim[k] := CLAIM_NONE;
+      end;
+    end;
+
+    -- claim on a slot that the stop cannot use
+    if !pulse & !inserted & !own & !from_register & candidate = 2 & claim[k] = CLAIM_NONE
+       & (slot_full | bounced) then
+      own := true;
+      own_id := k;
+      claim[k] := CLAIM_HELD;
+    end;
+
+    if own & bounced then
+      where := TOKEN_REGISTER;
+      holder := k;
+      undefine position;
+      cover "token held in a register" true;
+    else
+      where := TOKEN_RING;
+      position := 2 * k;
+      undefine holder;
+      cover "token leaves a register on an empty slot" from_register & !slot_full & own;
+    end;
+    end;
+  end;
+
+  -- NEW TOKEN
+  if regen then
+    if where != TOKEN_NONE then
+      error "token regenerated while the old one is still on the ring";
+    end;
+    where := TOKEN_RING;
+    position := TOKEN_LAP - 1;
+    own := false;
+    undefine own_id;
+    slot_full := issue_full;
+    token_lost := false;
+  end;
+end;
+end;
+
+-- RESET
+startstate "ejection path"
+begin
+  part := PART_EJECT;
+  for i: index_t do
+    clear_flit(ring[i]);
+    clear_entry(tracker[i]);
+  end;
+  phase := 0;
+  clear_entry(lookahead);
+  clear_flit(eject[0]);
+  clear_flit(eject[1]);
+  eject_count := 0;
+  for i: hold_stage_t do
+    hold[i] := false;
+  end;
+  for s: source_t do
+    source[s].queued := 0;
+    source[s].chosen := false;
+    in_flight[s] := 0;
+  end;
+  drain := 0;
+end;
+
+startstate "token path"
+begin
+  part := PART_TOKEN;
+  where := TOKEN_RING;
+  position := TOKEN_LAP - 1;
+  undefine holder;
+  own := false;
+  slot_full := false;
+  for k: token_stop_t do
+    claim[k] := CLAIM_NONE;
+  end;
+  held_flag := false;
+  loss_count := 0;
+  regen_pipe[1] := false;
+  regen_pipe[2] := false;
+  token_lost := false;
+end;
+
+-- INVARIANTS
+function ejection_consistent(): boolean;
+var
+  flits: 0..LAP + 2;
+  queued: -SOURCES * PAIR_DEPTH..SOURCES * QUEUE_DEPTH;
+  age_mask: 0..(1 << LAP) - 1;
+  source_mask: array [source_t] of 0..(1 << LAP) - 1;
+  distance: index_t;
+begin
+  if part != PART_EJECT then
+    return true;
+  end;
+  flits := 0;
+  queued := 0;
+  for i: index_t do
+    if ring[i].valid then flits := flits + 1; end;
+  end;
+  if eject[0].valid then flits := flits + 1; end;
+  if eject[1].valid then flits := flits + 1; end;
+  for s: source_t do
+    queued := queued + source[s].queued;
+    source_mask[s] := 0;
+  end;
+  for s: source_t do
+    queued := queued - in_flight[s];
+  end;
+  assert flits + queued = 0 "flit lost or duplicated";
+
+  age_mask := 0;
+  for i: index_t do
+    if tracker[i].valid then
+      distance := (i + LAP - phase) % LAP;
+      assert ring[LAP - 1 - distance].valid & ring[LAP - 1 - distance].src = tracker[i].src
+             "tracker entry off its flit";
+      age_mask := age_mask | (1 << tracker[i].age_rank);
+      source_mask[tracker[i].src] := source_mask[tracker[i].src] | (1 << tracker[i].src_rank);
+    end;
+  end;
+  assert age_mask = (1 << entry_count()) - 1 "age_rank not dense";
+  for s: source_t do
+    assert source_mask[s] = (1 << source_count(s)) - 1 "src_rank not dense";
+  end;
+  return true;
+end;
+
+function token_consistent(): boolean;
+begin
+  if part != PART_TOKEN then
+    return true;
+  end;
+  assert token_lost = (where = TOKEN_NONE) "token missing without a drop";
+  for k: token_stop_t do
+    if where != TOKEN_NONE & own & own_id = k then
+      assert claim[k] != CLAIM_NONE "claimed token without its claim";
+    elsif claim[k] != CLAIM_NONE then
+      assert token_lost | regen_pipe[1] | regen_pipe[2] "claim without its token";
+    end;
+  end;
+  return true;
+end;
+
+invariant "ejection path consistent"
+  ejection_consistent();
+
+invariant "token path consistent"
+  token_consistent();

@@ -1,0 +1,669 @@
+-- SIZES
+const
+  STOPS: 3;
+  LAP: 3;                          -- one slot per stop stage, no link registers
+  WAIT_LIMIT: 1;                   -- blocked cycles before a claim
+  LOSS_LIMIT: LAP;                 -- master count that declares the token lost
+  PAIR_DEPTH: 3;                   -- flits of one source and destination in flight
+  FLIT_LIMIT: 5;                   -- flits in flight on the whole ring
+  STALL_LIMIT: 2;                  -- agent_out_ready low while valid, in a row
+
+-- CHECKS
+-- The safety run lets every agent stall for ever. The progress runs bound the
+-- stalls and time the queue head or the bounces of WATCH_STOP.
+  PROGRESS_CHECK: false;
+  STARVE_CHECK: PROGRESS_CHECK;
+  BUSY_CHECK: PROGRESS_CHECK;
+  ORDER_CHECK: !PROGRESS_CHECK;    -- ranks kept only where order is checked
+  TOKEN_DROP: true;                -- debug control that removes a claimed token
+  WATCH_STOP: 1;
+  STARVE_LIMIT: 48;                -- cycles the queue head of WATCH_STOP waits
+  BUSY_LIMIT: 48;                  -- cycles the tracker of WATCH_STOP stays busy
+
+-- RULE SWITCHES
+-- Every switch is true in the design. The model target clears one at a time
+-- and expects the checker to fail.
+  DST_HOLD: true;
+  SOURCE_ORDER: true;              -- returning flit needs src_rank 0
+  KEEP_LAST_ENTRY: true;           -- last free entry only for age_rank 0
+  TOKEN_RIDES_FULL_SLOT: true;     -- rule 5, else the token leaves at the next stop
+  HELD_REPORT: true;               -- master pauses while a stop holds the token
+
+-- TYPES
+type
+  stop_t: 0..STOPS-1;
+  entry_index_t: 0..LAP-1;
+  entry_count_t: 0..LAP;
+  rank_t: 0..PAIR_DEPTH-1;
+  depth_t: 0..PAIR_DEPTH;
+  fill_t: 0..2;
+  wait_t: 0..WAIT_LIMIT;
+  loss_t: 0..LOSS_LIMIT-1;
+  stall_t: 0..STALL_LIMIT;
+  starve_t: 0..STARVE_LIMIT;
+  busy_t: 0..BUSY_LIMIT;
+  claim_t: enum { CLAIM_NONE, CLAIM_HELD, CLAIM_CANCELLED };
+
+  flit_t: record
+    valid: boolean;
+    src: stop_t;
+    dst: stop_t;
+    rank: rank_t;                  -- model only, place among its pair in flight
+  end;
+
+  token_t: record
+    present: boolean;
+    own: boolean;
+    own_id: stop_t;
+  end;
+
+  slot_t: record
+    flit: flit_t;
+    token: token_t;
+  end;
+
+  entry_t: record
+    valid: boolean;
+    src: stop_t;
+    src_rank: entry_index_t;
+    age_rank: entry_index_t;
+  end;
+
+  tile_t: record
+    candidate: flit_t;             -- head of the queues
+    wait: wait_t;
+    claim: claim_t;
+    token: token_t;                -- token register
+    tracker: array [entry_index_t] of entry_t;    -- entry 0 is the slot on ring_in
+    eject: array [0..1] of flit_t;
+    eject_count: fill_t;
+    bouncing: boolean;             -- ev_bouncing
+    stall: stall_t;                -- model only
+  end;
+
+  stop_flags_t: array [stop_t] of boolean;
+
+-- STATE
+var
+  ring: array [stop_t] of slot_t;  -- ring stage register of each stop
+  tile: array [stop_t] of tile_t;
+  master_started: boolean;
+  loss_count: loss_t;
+  token_lost: boolean;             -- model only
+  in_flight: array [stop_t] of array [stop_t] of depth_t;   -- model only
+  total_in_flight: 0..FLIT_LIMIT;  -- model only
+  starve_age: starve_t;            -- model only
+  busy_age: busy_t;                -- model only
+  drop_done: boolean;              -- model only, one TOKEN_DROP per wait
+
+-- HELPERS
+procedure clear_flit(var flit: flit_t);
+begin
+  undefine flit;
+  flit.valid := false;
+end;
+
+procedure clear_token(var token: token_t);
+begin
+  undefine token;
+  token.present := false;
+end;
+
+procedure clear_entry(var entry: entry_t);
+begin
+  undefine entry;
+  entry.valid := false;
+end;
+
+function claimed_by(token: token_t; k: stop_t): boolean;
+begin
+  return token.present & token.own & token.own_id = k;
+end;
+
+function entry_count(k: stop_t): entry_count_t;
+var
+  count: entry_count_t;
+begin
+  count := 0;
+  for i: entry_index_t do
+    if tile[k].tracker[i].valid then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function source_count(k: stop_t; source: stop_t): entry_count_t;
+var
+  count: entry_count_t;
+begin
+  count := 0;
+  for i: entry_index_t do
+    if tile[k].tracker[i].valid & tile[k].tracker[i].src = source then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+procedure lower_rank(var flit: flit_t; source: stop_t; destination: stop_t);
+begin
+  if flit.valid & flit.src = source & flit.dst = destination then
+    assert flit.rank > 0 "two flits of one pair at rank 0";
+    flit.rank := flit.rank - 1;
+  end;
+end;
+
+-- Delivery at agent_out moves every later flit of the pair up one place.
+procedure deliver(flit: flit_t);
+begin
+  if ORDER_CHECK then
+    if flit.rank != 0 then
+      error "flit delivered ahead of an older flit of its pair";
+    end;
+    for k: stop_t do
+      lower_rank(ring[k].flit, flit.src, flit.dst);
+      lower_rank(tile[k].candidate, flit.src, flit.dst);
+      lower_rank(tile[k].eject[0], flit.src, flit.dst);
+      lower_rank(tile[k].eject[1], flit.src, flit.dst);
+    end;
+  end;
+  in_flight[flit.src][flit.dst] := in_flight[flit.src][flit.dst] - 1;
+  total_in_flight := total_in_flight - 1;
+end;
+
+-- Returning flit leaves entry 0, younger entries move up.
+procedure retire_entry(k: stop_t);
+var
+  gone: entry_t;
+begin
+  gone := tile[k].tracker[0];
+  clear_entry(tile[k].tracker[0]);
+  for i: entry_index_t do
+    alias entry: tile[k].tracker[i] do
+      if entry.valid then
+        if entry.src = gone.src then
+          entry.src_rank := entry.src_rank - 1;
+        end;
+        if entry.age_rank > gone.age_rank then
+          entry.age_rank := entry.age_rank - 1;
+        end;
+      end;
+    end;
+  end;
+end;
+
+procedure rotate_tracker(k: stop_t);
+var
+  first: entry_t;
+begin
+  first := tile[k].tracker[0];
+  for i: entry_index_t do
+    if i < LAP - 1 then
+      tile[k].tracker[i] := tile[k].tracker[i + 1];
+    end;
+  end;
+  tile[k].tracker[LAP - 1] := first;
+end;
+
+-- SLOT DECISION
+procedure stop_cycle(k: stop_t; slot_in: slot_t; regen: boolean; hold: stop_flags_t;
+                     ready: boolean; var delivered: flit_t);
+var
+  slot: slot_t;
+  token: token_t;
+  entry: entry_t;
+  arrival: flit_t;
+  room: fill_t;
+  ejected: boolean;
+  bounced: boolean;
+  free: boolean;
+  from_register: boolean;
+  own_token: boolean;
+  presented: boolean;
+  usable: boolean;
+  inserted: boolean;
+  waiting: boolean;
+begin
+  slot := slot_in;
+  alias t: tile[k] do
+
+  if regen then
+    t.claim := CLAIM_NONE;
+  end;
+
+  -- EJECTION AND ORDER
+  room := 2 - t.eject_count;
+  entry := t.tracker[0];
+  ejected := false;
+  bounced := false;
+  if entry.valid then
+    if !slot.flit.valid then
+      error "tracker entry on an empty slot";
+    end;
+    if slot.flit.dst != k | slot.flit.src != entry.src then
+      error "tracker entry on another flit";
+    end;
+  end;
+  if slot.flit.valid & slot.flit.dst = k then
+    if !entry.valid then
+      if !t.bouncing & room > 0 then
+        ejected := true;
+      else
+        bounced := true;
+        entry.valid := true;
+        entry.src := slot.flit.src;
+        entry.src_rank := source_count(k, slot.flit.src);
+        entry.age_rank := entry_count(k);
+        t.tracker[0] := entry;
+        cover "fresh flit bounces behind bounced flits" room > 0;
+        cover "second bounced flit from one source" entry.src_rank > 0;
+      end;
+    else
+      if (entry.src_rank = 0 | !SOURCE_ORDER)
+         & (room = 2 | (room = 1 & (entry.age_rank = 0 | !KEEP_LAST_ENTRY))) then
+        ejected := true;
+        retire_entry(k);
+        cover "returning flit takes the last free entry" room = 1;
+      else
+        bounced := true;
+        cover "returning flit bounces, its source has an older one" entry.src_rank > 0;
+        cover "returning flit bounces, last entry kept for the oldest" room = 1;
+      end;
+    end;
+  end;
+  if ejected then
+    arrival := slot.flit;
+    clear_flit(slot.flit);
+  end;
+  free := !slot.flit.valid;
+
+  -- TOKEN AT THIS STOP
+  from_register := t.token.present;
+  if from_register & slot.token.present then
+    error "token on the slot and in the token register";
+  end;
+  if from_register then
+    token := t.token;
+  else
+    token := slot.token;
+  end;
+
+  -- own token after a cancel, or at a stop without a claim
+  if claimed_by(token, k) & t.claim != CLAIM_HELD then
+    token.own := false;
+    undefine token.own_id;
+    t.claim := CLAIM_NONE;
+  end;
+
+  -- INSERTION
+  waiting := t.candidate.valid;
+  presented := waiting;
+  if presented then
+    presented := !hold[t.candidate.dst];
+  end;
+  own_token := claimed_by(token, k);
+  usable := free & !(slot.token.present & token.own & !own_token);
+  inserted := false;
+  if presented & usable then
+    slot.flit := t.candidate;
+    clear_flit(t.candidate);
+    inserted := true;
+    t.wait := 0;
+    if own_token then
+      token.own := false;
+      undefine token.own_id;
+      t.claim := CLAIM_NONE;
+      cover "claimant inserts with its token" true;
+    elsif t.claim = CLAIM_HELD then
+      t.claim := CLAIM_CANCELLED;
+      cover "claim cancelled" true;
+    end;
+  end;
+
+  -- claimant with nothing to send
+  if !inserted & own_token & !presented then
+    token.own := false;
+    undefine token.own_id;
+    t.claim := CLAIM_NONE;
+    cover "claimant drops its claim for want of a candidate" true;
+  end;
+
+  -- CLAIM
+  if !regen & t.claim = CLAIM_NONE & presented & !inserted & t.wait = WAIT_LIMIT
+     & token.present & !token.own then
+    token.own := true;
+    token.own_id := k;
+    t.claim := CLAIM_HELD;
+    cover "claim on a flit that bounces here" bounced;
+  end;
+
+  if presented & !inserted & t.wait < WAIT_LIMIT then
+    t.wait := t.wait + 1;
+  end;
+
+  -- TOKEN OUT
+  -- A claimed token on a flit that bounces here waits in the token register
+  -- and leaves on the first slot that does not bounce here.
+  if token.present then
+    if token.own & (bounced | (!TOKEN_RIDES_FULL_SLOT & slot.flit.valid)) then
+      t.token := token;
+      clear_token(slot.token);
+      cover "claimed token taken into the token register" !from_register;
+    else
+      slot.token := token;
+      clear_token(t.token);
+      cover "token register empties onto an empty slot" from_register & !slot.flit.valid;
+      cover "token register empties onto a full slot" from_register & slot.flit.valid;
+      cover "claimed token leaves its claimant on a full slot"
+        claimed_by(token, k) & slot.flit.valid;
+    end;
+  end;
+  ring[k] := slot;
+
+  -- AGENT OUT
+  clear_flit(delivered);
+  if ready then
+    delivered := t.eject[0];
+    t.eject[0] := t.eject[1];
+    clear_flit(t.eject[1]);
+    t.eject_count := t.eject_count - 1;
+    t.stall := 0;
+  elsif PROGRESS_CHECK & t.eject_count > 0 then
+    t.stall := t.stall + 1;
+  else
+    t.stall := 0;
+  end;
+  if ejected then
+    t.eject[t.eject_count] := arrival;
+    t.eject_count := t.eject_count + 1;
+  end;
+
+  rotate_tracker(k);
+  t.bouncing := exists i: entry_index_t do t.tracker[i].valid end;
+  cover "one free entry kept while flits bounce" t.bouncing & t.eject_count = 1;
+
+  -- PROGRESS WATCH
+  if STARVE_CHECK & k = WATCH_STOP then
+    if waiting & !inserted then
+      if starve_age = STARVE_LIMIT then
+        error "queue head of WATCH_STOP waits STARVE_LIMIT cycles";
+      end;
+      starve_age := starve_age + 1;
+    else
+      starve_age := 0;
+      drop_done := false;
+    end;
+  end;
+  if BUSY_CHECK & k = WATCH_STOP then
+    if t.bouncing then
+      if busy_age = BUSY_LIMIT then
+        error "tracker of WATCH_STOP busy for BUSY_LIMIT cycles";
+      end;
+      busy_age := busy_age + 1;
+    else
+      busy_age := 0;
+    end;
+  end;
+  end;
+end;
+
+-- RING CYCLE
+-- One rule fires per clock. Its parameters are the agents' choices: the
+-- destination offset of a new flit (0 for none), agent_out_ready and
+-- TOKEN_DROP. The drop is applied to a claimed token only, which keeps the
+-- run within five minutes.
+function agent_allowed(k: stop_t; offer: stop_t; ready: boolean): boolean;
+begin
+  alias t: tile[k] do
+    if ready then
+      if t.eject_count = 0 then
+        return false;
+      end;
+    elsif PROGRESS_CHECK & t.eject_count > 0 & t.stall = STALL_LIMIT then
+      return false;
+    end;
+
+    -- A new flit is taken only when the queue head can leave this cycle,
+    -- which avoids firing the same successor once per ignored offer.
+    if offer != 0 & t.candidate.valid then
+      if DST_HOLD & tile[t.candidate.dst].bouncing then
+        return false;
+      end;
+      alias incoming: ring[(k + STOPS - 1) % STOPS] do
+        if incoming.flit.valid then
+          return incoming.flit.dst = k;
+        end;
+        if k != 0 & incoming.token.present & incoming.token.own then
+          return incoming.token.own_id = k;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function offer_of(k: stop_t; offer0: stop_t; offer1: stop_t; offer2: stop_t): stop_t;
+begin
+  if k = 0 then
+    return offer0;
+  elsif k = 1 then
+    return offer1;
+  end;
+  return offer2;
+end;
+
+ruleset offer0: stop_t; offer1: stop_t; offer2: stop_t;
+        ready0: boolean; ready1: boolean; ready2: boolean; drop: boolean do
+rule "ring cycle"
+  (!drop | (TOKEN_DROP & master_started & ring[STOPS-1].token.present & ring[STOPS-1].token.own & !drop_done))
+  & (offer0 + offer1 + offer2 = 0 | ready0 | ready1 | ready2 | total_in_flight < FLIT_LIMIT)
+  & agent_allowed(0, offer0, ready0)
+  & agent_allowed(1, offer1, ready1)
+  & agent_allowed(2, offer2, ready2)
+==>
+var
+  old: array [stop_t] of slot_t;
+  hold: stop_flags_t;
+  ready: stop_flags_t;
+  delivered: array [stop_t] of flit_t;
+  slot: slot_t;
+  held: boolean;
+  regen: boolean;
+  offer: stop_t;
+  destination: stop_t;
+begin
+  old := ring;
+  for d: stop_t do
+    hold[d] := DST_HOLD & tile[d].bouncing;
+  end;
+  ready[0] := ready0;
+  ready[1] := ready1;
+  ready[2] := ready2;
+  held := HELD_REPORT & exists q: stop_t do tile[q].token.present end;
+
+  -- MASTER
+  -- Progress runs leave TOKEN_DROP out, so the cover also counts them.
+  cover "token dropped during a claim" !TOKEN_DROP | drop;
+  slot := old[STOPS-1];
+  regen := false;
+  if !master_started then
+    master_started := true;
+    slot.token.present := true;
+    slot.token.own := false;
+    loss_count := 0;
+  elsif slot.token.present then
+    loss_count := 0;
+    if drop then
+      clear_token(slot.token);
+      token_lost := true;
+      drop_done := PROGRESS_CHECK & starve_age > 0;
+    end;
+  elsif !held then
+    if loss_count = LOSS_LIMIT - 1 then
+      if !token_lost then
+        error "token regenerated while the old one is on the ring";
+      end;
+      slot.token.present := true;
+      slot.token.own := false;
+      undefine slot.token.own_id;
+      loss_count := 0;
+      regen := true;
+      token_lost := false;
+    else
+      loss_count := loss_count + 1;
+    end;
+  end;
+
+  -- STOPS
+  for k: stop_t do
+    if k != 0 then
+      slot := old[k-1];
+    end;
+    stop_cycle(k, slot, regen, hold, ready[k], delivered[k]);
+  end;
+
+  -- AGENTS
+  for k: stop_t do
+    if delivered[k].valid then
+      deliver(delivered[k]);
+    end;
+  end;
+  for k: stop_t do
+    offer := offer_of(k, offer0, offer1, offer2);
+    if offer != 0 & !tile[k].candidate.valid then
+      destination := (k + offer) % STOPS;
+      if in_flight[k][destination] < PAIR_DEPTH & total_in_flight < FLIT_LIMIT then
+        alias c: tile[k].candidate do
+          c.valid := true;
+          c.src := k;
+          c.dst := destination;
+          c.rank := ORDER_CHECK ? in_flight[k][destination] : 0;
+        end;
+        in_flight[k][destination] := in_flight[k][destination] + 1;
+        total_in_flight := total_in_flight + 1;
+      end;
+    end;
+  end;
+end;
+end;
+
+-- RESET
+startstate "reset"
+begin
+  for k: stop_t do
+    clear_flit(ring[k].flit);
+    clear_token(ring[k].token);
+    alias t: tile[k] do
+      clear_flit(t.candidate);
+      t.wait := 0;
+      t.claim := CLAIM_NONE;
+      clear_token(t.token);
+      for i: entry_index_t do
+        clear_entry(t.tracker[i]);
+      end;
+      clear_flit(t.eject[0]);
+      clear_flit(t.eject[1]);
+      t.eject_count := 0;
+      t.bouncing := false;
+      t.stall := 0;
+    end;
+    for d: stop_t do
+      in_flight[k][d] := 0;
+    end;
+  end;
+  total_in_flight := 0;
+  master_started := false;
+  loss_count := 0;
+  token_lost := false;
+  starve_age := 0;
+  busy_age := 0;
+  drop_done := false;
+end;
+
+-- INVARIANTS
+-- Delivery checks each flit's rank within its pair, so a lost flit holds up
+-- its pair and a copy fails lower_rank. The count below catches both at once.
+function state_consistent(): boolean;
+var
+  tokens: 0..2*STOPS;
+  token: token_t;
+  flits: 0..4*STOPS;
+  position: stop_t;
+  age_mask: 0..(1 << LAP) - 1;
+  age_count: entry_count_t;
+  source_mask: array [stop_t] of 0..(1 << LAP) - 1;
+  source_total: array [stop_t] of entry_count_t;
+begin
+  tokens := 0;
+  flits := 0;
+  clear_token(token);
+  for k: stop_t do
+    if ring[k].token.present then
+      tokens := tokens + 1;
+      token := ring[k].token;
+    end;
+    if tile[k].token.present then
+      tokens := tokens + 1;
+      token := tile[k].token;
+      assert tile[k].token.own "free token in a token register";
+    end;
+    if ring[k].flit.valid then flits := flits + 1; end;
+    if tile[k].candidate.valid then flits := flits + 1; end;
+    if tile[k].eject[0].valid then flits := flits + 1; end;
+    if tile[k].eject[1].valid then flits := flits + 1; end;
+  end;
+
+  -- TOKEN
+  assert tokens <= 1 "more than one token";
+  assert !master_started | token_lost | tokens = 1 "token missing without a drop";
+  assert !token_lost | tokens = 0 "token present while counted as lost";
+  for k: stop_t do
+    if claimed_by(token, k) then
+      assert tile[k].claim != CLAIM_NONE "claimed token without its claim";
+    else
+      assert tile[k].claim = CLAIM_NONE | token_lost "claim without its token";
+    end;
+  end;
+
+  -- FLITS
+  assert flits = total_in_flight "flit lost or duplicated";
+
+  -- TRACKER
+  -- Ranks are dense and distinct exactly when each set of ranks, as a bit
+  -- mask, is all ones below its count.
+  for k: stop_t do
+    age_mask := 0;
+    age_count := 0;
+    for q: stop_t do
+      source_mask[q] := 0;
+      source_total[q] := 0;
+    end;
+    for i: entry_index_t do
+      alias entry: tile[k].tracker[i] do
+        if entry.valid then
+          position := (k + 2 * STOPS - 1 - i) % STOPS;
+          assert ring[position].flit.valid & ring[position].flit.dst = k
+                 & ring[position].flit.src = entry.src "tracker entry off its flit";
+          age_mask := age_mask | (1 << entry.age_rank);
+          age_count := age_count + 1;
+          source_mask[entry.src] := source_mask[entry.src] | (1 << entry.src_rank);
+          source_total[entry.src] := source_total[entry.src] + 1;
+        end;
+      end;
+    end;
+    assert age_mask = (1 << age_count) - 1 "age_rank not dense";
+    for q: stop_t do
+      assert source_mask[q] = (1 << source_total[q]) - 1 "src_rank not dense";
+    end;
+  end;
+  return true;
+end;
+
+invariant "state consistent"
+  state_consistent();
+
+cover "claimant's token rides on while every slot is full"
+  exists k: stop_t do
+    claimed_by(ring[k].token, k) & ring[0].flit.valid & ring[1].flit.valid & ring[2].flit.valid
+  end;
