@@ -100,18 +100,18 @@ Register port
 The register port runs on ``reg_clk`` with a four-phase handshake. All
 inputs are sampled and all outputs change at rising edges of ``reg_clk``.
 
-==============  =====  ========================================================
-Port            Dir    Description
-==============  =====  ========================================================
-reg_req         in     Request, held until reg_ack rises, then lowered
-reg_we          in     1 for a write, 0 for a read
-reg_addr[11:0]  in     Byte address. Bits 1:0 are ignored
-reg_wdata[31:0] in     Write data
-reg_ack         out    The access has been performed. Lowered after reg_req
-reg_rdata[31:0] out    Read data, valid while reg_ack is 1
-reg_irq         out    1 while a starvation flag is set and its interrupt is
-                       enabled
-==============  =====  ========================================================
+================  =====  ========================================================
+Port              Dir    Description
+================  =====  ========================================================
+reg_req           in     Request, held until reg_ack rises, then lowered
+reg_we            in     1 for a write, 0 for a read
+reg_addr[11:0]    in     Byte address. Bits 1:0 are ignored
+reg_wdata[31:0]   in     Write data
+reg_ack           out    The access has been performed. Lowered after reg_req
+reg_rdata[31:0]   out    Read data, valid while reg_ack is 1
+reg_irq           out    1 while a starvation flag is set and its interrupt is
+                         enabled
+================  =====  ========================================================
 
 A transfer runs as follows:
 

@@ -209,6 +209,53 @@ as the flit is ejected, and a mismatch sets bit 263 of the delivered flit and
 raises ``ev_parity_err``. PARITY_INJECT makes the stop invert par[0] of the
 next flit that it accepts, so the error is found at its destination.
 
+Protocol models
+~~~~~~~~~~~~~~~
+
+The slot rules, the order rule and the token are checked in two Murphi
+models with rumur (``make model``, outside CI).
+
+- ``ring_slots`` holds the slot messages at the smallest ring where requests
+  collide: three stops with one slot each (no link registers, so a lap is
+  three cycles), at most five flits in flight and three of one source and
+  destination, a two-entry ejection buffer whose agent may stall, and the
+  master's loss count. A message that a state does not expect is an error.
+  It checks that there is never more than one token, that no flit is lost
+  or duplicated, that each pair's order is kept, and, with agent stalls
+  bounded, that a starved stop inserts and a busy tracker empties within
+  48 cycles.
+- ``ring_pipeline`` follows one ejecting stop cycle by cycle with a lap of
+  four slots and two upstream sources: the registered tracker lookahead, the
+  registered free count of the ejection buffer, the two flops of the
+  destination hold, and the master's count against the held-token report
+  over the full 16-cycle lap.
+
+To show that each rule is needed, ``make model`` clears one switch at a
+time and expects the checker to fail with that rule's error (the results of
+the last run are in ``runs/model.rst``): without the
+destination hold the tracker stays busy, without the source rank a flit is
+delivered ahead of an older one, without the last free entry kept for the
+oldest bounced flit a bounced flit waits for ever, with the claimed token
+taken off its full slot at the next stop (the earlier form of rule 5) the
+starved stop is never served, and without the held-token report, or with the
+report one cycle late, the master regenerates a token that is still on the
+ring. A regeneration pulse two cycles late lets a stop keep a claim on a
+token that no longer carries it, so the pulse must reach every stop within
+one cycle of the new token, as the top does.
+
+Decided while modelling:
+
+- The ejection decision takes the free count from its register, without
+  this cycle's pop. Counting the pop breaks the density of the age ranks.
+- The hold may arrive two cycles after the tracker fills (one flop in the
+  tile and one in the top) without losing order or a flit.
+- The loss count must be exactly one lap of cycles in which the token has not
+  passed and no stop holds it.
+
+Left out: the payload, parity, counters, registers and resets, more than
+three stops in the slot model, queue depths other than 2, and the skid
+buffer's timing.
+
 Top
 ---
 

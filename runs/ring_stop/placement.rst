@@ -38,7 +38,7 @@ figure                         depth 2           depth 3 (current)
 ============================== ================  ================
 scan growth (um2)              388               523
 core, die (um)                 73.98, 76.14      82.08, 84.24
-utilization after placement    61.6%             61.9%
+utilization after placement    61.6%             62.0%
 setup WNS, TNS (ps)            +92.4, 0          +77.3, 0
 hold WNS, ideal clock (ps)     +4.9              +4.7
 scan chains                    4 x 1,331 flops   4 x 1,793 flops
