@@ -18,7 +18,7 @@ slots_no_source_order           82 s     548,722      **fail**: fails, but on an
                                                       integer overflow of the model's
                                                       own rank update, not on the
                                                       order error that it must show
-slots_no_last_entry                                   not finished when recorded
+slots_no_last_entry             300 s                 **fail**: time-out, undecided
 slots_token_leaves_full_slot                          not finished when recorded
 slots_no_held_report                                  not finished when recorded
 pipeline                        7 s      125,340      pass
@@ -33,11 +33,12 @@ pipeline_pop_in_free_count      1 s      29,322       fails as expected
 
 Both models pass with the specification's rules. What is not settled:
 
-- ``slots_no_hold`` does not end within 300 s, so the slot model does not
-  yet show that the destination hold is needed. The pipeline model does
+- ``slots_no_hold`` and ``slots_no_last_entry`` do not end within 300 s, so
+  the slot model does not yet show that the destination hold and the last
+  free entry are needed. The pipeline model shows the first
   (``pipeline_no_hold``).
 - ``slots_no_source_order`` must fail with "flit delivered ahead of an older
   flit of its pair". Instead the model's rank arithmetic overflows first, so
   the variant shows a fault of the model rather than of the rule.
-- The last three slot variants were still running when this record was
+- The last two slot variants were still running when this record was
   written.
