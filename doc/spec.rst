@@ -221,9 +221,11 @@ models with rumur (``make model``, outside CI).
   destination, a two-entry ejection buffer whose agent may stall, and the
   master's loss count. A message that a state does not expect is an error.
   It checks that there is never more than one token, that no flit is lost
-  or duplicated, that each pair's order is kept, and, with agent stalls
-  bounded, that a starved stop inserts and a busy tracker empties within
-  48 cycles.
+  or duplicated and that each pair's order is kept. Two further runs bound
+  the agent stalls and check progress: with every other agent ready, a busy
+  tracker empties within 12 cycles, and with the starved stop's own agent
+  ready and four flits of one pair in flight, its queue head is served
+  within 48 cycles.
 - ``ring_pipeline`` follows one ejecting stop cycle by cycle with a lap of
   four slots and two upstream sources: the registered tracker lookahead, the
   registered free count of the ejection buffer, the two flops of the
@@ -234,14 +236,19 @@ To show that each rule is needed, ``make model`` clears one switch at a
 time and expects the checker to fail with that rule's error (the results of
 the last run are in ``runs/model.rst``): without the
 destination hold the tracker stays busy, without the source rank a flit is
-delivered ahead of an older one, without the last free entry kept for the
-oldest bounced flit a bounced flit waits for ever, with the claimed token
-taken off its full slot at the next stop (the earlier form of rule 5) the
-starved stop is never served, and without the held-token report, or with the
-report one cycle late, the master regenerates a token that is still on the
-ring. A regeneration pulse two cycles late lets a stop keep a claim on a
-token that no longer carries it, so the pulse must reach every stop within
-one cycle of the new token, as the top does.
+delivered ahead of an older one, with the claimed token taken off its full
+slot at the next stop (the earlier form of rule 5) the starved stop is never
+served, and without the held-token report, or with the report one cycle
+late, the master regenerates a token that is still on the ring. The slot
+model has no variant without the last free entry kept for the oldest
+bounced flit. The earlier variant without it ran into the five-minute
+time-out without an error, so the models do not show that rule to be
+needed. It stays in the design, and the order run of the testbench covers
+it.
+
+A regeneration pulse two cycles late lets a stop keep a claim on a token
+that no longer carries it, so the pulse must reach every stop within one
+cycle of the new token, as the top does.
 
 Decided while modelling:
 

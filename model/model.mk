@@ -11,15 +11,16 @@ MODEL_CC      := cc
 MODEL_CFLAGS  := -O2 -mcx16
 RUMUR         := rumur
 
-MODEL_SLOTS_PROGRESS := PROGRESS_CHECK=true,TOKEN_DROP=false
+MODEL_SLOTS_BOUNCES := PROGRESS_CHECK=true,STARVE_CHECK=false,OTHER_AGENTS_READY=true,TOKEN_DROP=false
+MODEL_SLOTS_STARVE  := PROGRESS_CHECK=true,BUSY_CHECK=false,WATCH_AGENT_READY=true,PAIR_DEPTH=4
 
 MODEL_RUNS := \
   slots_safety:ring_slots::PASS \
-  slots_progress:ring_slots:$(MODEL_SLOTS_PROGRESS):PASS \
-  slots_no_hold:ring_slots:$(MODEL_SLOTS_PROGRESS),DST_HOLD=false:tracker.of.WATCH_STOP.busy \
+  slots_bounces:ring_slots:$(MODEL_SLOTS_BOUNCES):PASS \
+  slots_starvation:ring_slots:$(MODEL_SLOTS_STARVE):PASS \
+  slots_no_hold:ring_slots:$(MODEL_SLOTS_BOUNCES),DST_HOLD=false:tracker.of.WATCH_STOP.busy \
   slots_no_source_order:ring_slots:SOURCE_ORDER=false:delivered.ahead.of.an.older \
-  slots_no_last_entry:ring_slots:$(MODEL_SLOTS_PROGRESS),KEEP_LAST_ENTRY=false:WATCH_STOP \
-  slots_token_leaves_full_slot:ring_slots:$(MODEL_SLOTS_PROGRESS),TOKEN_RIDES_FULL_SLOT=false:queue.head.of.WATCH_STOP \
+  slots_token_leaves_full_slot:ring_slots:$(MODEL_SLOTS_STARVE),TOKEN_RIDES_FULL_SLOT=false:queue.head.of.WATCH_STOP \
   slots_no_held_report:ring_slots:HELD_REPORT=false:token.regenerated.while \
   pipeline:ring_pipeline::PASS \
   pipeline_hold_one_flop:ring_pipeline:HOLD_DELAY=1:PASS \

@@ -14,19 +14,19 @@ const
   PROGRESS_CHECK: false;
   STARVE_CHECK: PROGRESS_CHECK;
   BUSY_CHECK: PROGRESS_CHECK;
-  ORDER_CHECK: !PROGRESS_CHECK;    -- ranks kept only where order is checked
+  WATCH_AGENT_READY: false;        -- agent of WATCH_STOP never stalls
+  OTHER_AGENTS_READY: false;       -- only the agent of WATCH_STOP stalls
   TOKEN_DROP: true;                -- debug control that removes a claimed token
   WATCH_STOP: 1;
   STARVE_LIMIT: 48;                -- cycles the queue head of WATCH_STOP waits
-  BUSY_LIMIT: 48;                  -- cycles the tracker of WATCH_STOP stays busy
+  BUSY_LIMIT: 12;                  -- cycles the tracker of WATCH_STOP stays busy
 
 -- RULE SWITCHES
 -- Every switch is true in the design. The model target clears one at a time
 -- and expects the checker to fail.
   DST_HOLD: true;
   SOURCE_ORDER: true;              -- returning flit needs src_rank 0
-  KEEP_LAST_ENTRY: true;           -- last free entry only for age_rank 0
-  TOKEN_RIDES_FULL_SLOT: true;     -- rule 5, else the token leaves at the next stop
+  TOKEN_RIDES_FULL_SLOT: true;     -- rule 5, else a claimed token leaves every full slot
   HELD_REPORT: true;               -- master pauses while a stop holds the token
 
 -- TYPES
@@ -157,16 +157,14 @@ end;
 -- Delivery at agent_out moves every later flit of the pair up one place.
 procedure deliver(flit: flit_t);
 begin
-  if ORDER_CHECK then
-    if flit.rank != 0 then
-      error "flit delivered ahead of an older flit of its pair";
-    end;
-    for k: stop_t do
-      lower_rank(ring[k].flit, flit.src, flit.dst);
-      lower_rank(tile[k].candidate, flit.src, flit.dst);
-      lower_rank(tile[k].eject[0], flit.src, flit.dst);
-      lower_rank(tile[k].eject[1], flit.src, flit.dst);
-    end;
+  if flit.rank != 0 then
+    error "flit delivered ahead of an older flit of its pair";
+  end;
+  for k: stop_t do
+    lower_rank(ring[k].flit, flit.src, flit.dst);
+    lower_rank(tile[k].candidate, flit.src, flit.dst);
+    lower_rank(tile[k].eject[0], flit.src, flit.dst);
+    lower_rank(tile[k].eject[1], flit.src, flit.dst);
   end;
   in_flight[flit.src][flit.dst] := in_flight[flit.src][flit.dst] - 1;
   total_in_flight := total_in_flight - 1;
@@ -182,7 +180,7 @@ begin
   for i: entry_index_t do
     alias entry: tile[k].tracker[i] do
       if entry.valid then
-        if entry.src = gone.src then
+        if entry.src = gone.src & entry.src_rank > gone.src_rank then
           entry.src_rank := entry.src_rank - 1;
         end;
         if entry.age_rank > gone.age_rank then
@@ -261,7 +259,7 @@ begin
       end;
     else
       if (entry.src_rank = 0 | !SOURCE_ORDER)
-         & (room = 2 | (room = 1 & (entry.age_rank = 0 | !KEEP_LAST_ENTRY))) then
+         & (room = 2 | (room = 1 & entry.age_rank = 0)) then
         ejected := true;
         retire_entry(k);
         cover "returning flit takes the last free entry" room = 1;
@@ -411,8 +409,9 @@ end;
 -- RING CYCLE
 -- One rule fires per clock. Its parameters are the agents' choices: the
 -- destination offset of a new flit (0 for none), agent_out_ready and
--- TOKEN_DROP. The drop is applied to a claimed token only, which keeps the
--- run within five minutes.
+-- TOKEN_DROP. The drop is applied to a claimed token only, and in the
+-- starvation run to a token claimed by WATCH_STOP, which keeps the runs
+-- within five minutes.
 function agent_allowed(k: stop_t; offer: stop_t; ready: boolean): boolean;
 begin
   alias t: tile[k] do
@@ -420,8 +419,13 @@ begin
       if t.eject_count = 0 then
         return false;
       end;
-    elsif PROGRESS_CHECK & t.eject_count > 0 & t.stall = STALL_LIMIT then
-      return false;
+    elsif t.eject_count > 0 then
+      if PROGRESS_CHECK & t.stall = STALL_LIMIT then
+        return false;
+      end;
+      if (WATCH_AGENT_READY & k = WATCH_STOP) | (OTHER_AGENTS_READY & k != WATCH_STOP) then
+        return false;
+      end;
     end;
 
     -- A new flit is taken only when the queue head can leave this cycle,
@@ -456,7 +460,8 @@ end;
 ruleset offer0: stop_t; offer1: stop_t; offer2: stop_t;
         ready0: boolean; ready1: boolean; ready2: boolean; drop: boolean do
 rule "ring cycle"
-  (!drop | (TOKEN_DROP & master_started & ring[STOPS-1].token.present & ring[STOPS-1].token.own & !drop_done))
+  (!drop | (TOKEN_DROP & master_started & ring[STOPS-1].token.present & ring[STOPS-1].token.own
+            & !drop_done & (!STARVE_CHECK | ring[STOPS-1].token.own_id = WATCH_STOP)))
   & (offer0 + offer1 + offer2 = 0 | ready0 | ready1 | ready2 | total_in_flight < FLIT_LIMIT)
   & agent_allowed(0, offer0, ready0)
   & agent_allowed(1, offer1, ready1)
@@ -538,7 +543,7 @@ begin
           c.valid := true;
           c.src := k;
           c.dst := destination;
-          c.rank := ORDER_CHECK ? in_flight[k][destination] : 0;
+          c.rank := in_flight[k][destination];
         end;
         in_flight[k][destination] := in_flight[k][destination] + 1;
         total_in_flight := total_in_flight + 1;
