@@ -152,7 +152,12 @@ M5 straps                         M6      worst VDD     worst VSS
 0.12 um every 5.4 um              5.4 um  0.81%         0.91%
 0.216 um every 5.4 um             5.4 um  0.62%         0.72%
 0.312 um every 5.4 um             5.4 um  0.35%         0.46%
+0.312 um every 5.4 um, depth 3    5.4 um  0.40%         0.53%
 ================================= ======= ============= =============
+
+The last row is the depth-3 placement (``make ring_stop-ir`` on commit
+``98f865e``, 12.2 mW at the estimated full load). Both rails stay under
+0.64%.
 
 At the 5.4 um pitch the worst node was in the parity check tree of the
 ejection buffer (``u_eject/_2500_``, an OR4 at the west edge), whose inputs
