@@ -2,9 +2,9 @@ include = "signoff/ring_stop.limits.toml"
 design = "designs/ring_stop.json"
 
 [files]
-synth = "build/ring_stop/results/1_2_yosys.v"
-odb = "build/ring_stop/results/6_final.odb"
-gds = "build/ring_stop/results/6_final.gds"
+synth = "build/ring_stop/results/asap7/ring_stop/base/1_2_yosys.v"
+odb = "build/ring_stop/results/asap7/ring_stop/base/6_final.odb"
+gds = "build/ring_stop/results/asap7/ring_stop/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -74,3 +74,14 @@ reason = "scan flops are swapped and chains stitched after synthesis by the flow
 
 [power]
 workload = "test=workload"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["agent_in_data[256]", "agent_in_data[260]", "agent_in_data[261]", "agent_in_data[262]", "agent_in_data[263]", "agent_in_data[264]", "agent_in_data[265]", "agent_in_data[266]", "agent_in_data[267]", "agent_in_data[268]", "agent_in_data[269]", "agent_in_data[270]", "agent_in_data[271]"]
+reason = "the stop writes valid, src, the ring fields and parity itself, so these bits of an agent's flit are not read (interface, Flit format)"
+
+[[allow]]
+what = "constant_output"
+names = ["agent_out_data[264]", "agent_out_data[265]", "agent_out_data[266]", "agent_out_data[267]"]
+reason = "own and own_id are ring fields and leave the stop as 0 (interface, Flit format)"
