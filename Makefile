@@ -97,6 +97,8 @@ ring_stop-picture: $(STOP_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/lib/layout_png.py \
 	  -rd def=$(STOP_RESULTS)/3_place.odb.def -rd png=$(STOP_REPORTS)/3_place.png
 
+include flow/ring_stop/backend.mk
+
 # CI
 # The tile through global placement, with its constraints in every mode
 # held against the placed database.

@@ -40,3 +40,32 @@ export PLACE_DENSITY = 0.66
 export DONT_BUFFER_PORTS = 1
 export SCAN_CHAINS = 4
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
+
+# CLOCK TREE
+# Timing repair runs in POST_CTS_TCL, once the SDC has been read again with
+# the tree built, because the port budgets count from the registers' mean
+# clock arrival. SDC_FILE is unset by then, so the path goes by its own name.
+export PRE_CTS_TCL = $(BLOCK_DIR)/clock_wires.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BLOCK_DIR)/cts.tcl
+export RING_STOP_FLOW_SDC = $(PROJECT_DIR)/constraints/ring_stop/flow.sdc
+export HOLD_SLACK_MARGIN = 6
+# report_metrics times paths from the ports, whose delays now name a register
+# clock pin behind the scan_en controlled gates, and such reports can hang.
+# Each stage writes its own report instead.
+export SKIP_REPORT_METRICS = 1
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route_margin.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
+
+# DETAILED ROUTE
+# Filler cells only: decaps placed after routing can break spacing to wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# FINAL
+export POST_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
+
+# VIEWS
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+export RING_STOP_VIEWS_SDC = $(PROJECT_DIR)/constraints/ring_stop/views.sdc

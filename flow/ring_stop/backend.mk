@@ -1,0 +1,97 @@
+# RING_STOP BACKEND SETUP
+# The stages from the clock tree on run at their own fixed thread count, so
+# that they repeat exactly without rerunning the stages before them.
+STOP_BACKEND_CORES ?= 8
+STOP_BACKEND_SETTINGS := $(STOP_SETTINGS) BACKEND_CORES=$(STOP_BACKEND_CORES)
+STOP_BACKEND = $(STOP_ORFS) NUM_CORES=$(STOP_BACKEND_CORES)
+STOP_SDC := constraints/ring_stop/flow.sdc constraints/ring_stop/clocks.sdc constraints/ring_stop/ports.sdc
+STOP_VIEWS := $(STOP_WORK)/views
+
+# RING_STOP CLOCK TREE
+$(STOP_STAMPS)/cts: $(STOP_RESULTS)/3_place.odb FORCE
+	@$(STAMP) $@ $(STOP_CONFIG) "SETUP CLOCK TREE" "$(STOP_BACKEND_SETTINGS)" \
+	  $(STOP_RESULTS)/3_place.odb $(STOP_RESULTS)/3_place.sdc $(STOP_SDC) \
+	  flow/ring_stop/clock_wires.tcl flow/ring_stop/cts.tcl flow/ring_stop/scan_order.tcl \
+	  flow/lib/scan.tcl flow/ring_stop/stage_report.tcl
+
+$(STOP_RESULTS)/4_cts.odb: $(STOP_STAMPS)/cts
+	$(STOP_BACKEND) do-4_1_cts do-4_cts
+
+# RING_STOP GLOBAL ROUTE
+$(STOP_STAMPS)/global_route: $(STOP_RESULTS)/4_cts.odb FORCE
+	@$(STAMP) $@ $(STOP_CONFIG) "SETUP CLOCK TREE GLOBAL ROUTE" "$(STOP_BACKEND_SETTINGS)" \
+	  $(STOP_RESULTS)/4_cts.odb $(STOP_RESULTS)/4_cts.sdc \
+	  flow/ring_stop/global_route_margin.tcl flow/ring_stop/global_route.tcl flow/ring_stop/stage_report.tcl
+
+$(STOP_RESULTS)/5_1_grt.odb: $(STOP_STAMPS)/global_route
+	$(STOP_BACKEND) do-5_1_grt
+
+# RING_STOP DETAILED ROUTE
+$(STOP_STAMPS)/route: $(STOP_RESULTS)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(STOP_CONFIG) "SETUP DETAILED ROUTE" "$(STOP_BACKEND_SETTINGS)" \
+	  $(STOP_RESULTS)/5_1_grt.odb $(STOP_RESULTS)/5_1_grt.sdc
+
+$(STOP_RESULTS)/5_route.odb: $(STOP_STAMPS)/route
+	$(STOP_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# RING_STOP FINAL
+$(STOP_STAMPS)/final: $(STOP_RESULTS)/5_route.odb FORCE
+	@$(STAMP) $@ $(STOP_CONFIG) "SETUP FINAL" "$(STOP_BACKEND_SETTINGS)" \
+	  $(STOP_RESULTS)/5_route.odb $(STOP_RESULTS)/5_route.sdc \
+	  flow/ring_stop/final.tcl flow/ring_stop/stage_report.tcl
+
+$(STOP_RESULTS)/6_final.gds: $(STOP_STAMPS)/final
+	$(STOP_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+.PHONY: ring_stop-cts ring_stop-global-route ring_stop-route ring_stop-final
+ring_stop-cts: $(STOP_RESULTS)/4_cts.odb
+ring_stop-global-route: $(STOP_RESULTS)/5_1_grt.odb
+ring_stop-route: $(STOP_RESULTS)/5_route.odb
+ring_stop-final: $(STOP_RESULTS)/6_final.gds
+
+# RING_STOP VIEWS
+# Each corner's timing model is written in a session of its own: with
+# several corners loaded, every model got the slow clock-to-output.
+$(STOP_STAMPS)/views: $(STOP_RESULTS)/6_final.gds FORCE
+	@$(STAMP) $@ $(STOP_CONFIG) "SETUP VIEWS" "$(STOP_BACKEND_SETTINGS)" \
+	  $(STOP_RESULTS)/6_final.odb $(STOP_RESULTS)/6_final.spef $(STOP_RESULTS)/6_final.v $(STOP_RESULTS)/6_final.gds \
+	  $(STOP_SDC) constraints/ring_stop/views.sdc flow/ring_stop/views.tcl
+
+$(STOP_VIEWS)/ring_stop.lef: $(STOP_STAMPS)/views
+	mkdir -p $(STOP_VIEWS)
+	for corner in slow typical fast; do \
+	  $(STOP_BACKEND) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(PROJECT_DIR)/$(STOP_VIEWS) || exit 1; \
+	done
+	cp $(STOP_RESULTS)/6_final.v $(STOP_VIEWS)/ring_stop.v
+	cp $(STOP_RESULTS)/6_final.spef $(STOP_VIEWS)/ring_stop.spef
+	cp $(STOP_RESULTS)/6_final.gds $(STOP_VIEWS)/ring_stop.gds
+
+.PHONY: ring_stop-views
+ring_stop-views: $(STOP_VIEWS)/ring_stop.lef
+
+# RING_STOP ROUTED PICTURE
+.PHONY: ring_stop-routed-picture
+ring_stop-routed-picture: $(STOP_RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/lib/layout_png.py \
+	  -rd def=$(STOP_RESULTS)/6_final.def -rd png=$(STOP_REPORTS)/6_final.png
+
+# RING_STOP ECO
+# Hold repair on the routed database, written as 6_1_fill.odb of its own
+# variant, from which the stock final report and GDS steps run.
+STOP_ECO_VARIANT := $(STOP_VARIANT)_eco
+STOP_ECO_RESULTS := $(STOP_WORK)/results/asap7/ring_stop/$(STOP_ECO_VARIANT)
+STOP_ECO = $(STOP_BACKEND) FLOW_VARIANT=$(STOP_ECO_VARIANT)
+
+$(STOP_STAMPS)/eco: $(STOP_RESULTS)/6_final.gds FORCE
+	@$(STAMP) $@ $(STOP_CONFIG) "SETUP CLOCK TREE DETAILED ROUTE FINAL" "$(STOP_BACKEND_SETTINGS)" \
+	  $(STOP_RESULTS)/6_final.odb $(STOP_RESULTS)/6_final.sdc $(STOP_RESULTS)/6_final.spef \
+	  flow/ring_stop/eco.tcl flow/ring_stop/final.tcl flow/ring_stop/stage_report.tcl
+
+$(STOP_ECO_RESULTS)/6_final.gds: $(STOP_STAMPS)/eco
+	$(STOP_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE_DIR=$(PROJECT_DIR)/$(STOP_RESULTS)
+	$(STOP_ECO) do-6_report do-gds
+
+.PHONY: ring_stop-eco
+ring_stop-eco: $(STOP_ECO_RESULTS)/6_final.gds
