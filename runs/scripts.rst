@@ -1,0 +1,198 @@
+Own sign-off scripts: first runs
+================================
+
+The signoff command does not trace scan chains, simulate with unknown
+states or count cells by Vt, so four checks of our own cover these targets.
+Each is a make target in ``tests/scripts.mk`` and reads the final database or
+netlist of its level unless ``NETLIST``, ``STOP_NETLIST`` or ``ODB`` names
+another.
+
+=======================  =======================================================  ==========
+Target                   Check                                                    Levels
+=======================  =======================================================  ==========
+``scan-shift``           every chain traced in the netlist, then shifted in       ring_stop,
+                         Icarus with scan_en at 1 against its traced length and   ring_top
+                         inversion
+``xprop``                four-state simulation from all flops unknown through     ring_stop,
+                         both resets at their minimum length, control outputs     ring_top
+                         known for 128 clk cycles after rst_n
+``vt-share``             SLVT share of the logic cells, at most 32%               ring_stop,
+                                                                                  ring_top
+``utilization``          cell area over core area, 55 to 65% around the planned   ring_stop
+                         60%, and a square outline
+``scripts-cases``        the failing cases below made from the tile, each         ring_stop
+                         expected to fail with the finding in its first line
+``scripts-top-cases``    the failing cases made from the top's netlist            ring_top
+=======================  =======================================================  ==========
+
+How the simulations work
+------------------------
+
+The flow's platform ships Verilog models of the RVT cells only.
+``tests/scan/cell_models.tcl`` writes a run-time copy under
+``build/scripts/cells/`` with every cell in the L, R and SL flavours, the
+UDP primitives once, the timing checks removed (Icarus ignores them, and
+the gates that feed their conditions took half the run time) and 10 ps of
+clock-to-output on every flop. Without that delay a flop behind the clock
+tree samples its neighbour's new value, since the tree's buffers and the
+clock gates cost only delta cycles.
+
+The chain tracer follows each chain from ``scan_in[k]`` through SI and QN,
+and through any buffers and inverters, to ``scan_out[k]``. At the top a
+tile's chain counts as one link, with the length and inversion traced in the
+tile's netlist. It fails on a broken or forked link, on a chain with two
+clocks, on any scan flop that is on no chain, and at the top on a tile chain
+that does not come out on the scan bit that the specification gives it (tile
+k on bits 4k+3 to 4k). Every chain then shifts a walking 1, a walking 0 and
+256 pseudo-random bits behind its unknown start state, and every output bit
+after the first chain length is compared, unknown values included. Both
+clocks run at the 100 MHz shift clock.
+
+The four-state simulation drives every input to a known value (payload bits
+pseudo-random) and holds rst_n low for 32 clk cycles and reg_rst_n for 8
+reg_clk cycles, the minimum lengths in *Altair-RS ring interface* (Resets).
+From the last reset cycle on, these outputs must never be unknown:
+
+=========  ====================================================================
+Level      Outputs checked
+=========  ====================================================================
+ring_stop  agent_in_ready, agent_out_valid, ring_out[256] (valid), ring_out[263]
+           (tok), ring_out[264] (own), the seven ev_* outputs, the ring_out
+           header of a valid slot, own_id of a claimed token and agent_out_data
+           of a valid flit
+ring_top   agentN_in_ready and agentN_out_valid for N = 0 to 7, reg_ack,
+           reg_irq, agentN_out_data of a valid flit and reg_rdata while reg_ack
+           is 1
+=========  ====================================================================
+
+At the tile a free token passes once a lap, three flits arrive for the stop
+and the agent sends six. At the top agents 0 and 5 send five flits and the
+register port reads REGEN_COUNT once.
+
+Results
+-------
+
+The tile is at QUEUE_DEPTH 3, LVT only. The top's placed database was a
+snapshot of the run in progress, taken from ``3_place.odb``.
+
+=============  ===========================================  =========================================  ========
+Target         Input                                        Result                                     Time
+=============  ===========================================  =========================================  ========
+scan-shift     tile, placed (3_place)                       PASS, 4 chains of 1,793 flops, inverting   46 s
+scan-shift     tile, routed (6_final)                       PASS, 4 chains of 1,793 flops, inverting   < 1 min
+scan-shift     top placed, with the placed tile netlist     PASS, 36 chains, see below                 11 min
+xprop          tile, placed                                 PASS, 129 samples                          4 s
+xprop          tile, routed                                 PASS, 129 samples                          4 s
+xprop          top RTL with the placed tile netlist         PASS, 151 samples, 5 flits delivered       32 s
+xprop          top placed, with the placed tile netlist     PASS, 151 samples, 5 flits delivered       34 s
+vt-share       tile, placed                                 PASS, 21,143 cells, all LVT
+vt-share       tile, routed                                 PASS, 23,432 cells, all LVT
+vt-share       top, placed                                  PASS, 19,993 cells, all LVT
+utilization    tile, placed                                 PASS, 62.0%
+utilization    tile, after the clock tree (4_cts)           FAIL, 69.5%
+utilization    tile, routed                                 FAIL, 69.6%
+=============  ===========================================  =========================================  ========
+
+The top's chains, from the trace::
+
+   chain  0:  1793 flops, inverting, clock clk
+   ...
+   chain 31:  1793 flops, inverting, clock clk
+   chain 32:  1241 flops, inverting, clock clk
+   chain 33:  1241 flops, inverting, clock clk
+   chain 34:  1239 flops, inverting, clock clk
+   chain 35:    67 flops, inverting, clock reg_clk
+   trace_chains: ring_top, 36 chains, 61164 flops
+
+Every tile chain comes out on the scan bit that the specification maps it
+to, and all 36 chains shift correctly.
+
+Utilization of the routed tile
+------------------------------
+
+The routed tile misses the band::
+
+   utilization: ring_stop, 24499 cells, 4689.7 um2 in a core of 82.08 x 82.08 um (6737.1 um2), 69.6%
+   FAIL utilization: 69.6% is outside 55 to 65% (target 60%)
+
+Grouping the cells by their instance names shows where the 515 um2 came
+from (fill and decap cells are not counted):
+
+==============================  ==================  ==================
+Cells (count, um2)              placed (3_place)    routed (6_final)
+==============================  ==================  ==================
+clock tree buffers (clkbuf)     0                   808, 344.7
+clock tree loads (clkload)      0                   630, 78.9
+hold buffers                    0                   789, 79.0
+repair buffers and clones       1,369, 184.3        1,374, 185.0
+other cells                     20,841, 3,990.5     20,898, 4,002.1
+total                           22,210, 4,174.8     24,499, 4,689.7
+utilization                     62.0%               69.6%
+==============================  ==================  ==================
+
+The clock tree alone adds 6.3 points, and hold buffers 1.2. Of the tree's
+808 buffers 733 are BUFx24, and its 630 balancing loads add another 1.2
+points. The outline was sized at 60% of the synthesized netlist with its
+scan flops and left no room for a tree of this size. Either the tree must
+shrink or the outline must be derived again with an allowance for it. The
+check is unchanged, and the miss stands until one of the two is done.
+
+Failing cases
+-------------
+
+``make scripts-cases`` makes each bad input from the tile's netlist or
+database at run time, into ``build/scripts/cases/``, and
+``make scripts-top-cases`` does the same from the top's netlist. Every tile
+case failed as expected on the placed and on the routed tile, and the top
+case on the placed top.
+
+============================  =====================================================  ==============================================
+Case                          Bad input                                              Failure seen
+============================  =====================================================  ==============================================
+scan_link_broken              flop 100 of chain 1 takes SI from flop 98              ``net ... feeds 2 links`` (trace)
+scan_enable_low               SE of flop 500 of chain 2 tied low                     ``FAIL chain 2``, 294 (placed) and 310
+                                                                                     (routed) of 323 bits wrong
+scan_gate_enable              SE of the first clock gate on a chain tied low         all four chains wrong (a queue entry's flops
+                                                                                     lie on every chain)
+xprop_ready_no_reset          the agent_in_ready flop loads its own output           ``FAIL agent_in_ready is unknown`` from the
+                                                                                     last reset cycle on
+xprop_pointer_no_reset        the ejection read pointer loads its own output         ``agent_out_data of a valid flit is unknown``
+                                                                                     (264 bits) 11 cycles after reset
+vt_slvt_heavy                 two cells in five swapped to SLVT                      ``FAIL vt: SLVT is 40.0% of cells``
+vt_truncated                  database cut off after 1 MB                            ``FAIL vt: cannot read``
+util_overfull                 every SDFHx1 upsized to SDFHx4                         ``FAIL utilization: 71.3%`` (placed)
+scan_top_crossed              chains 0 and 1 of u_stop0 crossed at the top           ``FAIL ring_top chain 1: runs through
+                                                                                     u_stop0/scan_out[0], which the specification
+                                                                                     maps to bit 0`` (placed top)
+============================  =====================================================  ==============================================
+
+Our first reset case removed the reset of ``tile_active``, one half of the
+entry clock gate's enable, and the check passed. The gate then passes
+unknown edges only in cycles without ring_in valid, and in those cycles
+every gate below it is closed, so no unknown value reaches a register that
+feeds an output. That case was replaced by the read pointer.
+
+On the routed tile the good database already fails utilization, so there
+``util_overfull`` shows only that the check still fails (78.9%). Its
+meaning rests on the placed run, where the good database passes.
+
+Not run or not met
+------------------
+
+- The top has no routed netlist or database yet. ``make scan-shift``,
+  ``xprop`` and ``vt-share`` with ``LEVEL=ring_top`` fail now with
+  ``FAIL no such file build/ring_top/results/asap7/ring_top/base/6_final.v``
+  (or ``.odb``), as they must. The top's figures above are from its placed
+  netlist.
+- The top's shift simulation takes 11 minutes, so it belongs with
+  ``make signoff`` rather than CI.
+- Utilization is a tile target only. The top's channels are set by the
+  floorplan, not by a utilization.
+- The routed tile misses utilization (69.6%), see above.
+- The shift simulation checks shifting only, not capture, and no pattern
+  generation or fault coverage is run.
+- The four-state simulation asserts both resets together from time 0. Each
+  reset alone, in mid-traffic and in each cycle of a register transfer, is
+  left to the testbench.
+- All simulations are zero-delay apart from the 10 ps at each flop, so they
+  say nothing about timing.
