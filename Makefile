@@ -175,6 +175,8 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth
 .PHONY: ring_top-synth
 ring_top-synth: $(TOP_RESULTS)/1_2_yosys.v
 
+include flow/ring_top/top.mk
+
 # PROTOCOL MODELS
 # Outside CI: each model takes minutes.
 include model/model.mk

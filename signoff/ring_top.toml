@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/ring_top/results/1_2_yosys.v"
-odb = "build/ring_top/results/6_final.odb"
-gds = "build/ring_top/results/6_final.gds"
+synth = "build/ring_top/results/asap7/ring_top/base/1_2_yosys.v"
+odb = "build/ring_top/results/asap7/ring_top/base/6_final.odb"
+gds = "build/ring_top/results/asap7/ring_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -18,7 +18,7 @@ sdc = ["constraints/ring_top/shift.sdc"]
 [[macro]]
 name = "ring_stop"
 lef = "build/ring_stop/views/ring_stop.lef"
-gds = "build/ring_stop/results/6_final.gds"
+gds = "build/ring_stop/views/ring_stop.gds"
 lib = { slow = "build/ring_stop/views/ring_stop_slow.lib", typical = "build/ring_stop/views/ring_stop_typical.lib", fast = "build/ring_stop/views/ring_stop_fast.lib" }
 
 [[inserted]]
