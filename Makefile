@@ -196,3 +196,9 @@ ci-function:
 ci-early: $(STOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/1_2_yosys.v
 	$(SIGNOFF_RUN) signoff/ring_stop.toml --early $(STOP_RESULTS)/3_3_place_gp.odb --out build/ci/early_ring_stop
 	$(SIGNOFF_RUN) signoff/ring_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/ci/early_ring_top
+
+# POWER ESTIMATE
+include flow/lib/power.mk
+
+# OWN SIGN-OFF SCRIPTS
+include tests/scripts.mk

@@ -28,8 +28,8 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        registered terms or ring_in valid.
      - Bench runs ``idle`` (lone flits into an idle tile), ``reset_ring`` and
        ``reset_both`` (a flit in the first cycle after each reset), the
-       scoreboard's duplicate check in every run. The four-state reset
-       simulation is not written yet.
+       scoreboard's duplicate check in every run, the four-state reset
+       simulation (``make xprop``, tile and top).
    * - R2
      - Back-to-back flits overwrite each other in the queue entry, or the
        inject path cannot sustain one flit per cycle.
@@ -60,8 +60,10 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - High
      - An energy budget per flit: bypass, a write-data bus per queue, exact
        payload enables, gated tracker, SLVT only where needed.
-     - Power estimate on the placed design and power script on the routed
-       netlists, neither run yet.
+     - Power estimate on the placed design (``make power-estimate``,
+       ``runs/power.rst``): idle 13.9% placed and 18.7% with the tile's clock
+       tree, pair 47.7% and 50.9%, so both fail with the tree. Open. The
+       power script on the routed netlists is not run yet.
    * - R6
      - A claim bound to the token's slot is blocked by a stalled agent.
      - Medium
@@ -77,15 +79,16 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - The ring side's acknowledge and read-data hold follow the handshake.
        The alert reaches reg_irq through sync_2ff.
      - Bench runs ``reset_ring``, ``reset_port`` and ``reset_both`` (each
-       reset in each cycle of a transfer), the crossings check (not run
-       yet).
+       reset in each cycle of a transfer), the crossings check (passed at
+       the tile, not yet run at the top).
    * - R8
      - The link's payload gate has no time under the shared ring_out budget.
      - Medium
      - ring_out valid leaves the tile from its own flop with a tighter output
        budget (693 ps).
-     - Tile SDC (``constraints/ring_stop/ports.sdc``). Flat timing with the
-       link gates' gating checks is not run yet.
+     - Tile SDC (``constraints/ring_stop/ports.sdc``) and the tile's
+       sign-off timing. Flat timing with the link gates' gating checks is
+       not run yet.
    * - R9
      - The tile outline and the depth rule rest on a cell count that the
        design will not reach.
@@ -93,15 +96,18 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - Outline from the first synthesis, depth chosen by count and power,
        planned size corrected.
      - First synthesis counts in ``runs/ring_stop/placement.rst``, the
-       floorplan check's utilization (``tests/flow/check_floorplan.tcl``).
+       floorplan check's utilization (``tests/flow/check_floorplan.tcl``),
+       ``make utilization`` on the routed tile (69.6%, over the 65% bound,
+       open).
    * - R10
      - Enables that may not come from the slot decision cannot open the
        ejection and payload gates.
      - Medium
      - The rule binds only the entry gate. The ejection and ring stage
        payload gates sit low in the tree and take the slot decision.
-     - Gating checks in the tile's placement timing at SS (no violation).
-       After the clock tree they are still to be read.
+     - Gating checks in the tile's placement timing at SS, and in the
+       sign-off slack of the routed tile at SS and FF (no gating
+       violation).
    * - R11
      - agent_out drops the source, so a slice cannot address its responses.
      - Medium
@@ -124,7 +130,9 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        bounced flit is never delivered.
      - High
      - The last free ejection entry is kept for the oldest bounced flit.
-     - Murphi model ``ring_slots``, bench run ``order``.
+     - Bench run ``order``. The Murphi model has no variant without the
+       rule that ends within five minutes, so it does not show the rule to
+       be needed.
    * - C3
      - An agent that stops draining until its own response leaves lets
        bounced requests fill all 16 slots, and ring and agent wait on each
@@ -147,4 +155,6 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - Medium
      - A queue entry's gate is enabled by its write enable and "not
        bypassed", and sits low in the tree beside its queue.
-     - Power estimate on the placed design, not run yet.
+     - Power estimate on the placed design (``runs/power.rst``): the
+       queue entries are not among the pair's ten largest consumers. The mutant
+       that removes the term survives, since it changes power only.

@@ -1,0 +1,257 @@
+Power estimate of the three workloads
+=====================================
+
+The ring's standard-cell power was estimated for the three workloads of the
+specification at the typical corner (TT, 0.70 V), which is the corner that
+the sign-off power check uses by default. The tile is the QUEUE_DEPTH 3
+database with placement parasitics, and the top is its synthesized netlist
+with the eight tiles as black boxes. Activity comes from ``ring_tb``, runs
+``workload`` (full load), ``idle`` and ``neighbor`` (the pair), each over
+the measurement window that the bench prints:
+
+===========  ===================  ===========================================
+Run          Window (ns)          Cycles
+===========  ===================  ===========================================
+workload     331.9 to 2217.9      2,000, after 300 cycles of warm-up traffic
+idle         143.3 to 2029.3      2,000, token only, from 100 cycles after
+                                  reset
+neighbor     237.6 to 1180.6      1,000, stops 0 to 1 and 4 to 5 at 1.0 each
+===========  ===================  ===========================================
+
+The specification's limits are 15% of full load for idle and 40% for the
+pair. **The pair fails in every estimate. Idle passes only on the placed
+tile without its clock tree, and fails once the tree is counted.**
+
+Runs, at two threads, commit to be filled in when this record lands:
+
+===  ============================================================  ==========  ===========
+No.  Command                                                       Tile        Activity
+===  ============================================================  ==========  ===========
+1    ``make power-estimate``                                       3_place     RTL
+2    ``make power-estimate POWER_TILE_STAGE=4_cts                  4_cts       RTL
+     POWER_OUT=build/power/cts``
+3    ``make power-estimate POWER_ACTIVITY=gates                    4_cts       gate-level
+     POWER_TILE_STAGE=4_cts POWER_OUT=build/power/gates_out``
+===  ============================================================  ==========  ===========
+
+Run 1 is the placed estimate that the plan asks for. Runs 2 and 3 use the
+tile's clock tree database (``4_cts.odb``, with its clock tree, hold
+buffers and dummy loads) as it stood when these runs were made.
+
+Results
+-------
+
+=====  ==========  ==========  ==========  ==============  ==============
+Run    Full (mW)   Idle (mW)   Pair (mW)   Idle ratio      Pair ratio
+=====  ==========  ==========  ==========  ==============  ==============
+1      56.00       7.80        26.71       13.9% (PASS)    47.7% (FAIL)
+2      68.70       12.87       34.99       18.7% (FAIL)    50.9% (FAIL)
+3      59.17       12.09       31.22       20.4% (FAIL)    52.8% (FAIL)
+=====  ==========  ==========  ==========  ==============  ==============
+
+Run 1 by level, in mW:
+
+=========  =============  =======  =====  =====  ========  =========  =======  =========
+Workload   One tile       8 tiles  Top    Total  Internal  Switching  Leakage  Port nets
+=========  =============  =======  =====  =====  ========  =========  =======  =========
+workload   5.80 to 6.16   48.22    7.78   56.00  30.06     22.28      0.31     3.36
+idle       0.63           5.02     2.78   7.80   5.54      0.96       0.36     0.95
+neighbor   0.68 to 5.57   22.39    4.32   26.71  15.36     8.87       0.35     2.13
+=========  =============  =======  =====  =====  ========  =========  =======  =========
+
+Run 3 by level, in mW:
+
+=========  =============  =======  =====  =====  ========  =========  =======  =========
+Workload   One tile       8 tiles  Top    Total  Internal  Switching  Leakage  Port nets
+=========  =============  =======  =====  =====  ========  =========  =======  =========
+workload   6.22 to 6.52   51.19    7.98   59.17  33.68     22.06      0.41     3.03
+idle       1.18           9.40     2.69   12.09  8.88      2.24       0.47     0.50
+neighbor   1.22 to 6.58   26.92    4.30   31.22  18.89     10.12      0.46     1.75
+=========  =============  =======  =====  =====  ========  =========  =======  =========
+
+"Port nets" is the switching of nets that an input port drives, which has no
+driving cell in either level and is added from the port's activity and the
+net's capacitance. On the placed tile it is mostly the ideal clock net.
+
+The script's own lines for run 3 (``build/power/gates_out/summary.txt``)::
+
+   FAIL idle: 20.4% of workload (limit 15%)
+   FAIL neighbor: 52.8% of workload (limit 40%)
+
+Where the power goes
+--------------------
+
+Largest consumers in run 3, over all stops and the top:
+
+===================================================  ==========  ==========
+Consumer                                             Idle (mW)   Pair (mW)
+===================================================  ==========  ==========
+ring_stop clock tree buffers                         5.46        5.97
+ring_top ``u_counters`` count registers              1.69        1.70
+ring_stop ``u_order`` logic (bounce tracker)         1.08        1.08
+ring_stop queue control (full, pointers, enables)    0.90        0.90
+ring_stop ``u_order`` ``source_count``               0.34        0.34
+ring_stop port buffers                               0.02        3.00
+ring_stop ``u_inject`` logic (parity, skid mux)      0.01        1.75
+ring_stop ``u_slot`` ring stage payload              0.01        1.40
+ring_stop ``u_eject`` entries                        0.01        1.38
+ring_stop ``u_inject`` skid buffer entries           0.01        1.35
+ring_stop ``u_slot`` logic                           0.01        1.34
+ring_stop ``u_eject`` logic (parity check, mux)      0.01        1.15
+===================================================  ==========  ==========
+
+Three things set the idle floor:
+
+- The free-running clock trunk of each tile costs 0.68 mW, about twice as
+  much as the flops that it clocks. It carries the delay buffers in front of the tracker gate
+  and the dummy loads that balance the gated branches against it.
+- The 40 count registers of the top (1,280 flops) sit on the free clock and
+  load only on events. A gate for each counter, enabled by its event, would
+  save about 1.6 mW in every workload.
+- The bounce tracker's position counter runs every cycle and its lookahead
+  logic follows it, 0.13 mW a tile, although the tracker is empty. Holding
+  the lookahead while no entry is valid would remove most of it.
+
+The pair is the harder limit. With idle taken out of both, the pair still
+spends 41% of the full-load dynamic power (run 3: 19.1 mW against 47.1 mW).
+Both workloads move two flits a cycle, four hops each at full load and one
+in the pair, so a flit's fixed work costs about 4.6 pJ and a hop about
+4.4 pJ. The plan assumed the fixed work to be well below one hop. It is the
+agent port buffers, the parity generation and skid multiplexer in
+``u_inject`` (0.9 mW a sending stop), the parity check and output
+multiplexer in ``u_eject`` (0.6 mW a receiving stop), and the skid and
+ejection entries. The register loads that the plan counted are only part of
+it. Removing the idle floor alone therefore cannot bring the pair under 40%.
+
+QUEUE_DEPTH 3
+-------------
+
+The third entry of each queue (1,827 cells a tile, registers and clock
+gates) costs 0.74 mW at full load, 0.21 mW in the pair and 0.04 mW idle,
+over all eight tiles of run 1. Without them the ratios of run 1 become 14.0%
+and 48.0%, so depth 2 misses the pair ratio by the same margin. The ratio is
+set by the fixed work of a flit and the idle floor, and neither depends on
+the depth. **The estimate does not rule out QUEUE_DEPTH 3**, and the depth
+stays with the cell count. This figure was taken once on the run 1 database
+and VCDs. It leaves out the narrower queue-head multiplexer that depth 2
+would also bring.
+
+How the estimate is made
+------------------------
+
+- The bench runs unchanged under ``tests/power/power_tb.sv``, which only adds
+  a VCD of ``dut``. Verilator needs ``-fno-gate`` to build it with tracing,
+  because it otherwise stops with an internal error (V3Localize) at the
+  bench's fork of ``run_clk``. The RTL and gate-level benches both pass and
+  print the sign-off figures (1.980 and 1.000 flits per cycle).
+- With RTL activity, ``power_map.tcl`` lists the netlist pins whose value
+  the RTL gives: every register output (QN, the register's inverse), clock
+  gate output, input port and the driver of each net that kept its RTL name.
+  ``power_vcd.py`` writes the RTL waveforms under these pin names, cut to
+  the window, one file for each of ``u_stop0`` to ``u_stop7`` and one for
+  the top, and ``power_report.tcl`` reads each with ``read_vcd -scope``.
+- Registers, clock gates and input ports are the only places where RTL
+  activity enters the netlist, and the tool propagates the rest from them.
+  The script fails unless every one of them is annotated (100%).
+- A gate-level VCD carries the netlists' own names and needs no map. It is
+  held to 95% of the leaf pins, the share that sign-off asks of its own
+  gate-level workload.
+- The script also fails on a missing VCD or scope, and on a bench run
+  without ``BENCH PASS``.
+
+Annotation:
+
+===========================  ===========================  =======================
+Run and level                Sources or pins              Nets annotated
+===========================  ===========================  =======================
+1, ring_stop                 7,766 of 7,766 sources       12,569 of 21,709
+2, ring_stop                 7,766 of 7,766 sources       12,569 of 23,303
+1 and 2, ring_top            6,075 of 6,075 sources       8,487 of 17,723
+3, ring_stop                 98.4% of the pins            all but the gated
+                                                          clock buffers
+3, ring_top                  100% of the pins             17,723 of 17,723
+===========================  ===========================  =======================
+
+Eight register outputs of the top (``dst_hold``) drive only the tiles'
+black-box pins. They are read from the VCD, but the tool keeps them out of
+its activity graph, so their small switching is missing from runs 1 and 2.
+In run 3 the clock buffers below the tile's clock gates are not found by
+name, because their names hold a slash. Their activity is propagated from
+the annotated gate outputs instead.
+
+What the estimate leaves out
+----------------------------
+
+- Runs 1 and 2 use RTL activity. About 42% of the tile's nets get
+  propagated activity, which overstates the combinational logic: the
+  ``u_inject`` and ``u_eject`` logic and the tracker lookahead cost 1.6 to
+  2.5 times as much as in run 3.
+- Run 3 simulates the cells with zero delay, so glitches are not counted.
+  Its tile netlist is the clock tree database. The routed tile
+  (``6_final``) was not run, and ``power_report.tcl`` estimates placement
+  parasitics rather than reading the routed SPEF.
+- Run 1 has no clock tree, and no wire on the ideal clock nets, only their
+  pin load.
+- The top has no placement, no wire load and no clock tree in any run. Its
+  clock pin load is counted (0.44 mW idle). A tree like the tile's would add
+  about 3 uW for each of its 1,740 registers outside the link payload gates,
+  some 5 mW in every workload, which raises both ratios further.
+- Parasitics are placement estimates from the platform's ``setRC.tcl``, not
+  extracted. The link nets in the channels are not counted.
+- Only the typical corner was run.
+
+Checks seen to fail
+-------------------
+
+``make power-estimate-cases`` runs two deliberately wrong inputs from
+``tests/cases/``, and both failed as expected:
+
+- ``power_missing_stop.mk`` asks for a ninth stop::
+
+     power_vcd: FAIL no scope power_tb.bench.dut.u_stop8 in build/power/sim/workload.vcd
+
+- ``power_wrong_instances.mk`` takes the tiles' activity from the link
+  registers::
+
+     power_report: FAIL u_stop0: 7763 activity sources are not in
+     build/power/cases/power_wrong_instances/workload/u_stop0.vcd,
+     first gen_queue[0].u_queue/full[0]$_SDFF_PN0_/QN
+
+The gate-level pin share failed twice while run 3 was set up. The first
+gate-level VCD left out every cell named ``_123_``, which Verilator traces
+only with ``--trace-underscore``::
+
+   power_report: FAIL ring_top: 22.63874881031862% of the pins from
+   build/power/gates_out/workload/ring_top.vcd, under 95%
+
+With that option, and the tiles' black-box pins left out of the count, the
+top reached 87.7%, because the count still held the flops' internal state
+pins. Those are now left out too, and the top reaches 100%.
+
+The ratio check failed on the real figures above.
+
+Gate-level activity for sign-off
+--------------------------------
+
+Sign-off asks for activity from gate-level runs of each workload on the
+routed netlists. The only cell models on this machine are those of the
+flow's asap7 platform (``verilog/stdcell``), RVT only and built on UDP
+tables. Verilator does not read UDP tables, and Icarus does not parse
+``ring_tb`` or ``ring_ref``. The PDK holds no Verilog models. So
+``power_cells.py`` writes Verilator models of the LVT and SLVT cells from
+the TT Liberty functions (402 cells, all but ``DFFASRHQNx1``, which the
+netlists do not use). ``make power-gate-sim`` builds the bench with the
+top's netlist and the tile's netlist from ``POWER_TILE_STAGE``, and run 3
+uses it. At sign-off the same command takes ``POWER_TILE_STAGE`` of the
+routed tile, and the top's routed netlist in place of its synthesized one.
+
+==================================  =========================================
+Step                                Time at two threads
+==================================  =========================================
+Verilator build                     12.8 min, 4.8 GB
+``workload`` run                    37 s, 275 MB of VCD
+``idle`` run                        49 s, 93 MB
+``neighbor`` run                    35 s, 131 MB
+Cut and split of one VCD            1 to 2 min, about 5 min for ``workload``
+Power of 8 tiles and the top        3 to 8 min for each workload
+==================================  =========================================
