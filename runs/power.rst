@@ -22,7 +22,7 @@ The specification's limits are 15% of full load for idle and 40% for the
 pair. **The pair fails in every estimate. Idle passes only on the placed
 tile without its clock tree, and fails once the tree is counted.**
 
-Runs, at two threads, commit to be filled in when this record lands:
+Runs, at two threads, with the RTL and scripts of commit ``7665db4``:
 
 ===  ============================================================  ==========  ===========
 No.  Command                                                       Tile        Activity
