@@ -20,57 +20,70 @@ filler cells in grey.
 Results
 -------
 
-=================================  ==================  ==================
-figure                             SS                  FF
-=================================  ==================  ==================
-setup WNS, TNS (ps)                +5.6, 0             +122.2, 0
-hold WNS, TNS (ps)                 +27.9, 0            -7.7, -16.0
-clock insertion, min to max (ps)   297.4 to 361.6      175.0 to 232.8
-clock skew inside the tile (ps)    64.2                57.8
-=================================  ==================  ==================
+Two routes were made. The first (``base``, hold margin 6 ps at every
+stage) missed hold at FF after detailed routing. The second keeps 16 ps of
+hold at global route (``flow/ring_stop/global_route_margin.tcl``) and is the
+current tile, on commit ``804058d`` with that one file added.
 
-=================================  ==========================================
-figure                             routed tile (``base``)
-=================================  ==========================================
-cells after routing                23,432 (sign-off count, without fill and
-                                   taps), 19,193 logic cells
-cell area, utilization             4,659 um2, 69.6% of the 82.08 um core
-global route                       0 overflow, 46% of the M2 to M6 capacity
-router violations                  0 after eight passes (13,900 after the
-                                   first)
-wire length, vias                  227,610 um, 318,496
-power, static drop                 4.08 mW (workload), 0.30% (2.1 mV)
-runtime at 8 threads               tree 1 min, global route 3 min, detailed
-                                   route 47 min, final report and GDS 2 min
-=================================  ==========================================
+=================================  ====================  ====================
+figure                             first route           second route
+=================================  ====================  ====================
+hold buffers added at global route 59                    533
+setup WNS at global route, SS      -2.0 ps               -9.9 ps
+hold WNS at global route, FF       +6.0 ps               +15.7 ps
+setup WNS routed, SS (sign-off)    +4.5 ps               -0.2 ps (1 endpoint)
+hold WNS routed, FF (sign-off)     -7.7 ps (3 endpoints) +5.0 ps
+clock insertion routed, SS         297.4 to 361.6 ps     297.7 to 359.2 ps
+clock insertion routed, FF         175.0 to 232.8 ps     175.1 to 230.7 ps
+skew inside the tile, SS / FF      64.2 / 57.8 ps        61.4 / 55.6 ps
+cell area, utilization             4,659 um2, 69.6%      4,693 um2, 70.1%
+cells (sign-off count)             23,432                23,906
+wire length                        227,610 um            228,858 um
+router violations                  0 after 8 passes      0
+power (sign-off, workload, TT)     4.08 mW               4.10 mW
+=================================  ====================  ====================
+
+Global route had no overflow (46% of the M2 to M6 capacity). At 8 threads
+the tree took 1 minute, global route 3 to 4, detailed route 47 to 60 (the
+second beside other runs) and the final report and GDS 2.
 
 Sign-off
 --------
 
-``signoff run signoff/ring_stop.toml --out build/signoff_tile_full`` on the
-routed tile gave ``SIGNOFF FAIL``: 25 checks passed, ``slack`` and
-``record`` failed. Its figures agree with the flow's: setup +4.5 ps at SS,
-hold -7.7 ps at FF, mean clock arrival 320 ps at SS, skew 64 ps, port skew
-28 ps, clock slew 23 ps.
+``signoff run -j 8 signoff/ring_stop.toml --record --out
+build/signoff_tile_m16`` on the second route passed 25 checks. ``slack``
+failed on setup by 0.2 ps at one endpoint, and ``record`` failed only
+because the pending list still held the first route's rows. The run wrote
+``runs/signoff.csv``. With the pending list renewed, ``--only slack,record``
+gives ``OPEN`` for slack and ``PASS`` for record, so the tile's verdict is
+``SIGNOFF OPEN``::
 
-- ``slack``: hold at FF misses by 7.7 ps on three scan hops in both modes,
-  16 ps in all::
+   fail setup/func/SS: -0.000194 ns (at least 0), agent_in_data[65] to
+     u_inject/gen_entry[0].stored_data[257]$_DFF_P_/D; 1 of 14372 endpoints
+     miss, by 0.000194 ns in all
 
-     fail hold/func/FF: -0.007667 ns (at least 0),
-       gen_queue[4].u_queue/gen_entry[0].stored_data[177]$_DFF_P_/QN to
-       gen_queue[4].u_queue/gen_entry[0].stored_data[115]$_DFF_P_/SI;
-       3 of 14372 endpoints miss, by 0.01604 ns in all
-
-  Both flops hang on the same queue gate but on different leaf buffers,
-  whose arrivals moved apart once the clock nets were routed. The 6 ps hold
-  margin of the flow was met on the global-route parasitics.
-- ``record``: ``runs/signoff.csv`` has no row for ring_stop yet, so the
-  check cannot run. It needs a run with ``--record``.
-- ``drc`` passed on 36 of the die's 81 windows. 39,774 markers lie in 13
-  rules that stock blocks break too, and are not judged.
+- The missing path runs from ``agent_in_data[65]`` through a 95 ps hold
+  buffer (``HB4xp67``) and the parity tree of lane 1 into the skid entry.
+  The larger hold margin at global route put that buffer on the input,
+  whose hold budget is 0. A smaller delay cell there, or the parity tree
+  moved behind the skid register, would close it. It is listed in
+  ``signoff/pending``.
+- The first route's hold miss (three scan hops between leaf buffers of one
+  queue gate, -7.7 ps, whose arrivals moved apart once the clock nets were
+  routed) is gone with the larger margin.
+- ``drc`` passed on 36 of the die's 81 windows. About 39,800 markers lie in
+  13 rules that stock blocks break too, and are not judged.
 - ``lvs`` passed as a trace of metal and vias to the cell pins, since the
   kit has no LVS deck. ``equiv`` and ``rtl`` compare with scan_en at 0 and
   leave scan_out out.
+- The own checks on the second route: ``make scan-shift`` and ``make
+  xprop`` pass, ``make vt-share`` gives 0% SLVT, and ``make utilization``
+  fails at 70.1% against its 55 to 65% band.
+
+The first route's ECO (``make ring_stop-eco``, hold repair on the routed
+database) added 11 delay cells but its detailed route stopped on a pin
+without access point (DRT-1231) twice, and the second attempt was stopped
+after 35 minutes. It is not part of the current tile.
 
 Scan chains and hold
 --------------------
@@ -145,16 +158,16 @@ added 11 delay cells. It did not finish:
   names. It met DRT-1231 once more (``stored_data[225]/SE`` of queue 3), and
   its reroute then started from 16,562 violations, 5,700 after the second
   pass. It was stopped after 35 minutes, since it was heading for the length
-  of the first detailed route. The routed tile and its views are therefore
-  the ``base`` ones, with the hold miss above.
+  of the first detailed route. The tile was routed again with the larger
+  hold margin instead (above).
 
 Not met or not checked
 ----------------------
 
-- Hold at FF, 7.7 ps on three SI pins, as above. The ECO that covers it
-  has not finished.
-- Insertion inside the tile, 361.6 ps at SS against 350.
-- ``record`` needs a recorded row.
+- Setup at SS, 0.2 ps on one input path, as above (pending).
+- Utilization, 70.1% routed against the 60% outline. The tree's buffers
+  and the hold buffers add about ten points.
+- Insertion inside the tile, 359.2 ps at SS against the 350 ps plan.
 - The Liberty views model the functional mode only (scan_en at 0).
 - The flow's IR figure in the final report is at SS supply and was not
-  used. The sign-off drop above is at the workload's power.
+  used. The sign-off drop is at the workload's power.
