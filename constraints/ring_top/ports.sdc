@@ -22,6 +22,16 @@ source /opt/signoff/sdc.tcl
 set ring [at_mean_arrival clk]
 set register [at_mean_arrival reg_clk]
 
+# CONSTANT AGENT BITS
+# Bits 267 to 264 of agent_out (own and own_id) are driven to 0 inside the
+# tile, so its Liberty has no arc to them and they would stand as
+# unconstrained outputs. Case analysis states the constant.
+set constant_outputs {}
+for {set agent 0} {$agent < 8} {incr agent} {
+  for {set bit 264} {$bit < 268} {incr bit} { lappend constant_outputs "agent${agent}_out_data\[$bit\]" }
+}
+set_case_analysis 0 [get_ports $constant_outputs]
+
 set ring_inputs [get_ports [concat $agent_inputs $ring_test_inputs]]
 set ring_outputs [get_ports [concat $agent_outputs $ring_scan_out]]
 set register_clock_inputs [get_ports [concat $register_inputs {scan_in[35]}]]
@@ -58,10 +68,20 @@ if {$mode eq "shift"} {
 }
 
 # ASYNCHRONOUS RESETS
-# rst_n and reg_rst_n are asynchronous to their clocks and enter sync_2ff in
-# the top. A bound of one period from the pin keeps the wire to the first
-# stage short, and a hold check has no meaning on an asynchronous input.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# rst_n and reg_rst_n are asynchronous and enter sync_2ff in the top, so
+# each keeps a bound of one period and no hold check. Their input delays
+# count from the registers' mean clock arrival like every other port, while
+# -ignore_clock_latency drops that arrival from the bound's own end. The
+# bound therefore adds the mean arrival back, which leaves the wire to the
+# first stage what the outside budget leaves of one period. With several
+# corners loaded (the flow) the latest corner's mean is taken.
+proc latest_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set latest 0.0
+  dict for {corner time} $means { set latest [expr {max($latest, [sta::time_sta_ui $time])}] }
+  return $latest
+}
+set_max_delay [expr {$clk_period + [latest_mean_arrival clk]}] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay $reg_clk_period -ignore_clock_latency -from [get_ports reg_rst_n]
+set_max_delay [expr {$reg_clk_period + [latest_mean_arrival reg_clk]}] -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]

@@ -70,7 +70,12 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
 # Timing repair runs in POST_CTS_TCL, once the SDC has been read again with
 # the tree built, because the port budgets count from the registers' mean
 # clock arrival. SDC_FILE is unset by then, so the path goes by its own name.
-export PRE_CTS_TCL = $(BLOCK_DIR)/clock_wires.tcl
+export PRE_CTS_TCL = $(BLOCK_DIR)/clock_trunk.tcl
+# The tile's own insertion from its clk pin to its registers, min and max at
+# SS and FF, from its routed run (runs/ring_stop/route.rst). The stage
+# reports add them to the tile pins' arrival.
+export TOP_TILE_CLOCK_SLOW = 297 362
+export TOP_TILE_CLOCK_FAST = 175 233
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/cts.tcl
 export RING_TOP_FLOW_SDC = $(PROJECT_DIR)/constraints/ring_top/flow.sdc

@@ -1,10 +1,28 @@
 source [file join [file dirname [info script]] stage_report.tcl]
 
+# CLOCK BALANCE
+# The trunk and the trees below the taps are built. Each tap group is now
+# padded to the tile pins' arrival plus the tile's own insertion, as its
+# slow Liberty gives it (302 ps, against a mean of 320 ps over the tile's
+# registers). The lower figure leaves room for the 5% OCV on the padded
+# branches, which the agent inputs pay because their budget counts from a
+# top register while they are captured at a tile pin.
+set_propagated_clock [all_clocks]
+clock_balance [tile_clock_insertion $::env(TILE_SLOW_LIB)]
+
 # CONSTRAINTS WITH THE TREE
 # The port delays count from the register nearest the mean clock arrival,
 # which exists only now. SDC_FILE is unset at this stage.
 set ::clock_tree_built 1
 source $::env(RING_TOP_FLOW_SDC)
+estimate_parasitics -placement
+
+# LONG WIRES
+# The scan ports stand on the west edge, and the chains of u_stop3 and
+# u_stop4 cross the die to reach them (about 360 um). One driver at the
+# port left 160 ps of wire and missed setup by 38 ps, so long nets get
+# repeaters first.
+repair_design -max_wire_length 100 -verbose
 estimate_parasitics -placement
 
 # TIMING REPAIR

@@ -20,6 +20,7 @@ units = [
     ("u_regs", 0x9467bd),
     ("u_reg_port", 0x8c564b),
     ("port", 0xe377c2),
+    ("clock", 0x000000),
     ("other", 0x7f7f7f),
 ]
 
@@ -56,6 +57,8 @@ for instance in top.each_inst():
         continue
     if re.match(r"^(input|output)\d+$", name):
         unit = "port"
+    elif re.match(r"^clk(buf|load)?_", name):
+        unit = "clock"
     else:
         match = re.match(r"^(u_[a-z_]+?)\d*/", name)
         unit = match.group(1) if match and match.group(1) in unit_layers else "other"

@@ -1,4 +1,5 @@
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Slack, clock arrival and area of a stage at each corner, written to
 # REPORTS_DIR/STAGE_timing.txt with a summary on the log. Clock arrival is
@@ -38,6 +39,10 @@ proc stage_report {stage} {
     puts "\n$line"
   }
 
+  puts "\nclock insertion from the clk port, by tap group"
+  set clock_lines [clock_report]
+  foreach line $clock_lines { puts $line }
+
   puts "\nsetup, worst paths"
   report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
   report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
@@ -52,5 +57,6 @@ proc stage_report {stage} {
   sta::redirect_file_end
 
   foreach line $summary { puts "stage_report $stage $line" }
+  foreach line [lsearch -all -inline $clock_lines "*every register*"] { puts "stage_report $stage $line" }
   puts "stage_report: $report"
 }

@@ -81,7 +81,8 @@ ring_top-place: $(TOP_RESULTS)/3_place.odb
 $(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb FORCE
 	@$(STAMP) $@ $(TOP_CONFIG) "SETUP CLOCK TREE" "$(TOP_SETTINGS)" \
 	  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TILE_LIBS) $(wildcard constraints/ring_top/*.sdc) \
-	  flow/ring_top/clock_wires.tcl flow/ring_top/cts.tcl flow/ring_top/stage_report.tcl
+	  flow/ring_top/clock_wires.tcl flow/ring_top/clock_trunk.tcl flow/ring_top/clock_balance.tcl \
+	  flow/ring_top/cts.tcl flow/ring_top/stage_report.tcl
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 	$(TOP_FLOW) do-4_1_cts do-4_cts
@@ -122,7 +123,7 @@ ring_top-final: $(TOP_RESULTS)/6_final.gds
 # RING_TOP REPORTS
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/ring_top/base
 
-.PHONY: ring_top-timing ring_top-picture
+.PHONY: ring_top-timing ring_top-picture ring_top-routed-picture
 ring_top-timing: $(TOP_RESULTS)/3_place.odb
 	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/timing_report.tcl RUN_LOG_NAME_STEM=3_timing \
 	  REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc
@@ -131,6 +132,11 @@ ring_top-picture: $(TOP_RESULTS)/3_place.odb
 	$(TOP_FLOW) 3_place.odb.def
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/ring_top/layout_png.py \
 	  -rd def=$(TOP_RESULTS)/3_place.odb.def -rd lef=$(PROJECT_DIR)/$(TILE_LEF) -rd png=$(TOP_REPORTS)/3_place.png
+
+ring_top-routed-picture: $(TOP_RESULTS)/6_final.gds
+	$(TOP_FLOW) 6_final.odb.def
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/ring_top/layout_png.py \
+	  -rd def=$(TOP_RESULTS)/6_final.odb.def -rd lef=$(PROJECT_DIR)/$(TILE_LEF) -rd png=$(TOP_REPORTS)/6_final.png
 
 # RING_TOP FLOORPLAN CHECK
 CHECK_TOP_FLOORPLAN = openroad -no_splash -exit -threads $(NUM_CORES) tests/flow/check_top_floorplan.tcl

@@ -246,3 +246,6 @@ Not run or not met
   ``signoff run`` were not run. Every figure above rests on placement or
   global-route parasitics, and the abstract column on an abstract of the
   placed tile.
+
+The designed clock tree, the constraint fixes, routing and sign-off that
+followed are recorded in ``route.rst``.
