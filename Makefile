@@ -202,3 +202,27 @@ include flow/lib/power.mk
 
 # OWN SIGN-OFF SCRIPTS
 include tests/scripts.mk
+
+# SIGN-OFF
+# Every level from the RTL to GDS, the signoff command on each, then the
+# project's own checks. Every step runs even after a failure, and the target
+# fails if any did.
+SIGNOFF_CHECKS := \
+  "scan-shift LEVEL=ring_stop" "scan-shift LEVEL=ring_top" \
+  "xprop LEVEL=ring_stop" "xprop LEVEL=ring_top" \
+  "vt-share LEVEL=ring_stop" "vt-share LEVEL=ring_top" \
+  "utilization LEVEL=ring_stop" \
+  "power-estimate POWER_ACTIVITY=gates POWER_TILE_STAGE=6_final"
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory ring_stop-views
+	$(MAKE) --no-print-directory ring_top-final TILE_VIEWS=final
+	@status=0; \
+	$(SIGNOFF_RUN) signoff/ring_stop.toml --out build/signoff/ring_stop || status=1; \
+	$(SIGNOFF_RUN) signoff/ring_top.toml --out build/signoff/ring_top || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "== make $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL make $$check"; status=1; }; \
+	done; \
+	exit $$status

@@ -3,8 +3,10 @@ Runs
 
 Each row is a run that decided something. Timing is at SS with ideal
 clocks and placement parasitics unless a row says otherwise. Overflow and
-DRC columns stay empty until global and detailed routing are run. The
-records of the tile's runs are in ``ring_stop/placement.rst``.
+DRC columns stay empty where a run did not reach routing. The records are
+in ``ring_stop/placement.rst``, ``ring_stop/route.rst``,
+``ring_top/placement.rst``, ``power.rst``, ``scripts.rst`` and
+``model.rst``.
 
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 Run                                        Stage reached   WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)
@@ -13,9 +15,14 @@ ring_stop, first RTL, scan_en at 943 ps    placement       -422.3    -685,869   
 ring_stop, first RTL, scan_en bounded      placement       -258.7    -2,487.7    -0.3                         2,893 synth
 ring_stop, agent_in out of the arbiter     placement       +92.4     0           +4.9                         2,878 synth
 ring_stop, QUEUE_DEPTH 2                   synthesis                                                          2,878
-ring_stop, QUEUE_DEPTH 3 (current)         placement       +77.3     0           +4.7                         3,519 synth,
+ring_stop, QUEUE_DEPTH 3                   placement       +77.3     0           +4.7                         3,519 synth,
                                                                                                               4,175 placed
+ring_stop, routed, hold margin 6 ps        GDS, sign-off   +5.6      0           -7.7 FF    0         0      4,659 (70%)
+ring_stop, routed, hold margin 16 ps       GDS, sign-off   -0.2      -0.2        +5.0 FF    0         0      4,693 (70%)
 ring_top, tiles as black boxes             synthesis                                                          2,102 own
+ring_top, against the tile's abstract      placement       +16.9     0           +5.2                         spine 8.1%
+ring_top, against the routed tile's views  placement       -5.0      -6.8        -43.8 FF                     spine 8.1%
+ring_top, stock clock tree                 global route    -188.6    -10,250     +6.0 FF    0                stopped
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 
 Function checks, ``make ci-function`` on commit ``213a59c`` (mutants of the

@@ -28,11 +28,11 @@ current tile, on commit ``804058d`` with that one file added.
 =================================  ====================  ====================
 figure                             first route           second route
 =================================  ====================  ====================
-hold buffers added at global route 59                    533
+hold buffers at global route       59                    533
 setup WNS at global route, SS      -2.0 ps               -9.9 ps
 hold WNS at global route, FF       +6.0 ps               +15.7 ps
 setup WNS routed, SS (sign-off)    +4.5 ps               -0.2 ps (1 endpoint)
-hold WNS routed, FF (sign-off)     -7.7 ps (3 endpoints) +5.0 ps
+hold WNS routed, FF (sign-off)     -7.7 ps, 3 endpoints  +5.0 ps
 clock insertion routed, SS         297.4 to 361.6 ps     297.7 to 359.2 ps
 clock insertion routed, FF         175.0 to 232.8 ps     175.1 to 230.7 ps
 skew inside the tile, SS / FF      64.2 / 57.8 ps        61.4 / 55.6 ps
