@@ -23,7 +23,7 @@ ring_top, tiles as black boxes             synthesis                            
 ring_top, against the tile's abstract      placement       +16.9     0           +5.2                         spine 8.1%
 ring_top, against the routed tile's views  placement       -5.0      -6.8        -43.8 FF                     spine 8.1%
 ring_top, stock clock tree                 global route    -188.6    -10,250     +6.0 FF    0                stopped
-ring_top, own clock trunk                  global route    -51.3     -466        +5.2 FF    0
+ring_top, own clock trunk                  global route    -51.3     -466        +6.1 FF    0
 ring_top, own clock trunk                  detailed route                                             3      stopped
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 
