@@ -367,6 +367,13 @@ bands of about 15 um give about 238 um, so the die is 240 um high. The
 bumps stand at x = 20 + 40i and y = 20 + 40j um, VDD on even columns and
 VSS on odd ones.
 
+The clock, reset, register-port and scan pins of the top stand on the west
+edge at the middle of the spine, clk at its centre. The top's clock is a
+buffered trunk along the spine from a root at its middle, with one column
+buffer under each pair of facing tiles, so that every tile clk pin is four
+buffers from the root. The top's registers hang on taps of the trunk,
+padded to arrive one tile insertion after the tile pins.
+
 Budgets
 -------
 
