@@ -226,3 +226,4 @@ signoff:
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL make $$check"; status=1; }; \
 	done; \
 	exit $$status
+include flow/lib/ir.mk

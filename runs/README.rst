@@ -27,8 +27,9 @@ ring_top, own clock trunk                  global route    -51.3     -466       
 ring_top, own clock trunk                  detailed route                                             3      stopped
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 
-Function checks, ``make ci-function`` on commit ``213a59c`` (mutants of the
-first draw, seed 1):
+Function checks, ``make ci-function`` on commit ``213a59c``, and the same
+figures again in a clean-clone CI run on ``8c4f688`` (mutants of the first
+draw, seed 1):
 
 =============  ==========  ==========  ===============  ==================  =====================
 Level          Bench runs  Lines       Branches         Mutants (all)       Mutants (control)
