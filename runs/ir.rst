@@ -1,0 +1,136 @@
+Static IR drop of the routed tile
+=================================
+
+The routed stop tile holds its share of the IR budget on both rails. The
+specification allows 3% at 1.25 times full-load power, of which 0.8% falls
+inside the tile. We measured 0.566% on VDD and 0.693% on VSS, with the grid
+fed at the tile's M6 supply pins where the top's M7 straps will land.
+
+Run
+---
+
+``make ir-map`` runs ``flow/lib/ir_map.tcl`` in OpenROAD at two threads. It
+reads the inputs below, reports the power, solves each rail with
+``analyze_power_grid``, writes the voltage maps and a picture of each rail,
+and prints one PASS or FAIL line per rail. The limit is read from the
+tile's limits file. ``IR_ODB`` names another database, so the same target
+will take the top once it is routed. The run takes about one minute.
+
+===================  ==========================================================
+Input                File
+===================  ==========================================================
+Database             ``build/ring_stop/results/asap7/ring_stop/base/6_final.odb``
+Parasitics           ``6_final.spef`` of the same run (RCX), read with ``read_spef``
+Constraints          ``6_final.sdc``
+Liberty              TT, LVT and SLVT, as in the power estimate
+Activity             ``build/power/gates_out/workload/u_stop0.vcd``, scope ``u_stop0``
+Supply               0.70 V, ideal sources on the 15 M6 pin straps of each rail
+===================  ==========================================================
+
+Every core cell of the database must have a Liberty cell, and at least 95%
+of the pins must take their activity from the VCD, or the script fails.
+
+Activity
+--------
+
+The activity is the bench's full-load run (``ring_tb`` run ``workload``,
+every agent offering, uniform destinations, random payload), simulated at
+gate level and cut to the measurement window of 331.9 to 2217.9 ns. It is
+run 3 of the power estimate (``runs/power.rst``), made with::
+
+   make power-estimate POWER_ACTIVITY=gates POWER_TILE_STAGE=4_cts POWER_OUT=build/power/gates_out
+
+That simulation used the tile's clock tree netlist (``4_cts``), not the
+routed one. Its names match 90,141 of the routed tile's 92,707 pins
+(97.2%). The other 2,566 pins belong to cells added after clock tree
+synthesis and get activity propagated by the tool. A gate-level run of the
+routed netlist was not made, because its Verilator build alone takes about
+13 minutes. Sign-off's own activity file was not used.
+
+Power and scaling
+-----------------
+
+=========================  ===========
+Load                       Power (mW)
+=========================  ===========
+Full load (u_stop0)        6.290
+1.25 times full load       7.862
+=========================  ===========
+
+A static solution is linear in the load current, so each grid is solved at
+full load and every drop is multiplied by 1.25. The voltage files
+(``build/ir/ring_stop/VDD.voltage.csv`` and ``VSS.voltage.csv``) hold the
+full-load voltages. The PASS and FAIL lines and the pictures are at 1.25
+times.
+
+Results
+-------
+
+====  ==============  ================  ===============================================  ======
+Rail  Full load (mV)  1.25 times        Worst node (um)                                  Result
+====  ==============  ================  ===============================================  ======
+VDD   3.17            0.566% (3.96 mV)  ``output3302`` (ring_out[22]) at (82.92, 24.57)  PASS
+VSS   3.88            0.693% (4.85 mV)  ``FILLER_117_1516`` at (83.00, 32.94)            PASS
+====  ==============  ================  ===============================================  ======
+
+The script's own lines::
+
+   ir_map: 90141 of 92707 pins (97.2%) from build/power/gates_out/workload/u_stop0.vcd, scope u_stop0
+   ir_map: power 6.290 mW at full load, 7.862 mW at 1.25 times
+   ir_map: PASS VDD worst drop 0.566% at 1.25 times full load (limit 0.8%), 3.96 mV, output3302 at (82.92, 24.57) um, 97495 nodes
+   ir_map: PASS VSS worst drop 0.693% at 1.25 times full load (limit 0.8%), 4.85 mV, FILLER_117_1516 at (83.00, 32.94) um, 97495 nodes
+
+The tool's own worst drops (``Worstcase IR drop: 3.17e-03 V`` on VDD and
+``3.88e-03 V`` on VSS) agree with the worst nodes of the voltage files.
+Both rails are worst at the east edge, among the ring_out port buffers,
+between 24 and 38 um from the south edge. The margin to the limit is
+0.234% on VDD and 0.107% on VSS.
+
+.. image:: ir_vdd.png
+   :width: 45%
+
+.. image:: ir_vss.png
+   :width: 45%
+
+VDD on the left, VSS on the right, north up. Each pixel block is a bin of
+0.5 um holding the worst drop of its cell supply pins, coloured from blue
+(no drop) to red (0.8% at 1.25 times). White would mark a bin over the
+limit. Grey bins hold no cell supply pin.
+
+Sign-off's own IR check on the same database (``signoff_tile_m16``) gives
+0.25% on VDD and 0.31% on VSS at 4.10 mW, the power of its own workload
+activity. Our full load comes to 6.29 mW from the bench's VCD, and the two
+runs share no activity source.
+
+Checks seen to fail
+-------------------
+
+``make ir-map-cases`` runs each case of ``tests/cases/ir_*.tcl`` on the
+same inputs, and all three failed as expected:
+
+======================  ==============================================  ===========================================
+Case                    Change                                          Line
+======================  ==============================================  ===========================================
+``ir_limit_tight``      Limit of 0.05%                                  ``FAIL VDD worst drop 0.566%``
+``ir_west_straps``      M5 straps kept only in the west 20 um           ``FAIL VDD worst drop 17.206%``,
+                                                                        ``FAIL VSS worst drop 19.986%``
+``ir_no_straps``        Every M5 strap removed                          ``FAIL VDD grid not solved: PSM-0069``
+======================  ==============================================  ===========================================
+
+A missing input also fails, for example ``make ir-map
+IR_VCD=build/power/none.vcd`` prints ``ir_map: FAIL no file
+build/power/none.vcd (IR_VCD)``.
+
+What is left
+------------
+
+- The top is not routed, so its share (1.6% at 1.25 times, from the bumps
+  to the tile pins) and the 3% total are not measured. The tile pins are
+  taken as ideal sources here.
+- The C4 bump array (40 um pitch, alternating VDD and VSS on M9) is not
+  modelled. It enters when ``IR_ODB`` names the top's routed database and
+  the top's grid is fed at the bump positions.
+- Only the typical corner (TT, 0.70 V) was run.
+- The activity comes from the clock tree netlist with zero-delay cells, so
+  glitch power is missing and 2.8% of the pins carry propagated activity.
+- Only ``u_stop0`` was mapped. The other seven stops were not.
