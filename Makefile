@@ -212,6 +212,7 @@ SIGNOFF_CHECKS := \
   "xprop LEVEL=ring_stop" "xprop LEVEL=ring_top" \
   "vt-share LEVEL=ring_stop" "vt-share LEVEL=ring_top" \
   "utilization LEVEL=ring_stop" \
+  "ir-map LEVEL=ring_stop" \
   "power-estimate POWER_ACTIVITY=gates POWER_TILE_STAGE=6_final"
 
 .PHONY: signoff
@@ -226,4 +227,6 @@ signoff:
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL make $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# IR MAP
 include flow/lib/ir.mk

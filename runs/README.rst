@@ -5,8 +5,8 @@ Each row is a run that decided something. Timing is at SS with ideal
 clocks and placement parasitics unless a row says otherwise. Overflow and
 DRC columns stay empty where a run did not reach routing. The records are
 in ``ring_stop/placement.rst``, ``ring_stop/route.rst``,
-``ring_top/placement.rst``, ``power.rst``, ``scripts.rst`` and
-``model.rst``.
+``ring_top/placement.rst``, ``ring_top/route.rst``, ``power.rst``,
+``ir.rst``, ``scripts.rst`` and ``model.rst``.
 
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 Run                                        Stage reached   WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)
