@@ -367,8 +367,11 @@ bands of about 15 um give about 238 um, so the die is 240 um high. The
 bumps stand at x = 20 + 40i and y = 20 + 40j um, VDD on even columns and
 VSS on odd ones.
 
-The clock, reset, register-port and scan pins of the top stand on the west
-edge at the middle of the spine, clk at its centre. The top's clock is a
+The clock, reset and register-port pins of the top stand on the west edge
+at the middle of the spine, clk at its centre. The scan pins stand at the
+spine's height on the edge nearer to the chain that they serve: on the east
+edge for stops 2 to 5 (bits 23 to 8) and the top's chain 34, on the west
+edge for the rest. The top's clock is a
 buffered trunk along the spine from a root at its middle, with one column
 buffer under each pair of facing tiles, so that every tile clk pin is four
 buffers from the root. The top's registers hang on taps of the trunk,

@@ -46,8 +46,15 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
 # the tree built, because the port budgets count from the registers' mean
 # clock arrival. SDC_FILE is unset by then, so the path goes by its own name.
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock_wires.tcl
+# The stock buffer choice put a BUFx24 on each of 733 nets with about 11
+# registers, and the free trunk with its delay buffers cost 0.68 mW a tile
+# when idle (runs/power.rst). The tree is built from BUFx12f and smaller.
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/cts.tcl
+# The routed tile missed setup by 0.2 ps on one input path, so repair leaves
+# a margin of 10 ps.
+export SETUP_SLACK_MARGIN = 10
 export RING_STOP_FLOW_SDC = $(PROJECT_DIR)/constraints/ring_stop/flow.sdc
 export HOLD_SLACK_MARGIN = 6
 # report_metrics times paths from the ports, whose delays now name a register

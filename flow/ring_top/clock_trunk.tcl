@@ -142,10 +142,13 @@ dict for {group iterms} $groups {
   puts [format "clock_trunk: %-14s %4d sinks from %s" $group [llength $iterms] $node]
 }
 
-# The gated payload nets and reg_clk need their own trees too. The builder
-# then buffers only the listed nets and leaves the trunk as drawn.
-foreach net [$block getNets] {
-  if {[string match u_link*/payload_clk [$net getName]]} { lappend tree_nets [$net getName] }
+# The gated nets (link payloads, counters) and reg_clk need their own trees
+# too. The builder then buffers only the listed nets and leaves the trunk as
+# drawn.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL"} { lappend tree_nets [$gated getName] }
 }
 lappend tree_nets reg_clk
 set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets [join $tree_nets " "]]

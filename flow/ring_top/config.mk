@@ -89,6 +89,11 @@ export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 
 # DETAILED ROUTE
+# The first route stayed at 3 violations from its seventh pass to its 17th,
+# so the router stops at 15 passes and route_repair.tcl reroutes the nets
+# that are left.
+export DETAILED_ROUTE_END_ITERATION = 15
+export POST_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/route_repair.tcl
 # Filler cells only: decaps placed after routing can break spacing to wires.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 

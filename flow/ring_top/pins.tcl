@@ -28,10 +28,14 @@ foreach bterm [$block getBTerms] {
 }
 puts "pins.tcl: $agent_pins agent pins over their tiles"
 
-# CLOCK, RESET, REGISTER PORT AND SCAN (WEST)
-# The specification places none of these. They stand on the west edge in
-# the middle of the spine, clk at its centre, with the scan ports to the
-# south and the register port to the north, one every four M4 tracks.
+# CLOCK, RESET, REGISTER PORT AND SCAN
+# The specification places none of these. They stand at the middle of the
+# spine, one every four M4 tracks. clk is at the centre of the west edge,
+# with the register port to the north and reset and scan to the south.
+# The scan ports of the tiles in columns 2 and 3 (stops 2 to 5) and of the
+# top's chain 34, which holds the east third of its flops, stand on the east
+# edge: from the west edge their wires crossed the die and missed setup in
+# mode func by up to 51 ps.
 set upper {}
 set lower {}
 foreach inst [$block getInsts] {
@@ -49,17 +53,31 @@ proc bus {name first last} {
   for {set bit $first} {$bit <= $last} {incr bit} { lappend bits "$name\[$bit\]" }
   return $bits
 }
-set south [concat [bus scan_out 0 35] [bus scan_in 0 35] scan_en rst_n]
+set west_scan {}
+set east_scan {}
+for {set bit 0} {$bit < 36} {incr bit} {
+  if {($bit >= 8 && $bit < 24) || $bit == 34} {
+    lappend east_scan "scan_out\[$bit\]" "scan_in\[$bit\]"
+  } else {
+    lappend west_scan "scan_out\[$bit\]" "scan_in\[$bit\]"
+  }
+}
+set south [concat $west_scan scan_en rst_n]
 set north [concat reg_clk reg_rst_n reg_req reg_we [bus reg_addr 0 11] [bus reg_wdata 0 31] \
   reg_ack [bus reg_rdata 0 31] reg_irq]
 set step [expr {4 * double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]
-set west [concat $south clk $north]
-set first [expr {$middle - [llength $south] * $step}]
-foreach name $west {
-  if {[$block findBTerm $name] eq "NULL"} { error "pins.tcl: no port $name" }
-  place_pin -pin_name $name -layer M4 -location [list 0 $first] -pin_size {0.192 0.024} -force_to_die_boundary
-  set first [expr {$first + $step}]
+set die_x [expr {double([$die xMax]) / $dbu}]
+
+proc edge_pins {names x first step} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    if {[$block findBTerm $name] eq "NULL"} { error "pins.tcl: no port $name" }
+    place_pin -pin_name $name -layer M4 -location [list $x $first] -pin_size {0.192 0.024} -force_to_die_boundary
+    set first [expr {$first + $step}]
+  }
 }
+edge_pins [concat $south clk $north] 0 [expr {$middle - [llength $south] * $step}] $step
+edge_pins $east_scan $die_x [expr {$middle - [llength $east_scan] / 2 * $step}] $step
 
 # Every port must have a place by now.
 foreach bterm [$block getBTerms] {

@@ -143,8 +143,9 @@ if {$spine < [setting TOP_SPINE]} { fail "spine: [format %.2f $spine] um, less t
 if {min($north, $south) < [setting TOP_BAND] - 0.05} { fail "bands: [format %.2f [expr {min($north, $south)}]] um, less than [setting TOP_BAND]" }
 
 # PINS
-# Agent pins on the die edge beside their tile, the rest on the west edge
-# within the spine.
+# Agent pins on the die edge beside their tile. The scan ports of stops 2
+# to 5 and of chain 34 on the east edge within the spine, the rest on the
+# west edge within the spine.
 proc pin_box {bterm} {
   set pins [$bterm getBPins]
   if {![llength $pins]} { return {} }
@@ -167,6 +168,10 @@ foreach bterm [$block getBTerms] {
       fail "pins: $name is not on the $side edge"
     } elseif {[$pin xMin] < [$tile xMin] || [$pin xMax] > [$tile xMax]} {
       fail "pins: $name is not beside u_stop$stop"
+    }
+  } elseif {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction bit] && (($bit >= 8 && $bit < 24) || $bit == 34)} {
+    if {[$pin xMax] != [$die xMax] || [$pin yMin] < $spine_low || [$pin yMax] > $spine_high} {
+      fail "pins: $name is not on the east edge at the spine"
     }
   } elseif {[$pin xMin] != [$die xMin] || [$pin yMin] < $spine_low || [$pin yMax] > $spine_high} {
     fail "pins: $name is not on the west edge at the spine"
