@@ -39,6 +39,15 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_target [expr {($cell_area + $scan_growth) / $utilization}]
 set side [expr {ceil(sqrt($core_target) / $row_height) * $row_height}]
+
+# FROZEN OUTLINE
+# From RTL freeze on, the core side is a setting, so that the tile's LEF and
+# the top's floorplan stay put while the logic changes. The derived side is
+# still reported beside it.
+if {[info exists ::env(FROZEN_CORE_SIDE)]} {
+  puts [format "outline: derived core %.2f um, frozen at %.2f um" $side $::env(FROZEN_CORE_SIDE)]
+  set side $::env(FROZEN_CORE_SIDE)
+}
 set die [expr {$side + 2 * $margin}]
 set core_utilization [expr {100.0 * ($cell_area + $scan_growth) / ($side * $side)}]
 

@@ -29,6 +29,9 @@ endif
 
 # FLOORPLAN
 # The outline is derived from the synthesized area by flow/lib/outline.tcl.
+# It was frozen with the RTL at a core of 82.08 um (60% of the first
+# synthesis with scan), so the die is 84.24 um square.
+export FROZEN_CORE_SIDE = 82.08
 -include $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(or $(FLOW_VARIANT),base)/outline.mk
 export FOOTPRINT_TCL = $(BLOCK_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
