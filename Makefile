@@ -212,7 +212,8 @@ SIGNOFF_CHECKS := \
   "xprop LEVEL=ring_stop" "xprop LEVEL=ring_top" \
   "vt-share LEVEL=ring_stop" "vt-share LEVEL=ring_top" \
   "utilization LEVEL=ring_stop" \
-  "ir-map LEVEL=ring_stop" \
+  "ir-map LEVEL=ring_stop" "ir-map LEVEL=ring_top" \
+  "flat-timing" \
   "power-estimate POWER_ACTIVITY=gates POWER_TILE_STAGE=6_final"
 
 .PHONY: signoff
@@ -230,3 +231,6 @@ signoff:
 
 # IR MAP
 include flow/lib/ir.mk
+
+# FLAT TIMING
+include flow/lib/flat.mk

@@ -91,7 +91,7 @@ proc clock_balance {internal} {
         set buffer [odb::dbInst_create $block $master clk_delay_${group}_$number]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set out [odb::dbNet_create $block clk_delay_${group}_$number]
+        set out [odb::dbNet_create $block clk_delay_${group}_${number}_out]
         $out setSigType CLOCK
         $input disconnect
         [$buffer findITerm A] connect $net

@@ -99,6 +99,8 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # REGISTER GROUPS
+# No net may share an instance's name: OpenSTA reads such a net's SPEF nodes
+# as the instance's pins and leaves the net without parasitics.
 # The top's registers are clocked a tile's insertion after the tile pins,
 # because the link registers talk to tile ports whose arcs count from the
 # tile's clk pin. Each group gets a tap buffer at the trunk node nearest its
@@ -135,10 +137,10 @@ dict for {group iterms} $groups {
     if {abs([lindex $place 0] - $mean_x) < abs([lindex [dict get $nodes $node] 0] - $mean_x)} { set node $name }
   }
   lassign [dict get $nodes $node] x net
-  trunk_buffer clk_tap_$group BUFx4f_ASAP7_75t_L $x $spine_y $net clk_$group
-  set tap_net [$block findNet clk_$group]
+  trunk_buffer clk_tap_$group BUFx4f_ASAP7_75t_L $x $spine_y $net clk_tap_${group}_out
+  set tap_net [$block findNet clk_tap_${group}_out]
   foreach iterm $iterms { $iterm connect $tap_net }
-  if {[llength $iterms] > 1} { lappend tree_nets clk_$group }
+  if {[llength $iterms] > 1} { lappend tree_nets clk_tap_${group}_out }
   puts [format "clock_trunk: %-14s %4d sinks from %s" $group [llength $iterms] $node]
 }
 

@@ -1,0 +1,185 @@
+Flat timing across the hierarchy
+================================
+
+The top and its eight tiles are timed flat in OpenSTA (``sta``), one
+session for each corner and mode, by ``flow/lib/flat_timing.tcl`` through
+``make flat-timing``. Each session reads the platform's Liberty of one corner
+in LVT, RVT and SLVT, the tile netlist and the top netlist, links
+``ring_top``, reads the top's SPEF and then the tile SPEF once for each copy
+with ``read_spef -path u_stopN``. It then reads the mode's SDC
+(``constraints/ring_top/func.sdc`` or ``shift.sdc``) with the clocks
+propagated and 5% OCV. The tile's own Liberty is never read, so every copy is
+timed from its netlist. Each run writes ``summary.txt``, ``report.txt`` and
+``flat.log`` into ``build/flat/CORNER_MODE/`` and fails on any FAIL line.
+
+Inputs of this run
+------------------
+
+The top is not routed yet, so this run used its global-route database
+(``5_1_grt.odb`` of 04:07, built against the first routed tile's views) with
+the routed tile's views (``build/ring_stop/views``, second route). Both were
+copied into ``build/flat/inputs`` first. The top's netlist and SPEF were
+written from that database in OpenROAD with ``estimate_parasitics
+-global_routing -spef_file`` and the platform's layer RC, so the top's
+parasitics are estimates and not extraction. The tile's SPEF is the RCX
+extraction of its final stage. The make variables pointed at these files::
+
+   FLAT_TOP_NETLIST=build/flat/grt/ring_top.v TOP_SPEF=build/flat/grt/ring_top.spef
+   FLAT_TILE_NETLIST=build/flat/inputs/ring_stop.v TILE_SPEF=build/flat/inputs/ring_stop.spef
+
+The four runs were started as ``make -j3 flat-timing-slow_func
+flat-timing-slow_shift flat-timing-fast_func`` and then
+``make flat-timing-fast_shift``, at ``FLAT_THREADS=1`` each so that three sessions
+stayed within three cores. The design holds 213,624 leaf cells and 61,097
+registers on ``clk``.
+
+Results
+-------
+
+=============  ===============  ================  ==============  ================
+corner, mode   setup WNS (ps)   setup TNS (ps)    hold WNS (ps)   hold TNS (ps)
+=============  ===============  ================  ==============  ================
+SS, func       -92.5            -1,626.1          -20.4           -3,061.9
+SS, shift      +5,348.2         0                 -20.4           -3,061.9
+FF, func       +90.4            0                 -13.3           -1,489.3
+FF, shift      +5,527.4         0                 -13.3           -1,489.3
+=============  ===============  ================  ==============  ================
+
+Every driver that has a load was annotated in every run, across the tile
+boundary too, and every flop had a clock. In mode shift the hold misses are
+at the same D pins as in mode func.
+
+Gating checks of the link payload gates (``u_linkN/u_payload_gate/u_icg/ENA``,
+enabled from ``u_stopN/u_slot/valid_q``), in mode func:
+
+======  ====================  ===================  ====================  ===================
+link    setup at SS (ps)      hold at SS (ps)      setup at FF (ps)      hold at FF (ps)
+======  ====================  ===================  ====================  ===================
+0       +517.7                +246.2               +671.0                +153.2
+1       +527.1                +220.8               +671.1                +143.7
+2       +541.3                +225.9               +690.4                +136.6
+3       +421.9                +341.0               +621.4                +206.2
+4       +527.4                +238.7               +681.2                +144.9
+5       +527.9                +220.8               +672.4                +142.9
+6       +540.1                +227.3               +689.6                +137.5
+7       +432.8                +329.5               +629.8                +195.8
+======  ====================  ===================  ====================  ===================
+
+In mode shift the hold slacks are the same and setup has about 9.5 ns.
+
+Clock arrival is the mean of each register's early and late arrival. The
+root is the input of ``clk_root``.
+
+=======================================  ==================  ==================
+figure (ps)                              SS                  FF
+=======================================  ==================  ==================
+every register, from the clk port        564.4 to 651.0      361.1 to 437.0
+clk_root/A                               109.5               76.3
+every register, from the root            454.9 to 541.5      284.8 to 360.7
+skew over every register                 86.6                75.9
+skew inside each tile                    61.4                55.6
+=======================================  ==================  ==================
+
+Insertion from the root (595 ps) and skew (100 ps, and 80 ps inside a tile)
+are met at both corners. The top's own global-route record, which adds the
+tile's insertion from its route record to the tile pins, gave 480.5 to
+564.1 ps and 83.6 ps at SS.
+
+What misses
+-----------
+
+- Hold at SS across the tile boundary, from each tile's ring stage into the
+  next link register (-20.4 ps, 8 links, most of the TNS). The link payload
+  flops are clocked 113 ps after the ring stage flop that launches them::
+
+     542.6   u_stop1/u_slot/payload_q[13]$_DFF_P_/CLK
+     631.6 v u_link1/payload[13]$_DFF_P_/D
+     656.1   clock network delay at u_link1/payload[13]$_DFF_P_/CLK
+      -20.4  slack (VIOLATED)
+
+  The top's own report at global route read +12.0 ps of hold at SS with
+  the tile's Liberty model in place of its netlist, so only flat timing
+  shows this.
+- Hold at FF on agent inputs into the skid buffer of ``u_stop0``
+  (-13.3 ps). The input's hold budget of 0 counts from the mean register
+  arrival (355.0 ps), and the skid entries are clocked at 444.6 ps.
+- Setup at SS in mode func on the scan ports that cross the die, as in the
+  top's own record, now with the tile's internal path: ``scan_in[16]`` to
+  ``u_stop4/stop_number[0]`` at -92.5 ps and ``scan_out[34]`` at -49.7 ps.
+  Inside the tiles ``u_stop3/u_arbiter/queue_select[5]`` misses by 36.7 ps
+  and the skid entry parity bit of ``u_stop5`` and ``u_stop2`` by 27.9 ps
+  (-0.2 ps in the tile's own sign-off).
+
+Tool behaviour met
+------------------
+
+- The top's SPEF must be read before the tiles' own. A tile SPEF read
+  with ``-path`` then joins its port nets to the top's net at the tile pin.
+  Read the other way round, the top's SPEF replaced those 8,900 nets and
+  ``report_parasitic_annotation`` counted 9,131 drivers annotated in part.
+- 285 nets of the top's clock trunk and balance padding carry the name of an
+  instance (``clk_column0``, ``clk_delay_column0_1`` and others, named so by
+  ``clock_trunk.tcl`` and ``clock_balance.tcl``). OpenSTA read their SPEF
+  nodes (``clk_column0:2``) as pins of that instance and dropped them. The
+  nets were renamed in the copy written from ``5_1_grt.odb``. The routed
+  top's SPEF will hold the same names, and the script will fail on them as
+  annotated in part until the nets are named apart from the instances.
+- With ``scan_en`` at 1 in mode shift, OpenSTA passes no clock edge through
+  the ICGs, and the first shift run timed 9,238 endpoints against 100,270 in
+  func. The script sets the ICGs' SE pins to 0 by case analysis in mode
+  shift, which times the gate open as it is while the chains shift, and
+  every flop then has a clock.
+- Path ends from ``find_timing_paths`` are freed by the next search, and
+  reading one afterwards crashed the session (signal 11). Each is now read at
+  once.
+
+Time and memory
+---------------
+
+One thread a session, with three sessions side by side (FF shift beside the
+failing cases):
+
+==============  ============  ============
+run             elapsed (s)   peak (GB)
+==============  ============  ============
+SS, func        381.5         4.05
+SS, shift       373.1         4.05
+FF, func        388.1         4.07
+FF, shift       364.2         4.07
+==============  ============  ============
+
+About 10 s go to linking, 60 to 80 s to each reading of the SPEFs, 120 to
+170 s to the SDC (its mean clock arrival is measured four times), 60 s to
+the timing and 40 s to the gating and clock reports. The SPEFs are read a
+second time after the SDC, whose ``set_load`` is timed wrongly until then.
+
+Failing cases
+-------------
+
+``make flat-timing-cases`` runs the SS func timing on each
+``tests/cases/flat_*.mk`` and expects the named failure:
+
+- ``flat_missing_copy.mk`` names ``u_stop8`` in place of ``u_stop7``::
+
+     FAIL flat slow func: no instance u_stop8 in ring_top
+
+- ``flat_top_spef_clock_only.mk`` reads a top SPEF that holds only the
+  ``clk`` port's net::
+
+     FAIL flat slow func: 17739 drivers with loads have no parasitics (7565 without loads left out), ...
+     FAIL flat slow func: 8847 drivers are annotated only in part, ...
+
+A top SPEF with no net at all stops the reader with a syntax error, which
+the script reports as a failure to read the file.
+
+Not run
+-------
+
+- The routed top. There is no ``6_final.v`` or ``6_final.spef`` of the top,
+  so the defaults of ``flat.mk`` (the top's final netlist and SPEF, the
+  tile's views) were not run. The stock final report writes the top's
+  ``6_final.spef`` from RCX, and one SPEF serves both corners.
+- ``make flat-timing`` itself, which runs the four sessions one after the
+  other at three threads. The targets were run from ``flow/lib/flat.mk``
+  alone, one at a time or side by side.
+- The typical corner.
