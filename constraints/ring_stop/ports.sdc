@@ -33,6 +33,14 @@ if {$mode eq "shift"} {
   set_output_delay {*}$ring -max 80 [get_ports $ring_payload]
   set_output_delay {*}$ring -max 693 [get_ports {ring_out[256]}]
 
+  # The link register is clocked from the top's trunk, and the ring stage
+  # register from the tile's own tree, so the two share only the top's trunk
+  # and 5% OCV acts on about 600 ps of unshared clock path. Flat timing of the
+  # first global-route top missed hold at every link by 20.4 ps at SS with
+  # data 89 ps after the launch, so ring_out must change no sooner than
+  # 50 ps after the mean arrival.
+  set_output_delay {*}$ring -min -50 [get_ports {ring_out[*]}]
+
   # AGENT
   # 380 ps at the agent plus 40 ps for the top's port buffers and wire
   set_input_delay {*}$ring -max 420 [get_ports {agent_in_valid agent_in_data[*] agent_out_ready}]
