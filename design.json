@@ -16,6 +16,7 @@
     "rtl/ring_master.sv",
     "rtl/ring_starve.sv",
     "rtl/ring_counters.sv",
+    "rtl/ring_hold.sv",
     "rtl/ring_regs.sv",
     "rtl/reg_port.sv",
     "rtl/ring_top.sv"

@@ -4,6 +4,7 @@ module ring_counters
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [STOPS-1:0] ev_inject,
   input  logic [STOPS-1:0] ev_eject,
   input  logic [STOPS-1:0] ev_bounce,
@@ -26,13 +27,23 @@ module ring_counters
 
     assign events = {starve_event[stop], ev_parity_err[stop], ev_bounce[stop], ev_eject[stop], ev_inject[stop]};
 
+    // Each counter is clocked only on its event or in reset, so the gate's
+    // enable covers every change of the count.
     for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+      logic        count_clk;
       logic [31:0] count;
 
-      always_ff @(posedge clk) begin
+      clock_gate u_count_gate (
+        .clk       (clk),
+        .enable    (events[index] | !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (count_clk)
+      );
+
+      always_ff @(posedge count_clk) begin
         if (!rst_n) begin
           count <= '0;
-        end else if (events[index]) begin
+        end else begin
           count <= count + 32'd1;
         end
       end

@@ -4,6 +4,7 @@ module ring_master
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             tiles_running,   // reset register of stop 0
   input  logic             slot_tok,        // slot entering link 7
   input  logic             slot_own,
@@ -61,10 +62,19 @@ module ring_master
     token_regen <= lost;
   end
 
-  always_ff @(posedge clk) begin
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (lost | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       regen_count <= '0;
-    end else if (lost) begin
+    end else begin
       regen_count <= regen_count + 32'd1;
     end
   end

@@ -5,6 +5,7 @@ module ring_regs
   input  logic             clk,
   input  logic             rst_n,
   input  logic             handshake_rst_n,  // reg_rst_n synchronized into clk
+  input  logic             scan_en,
 
   // REQUEST FROM REG_PORT
   input  logic             request,          // reg_clk domain
@@ -69,10 +70,18 @@ module ring_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (perform) begin
-      read_hold <= read_data;
-    end
+  // READ DATA HOLD
+  logic hold_clk;
+
+  clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (perform),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    read_hold <= read_data;
   end
 
   // CTRL
@@ -98,10 +107,22 @@ module ring_regs
   assign flag_clear = (write && request_addr == STARVE_FLAGS_ADDR) ? request_wdata[STOPS-1:0] : '0;
 
   // STARVE_THRESHOLD
-  always_ff @(posedge clk) begin
+  logic threshold_write;
+  logic threshold_clk;
+
+  assign threshold_write = write && request_addr == STARVE_THRESHOLD_ADDR;
+
+  clock_gate u_threshold_gate (
+    .clk       (clk),
+    .enable    (threshold_write | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk) begin
     if (!rst_n) begin
       starve_threshold <= 16'h0400;
-    end else if (write && request_addr == STARVE_THRESHOLD_ADDR) begin
+    end else begin
       starve_threshold <= request_wdata[15:0];
     end
   end

@@ -4,6 +4,7 @@ module ring_starve
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [STOPS-1:0] ev_wait,
   input  logic [15:0]      threshold,
   input  logic             irq_enable,
@@ -15,6 +16,8 @@ module ring_starve
 
   // WAIT COUNTERS
   for (genvar stop = 0; stop < STOPS; stop++) begin : g_stop
+    logic        wait_clk;
+    logic        waited;               // ev_wait of the cycle before
     logic [15:0] wait_cycles;
     logic [15:0] next_cycles;
     logic        reached;
@@ -25,9 +28,21 @@ module ring_starve
     assign next_cycles = wait_cycles + 16'd1;
     assign reached     = ev_wait[stop] & (next_cycles >= threshold);
 
-    // These flops need no reset: ev_wait is 0 while the tiles are in reset,
-    // which clears them.
+    // The count and its flag change only while the stop waits and in the
+    // cycle after, when they clear. They need no reset of their own: the
+    // gate is open in reset, and ev_wait is 0 while the tiles are in reset.
     always_ff @(posedge clk) begin
+      waited <= ev_wait[stop];
+    end
+
+    clock_gate u_wait_gate (
+      .clk       (clk),
+      .enable    (ev_wait[stop] | waited | !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (wait_clk)
+    );
+
+    always_ff @(posedge wait_clk) begin
       if (!ev_wait[stop]) begin
         wait_cycles <= '0;
       end else if (!reached) begin
@@ -35,7 +50,7 @@ module ring_starve
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge wait_clk) begin
       if (!ev_wait[stop]) begin
         counted <= 1'b0;
       end else if (reached) begin

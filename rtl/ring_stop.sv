@@ -53,10 +53,13 @@ module ring_stop #(
   // TILE ENTRY GATE
   // The enable is a flop beside the gate or'ed with ring_in valid, because the
   // gate sits near the clock pin with almost no insertion delay ahead of it.
+  // A pop with both ejection entries held moves the spare entry up, so the
+  // gate must be open then too.
   logic              entry_clk;
   logic              tile_active;
   logic              choice_valid;
   logic              skid_filled;
+  logic              eject_two_held;
 
   clock_gate u_entry_gate (
     .clk       (clk),
@@ -69,7 +72,7 @@ module ring_stop #(
     if (!rst_n) begin
       tile_active <= 1'b0;
     end else begin
-      tile_active <= choice_valid | skid_filled;
+      tile_active <= choice_valid | skid_filled | eject_two_held;
     end
   end
 
@@ -78,6 +81,7 @@ module ring_stop #(
   logic [QUEUES-1:0]      queue_space;
   logic [QUEUES-1:0]      write_request;
   logic [QUEUES-1:0]      head_queue;
+  logic [QUEUES-1:0]      queue_wanted;
   logic [ENTRY_WIDTH-1:0] skid_head;
 
   stop_inject u_inject (
@@ -94,7 +98,8 @@ module ring_stop #(
     .write_request  (write_request),
     .head_queue     (head_queue),
     .head_data      (skid_head),
-    .filled_next    (skid_filled)
+    .filled_next    (skid_filled),
+    .queue_wanted   (queue_wanted)
   );
 
   // QUEUES
@@ -121,10 +126,12 @@ module ring_stop #(
       .entry_clk     (entry_clk),
       .rst_n         (rst_n),
       .scan_en       (scan_en),
+      .wanted        (queue_wanted[queue]),
       .write_request (write_request[queue]),
       .bypassed      (insert & candidate_bypass),
       .write_data    (skid_head),
       .write_pending (write_pending[queue]),
+      .selected      (queue_select[queue]),
       .popped        (insert & queue_select[queue]),
       .head_data     (queue_head[queue]),
       .occupied_any  (occupied_any[queue]),
@@ -233,6 +240,7 @@ module ring_stop #(
     .eject           (eject),
     .free_any        (free_any),
     .free_both       (free_both),
+    .two_held_next   (eject_two_held),
     .agent_out_valid (agent_out_valid),
     .agent_out_ready (agent_out_ready),
     .agent_out_data  (agent_out_data),

@@ -89,7 +89,7 @@ module ring_top (
   logic [STOPS-1:0]      ev_wait;
   logic [STOPS-1:0]      ev_token_held;
   logic [STOPS-1:0]      ev_bouncing;
-  logic [STOPS-1:0]      dst_hold;
+  logic [STOPS-1:0]      dst_hold [STOPS/2];
   logic [STOPS-1:0]      parity_inject;
   logic                  token_regen;
 
@@ -150,7 +150,7 @@ module ring_top (
     .rst_n           (rst_tile_q[0]),
     .stop_id         (3'd0),
     .token_regen     (token_regen),
-    .dst_hold        (dst_hold),
+    .dst_hold        (dst_hold[0]),
     .parity_inject   (parity_inject[0]),
     .ev_inject       (ev_inject[0]),
     .ev_eject        (ev_eject[0]),
@@ -177,7 +177,7 @@ module ring_top (
     .rst_n           (rst_tile_q[1]),
     .stop_id         (3'd1),
     .token_regen     (token_regen),
-    .dst_hold        (dst_hold),
+    .dst_hold        (dst_hold[1]),
     .parity_inject   (parity_inject[1]),
     .ev_inject       (ev_inject[1]),
     .ev_eject        (ev_eject[1]),
@@ -204,7 +204,7 @@ module ring_top (
     .rst_n           (rst_tile_q[2]),
     .stop_id         (3'd2),
     .token_regen     (token_regen),
-    .dst_hold        (dst_hold),
+    .dst_hold        (dst_hold[2]),
     .parity_inject   (parity_inject[2]),
     .ev_inject       (ev_inject[2]),
     .ev_eject        (ev_eject[2]),
@@ -231,7 +231,7 @@ module ring_top (
     .rst_n           (rst_tile_q[3]),
     .stop_id         (3'd3),
     .token_regen     (token_regen),
-    .dst_hold        (dst_hold),
+    .dst_hold        (dst_hold[3]),
     .parity_inject   (parity_inject[3]),
     .ev_inject       (ev_inject[3]),
     .ev_eject        (ev_eject[3]),
@@ -258,7 +258,7 @@ module ring_top (
     .rst_n           (rst_tile_q[4]),
     .stop_id         (3'd4),
     .token_regen     (token_regen),
-    .dst_hold        (dst_hold),
+    .dst_hold        (dst_hold[3]),
     .parity_inject   (parity_inject[4]),
     .ev_inject       (ev_inject[4]),
     .ev_eject        (ev_eject[4]),
@@ -285,7 +285,7 @@ module ring_top (
     .rst_n           (rst_tile_q[5]),
     .stop_id         (3'd5),
     .token_regen     (token_regen),
-    .dst_hold        (dst_hold),
+    .dst_hold        (dst_hold[2]),
     .parity_inject   (parity_inject[5]),
     .ev_inject       (ev_inject[5]),
     .ev_eject        (ev_eject[5]),
@@ -312,7 +312,7 @@ module ring_top (
     .rst_n           (rst_tile_q[6]),
     .stop_id         (3'd6),
     .token_regen     (token_regen),
-    .dst_hold        (dst_hold),
+    .dst_hold        (dst_hold[1]),
     .parity_inject   (parity_inject[6]),
     .ev_inject       (ev_inject[6]),
     .ev_eject        (ev_eject[6]),
@@ -339,7 +339,7 @@ module ring_top (
     .rst_n           (rst_tile_q[7]),
     .stop_id         (3'd7),
     .token_regen     (token_regen),
-    .dst_hold        (dst_hold),
+    .dst_hold        (dst_hold[0]),
     .parity_inject   (parity_inject[7]),
     .ev_inject       (ev_inject[7]),
     .ev_eject        (ev_eject[7]),
@@ -430,6 +430,7 @@ module ring_top (
   ring_master u_master (
     .clk           (clk),
     .rst_n         (ring_rst_n),
+    .scan_en       (scan_en),
     .tiles_running (rst_tile_q[0]),
     .slot_tok      (ring_out[7][TOK_BIT]),
     .slot_own      (ring_out[7][OWN_BIT]),
@@ -445,15 +446,22 @@ module ring_top (
   assign master_slot = {ring_out[7][SLOT_WIDTH-1:OWN_ID_LSB], link_own, link_tok, ring_out[7][TOK_BIT-1:0]};
 
   // DESTINATION HOLD
-  // No reset: ev_bouncing is 0 while the tiles are in reset.
-  always_ff @(posedge clk) begin
-    dst_hold <= ev_bouncing;
+  // One copy for each column of facing tiles (stops c and 7-c). A single
+  // copy drove pins across the die and missed setup at u_stop3 by 12.6 ps.
+  // The copies are separate instances, so that synthesis does not merge them.
+  for (genvar column = 0; column < STOPS / 2; column++) begin : g_hold
+    ring_hold u_hold (
+      .clk         (clk),
+      .ev_bouncing (ev_bouncing),
+      .dst_hold    (dst_hold[column])
+    );
   end
 
   // STARVATION
   ring_starve u_starve (
     .clk          (clk),
     .rst_n        (ring_rst_n),
+    .scan_en      (scan_en),
     .ev_wait      (ev_wait),
     .threshold    (starve_threshold),
     .irq_enable   (irq_enable),
@@ -467,6 +475,7 @@ module ring_top (
   ring_counters u_counters (
     .clk            (clk),
     .rst_n          (ring_rst_n),
+    .scan_en        (scan_en),
     .ev_inject      (ev_inject),
     .ev_eject       (ev_eject),
     .ev_bounce      (ev_bounce),
@@ -482,6 +491,7 @@ module ring_top (
     .clk              (clk),
     .rst_n            (ring_rst_n),
     .handshake_rst_n  (handshake_rst_n),
+    .scan_en          (scan_en),
     .request          (request),
     .request_we       (request_we),
     .request_addr     (request_addr),

@@ -13,6 +13,7 @@ module stop_eject
   input  logic                  eject,
   output logic                  free_any,     // from registers, without this cycle's pop
   output logic                  free_both,
+  output logic                  two_held_next,  // both entries hold a flit next cycle
 
   // AGENT
   output logic                  agent_out_valid,
@@ -41,58 +42,70 @@ module stop_eject
   // OCCUPANCY
   logic popped;
   logic two_held;
-  logic write_pointer;
-  logic read_pointer;
 
   assign popped    = agent_out_valid & agent_out_ready;
   assign free_both = ~agent_out_valid;
   assign free_any  = ~two_held;
 
+  assign two_held_next = ~popped & (two_held | (agent_out_valid & eject));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       agent_out_valid <= 1'b0;
       two_held        <= 1'b0;
-      write_pointer   <= 1'b0;
-      read_pointer    <= 1'b0;
       ev_eject        <= 1'b0;
       ev_parity_err   <= 1'b0;
     end else begin
       agent_out_valid <= eject | two_held | (agent_out_valid & ~popped);
-      two_held        <= ~popped & (two_held | (agent_out_valid & eject));
-      write_pointer   <= write_pointer ^ eject;
-      read_pointer    <= read_pointer ^ popped;
+      two_held        <= two_held_next;
       ev_eject        <= eject;
       ev_parity_err   <= eject & mismatch;
     end
   end
 
   // ENTRIES
-  logic [ENTRY_WIDTH-1:0] entry_data [2];
+  // agent_out is driven straight from the head entry. An ejected flit goes
+  // to the head when it is empty or popped, and to the spare entry
+  // otherwise. The spare moves up when the head is popped, and no flit is
+  // ejected in that cycle because free_any is 0 while both are held.
+  logic                   head_load;
+  logic                   spare_load;
+  logic                   head_clk;
+  logic                   spare_clk;
+  logic [ENTRY_WIDTH-1:0] ejected;
+  logic [ENTRY_WIDTH-1:0] head;
+  logic [ENTRY_WIDTH-1:0] spare;
 
-  for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
-    logic                   gated_clk;
-    logic [ENTRY_WIDTH-1:0] stored_data;
+  assign head_load  = (eject & (~agent_out_valid | popped)) | (popped & two_held);
+  assign spare_load = eject & agent_out_valid & ~popped;
+  assign ejected    = {ring_in[PAR_LSB +: PAR_WIDTH], mismatch, ring_in[SRC_LSB +: 3], ring_in[PAYLOAD_WIDTH-1:0]};
 
-    clock_gate u_gate (
-      .clk       (entry_clk),
-      .enable    (eject & (write_pointer == 1'(entry))),
-      .scan_en   (scan_en),
-      .gated_clk (gated_clk)
-    );
+  clock_gate u_head_gate (
+    .clk       (entry_clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
 
-    always_ff @(posedge gated_clk) begin
-      stored_data <= {ring_in[PAR_LSB +: PAR_WIDTH], mismatch, ring_in[SRC_LSB +: 3], ring_in[PAYLOAD_WIDTH-1:0]};
-    end
+  clock_gate u_spare_gate (
+    .clk       (entry_clk),
+    .enable    (spare_load),
+    .scan_en   (scan_en),
+    .gated_clk (spare_clk)
+  );
 
-    assign entry_data[entry] = stored_data;
+  // The select is the registered two_held, so that the slot decision
+  // reaches only the gate enable and not the 260 multiplexer selects.
+  always_ff @(posedge head_clk) begin
+    head <= two_held ? spare : ejected;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare <= ejected;
   end
 
   // AGENT_OUT
   // Bit 263 flags a parity mismatch, own and own_id are driven to zero.
-  logic [ENTRY_WIDTH-1:0] head;
-
-  assign head = entry_data[read_pointer];
-
   assign agent_out_data = {head[ENTRY_WIDTH-1 -: PAR_WIDTH],
                            4'b0000,
                            head[PAYLOAD_WIDTH + 3],

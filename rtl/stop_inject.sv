@@ -22,7 +22,8 @@ module stop_inject
   output logic [QUEUES-1:0]      write_request,
   output logic [QUEUES-1:0]      head_queue,      // queue of the head, one-hot
   output logic [ENTRY_WIDTH-1:0] head_data,
-  output logic                   filled_next      // the buffer holds a flit next cycle
+  output logic                   filled_next,     // the buffer holds a flit next cycle
+  output logic [QUEUES-1:0]      queue_wanted     // queues that the buffer or the port holds a flit for
 );
 
   // DECODE AND PARITY
@@ -55,85 +56,98 @@ module stop_inject
   // Every flit enters the buffer, and a flit for this stop is dropped once it
   // is the head. This keeps the destination compare out of ready and the
   // skid gate enables.
-  logic                   accepted;
-  logic                   head_dropped;
-  logic                   head_leaving;
-  logic                   write_pointer;
-  logic                   read_pointer;
-  logic [1:0]             occupied;
-  logic [1:0]             occupied_next;
-  logic                   read_pointer_next;
-  logic [ENTRY_WIDTH-1:0] entry_data  [2];
-  logic [QUEUES-1:0]      entry_queue [2];
+  logic accepted;
+  logic head_valid;
+  logic spare_valid;
+  logic head_dropped;
+  logic head_leaving;
+  logic head_load;
+  logic spare_load;
+  logic head_valid_next;
+  logic spare_valid_next;
 
   assign accepted     = agent_in_valid & agent_in_ready;
-  assign head_dropped = occupied[read_pointer] & ~|head_queue;
+  assign head_dropped = head_valid & ~|head_queue;
   assign head_leaving = head_written | head_dropped;
 
-  assign read_pointer_next = read_pointer ^ head_leaving;
+  // A flit goes straight to the head when the head is free or leaves, and
+  // to the spare entry otherwise. The spare moves up when the head leaves.
+  // ready is registered, so a flit is never accepted while both are full.
+  assign head_load  = (accepted & (~head_valid | head_leaving)) | (head_leaving & spare_valid);
+  assign spare_load = accepted & head_valid & ~head_leaving;
 
-  always_comb begin
-    for (int entry = 0; entry < 2; entry++) begin
-      occupied_next[entry] = (occupied[entry] & ~(head_leaving & (read_pointer == 1'(entry))))
-                           | (accepted & (write_pointer == 1'(entry)));
-    end
-  end
-
-  assign filled_next = |occupied_next;
+  assign head_valid_next  = head_load | (head_valid & ~head_leaving);
+  assign spare_valid_next = spare_load | (spare_valid & ~head_leaving);
+  assign filled_next      = head_valid_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      occupied       <= '0;
-      write_pointer  <= 1'b0;
-      read_pointer   <= 1'b0;
+      head_valid     <= 1'b0;
+      spare_valid    <= 1'b0;
       agent_in_ready <= 1'b0;
       inject_pending <= 1'b0;
     end else begin
-      occupied       <= occupied_next;
-      write_pointer  <= write_pointer ^ accepted;
-      read_pointer   <= read_pointer_next;
-      agent_in_ready <= ~&occupied_next;
+      head_valid     <= head_valid_next;
+      spare_valid    <= spare_valid_next;
+      agent_in_ready <= ~(head_valid_next & spare_valid_next);
       inject_pending <= (inject_pending & ~accepted) | parity_inject;
     end
   end
 
   // SKID ENTRIES
-  for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
-    logic                   entry_clk;
-    logic [ENTRY_WIDTH-1:0] stored_data;
-    logic [QUEUES-1:0]      stored_queue;
+  // The head drives the queues and the bypass without a read multiplexer.
+  logic                   head_clk;
+  logic                   spare_clk;
+  logic [ENTRY_WIDTH-1:0] spare_data;
+  logic [QUEUES-1:0]      spare_queue;
 
-    clock_gate u_skid_gate (
-      .clk       (clk),
-      .enable    (accepted & (write_pointer == 1'(entry))),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
+  clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
 
-    always_ff @(posedge entry_clk) begin
-      stored_data  <= {incoming_parity, agent_in_data[PAYLOAD_WIDTH-1:0]};
-      stored_queue <= incoming_queue;
-    end
+  clock_gate u_spare_gate (
+    .clk       (clk),
+    .enable    (spare_load),
+    .scan_en   (scan_en),
+    .gated_clk (spare_clk)
+  );
 
-    assign entry_data[entry]  = stored_data;
-    assign entry_queue[entry] = stored_queue;
+  always_ff @(posedge head_clk) begin
+    head_data <= spare_valid ? spare_data : {incoming_parity, agent_in_data[PAYLOAD_WIDTH-1:0]};
   end
 
-  assign head_data = entry_data[read_pointer];
+  always_ff @(posedge spare_clk) begin
+    spare_data  <= {incoming_parity, agent_in_data[PAYLOAD_WIDTH-1:0]};
+    spare_queue <= incoming_queue;
+  end
 
   // NEXT HEAD
-  // When the buffer drains this cycle, the flit arriving now is next cycle's head.
-  logic              next_from_port;
   logic [QUEUES-1:0] next_head;          // queue of next cycle's head, one-hot
 
-  assign next_from_port = accepted & (write_pointer == read_pointer_next);
-  assign next_head      = next_from_port ? incoming_queue
-                                         : entry_queue[read_pointer_next] & {QUEUES{occupied[read_pointer_next]}};
+  always_comb begin
+    if (head_load) begin
+      next_head = spare_valid ? spare_queue : incoming_queue;
+    end else begin
+      next_head = head_queue & {QUEUES{~head_leaving}};
+    end
+  end
 
   assign write_request = next_head & queue_space;
 
-  // The head's queue has its own register, because the arbiter checks it
-  // within the slot decision and read_pointer is loaded by the data mux.
+  // Queues that a flit in the buffer or at the port may be for. A queue's
+  // control can change only for these, when written or when popped. A flit
+  // at the port opens every queue, because the destination decode arrives
+  // too late for the gate enables.
+  assign queue_wanted = {QUEUES{accepted}}
+                      | ({QUEUES{spare_valid}} & spare_queue)
+                      | head_queue;
+
+  // The head's queue has its own register with a reset, because the
+  // arbiter checks it within the slot decision. It is zero while the
+  // buffer is empty.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_queue <= '0;

@@ -22,15 +22,28 @@ module stop_order
 
   localparam int ENTRIES = LAP_CYCLES;
 
+  logic [ENTRIES-1:0] entry_valid;
+
   // SLOT POSITION
-  // A bounced flit comes back after exactly one lap, so a free-running
-  // counter of the lap finds its entry again.
+  // A bounced flit comes back after exactly one lap, so a counter of the lap
+  // finds its entry again. An empty tracker may start its lap at any
+  // position, so the counter and the lookahead run only while an entry is
+  // held or a flit for this stop arrives. The lookahead valid flag is 0
+  // whenever this gate is shut.
+  logic       position_clk;
   logic [3:0] position;
   logic [3:0] next_position;
 
+  clock_gate u_position_gate (
+    .clk       (clk),
+    .enable    ((|entry_valid) | for_this_stop | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (position_clk)
+  );
+
   assign next_position = position + 4'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge position_clk) begin
     if (!rst_n) begin
       position <= '0;
     end else begin
@@ -54,13 +67,25 @@ module stop_order
   assign bounce_fresh    = for_this_stop & ~ahead_valid & ~eject;
   assign eject_returning = ahead_valid & eject;
 
+  // TRACKER GATE
+  // Entries, ranks and counts change only when a fresh flit bounces or a
+  // returning flit is ejected, so they are clocked only then and in reset.
+  logic tracker_clk;
+
+  clock_gate u_tracker_gate (
+    .clk       (clk),
+    .enable    (bounce_fresh | eject_returning | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (tracker_clk)
+  );
+
   // RANK COUNTERS
   // Counts wrap at 16, which only happens with every entry in use, when no
   // fresh flit can arrive to read them.
   logic [STOPS-1:0][3:0] source_count;
   logic [3:0]            total_count;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (!rst_n) begin
       source_count <= '0;
       total_count  <= '0;
@@ -75,38 +100,33 @@ module stop_order
   end
 
   // ENTRIES
-  logic [ENTRIES-1:0]       entry_valid;
   logic [ENTRIES-1:0]       entry_valid_next;
   logic [ENTRIES-1:0][2:0] entry_src;
   logic [ENTRIES-1:0][3:0] entry_src_rank;
   logic [ENTRIES-1:0][3:0] entry_age_rank;
-  logic                     tracker_clk;
 
   always_comb begin
     entry_valid_next = entry_valid;
     entry_valid_next[position] = bounce_fresh | (entry_valid[position] & ~eject_returning);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
+    end else begin
+      entry_valid <= entry_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       ev_bouncing <= 1'b0;
       ev_bounce   <= 1'b0;
     end else begin
-      entry_valid <= entry_valid_next;
       ev_bouncing <= |entry_valid_next;
       ev_bounce   <= for_this_stop & ~eject;
     end
   end
-
-  // Ranks and sources change only when a fresh flit bounces or a returning
-  // flit is ejected, so they are clocked only then.
-  clock_gate u_tracker_gate (
-    .clk       (clk),
-    .enable    (bounce_fresh | eject_returning),
-    .scan_en   (scan_en),
-    .gated_clk (tracker_clk)
-  );
 
   // When a returning flit leaves, the younger flits of its source and the
   // younger bounced flits move up one rank.
@@ -136,7 +156,7 @@ module stop_order
   // NEXT LOOKAHEAD
   // The next slot's entry is never the one written this cycle, so only the
   // rank updates of this cycle apply to it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge position_clk) begin
     if (!rst_n) begin
       ahead_valid <= 1'b0;
     end else begin
@@ -144,7 +164,7 @@ module stop_order
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge position_clk) begin
     ahead_src       <= entry_src[next_position];
     ahead_src_first <= src_rank_after[next_position] == 4'd0;
     ahead_age_rank  <= age_rank_after[next_position];

@@ -11,12 +11,14 @@ module stop_queue
   input  logic                   scan_en,
 
   // WRITE
+  input  logic                   wanted,          // a flit in the skid buffer or at the port is for this queue
   input  logic                   write_request,   // the skid head is written here next cycle
   input  logic                   bypassed,        // this cycle's write left through the bypass
   input  logic [ENTRY_WIDTH-1:0] write_data,
   output logic                   write_pending,
 
   // READ
+  input  logic                   selected,        // registered grant, the queue may pop this cycle
   input  logic                   popped,
   output logic [ENTRY_WIDTH-1:0] head_data,
 
@@ -50,7 +52,20 @@ module stop_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The pointers and flags change only on a write request, a pending write
+  // or a pop, and the gate's enable covers all three and reset. popped is
+  // replaced by the registered grant, so that the enable does not wait for
+  // the slot decision.
+  logic control_clk;
+
+  clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (wanted | write_pending | selected | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       full          <= '0;
       write_entry   <= '0;
@@ -77,11 +92,12 @@ module stop_queue
 
   // ENTRIES
   // The write bus stays at zero unless this queue is written, so a write
-  // elsewhere does not toggle the inputs of these entries.
+  // elsewhere or a flit that leaves through the bypass does not toggle the
+  // inputs of these entries.
   logic [ENTRY_WIDTH-1:0] isolated_data;
   logic [ENTRY_WIDTH-1:0] entry_data [DEPTH];
 
-  assign isolated_data = write_data & {ENTRY_WIDTH{write_pending}};
+  assign isolated_data = write_data & {ENTRY_WIDTH{written}};
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
     logic                   gated_clk;

@@ -83,9 +83,14 @@ module stop_slot
 
   // PAYLOAD STAGE
   // Clocked only when a flit leaves the stop. The select and the gate enable
-  // are the slot decision, the tile's critical path.
+  // are the slot decision, the tile's critical path. The select passes
+  // ring_in only for a flit that stays on the ring, so that a flit ejected
+  // here does not toggle the multiplexer and the register inputs.
   logic                     payload_clk;
+  logic                     passing;
   logic [PAYLOAD_WIDTH-1:0] payload_q;
+
+  assign passing = ring_in[VALID_BIT] & ~eject;
 
   clock_gate u_payload_gate (
     .clk       (entry_clk),
@@ -95,7 +100,7 @@ module stop_slot
   );
 
   always_ff @(posedge payload_clk) begin
-    payload_q <= insert ? candidate_data[PAYLOAD_WIDTH-1:0] : ring_in[PAYLOAD_WIDTH-1:0];
+    payload_q <= passing ? ring_in[PAYLOAD_WIDTH-1:0] : candidate_data[PAYLOAD_WIDTH-1:0];
   end
 
   assign ring_out = {par_q, own_id_q, own_q, tok_q, src_q, dst_q, valid_q, payload_q};
