@@ -23,9 +23,12 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        delivered twice, and a reset of an idle tile never reaches gated
        control flops.
      - High
-     - Every control flop is on the ungated clock. The skid buffer has its
+     - Every control flop is on the ungated clock, or behind a gate whose
+       enable covers every change of the flop, reset included (queue
+       control, bounce tracker, from RTL freeze on). The skid buffer has its
        own gate enabled by valid and ready. The entry gate's enable is
-       registered terms or ring_in valid.
+       registered terms or ring_in valid, and stays on while both ejection
+       entries are held.
      - Bench runs ``idle`` (lone flits into an idle tile), ``reset_ring`` and
        ``reset_both`` (a flit in the first cycle after each reset), the
        scoreboard's duplicate check in every run, the four-state reset

@@ -120,8 +120,9 @@ Flits from one source to one destination must be delivered in order. A
 bounced flit returns exactly one lap after its previous pass, and flits from
 one source pass their destination for the first time in the order in which
 they were sent. The stop keeps a bounce tracker with one entry for each of
-the 16 slots, indexed by the slot's position in the lap (a free-running
-4-bit counter). An entry holds the source of the bounced flit in that slot,
+the 16 slots, indexed by the slot's position in the lap (a 4-bit counter
+that runs while the tracker holds an entry or a flit for the stop arrives;
+an empty tracker may start its lap at any position). An entry holds the source of the bounced flit in that slot,
 its rank among the bounced flits from the same source (src_rank), and its
 rank among all bounced flits (age_rank). Rank 0 is the oldest.
 
@@ -174,7 +175,11 @@ Injection
 ~~~~~~~~~
 
 ``agent_in`` feeds a two-entry skid buffer with a registered ready, so that a
-flit can be accepted every cycle. The stop generates ``par`` and ``src`` there,
+flit can be accepted every cycle. The buffer is a head entry and a spare:
+a flit goes straight to the head when the head is free or leaves, and the
+spare is loaded and moved up only under back-pressure, so the head needs
+no read multiplexer. The ejection buffer has the same structure, and
+``agent_out`` is driven from its head. The stop generates ``par`` and ``src`` there,
 and decodes ``dst`` into one of seven queues. Each queue holds QUEUE_DEPTH entries of 260 bits (payload and
 parity), has its own write-data bus and gives each entry its own clock gate.
 
