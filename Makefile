@@ -214,7 +214,7 @@ SIGNOFF_CHECKS := \
   "utilization LEVEL=ring_stop" \
   "ir-map LEVEL=ring_stop" "ir-map LEVEL=ring_top" \
   "flat-timing" \
-  "power-estimate POWER_ACTIVITY=gates POWER_TILE_STAGE=6_final"
+  "power-estimate POWER_ACTIVITY=gates POWER_TILE_STAGE=6_final POWER_TOP_STAGE=6_final"
 
 .PHONY: signoff
 signoff:

@@ -36,7 +36,22 @@ POWER_PERIOD      := $(call POWER_DESIGN_LIST,[str(design["clocks"][0]["period_n
 POWER_TILE_ODB    := $(STOP_RESULTS)/$(POWER_TILE_STAGE).odb
 POWER_TILE_MAP    := $(POWER_WORK)/ring_stop_$(POWER_TILE_STAGE).map
 POWER_TOP_MAP     := $(POWER_WORK)/ring_top.map
-POWER_GATES       := $(POWER_WORK)/gates_$(POWER_TILE_STAGE)
+POWER_GATES       := $(POWER_WORK)/gates_$(POWER_TILE_STAGE)$(if $(filter 6_final,$(POWER_TOP_STAGE)),_top_final)
+
+# The top is its synthesized netlist until it is routed. POWER_TOP_STAGE =
+# 6_final takes its routed database with the extracted SPEF, as sign-off
+# asks, and POWER_TILE_STAGE = 6_final does the same for the tile.
+POWER_TOP_STAGE   ?= synth
+ifeq ($(POWER_TOP_STAGE),6_final)
+POWER_TOP_NETLIST := $(POWER_GATES)/ring_top.v
+POWER_TOP_READ    := POWER_ODB=$(TOP_RESULTS)/6_final.odb POWER_SPEF=$(TOP_RESULTS)/6_final.spef
+POWER_TOP_TOOL     = $(POWER_OPENROAD)
+else
+POWER_TOP_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
+POWER_TOP_READ    := POWER_NETLIST=$(POWER_TOP_NETLIST)
+POWER_TOP_TOOL     = $(POWER_STA)
+endif
+POWER_TILE_READ   := $(if $(filter 6_final,$(POWER_TILE_STAGE)),POWER_SPEF=$(STOP_RESULTS)/6_final.spef,POWER_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl)
 POWER_STA_ENV      = POWER_LIBS='$(POWER_LIBS)' POWER_SUPPLY=$(POWER_SUPPLY) POWER_PIN_SHARE=$(POWER_PIN_SHARE)
 POWER_OPENROAD    := timeout $(POWER_TIMEOUT) openroad -no_splash -threads $(POWER_THREADS) -exit
 POWER_STA         := timeout $(POWER_TIMEOUT) sta -no_splash -threads $(POWER_THREADS) -exit
@@ -82,9 +97,14 @@ $(POWER_GATES)/ring_stop.v: $(POWER_TILE_ODB) flow/lib/power_netlist.tcl
 	POWER_ODB=$< POWER_NETLIST=$@ $(POWER_OPENROAD) flow/lib/power_netlist.tcl > $@.log 2>&1 \
 	  || { tail -5 $@.log; exit 1; }
 
+$(POWER_GATES)/ring_top.v: $(TOP_RESULTS)/6_final.odb flow/lib/power_netlist.tcl
+	@mkdir -p $(@D)
+	POWER_ODB=$< POWER_NETLIST=$@ $(POWER_OPENROAD) flow/lib/power_netlist.tcl > $@.log 2>&1 \
+	  || { tail -5 $@.log; exit 1; }
+
 # Synthesis names most cells _123_, which Verilator leaves out of the VCD
 # unless asked to trace names with a leading underscore.
-$(POWER_GATES)/obj/power_tb: $(POWER_GATES)/cells.v $(POWER_GATES)/ring_stop.v $(TOP_RESULTS)/1_2_yosys.v $(POWER_BENCH)
+$(POWER_GATES)/obj/power_tb: $(POWER_GATES)/cells.v $(POWER_GATES)/ring_stop.v $(POWER_TOP_NETLIST) $(POWER_BENCH)
 	@mkdir -p $(@D)
 	$(POWER_VERILATOR) --trace-underscore $^ > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
@@ -117,11 +137,13 @@ $(POWER_OUT)/%/activity: $(POWER_VCDS)/%.vcd $(POWER_MAPS) flow/lib/power_vcd.py
 	touch $@
 
 # POWER BY LEVEL
-# The tile is read from its database with placement parasitics. The top is
-# its synthesized netlist with the tiles as black boxes and no wire load.
+# The tile is read from its database, with placement parasitics before
+# routing and its extracted SPEF once routed. The top is its synthesized
+# netlist with the tiles as black boxes and no wire load, or its routed
+# database with its SPEF.
 $(POWER_OUT)/%/ring_stop.tsv: $(POWER_OUT)/%/activity flow/lib/power_report.tcl
 	$(POWER_STA_ENV) POWER_ODB=$(POWER_TILE_ODB) POWER_DESIGN=ring_stop \
-	  POWER_SDC=$(STOP_RESULTS)/$(POWER_TILE_STAGE).sdc POWER_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  POWER_SDC=$(STOP_RESULTS)/$(POWER_TILE_STAGE).sdc $(POWER_TILE_READ) \
 	  $(if $(POWER_MAPS),POWER_MAP=$(POWER_TILE_MAP)) POWER_VCD_DIR=$(@D) \
 	  POWER_SCOPES='$(addprefix u_stop,$(POWER_STOPS))' POWER_RESULTS=$@.part \
 	  $(POWER_OPENROAD) flow/lib/power_report.tcl > $(@D)/ring_stop.log 2>&1 \
@@ -130,10 +152,10 @@ $(POWER_OUT)/%/ring_stop.tsv: $(POWER_OUT)/%/activity flow/lib/power_report.tcl
 	mv $@.part $@
 
 $(POWER_OUT)/%/ring_top.tsv: $(POWER_OUT)/%/activity flow/lib/power_report.tcl
-	$(POWER_STA_ENV) POWER_NETLIST=$(TOP_RESULTS)/1_2_yosys.v POWER_DESIGN=ring_top \
+	$(POWER_STA_ENV) $(POWER_TOP_READ) POWER_DESIGN=ring_top \
 	  POWER_SDC=constraints/ring_top/func.sdc $(if $(POWER_MAPS),POWER_MAP=$(POWER_TOP_MAP)) \
 	  POWER_VCD_DIR=$(@D) POWER_SCOPES=ring_top POWER_RESULTS=$@.part \
-	  $(POWER_STA) flow/lib/power_report.tcl > $(@D)/ring_top.log 2>&1 \
+	  $(POWER_TOP_TOOL) flow/lib/power_report.tcl > $(@D)/ring_top.log 2>&1 \
 	  || { grep -h "FAIL\|rror" $(@D)/ring_top.log; exit 1; }
 	@grep -h "activity sources\|nets annotated\|of the leaf pins\|outside the\|input ports" $(@D)/ring_top.log
 	mv $@.part $@

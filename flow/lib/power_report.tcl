@@ -23,7 +23,10 @@ read_sdc $::env(POWER_SDC)
 
 # Before the clock tree, placement parasitics leave the ideal clock nets
 # without wire, so only their pin load is counted.
-if {[info exists ::env(POWER_RC)]} {
+if {[info exists ::env(POWER_SPEF)]} {
+  if {![file exists $::env(POWER_SPEF)]} { fail "no SPEF $::env(POWER_SPEF)" }
+  read_spef $::env(POWER_SPEF)
+} elseif {[info exists ::env(POWER_RC)]} {
   source $::env(POWER_RC)
   estimate_parasitics -placement
 }
