@@ -51,8 +51,10 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock_wires.tcl
 # The stock buffer choice put a BUFx24 on each of 733 nets with about 11
 # registers, and the free trunk with its delay buffers cost 0.68 mW a tile
-# when idle (runs/power.rst). The tree is built from BUFx12f and smaller.
-export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# when idle (runs/power.rst). The tree is built from BUFx16f and smaller.
+# With BUFx12f at most, skew reached 88.9 ps at global route (80 allowed);
+# with BUFx16f it was 44.2 ps after the tree, and 41.3 with BUFx24 too.
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/cts.tcl
 # The routed tile missed setup by 0.2 ps on one input path, so repair leaves
