@@ -79,7 +79,9 @@ export TOP_TILE_CLOCK_FAST = 175 233
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/cts.tcl
 export RING_TOP_FLOW_SDC = $(PROJECT_DIR)/constraints/ring_top/flow.sdc
-export HOLD_SLACK_MARGIN = 6
+# Hold at FF on the agent inputs into the tiles lost 22 ps from global route
+# to the routed top (+6.1 to -16.5 ps on u_stop0), so repair keeps 20 ps.
+export HOLD_SLACK_MARGIN = 20
 # report_metrics times paths from the ports, whose delays now name a
 # register clock pin behind the scan_en controlled gates, and such reports
 # can hang. Each stage writes its own report instead.
