@@ -91,11 +91,10 @@ export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 
 # DETAILED ROUTE
-# The first route stayed at 3 violations from its seventh pass to its 17th,
-# so the router stops at 15 passes and route_repair.tcl reroutes the nets
-# that are left.
+# The first routes settled at one to three M3 spacing violations from their
+# seventh pass on, and further passes or rerouting the nets alone did not
+# move them, so the router stops at 15 passes.
 export DETAILED_ROUTE_END_ITERATION = 15
-export POST_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/route_repair.tcl
 # Filler cells only: decaps placed after routing can break spacing to wires.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 

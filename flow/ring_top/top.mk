@@ -102,7 +102,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/global_route
 $(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb FORCE
 	@if [ "$(TILE_VIEWS)" != final ]; then echo "detailed route needs TILE_VIEWS=final"; exit 1; fi
 	@$(STAMP) $@ $(TOP_CONFIG) "SETUP DETAILED ROUTE" "$(TOP_SETTINGS)" \
-	  $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc flow/ring_top/route_repair.tcl
+	  $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
