@@ -35,9 +35,11 @@ foreach shift {-2.7 2.7} {
 }
 
 # Cut pitches keep the via arrays apart by the 45 nm that the deck wants
-# between V6 and between V7 cuts, and clear of the gds check on V8.
+# between V6 and between V7 cuts, and clear of the gds check on V8. The
+# stacks from the M2 rails to M7 need it too: without it the first routed
+# top had 65,020 V6 spacing markers in the sign-off deck.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
