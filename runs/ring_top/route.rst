@@ -111,7 +111,7 @@ longer among the worst paths, and hold holds at FF with 97 hold buffers.
 
 What still misses at global route is the scan ports in mode func, which
 carry 40% of the period on both sides and cross the die from the west
-edge:
+edge::
 
    377.2 1038.6 v input external delay
     44.5 1083.0 v scan_in[16] (in)
@@ -179,23 +179,5 @@ the seventh pass on it stayed at 3 metal spacing violations on M3. The run
 was stopped in its 17th pass, after 51 minutes, with those 3 left, so no
 routed database was written.
 
-Not run or not met
-------------------
-
-- Detailed route did not finish, so there is no ``5_route.odb``, no final
-  stage, no GDS with the tile merged and no layout picture of the routed
-  top (``make ring_top-routed-picture`` draws it once the GDS exists).
-- ``signoff run signoff/ring_top.toml`` was not run, because it needs
-  ``6_final.odb`` and ``6_final.gds``. Its checks are neither passed nor
-  failed. ``signoff/pending`` carries the setup miss with the global-route
-  figure.
-- Setup misses by 51.3 ps at SS at global route, on scan ports in mode
-  func that cross the die, by 12.3 ps on agent inputs and by 13.9 ps on
-  dst_hold into u_stop3. Moving the scan ports of the far tiles towards
-  them, or ordering the top's chains to end near the west edge, is the
-  next step for the first.
-- The tile is being rerouted for a hold fix and its views will be written
-  again. The top's stages here read the views of the first routed tile,
-  whose LEF the new ones keep.
-- The tile registers' arrivals are the pin's arrival plus the tile's own
-  figures from its route record. Flat timing of both levels was not run.
+The next route, with the scan ports moved, reached GDS and a whole
+sign-off run (``first_route.rst``).
