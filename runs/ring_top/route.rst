@@ -153,14 +153,14 @@ Constraints
 Runs
 ----
 
-======================================  ============  ==========================================
-run                                     WNS (ps)      outcome
-======================================  ============  ==========================================
-trunk, balanced to 320 ps, no repeaters -38.2         scan_in of u_stop3, agent_in at -12.3
-trunk, balanced to the Liberty (302)    -6.4          this record
+=========================================  ============  ==========================================
+run                                        WNS (ps)      outcome
+=========================================  ============  ==========================================
+trunk, balanced to 320 ps, no repeaters    -38.2         scan_in of u_stop3, agent_in at -12.3
+trunk, balanced to the Liberty (302)       -6.4          this record
 and long nets repeated
-global route                            -51.3         scan ports in mode func (above)
-======================================  ============  ==========================================
+global route                               -51.3         scan ports in mode func (above)
+=========================================  ============  ==========================================
 
 Detailed route
 --------------
