@@ -348,6 +348,13 @@ is corrected to the count, with nothing padded: about 20,700 cells a tile
 and 15,400 for the top's own logic, so about 181,000 cells in all at
 synthesis, before scan, clock tree and repair buffers.
 
+RTL freeze. The RTL is frozen at commit ``254a55d``: from then on an RTL
+change needs a reason from a report, a review or a failing test. The frozen
+RTL's first synthesis counts 20,867 cells, 7,161 flops, 36 clock gates and
+3,496.2 um2 a tile, and 14,999 cells, 3,820 flops and 59 clock gates for the
+top's own logic. The tile outline below and the top's die (105,600 um2) are
+frozen with it (``runs/freeze.rst``).
+
 Tile outline. The scan swap adds about 523 um2, so the core at 60%
 utilization is (3,519 + 523) / 0.60 = 6,737 um2, a square of 82.08 um on
 the placement grid, and the die is 84.24 um square with a 1.08 um margin.

@@ -3,7 +3,7 @@ Static IR drop of the routed tile
 
 The routed stop tile holds its share of the IR budget on both rails. The
 specification allows 3% at 1.25 times full-load power, of which 0.8% falls
-inside the tile. We measured 0.566% on VDD and 0.693% on VSS, with the grid
+inside the tile. The run measured 0.566% on VDD and 0.693% on VSS, with the grid
 fed at the tile's M6 supply pins where the top's M7 straps will land.
 
 Run
@@ -99,7 +99,7 @@ limit. Grey bins hold no cell supply pin.
 
 Sign-off's own IR check on the same database (``signoff_tile_m16``) gives
 0.25% on VDD and 0.31% on VSS at 4.10 mW, the power of its own workload
-activity. Our full load comes to 6.29 mW from the bench's VCD, and the two
+activity. The full load of this run comes to 6.29 mW from the bench's VCD, and the two
 runs share no activity source.
 
 Checks seen to fail

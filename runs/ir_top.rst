@@ -5,7 +5,7 @@ The top holds its share of the IR budget on both rails in a development
 run on its global-route database. The limit is 1.6% from the bumps to the
 tile pins, judged at 1.25 times full-load power like the tile's own map.
 This is stricter than the plan's split, which gives the 1.6% at full load.
-We measured 1.088% on VDD and 1.253% on VSS, with the grid fed at the
+The run measured 1.088% on VDD and 1.253% on VSS, with the grid fed at the
 plan's bumps and the eight tiles drawing their own full-load power.
 The figures are not for sign-off. The inputs below are a pre-route
 database, estimated wire parasitics and a default activity.

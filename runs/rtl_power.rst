@@ -69,7 +69,7 @@ Not changed: the parity generation at the port (the agent holds its data
 until the transfer, so the tree sees each flit once), and the parity check
 on ring_in. That check toggles with every passing flit at full load, but
 it is work per hop: removing it would lower full-load power and raise both
-ratios, so we left it for a decision on the targets.
+ratios, so it was left for a decision on the targets.
 
 Bench
 -----
@@ -116,7 +116,7 @@ Both levels stay above the bars (85% and 70%). Survivors:
   ``~presented`` inverted and ``release_token`` stuck at 0 in the
   reservation, ``occupied[2]`` of queue 6 stuck at 0, ``choice_valid``
   stuck at 1 in ``tile_active`` and the reset of ``ev_parity_err``. All
-  but the two in ``release_token`` were listed before. We did not check
+  but the two in ``release_token`` were listed before. It was not checked
   whether those two also survive on the old RTL.
 
 Power
@@ -144,7 +144,7 @@ The script's lines for the last run (``build/rtl_power/power2``)::
 The queue bus change took 0.45 mW from the queue entries and 0.32 mW from
 the queue logic in the pair, and nothing at full load.
 
-We also ran the gate-level estimate on the tile's clock tree database, as
+The gate-level estimate also ran on the tile's clock tree database, as
 run 3 of ``power.rst`` did, before the queue bus change. The gate-level
 bench passed every workload on the netlists.
 

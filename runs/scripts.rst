@@ -2,7 +2,7 @@ Own sign-off scripts: first runs
 ================================
 
 The signoff command does not trace scan chains, simulate with unknown
-states or count cells by Vt, so four checks of our own cover these targets.
+states or count cells by Vt, so four of the project's own checks cover these targets.
 Each is a make target in ``tests/scripts.mk`` and reads the final database or
 netlist of its level unless ``NETLIST``, ``STOP_NETLIST`` or ``ODB`` names
 another.
@@ -166,7 +166,7 @@ scan_top_crossed              chains 0 and 1 of u_stop0 crossed at the top      
                                                                                      maps to bit 0`` (placed top)
 ============================  =====================================================  ==============================================
 
-Our first reset case removed the reset of ``tile_active``, one half of the
+The first reset case removed the reset of ``tile_active``, one half of the
 entry clock gate's enable, and the check passed. The gate then passes
 unknown edges only in cycles without ring_in valid, and in those cycles
 every gate below it is closed, so no unknown value reaches a register that

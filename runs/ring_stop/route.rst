@@ -101,7 +101,7 @@ from one clock gate's branch to another's. Those two branches share only the
 clk pin, and each such hop carries the OCV of the whole tree (about 300 ps
 at SS) against a flop-to-flop path with no logic.
 
-We now reorder the chains once the tree is built
+The chains are now reordered once the tree is built
 (``flow/ring_stop/scan_order.tcl``, called from the tree stage): each chain
 walks one gated branch at a time, leaf buffer by leaf buffer, and keeps its
 ports, its count and its length of 1,793 flops. 27 hops cross branches

@@ -3,8 +3,8 @@ ring_top: first routed top and its first sign-off verdict
 
 The top was taken to GDS once before RTL freeze, with the RTL of commit
 ``f11d5ca`` and the flow of ``1ecadac``, against the views of the tile's
-second route (LEF, Liberty and GDS of ``runs/ring_stop/route.rst``). We call
-it run r3. Its purpose was to see every check of ``signoff run`` at full
+second route (LEF, Liberty and GDS of ``runs/ring_stop/route.rst``). It is
+run r3. Its purpose was to see every check of ``signoff run`` at full
 size on a routed top. Its results are not the frozen design's: the RTL has
 changed since (``runs/rtl_power.rst``), and the fixes that r3 called for are
 in the flow now.

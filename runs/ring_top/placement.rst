@@ -3,14 +3,14 @@ ring_top: floorplan, placement and first clock tree
 
 The top holds the eight stop tiles as macros in two rows, the eight link
 registers in the channels and end columns, and its own logic in the spine
-between the rows. We took it through detailed placement with
+between the rows. It was taken through detailed placement with
 ``make ring_top-place``, first against an abstract of the placed tile
 (``TILE_VIEWS=abstract``, the default) and then against the routed tile's
 views (``TILE_VIEWS=final``), at 4 threads, LVT only. Timing at placement is
 at the slow corner (SS, 0.63 V, 100 C) with placement parasitics, ideal
 clocks, 5% OCV and 28 ps of setup uncertainty, from
 ``constraints/ring_top/flow.sdc`` (``make ring_top-timing``). With the final
-views we also ran the clock tree and global route. Detailed route, GDS and
+views the clock tree and global route ran too. Detailed route, GDS and
 sign-off were not run.
 
 .. image:: ring_top_placed.png
@@ -45,8 +45,8 @@ row halo               1.08 around every tile
   u_stop7 east to west, each under its partner.
 - Agent pins stand on the die edge on the M5 track of the tile pin they
   feed, north of the upper tiles and south of the lower ones, 4,384 in all.
-- The specification places no clock, reset, register port or scan pin. We
-  put them on the west edge in the middle of the spine, clk at its centre,
+- The specification places no clock, reset, register port or scan pin. They
+  stand on the west edge in the middle of the spine, clk at its centre,
   scan ports to the south and the register port to the north.
 - Each link's cells are fenced (``flow/ring_top/links.tcl``). In a channel
   the fence is about 5.5 um wide, leaving 2.16 um of free rows on each side for

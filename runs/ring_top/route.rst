@@ -4,7 +4,7 @@ ring_top: clock trunk, route and sign-off
 The top now has a clock tree of its own design. A buffered trunk runs along
 the spine from a root at its middle to the eight tile clk pins, and every
 group of the top's registers hangs on a tap of that trunk, padded so that it
-is clocked a tile's insertion after the tile pins. We ran it against the
+is clocked a tile's insertion after the tile pins. It ran against the
 routed tile's views (``TILE_VIEWS=final``) at 4 threads, from the placement
 described in ``placement.rst``, through the clock tree and global route,
 and started detailed route, which was stopped before it ended (see below).
