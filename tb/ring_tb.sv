@@ -364,6 +364,21 @@ module ring_tb;
     cycle = cycle + 1;
   end
 
+  // IDLE AGENT_OUT
+  // agent_out is driven from the head entry of the ejection buffer, whose gate opens only when a
+  // flit enters it, so agent_out_data holds every bit while agent_out_valid stays 0.
+  logic [271:0] idle_out_data [STOPS];
+  bit   [7:0]   idle_out_before = '0;
+
+  always @(posedge clk) begin
+    for (int k = 0; k < STOPS; k++) begin
+      if (idle_out_before[k] && rst_n && !out_valid[k] && out_data[k] != idle_out_data[k])
+        fail($sformatf("stop %0d changed agent_out_data while agent_out_valid was 0", k));
+      idle_out_before[k] = reg_monitor_on && rst_n && !out_valid[k];
+      idle_out_data[k] = out_data[k];
+    end
+  end
+
   // AGENT CONTROL
 
   task automatic wait_cycles(int count);
@@ -1056,9 +1071,31 @@ module ring_tb;
     bounce_expect[destination] = second_count;
   endtask
 
+  // The upstream neighbour fills ten slots in a row while the source queues two flits for it, and
+  // a third flit is accepted as the first of them leaves. The queue still holds the second then,
+  // so the third must not take the bypass. In the rounds between, the third flit comes a cycle
+  // too late for the bypass to matter and passes the queue, so at depth 3 the three checked
+  // rounds start the two flits at each of the queue's entries.
+  task automatic order_bypass(int source);
+    int     upstream = stop_at(source - 1);
+    longint base;
+
+    for (int round = 0; round < 5; round++) begin
+      wait_quiet();
+      base = cycle + 2;
+      repeat (10)
+        void'(queue_flit(upstream, stop_at(source + 1), base));
+      repeat (2)
+        void'(queue_flit(source, upstream, base + 2));
+      void'(queue_flit(source, upstream, base + (round % 2 ? 16 : 13)));
+      wait_drained(200);
+    end
+  endtask
+
   task automatic test_order();
     u_ref.log_enable = 1'b1;
     for (int destination = 0; destination < STOPS; destination++) begin
+      order_bypass(destination);
       order_pair(destination);
       order_drain(destination, destination % 2);
       order_interleave(destination, 1'b1);
@@ -1079,6 +1116,21 @@ module ring_tb;
     if (reg_irq !== level)
       fail($sformatf("reg_irq did not go to %b within %0d reg_clk cycles", level, limit));
   endtask
+
+  // Shortest time between two deliveries from one source to one destination, from an edge on.
+  function automatic longint shortest_gap(int source, int destination, longint from);
+    longint last = -1;
+    longint shortest = NEVER;
+    foreach (u_ref.deliver_log[destination][i]) begin
+      longint at = longint'(u_ref.deliver_log[destination][i].cycle);
+      if (at < from || int'(u_ref.deliver_log[destination][i].peer) != source)
+        continue;
+      if (last >= 0 && at - last < shortest)
+        shortest = at - last;
+      last = at;
+    end
+    return shortest;
+  endfunction
 
   // The upstream neighbour fills every slot that passes the claimant, which must still be served.
   // With bursts the neighbour pauses now and then, so that a claimant can insert into a free slot
@@ -1113,14 +1165,22 @@ module ring_tb;
     if (u_ref.max_gap_from[claimant] > SERVICE_BOUND ||
         u_ref.delivered_from[claimant] - first < (cycle - start) / SERVICE_BOUND)
       fail($sformatf("stop %0d was not served within %0d cycles", claimant, SERVICE_BOUND));
+    // Behind a steady neighbour the claimant gets no slot but its reserved one. Inserting there
+    // frees the token (rule 3), so it claims again on the token's next pass at the earliest, and
+    // that reservation comes back a lap later.
+    if (!bursts && shortest_gap(claimant, stop_at(claimant + 4), start) < 2 * LAP)
+      fail($sformatf("stop %0d was served twice within %0d cycles behind a steady neighbour", claimant,
+                     shortest_gap(claimant, stop_at(claimant + 4), start)));
     source_mode[feeder] = SOURCE_OFF;
     source_mode[claimant] = SOURCE_OFF;
     wait_drained(400);
   endtask
 
   // The claimant's next flit must be served while the agent at stop offset + 6 stalls with the
-  // claimed token riding a flit that bounces there.
-  task automatic token_on_bounced_flit(int offset);
+  // claimed token riding a flit that bounces there. When that stop also sends to the feeder's
+  // destination, its next flit takes the token (rule 6) and carries it past the claimant, which
+  // must keep its claim, so the reservation starts at the feeder's destination one lap later.
+  task automatic token_on_bounced_flit(int offset, bit stalled_sends);
     int           feeder = offset;
     int           claimant = stop_at(offset + 1);
     int           stalled = stop_at(offset + 6);
@@ -1130,6 +1190,7 @@ module ring_tb;
     longint       stall_start;
     longint       probe_accepted = 0;
     bit           probe_seen = 0;
+    int           bound = stalled_sends ? RESERVATION_BOUND + LAP : RESERVATION_BOUND;
 
     source_mode[feeder] = SOURCE_FIXED;
     source_dst[feeder] = stop_at(offset + 2);
@@ -1143,6 +1204,10 @@ module ring_tb;
     while (u_ref.accepted_count[claimant] == first)
       wait_cycles(1);
     wait_cycles(RESERVATION_BOUND);
+    if (stalled_sends) begin
+      source_mode[stalled] = SOURCE_FIXED;
+      source_dst[stalled] = stop_at(offset + 2);
+    end
     probe = queue_flit(claimant, target, cycle);
     repeat (2)
       void'(queue_flit(claimant, target, cycle));
@@ -1160,15 +1225,16 @@ module ring_tb;
     if (!probe_seen)
       fail($sformatf("stop %0d was not served while agent %0d stalled with the claimed token on its flit",
                      claimant, stalled));
-    else if (cycle - probe_accepted > RESERVATION_BOUND)
+    else if (cycle - probe_accepted > bound)
       fail($sformatf("stop %0d served %0d cycles after acceptance while agent %0d stalled, above %0d",
-                     claimant, cycle - probe_accepted, stalled, RESERVATION_BOUND));
+                     claimant, cycle - probe_accepted, stalled, bound));
     else
       $display("stop %0d served %0d cycles after acceptance while agent %0d stalled", claimant,
                cycle - probe_accepted, stalled);
 
     wait_cycles(40);
     source_mode[feeder] = SOURCE_OFF;
+    source_mode[stalled] = SOURCE_OFF;
     wait_drained(1000);
     sink_mode[stalled] = SINK_READY;
   endtask
@@ -1218,8 +1284,18 @@ module ring_tb;
 
     // Claimed token on a bounced flit, held by every stop in turn
     for (offset = 0; offset < STOPS; offset++) begin
-      token_on_bounced_flit(offset);
+      token_on_bounced_flit(offset, 1'b0);
       reg_expect(STARVE_FLAGS, 32'(1 << stop_at(offset + 1)));
+      reg_write(STARVE_FLAGS, 32'hFF);
+    end
+
+    // The same, with the token moved onto a flit that passes the claimant. The stalled stop's
+    // flits fill the slots that pass the feeder too, so the feeder may starve as well.
+    for (offset = 0; offset < STOPS; offset++) begin
+      token_on_bounced_flit(offset, 1'b1);
+      reg_read(STARVE_FLAGS, value);
+      if (!value[stop_at(offset + 1)] || (value & ~32'((1 << offset) | (1 << stop_at(offset + 1)))) != 0)
+        fail($sformatf("STARVE_FLAGS reads %h with stop %0d starved behind stop %0d", value, stop_at(offset + 1), offset));
       reg_write(STARVE_FLAGS, 32'hFF);
     end
 
