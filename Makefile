@@ -217,9 +217,14 @@ SIGNOFF_CHECKS := \
   "power-estimate POWER_ACTIVITY=gates POWER_TILE_STAGE=6_final POWER_TOP_STAGE=6_final"
 
 .PHONY: signoff
+# The layout runs are pinned to the thread counts that the recorded runs
+# used, since a run repeats exactly only at a fixed count.
+SIGNOFF_STOP_CORES := 8
+SIGNOFF_TOP_CORES := 10
+
 signoff:
-	$(MAKE) --no-print-directory ring_stop-views
-	$(MAKE) --no-print-directory ring_top-final TILE_VIEWS=final
+	$(MAKE) --no-print-directory ring_stop-views NUM_CORES=$(SIGNOFF_STOP_CORES)
+	$(MAKE) --no-print-directory ring_top-final TILE_VIEWS=final NUM_CORES=$(SIGNOFF_TOP_CORES)
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/ring_stop.toml --out build/signoff/ring_stop || status=1; \
 	$(SIGNOFF_RUN) signoff/ring_top.toml --out build/signoff/ring_top || status=1; \

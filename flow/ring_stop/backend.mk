@@ -38,7 +38,7 @@ $(STOP_RESULTS)/5_route.odb: $(STOP_STAMPS)/route
 $(STOP_STAMPS)/final: $(STOP_RESULTS)/5_route.odb FORCE
 	@$(STAMP) $@ $(STOP_CONFIG) "SETUP FINAL" "$(STOP_BACKEND_SETTINGS)" \
 	  $(STOP_RESULTS)/5_route.odb $(STOP_RESULTS)/5_route.sdc \
-	  flow/ring_stop/final.tcl flow/ring_stop/stage_report.tcl
+	  flow/ring_stop/final.tcl flow/ring_stop/stage_report.tcl flow/lib/port_nets.tcl
 
 $(STOP_RESULTS)/6_final.gds: $(STOP_STAMPS)/final
 	$(STOP_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

@@ -76,6 +76,7 @@ export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
 # FINAL
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/../lib/port_nets.tcl
 export POST_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
 
 # VIEWS

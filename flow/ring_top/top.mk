@@ -110,7 +110,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
 $(TOP_STAMPS)/final: $(TOP_RESULTS)/5_route.odb FORCE
 	@$(STAMP) $@ $(TOP_CONFIG) "SETUP FINAL" "$(TOP_SETTINGS)" \
 	  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TILE_DIR)/ring_stop.gds \
-	  flow/ring_top/final_rc.tcl flow/ring_top/final.tcl flow/ring_top/stage_report.tcl
+	  flow/ring_top/final_rc.tcl flow/lib/port_nets.tcl flow/ring_top/final.tcl flow/ring_top/stage_report.tcl
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
