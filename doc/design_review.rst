@@ -32,7 +32,9 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - Bench runs ``idle`` (lone flits into an idle tile), ``reset_ring`` and
        ``reset_both`` (a flit in the first cycle after each reset), the
        scoreboard's duplicate check in every run, the four-state reset
-       simulation (``make xprop``, tile and top).
+       simulation (``make xprop``, tile and top). On the routed frozen tile
+       it passes once the netlist's port net names were fixed
+       (``runs/ring_stop/route.rst``).
    * - R2
      - Back-to-back flits overwrite each other in the queue entry, or the
        inject path cannot sustain one flit per cycle.
@@ -83,15 +85,18 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        The alert reaches reg_irq through sync_2ff.
      - Bench runs ``reset_ring``, ``reset_port`` and ``reset_both`` (each
        reset in each cycle of a transfer), the crossings check (passed at
-       the tile, not yet run at the top).
+       the tile, and on the routed top before RTL freeze only, where it
+       did not run because of a netlist naming fault, ``runs/ring_top/first_route.rst``).
    * - R8
      - The link's payload gate has no time under the shared ring_out budget.
      - Medium
      - ring_out valid leaves the tile from its own flop with a tighter output
        budget (693 ps).
      - Tile SDC (``constraints/ring_stop/ports.sdc``) and the tile's
-       sign-off timing. Flat timing with the link gates' gating checks is
-       not run yet.
+       sign-off timing. Flat timing with the link gates' gating checks
+       (``make flat-timing``, ``runs/flat_timing.rst``): every gating check
+       met at both corners on the top at global route before RTL freeze.
+       Not yet run on the routed frozen design.
    * - R9
      - The tile outline and the depth rule rest on a cell count that the
        design will not reach.
@@ -100,8 +105,8 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        planned size corrected.
      - First synthesis counts in ``runs/ring_stop/placement.rst``, the
        floorplan check's utilization (``tests/flow/check_floorplan.tcl``),
-       ``make utilization`` on the routed tile (69.6%, over the 65% bound,
-       open).
+       ``make utilization`` on the routed frozen tile (68.5%, over the 65%
+       bound, open), frozen outline in ``runs/freeze.rst``.
    * - R10
      - Enables that may not come from the slot decision cannot open the
        ejection and payload gates.

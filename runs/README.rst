@@ -5,8 +5,10 @@ Each row is a run that decided something. Timing is at SS with ideal
 clocks and placement parasitics unless a row says otherwise. Overflow and
 DRC columns stay empty where a run did not reach routing. The records are
 in ``ring_stop/placement.rst``, ``ring_stop/route.rst``,
-``ring_top/placement.rst``, ``ring_top/route.rst``, ``power.rst``,
-``ir.rst``, ``scripts.rst`` and ``model.rst``.
+``ring_top/placement.rst``, ``ring_top/route.rst``,
+``ring_top/first_route.rst``, ``power.rst``, ``rtl_power.rst``,
+``ir.rst``, ``ir_top.rst``, ``flat_timing.rst``, ``scripts.rst``,
+``mutants.rst``, ``freeze.rst`` and ``model.rst``.
 
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 Run                                        Stage reached   WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)
@@ -25,9 +27,26 @@ ring_top, against the routed tile's views  placement       -5.0      -6.8       
 ring_top, stock clock tree                 global route    -188.6    -10,250     +6.0 FF    0                stopped
 ring_top, own clock trunk                  global route    -51.3     -466        +6.1 FF    0
 ring_top, own clock trunk                  detailed route                                             3      stopped
+ring_top r3, first route (before freeze)   GDS, sign-off   -5.5      -18.7 flow  -1.2 FF    0         1
+ring_top r4, frozen RTL, earlier views     global route    -10.0                 +14.6 FF   0
+ring_stop r5, frozen RTL                   GDS, sign-off   -45.4     -653.3      +9.3 FF    0         0      4,614 (68.5%)
+ring_top r5, frozen RTL, r5 views          global route    -9.6      -149.1      +6.3 FF    0
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 
-Function checks, ``make ci-function`` on commit ``213a59c``, and the same
+Function checks on the frozen RTL: ``make ci-function`` on commit
+``8721ab8`` gave the mutant scores before the bench's new checks, and
+``signoff run --only lock,design,bench,coverage,mutants`` on ``bf2ad26``
+those after (``mutants.rst``). Coverage is 100% of lines and branches at
+both levels in both.
+
+=============  ==========  ==================  ==================  ==================  ==================
+Level          Bench runs  Mutants, before     Control, before     Mutants, after      Control, after
+=============  ==========  ==================  ==================  ==================  ==================
+ring_top       12 of 12    29 of 30 (96.7%)    18 of 20 (90%)      29 of 30 (96.7%)    18 of 20 (90%)
+ring_stop      12 of 12    27 of 30 (90%)      15 of 20 (75%)      30 of 30 (100%)     17 of 20 (85%)
+=============  ==========  ==================  ==================  ==================  ==================
+
+Before RTL freeze, ``make ci-function`` on commit ``213a59c``, and the same
 figures again in a clean-clone CI run on ``8c4f688`` (mutants of the first
 draw, seed 1):
 

@@ -14,11 +14,124 @@ its early and late arrival.
 .. image:: ring_stop_routed.png
    :width: 400
 
-The picture colors the cells by unit as in the placement record, with the
-filler cells in grey.
+The picture is the frozen RTL's route (run r5 below) and colors the cells
+by unit as in the placement record, with the filler cells in grey.
 
-Results
--------
+Frozen RTL (r5)
+---------------
+
+The frozen RTL (``254a55d``) was taken from synthesis to views with
+``make ring_stop-views NUM_CORES=8``, at 8 threads in every stage, on the
+flow of ``96a2ef4``. The same run at 8 threads had given the same tree and
+global-route figures a session earlier, so the run repeats.
+
+===================================  ==========================  =====================
+Figure                               SS                          FF
+===================================  ==========================  =====================
+setup WNS, TNS after the tree        -12.3, -14.0 ps             +125.3 ps
+setup WNS, TNS at global route       -10.2, -27.2 ps             +125.0 ps
+hold WNS at global route             +22.2 ps                    +10.9 ps
+setup WNS, TNS routed (RCX)          -50.0, -1,009.5 ps          +129.9 ps
+hold WNS routed (RCX)                +32.8 ps                    +9.3 ps
+clock insertion routed, clk pin      333.0 to 392.1 ps           196.0 to 246.5 ps
+skew inside the tile routed          59.0 ps                     50.4 ps
+===================================  ==========================  =====================
+
+The tree step added 151 hold buffers and global route 599. Global route had
+no overflow. Detailed route went from 15,855 violations after its first
+pass to 0 after its eighth, in 2 hours 14 minutes at 8 threads and a peak
+of 34.6 GB. Cell area is 4,613.5 um2 in the 82.08 um core, 68.5%
+(``make utilization``, 25,222 cells with taps and fill).
+
+Setup lost 40 ps from global route to the extracted parasitics. The worst
+path at SS runs from ``ring_in[258]`` through a 83.5 ps hold buffer and the
+slot's select logic into a three-level buffer tree that fans out to the
+256 payload multiplexers of the ring stage register::
+
+   ring_in[258] (in)                   518.8
+   hold4138/Y (HB4xp67)       83.5     602.4
+   u_slot/place2031/Y (BUFx5) 46.1     782.0   43 loads
+   u_slot/place2026/Y (BUFx4f) 172.9   954.8   42 loads
+   u_slot/_1772_/Y (AO21x1)   107.3   1233.2   slew 207 ps
+   u_slot/payload_q[24]/D             1245.9   slack -50.0
+
+The ring_in pins stand on the west edge and the ring stage register at the
+east edge (blue in the picture), so the select crosses the tile, and the
+routed wires of its buffer tree came out slower than the global-route
+estimate. Sign-off counts 61 failing endpoints. The ten worst in the
+flow's report and the five in sign-off's are all ``u_slot/payload_q`` bits
+behind ``ring_in[258]``, and the rest were not listed. The fixes are an ECO that resizes
+and splits the tree on the routed database, and a hold buffer on ring_in
+that the 16 ps hold margin need not have placed on a port with a hold
+budget of 0.
+
+Port net names
+--------------
+
+The first sign-off run of r5 failed structure, equiv, rtl, gatesim, power
+and ir on one defect of the written netlist. ``agent_out_valid`` and
+``agent_out_data[256]`` are the same signal in the frozen RTL. The flow's
+port buffering moved each port onto a new net and left the old net with
+the name ``agent_out_valid``, so ``write_verilog`` joined that internal net
+to the port::
+
+   fail loop: (output3267, place2126)
+   fail drivers: agent_out_valid
+   BENCH FAIL cycle 6: stop 4: agent_out_valid is 1 while the ring is in reset
+
+``make xprop`` failed on the same netlist (``agent_out_valid is unknown`` from
+reset on), which the tile's earlier RTL had not shown. The final stage now
+renames such a net before the netlist and the SPEF are written
+(``flow/lib/port_nets.tcl``, in ``PRE_FINAL_REPORT_TCL`` at both levels)::
+
+   port_nets: net agent_out_valid renamed agent_out_valid_internal, since
+     port agent_out_valid is on net agent_out_valid3261
+
+Only the final stage and the views ran again. Timing is unchanged, and
+``make xprop`` passes on the new netlist.
+
+Sign-off of r5
+--------------
+
+``signoff run -j 4 signoff/ring_stop.toml --record --out
+build/signoff/ring_stop`` ran whole on the renamed netlist in 38 minutes,
+beside the top's detailed route: ``SIGNOFF FAIL``, 23 checks passed, with
+``clocks`` and ``electrical`` failed and ``slack`` open on its old row. The
+rows for all three now stand in ``signoff/pending``, and the run was not
+repeated with them.
+
+=============  ======  ==============================================================
+Check          Result  Figure
+=============  ======  ==============================================================
+slack          OPEN    setup -45.4 ps at SS (61 endpoints, -653.3 ps in all), hold
+                       +9.3 ps at FF, every other item met in both modes
+clocks         FAIL    slew 80.6 ps against 60 ps at TT on one clock pin,
+                       ``u_inject/spare_data[259]``, the last sink of the skid
+                       buffer's spare-entry gate; port skew 38.5 ps against 47.2 ps
+electrical     FAIL    slew at SS on 12 pins, at most 324.9 ps against 320 ps, on
+                       two repair buffers of queue 1
+equiv, rtl     PASS    553 outputs and 7,161 registers proved equal
+gatesim        PASS    24 of 24 runs on the final netlist
+power          PASS    3.828 mW, workload run, TT
+ir             PASS    0.226% on VDD and 0.269% on VSS at that power
+drc            PASS    258 rules of the deck
+mutants        PASS    30 of 30 and 17 of 20
+=============  ======  ==============================================================
+
+Passed as well: lock, placement, size, structure, design, lvs, grid,
+parasitics, corners, crossings, routing, coverage, bench, exceptions,
+constrained and sdc. ``levels``, ``goals``, ``faults``, ``record``,
+``frozen``, ``macros``, ``antenna`` and ``rebuilt`` had nothing to judge.
+The first run of r5, on the netlist before the rename, failed structure,
+equiv, rtl, gatesim, power and ir as well.
+
+Own checks on r5: ``make scan-shift`` passes on 4 of 4 chains (1,791,
+1,791, 1,791 and 1,788 flops), ``make xprop`` passes, ``make vt-share``
+gives 0% SLVT, ``make utilization`` fails at 68.5%, and ``make
+scripts-cases`` sees every failing case fail with its finding.
+
+Routes before RTL freeze
+------------------------
 
 Two routes were made. The first (``base``, hold margin 6 ps at every
 stage) missed hold at FF after detailed routing. The second keeps 16 ps of
