@@ -3,8 +3,20 @@ Static IR drop of the routed tile
 
 The routed stop tile holds its share of the IR budget on both rails. The
 specification allows 3% at 1.25 times full-load power, of which 0.8% falls
-inside the tile. The run measured 0.566% on VDD and 0.693% on VSS, with the grid
-fed at the tile's M6 supply pins where the top's M7 straps will land.
+inside the tile. On the frozen tile (route r5) the map reads 0.505% on VDD
+and 0.599% on VSS, with the grid fed at the tile's M6 supply pins where the
+top's M7 straps will land::
+
+   ir_map: 93224 of 94548 pins (98.6%) from build/power/gates_out/workload/u_stop0.vcd, scope u_stop0
+   ir_map: power 6.030 mW at full load, 7.537 mW at 1.25 times
+   ir_map: PASS VDD worst drop 0.505% at 1.25 times full load (limit 0.8%), 3.54 mV, output3528
+   ir_map: PASS VSS worst drop 0.599% at 1.25 times full load (limit 0.8%), 4.20 mV, clkbuf_leaf_5_u_slot/payload_clk
+
+Its activity is the gate-level run of the routed tile netlists
+(``make power-estimate POWER_ACTIVITY=gates POWER_TILE_STAGE=6_final
+POWER_OUT=build/power/gates_out``). The pictures ``ir_vdd.png`` and
+``ir_vss.png`` are from this run. The sections below describe the first
+run, before RTL freeze, which measured 0.566% and 0.693%.
 
 Run
 ---
