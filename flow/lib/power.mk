@@ -33,7 +33,9 @@ POWER_DESIGN_LIST  = $(shell $(PYTHON_EXE) -c 'import json; design = json.load(o
 POWER_RTL         := $(call POWER_DESIGN_LIST,design["files"])
 POWER_BENCH       := $(call POWER_DESIGN_LIST,design["bench"]["files"]) tests/power/power_tb.sv
 POWER_PERIOD      := $(call POWER_DESIGN_LIST,[str(design["clocks"][0]["period_ns"])])
-POWER_TILE_ODB    := $(STOP_RESULTS)/$(POWER_TILE_STAGE).odb
+# The routed tile is its final database after the ECO.
+POWER_TILE_RESULTS := $(if $(filter 6_final,$(POWER_TILE_STAGE)),$(STOP_FINAL_RESULTS),$(STOP_RESULTS))
+POWER_TILE_ODB    := $(POWER_TILE_RESULTS)/$(POWER_TILE_STAGE).odb
 POWER_TILE_MAP    := $(POWER_WORK)/ring_stop_$(POWER_TILE_STAGE).map
 POWER_TOP_MAP     := $(POWER_WORK)/ring_top.map
 POWER_GATES       := $(POWER_WORK)/gates_$(POWER_TILE_STAGE)$(if $(filter 6_final,$(POWER_TOP_STAGE)),_top_final)
@@ -51,7 +53,7 @@ POWER_TOP_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
 POWER_TOP_READ    := POWER_NETLIST=$(POWER_TOP_NETLIST)
 POWER_TOP_TOOL     = $(POWER_STA)
 endif
-POWER_TILE_READ   := $(if $(filter 6_final,$(POWER_TILE_STAGE)),POWER_SPEF=$(STOP_RESULTS)/6_final.spef,POWER_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl)
+POWER_TILE_READ   := $(if $(filter 6_final,$(POWER_TILE_STAGE)),POWER_SPEF=$(STOP_FINAL_RESULTS)/6_final.spef,POWER_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl)
 POWER_STA_ENV      = POWER_LIBS='$(POWER_LIBS)' POWER_SUPPLY=$(POWER_SUPPLY) POWER_PIN_SHARE=$(POWER_PIN_SHARE)
 POWER_OPENROAD    := timeout $(POWER_TIMEOUT) openroad -no_splash -threads $(POWER_THREADS) -exit
 POWER_STA         := timeout $(POWER_TIMEOUT) sta -no_splash -threads $(POWER_THREADS) -exit
@@ -143,7 +145,7 @@ $(POWER_OUT)/%/activity: $(POWER_VCDS)/%.vcd $(POWER_MAPS) flow/lib/power_vcd.py
 # database with its SPEF.
 $(POWER_OUT)/%/ring_stop.tsv: $(POWER_OUT)/%/activity flow/lib/power_report.tcl
 	$(POWER_STA_ENV) POWER_ODB=$(POWER_TILE_ODB) POWER_DESIGN=ring_stop \
-	  POWER_SDC=$(STOP_RESULTS)/$(POWER_TILE_STAGE).sdc $(POWER_TILE_READ) \
+	  POWER_SDC=$(POWER_TILE_RESULTS)/$(POWER_TILE_STAGE).sdc $(POWER_TILE_READ) \
 	  $(if $(POWER_MAPS),POWER_MAP=$(POWER_TILE_MAP)) POWER_VCD_DIR=$(@D) \
 	  POWER_SCOPES='$(addprefix u_stop,$(POWER_STOPS))' POWER_RESULTS=$@.part \
 	  $(POWER_OPENROAD) flow/lib/power_report.tcl > $(@D)/ring_stop.log 2>&1 \

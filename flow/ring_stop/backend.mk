@@ -6,6 +6,12 @@ STOP_BACKEND_SETTINGS := $(STOP_SETTINGS) BACKEND_CORES=$(STOP_BACKEND_CORES)
 STOP_BACKEND = $(STOP_ORFS) NUM_CORES=$(STOP_BACKEND_CORES)
 STOP_SDC := constraints/ring_stop/flow.sdc constraints/ring_stop/clocks.sdc constraints/ring_stop/ports.sdc
 STOP_VIEWS := $(STOP_WORK)/views
+# The tile's final database is the ECO's (RING_STOP ECO below): views,
+# sign-off and the own checks read it.
+STOP_ECO_VARIANT := $(STOP_VARIANT)_eco
+STOP_ECO_RESULTS := $(STOP_WORK)/results/asap7/ring_stop/$(STOP_ECO_VARIANT)
+STOP_ECO = $(STOP_BACKEND) FLOW_VARIANT=$(STOP_ECO_VARIANT)
+STOP_FINAL_RESULTS := $(STOP_ECO_RESULTS)
 
 # RING_STOP CLOCK TREE
 $(STOP_STAMPS)/cts: $(STOP_RESULTS)/3_place.odb FORCE
@@ -52,45 +58,53 @@ ring_stop-final: $(STOP_RESULTS)/6_final.gds
 # RING_STOP VIEWS
 # Each corner's timing model is written in a session of its own: with
 # several corners loaded, every model got the slow clock-to-output.
-$(STOP_STAMPS)/views: $(STOP_RESULTS)/6_final.gds FORCE
+$(STOP_STAMPS)/views: $(STOP_FINAL_RESULTS)/6_final.gds FORCE
 	@$(STAMP) $@ $(STOP_CONFIG) "SETUP VIEWS" "$(STOP_BACKEND_SETTINGS)" \
-	  $(STOP_RESULTS)/6_final.odb $(STOP_RESULTS)/6_final.spef $(STOP_RESULTS)/6_final.v $(STOP_RESULTS)/6_final.gds \
-	  $(STOP_SDC) constraints/ring_stop/views.sdc flow/ring_stop/views.tcl
+	  $(STOP_FINAL_RESULTS)/6_final.odb $(STOP_FINAL_RESULTS)/6_final.spef $(STOP_FINAL_RESULTS)/6_final.v \
+	  $(STOP_FINAL_RESULTS)/6_final.gds $(STOP_SDC) constraints/ring_stop/views.sdc flow/ring_stop/views.tcl
 
 $(STOP_VIEWS)/ring_stop.lef: $(STOP_STAMPS)/views
 	mkdir -p $(STOP_VIEWS)
 	for corner in slow typical fast; do \
-	  $(STOP_BACKEND) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	  $(STOP_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	    VIEW_CORNER=$$corner VIEWS_DIR=$(PROJECT_DIR)/$(STOP_VIEWS) || exit 1; \
 	done
-	cp $(STOP_RESULTS)/6_final.v $(STOP_VIEWS)/ring_stop.v
-	cp $(STOP_RESULTS)/6_final.spef $(STOP_VIEWS)/ring_stop.spef
-	cp $(STOP_RESULTS)/6_final.gds $(STOP_VIEWS)/ring_stop.gds
+	cp $(STOP_FINAL_RESULTS)/6_final.v $(STOP_VIEWS)/ring_stop.v
+	cp $(STOP_FINAL_RESULTS)/6_final.spef $(STOP_VIEWS)/ring_stop.spef
+	cp $(STOP_FINAL_RESULTS)/6_final.gds $(STOP_VIEWS)/ring_stop.gds
 
 .PHONY: ring_stop-views
 ring_stop-views: $(STOP_VIEWS)/ring_stop.lef
 
 # RING_STOP ROUTED PICTURE
 .PHONY: ring_stop-routed-picture
-ring_stop-routed-picture: $(STOP_RESULTS)/6_final.gds
+ring_stop-routed-picture: $(STOP_FINAL_RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/lib/layout_png.py \
-	  -rd def=$(STOP_RESULTS)/6_final.def -rd png=$(STOP_REPORTS)/6_final.png
+	  -rd def=$(STOP_FINAL_RESULTS)/6_final.def -rd png=$(STOP_REPORTS)/6_final.png
 
 # RING_STOP ECO
-# Hold repair on the routed database, written as 6_1_fill.odb of its own
-# variant, from which the stock final report and GDS steps run.
-STOP_ECO_VARIANT := $(STOP_VARIANT)_eco
-STOP_ECO_RESULTS := $(STOP_WORK)/results/asap7/ring_stop/$(STOP_ECO_VARIANT)
-STOP_ECO = $(STOP_BACKEND) FLOW_VARIANT=$(STOP_ECO_VARIANT)
+# Repair on the routed database (flow/ring_stop/eco.tcl), detailed routing
+# of what it touched in sessions of its own (flow/ring_stop/eco_route.tcl,
+# at most four, each rerouting the nets of the pins that stopped the one
+# before), written as 6_1_fill.odb of its own variant, from which the stock
+# final report and GDS steps run.
 
 $(STOP_STAMPS)/eco: $(STOP_RESULTS)/6_final.gds FORCE
 	@$(STAMP) $@ $(STOP_CONFIG) "SETUP CLOCK TREE DETAILED ROUTE FINAL" "$(STOP_BACKEND_SETTINGS)" \
 	  $(STOP_RESULTS)/6_final.odb $(STOP_RESULTS)/6_final.sdc $(STOP_RESULTS)/6_final.spef \
-	  flow/ring_stop/eco.tcl flow/ring_stop/final.tcl flow/ring_stop/stage_report.tcl
+	  flow/ring_stop/eco.tcl flow/ring_stop/eco_route.tcl flow/ring_stop/final.tcl \
+	  flow/ring_stop/stage_report.tcl flow/lib/port_nets.tcl
 
 $(STOP_ECO_RESULTS)/6_final.gds: $(STOP_STAMPS)/eco
+	rm -f $(STOP_ECO_RESULTS)/eco_access_nets.txt $(STOP_ECO_RESULTS)/eco_retry
 	$(STOP_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE_DIR=$(PROJECT_DIR)/$(STOP_RESULTS)
+	for attempt in 1 2 3 4; do \
+	  rm -f $(STOP_ECO_RESULTS)/eco_retry; \
+	  $(STOP_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt && break; \
+	  test -f $(STOP_ECO_RESULTS)/eco_retry && test $$attempt -lt 4 || exit 1; \
+	done
 	$(STOP_ECO) do-6_report do-gds
 
 .PHONY: ring_stop-eco
