@@ -67,8 +67,9 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        payload enables, gated tracker, SLVT only where needed.
      - Power estimate on the placed design (``make power-estimate``,
        ``runs/power.rst``): idle 13.9% placed and 18.7% with the tile's clock
-       tree, pair 47.7% and 50.9%, so both fail with the tree. Open. The
-       power script on the routed netlists is not run yet.
+       tree, pair 47.7% and 50.9% before RTL freeze. On the routed frozen
+       netlists with SPEF at gate level: idle 13.6% (met), pair 43.3%
+       (open, ``signoff/pending``).
    * - R6
      - A claim bound to the token's slot is blocked by a stalled agent.
      - Medium
@@ -84,9 +85,10 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - The ring side's acknowledge and read-data hold follow the handshake.
        The alert reaches reg_irq through sync_2ff.
      - Bench runs ``reset_ring``, ``reset_port`` and ``reset_both`` (each
-       reset in each cycle of a transfer), the crossings check (passed at
-       the tile, and on the routed top before RTL freeze only, where it
-       did not run because of a netlist naming fault, ``runs/ring_top/first_route.rst``).
+       reset in each cycle of a transfer), the crossings check on the routed
+       frozen top: 601 register-port crossings, all taken by the
+       synchroniser, reset and qualified entries of the top's sign-off
+       configuration (``runs/ring_top/frozen_route.rst``).
    * - R8
      - The link's payload gate has no time under the shared ring_out budget.
      - Medium
@@ -95,8 +97,9 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - Tile SDC (``constraints/ring_stop/ports.sdc``) and the tile's
        sign-off timing. Flat timing with the link gates' gating checks
        (``make flat-timing``, ``runs/flat_timing.rst``): every gating check
-       met at both corners on the top at global route before RTL freeze.
-       Not yet run on the routed frozen design.
+       met at both corners on the top at global route before RTL freeze,
+       and on the routed frozen design (setup at least 394.4 ps at SS, hold
+       at least 139.0 ps at FF).
    * - R9
      - The tile outline and the depth rule rest on a cell count that the
        design will not reach.
@@ -105,8 +108,8 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        planned size corrected.
      - First synthesis counts in ``runs/ring_stop/placement.rst``, the
        floorplan check's utilization (``tests/flow/check_floorplan.tcl``),
-       ``make utilization`` on the routed frozen tile (68.5%, over the 65%
-       bound, open), frozen outline in ``runs/freeze.rst``.
+       ``make utilization`` on the routed frozen tile after its ECO (68.5%,
+       over the 65% bound, open), frozen outline in ``runs/freeze.rst``.
    * - R10
      - Enables that may not come from the slot decision cannot open the
        ejection and payload gates.

@@ -6,7 +6,7 @@ clocks and placement parasitics unless a row says otherwise. Overflow and
 DRC columns stay empty where a run did not reach routing. The records are
 in ``ring_stop/placement.rst``, ``ring_stop/route.rst``,
 ``ring_top/placement.rst``, ``ring_top/route.rst``,
-``ring_top/first_route.rst``, ``power.rst``, ``rtl_power.rst``,
+``ring_top/first_route.rst``, ``ring_top/frozen_route.rst``, ``power.rst``, ``rtl_power.rst``,
 ``ir.rst``, ``ir_top.rst``, ``flat_timing.rst``, ``scripts.rst``,
 ``mutants.rst``, ``freeze.rst`` and ``model.rst``.
 
@@ -30,7 +30,9 @@ ring_top, own clock trunk                  detailed route                       
 ring_top r3, first route (before freeze)   GDS, sign-off   -5.5      -18.7 flow  -1.2 FF    0         1
 ring_top r4, frozen RTL, earlier views     global route    -10.0                 +14.6 FF   0
 ring_stop r5, frozen RTL                   GDS, sign-off   -45.4     -653.3      +9.3 FF    0         0      4,614 (68.5%)
+ring_stop r5 after its ECO                 GDS, sign-off   +7.4      0           +4.4 FF    0         0      4,614 (68.5%)
 ring_top r5, frozen RTL, r5 views          global route    -9.6      -149.1      +6.3 FF    0
+ring_top r5, frozen RTL, r5 views          GDS, sign-off   +5.7      0           -0.5 FF    0         3      3,506 own
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 
 Function checks on the frozen RTL: ``make ci-function`` on commit

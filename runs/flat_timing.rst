@@ -12,8 +12,43 @@ propagated and 5% OCV. The tile's own Liberty is never read, so every copy is
 timed from its netlist. Each run writes ``summary.txt``, ``report.txt`` and
 ``flat.log`` into ``build/flat/CORNER_MODE/`` and fails on any FAIL line.
 
-Inputs of this run
-------------------
+Routed r5 top and tile
+----------------------
+
+``make flat-timing`` ran on the routed top of r5
+(``runs/ring_top/frozen_route.rst``) and the routed tile of r5 from its
+views (netlist and RCX SPEF), at 3 threads, beside the top's sign-off run,
+in 60 minutes for the four sessions (about 9 minutes of each went to reading
+the SDC). It failed:
+
+=================================  ======================  ======================
+Figure                             SS, func and shift      FF, func and shift
+=================================  ======================  ======================
+setup WNS (func)                   -42.1 ps, TNS -3,065.8  +230.5 ps
+hold WNS                           +17.9 ps                -15.1 ps, TNS -478.5
+insertion from the root            422.4 to 553.8 ps       261.7 to 362.5 ps
+skew over every register           131.4 ps                100.8 ps
+skew inside each tile              59.0 ps (all eight)     50.4 ps (all eight)
+link gating checks (R8)            setup >= 394.4 ps,      setup >= 598.9 ps,
+                                   hold >= 215.5 ps        hold >= 139.0 ps
+=================================  ======================  ======================
+
+- Setup at SS is the tile's own miss, once in every copy: the worst eight
+  endpoints are ``u_stopN/u_slot/payload_q[24]`` behind ``ring_in[258]``,
+  -38.7 to -42.1 ps (-45.4 ps in the tile's own sign-off).
+- Hold at FF fails only into ``u_stop0``: agent0's inputs reach
+  ``u_inject/head_data`` through the top's input buffer and the tile's
+  hold buffer 456 ps after the clock edge, and that tile's registers are
+  clocked at 457 ps, against the 373 ps that the port's input delay is
+  referred to. The tile alone keeps its hold with a budget of 0 at its
+  pins, so the miss is the lateness of ``u_stop0``'s clock at the top.
+  Sign-off, which reads the tile's Liberty view, sees the same paths at
+  -0.5 ps only.
+- Skew over every register misses at both corners; the early end is in the
+  top's tap group column0, as in the flow's report.
+
+Inputs of the first run (global route)
+--------------------------------------
 
 The top is not routed yet, so this run used its global-route database
 (``5_1_grt.odb`` of 04:07, built against the first routed tile's views) with

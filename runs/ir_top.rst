@@ -10,8 +10,36 @@ plan's bumps and the eight tiles drawing their own full-load power.
 The figures are not for sign-off. The inputs below are a pre-route
 database, estimated wire parasitics and a default activity.
 
-Run
----
+Routed r5 top
+-------------
+
+On the routed r5 top with its RCX SPEF (``6_final.odb``), with the tiles'
+power from the gate-level run on the routed netlists (``runs/power.rst``,
+run 5)::
+
+   make ir-map LEVEL=ring_top IR_VCD=build/power/gates_top_final_out/workload/ring_top.vcd \
+     IR_TILE_POWER_FILE=build/power/gates_top_final_out/workload/ring_stop.tsv \
+     IR_OUT=build/ir/ring_top_final
+
+========================================  ==================  ==================
+Figure, 1.25 times full load              VDD                 VSS
+========================================  ==================  ==================
+worst drop at the tile pins               0.697% (u_stop3)    0.752% (u_stop1)
+worst drop anywhere                       1.201%, 8.41 mV     1.177%, 8.24 mV
+limit                                     1.6%                1.6%
+========================================  ==================  ==================
+
+Both rails pass. The power was 69.7 mW at full load (87.1 mW scaled): the
+eight tiles 50.9 mW and the top's own cells 18.8 mW. The own cells took the
+default activity (0.1 toggles a cycle on every input), since the top's VCD
+names only 89.3% of the pins, under the 95% that the script asks for; with
+the VCD they would draw 16.9 mW, so the default overstates them. The
+worst points are clock buffers of the counters' and the starvation
+detector's gated branches. The maps are ``build/ir/ring_top_final/VDD.png``
+and ``VSS.png``; they were not committed.
+
+Development run
+---------------
 
 ``make ir-map LEVEL=ring_top`` runs the same script as the tile
 (``flow/lib/ir_map.tcl``) at two threads, with the top's settings from

@@ -179,6 +179,49 @@ In run 3 the clock buffers below the tile's clock gates are not found by
 name, because their names hold a slash. Their activity is propagated from
 the annotated gate outputs instead.
 
+Frozen RTL, routed netlists (r5)
+--------------------------------
+
+The same bench workloads, run at gate level on the routed netlists of the
+frozen RTL with their extracted SPEF, at two threads:
+
+===  ==========================================================================  =================  ===============
+No.  Command                                                                     Tile               Top
+===  ==========================================================================  =================  ===============
+4    ``make power-estimate POWER_ACTIVITY=gates POWER_TILE_STAGE=6_final``        routed r5, SPEF    synthesized
+     with ``POWER_OUT=build/power/gates_out``
+5    the same with ``POWER_TOP_STAGE=6_final``                                    routed r5, SPEF    routed r5, SPEF
+     and ``POWER_OUT=build/power/gates_top_final_out``
+===  ==========================================================================  =================  ===============
+
+=====  ==========  ==========  ==========  ==============  ==============
+Run    Full (mW)   Idle (mW)   Pair (mW)   Idle ratio      Pair ratio
+=====  ==========  ==========  ==========  ==============  ==============
+4      57.08       7.14        24.62       12.5% (PASS)    43.1% (FAIL)
+5      68.23       9.25        29.58       13.6% (PASS)    43.3% (FAIL)
+=====  ==========  ==========  ==========  ==============  ==============
+
+Run 5 by level, in mW:
+
+=========  =============  =======  =====  =====  ========  =========  =======  =========
+Workload   One tile       8 tiles  Top    Total  Internal  Switching  Leakage  Port nets
+=========  =============  =======  =====  =====  ========  =========  =======  =========
+workload   6.20 to 6.48   50.89    17.34  68.23  36.89     28.29      0.40     2.64
+idle       0.83           6.67     2.58   9.25   6.75      1.97       0.47     0.07
+neighbor   0.88 to 5.88   22.34    7.24   29.58  17.13     10.61      0.46     1.38
+=========  =============  =======  =====  =====  ========  =========  =======  =========
+
+The routed top draws 17.3 mW at full load against 6.2 mW as synthesized:
+its clock trunk and trees, the link buffers and the channel wires. Idle
+passes in both runs. The pair misses the 40% limit by 3.1 to 3.3 points in
+both, since each stop's clock tree (76% of idle power in run 4) runs in all
+eight stops whatever the load (R5). Run 5 is the figure of record for the
+routed design.
+
+Both runs read the r5 tile before its ECO. ``POWER_TILE_STAGE=6_final`` now
+reads the ECO'd tile (21 cells changed), and the runs were not repeated
+on it.
+
 What the estimate leaves out
 ----------------------------
 

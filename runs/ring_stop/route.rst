@@ -130,6 +130,88 @@ Own checks on r5: ``make scan-shift`` passes on 4 of 4 chains (1,791,
 gives 0% SLVT, ``make utilization`` fails at 68.5%, and ``make
 scripts-cases`` sees every failing case fail with its finding.
 
+ECO on r5 (the tile of record)
+------------------------------
+
+``make ring_stop-eco NUM_CORES=8`` edits the routed r5 database and writes
+the variant ``base_eco``, which is now the tile's final database: its
+views, its sign-off run (``signoff/ring_stop.toml``) and the own checks
+read it. ``flow/ring_stop/eco.tcl`` reads the RCX SPEF for each corner and
+makes, in order:
+
+=====================================  ==========================================================
+Edit                                   Effect in the ECO's own timing (SPEF kept on other nets)
+=====================================  ==========================================================
+``hold4138`` on ``ring_in[258]``:      setup -50.0 to -15.1 ps at SS, TNS -1,009.5 to -427.0 ps;
+HB4xp67 to HB2xp67; ``place2031``      the port's hold keeps 9.3 ps at FF, the tile's worst
+and ``place2026`` of ``u_slot``:       hold before the ECO
+BUFx5 and BUFx4f to BUFx12f
+``eco_spare_clkbuf`` (BUFx4f) halfway  the one clock pin over the slew limit is driven alone
+to ``u_inject/spare_data[259]``
+``repair_design -slew_margin 5``       3 buffers on 3 nets, among them ``wire5186`` in queue 1
+                                       and ``u_slot/wire5185`` (BUFx8, 66 loads)
+``repair_timing -setup`` with a        16 cells sized up, 1 cloned: setup +5.0 ps at SS from
+margin of 5 ps                         the other 105 endpoints under the margin (inputs into
+                                       the queues and ``u_inject/head_data``)
+``repair_timing -hold``                no endpoint under the 6 ps margin
+=====================================  ==========================================================
+
+The edits were chosen from the paths of the r5 sign-off and a what-if run
+on the routed database (``replace_cell`` with the extracted SPEF): HB1xp67
+would have left 1.8 ps of hold at the port and BUFx2 -0.6 ps, so HB2xp67
+stands. 21 cells were added or resized and legalised with every other cell
+locked; their 42 nets lost their wires and were globally rerouted.
+``flow/ring_stop/eco_route.tcl`` then routed them in detail in a session
+of its own (it retries in a new session after a pin without access point,
+DRT-1231, which did not occur): 766 violations after the first pass, then
+284, 275, 7, 1, 1 and 0, in 1 hour 18 minutes at 8 threads and a peak of
+13.0 GB. The stock final report and GDS steps ran on the result.
+
+========================================  ======================  ======================
+Figure (flow's final report, RCX)         r5                      r5 after the ECO
+========================================  ======================  ======================
+setup WNS at SS                           -50.0 ps                +4.0 ps
+hold WNS at FF                            +9.3 ps                 +9.0 ps
+clock insertion from the clk pin, SS      333.0 to 392.1 ps       333.3 to 399.2 ps
+clock insertion from the clk pin, FF      196.0 to 246.5 ps       196.2 to 241.7 ps
+skew inside the tile, SS / FF             59.0 / 50.4 ps          65.8 / 45.5 ps
+cells, utilization (make utilization)     25,222, 68.5%           25,227, 68.5%
+========================================  ======================  ======================
+
+Skew inside the tile rose by 6.8 ps at SS, under the 80 ps limit. Which
+register now sets the late end was not traced.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run -j 4 signoff/ring_stop.toml --record --out
+build/signoff/ring_stop_eco`` ran whole in 35 minutes: ``SIGNOFF FAIL``,
+23 checks passed. Setup is +7.4 ps at SS and hold +4.4 ps at FF (the
+flow's report gave +9.0 ps), clock slew 25.0 ps at most, port skew
+45.1 ps against 47.2 ps, power 3.830 mW, IR 0.269%, DRC and the other
+checks pass. Slack and clocks failed only on their pending rows, under
+which nothing failed any more, and the rows were removed. Electrical
+fails on a new miss:
+
+=============  ======  ==============================================================
+Check          Result  Figure
+=============  ======  ==============================================================
+electrical     FAIL    slew on 26 pins at SS and FF and 17 at TT, at most 341.4 ps at
+                       FF and 335.3 ps at SS against 320 ps, all loads of
+                       ``u_slot/wire5185``, which the ECO's ``repair_design``
+                       inserted on a 66-load net; the ECO judged the new net without
+                       parasitics, so its routed slew was not seen
+=============  ======  ==============================================================
+
+The fix is a second round on the ECO's own extracted SPEF, which sees the
+routed nets. ``signoff run --only slack,clocks,electrical`` with the new
+rows gives slack PASS and electrical OPEN. The own checks on the ECO'd
+tile: ``make scan-shift`` passes on 4 of 4 chains, ``make xprop`` passes,
+``make vt-share`` gives 0% SLVT of 24,160 cells, ``make utilization``
+fails at 68.5% (25,227 cells), and ``make ir-map`` gives 0.505% on VDD and
+0.599% on VSS with the r5 tile's VCD (98.6% of the pins named).
+The power estimate was not repeated on the ECO'd netlist.
+
 Routes before RTL freeze
 ------------------------
 
@@ -252,8 +334,8 @@ through the slot decision, lost about 200 ps with the tree (the enables'
 flops are clocked at 320 ps, the gates at about 175). They missed by 58 ps
 before repair and kept 28.6 ps once routed.
 
-Hold ECO
---------
+Hold ECO of the first route
+---------------------------
 
 ``make ring_stop-eco`` (``flow/ring_stop/eco.tcl``) repairs hold on the
 routed database with the SPEF read for each corner, and writes

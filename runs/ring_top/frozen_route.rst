@@ -56,5 +56,73 @@ Detailed route ended with 3 markers, and the final stage wrote the GDS.
 The flow's final report, with RCX parasitics, gives setup +7.3 ps at SS,
 hold -2.0 ps (TNS -4.8 ps) at FF, insertion from the root of 426.6 to
 546.8 ps at SS and skew over every register of 120.2 ps at SS and 96.7 ps
-at FF. Sign-off, flat timing and the own checks did not run on r5 in this
-session.
+at FF.
+
+.. image:: ring_top_routed.png
+   :width: 600
+
+The routed r5 top (``make ring_top-routed-picture``): the eight tiles, the
+link registers in the channels (blue), and the spine's logic at the west
+end.
+
+Sign-off of r5
+--------------
+
+``signoff run -j 4 signoff/ring_top.toml --record --out
+build/signoff/ring_top`` ran whole on the routed r5 top against the r5
+tile's views, in 2 hours 46 minutes beside other runs (the deck on 212 of
+1,056 windows took most of it): ``SIGNOFF FAIL``, 22 checks passed.
+
+=============  ======  ==============================================================
+Check          Result  Figure or cause
+=============  ======  ==============================================================
+structure      FAIL    18 unread inputs not listed: ``reg_addr[1:0]`` and
+                       ``reg_wdata[31:16]``, which the interface leaves unread
+crossings      FAIL    601 crossings of the register port with no ``[[crossing]]``
+                       entry: the top's configuration listed none
+routing        FAIL    3 M3 spacing markers between VSS and ``net269`` and ``net295``,
+                       the 3 that detailed route left
+slack          FAIL    hold -0.5 ps at FF on 2 of 12,077 endpoints,
+                       ``agent0_in_data[246]`` into ``u_stop0``, in both modes; setup
+                       +5.7 ps at SS, so the old setup row had to go
+clocks         FAIL    port skew 73.9 ps at SS and 52.5 ps at TT against 47.2 ps:
+                       ``g_hold[0].u_hold/dst_hold[7]`` at 547.5 ps against a mean of
+                       621.4 ps; skew over the top's own registers 89.3 ps
+electrical     FAIL    slew on 7 pins at SS and TT and 9 at FF, at most 342.9 ps
+                       against 320 ps (``u_link4/payload[125]``, ``u_link3/place1189``,
+                       scan enables of ``u_counters``)
+levels         FAIL    the tile's own sign-off report says FAIL
+drc            PASS    0 judged markers on 212 of 1,056 windows
+power          PASS    42.65 mW (each tile counted at its own 3.828 mW)
+ir             PASS    0.865%
+=============  ======  ==============================================================
+
+Passed as well: lock, size, design, equiv, bench (16 of 16), coverage,
+grid, placement, gatesim (24 of 24), rtl, lvs, macros, parasitics,
+corners, mutants (29 of 30 and 18 of 20), exceptions, constrained, sdc
+and goals. Frozen, antenna, rebuilt and faults had nothing to judge.
+
+Since then ``signoff/ring_top.toml`` lists the 18 unread inputs under
+``[[allow]]`` and the register port's crossings under ``[[crossing]]``
+(two synchroniser groups, the two resets and the held request and read
+data as qualified), with the interface's sections as reasons, and the
+other misses stand in ``signoff/pending``.
+
+Own checks on r5
+----------------
+
+=====================================  ==============================================
+Check                                  Result
+=====================================  ==============================================
+``make scan-shift LEVEL=ring_top``     PASS, 36 of 36 chains, 2,113 shifts, 26 minutes
+``make xprop LEVEL=ring_top``          PASS, no control output unknown after reset
+``make vt-share LEVEL=ring_top``       PASS, 0% SLVT of 24,726 cells
+``make flat-timing``                   FAIL (``runs/flat_timing.rst``)
+``make ir-map LEVEL=ring_top``         PASS, 1.201% VDD and 1.177% VSS at 1.25 times
+                                       full load against 1.6% (``runs/ir_top.rst``)
+power, gate level, routed top          idle 13.6% PASS, pair 43.3% FAIL
+                                       (``runs/power.rst``, run 5)
+``make scripts-top-cases``,            every case fails with its finding
+``make flat-timing-cases``
+=====================================  ==============================================
+
