@@ -207,14 +207,18 @@ include tests/scripts.mk
 # Every level from the RTL to GDS, the signoff command on each, then the
 # project's own checks. Every step runs even after a failure, and the target
 # fails if any did.
+# The power estimate on the routed netlists runs before the IR maps, which
+# take its activity and the tiles' power.
+SIGNOFF_POWER := build/power/gates_top_final_out
 SIGNOFF_CHECKS := \
   "scan-shift LEVEL=ring_stop" "scan-shift LEVEL=ring_top" \
   "xprop LEVEL=ring_stop" "xprop LEVEL=ring_top" \
   "vt-share LEVEL=ring_stop" "vt-share LEVEL=ring_top" \
   "utilization LEVEL=ring_stop" \
-  "ir-map LEVEL=ring_stop" "ir-map LEVEL=ring_top" \
-  "flat-timing" \
-  "power-estimate POWER_ACTIVITY=gates POWER_TILE_STAGE=6_final POWER_TOP_STAGE=6_final"
+  "power-estimate POWER_ACTIVITY=gates POWER_TILE_STAGE=6_final POWER_TOP_STAGE=6_final POWER_OUT=$(SIGNOFF_POWER)" \
+  "ir-map LEVEL=ring_stop IR_VCD=$(SIGNOFF_POWER)/workload/u_stop0.vcd" \
+  "ir-map LEVEL=ring_top IR_VCD=$(SIGNOFF_POWER)/workload/ring_top.vcd IR_TILE_POWER_FILE=$(SIGNOFF_POWER)/workload/ring_stop.tsv" \
+  "flat-timing"
 
 .PHONY: signoff
 # The layout runs are pinned to the thread counts that the recorded runs
@@ -225,6 +229,7 @@ SIGNOFF_TOP_CORES := 10
 signoff:
 	$(MAKE) --no-print-directory ring_stop-views NUM_CORES=$(SIGNOFF_STOP_CORES)
 	$(MAKE) --no-print-directory ring_top-final TILE_VIEWS=final NUM_CORES=$(SIGNOFF_TOP_CORES)
+	$(MAKE) --no-print-directory ring_top-views TILE_VIEWS=final NUM_CORES=$(SIGNOFF_TOP_CORES)
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/ring_stop.toml --out build/signoff/ring_stop || status=1; \
 	$(SIGNOFF_RUN) signoff/ring_top.toml --out build/signoff/ring_top || status=1; \

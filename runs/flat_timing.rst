@@ -47,6 +47,30 @@ link gating checks (R8)            setup >= 394.4 ps,      setup >= 598.9 ps,
 - Skew over every register misses at both corners; the early end is in the
   top's tap group column0, as in the flow's report.
 
+With the tile after its ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same top with the ECO'd tile's netlist and SPEF (``make ring_stop-views``
+after ``make ring_stop-eco``), two sessions at a time::
+
+   make -k -j2 flat-timing-slow_func flat-timing-fast_func flat-timing-slow_shift \
+     flat-timing-fast_shift FLAT_WORK=build/flat_eco
+
+=================================  ======================  ======================
+Figure                             SS                      FF
+=================================  ======================  ======================
+setup WNS (func)                   -18.5 ps, TNS -287.9    +231.4 ps
+hold WNS                           +18.0 ps                -15.6 ps, TNS -513.4
+skew over every register           138.5 ps                96.0 ps
+=================================  ======================  ======================
+
+The tile's select-tree miss is gone. Setup now misses on
+``u_inject/head_data[256]`` to ``[259]`` of ``u_stop2``, ``u_stop3`` and
+``u_stop5``, from their agents' input ports through the top's buffers,
+which the tile alone meets with its port budget. Hold at FF into
+``u_stop0`` is as before. Skew at SS grew by 7.1 ps with the tile's
+latest branch; at FF it now meets the limit.
+
 Inputs of the first run (global route)
 --------------------------------------
 

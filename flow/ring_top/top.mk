@@ -121,6 +121,34 @@ ring_top-global-route: $(TOP_RESULTS)/5_1_grt.odb
 ring_top-route: $(TOP_RESULTS)/5_route.odb
 ring_top-final: $(TOP_RESULTS)/6_final.gds
 
+# RING_TOP VIEWS
+# The hand-off views of the routed top for the level above: LEF, Liberty of
+# each corner written in a session of its own, and the netlist, SPEF, SDC
+# and GDS. The routed top is read as a file and never rebuilt from here.
+TOP_VIEWS := $(TOP_WORK)/views
+
+$(TOP_STAMPS)/views: FORCE
+	@test -f $(TOP_RESULTS)/6_final.gds || { echo "no routed top: make ring_top-final TILE_VIEWS=final"; exit 1; }
+	@$(STAMP) $@ $(TOP_CONFIG) "SETUP VIEWS" "$(TOP_SETTINGS)" \
+	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.v \
+	  $(TOP_RESULTS)/6_final.gds $(TILE_LIBS) $(TILE_DIR)/ring_stop_typical.lib \
+	  $(wildcard constraints/ring_top/*.sdc) flow/ring_top/views.tcl
+
+$(TOP_VIEWS)/ring_top.lef: $(TOP_STAMPS)/views
+	@if [ "$(TILE_VIEWS)" != final ]; then echo "the top's views need TILE_VIEWS=final"; exit 1; fi
+	mkdir -p $(TOP_VIEWS)
+	for corner in slow typical fast; do \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_top/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(PROJECT_DIR)/$(TOP_VIEWS) \
+	    RING_TOP_VIEWS_SDC=$(PROJECT_DIR)/constraints/ring_top/views.sdc || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/ring_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/ring_top.spef
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/ring_top.gds
+
+.PHONY: ring_top-views
+ring_top-views: $(TOP_VIEWS)/ring_top.lef
+
 # RING_TOP REPORTS
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/ring_top/base
 

@@ -108,6 +108,28 @@ Since then ``signoff/ring_top.toml`` lists the 18 unread inputs under
 data as qualified), with the interface's sections as reasons, and the
 other misses stand in ``signoff/pending``.
 
+Against the ECO'd tile's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's ECO left its LEF byte for byte the same, so the routed top
+stands. ``signoff run -j 4 signoff/ring_top.toml --only
+structure,crossings,slack,clocks,electrical,corners,levels --out
+build/signoff/ring_top_eco_views`` timed it against the ECO'd tile's
+Liberty views, with the configuration and rows above: ``SIGNOFF
+PARTIAL``, structure (7 of 7), crossings (7 of 7) and corners pass, and
+slack, clocks, electrical and levels are open on their rows. Setup is
++10.7 ps at SS; hold is -3.8 ps at FF on 3 endpoints, again agent0's
+inputs into ``u_stop0`` (``agent0_in_data[223]``). The other checks were
+not run against these views, and the top's GDS still holds the r5 tile.
+
+``make ring_top-views TILE_VIEWS=final NUM_CORES=10`` then wrote the top's
+hand-off views from this routed top and the ECO'd tile's Liberty, one
+corner a session, from ``constraints/ring_top/views.sdc`` (the functional
+constraints without the driving cell): ``build/ring_top/views/`` holds
+``ring_top.lef``, ``ring_top_slow.lib``, ``ring_top_typical.lib``,
+``ring_top_fast.lib`` (4,543 pins each), ``ring_top.v``, ``ring_top.spef``,
+``ring_top.sdc`` and ``ring_top.gds``. No check reads these views yet.
+
 Own checks on r5
 ----------------
 
