@@ -205,7 +205,7 @@ electrical     FAIL    slew on 26 pins at SS and FF and 17 at TT, at most 341.4 
 
 The fix is a second round on the ECO's own extracted SPEF, which sees the
 routed nets. ``signoff run --only slack,clocks,electrical`` with the new
-rows gives slack PASS and electrical OPEN. The own checks on the ECO'd
+rows gives slack and clocks PASS and electrical OPEN. The own checks on the ECO'd
 tile: ``make scan-shift`` passes on 4 of 4 chains, ``make xprop`` passes,
 ``make vt-share`` gives 0% SLVT of 24,160 cells, ``make utilization``
 fails at 68.5% (25,227 cells), and ``make ir-map`` gives 0.505% on VDD and
