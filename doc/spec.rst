@@ -40,6 +40,7 @@ stop_inject   Skid buffer on agent_in, destination decode, parity generation,
               queue write enables
 stop_queue    One per destination (7), QUEUE_DEPTH entries of 260 bits
 stop_arbiter  Round robin over the queues, with a bypass from the skid buffer
+              and a flow-through candidate from agent_in
 stop_eject    Two-entry ejection buffer, parity check and agent_out
 clock_gate    Wrapper of the kit's integrated clock gate, test enable on
               scan_en
@@ -55,18 +56,27 @@ moves as follows (h is the distance in hops, 1 to 7).
 =========  ==================================================================
 Cycle      Where the flit is
 =========  ==================================================================
-0          Transfer on agent_in
-1          Skid buffer head. If its queue is empty and the slot on ring_in is
-           usable, it is inserted into the ring stage register (bypass).
-           Otherwise it is written to its queue
-2          Ring stage register of the source stop (ring_out)
-1 + 2h     ring_in of the destination, ejected into the ejection buffer
-2 + 2h     agent_out_valid
+0          Transfer on agent_in. If the skid buffer is empty, no queue is
+           chosen, the flit's destination is not held and the slot on
+           ring_in is usable, it is inserted into the ring stage register
+           straight from the port (flow-through injection). Otherwise it
+           enters the skid buffer
+1          Ring stage register of the source stop (ring_out) after a
+           flow-through insert. Otherwise the skid buffer head: if its queue
+           is empty and the slot on ring_in is usable, it is inserted into
+           the ring stage register (bypass), and otherwise it is written to
+           its queue
+2          Ring stage register of the source stop (ring_out) after the bypass
+2h         ring_in of the destination after a flow-through insert (1 + 2h
+           after the bypass), ejected into the ejection buffer
+1 + 2h     agent_out_valid after a flow-through insert (2 + 2h after the
+           bypass)
 =========  ==================================================================
 
-The farthest stop is therefore reached in 16 cycles through the bypass and
-17 through a queue, within the limit of 19. The testbench measures the first
-figure (far_latency_cycles).
+The farthest stop is therefore reached in 15 cycles through the
+flow-through insert, 16 through the bypass and 17 through a queue, within
+the limit of 19. The testbench measures the first figure
+(far_latency_cycles) on an idle ring.
 
 Slot decision
 ~~~~~~~~~~~~~
@@ -196,9 +206,27 @@ destination is not chosen.
 The choice never depends on ``agent_in`` within the cycle of the transfer,
 whose data arrives 420 ps after the clock. The head's destination is
 registered with it in the skid buffer, and the candidate's valid and
-destination are resolved from registers in the next cycle. For the same
-reason every transfer enters the skid buffer, and a flit addressed to the
-stop itself is dropped when it reaches the head.
+destination are resolved from registers in the next cycle.
+
+Flow-through injection. When no queue is chosen and the skid buffer is
+empty, the candidate of the cycle is the transfer on ``agent_in`` itself.
+Every queue whose destination was not held is then empty and none has a
+write pending, so the transfer overtakes no flit of its destination. It is
+inserted when its destination was not held in the previous cycle (the same
+registered test as the bypass) and the slot on ring_in is usable, and then
+loads neither skid entry nor any queue entry: the flit's only 272-bit
+register load in its source stop is the ring stage register. Otherwise it
+enters the skid buffer as any transfer does. Only the candidate's valid and
+destination follow ``agent_in`` within the cycle (``agent_in_valid``, the
+destination decode and the insert); the data multiplexer's selects stay
+registers, the round robin keeps its registered candidate queue (the
+transfer's queue is empty, so its choice is the same), and the reservation
+sees the transfer only once it is in the skid buffer. ``agent_in_ready``
+stays a register and never depends on ``agent_in_valid``. A transfer
+addressed to the stop itself is never a flow-through candidate; it enters
+the skid buffer and is dropped when it reaches the head. ``agent_in_valid``
+opens the tile's entry clock gate, so that the ring stage register is
+clocked for a flow-through insert into an empty slot.
 
 A queue entry's clock gate is enabled by its registered write enable and by
 "not bypassed" from the slot decision, so a flit that leaves through the
@@ -417,9 +445,12 @@ IR drop. 3% at 1.25 times full-load power is 2.4% at full-load power,
 shared as 0.8% inside a tile and 1.6% from the bumps to the tile pins.
 
 Energy per flit. Both power ratios compare workloads that move 2.0 flits
-per cycle. Counting 272-bit register loads, full load spends about 22 a
-cycle (8 ring stages, 8 links, 6 of fixed work) and the neighbour pair
-about 8 (skid buffer, ring stage, link and ejection entry for each of two
-flits a cycle, with the bypass loading no queue entry), so the pair ratio
-is about 36% before idle power, and the idle power must stay near 5% of
-full load.
+per cycle. Counting 272-bit register loads, full load spends about 20 a
+cycle (8 ring stages, 8 links, and the skid and ejection entries of two
+flits, since with every slot full a flit seldom finds its slot free on
+arrival) and the neighbour pair about 6 (ring stage, link and ejection
+entry for each of two flits a cycle, with the flow-through insert loading
+neither skid entry nor queue entry), so the pair ratio is about 30% before
+idle power and the other fixed work of a flit (port buffers, parity
+generation and check, the data multiplexers), and the idle power must stay
+near 5% of full load.

@@ -51,10 +51,11 @@ module ring_stop #(
   end
 
   // TILE ENTRY GATE
-  // The enable is a flop beside the gate or'ed with ring_in valid, because the
-  // gate sits near the clock pin with almost no insertion delay ahead of it.
-  // A pop with both ejection entries held moves the spare entry up, so the
-  // gate must be open then too.
+  // The enable is a flop beside the gate or'ed with ring_in valid and
+  // agent_in_valid, because the gate sits near the clock pin with almost no
+  // insertion delay ahead of it. A pop with both ejection entries held moves
+  // the spare entry up, and a transfer on agent_in may be inserted straight
+  // into the ring stage register, so the gate must be open then too.
   logic              entry_clk;
   logic              tile_active;
   logic              choice_valid;
@@ -63,7 +64,7 @@ module ring_stop #(
 
   clock_gate u_entry_gate (
     .clk       (clk),
-    .enable    (tile_active | ring_in[VALID_BIT]),
+    .enable    (tile_active | ring_in[VALID_BIT] | agent_in_valid),
     .scan_en   (scan_en),
     .gated_clk (entry_clk)
   );
@@ -83,6 +84,11 @@ module ring_stop #(
   logic [QUEUES-1:0]      head_queue;
   logic [QUEUES-1:0]      queue_wanted;
   logic [ENTRY_WIDTH-1:0] skid_head;
+  logic                   skid_valid;
+  logic                   port_accepted;
+  logic [2:0]             port_dst;
+  logic [ENTRY_WIDTH-1:0] port_data;
+  logic                   insert_port;
 
   stop_inject u_inject (
     .clk            (clk),
@@ -95,16 +101,23 @@ module ring_stop #(
     .agent_in_data  (agent_in_data),
     .head_written   (|write_pending),
     .queue_space    (queue_space),
+    .port_taken     (insert_port),
     .write_request  (write_request),
     .head_queue     (head_queue),
     .head_data      (skid_head),
     .filled_next    (skid_filled),
+    .head_valid     (skid_valid),
+    .port_accepted  (port_accepted),
+    .port_dst       (port_dst),
+    .port_data      (port_data),
     .queue_wanted   (queue_wanted)
   );
 
   // QUEUES
   logic                   insert;
-  logic                   candidate_valid;
+  logic                   insert_buffered;
+  logic                   presented;
+  logic                   port_valid;
   logic                   candidate_bypass;
   logic [2:0]             candidate_dst;
   logic [QUEUES-1:0]      candidate_queue;
@@ -116,7 +129,11 @@ module ring_stop #(
   logic [QUEUES-1:0]      occupied_all;
 
   // An inserted candidate always leaves room in its queue for next cycle.
-  assign queue_space = ~occupied_all | ({QUEUES{insert}} & candidate_queue);
+  // The queues and the round robin take the insert of a buffered candidate
+  // only, which leaves agent_in out of their paths. A flow-through insert
+  // finds every queue that it could touch empty and without a pending write,
+  // so they would see no difference.
+  assign queue_space = ~occupied_all | ({QUEUES{insert_buffered}} & candidate_queue);
 
   for (genvar queue = 0; queue < QUEUES; queue++) begin : gen_queue
     stop_queue #(
@@ -128,11 +145,11 @@ module ring_stop #(
       .scan_en       (scan_en),
       .wanted        (queue_wanted[queue]),
       .write_request (write_request[queue]),
-      .bypassed      (insert & candidate_bypass),
+      .bypassed      (insert_buffered & candidate_bypass),
       .write_data    (skid_head),
       .write_pending (write_pending[queue]),
       .selected      (queue_select[queue]),
-      .popped        (insert & queue_select[queue]),
+      .popped        (insert_buffered & queue_select[queue]),
       .head_data     (queue_head[queue]),
       .occupied_any  (occupied_any[queue]),
       .occupied_two  (occupied_two[queue]),
@@ -146,14 +163,19 @@ module ring_stop #(
     .rst_n            (rst_n),
     .stop_id          (stop_number),
     .dst_hold         (dst_hold),
-    .insert           (insert),
+    .insert           (insert_buffered),
     .occupied_any     (occupied_any),
     .occupied_two     (occupied_two),
     .head_queue       (head_queue),
+    .skid_valid       (skid_valid),
+    .port_accepted    (port_accepted),
+    .port_dst         (port_dst),
     .queue_head       (queue_head),
     .skid_head        (skid_head),
+    .port_data        (port_data),
     .choice_valid     (choice_valid),
-    .candidate_valid  (candidate_valid),
+    .presented        (presented),
+    .port_valid       (port_valid),
     .candidate_bypass (candidate_bypass),
     .candidate_dst    (candidate_dst),
     .candidate_queue  (candidate_queue),
@@ -182,10 +204,13 @@ module ring_stop #(
     .for_this_stop   (for_this_stop),
     .eject           (eject),
     .bounced         (bounced),
-    .candidate_valid (candidate_valid),
+    .presented       (presented),
+    .port_valid      (port_valid),
     .candidate_dst   (candidate_dst),
     .candidate_data  (candidate_data),
     .insert          (insert),
+    .insert_buffered (insert_buffered),
+    .insert_port     (insert_port),
     .out_tok         (out_tok),
     .out_own         (out_own),
     .out_own_id      (out_own_id),
@@ -202,8 +227,9 @@ module ring_stop #(
     .slot_own      (ring_in[OWN_BIT]),
     .slot_own_id   (ring_in[OWN_ID_LSB +: 3]),
     .bounced       (bounced),
-    .presented     (candidate_valid),
+    .presented     (presented),
     .insert        (insert),
+    .insert_buffered (insert_buffered),
     .out_tok       (out_tok),
     .out_own       (out_own),
     .out_own_id    (out_own_id),

@@ -1,4 +1,4 @@
-// Round-robin choice of the next candidate among the queues and the skid buffer head.
+// Round-robin choice of the next candidate among the queues, the skid buffer head and the agent_in transfer.
 module stop_arbiter
   import ring_pkg::*;
 #(
@@ -15,14 +15,19 @@ module stop_arbiter
   input  logic [QUEUES-1:0]      occupied_any,
   input  logic [QUEUES-1:0]      occupied_two,
   input  logic [QUEUES-1:0]      head_queue,      // queue of the skid head, one-hot
+  input  logic                   skid_valid,      // the skid buffer holds a flit, from a register
+  input  logic                   port_accepted,   // a transfer on agent_in this cycle
+  input  logic [2:0]             port_dst,
 
   // DATA
   input  logic [ENTRY_WIDTH-1:0] queue_head [QUEUES],
   input  logic [ENTRY_WIDTH-1:0] skid_head,
+  input  logic [ENTRY_WIDTH-1:0] port_data,
 
   // CANDIDATE
   output logic                   choice_valid,    // a queue is chosen for next cycle
-  output logic                   candidate_valid,
+  output logic                   presented,       // a candidate from the skid buffer or a queue
+  output logic                   port_valid,      // the transfer at the port is the candidate
   output logic                   candidate_bypass,
   output logic [2:0]             candidate_dst,
   output logic [QUEUES-1:0]      candidate_queue,
@@ -45,17 +50,33 @@ module stop_arbiter
   // With no queue chosen, the candidate is the skid head. Every queue that
   // was not held was empty when the bypass was offered, so the head's queue
   // is empty and its write is pending unless its destination was held then.
+  // With no queue chosen and the skid buffer empty, the candidate is this
+  // cycle's transfer on agent_in (flow-through injection). Its queue is
+  // empty for the same reason and no write to it is pending, so it
+  // overtakes no flit of its destination.
   logic              chosen_valid;
+  logic              candidate_port;  // the transfer at the port, from registers
   logic [QUEUES-1:0] bypass_open;     // destinations not held when the bypass was offered
+  logic [STOPS-1:0]  port_open;       // the same by destination, without this stop
 
   assign candidate_bypass = ~chosen_valid;
+  assign candidate_port   = ~chosen_valid & ~skid_valid;
   assign candidate_queue  = candidate_bypass ? head_queue : queue_select;
-  assign candidate_valid  = chosen_valid | (|(head_queue & bypass_open));
+  assign presented        = chosen_valid | (|(head_queue & bypass_open));
+
+  // The transfer's destination selects a registered bit, so that agent_in
+  // reaches the insert through one multiplexer. Its queue stays out of
+  // candidate_queue, and so out of the round robin below: that queue is
+  // empty, so the choice is the same as with no candidate queue.
+  assign port_valid = candidate_port & port_accepted & port_open[port_dst];
 
   always_comb begin
     candidate_dst = '0;
     for (int queue = 0; queue < QUEUES; queue++) begin
       candidate_dst = candidate_dst | (queue_dst[queue] & {3{candidate_queue[queue]}});
+    end
+    if (candidate_port) begin
+      candidate_dst = port_dst;
     end
   end
 
@@ -124,11 +145,16 @@ module stop_arbiter
   always_ff @(posedge clk) begin
     queue_select <= grant;
     bypass_open  <= ~held;
+    for (int stop = 0; stop < STOPS; stop++) begin
+      port_open[stop] <= ~dst_hold[stop] & (3'(stop) != stop_id);
+    end
   end
 
   // CANDIDATE DATA
+  // Every select is a register or a gate of registers.
   always_comb begin
-    candidate_data = skid_head & {ENTRY_WIDTH{candidate_bypass}};
+    candidate_data = (skid_head & {ENTRY_WIDTH{candidate_bypass & skid_valid}})
+                   | (port_data & {ENTRY_WIDTH{candidate_port}});
     for (int queue = 0; queue < QUEUES; queue++) begin
       candidate_data = candidate_data | (queue_head[queue] & {ENTRY_WIDTH{queue_select[queue]}});
     end

@@ -19,10 +19,15 @@ module stop_inject
   // QUEUES
   input  logic                   head_written,    // the head is written or bypassed this cycle
   input  logic [QUEUES-1:0]      queue_space,     // the queue can take a write next cycle
+  input  logic                   port_taken,      // this cycle's transfer was inserted straight from the port
   output logic [QUEUES-1:0]      write_request,
   output logic [QUEUES-1:0]      head_queue,      // queue of the head, one-hot
   output logic [ENTRY_WIDTH-1:0] head_data,
   output logic                   filled_next,     // the buffer holds a flit next cycle
+  output logic                   head_valid,      // the buffer holds a flit, from a register
+  output logic                   port_accepted,   // a transfer on agent_in this cycle
+  output logic [2:0]             port_dst,
+  output logic [ENTRY_WIDTH-1:0] port_data,       // this cycle's transfer with its parity
   output logic [QUEUES-1:0]      queue_wanted     // queues that the buffer or the port holds a flit for
 );
 
@@ -53,15 +58,16 @@ module stop_inject
   assign incoming_parity = lane_parity ^ {{(PAR_WIDTH-1){1'b0}}, inject_pending};
 
   // HANDSHAKE
-  // Every flit enters the buffer, and a flit for this stop is dropped once it
-  // is the head. This keeps the destination compare out of ready and the
-  // skid gate enables.
+  // A flit enters the buffer unless it is inserted straight from the port
+  // (flow-through injection, in the arbiter), and a flit for this stop is
+  // dropped once it is the head. This keeps the destination compare out of
+  // ready.
   logic accepted;
-  logic head_valid;
   logic spare_valid;
   logic head_dropped;
   logic head_leaving;
   logic head_load;
+  logic head_load_offered;
   logic spare_load;
   logic head_valid_next;
   logic spare_valid_next;
@@ -73,8 +79,12 @@ module stop_inject
   // A flit goes straight to the head when the head is free or leaves, and
   // to the spare entry otherwise. The spare moves up when the head leaves.
   // ready is registered, so a flit is never accepted while both are full.
-  assign head_load  = (accepted & (~head_valid | head_leaving)) | (head_leaving & spare_valid);
-  assign spare_load = accepted & head_valid & ~head_leaving;
+  // The flow-through insert is offered only while the buffer is empty, so a
+  // transfer that it takes loads neither entry and leaves no next head.
+  // port_taken comes late from the slot decision and enters at the last gate.
+  assign head_load_offered = (accepted & (~head_valid | head_leaving)) | (head_leaving & spare_valid);
+  assign head_load         = head_load_offered & ~port_taken;
+  assign spare_load        = accepted & head_valid & ~head_leaving;
 
   assign head_valid_next  = head_load | (head_valid & ~head_leaving);
   assign spare_valid_next = spare_load | (spare_valid & ~head_leaving);
@@ -93,6 +103,11 @@ module stop_inject
       inject_pending <= (inject_pending & ~accepted) | parity_inject;
     end
   end
+
+  // FLOW-THROUGH CANDIDATE
+  assign port_accepted = accepted;
+  assign port_dst      = incoming_dst;
+  assign port_data     = {incoming_parity, agent_in_data[PAYLOAD_WIDTH-1:0]};
 
   // SKID ENTRIES
   // The head drives the queues and the bypass without a read multiplexer.
@@ -116,26 +131,28 @@ module stop_inject
   );
 
   always_ff @(posedge head_clk) begin
-    head_data <= spare_valid ? spare_data : {incoming_parity, agent_in_data[PAYLOAD_WIDTH-1:0]};
+    head_data <= spare_valid ? spare_data : port_data;
   end
 
   always_ff @(posedge spare_clk) begin
-    spare_data  <= {incoming_parity, agent_in_data[PAYLOAD_WIDTH-1:0]};
+    spare_data  <= port_data;
     spare_queue <= incoming_queue;
   end
 
   // NEXT HEAD
   logic [QUEUES-1:0] next_head;          // queue of next cycle's head, one-hot
+  logic [QUEUES-1:0] next_head_offered;  // the same unless the transfer flows through
 
   always_comb begin
-    if (head_load) begin
-      next_head = spare_valid ? spare_queue : incoming_queue;
+    if (head_load_offered) begin
+      next_head_offered = spare_valid ? spare_queue : incoming_queue;
     end else begin
-      next_head = head_queue & {QUEUES{~head_leaving}};
+      next_head_offered = head_queue & {QUEUES{~head_leaving}};
     end
   end
 
-  assign write_request = next_head & queue_space;
+  assign next_head     = next_head_offered & {QUEUES{~port_taken}};
+  assign write_request = next_head_offered & queue_space & {QUEUES{~port_taken}};
 
   // Queues that a flit in the buffer or at the port may be for. A queue's
   // control can change only for these, when written or when popped. A flit

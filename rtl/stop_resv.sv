@@ -16,6 +16,7 @@ module stop_resv
   // CANDIDATE
   input  logic       presented,
   input  logic       insert,
+  input  logic       insert_buffered,   // insert of a presented candidate
 
   // SLOT ON RING_OUT
   output logic       out_tok,
@@ -62,9 +63,11 @@ module stop_resv
   assign stale = mine & ~held_now;
 
   // The claimant frees its token when it inserts, or when it has nothing to send.
-  assign release_token = own_token & (insert | ~presented);
+  // A flow-through insert comes only without a presented candidate, so the
+  // token fields take insert_buffered and stay clear of agent_in.
+  assign release_token = own_token & (insert_buffered | ~presented);
 
-  assign claim_now = ~token_regen & ~held_now & (~cancelled_now | stale) & presented & ~insert
+  assign claim_now = ~token_regen & ~held_now & (~cancelled_now | stale) & presented & ~insert_buffered
                    & wait_full & token_present & (~token_own | stale);
 
   assign own_after = (token_own & ~stale & ~release_token) | claim_now;
@@ -116,7 +119,7 @@ module stop_resv
       ev_wait     <= 1'b0;
     end else begin
       wait_cycles <= insert ? 5'd0 : wait_cycles + 5'(counting);
-      ev_wait     <= presented & ~insert;
+      ev_wait     <= presented & ~insert_buffered;
     end
   end
 

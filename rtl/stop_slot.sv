@@ -21,10 +21,13 @@ module stop_slot
   output logic                   bounced,
 
   // CANDIDATE
-  input  logic                   candidate_valid,
+  input  logic                   presented,       // a candidate from the skid buffer or a queue
+  input  logic                   port_valid,      // the transfer at the port is the candidate
   input  logic [2:0]             candidate_dst,
   input  logic [ENTRY_WIDTH-1:0] candidate_data,
   output logic                   insert,
+  output logic                   insert_buffered, // insert of a candidate from the skid buffer or a queue
+  output logic                   insert_port,     // flow-through insert of the transfer at the port
 
   // TOKEN FIELDS FROM THE RESERVATION STATE
   input  logic                   out_tok,
@@ -37,6 +40,7 @@ module stop_slot
   // DECISION
   logic reserved_elsewhere;
   logic free;
+  logic usable;
   logic out_valid;
 
   assign for_this_stop = ring_in[VALID_BIT] & (ring_in[DST_LSB +: 3] == stop_id);
@@ -48,7 +52,11 @@ module stop_slot
   // claim either releases the token or was already given up.
   assign reserved_elsewhere = ring_in[TOK_BIT] & ring_in[OWN_BIT] & (ring_in[OWN_ID_LSB +: 3] != stop_id);
 
-  assign insert    = candidate_valid & free & ~reserved_elsewhere;
+  // agent_in reaches the insert through port_valid alone, at its last gate.
+  assign usable          = free & ~reserved_elsewhere;
+  assign insert_buffered = presented & usable;
+  assign insert_port     = port_valid & usable;
+  assign insert          = insert_buffered | insert_port;
   assign out_valid = (ring_in[VALID_BIT] & ~eject) | insert;
 
   // HEADER STAGE

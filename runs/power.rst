@@ -298,3 +298,67 @@ Verilator build                     12.8 min, 4.8 GB
 Cut and split of one VCD            1 to 2 min, about 5 min for ``workload``
 Power of 8 tiles and the top        3 to 8 min for each workload
 ==================================  =========================================
+
+Flow-through injection (R5, after RTL freeze)
+---------------------------------------------
+
+Run 5 leaves the pair at 43.3% against 40%, and with idle taken out the
+pair still spends 41% of full load's dynamic power. Counting 272-bit
+register loads gives the same answer: at full load every slot is full, so
+two flits a cycle cost 2 x (skid + ejection entry) + 16 ring-stage and link
+loads, 20 in all, while the pair costs 2 x (skid + ejection entry) + 2 x 2,
+8 in all, which is 40% before idle power, port buffers and parity trees.
+The RTL therefore changes after freeze, with this estimate as its reason.
+
+Two ways take a 272-bit load off a flit's fixed path. A flow-through
+ejection would drive agent_out from ring_in while the ejection buffer is
+empty, but agent_out_valid must come from a register (interface, Agent
+ports), and the path would cross the tile from the link register to the
+agent within one cycle. A flow-through injection keeps both port contracts:
+a transfer that finds the skid buffer empty, no queue chosen, its
+destination not held and its slot usable goes from agent_in straight to
+the insert multiplexer, and loads neither skid entry nor queue entry. The
+injection is the change (specification, Injection).
+
+Its cost is timing at the port. The insert now follows agent_in, which
+arrives 420 ps after the clock, so the design keeps the late signal at the
+last gate of each path: the destination selects one registered bit
+(``port_open``, the held test by destination), the queues, the round robin
+and the reservation's token fields take the insert of a buffered candidate
+only, and the skid buffer's next head is masked by the flow-through insert
+at its end. At placement, with ideal clocks and no setup repair yet, the
+worst path went from -337.5 ps (first draft) to -67.4 ps, most of it an
+undersized input buffer on ``agent_in_data[258]`` (136.6 ps slew) that the
+tree stage's repair resizes.
+
+Estimate at placement, gate-level activity from the bench's three workloads
+on the placed tile netlist and the synthesized top, with the tiles without
+their clock tree (``make power-estimate POWER_ACTIVITY=gates
+POWER_TILE_STAGE=3_place POWER_OUT=build/power/gates_place``):
+
+==================================  ==========  ==========  ==========  ===========  ===========
+RTL                                 Full (mW)   Idle (mW)   Pair (mW)   Idle ratio   Pair ratio
+==================================  ==========  ==========  ==========  ===========  ===========
+frozen (``254a55d``)                42.00       1.83        15.41       4.4%         36.7%
+flow-through injection              42.71       1.94        13.54       4.6%         31.7%
+==================================  ==========  ==========  ==========  ===========  ===========
+
+By consumer, all eight stops, in mW (frozen, then flow-through):
+
+=====================================  ==============  ==============
+Consumer                               Pair            Full load
+=====================================  ==============  ==============
+``u_inject`` skid head entry           1.47 to 0.15    1.52 to 1.21
+``u_inject`` logic                     1.20 to 0.47    1.47 to 1.43
+``u_inject`` head clock gate           0.14 to 0.00
+``u_arbiter`` logic                    0.44 to 0.50    1.01 to 1.83
+``u_arbiter`` ``port_open``            0 to 0.09       0 to 0.09
+port buffers                           2.51 to 2.75    7.29 to 7.12
+=====================================  ==============  ==============
+
+The pair loses 1.86 mW. Full load gains 0.71 mW, because at 0.25 flits a
+cycle a stop's skid buffer is mostly empty, so the transfer's data reaches
+the candidate multiplexer every time, whether or not its slot is free. On
+run 5's routed figures the same changes would give a pair of about 27.7 mW
+against 68.9 mW, 40.2%, so the injection alone does not reach the limit,
+and the idle floor goes next.

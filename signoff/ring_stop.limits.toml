@@ -23,3 +23,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Tile outline: the square that 60% utilization gives the frozen RTL with its scan flops (84.24 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 7100

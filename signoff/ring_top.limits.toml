@@ -67,3 +67,8 @@ min = 1.0
 [[goal]]
 figure = "bench_far_latency_cycles"
 max = 19
+
+# Top outline: two rows of four tiles, channels of at most 12 um and the spine, on the 40 um bump grid (440 x 240 um)
+[[goal]]
+figure = "die_area_um2"
+max = 105600

@@ -11,6 +11,18 @@ set outputs [all_outputs]
 set_input_delay {*}$ring -min 0 $inputs
 set_output_delay {*}$ring -min 0 $outputs
 
+# RING LINK HOLD
+# The link register is clocked from the top's trunk, and the ring stage
+# register from the tile's own tree, so the two share only the top's trunk
+# and 5% OCV acts on about 600 ps of unshared clock path. Flat timing of the
+# first global-route top missed hold at every link by 20.4 ps at SS with
+# data 89 ps after the launch, so ring_out must change no sooner than 50 ps
+# after the mean arrival. The top balances each link register against the
+# tiles' mean arrival and keeps its output as late, so ring_in gets the same
+# 50 ps as its minimum, in both modes, and needs no hold buffers in the tile.
+set_output_delay {*}$ring -min -50 [get_ports {ring_out[*]}]
+set_input_delay {*}$ring -min 50 [get_ports {ring_in[*]}]
+
 if {$mode eq "shift"} {
 
   # TESTER
@@ -32,14 +44,6 @@ if {$mode eq "shift"} {
   }
   set_output_delay {*}$ring -max 80 [get_ports $ring_payload]
   set_output_delay {*}$ring -max 693 [get_ports {ring_out[256]}]
-
-  # The link register is clocked from the top's trunk, and the ring stage
-  # register from the tile's own tree, so the two share only the top's trunk
-  # and 5% OCV acts on about 600 ps of unshared clock path. Flat timing of the
-  # first global-route top missed hold at every link by 20.4 ps at SS with
-  # data 89 ps after the launch, so ring_out must change no sooner than
-  # 50 ps after the mean arrival.
-  set_output_delay {*}$ring -min -50 [get_ports {ring_out[*]}]
 
   # AGENT
   # 380 ps at the agent plus 40 ps for the top's port buffers and wire

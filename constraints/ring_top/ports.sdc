@@ -76,9 +76,8 @@ if {$mode eq "shift"} {
 # first stage what the outside budget leaves of one period. With several
 # corners loaded (the flow) the latest corner's mean is taken.
 proc latest_mean_arrival {clock} {
-  lassign [::clock_arrival::measure $clock] name pins means
   set latest 0.0
-  dict for {corner time} $means { set latest [expr {max($latest, [sta::time_sta_ui $time])}] }
+  foreach corner [sta::scenes] { set latest [expr {max($latest, [mean_clock_arrival $clock $corner])}] }
   return $latest
 }
 set_max_delay [expr {$clk_period + [latest_mean_arrival clk]}] -ignore_clock_latency -from [get_ports rst_n]

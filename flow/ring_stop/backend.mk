@@ -6,18 +6,20 @@ STOP_BACKEND_SETTINGS := $(STOP_SETTINGS) BACKEND_CORES=$(STOP_BACKEND_CORES)
 STOP_BACKEND = $(STOP_ORFS) NUM_CORES=$(STOP_BACKEND_CORES)
 STOP_SDC := constraints/ring_stop/flow.sdc constraints/ring_stop/clocks.sdc constraints/ring_stop/ports.sdc
 STOP_VIEWS := $(STOP_WORK)/views
-# The tile's final database is the ECO's (RING_STOP ECO below): views,
-# sign-off and the own checks read it.
+# The tile's final database is the routed one: views, sign-off and the own
+# checks read it. The ECO stage below (RING_STOP ECO) holds the edits of the
+# frozen RTL's route, and it becomes the final database again only once it
+# holds edits for the current one.
 STOP_ECO_VARIANT := $(STOP_VARIANT)_eco
 STOP_ECO_RESULTS := $(STOP_WORK)/results/asap7/ring_stop/$(STOP_ECO_VARIANT)
 STOP_ECO = $(STOP_BACKEND) FLOW_VARIANT=$(STOP_ECO_VARIANT)
-STOP_FINAL_RESULTS := $(STOP_ECO_RESULTS)
+STOP_FINAL_RESULTS := $(STOP_RESULTS)
 
 # RING_STOP CLOCK TREE
 $(STOP_STAMPS)/cts: $(STOP_RESULTS)/3_place.odb FORCE
 	@$(STAMP) $@ $(STOP_CONFIG) "SETUP CLOCK TREE" "$(STOP_BACKEND_SETTINGS)" \
 	  $(STOP_RESULTS)/3_place.odb $(STOP_RESULTS)/3_place.sdc $(STOP_SDC) \
-	  flow/ring_stop/clock_wires.tcl flow/ring_stop/cts.tcl flow/ring_stop/scan_order.tcl \
+	  flow/ring_stop/clock_wires.tcl flow/ring_stop/cts.tcl flow/ring_stop/scan_order.tcl flow/ring_stop/clock_delay.tcl \
 	  flow/lib/scan.tcl flow/ring_stop/stage_report.tcl
 
 $(STOP_RESULTS)/4_cts.odb: $(STOP_STAMPS)/cts
@@ -56,7 +58,7 @@ ring_stop-route: $(STOP_RESULTS)/5_route.odb
 ring_stop-final: $(STOP_RESULTS)/6_final.gds
 
 # RING_STOP VIEWS
-# Each corner's timing model is written in a session of its own: with
+# The views are written in the variant of the final database. Each corner's timing model is written in a session of its own: with
 # several corners loaded, every model got the slow clock-to-output.
 $(STOP_STAMPS)/views: $(STOP_FINAL_RESULTS)/6_final.gds FORCE
 	@$(STAMP) $@ $(STOP_CONFIG) "SETUP VIEWS" "$(STOP_BACKEND_SETTINGS)" \
@@ -66,7 +68,7 @@ $(STOP_STAMPS)/views: $(STOP_FINAL_RESULTS)/6_final.gds FORCE
 $(STOP_VIEWS)/ring_stop.lef: $(STOP_STAMPS)/views
 	mkdir -p $(STOP_VIEWS)
 	for corner in slow typical fast; do \
-	  $(STOP_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	  $(STOP_BACKEND) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	    VIEW_CORNER=$$corner VIEWS_DIR=$(PROJECT_DIR)/$(STOP_VIEWS) || exit 1; \
 	done
 	cp $(STOP_FINAL_RESULTS)/6_final.v $(STOP_VIEWS)/ring_stop.v

@@ -55,6 +55,10 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/clock_wires.tcl
 # With BUFx12f at most, skew reached 88.9 ps at global route (80 allowed);
 # with BUFx16f it was 44.2 ps after the tree, and 41.3 with BUFx24 too.
 export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# The builder's dummy loads (610 cells on the leaves of the gated branches)
+# cost about 1 mW a tile with every gate open, and skew at SS stayed within
+# 5 ps without them. CTS_ARGS replaces the stock arguments, so it repeats them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/cts.tcl
 # The routed tile missed setup by 0.2 ps on one input path, so repair leaves

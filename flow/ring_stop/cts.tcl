@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] stage_report.tcl]
 source [file join [file dirname [info script]] scan_order.tcl]
+source [file join [file dirname [info script]] clock_delay.tcl]
 
 # SCAN REORDER
 scan_reorder $::env(REPORTS_DIR)/4_scan_chains.txt
