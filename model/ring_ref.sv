@@ -225,16 +225,16 @@ module ring_ref (
     latency = int'(first_seen[k] - longint'(entry.accepted));
     h = distance(owner, k);
     if (entry.lone && lone_id == int'(entry.id)) begin
-      if (latency != 2 + 2 * h)
+      if (latency != 1 + 2 * h)
         fail($sformatf("lone flit from stop %0d to stop %0d (h = %0d) took %0d cycles to agent_out_valid, expected %0d",
-                       owner, k, h, latency, 2 + 2 * h));
+                       owner, k, h, latency, 1 + 2 * h));
       if (latency > lone_latency[h])
         lone_latency[h] = latency;
       lone_count[h]++;
       lone_id = -1;
     end
-    if (latency - 2 - 2 * h >= LAP)
-      bounce_limit[k] += (latency - 2 - 2 * h) / LAP;
+    if (latency - 1 - 2 * h >= LAP)
+      bounce_limit[k] += (latency - 1 - 2 * h) / LAP;
 
     if (last_delivery_from[owner] >= 0 && now - last_delivery_from[owner] > max_gap_from[owner])
       max_gap_from[owner] = now - last_delivery_from[owner];
@@ -255,8 +255,11 @@ module ring_ref (
     int           destination = int'(flit[259:257]);
     sent_t        entry;
 
+    // A flit for the stop itself is dropped, but holds the skid buffer for a cycle, so the next
+    // flit is not lone.
     if (destination == k) begin
       self_count[k]++;
+      last_activity = now;
       return;
     end
 
@@ -428,7 +431,7 @@ module ring_ref (
   //
   // Replays the ejection rule of one stop from the first arrival of each flit and the agent's
   // ready pattern, and returns the number of bounces. Only valid when every arrival is known,
-  // which holds for flits inserted through the bypass with no other traffic on their path.
+  // as the bench's ring replay gives them.
 
   function automatic int predict_ejection(
     input  longint   arrivals [$],          // edge of the slot decision at the destination, first pass

@@ -53,6 +53,8 @@ module ring_tb;
 
   // AGENT PORTS
   logic [7:0]   in_valid = '0;
+  logic [7:0]   valid_probe = '0;
+  logic [7:0]   in_valid_port;
   logic [7:0]   in_ready;
   logic [271:0] in_data [STOPS];
   logic [7:0]   out_valid;
@@ -75,54 +77,56 @@ module ring_tb;
 
   // DESIGN
 
+  assign in_valid_port = in_valid | valid_probe;
+
   ring_top dut (
     .clk              (clk),
     .rst_n            (rst_n),
     .reg_clk          (reg_clk),
     .reg_rst_n        (reg_rst_n),
-    .agent0_in_valid  (in_valid[0]),
+    .agent0_in_valid  (in_valid_port[0]),
     .agent0_in_ready  (in_ready[0]),
     .agent0_in_data   (in_data[0]),
     .agent0_out_valid (out_valid[0]),
     .agent0_out_ready (out_ready[0]),
     .agent0_out_data  (out_data[0]),
-    .agent1_in_valid  (in_valid[1]),
+    .agent1_in_valid  (in_valid_port[1]),
     .agent1_in_ready  (in_ready[1]),
     .agent1_in_data   (in_data[1]),
     .agent1_out_valid (out_valid[1]),
     .agent1_out_ready (out_ready[1]),
     .agent1_out_data  (out_data[1]),
-    .agent2_in_valid  (in_valid[2]),
+    .agent2_in_valid  (in_valid_port[2]),
     .agent2_in_ready  (in_ready[2]),
     .agent2_in_data   (in_data[2]),
     .agent2_out_valid (out_valid[2]),
     .agent2_out_ready (out_ready[2]),
     .agent2_out_data  (out_data[2]),
-    .agent3_in_valid  (in_valid[3]),
+    .agent3_in_valid  (in_valid_port[3]),
     .agent3_in_ready  (in_ready[3]),
     .agent3_in_data   (in_data[3]),
     .agent3_out_valid (out_valid[3]),
     .agent3_out_ready (out_ready[3]),
     .agent3_out_data  (out_data[3]),
-    .agent4_in_valid  (in_valid[4]),
+    .agent4_in_valid  (in_valid_port[4]),
     .agent4_in_ready  (in_ready[4]),
     .agent4_in_data   (in_data[4]),
     .agent4_out_valid (out_valid[4]),
     .agent4_out_ready (out_ready[4]),
     .agent4_out_data  (out_data[4]),
-    .agent5_in_valid  (in_valid[5]),
+    .agent5_in_valid  (in_valid_port[5]),
     .agent5_in_ready  (in_ready[5]),
     .agent5_in_data   (in_data[5]),
     .agent5_out_valid (out_valid[5]),
     .agent5_out_ready (out_ready[5]),
     .agent5_out_data  (out_data[5]),
-    .agent6_in_valid  (in_valid[6]),
+    .agent6_in_valid  (in_valid_port[6]),
     .agent6_in_ready  (in_ready[6]),
     .agent6_in_data   (in_data[6]),
     .agent6_out_valid (out_valid[6]),
     .agent6_out_ready (out_ready[6]),
     .agent6_out_data  (out_data[6]),
-    .agent7_in_valid  (in_valid[7]),
+    .agent7_in_valid  (in_valid_port[7]),
     .agent7_in_ready  (in_ready[7]),
     .agent7_in_data   (in_data[7]),
     .agent7_out_valid (out_valid[7]),
@@ -164,7 +168,17 @@ module ring_tb;
   longint      cycle = 0;
   int          errors = 0;
 
+  typedef struct packed {
+    logic [63:0]  cycle;
+    logic [2:0]   source;
+    logic [2:0]   dst;
+    logic [255:0] payload;
+  } transfer_t;
+
   plan_t       script [STOPS][$];
+  transfer_t   transfer_log [$];        // every transfer on agent_in, flits for the stop itself too
+  bit          transfer_log_on = 1'b0;
+  bit          ready_probe_on = 1'b0;
   int          source_mode [STOPS];
   int          source_dst [STOPS];
   int          source_gap [STOPS];
@@ -304,6 +318,8 @@ module ring_tb;
     if (offering[k] && !transferred)
       return;
     if (transferred) begin
+      if (transfer_log_on)
+        transfer_log.push_back('{cycle: cycle, source: 3'(k), dst: in_data[k][259:257], payload: in_data[k][255:0]});
       offering[k] = 1'b0;
       gap_left[k] = source_gap[k];
     end
@@ -376,6 +392,23 @@ module ring_tb;
         fail($sformatf("stop %0d changed agent_out_data while agent_out_valid was 0", k));
       idle_out_before[k] = reg_monitor_on && rst_n && !out_valid[k];
       idle_out_data[k] = out_data[k];
+    end
+  end
+
+  // AGENT_IN_READY FROM A REGISTER
+  // While the probe is on, every agent that offers nothing raises agent_in_valid for a moment in
+  // the low phase of clk and lowers it before the edge. agent_in_ready must not follow.
+  always @(negedge clk) begin
+    if (ready_probe_on && rst_n) begin
+      logic [7:0] ready_before;
+      ready_before = in_ready;
+      #(100ps);
+      valid_probe = ~in_valid;
+      #(100ps);
+      if (in_ready !== ready_before)
+        fail($sformatf("agent_in_ready of stops %b followed agent_in_valid between clock edges",
+                       in_ready ^ ready_before));
+      valid_probe = '0;
     end
   end
 
@@ -822,64 +855,421 @@ module ring_tb;
     $display("FIGURE neighbor_flits_per_cycle %0.3f", rate[0] < rate[1] ? rate[0] : rate[1]);
   endtask
 
+  // RING REPLAY
+  // Replays a quiet ring cycle by cycle from the logged transfers and the agents' ready patterns:
+  // each stop's injection, the slots, the destination hold and the ejection rule. Tokens are left
+  // out, so the replay fails where a candidate waits a lap and could claim one. Each stop may
+  // queue flits for one destination at a time that is not held, which leaves the round robin out.
+
+  localparam int PATH_NONE    = -1;
+  localparam int PATH_PORT    = 0;     // flow-through insert in the cycle of the transfer
+  localparam int PATH_BYPASS  = 1;
+  localparam int PATH_QUEUE   = 2;
+  localparam int PATH_DROPPED = 3;     // addressed to its own stop
+  localparam int REPLAY_LIMIT = 4000;
+
+  int     replay_path [$];
+  longint replay_arrival [$];          // first slot decision at the destination
+  longint replay_delivery [$];
+  int     replay_bounces [STOPS];
+
+  // Edge of the first slot decision at a stop h hops away, for a flit that flows through.
+  function automatic longint first_pass(longint accepted, int h);
+    return accepted + 2 * h;
+  endfunction
+
+  function automatic bit sink_ready_at(int k, longint at);
+    if (sink_mode[k] == SINK_READY || at >= sink_ready_from[k])
+      return 1'b1;
+    foreach (sink_pulses[k][i])
+      if (sink_pulses[k][i] == at)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit replay_ring();
+    int     count = transfer_log.size();
+    int     slot [LAP];
+    int     head [STOPS];
+    int     queue [STOPS][STOPS][$];     // by stop and destination
+    int     chosen [STOPS];              // destination of the chosen queue, -1 for none
+    int     waited [STOPS];
+    bit     busy [STOPS][4];             // tracker not empty after an edge, by edge modulo 4
+    bit     tracked [STOPS][LAP];
+    int     tracked_flit [STOPS][LAP];
+    int     source_rank [STOPS][LAP];
+    int     age_rank [STOPS][LAP];
+    int     tracked_count [STOPS];
+    int     buffer [STOPS][$];
+    int     next = 0;
+    int     left = 0;
+    longint start;
+    longint last;
+
+    replay_path.delete();
+    replay_arrival.delete();
+    replay_delivery.delete();
+    foreach (transfer_log[i]) begin
+      replay_path.push_back(PATH_NONE);
+      replay_arrival.push_back(-1);
+      replay_delivery.push_back(-1);
+      if (transfer_log[i].dst != transfer_log[i].source)
+        left++;
+    end
+    for (int k = 0; k < STOPS; k++) begin
+      replay_bounces[k] = 0;
+      head[k] = -1;
+      chosen[k] = -1;
+      waited[k] = 0;
+      tracked_count[k] = 0;
+      for (int phase = 0; phase < 4; phase++)
+        busy[k][phase] = 1'b0;
+      for (int position = 0; position < LAP; position++)
+        tracked[k][position] = 1'b0;
+    end
+    for (int position = 0; position < LAP; position++)
+      slot[position] = -1;
+    if (count == 0)
+      return 1'b1;
+    start = longint'(transfer_log[0].cycle);
+    last = longint'(transfer_log[count - 1].cycle);
+
+    // A flit for the stop itself leaves the skid buffer the cycle after the last transfer.
+    for (longint at = start; left > 0 || at <= last + 1; at++) begin
+      int port [STOPS];
+      int held_phase = int'((at - start + 1) % 4);      // three edges back
+      int choice_phase = int'((at - start + 2) % 4);    // two edges back
+
+      if (at >= start + REPLAY_LIMIT) begin
+        fail($sformatf("ring replay: %0d flits still on their way after %0d cycles", left, REPLAY_LIMIT));
+        return 1'b0;
+      end
+      for (int k = 0; k < STOPS; k++)
+        port[k] = -1;
+      while (next < count && longint'(transfer_log[next].cycle) == at) begin
+        port[int'(transfer_log[next].source)] = next;
+        next++;
+      end
+
+      for (int k = 0; k < STOPS; k++) begin
+        int position = int'((at - 2 * k + 2 * STOPS) % LAP);
+        int arriving = slot[position];
+        int ejected = -1;
+        int candidate = -1;
+        int path = PATH_NONE;
+        bit port_held;
+        bit presented;
+        bit insert;
+
+        // EJECTION
+        if (arriving >= 0 && int'(transfer_log[arriving].dst) == k) begin
+          int free = 2 - buffer[k].size();
+          bit eject;
+          if (replay_arrival[arriving] < 0)
+            replay_arrival[arriving] = at;
+          if (tracked[k][position]) begin
+            eject = source_rank[k][position] == 0 && (free == 2 || (free == 1 && age_rank[k][position] == 0));
+            if (eject) begin
+              tracked[k][position] = 1'b0;
+              tracked_count[k]--;
+              for (int other = 0; other < LAP; other++)
+                if (tracked[k][other]) begin
+                  if (transfer_log[tracked_flit[k][other]].source == transfer_log[arriving].source)
+                    source_rank[k][other]--;
+                  if (age_rank[k][other] > age_rank[k][position])
+                    age_rank[k][other]--;
+                end
+            end
+          end else begin
+            eject = tracked_count[k] == 0 && free >= 1;
+            if (!eject) begin
+              tracked[k][position] = 1'b1;
+              tracked_flit[k][position] = arriving;
+              source_rank[k][position] = 0;
+              for (int other = 0; other < LAP; other++)
+                if (other != position && tracked[k][other] &&
+                    transfer_log[tracked_flit[k][other]].source == transfer_log[arriving].source)
+                  source_rank[k][position]++;
+              age_rank[k][position] = tracked_count[k];
+              tracked_count[k]++;
+            end
+          end
+          if (eject) begin
+            ejected = arriving;
+            slot[position] = -1;
+          end else begin
+            replay_bounces[k]++;
+          end
+        end
+
+        // AGENT_OUT
+        if (buffer[k].size() > 0 && sink_ready_at(k, at)) begin
+          replay_delivery[buffer[k].pop_front()] = at;
+          left--;
+        end
+        if (ejected >= 0)
+          buffer[k].push_back(ejected);
+
+        // CANDIDATE
+        port_held = port[k] >= 0 && busy[int'(transfer_log[port[k]].dst)][held_phase];
+        if (chosen[k] >= 0) begin
+          candidate = queue[k][chosen[k]][0];
+          path = PATH_QUEUE;
+        end else if (head[k] >= 0) begin
+          if (int'(transfer_log[head[k]].dst) != k && !busy[int'(transfer_log[head[k]].dst)][held_phase]) begin
+            candidate = head[k];
+            path = PATH_BYPASS;
+          end
+        end else if (port[k] >= 0 && int'(transfer_log[port[k]].dst) != k && !port_held) begin
+          candidate = port[k];
+          path = PATH_PORT;
+        end
+        presented = candidate >= 0 && path != PATH_PORT;
+        insert = candidate >= 0 && slot[position] < 0;
+
+        if (insert) begin
+          slot[position] = candidate;
+          replay_path[candidate] = path;
+          waited[k] = 0;
+        end else if (presented) begin
+          waited[k]++;
+          if (waited[k] == LAP) begin
+            fail($sformatf("ring replay: stop %0d waited a lap for a slot at cycle %0d, so it may claim the token", k, at));
+            return 1'b0;
+          end
+        end
+
+        // NEXT CYCLE
+        if (insert && path == PATH_QUEUE)
+          void'(queue[k][chosen[k]].pop_front());
+        if (head[k] >= 0) begin
+          int destination = int'(transfer_log[head[k]].dst);
+          if (destination == k) begin
+            replay_path[head[k]] = PATH_DROPPED;
+          end else if (!(insert && path == PATH_BYPASS)) begin
+            queue[k][destination].push_back(head[k]);
+            replay_path[head[k]] = PATH_QUEUE;
+          end
+        end
+        head[k] = (port[k] >= 0 && !(insert && path == PATH_PORT)) ? port[k] : -1;
+        chosen[k] = -1;
+        for (int destination = 0; destination < STOPS; destination++)
+          if (queue[k][destination].size() > 0 && !busy[destination][choice_phase]) begin
+            if (chosen[k] >= 0) begin
+              fail($sformatf("ring replay: stop %0d queues flits for stops %0d and %0d at cycle %0d", k,
+                             chosen[k], destination, at));
+              return 1'b0;
+            end
+            chosen[k] = destination;
+          end
+      end
+
+      for (int k = 0; k < STOPS; k++)
+        busy[k][int'((at - start) % 4)] = tracked_count[k] > 0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Starts a replayed scenario on a quiet ring.
+  task automatic begin_replay();
+    wait_quiet();
+    u_ref.clear_logs();
+    u_ref.log_enable = 1'b1;
+    transfer_log.delete();
+    transfer_log_on = 1'b1;
+  endtask
+
+  // Compares every delivery of the scenario with the ring replay, and the replay at one
+  // destination with the model's ejection replay from the same arrivals.
+  task automatic compare_with_replay(input int destination, output int bounces);
+    longint arrivals [$];
+    int     sources [$];
+    int     flits [$];
+    longint delivered_at [$];
+    int     delivered_index [$];
+    longint ready_from = sink_mode[destination] == SINK_READY ? 0 : sink_ready_from[destination];
+    int     paths [4] = '{0, 0, 0, 0};
+
+    transfer_log_on = 1'b0;
+    bounces = 0;
+    if (!replay_ring())
+      return;
+
+    for (int k = 0; k < STOPS; k++) begin
+      int order [$];
+      foreach (transfer_log[i])
+        if (int'(transfer_log[i].dst) == k && transfer_log[i].source != transfer_log[i].dst) begin
+          int place = order.size();
+          while (place > 0 && replay_delivery[order[place - 1]] > replay_delivery[i])
+            place--;
+          order.insert(place, i);
+        end
+      if (u_ref.deliver_log[k].size() != order.size())
+        fail($sformatf("stop %0d delivered %0d flits, the ring replay %0d", k, u_ref.deliver_log[k].size(), order.size()));
+      foreach (order[n]) begin
+        if (n >= u_ref.deliver_log[k].size())
+          break;
+        if (u_ref.deliver_log[k][n].payload != transfer_log[order[n]].payload ||
+            longint'(u_ref.deliver_log[k][n].cycle) != replay_delivery[order[n]]) begin
+          fail($sformatf("stop %0d delivery %0d: cycle %0d from stop %0d, the ring replay gives cycle %0d from stop %0d (accepted at %0d)",
+                         k, n, u_ref.deliver_log[k][n].cycle, u_ref.deliver_log[k][n].peer,
+                         replay_delivery[order[n]], transfer_log[order[n]].source, transfer_log[order[n]].cycle));
+          break;
+        end
+      end
+    end
+
+    foreach (transfer_log[i])
+      if (int'(transfer_log[i].dst) == destination && int'(transfer_log[i].source) != destination) begin
+        arrivals.push_back(replay_arrival[i]);
+        sources.push_back(int'(transfer_log[i].source));
+        flits.push_back(i);
+      end
+    bounces = u_ref.predict_ejection(arrivals, sources, sink_pulses[destination], ready_from, delivered_at, delivered_index);
+    if (bounces != replay_bounces[destination])
+      fail($sformatf("stop %0d: %0d bounces in the ring replay, %0d in the ejection replay", destination,
+                     replay_bounces[destination], bounces));
+    foreach (delivered_at[n])
+      if (delivered_at[n] != replay_delivery[flits[delivered_index[n]]]) begin
+        fail($sformatf("stop %0d: the ejection replay delivers flit %0d at cycle %0d, the ring replay at %0d", destination,
+                       n, delivered_at[n], replay_delivery[flits[delivered_index[n]]]));
+        break;
+      end
+
+    foreach (replay_path[i])
+      if (replay_path[i] >= PATH_PORT && replay_path[i] <= PATH_QUEUE)
+        paths[replay_path[i]]++;
+    $display("stop %0d: %0d flits delivered as replayed, %0d bounces; %0d flow-through, %0d bypass, %0d queued",
+             destination, flits.size(), bounces, paths[PATH_PORT], paths[PATH_BYPASS], paths[PATH_QUEUE]);
+  endtask
+
+  // Path of the n-th transfer of one stop in the scenario, -1 when there is none.
+  function automatic int path_of(int source, int n);
+    foreach (transfer_log[i])
+      if (int'(transfer_log[i].source) == source) begin
+        if (n == 0)
+          return replay_path[i];
+        n--;
+      end
+    return PATH_NONE;
+  endfunction
+
   // LATENCY WITHOUT CONTENTION
 
-  task automatic test_latency();
-    for (int round = 0; round < 2; round++)
-      for (int h = 1; h < STOPS; h++) begin
-        int source = $urandom_range(STOPS - 1);
-        send_lone(source, (source + h) % STOPS);
-      end
-    for (int source = 0; source < STOPS; source++)
-      send_lone(source, (source + 7) % STOPS);
+  // The source sends a burst to one destination from the cycle after its upstream neighbour starts
+  // a run of flits that pass it. The first flit finds its slot free and flows through. The rest
+  // find the stop busy: behind a single passing flit each takes the bypass, behind a longer run
+  // they wait in the queue, and with no run they all flow through. Either way the stop accepts
+  // the burst in consecutive cycles.
+  task automatic flow_burst(int source, int destination, int passing);
+    localparam int BURST = 5;
+    int     upstream = stop_at(source - 1);
+    int     later = passing == 0 ? PATH_PORT : passing == 1 ? PATH_BYPASS : PATH_QUEUE;
+    longint base;
+    longint accepted [$];
+    int     bounces;
 
+    begin_replay();
+    base = cycle + 2;
+    repeat (passing)
+      void'(queue_flit(upstream, stop_at(source + 1), base));
+    repeat (BURST)
+      void'(queue_flit(source, destination, base + 1));
+    wait_drained(400);
+    compare_with_replay(destination, bounces);
+    foreach (transfer_log[i])
+      if (int'(transfer_log[i].source) == source)
+        accepted.push_back(longint'(transfer_log[i].cycle));
+    if (accepted.size() != BURST || accepted[BURST - 1] - accepted[0] != BURST - 1)
+      fail($sformatf("stop %0d took %0d flits of a burst of %0d in %0d cycles", source, accepted.size(), BURST,
+                     accepted.size() > 0 ? accepted[accepted.size() - 1] - accepted[0] + 1 : 0));
+    for (int n = 0; n < BURST; n++)
+      if (path_of(source, n) != (n == 0 ? PATH_PORT : later))
+        fail($sformatf("burst from stop %0d behind %0d passing flits: flit %0d takes path %0d in the replay, planned %0d",
+                       source, passing, n, path_of(source, n), n == 0 ? PATH_PORT : later));
+  endtask
+
+  // A flit for the stop itself enters the skid buffer and is dropped there, and nothing is
+  // delivered for it. A flit offered right behind it takes the bypass, and one offered a cycle
+  // later flows through.
+  task automatic flow_self(int source, int destination, int gap);
+    longint base;
+    int     bounces;
+
+    begin_replay();
+    base = cycle + 2;
+    void'(queue_flit(source, source, base));
+    if (gap >= 0)
+      void'(queue_flit(source, destination, base + 1 + gap));
+    wait_drained(200);
+    wait_cycles(2 * LAP);
+    compare_with_replay(destination, bounces);
+    if (path_of(source, 0) != PATH_DROPPED)
+      fail($sformatf("flit from stop %0d to itself is not dropped in the replay", source));
+    if (gap >= 0 && path_of(source, 1) != (gap == 0 ? PATH_BYPASS : PATH_PORT))
+      fail($sformatf("flit %0d cycles behind a flit from stop %0d to itself takes path %0d in the replay",
+                     gap + 1, source, path_of(source, 1)));
+  endtask
+
+  // PARITY_INJECT reaches an idle stop, whose next flit flows through with par[0] inverted, so
+  // that its destination sets bit 263 and counts a parity error.
+  task automatic flow_parity(int source, int destination);
+    logic [31:0] errors_before;
+    int          measured;
+    int          bounces;
+
+    reg_read(counter_address(destination, PARITY_ERRORS), errors_before);
+    parity_request(8'(1 << source));
+    begin_replay();
+    measured = u_ref.lone_total();
+    void'(queue_flit(source, destination, cycle));
+    wait_drained(200);
+    compare_with_replay(destination, bounces);
+    if (u_ref.lone_total() != measured + 1 || path_of(source, 0) != PATH_PORT)
+      fail($sformatf("flit from stop %0d after PARITY_INJECT did not flow through alone", source));
+    if (u_ref.deliver_log[destination].size() != 1 || !u_ref.deliver_log[destination][0].error)
+      fail($sformatf("flit from stop %0d flowed through after PARITY_INJECT but reached stop %0d with bit 263 clear",
+                     source, destination));
+    reg_expect(counter_address(destination, PARITY_ERRORS), errors_before + 1);
+  endtask
+
+  task automatic test_latency();
+    int source;
+    int passing [3] = '{0, 1, 6};
+
+    ready_probe_on = 1'b1;
+    for (int h = 1; h < STOPS; h++)
+      for (int offset = 0; offset < STOPS; offset++) begin
+        source = stop_at(h + offset);
+        send_lone(source, stop_at(source + h));
+      end
     for (int h = 1; h < STOPS; h++) begin
-      $display("h = %0d: %0d lone flits, %0d cycles to agent_out_valid (2 + 2h = %0d)",
-               h, u_ref.lone_count[h], u_ref.lone_latency[h], 2 + 2 * h);
-      if (u_ref.lone_count[h] < 2)
-        fail($sformatf("latency at h = %0d was not measured", h));
+      $display("h = %0d: %0d lone flits, %0d cycles to agent_out_valid (1 + 2h = %0d)",
+               h, u_ref.lone_count[h], u_ref.lone_latency[h], 1 + 2 * h);
+      if (u_ref.lone_count[h] < STOPS)
+        fail($sformatf("latency at h = %0d was not measured from every stop", h));
     end
     if (u_ref.lone_latency[7] >= 0)
       $display("FIGURE far_latency_cycles %0d", u_ref.lone_latency[7]);
+
+    // FLOW-THROUGH AGAINST A BUSY STOP
+    for (source = 0; source < STOPS; source++)
+      foreach (passing[round])
+        if (passing[round] > 0 || source % 4 == 0)
+          flow_burst(source, stop_at(source + 1 + $urandom_range(STOPS - 2)), passing[round]);
+    for (int gap = -1; gap <= 1; gap++) begin
+      source = $urandom_range(STOPS - 1);
+      flow_self(source, stop_at(source + 1 + $urandom_range(STOPS - 2)), gap);
+    end
+    for (int round = 0; round < 2; round++) begin
+      source = $urandom_range(STOPS - 1);
+      flow_parity(source, stop_at(source + 1 + $urandom_range(STOPS - 2)));
+    end
+    u_ref.log_enable = 1'b0;
+    ready_probe_on = 1'b0;
   endtask
 
   // ORDER AND EJECTION BACK-PRESSURE
-
-  // Replays the ejection at one stop from the logged arrivals and compares every delivery.
-  task automatic compare_with_replay(input int destination, input longint pulses [$], input longint ready_from,
-                                     output int bounces);
-    longint       arrivals [$];
-    int           sources [$];
-    logic [255:0] payloads [$];
-    longint       delivered_at [$];
-    int           delivered_index [$];
-
-    for (int source = 0; source < STOPS; source++)
-      foreach (u_ref.accept_log[source][i])
-        if (int'(u_ref.accept_log[source][i].peer) == destination) begin
-          int h = (destination - source + STOPS) % STOPS;
-          arrivals.push_back(longint'(u_ref.accept_log[source][i].cycle) + 1 + 2 * h);
-          sources.push_back(source);
-          payloads.push_back(u_ref.accept_log[source][i].payload);
-        end
-    bounces = u_ref.predict_ejection(arrivals, sources, pulses, ready_from, delivered_at, delivered_index);
-
-    if (u_ref.deliver_log[destination].size() != delivered_at.size())
-      fail($sformatf("stop %0d delivered %0d flits, the ejection replay %0d",
-                     destination, u_ref.deliver_log[destination].size(), delivered_at.size()));
-    foreach (delivered_at[i]) begin
-      if (i >= u_ref.deliver_log[destination].size())
-        break;
-      if (u_ref.deliver_log[destination][i].payload != payloads[delivered_index[i]] ||
-          longint'(u_ref.deliver_log[destination][i].cycle) != delivered_at[i]) begin
-        fail($sformatf("stop %0d delivery %0d: cycle %0d from stop %0d, the ejection replay gives cycle %0d from stop %0d",
-                       destination, i, u_ref.deliver_log[destination][i].cycle, u_ref.deliver_log[destination][i].peer,
-                       delivered_at[i], sources[delivered_index[i]]));
-        break;
-      end
-    end
-    $display("stop %0d: %0d flits delivered as replayed, %0d bounces", destination, delivered_at.size(), bounces);
-  endtask
 
   function automatic void clear_schedule(int k);
     sink_pulses[k].delete();
@@ -895,12 +1285,12 @@ module ring_tb;
   // Two flits from one source bounce at t and t + 1 on a full buffer, and the agent pops at t + 16.
   task automatic order_pair(int destination);
     int     source = stop_at(destination - 4);
-    longint base = cycle + 2;
+    longint base;
     longint arrival;
-    longint no_pulses [$];
     int     bounces;
 
-    u_ref.clear_logs();
+    begin_replay();
+    base = cycle + 2;
     clear_schedule(destination);
     repeat (2)
       void'(queue_flit(stop_at(destination - 1), destination, base));
@@ -908,10 +1298,10 @@ module ring_tb;
       void'(queue_flit(source, destination, base + 8));
     while (u_ref.accept_log[source].size() == 0)
       wait_cycles(1);
-    arrival = longint'(u_ref.accept_log[source][0].cycle) + 9;
+    arrival = first_pass(longint'(u_ref.accept_log[source][0].cycle), 4);
     sink_ready_from[destination] = arrival + LAP;
     wait_drained(400);
-    compare_with_replay(destination, no_pulses, arrival + LAP, bounces);
+    compare_with_replay(destination, bounces);
     add_bounces(destination, bounces);
     sink_mode[destination] = SINK_READY;
     wait_quiet();
@@ -921,12 +1311,13 @@ module ring_tb;
   // one entry a lap just ahead of the fresh flits and of the oldest bounced flit, or at random.
   task automatic order_drain(int destination, bit random_pops);
     int     source = stop_at(destination - 4);
-    longint base = cycle + 2;
+    longint base;
     longint accepted;
     longint arrival;
     int     bounces;
 
-    u_ref.clear_logs();
+    begin_replay();
+    base = cycle + 2;
     clear_schedule(destination);
     repeat (2)
       void'(queue_flit(stop_at(destination - 1), destination, base));
@@ -937,7 +1328,7 @@ module ring_tb;
     accepted = longint'(u_ref.accept_log[source][0].cycle);
     repeat (4)
       void'(queue_flit(stop_at(destination - 3), destination, accepted + 4));
-    arrival = accepted + 9;
+    arrival = first_pass(accepted, 4);
     if (random_pops) begin
       for (longint pop = arrival - 4; pop < arrival + 200; pop++)
         if ($urandom_range(11) == 0)
@@ -949,7 +1340,7 @@ module ring_tb;
       sink_ready_from[destination] = arrival + 2 + LAP * 10;
     end
     wait_drained(600);
-    compare_with_replay(destination, sink_pulses[destination], sink_ready_from[destination], bounces);
+    compare_with_replay(destination, bounces);
     add_bounces(destination, bounces);
     sink_mode[destination] = SINK_READY;
     wait_quiet();
@@ -963,12 +1354,13 @@ module ring_tb;
     int     distance = random_pops ? 7 : 4;
     int     first_source = stop_at(destination - distance);
     int     second_source = stop_at(destination - distance + 1);
-    longint base = cycle + 2;
+    longint base;
     longint accepted;
     longint arrival;
     int     bounces;
 
-    u_ref.clear_logs();
+    begin_replay();
+    base = cycle + 2;
     clear_schedule(destination);
     repeat (2)
       void'(queue_flit(stop_at(destination - 1), destination, base));
@@ -979,7 +1371,7 @@ module ring_tb;
     accepted = longint'(u_ref.accept_log[first_source][0].cycle);
     for (int flit = 0; flit < count; flit++)
       void'(queue_flit(second_source, destination, accepted + 2 + 2 * flit));
-    arrival = accepted + 1 + 2 * distance;
+    arrival = first_pass(accepted, distance);
     if (random_pops) begin
       for (longint pop = arrival - 4; pop < arrival + 240; pop++)
         if ($urandom_range(9) == 0)
@@ -991,7 +1383,7 @@ module ring_tb;
       sink_ready_from[destination] = arrival + 1 + LAP * 9;
     end
     wait_drained(600);
-    compare_with_replay(destination, sink_pulses[destination], sink_ready_from[destination], bounces);
+    compare_with_replay(destination, bounces);
     add_bounces(destination, bounces);
     sink_mode[destination] = SINK_READY;
     wait_quiet();
@@ -1000,14 +1392,15 @@ module ring_tb;
   // Flits from random distances whose first passes fill up to 15 slots in a row, so that the
   // tracker entries and both ranks take most values. Each flit is accepted before the first one
   // arrives, which keeps every insertion ahead of the destination hold, and every flit passes
-  // in its own slot, so each is inserted through the bypass.
+  // in its own slot, so each flows through.
   task automatic order_random(int destination);
-    longint first_arrival = cycle + 24;
+    longint first_arrival;
     longint planned [STOPS][$];
     int     pop_chance = $urandom_range(4, 14);
     int     bounces;
 
-    u_ref.clear_logs();
+    begin_replay();
+    first_arrival = cycle + 24;
     clear_schedule(destination);
     for (int offset = 0; offset < 15; offset++) begin
       int lowest = offset < 2 ? 1 : (offset + 1) / 2;
@@ -1019,7 +1412,7 @@ module ring_tb;
     for (int distance = 1; distance < STOPS; distance++) begin
       planned[distance].sort();
       foreach (planned[distance][i])
-        void'(queue_flit(stop_at(destination - distance), destination, planned[distance][i] - 1));
+        void'(queue_flit(stop_at(destination - distance), destination, planned[distance][i]));
     end
 
     for (longint pop = first_arrival - 4; pop < first_arrival + 240; pop++)
@@ -1027,7 +1420,7 @@ module ring_tb;
         sink_pulses[destination].push_back(pop);
     sink_ready_from[destination] = first_arrival + 240;
     wait_drained(600);
-    compare_with_replay(destination, sink_pulses[destination], sink_ready_from[destination], bounces);
+    compare_with_replay(destination, bounces);
     add_bounces(destination, bounces);
     sink_mode[destination] = SINK_READY;
     wait_quiet();
@@ -1073,23 +1466,63 @@ module ring_tb;
 
   // The upstream neighbour fills ten slots in a row while the source queues two flits for it, and
   // a third flit is accepted as the first of them leaves. The queue still holds the second then,
-  // so the third must not take the bypass. In the rounds between, the third flit comes a cycle
-  // too late for the bypass to matter and passes the queue, so at depth 3 the three checked
-  // rounds start the two flits at each of the queue's entries.
+  // so the third must take neither the bypass nor the flow-through insert. In the rounds between,
+  // the third flit comes once the queue is empty and flows through, so at depth 3 the three
+  // checked rounds start the two flits at each of the queue's entries.
   task automatic order_bypass(int source);
     int     upstream = stop_at(source - 1);
     longint base;
+    int     bounces;
 
     for (int round = 0; round < 5; round++) begin
-      wait_quiet();
+      begin_replay();
       base = cycle + 2;
       repeat (10)
         void'(queue_flit(upstream, stop_at(source + 1), base));
       repeat (2)
         void'(queue_flit(source, upstream, base + 2));
-      void'(queue_flit(source, upstream, base + (round % 2 ? 16 : 13)));
+      void'(queue_flit(source, upstream, base + (round % 2 ? 15 : 12)));
       wait_drained(200);
+      compare_with_replay(upstream, bounces);
+      if (path_of(source, 2) != (round % 2 ? PATH_PORT : PATH_QUEUE))
+        fail($sformatf("third flit of stop %0d in round %0d takes path %0d in the replay", source, round,
+                       path_of(source, 2)));
     end
+  endtask
+
+  // Two flits from one source bounce on a full buffer and raise the destination hold, and a third
+  // stop sends to the destination some cycles after the first bounce. From the third cycle after
+  // it the hold is seen there: the flit must then wait in its queue until the tracker is empty,
+  // although the skid buffer is empty and no queue is chosen. A flit of the same stop for another
+  // destination, offered two cycles later, still flows through.
+  task automatic order_held(int destination, int offset);
+    int     source = stop_at(destination - 4);
+    int     prober = stop_at(destination - 2);
+    longint base;
+    longint bounce;
+    int     bounces;
+
+    begin_replay();
+    base = cycle + 2;
+    clear_schedule(destination);
+    repeat (2)
+      void'(queue_flit(stop_at(destination - 1), destination, base));
+    repeat (2)
+      void'(queue_flit(source, destination, base + 8));
+    while (u_ref.accept_log[source].size() == 0)
+      wait_cycles(1);
+    bounce = first_pass(longint'(u_ref.accept_log[source][0].cycle), 4);
+    void'(queue_flit(prober, destination, bounce + offset - 1));
+    void'(queue_flit(prober, stop_at(destination + 1), bounce + offset + 1));
+    sink_ready_from[destination] = bounce + 3 * LAP;
+    wait_drained(600);
+    compare_with_replay(destination, bounces);
+    add_bounces(destination, bounces);
+    if (path_of(prober, 0) != (offset >= 3 ? PATH_QUEUE : PATH_PORT) || path_of(prober, 1) != PATH_PORT)
+      fail($sformatf("flits of stop %0d %0d cycles after the first bounce at stop %0d take paths %0d and %0d in the replay",
+                     prober, offset, destination, path_of(prober, 0), path_of(prober, 1)));
+    sink_mode[destination] = SINK_READY;
+    wait_quiet();
   endtask
 
   task automatic test_order();
@@ -1097,6 +1530,8 @@ module ring_tb;
     for (int destination = 0; destination < STOPS; destination++) begin
       order_bypass(destination);
       order_pair(destination);
+      order_held(destination, 2);
+      order_held(destination, 3);
       order_drain(destination, destination % 2);
       order_interleave(destination, 1'b1);
       if (destination % 2)
@@ -1239,6 +1674,46 @@ module ring_tb;
     sink_mode[stalled] = SINK_READY;
   endtask
 
+  // The claimant's only flit is for a stop whose destination hold rises after the claim and before
+  // the reserved slot comes back. The reserved slot then finds no candidate (rule 8) and serves
+  // every stop, so while the hold lasts the feeder fills every slot but the one that the bounced
+  // flit takes. The third flit of the next stop but one bounces 30 cycles after the claimant's
+  // transfer: the claim, between 17 and 32 cycles after it, comes before the hold is seen, and
+  // the reserved slot, a lap after the claim, after.
+  task automatic claim_on_held_destination(int claimant);
+    int     feeder = stop_at(claimant - 1);
+    int     sender = stop_at(claimant + 2);
+    int     held = stop_at(claimant + 4);
+    longint base;
+    longint accepted;
+    int     sent = 0;
+
+    source_mode[feeder] = SOURCE_FIXED;
+    source_dst[feeder] = sender;
+    clear_schedule(held);
+    wait_cycles(100);
+    u_ref.clear_logs();
+    base = cycle + 2;
+    void'(queue_flit(claimant, held, base));
+    repeat (3)
+      void'(queue_flit(sender, held, base + 24));
+    while (u_ref.accept_log[claimant].size() == 0)
+      wait_cycles(1);
+    accepted = longint'(u_ref.accept_log[claimant][0].cycle);
+    sink_ready_from[held] = accepted + 140;
+    wait_cycles(110);
+    foreach (u_ref.deliver_log[sender][i])
+      if (int'(u_ref.deliver_log[sender][i].peer) == feeder && u_ref.deliver_log[sender][i].cycle >= accepted + 56 &&
+          u_ref.deliver_log[sender][i].cycle < accepted + 56 + 3 * LAP)
+        sent++;
+    if (sent != 3 * (LAP - 1))
+      fail($sformatf("stop %0d sent %0d flits in three laps while stop %0d was held after a claim of stop %0d, expected %0d",
+                     feeder, sent, held, claimant, 3 * (LAP - 1)));
+    source_mode[feeder] = SOURCE_OFF;
+    wait_drained(600);
+    sink_mode[held] = SINK_READY;
+  endtask
+
   task automatic test_reservation();
     logic [31:0] value;
     int          claimant;
@@ -1250,11 +1725,13 @@ module ring_tb;
 
     // Every stop in turn, behind a steady and then a pausing neighbour, with the interrupt on the first
     for (claimant = 0; claimant < STOPS; claimant++) begin
-      // A wait behind a steady neighbour lasts at most SERVICE_BOUND - 1 cycles, and passes 32.
+      // A wait behind a steady neighbour lasts SERVICE_BOUND - 1 cycles once steady: the wait
+      // counter fills a cycle after the released token passes again, so the claim waits for its
+      // next pass, and the reserved slot comes back a lap after that.
       reg_write(STARVE_THRESHOLD, SERVICE_BOUND);
       starve_behind(claimant, 150, 1'b0);
       reg_expect(STARVE_FLAGS, 0);
-      reg_write(STARVE_THRESHOLD, 40);
+      reg_write(STARVE_THRESHOLD, SERVICE_BOUND - 1);
       starve_behind(claimant, 150, 1'b0);
       reg_expect(STARVE_FLAGS, 32'(1 << claimant));
       reg_write(STARVE_FLAGS, 32'hFF);
@@ -1296,6 +1773,12 @@ module ring_tb;
       reg_read(STARVE_FLAGS, value);
       if (!value[stop_at(offset + 1)] || (value & ~32'((1 << offset) | (1 << stop_at(offset + 1)))) != 0)
         fail($sformatf("STARVE_FLAGS reads %h with stop %0d starved behind stop %0d", value, stop_at(offset + 1), offset));
+      reg_write(STARVE_FLAGS, 32'hFF);
+    end
+
+    // Claim given up on a held destination, every stop in turn
+    for (claimant = 0; claimant < STOPS; claimant++) begin
+      claim_on_held_destination(claimant);
       reg_write(STARVE_FLAGS, 32'hFF);
     end
 
@@ -1664,6 +2147,7 @@ module ring_tb;
   // MIXED TRAFFIC WITH STALLS
 
   task automatic test_stress();
+    ready_probe_on = 1'b1;
     set_sources(SOURCE_ANY);
     for (int k = 0; k < STOPS; k++) begin
       source_idle_percent[k] = 10;
