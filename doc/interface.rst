@@ -86,9 +86,10 @@ Rules for the stop:
   may arrive in any order.
 - Every accepted flit is delivered exactly once.
 - Without contention the first cycle of ``agentN_out_valid`` at destination
-  stop ``(N + h) mod 8`` comes 2 + 2h cycles after the cycle of the
-  ``agentN_in`` transfer (h = 1 to 7). The farthest stop, h = 7, is reached
-  in 16 cycles.
+  stop ``(N + h) mod 8`` comes 1 + 2h cycles after the cycle of the
+  ``agentN_in`` transfer (h = 1 to 7), and one or two cycles later when the
+  sending stop still holds earlier flits or the slot is taken. The farthest
+  stop, h = 7, is reached in 15 cycles.
 - A stop accepts one flit per cycle and can send one flit per cycle to any
   single destination, and delivers one flit per cycle to its agent.
 - While the stop is in reset ``agentN_in_ready`` and ``agentN_out_valid`` are

@@ -226,7 +226,12 @@ stays a register and never depends on ``agent_in_valid``. A transfer
 addressed to the stop itself is never a flow-through candidate; it enters
 the skid buffer and is dropped when it reaches the head. ``agent_in_valid``
 opens the tile's entry clock gate, so that the ring stage register is
-clocked for a flow-through insert into an empty slot.
+clocked for a flow-through insert into an empty slot. The ring stage's
+payload gate and the skid head's gate sit early in the tree, about 150 ps
+before the mean arrival that the port budget counts from, so their enables
+keep the destination's test last: the payload gate opens for every transfer
+that is offered a usable slot, and a transfer that then does not flow
+through loads the payload register under a clear valid bit.
 
 A queue entry's clock gate is enabled by its registered write enable and by
 "not bypassed" from the slot decision, so a flit that leaves through the

@@ -85,10 +85,13 @@ module ring_stop #(
   logic [QUEUES-1:0]      queue_wanted;
   logic [ENTRY_WIDTH-1:0] skid_head;
   logic                   skid_valid;
-  logic                   port_accepted;
+  logic                   candidate_port;
+  logic [STOPS-1:0]       port_open;
+  logic                   slot_usable;
+  logic                   port_offered;
+  logic                   insert_port;
   logic [2:0]             port_dst;
   logic [ENTRY_WIDTH-1:0] port_data;
-  logic                   insert_port;
 
   stop_inject u_inject (
     .clk            (clk),
@@ -101,13 +104,16 @@ module ring_stop #(
     .agent_in_data  (agent_in_data),
     .head_written   (|write_pending),
     .queue_space    (queue_space),
-    .port_taken     (insert_port),
+    .candidate_port (candidate_port),
+    .port_open      (port_open),
+    .slot_usable    (slot_usable),
     .write_request  (write_request),
     .head_queue     (head_queue),
     .head_data      (skid_head),
     .filled_next    (skid_filled),
     .head_valid     (skid_valid),
-    .port_accepted  (port_accepted),
+    .port_offered   (port_offered),
+    .port_taken     (insert_port),
     .port_dst       (port_dst),
     .port_data      (port_data),
     .queue_wanted   (queue_wanted)
@@ -117,7 +123,6 @@ module ring_stop #(
   logic                   insert;
   logic                   insert_buffered;
   logic                   presented;
-  logic                   port_valid;
   logic                   candidate_bypass;
   logic [2:0]             candidate_dst;
   logic [QUEUES-1:0]      candidate_queue;
@@ -168,14 +173,14 @@ module ring_stop #(
     .occupied_two     (occupied_two),
     .head_queue       (head_queue),
     .skid_valid       (skid_valid),
-    .port_accepted    (port_accepted),
     .port_dst         (port_dst),
     .queue_head       (queue_head),
     .skid_head        (skid_head),
     .port_data        (port_data),
     .choice_valid     (choice_valid),
     .presented        (presented),
-    .port_valid       (port_valid),
+    .candidate_port   (candidate_port),
+    .port_open        (port_open),
     .candidate_bypass (candidate_bypass),
     .candidate_dst    (candidate_dst),
     .candidate_queue  (candidate_queue),
@@ -205,12 +210,13 @@ module ring_stop #(
     .eject           (eject),
     .bounced         (bounced),
     .presented       (presented),
-    .port_valid      (port_valid),
+    .insert_port     (insert_port),
+    .port_offered    (port_offered),
     .candidate_dst   (candidate_dst),
     .candidate_data  (candidate_data),
     .insert          (insert),
     .insert_buffered (insert_buffered),
-    .insert_port     (insert_port),
+    .usable          (slot_usable),
     .out_tok         (out_tok),
     .out_own         (out_own),
     .out_own_id      (out_own_id),

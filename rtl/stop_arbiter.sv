@@ -16,8 +16,7 @@ module stop_arbiter
   input  logic [QUEUES-1:0]      occupied_two,
   input  logic [QUEUES-1:0]      head_queue,      // queue of the skid head, one-hot
   input  logic                   skid_valid,      // the skid buffer holds a flit, from a register
-  input  logic                   port_accepted,   // a transfer on agent_in this cycle
-  input  logic [2:0]             port_dst,
+  input  logic [2:0]             port_dst,        // destination of the transfer on agent_in
 
   // DATA
   input  logic [ENTRY_WIDTH-1:0] queue_head [QUEUES],
@@ -27,7 +26,8 @@ module stop_arbiter
   // CANDIDATE
   output logic                   choice_valid,    // a queue is chosen for next cycle
   output logic                   presented,       // a candidate from the skid buffer or a queue
-  output logic                   port_valid,      // the transfer at the port is the candidate
+  output logic                   candidate_port,  // the transfer at the port is offered, from registers
+  output logic [STOPS-1:0]       port_open,       // destinations that the transfer may flow through to
   output logic                   candidate_bypass,
   output logic [2:0]             candidate_dst,
   output logic [QUEUES-1:0]      candidate_queue,
@@ -55,21 +55,18 @@ module stop_arbiter
   // empty for the same reason and no write to it is pending, so it
   // overtakes no flit of its destination.
   logic              chosen_valid;
-  logic              candidate_port;  // the transfer at the port, from registers
   logic [QUEUES-1:0] bypass_open;     // destinations not held when the bypass was offered
-  logic [STOPS-1:0]  port_open;       // the same by destination, without this stop
 
   assign candidate_bypass = ~chosen_valid;
   assign candidate_port   = ~chosen_valid & ~skid_valid;
   assign candidate_queue  = candidate_bypass ? head_queue : queue_select;
   assign presented        = chosen_valid | (|(head_queue & bypass_open));
 
-  // The transfer's destination selects a registered bit, so that agent_in
-  // reaches the insert through one multiplexer. Its queue stays out of
-  // candidate_queue, and so out of the round robin below: that queue is
-  // empty, so the choice is the same as with no candidate queue.
-  assign port_valid = candidate_port & port_accepted & port_open[port_dst];
-
+  // The transfer's own test is made in the skid buffer, where agent_in
+  // arrives: its destination selects a bit of port_open, the held test of
+  // the bypass by destination. Its queue stays out of candidate_queue, and
+  // so out of the round robin below: that queue is empty, so the choice is
+  // the same as with no candidate queue.
   always_comb begin
     candidate_dst = '0;
     for (int queue = 0; queue < QUEUES; queue++) begin

@@ -19,13 +19,16 @@ module stop_inject
   // QUEUES
   input  logic                   head_written,    // the head is written or bypassed this cycle
   input  logic [QUEUES-1:0]      queue_space,     // the queue can take a write next cycle
-  input  logic                   port_taken,      // this cycle's transfer was inserted straight from the port
+  input  logic                   candidate_port,  // the transfer is offered to the slot, from registers
+  input  logic [STOPS-1:0]       port_open,       // destinations that it may flow through to
+  input  logic                   slot_usable,     // the slot on ring_in can take a flit
   output logic [QUEUES-1:0]      write_request,
   output logic [QUEUES-1:0]      head_queue,      // queue of the head, one-hot
   output logic [ENTRY_WIDTH-1:0] head_data,
   output logic                   filled_next,     // the buffer holds a flit next cycle
   output logic                   head_valid,      // the buffer holds a flit, from a register
-  output logic                   port_accepted,   // a transfer on agent_in this cycle
+  output logic                   port_offered,    // a transfer is offered and its slot is usable
+  output logic                   port_taken,      // the transfer flows through into the ring stage
   output logic [2:0]             port_dst,
   output logic [ENTRY_WIDTH-1:0] port_data,       // this cycle's transfer with its parity
   output logic [QUEUES-1:0]      queue_wanted     // queues that the buffer or the port holds a flit for
@@ -105,8 +108,12 @@ module stop_inject
   end
 
   // FLOW-THROUGH CANDIDATE
-  assign port_accepted = accepted;
-  assign port_dst      = incoming_dst;
+  // agent_in arrives 420 ps after the clock, and these feed two clock gate
+  // enables that sit early in the tree, so the test is made here in one
+  // module, with the destination's multiplexer last.
+  assign port_offered = candidate_port & accepted & slot_usable;
+  assign port_taken   = port_offered & port_open[incoming_dst];
+  assign port_dst     = incoming_dst;
   assign port_data     = {incoming_parity, agent_in_data[PAYLOAD_WIDTH-1:0]};
 
   // SKID ENTRIES

@@ -22,12 +22,13 @@ module stop_slot
 
   // CANDIDATE
   input  logic                   presented,       // a candidate from the skid buffer or a queue
-  input  logic                   port_valid,      // the transfer at the port is the candidate
+  input  logic                   insert_port,     // flow-through insert of the transfer at the port
+  input  logic                   port_offered,    // a transfer is offered and the slot is usable
   input  logic [2:0]             candidate_dst,
   input  logic [ENTRY_WIDTH-1:0] candidate_data,
   output logic                   insert,
   output logic                   insert_buffered, // insert of a candidate from the skid buffer or a queue
-  output logic                   insert_port,     // flow-through insert of the transfer at the port
+  output logic                   usable,          // the slot on ring_in can take a flit
 
   // TOKEN FIELDS FROM THE RESERVATION STATE
   input  logic                   out_tok,
@@ -40,7 +41,6 @@ module stop_slot
   // DECISION
   logic reserved_elsewhere;
   logic free;
-  logic usable;
   logic out_valid;
 
   assign for_this_stop = ring_in[VALID_BIT] & (ring_in[DST_LSB +: 3] == stop_id);
@@ -52,10 +52,8 @@ module stop_slot
   // claim either releases the token or was already given up.
   assign reserved_elsewhere = ring_in[TOK_BIT] & ring_in[OWN_BIT] & (ring_in[OWN_ID_LSB +: 3] != stop_id);
 
-  // agent_in reaches the insert through port_valid alone, at its last gate.
   assign usable          = free & ~reserved_elsewhere;
   assign insert_buffered = presented & usable;
-  assign insert_port     = port_valid & usable;
   assign insert          = insert_buffered | insert_port;
   assign out_valid = (ring_in[VALID_BIT] & ~eject) | insert;
 
@@ -100,9 +98,13 @@ module stop_slot
 
   assign passing = ring_in[VALID_BIT] & ~eject;
 
+  // The gate opens for every transfer that is offered a usable slot, without
+  // waiting for the destination's test, which is too late for its enable.
+  // A transfer that does not flow through then loads the register under a
+  // clear valid bit.
   clock_gate u_payload_gate (
     .clk       (entry_clk),
-    .enable    (out_valid),
+    .enable    (passing | insert_buffered | port_offered),
     .scan_en   (scan_en),
     .gated_clk (payload_clk)
   );
