@@ -69,7 +69,11 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        ``runs/power.rst``): idle 13.9% placed and 18.7% with the tile's clock
        tree, pair 47.7% and 50.9% before RTL freeze. On the routed frozen
        netlists with SPEF at gate level: idle 13.6% (met), pair 43.3%
-       (open, ``signoff/pending``).
+       (open). After freeze, flow-through injection (``a8835fb``) and a tile
+       tree without dummy loads and with small delay buffers: at the tree
+       stage, gate level, pair 43.4% to 36.3% and idle 13.0% to 9.7%
+       against the frozen RTL on its own tree. The routed figure with the
+       routed top is open (``signoff/pending``).
    * - R6
      - A claim bound to the token's slot is blocked by a stalled agent.
      - Medium
@@ -105,7 +109,9 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        design will not reach.
      - Medium
      - Outline from the first synthesis, depth chosen by count and power,
-       planned size corrected.
+       planned size corrected to about 20,700 cells a tile. The 60% is
+       measured on the synthesized netlist with scan flops (59.6%), and the
+       routed figure is reported beside it.
      - First synthesis counts in ``runs/ring_stop/placement.rst``, the
        floorplan check's utilization (``tests/flow/check_floorplan.tcl``),
        ``make utilization`` on the routed frozen tile after its ECO (68.5%,

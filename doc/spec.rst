@@ -336,6 +336,12 @@ uncertainty 8 ps for both in both modes. In mode func ``scan_en`` is 0, and
 in mode shift it is 1. Setup is timed at SS (0.63 V, 100 C) and hold at SS
 and FF, with 5% derates.
 
+The tile's timing views model mode func only. The top's shift paths
+through the tiles (scan_in through each tile's chains to scan_out) are
+therefore timed in the flat run, which reads every tile's netlist and SPEF
+with the top's shift constraints (``make flat-timing``), and the top's own
+sign-off in mode shift covers its own chains and the ports.
+
 Every register has a synchronous reset or none (payload registers), because
 no ASAP7 scan flop has an asynchronous reset.
 
@@ -391,6 +397,10 @@ frozen with it (``runs/freeze.rst``).
 Tile outline. The scan swap adds about 523 um2, so the core at 60%
 utilization is (3,519 + 523) / 0.60 = 6,737 um2, a square of 82.08 um on
 the placement grid, and the die is 84.24 um square with a 1.08 um margin.
+The 60% is measured on the synthesized netlist with its scan flops, before
+taps, clock tree, hold and repair buffers (59.6% for the frozen RTL). The
+routed figure, with all of those, is reported beside it by ``make
+utilization``, which allows it 5 points either way.
 
 Tile pins. ring_in stands on the west edge and ring_out on the east edge at
 the same heights, so that each link runs straight across its channel. The
@@ -399,7 +409,12 @@ ejection buffer and agent_in on the east half above the skid buffer. clk is
 at the middle of the south edge with the entry clock gate fixed beside it,
 and the other control, event and scan pins sit beside it. Placement
 follows the pins: the queues surround the arbiter, which reads all seven
-queue heads, and the ring stage register sits at the east edge.
+queue heads, and the ring stage register sits at the east edge. The plan
+put the queues to the north-east and south. They are left where the placer
+puts them, around the arbiter, because every queue head is a 260-bit bus
+into the arbiter's candidate multiplexer and every queue's write bus comes
+from the skid head, so 14 buses of 260 bits meet there, while the ring
+stage needs only the one candidate bus.
 
 Top. Two rows of four tiles, the upper row R0 (stops 0 to 3 west to east)
 and the lower row R180 (stops 4 to 7 east to west), with channels of at

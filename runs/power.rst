@@ -362,3 +362,59 @@ the candidate multiplexer every time, whether or not its slot is free. On
 run 5's routed figures the same changes would give a pair of about 27.7 mW
 against 68.9 mW, 40.2%, so the injection alone does not reach the limit,
 and the idle floor goes next.
+
+Clock tree of the tile
+----------------------
+
+The idle floor is the tile's free clock tree: 0.68 mW of a tile's 0.83 mW
+in run 5. On the frozen RTL's tree database the free part holds 73
+buffers, 64 of them BUFx16f, for 65 registers and 12 clock gates. 48 of
+them are delay buffers in six chains (15 in front of the free registers,
+9 and 11 in front of the queue control gates, 8 in front of the skid
+buffer's gates), which the builder inserts to balance those branches
+against the ones behind two gates, each about 20 ps and 8 to 9.5 uW. The
+leaves of the gated branches also carry 610 dummy loads.
+
+The tree stage now changes both (``flow/ring_stop/config.mk``,
+``flow/ring_stop/clock_delay.tcl``):
+
+- ``-dont_use_dummy_load``. On a probe of the frozen RTL's placement the
+  tree's cells went from 1,448 to 838, and the latest register at SS moved
+  by less than 1 ps (419.8 to 419.9 ps against 314.6 to 319.1 at the
+  earliest).
+- Each delay chain keeps its last buffer, which drives the branch, and the
+  others become BUFx2 or BUFx4f until the chain's delay at SS, timed to the
+  outputs of the cells it drives, is within 4 ps of the builder's. Wire
+  parasitics are estimated again before every measurement, because
+  ``replace_cell`` drops those of the nets that it touches: without that
+  the first match was 42 ps short once estimated again. A chain that
+  cannot be matched is kept as built (two of six in the run below).
+
+Both, with the flow-through RTL (``a8835fb``) and ring_in's 50 ps hold
+budget, against the frozen RTL on its own tree, at the same stage and with
+the same gate-level bench runs (``make power-estimate POWER_ACTIVITY=gates
+POWER_TILE_STAGE=4_cts POWER_OUT=build/power/gates_cts``, in a checkout of
+each commit):
+
+==================================  ==========  ==========  ==========  ===========  ===========
+Tree database                       Full (mW)   Idle (mW)   Pair (mW)   Idle ratio   Pair ratio
+==================================  ==========  ==========  ==========  ===========  ===========
+frozen RTL, stock tree              54.69       7.14        23.73       13.0%        43.4%
+flow-through RTL, this tree         52.82       5.12        19.15       9.7%         36.3%
+==================================  ==========  ==========  ==========  ===========  ===========
+
+The tiles' share, all eight stops, in mW (frozen, then this change):
+
+=====================================  ==============  ==============  ==============
+Consumer                               Idle            Pair            Full load
+=====================================  ==============  ==============  ==============
+clock tree buffers                     5.46 to 3.36    5.95 to 3.69    6.54 to 4.02
+``u_inject`` skid head entry           0.00            1.50 to 0.15    1.54 to 1.24
+``u_inject`` logic                     0.00            1.20 to 0.48
+hold buffers                           0.00            0.61 to 0.52    1.42 to 0.94
+port buffers                                           2.57 to 2.97    7.39 to 8.05
+``u_arbiter`` logic                                    0.44 to 0.52    1.01 to 1.90
+=====================================  ==============  ==============  ==============
+
+The frozen RTL's figures at this stage are within 1 point of its routed run
+4 (43.1%), which read the same top. The routed tile's figures are below.

@@ -130,8 +130,60 @@ Own checks on r5: ``make scan-shift`` passes on 4 of 4 chains (1,791,
 gives 0% SLVT, ``make utilization`` fails at 68.5%, and ``make
 scripts-cases`` sees every failing case fail with its finding.
 
-ECO on r5 (the tile of record)
-------------------------------
+Flow-through RTL (r6)
+---------------------
+
+The RTL changed after freeze for the pair's power ratio (R5,
+``runs/power.rst``): flow-through injection (``d76316a``), then its test
+moved into the skid buffer (``a8835fb``). The same commits give ring_in a
+minimum input delay of 50 ps, the top's guarantee at the link, and change
+the tree: no dummy loads, and the builder's delay chains rebuilt from
+small buffers (``flow/ring_stop/clock_delay.tcl``). r6 is ``make
+ring_stop-views NUM_CORES=8`` on ``a8835fb``, at 8 threads from the tree
+on, as before.
+
+The first RTL of the change (``d76316a``) missed the tree stage by
+78.2 ps at SS. The misses were the gating checks of the ring stage's
+payload gate and of the skid head's gate: both gates sit early in the tree
+(their clock pins at about 214 ps against a mean arrival of 361 ps at SS),
+so an enable from agent_in, 420 ps after the mean, had some 300 ps, and the
+flow-through test crossed three modules (arbiter, slot decision, skid
+buffer) that hierarchical synthesis does not restructure::
+
+   agent_in_data[257] (in)                      802.6
+   rebuffer3562/Y (BUFx12f)          69.0       899.0   9 loads
+   u_arbiter port_open multiplexer   118.6     1017.6
+   u_slot/_1757_/Y (OA211x2)          53.0     1070.6
+   u_inject, 4 cells                  88.1     1158.7
+   u_inject/u_head_gate/u_icg/ENA              slack -80.1
+
+``a8835fb`` makes the whole test in the skid buffer's module, with the
+destination's multiplexer last, and opens the payload gate for every
+transfer that is offered a usable slot. That run was stopped in detailed
+route, and r6 was started from synthesis.
+
+==================================  ====================  ====================  ====================
+Figure (flow's stage reports)       tree, ``d76316a``     tree, r6              global route, r6
+==================================  ====================  ====================  ====================
+setup WNS at SS                     -78.2 ps              +6.2 ps               +6.6 ps
+hold WNS at SS / FF                 +14.3 / +6.1 ps       +11.7 / +6.1 ps       +18.7 / +15.7 ps
+clock insertion from clk, SS        317.7 to 371.4 ps     315.8 to 371.2 ps     323.6 to 381.6 ps
+clock insertion from clk, FF        185.7 to 217.0 ps     184.7 to 220.3 ps     188.8 to 240.7 ps
+skew inside the tile, SS / FF       53.7 / 31.3 ps        55.4 / 35.6 ps        58.0 / 52.0 ps
+cell area, utilization              4,539 um2, 67%        4,534 um2, 67%        4,596 um2, 68%
+==================================  ====================  ====================  ====================
+
+The builder put 42 delay buffers into five chains. Three were rebuilt (12
+BUFx2 and a BUFx4f in front of the free registers, 311.7 ps for the
+builder's 309.8 ps; 5 and 1, and 2 and 1, in two others), and two, of 4
+and 11 cells, were kept as built, since no mix of small buffers came within
+4 ps. The tree stage still added 559 hold buffers,
+most of them on agent_in into ``u_inject/spare_data`` and ``head_data``,
+whose budget stays 0, and global route another 791 under its 16 ps margin,
+most of them on scan inputs.
+
+ECO on r5 (the previous tile of record)
+---------------------------------------
 
 ``make ring_stop-eco NUM_CORES=8`` edits the routed r5 database and writes
 the variant ``base_eco``, which is now the tile's final database: its
