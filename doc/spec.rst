@@ -440,7 +440,11 @@ padded to arrive one tile insertion after the tile pins.
 Budgets
 -------
 
-Tile ports, against the 943 ps period (hold delays are 0 on every port):
+Tile ports, against the 943 ps period. Hold delays are 0 on every port
+but the ring link: ring_out must change no sooner than 50 ps after the mean
+arrival, and ring_in gets the same 50 ps as its minimum, since the link
+register between them is balanced against the tiles' mean arrival and
+the top's timing holds it there with the tiles' views.
 
 ==============================  ==============  ==========================================
 Port                            Delay (ps)      Derivation

@@ -33,6 +33,9 @@ ring_stop r5, frozen RTL                   GDS, sign-off   -45.4     -653.3     
 ring_stop r5 after its ECO                 GDS, sign-off   +7.4      0           +4.4 FF    0         0      4,614 (68.5%)
 ring_top r5, frozen RTL, r5 views          global route    -9.6      -149.1      +6.3 FF    0
 ring_top r5, frozen RTL, r5 views          GDS, sign-off   +5.7      0           -0.5 FF    0         3      3,506 own
+ring_stop, flow-through RTL ``d76316a``     clock tree      -78.2     -487.9      +6.1 FF                      4,539 (67%)
+ring_stop r6, flow-through RTL             global route    +6.6      0           +15.7 FF   0                4,596 (68%)
+ring_stop r6, flow-through RTL             GDS, sign-off   +5.0      0           +5.4 FF    0         0      4,596 (68.2%)
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 
 Function checks on the frozen RTL: ``make ci-function`` on commit

@@ -418,3 +418,30 @@ port buffers                                           2.57 to 2.97    7.39 to 8
 
 The frozen RTL's figures at this stage are within 1 point of its routed run
 4 (43.1%), which read the same top. The routed tile's figures are below.
+
+Routed tile of the flow-through RTL (run 6)
+-------------------------------------------
+
+Run 6 is run 4 again on the routed r6 tile (``a8835fb``) with its
+extracted SPEF and the synthesized top: ``make power-estimate
+POWER_ACTIVITY=gates POWER_TILE_STAGE=6_final
+POWER_OUT=build/power/gates_final``.
+
+=====  ==========  ==========  ==========  ==============  ==============
+Run    Full (mW)   Idle (mW)   Pair (mW)   Idle ratio      Pair ratio
+=====  ==========  ==========  ==========  ==============  ==============
+4      57.08       7.14        24.62       12.5% (PASS)    43.1% (FAIL)
+6      55.12       5.14        19.76       9.3% (PASS)     35.9% (PASS)
+=====  ==========  ==========  ==========  ==============  ==============
+
+One tile draws 0.58 mW idle (0.83 mW in run 5) and 5.99 to 6.29 mW at full
+load. Sign-off's own power check on r6 gives 3.52 mW for the tile's
+workload run at TT (3.83 mW on the frozen RTL after its ECO).
+
+Both ratios now pass with the synthesized top, which is what run 4 read.
+The routed top is not rebuilt on the new tile, so the figure of record
+(run 5's kind, both levels routed with SPEF) is still open. Run 5 added
+11.2 mW at full load, 2.1 mW idle and 5.0 mW in the pair for the routed
+top's trunk, link buffers and channel wires. The same amounts on run 6
+would give idle 10.9% and the pair 37.3%, inside both limits, but that is
+an estimate and not a gate-level run of the routed top.

@@ -28,10 +28,17 @@ name = ["ring_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.08]
 
+# ring_in changes no sooner than 50 ps after the mean arrival, as ring_out
+# does (specification, Budgets), in both modes.
 [[timing.port]]
 name = ["ring_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.12]
+input_ns = [0.05, 0.12]
+
+[[timing.port]]
+name = ["ring_in*"]
+modes = ["shift"]
+input_pct = [0.5, 40.0]
 
 [[timing.port]]
 name = ["agent*"]

@@ -14,8 +14,9 @@ its early and late arrival.
 .. image:: ring_stop_routed.png
    :width: 400
 
-The picture is the frozen RTL's route (run r5 below) and colors the cells
-by unit as in the placement record, with the filler cells in grey.
+The picture is the route of the flow-through RTL (run r6 below) and colors
+the cells by unit as in the placement record, with the filler cells in grey.
+
 
 Frozen RTL (r5)
 ---------------
@@ -181,6 +182,66 @@ and 11 cells, were kept as built, since no mix of small buffers came within
 most of them on agent_in into ``u_inject/spare_data`` and ``head_data``,
 whose budget stays 0, and global route another 791 under its 16 ps margin,
 most of them on scan inputs.
+
+Detailed route went from 16,450 violations after its first pass to 3941
+after the second, then stayed at 13 to 1 for many passes: every one a
+Metal Spacing marker on M3 between a signal and VSS, for example
+``net1423`` at (77.98, 16.76) um. It reached 0 in its 32nd pass, after
+1 hour 47 minutes at 8 threads, with a peak of 31.2 GB. The markers sit
+beside the rail via stacks under the M5 straps. The strap centres fall half
+an M3 pitch off the M3 track grid (78.03 um against tracks every 0.036 um),
+and the stack's M3 pad (0.288 um across the vertical M3 tracks) ends off
+the grid too, so the tracks beside it are only partly usable. Placing the
+M5 straps on the grid (an offset 0.018 um different, and a VDD to VSS
+distance of whole pitches) is the fix for the next tile run; the top's
+three M3 markers at r5 were of the same kind.
+
+========================================  ======================
+Figure (flow's final report, RCX)         r6
+========================================  ======================
+setup WNS at SS                           +3.8 ps
+hold WNS at FF                            +5.4 ps
+clock insertion from the clk pin, SS      300.8 to 371.8 ps
+clock insertion from the clk pin, FF      176.3 to 243.4 ps
+skew inside the tile, SS / FF             71.0 / 67.2 ps
+cells, utilization (make utilization)     25,063, 68.2%
+========================================  ======================
+
+Skew rose from 58.0 ps at global route to 71.0 ps routed at SS, under the
+80 ps limit; which registers set it was not traced.
+
+Sign-off of r6
+~~~~~~~~~~~~~~
+
+``signoff run -j 4 signoff/ring_stop.toml --record --out
+build/signoff/ring_stop`` ran whole in 20 minutes: ``SIGNOFF FAIL``, 25
+checks passed, electrical and sdc failed.
+
+=============  ======  ==============================================================
+Check          Result  Figure
+=============  ======  ==============================================================
+slack          PASS    setup +5.0 ps at SS, hold +5.4 ps at FF, both modes
+clocks         PASS    slew, insertion and port skew met
+electrical     FAIL    slew on 8 pins at SS in both modes, at most 333.6 ps against
+                       320 ps: the scan hop into ``u_slot/payload_q[3]`` (SI), and the
+                       QN pin of ``u_order/source_count[21]`` with its six loads
+sdc            FAIL    ring_in's minimum input delay of 50 ps against the configured
+                       budget of 0
+power          PASS    3.520 mW, workload run, TT
+goals          PASS    die area 7,096.4 um2 against 7,100
+drc, lvs       PASS
+=============  ======  ==============================================================
+
+Passed as well: lock, placement, size, structure, design, grid, equiv,
+rtl, gatesim, parasitics, corners, crossings, routing, bench, coverage,
+mutants, ir, exceptions and constrained. The sdc failure was the tile's
+configuration: its ring_in budget still read 0 ps minimum. It now reads
+the specification's 50 ps (Budgets) in both modes, and ``signoff run
+--only sdc`` passes with it. The slews have a row in ``signoff/pending``.
+
+Own checks on r6: ``make scan-shift`` passes on 4 of 4 chains (1,793,
+1,793, 1,793 and 1,790 flops, 2,115 shifts), ``make xprop`` passes,
+``make vt-share`` gives 0% SLVT and ``make utilization`` fails at 68.2%.
 
 ECO on r5 (the previous tile of record)
 ---------------------------------------
