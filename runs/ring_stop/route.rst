@@ -236,8 +236,9 @@ Passed as well: lock, placement, size, structure, design, grid, equiv,
 rtl, gatesim, parasitics, corners, crossings, routing, bench, coverage,
 mutants, ir, exceptions and constrained. The sdc failure was the tile's
 configuration: its ring_in budget still read 0 ps minimum. It now reads
-the specification's 50 ps (Budgets) in both modes, and ``signoff run
---only sdc`` passes with it. The slews have a row in ``signoff/pending``.
+the specification's 50 ps (Budgets) in both modes. The slews have a row
+in ``signoff/pending``, and ``signoff run --only electrical,sdc --out
+build/signoff/ring_stop_rows`` then gives electrical OPEN and sdc PASS.
 
 Own checks on r6: ``make scan-shift`` passes on 4 of 4 chains (1,793,
 1,793, 1,793 and 1,790 flops, 2,115 shifts), ``make xprop`` passes,
