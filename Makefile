@@ -224,7 +224,7 @@ SIGNOFF_CHECKS := \
 # The layout runs are pinned to the thread counts that the recorded runs
 # used, since a run repeats exactly only at a fixed count.
 SIGNOFF_STOP_CORES := 8
-SIGNOFF_TOP_CORES := 10
+SIGNOFF_TOP_CORES := 12
 
 signoff:
 	$(MAKE) --no-print-directory ring_stop-views NUM_CORES=$(SIGNOFF_STOP_CORES)

@@ -148,3 +148,78 @@ proc clock_report {} {
   }
   return $lines
 }
+
+# USEFUL SKEW AT CLOCK GATES
+# A clock gate's enable is checked at the gate's own clock pin, which its
+# gated tree puts about 115 ps ahead of the registers behind it. Where that
+# check still fails after repair (the token events from the far tiles into
+# u_master's count gate, -25.2 ps at the first r6 tree stage), the gate gets
+# buffers ahead of its clock pin, one at a time, for as long as the paths
+# that its registers launch keep the margin as well.
+proc gated_outputs {gate} {
+  set outputs {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential]} {
+        foreach name {Q QN} {
+          set output [$inst findITerm $name]
+          if {$output ne "NULL"} { lappend outputs [get_pins [$inst getName]/$name] }
+        }
+      } elseif {[$inst findITerm Y] ne "NULL"} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} { lappend nets $next }
+      }
+    }
+  }
+  return $outputs
+}
+
+proc min_slack {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc gate_skew {margin} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set index 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set name [$gate getName]
+    set enable [get_pins $name/ENA]
+    set outputs [gated_outputs $gate]
+    set before [get_property $enable slack_max]
+    if {$before >= $margin} continue
+    set clock [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    set added 0
+    while {$added < 6} {
+      set slack [get_property $enable slack_max]
+      if {$slack >= $margin || [min_slack $outputs] < 2 * $margin + 20} break
+      incr index
+      set buffer [odb::dbInst_create $block $master clk_skew_$index]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [$clock getNet]
+      set out [odb::dbNet_create $block clk_skew_${index}_out]
+      $out setSigType CLOCK
+      $clock disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out
+      $clock connect $out
+      incr added
+      estimate_parasitics -placement
+    }
+    puts [format "gate_skew: %s enable %.1f to %.1f ps with %d buffers, its registers launch with %.1f ps" \
+      $name $before [get_property $enable slack_max] $added [min_slack $outputs]]
+  }
+}

@@ -106,7 +106,11 @@ for {set column 0} {$column < 4} {incr column} {
 # tile's clk pin. Each group gets a tap buffer at the trunk node nearest its
 # registers and a tree of its own below it. The ungated header flops of a
 # link and its payload gate are separate groups, so that cts.tcl can pad
-# each to the same arrival.
+# each to the same arrival. The same holds for the column groups: the
+# builder does not balance a clock gate's own tree against the registers
+# beside it (the r5 top's column0 spread from 568.2 to 660.8 ps at global
+# route), so a column's clock gates form a group of their own, column<n>_gate,
+# and its free registers can be padded to the gated ones' arrival.
 set groups {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
@@ -123,7 +127,11 @@ foreach iterm $sinks {
     for {set column 1} {$column < 4} {incr column} {
       if {abs($x - [lindex $columns $column]) < abs($x - [lindex $columns $nearest])} { set nearest $column }
     }
-    dict lappend groups column$nearest $iterm
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      dict lappend groups column${nearest}_gate $iterm
+    } else {
+      dict lappend groups column$nearest $iterm
+    }
   }
 }
 

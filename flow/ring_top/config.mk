@@ -74,8 +74,8 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/clock_trunk.tcl
 # The tile's own insertion from its clk pin to its registers, min and max at
 # SS and FF, from its routed run (runs/ring_stop/route.rst). The stage
 # reports add them to the tile pins' arrival.
-export TOP_TILE_CLOCK_SLOW = 297 362
-export TOP_TILE_CLOCK_FAST = 175 233
+export TOP_TILE_CLOCK_SLOW = 301 372
+export TOP_TILE_CLOCK_FAST = 176 243
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/cts.tcl
 export RING_TOP_FLOW_SDC = $(PROJECT_DIR)/constraints/ring_top/flow.sdc
@@ -92,9 +92,10 @@ export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 
 # DETAILED ROUTE
 # The first routes settled at one to three M3 spacing violations from their
-# seventh pass on, and further passes or rerouting the nets alone did not
-# move them, so the router stops at 15 passes.
-export DETAILED_ROUTE_END_ITERATION = 15
+# seventh pass on and were stopped at 15 passes. The tile's r6 route held
+# the same class of marker (M3 against the supply via stacks) for 30 passes
+# and cleared it in its 32nd, so the top gets 40 passes.
+export DETAILED_ROUTE_END_ITERATION = 40
 # Filler cells only: decaps placed after routing can break spacing to wires.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 

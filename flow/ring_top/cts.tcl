@@ -32,6 +32,7 @@ estimate_parasitics -placement
 # cells, barred with the *xp* cells, give 40 ps in one cell.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
+gate_skew 5
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
