@@ -3,8 +3,8 @@ design = "designs/ring_stop.json"
 
 [files]
 synth = "build/ring_stop/results/asap7/ring_stop/base/1_2_yosys.v"
-odb = "build/ring_stop/results/asap7/ring_stop/base/6_final.odb"
-gds = "build/ring_stop/results/asap7/ring_stop/base/6_final.gds"
+odb = "build/ring_stop/results/asap7/ring_stop/base_eco/6_final.odb"
+gds = "build/ring_stop/results/asap7/ring_stop/base_eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -45,13 +45,13 @@ reason = "the handshake's request into clk, its acknowledge back into reg_clk an
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_ring_rst_sync.meta"]
-reason = "the ring reset asserts at once and is released through its own synchroniser in clk"
+reason = "the ring reset enters clk only through its own two-flop synchroniser, which has no asynchronous path, so both its assertion and its release reach the ring registers synchronously"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_handshake_rst_sync.meta", "u_port_rst_sync.meta"]
-reason = "the register port reset asserts at once and is released through a synchroniser in each clock that it resets"
+reason = "the register port reset enters each clock that it resets through a two-flop synchroniser of its own, which has no asynchronous path, so both its assertion and its release are synchronous there"
 
 [[crossing]]
 scheme = "qualified"

@@ -6,14 +6,13 @@ STOP_BACKEND_SETTINGS := $(STOP_SETTINGS) BACKEND_CORES=$(STOP_BACKEND_CORES)
 STOP_BACKEND = $(STOP_ORFS) NUM_CORES=$(STOP_BACKEND_CORES)
 STOP_SDC := constraints/ring_stop/flow.sdc constraints/ring_stop/clocks.sdc constraints/ring_stop/ports.sdc
 STOP_VIEWS := $(STOP_WORK)/views
-# The tile's final database is the routed one: views, sign-off and the own
-# checks read it. The ECO stage below (RING_STOP ECO) holds the edits of the
-# frozen RTL's route, and it becomes the final database again only once it
-# holds edits for the current one.
+# The tile's final database is the ECO's (RING_STOP ECO below): views,
+# sign-off and the own checks read it.
 STOP_ECO_VARIANT := $(STOP_VARIANT)_eco
 STOP_ECO_RESULTS := $(STOP_WORK)/results/asap7/ring_stop/$(STOP_ECO_VARIANT)
 STOP_ECO = $(STOP_BACKEND) FLOW_VARIANT=$(STOP_ECO_VARIANT)
-STOP_FINAL_RESULTS := $(STOP_RESULTS)
+STOP_FINAL_VARIANT := $(STOP_ECO_VARIANT)
+STOP_FINAL_RESULTS := $(STOP_ECO_RESULTS)
 
 # RING_STOP CLOCK TREE
 $(STOP_STAMPS)/cts: $(STOP_RESULTS)/3_place.odb FORCE
@@ -68,7 +67,7 @@ $(STOP_STAMPS)/views: $(STOP_FINAL_RESULTS)/6_final.gds FORCE
 $(STOP_VIEWS)/ring_stop.lef: $(STOP_STAMPS)/views
 	mkdir -p $(STOP_VIEWS)
 	for corner in slow typical fast; do \
-	  $(STOP_BACKEND) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	  $(STOP_BACKEND) FLOW_VARIANT=$(STOP_FINAL_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	    VIEW_CORNER=$$corner VIEWS_DIR=$(PROJECT_DIR)/$(STOP_VIEWS) || exit 1; \
 	done
 	cp $(STOP_FINAL_RESULTS)/6_final.v $(STOP_VIEWS)/ring_stop.v

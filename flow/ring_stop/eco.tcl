@@ -36,51 +36,25 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# SELECT OF THE RING STAGE
-# ring_in[258] reaches the 256 payload multiplexers of the ring stage
-# register through a hold buffer of 83.5 ps at SS and a chain of three
-# buffers of some 43 loads each, whose first wire crosses the tile with a
-# 279 ps slew (runs/ring_stop/route.rst, Frozen RTL). The port's hold at FF
-# keeps 9.3 ps with the smaller hold buffer, as much as the tile's worst
-# hold, and the two first buffers of the chain are made stronger.
-foreach {name master} {
-  hold4138         HB2xp67_ASAP7_75t_L
-  u_slot/place2031 BUFx12f_ASAP7_75t_L
-  u_slot/place2026 BUFx12f_ASAP7_75t_L
-} {
-  if {[$block findInst $name] eq "NULL"} { error "eco: no cell $name" }
-  replace_cell $name $master
-}
-eco_figures select
-
-# CLOCK PIN SLEW
-# One register of the skid buffer's spare entry stands some 50 um from the
-# other eight sinks of its leaf net, and its clock pin saw 80.6 ps of slew
-# at TT against 60 ps. A buffer halfway along the wire drives it alone.
-set sink [get_cells {u_inject/spare_data[259]$_DFF_P_}]
-if {$sink eq ""} { error "eco: no spare_data\[259\] register" }
-set sink_inst [sta::sta_to_db_inst $sink]
-set leaf [[$sink_inst findITerm CLK] getNet]
-set driver NULL
-foreach iterm [$leaf getITerms] {
-  if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-}
-if {$driver eq "NULL"} { error "eco: no driver on [$leaf getName]" }
-set x [expr {([[$driver getBBox] xMin] + [[$sink_inst getBBox] xMin]) / 2000.0}]
-set y [expr {([[$driver getBBox] yMin] + [[$sink_inst getBBox] yMin]) / 2000.0}]
-insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [$leaf getName] \
-  -load_pins [get_pins {u_inject/spare_data[259]$_DFF_P_/CLK}] -location [list $x $y] \
-  -buffer_name eco_spare_clkbuf -net_name eco_spare_clk
-eco_figures clock
-
-# DATA SLEWS AND THE REST OF SETUP
-# Twelve pins of queue 1 missed the 320 ps slew limit at SS by up to 4.9 ps,
-# and a few more input paths missed setup by up to 15 ps. The nets that
-# keep their wires keep the extracted parasitics.
-repair_design -slew_margin 5
-repair_timing -setup -setup_margin 5 -skip_pin_swap -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-eco_figures repair
+# SCAN HOP OFF THE COUNTER'S OUTPUT
+# The QN pin of u_order/source_count[21] drives six gates beside it and the
+# scan input of u_slot/payload_q[3], some 77 um east. That wire gave the
+# register's output 329.3 ps of slew at SS and the scan input 333.6 ps,
+# against 320 ps (sign-off of r6, runs/ring_stop/route.rst). A buffer
+# beside the register takes the scan hop, so that the register drives only
+# its six neighbours and the buffer the long wire. The shift path had 573.7
+# ps of setup slack at SS, and the buffer only adds to its hold.
+set driver [get_cells {u_order/source_count[21]$_SDFF_PN0_}]
+set hop [get_pins {u_slot/payload_q[3]$_DFF_P_/SI}]
+if {$driver eq "" || $hop eq ""} { error "eco: no source_count\[21\] register or payload_q\[3\] scan input" }
+set driver_inst [sta::sta_to_db_inst $driver]
+set hop_net [[[sta::sta_to_db_pin $hop] getNet] getName]
+if {[[[$driver_inst findITerm QN] getNet] getName] ne $hop_net} { error "eco: the scan hop is not on the counter's QN net" }
+lassign [$driver_inst getLocation] x y
+insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $hop_net -load_pins $hop \
+  -location [list [expr {$x / 1000.0 + 2.0}] [expr {$y / 1000.0}]] \
+  -buffer_name eco_scan_hop_buf -net_name eco_scan_hop
+eco_figures scan_hop
 
 # LEGALIZATION
 # Only the new and resized cells move: every cell that was there before is
