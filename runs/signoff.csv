@@ -9,18 +9,18 @@ ring_stop,bench_neighbor_start_ns,237.6
 ring_stop,bench_uniform_flits_per_cycle,1.986
 ring_stop,bench_workload_end_ns,2217.9
 ring_stop,bench_workload_start_ns,331.9
-ring_stop,cell_area_um2,4564.5
+ring_stop,cell_area_um2,4564.62
 ring_stop,core_area_um2,6737.13
 ring_stop,die_area_um2,7096.38
 ring_stop,excepted_endpoints,0
 ring_stop,exceptions,2
-ring_stop,hold_slack_ns,0.005427
+ring_stop,hold_slack_ns,0.005923
 ring_stop,period_ns,0.943
-ring_stop,power_mw,3.51988
-ring_stop,setup_slack_ns,0.005043
+ring_stop,power_mw,3.52063
+ring_stop,setup_slack_ns,0.004133
 ring_stop,synth_cells,21830
 ring_stop,timed_endpoints,29854
-ring_stop,wire_length_um,240858
+ring_stop,wire_length_um,240872
 ring_top,bench_cycles,4288
 ring_top,bench_far_latency_cycles,16
 ring_top,bench_idle_end_ns,2029.3

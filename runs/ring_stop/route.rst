@@ -188,13 +188,18 @@ after the second, then stayed at 13 to 1 for many passes: every one a
 Metal Spacing marker on M3 between a signal and VSS, for example
 ``net1423`` at (77.98, 16.76) um. It reached 0 in its 32nd pass, after
 1 hour 47 minutes at 8 threads, with a peak of 31.2 GB. The markers sit
-beside the rail via stacks under the M5 straps. The strap centres fall half
-an M3 pitch off the M3 track grid (78.03 um against tracks every 0.036 um),
-and the stack's M3 pad (0.288 um across the vertical M3 tracks) ends off
-the grid too, so the tracks beside it are only partly usable. Placing the
-M5 straps on the grid (an offset 0.018 um different, and a VDD to VSS
-distance of whole pitches) is the fix for the next tile run; the top's
-three M3 markers at r5 were of the same kind.
+beside the rail via stacks under the M5 straps. The strap centres fall a
+quarter of an M3 pitch (9 nm) off the M3 track grid (78.030 um, against
+tracks at 0.009 um plus multiples of 0.036 um), and the stack's M3 pad
+(0.288 um across the vertical M3 tracks) ends 9 nm past a track, so a wire
+on that track touches the pad and the track is lost. The pad spans exactly
+eight pitches, so both its edges have the same phase against the tracks,
+and a wire on the track beyond one edge or the other breaks the 18 nm
+spacing whatever the strap's offset. Shifting the straps alone therefore
+does not remove the lost track; a via stack of another width, or pin access
+kept off those tracks, might. Why the router needed 32 passes there was not
+settled, and the top's three M3 markers at r5 lie beside its own rail via
+stacks (pads 0.496 um wide, under the M7 straps).
 
 ========================================  ======================
 Figure (flow's final report, RCX)         r6
@@ -243,6 +248,58 @@ build/signoff/ring_stop_rows`` then gives electrical OPEN and sdc PASS.
 Own checks on r6: ``make scan-shift`` passes on 4 of 4 chains (1,793,
 1,793, 1,793 and 1,790 flops, 2,115 shifts), ``make xprop`` passes,
 ``make vt-share`` gives 0% SLVT and ``make utilization`` fails at 68.2%.
+
+ECO on r6
+~~~~~~~~~
+
+Both slew misses sat on one net. ``u_order/source_count[21]`` (SDFHx1)
+drove its six neighbours through QN and, on the same net, the scan input
+of ``u_slot/payload_q[3]`` some 77 um east::
+
+   u_order/source_count[21]$_SDFF_PN0_/QN   slew 329.3 ps  (7 loads, 20.9 fF of wire)
+   u_slot/payload_q[3]$_DFF_P_/SI           slew 333.6 ps  at (82, 23) um
+
+``flow/ring_stop/eco.tcl`` now holds one edit for r6: a BUFx4f beside the
+counter register takes the scan hop (``eco_scan_hop_buf``), so that the
+register drives its six neighbours and the buffer the long wire. The shift
+path had 573.7 ps of setup slack at SS, and the buffer only adds to its
+hold. The ECO legalised the one new cell with every other cell locked and
+rerouted its 2 nets. The first detailed route session stopped at a pin
+without access point on a net that was not touched
+(``gen_queue[6].u_queue/isolated_data[102]``); the second, with that net
+rerouted too, went from 340 violations after its first pass to 0 after its
+third, in 25 minutes at 8 threads and a peak of about 11 GB. Only the r6
+edit is in the script: r5's edits named cells that r6 does not have.
+
+========================================  ======================  ======================
+Figure (flow's final report, RCX)         r6                      r6 after the ECO
+========================================  ======================  ======================
+setup WNS at SS                           +3.8 ps                 +3.5 ps
+hold WNS at FF                            +5.4 ps                 +5.9 ps
+clock insertion from the clk pin, SS      300.8 to 371.8 ps       301.9 to 372.0 ps
+clock insertion from the clk pin, FF      176.3 to 243.4 ps       176.6 to 243.6 ps
+skew inside the tile, SS / FF             71.0 / 67.2 ps          70.1 / 67.1 ps
+========================================  ======================  ======================
+
+The ECO's variant (``base_eco``) is the tile's final database again
+(``flow/ring_stop/backend.mk``): its views are written from it, and
+``signoff/ring_stop.toml`` reads it. The views target read the base
+variant's results even when the final database was the ECO's, which is
+fixed. The ECO left the LEF byte for byte the same, and its Liberty
+differs from r6's by about 1 ps on the port arcs.
+
+``signoff run -j 4 signoff/ring_stop.toml --record --out
+build/signoff/ring_stop``, with the slew row removed from
+``signoff/pending``, ran whole in 21 minutes: ``SIGNOFF PASS ring_stop:
+27 passed``. Setup is +4.1 ps at SS and hold +5.9 ps at FF, power
+3.521 mW, die area 7,096.4 um2, and electrical, clocks, DRC (36 of 81
+windows) and LVS pass. The first run after the ECO had already passed
+every check, and failed electrical only because nothing failed under the
+slew row any more.
+
+Own checks on the ECO'd r6 tile: ``make scan-shift`` passes on 4 of 4
+chains (2,115 shifts), ``make xprop`` passes, ``make vt-share`` gives 0%
+SLVT and ``make utilization`` fails at 68.2%, which stays a listed miss.
 
 ECO on r5 (the previous tile of record)
 ---------------------------------------
