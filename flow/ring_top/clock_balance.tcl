@@ -60,17 +60,37 @@ proc tile_clock_insertion {liberty} {
 # Every group is padded with buffers ahead of its tap until its mean
 # arrival at SS lies within half a buffer of the tile pins' mean plus the
 # tile's own mean insertion. The buffer count comes from the measured delay
-# of one buffer, and a second pass corrects what the first got wrong.
+# of one buffer, measured again in each pass.
+# The padding stands at the trunk node, not at the tap: the tree builder
+# moves a tap to its sinks, up to 70 um off the spine, and a chain there
+# hung that wire on the trunk (the routed r6 top first clocked u_stop0 and
+# u_stop7 46 ps after u_stop2 at SS, and missed hold into u_stop0 at FF).
 proc clock_balance {internal} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
   set step 0
-  set first {}
   set chains {}
-  for {set pass 0} {$pass < 4} {incr pass} {
+  set previous {}
+  for {set pass 0} {$pass < 6} {incr pass} {
     estimate_parasitics -placement
     set arrivals [clock_arrivals]
     set target [expr {[mean [dict get $arrivals tile slow]] + $internal}]
+
+    # The step is measured on the buffers of the pass before, against the
+    # target, since the first buffers take the taps' long wires off the
+    # trunk and so move the tile pins as well.
+    if {[dict size $previous]} {
+      set moved [expr {$target - $previous_target}]
+      set steps {}
+      dict for {group entry} $previous {
+        lassign $entry late count
+        lappend steps [expr {([mean [dict get $arrivals $group slow]] - $late - $moved) / $count}]
+      }
+      set step [expr {max([mean $steps], 5.0)}]
+      puts [format "clock_balance: one buffer adds %.1f ps at SS, the target moved %.1f ps" $step $moved]
+    }
+
+    set previous {}
     set added 0
     dict for {group corners} $arrivals {
       if {$group eq "tile" || $group eq ""} continue
@@ -84,7 +104,7 @@ proc clock_balance {internal} {
       set tap [$block findInst clk_tap_$group]
       set input [$tap findITerm A]
       set net [$input getNet]
-      lassign [$tap getLocation] x y
+      lassign [[[$net getFirstOutput] getInst] getLocation] x y
       for {set index 0} {$index < $count} {incr index} {
         dict incr chains $group
         set number [dict get $chains $group]
@@ -100,16 +120,9 @@ proc clock_balance {internal} {
         set net $out
         incr added
       }
-      if {$pass == 0} { dict set first $group $late }
+      dict set previous $group [list $late $count]
     }
-    if {$pass == 0} {
-      estimate_parasitics -placement
-      set arrivals [clock_arrivals]
-      set steps {}
-      dict for {group late} $first { lappend steps [expr {[mean [dict get $arrivals $group slow]] - $late}] }
-      set step [mean $steps]
-      puts [format "clock_balance: one buffer adds %.1f ps at SS" $step]
-    }
+    set previous_target $target
     puts [format "clock_balance: pass %d, target %.1f ps, %d buffers added" $pass $target $added]
     if {$pass > 0 && !$added} break
   }
