@@ -72,8 +72,9 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        (open). After freeze, flow-through injection (``a8835fb``) and a tile
        tree without dummy loads and with small delay buffers: at the tree
        stage, gate level, pair 43.4% to 36.3% and idle 13.0% to 9.7%
-       against the frozen RTL on its own tree. The routed figure with the
-       routed top is open (``signoff/pending``).
+       against the frozen RTL on its own tree. On the routed r6 tile and
+       r6b top with SPEF at gate level (run 7): idle 10.8% and pair 37.3%,
+       both met.
    * - R6
      - A claim bound to the token's slot is blocked by a stalled agent.
      - Medium

@@ -6,7 +6,7 @@ clocks and placement parasitics unless a row says otherwise. Overflow and
 DRC columns stay empty where a run did not reach routing. The records are
 in ``ring_stop/placement.rst``, ``ring_stop/route.rst``,
 ``ring_top/placement.rst``, ``ring_top/route.rst``,
-``ring_top/first_route.rst``, ``ring_top/frozen_route.rst``, ``power.rst``, ``rtl_power.rst``,
+``ring_top/first_route.rst``, ``ring_top/frozen_route.rst``, ``ring_top/r6_route.rst``, ``power.rst``, ``rtl_power.rst``,
 ``ir.rst``, ``ir_top.rst``, ``flat_timing.rst``, ``scripts.rst``,
 ``mutants.rst``, ``freeze.rst`` and ``model.rst``.
 
@@ -33,9 +33,13 @@ ring_stop r5, frozen RTL                   GDS, sign-off   -45.4     -653.3     
 ring_stop r5 after its ECO                 GDS, sign-off   +7.4      0           +4.4 FF    0         0      4,614 (68.5%)
 ring_top r5, frozen RTL, r5 views          global route    -9.6      -149.1      +6.3 FF    0
 ring_top r5, frozen RTL, r5 views          GDS, sign-off   +5.7      0           -0.5 FF    0         3      3,506 own
-ring_stop, flow-through RTL ``d76316a``     clock tree      -78.2     -487.9      +6.1 FF                      4,539 (67%)
+ring_stop, flow-through ``d76316a``         clock tree      -78.2     -487.9      +6.1 FF                      4,539 (67%)
 ring_stop r6, flow-through RTL             global route    +6.6      0           +15.7 FF   0                4,596 (68%)
 ring_stop r6, flow-through RTL             GDS, sign-off   +5.0      0           +5.4 FF    0         0      4,596 (68.2%)
+ring_stop r6 after its ECO                 GDS, sign-off   +4.1      0           +5.9 FF    0         0      4,596 (68.2%)
+ring_top r6a, r6 views, first route        GDS             +24.0     0           -17.8 FF   0         1      stopped
+ring_top r6b, ECO'd r6 views               global route    -7.0      -200.3      +19.9 FF   0
+ring_top r6b, ECO'd r6 views               GDS, sign-off   +9.9      0           +11.0 FF   0         0
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 
 Function checks on the frozen RTL: ``make ci-function`` on commit

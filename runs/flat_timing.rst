@@ -12,6 +12,50 @@ propagated and 5% OCV. The tile's own Liberty is never read, so every copy is
 timed from its netlist. Each run writes ``summary.txt``, ``report.txt`` and
 ``flat.log`` into ``build/flat/CORNER_MODE/`` and fails on any FAIL line.
 
+Routed r6b top and ECO'd r6 tile
+--------------------------------
+
+``make flat-timing`` ran on the routed r6b top
+(``runs/ring_top/r6_route.rst``) and the ECO'd r6 tile from its views, at
+3 threads, beside the top's sign-off run and the power estimate, in 28
+minutes for the four sessions (7 minutes and 4.4 GB each). It fails on
+setup at SS and hold at FF by small amounts, and meets the clock limits:
+
+=================================  ======================  ======================
+Figure                             SS, func and shift      FF, func and shift
+=================================  ======================  ======================
+setup WNS (func)                   -11.6 ps, TNS -93.8     +215.9 ps
+hold WNS                           +21.6 ps                -2.2 ps, TNS -4.8
+insertion from the root            401.4 to 484.9 ps       247.5 to 324.7 ps
+skew over every register           83.5 ps                 77.2 ps
+skew inside each tile              70.1 ps (all eight)     67.1 ps (all eight)
+link gating checks (R8)            setup >= 384.4 ps       hold >= 116.1 ps
+                                   (both corners)          (both corners)
+=================================  ======================  ======================
+
+- Setup at SS: flow-through agent inputs into ``u_slot/par_q[1]`` to
+  ``[3]`` of u_stop2 to u_stop6, through the parity tree of
+  ``u_inject`` and the arbiter. The worst::
+
+     agent3_in_data[121]  input external delay  380.0  965.0
+     u_stop3/u_inject/_1877_/Y (XNOR2x2)                1290.8
+     u_stop3/u_slot/par_q[1]/D                          1435.6
+     clock network delay (propagated)           529.9   (585.0 at the port's reference)
+     slack (VIOLATED)                                   -11.6
+
+  The port's input delay counts from the clock at 585.0 ps, and the
+  capturing register is clocked 55.1 ps earlier. The tile alone keeps
+  +4.1 ps on these paths against its own mean arrival.
+- Hold at FF: agent0 and agent7 inputs into ``u_inject/spare_data[157]``
+  and ``[117]`` of u_stop0 and u_stop7, -2.2 ps at worst, through the
+  top's input buffer and the tile's hold buffer.
+- Both misses point at the spread of the tile clk pins (231.8 to
+  245.3 ps at SS in the flow's report): the west column's tiles are
+  clocked late and the others early. Which pin arrives when in flat
+  timing was not traced.
+- Skew over every register and insertion from the root pass at both
+  corners (138.5 ps at SS on the r5 design with the ECO'd tile).
+
 Routed r5 top and tile
 ----------------------
 

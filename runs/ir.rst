@@ -14,8 +14,17 @@ top's M7 straps will land::
 
 Its activity is the gate-level run of the routed tile netlists
 (``make power-estimate POWER_ACTIVITY=gates POWER_TILE_STAGE=6_final
-POWER_OUT=build/power/gates_out``). The pictures ``ir_vdd.png`` and
-``ir_vss.png`` are from this run. The sections below describe the first
+POWER_OUT=build/power/gates_out``).
+
+On the ECO'd r6 tile, with u_stop0's VCD of run 7 (``runs/power.rst``,
+98.5% of the pins named), the map reads 0.444% on VDD and 0.558% on VSS::
+
+   ir_map: power 5.730 mW at full load, 7.162 mW at 1.25 times
+   ir_map: PASS VDD worst drop 0.444% at 1.25 times full load (limit 0.8%), 3.11 mV, output3574 at (82.92, 25.11) um
+   ir_map: PASS VSS worst drop 0.558% at 1.25 times full load (limit 0.8%), 3.90 mV, output3480 at (82.92, 56.70) um
+
+The worst points are output port buffers on the east edge. The pictures
+``ir_vdd.png`` and ``ir_vss.png`` are from this r6 run. The sections below describe the first
 run, before RTL freeze, which measured 0.566% and 0.693%.
 
 Run

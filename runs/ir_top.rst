@@ -10,6 +10,33 @@ plan's bumps and the eight tiles drawing their own full-load power.
 The figures are not for sign-off. The inputs below are a pre-route
 database, estimated wire parasitics and a default activity.
 
+Routed r6b top
+--------------
+
+On the routed r6b top (``runs/ring_top/r6_route.rst``) with its RCX
+SPEF, with the tiles' power from the gate-level run 7 on the routed
+netlists (``runs/power.rst``)::
+
+   make ir-map LEVEL=ring_top IR_VCD=build/power/gates_top_final/workload/ring_top.vcd \
+     IR_TILE_POWER_FILE=build/power/gates_top_final/workload/ring_stop.tsv
+
+========================================  ==================  ==================
+Figure, 1.25 times full load              VDD                 VSS
+========================================  ==================  ==================
+worst drop at the tile pins               0.677% (u_stop3)    0.719% (u_stop1)
+worst drop anywhere                       1.243%, 8.70 mV     1.180%, 8.26 mV
+limit                                     1.6%                1.6%
+========================================  ==================  ==================
+
+Both rails pass. The power was 67.4 mW at full load (84.3 mW scaled): the
+eight tiles 48.9 mW (5.99 to 6.29 mW each) and the top's own cells
+18.5 mW. The own cells again took the default activity (0.1 toggles a
+cycle on every input), since the top's VCD names only 89.3% of the pins,
+under the script's 95%; with the VCD they would draw 16.8 mW. The worst
+points are clock buffers: a leaf of ``link6_header``'s tree at (127.3,
+57.0) um on VDD and one of column0's tree at (30.8, 120.4) um on VSS.
+``ir_top_vdd.png`` and ``ir_top_vss.png`` are these maps.
+
 Routed r5 top
 -------------
 

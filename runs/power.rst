@@ -445,3 +445,42 @@ The routed top is not rebuilt on the new tile, so the figure of record
 top's trunk, link buffers and channel wires. The same amounts on run 6
 would give idle 10.9% and the pair 37.3%, inside both limits, but that is
 an estimate and not a gate-level run of the routed top.
+
+Both levels routed, flow-through RTL (run 7)
+--------------------------------------------
+
+Run 7 is run 5's kind on the r6 design: the ECO'd r6 tile and the r6b top
+(``runs/ring_top/r6_route.rst``), both routed with their extracted SPEF,
+gate-level bench runs at two threads (``make power-estimate
+POWER_ACTIVITY=gates POWER_TILE_STAGE=6_final POWER_TOP_STAGE=6_final
+POWER_OUT=build/power/gates_top_final NUM_CORES=12``, flow of
+``95010a8``). The gate-level VCD matched 98.5% of u_stop0's leaf pins and
+ports (23,862 of 24,563 nets annotated) and 99.4% of the top's (26,554 of
+31,234 nets annotated, the rest propagated), over the bench's windows of
+the workload, idle and neighbour runs.
+
+=====  ==========  ==========  ==========  ==============  ==============
+Run    Full (mW)   Idle (mW)   Pair (mW)   Idle ratio      Pair ratio
+=====  ==========  ==========  ==========  ==============  ==============
+5      68.23       9.25        29.58       13.6% (PASS)    43.3% (FAIL)
+7      66.25       7.12        24.72       10.8% (PASS)    37.3% (PASS)
+=====  ==========  ==========  ==========  ==============  ==============
+
+Run 7 by level, in mW:
+
+=========  =============  =======  =====  =====  ========  =========  =======  =========
+Workload   One tile       8 tiles  Top    Total  Internal  Switching  Leakage  Port nets
+=========  =============  =======  =====  =====  ========  =========  =======  =========
+workload   5.99 to 6.29   48.92    17.33  66.25  35.41     27.89      0.40     2.56
+idle       0.58           4.68     2.45   7.12   4.93      1.67       0.48     0.05
+neighbor   0.64 to 4.20   17.49    7.23   24.72  13.88     9.04       0.47     1.33
+=========  =============  =======  =====  =====  ========  =========  =======  =========
+
+Both ratios are met on the routed netlists with SPEF, which closes R5. The
+estimate at the end of run 6 (idle 10.9%, pair 37.3%) came within
+0.1 point. The largest consumers in the pair are the tiles' clock trees
+(3.72 mW), their port buffers (3.19 mW), the ring stage payload
+(1.24 mW) and the ejection head entry (1.19 mW). The routed top draws
+17.3 mW at full load, as at r5. Its tree stage added 2,602 hold buffers,
+most of them on scan inputs; the top's repair buffers take 4.09 mW at full
+load and 0.86 mW in the pair, and were not broken down further.

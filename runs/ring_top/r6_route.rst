@@ -1,0 +1,111 @@
+ring_top: the flow-through RTL against the r6 tile
+==================================================
+
+The top of the flow-through RTL (``a8835fb``) was taken from synthesis to
+GDS with ``make ring_top-final TILE_VIEWS=final NUM_CORES=12``. The first
+attempt (r6a) read the views of the r6 tile before its ECO. The route of
+record (r6b) was rebuilt from the floorplan against the views of the ECO'd
+r6 tile (``runs/ring_stop/route.rst``, ECO on r6), whose LEF is the same
+and whose Liberty differs by about 1 ps, so every figure below r6a's is on
+the tile of record.
+
+Clock groups and clock gates
+----------------------------
+
+At r5 the tap group column0 spread from 568.2 to 660.8 ps at global
+route. Its free registers and the clock gates of the top's counters,
+starvation and hold registers shared one tap, and the tree builder does
+not balance a gate's own tree against the registers beside it. Each
+column's clock gates now form a group of their own (``column<n>_gate``),
+which ``clock_balance`` pads to the same target as the free registers
+(``flow/ring_top/clock_trunk.tcl``).
+
+The first tree stage of the split then missed setup by 25.2 ps on a clock
+gating check. The token events of the far tiles reach ``u_master``'s count
+gate through an OR tree, and the gate's clock pin now lay about 115 ps
+ahead of its registers, padded with them::
+
+   u_stop4/ev_token_held (ring_stop)          607.2   917.4 v
+   u_master/u_count_gate/u_icg/ENA            1.1  1395.3 ^
+   u_master/u_count_gate/u_icg/CLK                 1421.4 ^
+   library setup time                        -51.3   1370.1
+   slack (VIOLATED)                                   -25.2
+
+``gate_skew`` (``flow/ring_top/clock_balance.tcl``) now runs after timing
+repair at the tree stage. A clock gate whose enable check still misses
+gets buffers ahead of its own clock pin, one at a time, while the paths
+that its registers launch keep at least 30 ps. It took ``u_master``'s
+count gate from -29.7 to +9.4 ps with two buffers (r6a), and from -11.6 to
++10.8 ps with one (r6b). No other gate needed it.
+
+First route (r6a)
+-----------------
+
+================================  ======================  ======================  ======================
+Figure (flow's stage reports)     tree                    global route            routed (RCX)
+================================  ======================  ======================  ======================
+setup WNS, TNS, SS                -0.3, -0.6 ps           -2.0, -9.7 ps           +24.0, 0 ps
+hold WNS, SS / FF                 +10.2 / -1.5 ps         +38.2 / +12.1 ps        +25.7 / -17.8 ps
+tile clk pins, SS                 283.1 to 298.9 ps       282.4 to 307.3 ps       258.2 to 306.3 ps
+top registers, SS                 592.8 to 637.5 ps       603.4 to 662.8 ps       562.1 to 648.2 ps
+skew, every register, SS / FF     86.8 / 85.6 ps          95.9 / 90.1 ps          119.1 / 109.4 ps
+================================  ======================  ======================  ======================
+
+Global route had no overflow and took 8 minutes. Detailed route left one
+M3 spacing marker between ``net3849`` and VSS at (7.6, 122.0) um after
+all 40 passes (8,687 after the first, 1 from the 17th on), in 50 minutes
+at 12 threads and a peak of 30.0 GB. The routed top missed hold at FF by
+17.8 ps (TNS -1,613.3 ps), every endpoint an agent0 input into
+``u_stop0``. The tile clk pins had spread from 16 to 48 ps::
+
+   u_stop0 325.8  u_stop1 305.0  u_stop2 274.9  u_stop3 279.3   (ps, SS)
+   u_stop7 319.1  u_stop6 304.7  u_stop5 274.9  u_stop4 292.0
+
+The cause was the padding chains. ``clock_balance`` placed them at their
+tap, and the tree builder had moved each tap to its sinks: the tap of
+``link7_header`` stood at (31, 174) um and that of ``link0_header`` at
+(119, 183) um, 54 to 63 um off the spine. The wire from the trunk node to
+each chain hung on the trunk, so ``clk_tiles0`` carried 21.1 fF of wire
+against 4.5 fF on ``clk_tiles1``, and ``clk_trunk_west`` 32.1 fF against
+18.8 fF on the east side. u_stop0 and u_stop7, on column0 at the west
+fork, came 46 ps after u_stop2 at SS.
+
+The chains now stand at the trunk node, so the long wire is driven by the
+chain's last buffer and the trunk nets keep only short stubs. The first
+buffers thereby took those wires off the trunk and moved the tile pins by
+-23.4 ps, which the first version of the step measurement read as a
+5.1 ps buffer and answered with 882 buffers; that run was stopped at the
+tree stage. The step is now measured in each pass against the moved
+target (28.5 ps for the first buffer with its long wire, then 16.3 ps).
+
+Route of record (r6b)
+---------------------
+
+================================  ======================  ======================  ======================
+Figure (flow's stage reports)     tree                    global route            routed (RCX)
+================================  ======================  ======================  ======================
+setup WNS, TNS, SS                -13.1, -2,464.6 ps      -7.0, -200.3 ps         +9.9, 0 ps
+hold WNS, SS / FF                 +30.2 / +9.1 ps         +45.1 / +19.9 ps        +22.6 / +11.0 ps
+tile clk pins, SS                 263.1 to 266.8 ps       283.6 to 290.8 ps       231.8 to 245.3 ps
+top registers, SS                 573.3 to 609.1 ps       607.8 to 640.2 ps       532.3 to 581.4 ps
+skew, every register, SS / FF     74.7 / 70.9 ps          78.3 / 73.8 ps          85.0 / 79.1 ps
+from the root, every register,    452.6 to 527.3 ps       462.8 to 541.1 ps       423.4 to 508.5 ps
+SS
+================================  ======================  ======================  ======================
+
+The setup misses at the tree stage and at global route were agent inputs
+into the tiles (``u_stop4/agent_in_data[94]``, -13.1 ps), which the
+routed clock recovers. The tree stage added 2,602 hold buffers, most of
+them on scan inputs under the 20 ps margin, and global route 22 more.
+Global route had no overflow and took 8 minutes. Detailed route went
+9,255, 1,868, 1,655, 96, 37, 34, 33, 33, 8 and 0 violations in 10 passes,
+47 minutes at 12 threads, with a peak of 41.7 GB (of the machine's 47 GB).
+The skew and insertion figures add the tile's insertion from its Liberty
+model (TOP_TILE_CLOCK_SLOW and _FAST); flat timing is below.
+
+.. image:: ring_top_routed.png
+   :width: 600
+
+The routed r6b top (``make ring_top-routed-picture TILE_VIEWS=final
+NUM_CORES=12``): the eight tiles, the link registers in the channels
+(blue), and the spine's logic at the west end.
