@@ -205,39 +205,57 @@ include tests/scripts.mk
 
 # SIGN-OFF
 # Every level from the RTL to GDS, the signoff command on each, then the
-# project's own checks. Every step runs even after a failure, and the target
-# fails if any did.
-# The power estimate on the routed netlists runs before the IR maps, which
-# take its activity and the tiles' power.
+# project's own checks. Every step runs even after a failure, each into its
+# own log under build/signoff_logs, and the target fails if any did.
+# Steps that do not depend on each other run side by side: the tile's
+# sign-off and own checks beside the top's layout, and once the top is
+# routed, its sign-off, flat timing, the power estimate (then the IR maps,
+# which take its activity and the tiles' power) and the top's own checks.
+# Their thread counts sum to about the machine's 15 cores.
 SIGNOFF_POWER := build/power/gates_top_final_out
-SIGNOFF_CHECKS := \
-  "scan-shift LEVEL=ring_stop" "scan-shift LEVEL=ring_top" \
-  "xprop LEVEL=ring_stop" "xprop LEVEL=ring_top" \
-  "vt-share LEVEL=ring_stop" "vt-share LEVEL=ring_top" \
-  "utilization LEVEL=ring_stop" \
-  "power-estimate POWER_ACTIVITY=gates POWER_TILE_STAGE=6_final POWER_TOP_STAGE=6_final POWER_OUT=$(SIGNOFF_POWER)" \
-  "ir-map LEVEL=ring_stop IR_VCD=$(SIGNOFF_POWER)/workload/u_stop0.vcd" \
-  "ir-map LEVEL=ring_top IR_VCD=$(SIGNOFF_POWER)/workload/ring_top.vcd IR_TILE_POWER_FILE=$(SIGNOFF_POWER)/workload/ring_stop.tsv" \
-  "flat-timing"
+SIGNOFF_LOGS := build/signoff_logs
 
 .PHONY: signoff
 # The layout runs are pinned to the thread counts that the recorded runs
-# used, since a run repeats exactly only at a fixed count.
+# used, since a run repeats exactly only at a fixed count. The top's stamps
+# hold its thread count, so every step that reaches a top target uses it.
 SIGNOFF_STOP_CORES := 8
 SIGNOFF_TOP_CORES := 12
+SIGNOFF_MAKE = $(MAKE) --no-print-directory
+signoff_step = { echo "== $(1)"; $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 && echo "PASS $(1)" || { echo "FAIL $(1) ($(SIGNOFF_LOGS)/$(1).log)"; echo $(1) >> $(SIGNOFF_LOGS)/failed; }; }
+SIGNOFF_TOP = TILE_VIEWS=final NUM_CORES=$(SIGNOFF_TOP_CORES)
 
 signoff:
-	$(MAKE) --no-print-directory ring_stop-views NUM_CORES=$(SIGNOFF_STOP_CORES)
-	$(MAKE) --no-print-directory ring_top-final TILE_VIEWS=final NUM_CORES=$(SIGNOFF_TOP_CORES)
-	$(MAKE) --no-print-directory ring_top-views TILE_VIEWS=final NUM_CORES=$(SIGNOFF_TOP_CORES)
-	@status=0; \
-	$(SIGNOFF_RUN) signoff/ring_stop.toml --out build/signoff/ring_stop || status=1; \
-	$(SIGNOFF_RUN) signoff/ring_top.toml --out build/signoff/ring_top || status=1; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  echo "== make $$check"; \
-	  $(MAKE) --no-print-directory $$check || { echo "FAIL make $$check"; status=1; }; \
-	done; \
-	exit $$status
+	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@$(call signoff_step,ring_stop-views,$(SIGNOFF_MAKE) ring_stop-views NUM_CORES=$(SIGNOFF_STOP_CORES))
+	@( $(call signoff_step,signoff-ring_stop,signoff run -j 3 signoff/ring_stop.toml --out build/signoff/ring_stop); \
+	   for check in scan-shift xprop vt-share utilization; do \
+	     $(call signoff_step,$$check-ring_stop,$(SIGNOFF_MAKE) $$check LEVEL=ring_stop NUM_CORES=2); \
+	   done ) & \
+	$(call signoff_step,ring_top-final,$(SIGNOFF_MAKE) ring_top-final $(SIGNOFF_TOP)); \
+	$(call signoff_step,ring_top-views,$(SIGNOFF_MAKE) ring_top-views $(SIGNOFF_TOP)); \
+	wait
+	@( $(call signoff_step,signoff-ring_top,signoff run -j 6 signoff/ring_top.toml --out build/signoff/ring_top) ) & \
+	( $(call signoff_step,flat-timing,$(SIGNOFF_MAKE) flat-timing) ) & \
+	( $(call signoff_step,power-estimate,$(SIGNOFF_MAKE) -j 3 power-estimate POWER_ACTIVITY=gates POWER_TILE_STAGE=6_final \
+	    POWER_TOP_STAGE=6_final POWER_OUT=$(SIGNOFF_POWER) NUM_CORES=$(SIGNOFF_TOP_CORES)); \
+	  $(call signoff_step,ir-map-ring_stop,$(SIGNOFF_MAKE) ir-map LEVEL=ring_stop IR_VCD=$(SIGNOFF_POWER)/workload/u_stop0.vcd); \
+	  $(call signoff_step,ir-map-ring_top,$(SIGNOFF_MAKE) ir-map LEVEL=ring_top IR_VCD=$(SIGNOFF_POWER)/workload/ring_top.vcd \
+	    IR_TILE_POWER_FILE=$(SIGNOFF_POWER)/workload/ring_stop.tsv) ) & \
+	( for check in xprop vt-share scan-shift; do \
+	    $(call signoff_step,$$check-ring_top,$(SIGNOFF_MAKE) $$check LEVEL=ring_top NUM_CORES=2); \
+	  done ) & \
+	wait
+	@if [ -f $(SIGNOFF_LOGS)/failed ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; exit 1; fi
+	@echo "signoff: every step passed"
+
+# VIEWS MANIFEST
+# File, size and checksum of both levels' hand-off views, for runs/. VIEWS_RUN
+# names the run that wrote them.
+VIEWS_RUN ?= the views in build/ of commit $(shell git rev-parse --short HEAD)
+.PHONY: views-manifest
+views-manifest:
+	$(PYTHON_EXE) flow/lib/views_manifest.py runs/views_manifest.rst "$(VIEWS_RUN)" build/ring_stop/views build/ring_top/views
 
 # IR MAP
 include flow/lib/ir.mk

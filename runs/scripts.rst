@@ -176,6 +176,50 @@ On the routed tile the good database already fails utilization, so there
 ``util_overfull`` shows only that the check still fails (78.9%). Its
 meaning rests on the placed run, where the good database passes.
 
+Release run time
+----------------
+
+``make signoff`` rebuilds both levels and runs every check one after the
+other. It has not run whole from a clean checkout. The stages of this
+session's runs, on this 15-core machine, give its length:
+
+==========================================  ==========  ===============================
+Stage                                       Threads     Wall time
+==========================================  ==========  ===============================
+tile, synthesis to detailed placement       8           3 minutes
+tile, clock tree and global route           8           10 minutes
+tile, detailed route (r6)                   8           1 hour 47 minutes, 31.2 GB
+tile, final report, GDS                     8           2 minutes
+tile, ECO with its detailed route           8           32 minutes
+tile, views (three sessions)                8           3 minutes
+top, synthesis to detailed placement        12          5 minutes
+top, clock tree and global route            12          13 minutes
+top, detailed route (r6b)                   12          47 minutes, 41.7 GB
+top, final report, GDS                      12          9 minutes
+top, views (three sessions)                 12          3 minutes
+``signoff`` on the tile, whole              4           21 minutes
+``signoff`` on the top, checks but drc      6           29 minutes, beside the rest
+``signoff`` on the top, whole               6           52 minutes, set by drc on 212 of
+                                                        1,056 windows
+``make flat-timing``, four sessions         3           28 minutes
+``make power-estimate``, three workloads    12          26 minutes
+``make scan-shift LEVEL=ring_top``          1           25 minutes
+``make ir-map``, both levels                2           11 minutes
+==========================================  ==========  ===============================
+
+In sequence that is about 6 hours 50 minutes. The layout stages of the two levels are
+in series, since the top reads the routed tile's views, and they alone take
+about 4 hours. ``make signoff`` now runs the rest side by side, as this
+session did by hand: the tile's sign-off and own checks beside the top's
+layout, and once the top is routed, its sign-off (drc included), flat
+timing, the power estimate with the IR maps after it, and the top's own
+checks, each into its own log under ``build/signoff_logs``. Run that way
+it should take about 4 hours 50 minutes, the two layouts (3 hours
+54 minutes) and then the top's sign-off (52 minutes), which leaves little
+margin against the 5 hours. The new target has not run whole. The largest
+cut left is the tile's detailed route, which spends most of its time on
+the M3 markers beside the rail via stacks.
+
 Not run or not met
 ------------------
 

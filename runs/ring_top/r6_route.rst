@@ -109,3 +109,54 @@ model (TOP_TILE_CLOCK_SLOW and _FAST); flat timing is below.
 The routed r6b top (``make ring_top-routed-picture TILE_VIEWS=final
 NUM_CORES=12``): the eight tiles, the link registers in the channels
 (blue), and the spine's logic at the west end.
+
+Sign-off of r6b
+---------------
+
+``signoff run -j 6 signoff/ring_top.toml --record --out
+build/signoff/ring_top`` ran whole on the routed r6b top in 52 minutes,
+beside flat timing, the power estimate and the own checks; the deck on 212
+of 1,056 windows set its length: ``SIGNOFF FAIL
+ring_top``, 24 checks passed, electrical open. Setup is +12.8 ps at SS and
+hold +11.0 ps at FF, power 40.05 mW with each tile at its own 3.521 mW.
+
+=============  ======  ==============================================================
+Check          Result  Figure or cause
+=============  ======  ==============================================================
+electrical     OPEN    slew on 7 pins at SS and 3 at FF in both modes, at most
+                       327.4 ps against 320 ps, all in ``u_counters`` (``_10232_/A`` and
+                       ``_10308_/A`` at SS, the SE pins of counter registers of
+                       ``g_stop[6]`` and ``g_stop[7]`` at FF), under its pending row
+slack          FAIL    nothing fails any more under the row of r5's hold miss into
+                       ``u_stop0``
+clocks         FAIL    nothing fails any more under the row of r5's port skew
+routing        FAIL    nothing fails any more under the row of r5's three M3 markers
+levels         FAIL    nothing fails any more under the row of the tile's verdict
+drc            PASS    0 judged markers on 212 of 1,056 windows
+ir             PASS
+goals          PASS    die area 105,600 um2
+=============  ======  ==============================================================
+
+Passed as well: lock, size, structure, design, equiv, bench, coverage,
+placement, gatesim, rtl, lvs, grid, crossings, parasitics, corners, power,
+macros, exceptions, constrained, sdc and mutants. The four rows were
+removed from ``signoff/pending``, and ``signoff run -j 4
+signoff/ring_top.toml --only slack,clocks,routing,electrical --out
+build/signoff/ring_top_rows`` ran with the rows as they now stand:
+slack, clocks and routing
+pass, electrical stays open, and ``--only levels`` passes. The slews are the top's last sign-off miss. They sit on two nets of the
+routed database: an INVx1 (``u_counters/_07863_``) drives 8 loads over
+19.0 fF of wire, and a BUFx24 that repair inserted (``load_slew367``)
+drives 36 scan enable pins over 33.7 fF. Upsizing the first and splitting
+the second in a scripted ECO on the routed database is next; the top has
+no ECO stage yet.
+
+Own checks on r6b: ``make scan-shift LEVEL=ring_top`` passes on 36 of 36
+chains (2,115 shifts, 25 minutes), ``make xprop LEVEL=ring_top`` passes,
+``make vt-share LEVEL=ring_top`` gives 0% SLVT, ``make ir-map
+LEVEL=ring_top`` passes (``runs/ir_top.rst``), ``make flat-timing`` fails
+by 11.6 ps of setup at SS and 2.2 ps of hold at FF
+(``runs/flat_timing.rst``), and the power estimate on both routed levels
+meets both ratios (``runs/power.rst``, run 7). ``make ring_top-views
+TILE_VIEWS=final NUM_CORES=12`` wrote the top's views in 3 minutes, one
+corner a session.

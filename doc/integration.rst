@@ -1,0 +1,745 @@
+Altair-RS ring integration notes
+================================
+
+One Altair-RS ring is a hard block, ``ring_top``, 440 by 240 um, that holds
+eight ``ring_stop`` tiles, the link registers between them, the ring master,
+starvation detection, counters and a register port. The fabric die carries
+four copies, one per memory quadrant. Each copy has its own eight agents,
+clock and reset pins, register port and scan ports. The copies are the same
+GDS and netlist, so everything below applies to each of them.
+
+Behaviour at the ports is specified in *Altair-RS ring interface*, and the
+design behind it in *Altair-RS ring specification*. We cite the run records
+by their titles, listed under Records at the end.
+
+The tile of record is r6, the flow-through RTL, after an ECO on its routed
+database, and its sign-off gives ``SIGNOFF PASS`` (tile's route record, ECO
+on r6). The top of record is r6b, the same RTL built against the views of
+the ECO'd r6 tile and routed to GDS (top's r6 route record, Route of record
+(r6b)). The ring is not signed off: the top's sign-off verdict is recorded
+in the top's r6 route record, Sign-off of r6b. Flat timing across both levels still misses by a few picoseconds
+(Known limits). A figure of the r5 top appears only where r6b has none, and
+it is marked r5. Where no record gives a figure, we say that it is not yet
+measured.
+
+The hand-off views come from ``make ring_top-views``: LEF, Liberty at SS,
+TT and FF, netlist, SPEF, SDC and GDS. The views of record are those of the
+r6b top. Its LEF and Liberty carry 4,543 pins, which are the 4,541 signal
+pins below plus VDD and VSS. The Liberty models mode func only
+(``scan_en`` at 0), so shift timing across a ring has to be run flat. No
+check reads the top's views yet.
+
+
+Outline
+-------
+
+The ring is two rows of four tiles with a spine between them. The upper row
+(R0) holds stops 0 to 3 from west to east, and the lower row (R180) holds
+stops 4 to 7 from east to west, so stop 4 sits under stop 3. Each tile's
+agent edge faces the die edge and its clock edge faces the spine. The link
+registers sit in the channels and in the two end columns, and the top's own
+logic, the clock root and the reset registers sit in the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Value
+     - Source
+   * - Die
+     - 440 x 240 um (105,600 um2), 11 by 6 bump positions
+     - freeze record, Outline
+   * - Tile
+     - 84.24 um square, 82.08 um core
+     - freeze record, Outline
+   * - Channels, end columns
+     - 12.000 um, 33.50 um west and 33.51 um east
+     - top's placement record, Floorplan
+   * - Spine, port-buffer bands
+     - 41.54 um, 14.98 um north and 15.00 um south
+     - top's placement record, Floorplan
+   * - Core margin
+     - 1.08 um inside the die edge, and a 1.08 um halo around each tile
+     - top's flow settings
+   * - Signal layers
+     - M2 to M7 in the top, M2 to M6 in the tiles
+     - flow settings and limits of both levels
+   * - Supply layers
+     - M8 and M9 in the top, pins on M9
+     - flow settings and limits of both levels
+
+Pins
+~~~~
+
+The ring has 4,541 signal pins: 4,384 agent pins, 123 on the west edge and
+34 on the east edge. The table is read from the LEF of the r6b top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 8 48
+
+   * - Ports
+     - Edge
+     - Layer
+     - Place
+   * - ``agentN_*``, N = 0 to 3
+     - north
+     - M5
+     - Over u_stopN, on the M5 track of the tile pin that each one feeds,
+       every third track (0.144 um). ``agentN_out`` on the west half of
+       the tile, ``agentN_in`` on the east half, the four handshake pins
+       next to the tile's middle.
+   * - ``agentN_*``, N = 4 to 7
+     - south
+     - M5
+     - Under u_stopN, as above but turned with the tile: ``agentN_out`` on
+       the east half, ``agentN_in`` on the west half.
+   * - ``clk``
+     - west
+     - M4
+     - y = 120.0 um, the middle of the spine
+   * - ``scan_in`` and ``scan_out`` bits 0 to 7, 24 to 33 and 35,
+       ``scan_en``, ``rst_n``
+     - west
+     - M4
+     - South of ``clk``, from y = 112.3 um
+   * - ``reg_clk``, ``reg_rst_n``, ``reg_*``
+     - west
+     - M4
+     - North of ``clk``, up to y = 135.7 um
+   * - ``scan_in`` and ``scan_out`` bits 8 to 23 and 34
+     - east
+     - M4
+     - y = 116.7 to 123.1 um, the middle of the spine
+
+West and east pins stand one every fourth M4 track (0.192 um). The agent
+pins of u_stopN lie within the x span of that tile: 33.5 to 117.7 um for
+stops 0 and 7, 129.7 to 214.0 um for stops 1 and 6, 226.0 to 310.2 um for
+stops 2 and 5, and 322.2 to 406.5 um for stops 3 and 4. Each agent must
+therefore sit beside its own stop, north of the ring for agents 0 to 3 and
+south of it for agents 4 to 7, as the 380 ps port budgets assume.
+
+Orientation
+~~~~~~~~~~~
+
+Only R0 has been built and checked. A turn of 90 degrees is not possible,
+because the M9 straps must stay under the bump columns and the pin layers
+follow the edges (M5 on north and south, M4 on west and east). R180, MX and
+MY keep every M9 strap under a column of its own supply, because the die is
+11 columns wide and a mirrored column index keeps its parity. None of them
+has been through sign-off or flat timing, so a mirrored ring is not
+verified. A mirrored ring also moves the ``clk`` pin to the east edge or
+its agent pins to the other die edge, which the chip's clock and agent
+placement must follow.
+
+Keep-outs
+~~~~~~~~~
+
+The abstract is written with every layer that the block uses blocked over
+its whole area, and the block uses M1 to M9 (M9 and M8 for its grid). No
+chip wire may cross a ring, and the bumps over a ring feed only that ring.
+Inside, each tile blocks M1 to M6 over its 84.24 um square, and the top
+keeps its own cells 1.08 um away from every tile and from its die edge. A
+halo outside the ring's edge has not been set or checked at chip level.
+
+Bumps and supply
+~~~~~~~~~~~~~~~~
+
+The package fixes a C4 array at 40 um pitch. The ring was built with the
+bumps at x = 20 + 40i and y = 20 + 40j um from its lower-left corner, so
+its box must be placed with that corner half a pitch west and south of a
+VDD bump. Because the die is a whole number of pitches on both sides, the
+same rule holds in R180, MX and MY.
+
+=======  ======================================  =================
+Supply   Bump columns (x from the ring's edge)   Bumps
+=======  ======================================  =================
+VDD      i = 0, 2, 4, 6, 8, 10 (20, 100, 180,    36 (6 rows)
+         260, 340, 420 um)
+VSS      i = 1, 3, 5, 7, 9 (60, 140, 220, 300,   30 (6 rows)
+         380 um)
+=======  ======================================  =================
+
+The grid, from the bumps down:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Level
+     - Layer
+     - Straps
+   * - top
+     - M9
+     - Two 1.6 um straps under each bump column, 5.4 um apart and centred
+       on it, VDD under even columns and VSS under odd ones. These are the
+       ring's supply pins, and each bump must land on both straps of its
+       column.
+   * - top
+     - M8
+     - 1.6 um, a VDD and VSS pair every 10.8 um
+   * - top
+     - M7
+     - 0.544 um, a pair every 5.4 um, at least one of each supply over every
+       channel, joined to the M1 and M2 rails and to the tiles' M6 pins
+   * - tile
+     - M6
+     - 0.288 um, a pair every 5.4 um, horizontal. These are the tile's
+       supply pins (15 VDD and 15 VSS).
+   * - tile
+     - M5
+     - 0.312 um, a pair every 5.4 um
+   * - both
+     - M1, M2
+     - Rails on every row
+
+One ring's power at TT (0.70 V), gate-level activity from the bench's
+workloads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - Netlists
+     - Full load
+     - Idle
+     - Pair
+     - Source
+   * - ECO'd r6 tile and r6b top, both routed with SPEF
+     - 66.25 mW
+     - 7.12 mW
+     - 24.72 mW
+     - power record, run 7 in Both levels routed, flow-through RTL (run 7)
+
+The idle ratio is 10.8% against the specification's 15%, and the
+neighbour-pair ratio 37.3% against 40%.
+
+IR drop
+~~~~~~~
+
+The specification allows 3% static drop per rail at 1.25 times full-load
+power. We share 0.8% to the inside of a tile and 1.6% to the top, from the
+bumps to the tile pins, and judge both shares at 1.25 times full load. That
+leaves 0.6% for the chip, which covers everything ahead of the M9 straps
+(bump, pad and any redistribution wiring). Our maps feed the M9 straps
+from an ideal source over a 16 um pad at each bump position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 34 26
+
+   * - Share
+     - Limit
+     - Measured at 1.25 times full load
+     - Source
+   * - Tile, cells to its M6 pins
+     - 0.8%
+     - 0.444% VDD, 0.558% VSS, u_stop0 of the ECO'd r6 tile
+     - tile's IR record, introduction
+   * - Top, bumps to the tile pins
+     - 1.6%
+     - 0.677% VDD (u_stop3), 0.719% VSS (u_stop1)
+     - top's IR record, Routed r6b top
+   * - Top, bumps to its own worst cell
+     - 1.6%
+     - 1.243% VDD, 1.180% VSS
+     - top's IR record, Routed r6b top
+   * - Ring, bumps to the worst tile cell
+     - 2.4%
+     - 1.12% VDD, 1.28% VSS, the sum of the tile's map and the top's
+       drop at the tile pins
+     - no single solution
+   * - Chip, ahead of the M9 straps
+     - 0.6%
+     - not ours to measure
+     -
+
+Note that the plan states the 0.8% and 1.6% at full-load power, which would
+spend the whole 3% at 1.25 times and leave the chip nothing. The limits and
+the maps use the stricter reading above. Every map is at TT only. The
+top's map gives its own cells a default activity of 0.1 toggles a cycle,
+because its VCD names only 89.3% of the pins. This puts them at 18.5 mW
+against 16.8 mW from the VCD, so the top's drop is overstated.
+
+
+Clocks
+------
+
+``clk`` is the ring's root pin. An input buffer at the pin and a repeater
+halfway carry the clock 220 um along the spine to the root buffer
+(``clk_root``, BUFx24) at the middle of the spine. Two fork buffers and
+four column buffers then reach the tile ``clk`` pins, which face each other
+across the spine in pairs, so every tile pin is four buffers and 165 um of
+wire from the root. The top's registers hang on tap buffers of the trunk,
+padded so that they are clocked one tile insertion after the tile pins.
+The clock gates of each column form a tap group of their own and are
+padded to the same target. Inside each tile a conventional tree starts at
+the ``clk`` pin in the middle of the tile's clock edge, with the entry
+clock gate beside the pin.
+
+The specification's 595 ps counts from the root in the spine, the input of
+``clk_root``, and its 100 ps skew covers every register, tiles' included.
+The four rings are the same block, so their insertion from ``clk`` is the
+same within on-chip variation. The chip balances the rings by giving its
+own clock wiring the same delay to the four ``clk`` pins, and it must add
+the trunk ahead of the root when it compares a ring with other clocked
+logic.
+
+The figures are those of the r6b top with the ECO'd r6 tile, from flat
+timing across both levels unless a row says otherwise. The flow's rows
+count the tile's insertion from its Liberty model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 20 20 22
+
+   * - Figure
+     - SS
+     - FF
+     - Source
+   * - Insertion from the root, every register
+     - 401.4 to 484.9 ps
+     - 247.5 to 324.7 ps
+     - flat timing record, Routed r6b top and ECO'd r6 tile
+   * - Skew over every register
+     - 83.5 ps
+     - 77.2 ps
+     - flat timing record, Routed r6b top and ECO'd r6 tile
+   * - ``clk`` pin to the root (``clk_root/A``), flow's report
+     - 108.9 ps
+     - 77.2 ps
+     - the top's flow, final report of r6b
+   * - Every register from the ``clk`` pin, flow's report
+     - 532.3 to 617.3 ps
+     - 333.6 to 412.7 ps
+     - the top's flow, final report of r6b
+   * - Tile ``clk`` pins from the ``clk`` pin, flow's report
+     - 231.8 to 245.3 ps
+     - 159.3 to 169.7 ps
+     - top's r6 route record, Route of record (r6b), and the top's
+       final report for FF
+   * - Mean arrival that the agent budgets count from
+     - 585.0 ps from ``clk``
+     - not recorded (r5: 373 ps)
+     - flat timing record, Routed r6b top and ECO'd r6 tile (r5: Routed
+       r5 top and tile)
+   * - Tile: insertion from its ``clk`` pin, flow's report
+     - 301.9 to 372.0 ps
+     - 176.6 to 243.6 ps
+     - tile's route record, ECO on r6
+   * - Tile: skew inside the tile
+     - 70.1 ps
+     - 67.1 ps
+     - flat timing record, Routed r6b top and ECO'd r6 tile
+
+Insertion from the root and skew over every register meet 595 ps and
+100 ps at both corners. Port skew meets its 47.2 ps limit in the top's
+sign-off run, which records no figure for it (*Altair-RS ring*, Status).
+The tile's own insertion, 372.0 ps at SS, is over the 350 ps that the plan
+gives it.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is the kit's integrated clock gate (ICGx2) behind the
+``clock_gate`` wrapper, and its test enable is tied to ``scan_en``. With
+``scan_en`` at 1 every gate is open and every flop shifts. In capture, with
+``scan_en`` at 0, each gate follows its functional enable, so ATPG must
+model the gate's enable latch.
+
+=====  =====  ==================================================================
+Level  Gates  Where
+=====  =====  ==================================================================
+tile   36     Entry gate beside the ``clk`` pin (ring_in valid, agent_in_valid
+              and registered activity), one control gate and three entry gates
+              for each of the seven queues, two skid entries, two ejection
+              entries, the ring stage payload, two in the bounce tracker
+top    59     Eight link payload gates (enabled by the upstream tile's ring_out
+              valid), 40 counter gates, eight starvation wait gates,
+              REGEN_COUNT, the read-data hold and STARVE_THRESHOLD
+=====  =====  ==================================================================
+
+The counts follow from the RTL and match the freeze record (Frozen RTL).
+
+Register clock
+~~~~~~~~~~~~~~
+
+``reg_clk`` runs at 200 MHz (5 ns) in mode func and at 10 ns in mode shift.
+It is asynchronous to ``clk`` and clocks only the ``reg_clk`` side of the
+register port and its synchronizers (67 flops in r6b, from the flow's scan
+report). It has a tree of its own, whose insertion and skew are not yet
+measured.
+
+Every crossing is either a two-flop synchronizer or held data qualified by a
+synchronized handshake. The constraints bound each crossing path to one
+``clk`` period (943 ps) without clock latency and drop its hold check.
+The crossings check of sign-off passes on the r6b top (*Altair-RS ring*,
+Status). The number of crossings is recorded for r5 only, where sign-off
+found 601 register-port crossings (top's r5 route record, Sign-off of r5).
+
+==============  =================================  ================================
+Direction       Signal                             Method
+==============  =================================  ================================
+reg_clk to clk  request of the handshake           sync_2ff
+reg_clk to clk  write flag, word address, data     held while request is 1
+clk to reg_clk  acknowledge                        sync_2ff
+clk to reg_clk  read data hold to ``reg_rdata``    held while acknowledge is 1
+clk to reg_clk  starvation alert to ``reg_irq``    sync_2ff
+pin to clk      ``rst_n``, ``reg_rst_n``           sync_2ff each
+pin to reg_clk  ``reg_rst_n``                      sync_2ff
+==============  =================================  ================================
+
+A register transfer takes about 8 ``reg_clk`` cycles from the rise of
+``reg_req`` to the fall of ``reg_ack`` with the 1.06 GHz ring clock
+(*Altair-RS ring interface*, Register port).
+
+
+Resets
+------
+
+``rst_n`` resets the ring domain and ``reg_rst_n`` the register port. Both
+are active low and may be asserted and released at any time, in any order.
+Every register has a synchronous reset or none, because no ASAP7 scan flop
+has an asynchronous one, so each reset passes a two-flop synchronizer in the
+top and takes effect only on edges of its own clock. ``rst_n`` then reaches
+each tile through one register placed beside it. The pins are timed as
+asynchronous inputs, with a bound of one period to the first stage and no
+hold check.
+
+========== ========= ================= ==========================================
+Pin        Clock     Minimum length    Covers
+========== ========= ================= ==========================================
+rst_n      clk       32 clk cycles     Synchronizer, the tile reset registers, the
+                                       master's wait for the tiles, link registers
+reg_rst_n  reg_clk   8 reg_clk cycles  Synchronizer and the return of the
+                                       handshake to idle on the ring side
+========== ========= ================= ==========================================
+
+A shorter pulse is not allowed. In particular the register port does not
+wait for the ring side after its own reset, and relies on the minimum
+length for the handshake to be idle.
+
+From the RTL, counting the ``clk`` edge that samples ``rst_n`` as the
+first, the link registers, master, counters and register file take a change
+of ``rst_n`` at the third edge and the tiles' registers at the fourth. The
+bench allows 6 edges for the stops to be in reset and 24 cycles for
+``agentN_in_ready`` to rise after the end of reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Port
+     - During and after ``rst_n`` alone
+     - During and after ``reg_rst_n`` alone
+   * - ``agentN_in_ready``
+     - 0 once the tile is in reset. It rises at the fourth ``clk`` edge,
+       counting from the one that samples ``rst_n`` high.
+     - Not affected
+   * - ``agentN_out_valid``
+     - 0 once the tile is in reset. Every flit in the ring, queues and
+       buffers is discarded, including flits accepted just before the
+       reset.
+     - Not affected
+   * - ``agentN_out_data``
+     - Not reset, and of no meaning while valid is 0
+     - Not affected
+   * - Token
+     - Removed. The master issues the first token when the tiles leave
+       reset, and REGEN_COUNT does not count it.
+     - Not affected
+   * - ``reg_ack``, ``reg_rdata``
+     - An access that the ring side performed before the reset completes
+       with its data. One not yet performed waits and is performed in the
+       first cycle after the reset, on reset values. ``reg_ack`` never
+       rises during the reset for an access that was not performed.
+     - ``reg_ack`` is 0 during the reset (the bench allows 4 ``reg_clk``
+       edges). The transfer is abandoned, and if the ring side had
+       performed it, its effect stays. A new request is accepted after the
+       reset.
+   * - ``reg_irq``
+     - Falls, because the flags and IRQ_ENABLE are cleared, after the
+       ``reg_clk`` synchronizer
+     - Not reset. It keeps following the ring's flags.
+   * - Registers and counters
+     - Reset values (*Altair-RS ring interface*, Register map)
+     - Kept
+
+With both resets together each keeps its own minimum length, and the two
+columns combine. An access in flight is abandoned, and the registers return
+to their reset values.
+
+The bench covers each reset alone and both together at their minimum
+lengths, from random traffic, in each cycle of a register transfer and with
+a flit in the first cycles after the reset (runs ``reset_ring``,
+``reset_port`` and ``reset_both``). The four-state simulation starts both
+resets together from all flops unknown and finds no control output unknown
+at either level.
+
+
+Ports
+-----
+
+Agent ports
+~~~~~~~~~~~
+
+Each agent talks to its stop through a 272-bit valid/ready port in each
+direction. The flit format, the rules for both sides and the latency are in
+*Altair-RS ring interface*, Flit format and Agent ports. The points that
+the chip and the agent designers must keep:
+
+- Once ``agentN_in_valid`` is 1 it stays 1, with its data stable, until the
+  transfer.
+- The agent must keep accepting on ``agentN_out`` without waiting for any
+  of its own ``agentN_in`` transfers, and may hold ``agentN_out_ready`` at 0
+  while ``agentN_out_valid`` is 1 for at most 1,024 cycles in a row. Bounced
+  flits stay in the ring's slots, so an agent that stops draining can fill
+  every slot and lock its own responses out.
+- An agent must not address its own stop. Such a flit is accepted and
+  dropped.
+- ``agentN_in_ready`` and ``agentN_out_valid`` come from registers.
+  ``agentN_in_ready`` never depends on ``agentN_in_valid``.
+- Bits 256 and 271:260 of ``agentN_in_data`` are not read. Bits 267:264 of
+  ``agentN_out_data`` are always 0, and bit 263 flags a parity error.
+
+Port budgets, in the ring's SDC:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Counted from
+   * - ``agentN_*``, mode func
+     - 380 ps max, 0 min
+     - 380 ps max, 0 min
+     - mean clock arrival at the top's registers
+   * - ``reg_*``, mode func
+     - 2.5 ns max, 0 min
+     - 2.5 ns max, 0 min
+     - mean arrival on ``reg_clk``
+   * - ``scan_*``, ``rst_n``, mode func
+     - 40% of the period
+     - 40% of the period
+     - mean arrival of its clock (377 ps on ``clk``, 2 ns for bit 35 on
+       ``reg_clk``)
+   * - every port, mode shift
+     - 40% (4 ns)
+     - 40% (4 ns)
+     - mean arrival of its clock
+   * - every port
+     - driven by BUFx4_ASAP7_75t_L
+     - 5 fF load
+     -
+
+The 380 ps is the agent's share of the 943 ps period, and the ring keeps
+the rest. Both ends count from the mean clock arrival at the top's
+registers, not from the ``clk`` pin, so each agent's registers must be
+clocked at that arrival (585.0 ps after ``clk`` at SS, see Clocks). A
+hold budget of 0 means that an agent's outputs must not change before that
+arrival. Flat timing still misses on some agent paths (Known limits).
+
+Register port
+~~~~~~~~~~~~~
+
+The register port is a four-phase request and acknowledge handshake on
+``reg_clk``, with a 12-bit byte address and 32-bit data. ``reg_addr[1:0]``
+and ``reg_wdata[31:16]`` are not read, since no register has a writable bit
+above 15. ``reg_rdata`` is valid while ``reg_ack`` is 1, and ``reg_irq`` is
+a level. The handshake, the register map, the per-stop counters and the
+outcome of every meeting of requests are given in *Altair-RS ring
+interface*, Register port, Register map and Where requests meet.
+
+The four rings
+~~~~~~~~~~~~~~
+
+Nothing differs between the four rings. The block has no ring number pin
+and no identification register, the stop numbers are tied inside the top,
+and the flit's ``src`` and ``dst`` fields name stops of one ring only, so a
+flit never leaves its ring. Software tells the rings apart only by the
+address at which the chip maps each ring's register port and by the
+interrupt input that each ``reg_irq`` drives. The chip's address map must
+give each ring its own 4 KB window, and traffic between quadrants must pass
+through agents.
+
+
+Test access
+-----------
+
+Every flop is a scan flop (the kit's SDFH, swapped in by our own script
+because the flow's scan replacement fails on this kit), and chains never
+mix clocks. Each tile has four chains on ``clk``. The top has three chains
+on ``clk`` and one on ``reg_clk``. Every chain runs straight from its own
+``scan_in`` bit to its own ``scan_out`` bit, with no wrapper, compression
+or bypass between them.
+
+Scan port map
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 10 38
+
+   * - ``scan_in``, ``scan_out``
+     - Chain
+     - Clock
+     - Flops
+   * - bit 4k + j (k = 0 to 7, j = 0 to 3)
+     - chain j of u_stopk
+     - clk
+     - r6: 1,793, 1,793, 1,793 and 1,790 for j = 0 to 3 (tile's route
+       record, Sign-off of r6)
+   * - bits 32, 33, 34
+     - the top's own, west, middle and east third of its flops
+     - clk
+     - r6b: 1,251 each (the flow's scan report)
+   * - bit 35
+     - the top's own
+     - reg_clk
+     - r6b: 67
+
+The shift simulation traces every chain in the netlist and shifts it at
+100 MHz. It passed on the ECO'd r6 tile (4 of 4 chains) and on the r6b top
+(36 of 36 chains, 2,115 shifts), and each tile chain came out on the bit
+that the map gives it. The
+SDFH has only a QN output, so a chain inverts once for each flop. The
+pattern tool must take each chain's inversion from the trace rather than
+assume it.
+
+Shift and capture
+~~~~~~~~~~~~~~~~~
+
+Both clocks shift at 100 MHz (10 ns), with ``scan_en`` at 1 and every port
+budgeted at 40% of the period. The longest chain is a tile chain of 1,793
+flops (r6), so one pattern load takes 1,793 shifts, 17.93 us. Unload
+overlaps the next load, so V patterns take (V + 1) x 17.93 us plus their
+capture cycles (*Reducing ATE Cost in System-on-Chip Test*, Section 2,
+Channel Assignment). No ATPG has been run, so the pattern count and the
+fault coverage are not yet known. Shift power with every clock gate open
+is not yet measured, in one ring or in four.
+
+The test controls are:
+
+- ``scan_en``, the only test pin. It selects shift and opens every clock
+  gate. Its transitions are not timed in sign-off, which holds it at 0 in
+  mode func and at 1 in mode shift. The flow sizes its tree for a 6 ns path
+  (the 10 ns shift cycle less the 4 ns tester budget), so the chip must
+  switch it at least one shift cycle before a capture edge, with at most
+  4 ns of that spent outside the ring. Launch-on-shift at the ring clock's
+  period is therefore not possible, and at-speed tests must launch on
+  capture, which is timed at 943 ps in mode func.
+- The resets, which need no test override since every reset is
+  synchronous. Their synchronizer and distribution flops are on the chains.
+- TOKEN_DROP and PARITY_INJECT, two functional test controls written
+  through the register port (*Altair-RS ring interface*, Register map).
+
+The crossings between ``clk`` and ``reg_clk`` carry no hold check, so a
+capture must pulse only one of the two clocks, or mask the receiving
+synchronizer flops.
+
+Modular test
+~~~~~~~~~~~~
+
+Each tile's four chains go to their own four top ports, which is the
+distribution form in *Reducing ATE Cost in System-on-Chip Test*, Section 2
+(Channel Assignment). A tile can therefore be shifted on its own bits, but
+it is not isolated. There are no wrapper cells at the tile boundary of the
+kind that *Test Planning for Mixed-Signal SOCs with Wrapped Analog Cores*,
+Section 1 (Introduction) describes, so a tile's inputs come from the link
+registers, the top's registers and the agent pins, and its patterns must be
+generated on the whole ring. The link and control registers are on the
+top's chains, so the ring is testable as a whole, but the agent ports are
+primary inputs and outputs of the ring. At chip level they must be
+controlled and observed by the agents' own scan flops or constrained by the
+chip's test setup.
+
+The ring holds no memories (its queues are flops on the chains), so the
+memory BIST sharing of *A Memory Grouping Method for Sharing Memory BIST
+Logic*, Section II does not apply.
+
+One ring has 36 scan inputs and 36 scan outputs, so four rings have 144 of
+each, plus four ``scan_en`` pins. How the chip maps them to tester channels
+(in parallel, concatenated or multiplexed) is its own choice. Testing the
+four rings in parallel keeps 17.93 us a pattern, while concatenating the
+chains of two rings doubles it.
+
+
+Known limits
+------------
+
+These items stand in the sign-off pending list or in the open list of
+*Altair-RS ring* (Status), each with its figure.
+
+Flat timing, r6b top with the ECO'd r6 tile:
+
+- Setup at SS misses by 11.6 ps (TNS -93.8 ps) on flow-through agent
+  inputs into ``u_slot/par_q`` of u_stop2 to u_stop6. The tile alone keeps
+  +4.1 ps on these paths. Until it is fixed, those agents' input budget is
+  11.6 ps shorter than 380 ps.
+- Hold at FF misses by 2.2 ps (TNS -4.8 ps) on agent0 and agent7 inputs
+  into ``u_inject/spare_data`` of u_stop0 and u_stop7, on the west column.
+  Until it is fixed, those two agents' inputs need 2.2 ps more hold than
+  the budget states.
+- Both misses are likely caused by the spread of the tile ``clk`` pins
+  (13.5 ps at SS in the flow's report), which was not traced.
+
+Top, r6b:
+
+- Slew is over the 320 ps limit on 7 pins at SS and 3 at FF, all in
+  ``u_counters``. At SS they are cell inputs, up to 327.4 ps, and at FF
+  the scan enables of counter registers, up to 320.5 ps.
+- The clock tree stage adds 2,602 hold buffers under its 20 ps margin,
+  most of them on scan inputs.
+
+Tile, r6 after its ECO:
+
+- Routed utilization is 68.2% against the 55 to 65% band around the 60%
+  outline (59.6% as synthesized). The clock tree stage adds 559 hold
+  buffers, most of them on ``agent_in`` into the skid buffer, and global
+  route 791 more under its 16 ps margin, most of them on scan inputs.
+- Insertion inside the tile reaches 372.0 ps at SS against the planned
+  350 ps.
+- Detailed route spends most of its 1 hour 47 minutes on M3 spacing
+  markers beside the rail via stacks, whose M3 pads end a quarter of a
+  pitch off the track grid. The route ends with 0 markers, but the cause
+  was not settled (tile's route record, Flow-through RTL (r6)). The r6b
+  top's detailed route also ends with 0 markers.
+
+Flow and function:
+
+- ``make signoff`` has not run whole from a clean checkout, and it takes
+  longer than the 5 hours asked (own-scripts record, Release run time).
+- Seven mutants survive on the flow-through RTL, four in the tile and three
+  in the top. None of them changes a port in any bench run.
+
+Not yet measured:
+
+- The mean arrival that the agent budgets count from at FF, on r6b.
+- Insertion and skew of ``reg_clk``.
+- Shift power, ATPG patterns and fault coverage.
+- The ring's drop solved as one grid, and any corner but TT.
+- Any orientation but R0.
+
+
+Records
+-------
+
+The run records cited above, by the short names used in this note:
+
+=============================  ================================================================
+Short name                     Title
+=============================  ================================================================
+tile's route record            *ring_stop: clock tree, routing and sign-off*
+top's r6 route record          *ring_top: the flow-through RTL against the r6 tile*
+top's r5 route record          *ring_top: frozen RTL against the frozen tile (r5)*
+top's placement record         *ring_top: floorplan, placement and first clock tree*
+flat timing record             *Flat timing across the hierarchy*
+power record                   *Power estimate of the three workloads*
+top's IR record                *Static IR drop of the top, fed at the bumps*
+tile's IR record               *Static IR drop of the routed tile*
+own-scripts record             *Own sign-off scripts: first runs*
+freeze record                  *RTL freeze*
+=============================  ================================================================
