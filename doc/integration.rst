@@ -710,8 +710,9 @@ Tile, r6 after its ECO:
 
 Flow and function:
 
-- ``make signoff`` has not run whole from a clean checkout, and it takes
-  longer than the 5 hours asked (own-scripts record, Release run time).
+- ``make signoff`` has not run whole from a clean checkout. Its steps,
+  run side by side, are estimated at about 4 hours 50 minutes against the
+  5 hours asked (own-scripts record, Release run time).
 - Seven mutants survive on the flow-through RTL, four in the tile and three
   in the top. None of them changes a port in any bench run.
 
