@@ -232,7 +232,7 @@ signoff:
 	   for check in scan-shift xprop vt-share utilization; do \
 	     $(call signoff_step,$$check-ring_stop,$(SIGNOFF_MAKE) $$check LEVEL=ring_stop NUM_CORES=2); \
 	   done ) & \
-	$(call signoff_step,ring_top-final,$(SIGNOFF_MAKE) ring_top-final $(SIGNOFF_TOP)); \
+	$(call signoff_step,ring_top-eco,$(SIGNOFF_MAKE) ring_top-eco $(SIGNOFF_TOP)); \
 	$(call signoff_step,ring_top-views,$(SIGNOFF_MAKE) ring_top-views $(SIGNOFF_TOP)); \
 	wait
 	@( $(call signoff_step,signoff-ring_top,signoff run -j 6 signoff/ring_top.toml --out build/signoff/ring_top) ) & \

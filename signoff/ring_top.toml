@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/ring_top/results/asap7/ring_top/base/1_2_yosys.v"
-odb = "build/ring_top/results/asap7/ring_top/base/6_final.odb"
-gds = "build/ring_top/results/asap7/ring_top/base/6_final.gds"
+odb = "build/ring_top/results/asap7/ring_top/base_eco/6_final.odb"
+gds = "build/ring_top/results/asap7/ring_top/base_eco/6_final.gds"
 
 [[mode]]
 name = "func"

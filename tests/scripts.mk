@@ -4,9 +4,9 @@
 LEVEL ?= ring_stop
 SCRIPT_WORK := build/scripts
 STOP_NETLIST ?= $(STOP_FINAL_RESULTS)/6_final.v
-TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
 NETLIST ?= $(if $(filter ring_top,$(LEVEL)),$(TOP_NETLIST),$(STOP_NETLIST))
-ODB ?= $(if $(filter ring_top,$(LEVEL)),$(TOP_RESULTS)/6_final.odb,$(STOP_FINAL_RESULTS)/6_final.odb)
+ODB ?= $(if $(filter ring_top,$(LEVEL)),$(TOP_FINAL_RESULTS)/6_final.odb,$(STOP_FINAL_RESULTS)/6_final.odb)
 
 # A tile's shift simulation takes under a minute in Icarus and the top's,
 # with eight tile netlists, about 11 minutes.

@@ -1,9 +1,9 @@
 # FLAT TIMING INPUTS
-# The routed top and the routed tile's views. ASAP7 has one set of
+# The routed top after its ECO and the routed tile's views. ASAP7 has one set of
 # extraction rules, so each level writes one SPEF that serves both corners.
 FLAT_WORK ?= build/flat
-FLAT_TOP_NETLIST ?= build/ring_top/results/asap7/ring_top/base/6_final.v
-TOP_SPEF ?= build/ring_top/results/asap7/ring_top/base/6_final.spef
+FLAT_TOP_NETLIST ?= build/ring_top/results/asap7/ring_top/base_eco/6_final.v
+TOP_SPEF ?= build/ring_top/results/asap7/ring_top/base_eco/6_final.spef
 TOP_SPEF_SLOW ?= $(TOP_SPEF)
 TOP_SPEF_FAST ?= $(TOP_SPEF)
 FLAT_TILE_NETLIST ?= build/ring_stop/views/ring_stop.v

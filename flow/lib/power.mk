@@ -46,7 +46,7 @@ POWER_GATES       := $(POWER_WORK)/gates_$(POWER_TILE_STAGE)$(if $(filter 6_fina
 POWER_TOP_STAGE   ?= synth
 ifeq ($(POWER_TOP_STAGE),6_final)
 POWER_TOP_NETLIST := $(POWER_GATES)/ring_top.v
-POWER_TOP_READ    := POWER_ODB=$(TOP_RESULTS)/6_final.odb POWER_SPEF=$(TOP_RESULTS)/6_final.spef
+POWER_TOP_READ    := POWER_ODB=$(TOP_FINAL_RESULTS)/6_final.odb POWER_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef
 POWER_TOP_TOOL     = $(POWER_OPENROAD)
 else
 POWER_TOP_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
@@ -99,7 +99,7 @@ $(POWER_GATES)/ring_stop.v: $(POWER_TILE_ODB) flow/lib/power_netlist.tcl
 	POWER_ODB=$< POWER_NETLIST=$@ $(POWER_OPENROAD) flow/lib/power_netlist.tcl > $@.log 2>&1 \
 	  || { tail -5 $@.log; exit 1; }
 
-$(POWER_GATES)/ring_top.v: $(TOP_RESULTS)/6_final.odb flow/lib/power_netlist.tcl
+$(POWER_GATES)/ring_top.v: $(TOP_FINAL_RESULTS)/6_final.odb flow/lib/power_netlist.tcl
 	@mkdir -p $(@D)
 	POWER_ODB=$< POWER_NETLIST=$@ $(POWER_OPENROAD) flow/lib/power_netlist.tcl > $@.log 2>&1 \
 	  || { tail -5 $@.log; exit 1; }

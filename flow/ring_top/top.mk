@@ -121,6 +121,40 @@ ring_top-global-route: $(TOP_RESULTS)/5_1_grt.odb
 ring_top-route: $(TOP_RESULTS)/5_route.odb
 ring_top-final: $(TOP_RESULTS)/6_final.gds
 
+# RING_TOP ECO
+# Repair on the routed database (flow/ring_top/eco.tcl), then detailed
+# routing of what it touched in sessions of its own by the tile's
+# flow/ring_stop/eco_route.tcl (at most four, each rerouting the nets of the
+# pins that stopped the one before), written as 6_1_fill.odb of its own
+# variant, from which the stock final report and GDS steps run. The top's
+# final database is the ECO's: views, reports, sign-off, flat timing and the
+# power estimate read TOP_FINAL_RESULTS.
+TOP_ECO_VARIANT := base_eco
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/ring_top/$(TOP_ECO_VARIANT)
+TOP_ECO = $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT)
+TOP_FINAL_RESULTS := $(TOP_ECO_RESULTS)
+
+$(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds FORCE
+	@$(STAMP) $@ $(TOP_CONFIG) "SETUP DETAILED ROUTE FINAL" "$(TOP_SETTINGS)" \
+	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TILE_LIBS) \
+	  $(TILE_DIR)/ring_stop.gds flow/ring_top/eco.tcl flow/ring_stop/eco_route.tcl flow/ring_top/final_rc.tcl \
+	  flow/ring_top/final.tcl flow/ring_top/stage_report.tcl flow/lib/port_nets.tcl
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco
+	rm -f $(TOP_ECO_RESULTS)/eco_access_nets.txt $(TOP_ECO_RESULTS)/eco_retry
+	$(TOP_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE_DIR=$(PROJECT_DIR)/$(TOP_RESULTS)
+	for attempt in 1 2 3 4; do \
+	  rm -f $(TOP_ECO_RESULTS)/eco_retry; \
+	  $(TOP_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt && break; \
+	  test -f $(TOP_ECO_RESULTS)/eco_retry && test $$attempt -lt 4 || exit 1; \
+	done
+	$(TOP_ECO) do-6_report do-gds
+
+.PHONY: ring_top-eco
+ring_top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
 # RING_TOP VIEWS
 # The hand-off views of the routed top for the level above: LEF, Liberty of
 # each corner written in a session of its own, and the netlist, SPEF, SDC
@@ -128,23 +162,23 @@ ring_top-final: $(TOP_RESULTS)/6_final.gds
 TOP_VIEWS := $(TOP_WORK)/views
 
 $(TOP_STAMPS)/views: FORCE
-	@test -f $(TOP_RESULTS)/6_final.gds || { echo "no routed top: make ring_top-final TILE_VIEWS=final"; exit 1; }
+	@test -f $(TOP_FINAL_RESULTS)/6_final.gds || { echo "no routed top: make ring_top-eco TILE_VIEWS=final"; exit 1; }
 	@$(STAMP) $@ $(TOP_CONFIG) "SETUP VIEWS" "$(TOP_SETTINGS)" \
-	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.v \
-	  $(TOP_RESULTS)/6_final.gds $(TILE_LIBS) $(TILE_DIR)/ring_stop_typical.lib \
+	  $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.spef $(TOP_FINAL_RESULTS)/6_final.v \
+	  $(TOP_FINAL_RESULTS)/6_final.gds $(TILE_LIBS) $(TILE_DIR)/ring_stop_typical.lib \
 	  $(wildcard constraints/ring_top/*.sdc) flow/ring_top/views.tcl
 
 $(TOP_VIEWS)/ring_top.lef: $(TOP_STAMPS)/views
 	@if [ "$(TILE_VIEWS)" != final ]; then echo "the top's views need TILE_VIEWS=final"; exit 1; fi
 	mkdir -p $(TOP_VIEWS)
 	for corner in slow typical fast; do \
-	  $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_top/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_top/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	    VIEW_CORNER=$$corner VIEWS_DIR=$(PROJECT_DIR)/$(TOP_VIEWS) \
 	    RING_TOP_VIEWS_SDC=$(PROJECT_DIR)/constraints/ring_top/views.sdc || exit 1; \
 	done
-	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/ring_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/ring_top.spef
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/ring_top.gds
+	cp $(TOP_FINAL_RESULTS)/6_final.v $(TOP_VIEWS)/ring_top.v
+	cp $(TOP_FINAL_RESULTS)/6_final.spef $(TOP_VIEWS)/ring_top.spef
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_VIEWS)/ring_top.gds
 
 .PHONY: ring_top-views
 ring_top-views: $(TOP_VIEWS)/ring_top.lef
@@ -162,10 +196,10 @@ ring_top-picture: $(TOP_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/ring_top/layout_png.py \
 	  -rd def=$(TOP_RESULTS)/3_place.odb.def -rd lef=$(PROJECT_DIR)/$(TILE_LEF) -rd png=$(TOP_REPORTS)/3_place.png
 
-ring_top-routed-picture: $(TOP_RESULTS)/6_final.gds
-	$(TOP_FLOW) 6_final.odb.def
+ring_top-routed-picture: $(TOP_FINAL_RESULTS)/6_final.gds
+	$(TOP_ECO) 6_final.odb.def
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/ring_top/layout_png.py \
-	  -rd def=$(TOP_RESULTS)/6_final.odb.def -rd lef=$(PROJECT_DIR)/$(TILE_LEF) -rd png=$(TOP_REPORTS)/6_final.png
+	  -rd def=$(TOP_FINAL_RESULTS)/6_final.odb.def -rd lef=$(PROJECT_DIR)/$(TILE_LEF) -rd png=$(TOP_REPORTS)/6_final.png
 
 # RING_TOP FLOORPLAN CHECK
 CHECK_TOP_FLOORPLAN = openroad -no_splash -exit -threads $(NUM_CORES) tests/flow/check_top_floorplan.tcl
