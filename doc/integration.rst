@@ -16,15 +16,16 @@ The tile of record is r6, the flow-through RTL, after an ECO on its routed
 database, and its sign-off gives ``SIGNOFF PASS`` (tile's route record, ECO
 on r6). The top of record is r6b, the same RTL built against the views of
 the ECO'd r6 tile and routed to GDS (top's r6 route record, Route of record
-(r6b)). The ring is not signed off: the top's sign-off verdict is recorded
-in the top's r6 route record, Sign-off of r6b. Flat timing across both levels still misses by a few picoseconds
-(Known limits). A figure of the r5 top appears only where r6b has none, and
+(r6b)), then an ECO on its routed database for ten long nets, and its
+sign-off gives ``SIGNOFF PASS`` as well (top's r6 route record, ECO on
+r6b). The ring is not signed off: flat timing across both levels still
+misses by a few picoseconds (Known limits). A figure of the r5 top appears only where r6b has none, and
 it is marked r5. Where no record gives a figure, we say that it is not yet
 measured.
 
 The hand-off views come from ``make ring_top-views``: LEF, Liberty at SS,
 TT and FF, netlist, SPEF, SDC and GDS. The views of record are those of the
-r6b top. Its LEF and Liberty carry 4,543 pins, which are the 4,541 signal
+r6b top after its ECO. Its LEF and Liberty carry 4,543 pins, which are the 4,541 signal
 pins below plus VDD and VSS. The Liberty models mode func only
 (``scan_en`` at 0), so shift timing across a ring has to be run flat. No
 check reads the top's views yet.
@@ -286,8 +287,8 @@ own clock wiring the same delay to the four ``clk`` pins, and it must add
 the trunk ahead of the root when it compares a ring with other clocked
 logic.
 
-The figures are those of the r6b top with the ECO'd r6 tile, from flat
-timing across both levels unless a row says otherwise. The flow's rows
+The figures are those of the r6b top after its ECO with the ECO'd r6
+tile, from flat timing across both levels unless a row says otherwise. The flow's rows
 count the tile's insertion from its Liberty model.
 
 .. list-table::
@@ -299,13 +300,13 @@ count the tile's insertion from its Liberty model.
      - FF
      - Source
    * - Insertion from the root, every register
-     - 401.4 to 484.9 ps
-     - 247.5 to 324.7 ps
-     - flat timing record, Routed r6b top and ECO'd r6 tile
+     - 401.3 to 485.2 ps
+     - 247.5 to 325.0 ps
+     - flat timing record, Routed r6b top after its ECO
    * - Skew over every register
-     - 83.5 ps
-     - 77.2 ps
-     - flat timing record, Routed r6b top and ECO'd r6 tile
+     - 83.9 ps
+     - 77.5 ps
+     - flat timing record, Routed r6b top after its ECO
    * - ``clk`` pin to the root (``clk_root/A``), flow's report
      - 108.9 ps
      - 77.2 ps
@@ -673,24 +674,24 @@ Known limits
 These items stand in the sign-off pending list or in the open list of
 *Altair-RS ring* (Status), each with its figure.
 
-Flat timing, r6b top with the ECO'd r6 tile:
+Flat timing, r6b top after its ECO with the ECO'd r6 tile:
 
-- Setup at SS misses by 11.6 ps (TNS -93.8 ps) on flow-through agent
+- Setup at SS misses by 12.2 ps (TNS -102.5 ps) on flow-through agent
   inputs into ``u_slot/par_q`` of u_stop2 to u_stop6. The tile alone keeps
   +4.1 ps on these paths. Until it is fixed, those agents' input budget is
-  11.6 ps shorter than 380 ps.
-- Hold at FF misses by 2.2 ps (TNS -4.8 ps) on agent0 and agent7 inputs
+  12.2 ps shorter than 380 ps.
+- Hold at FF misses by 2.8 ps (TNS -8.4 ps) on agent0 and agent7 inputs
   into ``u_inject/spare_data`` of u_stop0 and u_stop7, on the west column.
-  Until it is fixed, those two agents' inputs need 2.2 ps more hold than
+  Until it is fixed, those two agents' inputs need 2.8 ps more hold than
   the budget states.
-- Both misses are likely caused by the spread of the tile ``clk`` pins
-  (13.5 ps at SS in the flow's report), which was not traced.
+- Both misses come from the tile's agent input budgets: in flat timing
+  OCV acts on the top's trunk as well, and the middle columns' tiles are
+  clocked before the tiles' mean and the end columns' after it (flat
+  timing record, Routed r6b top after its ECO). The fix needs both levels
+  rebuilt, which has not been run.
 
-Top, r6b:
+Top, r6b after its ECO:
 
-- Slew is over the 320 ps limit on 7 pins at SS and 3 at FF, all in
-  ``u_counters``. At SS they are cell inputs, up to 327.4 ps, and at FF
-  the scan enables of counter registers, up to 320.5 ps.
 - The clock tree stage adds 2,602 hold buffers under its 20 ps margin,
   most of them on scan inputs.
 
@@ -711,8 +712,9 @@ Tile, r6 after its ECO:
 Flow and function:
 
 - ``make signoff`` has not run whole from a clean checkout. Its steps,
-  run side by side, are estimated at about 4 hours 50 minutes against the
-  5 hours asked (own-scripts record, Release run time).
+  run side by side, are estimated at about 5 hours 12 minutes with the
+  top's ECO, over the 5 hours asked (own-scripts record, Release run
+  time).
 - Seven mutants survive on the flow-through RTL, four in the tile and three
   in the top. None of them changes a port in any bench run.
 

@@ -40,6 +40,7 @@ ring_stop r6 after its ECO                 GDS, sign-off   +4.1      0          
 ring_top r6a, r6 views, first route        GDS             +24.0     0           -17.8 FF   0         1      stopped
 ring_top r6b, ECO'd r6 views               global route    -7.0      -200.3      +19.9 FF   0
 ring_top r6b, ECO'd r6 views               GDS, sign-off   +9.9      0           +11.0 FF   0         0
+ring_top r6b after its ECO                 GDS, sign-off   +9.7      0           +11.0 FF   0         0
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 
 Function checks on the frozen RTL: ``make ci-function`` on commit

@@ -12,6 +12,61 @@ propagated and 5% OCV. The tile's own Liberty is never read, so every copy is
 timed from its netlist. Each run writes ``summary.txt``, ``report.txt`` and
 ``flat.log`` into ``build/flat/CORNER_MODE/`` and fails on any FAIL line.
 
+Routed r6b top after its ECO
+----------------------------
+
+``make flat-timing`` ran on the top after its ECO (``base_eco``,
+``runs/ring_top/r6_route.rst``) and the ECO'd r6 tile, beside the top's
+sign-off run, in 24 minutes for the four sessions (6 minutes and 4.4 GB
+each). The ECO moved the tile clk pins by under 1 ps, and the figures
+moved with them:
+
+=================================  ======================  ======================
+Figure                             SS, func and shift      FF, func and shift
+=================================  ======================  ======================
+setup WNS (func)                   -12.2 ps, TNS -102.5    +215.3 ps
+hold WNS                           +21.0 ps                -2.8 ps, TNS -8.4
+insertion from the root            401.3 to 485.2 ps       247.5 to 325.0 ps
+skew over every register           83.9 ps                 77.5 ps
+skew inside each tile              70.1 ps (all eight)     67.1 ps (all eight)
+=================================  ======================  ======================
+
+The misses are the paths of the r6b run below, and both are now traced.
+
+Setup: the tile's own sign-off times ``agent_in_data[94]`` into
+``u_slot/par_q[1]`` with +4.1 ps. Its input delay counts from the tile's
+mean clock arrival (356.1 ps from the tile's clk port at SS), and the
+capturing register is clocked 20.4 ps before that mean, most of it the
+5% OCV on its 335.7 ps branch. In flat timing the same register of
+u_stop3 is clocked 55.1 ps before the port's reference (529.9 against
+585.0 ps): the OCV now acts on the top's trunk as well (about 10 ps more),
+u_stop3 is one of the tiles clocked before the tiles' mean, and the
+top's port buffer and wire take 35.1 ps of the 40 ps that the tile's
+budget leaves for them. Nothing on the top's side of the pin can win the
+12.2 ps back: the top's part is the port buffer that sign-off asks for
+at every switching port (a BUFx12f, 22.3 ps) and the wire to the tile.
+
+Hold: a probe session on r6b (the flat script's set-up, then the worst
+setup slack at SS and hold slack at FF at each agent input port's
+buffer; not part of the flow) found the worst hold ports to be bits 157,
+117 and 132 of agent0 and agent7 (-2.2 to +0.7 ps at FF), and the same
+bits keep only +4.6 to +5.7 ps of setup at SS, through the flow-through
+parity path of the same tile. The two paths share the port and part
+inside the tile, so a delay on the top's side of the pin mends hold only
+by taking setup at SS at about 1.7 times the rate: bit 157 would be left
+with about 1 ps at both corners, which the ECO's own rerouting can take
+back. 355 agent input ports of u_stop1 to u_stop6 miss setup in flat
+timing, and their hold at FF keeps at least +4.7 ps. The fix is in the
+tile: a minimum input delay on agent_in
+below the tile's mean arrival (the end columns' tiles are clocked up to
+13 ps after the tiles' mean at FF with OCV on the trunk), so that the
+tile's hold repair delays the spare register's branch after the fork.
+
+Both fixes change the tile's constraints and need both levels rebuilt:
+the agent input budget at the tile pin 20 ps tighter, and a minimum
+input delay of -15 ps on agent_in. The rebuild (r7) had not been run
+when this was written.
+
 Routed r6b top and ECO'd r6 tile
 --------------------------------
 

@@ -37,6 +37,11 @@ points are clock buffers: a leaf of ``link6_header``'s tree at (127.3,
 57.0) um on VDD and one of column0's tree at (30.8, 120.4) um on VSS.
 ``ir_top_vdd.png`` and ``ir_top_vss.png`` are these maps.
 
+After the top's ECO, ``make ir-map`` on the ECO's database with the
+activity of the power estimate on it (``build/power/gates_top_final_out``)
+gave the same worst drops at the same cells and the same figures at the
+tile pins.
+
 Routed r5 top
 -------------
 

@@ -484,3 +484,9 @@ estimate at the end of run 6 (idle 10.9%, pair 37.3%) came within
 17.3 mW at full load, as at r5. Its tree stage added 2,602 hold buffers,
 most of them on scan inputs; the top's repair buffers take 4.09 mW at full
 load and 0.86 mW in the pair, and were not broken down further.
+
+After the top's ECO (``runs/ring_top/r6_route.rst``, ECO on r6b), the same
+command with ``POWER_OUT=build/power/gates_top_final_out`` on the ECO's
+database, flow of ``fa9c881``, gave the figures of run 7 to the
+microwatt in every column of the tables above. The ECO's ten buffers and
+its resized inverter sit on scan-enable and register-port address nets.

@@ -196,6 +196,7 @@ top, synthesis to detailed placement        12          5 minutes
 top, clock tree and global route            12          13 minutes
 top, detailed route (r6b)                   12          47 minutes, 41.7 GB
 top, final report, GDS                      12          9 minutes
+top, ECO with its detailed route            12          33 minutes, 20.5 GB
 top, views (three sessions)                 12          3 minutes
 ``signoff`` on the tile, whole              4           21 minutes
 ``signoff`` on the top, checks but drc      6           29 minutes, beside the rest
@@ -207,18 +208,24 @@ top, views (three sessions)                 12          3 minutes
 ``make ir-map``, both levels                2           11 minutes
 ==========================================  ==========  ===============================
 
-In sequence that is about 6 hours 50 minutes. The layout stages of the two levels are
-in series, since the top reads the routed tile's views, and they alone take
-about 4 hours. ``make signoff`` now runs the rest side by side, as this
-session did by hand: the tile's sign-off and own checks beside the top's
-layout, and once the top is routed, its sign-off (drc included), flat
-timing, the power estimate with the IR maps after it, and the top's own
-checks, each into its own log under ``build/signoff_logs``. Run that way
-it should take about 4 hours 50 minutes, the two layouts (3 hours
-54 minutes) and then the top's sign-off (52 minutes), which leaves little
-margin against the 5 hours. The new target has not run whole. The largest
-cut left is the tile's detailed route, which spends most of its time on
-the M3 markers beside the rail via stacks.
+In sequence that is about 7 hours 20 minutes. The layout stages of the
+two levels are in series, since the top reads the routed tile's views,
+and they alone take about 4 hours 27 minutes with the top's ECO. ``make
+signoff`` runs the rest side by side: the tile's sign-off and own checks
+beside the top's layout, and once the top's ECO is done, its sign-off (drc
+included), flat timing, the power estimate with the IR maps after it,
+and the top's own checks, each into its own log under
+``build/signoff_logs``. The top's sign-off took 45 minutes after its ECO,
+which brings the whole to about 5 hours 12 minutes: over the 5 hours
+asked. The new target has not run whole.
+
+The two ECO stages (32 and 33 minutes) and the tile's detailed route
+(1 hour 47 minutes, most of it on one to three M3 markers) are the cuts
+left. For the rebuild that flat timing needs (r7), a slew margin on
+global route's repair is being tried, which should take the long nets
+that the ECOs mended, with ECO stages that skip detailed route when they
+find nothing. If they then find nothing, the whole would come to about
+4 hours 20 minutes, an estimate until it has run.
 
 Not run or not met
 ------------------

@@ -31,16 +31,16 @@ ring_top,bench_neighbor_start_ns,237.6
 ring_top,bench_uniform_flits_per_cycle,1.986
 ring_top,bench_workload_end_ns,2217.9
 ring_top,bench_workload_start_ns,331.9
-ring_top,cell_area_um2,3549.94
+ring_top,cell_area_um2,3551.13
 ring_top,core_area_um2,104029
 ring_top,die_area_um2,105600
 ring_top,excepted_endpoints,424
 ring_top,exceptions,11
-ring_top,hold_slack_ns,0.011001
-ring_top,max_delays_ns,38.1556
+ring_top,hold_slack_ns,0.01096
+ring_top,max_delays_ns,38.1547
 ring_top,period_ns,0.943
-ring_top,power_mw,40.0524
-ring_top,setup_slack_ns,0.012826
+ring_top,power_mw,40.0529
+ring_top,setup_slack_ns,0.011294
 ring_top,synth_cells,14999
 ring_top,timed_endpoints,28626
-ring_top,wire_length_um,339545
+ring_top,wire_length_um,339777

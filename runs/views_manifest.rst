@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-Written by ``flow/lib/views_manifest.py`` (``make views-manifest``) from the views of the ECO'd r6 tile (make ring_stop-views NUM_CORES=8) and the r6b top (make ring_top-views TILE_VIEWS=final NUM_CORES=12), flow of commit 95010a8.
+Written by ``flow/lib/views_manifest.py`` (``make views-manifest``) from make ring_stop-views of 12762ba and make ring_top-views of fa9c881 (the top after its ECO).
 The views themselves are not committed.
 
 ===========================================  ===========  ================================================================
@@ -15,12 +15,12 @@ build/ring_stop/views/ring_stop.v            5,273,669    d3999c53064ffa4b306b71
 build/ring_stop/views/ring_stop_fast.lib     916,671      bdc989a33731e5fc99bcda60b12c03eb1262230d240052c8839e21dd18671d84
 build/ring_stop/views/ring_stop_slow.lib     919,416      e6bd41923d5ffc1584b46465ba9053bc4f6c8d3bdf4a480f0dbb6e1624b435e0
 build/ring_stop/views/ring_stop_typical.lib  917,322      b7ff0f509205743120e36435abdefcf486be73b1735657de6203af1848f391c1
-build/ring_top/views/ring_top.gds            193,894,260  8702d56a1bf92c0727af29840fdb22ddbf777fdc91a8f3b08cdaa08fbe8cef0e
+build/ring_top/views/ring_top.gds            193,933,832  8e5b9f4a49858748584d6b03c9e35d5d120c49aaa7e12c3862cb136afd4629a8
 build/ring_top/views/ring_top.lef            756,370      1616de7df62738599908bfd632ca9af6ea1be2d5afb1f7e6174e2144823f5c1c
-build/ring_top/views/ring_top.sdc            1,741,186    f6b21ebe24be439c133ca753c7a99b0c9993d31a2fdb226379030b308b042518
-build/ring_top/views/ring_top.spef           71,009,098   c4dc77b2fd6bd10d510ea3c4e71cdf62b2dc165bf570657a4286170fc34afee0
-build/ring_top/views/ring_top.v              3,723,861    7cb47dedb09396ace1fa7da483e4765f29c022012c1ea08f0bd550bed7ea8e0d
-build/ring_top/views/ring_top_fast.lib       3,683,857    c1b84ca58bc7feeda44852a7f99cb06f8a7aeb382c5d095fb16c56a195a060fb
-build/ring_top/views/ring_top_slow.lib       3,691,214    3fc7c14698d6e4e1f9e8fffa5eefaa84bf9133d72af10ae4a54e01bc3020b2a4
-build/ring_top/views/ring_top_typical.lib    3,686,123    0837213bf25ffc133305574baba360301467370adbb52873c3998e69662a157c
+build/ring_top/views/ring_top.sdc            1,973,064    2fc86b519d5e8ce59e1f29934400d4f2570fc9b71c1ec1312e4521cb37223399
+build/ring_top/views/ring_top.spef           71,040,084   0a07f269b3107598ba3a22d39db0a3a4c2749a8d106cb572dec4e78f9b02c984
+build/ring_top/views/ring_top.v              3,725,904    8cd4cc8e959c5c1cf4b92ea48a1defef88ee1de93666e92c12802549af24aa16
+build/ring_top/views/ring_top_fast.lib       3,683,822    b63740d19aea7f91fdc286d031569e72271187009c9af3ffeb8d9fd711ec1dcb
+build/ring_top/views/ring_top_slow.lib       3,691,049    b9721c2cc730fc1b29615da1aef25612254b4f372c09d7c94e1ffb04cd6343e1
+build/ring_top/views/ring_top_typical.lib    3,686,091    b6026f358e7c3872583d287a29e86000fc7fe94be29164acfb2e6820a16d1626
 ===========================================  ===========  ================================================================

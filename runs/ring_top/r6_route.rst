@@ -147,9 +147,8 @@ slack, clocks and routing
 pass, electrical stays open, and ``--only levels`` passes. The slews are the top's last sign-off miss. They sit on two nets of the
 routed database: an INVx1 (``u_counters/_07863_``) drives 8 loads over
 19.0 fF of wire, and a BUFx24 that repair inserted (``load_slew367``)
-drives 36 scan enable pins over 33.7 fF. Upsizing the first and splitting
-the second in a scripted ECO on the routed database is next; the top has
-no ECO stage yet.
+drives 36 scan enable pins over 33.7 fF. The scripted ECO below takes
+them off.
 
 Own checks on r6b: ``make scan-shift LEVEL=ring_top`` passes on 36 of 36
 chains (2,115 shifts, 25 minutes), ``make xprop LEVEL=ring_top`` passes,
@@ -160,3 +159,63 @@ by 11.6 ps of setup at SS and 2.2 ps of hold at FF
 meets both ratios (``runs/power.rst``, run 7). ``make ring_top-views
 TILE_VIEWS=final NUM_CORES=12`` wrote the top's views in 3 minutes, one
 corner a session.
+
+ECO on r6b
+----------
+
+``make ring_top-eco TILE_VIEWS=final NUM_CORES=12`` (``flow/ring_top/eco.tcl``)
+edits the routed r6b database into a variant of its own (``base_eco``),
+from which the views, the pictures, sign-off, flat timing, the power
+estimate and the own checks now read. A probe of r6b with the limit
+lowered to 290 ps found the 10 pins over 320 ps and 30 more within 30 ps
+of it, on five nets: the INVx1 at x = 13.7 um whose eight loads stand at
+x = 60 to 100 um, and four scan-enable nets of repair buffers
+(``net364``, ``net366``, ``net275``, ``net276``) that each span 60 to
+100 um of the counters' rows from one repair buffer each.
+
+The ECO moves the loads of each such net that lie more than 25 um from
+the driver, in groups of at most 12 by x, to a BUFx4f at each group's
+centre (10 buffers), and upsizes the INVx1 to INVx3; the driver then sees
+one input at the end of each long wire. It legalizes only the new and
+resized cells, removes the wires of the 16 nets that changed and reroutes
+them globally, and the tile's ``flow/ring_stop/eco_route.tcl`` routes them
+in detail. Detailed route went 635, 369, 355, 4 and 0 violations in 5
+passes, 19.5 minutes at 12 threads with a peak of 20.5 GB. The whole stage
+took 33 minutes: the edits 5, detailed route 20, the final report 7 and
+the GDS merge under 1.
+
+================================  ======================  ======================
+Figure (flow's stage reports)     r6b                     r6b after its ECO
+================================  ======================  ======================
+setup WNS, SS                     +9.9 ps                 +9.7 ps
+hold WNS, SS / FF                 +22.6 / +11.0 ps        +22.5 / +11.0 ps
+tile clk pins, SS                 231.8 to 245.3 ps       231.0 to 244.9 ps
+skew, every register, SS / FF     85.0 / 79.1 ps          85.4 / 79.3 ps
+DRC markers                       0                       0
+================================  ======================  ======================
+
+Sign-off after the ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+With the slew row removed from ``signoff/pending``, ``signoff run -j 6
+signoff/ring_top.toml --record --out build/signoff/ring_top`` ran whole on
+the ECO's database in 45 minutes, beside flat timing, the power estimate,
+the IR maps and the own checks: ``SIGNOFF PASS ring_top: 29 passed``
+(not applicable: frozen, antenna, rebuilt, faults, record). Setup is
++11.3 ps at SS and hold +11.0 ps at FF in both modes, the worst slew is
+268.7 ps (an SE pin of a counter register at FF) against 320 ps, port
+skew 24.8 ps, power 40.05 mW at TT with each tile at its own 3.521 mW,
+and the deck judged 0 markers on 212 of the die's 1,056 windows (its
+note: ``--seed`` draws others). The figures are in ``runs/signoff.csv``.
+
+Own checks on the ECO's database, in the same session: ``make scan-shift
+LEVEL=ring_top`` passes on 36 of 36 chains (2,115 shifts), ``make xprop
+LEVEL=ring_top`` passes, ``make vt-share LEVEL=ring_top`` gives 0% SLVT,
+``make ir-map`` passes at both levels with the figures of r6b (tile
+0.444% VDD and 0.558% VSS, top 1.243% and 1.180%), and the power
+estimate on both routed levels with SPEF gives the figures of run 7 to
+the microwatt (idle 10.8%, pair 37.3%; ``runs/power.rst``). Flat timing
+still misses (``runs/flat_timing.rst``, Routed r6b top after its ECO).
+``make ring_top-views TILE_VIEWS=final NUM_CORES=12`` wrote the views
+from the ECO's database, and ``make ring_top-routed-picture`` the picture
+above.
