@@ -64,8 +64,49 @@ tile's hold repair delays the spare register's branch after the fork.
 
 Both fixes change the tile's constraints and need both levels rebuilt:
 the agent input budget at the tile pin 20 ps tighter, and a minimum
-input delay of -15 ps on agent_in. The rebuild (r7) had not been run
-when this was written.
+input delay of -15 ps on agent_in.
+
+First attempt: the r7 tile (trial, not adopted)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile was rebuilt from synthesis in a scratch checkout with both
+budgets (agent_in at 440 ps, minimum -15 ps), a 15% slew margin on global
+route's repair, and one ECO script for both levels that splits long nets
+and repairs setup to a 5 ps margin (branch ``r7-trial``, commit
+``4683bb4``; ``make ring_stop-final NUM_CORES=8``, then ``make
+ring_stop-eco NUM_CORES=8``). The top was not rebuilt, so flat timing did
+not run on it.
+
+==================================  ======================  ======================
+Figure (flow's stage reports)       r6                      r7 trial
+==================================  ======================  ======================
+hold buffers, tree / global route   559 / 791               648 / 855
+setup WNS at global route, SS       +6.6 ps                 -3.6 ps
+utilization at global route         68%                     69%
+detailed route                      1 h 47 min, 31.2 GB,    1 h 12 min, 37.9 GB,
+                                    33 passes               12 passes, 0 markers
+routed setup WNS, SS                +5.0 ps                 -11.6 ps, TNS -211.2
+routed hold WNS, FF                 +5.4 ps                 +5.1 ps
+skew, SS                            70.1 ps                 81.4 ps
+after the ECO: setup SS, hold FF    +4.1, +5.9 (sign-off)   +5.5, +4.9 ps (flow)
+after the ECO: skew, SS             70.1 ps                 81.6 ps
+==================================  ======================  ======================
+
+At global route the worst path was the new budget's: ``agent_in_data[258]``
+into the enable of ``u_inject/u_head_gate``, a clock gate clocked 158 ps
+before the tile's mean. After detailed route it was not: the worst
+paths ran from ``u_eject/two_held`` into the store enables of queue 6
+(launch clocked at 385.3 ps, capture at 294.2 ps), on a clock tree whose
+skew grew to 81.4 ps, over the 80 ps that flat timing allows inside a
+tile. The ECO script split one long net of ``u_slot`` into four, and its
+setup repair upsized 4 cells. Its first detailed route stopped on two
+scan-enable pins without an access point, on nets it had not touched;
+the second, with those nets rerouted too, went 597, 303, 289, 13, 5, 5
+and 0 violations. The stage took 55 minutes. After it the flow's report
+gives setup +5.5 ps at SS, hold +4.9 ps at FF and skew 81.6 ps at SS. The
+trial is not adopted: the tile's skew misses the 80 ps of flat timing,
+its hold margin at FF is under the 4 to 6 ps that a tile loses in flat
+timing, and the top was not rebuilt on it.
 
 Routed r6b top and ECO'd r6 tile
 --------------------------------
