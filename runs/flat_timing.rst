@@ -103,10 +103,17 @@ setup repair upsized 4 cells. Its first detailed route stopped on two
 scan-enable pins without an access point, on nets it had not touched;
 the second, with those nets rerouted too, went 597, 303, 289, 13, 5, 5
 and 0 violations. The stage took 55 minutes. After it the flow's report
-gives setup +5.5 ps at SS, hold +4.9 ps at FF and skew 81.6 ps at SS. The
-trial is not adopted: the tile's skew misses the 80 ps of flat timing,
-its hold margin at FF is under the 4 to 6 ps that a tile loses in flat
-timing, and the top was not rebuilt on it.
+gives setup +5.5 ps at SS, hold +4.9 ps at FF and skew 81.6 ps at SS.
+``signoff run -j 6 signoff/ring_stop.toml`` on the trial's ECO database
+gave ``SIGNOFF FAIL ring_stop`` with 25 checks passed and slack and
+clocks failed: setup -1.4 ps at SS on ``agent_in_data[258]`` into the
+enable of ``u_inject/u_head_gate`` (the new budget's path, at least
+6.9 ps worse than the flow's worst slack), and port skew 48.5 ps
+against 47.15 ps on 10 of 7,166 port registers (``u_inject/spare_data``,
+clocked late). The trial is not adopted: sign-off fails, the tile's skew
+misses the 80 ps of flat timing, its hold margin at FF is under the 4 to
+6 ps that a tile loses in flat timing, and the top was not rebuilt on
+it.
 
 Routed r6b top and ECO'd r6 tile
 --------------------------------
