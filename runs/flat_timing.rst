@@ -115,6 +115,102 @@ misses the 80 ps of flat timing, its hold margin at FF is under the 4 to
 6 ps that a tile loses in flat timing, and the top was not rebuilt on
 it.
 
+Second attempt: the r8 trials (tile, judged at global route)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two probe sessions (OpenROAD at SS, each register's clock arrival as the
+mean of its early and late arrival; not part of the flow) read the r7
+trial's global-route and routed databases. At global route its earliest
+registers were ``u_eject/spare`` (316.9 ps) and the latest ``u_order`` and
+``u_slot`` (381.7 ps); routed, with the extracted parasitics, the earliest
+were the same ``u_eject/spare`` at 296.0 ps and the latest
+``u_inject/spare_data`` at 377.4 ps. The whole tree arrives about 20 ps
+earlier routed than global route estimates, its late end only 4 ps, so
+skew grows by about 16 ps from global route to the routed tile (r6: 58.0
+to 71.0 ps; r7: 64.8 to 81.4 ps). A tile whose skew must stay under the
+80 ps of flat timing needs about 62 ps or less at global route.
+
+Four tile trials then ran from the r7 trial's settings to global route
+(``make ring_stop-global-route``), each in a scratch checkout on a branch
+of its own, 8 threads from the tree on unless named:
+
+- r8 (branch ``r8-tile``, ``4fa3477``): the skid buffer's two clock gates
+  (``u_inject/u_head_gate``, ``u_spare_gate``), each driving 272 registers
+  spread over the whole tile, are split after global placement into eight
+  copies with the same clock, enable and test enable, each driving the
+  registers nearest to it (``flow/ring_stop/clock_gate_split.tcl`` on the
+  branch: k-means on the registers' places). A copy's branch is shallower,
+  so the tree clocks it later and its enable has more time.
+- r8c (same branch, ``56f86a5``): only the head gate split.
+- r8b (branch ``r8b-budget``, ``20bbe54``): no split; agent_in at 430 ps
+  and no minimum input delay below 0, so that the flat hold miss is left to
+  the top (below).
+- r8d (branch ``r8-tile``, ``158ed88``): r8c's split with r8b's budgets,
+  6 threads from the tree on (``STOP_BACKEND_CORES=6``), so a run at 8
+  threads will not repeat its figures exactly.
+
+Figures at SS unless named; "tree" is the clock tree stage, "GR" global
+route:
+
+=====  =========  ==============  ==========  =====================  ============  ==============  =====
+trial  agent_in   hold buffers,   setup WNS,  setup WNS at GR,       head gate     skew at GR,     util.
+       max / min  tree / GR       tree        worst endpoint         ENA at GR     SS / FF         at GR
+=====  =========  ==============  ==========  =====================  ============  ==============  =====
+r7     440 / -15  648 / 855       -17.0 ps    -3.6 ps, head gate     -3.6 ps       64.8 / 53.3     69%
+r8     440 / -15  669 / 621       -7.9 ps     +2.3 ps, not kept      not kept      90.8 / 55.1     68%
+r8c    440 / -15  588 / 706       -8.1 ps     -9.4 ps, par_q[3]      +6.2 ps       46.7 / 37.7     69%
+r8b    430 / 0    572 / 602       -3.3 ps     +3.9 ps, par_q[3]      +7.1 ps       61.0 / 59.0     68%
+r8d    430 / 0    546 / 847       -2.6 ps     +5.6 ps, par_q[3]      +6.4 ps       53.4 / 50.8     68%
+=====  =========  ==============  ==========  =====================  ============  ==============  =====
+
+Hold at GR was +18.6 to +23.7 ps at SS and +13.4 to +15.4 ps at FF in
+every trial. "not kept": r8c ran in r8's build folder and replaced its
+report before the path was read. par_q is ``u_slot/par_q``, reached from
+agent_in through the parity tree.
+
+- r8: the split mended the gate enable, but the tree clocked the spare
+  gate's eight copies 30 to 45 ps after the tile's bulk (142 registers of
+  ``u_inject/spare_data`` at 400 to 413 ps), so skew rose to 90.8 ps. Not
+  routed.
+- r8c: with only the head gate split the tree's skew fell to 46.7 ps, the
+  lowest of any tile so far, and the head gate's enable met with +6.2 ps.
+  The worst path is now the one that flat timing misses: agent_in through
+  the parity tree into ``u_slot/par_q[3]``, -9.4 ps. A probe of the tree
+  stage found ``par_q`` clocked at the tile's mean, not before it: the
+  32 ps between the input's reference (390.9 ps, late) and the capture
+  (358.7 ps, early) is the 5% OCV on both clock paths, so no local clock
+  move mends it inside the port skew limit. Not routed.
+- r8b: every figure within what routing needs except skew at FF (59.0 ps,
+  against 52.0 ps for r6), and ``par_q`` meets with +3.9 ps at 430 ps.
+  Against r6 (+4.1 ps at 420 ps in sign-off), that is about 10 ps more on
+  the flat timing's failing paths, short of the 12.2 ps and any margin on
+  the tile alone; the rest would have to come from the top (tiles' clk
+  pins balanced to each other, which also takes the hold miss of the end
+  columns). Its detailed route ran to read the route's skew growth (below).
+- r8d: the split and the 430 ps budget together meet at +5.6 ps, with
+  skew 53.4 ps at SS and 50.8 ps at FF, inside the 62 ps that leaves room
+  for the route's growth. It is the candidate for the third attempt. Not
+  routed.
+
+The top's own final report, which reads the tile's Liberty view, gives
+the same ports of ``u_stop3`` (``agent_in_data[121]``, ``[94]``) +9.7 ps
+of setup at SS, where flat timing gives -12.2 ps: the tile's timing model
+hides about 22 ps of these paths from the top, since it carries the
+tile's internal paths without the OCV that flat timing applies to the
+tile's clock branch and to the top's trunk above it. The top's flow and
+sign-off therefore cannot see this miss, and only flat timing judges it.
+
+What the third attempt needs, from these figures:
+
+- the tile at 430 ps on agent_in with the head gate split (r8d), whose
+  skew leaves room for the route's 16 ps;
+- the top's tile clk pins balanced to each other at SS (now 231.0 to
+  244.9 ps, mean 237.5 ps), which gives the middle columns' tiles about
+  5 ps of setup and the end columns' about 9 ps of hold at SS in flat
+  timing, in place of the -15 ps minimum on the tile;
+- both levels rebuilt, the top's sign-off and flat timing run on them.
+
+
 Routed r6b top and ECO'd r6 tile
 --------------------------------
 
