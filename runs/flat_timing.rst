@@ -200,6 +200,32 @@ tile's internal paths without the OCV that flat timing applies to the
 tile's clock branch and to the top's trunk above it. The top's flow and
 sign-off therefore cannot see this miss, and only flat timing judges it.
 
+The top's side: tile clk pins (trial, branch ``top-balance``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe session on the routed r6b top after its ECO (OpenROAD at SS with
+its SPEF; not part of the flow) read each tile's clk pin (late arrival
+from the clk port): u_stop0 261.4 ps, u_stop7 260.3, u_stop1 255.9,
+u_stop6 255.8, u_stop4 249.9, u_stop5 249.0, u_stop2 248.3 and u_stop3
+246.5. Column0 and column1, the west half, are the late ones. The trunk
+is drawn symmetric (each fork 96.2 um from the root, each column buffer
+47.9 or 48.3 um from its fork), but the column nets also carry the taps
+of the top's register groups (four on column0's, which serves the top's
+own logic), and the forks the taps of the links nearest them. The
+spread grows through the flow: 3.7 ps after the tree, 7.2 ps at global
+route and 13.5 ps routed (the r6b top's stage reports).
+
+Trial ``323f8bb`` (``make ring_top-global-route TILE_VIEWS=final
+NUM_CORES=12`` on the r6b top's placement and the r6 tile's views) hangs
+every tap on a buffer of its own at its fork or column, so that the tile
+pins' nets carry the tile pins alone and both forks the same loads. The
+spread fell from 3.7 to 2.1 ps after the tree and from 7.2 to 6.3 ps at
+global route; setup at global route was -4.9 ps at SS (r6b: -7.0 ps)
+and skew over every register 77.4 ps. The loads at the nodes are thus
+a small part; most of the spread comes with the routed wires, which were
+not traced further (the top's own logic crowds the west end, where the
+late tiles are). The trial was not routed.
+
 What the third attempt needs, from these figures:
 
 - the tile at 430 ps on agent_in with the head gate split (r8d), whose
@@ -207,7 +233,10 @@ What the third attempt needs, from these figures:
 - the top's tile clk pins balanced to each other at SS (now 231.0 to
   244.9 ps, mean 237.5 ps), which gives the middle columns' tiles about
   5 ps of setup and the end columns' about 9 ps of hold at SS in flat
-  timing, in place of the -15 ps minimum on the tile;
+  timing, in place of the -15 ps minimum on the tile. Since the spread
+  comes with routing, this belongs in the top's ECO stage, measured on the
+  routed database (the late columns' buffers upsized, or the early ones
+  padded), with the tap buffers of the trial above;
 - both levels rebuilt, the top's sign-off and flat timing run on them.
 
 
