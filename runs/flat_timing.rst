@@ -226,6 +226,15 @@ a small part; most of the spread comes with the routed wires, which were
 not traced further (the top's own logic crowds the west end, where the
 late tiles are). The trial was not routed.
 
+A second probe on the same routed top resized the column buffers in
+place (``replace_cell``, no legalization or rerouting, the SPEF kept):
+column2 to BUFx8, column3 to BUFx6f and column1 to BUFx12f brought the
+tile pins to 254.7 to 261.4 ps at SS (6.7 ps in place of 14.9 ps), and
+the top's own worst setup slack moved from +9.7 to +12.9 ps. The two
+tiles of one column still differ by up to 4 ps (u_stop3 255.4 ps,
+u_stop4 259.3 ps), from the column net's two branches. Sizing alone
+therefore gets within a few ps, as an ECO on the routed top.
+
 What the third attempt needs, from these figures:
 
 - the tile at 430 ps on agent_in with the head gate split (r8d), whose
