@@ -189,8 +189,8 @@ agent_in through the parity tree.
   columns). Its detailed route ran to read the route's skew growth (below).
 - r8d: the split and the 430 ps budget together meet at +5.6 ps, with
   skew 53.4 ps at SS and 50.8 ps at FF, inside the 62 ps that leaves room
-  for the route's growth. It is the candidate for the third attempt. Not
-  routed.
+  for the route's growth. Not routed; the flat probe below shows that
+  430 ps is too little.
 
 The top's own final report, which reads the tile's Liberty view, gives
 the same ports of ``u_stop3`` (``agent_in_data[121]``, ``[94]``) +9.7 ps
@@ -235,10 +235,26 @@ tiles of one column still differ by up to 4 ps (u_stop3 255.4 ps,
 u_stop4 259.3 ps), from the column net's two branches. Sizing alone
 therefore gets within a few ps, as an ECO on the routed top.
 
+Flat timing then ran on that resized netlist (a copy of the top's
+``6_final.v`` with the three cells changed, the same SPEF, ``make
+flat-timing-slow_func`` and ``flat-timing-fast_func`` with
+``FLAT_TOP_NETLIST`` on the copy and ``FLAT_WORK`` apart; shift mode not
+run): setup at SS -9.9 ps, TNS -101.7 ps (was -12.2 ps), hold at FF
+-1.6 ps, TNS -4.6 ps (was -2.8 ps). The setup misses are now spread over
+the tiles evenly, ``u_slot/par_q[1]`` of u_stop6 (-9.9 ps), u_stop1
+(-9.8), u_stop3 (-9.6), u_stop2 (-7.1) and u_stop4 (-6.8): the input's
+reference moved to 589.0 ps and u_stop3's capture to 535.1 ps. Balancing
+the tiles is worth about 2 ps of setup and 1 ps of hold; about 10 ps of
+the miss is the same in every tile (OCV on the top's trunk, the port
+buffer and wire) and has to come from the tile.
+
 What the third attempt needs, from these figures:
 
-- the tile at 430 ps on agent_in with the head gate split (r8d), whose
-  skew leaves room for the route's 16 ps;
+- the tile at 440 ps on agent_in with its -15 ps minimum and the head
+  gate split (r8c), since 430 ps (r8d) would leave the parity paths at
+  about 0 ps in flat timing even with the tiles balanced; r8c's
+  -9.4 ps on those paths at global route must be closed by repair (the
+  r7 trial's ECO took its routed setup from -11.6 to +5.5 ps);
 - the top's tile clk pins balanced to each other at SS (now 231.0 to
   244.9 ps, mean 237.5 ps), which gives the middle columns' tiles about
   5 ps of setup and the end columns' about 9 ps of hold at SS in flat
