@@ -186,7 +186,14 @@ agent_in through the parity tree.
   the flat timing's failing paths, short of the 12.2 ps and any margin on
   the tile alone; the rest would have to come from the top (tiles' clk
   pins balanced to each other, which also takes the hold miss of the end
-  columns). Its detailed route ran to read the route's skew growth (below).
+  columns). Its detailed route ran to read the route's skew growth
+  (``make ring_stop-final NUM_CORES=6``, 8 threads from the tree on): 12
+  passes to 0 markers in 1 hour 38 minutes, peak about 27 GB. Routed, its
+  skew was 67.1 ps at SS and 65.3 ps at FF (6.1 and 6.3 ps over global
+  route, not 16), hold +22.6 ps at SS and +10.7 ps at FF, but setup
+  -30.2 ps at SS, TNS -912.0 ps, on ``ring_in[256]`` into the stored data
+  of queue 2's entries, clocked 62 ps before the input's reference
+  (286.7 against 349.1 ps). No ECO or sign-off ran on it.
 - r8d: the split and the 430 ps budget together meet at +5.6 ps, with
   skew 53.4 ps at SS and 50.8 ps at FF, inside the 62 ps that leaves room
   for the route's growth. Not routed; the flat probe below shows that
