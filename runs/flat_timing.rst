@@ -202,9 +202,10 @@ agent_in through the parity tree.
 The top's own final report, which reads the tile's Liberty view, gives
 the same ports of ``u_stop3`` (``agent_in_data[121]``, ``[94]``) +9.7 ps
 of setup at SS, where flat timing gives -12.2 ps: the tile's timing model
-hides about 22 ps of these paths from the top, since it carries the
-tile's internal paths without the OCV that flat timing applies to the
-tile's clock branch and to the top's trunk above it. The top's flow and
+hides about 22 ps of these paths from the top. The likely cause is the
+OCV that flat timing applies to the tile's clock branch and to the top's
+trunk above it, which the model's arcs do not carry; this was read from
+the two reports and not traced further. The top's flow and
 sign-off therefore cannot see this miss, and only flat timing judges it.
 
 The top's side: tile clk pins (trial, branch ``top-balance``)
