@@ -64,7 +64,7 @@ $(STOP_RESULTS)/2_floorplan.odb: $(STOP_STAMPS)/floorplan
 $(STOP_STAMPS)/global_place: $(STOP_RESULTS)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(STOP_CONFIG) "SETUP PLACEMENT" "$(STOP_SETTINGS)" \
 	  $(STOP_RESULTS)/2_floorplan.odb $(STOP_RESULTS)/2_floorplan.sdc \
-	  flow/lib/scan.tcl flow/ring_stop/global_place.tcl
+	  flow/lib/scan.tcl flow/ring_stop/global_place.tcl flow/ring_stop/clock_gate_split.tcl
 
 $(STOP_RESULTS)/3_3_place_gp.odb: $(STOP_STAMPS)/global_place
 	$(STOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

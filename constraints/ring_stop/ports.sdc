@@ -23,6 +23,13 @@ set_output_delay {*}$ring -min 0 $outputs
 set_output_delay {*}$ring -min -50 [get_ports {ring_out[*]}]
 set_input_delay {*}$ring -min 50 [get_ports {ring_in[*]}]
 
+# AGENT INPUT HOLD
+# The end columns' tiles are clocked after the tiles' mean, by up to 13 ps
+# at FF with OCV on the top's trunk, so agent inputs may change that much
+# before this tile's mean arrival, in both modes (flat hold of r6b, -2.2 ps
+# into u_inject/spare_data of u_stop0 and u_stop7, runs/flat_timing.rst).
+set_input_delay {*}$ring -min -15 [get_ports {agent_in_valid agent_in_data[*] agent_out_ready}]
+
 if {$mode eq "shift"} {
 
   # TESTER
@@ -46,8 +53,12 @@ if {$mode eq "shift"} {
   set_output_delay {*}$ring -max 693 [get_ports {ring_out[256]}]
 
   # AGENT
-  # 380 ps at the agent plus 40 ps for the top's port buffers and wire
-  set_input_delay {*}$ring -max 420 [get_ports {agent_in_valid agent_in_data[*] agent_out_ready}]
+  # 380 ps at the agent plus 40 ps for the top's port buffers and wire,
+  # and 20 ps more on the inputs: flat timing of the routed r6b top missed
+  # setup by 12.2 ps on agent_in into u_slot/par_q, since the tiles of
+  # the middle columns are clocked up to 7 ps before the tiles' mean and
+  # OCV acts on the top's trunk as well (runs/flat_timing.rst).
+  set_input_delay {*}$ring -max 440 [get_ports {agent_in_valid agent_in_data[*] agent_out_ready}]
   set_output_delay {*}$ring -max 420 [get_ports {agent_in_ready agent_out_valid agent_out_data[*]}]
 
   # CONTROL FROM THE TOP

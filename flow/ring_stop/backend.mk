@@ -84,8 +84,8 @@ ring_stop-routed-picture: $(STOP_FINAL_RESULTS)/6_final.gds
 	  -rd def=$(STOP_FINAL_RESULTS)/6_final.def -rd png=$(STOP_REPORTS)/6_final.png
 
 # RING_STOP ECO
-# Repair on the routed database (flow/ring_stop/eco.tcl), detailed routing
-# of what it touched in sessions of its own (flow/ring_stop/eco_route.tcl,
+# Repair on the routed database (flow/lib/eco.tcl), detailed routing
+# of what it touched in sessions of its own (flow/lib/eco_route.tcl,
 # at most four, each rerouting the nets of the pins that stopped the one
 # before), written as 6_1_fill.odb of its own variant, from which the stock
 # final report and GDS steps run.
@@ -93,16 +93,16 @@ ring_stop-routed-picture: $(STOP_FINAL_RESULTS)/6_final.gds
 $(STOP_STAMPS)/eco: $(STOP_RESULTS)/6_final.gds FORCE
 	@$(STAMP) $@ $(STOP_CONFIG) "SETUP CLOCK TREE DETAILED ROUTE FINAL" "$(STOP_BACKEND_SETTINGS)" \
 	  $(STOP_RESULTS)/6_final.odb $(STOP_RESULTS)/6_final.sdc $(STOP_RESULTS)/6_final.spef \
-	  flow/ring_stop/eco.tcl flow/ring_stop/eco_route.tcl flow/ring_stop/final.tcl \
+	  flow/lib/eco.tcl flow/lib/eco_route.tcl flow/ring_stop/final.tcl \
 	  flow/ring_stop/stage_report.tcl flow/lib/port_nets.tcl
 
 $(STOP_ECO_RESULTS)/6_final.gds: $(STOP_STAMPS)/eco
 	rm -f $(STOP_ECO_RESULTS)/eco_access_nets.txt $(STOP_ECO_RESULTS)/eco_retry
-	$(STOP_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$(STOP_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE_DIR=$(PROJECT_DIR)/$(STOP_RESULTS)
 	for attempt in 1 2 3 4; do \
 	  rm -f $(STOP_ECO_RESULTS)/eco_retry; \
-	  $(STOP_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/eco_route.tcl \
+	  $(STOP_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt && break; \
 	  test -f $(STOP_ECO_RESULTS)/eco_retry && test $$attempt -lt 4 || exit 1; \
 	done

@@ -26,3 +26,6 @@ foreach inst [$block getInsts] {
   }
 }
 estimate_parasitics -placement
+
+source [file join [file dirname [info script]] clock_gate_split.tcl]
+estimate_parasitics -placement

@@ -88,6 +88,11 @@ export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # GLOBAL ROUTE
+# Repair at global route aims 15% under the slew limit (272 of 320 ps):
+# after detailed route, the r6 tile had 8 slews up to 333.6 ps on a long
+# scan hop and the r6b top 10 up to 327.4 ps on long nets, which ECOs on
+# the routed databases then took off.
+export SLEW_MARGIN = 15
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 
 # DETAILED ROUTE

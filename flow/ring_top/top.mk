@@ -122,9 +122,9 @@ ring_top-route: $(TOP_RESULTS)/5_route.odb
 ring_top-final: $(TOP_RESULTS)/6_final.gds
 
 # RING_TOP ECO
-# Repair on the routed database (flow/ring_top/eco.tcl), then detailed
-# routing of what it touched in sessions of its own by the tile's
-# flow/ring_stop/eco_route.tcl (at most four, each rerouting the nets of the
+# Repair on the routed database (flow/lib/eco.tcl, as for the tile), then
+# detailed routing of what it touched in sessions of its own
+# (flow/lib/eco_route.tcl, at most four, each rerouting the nets of the
 # pins that stopped the one before), written as 6_1_fill.odb of its own
 # variant, from which the stock final report and GDS steps run. The top's
 # final database is the ECO's: views, reports, sign-off, flat timing and the
@@ -137,16 +137,16 @@ TOP_FINAL_RESULTS := $(TOP_ECO_RESULTS)
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds FORCE
 	@$(STAMP) $@ $(TOP_CONFIG) "SETUP DETAILED ROUTE FINAL" "$(TOP_SETTINGS)" \
 	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TILE_LIBS) \
-	  $(TILE_DIR)/ring_stop.gds flow/ring_top/eco.tcl flow/ring_stop/eco_route.tcl flow/ring_top/final_rc.tcl \
+	  $(TILE_DIR)/ring_stop.gds flow/lib/eco.tcl flow/lib/eco_route.tcl flow/ring_top/final_rc.tcl \
 	  flow/ring_top/final.tcl flow/ring_top/stage_report.tcl flow/lib/port_nets.tcl
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco
 	rm -f $(TOP_ECO_RESULTS)/eco_access_nets.txt $(TOP_ECO_RESULTS)/eco_retry
-	$(TOP_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$(TOP_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE_DIR=$(PROJECT_DIR)/$(TOP_RESULTS)
 	for attempt in 1 2 3 4; do \
 	  rm -f $(TOP_ECO_RESULTS)/eco_retry; \
-	  $(TOP_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/eco_route.tcl \
+	  $(TOP_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt && break; \
 	  test -f $(TOP_ECO_RESULTS)/eco_retry && test $$attempt -lt 4 || exit 1; \
 	done

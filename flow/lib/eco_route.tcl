@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # DETAILED ROUTE OF THE ECO
-# Routes the nets that flow/ring_stop/eco.tcl left without wires. A pin that
+# Routes the nets that flow/lib/eco.tcl left without wires. A pin that
 # the router finds no access point for (DRT-1231), on a net that was not
 # touched, stops it in its first pass; that net then loses its wires as
 # well, and the next attempt starts in a new session, since a second
@@ -20,11 +20,20 @@ if {[file exists $extra]} {
   close $in
 }
 
-utl::teeStringBegin
-set failed [catch {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-} message]
-set log [utl::teeStringEnd]
+# An ECO that changed nothing leaves the routing as it was.
+set in [open $::env(RESULTS_DIR)/eco_nets.txt]
+set touched [string trim [read $in]]
+close $in
+if {$touched eq "" && ![file exists $extra]} {
+  puts "eco_route: no net was touched, detailed route is skipped"
+  set failed 0
+} else {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+}
 if {$failed} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
   if {![llength $pins]} { error "eco_route: detailed_route failed: $message" }
