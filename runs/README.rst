@@ -41,6 +41,12 @@ ring_top r6a, r6 views, first route        GDS             +24.0     0          
 ring_top r6b, ECO'd r6 views               global route    -7.0      -200.3      +19.9 FF   0
 ring_top r6b, ECO'd r6 views               GDS, sign-off   +9.9      0           +11.0 FF   0         0
 ring_top r6b after its ECO                 GDS, sign-off   +9.7      0           +11.0 FF   0         0
+ring_stop r9, 440 ps, head gate split      global route    -9.4      -26.2       +13.4 FF   0                4,620 (69%)
+ring_stop r9, 440 ps, head gate split      GDS             -20.2     -1,536.3    +11.8 FF   0         0      4,620 (69%)
+ring_stop r9 after its ECO                 GDS, sign-off   -3.6      -3.6        +10.7 FF   0         0      4,621 (69%)
+ring_stop r9, second ECO round (trial)     GDS, slack      -0.8      -0.8        +10.8 FF   0         0      4,621 (69%)
+ring_top r9, r9 views                      global route    -6.2      -20.9       +20.1 FF   0
+ring_top r9, r9 views                      GDS             +4.4      0           +12.0 FF   0         1
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 
 Function checks on the frozen RTL: ``make ci-function`` on commit

@@ -273,6 +273,132 @@ What the third attempt needs, from these figures:
 - both levels rebuilt, the top's sign-off and flat timing run on them.
 
 
+Third attempt: r9, both levels rebuilt from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``d641e45`` took the tile's settings of r8c onto main: agent_in at
+440 ps with the -15 ps minimum, the head gate split into eight copies
+after global placement (``flow/ring_stop/clock_gate_split.tcl``), a 15%
+slew margin on global route's repair at both levels, and one ECO script
+for both levels (``flow/lib/eco.tcl``, ``flow/lib/eco_route.tcl``) that
+mends long nets, repairs setup to a 5 ps margin at SS and skips detailed
+route when it changed nothing. The top's column clock buffers were not
+balanced in this attempt: the probe above resized them by hand on r6b's
+names, and no script that measures and resizes them on a new top had run,
+so the attempt went without it. Both levels were then rebuilt by ``make
+signoff`` from a clean checkout of ``d641e45`` (build folder empty),
+started at 16:55 and run as the release run would be (``release-1.0``
+record).
+
+The tile (8 threads throughout), figures at SS unless named:
+
+=============================  ==========================================
+Stage                          Figure
+=============================  ==========================================
+global placement               head gate in 8 copies driving 49, 26, 31,
+                               23, 45, 15, 33 and 38 registers
+clock tree                     setup -8.1 ps, skew 47.1 ps (24.5 at FF),
+                               588 hold buffers
+global route                   setup -9.4 ps on ``u_slot/par_q[3]``, hold
+                               +13.4 ps at FF, skew 46.7 ps (37.7 at FF),
+                               706 hold buffers, 69% utilization; the
+                               same figures as r8c at 6 threads
+detailed route                 0 markers after 1 hour 36 minutes, peak
+                               24.4 GB
+routed (RCX)                   setup -20.2 ps, TNS -1,536 ps, on
+                               ``ring_in[256]`` into the stored data of
+                               queues 4 and 6 (clocked 65 ps before the
+                               input's reference, as in r8b), skew
+                               57.6 ps (43.8 at FF), hold +11.8 ps at FF
+ECO                            one long net split (3 buffers), 19 cells
+                               upsized and one cloned by the setup repair
+                               to +5.0 ps on its estimates; detailed route
+                               of the touched nets in three sessions (two
+                               stopped at pins without access point), 0
+                               markers, 1 hour 23 minutes in all
+after the ECO (RCX)            setup -5.2 ps on ``u_slot/par_q[3]`` (one
+                               more endpoint at -0.6 ps), hold +12.2 ps at
+                               FF, skew 57.6 ps (44.7 at FF), 69%
+                               utilization
+=============================  ==========================================
+
+``signoff run`` on that tile gave ``SIGNOFF FAIL ring_stop``: 26 checks
+passed and one failed, slack: setup in func at SS -3.6 ps, one endpoint of
+14,381, ``agent_in_data[217]`` to ``u_slot/par_q[3]``. Every other check
+passed, among them clocks, equiv with the split gates, drc, lvs, ir and
+the die-area goal. The ECO's repair had reached its +5 ps on the base's
+parasitics with estimates for the nets that it touched, and the routed
+nets came out about 10 ps slower.
+
+A second ECO round on that database (trial, branch ``r9-eco2``,
+``0745b1b``: the same two scripts with the first round's final database
+and its extracted parasitics as source, run by hand in a copy of the
+build, at 8 threads, as the branch's recipe runs them) repaired to +3.7 ps
+on its estimates (36 cells), routed its 118 nets in two sessions (one
+stopped at a pin without access point) to 0 markers, and came out at
+-2.0 ps in the flow's final report; ``signoff run --only slack`` on it gave
+-0.8 ps, the same one endpoint (``agent_in_data[213]`` to
+``u_slot/par_q[3]``), hold +10.8 ps. Each round's repair is about 6 to
+10 ps more hopeful than the routed result on this path. Not on main.
+
+The top (12 threads), built against the tile's views of the first round:
+
+- global route: setup -6.2 ps at SS, hold +20.1 ps at FF, tile clk pins
+  285.5 to 293.9 ps at SS (8.4 ps apart);
+- detailed route: 54 minutes, peak 20.7 GB, 1 marker left;
+- routed (RCX): setup +4.4 ps at SS, hold +12.0 ps at FF, tile clk pins
+  243.5 to 258.4 ps at SS (14.9 ps apart, as in r6b);
+- ECO: four long nets (five buffers; a BUFx10 net with no far load left as
+  it was), setup repair found nothing to gain above +4.4 ps; its detailed
+  route needed a second session after a pin without access point. The
+  top's sign-off and the target's own flat timing had not run when the
+  session ended.
+
+Flat timing of r9 (``make flat-timing-slow_func`` and
+``flat-timing-fast_func`` with ``FLAT_TOP_NETLIST`` and ``TOP_SPEF`` set
+to the routed top before its ECO, whose five slew buffers lie on counter
+and hold-register nets, and the first round's tile views; 445 s each, two
+sessions side by side):
+
+===========================  ===================  ===================
+Figure                       r6b top, r6 tile     r9 top, r9 tile
+===========================  ===================  ===================
+setup at SS, func            -12.2 ps, TNS        -7.6 ps, TNS -50.3 ps
+                             -102.5 ps
+worst setup endpoints        ``u_slot/par_q`` of  ``u_slot/par_q`` of
+                             u_stop2 to u_stop6   u_stop2 to u_stop5
+hold at FF, func             -2.8 ps              +3.2 ps
+                                                  (``u_eject/spare``)
+skew over every register     83.9 ps SS, 77.5 FF  72.5 ps SS, 55.6 FF
+skew inside a tile           70.1 ps SS           57.6 ps SS, 44.7 FF
+insertion from the root      401.3 to 485.2 ps    421.3 to 493.8 ps SS
+===========================  ===================  ===================
+
+Hold at SS in r9 was +27.2 ps. The -15 ps minimum on agent_in took the
+hold miss at FF; the 20 ps tighter
+agent_in budget gave only 4.6 ps of the setup miss, because the tile
+itself now misses the same parity paths by 5.2 ps (against +4.1 ps in r6).
+The same run with the second round's tile (its ``6_final.v`` and SPEF,
+``make flat-timing-slow_func`` alone) gave setup -13.7 ps at SS, TNS
+-66.0 ps, worse, on ``u_slot/par_q[2]`` of u_stop2 (-13.7), u_stop5
+(-10.9) and u_stop4 (-9.6): in the tile's own report that round moved
+``par_q[3]`` from -5.2 to -2.0 ps and ``par_q[2]`` from +2.9 to -0.7 ps,
+and flat timing, with OCV on the top's trunk, takes 10 to 13 ps more
+from each. A repair aimed at the tile alone does not carry into flat timing on
+these four paths.
+
+So the third attempt leaves flat setup at SS about 5 to 8 ps short on the
+parity paths of the middle columns, and the tile's own setup 0.8 to 3.6 ps
+short on one of them. The four parity bits lose 10 to 13 ps between the
+tile's own timing and flat timing, and the repair's estimate beats the
+routed result by 6 to 10 ps on them. What would close both, from these
+figures: the tile's repair aimed at all four ``par_q`` bits with a margin
+of about 20 ps (their inputs' budget seen as flat timing sees it), or
+the parity tree taken off the flow-through path in the RTL, and the top's
+tile clk pins balanced (about 2 ps, probe above). Shift mode was not timed flat on
+r9.
+
+
 Routed r6b top and ECO'd r6 tile
 --------------------------------
 

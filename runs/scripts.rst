@@ -227,6 +227,58 @@ that the ECOs mended, with ECO stages that skip detailed route when they
 find nothing. If they then find nothing, the whole would come to about
 4 hours 20 minutes, an estimate until it has run.
 
+The first whole run, r9
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran on a clean clone of ``d641e45`` (the third flat-timing
+attempt, ``flat_timing.rst``) with an empty build folder, from 16:55 on
+24 December 2026, 8 threads for the tile and 12 for the top as the target
+pins them. Its stage times, as the flow's logs state them (read with
+``flow/lib/stage_times.py``, which also lists the steps' verdicts from the
+target's output):
+
+======================================  ===============================
+Stage                                   Wall time
+======================================  ===============================
+tile, synthesis to global route         14 minutes
+tile, detailed route                    1 hour 36 minutes, 24.4 GB
+tile, final report and GDS              3 minutes
+tile, ECO                               1 hour 23 minutes: its own
+                                        session about 1 minute, detailed
+                                        route in three sessions (two
+                                        stopped at pins without access
+                                        point) 1 hour 19 minutes, final
+                                        report and GDS 3 minutes
+tile, views (three sessions)            2 minutes; views after
+                                        3 hours 17 minutes
+``signoff`` on the tile, whole          31 minutes beside the top
+                                        (``SIGNOFF FAIL``, slack)
+tile's own checks                       2 minutes (utilization fails)
+top, synthesis to global route          15 minutes
+top, detailed route                     54 minutes, 20.7 GB, 1 marker
+top, final report and GDS               8 minutes
+top, ECO                                its own session 4 minutes, then
+                                        detailed route in two sessions
+                                        (the first stopped at a pin
+                                        without access point), still
+                                        running at 22:05
+======================================  ===============================
+
+The top was routed 4 hours 28 minutes after the start. The session was
+stopped, as every session must be within six hours, before the top's ECO,
+views, sign-off, flat timing, the power estimate, the IR maps and the
+top's own checks had run, so the run is not whole and its verdicts are
+those of the tile only: ``PASS ring_stop-views``, ``FAIL signoff-ring_stop``
+(slack, -3.6 ps), ``PASS`` scan-shift, xprop and vt-share, ``FAIL``
+utilization (68.6%). From these times the whole would take about 5 hours
+50 minutes: 4 hours 28 minutes to the routed top, about 35 minutes of the
+top's ECO and views, and the 45 to 52 minutes of the top's sign-off. That
+is over the 5 hours asked. The tile's ECO (1 hour 23 minutes, most of it
+in detailed-route passes of 7 to 10 minutes each over 18 to 25 stubborn
+markers) and the tile's detailed route itself (1 hour 36 minutes) are the
+cuts left; a second tile ECO round, which r9 needs for its slack, adds
+about 50 minutes more at these rates.
+
 Not run or not met
 ------------------
 
