@@ -47,6 +47,7 @@ ring_stop r9 after its ECO                 GDS, sign-off   -3.6      -3.6       
 ring_stop r9, second ECO round (trial)     GDS, slack      -0.8      -0.8        +10.8 FF   0         0      4,621 (69%)
 ring_top r9, r9 views                      global route    -6.2      -20.9       +20.1 FF   0
 ring_top r9, r9 views                      GDS             +4.4      0           +12.0 FF   0         1
+ring_top r9 after its ECO                  GDS             +4.3      0           +12.2 FF   0         0
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 
 Function checks on the frozen RTL: ``make ci-function`` on commit

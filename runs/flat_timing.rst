@@ -350,9 +350,11 @@ The top (12 threads), built against the tile's views of the first round:
   243.5 to 258.4 ps at SS (14.9 ps apart, as in r6b);
 - ECO: four long nets (five buffers; a BUFx10 net with no far load left as
   it was), setup repair found nothing to gain above +4.4 ps; its detailed
-  route needed a second session after a pin without access point. The
-  top's sign-off and the target's own flat timing had not run when the
-  session ended.
+  route needed a second session after a pin without access point and
+  ended with 0 markers (44 minutes in all);
+- after the ECO (RCX): setup +4.3 ps at SS, hold +12.2 ps at FF. The
+  top's sign-off and the target's own flat timing were still running when
+  the session ended.
 
 Flat timing of r9 (``make flat-timing-slow_func`` and
 ``flat-timing-fast_func`` with ``FLAT_TOP_NETLIST`` and ``TOP_SPEF`` set

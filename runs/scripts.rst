@@ -257,23 +257,27 @@ tile's own checks                       2 minutes (utilization fails)
 top, synthesis to global route          15 minutes
 top, detailed route                     54 minutes, 20.7 GB, 1 marker
 top, final report and GDS               8 minutes
-top, ECO                                its own session 4 minutes, then
-                                        detailed route in two sessions
-                                        (the first stopped at a pin
-                                        without access point), still
-                                        running at 22:05
+top, ECO                                44 minutes: its own session
+                                        1 minute, detailed route in two
+                                        sessions (the first stopped at a
+                                        pin without access point)
+                                        34 minutes, final report and GDS
+                                        9 minutes
+top, views (three sessions)             2 minutes; views after
+                                        5 hours 22 minutes
 ======================================  ===============================
 
-The top was routed 4 hours 28 minutes after the start. The session was
-stopped, as every session must be within six hours, before the top's ECO,
-views, sign-off, flat timing, the power estimate, the IR maps and the
-top's own checks had run, so the run is not whole and its verdicts are
-those of the tile only: ``PASS ring_stop-views``, ``FAIL signoff-ring_stop``
-(slack, -3.6 ps), ``PASS`` scan-shift, xprop and vt-share, ``FAIL``
-utilization (68.6%). From these times the whole would take about 5 hours
-50 minutes: 4 hours 28 minutes to the routed top, about 35 minutes of the
-top's ECO and views, and the 45 to 52 minutes of the top's sign-off. That
-is over the 5 hours asked. The tile's ECO (1 hour 23 minutes, most of it
+The top was routed 4 hours 28 minutes after the start and its views
+written after 5 hours 22 minutes. The session was stopped, as every
+session must be within six hours, while the top's sign-off, flat timing,
+the power estimate (and the IR maps after it) and the top's scan shift
+were running, so the run is not whole. Its verdicts when it was stopped:
+``PASS ring_stop-views``, ``FAIL signoff-ring_stop`` (slack, -3.6 ps),
+``PASS`` scan-shift, xprop and vt-share of the tile, ``FAIL`` utilization
+(68.6%), ``PASS ring_top-eco``, ``PASS ring_top-views``, ``PASS`` xprop
+and vt-share of the top. From these times the whole would take about
+6 hours 10 minutes, with the 45 to 52 minutes of the top's sign-off after
+its views. That is over the 5 hours asked. The tile's ECO (1 hour 23 minutes, most of it
 in detailed-route passes of 7 to 10 minutes each over 18 to 25 stubborn
 markers) and the tile's detailed route itself (1 hour 36 minutes) are the
 cuts left; a second tile ECO round, which r9 needs for its slack, adds
