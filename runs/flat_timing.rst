@@ -376,7 +376,10 @@ skew inside a tile           70.1 ps SS           57.6 ps SS, 44.7 FF
 insertion from the root      401.3 to 485.2 ps    421.3 to 493.8 ps SS
 ===========================  ===================  ===================
 
-Hold at SS in r9 was +27.2 ps. The -15 ps minimum on agent_in took the
+The release run's own ``make flat-timing``, on the top after its ECO,
+gave -7.4 ps of setup at SS in func (TNS -46.4 ps) and +26.3 ps of hold
+at SS before the session stopped it; its other three sessions did not
+run. Hold at SS in r9 was +27.2 ps before the top's ECO. The -15 ps minimum on agent_in took the
 hold miss at FF; the 20 ps tighter
 agent_in budget gave only 4.6 ps of the setup miss, because the tile
 itself now misses the same parity paths by 5.2 ps (against +4.1 ps in r6).
