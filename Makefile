@@ -211,7 +211,9 @@ include tests/scripts.mk
 # sign-off and own checks beside the top's layout, and once the top is
 # routed, its sign-off, flat timing, the power estimate (then the IR maps,
 # which take its activity and the tiles' power) and the top's own checks.
-# Their thread counts sum to about the machine's 15 cores.
+# Their thread counts sum to about the machine's 15 cores. The top's
+# sign-off takes 9 of them, since its DRC runs window by window, one a
+# thread, and was the longest of the last steps (34 minutes at 6).
 SIGNOFF_POWER := build/power/gates_top_final_out
 SIGNOFF_LOGS := build/signoff_logs
 
@@ -219,7 +221,10 @@ SIGNOFF_LOGS := build/signoff_logs
 # The layout runs are pinned to the thread counts that the recorded runs
 # used, since a run repeats exactly only at a fixed count. The top's stamps
 # hold its thread count, so every step that reaches a top target uses it.
-SIGNOFF_STOP_CORES := 8
+# The tile runs alone until its views exist, so it takes 12 threads (r10;
+# 8 up to r9), which keeps its detailed route's peak memory well under the
+# machine's 47 GB; the top takes 12 beside the tile's sign-off (3).
+SIGNOFF_STOP_CORES := 12
 SIGNOFF_TOP_CORES := 12
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
 signoff_step = { echo "== $(1)"; $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 && echo "PASS $(1)" || { echo "FAIL $(1) ($(SIGNOFF_LOGS)/$(1).log)"; echo $(1) >> $(SIGNOFF_LOGS)/failed; }; }
@@ -227,7 +232,7 @@ SIGNOFF_TOP = TILE_VIEWS=final NUM_CORES=$(SIGNOFF_TOP_CORES)
 
 signoff:
 	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@$(call signoff_step,ring_stop-views,$(SIGNOFF_MAKE) ring_stop-views NUM_CORES=$(SIGNOFF_STOP_CORES))
+	@$(call signoff_step,ring_stop-views,$(SIGNOFF_MAKE) ring_stop-views NUM_CORES=$(SIGNOFF_STOP_CORES) STOP_BACKEND_CORES=$(SIGNOFF_STOP_CORES))
 	@( $(call signoff_step,signoff-ring_stop,signoff run -j 3 signoff/ring_stop.toml --out build/signoff/ring_stop); \
 	   for check in scan-shift xprop vt-share utilization; do \
 	     $(call signoff_step,$$check-ring_stop,$(SIGNOFF_MAKE) $$check LEVEL=ring_stop NUM_CORES=2); \
@@ -235,7 +240,7 @@ signoff:
 	$(call signoff_step,ring_top-eco,$(SIGNOFF_MAKE) ring_top-eco $(SIGNOFF_TOP)); \
 	$(call signoff_step,ring_top-views,$(SIGNOFF_MAKE) ring_top-views $(SIGNOFF_TOP)); \
 	wait
-	@( $(call signoff_step,signoff-ring_top,signoff run -j 6 signoff/ring_top.toml --out build/signoff/ring_top) ) & \
+	@( $(call signoff_step,signoff-ring_top,signoff run -j 9 signoff/ring_top.toml --out build/signoff/ring_top) ) & \
 	( $(call signoff_step,flat-timing,$(SIGNOFF_MAKE) flat-timing) ) & \
 	( $(call signoff_step,power-estimate,$(SIGNOFF_MAKE) -j 3 power-estimate POWER_ACTIVITY=gates POWER_TILE_STAGE=6_final \
 	    POWER_TOP_STAGE=6_final POWER_OUT=$(SIGNOFF_POWER) NUM_CORES=$(SIGNOFF_TOP_CORES)); \

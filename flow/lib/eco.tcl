@@ -171,6 +171,14 @@ dict for {net_name dummy} $slew_nets {
 }
 eco_figures slew
 
+# THE LEVEL'S OWN EDITS
+# A level may edit its database further before the setup repair: the tile
+# clocks its parity registers later (ECO_PRE_SETUP_TCL).
+if {[info exists ::env(ECO_PRE_SETUP_TCL)] && $::env(ECO_PRE_SETUP_TCL) ne ""} {
+  source $::env(ECO_PRE_SETUP_TCL)
+  eco_figures own
+}
+
 # SETUP
 # A setup miss left after detailed route is repaired on the extracted
 # parasitics, to a margin of 5 ps at SS; resized and new cells are then

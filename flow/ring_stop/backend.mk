@@ -88,18 +88,23 @@ ring_stop-routed-picture: $(STOP_FINAL_RESULTS)/6_final.gds
 # of what it touched in sessions of its own (flow/lib/eco_route.tcl,
 # at most four, each rerouting the nets of the pins that stopped the one
 # before), written as 6_1_fill.odb of its own variant, from which the stock
-# final report and GDS steps run.
+# final report and GDS steps run. Ahead of its setup repair, the ECO clocks
+# the slot's parity registers later (flow/ring_stop/parity_skew.tcl), within
+# 39 ps of the mean arrival (the port skew limit, 47.15 ps, less 8 ps) and
+# with 6 ps of hold left at FF.
+STOP_ECO_SKEW = ECO_PRE_SETUP_TCL=$(PROJECT_DIR)/flow/ring_stop/parity_skew.tcl \
+  PARITY_SKEW_LIMIT_PS=39 PARITY_SKEW_HOLD_PS=6
 
 $(STOP_STAMPS)/eco: $(STOP_RESULTS)/6_final.gds FORCE
-	@$(STAMP) $@ $(STOP_CONFIG) "SETUP CLOCK TREE DETAILED ROUTE FINAL" "$(STOP_BACKEND_SETTINGS)" \
+	@$(STAMP) $@ $(STOP_CONFIG) "SETUP CLOCK TREE DETAILED ROUTE FINAL" "$(STOP_BACKEND_SETTINGS) $(STOP_ECO_SKEW)" \
 	  $(STOP_RESULTS)/6_final.odb $(STOP_RESULTS)/6_final.sdc $(STOP_RESULTS)/6_final.spef \
 	  flow/lib/eco.tcl flow/lib/eco_route.tcl flow/ring_stop/final.tcl \
-	  flow/ring_stop/stage_report.tcl flow/lib/port_nets.tcl
+	  flow/ring_stop/stage_report.tcl flow/lib/port_nets.tcl flow/ring_stop/parity_skew.tcl
 
 $(STOP_ECO_RESULTS)/6_final.gds: $(STOP_STAMPS)/eco
 	rm -f $(STOP_ECO_RESULTS)/eco_access_nets.txt $(STOP_ECO_RESULTS)/eco_retry
 	$(STOP_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE_DIR=$(PROJECT_DIR)/$(STOP_RESULTS)
+	  ECO_SOURCE_DIR=$(PROJECT_DIR)/$(STOP_RESULTS) $(STOP_ECO_SKEW)
 	for attempt in 1 2 3 4; do \
 	  rm -f $(STOP_ECO_RESULTS)/eco_retry; \
 	  $(STOP_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_route.tcl \
