@@ -48,6 +48,11 @@ ring_stop r9, second ECO round (trial)     GDS, slack      -0.8      -0.8       
 ring_top r9, r9 views                      global route    -6.2      -20.9       +20.1 FF   0
 ring_top r9, r9 views                      GDS             +4.4      0           +12.0 FF   0         1
 ring_top r9 after its ECO                  GDS             +4.3      0           +12.2 FF   0         0
+ring_stop r10, routed (as r9)              GDS             -20.2     -1,536.3    +11.8 FF   0         0      4,620 (69%)
+ring_stop r10 after its ECO                GDS, sign-off   +7.5      0           +9.8 FF    0         0      4,621 (68.6%)
+ring_top r10, r10 views                    global route    -0.3      -0.3        +19.9 FF   0
+ring_top r10, r10 views                    GDS             +1.2      0           +12.9 FF   0         0
+ring_top r10 after its ECO                 GDS, sign-off   +8.8      0           +13.1 FF   0         0
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 
 Function checks on the frozen RTL: ``make ci-function`` on commit

@@ -403,6 +403,141 @@ the parity tree taken off the flow-through path in the RTL, and the top's
 tile clk pins balanced (about 2 ps, probe above). Shift mode was not timed flat on
 r9.
 
+Fourth attempt: r10, the parity registers clocked later
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parity registers ``u_slot/par_q`` were the only endpoints under +8.7 ps
+in r9's tile sign-off (-3.6, +0.9, +2.4 and +4.5 ps, then queue entries and
+the head gate's enables), and the ECO's sizing of their six-level XNOR tree
+is the repair that came out 6 to 10 ps short once routed. Their only loads
+are ``ring_out[268..271]``, with 629 to 651 ps of slack against the link's
+80 ps output budget (the link register in the top takes them), and one
+scan input each, with over 700 ps; their data inputs keep 81 to 106 ps of
+hold at SS. So commit ``5bb9114`` clocks them later by a buffer of their
+own in the tile's ECO, ahead of its setup repair
+(``flow/ring_stop/parity_skew.tcl``). How late is bounded by sign-off's
+port skew check, which keeps every port register within 47.15 ps of the
+mean arrival at each corner: par_q stood 24.0 ps after the mean at SS in
+r9, and the r6 tile's worst port register 46.8 ps. The script tries
+BUFx2, BUFx3, BUFx4f, BUFx6f and BUFx12f in that order (slowest first) and
+keeps the first that leaves par_q within 39 ps of the mean at SS and FF,
+measured as the sign-off SDC helper measures arrivals, with 6 ps of hold
+left at FF into the four registers' data and scan inputs; with none it
+leaves the net as it was.
+
+On r9's routed tile (the ECO's own session, run alone on a copy; not
+routed): par_q 23.5 ps after the mean at SS (1.4 at FF), hold at FF
+32.8 ps; BUFx2 to BUFx4f put it 42.7 to 39.4 ps after the mean, BUFx6f
+38.0 ps (8.6 at FF, hold 30.2 ps), which was kept. The setup repair then
+reached +6.3 ps on its estimates with 7 cells added or resized and 15 nets
+rerouted, against 22 cells and 75 nets without the buffer.
+
+The same commit runs the tile at 12 threads in ``make signoff`` (8 up to
+r9) and the top's sign-off at 9 (was 6), for the run's length
+(``scripts.rst``). A run repeats exactly only at a fixed thread count, so
+r10's tile is a new layout, not r9's. Both levels were rebuilt by ``make
+signoff`` from a clean checkout of ``5bb9114`` (build folder empty),
+started at 23:08 on 24 December 2026: the release run
+(``release-1.0.rst``).
+
+The tile, from that run (12 threads), figures at SS unless named:
+
+=============================  ==========================================
+Stage                          Figure
+=============================  ==========================================
+clock tree, global route       the same figures as r9 at 8 threads
+                               (global route -9.4 ps, skew 46.7 ps)
+detailed route                 0 markers after 1 hour 18 minutes (r9:
+                               1 hour 36 minutes), peak 26.8 GB; the same
+                               marker counts, pass by pass, as r9, so the
+                               routed database is r9's
+routed (RCX)                   setup -20.2 ps, TNS -1,536 ps, as r9
+ECO                            one long net split (3 buffers), par_q on a
+                               BUFx6f of its own (23.5 to 38.0 ps after
+                               the mean, 8.6 at FF), setup repaired to
+                               +6.3 ps on estimates with 7 cells added or
+                               resized, 15 nets rerouted; detailed route
+                               in three sessions, the first two stopped
+                               at the same two pins without access point
+                               as in r9 (5 and 9 minutes), the third 43
+                               minutes from 848 markers to 0; 1 hour 16
+                               minutes in all
+after the ECO (RCX)            setup +4.5 ps, hold +9.8 ps at FF, skew
+                               66.4 ps (48.3 at FF)
+=============================  ==========================================
+
+``signoff run`` on it (inside ``make signoff``) gave ``SIGNOFF PASS
+ring_stop`` with 27 checks passed: setup +7.5 ps at SS in func
+(``agent_in_data[259]`` to the head gate's enable in copy 6; the parity
+registers are no longer the worst), hold +9.8 ps at FF, port skew 42.2 ps
+against 47.15 ps (``u_slot/par_q[0]``, as the ECO placed it), clock skew
+66.4 ps, worst data slew 289.3 ps, IR 0.23%, the die-area goal, drc and
+lvs. The tile's own checks: scan shift (4 chains), four-state reset and
+Vt share pass; utilization fails at 68.6%, as in r9.
+
+In the tile's own sign-off the parity registers now keep +11.4 to
++16.0 ps (r9: -3.6 to +4.5 ps); its worst endpoints are the skid head
+gate's enables from ``agent_in_data[259]`` (+7.5 to +8.8 ps).
+
+The top (12 threads), built against r10's tile views:
+
+- global route: setup -0.3 ps at SS, hold +19.9 ps at FF, tile clk pins
+  262.8 to 273.1 ps at SS (10.3 ps apart), skew over every register
+  81.3 ps at SS;
+- detailed route: 42 minutes, 0 markers;
+- routed (RCX): setup +1.2 ps at SS, hold +12.9 ps at FF, tile clk pins
+  221.3 to 242.3 ps at SS (21.0 ps apart, the widest so far), skew over
+  every register 92.0 ps at SS and 84.7 ps at FF in the flow's report.
+
+Flat timing of r10 on the routed top before its ECO (``make
+flat-timing-slow_func`` and ``flat-timing-fast_func`` with
+``FLAT_TOP_NETLIST`` and ``TOP_SPEF`` set to the routed top and the run's
+tile views, one thread each, 477 s, side by side with the top's ECO):
+
+===========================  ===================  ===================
+Figure                       r9 top, r9 tile      r10 top, r10 tile
+===========================  ===================  ===================
+setup at SS, func            -7.6 ps, TNS -50.3   +0.2 ps, TNS 0
+worst setup endpoints        ``u_slot/par_q`` of  head gate enables of
+                             u_stop2 to u_stop5   u_stop4 and u_stop2,
+                                                  then ``par_q[0]``
+                                                  (+0.9 ps)
+hold at FF, func             +3.2 ps              -1.2 ps, TNS -1.2 ps,
+                                                  one endpoint
+worst hold endpoints         ``u_eject/spare``    ``u_eject/spare[42]``
+                                                  of u_stop7 (-1.2),
+                                                  then +0.2 to +1.9 ps
+                                                  in u_stop6 and u_stop7
+hold at SS, func             +27.2 ps             +24.2 ps
+skew over every register     72.5 ps SS, 55.6 FF  88.2 ps SS, 66.1 FF
+skew inside a tile           57.6 ps SS           66.4 ps SS, 48.3 FF
+insertion from the root      421.3 to 493.8 ps    417.7 to 505.9 ps SS,
+                                                  259.8 to 325.9 ps FF
+gating checks of the links   met                  met (setup 624 ps and
+                                                  hold 124 ps at FF at
+                                                  least)
+===========================  ===================  ===================
+
+Flat setup at SS is met for the first time: the parity registers' buffer
+took the parity paths from -7.6 ps to +0.9 ps. Flat hold at FF misses by
+1.2 ps on one endpoint, ``ring_in`` into the ejection buffer's spare entry
+of u_stop7, an end-column tile, and the next endpoints of u_stop6 and
+u_stop7 keep under 2 ps. The top's tile clk pins lie 21.0 ps apart at SS
+after routing (10.3 ps at global route), and flat timing's end-column
+tiles are clocked late against the link registers that feed them; the
+top's column clock buffers balanced on the routed top (the probe on r6b
+narrowed the pins from 14.9 to 6.7 ps) are the remedy that is left, and
+the top's ECO has no step for it yet.
+
+The top's ECO split three long nets (six buffers) and routed them in one
+session to 0 markers; after it the top gives ``SIGNOFF PASS ring_top``
+(setup +8.8 ps at SS, hold +13.1 ps at FF). The run's own ``make
+flat-timing`` on the top after its ECO, four sessions: setup +1.4 ps at SS
+in func, hold +24.6 ps at SS, hold -1.3 ps at FF in func and in shift (the
+same endpoint, ``u_eject/spare[42]`` of u_stop7), skew 88.5 ps at SS and
+66.3 ps at FF, every link's gating check met; the target fails on the
+hold miss (``scripts.rst``, The second whole run, r10).
+
 
 Routed r6b top and ECO'd r6 tile
 --------------------------------

@@ -283,6 +283,173 @@ markers) and the tile's detailed route itself (1 hour 36 minutes) are the
 cuts left; a second tile ECO round, which r9 needs for its slack, adds
 about 50 minutes more at these rates.
 
+The second whole run, r10
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran on a clean clone of ``5bb9114`` (r10: the parity
+registers clocked later by the tile's ECO, the tile at 12 threads, the
+top's sign-off at 9) with an empty build folder, from 23:08 on
+24 December 2026. Its stage times, as the flow's logs state them
+(``flow/lib/stage_times.py``):
+
+======================================  ===============================
+Stage                                   Wall time
+======================================  ===============================
+tile, synthesis to global route         17 minutes
+tile, detailed route                    1 hour 18 minutes, 26.8 GB (r9,
+                                        8 threads: 1 hour 36 minutes)
+tile, final report and GDS              3 minutes
+tile, ECO                               1 hour 16 minutes: its own
+                                        session 1 minute, detailed route
+                                        in three sessions (5 and 9
+                                        minutes to the two pins without
+                                        access point, then 43 minutes
+                                        from 848 markers to 0), final
+                                        report and GDS 3 minutes
+tile, views (three sessions)            2 minutes; views after
+                                        2 hours 54 minutes (r9: 3 hours
+                                        17 minutes)
+``signoff`` on the tile, whole          31 minutes beside the top
+                                        (``SIGNOFF PASS``)
+tile's own checks                       1 minute (utilization fails)
+top, synthesis to global route          14 minutes
+top, detailed route                     42 minutes, 27.9 GB, 0 markers
+top, final report and GDS               9 minutes
+top, ECO                                32 minutes: its own session
+                                        1 minute (three long nets,
+                                        six buffers), detailed route in
+                                        one session 25 minutes, final
+                                        report and GDS 7 minutes
+top, views (three sessions)             2 minutes; views after
+                                        4 hours 33 minutes (r9: 5 hours
+                                        22 minutes)
+top's own checks                        xprop and Vt share 2 minutes, scan
+                                        shift about 30 minutes
+``make flat-timing``, four sessions     31 minutes (hold fails at FF)
+``make power-estimate``, then the IR    about 30 minutes, then the IR
+maps of both levels                     maps
+``signoff`` on the top, whole, 9        39 minutes (``SIGNOFF PASS``), set by
+                                        routing (38) and drc (34)
+threads
+======================================  ===============================
+
+The tile's detailed route took 78 minutes at 12 threads against 96 at 8
+(the same CPU time), and gave the same markers pass by pass. The
+tile's ECO is the same length as r9's although it touched 15 nets instead
+of 75: two of its three detailed-route sessions stop at the same two pins
+without access point (``stored_data[56]/SE`` of queue 6 and
+``stored_data[140]/D`` of queue 4) on nets that it did not touch, and the
+third starts from 848 markers. The run was whole: ``make signoff`` ended after 5 hours 13 minutes,
+13 minutes over the 5 hours asked, with ``signoff: failed:
+utilization-ring_stop flat-timing``. What is left to cut, for the next
+run:
+
+- the tile ECO's two stopped sessions (14 minutes): the nets of pins
+  without access point found before the first detailed route, not by it;
+- the tile ECO's detailed route itself (43 minutes for 15 nets): the
+  parity registers' buffer and a setup repair with more margin moved
+  ahead of detailed route, at global route, so that the routed tile needs
+  no ECO at all, judged first on a trial;
+- the top's ECO (about 50 minutes in r9), whose long nets the top's global
+  route could split ahead of detailed route in the same way.
+
+The steps' verdicts, as the target printed them, and their finishing
+times (``flow/lib/stage_times.py``):
+
+=====================  =======  =====================
+Step of make signoff   Verdict  Finished after (h:mm)
+=====================  =======  =====================
+ring_stop-views        PASS     2:54                 
+signoff-ring_stop      PASS     3:25                 
+scan-shift-ring_stop   PASS     3:26                 
+xprop-ring_stop        PASS     3:26                 
+vt-share-ring_stop     PASS     3:26                 
+utilization-ring_stop  FAIL     3:26                 
+ring_top-eco           PASS     4:31                 
+ring_top-views         PASS     4:34                 
+xprop-ring_top         PASS     4:35                 
+vt-share-ring_top      PASS     4:35                 
+scan-shift-ring_top    PASS     4:52                 
+power-estimate         PASS     4:59                 
+ir-map-ring_stop       PASS     5:00                 
+flat-timing            FAIL     5:02                 
+ir-map-ring_top        PASS     5:07                 
+signoff-ring_top       PASS     5:12                 
+=====================  =======  =====================
+
+The run's verdicts and main figures, generated by
+``flow/lib/release_figures.py`` from its build folder and printed
+output:
+
+==============================  ============================================================================================
+Item                            Release run
+==============================  ============================================================================================
+step ring_stop-views            PASS
+step signoff-ring_stop          PASS
+step scan-shift-ring_stop       PASS
+step xprop-ring_stop            PASS
+step vt-share-ring_stop         PASS
+step utilization-ring_stop      FAIL
+step ring_top-eco               PASS
+step ring_top-views             PASS
+step xprop-ring_top             PASS
+step vt-share-ring_top          PASS
+step scan-shift-ring_top        PASS
+step power-estimate             PASS
+step ir-map-ring_stop           PASS
+step flat-timing                FAIL
+step ir-map-ring_top            PASS
+step signoff-ring_top           PASS
+ring_stop verdict               SIGNOFF PASS, 27 checks passed
+ring_stop setup, func, SS       +7.5 ps
+ring_stop hold, func, FF        +9.8 ps
+ring_stop setup, shift, SS      +5204.5 ps
+ring_stop hold, shift, FF       +9.8 ps
+ring_stop port skew             42.2 ps
+ring_stop clock skew            66.4 ps
+ring_stop clock latency         342.2 ps
+ring_stop die area              7,096.38 um2
+ring_stop placed utilization    68.59 %
+ring_stop cells at synthesis    21,830
+ring_stop placed cells          24,006
+ring_stop power, TT, full load  3.56 mW
+ring_stop IR drop (signoff)     0.23 %
+ring_stop DRC violations        0
+ring_top verdict                SIGNOFF PASS, 29 checks passed
+ring_top setup, func, SS        +8.8 ps
+ring_top hold, func, FF         +13.1 ps
+ring_top setup, shift, SS       +5445.8 ps
+ring_top hold, shift, FF        +13.1 ps
+ring_top port skew              23.9 ps
+ring_top clock skew             58.6 ps
+ring_top clock latency          561.9 ps
+ring_top die area               105,600.00 um2
+ring_top placed utilization     58.23 %
+ring_top cells at synthesis     14,999
+ring_top placed cells           25,003
+ring_top power, TT, full load   40.38 mW
+ring_top IR drop (signoff)      0.77 %
+ring_top DRC violations         0
+flat fast func                  FAIL: setup PASS +201.3 ps (TNS 0.0 ps), hold FAIL -1.3 ps (TNS -1.3 ps), skew PASS 66.3 ps
+flat fast shift                 FAIL: setup PASS +5638.3 ps (TNS 0.0 ps), hold FAIL -1.3 ps (TNS -1.3 ps), skew PASS 66.3 ps
+flat slow func                  PASS: setup PASS +1.4 ps (TNS 0.0 ps), hold PASS +24.6 ps (TNS 0.0 ps), skew PASS 88.5 ps
+flat slow shift                 PASS: setup PASS +5438.4 ps (TNS 0.0 ps), hold PASS +24.6 ps (TNS 0.0 ps), skew PASS 88.5 ps
+power ratio, idle               PASS 10.8% (limit 15%)
+power ratio, neighbor           PASS 37.4% (limit 40%)
+power, full load, TT            66.757 mW
+IR ring_stop VDD                PASS 0.500% (limit 0.8%)
+IR ring_stop VSS                PASS 0.504% (limit 0.8%)
+IR ring_top VDD                 PASS 1.153% (limit 1.6%)
+IR ring_top VSS                 PASS 1.353% (limit 1.6%)
+==============================  ============================================================================================
+
+Both levels give ``SIGNOFF PASS``. The misses are the tile's
+utilization (68.6%, the project's own 55 to 65% band), flat hold at FF
+in both modes (-1.3 ps, one endpoint, ``ring_in`` into
+``u_eject/spare[42]`` of u_stop7, ``flat_timing.rst`` Fourth attempt)
+and the run's length. No release is declared from it: the integration
+notes and the README's table still describe r6 and r6b.
+
 Not run or not met
 ------------------
 
