@@ -74,7 +74,9 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        stage, gate level, pair 43.4% to 36.3% and idle 13.0% to 9.7%
        against the frozen RTL on its own tree. On the routed r6 tile and
        r6b top with SPEF at gate level (run 7): idle 10.8% and pair 37.3%,
-       both met.
+       both met. On the r10 databases, in the r10 run's gate-level estimate
+       with SPEF: idle 10.8% and pair 37.4%, both met (``runs/scripts.rst``,
+       The second whole run, r10).
    * - R6
      - A claim bound to the token's slot is blocked by a stalled agent.
      - Medium
@@ -104,7 +106,8 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        (``make flat-timing``, ``runs/flat_timing.rst``): every gating check
        met at both corners on the top at global route before RTL freeze,
        and on the routed frozen design (setup at least 394.4 ps at SS, hold
-       at least 139.0 ps at FF).
+       at least 139.0 ps at FF), and on the routed r10 design (setup at
+       least 624 ps and hold at least 124 ps at FF).
    * - R9
      - The tile outline and the depth rule rest on a cell count that the
        design will not reach.
@@ -116,7 +119,8 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - First synthesis counts in ``runs/ring_stop/placement.rst``, the
        floorplan check's utilization (``tests/flow/check_floorplan.tcl``),
        ``make utilization`` on the routed frozen tile after its ECO (68.5%,
-       over the 65% bound, open), frozen outline in ``runs/freeze.rst``.
+       over the 65% bound) and on the r10 tile after its ECO (68.6%, open,
+       the r10 run), frozen outline in ``runs/freeze.rst``.
    * - R10
      - Enables that may not come from the slot decision cannot open the
        ejection and payload gates.

@@ -441,10 +441,13 @@ Budgets
 -------
 
 Tile ports, against the 943 ps period. Hold delays are 0 on every port
-but the ring link: ring_out must change no sooner than 50 ps after the mean
-arrival, and ring_in gets the same 50 ps as its minimum, since the link
-register between them is balanced against the tiles' mean arrival and
-the top's timing holds it there with the tiles' views.
+but the ring link and the agent inputs. ring_out must change no sooner
+than 50 ps after the mean arrival, and ring_in gets the same 50 ps as its
+minimum, since the link register between them is balanced against the
+tiles' mean arrival and the top's timing holds it there with the tiles'
+views. The agent inputs may change 15 ps before the mean arrival, because
+the end columns' tiles are clocked up to 13 ps after the tiles' mean at FF
+with OCV on the top's trunk.
 
 ==============================  ==============  ==========================================
 Port                            Delay (ps)      Derivation
@@ -453,7 +456,10 @@ ring_in (input)                 120             link register clock-to-output an
 ring_out except valid (output)  80              channel wire and link register setup
 ring_out[256], valid (output)   693             at the pin within 250 ps, to enable the
                                                 link's payload gate (943 - 250)
-agent ports (in and out)        420             380 ps at the agent and 40 ps for the
+agent inputs                    440             380 ps at the agent, 40 ps for the
+                                                top's port buffers and wire, and 20 ps
+                                                for the middle columns' early clock
+agent outputs                   420             380 ps at the agent and 40 ps for the
                                                 top's port buffers and wire
 control inputs from the top     300             from the top's registers in the spine
 ev_* outputs                    500             into the top's counters and master

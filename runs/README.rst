@@ -8,6 +8,7 @@ in ``ring_stop/placement.rst``, ``ring_stop/route.rst``,
 ``ring_top/placement.rst``, ``ring_top/route.rst``,
 ``ring_top/first_route.rst``, ``ring_top/frozen_route.rst``, ``ring_top/r6_route.rst``, ``power.rst``, ``rtl_power.rst``,
 ``ir.rst``, ``ir_top.rst``, ``flat_timing.rst``, ``scripts.rst``,
+``release-1.0.rst``,
 ``mutants.rst``, ``freeze.rst`` and ``model.rst``.
 
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
@@ -53,6 +54,7 @@ ring_stop r10 after its ECO                GDS, sign-off   +7.5      0          
 ring_top r10, r10 views                    global route    -0.3      -0.3        +19.9 FF   0
 ring_top r10, r10 views                    GDS             +1.2      0           +12.9 FF   0         0
 ring_top r10 after its ECO                 GDS, sign-off   +8.8      0           +13.1 FF   0         0
+ring_stop, first release run (r10 flow)    GDS             -20.2     -1,536.3    +11.8 FF   0         0      4,620 (69%)
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 
 Function checks on the frozen RTL: ``make ci-function`` on commit

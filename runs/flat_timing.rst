@@ -437,8 +437,10 @@ r9) and the top's sign-off at 9 (was 6), for the run's length
 (``scripts.rst``). A run repeats exactly only at a fixed thread count, so
 r10's tile is a new layout, not r9's. Both levels were rebuilt by ``make
 signoff`` from a clean checkout of ``5bb9114`` (build folder empty),
-started at 23:08 on 24 December 2026: the release run
-(``release-1.0.rst``).
+started at 23:08 on 24 December 2026 (the r10 run, ``scripts.rst``, The
+second whole run, r10). A first release run of the same flow on a new
+machine repeated the tile exactly through its routed and extracted
+database (``release-1.0.rst``).
 
 The tile, from that run (12 threads), figures at SS unless named:
 

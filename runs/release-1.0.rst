@@ -1,0 +1,79 @@
+Release 1.0
+===========
+
+Release 1.0 is to be the r10 design: the flow-through RTL of ``a8835fb``,
+the tile with its agent inputs at 440 ps and a 15 ps minimum, its skid head
+clock gate split into eight copies and the slot's parity registers clocked
+later by its ECO, and the top built against that tile's views, then its
+ECO (``flat_timing.rst``, Fourth attempt). It is not declared yet. This
+record holds the release runs and what each settled.
+
+The r10 run
+-----------
+
+``make signoff`` ran whole on a clean clone of ``5bb9114`` with an empty
+build folder, from 23:08 on 24 December 2026, in 5 hours 13 minutes
+(``scripts.rst``, The second whole run, r10, with its stage times, step
+verdicts and the figures that ``flow/lib/release_figures.py`` read). Both
+levels gave ``SIGNOFF PASS``, and ``make signoff`` failed on flat hold at
+FF (-1.3 ps) and the tile's utilization (68.6%). The README's table is
+that run's. Its build folder was lost with its machine before its views
+were listed, its pictures drawn or its IR maps committed, so it cannot
+serve as the release run: the views manifest of a release must come from
+the run itself.
+
+First release run, 25 December 2026
+-----------------------------------
+
+``make signoff`` started at 07:37 UTC on a clean clone of ``3b366de``, whose
+RTL, constraints, flow and Makefile equal those of ``5bb9114``, on a new
+machine of the same kind (15 cores, 47 GB), with an empty build folder.
+The thread counts are pinned by the Makefile (12 for the tile and the top),
+so the run should repeat r10 exactly.
+
+The tile repeated r10 exactly as far as the run went. Its global route
+gave setup -9.4 ps (TNS -26.2 ps) at SS and skew 46.7 ps, and once routed
+and extracted, setup -20.2 ps (TNS -1,536.3 ps) at SS, hold +11.8 ps at FF,
+skew 57.6 ps at SS and a detailed-route peak of 26.2 GB, the figures of r9
+and r10 (``flat_timing.rst``, Fourth attempt). The new machine is much
+slower, though. The flow's logs give these stage times (seconds, as ORFS
+states them):
+
+=========================  ==================  ===========================
+Tile stage                 This run            r10 run (``scripts.rst``)
+=========================  ==================  ===========================
+synthesis to global route  about 25 minutes    17 minutes
+clock tree (4_1_cts)       595 s
+global route (5_1_grt)     517 s
+detailed route             10,739 s            1 hour 18 minutes
+(5_2_route)                (2 h 59 min)
+final report (6_report)    202 s               3 minutes with the GDS
+=========================  ==================  ===========================
+
+Detailed route took 2.3 times as long as in r10, at the same 12 threads and
+with the same passes: 16,247 violations after the first, then 4,303,
+3,845, 287, 53, 25, 25, and a stubborn-tiles pass of 56 minutes on one
+thread to 0. At that rate the whole ``make signoff`` would take about
+12 hours, longer than a session, so the run could not serve as the release
+run. The tile's ECO then repeated r10's as well: the same long net split
+(three buffers), par_q on a BUFx6f of its own (23.5 to 38.0 ps after the
+mean at SS), setup repaired to +6.3 ps on estimates with 7 cells added or
+resized and 15 nets rerouted, and its first detailed-route session stopped
+at the same pin without access point (``stored_data[56]/SE`` of queue 6,
+net ``net1237``) after 9 minutes (5 in r10). The run was stopped at the
+session's end inside the tile's ECO, so nothing of the top was built.
+
+What it settled:
+
+- The r10 flow repeats exactly from a clean checkout on another machine of
+  the same kind, through the routed and extracted tile.
+- The release run needs a machine as fast as r10's, or a flow that does
+  far less detailed routing. On the tile, the first five passes of
+  detailed route take 1 hour 50 minutes here and the last one 56 minutes.
+
+Not run
+-------
+
+- ``signoff run --release``, which allows no open item.
+- Shift power, ATPG patterns and fault coverage.
+- IR maps and power at any corner but TT.
