@@ -60,8 +60,24 @@ run. The tile's ECO then repeated r10's as well: the same long net split
 mean at SS), setup repaired to +6.3 ps on estimates with 7 cells added or
 resized and 15 nets rerouted, and its first detailed-route session stopped
 at the same pin without access point (``stored_data[56]/SE`` of queue 6,
-net ``net1237``) after 9 minutes (5 in r10). The run was stopped at the
-session's end inside the tile's ECO, so nothing of the top was built.
+net ``net1237``) after 9 minutes (5 in r10), and its second at the same
+second pin (``stored_data[140]/D`` of queue 4) after 19 minutes (9 in
+r10). The run was stopped at the session's end inside the tile's ECO, so
+nothing of the top was built.
+
+Why the ECO's detailed route is long, from this run's ECO database
+(``6_0_eco.odb``): the 15 rerouted nets include the two largest select
+nets of queues 6 and 4, ``_1154_`` of queue 6 (50 pins, its INVx11 driver
+resized by the setup repair) and ``net1989`` and ``net2011`` (27 and 31
+pins), which run through the queues' dense flop arrays. Neither pin
+without access point lies beside a new or resized cell. Both sit in
+those two queues, on nets that the ECO did not touch: a 22-pin scan-enable
+net and a queue entry's data input. The second session's first pass
+reached 654 violations by 80% of the die, and in r10 the third session
+started from 848. How many of them come from the queue select nets and
+how many from the scan-enable net, rerouted whole after the first stop,
+was not measured. A setup repair that leaves the drivers of such wide
+nets alone would reroute less, which is to be judged on a trial.
 
 What it settled:
 
