@@ -113,10 +113,12 @@ between 24 and 38 um from the south edge. The margin to the limit is
 .. image:: ir_vss.png
    :width: 45%
 
-VDD on the left, VSS on the right, north up. Each pixel block is a bin of
-0.5 um holding the worst drop of its cell supply pins, coloured from blue
-(no drop) to red (0.8% at 1.25 times). White would mark a bin over the
-limit. Grey bins hold no cell supply pin.
+VDD on the left, VSS on the right, north up. Both pictures were drawn by
+``make ir-map`` for the ECO'd r6 tile (the first section above), not for
+this first run. Each pixel block is a bin of 0.5 um holding the worst drop
+of its cell supply pins, coloured from blue (no drop) to red (0.8% at
+1.25 times). White would mark a bin over the limit. Grey bins hold no cell
+supply pin.
 
 Sign-off's own IR check on the same database (``signoff_tile_m16``) gives
 0.25% on VDD and 0.31% on VSS at 4.10 mW, the power of its own workload
@@ -155,3 +157,31 @@ What is left
 - The activity comes from the clock tree netlist with zero-delay cells, so
   glitch power is missing and 2.8% of the pins carry propagated activity.
 - Only ``u_stop0`` was mapped. The other seven stops were not.
+
+r10 and the first release run
+-----------------------------
+
+The release run (``make signoff`` from a clean checkout of ``3b366de``,
+started at 07:37 UTC on 25 December 2026) was to map the tile after its
+ECO, fed at its M6 pins, with u_stop0's full-load activity from its own
+gate-level power estimate::
+
+   make ir-map LEVEL=ring_stop IR_VCD=build/power/gates_top_final_out/workload/u_stop0.vcd
+
+It was stopped at 11:37 UTC inside the tile's ECO, before its power
+estimate (Power estimate of the three workloads, r10 and the first release run), so no map
+was made and no picture written. The last map of the routed tile is r10's
+(Own sign-off scripts: first runs, The second whole run, r10):
+
+====  ==================  ======  ======
+Rail  Worst, 1.25 times   Limit   Result
+====  ==================  ======  ======
+VDD   0.500%              0.8%    PASS
+VSS   0.504%              0.8%    PASS
+====  ==================  ======  ======
+
+r10's build folder was lost with its machine, so the place and cause of
+its worst drops, the power that fed its map and its pictures were never
+kept. ``ir_vdd.png`` and ``ir_vss.png`` stay those of the ECO'd r6 tile,
+and the release design has no IR map of its own until ``make signoff``
+runs whole again.

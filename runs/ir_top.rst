@@ -216,9 +216,11 @@ pins, against 3%.
 .. image:: ir_top_vss.png
    :width: 48%
 
-VDD on the left, VSS on the right, north up. Each pixel block is a bin of
-0.5 um holding the worst drop of its cell supply pins, coloured from blue
-(no drop) to red (1.6% at 1.25 times). Each tile is filled with the drop
+VDD on the left, VSS on the right, north up. Both pictures were drawn by
+``make ir-map`` for the routed r6b top (Routed r6b top, above), not for
+this development run. Each pixel block is a bin of 0.5 um holding the
+worst drop of its cell supply pins, coloured from blue (no drop) to red
+(1.6% at 1.25 times). Each tile is filled with the drop
 at its pins. Black squares are the 16 um pads of that rail's bumps. White
 would mark a bin over the limit, and grey bins hold no supply pin.
 
@@ -265,3 +267,33 @@ What was not run
   pins are held at one voltage each, so the spread along a tile's pins is
   not seen.
 - Sign-off's own IR check on the top was not run.
+
+r10 and the first release run
+-----------------------------
+
+The release run (``make signoff`` from a clean checkout of ``3b366de``,
+started at 07:37 UTC on 25 December 2026) was to map the top after its
+ECO, fed at the plan's bumps, with its own cells' activity and the tiles'
+full-load power from its own gate-level power estimate::
+
+   make ir-map LEVEL=ring_top IR_VCD=build/power/gates_top_final_out/workload/ring_top.vcd \
+     IR_TILE_POWER_FILE=build/power/gates_top_final_out/workload/ring_stop.tsv
+
+It was stopped at 11:37 UTC inside the tile's ECO, before the top was
+built (Power estimate of the three workloads, r10 and the first release run), so no map was
+made and no picture written. The last map of the routed top is r10's
+(Own sign-off scripts: first runs, The second whole run, r10):
+
+====  ==================  ======  ======
+Rail  Worst, 1.25 times   Limit   Result
+====  ==================  ======  ======
+VDD   1.153%              1.6%    PASS
+VSS   1.353%              1.6%    PASS
+====  ==================  ======  ======
+
+r10's build folder was lost with its machine, so the place and cause of
+its worst drops, its drops at the tile pins, the power that fed its map
+and whether its own cells took the VCD or the default activity were never
+kept. ``ir_top_vdd.png`` and ``ir_top_vss.png`` stay those of the routed
+r6b top, and the release design has no IR map of its own until ``make
+signoff`` runs whole again.

@@ -490,3 +490,47 @@ command with ``POWER_OUT=build/power/gates_top_final_out`` on the ECO's
 database, flow of ``fa9c881``, gave the figures of run 7 to the
 microwatt in every column of the tables above. The ECO's ten buffers and
 its resized inverter sit on scan-enable and register-port address nets.
+
+r10 and the first release run
+-----------------------------
+
+The release run (``make signoff`` from a clean checkout of ``3b366de``
+with an empty build folder, started at 07:37 UTC on 25 December 2026) was
+to give release 1.0's power figures once both levels were routed and
+through their ECOs, with::
+
+   make power-estimate POWER_ACTIVITY=gates POWER_TILE_STAGE=6_final POWER_TOP_STAGE=6_final \
+     POWER_OUT=build/power/gates_top_final_out NUM_CORES=12
+
+It never reached that step. The run was stopped at 11:37 UTC during the
+second detailed-route session of the tile's ECO, so neither level was
+finished, and no gate-level bench run, VCD or power figure came from it
+(Release 1.0, First release run, 25 December 2026). Its log ends with::
+
+   == ring_stop-views
+   make: *** [Makefile:235: signoff] Terminated
+
+=============  ==========  ==========  ==========  ============  ============
+Run            Full (mW)   Idle (mW)   Pair (mW)   Idle ratio    Pair ratio
+=============  ==========  ==========  ==========  ============  ============
+7              66.25       7.12        24.72       10.8% (PASS)  37.3% (PASS)
+r10            66.757      not kept    not kept    10.8% (PASS)  37.4% (PASS)
+release run    not run     not run     not run     not run       not run
+=============  ==========  ==========  ==========  ============  ============
+
+The last gate-level figures of the routed design are therefore r10's, from
+the figures table of that run (Own sign-off scripts: first runs, The
+second whole run, r10). Its full load is 0.5 mW above run 7's on the r6
+and r6b design, with the same idle ratio and a pair ratio 0.1 point
+higher. r10's build folder was lost with its machine, so the rest of its
+power record was never read and cannot be now:
+
+- power by level and by group (clock tree, registers, logic, port
+  buffers, leakage);
+- the activity source of each figure, which is the bench run, the
+  netlists, the window and the share of pins that each VCD matched.
+
+Run 7 is the last run with all of them (Both levels routed, flow-through
+RTL), on the r6 tile and the r6b top, which are not the release design.
+Release 1.0 has no power figure of its own until ``make signoff`` runs
+whole again.
