@@ -12,20 +12,48 @@ Behaviour at the ports is specified in *Altair-RS ring interface*, and the
 design behind it in *Altair-RS ring specification*. We cite the run records
 by their titles, listed under Records at the end.
 
-The tile of record is r6, the flow-through RTL, after an ECO on its routed
-database, and its sign-off gives ``SIGNOFF PASS`` (tile's route record, ECO
-on r6). The top of record is r6b, the same RTL built against the views of
-the ECO'd r6 tile and routed to GDS (top's r6 route record, Route of record
-(r6b)), then an ECO on its routed database for ten long nets, and its
-sign-off gives ``SIGNOFF PASS`` as well (top's r6 route record, ECO on
-r6b). The ring is not signed off: flat timing across both levels still
-misses by a few picoseconds (Known limits). A figure of the r5 top appears only where r6b has none, and
-it is marked r5. Where no record gives a figure, we say that it is not yet
-measured.
+The design of record is r10 (flat timing record, Fourth attempt):
+
+- the flow-through RTL of ``a8835fb``
+- the tile with its agent inputs budgeted at 440 ps max and -15 ps min, its
+  skid head clock gate split into eight copies after global placement, and
+  the slot's parity registers clocked later by a buffer that its ECO
+  inserts
+- the top built against that tile's views, then an ECO on its routed
+  database.
+
+Its figures come from the r10 run, a whole ``make signoff`` from a clean
+checkout of ``5bb9114`` with an empty build folder, on 24 December 2026
+(own-scripts record, The second whole run, r10). In that run the tile gives
+``SIGNOFF PASS ring_stop`` with 27 checks and the top ``SIGNOFF PASS
+ring_top`` with 29, each on its database after its ECO. The ring is not
+signed off, because flat hold at FF misses by 1.3 ps and two of the
+project's own targets are missed (Known limits). The r10 run's build folder
+was lost with its machine, so only the figures that its records hold are
+known.
+
+Release 1.0 is to be the same design, built again by the release run, a
+``make signoff`` from a clean checkout of ``3b366de`` (the same RTL,
+constraints, flow and Makefile) started at 07:37 UTC on 25 December 2026
+(release record). The release run gave the tile figures that r10's records
+hold, through the routed and extracted database and the ECO's repair, but
+it was stopped at 11:37 UTC during the ECO's second detailed-route session.
+It wrote no views and built nothing of the top, so release 1.0 is not
+declared.
+
+Every figure below names its run. The release run's figures are those of
+the tile up to its ECO. Where neither the release run nor a record of r10
+gives a figure, we say that it is not measured in the release run, and
+give the figure of an earlier run only where it is marked with that run.
+r6 and r6b are the tile and top of the same RTL before the agent budget
+change (tile's route record and top's r6 route record), and the top's RTL,
+pin, floorplan and scan scripts have not changed since r6b.
 
 The hand-off views come from ``make ring_top-views``: LEF, Liberty at SS,
-TT and FF, netlist, SPEF, SDC and GDS. The views of record are those of the
-r6b top after its ECO. Its LEF and Liberty carry 4,543 pins, which are the 4,541 signal
+TT and FF, netlist, SPEF, SDC and GDS. The r10 views were lost with their
+machine, and the release run wrote none. The last views with a recorded
+manifest are those of the r6b top after its ECO (views record), which is
+not the design of record. Their LEF and Liberty carry 4,543 pins, which are the 4,541 signal
 pins below plus VDD and VSS. The Liberty models mode func only
 (``scan_en`` at 0), so shift timing across a ring has to be run flat. No
 check reads the top's views yet.
@@ -74,7 +102,8 @@ Pins
 ~~~~
 
 The ring has 4,541 signal pins: 4,384 agent pins, 123 on the west edge and
-34 on the east edge. The table is read from the LEF of the r6b top.
+34 on the east edge. The table is read from the LEF of the r6b top, since
+no LEF of r10 is at hand.
 
 .. list-table::
    :header-rows: 1
@@ -207,14 +236,15 @@ workloads:
      - Idle
      - Pair
      - Source
-   * - ECO'd r6 tile and r6b top, both routed with SPEF
-     - 66.25 mW
-     - 7.12 mW
-     - 24.72 mW
-     - power record, run 7 in Both levels routed, flow-through RTL (run 7)
+   * - r10, both levels after their ECOs, routed with SPEF
+     - 66.76 mW
+     - 10.8% of full load
+     - 37.4% of full load
+     - own-scripts record, The second whole run, r10
 
-The idle ratio is 10.8% against the specification's 15%, and the
-neighbour-pair ratio 37.3% against 40%.
+The idle ratio meets the specification's 15% and the neighbour-pair ratio
+its 40%. The idle and pair powers of r10 in mW are not in its record, and
+the release run did not reach the power estimate.
 
 IR drop
 ~~~~~~~
@@ -236,20 +266,22 @@ from an ideal source over a 16 um pad at each bump position.
      - Source
    * - Tile, cells to its M6 pins
      - 0.8%
-     - 0.444% VDD, 0.558% VSS, u_stop0 of the ECO'd r6 tile
-     - tile's IR record, introduction
+     - 0.500% VDD, 0.504% VSS, r10 with the activity of u_stop0
+     - own-scripts record, The second whole run, r10
    * - Top, bumps to the tile pins
      - 1.6%
-     - 0.677% VDD (u_stop3), 0.719% VSS (u_stop1)
-     - top's IR record, Routed r6b top
+     - not measured in the release run, and not in r10's record
+       (r6b: 0.677% VDD at u_stop3, 0.719% VSS at u_stop1)
+     - r6b from the top's IR record, Routed r6b top
    * - Top, bumps to its own worst cell
      - 1.6%
-     - 1.243% VDD, 1.180% VSS
-     - top's IR record, Routed r6b top
+     - 1.153% VDD, 1.353% VSS, r10
+     - own-scripts record, The second whole run, r10
    * - Ring, bumps to the worst tile cell
      - 2.4%
-     - 1.12% VDD, 1.28% VSS, the sum of the tile's map and the top's
-       drop at the tile pins
+     - not known for r10, since its drop at the tile pins is not
+       recorded (r6b: 1.12% VDD, 1.28% VSS, the sum of the tile's map
+       and the top's drop at the tile pins)
      - no single solution
    * - Chip, ahead of the M9 straps
      - 0.6%
@@ -258,10 +290,11 @@ from an ideal source over a 16 um pad at each bump position.
 
 Note that the plan states the 0.8% and 1.6% at full-load power, which would
 spend the whole 3% at 1.25 times and leave the chip nothing. The limits and
-the maps use the stricter reading above. Every map is at TT only. The
-top's map gives its own cells a default activity of 0.1 toggles a cycle,
-because its VCD names only 89.3% of the pins. This puts them at 18.5 mW
-against 16.8 mW from the VCD, so the top's drop is overstated.
+the maps use the stricter reading above. Every map is at TT only. In
+r6b the top's map gave its own cells a default activity of 0.1 toggles a
+cycle, because its VCD named only 89.3% of the pins. This put them at
+18.5 mW against 16.8 mW from the VCD, so the top's drop was overstated.
+Whether r10's map did the same is not recorded.
 
 
 Clocks
@@ -287,58 +320,54 @@ own clock wiring the same delay to the four ``clk`` pins, and it must add
 the trunk ahead of the root when it compares a ring with other clocked
 logic.
 
-The figures are those of the r6b top after its ECO with the ECO'd r6
-tile, from flat timing across both levels unless a row says otherwise. The flow's rows
-count the tile's insertion from its Liberty model.
+Flat timing (``make flat-timing``) reads every tile's netlist and SPEF,
+so its rows include the tiles' own trees. The top's and the tile's rows
+come from each level's final report in the flow.
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 20 20 22
+   :widths: 34 22 22 22
 
    * - Figure
      - SS
      - FF
      - Source
    * - Insertion from the root, every register
-     - 401.3 to 485.2 ps
-     - 247.5 to 325.0 ps
-     - flat timing record, Routed r6b top after its ECO
+     - 417.7 to 505.9 ps, r10 before the top's ECO
+     - 259.8 to 325.9 ps, r10 before the top's ECO
+     - flat timing record, Fourth attempt
    * - Skew over every register
-     - 83.9 ps
-     - 77.5 ps
-     - flat timing record, Routed r6b top after its ECO
-   * - ``clk`` pin to the root (``clk_root/A``), flow's report
-     - 108.9 ps
-     - 77.2 ps
-     - the top's flow, final report of r6b
-   * - Every register from the ``clk`` pin, flow's report
-     - 532.3 to 617.3 ps
-     - 333.6 to 412.7 ps
-     - the top's flow, final report of r6b
-   * - Tile ``clk`` pins from the ``clk`` pin, flow's report
-     - 231.8 to 245.3 ps
-     - 159.3 to 169.7 ps
-     - top's r6 route record, Route of record (r6b), and the top's
-       final report for FF
+     - 88.5 ps, r10
+     - 66.3 ps, r10
+     - own-scripts record, The second whole run, r10
+   * - ``clk`` pin to the root (``clk_root/A``)
+     - not measured in the release run
+     - not measured in the release run
+     -
+   * - Tile ``clk`` pins from the ``clk`` pin
+     - 221.3 to 242.3 ps, r10 before the top's ECO
+     - not measured in the release run
+     - flat timing record, Fourth attempt
    * - Mean arrival that the agent budgets count from
-     - 585.0 ps from ``clk``
-     - not recorded (r5: 373 ps)
-     - flat timing record, Routed r6b top and ECO'd r6 tile (r5: Routed
-       r5 top and tile)
-   * - Tile: insertion from its ``clk`` pin, flow's report
-     - 301.9 to 372.0 ps
-     - 176.6 to 243.6 ps
-     - tile's route record, ECO on r6
+     - not measured in the release run (r6b: 585.0 ps from ``clk``)
+     - not measured in the release run
+     - r6b from the flat timing record, Routed r6b top after its ECO
+   * - Tile: insertion from its ``clk`` pin
+     - 319.1 to 376.7 ps, release run before the tile's ECO
+     - 188.5 to 232.3 ps, release run before the tile's ECO
+     - release record
    * - Tile: skew inside the tile
-     - 70.1 ps
-     - 67.1 ps
-     - flat timing record, Routed r6b top and ECO'd r6 tile
+     - 66.4 ps, r10
+     - 48.3 ps, r10
+     - flat timing record, Fourth attempt
 
-Insertion from the root and skew over every register meet 595 ps and
-100 ps at both corners. Port skew meets its 47.2 ps limit in the top's
-sign-off run, which records no figure for it (*Altair-RS ring*, Status).
-The tile's own insertion, 372.0 ps at SS, is over the 350 ps that the plan
-gives it.
+Insertion from the root and skew over every register meet 595 ps and 100 ps
+at both corners in r10. Its insertion was read before the top's ECO and its
+skew after it. Port skew is 23.9 ps in the top's r10 sign-off and 42.2 ps
+in the tile's, against 47.2 ps and 47.15 ps. The tile's own insertion
+reaches 376.7 ps at SS in the release run's routed tile, over the 350 ps
+that the plan gives it, and its ECO then clocks the parity registers one
+buffer later.
 
 Clock gates
 ~~~~~~~~~~~
@@ -361,7 +390,10 @@ top    59     Eight link payload gates (enabled by the upstream tile's ring_out
               REGEN_COUNT, the read-data hold and STARVE_THRESHOLD
 =====  =====  ==================================================================
 
-The counts follow from the RTL and match the freeze record (Frozen RTL).
+The counts are those of the RTL and match the freeze record (Frozen RTL).
+The flow splits the skid head's gate after global placement into eight
+copies on the same enable, each driving one group of the head's registers,
+so the release run's routed tile holds 43 ICGx2 cells.
 
 Register clock
 ~~~~~~~~~~~~~~
@@ -369,15 +401,17 @@ Register clock
 ``reg_clk`` runs at 200 MHz (5 ns) in mode func and at 10 ns in mode shift.
 It is asynchronous to ``clk`` and clocks only the ``reg_clk`` side of the
 register port and its synchronizers (67 flops in r6b, from the flow's scan
-report). It has a tree of its own, whose insertion and skew are not yet
-measured.
+report). It has a tree of its own, whose insertion and skew are not
+measured in the release run or in any record, since flat timing and the
+flow's reports count ``clk`` only.
 
 Every crossing is either a two-flop synchronizer or held data qualified by a
 synchronized handshake. The constraints bound each crossing path to one
 ``clk`` period (943 ps) without clock latency and drop its hold check.
-The crossings check of sign-off passes on the r6b top (*Altair-RS ring*,
-Status). The number of crossings is recorded for r5 only, where sign-off
-found 601 register-port crossings (top's r5 route record, Sign-off of r5).
+The crossings check of sign-off passes on the r10 top (own-scripts
+record, The second whole run, r10). The number of crossings is recorded
+for r5 only, where sign-off found 601 register-port crossings (top's r5
+route record, Sign-off of r5).
 
 ==============  =================================  ================================
 Direction       Signal                             Method
@@ -539,9 +573,11 @@ Port budgets, in the ring's SDC:
 The 380 ps is the agent's share of the 943 ps period, and the ring keeps
 the rest. Both ends count from the mean clock arrival at the top's
 registers, not from the ``clk`` pin, so each agent's registers must be
-clocked at that arrival (585.0 ps after ``clk`` at SS, see Clocks). A
-hold budget of 0 means that an agent's outputs must not change before that
-arrival. Flat timing still misses on some agent paths (Known limits).
+clocked at that arrival. It is not measured for r10 or in the release run
+(r6b: 585.0 ps after ``clk`` at SS, see Clocks). A hold budget of 0 means
+that an agent's outputs must not change before that arrival. In r10 flat
+timing meets every agent port at both corners, since its one miss is a
+``ring_in`` endpoint (Known limits).
 
 Register port
 ~~~~~~~~~~~~~
@@ -591,8 +627,8 @@ Scan port map
    * - bit 4k + j (k = 0 to 7, j = 0 to 3)
      - chain j of u_stopk
      - clk
-     - r6: 1,793, 1,793, 1,793 and 1,790 for j = 0 to 3 (tile's route
-       record, Sign-off of r6)
+     - 1,793, 1,793, 1,793 and 1,790 for j = 0 to 3, release run (the
+       flow's scan report of the routed tile)
    * - bits 32, 33, 34
      - the top's own, west, middle and east third of its flops
      - clk
@@ -603,24 +639,24 @@ Scan port map
      - r6b: 67
 
 The shift simulation traces every chain in the netlist and shifts it at
-100 MHz. It passed on the ECO'd r6 tile (4 of 4 chains) and on the r6b top
-(36 of 36 chains, 2,115 shifts), and each tile chain came out on the bit
-that the map gives it. The
-SDFH has only a QN output, so a chain inverts once for each flop. The
-pattern tool must take each chain's inversion from the trace rather than
-assume it.
+100 MHz. It passed in r10 on the tile (4 of 4 chains) and on the top (36 of 36
+chains), and the release run did not reach it (own-scripts record, The
+second whole run, r10). In r6b each tile chain came out on the bit that the
+map gives it. The SDFH has only a QN output, so a chain inverts once for
+each flop. The pattern tool must take each chain's inversion from the trace
+rather than assume it.
 
 Shift and capture
 ~~~~~~~~~~~~~~~~~
 
 Both clocks shift at 100 MHz (10 ns), with ``scan_en`` at 1 and every port
 budgeted at 40% of the period. The longest chain is a tile chain of 1,793
-flops (r6), so one pattern load takes 1,793 shifts, 17.93 us. Unload
-overlaps the next load, so V patterns take (V + 1) x 17.93 us plus their
-capture cycles (*Reducing ATE Cost in System-on-Chip Test*, Section 2,
-Channel Assignment). No ATPG has been run, so the pattern count and the
-fault coverage are not yet known. Shift power with every clock gate open
-is not yet measured, in one ring or in four.
+flops (release run), so one pattern load takes 1,793 shifts, 17.93 us.
+Unload overlaps the next load, so V patterns take (V + 1) x 17.93 us plus
+their capture cycles (*Reducing ATE Cost in System-on-Chip Test*, Section
+2, Channel Assignment). No ATPG has been run, so the pattern count and the
+fault coverage are not known. Shift power with every clock gate open is not
+measured in the release run, in one ring or in four.
 
 The test controls are:
 
@@ -671,60 +707,61 @@ chains of two rings doubles it.
 Known limits
 ------------
 
-These items stand in the sign-off pending list or in the open list of
-*Altair-RS ring* (Status), each with its figure.
+These items are open. Each stands in the sign-off pending list or in the
+open list of *Altair-RS ring* (Status), with its figure.
 
-Flat timing, r6b top after its ECO with the ECO'd r6 tile:
+- Flat hold at FF misses by 1.3 ps (TNS -1.3 ps) in r10, in modes func and
+  shift, on one endpoint (``ring_in`` from the link register ``u_link6``
+  into ``u_eject/spare[42]`` of u_stop7). The end columns' tiles are
+  clocked 17.6 ps after the middle ones at FF, later than the link
+  registers that feed them. The top's own sign-off, which reads the tile's
+  Liberty model, keeps +13.1 ps of hold. Balancing the top's tile ``clk``
+  pins (21.0 ps apart at SS in r10's routed top) in its ECO is the remedy
+  left (flat timing record, Fourth attempt).
+- The tile's routed utilization is 68.6% in r10 against the 55 to 65% band
+  around the 60% outline. The flow-through RTL synthesizes to 60.8% with
+  scan in the release run. Its clock tree stage then adds 588 hold buffers
+  and global route 706 more, under their hold margins.
+- ``make signoff`` took 5 hours 13 minutes in r10, over the 5 hours asked.
+  The tile's ECO takes 76 minutes of it, 14 of them in two detailed-route
+  sessions that stop at pins without access point on nets that the ECO did
+  not touch. The release run met the same two pins. The tile's detailed
+  route ends on M3 markers (24 of the 25 left before its last pass in the
+  release run), as it did in r6, where they lay beside the rail via stacks, whose
+  M3 pads end a quarter of a pitch off the track grid. That cause was not
+  settled (tile's route record, Flow-through RTL (r6)).
+- On the machine of the release run the tile's detailed route took
+  2 hours 59 minutes against 78 minutes in r10, at the same 12 threads, so
+  a whole ``make signoff`` would take about 12 hours there. The release run
+  was stopped inside the tile's ECO, and release 1.0 is not declared
+  (release record).
+- Seven mutants survive on the flow-through RTL, four in the tile's control
+  draw and three in the top's. None of them changes a port in any bench
+  run.
 
-- Setup at SS misses by 12.2 ps (TNS -102.5 ps) on flow-through agent
-  inputs into ``u_slot/par_q`` of u_stop2 to u_stop6. The tile alone keeps
-  +4.1 ps on these paths. Until it is fixed, those agents' input budget is
-  12.2 ps shorter than 380 ps.
-- Hold at FF misses by 2.8 ps (TNS -8.4 ps) on agent0 and agent7 inputs
-  into ``u_inject/spare_data`` of u_stop0 and u_stop7, on the west column.
-  Until it is fixed, those two agents' inputs need 2.8 ps more hold than
-  the budget states.
-- Both misses come from the tile's agent input budgets: in flat timing
-  OCV acts on the top's trunk as well, and the middle columns' tiles are
-  clocked before the tiles' mean and the end columns' after it (flat
-  timing record, Routed r6b top after its ECO). The fix needs both levels
-  rebuilt, which has not been run.
+Flat setup is met in r10 (+1.4 ps at SS in mode func), so the agent input
+budgets of the Ports section hold across both levels.
 
-Top, r6b after its ECO:
 
-- The clock tree stage adds 2,602 hold buffers under its 20 ps margin,
-  most of them on scan inputs.
+Not measured in the release run
+-------------------------------
 
-Tile, r6 after its ECO:
+The release run did not reach the tile's views, its sign-off and own
+checks, or anything of the top, so none of their figures comes from it.
+The figures above that stand for them are r10's, from its records. These
+are known from neither run:
 
-- Routed utilization is 68.2% against the 55 to 65% band around the 60%
-  outline (59.6% as synthesized). The clock tree stage adds 559 hold
-  buffers, most of them on ``agent_in`` into the skid buffer, and global
-  route 791 more under its 16 ps margin, most of them on scan inputs.
-- Insertion inside the tile reaches 372.0 ps at SS against the planned
-  350 ps.
-- Detailed route spends most of its 1 hour 47 minutes on M3 spacing
-  markers beside the rail via stacks, whose M3 pads end a quarter of a
-  pitch off the track grid. The route ends with 0 markers, but the cause
-  was not settled (tile's route record, Flow-through RTL (r6)). The r6b
-  top's detailed route also ends with 0 markers.
-
-Flow and function:
-
-- ``make signoff`` has not run whole from a clean checkout. Its steps,
-  run side by side, are estimated at about 5 hours 12 minutes with the
-  top's ECO, over the 5 hours asked (own-scripts record, Release run
-  time).
-- Seven mutants survive on the flow-through RTL, four in the tile and three
-  in the top. None of them changes a port in any bench run.
-
-Not yet measured:
-
-- The mean arrival that the agent budgets count from at FF, on r6b.
-- Insertion and skew of ``reg_clk``.
-- Shift power, ATPG patterns and fault coverage.
-- The ring's drop solved as one grid, and any corner but TT.
-- Any orientation but R0.
+- the mean arrival that the agent budgets count from, at SS and FF
+- the pin counts of the views, and the top's chain lengths (r6b's are
+  given)
+- the ``clk`` pin to the root, and the tile ``clk`` pins at FF
+- the top's drop at the tile pins, and so the ring's drop to the worst
+  tile cell
+- the idle and pair powers in mW
+- insertion and skew of ``reg_clk``
+- shift power, ATPG patterns and fault coverage
+- the ring's drop solved as one grid, and any corner but TT
+- any orientation but R0.
 
 
 Records
@@ -735,14 +772,14 @@ The run records cited above, by the short names used in this note:
 =============================  ================================================================
 Short name                     Title
 =============================  ================================================================
+release record                 *Release 1.0*
+own-scripts record             *Own sign-off scripts: first runs*
+flat timing record             *Flat timing across the hierarchy*
 tile's route record            *ring_stop: clock tree, routing and sign-off*
 top's r6 route record          *ring_top: the flow-through RTL against the r6 tile*
 top's r5 route record          *ring_top: frozen RTL against the frozen tile (r5)*
 top's placement record         *ring_top: floorplan, placement and first clock tree*
-flat timing record             *Flat timing across the hierarchy*
-power record                   *Power estimate of the three workloads*
 top's IR record                *Static IR drop of the top, fed at the bumps*
-tile's IR record               *Static IR drop of the routed tile*
-own-scripts record             *Own sign-off scripts: first runs*
+views record                   *Hand-off views*
 freeze record                  *RTL freeze*
 =============================  ================================================================

@@ -526,7 +526,8 @@ took the parity paths from -7.6 ps to +0.9 ps. Flat hold at FF misses by
 of u_stop7, an end-column tile, and the next endpoints of u_stop6 and
 u_stop7 keep under 2 ps. The top's tile clk pins lie 21.0 ps apart at SS
 after routing (10.3 ps at global route), and flat timing's end-column
-tiles are clocked late against the link registers that feed them; the
+tiles (u_stop0 and u_stop7) are clocked 17.6 to 17.8 ps after the middle
+ones at FF, late against the link registers that feed them; the
 top's column clock buffers balanced on the routed top (the probe on r6b
 narrowed the pins from 14.9 to 6.7 ps) are the remedy that is left, and
 the top's ECO has no step for it yet.

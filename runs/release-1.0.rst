@@ -34,7 +34,7 @@ so the run should repeat r10 exactly.
 The tile repeated r10 exactly as far as the run went. Its global route
 gave setup -9.4 ps (TNS -26.2 ps) at SS and skew 46.7 ps, and once routed
 and extracted, setup -20.2 ps (TNS -1,536.3 ps) at SS, hold +11.8 ps at FF,
-skew 57.6 ps at SS and a detailed-route peak of 26.2 GB, the figures of r9
+skew 57.6 ps at SS and a detailed-route peak of 26.8 GB, the figures of r9
 and r10 (``flat_timing.rst``, Fourth attempt). The new machine is much
 slower, though. The flow's logs give these stage times (seconds, as ORFS
 states them):
@@ -62,8 +62,9 @@ resized and 15 nets rerouted, and its first detailed-route session stopped
 at the same pin without access point (``stored_data[56]/SE`` of queue 6,
 net ``net1237``) after 9 minutes (5 in r10), and its second at the same
 second pin (``stored_data[140]/D`` of queue 4) after 19 minutes (9 in
-r10). The run was stopped at the session's end inside the tile's ECO, so
-nothing of the top was built.
+r10). The run was stopped at 11:37 during that second session, since it could
+not finish within the session, to free the machine for an ECO trial
+(below). Nothing of the top was built.
 
 Why the ECO's detailed route is long, from this run's ECO database
 (``6_0_eco.odb``): the 15 rerouted nets include the two largest select
@@ -78,6 +79,23 @@ started from 848. How many of them come from the queue select nets and
 how many from the scan-enable net, rerouted whole after the first stop,
 was not measured. A setup repair that leaves the drivers of such wide
 nets alone would reroute less, which is to be judged on a trial.
+
+Tile figures of this run that no r10 record holds (the flow-through RTL,
+before the ECO unless named):
+
+==========================================  ================================
+Figure                                      This run
+==========================================  ================================
+utilization at synthesis, with scan         60.8% (``outline.txt``)
+hold buffers, clock tree stage              588 (822 endpoints)
+hold buffers, global route                  706 (678 endpoints)
+clock gate cells after the head gate split  43 ICGx2
+scan chains                                 1,793, 1,793, 1,793, 1,790 flops
+insertion from the clk pin, routed          319.1 to 376.7 ps SS,
+                                            188.5 to 232.3 ps FF
+violations before the stubborn-tiles pass   25: 24 on M3 (10 spacing,
+                                            14 shorts), 1 on M2
+==========================================  ================================
 
 What it settled:
 
