@@ -105,6 +105,53 @@ What it settled:
   far less detailed routing. On the tile, the first five passes of
   detailed route take 1 hour 50 minutes here and the last one 56 minutes.
 
+ECO trial: wide nets kept out of the setup repair
+-------------------------------------------------
+
+The stopped run's routed tile (``6_final.odb`` before the ECO, r10's
+database) was copied and its ECO run again at 12 threads with one change
+(trial branch ``r11-eco-wide``, not on main): before the setup repair,
+every signal net with more than 16 pins and the cell that drives it get
+the database's do-not-touch flag, cleared again after the repair, and the
+repair only sizes cells (``repair_timing`` with ``-skip_buffering
+-skip_gate_cloning -skip_buffer_removal -skip_pin_swap``, since each of
+those moves takes loads off a kept net and stopped on it with ODB-0372).
+1,528 nets were kept.
+
+=====================================  ======================  ==================
+Figure                                 r10's ECO               Trial
+=====================================  ======================  ==================
+setup at SS after the repair           +6.3 ps                 +6.3 ps
+(estimates)
+cells resized or added by the repair   7                       4 resized
+nets rerouted                          15                      8
+first session                          stopped at              stopped at the
+                                       ``stored_data[56]/SE``  same pin
+                                       of queue 6
+second session, violations at 80%      654 (first release      364
+of its first pass                      run)
+second session                         stopped at              stopped at the
+                                       ``stored_data[140]/D``  same pin
+                                       of queue 4
+third session                          848 to 0 in 43          467, 332, then
+                                       minutes (r10)           about 325 after
+                                                               three passes of
+                                                               13 minutes each,
+                                                               not finished
+=====================================  ======================  ==================
+
+The repair reaches the same slack by sizing alone and reroutes about half
+the nets, and the third session's first pass leaves 467 violations
+against r10's 848. Both pins without access point are met again although
+neither queue's nets are touched now, so they do not come from the
+rerouted wide nets. The trial was stopped at the session's end in the
+third session's third pass, so its route time, its routed slack and its
+sign-off are not known, and the change is not on main. Each pass of that
+session covers the whole die and takes as long at 300 violations as at
+800, so fewer rerouted nets alone shorten the ECO's route little: the
+pins without access point, which cost two extra sessions, and a route
+that need not sweep the whole die are what is left to cut.
+
 Not run
 -------
 
