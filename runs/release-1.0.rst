@@ -145,7 +145,7 @@ the nets, and the third session's first pass leaves 467 violations
 against r10's 848. Both pins without access point are met again although
 neither queue's nets are touched now, so they do not come from the
 rerouted wide nets. The trial was stopped at the session's end in the
-third session's third pass, so its route time, its routed slack and its
+third session's fourth pass, so its route time, its routed slack and its
 sign-off are not known, and the change is not on main. Each pass of that
 session covers the whole die and takes as long at 300 violations as at
 800, so fewer rerouted nets alone shorten the ECO's route little: the
