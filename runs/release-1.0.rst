@@ -134,7 +134,7 @@ second session                         stopped at              stopped at the
                                        ``stored_data[140]/D``  same pin
                                        of queue 4
 third session                          848 to 0 in 43          467, 332, then
-                                       minutes (r10)           about 325 after
+                                       minutes (r10)           325 after
                                                                three passes of
                                                                13 minutes each,
                                                                not finished
