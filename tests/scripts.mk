@@ -126,6 +126,15 @@ scripts-cases: $(CELL_MODELS) $(filter $(SCRIPT_WORK)/%,$(NETLIST))
 	  tclsh $$case $(NETLIST) $(CASE_WORK)/$$name.v || exit 1; \
 	  $(call expect_failure,$$case,$(CASE_WORK)/$$name.log,$(MAKE) --no-print-directory xprop LEVEL=ring_stop NETLIST=$(CASE_WORK)/$$name.v XPROP_WORK=$(CASE_WORK)/$$name); \
 	done
+	@mkdir -p $(CASE_WORK)/views_good
+	@$(STOP_BACKEND) FLOW_VARIANT=$(STOP_FINAL_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/views.tcl RUN_LOG_NAME_STEM=case_views_model \
+	  VIEW_CORNER=fast VIEWS_DIR=$(PROJECT_DIR)/$(CASE_WORK)/views_good > $(CASE_WORK)/views_good.log 2>&1 || { cat $(CASE_WORK)/views_good.log; exit 1; }
+	@for case in tests/cases/views_*.tcl; do \
+	  name=$$(basename $$case .tcl); \
+	  tclsh $$case $(CASE_WORK)/views_good/ring_stop_fast.lib $(CASE_WORK)/$$name/ring_stop_fast.lib || exit 1; \
+	  $(call expect_failure,$$case,$(CASE_WORK)/$$name.log,$(STOP_BACKEND) FLOW_VARIANT=$(STOP_FINAL_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/views_ocv.tcl \
+	    RUN_LOG_NAME_STEM=case_$$name VIEW_CORNER=fast VIEWS_DIR=$(PROJECT_DIR)/$(CASE_WORK)/$$name); \
+	done
 	@for case in tests/cases/vt_*.tcl tests/cases/util_*.tcl; do \
 	  name=$$(basename $$case .tcl); \
 	  target=utilization; \

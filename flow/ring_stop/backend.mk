@@ -58,16 +58,22 @@ ring_stop-final: $(STOP_RESULTS)/6_final.gds
 
 # RING_STOP VIEWS
 # The views are written in the variant of the final database. Each corner's timing model is written in a session of its own: with
-# several corners loaded, every model got the slow clock-to-output.
+# several corners loaded, every model got the slow clock-to-output. A
+# second session for each corner puts the tile's derates into the model's
+# check arcs, which write_timing_model gives from nominal delays
+# (flow/lib/views_ocv.tcl).
 $(STOP_STAMPS)/views: $(STOP_FINAL_RESULTS)/6_final.gds FORCE
 	@$(STAMP) $@ $(STOP_CONFIG) "SETUP VIEWS" "$(STOP_BACKEND_SETTINGS)" \
 	  $(STOP_FINAL_RESULTS)/6_final.odb $(STOP_FINAL_RESULTS)/6_final.spef $(STOP_FINAL_RESULTS)/6_final.v \
-	  $(STOP_FINAL_RESULTS)/6_final.gds $(STOP_SDC) constraints/ring_stop/views.sdc flow/ring_stop/views.tcl
+	  $(STOP_FINAL_RESULTS)/6_final.gds $(STOP_SDC) constraints/ring_stop/views.sdc flow/ring_stop/views.tcl \
+	  flow/ring_stop/views_ocv.tcl flow/lib/views_ocv.tcl
 
 $(STOP_VIEWS)/ring_stop.lef: $(STOP_STAMPS)/views
 	mkdir -p $(STOP_VIEWS)
 	for corner in slow typical fast; do \
 	  $(STOP_BACKEND) FLOW_VARIANT=$(STOP_FINAL_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(PROJECT_DIR)/$(STOP_VIEWS) || exit 1; \
+	  $(STOP_BACKEND) FLOW_VARIANT=$(STOP_FINAL_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/views_ocv.tcl RUN_LOG_NAME_STEM=7_views_ocv_$$corner \
 	    VIEW_CORNER=$$corner VIEWS_DIR=$(PROJECT_DIR)/$(STOP_VIEWS) || exit 1; \
 	done
 	cp $(STOP_FINAL_RESULTS)/6_final.v $(STOP_VIEWS)/ring_stop.v
