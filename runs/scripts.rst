@@ -161,6 +161,10 @@ xprop_pointer_no_reset        the ejection read pointer loads its own output    
 vt_slvt_heavy                 two cells in five swapped to SLVT                      ``FAIL vt: SLVT is 40.0% of cells``
 vt_truncated                  database cut off after 1 MB                            ``FAIL vt: cannot read``
 util_overfull                 every SDFHx1 upsized to SDFHx4                         ``FAIL utilization: 71.3%`` (placed)
+views_one_arc                 the tile's nominal FF view with its first hold arc     ``views_ocv: 1 of 2204 check arcs ... do not
+                              1 ps larger (``flow/lib/views_ocv.tcl``)               match the view at derate 1.0``, the view
+                                                                                     unwritten (routed tile of the first release
+                                                                                     run before its ECO, run by hand)
 scan_top_crossed              chains 0 and 1 of u_stop0 crossed at the top           ``FAIL ring_top chain 1: runs through
                                                                                      u_stop0/scan_out[0], which the specification
                                                                                      maps to bit 0`` (placed top)
