@@ -13,8 +13,20 @@ set_case_analysis 0 [get_ports scan_en]
 # write_timing_model adds the driver of the clock port to every arc, which
 # would give the level above too much hold margin. OpenSTA cannot remove a
 # driving cell, so the command is made empty while ports.sdc is read.
-rename set_driving_cell views_set_driving_cell
-proc set_driving_cell {args} {}
+# flow/ring_top/views_ocv.tcl reads this file with views_ideal_ports set:
+# it times each input from its clock port's own edge, as write_timing_model
+# does, so the port budgets are left out as well, and the exceptions and
+# case analysis of ports.sdc kept.
+set views_empty set_driving_cell
+if {[info exists ::views_ideal_ports]} {
+  lappend views_empty set_input_delay set_output_delay
+}
+foreach command $views_empty {
+  rename $command views_$command
+  proc $command {args} {}
+}
 source constraints/ring_top/ports.sdc
-rename set_driving_cell {}
-rename views_set_driving_cell set_driving_cell
+foreach command $views_empty {
+  rename $command {}
+  rename views_$command $command
+}
