@@ -22,6 +22,11 @@
 # (else the view is left as it was and the session stops), and with the
 # SDC's derates, whose figures go into the view.
 
+# An input whose paths are bounded by an exception of its own (a top's
+# reset, set_max_delay -ignore_clock_latency with no hold check) is not
+# timed so; views_ocv_apply leaves those named in its second argument as
+# they were, and says so.
+
 # {pin {related {type {rise|fall value}}}} of a Liberty cell's check arcs.
 proc views_ocv_checks {lines} {
   set checks {}
@@ -56,62 +61,101 @@ proc views_ocv_checks {lines} {
 }
 
 # {pin {type {rise|fall value}}} from the inputs' slacks, in ps, or "" where
-# no path is timed.
-proc views_ocv_derive {pins period} {
+# no path is timed. An input with check arcs to one clock takes its worst
+# slack over every path; one with arcs to several takes it over the paths
+# into registers of the given clock.
+proc views_ocv_slack {port rf kind clock} {
+  if {$clock eq ""} {
+    set slack [get_property $port slack_[dict get {max max min min} $kind]_$rf]
+    return [expr {[string is double -strict $slack] ? $slack : ""}]
+  }
+  set worst ""
+  foreach path [find_timing_paths -${rf}_from $port -to $clock -path_delay $kind -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} { set worst $slack }
+  }
+  return $worst
+}
+
+proc views_ocv_derive {pins period clock} {
   set derived {}
   foreach name $pins {
     set port [get_ports $name]
     foreach rf {rise fall} {
-      set hold [get_property $port slack_min_$rf]
-      set setup [get_property $port slack_max_$rf]
-      dict set derived $name hold_rising $rf [expr {[string is double -strict $hold] ? -$hold : ""}]
-      dict set derived $name setup_rising $rf [expr {[string is double -strict $setup] ? $period - $setup : ""}]
+      set hold [views_ocv_slack $port $rf min $clock]
+      set setup [views_ocv_slack $port $rf max $clock]
+      dict set derived $name hold_rising $rf [expr {$hold ne "" ? -$hold : ""}]
+      dict set derived $name setup_rising $rf [expr {$setup ne "" ? $period - $setup : ""}]
     }
   }
   return $derived
 }
 
-proc views_ocv_apply {lib} {
+proc views_ocv_apply {lib {kept {}}} {
   set file [open $lib]
   set lines [split [read $file] \n]
   close $file
   set checks [views_ocv_checks $lines]
   if {![dict size $checks]} { error "views_ocv: no check arc in $lib" }
-
-  # One clock port per input, and one clock on each clock port.
-  set pins_of {}
-  dict for {pin relations} $checks {
-    if {[dict size $relations] != 1} { error "views_ocv: $pin has check arcs to [dict keys $relations]" }
-    dict lappend pins_of [lindex [dict keys $relations] 0] $pin
+  foreach pin $kept {
+    if {![dict exists $checks $pin]} { error "views_ocv: $pin, to be kept as written, has no check arc in $lib" }
+    set checks [dict remove $checks $pin]
+    puts "views_ocv: $pin keeps its arcs as write_timing_model gave them"
   }
+
+  # The clock on each clock port, and the inputs with arcs to several.
+  set clock_of {}
   set period_of {}
-  dict for {clock_port pins} $pins_of {
-    set found {}
-    foreach clock [all_clocks] {
-      foreach source [get_property $clock sources] {
-        if {[get_full_name $source] eq $clock_port} { lappend found $clock }
+  set ports_of {}
+  dict for {pin relations} $checks {
+    foreach clock_port [dict keys $relations] {
+      if {![dict exists $clock_of $clock_port]} {
+        set found {}
+        foreach clock [all_clocks] {
+          foreach source [get_property $clock sources] {
+            if {[get_full_name $source] eq $clock_port} { lappend found $clock }
+          }
+        }
+        if {[llength $found] != 1} { error "views_ocv: [llength $found] clocks on $clock_port" }
+        dict set clock_of $clock_port [lindex $found 0]
+        dict set period_of $clock_port [get_property [lindex $found 0] period]
+      }
+      dict lappend ports_of $clock_port $pin
+    }
+  }
+  set single {}
+  set several {}
+  dict for {pin relations} $checks {
+    if {[dict size $relations] == 1} { lappend single $pin } else { lappend several $pin }
+  }
+  foreach clock [all_clocks] { set_clock_uncertainty 0 $clock }
+
+  # The SDC's derates first, then none. Each clock in turn is the only one
+  # that the inputs count from.
+  set derived {}
+  foreach pass {derated nominal} {
+    if {$pass eq "nominal"} {
+      foreach kind {-cell_delay -net_delay} {
+        set_timing_derate -early 1.0 $kind
+        set_timing_derate -late 1.0 $kind
       }
     }
-    if {[llength $found] != 1} { error "views_ocv: [llength $found] clocks on $clock_port" }
-    set clock [lindex $found 0]
-    dict set period_of $clock_port [get_property $clock period]
-    set_input_delay 0 -clock $clock [get_ports $pins]
-    set_clock_uncertainty 0 $clock
+    set result {}
+    dict for {clock_port pins} $ports_of {
+      set clock [dict get $clock_of $clock_port]
+      set_input_delay 0 -clock $clock [get_ports $pins]
+      set alone {}
+      set shared {}
+      foreach pin $pins { if {$pin in $several} { lappend shared $pin } else { lappend alone $pin } }
+      set period [dict get $period_of $clock_port]
+      dict for {pin types} [views_ocv_derive $alone $period ""] { dict set result $pin $clock_port $types }
+      dict for {pin types} [views_ocv_derive $shared $period $clock] { dict set result $pin $clock_port $types }
+      if {[llength $shared]} { unset_input_delay -clock $clock [get_ports $shared] }
+    }
+    dict set derived $pass $result
   }
-
-  # The SDC's derates first, then none.
-  set derated {}
-  dict for {clock_port pins} $pins_of {
-    set derated [dict merge $derated [views_ocv_derive $pins [dict get $period_of $clock_port]]]
-  }
-  foreach kind {-cell_delay -net_delay} {
-    set_timing_derate -early 1.0 $kind
-    set_timing_derate -late 1.0 $kind
-  }
-  set nominal {}
-  dict for {clock_port pins} $pins_of {
-    set nominal [dict merge $nominal [views_ocv_derive $pins [dict get $period_of $clock_port]]]
-  }
+  set derated [dict get $derived derated]
+  set nominal [dict get $derived nominal]
 
   # Every arc at derate 1.0 is the view's own; the derated one is never
   # smaller.
@@ -123,8 +167,8 @@ proc views_ocv_apply {lib} {
       dict for {type rfs} $types {
         dict for {rf value} $rfs {
           incr arcs
-          set at [dict get $nominal $pin $type $rf]
-          set with [dict get $derated $pin $type $rf]
+          set at [dict get $nominal $pin $related $type $rf]
+          set with [dict get $derated $pin $related $type $rf]
           if {$at eq "" || $with eq "" || abs($at - $value) > 0.05 || $with < $value - 0.05} {
             lappend wrong "$pin $type $rf: view $value, derate 1.0 gives '$at', derated '$with'"
             continue
@@ -144,6 +188,7 @@ proc views_ocv_apply {lib} {
   # REWRITE
   set out {}
   set pin ""
+  set related ""
   set type ""
   set rf ""
   set rewritten 0
@@ -153,11 +198,14 @@ proc views_ocv_apply {lib} {
       set type ""
     } elseif {[regexp {^timing\(\) \{$} $text]} {
       set type ""
+    } elseif {[regexp {^related_pin : "(.+)";$} $text -> related]} {
     } elseif {[regexp {^timing_type : (\S+);$} $text -> type]} {
     } elseif {[regexp {^(rise|fall)_constraint\(scalar\) \{$} $text -> rf]} {
     } elseif {$rf ne "" && $type in {setup_rising hold_rising} && [regexp {^(\s*)values\("(-?[0-9.]+)"\);$} $line -> indent value]} {
-      set line [format {%svalues("%.5f");} $indent [dict get $derated $pin $type $rf]]
-      incr rewritten
+      if {$pin ni $kept} {
+        set line [format {%svalues("%.5f");} $indent [dict get $derated $pin $related $type $rf]]
+        incr rewritten
+      }
       set rf ""
     }
     lappend out $line

@@ -6,8 +6,9 @@ set views $::env(VIEWS_DIR)
 # A session of its own for each corner, after flow/ring_top/views.tcl has
 # written that corner's model (flow/lib/views_ocv.tcl), with the same
 # Liberty: the platform's of this corner and the tile's view of it.
-# Not yet a step of the top's views recipe (flow/ring_top/top.mk): it has
-# not run on a top database.
+# First run on a placed top against the placed tile's abstract, where
+# 8,608 arcs at FF and at SS equalled the view at derate 1.0; the routed
+# top's views are its first real use.
 define_corners $corner
 set libs $::env(SLOW_LIB_FILES)
 if {$corner eq "fast"} {
@@ -28,4 +29,8 @@ source $::env(RING_TOP_VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
 source [file join [file dirname [info script]] .. lib views_ocv.tcl]
-views_ocv_apply $views/ring_top_$corner.lib
+# The two resets are bounded by set_max_delay -ignore_clock_latency with no
+# hold check (constraints/ring_top/ports.sdc), which the model gives as
+# setup arcs of its own that timing from the clock edge cannot reproduce;
+# their arcs stay as written.
+views_ocv_apply $views/ring_top_$corner.lib {rst_n reg_rst_n}
