@@ -58,6 +58,16 @@ pins below plus VDD and VSS. The Liberty models mode func only
 (``scan_en`` at 0), so shift timing across a ring has to be run flat. No
 check reads the top's views yet.
 
+The Liberty's setup and hold arcs carry the level's 5% derates from
+commits ``73cec08`` (tile) and ``6767702`` (top) on. ``write_timing_model``
+gives them from nominal delays, 10 to 48 ps kinder than the level itself
+(flat timing record, Fifth attempt). The r6b views of the manifest and the
+r10 tile's views that the r10 top was built on had the nominal arcs. In
+the top's views the two resets, ``rst_n`` and ``reg_rst_n``, keep their
+nominal arcs. They are bounded by a maximum delay that ignores clock
+latency and have no hold check, so the derated figure cannot be
+derived for them.
+
 
 Outline
 -------
