@@ -133,7 +133,7 @@ scripts-cases: $(CELL_MODELS) $(filter $(SCRIPT_WORK)/%,$(NETLIST))
 	  name=$$(basename $$case .tcl); \
 	  tclsh $$case $(CASE_WORK)/views_good/ring_stop_fast.lib $(CASE_WORK)/$$name/ring_stop_fast.lib || exit 1; \
 	  $(call expect_failure,$$case,$(CASE_WORK)/$$name.log,$(STOP_BACKEND) FLOW_VARIANT=$(STOP_FINAL_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/views_ocv.tcl \
-	    RUN_LOG_NAME_STEM=case_$$name VIEW_CORNER=fast VIEWS_DIR=$(PROJECT_DIR)/$(CASE_WORK)/$$name); \
+	    RUN_LOG_NAME_STEM=case_$$name VIEW_CORNER=fast VIEWS_DIR=$(PROJECT_DIR)/$(CASE_WORK)/$$name VIEWS_OCV_TYPES=hold_rising); \
 	done
 	@for case in tests/cases/vt_*.tcl tests/cases/util_*.tcl; do \
 	  name=$$(basename $$case .tcl); \

@@ -11,7 +11,8 @@
 # (+13.1 ps at FF) and the flat run's (-1.3 ps) in r10
 # (runs/flat_timing.rst, Fifth attempt).
 #
-# views_ocv_apply rewrites each such arc of the view with the derated figure.
+# views_ocv_apply rewrites the arcs of the types named in VIEWS_OCV_TYPES
+# (VIEWS_OCV in flow/ring_stop/backend.mk) with the derated figure.
 # The session has the level's database, parasitics and one corner's
 # Liberty loaded, and its views SDC read without the port budgets. Every
 # input with a check arc is timed from its clock port's own edge (input
@@ -186,6 +187,12 @@ proc views_ocv_apply {lib {kept {}}} {
   }
 
   # REWRITE
+  # Only the arc types in VIEWS_OCV_TYPES: hold_rising, setup_rising or
+  # both (VIEWS_OCV in flow/ring_stop/backend.mk).
+  set types $::env(VIEWS_OCV_TYPES)
+  if {![llength $types] || [llength [lsearch -all -inline -not -regexp $types {^(setup|hold)_rising$}]]} {
+    error "views_ocv: VIEWS_OCV_TYPES is '$types', not hold_rising and/or setup_rising"
+  }
   set out {}
   set pin ""
   set related ""
@@ -202,7 +209,7 @@ proc views_ocv_apply {lib {kept {}}} {
     } elseif {[regexp {^timing_type : (\S+);$} $text -> type]} {
     } elseif {[regexp {^(rise|fall)_constraint\(scalar\) \{$} $text -> rf]} {
     } elseif {$rf ne "" && $type in {setup_rising hold_rising} && [regexp {^(\s*)values\("(-?[0-9.]+)"\);$} $line -> indent value]} {
-      if {$pin ni $kept} {
+      if {$pin ni $kept && $type in $types} {
         set line [format {%svalues("%.5f");} $indent [dict get $derated $pin $related $type $rf]]
         incr rewritten
       }
@@ -210,14 +217,20 @@ proc views_ocv_apply {lib {kept {}}} {
     }
     lappend out $line
   }
-  if {$rewritten != $arcs} { error "views_ocv: rewrote $rewritten arcs of $arcs" }
+  set expected 0
+  dict for {pin relations} $checks {
+    dict for {related kinds} $relations {
+      dict for {type rfs} $kinds { if {$type in $types} { incr expected [dict size $rfs] } }
+    }
+  }
+  if {$rewritten != $expected} { error "views_ocv: rewrote $rewritten arcs of $expected" }
   set file [open $lib w]
   puts -nonewline $file [join $out \n]
   close $file
+  puts "views_ocv: all $arcs check arcs at derate 1.0 equal the view"
   foreach type {setup_rising hold_rising} {
     lassign [dict get $largest $type] by where
-    puts [format "views_ocv: %s: %d arcs at derate 1.0 equal the view; with the derates the largest change is +%.1f ps (%s)" \
-      $type $arcs $by $where]
+    puts [format "views_ocv: %s: with the derates the largest change is +%.1f ps (%s)" $type $by $where]
   }
-  puts "views_ocv: $arcs check arcs of $lib rewritten with the SDC's derates"
+  puts "views_ocv: $rewritten $types arcs of $lib rewritten with the SDC's derates"
 }

@@ -56,14 +56,29 @@ ring_stop-global-route: $(STOP_RESULTS)/5_1_grt.odb
 ring_stop-route: $(STOP_RESULTS)/5_route.odb
 ring_stop-final: $(STOP_RESULTS)/6_final.gds
 
+# DERATED CHECK ARCS
+# write_timing_model gives a view's setup and hold arcs from nominal delays
+# (flow/lib/views_ocv.tcl). VIEWS_OCV=hold has a second session for each
+# corner rewrite the hold arcs with the level's derates, VIEWS_OCV=all the
+# setup arcs as well; off keeps the nominal arcs. It stays off in make
+# signoff until a top built on derated views has been judged: on a trial
+# top, derated hold arcs and the top's 20 ps hold margin put 2,637 hold
+# buffers on the agent inputs, and derated setup arcs read those inputs
+# about 30 ps worse at SS than nominal ones, where r10's flat timing read
+# its worst setup only 7.4 ps below the top's sign-off (runs/flat_timing.rst,
+# Fifth attempt).
+VIEWS_OCV ?= off
+ifeq ($(filter off hold all,$(VIEWS_OCV)),)
+$(error VIEWS_OCV is off, hold or all, not $(VIEWS_OCV))
+endif
+VIEWS_OCV_TYPES := $(if $(filter hold,$(VIEWS_OCV)),hold_rising,$(if $(filter all,$(VIEWS_OCV)),hold_rising setup_rising))
+
 # RING_STOP VIEWS
 # The views are written in the variant of the final database. Each corner's timing model is written in a session of its own: with
-# several corners loaded, every model got the slow clock-to-output. A
-# second session for each corner puts the tile's derates into the model's
-# check arcs, which write_timing_model gives from nominal delays
-# (flow/lib/views_ocv.tcl).
+# several corners loaded, every model got the slow clock-to-output. With
+# VIEWS_OCV on, a second session for each corner derates its check arcs.
 $(STOP_STAMPS)/views: $(STOP_FINAL_RESULTS)/6_final.gds FORCE
-	@$(STAMP) $@ $(STOP_CONFIG) "SETUP VIEWS" "$(STOP_BACKEND_SETTINGS)" \
+	@$(STAMP) $@ $(STOP_CONFIG) "SETUP VIEWS" "$(STOP_BACKEND_SETTINGS) VIEWS_OCV=$(VIEWS_OCV)" \
 	  $(STOP_FINAL_RESULTS)/6_final.odb $(STOP_FINAL_RESULTS)/6_final.spef $(STOP_FINAL_RESULTS)/6_final.v \
 	  $(STOP_FINAL_RESULTS)/6_final.gds $(STOP_SDC) constraints/ring_stop/views.sdc flow/ring_stop/views.tcl \
 	  flow/ring_stop/views_ocv.tcl flow/lib/views_ocv.tcl
@@ -73,8 +88,10 @@ $(STOP_VIEWS)/ring_stop.lef: $(STOP_STAMPS)/views
 	for corner in slow typical fast; do \
 	  $(STOP_BACKEND) FLOW_VARIANT=$(STOP_FINAL_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	    VIEW_CORNER=$$corner VIEWS_DIR=$(PROJECT_DIR)/$(STOP_VIEWS) || exit 1; \
-	  $(STOP_BACKEND) FLOW_VARIANT=$(STOP_FINAL_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/views_ocv.tcl RUN_LOG_NAME_STEM=7_views_ocv_$$corner \
-	    VIEW_CORNER=$$corner VIEWS_DIR=$(PROJECT_DIR)/$(STOP_VIEWS) || exit 1; \
+	  if [ "$(VIEWS_OCV)" != off ]; then \
+	    $(STOP_BACKEND) FLOW_VARIANT=$(STOP_FINAL_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/views_ocv.tcl RUN_LOG_NAME_STEM=7_views_ocv_$$corner \
+	      VIEW_CORNER=$$corner VIEWS_DIR=$(PROJECT_DIR)/$(STOP_VIEWS) VIEWS_OCV_TYPES="$(VIEWS_OCV_TYPES)" || exit 1; \
+	  fi; \
 	done
 	cp $(STOP_FINAL_RESULTS)/6_final.v $(STOP_VIEWS)/ring_stop.v
 	cp $(STOP_FINAL_RESULTS)/6_final.spef $(STOP_VIEWS)/ring_stop.spef

@@ -158,13 +158,14 @@ ring_top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 # RING_TOP VIEWS
 # The hand-off views of the routed top for the level above: LEF, Liberty of
 # each corner written in a session of its own, its check arcs derated in a
-# second one (flow/lib/views_ocv.tcl), and the netlist, SPEF, SDC and GDS.
+# second one if VIEWS_OCV is on (flow/ring_stop/backend.mk), and the
+# netlist, SPEF, SDC and GDS.
 # The routed top is read as a file and never rebuilt from here.
 TOP_VIEWS := $(TOP_WORK)/views
 
 $(TOP_STAMPS)/views: FORCE
 	@test -f $(TOP_FINAL_RESULTS)/6_final.gds || { echo "no routed top: make ring_top-eco TILE_VIEWS=final"; exit 1; }
-	@$(STAMP) $@ $(TOP_CONFIG) "SETUP VIEWS" "$(TOP_SETTINGS)" \
+	@$(STAMP) $@ $(TOP_CONFIG) "SETUP VIEWS" "$(TOP_SETTINGS) VIEWS_OCV=$(VIEWS_OCV)" \
 	  $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.spef $(TOP_FINAL_RESULTS)/6_final.v \
 	  $(TOP_FINAL_RESULTS)/6_final.gds $(TILE_LIBS) $(TILE_DIR)/ring_stop_typical.lib \
 	  $(wildcard constraints/ring_top/*.sdc) flow/ring_top/views.tcl flow/ring_top/views_ocv.tcl flow/lib/views_ocv.tcl
@@ -176,9 +177,11 @@ $(TOP_VIEWS)/ring_top.lef: $(TOP_STAMPS)/views
 	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_top/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	    VIEW_CORNER=$$corner VIEWS_DIR=$(PROJECT_DIR)/$(TOP_VIEWS) \
 	    RING_TOP_VIEWS_SDC=$(PROJECT_DIR)/constraints/ring_top/views.sdc || exit 1; \
-	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_top/views_ocv.tcl RUN_LOG_NAME_STEM=7_views_ocv_$$corner \
-	    VIEW_CORNER=$$corner VIEWS_DIR=$(PROJECT_DIR)/$(TOP_VIEWS) \
-	    RING_TOP_VIEWS_SDC=$(PROJECT_DIR)/constraints/ring_top/views.sdc || exit 1; \
+	  if [ "$(VIEWS_OCV)" != off ]; then \
+	    $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_top/views_ocv.tcl RUN_LOG_NAME_STEM=7_views_ocv_$$corner \
+	      VIEW_CORNER=$$corner VIEWS_DIR=$(PROJECT_DIR)/$(TOP_VIEWS) VIEWS_OCV_TYPES="$(VIEWS_OCV_TYPES)" \
+	      RING_TOP_VIEWS_SDC=$(PROJECT_DIR)/constraints/ring_top/views.sdc || exit 1; \
+	  fi; \
 	done
 	cp $(TOP_FINAL_RESULTS)/6_final.v $(TOP_VIEWS)/ring_top.v
 	cp $(TOP_FINAL_RESULTS)/6_final.spef $(TOP_VIEWS)/ring_top.spef
