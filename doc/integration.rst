@@ -58,15 +58,18 @@ pins below plus VDD and VSS. The Liberty models mode func only
 (``scan_en`` at 0), so shift timing across a ring has to be run flat. No
 check reads the top's views yet.
 
-The Liberty's setup and hold arcs carry the level's 5% derates from
-commits ``73cec08`` (tile) and ``6767702`` (top) on. ``write_timing_model``
-gives them from nominal delays, 10 to 48 ps kinder than the level itself
-(flat timing record, Fifth attempt). The r6b views of the manifest and the
-r10 tile's views that the r10 top was built on had the nominal arcs. In
-the top's views the two resets, ``rst_n`` and ``reg_rst_n``, keep their
-nominal arcs. They are bounded by a maximum delay that ignores clock
-latency and have no hold check, so the derated figure cannot be
-derived for them.
+The Liberty's setup and hold arcs are nominal. ``write_timing_model``
+leaves the level's 5% derates out of them, so they are 10 to 48 ps kinder
+than the level itself, the most on a tile's ``ring_in`` and ``agent_in``
+(flat timing record, Fifth attempt). ``make ring_stop-views
+VIEWS_OCV=hold`` (or ``all``, with the setup arcs) writes derated arcs, and
+so does ``make ring_top-views``. ``make signoff`` keeps the nominal arcs
+until a top built on derated ones has been judged, so the release run's
+views have nominal arcs. In the top's derated views the two resets,
+``rst_n`` and ``reg_rst_n``, keep their nominal arcs. They are bounded by a
+maximum delay that ignores clock latency and have no hold check, so the
+derated figure cannot be derived for them. Until then, time the ring flat
+(netlists and SPEF) where its inputs' margins matter.
 
 
 Outline
