@@ -14,8 +14,12 @@ its early and late arrival.
 .. image:: ring_stop_routed.png
    :width: 400
 
-The picture is the route of the flow-through RTL (run r6 below) and colors
-the cells by unit as in the placement record, with the filler cells in grey.
+The picture is the r10 tile after its ECO, as the release run resumed on
+25 December 2026 rebuilt it (``release-1.0.rst``; ``klayout -zz -r
+flow/lib/layout_png.py`` on its ``base_eco/6_final.def``, the command of
+``make ring_stop-routed-picture``). It colors the cells by unit as in the
+placement record, with the filler cells in grey. Until that run the picture
+was r6's.
 
 
 Frozen RTL (r5)
