@@ -62,11 +62,11 @@ ring_stop-final: $(STOP_RESULTS)/6_final.gds
 # corner rewrite the hold arcs with the level's derates, VIEWS_OCV=all the
 # setup arcs as well; off keeps the nominal arcs. It stays off in make
 # signoff until a top built on derated views has been judged: on a trial
-# top, derated hold arcs and the top's 20 ps hold margin put 2,637 hold
-# buffers on the agent inputs, and derated setup arcs read those inputs
-# about 30 ps worse at SS than nominal ones, where r10's flat timing read
-# its worst setup only 7.4 ps below the top's sign-off (runs/flat_timing.rst,
-# Fifth attempt).
+# top at its tree stage, derated setup arcs read the agent inputs about
+# 32 ps worse at SS than nominal ones (TNS -30.6 ns against -48.7 ps),
+# where r10's flat timing read its worst setup only 7.4 ps below the top's
+# sign-off, and derated hold arcs left the hold repair 10 ps short of its
+# 20 ps margin (runs/flat_timing.rst, Fifth attempt).
 VIEWS_OCV ?= off
 ifeq ($(filter off hold all,$(VIEWS_OCV)),)
 $(error VIEWS_OCV is off, hold or all, not $(VIEWS_OCV))
