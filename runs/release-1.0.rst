@@ -105,6 +105,53 @@ What it settled:
   far less detailed routing. On the tile, the first five passes of
   detailed route take 1 hour 50 minutes here and the last one 56 minutes.
 
+First release run resumed, 25 December 2026
+-------------------------------------------
+
+The machine and its cache survived into the next session, so the first
+release run was taken up again rather than started afresh: at 13:31 UTC
+``make signoff`` ran again in the same clone, fast-forwarded to
+``a639a8f`` (documents only since ``3b366de``), on the same build folder.
+The content stamps kept everything through the tile's routed database,
+and the tile's ECO started over. When the tile's views started, at
+15:59, the run was stopped and started again on ``398e63f``, so that the
+views and everything after them would be made by the views recipe of that
+commit. That recipe has an optional step that derates the views' check
+arcs (``VIEWS_OCV``, ``flat_timing.rst``, Fifth attempt), off in ``make
+signoff``, so the views are written as in r10. This run is therefore not
+a whole run from a clean checkout. Its stages are those of r10's flow, and
+it repeats r10 figure for figure as far as it has gone.
+
+=================================  ============================  ======================
+Stage                              This run                      r10 run
+=================================  ============================  ======================
+tile ECO, its own session          1 minute                      1 minute
+tile ECO, route sessions 1 and 2   6 and 18 minutes, stopped     5 and 9 minutes
+                                   at ``stored_data[56]/SE``
+                                   and ``[140]/D``
+tile ECO, route session 3          1 hour 59 minutes: 848,       43 minutes, 848 to 0
+                                   368, 354, 40, 16, 6, 4, 4,
+                                   then 0
+tile ECO, report and GDS           3 minutes                     3 minutes
+tile views, three corners          3 minutes                     2 minutes
+top, synthesis to global route     27 minutes                    14 minutes
+=================================  ============================  ======================
+
+In that third route session the four guide-tile passes (the fifth to the
+eighth) ran on one thread, with CPU time equal to wall time, and took 38 of
+its 119 minutes. The first four passes kept 5 to 10 threads busy on
+average, and the last, on stubborn tiles, 11 (CPU over wall time in the
+log).
+
+The tile after its ECO gives setup +4.5 ps and hold +24.5 ps at SS, setup
++140.2 ps and hold +9.8 ps at FF, insertion 318.1 to 384.5 ps at SS and
+187.7 to 236.1 ps at FF, and skew 66.4 ps at SS and 48.3 ps at FF over
+7,169 registers (``6_final`` stage report), r10's figures. The top's tree
+stage put 2,684 hold buffers in and read setup -19.8 ps (TNS -48.7 ps) at
+SS and hold +9.3 ps at FF. Its global route read setup -0.3 ps and hold
++19.9 ps, with the tile clk pins 262.8 to 273.1 ps at SS and skew
+81.3 ps over every register, r10's figures again.
+
 ECO trial: wide nets kept out of the setup repair
 -------------------------------------------------
 
