@@ -152,6 +152,13 @@ SS and hold +9.3 ps at FF. Its global route read setup -0.3 ps and hold
 +19.9 ps, with the tile clk pins 262.8 to 273.1 ps at SS and skew
 81.3 ps over every register, r10's figures again.
 
+Beside the top, the run's ``signoff run`` on the tile gave ``SIGNOFF PASS
+ring_stop`` with 27 checks passed, setup +7.5 ps (0.00747 ns) at SS, hold
++9.8 ps (0.009814 ns) at FF, 3.56 mW at TT and 21,830 cells at synthesis,
+r10's figures. The tile's own checks: scan shift passes on 4 chains of
+7,169 flops, the four-state reset run and Vt share (0% SLVT of 24,006
+cells) pass, and utilization fails at 68.6%, as in r10.
+
 ECO trial: wide nets kept out of the setup repair
 -------------------------------------------------
 
