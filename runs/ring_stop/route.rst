@@ -22,6 +22,63 @@ placement record, with the filler cells in grey. Until that run the picture
 was r6's.
 
 
+Where the routed area goes (r10)
+--------------------------------
+
+A probe on the r10 tile after its ECO, as the resumed release run rebuilt
+it (OpenROAD, cell outlines from the database, cells sorted by the names
+the flow gives them; not part of the flow), splits its 68.6%:
+
+=======================================  ======  ===========  ===========
+Cells                                    Count   Area, um2    Points
+=======================================  ======  ===========  ===========
+registers (SDFHx1)                       7,169   2,613.1      38.8
+logic                                    13,703  1,404.2      20.8
+clock tree: 860 BUFx16f, 48 delay        952     293.6        4.4
+buffers, 43 ICGx2, 1 clone
+port buffers (``input*``, ``output*``)   1,105   104.4        1.5
+repair buffers (``rebuffer*``,           307     107.7        1.6
+``split*``, ``wire*``, ``eco_*``)
+hold buffers (``hold*``)                 766     66.8         1.0
+tap cells                                1,067   31.1         0.5
+all, over the 6,737.1 um2 core           25,169  4,620.9      68.6
+=======================================  ======  ===========  ===========
+
+The 7.8 points from synthesis (60.8% with scan) to the routed tile are
+thus mostly the clock tree, 4.1 points of it in 860 BUFx16f, about one for
+every eight registers; the port buffers and the repair buffers add 3.1 and
+the hold buffers only 1.0. Where the records said the hold buffers made
+the difference, they had counted the buffers inserted, 588 at the tree stage and 706 at
+global route, and not the area left. The tree is built from BUFx16f and
+smaller for skew (config.mk). The builder clusters the sinks by the sink
+buffer's maximum capacitance (CTS-0090), which gave 27 to 30 clusters,
+nine or ten registers each, on a gated branch of about 260.
+
+Three trials of the tree stage alone, on the release run's placed tile at
+3 threads in a scratch clone (judged by the builder's log, not taken
+further):
+
+==============================================  ===========  ==============
+``CTS_ARGS`` added to the flow's                clock        clusters on a
+                                                buffers      260-sink branch
+==============================================  ===========  ==============
+none (the release run, 12 threads)              859          27 to 30
+``-sink_clustering_size 40``                    859          27 to 30
+``-sink_buffer_max_cap_derate 0.03``            859          27 to 30
+sink buffer BUFx16f, size 30, diameter 50 um   1,249        9 on 24 nets,
+(see below)                                                  27 to 30 on
+                                                             the others
+==============================================  ===========  ==============
+
+The first two options leave the builder's clustering by capacitance as it
+was. The third, ``-sink_clustering_buffer BUFx16f_ASAP7_75t_L
+-sink_clustering_size 30 -sink_clustering_max_diameter 50``, forces clusters of about 29 on some branches and adds
+buffers elsewhere. How to get fewer, larger leaf clusters out of this
+builder is not settled; a tree of the project's own (leaf buffers placed
+by script, as ``signoff help closing`` describes for trunks) is the other
+way.
+
+
 Frozen RTL (r5)
 ---------------
 
