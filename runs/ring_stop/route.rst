@@ -65,7 +65,7 @@ further):
 none (the release run, 12 threads)              859          27 to 30
 ``-sink_clustering_size 40``                    859          27 to 30
 ``-sink_buffer_max_cap_derate 0.03``            859          27 to 30
-sink buffer BUFx16f, size 30, diameter 50 um   1,249        9 on 24 nets,
+sink buffer BUFx16f, size 30, diameter 50 um    1,249        9 on 24 nets,
 (see below)                                                  27 to 30 on
                                                              the others
 ==============================================  ===========  ==============
