@@ -733,8 +733,10 @@ open list of *Altair-RS ring* (Status), with its figure.
   left (flat timing record, Fourth attempt).
 - The tile's routed utilization is 68.6% in r10 against the 55 to 65% band
   around the 60% outline. The flow-through RTL synthesizes to 60.8% with
-  scan in the release run. Its clock tree stage then adds 588 hold buffers
-  and global route 706 more, under their hold margins.
+  scan in the release run. Of the 7.8 points added after synthesis, the
+  clock tree takes 4.4 (860 BUFx16f), port and repair buffers 3.1, and the
+  hold buffers left in the routed tile only 1.0 (tile's route record, Where
+  the routed area goes).
 - ``make signoff`` took 5 hours 13 minutes in r10, over the 5 hours asked.
   The tile's ECO takes 76 minutes of it, 14 of them in two detailed-route
   sessions that stop at pins without access point on nets that the ECO did
