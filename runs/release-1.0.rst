@@ -135,6 +135,11 @@ tile ECO, route session 3          1 hour 59 minutes: 848,       43 minutes, 848
 tile ECO, report and GDS           3 minutes                     3 minutes
 tile views, three corners          3 minutes                     2 minutes
 top, synthesis to global route     27 minutes                    14 minutes
+top, detailed route                1 hour 42 minutes, 0          42 minutes, 0 markers
+                                   markers after 18 passes
+                                   (8,842 after the first),
+                                   28.5 GB
+top, final report and GDS          16 minutes                    9 minutes
 =================================  ============================  ======================
 
 In that third route session the four guide-tile passes (the fifth to the
@@ -150,7 +155,10 @@ The tile after its ECO gives setup +4.5 ps and hold +24.5 ps at SS, setup
 stage put 2,684 hold buffers in and read setup -19.8 ps (TNS -48.7 ps) at
 SS and hold +9.3 ps at FF. Its global route read setup -0.3 ps and hold
 +19.9 ps, with the tile clk pins 262.8 to 273.1 ps at SS and skew
-81.3 ps over every register, r10's figures again.
+81.3 ps over every register, r10's figures again. Routed and extracted,
+the top read setup +1.2 ps at SS and hold +12.9 ps at FF, with the tile clk
+pins 221.3 to 242.3 ps at SS and skew 92.0 ps at SS and 84.7 ps at FF over
+every register, tiles' included: r10's routed figures.
 
 Beside the top, the run's ``signoff run`` on the tile gave ``SIGNOFF PASS
 ring_stop`` with 27 checks passed, setup +7.5 ps (0.00747 ns) at SS, hold
