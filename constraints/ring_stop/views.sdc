@@ -7,17 +7,25 @@ source constraints/ring_stop/clocks.sdc
 set_case_analysis 0 [get_ports scan_en]
 
 # PORTS
-# The budgets of ports.sdc without its driving cell. write_timing_model adds
-# the driver of the clock port to every arc (about 25 ps), which would give
-# the top too much hold margin at the tile. OpenSTA cannot remove a driving
-# cell, so the command is made empty while ports.sdc is read.
+# The budgets of ports.sdc without its driving cell and its load.
+# write_timing_model adds the driver of the clock port to every arc (about
+# 25 ps), which would give the top too much hold margin at the tile, and
+# adds the ports' set_load to the input pins' capacitance (ring_in[42]:
+# 5.74 fF against 0.74 fF, and the top's driver of it 11.7 ps slower than
+# in flat timing; runs/flat_timing.rst, Fifth attempt). OpenSTA cannot
+# remove either, and a later set_load 0 left the 5.74 fF, so both commands
+# are made empty while ports.sdc is read.
 # flow/ring_stop/views_ocv.tcl reads this file with views_ideal_ports set:
 # it times each input from the clk port's own edge, as write_timing_model
 # does, and leaves the budgets out.
 if {![info exists ::views_ideal_ports]} {
-  rename set_driving_cell views_set_driving_cell
-  proc set_driving_cell {args} {}
+  foreach command {set_driving_cell set_load} {
+    rename $command views_$command
+    proc $command {args} {}
+  }
   source constraints/ring_stop/ports.sdc
-  rename set_driving_cell {}
-  rename views_set_driving_cell set_driving_cell
+  foreach command {set_driving_cell set_load} {
+    rename $command {}
+    rename views_$command $command
+  }
 }

@@ -17,7 +17,10 @@ set_case_analysis 0 [get_ports scan_en]
 # it times each input from its clock port's own edge, as write_timing_model
 # does, so the port budgets are left out as well, and the exceptions and
 # case analysis of ports.sdc kept.
-set views_empty set_driving_cell
+# The ports' load is left out too: write_timing_model adds it to the input
+# pins' capacitance (the tile's views had 5 fF too much on every input;
+# runs/flat_timing.rst, Fifth attempt).
+set views_empty {set_driving_cell set_load}
 if {[info exists ::views_ideal_ports]} {
   lappend views_empty set_input_delay set_output_delay
 }
