@@ -68,12 +68,13 @@ until a top built on derated ones has been judged, so the release run's
 views have nominal arcs. In the top's derated views the two resets,
 ``rst_n`` and ``reg_rst_n``, keep their nominal arcs. They are bounded by a
 maximum delay that ignores clock latency and have no hold check, so the
-derated figure cannot be derived for them. The tile's views also give
-each input pin about 5 fF more capacitance than its net carries (5.74 fF
-on ``ring_in[42]`` against 1.2 fF for the whole net in flat timing), which
-makes a driver at the level above slower than it is. Until both are
-mended, time the ring flat (netlists and SPEF) where its inputs' margins
-matter.
+derated figure cannot be derived for them. Views written before
+``3485187`` also gave each input pin the 5 fF of the block's own
+``set_load`` on top of its real capacitance (5.74 fF on ``ring_in[42]``
+against 0.74 fF), which makes a driver at the level above slower than it
+is; from that commit on the views leave it out. Until the check arcs are
+derated too, time the ring flat (netlists and SPEF) where its inputs'
+margins matter.
 
 
 Outline
