@@ -160,6 +160,18 @@ the top read setup +1.2 ps at SS and hold +12.9 ps at FF, with the tile clk
 pins 221.3 to 242.3 ps at SS and skew 92.0 ps at SS and 84.7 ps at FF over
 every register, tiles' included: r10's routed figures.
 
+The run was stopped at 18:49 in the top's ECO, whose own session had
+added or resized 16 cells and marked 29 nets, and whose first route pass
+had left 561 violations. By then the flat timing of this routed top,
+run by hand, had found the second half of the flat hold miss: the tile's
+views gave every input pin the 5 fF of ``ports.sdc``'s ``set_load``
+(``flat_timing.rst``, Fifth attempt). Commit ``3485187`` writes the views
+without it. So the top of this run, built on the old views, is not the one
+to release. Run again on ``3485187`` or later, ``make signoff`` in this
+clone keeps the tile through its ECO, writes its views anew and rebuilds
+the top from its synthesis on. The release figures will come from that
+top.
+
 Beside the top, the run's ``signoff run`` on the tile gave ``SIGNOFF PASS
 ring_stop`` with 27 checks passed, setup +7.5 ps (0.00747 ns) at SS, hold
 +9.8 ps (0.009814 ns) at FF, 3.56 mW at TT and 21,830 cells at synthesis,
