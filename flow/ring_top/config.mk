@@ -72,10 +72,11 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
 # clock arrival. SDC_FILE is unset by then, so the path goes by its own name.
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock_trunk.tcl
 # The tile's own insertion from its clk pin to its registers, min and max at
-# SS and FF, from its routed run (runs/ring_stop/route.rst). The stage
-# reports add them to the tile pins' arrival.
-export TOP_TILE_CLOCK_SLOW = 301 372
-export TOP_TILE_CLOCK_FAST = 176 243
+# SS and FF, from the r10 tile after its ECO (its 6_final stage report in
+# the resumed release run, runs/release-1.0.rst). The stage reports add them
+# to the tile pins' arrival.
+export TOP_TILE_CLOCK_SLOW = 318 385
+export TOP_TILE_CLOCK_FAST = 188 236
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/cts.tcl
 export RING_TOP_FLOW_SDC = $(PROJECT_DIR)/constraints/ring_top/flow.sdc
