@@ -78,6 +78,48 @@ builder is not settled; a tree of the project's own (leaf buffers placed
 by script, as ``signoff help closing`` describes for trunks) is the other
 way.
 
+Why the leaves stay small, and what merging them gives
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe on 25 December 2026 (OpenROAD at one thread on a copy of the
+release run's placed tile, ``3_place.odb``, the flow's tree command and
+wire setting, placement parasitics; not part of the flow) settles the
+first question. The builder's log ends the H-tree of each of the 45 clock
+nets with "Stop criterion found. Max number of sinks is 15" (CTS-0032): it
+halves a branch's region until a half holds fewer than 15 sinks, so a
+260-sink branch ends in regions of about 8 (260, 130, 65, 33, 17, 8), and
+each region gets its own leaf buffer. None of the options that ``help
+clock_tree_synthesis`` and ``help set_cts_config`` list names that bound,
+and ``set_max_fanout 30`` on the design left the tree unchanged (1,013
+BUFx16f cells in the design after the tree command, as without it). The three trials above
+changed the clustering inside those regions, not the regions, which is why
+they left the count as it was.
+
+The same probe then merged sibling leaves in pairs after the tree was
+built: two leaves under one parent net, nearest by their sinks' centroid,
+at most 24 sinks together, the second leaf's sinks moved to the first,
+the second removed, the first moved to the new centroid and the cells
+legalised:
+
+==========================================  ==================  ==================
+Tree stage, probe (before the flow's        builder's tree      sibling leaves
+repair and clock scripts)                                       merged
+==========================================  ==================  ==================
+clock buffers                               860                 528
+register leaves, sinks per leaf (median)    735, 2 to 25 (9)    403, 7 to 25 (18)
+insertion at SS, every register             334.1 to 376.4 ps   328.7 to 377.5 ps
+skew at SS, 7,169 registers                 42.3 ps             48.8 ps
+skew at FF                                  32.2 ps             34.9 ps
+==========================================  ==================  ==================
+
+The 332 BUFx16f removed are 106.5 um2 (0.32 um2 each), 1.6 points of the
+6,737.1 um2 core: the r10 tile would route at about 67.0%, still over 65%,
+for 6.5 ps more skew at SS before any repair. The clock tree alone cannot
+bring the tile under 65%; the port buffers (1.5 points) and the repair
+buffers (1.6 points) would have to fall as well. The merge is not in the
+flow, since it would change the tile and every figure after it, and has
+been judged only at the tree stage.
+
 
 Frozen RTL (r5)
 ---------------
