@@ -55,6 +55,10 @@ ring_top r10, r10 views                    global route    -0.3      -0.3       
 ring_top r10, r10 views                    GDS             +1.2      0           +12.9 FF   0         0
 ring_top r10 after its ECO                 GDS, sign-off   +8.8      0           +13.1 FF   0         0
 ring_stop, first release run (r10 flow)    GDS             -20.2     -1,536.3    +11.8 FF   0         0      4,620 (69%)
+ring_stop, first release run, ECO'd        GDS, sign-off   +7.5      0           +9.8 FF    0         0      4,621 (68.6%)
+ring_top, first release run                global route    +0.5      0           +20.0 FF   0
+ring_top, first release run                GDS             +21.7     0           +12.0 FF   0         0
+ring_top, first release run, ECO (none)    GDS, sign-off   +23.5     0           +12.0 FF   0         0      3,519 own
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 
 Function checks on the frozen RTL: ``make ci-function`` on commit

@@ -24,8 +24,10 @@ On the ECO'd r6 tile, with u_stop0's VCD of run 7 (``runs/power.rst``,
    ir_map: PASS VSS worst drop 0.558% at 1.25 times full load (limit 0.8%), 3.90 mV, output3480 at (82.92, 56.70) um
 
 The worst points are output port buffers on the east edge. The pictures
-``ir_vdd.png`` and ``ir_vss.png`` are from this r6 run. The sections below describe the first
-run, before RTL freeze, which measured 0.566% and 0.693%.
+``ir_vdd.png`` and ``ir_vss.png`` were from this r6 run until the first
+release run replaced them (r10 and the first release run, below). The
+sections below describe the first run, before RTL freeze, which measured
+0.566% and 0.693%.
 
 Run
 ---
@@ -114,8 +116,8 @@ between 24 and 38 um from the south edge. The margin to the limit is
    :width: 45%
 
 VDD on the left, VSS on the right, north up. Both pictures were drawn by
-``make ir-map`` for the ECO'd r6 tile (the first section above), not for
-this first run. Each pixel block is a bin of 0.5 um holding the worst drop
+``make ir-map`` in the first release run (r10's tile after its ECO, last
+section), not for this first run. Each pixel block is a bin of 0.5 um holding the worst drop
 of its cell supply pins, coloured from blue (no drop) to red (0.8% at
 1.25 times). White would mark a bin over the limit. Grey bins hold no cell
 supply pin.
@@ -182,6 +184,20 @@ VSS   0.504%              0.8%    PASS
 
 r10's build folder was lost with its machine, so the place and cause of
 its worst drops, the power that fed its map and its pictures were never
-kept. ``ir_vdd.png`` and ``ir_vss.png`` stay those of the ECO'd r6 tile,
-and the release design has no IR map of its own until ``make signoff``
-runs whole again.
+kept.
+
+The same run, taken up again on ``7a3fd1b`` in a later session
+(``release-1.0.rst``), reached the map at 23:01 UTC, on the tile after
+its ECO (the r10 tile, rebuilt figure for figure):
+
+.. code-block:: text
+
+   ir_map: 93799 of 95201 pins (98.5%) from build/power/gates_top_final_out/workload/u_stop0.vcd, scope u_stop0
+   ir_map: power 5.800 mW at full load, 7.250 mW at 1.25 times
+   ir_map: PASS VDD worst drop 0.500% at 1.25 times full load (limit 0.8%), 3.50 mV, u_slot/hold4168 at (82.86, 33.21) um, 101395 nodes
+   ir_map: PASS VSS worst drop 0.504% at 1.25 times full load (limit 0.8%), 3.53 mV, output3477 at (82.92, 57.24) um, 101395 nodes
+
+r10's two figures again. Both worst points lie on the east edge among the
+``ring_out`` port buffers, as in r6: a hold buffer of the slot logic on
+VDD and an output buffer on VSS. ``ir_vdd.png`` and ``ir_vss.png`` are now
+these maps.

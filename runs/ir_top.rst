@@ -10,6 +10,40 @@ plan's bumps and the eight tiles drawing their own full-load power.
 The figures are not for sign-off. The inputs below are a pre-route
 database, estimated wire parasitics and a default activity.
 
+First release run: the r10 design, top rebuilt
+----------------------------------------------
+
+The first release run's own step (``make signoff`` resumed on
+``7a3fd1b``, 25 December 2026, ``release-1.0.rst``) mapped the top after
+its ECO with its RCX SPEF and the power estimate's activity of the same
+run (``build/power/gates_top_final_out``)::
+
+   make ir-map LEVEL=ring_top IR_VCD=build/power/gates_top_final_out/workload/ring_top.vcd \
+     IR_TILE_POWER_FILE=build/power/gates_top_final_out/workload/ring_stop.tsv
+
+========================================  ==================  ==================
+Figure, 1.25 times full load              VDD                 VSS
+========================================  ==================  ==================
+worst drop at the tile pins               0.685% (u_stop3)    0.729% (u_stop1)
+worst drop anywhere                       1.274%, 8.92 mV     1.241%, 8.69 mV
+limit                                     1.6%                1.6%
+========================================  ==================  ==================
+
+Both rails pass, fed at 36 VDD and 30 VSS bumps on the 40 um pitch, each
+over the M9 straps under its 16 um pad. The power was 68.2 mW at full
+load (85.2 mW scaled): the eight tiles 49.6 mW (6.06 to 6.38 mW each, from
+the same run's gate-level power) and the top's own cells 18.6 mW. The own
+cells took the default activity (0.1 toggles a cycle on every input),
+since the top's VCD names 89.3% of the pins, under the script's 95%; with
+the VCD they would draw 16.8 mW. The worst points on both rails are leaf
+buffers of the tree under column0's gate, at (41.0, 123.4) um on VDD and
+(87.6, 121.5) um on VSS, where the top's own logic sits at the west end of
+the spine. ``ir_top_vdd.png`` and ``ir_top_vss.png`` are these maps (VSS
+below; each tile outline is filled with the drop at its pins).
+
+.. image:: ir_top_vss.png
+   :width: 80%
+
 Routed r6b top
 --------------
 
@@ -35,7 +69,8 @@ cycle on every input), since the top's VCD names only 89.3% of the pins,
 under the script's 95%; with the VCD they would draw 16.8 mW. The worst
 points are clock buffers: a leaf of ``link6_header``'s tree at (127.3,
 57.0) um on VDD and one of column0's tree at (30.8, 120.4) um on VSS.
-``ir_top_vdd.png`` and ``ir_top_vss.png`` are these maps.
+The committed pictures were these maps until the first release run
+replaced them (above).
 
 After the top's ECO, ``make ir-map`` on the ECO's database with the
 activity of the power estimate on it (``build/power/gates_top_final_out``)

@@ -530,7 +530,37 @@ power record was never read and cannot be now:
 - the activity source of each figure, which is the bench run, the
   netlists, the window and the share of pins that each VCD matched.
 
-Run 7 is the last run with all of them (Both levels routed, flow-through
-RTL), on the r6 tile and the r6b top, which are not the release design.
-Release 1.0 has no power figure of its own until ``make signoff`` runs
-whole again.
+Run 7 was then the last run with all of them (Both levels routed,
+flow-through RTL), on the r6 tile and the r6b top.
+
+The same release run, resumed in a later session on ``7a3fd1b`` (Release
+1.0, First release run resumed again), reached the step at 22:18 UTC on
+the tile after its ECO and the rebuilt top after its ECO, both with their
+extracted SPEF, and passed. The gate-level VCD matched 98.5% of each
+tile's leaf pins and ports (23,871 of 24,572 nets annotated, the rest
+propagated) and 99.4% of the top's (26,898 of 31,578), over the bench's
+windows of the workload, idle and neighbour runs.
+
+============  ==========  ==========  ==========  ============  ============
+Run           Full (mW)   Idle (mW)   Pair (mW)   Idle ratio    Pair ratio
+============  ==========  ==========  ==========  ============  ============
+release run   66.880      7.118       24.985      10.6% (PASS)  37.4% (PASS)
+============  ==========  ==========  ==========  ============  ============
+
+By level, in mW:
+
+=========  ==============  =======  ======  ======  ========  =========  =======  =========
+Workload   One tile        8 tiles  Top     Total   Internal  Switching  Leakage  Port nets
+=========  ==============  =======  ======  ======  ========  =========  =======  =========
+workload   6.064 to 6.375  49.563   17.318  66.880  35.688    28.201     0.401    2.590
+idle       0.588           4.702    2.416   7.118   4.714     1.856      0.484    0.064
+neighbor   0.638 to 4.380  17.886   7.099   24.985  13.900    9.241      0.473    1.371
+=========  ==============  =======  ======  ======  ========  =========  =======  =========
+
+The largest consumers in the pair are the tiles' clock trees (3.66 mW),
+their port buffers (3.30 mW), the ring stage payload (1.23 mW), the
+ejection head entry (1.20 mW) and the top's own logic (1.18 mW). At idle
+the tiles' clock trees take 46.6% (3.32 mW), the top's logic 16.6% and
+its clock tree 11.9%. At full load the tiles' port buffers lead with
+8.73 mW (13.0%). These are the release design's power figures, from a run that
+was not whole from a clean checkout.

@@ -179,6 +179,106 @@ r10's figures. The tile's own checks: scan shift passes on 4 chains of
 7,169 flops, the four-state reset run and Vt share (0% SLVT of 24,006
 cells) pass, and utilization fails at 68.6%, as in r10.
 
+First release run resumed again: the top rebuilt, 25 December 2026
+-------------------------------------------------------------------
+
+The machine and its cache survived into a third session, so the same
+clone was fast-forwarded to ``7a3fd1b``, whose views leave the ports'
+load out (``3485187``), and ``make signoff`` ran again at 19:53 UTC on the
+same build folder (log ``rel14``). The content stamps kept the tile
+through its ECO; the tile's views were written anew, and the top was
+rebuilt from its synthesis on. This is still not a whole run from a clean
+checkout: the tile's stages up to its ECO were made in the two earlier
+sessions on ``3b366de`` and ``a639a8f``, whose tile flow is the same.
+
+=================================  ============================  ======================
+Stage                              This session                  r10 run
+=================================  ============================  ======================
+tile views, three corners          19:53 to 19:56, 3 minutes     2 minutes
+tile sign-off and own checks,      19:56 to 20:54, 58 minutes    --
+beside the top
+top, synthesis to global route     19:56 to 20:25, 29 minutes    14 minutes
+top, detailed route                1 hour 21 minutes, 0          42 minutes
+                                   markers after its passes
+                                   (2,043 after the first),
+                                   21.8 GB
+top, final report and GDS          21:46 to 22:00, 14 minutes    9 minutes
+top ECO                            22:00 to 22:14, 14 minutes:   --
+                                   nothing to repair, route
+                                   skipped, final report again
+top views                          22:14 to 22:18, 4 minutes     --
+top sign-off (``-j 9``)            22:18 to 23:29, 71 minutes    --
+flat timing, four sessions         22:18 to 23:04, 46 minutes    --
+power estimate, then both IR maps  22:18 to 23:17                --
+=================================  ============================  ======================
+
+Verdicts of the log:
+
+==============================  ========  ==============================================
+Step                            Verdict   Figure
+==============================  ========  ==============================================
+ring_stop-views                 PASS
+signoff-ring_stop               PASS      ``SIGNOFF PASS ring_stop``, 27 checks; setup
+                                          +7.5 ps at SS, hold +9.8 ps at FF, 3.56 mW
+scan-shift-ring_stop            PASS      4 chains of 7,169 flops
+xprop-ring_stop                 PASS
+vt-share-ring_stop              PASS      0% SLVT
+utilization-ring_stop           FAIL      68.6% (25,073 cells, 4,621.0 um2 in the
+                                          6,737.1 um2 core), outside 55 to 65%
+ring_top-eco                    PASS      0 cells added or resized, 0 nets rerouted
+ring_top-views                  PASS
+signoff-ring_top                PASS      ``SIGNOFF PASS ring_top``, 29 checks; setup
+                                          +23.5 ps at SS, hold +12.0 ps at FF, port
+                                          skew 15.3 ps, worst data slew 278.1 ps,
+                                          0 DRC markers
+flat-timing                     PASS      setup +3.3 ps at SS, hold +3.3 ps at FF,
+                                          func and shift; insertion from the root
+                                          413.7 to 490.0 ps SS; skew 76.3 ps SS,
+                                          58.3 ps FF, 66.2 ps inside a tile
+power-estimate                  PASS      idle 10.6%, pair 37.4% of full load
+ir-map-ring_stop                PASS      0.500% VDD, 0.504% VSS
+ir-map-ring_top                 PASS      1.274% VDD, 1.241% VSS
+xprop-ring_top                  PASS
+vt-share-ring_top               PASS      0% SLVT of 25,037 cells
+scan-shift-ring_top             PASS      36 chains
+==============================  ========  ==============================================
+
+The tile repeats r10 figure for figure, as in the two earlier sessions
+(+4.5 ps setup and +9.8 ps hold after its ECO, skew 66.4 ps at SS). The
+top differs from r10's, as it should: its views now leave the ports' load
+out, so the tile's input pins weigh 0.74 fF where they weighed 5.74 fF,
+and the top reads 20 ps more setup and the hold that flat timing sees.
+Its tree stage put 2,663 hold buffers in; global route read setup +0.5 ps
+at SS and hold +20.0 ps at FF; the routed top read +21.7 ps and +12.0 ps,
+with the tile clk pins 227.9 to 237.5 ps at SS, and its ECO found nothing
+to repair. Flat timing, which missed hold by 1.3 ps in r10, now meets at
+both corners in both modes (``flat_timing.rst``, Sixth attempt). The
+views of both levels are listed in ``views_manifest.rst``; the IR
+pictures (``ir.rst``, ``ir_top.rst``) and the top's picture in the README
+are this run's.
+
+Against the README, row by row: every row of its table that names no
+other run is this run's figure, read from the log's verdicts, the two
+``signoff`` reports (``build/signoff/*/report.json``), the stage reports,
+``build/flat/*/summary.txt``, the power summary and the IR logs. The
+bench, coverage and mutant rows agree with this run's sign-off figures
+(1.986 and 1.00 flits a cycle, 15 cycles, 100% of lines and branches at
+both levels, mutants 96.7% and 90% at the top, 100% and 80% in the tile).
+One row is not this run's: ``make signoff``'s length, which is r10's,
+since this run was resumed across sessions and has no whole length.
+No figure of the run differs from the README. The differences from r10
+are the top's rows, which come from the rebuilt top: setup +23.5 ps
+(r10 +8.8), hold +12.0 ps (+13.1), port skew 15.3 ps (23.9), flat setup
++3.3 ps (+1.4), flat hold +3.3 ps (-1.3), skew over every register
+76.3 ps at SS (88.5), the idle ratio 10.6% (10.8%) and the top's IR
+1.274% on VDD and 1.241% on VSS (1.153% and 1.353%).
+
+What the run does not settle: it is not a whole ``make signoff`` from a
+clean checkout within 5 hours, so release 1.0 is not declared on it. Its
+last part, from the tile's views to the last check, took 3 hours
+36 minutes here.
+
+
 ECO trial: wide nets kept out of the setup repair
 -------------------------------------------------
 

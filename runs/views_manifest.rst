@@ -1,26 +1,26 @@
 Hand-off views
 ==============
 
-Written by ``flow/lib/views_manifest.py`` (``make views-manifest``) from make ring_stop-views of 12762ba and make ring_top-views of fa9c881 (the top after its ECO).
+Written by ``flow/lib/views_manifest.py`` (``make views-manifest``) from the first release run, make signoff resumed on 7a3fd1b, 25 December 2026.
 The views themselves are not committed.
 
 ===========================================  ===========  ================================================================
 File                                         Bytes        SHA-256
 ===========================================  ===========  ================================================================
-build/ring_stop/views/ring_stop.gds          51,072,086   38127c5dbda4fce70381053f52e64985f3178b02f5f1aee12f8c78460efb34ce
+build/ring_stop/views/ring_stop.gds          51,369,992   da049056965e5249c28d31cd5e039666ad53481159ceb1e2a38854d6600d8ab4
 build/ring_stop/views/ring_stop.lef          179,896      4b331d07f225760bd7985d668ebb6f2009745e434afa087d834d4aa59ebce27d
-build/ring_stop/views/ring_stop.sdc          485,064      ace75e1530d0b9320ecc8bbb5cf2ac825391a45841cdfc3549218e24d749fda6
-build/ring_stop/views/ring_stop.spef         59,463,941   7a7fb452209591765e3ff5f51c40caf673341a78c1151793daacdf77f4d79404
-build/ring_stop/views/ring_stop.v            5,273,669    d3999c53064ffa4b306b71d717ba75cdd926c581a4ee327b467d0ff1cb67d217
-build/ring_stop/views/ring_stop_fast.lib     916,671      bdc989a33731e5fc99bcda60b12c03eb1262230d240052c8839e21dd18671d84
-build/ring_stop/views/ring_stop_slow.lib     919,416      e6bd41923d5ffc1584b46465ba9053bc4f6c8d3bdf4a480f0dbb6e1624b435e0
-build/ring_stop/views/ring_stop_typical.lib  917,322      b7ff0f509205743120e36435abdefcf486be73b1735657de6203af1848f391c1
-build/ring_top/views/ring_top.gds            193,933,832  8e5b9f4a49858748584d6b03c9e35d5d120c49aaa7e12c3862cb136afd4629a8
+build/ring_stop/views/ring_stop.sdc          422,776      719e82b47e943cc509ac9bdbdb017d21dd5d93ddf584d98a431e53ab2e0f1e40
+build/ring_stop/views/ring_stop.spef         60,074,308   3e0d99fda1cdd07f79d6df1ad220460ce35e9d873946af37df18666d9afaafcf
+build/ring_stop/views/ring_stop.v            5,277,433    dd6cca084224f838a725a6a02de70b661bdcad1cdf27ffbb0e917082f180a6ac
+build/ring_stop/views/ring_stop_fast.lib     916,622      8ca6a210b8de2b40484529b340b0490c47e0ce13627f4286922611bf3295b7c1
+build/ring_stop/views/ring_stop_slow.lib     919,407      a4efb6d7d337eb2b6dcaefdf901e15ee06ebb23ce1528067255e9104676dadc5
+build/ring_stop/views/ring_stop_typical.lib  917,349      91bfcdf6f6314835d032588f4f8eb2a8d72aacbc790d1ce136a6c0a697ff2092
+build/ring_top/views/ring_top.gds            194,660,304  349361828467eaaa8fc72992ffbbd9a0a4697b4513cdd32b3a315a5d9302d79b
 build/ring_top/views/ring_top.lef            756,370      1616de7df62738599908bfd632ca9af6ea1be2d5afb1f7e6174e2144823f5c1c
-build/ring_top/views/ring_top.sdc            1,973,064    2fc86b519d5e8ce59e1f29934400d4f2570fc9b71c1ec1312e4521cb37223399
-build/ring_top/views/ring_top.spef           71,040,084   0a07f269b3107598ba3a22d39db0a3a4c2749a8d106cb572dec4e78f9b02c984
-build/ring_top/views/ring_top.v              3,725,904    8cd4cc8e959c5c1cf4b92ea48a1defef88ee1de93666e92c12802549af24aa16
-build/ring_top/views/ring_top_fast.lib       3,683,822    b63740d19aea7f91fdc286d031569e72271187009c9af3ffeb8d9fd711ec1dcb
-build/ring_top/views/ring_top_slow.lib       3,691,049    b9721c2cc730fc1b29615da1aef25612254b4f372c09d7c94e1ffb04cd6343e1
-build/ring_top/views/ring_top_typical.lib    3,686,091    b6026f358e7c3872583d287a29e86000fc7fe94be29164acfb2e6820a16d1626
+build/ring_top/views/ring_top.sdc            1,460,681    1c68d262276bdb956239acebeefeacb32ab49bc1e78d7e555176b08a2c082e10
+build/ring_top/views/ring_top.spef           71,509,665   95803681b92bde4eccb6c98979a6b7c98e382087f26e0451d87d4fd1987e49a5
+build/ring_top/views/ring_top.v              3,751,558    2b9f91154d17e99891be1d4d1ec5a2f9e77b4f2de2431047e329350c25e43fdf
+build/ring_top/views/ring_top_fast.lib       3,683,833    2537574754cb237835ab54bb234ef635f8c4a73f310ec52252952e94ef761f29
+build/ring_top/views/ring_top_slow.lib       3,692,932    33bee92986717d64e2b6458991cd5eb5388b1e22c4cd0d5277e3fb83d47f8451
+build/ring_top/views/ring_top_typical.lib    3,686,129    1af9f010a953305bc0c0eae3a3a8cfb86918323778ca418fadc930360c37a562
 ===========================================  ===========  ================================================================
