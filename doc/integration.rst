@@ -12,69 +12,78 @@ Behaviour at the ports is specified in *Altair-RS ring interface*, and the
 design behind it in *Altair-RS ring specification*. We cite the run records
 by their titles, listed under Records at the end.
 
-The design of record is r10 (flat timing record, Fourth attempt):
+The design of record is the r10 design as the first release run built it
+(release record, First release run resumed again: the top rebuilt):
 
 - the flow-through RTL of ``a8835fb``
 - the tile with its agent inputs budgeted at 440 ps max and -15 ps min, its
   skid head clock gate split into eight copies after global placement, and
   the slot's parity registers clocked later by a buffer that its ECO
   inserts
-- the top built against that tile's views, then an ECO on its routed
-  database.
+- the top built from synthesis against that tile's views, which leave the
+  ports' load out since ``3485187``, then an ECO on its routed database.
 
-Its figures come from the r10 run, a whole ``make signoff`` from a clean
-checkout of ``5bb9114`` with an empty build folder, on 24 December 2026
-(own-scripts record, The second whole run, r10). In that run the tile gives
-``SIGNOFF PASS ring_stop`` with 27 checks and the top ``SIGNOFF PASS
-ring_top`` with 29, each on its database after its ECO. The ring is not
-signed off, because flat hold at FF misses by 1.3 ps and two of the
-project's own targets are missed (Known limits). The r10 run's build folder
-was lost with its machine, so only the figures that its records hold are
-known.
+The first release run is a ``make signoff`` started from a clean checkout
+of ``3b366de`` with an empty build folder at 07:37 UTC on 25 December
+2026, and taken up twice more on the same build folder, the last time on
+``7a3fd1b`` at 19:53 UTC. Its machine is much slower than r10's (the
+tile's detailed route took 2 hours 59 minutes against 78 minutes), and a
+whole run does not fit in a session. The run is therefore not a whole run
+from a clean checkout. The tile up to
+and including its ECO was made in the first two sessions (``3b366de`` and
+``a639a8f``, the same tile flow) and repeats r10 figure for figure. The
+tile's views and the whole top were made on ``7a3fd1b``.
 
-Release 1.0 is to be the same design, built again by the release run, a
-``make signoff`` from a clean checkout of ``3b366de`` (the same RTL,
-constraints, flow and Makefile) started at 07:37 UTC on 25 December 2026
-(release record). The release run gave the tile figures that r10's records
-hold, through the routed and extracted database and the ECO's repair, but
-it was stopped at 11:37 UTC during the ECO's second detailed-route session.
-It wrote no views and built nothing of the top, so release 1.0 is not
-declared.
+In the first release run the tile gives ``SIGNOFF PASS ring_stop`` with 27
+checks on its database after its ECO (setup +7.5 ps at SS, hold +9.8 ps at
+FF), and the top ``SIGNOFF PASS ring_top`` with 29 checks on its database
+after its ECO (setup +23.5 ps at SS, hold +12.0 ps at FF). The top's ECO
+found nothing to repair, and flat timing passes at SS and FF in modes func
+and shift. The own checks pass at both levels (scan shift, four-state
+reset, Vt share with 0% SLVT, both power ratios and both IR maps), except
+the tile's utilization. The ring is not signed off and release 1.0 is not
+declared, because two of the project's own targets are missed (Known
+limits).
 
-Every figure below names its run. The release run's figures are those of
-the tile up to its ECO. Where neither the release run nor a record of r10
-gives a figure, we say that it is not measured in the release run, and
-give the figure of an earlier run only where it is marked with that run.
-r6 and r6b are the tile and top of the same RTL before the agent budget
-change (tile's route record and top's r6 route record), and the top's RTL,
-pin, floorplan and scan scripts have not changed since r6b.
+Every figure below names its run. r10 is the whole ``make signoff`` from a
+clean checkout of ``5bb9114`` on 24 December 2026 (own-scripts record, The
+second whole run, r10), whose build folder was lost with its machine. Its
+figures are given only where the first release run has none, and r6 is the
+tile of the same RTL before the agent budget change (tile's route record).
+Where no run gives a figure, we say that it is not measured.
 
-The hand-off views come from ``make ring_top-views``: LEF, Liberty at SS,
-TT and FF, netlist, SPEF, SDC and GDS. The r10 views were lost with their
-machine, and the release run wrote none. The last views with a recorded
-manifest are those of the r6b top after its ECO (views record), which is
-not the design of record. Their LEF and Liberty carry 4,543 pins, which are the 4,541 signal
-pins below plus VDD and VSS. The Liberty models mode func only
-(``scan_en`` at 0), so shift timing across a ring has to be run flat. No
-check reads the top's views yet.
+The hand-off views come from ``make ring_stop-views`` and ``make
+ring_top-views``: LEF, Liberty at SS, TT and FF (each corner written in a
+session of its own), netlist, SPEF, SDC and GDS. The views record lists
+the 16 files of the first release run. The top's LEF and Liberty carry
+4,543 pins, which are the 4,541 signal pins below plus VDD and VSS, and
+the tile's carry 1,125, of which 1,123 are signal pins. The views' SDC
+and Liberty model mode func only, with ``scan_en`` held at 0 by case
+analysis, so shift timing across a ring has to be run flat (Known limits).
+No check reads the top's views yet.
 
-The Liberty's setup and hold arcs are nominal. ``write_timing_model``
-leaves the level's 5% derates out of them, so they are 10 to 48 ps kinder
-than the level itself, the most on a tile's ``ring_in`` and ``agent_in``
-(flat timing record, Fifth attempt). ``make ring_stop-views
-VIEWS_OCV=hold`` (or ``all``, with the setup arcs) writes derated arcs, and
-so does ``make ring_top-views``. ``make signoff`` keeps the nominal arcs
-until a top built on derated ones has been judged, so the release run's
-views have nominal arcs. In the top's derated views the two resets,
-``rst_n`` and ``reg_rst_n``, keep their nominal arcs. They are bounded by a
-maximum delay that ignores clock latency and have no hold check, so the
-derated figure cannot be derived for them. Views written before
-``3485187`` also gave each input pin the 5 fF of the block's own
+The Liberty's setup and hold arcs are nominal, since ``make signoff``
+writes the views with ``VIEWS_OCV`` off. ``write_timing_model`` leaves the
+level's 5% derates out of them, so they are 10 to 48 ps kinder than the
+level itself, the most on a tile's ``ring_in`` and ``agent_in`` (flat
+timing record, Fifth attempt). In the first release run the top on the
+tile's nominal views reads its worst setup at +21.7 ps at SS (an
+``agent_in_valid`` endpoint), where flat timing reads +3.3 ps on an
+``agent_in_data`` bit. On flat timing's worst path, from
+``agent5_in_data[259]``, the top reads +30.0 ps with the nominal arc and
++2.8 ps with the derated one, within 0.5 ps of flat timing (flat timing
+record, Sixth attempt). ``make ring_stop-views VIEWS_OCV=hold`` (or
+``all``, with the setup arcs) writes derated arcs, and so does ``make
+ring_top-views``. In the top's derated views the two resets, ``rst_n``
+and ``reg_rst_n``, keep their nominal arcs. They are
+bounded by a maximum delay that ignores clock latency and have no hold
+check, so the derated figure cannot be derived for them. Views written
+before ``3485187`` also gave each input pin the 5 fF of the block's own
 ``set_load`` on top of its real capacitance (5.74 fF on ``ring_in[42]``
-against 0.74 fF), which makes a driver at the level above slower than it
-is; from that commit on the views leave it out. Until the check arcs are
-derated too, time the ring flat (netlists and SPEF) where its inputs'
-margins matter.
+against 0.74 fF), which made a driver at the level above look slower than
+it is. The first release run's views leave it out. Until the check arcs
+are derated too, time the ring flat (netlists and SPEF) where its inputs'
+margins matter. Flat timing is the reading that counts.
 
 
 Outline
@@ -120,8 +129,8 @@ Pins
 ~~~~
 
 The ring has 4,541 signal pins: 4,384 agent pins, 123 on the west edge and
-34 on the east edge. The table is read from the LEF of the r6b top, since
-no LEF of r10 is at hand.
+34 on the east edge. The table is read from the LEF of the first release
+run's top.
 
 .. list-table::
    :header-rows: 1
@@ -242,27 +251,40 @@ The grid, from the bumps down:
      - M1, M2
      - Rails on every row
 
-One ring's power at TT (0.70 V), gate-level activity from the bench's
-workloads:
+One ring's power at TT (0.70 V) from ``make power-estimate`` in the first
+release run, on both levels'
+routed netlists after their ECOs with SPEF, and gate-level activity from
+the bench's workloads. The VCDs match 98.5% of each tile's leaf pins and
+ports and 99.4% of the top's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 12 12 24
+   :widths: 28 24 24 24
 
-   * - Netlists
+   * - Part
      - Full load
      - Idle
      - Pair
-     - Source
-   * - r10, both levels after their ECOs, routed with SPEF
-     - 66.76 mW
-     - 10.8% of full load
-     - 37.4% of full load
-     - own-scripts record, The second whole run, r10
+   * - Ring
+     - 66.880 mW
+     - 7.118 mW (10.6%)
+     - 24.985 mW (37.4%)
+   * - Eight tiles
+     - 49.563 mW
+     - 4.702 mW
+     - 17.886 mW
+   * - One tile
+     - 6.064 to 6.375 mW
+     - 0.588 mW
+     - 0.638 to 4.380 mW
+   * - Top's own cells
+     - 17.318 mW
+     - 2.416 mW
+     - 7.099 mW
 
 The idle ratio meets the specification's 15% and the neighbour-pair ratio
-its 40%. The idle and pair powers of r10 in mW are not in its record, and
-the release run did not reach the power estimate.
+its 40%. r10 gave 66.76 mW at full load with ratios of 10.8% and 37.4%
+(own-scripts record, The second whole run, r10).
 
 IR drop
 ~~~~~~~
@@ -272,7 +294,8 @@ power. We share 0.8% to the inside of a tile and 1.6% to the top, from the
 bumps to the tile pins, and judge both shares at 1.25 times full load. That
 leaves 0.6% for the chip, which covers everything ahead of the M9 straps
 (bump, pad and any redistribution wiring). Our maps feed the M9 straps
-from an ideal source over a 16 um pad at each bump position.
+from an ideal source over a 16 um pad at each of the 36 VDD and 30 VSS
+bump positions. The figures are those of the first release run.
 
 .. list-table::
    :header-rows: 1
@@ -284,22 +307,21 @@ from an ideal source over a 16 um pad at each bump position.
      - Source
    * - Tile, cells to its M6 pins
      - 0.8%
-     - 0.500% VDD, 0.504% VSS, r10 with the activity of u_stop0
-     - own-scripts record, The second whole run, r10
+     - 0.500% VDD (3.50 mV), 0.504% VSS (3.53 mV), with the activity of
+       u_stop0 (5.800 mW at full load)
+     - tile's IR record, r10 and the first release run
    * - Top, bumps to the tile pins
      - 1.6%
-     - not measured in the release run, and not in r10's record
-       (r6b: 0.677% VDD at u_stop3, 0.719% VSS at u_stop1)
-     - r6b from the top's IR record, Routed r6b top
+     - 0.685% VDD at u_stop3, 0.729% VSS at u_stop1
+     - top's IR record, First release run
    * - Top, bumps to its own worst cell
      - 1.6%
-     - 1.153% VDD, 1.353% VSS, r10
-     - own-scripts record, The second whole run, r10
+     - 1.274% VDD (8.92 mV), 1.241% VSS (8.69 mV)
+     - top's IR record, First release run
    * - Ring, bumps to the worst tile cell
      - 2.4%
-     - not known for r10, since its drop at the tile pins is not
-       recorded (r6b: 1.12% VDD, 1.28% VSS, the sum of the tile's map
-       and the top's drop at the tile pins)
+     - 1.185% VDD, 1.233% VSS, the sum of the tile's map and the top's
+       drop at the tile pins
      - no single solution
    * - Chip, ahead of the M9 straps
      - 0.6%
@@ -308,11 +330,14 @@ from an ideal source over a 16 um pad at each bump position.
 
 Note that the plan states the 0.8% and 1.6% at full-load power, which would
 spend the whole 3% at 1.25 times and leave the chip nothing. The limits and
-the maps use the stricter reading above. Every map is at TT only. In
-r6b the top's map gave its own cells a default activity of 0.1 toggles a
-cycle, because its VCD named only 89.3% of the pins. This put them at
-18.5 mW against 16.8 mW from the VCD, so the top's drop was overstated.
-Whether r10's map did the same is not recorded.
+the maps use the stricter reading above. Every map is at TT only. The
+tile's worst points lie among the ``ring_out`` port buffers on its east
+edge, and the top's are leaf buffers under column0's clock gate, at the
+west end of the spine. The top's map fed 68.163 mW at full load. It gave
+the top's own cells a default activity of 0.1 toggles a cycle, because the
+map found only 89.3% of their pins in the VCD, under the 95% it asks for.
+This puts them at 18.6 mW against 16.8 mW from the VCD, so the top's drop
+is overstated.
 
 
 Clocks
@@ -339,8 +364,10 @@ the trunk ahead of the root when it compares a ring with other clocked
 logic.
 
 Flat timing (``make flat-timing``) reads every tile's netlist and SPEF,
-so its rows include the tiles' own trees. The top's and the tile's rows
-come from each level's final report in the flow.
+so its rows include the tiles' own trees. The tile ``clk`` pins come from
+the top's final report and the tile's insertion from the tile's, both in
+the flow. Every figure in the table is from the first release run, on the
+top after its ECO and the tiles after theirs.
 
 .. list-table::
    :header-rows: 1
@@ -350,42 +377,50 @@ come from each level's final report in the flow.
      - SS
      - FF
      - Source
-   * - Insertion from the root, every register
-     - 417.7 to 505.9 ps, r10 before the top's ECO
-     - 259.8 to 325.9 ps, r10 before the top's ECO
-     - flat timing record, Fourth attempt
-   * - Skew over every register
-     - 88.5 ps, r10
-     - 66.3 ps, r10
-     - own-scripts record, The second whole run, r10
    * - ``clk`` pin to the root (``clk_root/A``)
-     - not measured in the release run
-     - not measured in the release run
-     -
+     - 109.3 ps
+     - 76.0 ps
+     - ``make flat-timing``
+   * - Insertion from the root, every register
+     - 413.7 to 490.0 ps
+     - 254.3 to 312.6 ps
+     - flat timing record, Sixth attempt
+   * - Insertion from the ``clk`` pin, every register (61,105)
+     - 523.0 to 599.3 ps
+     - 330.3 to 388.6 ps
+     - ``make flat-timing``
+   * - Skew over every register
+     - 76.3 ps
+     - 58.3 ps
+     - flat timing record, Sixth attempt
+   * - Top's own registers from the ``clk`` pin
+     - 535.4 to 574.7 ps
+     - 330.3 to 358.8 ps
+     - ``make flat-timing``
    * - Tile ``clk`` pins from the ``clk`` pin
-     - 221.3 to 242.3 ps, r10 before the top's ECO
-     - not measured in the release run
-     - flat timing record, Fourth attempt
-   * - Mean arrival that the agent budgets count from
-     - not measured in the release run (r6b: 585.0 ps from ``clk``)
-     - not measured in the release run
-     - r6b from the flat timing record, Routed r6b top after its ECO
+     - 227.9 to 237.5 ps
+     - 154.4 to 162.3 ps
+     - top's final report
+   * - Reference of the agent budgets, late arrival from ``clk``
+     - 594.2 ps
+     - 379.2 ps
+     - flat timing record, Sixth attempt, and ``make flat-timing``
    * - Tile: insertion from its ``clk`` pin
-     - 319.1 to 376.7 ps, release run before the tile's ECO
-     - 188.5 to 232.3 ps, release run before the tile's ECO
-     - release record
+     - 318.1 to 384.5 ps
+     - 187.7 to 236.1 ps
+     - release record, First release run resumed
    * - Tile: skew inside the tile
-     - 66.4 ps, r10
-     - 48.3 ps, r10
-     - flat timing record, Fourth attempt
+     - 66.0 to 66.2 ps (66.4 ps in the tile's own report)
+     - 48.3 ps
+     - flat timing record, Sixth attempt
 
 Insertion from the root and skew over every register meet 595 ps and 100 ps
-at both corners in r10. Its insertion was read before the top's ECO and its
-skew after it. Port skew is 23.9 ps in the top's r10 sign-off and 42.2 ps
-in the tile's, against 47.2 ps and 47.15 ps. The tile's own insertion
-reaches 376.7 ps at SS in the release run's routed tile, over the 350 ps
-that the plan gives it, and its ECO then clocks the parity registers one
-buffer later.
+at both corners, and the skew inside each tile meets 80 ps. The tile
+``clk`` pins lie 9.6 ps apart at SS, where r10's lay 21.0 ps apart. Port
+skew is 15.3 ps in the top's sign-off and 42.2 ps in the tile's, both of
+the first release run at SS, against 47.2 ps and 47.15 ps. The tile's own insertion reaches 384.5 ps at
+SS, over the 350 ps that the plan gives it. Before its ECO, which clocks
+the parity registers one buffer later, it reached 376.7 ps.
 
 Clock gates
 ~~~~~~~~~~~
@@ -411,17 +446,17 @@ top    59     Eight link payload gates (enabled by the upstream tile's ring_out
 The counts are those of the RTL and match the freeze record (Frozen RTL).
 The flow splits the skid head's gate after global placement into eight
 copies on the same enable, each driving one group of the head's registers,
-so the release run's routed tile holds 43 ICGx2 cells.
+so the first release run's routed tile holds 43 ICGx2 cells.
 
 Register clock
 ~~~~~~~~~~~~~~
 
 ``reg_clk`` runs at 200 MHz (5 ns) in mode func and at 10 ns in mode shift.
 It is asynchronous to ``clk`` and clocks only the ``reg_clk`` side of the
-register port and its synchronizers (67 flops in r6b, from the flow's scan
-report). It has a tree of its own, whose insertion and skew are not
-measured in the release run or in any record, since flat timing and the
-flow's reports count ``clk`` only.
+register port and its synchronizers (67 flops in the first release run's
+chain trace). It has a tree of its own, whose insertion and skew are not
+measured in any run, since flat timing and the flow's reports count
+``clk`` only.
 
 Every crossing is either a two-flop synchronizer or held data qualified by a
 synchronized handshake. The constraints bound each crossing path to one
@@ -591,11 +626,15 @@ Port budgets, in the ring's SDC:
 The 380 ps is the agent's share of the 943 ps period, and the ring keeps
 the rest. Both ends count from the mean clock arrival at the top's
 registers, not from the ``clk`` pin, so each agent's registers must be
-clocked at that arrival. It is not measured for r10 or in the release run
-(r6b: 585.0 ps after ``clk`` at SS, see Clocks). A hold budget of 0 means
-that an agent's outputs must not change before that arrival. In r10 flat
-timing meets every agent port at both corners, since its one miss is a
-``ring_in`` endpoint (Known limits).
+clocked at that arrival. Flat timing takes the tiles' registers into the
+mean as well. In the first release run its reference for the budgets is
+clocked 594.2 ps after ``clk`` at SS (a register of u_stop6) and 379.2 ps
+at FF, late arrivals with the derates (Clocks). A hold budget of
+0 means that an agent's outputs must not change before that arrival. In
+the first release run flat timing meets every agent port at both corners
+in both modes. Its worst setup at SS is an agent input,
+``agent5_in_data[259]`` into a copy of the skid head's clock gate in
+u_stop5, at +3.3 ps.
 
 Register port
 ~~~~~~~~~~~~~
@@ -645,36 +684,36 @@ Scan port map
    * - bit 4k + j (k = 0 to 7, j = 0 to 3)
      - chain j of u_stopk
      - clk
-     - 1,793, 1,793, 1,793 and 1,790 for j = 0 to 3, release run (the
-       flow's scan report of the routed tile)
+     - 1,793, 1,793, 1,793 and 1,790 for j = 0 to 3, first release run
    * - bits 32, 33, 34
      - the top's own, west, middle and east third of its flops
      - clk
-     - r6b: 1,251 each (the flow's scan report)
+     - 1,251 each, first release run
    * - bit 35
      - the top's own
      - reg_clk
-     - r6b: 67
+     - 67, first release run
 
 The shift simulation traces every chain in the netlist and shifts it at
-100 MHz. It passed in r10 on the tile (4 of 4 chains) and on the top (36 of 36
-chains), and the release run did not reach it (own-scripts record, The
-second whole run, r10). In r6b each tile chain came out on the bit that the
-map gives it. The SDFH has only a QN output, so a chain inverts once for
-each flop. The pattern tool must take each chain's inversion from the trace
-rather than assume it.
+100 MHz. In the first release run it passed on the tile (4 of 4 chains,
+7,169 flops) and on the top (36 of 36 chains, 61,172 flops), and each tile
+chain came out on the bit that the map gives it. The SDFH has only a QN
+output, so a chain inverts once for each flop, and the 1,790-flop chains
+come out not inverted. The pattern tool must take each chain's inversion
+from the trace rather than assume it.
 
 Shift and capture
 ~~~~~~~~~~~~~~~~~
 
 Both clocks shift at 100 MHz (10 ns), with ``scan_en`` at 1 and every port
 budgeted at 40% of the period. The longest chain is a tile chain of 1,793
-flops (release run), so one pattern load takes 1,793 shifts, 17.93 us.
-Unload overlaps the next load, so V patterns take (V + 1) x 17.93 us plus
+flops (first release run), so one pattern load takes 1,793 shifts,
+17.93 us. Unload overlaps the next load, so V patterns take (V + 1) x
+17.93 us plus
 their capture cycles (*Reducing ATE Cost in System-on-Chip Test*, Section
 2, Channel Assignment). No ATPG has been run, so the pattern count and the
 fault coverage are not known. Shift power with every clock gate open is not
-measured in the release run, in one ring or in four.
+measured, in one ring or in four.
 
 The test controls are:
 
@@ -725,62 +764,65 @@ chains of two rings doubles it.
 Known limits
 ------------
 
-These items are open. Each stands in the sign-off pending list or in the
-open list of *Altair-RS ring* (Status), with its figure.
+These items are open. The utilization and the length of ``make signoff``
+stand in the sign-off pending list with their figures.
 
-- Flat hold at FF misses by 1.3 ps (TNS -1.3 ps) in r10, in modes func and
-  shift, on one endpoint (``ring_in`` from the link register ``u_link6``
-  into ``u_eject/spare[42]`` of u_stop7). The end columns' tiles are
-  clocked 17.6 ps after the middle ones at FF, later than the link
-  registers that feed them. The top's own sign-off, which reads the tile's
-  Liberty model, keeps +13.1 ps of hold. Balancing the top's tile ``clk``
-  pins (21.0 ps apart at SS in r10's routed top) in its ECO is the remedy
-  left (flat timing record, Fourth attempt).
-- The tile's routed utilization is 68.6% in r10 against the 55 to 65% band
-  around the 60% outline. The flow-through RTL synthesizes to 60.8% with
-  scan in the release run. Of the 7.8 points added after synthesis, the
-  clock tree takes 4.4 (860 BUFx16f), port and repair buffers 3.1, and the
-  hold buffers left in the routed tile only 1.0 (tile's route record, Where
-  the routed area goes).
+- The tile's routed utilization is 68.6% in the first release run, as in
+  r10, against the 55 to 65% band around the 60% outline. The
+  flow-through RTL synthesizes to 60.8% with scan. Of the 7.8 points added
+  after synthesis, the clock tree takes 4.4 (860 BUFx16f), port and repair
+  buffers 3.1, and the hold buffers left in the routed tile only 1.0
+  (tile's route record, Where the routed area goes). Merging the tree's
+  sibling leaves in pairs would still leave about 67.0%, so the tree alone
+  cannot bring the tile under 65% (tile's route record, Why the leaves
+  stay small, and what merging them gives).
 - ``make signoff`` took 5 hours 13 minutes in r10, over the 5 hours asked.
   The tile's ECO takes 76 minutes of it, 14 of them in two detailed-route
-  sessions that stop at pins without access point on nets that the ECO did
-  not touch. The release run met the same two pins. The tile's detailed
-  route ends on M3 markers (24 of the 25 left before its last pass in the
-  release run), as it did in r6, where they lay beside the rail via stacks, whose
-  M3 pads end a quarter of a pitch off the track grid. That cause was not
-  settled (tile's route record, Flow-through RTL (r6)).
-- On the machine of the release run the tile's detailed route took
-  2 hours 59 minutes against 78 minutes in r10, at the same 12 threads, so
-  a whole ``make signoff`` would take about 12 hours there. The release run
-  was stopped inside the tile's ECO, and release 1.0 is not declared
-  (release record).
+  sessions that stop at pins without access point on nets that the ECO
+  did not touch. The first release run met the same two pins. Its machine
+  is slower at the same 12 threads (the top's detailed route took 1 hour
+  21 minutes against 42 minutes in r10, and the tile's is below), so a
+  whole ``make signoff`` would take about 12 hours there, longer than a
+  session. The first release run was therefore resumed across three
+  sessions on one build folder and does not count as a whole run from a
+  clean checkout (release record).
+- The tile's detailed route took 78 minutes in r10 and 2 hours 59 minutes
+  in the first release run, with 16,247 violations after its first pass
+  and a last pass of 56 minutes on one thread. It ends on M3 markers (24
+  of the 25 left before that last pass), as it did in r6, where they lay
+  beside the rail via stacks, whose M3 pads end a quarter of a pitch off
+  the track grid. That cause was not settled (tile's route record,
+  Flow-through RTL (r6)).
+- The views' SDC and Liberty cover mode func only (``scan_en`` held at 0
+  by case analysis). No shift-mode SDC or Liberty is written, so timing
+  in mode shift across the ring can only be run flat. In the first release
+  run flat timing in mode shift gives +5,440.3 ps of setup at SS and
+  +3.3 ps of hold at FF.
 - Seven mutants survive on the flow-through RTL, four in the tile's control
   draw and three in the top's. None of them changes a port in any bench
   run.
 
-Flat setup is met in r10 (+1.4 ps at SS in mode func), so the agent input
-budgets of the Ports section hold across both levels.
+Flat setup and hold are met in the first release run at both corners in
+both modes (+3.3 ps of setup at SS and +3.3 ps of hold at FF in mode func,
+flat timing record, Sixth attempt), so the agent input budgets of the
+Ports section hold across both levels. Its worst hold endpoint is
+``u_link2/payload[1]`` into ``u_eject/spare[1]`` of u_stop3. r10's flat
+hold miss (-1.3 ps into ``u_eject/spare[42]`` of u_stop7) is gone. It came
+from the 5 fF pin load of the old views and their nominal check arcs,
+which showed the top more hold on that pin than flat timing finds.
 
 
 Not measured in the release run
 -------------------------------
 
-The release run did not reach the tile's views, its sign-off and own
-checks, or anything of the top, so none of their figures comes from it.
-The figures above that stand for them are r10's, from its records. These
-are known from neither run:
+These are not known from the first release run:
 
-- the mean arrival that the agent budgets count from, at SS and FF
-- the pin counts of the views, and the top's chain lengths (r6b's are
-  given)
-- the ``clk`` pin to the root, and the tile ``clk`` pins at FF
-- the top's drop at the tile pins, and so the ring's drop to the worst
-  tile cell
-- the idle and pair powers in mW
-- insertion and skew of ``reg_clk``
+- insertion and skew of ``reg_clk`` over all its registers (the top's
+  sign-off gives only its 62 port registers, 79.5 ps mean at SS and
+  2.3 ps of skew)
 - shift power, ATPG patterns and fault coverage
-- the ring's drop solved as one grid, and any corner but TT
+- the ring's drop solved as one grid, and power or drop at any corner but
+  TT
 - any orientation but R0.
 
 
@@ -800,6 +842,7 @@ top's r6 route record          *ring_top: the flow-through RTL against the r6 ti
 top's r5 route record          *ring_top: frozen RTL against the frozen tile (r5)*
 top's placement record         *ring_top: floorplan, placement and first clock tree*
 top's IR record                *Static IR drop of the top, fed at the bumps*
+tile's IR record               *Static IR drop of the routed tile*
 views record                   *Hand-off views*
 freeze record                  *RTL freeze*
 =============================  ================================================================
