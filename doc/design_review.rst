@@ -76,7 +76,9 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        r6b top with SPEF at gate level (run 7): idle 10.8% and pair 37.3%,
        both met. On the r10 databases, in the r10 run's gate-level estimate
        with SPEF: idle 10.8% and pair 37.4%, both met (``runs/scripts.rst``,
-       The second whole run, r10).
+       The second whole run, r10). In the first release run, on the same
+       tile and the top rebuilt: idle 10.6% and pair 37.4%, both met
+       (``runs/power.rst``, r10 and the first release run).
    * - R6
      - A claim bound to the token's slot is blocked by a stalled agent.
      - Medium
@@ -107,7 +109,9 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        met at both corners on the top at global route before RTL freeze,
        and on the routed frozen design (setup at least 394.4 ps at SS, hold
        at least 139.0 ps at FF), and on the routed r10 design (setup at
-       least 624 ps and hold at least 124 ps at FF).
+       least 624 ps and hold at least 124 ps at FF), and in the first
+       release run (setup at least 407.8 ps at SS, hold at least 123.2 ps
+       at FF).
    * - R9
      - The tile outline and the depth rule rest on a cell count that the
        design will not reach.
@@ -120,7 +124,8 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        floorplan check's utilization (``tests/flow/check_floorplan.tcl``),
        ``make utilization`` on the routed frozen tile after its ECO (68.5%,
        over the 65% bound) and on the r10 tile after its ECO (68.6%, open,
-       the r10 run), frozen outline in ``runs/freeze.rst``.
+       the r10 run and again the first release run), frozen outline in
+       ``runs/freeze.rst``.
    * - R10
      - Enables that may not come from the slot decision cannot open the
        ejection and payload gates.
