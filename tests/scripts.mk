@@ -128,12 +128,17 @@ scripts-cases: $(CELL_MODELS) $(filter $(SCRIPT_WORK)/%,$(NETLIST))
 	done
 	@mkdir -p $(CASE_WORK)/views_good
 	@$(STOP_BACKEND) FLOW_VARIANT=$(STOP_FINAL_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/views.tcl RUN_LOG_NAME_STEM=case_views_model \
-	  VIEW_CORNER=fast VIEWS_DIR=$(PROJECT_DIR)/$(CASE_WORK)/views_good > $(CASE_WORK)/views_good.log 2>&1 || { cat $(CASE_WORK)/views_good.log; exit 1; }
+	  VIEW_CORNER=fast VIEW_MODE=func VIEWS_DIR=$(PROJECT_DIR)/$(CASE_WORK)/views_good > $(CASE_WORK)/views_good.log 2>&1 || { cat $(CASE_WORK)/views_good.log; exit 1; }
 	@for case in tests/cases/views_*.tcl; do \
 	  name=$$(basename $$case .tcl); \
 	  tclsh $$case $(CASE_WORK)/views_good/ring_stop_fast.lib $(CASE_WORK)/$$name/ring_stop_fast.lib || exit 1; \
 	  $(call expect_failure,$$case,$(CASE_WORK)/$$name.log,$(STOP_BACKEND) FLOW_VARIANT=$(STOP_FINAL_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/views_ocv.tcl \
 	    RUN_LOG_NAME_STEM=case_$$name VIEW_CORNER=fast VIEWS_DIR=$(PROJECT_DIR)/$(CASE_WORK)/$$name VIEWS_OCV_TYPES=hold_rising); \
+	done
+	@for case in tests/cases/arcs_*.tcl; do \
+	  name=$$(basename $$case .tcl); \
+	  tclsh $$case $(CASE_WORK)/views_good/ring_stop_fast.lib $(CASE_WORK)/$$name.lib || exit 1; \
+	  $(call expect_failure,$$case,$(CASE_WORK)/$$name.log,tclsh flow/lib/views_arcs.tcl $(CASE_WORK)/$$name.lib $(CASE_WORK)/views_good/ring_stop_fast.lib); \
 	done
 	@for case in tests/cases/vt_*.tcl tests/cases/util_*.tcl; do \
 	  name=$$(basename $$case .tcl); \

@@ -1,10 +1,19 @@
-set mode func
-set clk_period 943
+# MODE
+# views_mode is func or shift (flow/ring_stop/views.tcl), func if unset.
+if {![info exists views_mode]} { set views_mode func }
+set mode $views_mode
+if {$mode eq "func"} {
+  set clk_period 943
+} elseif {$mode eq "shift"} {
+  set clk_period 10000
+} else {
+  error "views.sdc: mode $mode is neither func nor shift"
+}
 source constraints/ring_stop/clocks.sdc
 
 # SCAN ENABLE
-# The views model the functional mode, with scan_en held low.
-set_case_analysis 0 [get_ports scan_en]
+# Low in func views, high while the chains shift.
+set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 
 # PORTS
 # The budgets of ports.sdc without its driving cell and its load.

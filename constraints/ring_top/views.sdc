@@ -1,13 +1,24 @@
-# Constraints of the top's timing views: functional mode, the port budgets
-# of ports.sdc without their driving cell (flow/ring_top/views.tcl).
-set mode func
-set clk_period 943
-set reg_clk_period 5000
+# Constraints of the top's timing views: the port budgets of ports.sdc
+# without their driving cell (flow/ring_top/views.tcl).
+
+# MODE
+# views_mode is func or shift, func if unset.
+if {![info exists views_mode]} { set views_mode func }
+set mode $views_mode
+if {$mode eq "func"} {
+  set clk_period 943
+  set reg_clk_period 5000
+} elseif {$mode eq "shift"} {
+  set clk_period 10000
+  set reg_clk_period 10000
+} else {
+  error "views.sdc: mode $mode is neither func nor shift"
+}
 source constraints/ring_top/clocks.sdc
 
 # SCAN ENABLE
-# The views model the functional mode, with scan_en held low.
-set_case_analysis 0 [get_ports scan_en]
+# Low in func views, high while the chains shift.
+set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 
 # PORTS
 # write_timing_model adds the driver of the clock port to every arc, which

@@ -77,6 +77,9 @@ VIEWS_OCV_TYPES := $(if $(filter hold,$(VIEWS_OCV)),hold_rising,$(if $(filter al
 # The views are written in the variant of the final database. Each corner's timing model is written in a session of its own: with
 # several corners loaded, every model got the slow clock-to-output. With
 # VIEWS_OCV on, a second session for each corner derates its check arcs.
+# Mode func gives ring_stop_CORNER.lib and ring_stop.sdc, mode shift
+# (scan_en high, 10 ns) ring_stop_shift_CORNER.lib and ring_stop_shift.sdc;
+# the derated arcs are written for mode func only.
 $(STOP_STAMPS)/views: $(STOP_FINAL_RESULTS)/6_final.gds FORCE
 	@$(STAMP) $@ $(STOP_CONFIG) "SETUP VIEWS" "$(STOP_BACKEND_SETTINGS) VIEWS_OCV=$(VIEWS_OCV)" \
 	  $(STOP_FINAL_RESULTS)/6_final.odb $(STOP_FINAL_RESULTS)/6_final.spef $(STOP_FINAL_RESULTS)/6_final.v \
@@ -87,7 +90,9 @@ $(STOP_VIEWS)/ring_stop.lef: $(STOP_STAMPS)/views
 	mkdir -p $(STOP_VIEWS)
 	for corner in slow typical fast; do \
 	  $(STOP_BACKEND) FLOW_VARIANT=$(STOP_FINAL_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-	    VIEW_CORNER=$$corner VIEWS_DIR=$(PROJECT_DIR)/$(STOP_VIEWS) || exit 1; \
+	    VIEW_CORNER=$$corner VIEW_MODE=func VIEWS_DIR=$(PROJECT_DIR)/$(STOP_VIEWS) || exit 1; \
+	  $(STOP_BACKEND) FLOW_VARIANT=$(STOP_FINAL_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/views.tcl RUN_LOG_NAME_STEM=7_views_shift_$$corner \
+	    VIEW_CORNER=$$corner VIEW_MODE=shift VIEWS_DIR=$(PROJECT_DIR)/$(STOP_VIEWS) || exit 1; \
 	  if [ "$(VIEWS_OCV)" != off ]; then \
 	    $(STOP_BACKEND) FLOW_VARIANT=$(STOP_FINAL_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/views_ocv.tcl RUN_LOG_NAME_STEM=7_views_ocv_$$corner \
 	      VIEW_CORNER=$$corner VIEWS_DIR=$(PROJECT_DIR)/$(STOP_VIEWS) VIEWS_OCV_TYPES="$(VIEWS_OCV_TYPES)" || exit 1; \

@@ -157,9 +157,10 @@ ring_top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 # RING_TOP VIEWS
 # The hand-off views of the routed top for the level above: LEF, Liberty of
-# each corner written in a session of its own, its check arcs derated in a
-# second one if VIEWS_OCV is on (flow/ring_stop/backend.mk), and the
-# netlist, SPEF, SDC and GDS.
+# each corner and mode written in a session of its own, the func arcs
+# derated in a second one if VIEWS_OCV is on (flow/ring_stop/backend.mk),
+# the SDC of each mode, and the netlist, SPEF and GDS. A shift view reads
+# the tile's shift views.
 # The routed top is read as a file and never rebuilt from here.
 TOP_VIEWS := $(TOP_WORK)/views
 
@@ -168,6 +169,7 @@ $(TOP_STAMPS)/views: FORCE
 	@$(STAMP) $@ $(TOP_CONFIG) "SETUP VIEWS" "$(TOP_SETTINGS) VIEWS_OCV=$(VIEWS_OCV)" \
 	  $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.spef $(TOP_FINAL_RESULTS)/6_final.v \
 	  $(TOP_FINAL_RESULTS)/6_final.gds $(TILE_LIBS) $(TILE_DIR)/ring_stop_typical.lib \
+	  $(foreach corner,slow typical fast,$(TILE_DIR)/ring_stop_shift_$(corner).lib) \
 	  $(wildcard constraints/ring_top/*.sdc) flow/ring_top/views.tcl flow/ring_top/views_ocv.tcl flow/lib/views_ocv.tcl
 
 $(TOP_VIEWS)/ring_top.lef: $(TOP_STAMPS)/views
@@ -175,7 +177,10 @@ $(TOP_VIEWS)/ring_top.lef: $(TOP_STAMPS)/views
 	mkdir -p $(TOP_VIEWS)
 	for corner in slow typical fast; do \
 	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_top/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-	    VIEW_CORNER=$$corner VIEWS_DIR=$(PROJECT_DIR)/$(TOP_VIEWS) \
+	    VIEW_CORNER=$$corner VIEW_MODE=func VIEWS_DIR=$(PROJECT_DIR)/$(TOP_VIEWS) \
+	    RING_TOP_VIEWS_SDC=$(PROJECT_DIR)/constraints/ring_top/views.sdc || exit 1; \
+	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_top/views.tcl RUN_LOG_NAME_STEM=7_views_shift_$$corner \
+	    VIEW_CORNER=$$corner VIEW_MODE=shift VIEWS_DIR=$(PROJECT_DIR)/$(TOP_VIEWS) \
 	    RING_TOP_VIEWS_SDC=$(PROJECT_DIR)/constraints/ring_top/views.sdc || exit 1; \
 	  if [ "$(VIEWS_OCV)" != off ]; then \
 	    $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_top/views_ocv.tcl RUN_LOG_NAME_STEM=7_views_ocv_$$corner \
