@@ -53,14 +53,32 @@ tile of the same RTL before the agent budget change (tile's route record).
 Where no run gives a figure, we say that it is not measured.
 
 The hand-off views come from ``make ring_stop-views`` and ``make
-ring_top-views``: LEF, Liberty at SS, TT and FF (each corner written in a
-session of its own), netlist, SPEF, SDC and GDS. The views record lists
-the 16 files of the first release run. The top's LEF and Liberty carry
-4,543 pins, which are the 4,541 signal pins below plus VDD and VSS, and
-the tile's carry 1,125, of which 1,123 are signal pins. The views' SDC
-and Liberty model mode func only, with ``scan_en`` held at 0 by case
-analysis, so shift timing across a ring has to be run flat (Known limits).
-No check reads the top's views yet.
+ring_top-views``: LEF, Liberty at SS, TT and FF in modes func and shift
+(each corner and mode written in a session of its own), the SDC of each
+mode, netlist, SPEF and GDS. The platform's extraction rules hold one RC
+corner, so one SPEF serves all three corners. The views record lists the
+24 files, written on the first release run's databases. The top's LEF and
+Liberty carry 4,543 pins, which are the 4,541 signal pins below plus VDD
+and VSS, and the tile's carry 1,125, of which 1,123 are signal pins.
+The files are named as below, LEVEL being ``ring_stop`` or ``ring_top``.
+
+=======================  ===========================  ==================================
+Mode                     Liberty                      SDC
+=======================  ===========================  ==================================
+func (943 ps,            ``LEVEL_slow.lib``,          ``LEVEL.sdc``
+``scan_en`` at 0)        ``_typical``, ``_fast``
+shift (10 ns,            ``LEVEL_shift_slow.lib``,    ``LEVEL_shift.sdc``
+``scan_en`` at 1)        ``_typical``, ``_fast``
+=======================  ===========================  ==================================
+
+A shift view is timed with the SE pins of the level's clock gates held
+at 0, since OpenSTA passes no clock edge through a gate whose SE is held
+at 1 and would leave every gated register without arcs (528 of the
+tile's 557 outputs in a first shift view written without it). Open gates are what the chains
+see while they shift. The shift SDC leaves that case analysis out. The
+top's shift views are written on the tile's shift views, and each shift
+view is checked to leave no output without an arc that its func view
+has (``flow/lib/views_arcs.tcl``). No check reads the top's views yet.
 
 The Liberty's setup and hold arcs are nominal, since ``make signoff``
 writes the views with ``VIEWS_OCV`` off. ``write_timing_model`` leaves the
@@ -73,8 +91,8 @@ tile's nominal views reads its worst setup at +21.7 ps at SS (an
 ``agent5_in_data[259]``, the top reads +30.0 ps with the nominal arc and
 +2.8 ps with the derated one, within 0.5 ps of flat timing (flat timing
 record, Sixth attempt). ``make ring_stop-views VIEWS_OCV=hold`` (or
-``all``, with the setup arcs) writes derated arcs, and so does ``make
-ring_top-views``. In the top's derated views the two resets, ``rst_n``
+``all``, with the setup arcs) writes derated arcs in the func views, and
+so does ``make ring_top-views``. In the top's derated views the two resets, ``rst_n``
 and ``reg_rst_n``, keep their nominal arcs. They are
 bounded by a maximum delay that ignores clock latency and have no hold
 check, so the derated figure cannot be derived for them. Views written
@@ -793,11 +811,11 @@ stand in the sign-off pending list with their figures.
   beside the rail via stacks, whose M3 pads end a quarter of a pitch off
   the track grid. That cause was not settled (tile's route record,
   Flow-through RTL (r6)).
-- The views' SDC and Liberty cover mode func only (``scan_en`` held at 0
-  by case analysis). No shift-mode SDC or Liberty is written, so timing
-  in mode shift across the ring can only be run flat. In the first release
-  run flat timing in mode shift gives +5,440.3 ps of setup at SS and
-  +3.3 ps of hold at FF.
+- The shift views were written after the release run, on its databases
+  (views record). A tool that times mode shift on them must treat the
+  clock gates as open, as the views did, or it leaves the gated registers
+  untimed. Flat timing in mode shift gives +5,440.3 ps of setup at SS and
+  +3.3 ps of hold at FF in the first release run.
 - Seven mutants survive on the flow-through RTL, four in the tile's control
   draw and three in the top's. None of them changes a port in any bench
   run.

@@ -326,6 +326,76 @@ session covers the whole die and takes as long at 300 violations as at
 pins without access point, which cost two extra sessions, and a route
 that need not sweep the whole die are what is left to cut.
 
+Views of mode shift
+-------------------
+
+The release run wrote func views only. On 26 December 2026 the views
+step learned mode shift (``f13e102``), and ``make ring_stop-views`` and
+``make ring_top-views`` ran again in the release run's clone on its
+databases, at 12 threads. The content stamps kept every earlier stage:
+a copy of the stamp script that reports a changed hash instead of writing
+it stopped first at the views stamp of each level. The func views and
+the other files came out byte for byte as the release run wrote them, and
+the views record now lists 24 files.
+
+A first shift view, written with only ``scan_en`` at 1, left 528 of the
+tile's 557 outputs without an arc: OpenSTA passes no clock edge through a
+clock gate whose SE is held at 1. With the gates' SE pins held at 0, as
+flat timing does, each shift view leaves bare only the outputs that its
+func view leaves bare (``agent_out_data[264]`` to ``[267]`` of each stop,
+4 outputs in the tile and 32 in the top), which ``flow/lib/views_arcs.tcl``
+now checks. It failed on that first view (524 outputs with no arc that
+the func view has), and the case ``arcs_output_bare`` makes it fail on a
+func view with one output's arcs taken out.
+
+=====================  ==================  ==================  ==================
+Views session          Tile, setup at SS   Tile, hold at FF    Top, hold at FF
+=====================  ==================  ==================  ==================
+func                   +17.9 ps            +3.1 ps             +12.0 ps
+shift                  +5,224.1 ps         +3.1 ps             +12.0 ps
+=====================  ==================  ==================  ==================
+
+These are the views sessions' own readings on the views SDC (no driving
+cell, no load, no derates), not sign-off figures. The top's shift
+sessions read +5,479.4 ps of setup at SS. The two levels' views steps
+took 7 and 10 minutes.
+
+Why the release run cannot run whole here
+-----------------------------------------
+
+The stages on the critical path of ``make signoff``, as the release run
+and this session measured them on this machine, at the pinned 12 threads:
+
+=========================================  ==============  ===========
+Stage                                      This machine    r10
+=========================================  ==============  ===========
+tile, synthesis to global route            25 min          17 min
+tile, detailed route                       2 h 59 min      1 h 18 min
+tile, final report and GDS                 4 min           3 min
+tile, ECO with its three route sessions    2 h 27 min      1 h 16 min
+tile, views of both modes                  7 min           2 min
+top, synthesis to global route             28 min          --
+top, detailed route                        1 h 21 min      --
+top, final report, GDS and ECO             30 min          --
+top, views of both modes                   10 min          --
+top sign-off, the last step                1 h 11 min      --
+total                                      9 h 42 min      5 h 13 min
+=========================================  ==============  ===========
+
+A session stops at 8 hours, and a run must end well before that for its
+results to land, so no ``make signoff`` can run whole from a clean
+checkout on this machine. Taking the tile's ECO out altogether would
+still leave 7 hours 15 minutes. The ECO's two stopped route sessions
+(24 minutes) were probed once more: on the ECO's database ``pin_access``
+(3 minutes 22 seconds at 12 threads) gives both stopping pins the same
+preferred access points as the routed database holds, on M1 for
+``stored_data[56]/SE`` of queue 6 and ``stored_data[140]/D`` of queue 4,
+and leaves no signal pin without one. The stop therefore does not come
+from pin access analysis, and where in the router it arises was not
+found. The two pins lie about 11 and 19 um from the nearest cell that
+the ECO added or resized. The release is blocked on this machine's speed; on a
+machine of r10's speed the same run took 5 hours 13 minutes.
+
 Not run
 -------
 

@@ -165,6 +165,9 @@ views_one_arc                 the tile's nominal FF view with its first hold arc
                               1 ps larger (``flow/lib/views_ocv.tcl``)               match the view at derate 1.0``, the view
                                                                                      unwritten (routed tile of the first release
                                                                                      run before its ECO, run by hand)
+arcs_output_bare              the tile's func FF view with the arcs of its first     ``views: 1 outputs of arcs_output_bare.lib have
+                              timed output removed (``flow/lib/views_arcs.tcl``,     no arc that ring_stop_fast.lib has``
+                              which every shift view must pass)                      (release run's tile, 26 December 2026)
 scan_top_crossed              chains 0 and 1 of u_stop0 crossed at the top           ``FAIL ring_top chain 1: runs through
                                                                                      u_stop0/scan_out[0], which the specification
                                                                                      maps to bit 0`` (placed top)
