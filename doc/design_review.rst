@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through
 it: ordinary operation, limits, errors and mode changes, and the budgets.
-A second pass over the plan and the requirements added the cases C1 to C5.
+A second pass over the plan and the requirements added the cases C1 to C5,
+and the review of the first full pass (records, pending list, the top's
+sign-off constraints, the tile's tree script and the routed pictures, read
+and not run) added P1 to P4.
 Each row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it, named as it is in the
 repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
@@ -185,3 +188,63 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - Power estimate on the placed design (``runs/power.rst``): the
        queue entries are not among the pair's ten largest consumers. The mutant
        that removes the term survives, since it changes power only.
+   * - P1
+     - The flit's fixed path leaves the pair ratio above 40%: at full load
+       two flits a cycle cost 20 register loads of 272 bits and the pair 8,
+       which is 40% before idle power and logic. The routed frozen netlists
+       gave 43.3%.
+     - High
+     - Flow-through injection, an RTL change after freeze with the power
+       estimate as its reason (``a8835fb``): a transfer that finds the skid
+       buffer empty, no queue chosen and a usable slot goes from agent_in
+       straight to the insert multiplexer. Flow-through ejection was not
+       taken, since agent_out_valid must come from a register. The tile's
+       tree drops the builder's dummy loads, and each delay chain keeps
+       only its last BUFx16f, the others becoming BUFx2 or BUFx4f. The input hold
+       buffers are P2.
+     - ``make power-estimate``, gate level on the routed netlists with
+       SPEF: pair 37.4% and idle 10.6% in the first release run
+       (``runs/power.rst``).
+   * - P2
+     - Port budgets count from the mean clock arrival with a minimum of 0,
+       and the registers behind ring_in and agent_in sit on earlier
+       branches, so about a thousand inputs need 40 ps of hold at SS.
+     - Medium
+     - ring_in's minimum is 50 ps after the mean, which the top's link
+       registers guarantee, so ring_in needs no hold buffers in the tile.
+       The agent inputs keep a minimum of -15 ps for the end columns'
+       later tiles. The port registers were not moved to branches at or
+       after the mean.
+     - Flat hold at FF, +3.3 ps (``make flat-timing``). The release run's
+       tile after its ECO still holds 766 hold buffers (1.0 point of its
+       68.6%), 416 of them behind input port buffers (count on that
+       database, 26 December 2026). The utilization miss stands in
+       ``signoff/pending``.
+   * - P3
+     - The top's own logic fills the western quarter of the spine, and the
+       early registers of that tap group gave port skew 73.9 ps and skew
+       over every register 138.5 ps.
+     - Medium
+     - A clock structure for the top's registers: a trunk along the spine
+       with a tap for each register group, each group padded until it is
+       clocked a tile's insertion after the tile pins, and the padding
+       chains at the trunk node (``runs/ring_top/route.rst``,
+       ``runs/ring_top/r6_route.rst``). The logic stays at the west end,
+       beside the clk, register port and scan pins on the west edge; it
+       was not moved beside the stops.
+     - ``signoff`` clocks of the top: port skew 15.3 ps against 47.2 ps.
+       ``make flat-timing``: skew over every register 76.3 ps at SS and
+       58.3 ps at FF against 100 ps, in the first release run.
+   * - P4
+     - ``make signoff`` takes about 7 hours against a session that stops at
+       8 hours, so the release run could never finish.
+     - Medium
+     - ``make signoff`` runs the steps that do not depend on each other
+       side by side at pinned thread counts: the tile's sign-off and own
+       checks beside the top's layout, then the top's sign-off, flat
+       timing, the power estimate and IR maps and the top's own checks.
+     - The r10 run took 5 hours 13 minutes from a clean checkout, over the
+       5 hours (``signoff/pending``). On the machine of 25 and 26 December
+       2026 the critical path takes 9 hours 42 minutes, so no run can go
+       whole from a clean checkout there (``runs/release-1.0.rst``, Why
+       the release run cannot run whole here). Open.
