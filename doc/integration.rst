@@ -799,11 +799,12 @@ stand in the sign-off pending list with their figures.
   sessions that stop at pins without access point on nets that the ECO
   did not touch. The first release run met the same two pins. Its machine
   is slower at the same 12 threads (the top's detailed route took 1 hour
-  21 minutes against 42 minutes in r10, and the tile's is below), so a
-  whole ``make signoff`` would take about 12 hours there, longer than a
-  session. The first release run was therefore resumed across three
-  sessions on one build folder and does not count as a whole run from a
-  clean checkout (release record).
+  21 minutes against 42 minutes in r10, and the tile's is below). Its
+  stage times put 9 hours 42 minutes on the critical path of a whole
+  ``make signoff``, longer than a session. The first release run was
+  therefore resumed across three sessions on one build folder and does
+  not count as a whole run from a clean checkout, so release 1.0 is not
+  declared (release record, Why the release run cannot run whole here).
 - The tile's detailed route took 78 minutes in r10 and 2 hours 59 minutes
   in the first release run, with 16,247 violations after its first pass
   and a last pass of 56 minutes on one thread. It ends on M3 markers (24
