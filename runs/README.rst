@@ -59,6 +59,8 @@ ring_stop, first release run, ECO'd        GDS, sign-off   +7.5      0          
 ring_top, first release run                global route    +0.5      0           +20.0 FF   0
 ring_top, first release run                GDS             +21.7     0           +12.0 FF   0         0
 ring_top, first release run, ECO (none)    GDS, sign-off   +23.5     0           +12.0 FF   0         0      3,519 own
+ring_stop t15 trial, margin 55 at GRT      global route    +1.8      0           +15.6 FF   0                4,651 (69%)
+ring_stop t15 trial, no ECO                GDS, slack      -1.0      -2.9        +10.0 FF   0         0      4,651 (69%)
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 
 Function checks on the frozen RTL: ``make ci-function`` on commit

@@ -396,6 +396,70 @@ found. The two pins lie about 11 and 19 um from the nearest cell that
 the ECO added or resized. The release is blocked on this machine's speed; on a
 machine of r10's speed the same run took 5 hours 13 minutes.
 
+Trial t15: the tile closed before routing instead of by its ECO
+----------------------------------------------------------------
+
+The tile's ECO is 2 hours 27 minutes of the critical path here, so a tile
+that routes clean without it would shorten ``make signoff`` by about a
+quarter. On 26 December 2026 the release run's placed tile was copied and
+taken from its tree stage again at 12 threads (trial branch, not on
+main), with two changes derived from the release run's own databases:
+
+- The slot's parity registers get their late clock buffer in the tree
+  stage, ahead of the repair. The tree stage's placement estimate puts
+  par_q 28.6 ps after the mean at SS, where the routed tile had 23.5 ps,
+  so the buffer's limit there is 44 ps rather than the ECO's 39. A
+  BUFx6f was kept, at 42.7 ps (SS) and 14.7 ps (FF) after the mean, with
+  24.4 ps of hold at FF.
+- Global route repairs setup to a margin of 55 ps instead of 10. Timing
+  every endpoint of the release run at global route and again routed and
+  extracted showed that the endpoints within 50 ps of failing lost up to
+  56.7 ps in between (median 26.3 ps, 99.9% under 56.1 ps), the most on
+  the data inputs of queue 3, whose select net ``_1154_`` also broke the
+  ECO's slew limit.
+
+=======================================  ==================  ==================
+Figure                                   Release run         Trial t15
+=======================================  ==================  ==================
+global route, setup at SS                -9.4 ps             +1.8 ps
+endpoints under 55 ps at global route    1,061               76
+global route, cells resized / buffers    --                  673 / 103 (setup),
+                                                             954 hold buffers
+area at global route                     4,620 um2 (69%)     4,651 um2 (69%)
+detailed route                           2 h 59 min,         2 h 59 min,
+                                         16,247 after the    16,759 after the
+                                         first pass          first pass, 19 M3
+                                                             markers into the
+                                                             stubborn pass
+routed, setup at SS (stage report)       -20.2 ps            -3.5 ps
+                                         (TNS -1,536.3)      (TNS -23.3)
+routed, hold at FF (stage report)        +11.8 ps            +10.0 ps
+``signoff`` slack, routed                --                  setup -1.0 ps at
+                                                             SS, 6 endpoints
+``signoff`` electrical, routed           --                  4 pins over 320 ps,
+                                                             worst 325.1 ps
+``signoff`` port skew at FF, routed      --                  47.8 ps (4 over
+                                                             47.15 ps)
+=======================================  ==================  ==================
+
+The queue paths that the ECO repairs in the release run now pass, and the
+worst are the agent_in paths into ``u_slot/src_q`` and ``dst_q`` and the
+enables of the head gate's split copies, which lost 6 to 14 ps from
+global to detailed routing, where the release run lost at most 5 ps on
+them.
+The routed tile still misses setup by 1.0 ps at SS and the slew limit on
+four pins of ``u_arbiter``, so it still needs its ECO, and the ECO's
+repair would reroute the nets it touches, which on this machine is where
+its two hours go. The trial's sign-off ran only the checks named above
+(``signoff run --only corners,parasitics,slack,clocks,electrical``).
+Its clocks check failed as well: port skew at FF reached 47.8 ps against
+47.15 ps on four queue registers (``stored_data[92]`` of queue 0 at
+253.7 ps against a mean of 205.9 ps), and the routed skew over the tile's
+registers rose from 43.8 to 66.2 ps at FF and from 57.6 to 68.1 ps at SS.
+The tile's detailed route took as long as before. So the two changes
+trade most of the ECO's setup work for new misses in the tree, and a tile
+that needs no ECO is not reached by them. The trial is not on main.
+
 Not run
 -------
 
