@@ -84,6 +84,7 @@ xprop: $(CELL_MODELS) $(filter $(SCRIPT_WORK)/%,$(XPROP_SOURCES))
 
 # VT SHARE AND UTILIZATION
 CHECK_WORK ?= $(SCRIPT_WORK)/$(LEVEL)
+OUTLINE_REPORT ?= $(STOP_REPORTS)/outline.txt
 
 .PHONY: vt-share utilization
 vt-share:
@@ -95,7 +96,8 @@ utilization:
 	@test $(LEVEL) = ring_stop || { echo "FAIL utilization has a target for the tile only"; exit 1; }
 	$(call need_files,$(ODB))
 	@mkdir -p $(CHECK_WORK)
-	@$(call logged,CHECK_ODB=$(ODB) $(OPENROAD_SCRIPT) flow/lib/utilization.tcl,$(CHECK_WORK)/utilization.log,PASS utilization)
+	$(call need_files,$(OUTLINE_REPORT))
+	@$(call logged,CHECK_ODB=$(ODB) OUTLINE_REPORT=$(OUTLINE_REPORT) $(OPENROAD_SCRIPT) flow/lib/utilization.tcl,$(CHECK_WORK)/utilization.log,PASS utilization)
 
 # FAILING CASES
 # Each case script makes a bad copy of a netlist or database, and the check

@@ -86,7 +86,11 @@ $(STOP_STAMPS)/views: $(STOP_FINAL_RESULTS)/6_final.gds FORCE
 	  $(STOP_FINAL_RESULTS)/6_final.gds $(STOP_SDC) constraints/ring_stop/views.sdc flow/ring_stop/views.tcl \
 	  flow/ring_stop/views_ocv.tcl flow/lib/views_ocv.tcl
 
-$(STOP_VIEWS)/ring_stop.lef: $(STOP_STAMPS)/views
+# The LEF comes out of the first session, so the marker written after the last
+# copy, not the LEF, tells make that the views are whole: a run that stops
+# half-way through writes them all again.
+$(STOP_STAMPS)/views.done: $(STOP_STAMPS)/views
+	rm -f $@
 	mkdir -p $(STOP_VIEWS)
 	for corner in slow typical fast; do \
 	  $(STOP_BACKEND) FLOW_VARIANT=$(STOP_FINAL_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_stop/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
@@ -101,9 +105,10 @@ $(STOP_VIEWS)/ring_stop.lef: $(STOP_STAMPS)/views
 	cp $(STOP_FINAL_RESULTS)/6_final.v $(STOP_VIEWS)/ring_stop.v
 	cp $(STOP_FINAL_RESULTS)/6_final.spef $(STOP_VIEWS)/ring_stop.spef
 	cp $(STOP_FINAL_RESULTS)/6_final.gds $(STOP_VIEWS)/ring_stop.gds
+	touch $@
 
 .PHONY: ring_stop-views
-ring_stop-views: $(STOP_VIEWS)/ring_stop.lef
+ring_stop-views: $(STOP_STAMPS)/views.done
 
 # RING_STOP ROUTED PICTURE
 .PHONY: ring_stop-routed-picture

@@ -172,8 +172,10 @@ $(TOP_STAMPS)/views: FORCE
 	  $(foreach corner,slow typical fast,$(TILE_DIR)/ring_stop_shift_$(corner).lib) \
 	  $(wildcard constraints/ring_top/*.sdc) flow/ring_top/views.tcl flow/ring_top/views_ocv.tcl flow/lib/views_ocv.tcl
 
-$(TOP_VIEWS)/ring_top.lef: $(TOP_STAMPS)/views
+# As for the tile, the marker and not the LEF shows that every view was written.
+$(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views
 	@if [ "$(TILE_VIEWS)" != final ]; then echo "the top's views need TILE_VIEWS=final"; exit 1; fi
+	rm -f $@
 	mkdir -p $(TOP_VIEWS)
 	for corner in slow typical fast; do \
 	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/ring_top/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
@@ -191,9 +193,10 @@ $(TOP_VIEWS)/ring_top.lef: $(TOP_STAMPS)/views
 	cp $(TOP_FINAL_RESULTS)/6_final.v $(TOP_VIEWS)/ring_top.v
 	cp $(TOP_FINAL_RESULTS)/6_final.spef $(TOP_VIEWS)/ring_top.spef
 	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_VIEWS)/ring_top.gds
+	touch $@
 
 .PHONY: ring_top-views
-ring_top-views: $(TOP_VIEWS)/ring_top.lef
+ring_top-views: $(TOP_STAMPS)/views.done
 
 # RING_TOP REPORTS
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/ring_top/base
