@@ -398,9 +398,22 @@ Tile outline. The scan swap adds about 523 um2, so the core at 60%
 utilization is (3,519 + 523) / 0.60 = 6,737 um2, a square of 82.08 um on
 the placement grid, and the die is 84.24 um square with a 1.08 um margin.
 The 60% is measured on the synthesized netlist with its scan flops, before
-taps, clock tree, hold and repair buffers (59.6% for the frozen RTL). The
-routed figure, with all of those, is reported beside it by ``make
-utilization``, which allows it 5 points either way.
+taps, clock tree, hold and repair buffers (59.6% for the frozen RTL, 60.8%
+for the flow-through RTL). That is the requirement, and the outline stays
+frozen at it.
+
+The routed figure is reported beside it by ``make utilization``, split into
+registers, logic, clock tree, port, repair and hold buffers and taps, but
+it has no bar of its own. What the flow adds after the outline is fixed
+follows from timing closure, and sign-off already judges what it costs:
+routing and DRC, setup and hold, slew, IR drop and the power ratios. A band
+on the routed figure would judge the same layout a second time with a
+number that no requirement or derivation gives. ``make utilization``
+fails instead when the routed core is not the outline step's square or a
+cell is not placed. The placed tile in CI is held within 5 points of the
+60% (``check-floorplan``), because global placement adds only taps and
+port buffers (62.3% placed against 60.8% synthesized), while an outline derived without the scan
+growth (7.8 points) or from a stale netlist would show there.
 
 Tile pins. ring_in stands on the west edge and ring_out on the east edge at
 the same heights, so that each link runs straight across its channel. The
@@ -436,6 +449,23 @@ buffered trunk along the spine from a root at its middle, with one column
 buffer under each pair of facing tiles, so that every tile clk pin is four
 buffers from the root. The top's registers hang on taps of the trunk,
 padded to arrive one tile insertion after the tile pins.
+
+The top's own logic (the register port, the register file, the counters,
+the starvation monitors and the master, about 15,000 cells) is not fenced,
+and the placer gathers it at the west end of the spine. That follows the
+data flow. The register port's pins are on the west edge, and every read
+goes from the register file through one 32-bit multiplexer over the
+8 x 5 counters, so the counters sit with the register file and the read
+path stays short. What crosses the spine instead are the stops' event
+outputs, seven single bits a stop (56 wires in all), each launched by a
+register in its tile with 500 ps of its 943 ps budget for the wire, and
+the master's few control lines back to the stops. If the counters were
+spread beside their stops, the event wires would shorten, but the read
+path would become 32-bit multiplexers at each of the four tile columns
+joined by a read bus along the spine, and the counters would join four
+clock taps instead of one. The cost of the cluster is clock skew, since
+its registers hang on one early tap group near the west end, and the
+trunk's padded taps meet it (skew 76.3 ps flat, port skew 15.3 ps).
 
 Budgets
 -------

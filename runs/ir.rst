@@ -186,7 +186,7 @@ r10's build folder was lost with its machine, so the place and cause of
 its worst drops, the power that fed its map and its pictures were never
 kept.
 
-The same run, taken up again on ``7a3fd1b`` in a later session
+The same run, taken up again on ``7a3fd1b`` after the host had stopped it
 (``release-1.0.rst``), reached the map at 23:01 UTC, on the tile after
 its ECO (the r10 tile, rebuilt figure for figure):
 

@@ -533,7 +533,7 @@ power record was never read and cannot be now:
 Run 7 was then the last run with all of them (Both levels routed,
 flow-through RTL), on the r6 tile and the r6b top.
 
-The same release run, resumed in a later session on ``7a3fd1b`` (Release
+The same release run, resumed on ``7a3fd1b`` after the host had stopped it (Release
 1.0, First release run resumed again), reached the step at 22:18 UTC on
 the tile after its ECO and the rebuilt top after its ECO, both with their
 extracted SPEF, and passed. The gate-level VCD matched 98.5% of each

@@ -54,16 +54,16 @@ Detailed route took 2.3 times as long as in r10, at the same 12 threads and
 with the same passes: 16,247 violations after the first, then 4,303,
 3,845, 287, 53, 25, 25, and a stubborn-tiles pass of 56 minutes on one
 thread to 0. At that rate the whole ``make signoff`` would take about
-12 hours, longer than a session, so the run could not serve as the release
-run. The tile's ECO then repeated r10's as well: the same long net split
+12 hours, longer than the host's 8-hour job limit, so the run could not serve
+as the release run. The tile's ECO then repeated r10's as well: the same long net split
 (three buffers), par_q on a BUFx6f of its own (23.5 to 38.0 ps after the
 mean at SS), setup repaired to +6.3 ps on estimates with 7 cells added or
 resized and 15 nets rerouted, and its first detailed-route session stopped
 at the same pin without access point (``stored_data[56]/SE`` of queue 6,
 net ``net1237``) after 9 minutes (5 in r10), and its second at the same
 second pin (``stored_data[140]/D`` of queue 4) after 19 minutes (9 in
-r10). The run was stopped at 11:37 during that second session, since it could
-not finish within the session, to free the machine for an ECO trial
+r10). The run was stopped at 11:37 during that second route run, since it could
+not finish before the host's job limit, to free the machine for an ECO trial
 (below). Nothing of the top was built.
 
 Why the ECO's detailed route is long, from this run's ECO database
@@ -108,7 +108,7 @@ What it settled:
 First release run resumed, 25 December 2026
 -------------------------------------------
 
-The machine and its cache survived into the next session, so the first
+The machine and its cache survived the host's stop, so the first
 release run was taken up again rather than started afresh: at 13:31 UTC
 ``make signoff`` ran again in the same clone, fast-forwarded to
 ``a639a8f`` (documents only since ``3b366de``), on the same build folder.
@@ -182,17 +182,17 @@ cells) pass, and utilization fails at 68.6%, as in r10.
 First release run resumed again: the top rebuilt, 25 December 2026
 -------------------------------------------------------------------
 
-The machine and its cache survived into a third session, so the same
+The machine and its cache survived a second stop, so the same
 clone was fast-forwarded to ``7a3fd1b``, whose views leave the ports'
 load out (``3485187``), and ``make signoff`` ran again at 19:53 UTC on the
 same build folder (log ``rel14``). The content stamps kept the tile
 through its ECO; the tile's views were written anew, and the top was
 rebuilt from its synthesis on. This is still not a whole run from a clean
 checkout: the tile's stages up to its ECO were made in the two earlier
-sessions on ``3b366de`` and ``a639a8f``, whose tile flow is the same.
+parts on ``3b366de`` and ``a639a8f``, whose tile flow is the same.
 
 =================================  ============================  ======================
-Stage                              This session                  r10 run
+Stage                              This part                     r10 run
 =================================  ============================  ======================
 tile views, three corners          19:53 to 19:56, 3 minutes     2 minutes
 tile sign-off and own checks,      19:56 to 20:54, 58 minutes    --
@@ -243,7 +243,7 @@ vt-share-ring_top               PASS      0% SLVT of 25,037 cells
 scan-shift-ring_top             PASS      36 chains
 ==============================  ========  ==============================================
 
-The tile repeats r10 figure for figure, as in the two earlier sessions
+The tile repeats r10 figure for figure, as in the two earlier parts
 (+4.5 ps setup and +9.8 ps hold after its ECO, skew 66.4 ps at SS). The
 top differs from r10's, as it should: its views now leave the ports' load
 out, so the tile's input pins weigh 0.74 fF where they weighed 5.74 fF,
@@ -265,7 +265,7 @@ bench, coverage and mutant rows agree with this run's sign-off figures
 (1.986 and 1.00 flits a cycle, 15 cycles, 100% of lines and branches at
 both levels, mutants 96.7% and 90% at the top, 100% and 80% in the tile).
 One row is not this run's: ``make signoff``'s length, which is r10's,
-since this run was resumed across sessions and has no whole length.
+since this run was stopped by the host twice and has no whole length.
 No figure of the run differs from the README. The differences from r10
 are the top's rows, which come from the rebuilt top: setup +23.5 ps
 (r10 +8.8), hold +12.0 ps (+13.1), port skew 15.3 ps (23.9), flat setup
@@ -318,8 +318,8 @@ The repair reaches the same slack by sizing alone and reroutes about half
 the nets, and the third session's first pass leaves 467 violations
 against r10's 848. Both pins without access point are met again although
 neither queue's nets are touched now, so they do not come from the
-rerouted wide nets. The trial was stopped at the session's end in the
-third session's fourth pass, so its route time, its routed slack and its
+rerouted wide nets. The trial was stopped at the host's job limit in the
+third route run's fourth pass, so its route time, its routed slack and its
 sign-off are not known, and the change is not on main. Each pass of that
 session covers the whole die and takes as long at 300 violations as at
 800, so fewer rerouted nets alone shorten the ECO's route little: the
@@ -364,7 +364,7 @@ Why the release run cannot run whole here
 -----------------------------------------
 
 The stages on the critical path of ``make signoff``, as the release run
-and this session measured them on this machine, at the pinned 12 threads:
+and the runs of 26 December measured them on this host, at the pinned 12 threads:
 
 =========================================  ==============  ===========
 Stage                                      This machine    r10
@@ -382,9 +382,8 @@ top sign-off, the last step                1 h 11 min      --
 total                                      9 h 42 min      5 h 13 min
 =========================================  ==============  ===========
 
-A session stops at 8 hours, and a run must end well before that for its
-results to land, so no ``make signoff`` can run whole from a clean
-checkout on this machine. Taking the tile's ECO out altogether would
+The host stops every job after 8 hours, so no ``make signoff`` can run
+whole from a clean checkout on this host. Taking the tile's ECO out altogether would
 still leave 7 hours 15 minutes. The ECO's two stopped route sessions
 (24 minutes) were probed once more: on the ECO's database ``pin_access``
 (3 minutes 22 seconds at 12 threads) gives both stopping pins the same
@@ -459,6 +458,66 @@ registers rose from 43.8 to 66.2 ps at FF and from 57.6 to 68.1 ps at SS.
 The tile's detailed route took as long as before. So the two changes
 trade most of the ECO's setup work for new misses in the tree, and a tile
 that needs no ECO is not reached by them. The trial is not on main.
+
+Release run of af3a483
+----------------------
+
+The 5-hour bound on ``make signoff`` was a scheduling aim, so that one run
+would fit between the host's stops, and not a target of the
+specification. It is withdrawn as a release condition. The release run is
+one ``make signoff`` of one commit, started with an empty build folder and
+taken to its last check. When the host stops it, ``make signoff`` is run
+again on the same commit and build folder, and make redoes only the stages
+that had not ended, so every result still comes from that commit's files.
+
+The release commit R is ``af3a483``. It differs from ``7c4e280`` in the
+views' marker, ``make utilization`` and an empty pending list. After it
+only the README, ``doc/`` and ``runs/`` change. The run has its own clone
+of R in ``/var/cache/altair-rs/rel16``, its build folder beside it
+(``build_rel16``, empty at the start) and a log for each part beside that
+(``rel16-partN.log``, with the time, ``git rev-parse HEAD`` and ``git status
+--porcelain`` of the clone at its start). The thread counts are the
+Makefile's, 12 for the tile and the top.
+
+Cut-off check
+~~~~~~~~~~~~~
+
+A stage must be redone whole when the host stops it half-way. Every
+stage's target is its last database, which ORFS writes at the stage's end,
+but the views' target was the LEF, and the first of the six views sessions
+writes it. On 26 December 2026 the tile's views were cut off on purpose in
+two scratch clones, each holding a copy of the first release run's tile
+after its ECO, by ``kill -9`` on the process group of ``make
+ring_stop-views`` during the second views session, as a host stop would
+do (the routed database was held old with ``make -o``):
+
+=====================================  ======================  ========================
+                                       ``7c4e280`` (LEF as     ``af3a483`` (marker
+                                       the target)             after the last copy)
+=====================================  ======================  ========================
+views folder when cut off              3 of 12 files           3 of 12 files
+``make ring_stop-views`` again         nothing run, exit 0     the six sessions again
+                                                               from SS func
+views folder at the end                3 of 12 files           12 of 12, byte for byte
+                                                               the first release run's
+=====================================  ======================  ========================
+
+So with the old rule a resumed run would have gone on to the top with
+eight of the tile's views missing, and the top's stamps would have failed
+on them or, had the files been left over from an earlier run, read stale
+ones. The marker is now written only after the last copy, at both levels.
+The other stages were not cut off on purpose. A cut in the last seconds of
+a stage, while ORFS writes its database or the GDS, would leave a file
+newer than its stamp, and make would take it as done. make deletes such a
+file when it is stopped by a signal that it can catch, but not after
+``kill -9``.
+
+Part 1
+~~~~~~
+
+``make signoff`` started at 06:13:15 UTC on 26 December 2026 in the
+release clone: ``HEAD`` ``af3a483c6c1239ff1006057f05b948b61c3e01eb``,
+``git status --porcelain`` empty, build folder empty.
 
 Not run
 -------

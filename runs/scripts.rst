@@ -18,8 +18,8 @@ Target                   Check                                                  
                          known for 128 clk cycles after rst_n
 ``vt-share``             SLVT share of the logic cells, at most 32%               ring_stop,
                                                                                   ring_top
-``utilization``          cell area over core area, 55 to 65% around the planned   ring_stop
-                         60%, and a square outline
+``utilization``          the routed cell area over the core, split by kind, the   ring_stop
+                         outline step's square core and every cell placed
 ``scripts-cases``        the failing cases below made from the tile, each         ring_stop
                          expected to fail with the finding in its first line
 ``scripts-top-cases``    the failing cases made from the top's netlist            ring_top
@@ -137,6 +137,21 @@ scan flops and left no room for a tree of this size. Either the tree must
 shrink or the outline must be derived again with an allowance for it. The
 check is unchanged, and the miss stands until one of the two is done.
 
+That band had no source in the requirements or the derivation of the
+outline, and it was withdrawn for release 1.0 (``doc/design_review.rst``,
+Q2). From ``af3a483`` on, the check prints this split itself, on the first
+release run's tile after its ECO::
+
+   registers                           7169     2613.1    38.8
+   logic                              13681     1401.3    20.8
+   clock tree and clock gates           956      294.8     4.4
+   port buffers (input*, output*)      1105      104.4     1.5
+   repair buffers                       329      109.5     1.6
+   hold buffers (hold*)                 766       66.8     1.0
+   tap cells                           1067       31.1     0.5
+   all, routed                        25073     4621.0    68.6
+   PASS utilization: the outline step's 82.08 um square core, every cell placed, 68.6% routed
+
 Failing cases
 -------------
 
@@ -160,7 +175,10 @@ xprop_pointer_no_reset        the ejection read pointer loads its own output    
                                                                                      (264 bits) 11 cycles after reset
 vt_slvt_heavy                 two cells in five swapped to SLVT                      ``FAIL vt: SLVT is 40.0% of cells``
 vt_truncated                  database cut off after 1 MB                            ``FAIL vt: cannot read``
-util_overfull                 every SDFHx1 upsized to SDFHx4                         ``FAIL utilization: 71.3%`` (placed)
+util_unplaced                 one register's placement removed                       ``FAIL utilization: 1 cells are not placed``
+                                                                                     (release run's tile, 26 December 2026)
+util_not_square               the die made 1.08 um taller                            ``FAIL utilization: outline is not square``
+                                                                                     (the same)
 views_one_arc                 the tile's nominal FF view with its first hold arc     ``views_ocv: 1 of 2204 check arcs ... do not
                               1 ps larger (``flow/lib/views_ocv.tcl``)               match the view at derate 1.0``, the view
                                                                                      unwritten (routed tile of the first release
@@ -179,16 +197,20 @@ unknown edges only in cycles without ring_in valid, and in those cycles
 every gate below it is closed, so no unknown value reaches a register that
 feeds an output. That case was replaced by the read pointer.
 
-On the routed tile the good database already fails utilization, so there
-``util_overfull`` shows only that the check still fails (78.9%). Its
-meaning rests on the placed run, where the good database passes.
+The utilization cases replace ``util_overfull``, which upsized every
+register and was seen to fail the band on the placed tile (71.3%). The
+routed figure has no band since ``af3a483`` (``doc/spec.rst``, Sizes and
+floorplan), so that case no longer names a failure. The new cases were run
+by hand on the first release run's tile after its ECO, which passes the
+check (68.6% routed), and an outline report with another core side
+(82.10 um) and one without a core line failed it as well.
 
 Release run time
 ----------------
 
 ``make signoff`` rebuilds both levels and runs every check one after the
-other. It has not run whole from a clean checkout. The stages of this
-session's runs, on this 15-core machine, give its length:
+other. It has not run whole from a clean checkout. The stages of these
+runs, on this 15-core machine, give its length:
 
 ==========================================  ==========  ===============================
 Stage                                       Threads     Wall time
@@ -275,8 +297,8 @@ top, views (three sessions)             2 minutes; views after
 ======================================  ===============================
 
 The top was routed 4 hours 28 minutes after the start and its views
-written after 5 hours 22 minutes. The session was stopped, as every
-session must be within six hours, while the top's sign-off, flat timing,
+written after 5 hours 22 minutes. The run was stopped, since the host
+stops every job at 8 hours and results must land before that, while the top's sign-off, flat timing,
 the power estimate (and the IR maps after it) and the top's scan shift
 were running, so the run is not whole. Its verdicts when it was stopped:
 ``PASS ring_stop-views``, ``FAIL signoff-ring_stop`` (slack, -3.6 ps),

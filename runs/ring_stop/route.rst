@@ -127,7 +127,7 @@ Frozen RTL (r5)
 The frozen RTL (``254a55d``) was taken from synthesis to views with
 ``make ring_stop-views NUM_CORES=8``, at 8 threads in every stage, on the
 flow of ``96a2ef4``. The same run at 8 threads had given the same tree and
-global-route figures a session earlier, so the run repeats.
+global-route figures in an earlier run, so the run repeats.
 
 ===================================  ==========================  =====================
 Figure                               SS                          FF
