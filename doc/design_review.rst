@@ -296,6 +296,6 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - Low
      - The records say what happened to the run: the host stops every job
        after 8 hours, and the run is resumed on the same commit and build
-       folder. ``signoff/pending`` has no rows, since both of its rows
-       (the routed utilization band and the 5-hour bound) were withdrawn.
+       folder. ``signoff/pending`` is removed, since both of its rows (the
+       routed utilization band and the 5-hour bound) were withdrawn.
      - The README, ``runs/release-1.0.rst`` and ``doc/integration.rst``.
