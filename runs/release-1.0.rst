@@ -477,7 +477,14 @@ of R in ``/var/cache/altair-rs/rel16``, its build folder beside it
 (``build_rel16``, empty at the start) and a log for each part beside that
 (``rel16-partN.log``, with the time, ``git rev-parse HEAD`` and ``git status
 --porcelain`` of the clone at its start). The thread counts are the
-Makefile's, 12 for the tile and the top.
+Makefile's, 12 for the tile and the top. The clone can reach the
+specification's lock as the project checkout does, so ``signoff``'s lock
+check compares the limits there (in the first release run's clone it had
+nothing to compare and reported not applicable). Each part runs, in the
+clone::
+
+   git rev-parse HEAD; git status --porcelain; readlink build
+   make signoff
 
 Cut-off check
 ~~~~~~~~~~~~~
@@ -517,7 +524,36 @@ Part 1
 
 ``make signoff`` started at 06:13:15 UTC on 26 December 2026 in the
 release clone: ``HEAD`` ``af3a483c6c1239ff1006057f05b948b61c3e01eb``,
-``git status --porcelain`` empty, build folder empty.
+``git status --porcelain`` empty, build folder empty. The stages that it
+ran, with the elapsed time that each ORFS log states and the time its log
+was closed (UTC):
+
+=====================================  ============  ==========
+Tile stage                             Elapsed       Ended
+=====================================  ============  ==========
+synthesis (1_1 to 1_synth)             55 s          06:14:13
+floorplan with outline (2_0 to 2_4)    57 s          06:15:10
+placement (3_1 to 3_5)                 3 min 20 s    06:18:33
+clock tree (4_1_cts)                   536 s         06:27:31
+global route (5_1_grt)                 560 s         06:36:53
+detailed route (5_2_route)             9,442 s       09:14:17
+                                       (2 h 37 min)
+fill, final report and GDS             4 min 40 s    09:18:57
+ECO (6_0_eco)                          about 2 min   09:20:47
+ECO detailed route, run 1 (stopped     7 min 30 s    09:28:17
+at a pin without access point)
+ECO detailed route, run 2 (stopped     21 min        09:49
+at a pin without access point)
+ECO detailed route, run 3              ECO3          ECO3END
+=====================================  ============  ==========
+
+The tile repeats the first release run exactly so far: the same global
+route (setup -9.4 ps, TNS -26.2 ps at SS, skew 46.7 ps), a detailed route
+whose database has the same checksum (``a8cf4d75``), 16,247 violations
+after its first pass and 0 at the end, and the same routed stage report
+(setup -20.2 ps at SS, hold +11.8 ps at FF, skew 57.6 ps at SS). Only the
+times differ. The detailed route took 9,442 s here against 10,739 s in the
+first release run.
 
 Not run
 -------
