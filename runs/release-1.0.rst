@@ -544,7 +544,7 @@ ECO detailed route, run 1 (stopped     7 min 30 s    09:28:17
 at a pin without access point)
 ECO detailed route, run 2 (stopped     21 min        09:49
 at a pin without access point)
-ECO detailed route, run 3              ECO3          ECO3END
+ECO detailed route, run 3              cut off       --
 =====================================  ============  ==========
 
 The tile repeats the first release run exactly so far: the same global
@@ -554,6 +554,13 @@ after its first pass and 0 at the end, and the same routed stage report
 (setup -20.2 ps at SS, hold +11.8 ps at FF, skew 57.6 ps at SS). Only the
 times differ. The detailed route took 9,442 s here against 10,739 s in the
 first release run.
+
+The ECO's third detailed-route run had passed its fourth pass (40
+violations, 848 after the first) at 11:12 UTC. At the first release run's
+pace it needed about an hour more, longer than the part could go on, so
+part 1 ended there, cut off with the job. Its ECO is not done, and part 2
+redoes it whole: ``make signoff`` starts the ECO's recipe again from its
+first step, which removes the retry files of the cut-off run.
 
 Not run
 -------
