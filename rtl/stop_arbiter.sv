@@ -35,14 +35,42 @@ module stop_arbiter
   output logic [ENTRY_WIDTH-1:0] candidate_data
 );
 
+  // PACING
+  // For a lap after a destination's hold ends, flits for it leave at most
+  // every other cycle. The flits held back meanwhile would otherwise reach
+  // its ejection buffer one per cycle and bounce again, which an agent that
+  // accepts on alternate cycles never catches up with.
+  logic [3:0]       since_hold [STOPS];
+  logic [STOPS-1:0] paced;
+
+  always_comb begin
+    for (int stop = 0; stop < STOPS; stop++) begin
+      paced[stop] = dst_hold[stop] | (since_hold[stop] != 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int stop = 0; stop < STOPS; stop++) begin
+      if (!rst_n) begin
+        since_hold[stop] <= '0;
+      end else if (dst_hold[stop]) begin
+        since_hold[stop] <= 4'(LAP_CYCLES - 1);
+      end else if (paced[stop]) begin
+        since_hold[stop] <= since_hold[stop] - 4'd1;
+      end
+    end
+  end
+
   // DESTINATIONS
   logic [2:0]        queue_dst [QUEUES];
   logic [QUEUES-1:0] held;
+  logic [QUEUES-1:0] queue_paced;
 
   always_comb begin
     for (int queue = 0; queue < QUEUES; queue++) begin
-      queue_dst[queue] = stop_id + 3'(queue + 1);
-      held[queue]      = dst_hold[queue_dst[queue]];
+      queue_dst[queue]   = stop_id + 3'(queue + 1);
+      held[queue]        = dst_hold[queue_dst[queue]];
+      queue_paced[queue] = paced[queue_dst[queue]];
     end
   end
 
@@ -88,7 +116,7 @@ module stop_arbiter
 
   assign occupied_if_inserted = (occupied_two & candidate_queue) | (occupied_any & ~candidate_queue);
   assign request_if_waiting   = occupied_any & ~held;
-  assign request_if_inserted  = occupied_if_inserted & ~held;
+  assign request_if_inserted  = occupied_if_inserted & ~held & ~(candidate_queue & queue_paced);
 
   always_comb begin
     logic seen;
@@ -139,11 +167,22 @@ module stop_arbiter
     end
   end
 
+  logic [QUEUES-1:0] queue_spaced;    // paced and inserted this cycle
+  logic [STOPS-1:0]  dst_spaced;
+
+  assign queue_spaced = {QUEUES{insert}} & candidate_queue & queue_paced;
+
+  always_comb begin
+    for (int stop = 0; stop < STOPS; stop++) begin
+      dst_spaced[stop] = insert & paced[stop] & (candidate_dst == 3'(stop));
+    end
+  end
+
   always_ff @(posedge clk) begin
     queue_select <= grant;
-    bypass_open  <= ~held;
+    bypass_open  <= ~held & ~queue_spaced;
     for (int stop = 0; stop < STOPS; stop++) begin
-      port_open[stop] <= ~dst_hold[stop] & (3'(stop) != stop_id);
+      port_open[stop] <= ~dst_hold[stop] & ~dst_spaced[stop] & (3'(stop) != stop_id);
     end
   end
 

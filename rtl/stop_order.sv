@@ -58,23 +58,34 @@ module stop_order
   logic [3:0] ahead_age_rank;
 
   // DECISION
-  logic bounce_fresh;
-  logic eject_returning;
+  // Once the oldest bounced flit has bounced a second time, the last free
+  // ejection entry is kept for it. Until then any flit that keeps its
+  // source's order may take it, so that one bounce does not make every
+  // later flit bounce while the agent drains.
+  logic [STOPS-1:0] source_clear;       // no bounced flit from the source
+  logic             oldest_retried;
+  logic             keep_last;
+  logic             bounce_fresh;
+  logic             bounce_returning;
+  logic             eject_returning;
 
-  assign eject_allowed = ahead_valid ? ahead_src_first & (free_both | (free_any & (ahead_age_rank == 4'd0)))
-                                     : ~ev_bouncing & free_any;
+  assign keep_last = ~free_both & oldest_retried;
 
-  assign bounce_fresh    = for_this_stop & ~ahead_valid & ~eject;
-  assign eject_returning = ahead_valid & eject;
+  assign eject_allowed = ahead_valid ? ahead_src_first & free_any & (~keep_last | (ahead_age_rank == 4'd0))
+                                     : source_clear[slot_src] & free_any & ~keep_last;
+
+  assign bounce_fresh     = for_this_stop & ~ahead_valid & ~eject;
+  assign bounce_returning = ahead_valid & ~eject;
+  assign eject_returning  = ahead_valid & eject;
 
   // TRACKER GATE
-  // Entries, ranks and counts change only when a fresh flit bounces or a
-  // returning flit is ejected, so they are clocked only then and in reset.
+  // Entries, ranks and counts change only when a flit bounces or a returning
+  // flit is ejected, so they are clocked only then and in reset.
   logic tracker_clk;
 
   clock_gate u_tracker_gate (
     .clk       (clk),
-    .enable    (bounce_fresh | eject_returning | !rst_n),
+    .enable    (bounce_fresh | ahead_valid | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (tracker_clk)
   );
@@ -99,11 +110,18 @@ module stop_order
     end
   end
 
+  always_comb begin
+    for (int source = 0; source < STOPS; source++) begin
+      source_clear[source] = source_count[source] == 4'd0;
+    end
+  end
+
   // ENTRIES
   logic [ENTRIES-1:0]       entry_valid_next;
   logic [ENTRIES-1:0][2:0] entry_src;
   logic [ENTRIES-1:0][3:0] entry_src_rank;
   logic [ENTRIES-1:0][3:0] entry_age_rank;
+  logic [ENTRIES-1:0]      entry_retried;    // bounced again on its return
 
   always_comb begin
     entry_valid_next = entry_valid;
@@ -146,10 +164,19 @@ module stop_order
         entry_src[entry]      <= slot_src;
         entry_src_rank[entry] <= source_count[slot_src];
         entry_age_rank[entry] <= total_count;
+        entry_retried[entry]  <= 1'b0;
       end else begin
         entry_src_rank[entry] <= src_rank_after[entry];
         entry_age_rank[entry] <= age_rank_after[entry];
+        entry_retried[entry]  <= entry_retried[entry] | (bounce_returning & (position == 4'(entry)));
       end
+    end
+  end
+
+  always_comb begin
+    oldest_retried = 1'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      oldest_retried = oldest_retried | (entry_valid[entry] & entry_retried[entry] & (entry_age_rank[entry] == 4'd0));
     end
   end
 

@@ -106,7 +106,9 @@ module stop_resv
   end
 
   // WAIT COUNTER
-  // Counts to one lap and stays there until the candidate is inserted.
+  // Counts the cycles in a row in which a candidate waits, up to one lap. A
+  // cycle without a candidate ends the run, as when every flit is for a held
+  // destination.
   logic [4:0] wait_cycles;
   logic       counting;
 
@@ -118,7 +120,7 @@ module stop_resv
       wait_cycles <= '0;
       ev_wait     <= 1'b0;
     end else begin
-      wait_cycles <= insert ? 5'd0 : wait_cycles + 5'(counting);
+      wait_cycles <= (insert | ~presented) ? 5'd0 : wait_cycles + 5'(counting);
       ev_wait     <= presented & ~insert_buffered;
     end
   end

@@ -1,15 +1,16 @@
 # CLOCK GATE SPLIT
-# The skid buffer's two gates (u_inject/u_head_gate, u_inject/u_spare_gate)
-# take their enables from agent_in through the flow-through test, and each
-# drives 272 registers. The tree builder puts such a gate near the root and
-# builds its branch below it, so the gate is clocked about 150 ps before the
-# tile's mean arrival, and the enable must arrive that much earlier than a
-# register's data would (r7 trial: -1.4 ps at SS with agent_in at 440 ps,
-# runs/flat_timing.rst). Each gate is split here, after global placement,
-# into copies with the same clock, enable and test enable, each driving one
-# group of registers found by k-means on their places. A copy's branch is
-# shallower, so the tree clocks it later. The function is unchanged: every
-# register is gated by the same enable as before.
+# The skid buffer's head gate (u_inject/u_head_gate) takes its enable from
+# agent_in through the flow-through test and drives 272 registers. The tree
+# builder puts such a gate near the root and builds its branch below it, so
+# the gate is clocked about 150 ps before the tile's mean arrival, and the
+# enable must arrive that much earlier than a register's data would (r7
+# trial: -1.4 ps at SS with agent_in at 440 ps, runs/flat_timing.rst). The
+# gate is split here, after global placement, into copies with the same
+# clock, enable and test enable, each driving one group of registers found
+# by k-means on their places. A copy's branch is shallower, so the tree
+# clocks it later. The function is unchanged: every register is gated by the
+# same enable as before. The spare gate (u_inject/u_spare_gate) is left
+# whole, since its enable comes from registers.
 proc clock_gate_split_groups {points count} {
   # Start from the points spread evenly along x, then move each centre to
   # the mean of the points nearest to it. Fixed iterations, no random start,

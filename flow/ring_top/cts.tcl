@@ -18,10 +18,9 @@ source $::env(RING_TOP_FLOW_SDC)
 estimate_parasitics -placement
 
 # LONG WIRES
-# The scan ports stand on the west edge, and the chains of u_stop3 and
-# u_stop4 cross the die to reach them (about 360 um). One driver at the
-# port left 160 ps of wire and missed setup by 38 ps, so long nets get
-# repeaters first.
+# Long nets get repeaters first. The scan ports stand on the west and east
+# edges, so the chains of the tiles in the middle columns run up to about
+# 190 um to reach them.
 repair_design -max_wire_length 100 -verbose
 estimate_parasitics -placement
 

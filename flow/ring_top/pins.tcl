@@ -29,9 +29,10 @@ foreach bterm [$block getBTerms] {
 puts "pins.tcl: $agent_pins agent pins over their tiles"
 
 # CLOCK, RESET, REGISTER PORT AND SCAN
-# The specification places none of these. They stand at the middle of the
-# spine, one every four M4 tracks. clk is at the centre of the west edge,
-# with the register port to the north and reset and scan to the south.
+# These stand at the middle of the spine, one every four M4 tracks, as the
+# specification places them (Sizes and floorplan, Top). clk is at the
+# centre of the west edge, with the register port to the north and reset
+# and scan to the south.
 # The scan ports of the tiles in columns 2 and 3 (stops 2 to 5) and of the
 # top's chain 34, which holds the east third of its flops, stand on the east
 # edge: from the west edge their wires crossed the die and missed setup in
