@@ -123,6 +123,9 @@ A transfer runs as follows:
 3. The requester lowers ``reg_req``. It may change the other inputs now.
 4. ``reg_ack`` falls. A new transfer may start in the next cycle.
 
+``reg_req`` may fall right after the edge at which ``reg_ack`` rose, and
+rise again right after the edge at which ``reg_ack`` fell.
+
 ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` must not change
 between step 1 and step 2. A transfer takes about 8 ``reg_clk`` cycles from
 the rise of ``reg_req`` to the fall of ``reg_ack`` with the 1.06 GHz ring
@@ -145,20 +148,28 @@ Address  Name              Access  Reset    Description
                                             write of 0 cancels it. Bit 8
                                             IRQ_ENABLE
 0x004    STARVE_FLAGS      RW1C    0        Bit k is set when stop k has waited
-                                            STARVE_THRESHOLD cycles in a row.
-                                            Write 1 to clear
+                                            STARVE_THRESHOLD cycles in a row
+                                            (see below). Write 1 to clear
 0x008    STARVE_THRESHOLD  RW      0x400    Bits 15:0, wait cycles in a row that
                                             count as starvation. 0 acts as 1
 0x00C    REGEN_COUNT       RO      0        Tokens issued by the ring master to
                                             replace a lost one. The first token
                                             after reset is not counted
 0x010    PARITY_INJECT     WO      0        Bit k: stop k inverts par[0] of the
-                                            next flit that it accepts. The
-                                            request reaches the stop in the
-                                            cycle of the write, so the register
-                                            reads as 0
+                                            next flit that it accepts. A second
+                                            request before that flit is
+                                            accepted adds nothing. The request
+                                            reaches the stop in the cycle of
+                                            the write, so the register reads
+                                            as 0
 0x100    COUNTERS          RO      0        Per-stop counters, see below
 =======  ================  ======  =======  =====================================
+
+A stop waits in a cycle in which it has a flit in its skid buffer or a
+queue, chosen by its arbiter, and finds no slot that it may use. A transfer
+on ``agentN_in`` does not wait in its own cycle, and a stop whose flits are
+all for destinations that it may not send to in that cycle (held or paced,
+see Ejection back-pressure) does not wait.
 
 The counters of stop k lie at 0x100 + 0x20 k. Each is 32 bits wide and wraps
 around.
@@ -205,7 +216,17 @@ Ejection back-pressure
     kept. While stop k has such flits on the ring, every stop holds back new
     flits for stop k, so the bounced flits drain as soon as agent k accepts
     data. A flit already chosen for insertion when the hold arrives may still
-    be inserted.
+    be inserted. For 15 cycles after the hold ends, a stop sends a flit for
+    stop k at most every other cycle.
+
+    An agent that accepts on part of the cycles is served at the rate offered
+    to it while that rate is below its own. The testbench holds the ring to
+    this over 4,000 cycles of random traffic, with agent k accepting on every
+    second cycle or on 70% of cycles at random, offered 0.2 flit per cycle
+    by stop k-1 alone or 0.3 flit per cycle in all by the seven other stops.
+    At the end no sender's agent holds more than 8 flits that it has not
+    handed over, and BOUNCED of stop k is below one tenth of the flits
+    delivered to agent k from one source and below one third from seven.
 
 A register access during a ring reset
     An access that the ring side performed before ``rst_n`` took effect

@@ -92,9 +92,15 @@ cycle, what leaves on ``ring_out``. The rules apply in this order.
    (tok = 1, own = 1, own_id = j). Stop k may insert into a free slot that is
    unreserved or reserved for itself. Inserting into its own reserved slot
    releases the token (own = 0, tok stays 1).
-4. A stop whose candidate has waited 16 cycles in a row without a usable slot,
-   and which holds no claim, claims a passing free token (tok = 1, own = 0)
-   that rides a slot it cannot use, by setting own = 1 and own_id = k.
+4. A stop waits in a cycle in which it has a candidate (a flit from its skid
+   buffer or a queue, chosen by the arbiter) and finds no usable slot. A
+   transfer on agent_in does not wait in its own cycle, and a stop whose
+   flits are all for destinations that it may not send to in that cycle
+   (held or paced, see Ejection and order) has no candidate and does not
+   wait. After 16 such cycles in a row, a stop that holds no claim claims,
+   in any later cycle in which it still waits, a passing free token (tok =
+   1, own = 0) that rides a slot it cannot use, by setting own = 1 and
+   own_id = k.
 5. A claimed token rides in its slot, full or empty. When its flit is ejected,
    the slot becomes the reserved slot, so no stop on the way back to the
    claimant can fill it.
@@ -108,7 +114,9 @@ cycle, what leaves on ``ring_out``. The rules apply in this order.
 8. When the claimant's reserved slot, or its own token in its token register,
    reaches it with no candidate to send, the stop clears own. So does a stop
    that sees its own claimed token while it holds no claim, which happens
-   only after a regeneration.
+   only after a regeneration. A token freed while it sits in the token
+   register is put on the slot that leaves the stop in that cycle, whatever
+   that slot carries.
 
 A free token stays in whatever slot it rides. Only rule 6 moves a token out
 of a slot, so there is never more than one token, and a token is never on the
@@ -137,24 +145,29 @@ its rank among the bounced flits from the same source (src_rank), and its
 rank among all bounced flits (age_rank). Rank 0 is the oldest.
 
 - A flit for stop k that arrives with no tracker entry is fresh. A fresh flit
-  is ejected when the tracker is empty and an ejection entry is free.
-  Otherwise it bounces and gets an entry, with src_rank equal to the number of
-  bounced flits from its source and age_rank equal to the number of bounced
-  flits.
+  is ejected when the tracker holds no entry from its source and an ejection
+  entry is free. Otherwise it bounces and gets an entry, with src_rank equal
+  to the number of bounced flits from its source and age_rank equal to the
+  number of bounced flits.
 - A returning flit (one with an entry) is ejected when its src_rank is 0 and
-  either both ejection entries are free, or one is free and its age_rank is 0.
-  Otherwise it bounces again and keeps its entry.
+  an ejection entry is free. Otherwise it bounces again, keeps its entry and
+  is marked as retried.
+- While the oldest entry (age_rank 0) is marked as retried, the last free
+  ejection entry is kept for it: every other flit then needs both entries
+  free.
 - When a returning flit is ejected, its entry is cleared, the src_rank of every
   entry from the same source drops by one, and the age_rank of every younger
   entry drops by one.
 
-So a fresh flit never overtakes a bounced flit from its source, a bounced
-flit never overtakes an older one, and the last free ejection entry is kept
-for the oldest bounced flit. That flit is therefore ejected within one lap of
-an entry becoming free, even when the agent frees an entry once a lap just
-before some other bounced flit arrives. The ejection buffer's free count is
-taken from its register, without this cycle's pop, so that the decision does
-not wait for ``agent_out_ready``.
+So a fresh flit never overtakes a bounced flit from its source, and a bounced
+flit never overtakes an older one from its source. Flits from other sources
+are ejected past a bounce, so one bounce does not make the flits of every
+source bounce while the agent drains. Once the oldest bounced flit has
+bounced a second time, the last free entry is kept for it, so it is ejected
+within one lap of an entry becoming free, even when the agent frees an entry
+once a lap just before some other flit arrives. The ejection buffer's free
+count is taken from its register, without this cycle's pop, so that the
+decision does not wait for ``agent_out_ready``.
 
 While stop k's tracker is not empty it raises ``ev_bouncing``. The top
 registers the eight flags and returns them to every stop as ``dst_hold``.
@@ -163,6 +176,24 @@ flits for stop k arrive once the hold has reached every stop, and the
 tracker empties as soon as agent k accepts data. Without the hold, one short
 stall of an agent that receives every second cycle leaves the bounced and the
 fresh flits alternating for ever, each making a full lap.
+
+A destination is paced while it is held and for 15 cycles after its hold
+ends. A stop that inserts a flit for a paced destination does not send to
+it in the next cycle: its arbiter does not choose that queue, and neither
+the bypass nor a flow-through transfer goes to that destination. Without
+the pacing, the flits held back during a hold reach stop k one per cycle
+when it ends, an agent that accepts on alternate cycles takes two of them,
+and the rest bounce and raise the next hold, so the agent is served a few
+flits a lap whatever its own rate.
+
+With this, an agent that accepts on part of the cycles is served at the
+rate offered to it while that rate is below its own. A flit bounces only
+where arrivals outrun the two entries, and every flit that bounced is
+delivered once the burst has passed. The interface note gives the rates
+that the testbench holds the ring to (Ejection back-pressure). When more
+is offered than the agent takes, each hold still leaves it idle while the
+bounced flits are a lap away: an agent that accepts on alternate cycles and
+is offered 0.6 flit per cycle receives about 0.37.
 
 Token and ring master
 ~~~~~~~~~~~~~~~~~~~~~
@@ -194,14 +225,16 @@ and decodes ``dst`` into one of seven queues. Each queue holds QUEUE_DEPTH entri
 parity), has its own write-data bus and gives each entry its own clock gate.
 
 The arbiter chooses the candidate for the next cycle and registers the
-choice. It picks round robin among the non-empty queues. When no queue whose
+choice. It picks round robin among the non-empty queues. A chosen queue
+keeps its turn until its flit is inserted or its destination is held. When no queue whose
 destination is not held has a flit, it offers the bypass to the next cycle's
 skid buffer head instead, which is then inserted unless its destination is
 held. Every queue is empty in that case, so the bypass never overtakes a
 flit of its destination. The choice counts this cycle's writes and pops, so
 a flit written in one cycle can leave in the next, and a queue of two
 entries sustains one flit per cycle to one destination. A flit for a held
-destination is not chosen.
+destination is not chosen, and neither is a flit for a paced destination
+in the cycle after a flit for it was inserted (Ejection and order).
 
 The choice never depends on ``agent_in`` within the cycle of the transfer,
 whose data arrives 420 ps after the clock. The head's destination is
