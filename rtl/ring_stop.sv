@@ -127,6 +127,7 @@ module ring_stop #(
   logic [2:0]             candidate_dst;
   logic [QUEUES-1:0]      candidate_queue;
   logic [QUEUES-1:0]      queue_select;
+  logic                   candidate_paced;
   logic [ENTRY_WIDTH-1:0] candidate_data;
   logic [ENTRY_WIDTH-1:0] queue_head [QUEUES];
   logic [QUEUES-1:0]      occupied_any;
@@ -185,6 +186,7 @@ module ring_stop #(
     .candidate_dst    (candidate_dst),
     .candidate_queue  (candidate_queue),
     .queue_select     (queue_select),
+    .candidate_paced  (candidate_paced),
     .candidate_data   (candidate_data)
   );
 
@@ -210,6 +212,7 @@ module ring_stop #(
     .eject           (eject),
     .bounced         (bounced),
     .presented       (presented),
+    .candidate_paced (candidate_paced),
     .insert_port     (insert_port),
     .port_offered    (port_offered),
     .candidate_dst   (candidate_dst),

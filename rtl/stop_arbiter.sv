@@ -3,6 +3,7 @@ module stop_arbiter
   import ring_pkg::*;
 #(
   parameter int QUEUES = STOPS - 1,
+  parameter logic [7:0] PACE_CYCLES = 8'd255,
   localparam int ENTRY_WIDTH = PAYLOAD_WIDTH + PAR_WIDTH
 ) (
   input  logic                   clk,
@@ -32,20 +33,32 @@ module stop_arbiter
   output logic [2:0]             candidate_dst,
   output logic [QUEUES-1:0]      candidate_queue,
   output logic [QUEUES-1:0]      queue_select,    // registered grant, zero with the bypass
+  output logic                   candidate_paced, // odd cycle and the candidate's destination paced
   output logic [ENTRY_WIDTH-1:0] candidate_data
 );
 
   // PACING
-  // For a lap after a destination's hold ends, flits for it leave at most
-  // every other cycle. The flits held back meanwhile would otherwise reach
-  // its ejection buffer one per cycle and bounce again, which an agent that
-  // accepts on alternate cycles never catches up with.
-  logic [3:0]       since_hold [STOPS];
+  // For 255 cycles after a destination's hold ends, flits for it leave only
+  // in even cycles. Every stop leaves reset in the same cycle and a hop is
+  // two cycles, so they then reach the destination at most every other
+  // cycle, whichever stops send them. Otherwise the flits held back during
+  // the hold arrive one per cycle when it ends and bounce again, and an
+  // agent that accepts on alternate cycles is served a few flits a lap.
+  logic             cycle_odd;
+  logic [7:0]       since_hold [STOPS];
   logic [STOPS-1:0] paced;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle_odd <= 1'b0;
+    end else begin
+      cycle_odd <= ~cycle_odd;
+    end
+  end
 
   always_comb begin
     for (int stop = 0; stop < STOPS; stop++) begin
-      paced[stop] = dst_hold[stop] | (since_hold[stop] != 4'd0);
+      paced[stop] = dst_hold[stop] | (since_hold[stop] != 8'd0);
     end
   end
 
@@ -54,9 +67,9 @@ module stop_arbiter
       if (!rst_n) begin
         since_hold[stop] <= '0;
       end else if (dst_hold[stop]) begin
-        since_hold[stop] <= 4'(LAP_CYCLES - 1);
+        since_hold[stop] <= PACE_CYCLES;
       end else if (paced[stop]) begin
-        since_hold[stop] <= since_hold[stop] - 4'd1;
+        since_hold[stop] <= since_hold[stop] - 8'd1;
       end
     end
   end
@@ -116,7 +129,7 @@ module stop_arbiter
 
   assign occupied_if_inserted = (occupied_two & candidate_queue) | (occupied_any & ~candidate_queue);
   assign request_if_waiting   = occupied_any & ~held;
-  assign request_if_inserted  = occupied_if_inserted & ~held & ~(candidate_queue & queue_paced);
+  assign request_if_inserted  = occupied_if_inserted & ~held;
 
   always_comb begin
     logic seen;
@@ -167,22 +180,16 @@ module stop_arbiter
     end
   end
 
-  logic [QUEUES-1:0] queue_spaced;    // paced and inserted this cycle
-  logic [STOPS-1:0]  dst_spaced;
-
-  assign queue_spaced = {QUEUES{insert}} & candidate_queue & queue_paced;
-
-  always_comb begin
-    for (int stop = 0; stop < STOPS; stop++) begin
-      dst_spaced[stop] = insert & paced[stop] & (candidate_dst == 3'(stop));
-    end
-  end
+  // A paced candidate waits through an odd cycle, as for a busy slot, so
+  // that it keeps counting towards a claim. A flow-through transfer for a
+  // paced destination goes to the skid buffer in an odd cycle instead.
+  assign candidate_paced = cycle_odd & (|(candidate_queue & queue_paced));
 
   always_ff @(posedge clk) begin
     queue_select <= grant;
-    bypass_open  <= ~held & ~queue_spaced;
+    bypass_open  <= ~held;
     for (int stop = 0; stop < STOPS; stop++) begin
-      port_open[stop] <= ~dst_hold[stop] & ~dst_spaced[stop] & (3'(stop) != stop_id);
+      port_open[stop] <= ~dst_hold[stop] & ~(paced[stop] & ~cycle_odd) & (3'(stop) != stop_id);
     end
   end
 

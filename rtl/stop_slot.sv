@@ -22,6 +22,7 @@ module stop_slot
 
   // CANDIDATE
   input  logic                   presented,       // a candidate from the skid buffer or a queue
+  input  logic                   candidate_paced, // the candidate may take only its reserved slot
   input  logic                   insert_port,     // flow-through insert of the transfer at the port
   input  logic                   port_offered,    // a transfer is offered and the slot is usable
   input  logic [2:0]             candidate_dst,
@@ -40,6 +41,7 @@ module stop_slot
 
   // DECISION
   logic reserved_elsewhere;
+  logic reserved_here;
   logic free;
   logic out_valid;
 
@@ -51,9 +53,10 @@ module stop_slot
   // A slot reserved for this stop is usable whatever the claim state: the
   // claim either releases the token or was already given up.
   assign reserved_elsewhere = ring_in[TOK_BIT] & ring_in[OWN_BIT] & (ring_in[OWN_ID_LSB +: 3] != stop_id);
+  assign reserved_here      = ring_in[TOK_BIT] & ring_in[OWN_BIT] & (ring_in[OWN_ID_LSB +: 3] == stop_id);
 
   assign usable          = free & ~reserved_elsewhere;
-  assign insert_buffered = presented & usable;
+  assign insert_buffered = presented & usable & (~candidate_paced | reserved_here);
   assign insert          = insert_buffered | insert_port;
   assign out_valid = (ring_in[VALID_BIT] & ~eject) | insert;
 
