@@ -168,8 +168,9 @@ Address  Name              Access  Reset    Description
 A stop waits in a cycle in which it has a flit in its skid buffer or a
 queue, chosen by its arbiter, and finds no slot that it may use. A transfer
 on ``agentN_in`` does not wait in its own cycle, and a stop whose flits are
-all for destinations that it may not send to in that cycle (held or paced,
-see Ejection back-pressure) does not wait.
+all for held destinations does not wait. A flit for a paced destination
+(see Ejection back-pressure) may use no slot in an odd cycle but one
+reserved for its stop, so it waits then.
 
 The counters of stop k lie at 0x100 + 0x20 k. Each is 32 bits wide and wraps
 around.
@@ -216,17 +217,26 @@ Ejection back-pressure
     kept. While stop k has such flits on the ring, every stop holds back new
     flits for stop k, so the bounced flits drain as soon as agent k accepts
     data. A flit already chosen for insertion when the hold arrives may still
-    be inserted. For 15 cycles after the hold ends, a stop sends a flit for
-    stop k at most every other cycle.
+    be inserted. Stop k is paced while it is held and for 255 cycles after:
+    a flit for it is then sent only in even cycles, counted from the end of
+    the ring reset, or in a slot reserved for the sending stop.
 
     An agent that accepts on part of the cycles is served at the rate offered
     to it while that rate is below its own. The testbench holds the ring to
-    this over 4,000 cycles of random traffic, with agent k accepting on every
-    second cycle or on 70% of cycles at random, offered 0.2 flit per cycle
-    by stop k-1 alone or 0.3 flit per cycle in all by the seven other stops.
+    this over 4,000 cycles of random traffic in each of these cases:
+
+    ==========================  ============================  ==============
+    Agent k accepts             Offered by                    Flit per cycle
+    ==========================  ============================  ==============
+    every second cycle          stop k-1 alone                0.2 and 0.4
+    every second cycle          stop k+1 alone                0.2
+    every second cycle          the seven other stops         0.3 and 0.4
+    70% of cycles at random     the seven other stops         0.3
+    ==========================  ============================  ==============
+
     At the end no sender's agent holds more than 8 flits that it has not
     handed over, and BOUNCED of stop k is below one tenth of the flits
-    delivered to agent k from one source and below one third from seven.
+    delivered to agent k.
 
 A register access during a ring reset
     An access that the ring side performed before ``rst_n`` took effect

@@ -57,10 +57,10 @@ moves as follows (h is the distance in hops, 1 to 7).
 Cycle      Where the flit is
 =========  ==================================================================
 0          Transfer on agent_in. If the skid buffer is empty, no queue is
-           chosen, the flit's destination is not held and the slot on
-           ring_in is usable, it is inserted into the ring stage register
-           straight from the port (flow-through injection). Otherwise it
-           enters the skid buffer
+           chosen, the flit's destination is not held (nor paced in an odd
+           cycle) and the slot on ring_in is usable, it is inserted into
+           the ring stage register straight from the port (flow-through
+           injection). Otherwise it enters the skid buffer
 1          Ring stage register of the source stop (ring_out) after a
            flow-through insert. Otherwise the skid buffer head: if its queue
            is empty and the slot on ring_in is usable, it is inserted into
@@ -95,9 +95,10 @@ cycle, what leaves on ``ring_out``. The rules apply in this order.
 4. A stop waits in a cycle in which it has a candidate (a flit from its skid
    buffer or a queue, chosen by the arbiter) and finds no usable slot. A
    transfer on agent_in does not wait in its own cycle, and a stop whose
-   flits are all for destinations that it may not send to in that cycle
-   (held or paced, see Ejection and order) has no candidate and does not
-   wait. After 16 such cycles in a row, a stop that holds no claim claims,
+   flits are all for held destinations has no candidate and does not wait.
+   For a candidate whose destination is paced (see Ejection and order), a
+   slot in an odd cycle is usable only when it is reserved for the stop.
+   After 16 cycles of waiting in a row, a stop that holds no claim claims,
    in any later cycle in which it still waits, a passing free token (tok =
    1, own = 0) that rides a slot it cannot use, by setting own = 1 and
    own_id = k.
@@ -177,23 +178,29 @@ tracker empties as soon as agent k accepts data. Without the hold, one short
 stall of an agent that receives every second cycle leaves the bounced and the
 fresh flits alternating for ever, each making a full lap.
 
-A destination is paced while it is held and for 15 cycles after its hold
-ends. A stop that inserts a flit for a paced destination does not send to
-it in the next cycle: its arbiter does not choose that queue, and neither
-the bypass nor a flow-through transfer goes to that destination. Without
-the pacing, the flits held back during a hold reach stop k one per cycle
-when it ends, an agent that accepts on alternate cycles takes two of them,
-and the rest bounce and raise the next hold, so the agent is served a few
-flits a lap whatever its own rate.
+A destination is paced while it is held and for 255 cycles after its hold
+ends. A flit for a paced destination is inserted only in an even cycle,
+counted from the end of the ring reset, or into the stop's own reserved
+slot. Every tile leaves reset in the same cycle and a hop takes two cycles,
+so paced flits reach their destination at most every other cycle, whichever
+stops send them. A paced candidate waits through an odd cycle as it would
+for a busy slot, and a flow-through transfer for a paced destination goes
+to the skid buffer in an odd cycle. Without the pacing, the flits held back
+during a hold reach stop k one per cycle when it ends, an agent that
+accepts on alternate cycles takes two of them, and the rest bounce and
+raise the next hold, so the agent is served a few flits a lap whatever its
+own rate. The window is long, because a sender whose backlog outlasts it
+goes back to one flit per cycle and starts the next hold. It ends, because
+an agent that has recovered from a stall must again be served one flit per
+cycle from one source.
 
 With this, an agent that accepts on part of the cycles is served at the
-rate offered to it while that rate is below its own. A flit bounces only
-where arrivals outrun the two entries, and every flit that bounced is
-delivered once the burst has passed. The interface note gives the rates
-that the testbench holds the ring to (Ejection back-pressure). When more
-is offered than the agent takes, each hold still leaves it idle while the
-bounced flits are a lap away: an agent that accepts on alternate cycles and
-is offered 0.6 flit per cycle receives about 0.37.
+rate offered to it while that rate is below its own. The interface note
+gives the rates that the testbench holds the ring to (Ejection
+back-pressure). When more is offered than the agent takes, it is served
+below its own rate, since each hold still leaves it idle while the bounced
+flits are a lap away, and a sender whose window has ended starts the next
+hold.
 
 Token and ring master
 ~~~~~~~~~~~~~~~~~~~~~
@@ -233,8 +240,7 @@ held. Every queue is empty in that case, so the bypass never overtakes a
 flit of its destination. The choice counts this cycle's writes and pops, so
 a flit written in one cycle can leave in the next, and a queue of two
 entries sustains one flit per cycle to one destination. A flit for a held
-destination is not chosen, and neither is a flit for a paced destination
-in the cycle after a flit for it was inserted (Ejection and order).
+destination is not chosen.
 
 The choice never depends on ``agent_in`` within the cycle of the transfer,
 whose data arrives 420 ps after the clock. The head's destination is
@@ -246,7 +252,8 @@ empty, the candidate of the cycle is the transfer on ``agent_in`` itself.
 Every queue whose destination was not held is then empty and none has a
 write pending, so the transfer overtakes no flit of its destination. It is
 inserted when its destination was not held in the previous cycle (the same
-registered test as the bypass) and the slot on ring_in is usable, and then
+registered test as the bypass), nor paced in an odd cycle, and the slot on
+ring_in is usable, and then
 loads neither skid entry nor any queue entry: the flit's only 272-bit
 register load in its source stop is the ring stage register. Otherwise it
 enters the skid buffer as any transfer does. Only the candidate's valid and
