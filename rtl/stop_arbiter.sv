@@ -56,9 +56,11 @@ module stop_arbiter
     end
   end
 
+  // Taken from the counter alone, a cycle after the hold arrives, since
+  // dst_hold comes too late for the slot decision.
   always_comb begin
     for (int stop = 0; stop < STOPS; stop++) begin
-      paced[stop] = dst_hold[stop] | (since_hold[stop] != 8'd0);
+      paced[stop] = since_hold[stop] != 8'd0;
     end
   end
 

@@ -32,6 +32,7 @@ module ring_tb;
   localparam int     SERVICE_BOUND     = 48;    // arbiter 1, wait 16, token pass 15, lap 16
   localparam int     RESERVATION_BOUND = 80;    // wait 16, token pass 16, lap 16, margin
   localparam int     REGEN_BOUND       = 80;    // service, the lost lap and one lap to claim the new token
+  localparam int     QUEUE_DEPTH       = 3;     // the tile's default
   localparam int     WORKLOAD_WINDOW   = 2000;
   localparam int     NEIGHBOR_WINDOW   = 1000;
   localparam int     IDLE_WINDOW       = 2000;
@@ -1714,6 +1715,127 @@ module ring_tb;
     sink_mode[held] = SINK_READY;
   endtask
 
+  // WAIT ACROSS A DESTINATION HOLD
+
+  int token_phase = 0;     // cycle modulo LAP at which the token's slot is on stop 0's ring_in
+
+  function automatic int lap_phase(longint at);
+    return int'(((at % LAP) + LAP) % LAP);
+  endfunction
+
+  function automatic longint first_delivery(int source, int destination);
+    foreach (u_ref.deliver_log[destination][i])
+      if (int'(u_ref.deliver_log[destination][i].peer) == source)
+        return longint'(u_ref.deliver_log[destination][i].cycle);
+    return -1;
+  endfunction
+
+  // Behind a steady neighbour a flit can only take its stop's reserved slot, which is the
+  // token's slot. A free token stays in its slot, which passes stop k 2k cycles after stop 0.
+  task automatic find_token_phase(int claimant);
+    int     hops = 4;
+    int     feeder = stop_at(claimant - 1);
+    int     destination = stop_at(claimant + hops);
+    longint delivered = -1;
+
+    wait_quiet();
+    source_mode[feeder] = SOURCE_FIXED;
+    source_dst[feeder] = stop_at(claimant + 2);
+    wait_cycles(2 * LAP);
+    u_ref.clear_logs();
+    void'(queue_flit(claimant, destination, cycle));
+    for (int waited = 0; waited < 4 * SERVICE_BOUND && delivered < 0; waited++) begin
+      wait_cycles(1);
+      delivered = first_delivery(claimant, destination);
+    end
+    if (delivered < 0)
+      fail($sformatf("stop %0d was not served behind a steady neighbour", claimant));
+    token_phase = lap_phase(delivered - 1 - 2 * hops - 2 * claimant);
+    source_mode[feeder] = SOURCE_OFF;
+    wait_drained(400);
+  endtask
+
+  // The claimant's only flits are for the held stop, and it waits for a slot behind a steady
+  // neighbour until the hold reaches it. The bouncer's third flit finds the stalled agent's
+  // buffer full and raises the hold, and is ejected three laps later. The bounce is placed so
+  // that the token passes the claimant the given offset of cycles after its candidate comes back.
+  task automatic wait_across_hold(int claimant, int waited, int offset);
+    int     hops = 4;
+    int     feeder = stop_at(claimant - 1);
+    int     bouncer = stop_at(claimant + hops - 1);
+    int     held = stop_at(claimant + hops);
+    int     from_bouncer = 0;
+    longint bounce;
+    longint ejected = -1;
+    longint returned;
+    longint earliest_claim;
+    longint earliest;
+    longint claim;
+    longint delivered = -1;
+
+    source_mode[feeder] = SOURCE_FIXED;
+    source_dst[feeder] = stop_at(claimant + 2);
+    clear_schedule(held);
+    wait_cycles(2 * LAP);
+    u_ref.clear_logs();
+
+    // Bounce against the token's pass
+    bounce = cycle + LAP;
+    bounce += lap_phase(token_phase + 2 * claimant - 3 - offset - bounce);
+    repeat (3)
+      void'(queue_flit(bouncer, held, bounce - 5));
+    repeat (QUEUE_DEPTH + 1)
+      void'(queue_flit(claimant, held, bounce + 1 - waited));
+    sink_ready_from[held] = bounce + 2 * LAP + 8;
+    while (delivered < 0 && cycle < bounce + 8 * LAP) begin
+      wait_cycles(1);
+      delivered = first_delivery(claimant, held);
+    end
+
+    // SCENARIO AS PLANNED
+    foreach (u_ref.deliver_log[held][i])
+      if (int'(u_ref.deliver_log[held][i].peer) == bouncer) begin
+        from_bouncer++;
+        if (from_bouncer == 3)
+          ejected = longint'(u_ref.deliver_log[held][i].cycle) - 1;
+      end
+    if (u_ref.accept_log[bouncer].size() != 3 || u_ref.accept_log[claimant].size() != QUEUE_DEPTH + 1)
+      fail($sformatf("stops %0d and %0d accepted %0d and %0d flits for stop %0d, planned 3 and %0d", bouncer,
+                     claimant, u_ref.accept_log[bouncer].size(), u_ref.accept_log[claimant].size(), held,
+                     QUEUE_DEPTH + 1));
+    else if (longint'(u_ref.accept_log[bouncer][2].cycle) != bounce - 2 ||
+             longint'(u_ref.accept_log[claimant][0].cycle) != bounce + 2 - waited)
+      fail($sformatf("stops %0d and %0d were accepted at cycles %0d and %0d, planned %0d and %0d", bouncer, claimant,
+                     u_ref.accept_log[bouncer][2].cycle, u_ref.accept_log[claimant][0].cycle, bounce - 2,
+                     bounce + 2 - waited));
+    else if (ejected < 0 || delivered < 0)
+      fail($sformatf("stop %0d had not received both the bounced flit of stop %0d and the first flit of stop %0d by cycle %0d",
+                     held, bouncer, claimant, cycle));
+    else if (ejected - bounce != 3 * LAP)
+      fail($sformatf("the third flit of stop %0d passed stop %0d first at cycle %0d and was ejected at %0d, planned three laps later",
+                     bouncer, held, bounce, ejected));
+    else begin
+      // The hold leaves the stops two cycles after the last bounced flit is ejected, a cycle
+      // before that flit reaches agent_out, and the arbiter presents the candidate a cycle later.
+      // Rule 4 then lets the claimant take the token at its first pass after 16 waiting cycles,
+      // and the reserved slot brings the flit to agent_out a lap and 2h + 1 cycles after that.
+      returned = ejected + 3;
+      earliest_claim = returned + LAP + lap_phase(token_phase + 2 * claimant - returned - LAP);
+      earliest = earliest_claim + LAP + 2 * hops + 1;
+      claim = delivered - LAP - 2 * hops - 1;
+      if (delivered < earliest)
+        fail($sformatf("stop %0d claimed the token after %0d waiting cycles that followed the hold on stop %0d (%0d before the hold): its first flit for stop %0d reached agent_out at cycle %0d, rule 4 allows cycle %0d at the earliest",
+                       claimant, claim - returned, held, waited, held, delivered, earliest));
+      else if (lap_phase(claim - token_phase - 2 * claimant) != 0)
+        fail($sformatf("stop %0d's first flit for stop %0d reached agent_out at cycle %0d, not through the token's slot",
+                       claimant, held, delivered));
+    end
+
+    source_mode[feeder] = SOURCE_OFF;
+    wait_drained(600);
+    sink_mode[held] = SINK_READY;
+  endtask
+
   task automatic test_reservation();
     logic [31:0] value;
     int          claimant;
@@ -1781,6 +1903,21 @@ module ring_tb;
       claim_on_held_destination(claimant);
       reg_write(STARVE_FLAGS, 32'hFF);
     end
+
+    // Waits of 1 to 15 cycles before a destination hold. The token passes the claimant 15
+    // cycles after its candidate comes back, and 16 - waited cycles, where a wait count kept
+    // across the hold would first allow a claim.
+    find_token_phase(0);
+    claimant = 0;
+    for (int waited = 1; waited < LAP; waited++) begin
+      wait_across_hold(claimant, waited, LAP - 1);
+      claimant = stop_at(claimant + 1);
+      if (waited > 1) begin
+        wait_across_hold(claimant, waited, LAP - waited);
+        claimant = stop_at(claimant + 1);
+      end
+    end
+    reg_write(STARVE_FLAGS, 32'hFF);
 
     u_ref.log_enable = 1'b0;
   endtask
