@@ -11,15 +11,18 @@ MODEL_CC      := cc
 MODEL_CFLAGS  := -O2 -mcx16
 RUMUR         := rumur
 
-MODEL_SLOTS_BOUNCES := PROGRESS_CHECK=true,STARVE_CHECK=false,OTHER_AGENTS_READY=true,TOKEN_DROP=false
-MODEL_SLOTS_STARVE  := PROGRESS_CHECK=true,BUSY_CHECK=false,WATCH_AGENT_READY=true,PAIR_DEPTH=4
+MODEL_SLOTS_BOUNCES := PROGRESS_CHECK=true,STARVE_CHECK=false,OTHER_AGENTS_READY=true
+MODEL_SLOTS_STARVE  := PROGRESS_CHECK=true,BUSY_CHECK=false,WATCH_AGENT_READY=true,PAIR_DEPTH=4,TOKEN_DROP=true
 
 MODEL_RUNS := \
   slots_safety:ring_slots::PASS \
+  slots_token_drop:ring_slots:TOKEN_DROP=true,OTHER_AGENTS_READY=true:PASS \
   slots_bounces:ring_slots:$(MODEL_SLOTS_BOUNCES):PASS \
   slots_starvation:ring_slots:$(MODEL_SLOTS_STARVE):PASS \
   slots_no_hold:ring_slots:$(MODEL_SLOTS_BOUNCES),DST_HOLD=false:tracker.of.WATCH_STOP.busy \
   slots_no_source_order:ring_slots:SOURCE_ORDER=false:delivered.ahead.of.an.older \
+  slots_no_fresh_source_test:ring_slots:FRESH_SOURCE_TEST=false:delivered.ahead.of.an.older \
+  slots_no_kept_entry:ring_slots:KEEP_LAST_ENTRY=false:oldest.retried.flit.bounces \
   slots_token_leaves_full_slot:ring_slots:$(MODEL_SLOTS_STARVE),TOKEN_RIDES_FULL_SLOT=false:queue.head.of.WATCH_STOP \
   slots_no_held_report:ring_slots:HELD_REPORT=false:token.regenerated.while \
   pipeline:ring_pipeline::PASS \
@@ -29,7 +32,11 @@ MODEL_RUNS := \
   pipeline_late_regen_pulse:ring_pipeline:REGEN_DELAY=2:claimed.token.without.its.claim \
   pipeline_short_loss_count:ring_pipeline:LOSS_LIMIT=TOKEN_LAP-1:token.regenerated.while \
   pipeline_no_hold:ring_pipeline:DST_HOLD=false:tracker.busy.for.DRAIN_LIMIT \
-  pipeline_pop_in_free_count:ring_pipeline:REGISTERED_FREE_COUNT=false:age_rank.not.dense
+  pipeline_no_fresh_source_test:ring_pipeline:FRESH_SOURCE_TEST=false:delivered.ahead.of.an.older \
+  pipeline_no_kept_entry:ring_pipeline:KEEP_LAST_ENTRY=false:oldest.retried.flit.bounces \
+  pipeline_stale_lookahead:ring_pipeline:LOOKAHEAD_UPDATE=false:age_rank.not.dense \
+  pipeline_pop_in_free_count:ring_pipeline:REGISTERED_FREE_COUNT=false:PASS \
+  pipeline_no_pacing:ring_pipeline:PACING=false:PASS
 
 .PHONY: model
 model:

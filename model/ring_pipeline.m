@@ -14,12 +14,18 @@ const
   HOLD_DELAY: 2;                   -- ev_bouncing flop in the tile, dst_hold flop in the top
   HELD_DELAY: 0;                   -- 0 when ev_token_held is the token register valid flop
   REGEN_DELAY: 1;                  -- token_regen flops between the master and the stops
+  PACE_CYCLES: 15;                 -- paced cycles after a hold ends
 
 -- RULE SWITCHES
 -- Every switch is true in the design. The model target clears one at a time
--- and expects the checker to fail.
+-- and expects the checker to fail, except for the free count and the pacing,
+-- which no check here depends on.
   REGISTERED_FREE_COUNT: true;     -- ejection decision ignores this cycle's pop
+  LOOKAHEAD_UPDATE: true;          -- lookahead takes this cycle's rank updates
   DST_HOLD: true;
+  FRESH_SOURCE_TEST: true;         -- fresh flit needs no entry from its source
+  KEEP_LAST_ENTRY: true;           -- last free entry kept for the retried oldest flit
+  PACING: true;                    -- no send in the cycle after one to a paced destination
 
 -- TYPES
 type
@@ -34,6 +40,7 @@ type
   fill_t: 0..2;
   drain_t: 0..DRAIN_LIMIT;
   hold_stage_t: 1..HOLD_DELAY;
+  pace_t: 0..PACE_CYCLES;
 
   flit_t: record
     valid: boolean;
@@ -46,6 +53,7 @@ type
     src: source_t;
     src_rank: index_t;
     age_rank: index_t;
+    retried: boolean;              -- bounced again on its return
   end;
 
   source_state_t: record
@@ -71,9 +79,11 @@ var
   eject: array [0..1] of flit_t;
   eject_count: fill_t;
   hold: array [hold_stage_t] of boolean;   -- ev_bouncing, then dst_hold
+  since_hold: pace_t;              -- pacing count of every source's arbiter
   source: array [source_t] of source_state_t;
   in_flight: array [source_t] of depth_t;  -- model only
   drain: drain_t;                  -- model only
+  kept_for_oldest: boolean;        -- model only, an entry was free for the retried oldest flit
 
   -- TOKEN, RING MASTER AND CLAIMS
   where: where_t;
@@ -132,6 +142,11 @@ begin
   return count;
 end;
 
+function oldest_retried(): boolean;
+begin
+  return exists i: index_t do tracker[i].valid & tracker[i].retried & tracker[i].age_rank = 0 end;
+end;
+
 procedure lower_rank(var flit: flit_t; origin: source_t);
 begin
   if flit.valid & flit.src = origin then
@@ -180,16 +195,20 @@ var
   delivered: flit_t;
   carried: flit_t;
   room: fill_t;
+  keep_last: boolean;
   ejected: boolean;
   stalled: boolean;
   next_phase: index_t;
   old_ring: array [index_t] of flit_t;
   dst_hold: boolean;
+  paced: boolean;
+  inserted: array [source_t] of boolean;
 begin
   start := tracker;
   busy := tracker_busy();
   old_ring := ring;
   dst_hold := DST_HOLD & hold[HOLD_DELAY];
+  paced := PACING & (dst_hold | since_hold > 0);
 
   -- SLOT DECISION
   slot := old_ring[LAP-1];
@@ -197,6 +216,12 @@ begin
   room := 2 - eject_count;
   if !REGISTERED_FREE_COUNT & ready then
     room := room + 1;
+  end;
+  keep_last := KEEP_LAST_ENTRY & room < 2 & oldest_retried();
+  -- Once an entry is free for the retried oldest flit, it must leave on its
+  -- next pass.
+  if oldest_retried() & room > 0 then
+    kept_for_oldest := true;
   end;
   ejected := false;
   if entry.valid then
@@ -209,19 +234,26 @@ begin
   end;
   if slot.valid then
     if !entry.valid then
-      if !busy & room > 0 then
+      if (source_count(slot.src) = 0 | !FRESH_SOURCE_TEST) & room > 0 & !keep_last then
         ejected := true;
+        cover "fresh flit ejected past a bounce" busy;
       else
         entry.valid := true;
         entry.src := slot.src;
         entry.src_rank := source_count(slot.src);
         entry.age_rank := entry_count();
+        entry.retried := false;
         tracker[phase] := entry;
+        cover "fresh flit bounces behind a flit of its source" room > 0 & !keep_last;
+        cover "fresh flit bounces, last entry kept" room > 0 & keep_last;
         cover "second bounced flit from one source" entry.src_rank > 0;
       end;
-    elsif entry.src_rank = 0 & (room = 2 | (room = 1 & entry.age_rank = 0)) then
+    elsif entry.src_rank = 0 & room > 0 & (!keep_last | entry.age_rank = 0) then
       ejected := true;
       gone := entry;
+      if gone.age_rank = 0 then
+        kept_for_oldest := false;
+      end;
       clear_entry(tracker[phase]);
       for i: index_t do
         if tracker[i].valid then
@@ -233,10 +265,15 @@ begin
           end;
         end;
       end;
-      cover "returning flit takes the last free entry" room = 1;
+      cover "returning flit takes the last free entry" room = 1 & !keep_last;
+      cover "oldest retried flit takes the kept entry" keep_last;
     else
+      if entry.age_rank = 0 & kept_for_oldest then
+        error "oldest retried flit bounces after an entry was free";
+      end;
+      tracker[phase].retried := true;
       cover "returning flit bounces behind an older one" entry.src_rank > 0;
-      cover "returning flit bounces, last entry kept" room = 1;
+      cover "returning flit bounces, last entry kept" room > 0 & entry.src_rank = 0;
     end;
   end;
   if ejected then
@@ -245,10 +282,15 @@ begin
   end;
 
   -- LOOKAHEAD
-  -- The entry of the next slot is registered from the tracker as it stands at
-  -- the start of this cycle, so it misses this cycle's rank updates.
+  -- The next slot's entry is never the one written this cycle, but it takes
+  -- this cycle's rank updates. Two returning flits can be ejected in a row,
+  -- and the second would otherwise lower the ranks from a stale age_rank.
   next_phase := (phase + 1) % LAP;
-  lookahead := start[next_phase];
+  if LOOKAHEAD_UPDATE then
+    lookahead := tracker[next_phase];
+  else
+    lookahead := start[next_phase];
+  end;
   phase := next_phase;
 
   -- AGENT OUT
@@ -268,12 +310,16 @@ begin
 
   -- SOURCES
   -- Positions past the last source only pass their slot on.
+  for s: source_t do
+    inserted[s] := false;
+  end;
   for i: index_t do
     if i > 0 then
       carried := old_ring[i - 1];
       if i <= SOURCES then
         alias state: source[i] do
           if state.chosen & !carried.valid then
+            inserted[i] := true;
             carried.valid := true;
             carried.src := i;
             carried.rank := in_flight[i] - state.queued;
@@ -296,8 +342,17 @@ begin
           in_flight[s] := in_flight[s] + 1;
         end;
       end;
-      state.chosen := choice_of(s, pick1, pick2) & state.queued > 0 & !dst_hold;
+      state.chosen := choice_of(s, pick1, pick2) & state.queued > 0 & !dst_hold
+                      & !(inserted[s] & paced);
+      cover "source paced after an insert" !PACING | (inserted[s] & paced & !dst_hold & state.queued > 0);
     end;
+  end;
+
+  -- PACING
+  if PACING & dst_hold then
+    since_hold := PACE_CYCLES;
+  elsif since_hold > 0 then
+    since_hold := since_hold - 1;
   end;
 
   -- HOLD PIPELINE
@@ -508,12 +563,14 @@ begin
   for i: hold_stage_t do
     hold[i] := false;
   end;
+  since_hold := 0;
   for s: source_t do
     source[s].queued := 0;
     source[s].chosen := false;
     in_flight[s] := 0;
   end;
   drain := 0;
+  kept_for_oldest := false;
 end;
 
 startstate "token path"

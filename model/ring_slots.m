@@ -9,14 +9,15 @@ const
   STALL_LIMIT: 2;                  -- agent_out_ready low while valid, in a row
 
 -- CHECKS
--- The safety run lets every agent stall for ever. The progress runs bound the
--- stalls and time the queue head or the bounces of WATCH_STOP.
+-- The safety run lets every agent stall for ever. The drop run keeps every
+-- agent but that of WATCH_STOP ready. The progress runs bound the stalls and
+-- time the queue head or the bounces of WATCH_STOP.
   PROGRESS_CHECK: false;
   STARVE_CHECK: PROGRESS_CHECK;
   BUSY_CHECK: PROGRESS_CHECK;
   WATCH_AGENT_READY: false;        -- agent of WATCH_STOP never stalls
   OTHER_AGENTS_READY: false;       -- only the agent of WATCH_STOP stalls
-  TOKEN_DROP: true;                -- debug control that removes a claimed token
+  TOKEN_DROP: false;               -- debug control that removes a claimed token
   WATCH_STOP: 1;
   STARVE_LIMIT: 48;                -- cycles the queue head of WATCH_STOP waits
   BUSY_LIMIT: 12;                  -- cycles the tracker of WATCH_STOP stays busy
@@ -26,6 +27,8 @@ const
 -- and expects the checker to fail.
   DST_HOLD: true;
   SOURCE_ORDER: true;              -- returning flit needs src_rank 0
+  FRESH_SOURCE_TEST: true;         -- fresh flit needs no entry from its source
+  KEEP_LAST_ENTRY: true;           -- last free entry kept for the retried oldest flit
   TOKEN_RIDES_FULL_SLOT: true;     -- rule 5, else a claimed token leaves every full slot
   HELD_REPORT: true;               -- master pauses while a stop holds the token
 
@@ -67,6 +70,7 @@ type
     src: stop_t;
     src_rank: entry_index_t;
     age_rank: entry_index_t;
+    retried: boolean;              -- bounced again on its return
   end;
 
   tile_t: record
@@ -95,6 +99,7 @@ var
   starve_age: starve_t;            -- model only
   busy_age: busy_t;                -- model only
   drop_done: boolean;              -- model only, one TOKEN_DROP per wait
+  kept_for_oldest: boolean;        -- model only, WATCH_STOP had a free entry for it
 
 -- HELPERS
 procedure clear_flit(var flit: flit_t);
@@ -144,6 +149,13 @@ begin
     end;
   end;
   return count;
+end;
+
+function oldest_retried(k: stop_t): boolean;
+begin
+  return exists i: entry_index_t do
+    tile[k].tracker[i].valid & tile[k].tracker[i].retried & tile[k].tracker[i].age_rank = 0
+  end;
 end;
 
 procedure lower_rank(var flit: flit_t; source: stop_t; destination: stop_t);
@@ -213,6 +225,7 @@ var
   entry: entry_t;
   arrival: flit_t;
   room: fill_t;
+  keep_last: boolean;
   ejected: boolean;
   bounced: boolean;
   free: boolean;
@@ -232,6 +245,12 @@ begin
 
   -- EJECTION AND ORDER
   room := 2 - t.eject_count;
+  keep_last := KEEP_LAST_ENTRY & room < 2 & oldest_retried(k);
+  -- Once an entry is free for the retried oldest flit, it must leave on its
+  -- next pass.
+  if k = WATCH_STOP & oldest_retried(k) & room > 0 then
+    kept_for_oldest := true;
+  end;
   entry := t.tracker[0];
   ejected := false;
   bounced := false;
@@ -245,28 +264,38 @@ begin
   end;
   if slot.flit.valid & slot.flit.dst = k then
     if !entry.valid then
-      if !t.bouncing & room > 0 then
+      if (source_count(k, slot.flit.src) = 0 | !FRESH_SOURCE_TEST) & room > 0 & !keep_last then
         ejected := true;
+        cover "fresh flit ejected past a bounce" t.bouncing;
       else
         bounced := true;
         entry.valid := true;
         entry.src := slot.flit.src;
         entry.src_rank := source_count(k, slot.flit.src);
         entry.age_rank := entry_count(k);
+        entry.retried := false;
         t.tracker[0] := entry;
-        cover "fresh flit bounces behind bounced flits" room > 0;
+        cover "fresh flit bounces behind a flit of its source" room > 0;
         cover "second bounced flit from one source" entry.src_rank > 0;
       end;
     else
-      if (entry.src_rank = 0 | !SOURCE_ORDER)
-         & (room = 2 | (room = 1 & entry.age_rank = 0)) then
+      if (entry.src_rank = 0 | !SOURCE_ORDER) & room > 0 & (!keep_last | entry.age_rank = 0) then
         ejected := true;
+        if k = WATCH_STOP & entry.age_rank = 0 then
+          kept_for_oldest := false;
+        end;
         retire_entry(k);
-        cover "returning flit takes the last free entry" room = 1;
+        cover "returning flit takes the last free entry" room = 1 & !keep_last;
+        cover "oldest retried flit takes the kept entry" keep_last;
       else
+        if k = WATCH_STOP & entry.age_rank = 0 & kept_for_oldest then
+          error "oldest retried flit bounces after an entry was free";
+        end;
         bounced := true;
-        cover "returning flit bounces, its source has an older one" entry.src_rank > 0;
-        cover "returning flit bounces, last entry kept for the oldest" room = 1;
+        entry.retried := true;
+        t.tracker[0] := entry;
+        cover "returning flit bounces, its source has an older one" entry.src_rank > 0 & room > 0;
+        cover "returning flit bounces, last entry kept for the oldest" room > 0 & entry.src_rank = 0;
       end;
     end;
   end;
@@ -295,6 +324,9 @@ begin
   end;
 
   -- INSERTION
+  -- Pacing is left out. It keeps a stop from sending in the cycle after an
+  -- insert, when its wait count is 0 and it holds no claim, which is what an
+  -- agent that offers its next flit a cycle later does.
   waiting := t.candidate.valid;
   presented := waiting;
   if presented then
@@ -336,7 +368,9 @@ begin
     cover "claim on a flit that bounces here" bounced;
   end;
 
-  if presented & !inserted & t.wait < WAIT_LIMIT then
+  if !presented then
+    t.wait := 0;
+  elsif !inserted & t.wait < WAIT_LIMIT then
     t.wait := t.wait + 1;
   end;
 
@@ -584,6 +618,7 @@ begin
   starve_age := 0;
   busy_age := 0;
   drop_done := false;
+  kept_for_oldest := false;
 end;
 
 -- INVARIANTS
