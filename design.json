@@ -59,7 +59,6 @@
       "+test=workload",
       "+test=idle",
       "+test=neighbor",
-      "+test=latency",
       "+test=order",
       "+test=reservation",
       "+test=token",
@@ -67,7 +66,8 @@
       "+test=reset_ring",
       "+test=reset_port",
       "+test=reset_both",
-      "+test=stress"
+      "+test=stress",
+      "+test=served"
     ]
   },
   "spec": "doc/spec.rst",

@@ -442,6 +442,7 @@ module ring_ref (
     output int       delivered_index [$]
   );
     bit     tracked [LAP];
+    bit     retried [LAP];
     int     tracked_index [LAP];
     int     tracked_source [LAP];
     int     source_rank [LAP];
@@ -456,8 +457,10 @@ module ring_ref (
     delivered_index.delete();
     if (arrivals.size() == 0)
       return 0;
-    for (int slot = 0; slot < LAP; slot++)
+    for (int slot = 0; slot < LAP; slot++) begin
       tracked[slot] = 0;
+      retried[slot] = 0;
+    end
     start = arrivals[0];
     foreach (arrivals[i])
       if (arrivals[i] < start)
@@ -470,6 +473,8 @@ module ring_ref (
       bit  eject = 0;
       bit  pop;
       bit  ready;
+      bit  keep_last = 0;
+      bit  source_clear = 1;
       int  free = 2 - buffer.size();
 
       if (tracked[slot]) begin
@@ -483,11 +488,21 @@ module ring_ref (
           arriving = i;
         end
 
+      // The last free entry is kept for the oldest bounced flit once it has bounced again.
+      for (int other = 0; other < LAP; other++)
+        if (tracked[other]) begin
+          if (retried[other] && age_rank[other] == 0 && free < 2)
+            keep_last = 1;
+          if (arriving >= 0 && tracked_source[other] == sources[arriving])
+            source_clear = 0;
+        end
+
       if (arriving >= 0 && !returning) begin
-        if (tracked_count == 0 && free >= 1) begin
+        if (source_clear && free >= 1 && !keep_last) begin
           eject = 1;
         end else begin
           tracked[slot] = 1;
+          retried[slot] = 0;
           tracked_index[slot] = arriving;
           tracked_source[slot] = sources[arriving];
           source_rank[slot] = 0;
@@ -499,7 +514,7 @@ module ring_ref (
           bounces++;
         end
       end else if (returning) begin
-        if (source_rank[slot] == 0 && (free == 2 || (free == 1 && age_rank[slot] == 0))) begin
+        if (source_rank[slot] == 0 && free >= 1 && (!keep_last || age_rank[slot] == 0)) begin
           eject = 1;
           tracked[slot] = 0;
           tracked_count--;
@@ -511,6 +526,7 @@ module ring_ref (
                 age_rank[other]--;
             end
         end else begin
+          retried[slot] = 1;
           bounces++;
         end
       end

@@ -22,10 +22,13 @@ module ring_tb;
   localparam int SOURCE_UNIFORM = 1;   // any other stop
   localparam int SOURCE_FIXED   = 2;
   localparam int SOURCE_ANY     = 3;   // now and then its own stop, which the stop must discard
+  localparam int SOURCE_TOWARD  = 4;   // source_dst for source_toward_percent of flits, else any other stop
   localparam int SINK_READY     = 0;
   localparam int SINK_STALL     = 1;
   localparam int SINK_RANDOM    = 2;
   localparam int SINK_SCHEDULE  = 3;
+  localparam int SINK_EVEN      = 4;   // ready on even cycles from sink_ready_from on
+  localparam int SINK_PERCENT   = 5;   // ready on sink_ready_percent of the cycles
 
   // LIMITS
   localparam int     QUIET_CYCLES      = 48;
@@ -186,15 +189,19 @@ module ring_tb;
   int          source_idle_percent [STOPS];
   int          source_left [STOPS];
   int          source_self_percent [STOPS];
+  int          source_toward_percent [STOPS];
   bit [7:0]    offering = '0;
   int          gap_left [STOPS];
 
   int          sink_mode [STOPS];
   int          sink_stall_permille [STOPS];
   int          sink_stall_max [STOPS];
+  int          sink_ready_percent [STOPS];
   longint      sink_ready_from [STOPS];
   longint      sink_pulses [STOPS][$];
   int          stall_left [STOPS];
+
+  longint unsigned draw_state = 1;      // the served run's own random sequence, see draw
 
   int          bounce_expect [STOPS];       // -1 where only the bound applies
   int          regen_expect = 0;
@@ -236,10 +243,12 @@ module ring_tb;
       source_idle_percent[k] = 0;
       source_left[k] = -1;
       source_self_percent[k] = 0;
+      source_toward_percent[k] = 0;
       gap_left[k] = 0;
       sink_mode[k] = SINK_READY;
       sink_stall_permille[k] = 0;
       sink_stall_max[k] = 1;
+      sink_ready_percent[k] = 100;
       sink_ready_from[k] = NEVER;
       stall_left[k] = 0;
       bounce_expect[k] = -1;
@@ -269,6 +278,18 @@ module ring_tb;
 
   function automatic int stop_at(int stop);
     return (stop + 2 * STOPS) % STOPS;
+  endfunction
+
+  // A splitmix64 sequence that only the bench steps, so that a run repeats whatever seeds the
+  // simulator gives $urandom (gate-level runs reseed it).
+  function automatic int draw(int range);
+    longint unsigned mixed;
+    draw_state += 64'h9E37_79B9_7F4A_7C15;
+    mixed = draw_state;
+    mixed = (mixed ^ (mixed >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    mixed = (mixed ^ (mixed >> 27)) * 64'h94D0_49BB_1331_11EB;
+    mixed = mixed ^ (mixed >> 31);
+    return int'(mixed % 64'(range));
   endfunction
 
   // CLOCKS
@@ -305,9 +326,21 @@ module ring_tb;
   endfunction
 
   function automatic int next_destination(int k);
+    int other;
     case (source_mode[k])
       SOURCE_FIXED: return source_dst[k];
       SOURCE_ANY:   if ($urandom_range(99) < source_self_percent[k]) return k;
+      SOURCE_TOWARD: begin
+        if (draw(100) < source_toward_percent[k])
+          return source_dst[k];
+        other = draw(STOPS - 2);
+        for (int stop = 0; stop < STOPS; stop++)
+          if (stop != k && stop != source_dst[k]) begin
+            if (other == 0)
+              return stop;
+            other--;
+          end
+      end
       default:      ;
     endcase
     return (k + 1 + $urandom_range(STOPS - 2)) % STOPS;
@@ -368,6 +401,8 @@ module ring_tb;
           if (sink_pulses[k][i] == cycle + 1)
             ready = 1'b1;
       end
+      SINK_EVEN:    ready = cycle + 1 >= sink_ready_from[k] && (cycle + 1) % 2 == 0;
+      SINK_PERCENT: ready = draw(100) < sink_ready_percent[k];
       default: ;
     endcase
     out_ready[k] <= ready;
@@ -858,9 +893,10 @@ module ring_tb;
 
   // RING REPLAY
   // Replays a quiet ring cycle by cycle from the logged transfers and the agents' ready patterns:
-  // each stop's injection, the slots, the destination hold and the ejection rule. Tokens are left
-  // out, so the replay fails where a candidate waits a lap and could claim one. Each stop may
-  // queue flits for one destination at a time that is not held, which leaves the round robin out.
+  // each stop's injection, the slots, the destination hold and pacing, and the ejection rule.
+  // Tokens are left out, so the replay fails where a candidate waits a lap and could claim one.
+  // Each stop may queue flits for one destination at a time that it may send to, which leaves the
+  // round robin out.
 
   localparam int PATH_NONE    = -1;
   localparam int PATH_PORT    = 0;     // flow-through insert in the cycle of the transfer
@@ -868,6 +904,7 @@ module ring_tb;
   localparam int PATH_QUEUE   = 2;
   localparam int PATH_DROPPED = 3;     // addressed to its own stop
   localparam int REPLAY_LIMIT = 4000;
+  localparam int HISTORY      = 32;    // edges of tracker state kept, above the hold delay and pacing
 
   int     replay_path [$];
   longint replay_arrival [$];          // first slot decision at the destination
@@ -894,9 +931,11 @@ module ring_tb;
     int     head [STOPS];
     int     queue [STOPS][STOPS][$];     // by stop and destination
     int     chosen [STOPS];              // destination of the chosen queue, -1 for none
+    int     spaced [STOPS];              // destination that the stop may not send to, -1 for none
     int     waited [STOPS];
-    bit     busy [STOPS][4];             // tracker not empty after an edge, by edge modulo 4
+    bit     busy [STOPS][HISTORY];       // tracker not empty after an edge, by edge modulo HISTORY
     bit     tracked [STOPS][LAP];
+    bit     retried [STOPS][LAP];
     int     tracked_flit [STOPS][LAP];
     int     source_rank [STOPS][LAP];
     int     age_rank [STOPS][LAP];
@@ -921,12 +960,15 @@ module ring_tb;
       replay_bounces[k] = 0;
       head[k] = -1;
       chosen[k] = -1;
+      spaced[k] = -1;
       waited[k] = 0;
       tracked_count[k] = 0;
-      for (int phase = 0; phase < 4; phase++)
-        busy[k][phase] = 1'b0;
-      for (int position = 0; position < LAP; position++)
+      for (int edge_index = 0; edge_index < HISTORY; edge_index++)
+        busy[k][edge_index] = 1'b0;
+      for (int position = 0; position < LAP; position++) begin
         tracked[k][position] = 1'b0;
+        retried[k][position] = 1'b0;
+      end
     end
     for (int position = 0; position < LAP; position++)
       slot[position] = -1;
@@ -938,8 +980,10 @@ module ring_tb;
     // A flit for the stop itself leaves the skid buffer the cycle after the last transfer.
     for (longint at = start; left > 0 || at <= last + 1; at++) begin
       int port [STOPS];
-      int held_phase = int'((at - start + 1) % 4);      // three edges back
-      int choice_phase = int'((at - start + 2) % 4);    // two edges back
+      bit held_before [STOPS];     // dst_hold in the previous cycle, for the bypass and the port
+      bit held [STOPS];            // dst_hold in this cycle, for the next choice
+      bit paced [STOPS];
+      int spaced_next [STOPS];
 
       if (at >= start + REPLAY_LIMIT) begin
         fail($sformatf("ring replay: %0d flits still on their way after %0d cycles", left, REPLAY_LIMIT));
@@ -952,24 +996,43 @@ module ring_tb;
         next++;
       end
 
+      // HOLD AND PACING
+      // dst_hold in a cycle is the tracker state two edges back. The pacing lasts while the hold
+      // does and for LAP - 1 cycles after it, so it looks back over LAP cycles of the hold.
+      for (int d = 0; d < STOPS; d++) begin
+        held_before[d] = busy[d][int'((at - start - 3 + 2 * HISTORY) % HISTORY)];
+        held[d] = busy[d][int'((at - start - 2 + 2 * HISTORY) % HISTORY)];
+        paced[d] = 1'b0;
+        for (int back = 2; back < LAP + 2; back++)
+          paced[d] |= busy[d][int'((at - start - back + 2 * HISTORY) % HISTORY)];
+      end
+
       for (int k = 0; k < STOPS; k++) begin
         int position = int'((at - 2 * k + 2 * STOPS) % LAP);
         int arriving = slot[position];
         int ejected = -1;
         int candidate = -1;
         int path = PATH_NONE;
-        bit port_held;
         bit presented;
         bit insert;
 
         // EJECTION
         if (arriving >= 0 && int'(transfer_log[arriving].dst) == k) begin
           int free = 2 - buffer[k].size();
+          bit keep_last = 1'b0;
+          bit source_clear = 1'b1;
           bit eject;
           if (replay_arrival[arriving] < 0)
             replay_arrival[arriving] = at;
+          for (int other = 0; other < LAP; other++)
+            if (tracked[k][other]) begin
+              if (retried[k][other] && age_rank[k][other] == 0 && free < 2)
+                keep_last = 1'b1;
+              if (transfer_log[tracked_flit[k][other]].source == transfer_log[arriving].source)
+                source_clear = 1'b0;
+            end
           if (tracked[k][position]) begin
-            eject = source_rank[k][position] == 0 && (free == 2 || (free == 1 && age_rank[k][position] == 0));
+            eject = source_rank[k][position] == 0 && free >= 1 && (!keep_last || age_rank[k][position] == 0);
             if (eject) begin
               tracked[k][position] = 1'b0;
               tracked_count[k]--;
@@ -980,11 +1043,14 @@ module ring_tb;
                   if (age_rank[k][other] > age_rank[k][position])
                     age_rank[k][other]--;
                 end
+            end else begin
+              retried[k][position] = 1'b1;
             end
           end else begin
-            eject = tracked_count[k] == 0 && free >= 1;
+            eject = source_clear && free >= 1 && !keep_last;
             if (!eject) begin
               tracked[k][position] = 1'b1;
+              retried[k][position] = 1'b0;
               tracked_flit[k][position] = arriving;
               source_rank[k][position] = 0;
               for (int other = 0; other < LAP; other++)
@@ -1012,22 +1078,26 @@ module ring_tb;
           buffer[k].push_back(ejected);
 
         // CANDIDATE
-        port_held = port[k] >= 0 && busy[int'(transfer_log[port[k]].dst)][held_phase];
         if (chosen[k] >= 0) begin
           candidate = queue[k][chosen[k]][0];
           path = PATH_QUEUE;
         end else if (head[k] >= 0) begin
-          if (int'(transfer_log[head[k]].dst) != k && !busy[int'(transfer_log[head[k]].dst)][held_phase]) begin
+          int destination = int'(transfer_log[head[k]].dst);
+          if (destination != k && !held_before[destination] && destination != spaced[k]) begin
             candidate = head[k];
             path = PATH_BYPASS;
           end
-        end else if (port[k] >= 0 && int'(transfer_log[port[k]].dst) != k && !port_held) begin
-          candidate = port[k];
-          path = PATH_PORT;
+        end else if (port[k] >= 0) begin
+          int destination = int'(transfer_log[port[k]].dst);
+          if (destination != k && !held_before[destination] && destination != spaced[k]) begin
+            candidate = port[k];
+            path = PATH_PORT;
+          end
         end
         presented = candidate >= 0 && path != PATH_PORT;
         insert = candidate >= 0 && slot[position] < 0;
 
+        // A transfer does not wait in its own cycle, and a cycle without a candidate ends the run.
         if (insert) begin
           slot[position] = candidate;
           replay_path[candidate] = path;
@@ -1038,7 +1108,10 @@ module ring_tb;
             fail($sformatf("ring replay: stop %0d waited a lap for a slot at cycle %0d, so it may claim the token", k, at));
             return 1'b0;
           end
+        end else begin
+          waited[k] = 0;
         end
+        spaced_next[k] = insert && paced[int'(transfer_log[candidate].dst)] ? int'(transfer_log[candidate].dst) : -1;
 
         // NEXT CYCLE
         if (insert && path == PATH_QUEUE)
@@ -1055,7 +1128,7 @@ module ring_tb;
         head[k] = (port[k] >= 0 && !(insert && path == PATH_PORT)) ? port[k] : -1;
         chosen[k] = -1;
         for (int destination = 0; destination < STOPS; destination++)
-          if (queue[k][destination].size() > 0 && !busy[destination][choice_phase]) begin
+          if (queue[k][destination].size() > 0 && !held[destination] && destination != spaced_next[k]) begin
             if (chosen[k] >= 0) begin
               fail($sformatf("ring replay: stop %0d queues flits for stops %0d and %0d at cycle %0d", k,
                              chosen[k], destination, at));
@@ -1065,8 +1138,10 @@ module ring_tb;
           end
       end
 
-      for (int k = 0; k < STOPS; k++)
-        busy[k][int'((at - start) % 4)] = tracked_count[k] > 0;
+      for (int k = 0; k < STOPS; k++) begin
+        spaced[k] = spaced_next[k];
+        busy[k][int'((at - start) % HISTORY)] = tracked_count[k] > 0;
+      end
     end
     return 1'b1;
   endfunction
@@ -1526,6 +1601,46 @@ module ring_tb;
     wait_quiet();
   endtask
 
+  // Two flits of one source bounce and hold the destination while a third stop queues a burst for
+  // it. Once the hold ends the burst leaves at most every other cycle for a lap, and so must a run
+  // of transfers that a fourth stop offers around that time, whether they flow through, take the
+  // bypass or wait in the queue. From the offset on, the agent accepts on every cycle, or first on
+  // alternate cycles for three laps.
+  task automatic order_paced(int destination, int offset, bit alternate);
+    int     source = stop_at(destination - 4);
+    int     prober = stop_at(destination - 2);
+    int     follower = stop_at(destination - 6);
+    longint base;
+    longint bounce;
+    longint ready;
+    int     bounces;
+
+    begin_replay();
+    base = cycle + 2;
+    clear_schedule(destination);
+    repeat (2)
+      void'(queue_flit(stop_at(destination - 1), destination, base));
+    repeat (2)
+      void'(queue_flit(source, destination, base + 8));
+    while (u_ref.accept_log[source].size() == 0)
+      wait_cycles(1);
+    bounce = first_pass(longint'(u_ref.accept_log[source][0].cycle), 4);
+    ready = bounce + offset;
+    repeat (12)
+      void'(queue_flit(prober, destination, bounce + 4));
+    repeat (6)
+      void'(queue_flit(follower, destination, bounce + LAP + offset));
+    if (alternate)
+      for (longint pop = ready; pop < ready + 3 * LAP; pop += 2)
+        sink_pulses[destination].push_back(pop);
+    sink_ready_from[destination] = alternate ? ready + 3 * LAP : ready;
+    wait_drained(600);
+    compare_with_replay(destination, bounces);
+    add_bounces(destination, bounces);
+    sink_mode[destination] = SINK_READY;
+    wait_quiet();
+  endtask
+
   task automatic test_order();
     u_ref.log_enable = 1'b1;
     for (int destination = 0; destination < STOPS; destination++) begin
@@ -1539,9 +1654,118 @@ module ring_tb;
         order_interleave(destination, 1'b0);
       repeat (6)
         order_random(destination);
+      order_paced(destination, 2 * (destination % 4) + 8, 1'b1);
+      order_paced(destination, $urandom_range(24), 1'b1);
+      order_paced(destination, $urandom_range(24), 1'b0);
     end
     order_stall($urandom_range(STOPS - 1));
     u_ref.log_enable = 1'b0;
+  endtask
+
+  // SERVED RATES UNDER EJECTION BACK-PRESSURE
+
+  localparam int SERVED_CYCLES  = 4000;
+  localparam int SERVED_BACKLOG = 8;
+  localparam int SERVED_STALL   = 12;   // overload only, before the alternate cycles
+
+  // Case b: the upstream neighbour alone offers 0.2 flit per cycle. Cases c and d: the seven other
+  // stops offer 3/70 flit per cycle each, 0.3 in all. Agent k accepts on even cycles, or in case d
+  // on 70% of the cycles. Each sender generates its flits into a backlog that it offers in order.
+  // Case e overloads agent k: every other stop offers a flit every cycle, 60% of them for k.
+  task automatic served_case(input string name, input int k, input int seed, output real rate, output int bounces);
+    logic [31:0] bounced_before;
+    logic [31:0] bounced_after;
+    int unsigned delivered_before;
+    int unsigned delivered;
+    bit          overload = name == "e";
+    int          chance = name == "b" ? 1 : 3;
+    int          out_of = name == "b" ? 5 : 70;
+    bit [7:0]    senders = '0;
+    int          backlog;
+    int          longest = 0;
+    int          fullest = 0;
+
+    set_sources(SOURCE_OFF);
+    set_sinks(SINK_READY, 0, 1);
+    wait_quiet();
+    for (int s = 0; s < STOPS; s++)
+      senders[s] = name == "b" ? s == stop_at(k - 1) : s != k;
+    draw_state = 64'(seed);
+    reg_read(counter_address(k, BOUNCED), bounced_before);
+    delivered_before = u_ref.delivered_count[k];
+
+    @(negedge clk);
+    sink_ready_from[k] = cycle + 1 + (overload ? SERVED_STALL : 0);
+    sink_ready_percent[k] = 70;
+    sink_mode[k] = name == "d" ? SINK_PERCENT : SINK_EVEN;
+    if (overload)
+      for (int s = 0; s < STOPS; s++)
+        if (senders[s]) begin
+          source_mode[s] = SOURCE_TOWARD;
+          source_dst[s] = k;
+          source_toward_percent[s] = 60;
+        end
+    for (int step = 0; step < SERVED_CYCLES; step++) begin
+      if (!overload)
+        for (int s = 0; s < STOPS; s++)
+          if (senders[s] && draw(out_of) < chance)
+            void'(queue_flit(s, k, cycle));
+      wait_cycles(1);
+    end
+
+    delivered = u_ref.delivered_count[k] - delivered_before;
+    set_sources(SOURCE_OFF);
+    if (!overload)
+      for (int s = 0; s < STOPS; s++) begin
+        backlog = script[s].size() + int'(offering[s]);
+        if (backlog > longest) begin
+          longest = backlog;
+          fullest = s;
+        end
+      end
+    if (longest > SERVED_BACKLOG)
+      fail($sformatf("case %s: agent %0d still holds %0d flits for stop %0d after %0d cycles, above %0d", name, fullest,
+                     longest, k, SERVED_CYCLES, SERVED_BACKLOG));
+    reg_read(counter_address(k, BOUNCED), bounced_after);
+    bounces = bounced_after - bounced_before;
+    rate = real'(delivered) / real'(SERVED_CYCLES);
+    $display("case %s, stop %0d: %0.3f flits per cycle delivered, %0d bounces, at most %0d flits left at a sender",
+             name, k, rate, bounces, longest);
+
+    if (name == "b" && 10 * bounces >= delivered)
+      fail($sformatf("case b: stop %0d bounced %0d times for %0d flits delivered from one source, not below a tenth",
+                     k, bounces, delivered));
+    if ((name == "c" || name == "d") && 3 * bounces >= delivered)
+      fail($sformatf("case %s: stop %0d bounced %0d times for %0d flits delivered from seven sources, not below a third",
+                     name, k, bounces, delivered));
+    wait_drained(3000);
+  endtask
+
+  task automatic test_served();
+    string cases [4] = '{"b", "c", "d", "e"};
+    int    stops [2] = '{0, 5};
+    real   rate;
+    real   lowest;
+    int    bounces;
+    int    most;
+
+    foreach (cases[i]) begin
+      lowest = 1.0;
+      most = 0;
+      foreach (stops[j]) begin
+        served_case(cases[i], stops[j], 1 + STOPS * i + stops[j], rate, bounces);
+        if (rate < lowest)
+          lowest = rate;
+        if (bounces > most)
+          most = bounces;
+      end
+      if (cases[i] == "e") begin
+        $display("FIGURE served_overload_flits_per_cycle %0.3f", lowest);
+      end else begin
+        $display("FIGURE served_%s_flits_per_cycle %0.3f", cases[i], lowest);
+        $display("FIGURE served_%s_bounces %0d", cases[i], most);
+      end
+    end
   endtask
 
   // RESERVATION AND STARVATION
@@ -2350,7 +2574,11 @@ module ring_tb;
 
     case (test_name)
       "workload":    test_workload();
-      "idle":        test_idle();
+      // The run list holds at most twelve runs, so the idle run goes on to the latency checks.
+      "idle": begin
+        test_idle();
+        test_latency();
+      end
       "neighbor":    test_neighbor();
       "latency":     test_latency();
       "order":       test_order();
@@ -2361,6 +2589,7 @@ module ring_tb;
       "reset_port":  test_reset_port();
       "reset_both":  test_reset_both();
       "stress":      test_stress();
+      "served":      test_served();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
