@@ -217,7 +217,7 @@ Ejection back-pressure
     kept. While stop k has such flits on the ring, every stop holds back new
     flits for stop k, so the bounced flits drain as soon as agent k accepts
     data. A flit already chosen for insertion when the hold arrives may still
-    be inserted. Stop k is paced while it is held and for 255 cycles after:
+    be inserted, in a cycle of either parity. Stop k is paced while it is held and for 255 cycles after:
     a flit for it is then sent only in even cycles, counted from the end of
     the ring reset, or in a slot reserved for the sending stop.
 

@@ -562,6 +562,20 @@ part 1 ended there, cut off with the job. Its ECO is not done, and part 2
 redoes it whole: ``make signoff`` starts the ECO's recipe again from its
 first step, which removes the retry files of the cut-off run.
 
+End of the release run of af3a483
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Part 2 never started. The build host was replaced after part 1, and its
+build folder (``build_rel16``) did not survive, so the run could only have
+started again from empty. It was not, because two defects of the stop's
+slot decision had been found at the ports of ``af3a483``: a stop could
+claim the token after fewer than 16 waiting cycles in a row when a
+destination hold split its wait, and an agent that accepts on part of the
+cycles was served at about 40% of its rate while its flits kept bouncing.
+Both need an RTL change (``runs/served.rst``), so release 1.0 waits for a
+``make signoff`` run of the mended design. The run of ``af3a483`` stays on
+record as far as part 1 went.
+
 Not run
 -------
 
