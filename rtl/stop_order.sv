@@ -62,17 +62,21 @@ module stop_order
   // ejection entry is kept for it. Until then any flit that keeps its
   // source's order may take it, so that one bounce does not make every
   // later flit bounce while the agent drains.
+  // Every term but the source of the slot on ring_in is a register, so the
+  // fresh test is reduced to one bit per source before that source selects.
   logic [STOPS-1:0] source_clear;       // no bounced flit from the source
+  logic [STOPS-1:0] fresh_allowed;
   logic             oldest_retried;
   logic             keep_last;
+  logic             returning_allowed;
   logic             bounce_fresh;
   logic             bounce_returning;
   logic             eject_returning;
 
-  assign keep_last = ~free_both & oldest_retried;
-
-  assign eject_allowed = ahead_valid ? ahead_src_first & free_any & (~keep_last | (ahead_age_rank == 4'd0))
-                                     : source_clear[slot_src] & free_any & ~keep_last;
+  assign keep_last         = ~free_both & oldest_retried;
+  assign fresh_allowed     = source_clear & {STOPS{free_any & ~keep_last}};
+  assign returning_allowed = ahead_src_first & free_any & (~keep_last | (ahead_age_rank == 4'd0));
+  assign eject_allowed     = ahead_valid ? returning_allowed : fresh_allowed[slot_src];
 
   assign bounce_fresh     = for_this_stop & ~ahead_valid & ~eject;
   assign bounce_returning = ahead_valid & ~eject;

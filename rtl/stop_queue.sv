@@ -91,13 +91,15 @@ module stop_queue
   assign occupied_all = &occupied;
 
   // ENTRIES
-  // The write bus stays at zero unless this queue is written, so a write
-  // elsewhere or a flit that leaves through the bypass does not toggle the
-  // inputs of these entries.
+  // The write bus stays at zero unless this queue has a write pending, so a
+  // write elsewhere does not toggle the inputs of these entries. The test
+  // leaves out the bypass, which comes from the slot decision and would
+  // reach 260 gates in each of the seven queues late in the cycle; a flit
+  // that leaves through the bypass toggles the inputs but clocks no entry.
   logic [ENTRY_WIDTH-1:0] isolated_data;
   logic [ENTRY_WIDTH-1:0] entry_data [DEPTH];
 
-  assign isolated_data = write_data & {ENTRY_WIDTH{written}};
+  assign isolated_data = write_data & {ENTRY_WIDTH{write_pending}};
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
     logic                   gated_clk;
