@@ -183,7 +183,8 @@ ends. A flit for a paced destination is inserted only in an even cycle,
 counted from the end of the ring reset, or into the stop's own reserved
 slot. Every tile leaves reset in the same cycle and a hop takes two cycles,
 so paced flits reach their destination at most every other cycle, whichever
-stops send them. A paced candidate waits through an odd cycle as it would
+stops send them, apart from a flit that takes a reserved slot in an odd
+cycle. A paced candidate waits through an odd cycle as it would
 for a busy slot, and a flow-through transfer for a paced destination goes
 to the skid buffer in an odd cycle. Without the pacing, the flits held back
 during a hold reach stop k one per cycle when it ends, an agent that
@@ -305,24 +306,27 @@ models with rumur (``make model``, outside CI).
   ready and four flits of one pair in flight, its queue head is served
   within 48 cycles.
 - ``ring_pipeline`` follows one ejecting stop cycle by cycle with a lap of
-  four slots and two upstream sources: the registered tracker lookahead, the
-  registered free count of the ejection buffer, the two flops of the
-  destination hold, and the master's count against the held-token report
-  over the full 16-cycle lap.
+  four slots and two upstream sources two registers apart: the registered
+  tracker lookahead with the cycle's rank updates, the registered free
+  count of the ejection buffer, the two flops of the destination hold, the
+  pacing by cycle parity (its 255-cycle window abstracted as a flag that
+  may end in any cycle after the hold, which covers every length), and the
+  master's count against the held-token report over the full 16-cycle lap.
+  It checks that paced flits never reach the ejecting stop in consecutive
+  cycles, apart from a claimant's flit in its reserved slot.
 
 To show that each rule is needed, ``make model`` clears one switch at a
 time and expects the checker to fail with that rule's error (the results of
 the last run are in ``runs/model.rst``): without the
-destination hold the tracker stays busy, without the source rank a flit is
-delivered ahead of an older one, with the claimed token taken off its full
-slot at the next stop (the earlier form of rule 5) the starved stop is never
-served, and without the held-token report, or with the report one cycle
-late, the master regenerates a token that is still on the ring. The slot
-model has no variant without the last free entry kept for the oldest
-bounced flit. The earlier variant without it ran into the five-minute
-time-out without an error, so the models do not show that rule to be
-needed. It stays in the design, and the order run of the testbench covers
-it.
+destination hold the tracker stays busy, without the source rank or the
+fresh flit's source test a flit is delivered ahead of an older one, without
+the last entry kept for the retried oldest flit that flit bounces after an
+entry was free for it, without pacing paced flits arrive back to back, with
+the claimed token taken off its full slot at the next stop (the earlier
+form of rule 5) the starved stop is never served, and without the
+held-token report, or with the report one cycle late, the master
+regenerates a token that is still on the ring. The models do not show the
+rates that pacing is for, which the served run of the testbench checks.
 
 A regeneration pulse two cycles late lets a stop keep a claim on a token
 that no longer carries it, so the pulse must reach every stop within one
@@ -331,15 +335,20 @@ cycle of the new token, as the top does.
 Decided while modelling:
 
 - The ejection decision takes the free count from its register, without
-  this cycle's pop. Counting the pop breaks the density of the age ranks.
+  this cycle's pop, so that it does not wait for ``agent_out_ready``. The
+  models find no fault with the pop counted either.
+- The tracker lookahead must carry the cycle's rank updates. Without them,
+  two returning flits ejected in a row break the density of the age ranks.
 - The hold may arrive two cycles after the tracker fills (one flop in the
   tile and one in the top) without losing order or a flit.
 - The loss count must be exactly one lap of cycles in which the token has not
   passed and no stop holds it.
 
 Left out: the payload, parity, counters, registers and resets, more than
-three stops in the slot model, queue depths other than 2, and the skid
-buffer's timing.
+three stops in the slot model, queue depths other than 2, the skid
+buffer's timing, pacing in the slot model (its lap of three cycles has no
+even parity), the pacing of the bypass and the flow-through transfer, and
+a token drop while flits bounce at two stops at once.
 
 Top
 ---

@@ -36,7 +36,9 @@ MODEL_RUNS := \
   pipeline_no_kept_entry:ring_pipeline:KEEP_LAST_ENTRY=false:oldest.retried.flit.bounces \
   pipeline_stale_lookahead:ring_pipeline:LOOKAHEAD_UPDATE=false:age_rank.not.dense \
   pipeline_pop_in_free_count:ring_pipeline:REGISTERED_FREE_COUNT=false:PASS \
-  pipeline_no_pacing:ring_pipeline:PACING=false:PASS
+  pipeline_no_pacing:ring_pipeline:PACING=false:paced.flits.reach \
+  pipeline_claimant_spacing:ring_pipeline:CLAIMANT_SPACING=true:paced.flits.reach \
+  pipeline_claimant_any_slot:ring_pipeline:CLAIMANT_ANY_SLOT=true:PASS
 
 .PHONY: model
 model:

@@ -14,18 +14,22 @@ const
   HOLD_DELAY: 2;                   -- ev_bouncing flop in the tile, dst_hold flop in the top
   HELD_DELAY: 0;                   -- 0 when ev_token_held is the token register valid flop
   REGEN_DELAY: 1;                  -- token_regen flops between the master and the stops
-  PACE_CYCLES: 15;                 -- paced cycles after a hold ends
+
+-- CHECKS
+  CLAIMANT_SPACING: false;         -- spacing check also counts a claimant's odd-cycle flit
 
 -- RULE SWITCHES
 -- Every switch is true in the design. The model target clears one at a time
--- and expects the checker to fail, except for the free count and the pacing,
--- which no check here depends on.
+-- and expects the checker to fail, except for the free count, which no check
+-- here depends on, and the paced claimant's slot, whose two forms both pass.
   REGISTERED_FREE_COUNT: true;     -- ejection decision ignores this cycle's pop
   LOOKAHEAD_UPDATE: true;          -- lookahead takes this cycle's rank updates
   DST_HOLD: true;
   FRESH_SOURCE_TEST: true;         -- fresh flit needs no entry from its source
   KEEP_LAST_ENTRY: true;           -- last free entry kept for the retried oldest flit
-  PACING: true;                    -- no send in the cycle after one to a paced destination
+  PACING: true;                    -- paced flits inserted in even cycles only
+  CLAIMANT_ANY_SLOT: false;        -- paced candidate in an odd cycle takes only a slot
+                                   -- that arrives reserved for it, else a claimant any slot
 
 -- TYPES
 type
@@ -40,12 +44,13 @@ type
   fill_t: 0..2;
   drain_t: 0..DRAIN_LIMIT;
   hold_stage_t: 1..HOLD_DELAY;
-  pace_t: 0..PACE_CYCLES;
+  claimant_t: 0..SOURCES;
 
   flit_t: record
     valid: boolean;
     src: source_t;
     rank: rank_t;                  -- model only, place among its source's flits
+    paced: boolean;                -- model only, inserted in an even cycle while paced
   end;
 
   entry_t: record
@@ -79,7 +84,9 @@ var
   eject: array [0..1] of flit_t;
   eject_count: fill_t;
   hold: array [hold_stage_t] of boolean;   -- ev_bouncing, then dst_hold
-  since_hold: pace_t;              -- pacing count of every source's arbiter
+  pacing: boolean;                 -- pacing count of every source's arbiter not zero
+  claimant: claimant_t;            -- source that holds a claim, 0 for none
+  last_paced: boolean;             -- model only, paced flit on ring_in last cycle
   source: array [source_t] of source_state_t;
   in_flight: array [source_t] of depth_t;  -- model only
   drain: drain_t;                  -- model only
@@ -178,12 +185,18 @@ end;
 
 -- EJECTION CYCLE
 -- Ring position LAP-1 is ring_in of the ejecting stop, which writes position
--- 0. Source s takes position s-1 and writes position s. The parameters are
--- agent_out_ready, a new flit at each source and each source's arbiter
--- picking the queue of the ejecting stop.
-ruleset ready: boolean; offer1: boolean; offer2: boolean; pick1: boolean; pick2: boolean do
+-- 0. Source s takes position 2s-2 and writes position 2s-1, so the sources
+-- are two registers apart, as stops are on the ring, and their even cycles
+-- reach the ejecting stop on one parity. The parameters are agent_out_ready,
+-- a new flit at each source, each source's arbiter picking the queue of the
+-- ejecting stop, the end of the pacing window and a source that takes a
+-- claim.
+ruleset ready: boolean; offer1: boolean; offer2: boolean; pick1: boolean; pick2: boolean;
+        window_ends: boolean; claim_by: claimant_t do
 rule "ejection cycle"
   part = PART_EJECT & (!ready | eject_count > 0)
+  & (!window_ends | (pacing & !(DST_HOLD & hold[HOLD_DELAY])))
+  & (claim_by = 0 | (claimant = 0 & source[claim_by].chosen))
 ==>
 var
   start: array [index_t] of entry_t;
@@ -201,17 +214,25 @@ var
   next_phase: index_t;
   old_ring: array [index_t] of flit_t;
   dst_hold: boolean;
-  paced: boolean;
+  odd: boolean;
   inserted: array [source_t] of boolean;
+  writer: claimant_t;
 begin
   start := tracker;
   busy := tracker_busy();
   old_ring := ring;
   dst_hold := DST_HOLD & hold[HOLD_DELAY];
-  paced := PACING & (dst_hold | since_hold > 0);
+
+  -- The slot counter runs in every cycle from reset and the lap is even, so
+  -- its low bit is the cycle parity that every stop shares.
+  odd := phase % 2 = 1;
 
   -- SLOT DECISION
   slot := old_ring[LAP-1];
+  if slot.valid & slot.paced & last_paced then
+    error "paced flits reach the ejecting stop in consecutive cycles";
+  end;
+  last_paced := slot.valid & slot.paced;
   entry := lookahead;
   room := 2 - eject_count;
   if !REGISTERED_FREE_COUNT & ready then
@@ -278,6 +299,7 @@ begin
   end;
   if ejected then
     arrival := slot;
+    arrival.paced := false;
     clear_flit(slot);
   end;
 
@@ -309,22 +331,34 @@ begin
   ring[0] := slot;
 
   -- SOURCES
-  -- Positions past the last source only pass their slot on.
-  for s: source_t do
-    inserted[s] := false;
+  -- Even positions and those past the last source only pass their slot on.
+  -- A paced candidate waits through an odd cycle unless its source holds a
+  -- claim.
+  for q: source_t do
+    inserted[q] := false;
   end;
   for i: index_t do
     if i > 0 then
       carried := old_ring[i - 1];
-      if i <= SOURCES then
-        alias state: source[i] do
+      writer := 0;
+      if i % 2 = 1 & (i + 1) / 2 <= SOURCES then
+        writer := (i + 1) / 2;
+      end;
+      if writer != 0 then
+        alias state: source[writer] do
           if state.chosen & !carried.valid then
-            inserted[i] := true;
-            carried.valid := true;
-            carried.src := i;
-            carried.rank := in_flight[i] - state.queued;
-            state.queued := state.queued - 1;
-            cover "flit inserted while its destination is held" dst_hold;
+            if !(PACING & pacing & odd) | claimant = writer then
+              inserted[writer] := true;
+              carried.valid := true;
+              carried.src := writer;
+              carried.rank := in_flight[writer] - state.queued;
+              carried.paced := pacing & (!odd | claimant != writer | CLAIMANT_SPACING);
+              state.queued := state.queued - 1;
+              cover "flit inserted while its destination is held" dst_hold;
+              cover "claimant inserts a paced flit in an odd cycle" !PACING | (pacing & odd);
+            else
+              cover "paced candidate waits in an odd cycle" true;
+            end;
           end;
         end;
       end;
@@ -342,17 +376,29 @@ begin
           in_flight[s] := in_flight[s] + 1;
         end;
       end;
-      state.chosen := choice_of(s, pick1, pick2) & state.queued > 0 & !dst_hold
-                      & !(inserted[s] & paced);
-      cover "source paced after an insert" !PACING | (inserted[s] & paced & !dst_hold & state.queued > 0);
+      state.chosen := choice_of(s, pick1, pick2) & state.queued > 0 & !dst_hold;
     end;
   end;
 
+  -- CLAIM
+  -- A source may take a claim in any cycle in which its candidate waits,
+  -- without the lap of waiting that the ring needs, and holds it until it
+  -- inserts.
+  if claimant != 0 & inserted[claimant] then
+    claimant := 0;
+  end;
+  if claim_by != 0 & !inserted[claim_by] then
+    claimant := claim_by;
+  end;
+
   -- PACING
-  if PACING & dst_hold then
-    since_hold := PACE_CYCLES;
-  elsif since_hold > 0 then
-    since_hold := since_hold - 1;
+  -- The count is reloaded in every held cycle and pacing starts a cycle after
+  -- the hold arrives. Its end is a free choice once the hold is over, which
+  -- covers a window of any length.
+  if dst_hold then
+    pacing := true;
+  elsif window_ends then
+    pacing := false;
   end;
 
   -- HOLD PIPELINE
@@ -381,8 +427,9 @@ end;
 -- 2k. The ring master sits between the last stage register and the last link
 -- register. The parameters choose what happens to the token's slot at the
 -- stop it reaches (0 passes, 1 ejected here, 2 bounces here), whether that
--- stop has a candidate (1) that has waited long enough to claim (2), a claim
--- cancelled elsewhere, TOKEN_DROP and whether a new token's slot is full.
+-- stop has a candidate (1) that has waited long enough to claim (2), whether
+-- the candidate is paced in an odd cycle, a claim cancelled elsewhere,
+-- TOKEN_DROP and whether a new token's slot is full.
 procedure clear_claims_on_pulse(pulse: boolean);
 begin
   if pulse then
@@ -392,10 +439,11 @@ begin
   end;
 end;
 
-ruleset slot_event: 0..2; candidate: 0..2; cancel: 0..TOKEN_STOPS; drop: boolean;
-        issue_full: boolean do
+ruleset slot_event: 0..2; candidate: 0..2; paced: boolean; cancel: 0..TOKEN_STOPS;
+        drop: boolean; issue_full: boolean do
 rule "token cycle"
   part = PART_TOKEN
+  & (!paced | candidate > 0)
   & (cancel = 0 | claim[cancel - 1] = CLAIM_HELD)
   & (!drop | (where = TOKEN_RING & position = TOKEN_LAP - 2))
 ==>
@@ -409,6 +457,8 @@ var
   bounced: boolean;
   inserted: boolean;
   from_register: boolean;
+  reserved_here: boolean;
+  may_take: boolean;
 begin
   held := (HELD_DELAY = 0 & where = TOKEN_REGISTER) | (HELD_DELAY = 1 & held_flag);
   held_flag := where = TOKEN_REGISTER;
@@ -469,6 +519,7 @@ begin
     end;
   elsif at_stop then
     alias k: stop do
+    reserved_here := !from_register & own & own_id = k;
 
     -- own token after a cancel, or at a stop without a claim
     if own & own_id = k & claim[k] != CLAIM_HELD then
@@ -490,8 +541,13 @@ begin
     end;
 
     -- insertion into a free slot that is not reserved for another stop
+    if CLAIMANT_ANY_SLOT then
+      may_take := !paced | claim[k] = CLAIM_HELD;
+    else
+      may_take := !paced | reserved_here;
+    end;
     inserted := false;
-    if !bounced & !slot_full & candidate > 0 & (!own | own_id = k) then
+    if !bounced & !slot_full & candidate > 0 & (!own | own_id = k) & may_take then
       slot_full := true;
       inserted := true;
       if own then
@@ -500,6 +556,7 @@ begin
         claim[k] := CLAIM_NONE;
         cover "claimant inserts with its token" true;
       end;
+      cover "paced claimant inserts in an odd cycle" paced;
     end;
 
     if !inserted & own & candidate = 0 then
@@ -511,11 +568,11 @@ begin
     end;
 
     -- claim on a slot that the stop cannot use
-    if !pulse & !inserted & !own & !from_register & candidate = 2 & claim[k] = CLAIM_NONE
-       & (slot_full | bounced) then
+    if !pulse & !inserted & !own & !from_register & candidate = 2 & claim[k] = CLAIM_NONE then
       own := true;
       own_id := k;
       claim[k] := CLAIM_HELD;
+      cover "paced candidate claims a token on an empty slot" !slot_full & !bounced;
     end;
 
     if own & bounced then
@@ -563,7 +620,9 @@ begin
   for i: hold_stage_t do
     hold[i] := false;
   end;
-  since_hold := 0;
+  pacing := false;
+  claimant := 0;
+  last_paced := false;
   for s: source_t do
     source[s].queued := 0;
     source[s].chosen := false;

@@ -324,9 +324,9 @@ begin
   end;
 
   -- INSERTION
-  -- Pacing is left out. It keeps a stop from sending in the cycle after an
-  -- insert, when its wait count is 0 and it holds no claim, which is what an
-  -- agent that offers its next flit a cycle later does.
+  -- Pacing is left out. The lap is odd and a hop is one cycle, so the cycle
+  -- parity would not space the flits as it does on the ring, and a phase bit
+  -- alone doubles the state count.
   waiting := t.candidate.valid;
   presented := waiting;
   if presented then
