@@ -16,7 +16,8 @@
 #   PARITY_SKEW_LIMIT_PS of the mean at SS and FF, measured the way the
 #   sign-off SDC helper measures it, and keeps hold at FF into the four
 #   registers (data and scan inputs) at PARITY_SKEW_HOLD_PS or more;
-# - no buffer at all when none fits, which the log says.
+# - no buffer at all when none fits, or when par_q already meets setup at
+#   SS on the tree as built, which the log says.
 # The arrivals are read on the routed parasitics; the buffer's own short net
 # has none yet, which the margin covers.
 source /opt/signoff/sdc.tcl
@@ -54,15 +55,27 @@ proc parity_skew {} {
   set hold_floor $::env(PARITY_SKEW_HOLD_PS)
 
   set pins {}
-  set net ""
+  set nets {}
   foreach inst [$block getInsts] {
     if {![string match {u_slot/par_q*} [$inst getName]]} continue
     lappend pins [$inst getName]/CLK
-    set this [[$inst findITerm CLK] getNet]
-    if {$net ne "" && $net ne $this} { error "parity_skew: the par_q registers are on more than one clock net" }
-    set net $this
+    set net [[$inst findITerm CLK] getNet]
+    if {[lsearch -exact $nets $net] < 0} { lappend nets $net }
   }
   if {[llength $pins] != 4} { error "parity_skew: [llength $pins] u_slot/par_q registers found, not 4" }
+
+  # A tree that already leaves the registers their setup needs no buffer.
+  set setup 1e9
+  foreach pin $pins {
+    set path [find_timing_paths -to [get_pins [file dirname $pin]/D] -path_delay max -corner slow -group_path_count 1]
+    if {[llength $path]} { set setup [expr {min($setup, [get_property [lindex $path 0] slack])}] }
+  }
+  if {$setup >= 0} {
+    puts [format "parity_skew: par_q meets setup at SS by %.1f ps, so no buffer is added" $setup]
+    return
+  }
+  if {[llength $nets] != 1} { error "parity_skew: the par_q registers are on [llength $nets] clock nets" }
+  set net [lindex $nets 0]
   set old_net [$net getName]
 
   set before [parity_skew_offsets $pins]
