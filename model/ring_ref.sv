@@ -14,6 +14,7 @@ module ring_ref (
   localparam int RESET_GRACE       = 6;     // clk edges from rst_n low until the stops must be in reset
   localparam int READY_AFTER_RESET = 24;
   localparam int QUIET_CYCLES      = 40;    // idle time after which no claim or reserved slot is left
+  localparam int PACE_CYCLES       = 255;   // a destination stays paced this long after its hold
   localparam int MAX_AGE           = 2048;
   localparam int STALL_LIMIT       = 1024;
   localparam int ERROR_LIMIT       = 30;
@@ -63,6 +64,15 @@ module ring_ref (
   bit [7:0]    stalled = '0;
   int unsigned delivered_total = 0;
 
+  // PACING FROM THE PORTS
+  // A flit bounces only while its ejection buffer is full, which takes a stall of the agent, or
+  // behind an earlier bounce. Once no flit for the stop is left, its tracker is empty and its hold
+  // ends within two cycles of the last ejection, a cycle before that flit can reach agent_out, so
+  // the stop is no longer paced from PACE_CYCLES + 1 cycles after its last delivery.
+  bit [7:0]    pace_open = '0;            // stalled since it was last known to be unpaced
+  longint      unpaced_from [STOPS];
+  longint      last_delivery_to [STOPS];
+
   int          lone_latency [STOPS];     // by distance h, -1 when none measured
   int unsigned lone_count [STOPS];
 
@@ -99,6 +109,8 @@ module ring_ref (
       lone_count[k] = 0;
       last_delivery_from[k] = -1;
       max_gap_from[k] = 0;
+      unpaced_from[k] = 0;
+      last_delivery_to[k] = 0;
       window_close_after[k] = 0;
       window_total[k] = 0;
       window_hits[k] = 0;
@@ -151,6 +163,9 @@ module ring_ref (
     lone_id = -1;
     last_activity = -1000000;
     stalled = '0;
+    pace_open = '0;
+    for (int k = 0; k < STOPS; k++)
+      unpaced_from[k] = 0;
     window_open = '0;
     out_waiting = '0;
     out_pending = '0;
@@ -241,6 +256,7 @@ module ring_ref (
     last_delivery_from[owner] = now;
 
     delivered_count[k]++;
+    last_delivery_to[k] = now;
     delivered_from[owner]++;
     delivered_total++;
     if (flit[263])
@@ -273,7 +289,7 @@ module ring_ref (
     end
     entry.accepted = now;
     entry.id = next_id++;
-    entry.lone = (outstanding == 0) && (now - last_activity >= QUIET_CYCLES);
+    entry.lone = (outstanding == 0) && (now - last_activity >= QUIET_CYCLES) && !may_be_paced(destination, now);
     lone_id = entry.lone ? int'(entry.id) : -1;
 
     sent[k][destination].push_back(entry);
@@ -343,6 +359,7 @@ module ring_ref (
 
       if (out_valid[k] && !out_ready[k] && !idle_ports) begin
         stalled[k] = 1'b1;
+        pace_open[k] = 1'b1;
         ready_low_run[k]++;
         if (ready_low_run[k] == STALL_LIMIT + 1)
           fail($sformatf("agent %0d held agent_out_ready low for more than %0d cycles", k, STALL_LIMIT));
@@ -360,6 +377,13 @@ module ring_ref (
         deliver(k);
       out_pending[k] = out_valid[k] && !out_ready[k];
     end
+
+    // PACING WINDOWS
+    for (int k = 0; k < STOPS; k++)
+      if (pace_open[k] && !out_valid[k] && flits_for(k) == 0) begin
+        pace_open[k] = 1'b0;
+        unpaced_from[k] = last_delivery_to[k] + PACE_CYCLES + 1;
+      end
 
     // ACCEPTANCE
     if (!idle_ports)
@@ -383,6 +407,17 @@ module ring_ref (
   end
 
   // BENCH INTERFACE
+
+  function automatic int flits_for(int k);
+    int count = 0;
+    for (int s = 0; s < STOPS; s++)
+      count += sent[s][k].size();
+    return count;
+  endfunction
+
+  function automatic bit may_be_paced(int k, longint at);
+    return pace_open[k] || at < unpaced_from[k];
+  endfunction
 
   function automatic void open_parity_window(int k);
     window_open[k] = 1'b1;

@@ -27,7 +27,7 @@ module ring_tb;
   localparam int SINK_STALL     = 1;
   localparam int SINK_RANDOM    = 2;
   localparam int SINK_SCHEDULE  = 3;
-  localparam int SINK_EVEN      = 4;   // ready on even cycles from sink_ready_from on
+  localparam int SINK_ALTERNATE = 4;   // ready on the ring cycles of sink_odd's parity from sink_ready_from on
   localparam int SINK_PERCENT   = 5;   // ready on sink_ready_percent of the cycles
 
   // LIMITS
@@ -197,6 +197,7 @@ module ring_tb;
   int          sink_stall_permille [STOPS];
   int          sink_stall_max [STOPS];
   int          sink_ready_percent [STOPS];
+  bit          sink_odd [STOPS];
   longint      sink_ready_from [STOPS];
   longint      sink_pulses [STOPS][$];
   int          stall_left [STOPS];
@@ -249,6 +250,7 @@ module ring_tb;
       sink_stall_permille[k] = 0;
       sink_stall_max[k] = 1;
       sink_ready_percent[k] = 100;
+      sink_odd[k] = 1'b0;
       sink_ready_from[k] = NEVER;
       stall_left[k] = 0;
       bounce_expect[k] = -1;
@@ -290,6 +292,27 @@ module ring_tb;
     mixed = (mixed ^ (mixed >> 27)) * 64'h94D0_49BB_1331_11EB;
     mixed = mixed ^ (mixed >> 31);
     return int'(mixed % 64'(range));
+  endfunction
+
+  // RING CYCLE PARITY
+  // The stops count cycles from the end of the ring reset, cycle 0 being even. agent_in_ready is
+  // a register that the reset clears and that rises at the first edge after the tiles leave
+  // reset, so the first bench cycle in which it reads 1 is ring cycle 1. A cycle is named by the
+  // bench's count at the edge that ends it, as transfers are.
+  longint ring_cycle_zero = -1;     // bench cycle of ring cycle 0, -1 until agent_in_ready rises
+
+  function automatic void watch_ring_start();
+    if (!rst_n) begin
+      ring_cycle_zero = -1;
+    end else if (ring_cycle_zero < 0 && in_ready != 8'h00) begin
+      if (in_ready != 8'hFF)
+        fail($sformatf("agent_in_ready of stops %b rose a cycle after the others after the ring reset", ~in_ready));
+      ring_cycle_zero = cycle - 1;
+    end
+  endfunction
+
+  function automatic bit ring_odd(longint at);
+    return (at - ring_cycle_zero) % 2 != 0;
   endfunction
 
   // CLOCKS
@@ -401,14 +424,15 @@ module ring_tb;
           if (sink_pulses[k][i] == cycle + 1)
             ready = 1'b1;
       end
-      SINK_EVEN:    ready = cycle + 1 >= sink_ready_from[k] && (cycle + 1) % 2 == 0;
-      SINK_PERCENT: ready = draw(100) < sink_ready_percent[k];
+      SINK_ALTERNATE: ready = cycle + 1 >= sink_ready_from[k] && ring_odd(cycle + 1) == sink_odd[k];
+      SINK_PERCENT:   ready = draw(100) < sink_ready_percent[k];
       default: ;
     endcase
     out_ready[k] <= ready;
   endfunction
 
   always @(posedge clk) begin
+    watch_ring_start();
     for (int k = 0; k < STOPS; k++) begin
       drive_source(k);
       drive_sink(k);
@@ -497,15 +521,25 @@ module ring_tb;
     wait_cycles(4);
   endtask
 
-  task automatic wait_quiet();
-    while (!(sources_idle() && u_ref.outstanding == 0 && u_ref.now - u_ref.last_activity >= QUIET_CYCLES))
+  function automatic bit pacing_left(bit [7:0] stops);
+    for (int k = 0; k < STOPS; k++)
+      if (stops[k] && u_ref.may_be_paced(k, u_ref.now))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A destination stays paced for 255 cycles after its hold, far longer than the quiet time, so
+  // the destinations that the next traffic needs unpaced are waited for one by one.
+  task automatic wait_quiet(bit [7:0] unpaced = 8'h00);
+    while (!(sources_idle() && u_ref.outstanding == 0 && u_ref.now - u_ref.last_activity >= QUIET_CYCLES &&
+             !pacing_left(unpaced)))
       wait_cycles(1);
   endtask
 
   // One flit on an otherwise empty ring, so the model checks its latency.
   task automatic send_lone(int source, int destination);
     int measured = u_ref.lone_total();
-    wait_quiet();
+    wait_quiet(8'(1 << destination));
     void'(queue_flit(source, destination, cycle));
     wait_drained(200);
     if (u_ref.lone_total() != measured + 1)
@@ -785,7 +819,7 @@ module ring_tb;
     localparam int BURST = 24;
     longint start;
 
-    wait_quiet();
+    wait_quiet(8'hFF);
     u_ref.clear_logs();
     u_ref.log_enable = 1'b1;
     start = cycle + 2;
@@ -895,8 +929,9 @@ module ring_tb;
   // Replays a quiet ring cycle by cycle from the logged transfers and the agents' ready patterns:
   // each stop's injection, the slots, the destination hold and pacing, and the ejection rule.
   // Tokens are left out, so the replay fails where a candidate waits a lap and could claim one.
-  // Each stop may queue flits for one destination at a time that it may send to, which leaves the
-  // round robin out.
+  // No slot is then reserved while it runs, and a paced flit leaves only in an even cycle. Each
+  // stop may queue flits for one destination at a time that is not held, which leaves the round
+  // robin out.
 
   localparam int PATH_NONE    = -1;
   localparam int PATH_PORT    = 0;     // flow-through insert in the cycle of the transfer
@@ -904,12 +939,14 @@ module ring_tb;
   localparam int PATH_QUEUE   = 2;
   localparam int PATH_DROPPED = 3;     // addressed to its own stop
   localparam int REPLAY_LIMIT = 4000;
-  localparam int HISTORY      = 32;    // edges of tracker state kept, above the hold delay and pacing
+  localparam int PACE_CYCLES  = 255;   // cycles that a destination stays paced after its hold
 
   int     replay_path [$];
   longint replay_arrival [$];          // first slot decision at the destination
   longint replay_delivery [$];
   int     replay_bounces [STOPS];
+  longint replay_hold_end [STOPS];     // last cycle of dst_hold, -1 for none
+  bit [7:0] replay_unpaced;            // destinations known to be unpaced when the scenario began
 
   // Edge of the first slot decision at a stop h hops away, for a flit that flows through.
   function automatic longint first_pass(longint accepted, int h);
@@ -931,9 +968,10 @@ module ring_tb;
     int     head [STOPS];
     int     queue [STOPS][STOPS][$];     // by stop and destination
     int     chosen [STOPS];              // destination of the chosen queue, -1 for none
-    int     spaced [STOPS];              // destination that the stop may not send to, -1 for none
     int     waited [STOPS];
-    bit     busy [STOPS][HISTORY];       // tracker not empty after an edge, by edge modulo HISTORY
+    bit     busy [STOPS][4];             // tracker not empty after an edge, by edge modulo 4
+    int     pace_count [STOPS];          // the stops' pacing counter, one for all of them
+    bit     paced_before [STOPS];
     bit     tracked [STOPS][LAP];
     bit     retried [STOPS][LAP];
     int     tracked_flit [STOPS][LAP];
@@ -953,17 +991,25 @@ module ring_tb;
       replay_path.push_back(PATH_NONE);
       replay_arrival.push_back(-1);
       replay_delivery.push_back(-1);
-      if (transfer_log[i].dst != transfer_log[i].source)
+      if (transfer_log[i].dst != transfer_log[i].source) begin
         left++;
+        if (!replay_unpaced[transfer_log[i].dst]) begin
+          fail($sformatf("ring replay: stop %0d sends to stop %0d, which may still be paced from earlier traffic",
+                         transfer_log[i].source, transfer_log[i].dst));
+          return 1'b0;
+        end
+      end
     end
     for (int k = 0; k < STOPS; k++) begin
       replay_bounces[k] = 0;
+      replay_hold_end[k] = -1;
       head[k] = -1;
       chosen[k] = -1;
-      spaced[k] = -1;
       waited[k] = 0;
+      pace_count[k] = 0;
+      paced_before[k] = 1'b0;
       tracked_count[k] = 0;
-      for (int edge_index = 0; edge_index < HISTORY; edge_index++)
+      for (int edge_index = 0; edge_index < 4; edge_index++)
         busy[k][edge_index] = 1'b0;
       for (int position = 0; position < LAP; position++) begin
         tracked[k][position] = 1'b0;
@@ -974,6 +1020,10 @@ module ring_tb;
       slot[position] = -1;
     if (count == 0)
       return 1'b1;
+    if (ring_cycle_zero < 0) begin
+      fail("ring replay: the ring's cycle parity is unknown");
+      return 1'b0;
+    end
     start = longint'(transfer_log[0].cycle);
     last = longint'(transfer_log[count - 1].cycle);
 
@@ -983,7 +1033,7 @@ module ring_tb;
       bit held_before [STOPS];     // dst_hold in the previous cycle, for the bypass and the port
       bit held [STOPS];            // dst_hold in this cycle, for the next choice
       bit paced [STOPS];
-      int spaced_next [STOPS];
+      bit odd = ring_odd(at);
 
       if (at >= start + REPLAY_LIMIT) begin
         fail($sformatf("ring replay: %0d flits still on their way after %0d cycles", left, REPLAY_LIMIT));
@@ -997,14 +1047,16 @@ module ring_tb;
       end
 
       // HOLD AND PACING
-      // dst_hold in a cycle is the tracker state two edges back. The pacing lasts while the hold
-      // does and for LAP - 1 cycles after it, so it looks back over LAP cycles of the hold.
+      // dst_hold in a cycle is the tracker state two edges back. Every stop reloads its counter
+      // while the hold is seen and counts it down after, so pacing starts a cycle after the hold
+      // arrives and ends PACE_CYCLES cycles after it leaves. The flow-through test is a register
+      // loaded in the previous cycle, so it takes that cycle's pacing.
       for (int d = 0; d < STOPS; d++) begin
-        held_before[d] = busy[d][int'((at - start - 3 + 2 * HISTORY) % HISTORY)];
-        held[d] = busy[d][int'((at - start - 2 + 2 * HISTORY) % HISTORY)];
-        paced[d] = 1'b0;
-        for (int back = 2; back < LAP + 2; back++)
-          paced[d] |= busy[d][int'((at - start - back + 2 * HISTORY) % HISTORY)];
+        held_before[d] = busy[d][int'((at - start + 1) % 4)];
+        held[d] = busy[d][int'((at - start + 2) % 4)];
+        paced[d] = pace_count[d] != 0;
+        if (held[d])
+          replay_hold_end[d] = at;
       end
 
       for (int k = 0; k < STOPS; k++) begin
@@ -1078,24 +1130,26 @@ module ring_tb;
           buffer[k].push_back(ejected);
 
         // CANDIDATE
+        // A paced candidate from a queue or the skid buffer stays presented in an odd cycle and
+        // waits, while a transfer for a paced destination then goes to the skid buffer.
         if (chosen[k] >= 0) begin
           candidate = queue[k][chosen[k]][0];
           path = PATH_QUEUE;
         end else if (head[k] >= 0) begin
           int destination = int'(transfer_log[head[k]].dst);
-          if (destination != k && !held_before[destination] && destination != spaced[k]) begin
+          if (destination != k && !held_before[destination]) begin
             candidate = head[k];
             path = PATH_BYPASS;
           end
         end else if (port[k] >= 0) begin
           int destination = int'(transfer_log[port[k]].dst);
-          if (destination != k && !held_before[destination] && destination != spaced[k]) begin
+          if (destination != k && !held_before[destination] && !(odd && paced_before[destination])) begin
             candidate = port[k];
             path = PATH_PORT;
           end
         end
         presented = candidate >= 0 && path != PATH_PORT;
-        insert = candidate >= 0 && slot[position] < 0;
+        insert = candidate >= 0 && slot[position] < 0 && !(presented && odd && paced[int'(transfer_log[candidate].dst)]);
 
         // A transfer does not wait in its own cycle, and a cycle without a candidate ends the run.
         if (insert) begin
@@ -1111,7 +1165,6 @@ module ring_tb;
         end else begin
           waited[k] = 0;
         end
-        spaced_next[k] = insert && paced[int'(transfer_log[candidate].dst)] ? int'(transfer_log[candidate].dst) : -1;
 
         // NEXT CYCLE
         if (insert && path == PATH_QUEUE)
@@ -1128,7 +1181,7 @@ module ring_tb;
         head[k] = (port[k] >= 0 && !(insert && path == PATH_PORT)) ? port[k] : -1;
         chosen[k] = -1;
         for (int destination = 0; destination < STOPS; destination++)
-          if (queue[k][destination].size() > 0 && !held[destination] && destination != spaced_next[k]) begin
+          if (queue[k][destination].size() > 0 && !held[destination]) begin
             if (chosen[k] >= 0) begin
               fail($sformatf("ring replay: stop %0d queues flits for stops %0d and %0d at cycle %0d", k,
                              chosen[k], destination, at));
@@ -1138,17 +1191,21 @@ module ring_tb;
           end
       end
 
-      for (int k = 0; k < STOPS; k++) begin
-        spaced[k] = spaced_next[k];
-        busy[k][int'((at - start) % HISTORY)] = tracked_count[k] > 0;
+      for (int d = 0; d < STOPS; d++) begin
+        busy[d][int'((at - start) % 4)] = tracked_count[d] > 0;
+        paced_before[d] = paced[d];
+        pace_count[d] = held[d] ? PACE_CYCLES : paced[d] ? pace_count[d] - 1 : 0;
       end
     end
     return 1'b1;
   endfunction
 
-  // Starts a replayed scenario on a quiet ring.
-  task automatic begin_replay();
-    wait_quiet();
+  // Starts a replayed scenario on a quiet ring, with the destinations that it sends to unpaced.
+  task automatic begin_replay(bit [7:0] destinations);
+    wait_quiet(destinations);
+    replay_unpaced = '0;
+    for (int k = 0; k < STOPS; k++)
+      replay_unpaced[k] = !u_ref.may_be_paced(k, u_ref.now);
     u_ref.clear_logs();
     u_ref.log_enable = 1'b1;
     transfer_log.delete();
@@ -1245,7 +1302,7 @@ module ring_tb;
     longint accepted [$];
     int     bounces;
 
-    begin_replay();
+    begin_replay(8'(1 << destination) | 8'(1 << stop_at(source + 1)));
     base = cycle + 2;
     repeat (passing)
       void'(queue_flit(upstream, stop_at(source + 1), base));
@@ -1272,7 +1329,7 @@ module ring_tb;
     longint base;
     int     bounces;
 
-    begin_replay();
+    begin_replay(8'(1 << destination));
     base = cycle + 2;
     void'(queue_flit(source, source, base));
     if (gap >= 0)
@@ -1296,7 +1353,7 @@ module ring_tb;
 
     reg_read(counter_address(destination, PARITY_ERRORS), errors_before);
     parity_request(8'(1 << source));
-    begin_replay();
+    begin_replay(8'(1 << destination));
     measured = u_ref.lone_total();
     void'(queue_flit(source, destination, cycle));
     wait_drained(200);
@@ -1365,7 +1422,7 @@ module ring_tb;
     longint arrival;
     int     bounces;
 
-    begin_replay();
+    begin_replay(8'(1 << destination));
     base = cycle + 2;
     clear_schedule(destination);
     repeat (2)
@@ -1392,7 +1449,7 @@ module ring_tb;
     longint arrival;
     int     bounces;
 
-    begin_replay();
+    begin_replay(8'(1 << destination));
     base = cycle + 2;
     clear_schedule(destination);
     repeat (2)
@@ -1435,7 +1492,7 @@ module ring_tb;
     longint arrival;
     int     bounces;
 
-    begin_replay();
+    begin_replay(8'(1 << destination));
     base = cycle + 2;
     clear_schedule(destination);
     repeat (2)
@@ -1475,7 +1532,7 @@ module ring_tb;
     int     pop_chance = $urandom_range(4, 14);
     int     bounces;
 
-    begin_replay();
+    begin_replay(8'(1 << destination));
     first_arrival = cycle + 24;
     clear_schedule(destination);
     for (int offset = 0; offset < 15; offset++) begin
@@ -1551,7 +1608,7 @@ module ring_tb;
     int     bounces;
 
     for (int round = 0; round < 5; round++) begin
-      begin_replay();
+      begin_replay(8'(1 << upstream) | 8'(1 << stop_at(source + 1)));
       base = cycle + 2;
       repeat (10)
         void'(queue_flit(upstream, stop_at(source + 1), base));
@@ -1578,7 +1635,7 @@ module ring_tb;
     longint bounce;
     int     bounces;
 
-    begin_replay();
+    begin_replay(8'(1 << destination) | 8'(1 << stop_at(destination + 1)));
     base = cycle + 2;
     clear_schedule(destination);
     repeat (2)
@@ -1602,20 +1659,35 @@ module ring_tb;
   endtask
 
   // Two flits of one source bounce and hold the destination while a third stop queues a burst for
-  // it. Once the hold ends the burst leaves at most every other cycle for a lap, and so must a run
-  // of transfers that a fourth stop offers around that time, whether they flow through, take the
-  // bypass or wait in the queue. From the offset on, the agent accepts on every cycle, or first on
-  // alternate cycles for three laps.
-  task automatic order_paced(int destination, int offset, bit alternate);
+  // it. Once the hold ends the burst leaves in even cycles only, and so must a run of transfers
+  // that a fourth stop offers around that time, whether they flow through, take the bypass or wait
+  // in the queue. From the offset on, the agent accepts on every cycle, or first on alternate
+  // cycles for three laps. The rounds put the third and fourth stop, and in round 2 the source
+  // behind its bounced flits, at every distance from the destination. In round 2 the third stop
+  // is the destination's neighbour and finds even slots free only between the flits from
+  // upstream, so these are fewer, to keep its wait below a lap.
+  //
+  // Round 0 probes the end of the window. A replay of the drained scenario gives the last paced
+  // cycle, and the third stop then offers a skid buffer candidate in the first odd cycle from it
+  // on, the fourth a transfer in the first odd cycle after it. The flow-through test is
+  // registered a cycle earlier, so one of them finds the destination still paced and the other
+  // not, and the window is checked to the cycle whichever the parity of its end. A candidate
+  // still paced goes to its queue.
+  task automatic order_paced(int destination, int offset, bit alternate, int round);
+    int     distances [3][2] = '{'{2, 6}, '{3, 7}, '{1, 5}};
+    bit     probes = round == 0;
     int     source = stop_at(destination - 4);
-    int     prober = stop_at(destination - 2);
-    int     follower = stop_at(destination - 6);
+    int     prober = stop_at(destination - distances[round][0]);
+    int     follower = stop_at(destination - distances[round][1]);
     longint base;
     longint bounce;
     longint ready;
+    longint last_paced;
+    longint first_odd;
+    bit     end_odd;
     int     bounces;
 
-    begin_replay();
+    begin_replay(8'(1 << destination));
     base = cycle + 2;
     clear_schedule(destination);
     repeat (2)
@@ -1628,36 +1700,72 @@ module ring_tb;
     ready = bounce + offset;
     repeat (12)
       void'(queue_flit(prober, destination, bounce + 4));
-    repeat (6)
+    if (round == 2)
+      repeat (2)
+        void'(queue_flit(source, destination, bounce + 4));
+    repeat (round == 2 ? 3 : 6)
       void'(queue_flit(follower, destination, bounce + LAP + offset));
     if (alternate)
       for (longint pop = ready; pop < ready + 3 * LAP; pop += 2)
         sink_pulses[destination].push_back(pop);
     sink_ready_from[destination] = alternate ? ready + 3 * LAP : ready;
     wait_drained(600);
+
+    // PROBES AT THE END OF THE WINDOW
+    // A transfer is planned for cycle t by a flit offered from t - 1 on.
+    if (probes) begin
+      if (!replay_ring())
+        return;
+      last_paced = replay_hold_end[destination] + PACE_CYCLES;
+      end_odd = ring_odd(last_paced);
+      first_odd = end_odd ? last_paced : last_paced + 1;
+      if (first_odd - 3 <= cycle) begin
+        fail($sformatf("stop %0d: the pacing window ends at cycle %0d, too early for the probes", destination, last_paced));
+        return;
+      end
+      void'(queue_flit(prober, destination, first_odd - 3));
+      void'(queue_flit(prober, destination, first_odd - 2));
+      void'(queue_flit(follower, destination, (end_odd ? last_paced + 2 : last_paced + 1) - 1));
+      wait_drained(600);
+    end
     compare_with_replay(destination, bounces);
     add_bounces(destination, bounces);
+    if (probes && (path_of(prober, 12) != PATH_BYPASS || path_of(prober, 13) != (end_odd ? PATH_QUEUE : PATH_BYPASS) ||
+                   path_of(follower, 6) != (end_odd ? PATH_PORT : PATH_BYPASS)))
+      fail($sformatf("probes of stops %0d and %0d at the end of the pacing window of stop %0d (last paced cycle %0d) take paths %0d, %0d and %0d in the replay",
+                     prober, follower, destination, last_paced, path_of(prober, 12), path_of(prober, 13),
+                     path_of(follower, 6)));
     sink_mode[destination] = SINK_READY;
     wait_quiet();
   endtask
 
   task automatic test_order();
     u_ref.log_enable = 1'b1;
-    for (int destination = 0; destination < STOPS; destination++) begin
+
+    // Each kind of scenario goes round the destinations, so that a destination is back only after
+    // its pacing has ended.
+    for (int destination = 0; destination < STOPS; destination++)
       order_bypass(destination);
+    for (int destination = 0; destination < STOPS; destination++)
       order_pair(destination);
-      order_held(destination, 2);
-      order_held(destination, 3);
+    for (int offset = 2; offset <= 3; offset++)
+      for (int destination = 0; destination < STOPS; destination++)
+        order_held(destination, offset);
+    for (int destination = 0; destination < STOPS; destination++)
       order_drain(destination, destination % 2);
+    for (int destination = 0; destination < STOPS; destination++)
       order_interleave(destination, 1'b1);
-      if (destination % 2)
-        order_interleave(destination, 1'b0);
-      repeat (6)
+    for (int destination = 1; destination < STOPS; destination += 2)
+      order_interleave(destination, 1'b0);
+    repeat (6)
+      for (int destination = 0; destination < STOPS; destination++)
         order_random(destination);
-      order_paced(destination, 2 * (destination % 4) + 8, 1'b1);
-      order_paced(destination, $urandom_range(24), 1'b1);
-      order_paced(destination, $urandom_range(24), 1'b0);
-    end
+    for (int destination = 0; destination < STOPS; destination++)
+      order_paced(destination, 2 * (destination % 4) + 8, 1'b1, 0);
+    for (int destination = 0; destination < STOPS; destination++)
+      order_paced(destination, $urandom_range(24), 1'b1, 1);
+    for (int destination = 0; destination < STOPS; destination++)
+      order_paced(destination, $urandom_range(24), 1'b0, 2);
     order_stall($urandom_range(STOPS - 1));
     u_ref.log_enable = 1'b0;
   endtask
@@ -1667,44 +1775,75 @@ module ring_tb;
   localparam int SERVED_CYCLES  = 4000;
   localparam int SERVED_BACKLOG = 8;
   localparam int SERVED_STALL   = 12;   // overload only, before the alternate cycles
+  localparam int SERVED_CASES   = 8;
+  localparam int SERVED_BOUNDED = 6;    // cases held to the interface's bounds, ahead of the overloads
 
-  // Case b: the upstream neighbour alone offers 0.2 flit per cycle. Cases c and d: the seven other
-  // stops offer 3/70 flit per cycle each, 0.3 in all. Agent k accepts on even cycles, or in case d
-  // on 70% of the cycles. Each sender generates its flits into a backlog that it offers in order.
-  // Case e overloads agent k: every other stop offers a flit every cycle, 60% of them for k.
-  task automatic served_case(input string name, input int k, input int seed, output real rate, output int bounces);
+  function automatic string served_name(int index);
+    case (index)
+      0:       return "near20";
+      1:       return "near40";
+      2:       return "far20";
+      3:       return "seven30";
+      4:       return "seven40";
+      5:       return "random30";
+      6:       return "overload";
+      default: return "single_overload";
+    endcase
+  endfunction
+
+  // The cases of the interface note (Ejection back-pressure), then two overloads. Agent k accepts
+  // on alternate cycles, even ones at stop 0 and odd ones elsewhere, or in random30 on 70% of the
+  // cycles. near20 and near40: stop k - 1 alone offers 0.2 or 0.4 flit per cycle. far20: stop
+  // k + 1 alone, seven hops away, offers 0.2. seven30, seven40 and random30: the seven other stops
+  // offer 3/70 or 4/70 each. Each sender generates its flits into a backlog that it offers in
+  // order. overload: every other stop offers a flit every cycle, 60% of them for k, and the agent
+  // stalls first. single_overload: stop k - 1 offers a flit for k every cycle, and the agent
+  // accepts on even cycles.
+  task automatic served_case(input int index, input int k, input int seed, output real rate, output int bounces,
+                             output int longest);
+    string       name = served_name(index);
     logic [31:0] bounced_before;
     logic [31:0] bounced_after;
     int unsigned delivered_before;
     int unsigned delivered;
-    bit          overload = name == "e";
-    int          chance = name == "b" ? 1 : 3;
-    int          out_of = name == "b" ? 5 : 70;
+    bit          overload = index >= SERVED_BOUNDED;
+    int          chance = 1;           // flits per out_of cycles at each sender
+    int          out_of = 5;
     bit [7:0]    senders = '0;
     int          backlog;
-    int          longest = 0;
     int          fullest = 0;
 
+    longest = 0;
     set_sources(SOURCE_OFF);
     set_sinks(SINK_READY, 0, 1);
-    wait_quiet();
+    wait_quiet(8'(1 << k));
+    case (index)
+      1:       chance = 2;
+      3, 5:    begin chance = 3; out_of = 70; end
+      4:       begin chance = 4; out_of = 70; end
+      default: ;
+    endcase
     for (int s = 0; s < STOPS; s++)
-      senders[s] = name == "b" ? s == stop_at(k - 1) : s != k;
+      case (index)
+        0, 1, 7: senders[s] = s == stop_at(k - 1);
+        2:       senders[s] = s == stop_at(k + 1);
+        default: senders[s] = s != k;
+      endcase
     draw_state = 64'(seed);
     reg_read(counter_address(k, BOUNCED), bounced_before);
     delivered_before = u_ref.delivered_count[k];
 
     @(negedge clk);
-    sink_ready_from[k] = cycle + 1 + (overload ? SERVED_STALL : 0);
+    sink_ready_from[k] = cycle + 1 + (index == 6 ? SERVED_STALL : 0);
     sink_ready_percent[k] = 70;
-    sink_mode[k] = name == "d" ? SINK_PERCENT : SINK_EVEN;
-    if (overload)
-      for (int s = 0; s < STOPS; s++)
-        if (senders[s]) begin
-          source_mode[s] = SOURCE_TOWARD;
-          source_dst[s] = k;
-          source_toward_percent[s] = 60;
-        end
+    sink_odd[k] = k != 0 && index != 7;
+    sink_mode[k] = index == 5 ? SINK_PERCENT : SINK_ALTERNATE;
+    for (int s = 0; s < STOPS; s++)
+      if (senders[s] && overload) begin
+        source_mode[s] = index == 6 ? SOURCE_TOWARD : SOURCE_FIXED;
+        source_dst[s] = k;
+        source_toward_percent[s] = 60;
+      end
     for (int step = 0; step < SERVED_CYCLES; step++) begin
       if (!overload)
         for (int s = 0; s < STOPS; s++)
@@ -1723,48 +1862,49 @@ module ring_tb;
           fullest = s;
         end
       end
-    if (longest > SERVED_BACKLOG)
-      fail($sformatf("case %s: agent %0d still holds %0d flits for stop %0d after %0d cycles, above %0d", name, fullest,
-                     longest, k, SERVED_CYCLES, SERVED_BACKLOG));
     reg_read(counter_address(k, BOUNCED), bounced_after);
     bounces = bounced_after - bounced_before;
     rate = real'(delivered) / real'(SERVED_CYCLES);
     $display("case %s, stop %0d: %0.3f flits per cycle delivered, %0d bounces, at most %0d flits left at a sender",
              name, k, rate, bounces, longest);
 
-    if (name == "b" && 10 * bounces >= delivered)
-      fail($sformatf("case b: stop %0d bounced %0d times for %0d flits delivered from one source, not below a tenth",
-                     k, bounces, delivered));
-    if ((name == "c" || name == "d") && 3 * bounces >= delivered)
-      fail($sformatf("case %s: stop %0d bounced %0d times for %0d flits delivered from seven sources, not below a third",
-                     name, k, bounces, delivered));
+    if (!overload) begin
+      if (longest > SERVED_BACKLOG)
+        fail($sformatf("case %s: agent %0d still holds %0d flits for stop %0d after %0d cycles, above %0d", name,
+                       fullest, longest, k, SERVED_CYCLES, SERVED_BACKLOG));
+      if (10 * bounces >= delivered)
+        fail($sformatf("case %s: stop %0d bounced %0d times for %0d flits delivered, not below a tenth", name, k,
+                       bounces, delivered));
+    end
     wait_drained(3000);
   endtask
 
   task automatic test_served();
-    string cases [4] = '{"b", "c", "d", "e"};
-    int    stops [2] = '{0, 5};
-    real   rate;
-    real   lowest;
-    int    bounces;
-    int    most;
+    int  stops [2] = '{0, 5};
+    real rate;
+    real lowest;
+    int  bounces;
+    int  most;
+    int  left;
+    int  longest;
 
-    foreach (cases[i]) begin
+    for (int index = 0; index < SERVED_CASES; index++) begin
       lowest = 1.0;
       most = 0;
+      longest = 0;
       foreach (stops[j]) begin
-        served_case(cases[i], stops[j], 1 + STOPS * i + stops[j], rate, bounces);
+        served_case(index, stops[j], 1 + STOPS * index + stops[j], rate, bounces, left);
         if (rate < lowest)
           lowest = rate;
         if (bounces > most)
           most = bounces;
+        if (left > longest)
+          longest = left;
       end
-      if (cases[i] == "e") begin
-        $display("FIGURE served_overload_flits_per_cycle %0.3f", lowest);
-      end else begin
-        $display("FIGURE served_%s_flits_per_cycle %0.3f", cases[i], lowest);
-        $display("FIGURE served_%s_bounces %0d", cases[i], most);
-      end
+      $display("FIGURE served_%s_flits_per_cycle %0.3f", served_name(index), lowest);
+      $display("FIGURE served_%s_bounces %0d", served_name(index), most);
+      if (index < SERVED_BOUNDED)
+        $display("FIGURE served_%s_backlog %0d", served_name(index), longest);
     end
   endtask
 
@@ -1962,7 +2102,7 @@ module ring_tb;
     int     destination = stop_at(claimant + hops);
     longint delivered = -1;
 
-    wait_quiet();
+    wait_quiet(8'(1 << destination) | 8'(1 << stop_at(claimant + 2)));
     source_mode[feeder] = SOURCE_FIXED;
     source_dst[feeder] = stop_at(claimant + 2);
     wait_cycles(2 * LAP);
@@ -1997,6 +2137,9 @@ module ring_tb;
     longint claim;
     longint delivered = -1;
 
+    // The feeder's destination was the held stop of the case two earlier. While it is paced the
+    // feeder fills only every other slot, and the claimant could send without waiting.
+    wait_quiet(8'(1 << held) | 8'(1 << stop_at(claimant + 2)));
     source_mode[feeder] = SOURCE_FIXED;
     source_dst[feeder] = stop_at(claimant + 2);
     clear_schedule(held);
@@ -2041,8 +2184,10 @@ module ring_tb;
     else begin
       // The hold leaves the stops two cycles after the last bounced flit is ejected, a cycle
       // before that flit reaches agent_out, and the arbiter presents the candidate a cycle later.
-      // Rule 4 then lets the claimant take the token at its first pass after 16 waiting cycles,
+      // Rule 4 then has the claimant take the token at its first pass after 16 waiting cycles,
       // and the reserved slot brings the flit to agent_out a lap and 2h + 1 cycles after that.
+      // The held stop is paced by then, so the candidate also waits in odd cycles, and it
+      // takes its reserved slot in a cycle of either parity.
       returned = ejected + 3;
       earliest_claim = returned + LAP + lap_phase(token_phase + 2 * claimant - returned - LAP);
       earliest = earliest_claim + LAP + 2 * hops + 1;
@@ -2050,9 +2195,9 @@ module ring_tb;
       if (delivered < earliest)
         fail($sformatf("stop %0d claimed the token after %0d waiting cycles that followed the hold on stop %0d (%0d before the hold): its first flit for stop %0d reached agent_out at cycle %0d, rule 4 allows cycle %0d at the earliest",
                        claimant, claim - returned, held, waited, held, delivered, earliest));
-      else if (lap_phase(claim - token_phase - 2 * claimant) != 0)
-        fail($sformatf("stop %0d's first flit for stop %0d reached agent_out at cycle %0d, not through the token's slot",
-                       claimant, held, delivered));
+      else if (delivered > earliest)
+        fail($sformatf("stop %0d's first flit for stop %0d reached agent_out at cycle %0d, not at cycle %0d: the stop did not claim the token at its first pass after 16 waiting cycles that followed the hold, or did not use its reserved slot",
+                       claimant, held, delivered, earliest));
     end
 
     source_mode[feeder] = SOURCE_OFF;
@@ -2130,7 +2275,8 @@ module ring_tb;
 
     // Waits of 1 to 15 cycles before a destination hold. The token passes the claimant 15
     // cycles after its candidate comes back, and 16 - waited cycles, where a wait count kept
-    // across the hold would first allow a claim.
+    // across the hold would first allow a claim. In the last case it passes as the candidate
+    // comes back, so that the claim is due exactly 16 cycles later.
     find_token_phase(0);
     claimant = 0;
     for (int waited = 1; waited < LAP; waited++) begin
@@ -2141,6 +2287,7 @@ module ring_tb;
         claimant = stop_at(claimant + 1);
       end
     end
+    wait_across_hold(claimant, LAP / 2, 0);
     reg_write(STARVE_FLAGS, 32'hFF);
 
     u_ref.log_enable = 1'b0;
@@ -2533,7 +2680,7 @@ module ring_tb;
   // MAIN
 
   initial begin
-    int watchdog = 60000;
+    int watchdog = 100000;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
