@@ -9,6 +9,11 @@ sign-off constraints, the tile's tree script and the routed pictures, read
 and not run) added P1 to P4. The review of closure and hand-off (the same
 kind of reading, with the release record, the mutant record, the tile's ECO
 route script and the specification's floorplan sections) added Q1 to Q4.
+The change of the ejection and hold rules after the first release run was
+reviewed in the same way, on the requirements and the changed
+specification and interface only, with cases worked cycle by cycle and
+checked on a cycle model of the written rules: S1 is the defect that the
+change mends, and S2 to S6 are that review's findings.
 Each row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it, named as it is in the
 repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
@@ -299,3 +304,75 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        folder. ``signoff/pending`` is removed, since both of its rows (the
        routed utilization band and the 5-hour bound) were withdrawn.
      - The README, ``runs/release-1.0.rst`` and ``doc/integration.rst``.
+   * - S1
+     - An agent that accepts on every second cycle is offered 0.2 flit per
+       cycle by its upstream neighbour alone. A train of three bounces its
+       third flit, every stop is held for a lap while the agent idles, and
+       the flits held back then arrive one per cycle and bounce again. The
+       agent receives 0.14 flit per cycle with about 550 bounces in 4,000
+       cycles and a growing backlog; from seven senders at 0.3 it receives
+       0.20, and at random 70% readiness 0.26. Separately, a stop's wait
+       count survived a hold, so it claimed the token after fewer than 16
+       waiting cycles in a row.
+     - High
+     - A fresh flit is ejected when the tracker holds no flit from its
+       source, the last free entry is kept for the oldest bounced flit only
+       once it has bounced twice, and a destination is paced for 255 cycles
+       after its hold, with its flits inserted only in even cycles
+       (specification, Ejection and order). The wait count restarts after
+       any cycle without a candidate (Slot decision, rule 4).
+     - Bench run ``served`` (fails on the earlier RTL, ``runs/served.rst``),
+       the claim after a hold in run ``reservation``, the order run's replay
+       of the new rules, and the protocol models (``runs/model.rst``).
+   * - S2
+     - A stop whose flits are all for one destination waits behind a
+       neighbour that fills every slot, while that destination is held for
+       24 cycles in every 36. Each hold ends the stop's run of waiting
+       before it reaches 16, so it never claims the token, and no
+       starvation flag is set, since a stop without a candidate does not
+       wait.
+     - High
+     - None in the design. Rule 4 counts 16 waiting cycles in a row, and a
+       stop whose flits are all for held destinations does not wait, as the
+       specification and the interface state. The stop is held back by its
+       destination, not by the ring, and the pacing keeps holds rare while
+       the destination's agent takes what it is offered. An agent that
+       stalls often enough can still keep such a stop from claiming.
+     - Open, listed in the README. No run.
+   * - S3
+     - With pacing by one cycle's gap for 15 cycles after a hold, a sender
+       whose backlog outlasts the window returns to one flit per cycle and
+       starts the next hold, and a sender seven hops up sees every flit in
+       flight bounce after the first: one sender at 0.3 flit per cycle was
+       served 0.22, one seven hops up at 0.2 was served 0.15.
+     - High
+     - Pacing for 255 cycles after the hold, by cycle parity
+       (specification, Ejection and order).
+     - Bench run ``served``: one sender one hop up at 0.2 and 0.4, one seven
+       hops up at 0.2.
+   * - S4
+     - Pacing per sending stop does not bound the rate at the destination:
+       several senders that each keep a gap still arrive one flit per cycle
+       together.
+     - Medium
+     - A paced flit is inserted only in even cycles. Every tile leaves reset
+       in the same cycle and a hop takes two cycles, so paced flits from
+       every stop arrive at most every other cycle.
+     - Bench run ``served``: seven senders at 0.3 and 0.4.
+   * - S5
+     - The specification's flow-through condition tested only the hold, so
+       read literally a transfer for a paced destination could flow
+       through and overtake a queued flit of its destination.
+     - Medium
+     - The flow-through condition includes pacing (specification,
+       Pipeline and Injection), in the same registered per-destination test
+       as the hold.
+     - Bench run ``order`` (scenario under pacing, with the replay of the
+       rule).
+   * - S6
+     - The protocol models did not say whether the changed rules were
+       checked.
+     - Low
+     - Both models carry the new ejection rules and the retried mark, and
+       the pipeline model the pacing; what they leave out is listed.
+     - ``make model`` (``runs/model.rst``).

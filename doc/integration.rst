@@ -603,6 +603,15 @@ the chip and the agent designers must keep:
   while ``agentN_out_valid`` is 1 for at most 1,024 cycles in a row. Bounced
   flits stay in the ring's slots, so an agent that stops draining can fill
   every slot and lock its own responses out.
+- An agent that accepts on part of the cycles is served at the rate
+  offered to it while that rate is below its own (the interface's Ejection
+  back-pressure gives the cases held by the testbench). When it is offered
+  more than it takes, it is served below its own rate: one sender that
+  never pauses gets 0.425 flit per cycle of an agent that accepts on
+  every second cycle (``runs/served.rst``). A stop whose flits are all for
+  a destination that is held again and again, each time before the stop
+  has waited 16 cycles in a row, does not claim the token and raises no
+  starvation flag.
 - An agent must not address its own stop. Such a flit is accepted and
   dropped.
 - ``agentN_in_ready`` and ``agentN_out_valid`` come from registers.

@@ -7,6 +7,7 @@ DRC columns stay empty where a run did not reach routing. The records are
 in ``ring_stop/placement.rst``, ``ring_stop/route.rst``,
 ``ring_top/placement.rst``, ``ring_top/route.rst``,
 ``ring_top/first_route.rst``, ``ring_top/frozen_route.rst``, ``ring_top/r6_route.rst``, ``power.rst``, ``rtl_power.rst``,
+``served.rst``,
 ``ir.rst``, ``ir_top.rst``, ``flat_timing.rst``, ``scripts.rst``,
 ``release-1.0.rst``,
 ``mutants.rst``, ``freeze.rst`` and ``model.rst``.
@@ -61,6 +62,13 @@ ring_top, first release run                GDS             +21.7     0          
 ring_top, first release run, ECO (none)    GDS, sign-off   +23.5     0           +12.0 FF   0         0      3,519 own
 ring_stop t15 trial, margin 55 at GRT      global route    +1.8      0           +15.6 FF   0                4,651 (69%)
 ring_stop t15 trial, no ECO                GDS, slack      -1.0      -2.9        +10.0 FF   0         0      4,651 (69%)
+ring_stop 7341f17, served RTL, gap         global route    -44.7     -215.5      +11.6 FF                    4,695 (70%)
+ring_stop 5ac08e4, parity pacing           placement       -79.0     -261,670.9                              4,297 (64%)
+ring_stop 6eaed13, pacing by counter       global route    -8.6      -128.7      +14.8 FF                    4,687 (70%)
+ring_stop 6eaed13                          GDS             -43.2     -10,200.9   +12.2 FF             0      4,687 (70%)
+ring_stop dd8d2f2, isolation by enable     global route    -15.5     -489.7      +16.0 FF   0                4,651 (69%)
+ring_stop dd8d2f2                          GDS             -55.7     -2,377.9    +10.5 FF   0         0      4,651 (69%)
+ring_stop dd8d2f2, ECO before route        ECO             +9.7      0           +10.5 FF                    4,651 (69%)
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 
 Function checks on the frozen RTL: ``make ci-function`` on commit

@@ -22,6 +22,77 @@ placement record, with the filler cells in grey. Until that run the picture
 was r6's.
 
 
+Served-rate RTL
+---------------
+
+The RTL changed after the first release run for the claim after a hold and
+the served rate of a partly ready agent (``../served.rst``), and the tile
+was laid out again in ``make signoff`` runs of the new commits, each in its
+own clone beside an empty build folder, at the pinned 12 threads. Each
+trial was stopped at the stage that showed its fault, and the fault went
+into the next RTL.
+
+=====================================  =======  ===========  ==========  =========================================
+RTL                                    Stage    Setup, SS    TNS (ps)    Worst paths
+=====================================  =======  ===========  ==========  =========================================
+``7341f17``, one cycle's gap           GR       -44.7 ps     -215.5      agent_in parity into ``u_slot/par_q``,
+                                                                         as before the change
+``5ac08e4``, parity pacing             placed   -79.0 ps     -261,670.9  ``dst_hold`` (300 ps budget) through the
+                                                                         paced test into the insert
+``6eaed13``, pacing from its counter   CTS      -3.9 ps      -8.0        skid head gate enables
+``6eaed13``                            GR       -8.6 ps      -128.7      queue entry data
+``6eaed13``                            routed   -43.2 ps     -10,200.9   ring_in source, fresh test, insert,
+                                                                         bypass, 1,820 isolation gates
+``dd8d2f2``, isolation by write        CTS      +2.0 ps      0           skid head gate enables
+enable
+``dd8d2f2``                            GR       -15.5 ps     -489.7      ring stage payload
+``dd8d2f2``                            routed   -55.7 ps     -2,377.9    ring stage payload select, one net
+                                                                         with a pin over 290 ps
+``dd8d2f2``, ECO before its route      ECO      +9.7 ps      0           after the ECO's slew step
+=====================================  =======  ===========  ==========  =========================================
+
+The placed figure is the flow's report with ideal clocks (``make
+ring_stop-timing``), the others the stage reports with the tree. The
+routed path of ``6eaed13``::
+
+   ring_in[261] (in)                         506.4
+   u_order/_3453_/Y (OA21x2)                 809.6   fresh test by source
+   u_slot/_1848_/Y (INVx2)                   882.9   insert
+   _48_/Y (AND2x4)                           913.2   bypass
+   gen_queue[3].u_queue/place2396/Y          1155.4  fanout of the bypass
+   gen_queue[3].u_queue/_1872_/Y (AND3x1)    1235.7  write bus isolation
+   slack                                     -43.2
+
+Each queue isolated its write bus with "written", the write enable and
+"not bypassed", so the bypass, which follows the insert, reached 260 gates
+in each of the seven queues. Before the change the fresh test was a
+register and the net had the time. ``dd8d2f2`` isolates the bus with the
+registered write enable alone and reduces the fresh test to one bit per
+source before the slot's source selects it. The bypass then reaches only
+the entries' gate enables, and a flit that leaves through the bypass
+toggles its queue's entry inputs without clocking them.
+
+The run of ``dd8d2f2`` started at 19:04 UTC on 26 December 2026. Its tile
+placed and built its tree without a miss (setup +2.0 ps at SS after the
+tree), its detailed route took 63 minutes, and the routed tile missed
+setup by 55.7 ps at SS on the ring stage payload. The select of the 256
+payload multiplexers (the slot stays on the ring) is one net of 106 loads
+behind a buffer, and its farthest pin, over 290 ps of slew, added 230 ps to
+the last gate. The ECO's slew step hands such loads to buffers at their
+groups' centres, six here, and took setup to +9.7 ps (TNS 0) at SS with
+hold at +10.5 ps at FF::
+
+   eco: before  setup -55.7 ps (TNS -2377.9) at SS, hold 10.5 ps at FF
+   eco: 1 nets with a pin over 290.0 ps: u_slot/net1989
+   eco: slew    setup 9.7 ps (TNS 0.0) at SS, hold 10.5 ps at FF
+
+The parity clock step then stopped, since the tree had put the four
+``par_q`` registers on more than one clock net, which its script did not
+allow. ``dc8a9ea`` leaves the tree as it is when ``par_q`` already meets
+setup, as here (+9.7 ps), and the run was resumed on that commit from the
+ECO at 20:22 UTC.
+
+
 Where the routed area goes (r10)
 --------------------------------
 

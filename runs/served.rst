@@ -1,0 +1,116 @@
+Served rate and the claim after a hold
+======================================
+
+Two defects of the stop's slot decision were found at the ports of
+``ring_stop`` and ``ring_top`` on ``c56fc93``, the RTL of the first release
+run (``a8835fb``). Both needed an RTL change after freeze, so the ring is
+laid out again (``ring_stop/route.rst``, Served-rate RTL).
+
+The claim after a hold
+----------------------
+
+A stop whose candidate waited W cycles, then had only flits for a held
+destination, claimed the token 6 to 14 cycles after the hold ended for 5
+of 13 values of W. The wait counter in ``stop_resv`` was cleared only on an
+insert, so the cycles before the hold were added to those after it, while
+rule 4 asks for 16 waiting cycles in a row and a stop without a candidate
+does not wait. The counter is now cleared in every cycle without a
+candidate.
+
+The reservation run of ``ring_tb`` checks it: a stop waits 1 to 15 cycles
+behind a neighbour that fills every slot, its destination is then held
+about 48 cycles by a bounce at a stalled agent, and its first flit must not
+reach the destination before rule 4 allows. On the old RTL all 29 cases
+fail, each one lap early::
+
+   BENCH FAIL cycle 21710: stop 0 claimed the token after 15 waiting cycles
+   that followed the hold on stop 4 (1 before the hold): its first flit for
+   stop 4 reached agent_out at cycle 21709, rule 4 allows cycle 21725 at
+   the earliest
+
+With the counter cleared, every case lands on the bound to the cycle.
+
+The served rate
+---------------
+
+An agent that accepts on every second cycle, offered 0.2 flit per cycle by
+its upstream neighbour alone, received 0.14 flit per cycle, and the
+sender's backlog grew without end. A train of three flits bounced its
+third, since the ejection buffer's free count comes from its register
+without this cycle's pop. The bounce held every stop for at least a lap
+while the agent drained its two entries and then idled, and when the hold
+lifted the flits held back meanwhile arrived one per cycle and bounced
+again. Each round delivered a few flits a lap, whatever the agent's rate.
+
+The change has three parts (specification, Ejection and order):
+
+- A fresh flit is ejected when the tracker holds no flit from its source,
+  not only when the tracker is empty, so one bounce no longer makes the
+  flits of every source bounce.
+- The last free ejection entry is kept for the oldest bounced flit only
+  once that flit has bounced a second time. Before, every returning flit
+  but the oldest needed both entries free.
+- A destination is paced for 255 cycles after its hold, its flits inserted
+  only in even cycles. Paced flits from every stop then reach it at most
+  every other cycle.
+
+The first form of the pacing (``7341f17``) was a gap of one cycle after
+each insert for 15 cycles after the hold. A review of the changed rules on
+a cycle model of the written rules showed three cases that it left near
+the old rate (``doc/design_review.rst``, S3 and S4): one sender whose
+backlog outlasts the window (0.218 flit per cycle whatever was offered),
+one sender seven hops up at 0.2 (0.150, since every flit in flight bounces
+after the first), and seven senders that each keep the gap but together
+arrive one per cycle. Pacing by parity over a long window mends all three.
+The window ends, so that an agent that recovers from a stall is served one
+flit per cycle from one source again.
+
+Figures
+-------
+
+The served run of ``ring_tb`` (interface, Ejection back-pressure) on the
+old RTL and on the head, agent k ready on every second cycle unless noted,
+4,000 cycles per case:
+
+=================================  =========  ========================  ========================
+Case (agent k)                     Offered    RTL of ``c56fc93``        RTL of ``cd4d627``
+=================================  =========  ========================  ========================
+one sender one hop up              0.2        0.138, 567 bounces,       0.196, 15 bounces, 0
+                                              274 left at the sender
+one sender one hop up              0.4        0.134, 602, 1,064 left    0.400, 40, 1 left
+one sender seven hops up           0.2        0.115, 1,684, 316 left    0.195, 39, 0
+seven senders                      0.3        0.203, 1,542, 88 left     0.291, 34, 0
+seven senders                      0.4        0.202, 1,638, 148 left    0.394, 64, 1 left
+seven senders, agent ready on      0.3        0.255, 1,402, 73 left     0.303, 48, 0
+70% of cycles at random
+overload, seven senders (60% of    0.6        0.207, 1,702              0.424, 229
+their flits for k)
+overload, one sender that never    1.0        0.133, 603                0.425, 117
+pauses
+=================================  =========  ========================  ========================
+
+Each figure is the lower rate (flit per cycle), the higher BOUNCED and the
+larger backlog left at the sender of stops 0 and 5 (FIGURE lines of the
+run). The head's figures are from ``signoff run --only bench,coverage`` on
+the testbench and RTL of ``cd4d627`` (the RTL of ``dd8d2f2`` in function),
+and the old ones from the same testbench run with Verilator on the RTL of
+``c56fc93``, where the served run fails with 28 errors, for example::
+
+   BENCH FAIL cycle 4134: case near20: agent 7 still holds 274 flits for
+   stop 0 after 4000 cycles, above 8
+   BENCH FAIL cycle 4134: case near20: stop 0 bounced 567 times for 551
+   flits delivered, not below a tenth
+
+Uniform throughput (1.986), the neighbour pair (1.00) and the farthest
+latency (15 cycles) are unchanged.
+
+What is left
+------------
+
+- A stop whose flits are all for one destination that is held again and
+  again, each time before the stop has waited 16 cycles in a row, does not
+  claim the token and raises no starvation flag (``doc/design_review.rst``,
+  S2). The rule is as specified.
+- When more is offered than the agent takes, it is served below its own
+  rate (overload figures above).
+- The models do not show the rates (``model.rst``); the served run does.
