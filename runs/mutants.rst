@@ -112,3 +112,47 @@ Two runs grew: ``order`` from 17,241 to 20,672 cycles (1.4 s) and
 ``reservation`` from 17,321 to 20,545 cycles (5.1 s). Both are well under
 the 40 s limit and the 60,000-cycle watchdog. All twelve runs of the tile's
 bench took about 10 s in all.
+
+Draw on the served-rate RTL
+---------------------------
+
+``make ci-function`` in a clean clone of ``cd4d627`` (the testbench with the
+served run and the replay of the new rules, the RTL of ``dd8d2f2`` in
+function) passed both bars at both levels:
+
+=========  ========================  ========================
+Level      All                       Control
+=========  ========================  ========================
+ring_stop  30 of 30 (100%)           17 of 20 (85%)
+ring_top   26 of 30 (86.7%)          18 of 20 (90%)
+=========  ========================  ========================
+
+The top's figures count one mutant of each kind that sign-off proved
+equivalent.
+
+The tile's survivors are all control mutants: 105 (``choice_valid`` stuck
+at 1 in ``tile_active``) and 106 (lost reset of ``ev_parity_err``), the
+kinds of 98 and 99 above, and 90, ``agent_in_valid`` stuck at 1 in the
+entry gate's enable, which like 98 changes clock power only. The top's
+survivors are:
+
+- 3, ``~release_token`` inverted in the claim state of stop 2
+  (``stop_resv``).
+- 18, bit 3 of an entry's age_rank stuck at 0 in the retried oldest test of
+  stop 7 (``stop_order``, oldest_retried).
+- 20, bit 2 of an entry's age_rank inverted in the rank update of stop 2
+  (``stop_order``, age_rank_after).
+- 23, bit 2 of the position constant inverted in the retried mark of
+  stop 4 (``stop_order``, entry_retried).
+- 94 (control), ``wait_cycles[14]`` of stop 2's starvation counter stuck at
+  0, as in the earlier draw and for the reason given above.
+- 102 (control), the cancelled term of the claim condition of stop 6 stuck
+  at 1 (``stop_resv``).
+
+They have not been given tests yet. The argument above for 3 and 101 (now
+102) rested on a wait counter that stays full from the claim until an
+insert, and the counter now restarts after any cycle without a candidate,
+so it no longer holds as written. Mutants 18 and 23 need a retried flit
+that is not the oldest, or an entry above position 3, at the moment the
+last entry is kept, and 20 an ejection that lowers a rank of 4 or more,
+all with more bounced flits than the served and order runs hold at once.
