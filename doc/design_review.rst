@@ -13,7 +13,8 @@ The change of the ejection and hold rules after the first release run was
 reviewed in the same way, on the requirements and the changed
 specification and interface only, with cases worked cycle by cycle and
 checked on a cycle model of the written rules: S1 is the defect that the
-change mends, and S2 to S6 are that review's findings.
+change mends, and S2 to S6 are that review's findings. S7 was found by the
+testbench of the change, over draws other than its own.
 Each row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it, named as it is in the
 repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
@@ -376,3 +377,16 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - Both models carry the new ejection rules and the retried mark, and
        the pipeline model the pacing; what they leave out is listed.
      - ``make model`` (``runs/model.rst``).
+   * - S7
+     - The token's slot passes each stop in odd cycles (the master issues
+       it in cycle 0), so a paced flit put into a stop's reserved slot
+       arrives between the flits of the even-cycle stream, the next one
+       bounces and a new hold restarts the window. With seven senders at
+       0.4 flit per cycle a stop starved of even slots claimed again and
+       again and left 39 flits at its agent after 4,000 cycles in one of 64
+       draws. One sender at 0.4 left up to 22 in 9 of 64 draws, since its
+       window ends with a backlog.
+     - Medium
+     - None yet. The interface's bound holds for the testbench's draws
+       only, as the README and the served-rate record say.
+     - Bench run ``served`` (fixed draws). Open.

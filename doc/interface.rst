@@ -88,7 +88,8 @@ Rules for the stop:
 - Without contention the first cycle of ``agentN_out_valid`` at destination
   stop ``(N + h) mod 8`` comes 1 + 2h cycles after the cycle of the
   ``agentN_in`` transfer (h = 1 to 7), and one or two cycles later when the
-  sending stop still holds earlier flits or the slot is taken. The farthest
+  sending stop still holds earlier flits, the slot is taken or the
+  destination is paced (see Ejection back-pressure). The farthest
   stop, h = 7, is reached in 15 cycles.
 - A stop accepts one flit per cycle and can send one flit per cycle to any
   single destination, and delivers one flit per cycle to its agent.
@@ -217,7 +218,8 @@ Ejection back-pressure
     kept. While stop k has such flits on the ring, every stop holds back new
     flits for stop k, so the bounced flits drain as soon as agent k accepts
     data. A flit already chosen for insertion when the hold arrives may still
-    be inserted, in a cycle of either parity. Stop k is paced while it is held and for 255 cycles after:
+    be inserted, in a cycle of either parity unless stop k is still paced
+    from an earlier hold. Stop k is paced while it is held and for 255 cycles after:
     a flit for it is then sent only in even cycles, counted from the end of
     the ring reset, or in a slot reserved for the sending stop.
 

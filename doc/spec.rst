@@ -253,8 +253,10 @@ empty, the candidate of the cycle is the transfer on ``agent_in`` itself.
 Every queue whose destination was not held is then empty and none has a
 write pending, so the transfer overtakes no flit of its destination. It is
 inserted when its destination was not held in the previous cycle (the same
-registered test as the bypass), nor paced in an odd cycle, and the slot on
-ring_in is usable, and then
+registered test as the bypass), nor paced in an odd cycle (pacing as it
+stood in the previous cycle, so the first odd cycle after the window still
+sends the transfer to the skid buffer), and the slot on ring_in is usable,
+and then
 loads neither skid entry nor any queue entry: the flit's only 272-bit
 register load in its source stop is the ring stage register. Otherwise it
 enters the skid buffer as any transfer does. Only the candidate's valid and

@@ -107,6 +107,21 @@ latency (15 cycles) are unchanged.
 What is left
 ------------
 
+- The interface's backlog bound (at most 8 flits left at a sender) holds
+  for the testbench's fixed draws but not for every draw. Over 64 draws
+  per case at stop 0, one sender one hop up at 0.4 left more than 8 flits
+  in 9 draws (22 at worst), and seven senders at 0.4 in 1 draw (39); the
+  other bounded cases stayed at 2 or less, and BOUNCED stayed below a
+  tenth in every draw (a scratch copy of the bench, not in the
+  repository). Two causes were traced. The token's slot passes each stop
+  in odd cycles, since the master issues it in cycle 0, so a paced flit
+  put into a reserved slot arrives between the flits of the even-cycle
+  stream, the next one bounces and a new hold starts the 255-cycle window
+  again; with seven senders at 0.4 a stop starved of even slots claimed
+  again and again and its backlog climbed to 43. And one sender whose
+  window ends with a backlog goes back to one flit per cycle, as the
+  specification intends, until the next hold.
+
 - A stop whose flits are all for one destination that is held again and
   again, each time before the stop has waited 16 cycles in a row, does not
   claim the token and raises no starvation flag (``doc/design_review.rst``,
