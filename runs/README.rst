@@ -69,6 +69,7 @@ ring_stop 6eaed13                          GDS             -43.2     -10,200.9  
 ring_stop dd8d2f2, isolation by enable     global route    -15.5     -489.7      +16.0 FF   0                4,651 (69%)
 ring_stop dd8d2f2                          GDS             -55.7     -2,377.9    +10.5 FF   0         0      4,651 (69%)
 ring_stop dd8d2f2, ECO before route        ECO             +9.7      0           +10.5 FF                    4,651 (69%)
+ring_stop dd8d2f2 after its ECO            GDS             +11.4     0           +10.0 FF             0      4,651 (69%)
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 
 Function checks on the frozen RTL: ``make ci-function`` on commit

@@ -49,6 +49,7 @@ enable
 ``dd8d2f2``                            routed   -55.7 ps     -2,377.9    ring stage payload select, one net
                                                                          with a pin over 290 ps
 ``dd8d2f2``, ECO before its route      ECO      +9.7 ps      0           after the ECO's slew step
+``dd8d2f2``, after the ECO (dc8a9ea)   final    +11.4 ps     0           hold +10.0 ps at FF, no DRC marker
 =====================================  =======  ===========  ==========  =========================================
 
 The placed figure is the flow's report with ideal clocks (``make
@@ -90,7 +91,12 @@ The parity clock step then stopped, since the tree had put the four
 ``par_q`` registers on more than one clock net, which its script did not
 allow. ``dc8a9ea`` leaves the tree as it is when ``par_q`` already meets
 setup, as here (+9.7 ps), and the run was resumed on that commit from the
-ECO at 20:22 UTC.
+ECO at 20:22 UTC. The ECO's detailed route stopped once at a pin without
+access point (``u_order/entry_src_rank[19]`` SI), as before, and its second
+run ended clean. After the ECO the tile meets setup by 11.4 ps at SS
+(TNS 0) and hold by 10.0 ps at FF with no DRC marker, in the flow's own
+final report, and its views were written at 21:20 UTC. The tile's
+sign-off and the top follow in the same run.
 
 
 Where the routed area goes (r10)
