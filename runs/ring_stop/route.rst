@@ -95,8 +95,32 @@ ECO at 20:22 UTC. The ECO's detailed route stopped once at a pin without
 access point (``u_order/entry_src_rank[19]`` SI), as before, and its second
 run ended clean. After the ECO the tile meets setup by 11.4 ps at SS
 (TNS 0) and hold by 10.0 ps at FF with no DRC marker, in the flow's own
-final report, and its views were written at 21:20 UTC. The tile's
-sign-off and the top follow in the same run.
+final report, and its views were written at 21:20 UTC.
+
+The tile's sign-off then ran in the same clone, on ``dc8a9ea``, and ended
+``SIGNOFF FAIL ring_stop`` with 22 checks passed (timing, electrical,
+clocks, routing, DRC, LVS, grid, IR, equivalence among them)::
+
+   FAIL  bench        9 of 15 items passed
+   FAIL  rtl          4 of 5 items passed
+   FAIL  gatesim      12 of 24 items passed
+   FAIL  record       23 of 24 items passed
+         fail power_mw: 3.8276, recorded as 3.5206 (within 0.0704)
+
+- bench, coverage, mutants and gatesim ran the testbench of ``dc8a9ea``,
+  whose replay still paced by one cycle's gap; the testbench of
+  ``cd4d627`` passes bench, coverage and mutants on the same RTL (CI).
+- rtl: 553 of 553 outputs, every clock and every reset were proved equal
+  to the RTL, but the registers were not: 35 registers of the RTL
+  (``u_arbiter.since_hold[4][*]`` and more) and 35 of the final netlist
+  (``gen_queue[0].u_queue.write_pointer[*]`` and more) found no partner,
+  and 5,823 of 7,220 next states were then not proved. The cause was not
+  found.
+- record: the tile's power at full load is 3.83 mW at TT against the
+  3.52 mW recorded for the previous RTL, about 9% more, and the power
+  ratios have not been measured on the new RTL.
+
+The top's layout on the new tile had started.
 
 
 Where the routed area goes (r10)
