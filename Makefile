@@ -232,7 +232,7 @@ SIGNOFF_TOP = TILE_VIEWS=final NUM_CORES=$(SIGNOFF_TOP_CORES)
 
 signoff:
 	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@$(call signoff_step,ring_stop-views,$(SIGNOFF_MAKE) ring_stop-views NUM_CORES=$(SIGNOFF_STOP_CORES) STOP_BACKEND_CORES=$(SIGNOFF_STOP_CORES))
+	@$(call signoff_step,ring_stop-views,$(SIGNOFF_MAKE) ring_stop-views ring_stop-names NUM_CORES=$(SIGNOFF_STOP_CORES) STOP_BACKEND_CORES=$(SIGNOFF_STOP_CORES))
 	@( $(call signoff_step,signoff-ring_stop,signoff run -j 3 signoff/ring_stop.toml --out build/signoff/ring_stop); \
 	   for check in scan-shift xprop vt-share utilization; do \
 	     $(call signoff_step,$$check-ring_stop,$(SIGNOFF_MAKE) $$check LEVEL=ring_stop NUM_CORES=2); \

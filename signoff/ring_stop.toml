@@ -2,8 +2,10 @@ include = "signoff/ring_stop.limits.toml"
 design = "designs/ring_stop.json"
 
 [files]
-synth = "build/ring_stop/results/asap7/ring_stop/base/1_2_yosys.v"
-odb = "build/ring_stop/results/asap7/ring_stop/base_eco/6_final.odb"
+# The ECO's layout, with the pacing registers named as in the RTL
+# (flow/ring_stop/backend.mk, RING_STOP REGISTER NAMES).
+synth = "build/ring_stop/results/asap7/ring_stop/base_names/1_2_yosys.v"
+odb = "build/ring_stop/results/asap7/ring_stop/base_names/6_final.odb"
 gds = "build/ring_stop/results/asap7/ring_stop/base_eco/6_final.gds"
 
 [[mode]]

@@ -148,3 +148,29 @@ $(STOP_ECO_RESULTS)/6_final.gds: $(STOP_STAMPS)/eco
 
 .PHONY: ring_stop-eco
 ring_stop-eco: $(STOP_ECO_RESULTS)/6_final.gds
+
+# RING_STOP REGISTER NAMES
+# Sign-off's database and synthesized netlist: the ECO's database and the
+# synthesized netlist with the arbiter's pacing registers named as in the
+# RTL (flow/ring_stop/register_names.tcl, flow/ring_stop/apply_names.py).
+# Nothing else differs, so views, power, IR, flat timing and the own checks
+# read the ECO's database.
+STOP_NAMES_RESULTS := $(STOP_WORK)/results/asap7/ring_stop/$(STOP_VARIANT)_names
+
+$(STOP_STAMPS)/names: $(STOP_ECO_RESULTS)/6_final.gds FORCE
+	@$(STAMP) $@ $(STOP_CONFIG) "" "" \
+	  $(STOP_ECO_RESULTS)/6_final.odb $(STOP_RESULTS)/1_2_yosys.v \
+	  flow/ring_stop/register_names.tcl flow/ring_stop/apply_names.py
+
+$(STOP_NAMES_RESULTS)/6_final.odb: $(STOP_STAMPS)/names
+	rm -rf $(STOP_NAMES_RESULTS) && mkdir -p $(STOP_NAMES_RESULTS)
+	NAMES_SOURCE_ODB=$(STOP_ECO_RESULTS)/6_final.odb NAMES_OUT_ODB=$(STOP_NAMES_RESULTS)/names.odb \
+	  NAMES_MAP=$(STOP_NAMES_RESULTS)/register_names.tsv \
+	  openroad -no_splash -exit flow/ring_stop/register_names.tcl > $(STOP_NAMES_RESULTS)/register_names.log 2>&1 \
+	  || { tail -5 $(STOP_NAMES_RESULTS)/register_names.log; exit 1; }
+	python3 flow/ring_stop/apply_names.py $(STOP_NAMES_RESULTS)/register_names.tsv \
+	  $(STOP_RESULTS)/1_2_yosys.v $(STOP_NAMES_RESULTS)/1_2_yosys.v
+	mv $(STOP_NAMES_RESULTS)/names.odb $@
+
+.PHONY: ring_stop-names
+ring_stop-names: $(STOP_NAMES_RESULTS)/6_final.odb
