@@ -229,18 +229,21 @@ SIGNOFF_TOP_CORES := 12
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
 signoff_step = { echo "== $(1)"; $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 && echo "PASS $(1)" || { echo "FAIL $(1) ($(SIGNOFF_LOGS)/$(1).log)"; echo $(1) >> $(SIGNOFF_LOGS)/failed; }; }
 SIGNOFF_TOP = TILE_VIEWS=final NUM_CORES=$(SIGNOFF_TOP_CORES)
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from both levels' runs,
+# after a change that moves their figures.
+SIGNOFF_RECORD ?=
 
 signoff:
 	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@$(call signoff_step,ring_stop-views,$(SIGNOFF_MAKE) ring_stop-views ring_stop-names NUM_CORES=$(SIGNOFF_STOP_CORES) STOP_BACKEND_CORES=$(SIGNOFF_STOP_CORES))
-	@( $(call signoff_step,signoff-ring_stop,signoff run -j 3 signoff/ring_stop.toml --out build/signoff/ring_stop); \
+	@( $(call signoff_step,signoff-ring_stop,signoff run -j 3 signoff/ring_stop.toml --out build/signoff/ring_stop $(SIGNOFF_RECORD)); \
 	   for check in scan-shift xprop vt-share utilization; do \
 	     $(call signoff_step,$$check-ring_stop,$(SIGNOFF_MAKE) $$check LEVEL=ring_stop NUM_CORES=2); \
 	   done ) & \
 	$(call signoff_step,ring_top-eco,$(SIGNOFF_MAKE) ring_top-eco $(SIGNOFF_TOP)); \
 	$(call signoff_step,ring_top-views,$(SIGNOFF_MAKE) ring_top-views $(SIGNOFF_TOP)); \
 	wait
-	@( $(call signoff_step,signoff-ring_top,signoff run -j 9 signoff/ring_top.toml --out build/signoff/ring_top) ) & \
+	@( $(call signoff_step,signoff-ring_top,signoff run -j 9 signoff/ring_top.toml --out build/signoff/ring_top $(SIGNOFF_RECORD)) ) & \
 	( $(call signoff_step,flat-timing,$(SIGNOFF_MAKE) flat-timing) ) & \
 	( $(call signoff_step,power-estimate,$(SIGNOFF_MAKE) -j 3 power-estimate POWER_ACTIVITY=gates POWER_TILE_STAGE=6_final \
 	    POWER_TOP_STAGE=6_final POWER_OUT=$(SIGNOFF_POWER) NUM_CORES=$(SIGNOFF_TOP_CORES)); \
