@@ -133,17 +133,20 @@ TOP_ECO_VARIANT := base_eco
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/ring_top/$(TOP_ECO_VARIANT)
 TOP_ECO = $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT)
 TOP_FINAL_RESULTS := $(TOP_ECO_RESULTS)
+# Ahead of its setup repair, the ECO sizes up the link drivers of two ring_in
+# bits that only flat timing sees miss (flow/ring_top/link_drive.tcl).
+TOP_ECO_EDITS := flow/ring_top/link_drive.tcl
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds FORCE
 	@$(STAMP) $@ $(TOP_CONFIG) "SETUP DETAILED ROUTE FINAL" "$(TOP_SETTINGS)" \
 	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TILE_LIBS) \
 	  $(TILE_DIR)/ring_stop.gds flow/lib/eco.tcl flow/lib/eco_route.tcl flow/ring_top/final_rc.tcl \
-	  flow/ring_top/final.tcl flow/ring_top/stage_report.tcl flow/lib/port_nets.tcl
+	  flow/ring_top/final.tcl flow/ring_top/stage_report.tcl flow/lib/port_nets.tcl $(TOP_ECO_EDITS)
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco
 	rm -f $(TOP_ECO_RESULTS)/eco_access_nets.txt $(TOP_ECO_RESULTS)/eco_retry
 	$(TOP_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE_DIR=$(PROJECT_DIR)/$(TOP_RESULTS)
+	  ECO_SOURCE_DIR=$(PROJECT_DIR)/$(TOP_RESULTS) ECO_PRE_SETUP_TCL=$(PROJECT_DIR)/$(TOP_ECO_EDITS)
 	for attempt in 1 2 3 4; do \
 	  rm -f $(TOP_ECO_RESULTS)/eco_retry; \
 	  $(TOP_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_route.tcl \
