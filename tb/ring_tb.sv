@@ -1739,6 +1739,45 @@ module ring_tb;
     wait_quiet();
   endtask
 
+  // Nine flits from two sources, seven and six hops away, pass the destination in slots 0 to 3 and
+  // 8 to 12 of a lap, and all bounce on a buffer that two earlier flits fill. The agent then
+  // frees one entry a lap as the oldest flit passes, so each flit in turn bounces as the oldest
+  // and has the last entry kept for it, while the next flit, from the other source, must bounce
+  // too and the oldest is ejected a lap later. No two of the flits but the first and the last
+  // lie four slots apart, so a retried mark or an age rank read from the wrong entry shows in
+  // the deliveries. The tracker's lap position is not seen at the ports. Before the scenario the
+  // upstream neighbour sends lone flits, each of which moves the position on by one, so that
+  // runs after a ring reset can place the flits at chosen positions.
+  task automatic order_blocks(int destination, int steps);
+    int     offsets [9] = '{0, 1, 2, 3, 8, 9, 10, 11, 12};
+    int     upstream = stop_at(destination - 1);
+    longint base;
+    longint arrival;
+    int     bounces;
+
+    repeat (steps)
+      void'(queue_flit(upstream, destination, cycle));
+    wait_drained(200);
+
+    begin_replay(8'(1 << destination));
+    base = cycle + 2;
+    clear_schedule(destination);
+    repeat (2)
+      void'(queue_flit(upstream, destination, base));
+    arrival = base + 24;
+    foreach (offsets[i]) begin
+      int distance = i % 2 ? 6 : 7;
+      void'(queue_flit(stop_at(destination - distance), destination, arrival + offsets[i] - 1 - 2 * distance));
+      sink_pulses[destination].push_back(arrival + LAP * (i + 1) + offsets[i]);
+    end
+    sink_ready_from[destination] = arrival + LAP * 11;
+    wait_drained(600);
+    compare_with_replay(destination, bounces);
+    add_bounces(destination, bounces);
+    sink_mode[destination] = SINK_READY;
+    wait_quiet();
+  endtask
+
   task automatic test_order();
     u_ref.log_enable = 1'b1;
 
@@ -1767,6 +1806,19 @@ module ring_tb;
     for (int destination = 0; destination < STOPS; destination++)
       order_paced(destination, $urandom_range(24), 1'b0, 2);
     order_stall($urandom_range(STOPS - 1));
+
+    // Each round starts from a ring reset, so the four rounds put the blocks at four positions
+    // four apart in every tracker.
+    for (int round = 0; round < 4; round++) begin
+      wait_quiet();
+      @(negedge clk);
+      pulse_ring_reset();
+      for (int k = 0; k < STOPS; k++)
+        bounce_expect[k] = 0;
+      wait_cycles(40);
+      for (int destination = 0; destination < STOPS; destination++)
+        order_blocks(destination, 4 * round);
+    end
     u_ref.log_enable = 1'b0;
   endtask
 
