@@ -2257,6 +2257,72 @@ module ring_tb;
     sink_mode[held] = SINK_READY;
   endtask
 
+  // The token reaches the claimant on a flit for the claimant that bounces there, as its waiting
+  // candidate's destination becomes held. The claim moves the token into the token register, and
+  // in the next cycle the claimant has no candidate and frees it (rule 8). In the cycle after that
+  // the claimant's agent sends a flit to another stop, which flows through into a slot that the
+  // feeder leaves empty. The claim was given up, so this insert cancels nothing, and once the
+  // hold ends the claimant must claim the free token again and be served behind the feeder.
+  task automatic release_then_insert(int claimant);
+    int     feeder = stop_at(claimant - 1);
+    int     filler = stop_at(claimant - 3);
+    int     other = stop_at(claimant + 1);
+    int     sender = stop_at(claimant + 2);
+    int     held = stop_at(claimant + 4);
+    longint base;
+    longint claim;
+    longint delivered = -1;
+
+    find_token_phase(claimant);
+    wait_quiet(8'(1 << claimant) | 8'(1 << other) | 8'(1 << held) | 8'(1 << sender));
+    u_ref.clear_logs();
+    clear_schedule(claimant);
+    clear_schedule(held);
+    base = cycle + 2;
+    repeat (2)
+      void'(queue_flit(filler, claimant, base));
+    wait_cycles(10);
+    source_mode[feeder] = SOURCE_FIXED;
+    source_dst[feeder] = other;
+
+    // Claim at the token's pass, 22 cycles after the transfer
+    claim = base + 4 * LAP;
+    claim += lap_phase(token_phase + 2 * claimant - claim);
+    void'(queue_flit(claimant, held, claim - 23));
+    void'(queue_flit(filler, claimant, claim - 7));
+    repeat (3)
+      void'(queue_flit(sender, held, claim - 9));
+    void'(queue_flit(claimant, other, claim + 1));
+
+    // The feeder's flit that finds the token's slot full waits a cycle, so two transfers are left
+    // out to free the slot that reaches the claimant two cycles after the claim.
+    while (cycle < claim - 2)
+      wait_cycles(1);
+    source_mode[feeder] = SOURCE_OFF;
+    wait_cycles(2);
+    source_mode[feeder] = SOURCE_FIXED;
+    sink_ready_from[claimant] = claim + 20;
+    sink_ready_from[held] = claim + 20;
+
+    while (delivered < 0 && cycle < claim + 15 * LAP) begin
+      wait_cycles(1);
+      delivered = first_delivery(claimant, held);
+    end
+    if (first_delivery(claimant, other) != claim + 5)
+      fail($sformatf("stop %0d's flit for stop %0d, sent two cycles after the planned claim at cycle %0d, did not flow through: delivered at cycle %0d",
+                     claimant, other, claim, first_delivery(claimant, other)));
+    else if (delivered < 0)
+      fail($sformatf("stop %0d was not served behind stop %0d within %0d cycles of freeing its claimed token for want of a candidate",
+                     claimant, feeder, 15 * LAP));
+    else
+      $display("stop %0d freed its claim at cycle %0d and was served at cycle %0d", claimant, claim + 1, delivered);
+
+    source_mode[feeder] = SOURCE_OFF;
+    wait_drained(600);
+    sink_mode[claimant] = SINK_READY;
+    sink_mode[held] = SINK_READY;
+  endtask
+
   task automatic test_reservation();
     logic [31:0] value;
     int          claimant;
@@ -2340,6 +2406,11 @@ module ring_tb;
       end
     end
     wait_across_hold(claimant, LAP / 2, 0);
+    reg_write(STARVE_FLAGS, 32'hFF);
+
+    // Claim freed for want of a candidate and an insert in the next cycle, every stop in turn
+    for (claimant = 0; claimant < STOPS; claimant++)
+      release_then_insert(claimant);
     reg_write(STARVE_FLAGS, 32'hFF);
 
     u_ref.log_enable = 1'b0;
