@@ -2312,7 +2312,7 @@ module ring_tb;
       fail($sformatf("stop %0d's flit for stop %0d, sent two cycles after the planned claim at cycle %0d, did not flow through: delivered at cycle %0d",
                      claimant, other, claim, first_delivery(claimant, other)));
     else if (delivered < 0)
-      fail($sformatf("stop %0d was not served behind stop %0d within %0d cycles of freeing its claimed token for want of a candidate",
+      fail($sformatf("stop %0d was not served behind stop %0d within %0d cycles of the claim that it freed for want of a candidate",
                      claimant, feeder, 15 * LAP));
     else
       $display("stop %0d freed its claim at cycle %0d and was served at cycle %0d", claimant, claim + 1, delivered);
