@@ -149,10 +149,138 @@ survivors are:
 - 102 (control), the cancelled term of the claim condition of stop 6 stuck
   at 1 (``stop_resv``).
 
-They have not been given tests yet. The argument above for 3 and 101 (now
-102) rested on a wait counter that stays full from the claim until an
-insert, and the counter now restarts after any cycle without a candidate,
-so it no longer holds as written. Mutants 18 and 23 need a retried flit
-that is not the oldest, or an entry above position 3, at the moment the
-last entry is kept, and 20 an ejection that lowers a rank of 4 or more,
-all with more bounced flits than the served and order runs hold at once.
+The next section gives their tests, and the reasons why three of them
+stay.
+
+Tests for the served-rate survivors
+-----------------------------------
+
+The mutant descriptions come from ``signoff run -j 2 signoff/ring_top.toml
+--only lock,design,bench,coverage,mutants`` on ``e391ab9``. Mutant 18 is
+entry 7 of stop 7, mutant 20 entry 9 of stop 2, and mutant 23 the retried
+mark of entry 15 of stop 4, which it takes from position 11. Each kill was
+shown on a copy of the RTL in the build folder, with the mutant written
+into a renamed copy of the module used by that one tile. The affected run
+fails on the copy, with the simulator's random start as in the mutant
+check, and passes on the RTL.
+
+Caught by new checks
+~~~~~~~~~~~~~~~~~~~~
+
+- 20 and 23, in ``order``. The new ``order_blocks`` scenario has nine
+  flits from two sources pass the destination in slots 0 to 3 and 8 to 12
+  of a lap, all bouncing on a buffer that two earlier flits fill. The
+  agent then frees one entry a lap as the oldest flit passes, so every flit
+  in turn is the oldest retried flit with the last entry kept for it, and
+  the next flit, from the other source, must bounce. The ring replay gives
+  every delivery to the cycle. Only the first and the last flit lie four
+  slots apart, so a mark taken from the entry four positions back never comes
+  (23), and an entry whose rank stays at 4 while older flits leave is not
+  taken for the oldest once it is (20). The tracker's position is not seen
+  at the ports, so the scenario runs in four rounds after a ring reset,
+  each for all eight destinations, with 0, 4, 8 and 12 lone flits sent
+  ahead of it. Each lone flit moves the position on by one, and the four
+  rounds put the blocks at every position of every tracker::
+
+     BENCH FAIL cycle 34459: stop 2 delivery 9: cycle 34453 from stop 3,
+     the ring replay gives cycle 34453 from stop 4 (accepted at 34276)
+     BENCH FAIL cycle 29963: stop 4 delivery 7: cycle 29920 from stop 5,
+     the ring replay gives cycle 29920 from stop 6 (accepted at 29778)
+
+- 3, in ``reservation``. With the mutant a held claim is given up in the
+  first cycle with neither an insert nor a release, and kept for one cycle
+  after a release without an insert. In the new
+  ``release_then_insert`` scenario the free token reaches the claimant on
+  a flit for the claimant that bounces there, in the last cycle before the
+  hold of the waiting candidate's destination takes the candidate away. The
+  claim puts the token into the token register, and in the next cycle the
+  stop has no candidate and frees it (rule 8). In the cycle after that the
+  agent's flit for the next stop flows through into a slot that the feeder
+  leaves empty. The mutant takes this insert for an insert under a held
+  claim and cancels (rule 7), and the cancelled state then keeps the stop
+  from claiming the free token for good. The RTL serves the claimant about
+  73 cycles after the release, every stop in turn::
+
+     BENCH FAIL cycle 29594: stop 2 was not served behind stop 1 within 240
+     cycles of the claim that it freed for want of a candidate
+
+  The scenario times the claim from the token's phase, which
+  ``find_token_phase`` measures before each stop's turn, and fails if the
+  flit for the next stop did not flow through two cycles after the planned
+  claim.
+
+Left as survivors
+~~~~~~~~~~~~~~~~~
+
+- 18. The mutant takes an entry of rank 8 for the oldest. This changes
+  ``oldest_retried`` only if a retried entry of rank 8 meets an oldest
+  entry that is not retried, and no legal input leads there. Ranks follow
+  the order of the first bounce, and a bounced flit returns exactly one lap
+  after its previous pass, so an older flit always returns before a
+  younger one. A retried entry has returned at least once, so every older
+  entry has returned before it and, being still held, was retried too. With
+  any entry retried, the oldest one is therefore retried. A check of this,
+  and of dense age ranks, added to a copy of the RTL held in all twelve
+  runs.
+- 102. The mutant lets a stop claim while it has cancelled its claim. A
+  claim needs a free token or a stale own token, and the cancel only
+  blocks the first. A cancel needs a held claim, so the token is the
+  stop's own claimed token at that moment, and only the stop itself frees
+  it, through the stale path, which clears the cancel in the same cycle.
+  A TOKEN_DROP removes the token, and the regeneration that follows clears
+  the cancel no later than the new token arrives. So no free token passes
+  a stop that has cancelled, whatever the wait counter does. A check of
+  this held in all twelve runs on a copy of the RTL. The first part of the
+  earlier argument, one token that is the stop's own claimed token, is
+  enough for this mutant. Its second part, on the wait counter, was needed
+  only for 3 and does not hold there, as shown above.
+- 94 (control). The argument of the first draw stands. Reaching bit 14
+  takes 16,385 waiting cycles in a row at stop 2 with STARVE_THRESHOLD at
+  0x4001 or more. One stalled agent holds the claimed token for at most a
+  stall limit, and TOKEN_DROP cannot keep up with the regenerated token.
+  Two stalled agents could pass the claimed token between their token
+  registers on each other's bounced flits, but every pop, which the agent
+  rule asks for at least once in 1,025 cycles, frees a slot. That slot
+  takes the token as the reserved slot, or reaches stop 2 free unless
+  another stop fills it on the way. We did not find a way to keep this up
+  for sixteen stall limits in a row, nor a proof that there is none.
+- Tile 90 and 105 (control). Both hold the tile's entry gate open. Every
+  clock below it goes through a gate of its own (ring stage payload, queue
+  entries, ejection entries), and each of those enables implies the entry
+  gate's enable, term by term: the ring_in valid bit, the agent_in valid
+  bit, or a register that feeds ``tile_active``. No register loads
+  differently, and only clock power changes. A check that no inner gate
+  opens under a closed entry gate held in all twelve runs on a copy of the
+  RTL, and fired at once with ``agent_in_valid`` left out of the enable.
+- Tile 106 (control), lost reset of ``ev_parity_err``. The argument above
+  (99 of the first draw) holds. The links enter and leave reset a cycle
+  before the tiles, so ``ring_in`` carries no valid slot in any cycle of a
+  tile's reset, the last included, when the link has loaded from a tile
+  still in reset. Nothing is ejected and the flop loads 0 either way.
+
+Figures
+~~~~~~~
+
+Both checks were run with ``-j 2`` on the new testbench. The tile's draw
+counts four hung runs as caught, and the top's counts one mutant of each
+kind that sign-off proved equivalent.
+
+=========  ====================  ====================  ====================  ====================
+Level      All, before           All, after            Control, before       Control, after
+=========  ====================  ====================  ====================  ====================
+ring_stop  30 of 30 (100%)       30 of 30 (100%)       17 of 20 (85%)        17 of 20 (85%)
+ring_top   26 of 30 (86.7%)      29 of 30 (96.7%)      18 of 20 (90%)        18 of 20 (90%)
+=========  ====================  ====================  ====================  ====================
+
+Run length
+~~~~~~~~~~
+
+=============  ================  ================  ==========================
+Run            Cycles, before    Cycles, after     Simulation, after
+=============  ================  ================  ==========================
+order          28,312            38,106            0.8 s
+reservation    30,004            32,888            1.9 s
+=============  ================  ================  ==========================
+
+The other ten runs are unchanged, every run passes on the RTL, and lines
+and branches stay at 100% at both levels.
