@@ -263,9 +263,8 @@ Figures
 
 The top was checked on ``36c32bc`` and the tile on ``7725b27``, whose
 testbenches differ only in the text of one failure, both with ``-j 2``.
-The tile's draw
-counts four hung runs as caught, and the top's counts one mutant of each
-kind that sign-off proved equivalent.
+The tile's draw counts four hung runs as caught, and the top's counts one
+mutant of each kind that sign-off proved equivalent.
 
 =========  ====================  ====================  ====================  ====================
 Level      All, before           All, after            Control, before       Control, after
