@@ -12,6 +12,16 @@ Behaviour at the ports is specified in *Altair-RS ring interface*, and the
 design behind it in *Altair-RS ring specification*. We cite the run records
 by their titles, listed under Records at the end.
 
+A newer layout, of the served-rate RTL of ``dd8d2f2``, replaces it once it
+is signed off. In its ``make signoff`` run (tile's route record,
+Served-rate RTL; top's record on the served-rate tile) both levels give
+``SIGNOFF PASS`` and the power ratios, IR maps and own checks pass, but
+flat timing misses setup by 8.5 ps at SS on one ring_in source bit into
+stop 6, so it is not yet of record. Its views have the same ports and
+outline as r10's. Its tile draws 3.83 mW at full load against 3.52 mW, and
+its idle tile 0.88 mW against 0.59 mW (power record, Served-rate RTL,
+routed).
+
 The design of record is the r10 design as the first release run built it
 (release record, First release run resumed again: the top rebuilt):
 
@@ -866,6 +876,8 @@ release record                 *Release 1.0*
 own-scripts record             *Own sign-off scripts: first runs*
 flat timing record             *Flat timing across the hierarchy*
 tile's route record            *ring_stop: clock tree, routing and sign-off*
+top's record on the            *ring_top on the served-rate tile*
+served-rate tile
 top's r6 route record          *ring_top: the flow-through RTL against the r6 tile*
 top's r5 route record          *ring_top: frozen RTL against the frozen tile (r5)*
 top's placement record         *ring_top: floorplan, placement and first clock tree*
@@ -873,4 +885,5 @@ top's IR record                *Static IR drop of the top, fed at the bumps*
 tile's IR record               *Static IR drop of the routed tile*
 views record                   *Hand-off views*
 freeze record                  *RTL freeze*
+power record                   *Power estimate of the three workloads*
 =============================  ================================================================

@@ -6,7 +6,8 @@ clocks and placement parasitics unless a row says otherwise. Overflow and
 DRC columns stay empty where a run did not reach routing. The records are
 in ``ring_stop/placement.rst``, ``ring_stop/route.rst``,
 ``ring_top/placement.rst``, ``ring_top/route.rst``,
-``ring_top/first_route.rst``, ``ring_top/frozen_route.rst``, ``ring_top/r6_route.rst``, ``power.rst``, ``rtl_power.rst``,
+``ring_top/first_route.rst``, ``ring_top/frozen_route.rst``, ``ring_top/r6_route.rst``,
+``ring_top/served_route.rst``, ``power.rst``, ``rtl_power.rst``,
 ``served.rst``,
 ``ir.rst``, ``ir_top.rst``, ``flat_timing.rst``, ``scripts.rst``,
 ``release-1.0.rst``,
@@ -70,6 +71,12 @@ ring_stop dd8d2f2, isolation by enable     global route    -15.5     -489.7     
 ring_stop dd8d2f2                          GDS             -55.7     -2,377.9    +10.5 FF   0         0      4,651 (69%)
 ring_stop dd8d2f2, ECO before route        ECO             +9.7      0           +10.5 FF                    4,651 (69%)
 ring_stop dd8d2f2 after its ECO            GDS             +11.4     0           +10.0 FF             0      4,651 (69%)
+ring_stop dd8d2f2, register names          sign-off        +8.0      0           +12.1 FF   0         0      4,620 (69%)
+ring_top on the dd8d2f2 tile               clock tree      -18.6     -18.6       +16.0 FF
+ring_top on the dd8d2f2 tile               global route    +0.7      0           +20.0 FF   0
+ring_top on the dd8d2f2 tile               GDS             +25.8     0           +12.6 FF   0         0
+ring_top on the dd8d2f2 tile, ECO          GDS, sign-off   +19.3     0           +12.0 FF   0         0      3,518 own
+same, flat timing                          flat, SS func   -14.3     -19.7       +6.9 FF
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 
 Function checks on the frozen RTL: ``make ci-function`` on commit

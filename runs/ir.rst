@@ -199,5 +199,23 @@ its ECO (the r10 tile, rebuilt figure for figure):
 
 r10's two figures again. Both worst points lie on the east edge among the
 ``ring_out`` port buffers, as in r6: a hold buffer of the slot logic on
-VDD and an output buffer on VSS. ``ir_vdd.png`` and ``ir_vss.png`` are now
-these maps.
+VDD and an output buffer on VSS. ``ir_vdd.png`` and ``ir_vss.png`` were
+these maps until the served-rate run replaced them.
+
+Served-rate RTL
+---------------
+
+The ``make signoff`` run on ``ff2116a`` mapped the ``dd8d2f2`` tile after
+its ECO with u_stop0's full-load VCD from the run's own power estimate:
+
+.. code-block:: text
+
+   ir_map: 93204 of 94656 pins (98.5%) from build/power/gates_top_final_out/workload/u_stop0.vcd, scope u_stop0
+   ir_map: power 6.030 mW at full load, 7.537 mW at 1.25 times
+   ir_map: PASS VDD worst drop 0.286% at 1.25 times full load (limit 0.8%), 2.00 mV, FILLER_175_691 at (38.45, 48.33) um, 100724 nodes
+   ir_map: PASS VSS worst drop 0.298% at 1.25 times full load (limit 0.8%), 2.09 mV, clkbuf_1_1__f_entry_clk at (38.39, 48.06) um, 100724 nodes
+
+The drop is 0.29% where r10 read 0.50% on about the same power, and the
+worst point has moved from the east edge's port buffers to the middle of
+the tile. Why the east edge no longer leads was not examined. The pictures
+``ir_vdd.png`` and ``ir_vss.png`` are now this run's.

@@ -38,8 +38,9 @@ since the top's VCD names 89.3% of the pins, under the script's 95%; with
 the VCD they would draw 16.8 mW. The worst points on both rails are leaf
 buffers of the tree under column0's gate, at (41.0, 123.4) um on VDD and
 (87.6, 121.5) um on VSS, where the top's own logic sits at the west end of
-the spine. ``ir_top_vdd.png`` and ``ir_top_vss.png`` are these maps (VSS
-below; each tile outline is filled with the drop at its pins).
+the spine. ``ir_top_vdd.png`` and ``ir_top_vss.png`` were these maps until a later
+run replaced them (Served-rate RTL, below; each tile outline is filled
+with the drop at its pins).
 
 .. image:: ir_top_vss.png
    :width: 80%
@@ -329,6 +330,25 @@ VSS   1.353%              1.6%    PASS
 r10's build folder was lost with its machine, so the place and cause of
 its worst drops, its drops at the tile pins, the power that fed its map
 and whether its own cells took the VCD or the default activity were never
-kept. ``ir_top_vdd.png`` and ``ir_top_vss.png`` stay those of the routed
-r6b top, and the release design has no IR map of its own until ``make
-signoff`` runs whole again.
+kept. The release design has no IR map of its own.
+
+Served-rate RTL
+---------------
+
+The ``make signoff`` run on ``ff2116a`` mapped the top after its ECO on
+the ``dd8d2f2`` tiles, each tile drawing its own full-load power from the
+run's gate-level estimate (6.29 to 6.60 mW). The VCD named 89.3% of the
+top's own pins, under the script's 95%, so the top's cells took the
+default activity, as the script prints:
+
+.. code-block:: text
+
+   ir_map: power 69.674 mW at full load, 87.092 mW at 1.25 times
+   ir_map: VDD worst drop at the tile pins 0.709% at 1.25 times full load, u_stop3
+   ir_map: PASS VDD worst drop 1.190% at 1.25 times full load (limit 1.6%), 8.33 mV, clkbuf_0_clk_tap_column0_gate_out at (61.51, 122.85) um, 1421174 nodes
+   ir_map: VSS worst drop at the tile pins 0.754% at 1.25 times full load, u_stop1
+   ir_map: PASS VSS worst drop 1.182% at 1.25 times full load (limit 1.6%), 8.27 mV, clkbuf_2_3_0_clk_tap_column0_gate_out at (87.21, 121.50) um, 1421174 nodes
+
+With the tile's own 0.286% and 0.298%, the drop at a tile's cells is at
+most 1.00% on VDD and 1.05% on VSS, against 3%. The pictures
+``ir_top_vdd.png`` and ``ir_top_vss.png`` are now this run's.

@@ -564,3 +564,37 @@ the tiles' clock trees take 46.6% (3.32 mW), the top's logic 16.6% and
 its clock tree 11.9%. At full load the tiles' port buffers lead with
 8.73 mW (13.0%). These are the release design's power figures, from a run that
 was not whole from a clean checkout.
+
+Served-rate RTL, routed
+-----------------------
+
+The ``make signoff`` run on ``ff2116a`` (``ring_top/served_route.rst``)
+estimated the three workloads on the routed ``dd8d2f2`` tile after its ECO
+and the routed top after its ECO, both with their extracted SPEF. The
+gate-level VCD matched 98.5% of each tile's leaf pins and ports (24,094 of
+24,820 nets annotated, the rest propagated).
+
+============  ==========  ==========  ==========  ============  ============
+Run           Full (mW)   Idle (mW)   Pair (mW)   Idle ratio    Pair ratio
+============  ==========  ==========  ==========  ============  ============
+release run   66.880      7.118       24.985      10.6% (PASS)  37.4% (PASS)
+served-rate   68.813      9.558       27.475      13.9% (PASS)  39.9% (PASS)
+============  ==========  ==========  ==========  ============  ============
+
+By level, in mW:
+
+=========  ==============  =======  ======  ======  ========  =========  =======  =========
+Workload   One tile        8 tiles  Top     Total   Internal  Switching  Leakage  Port nets
+=========  ==============  =======  ======  ======  ========  =========  =======  =========
+workload   6.291 to 6.599  51.374   17.439  68.813  37.441    28.405     0.410    2.557
+idle       0.884           7.070    2.488   9.558   6.763     2.246      0.490    0.060
+neighbor   0.935 to 4.619  20.236   7.239   27.475  15.747     9.930      0.480    1.318
+=========  ==============  =======  ======  ======  ========  =========  =======  =========
+
+Both ratios still pass, but the pair keeps only 0.1 point of margin. The
+idle tile rose from 0.588 to 0.884 mW. Its clock tree now takes 4.99 mW of
+the idle ring (52.2%, against 3.32 mW before), and the 64 pacing counter
+registers of each tile (``u_arbiter`` ``since_hold``) take 0.68 mW more,
+since they are clocked in every cycle while they hold 0. A clock gate on
+the counters, enabled by a hold or a count that is not 0, would take most
+of both back. It is an RTL change and waits for the next layout.

@@ -14,12 +14,11 @@ its early and late arrival.
 .. image:: ring_stop_routed.png
    :width: 400
 
-The picture is the r10 tile after its ECO, as the release run resumed on
-25 December 2026 rebuilt it (``release-1.0.rst``; ``klayout -zz -r
-flow/lib/layout_png.py`` on its ``base_eco/6_final.def``, the command of
-``make ring_stop-routed-picture``). It colors the cells by unit as in the
-placement record, with the filler cells in grey. Until that run the picture
-was r6's.
+The picture is the ``dd8d2f2`` tile after its ECO, from the run described
+under Served-rate RTL (``klayout -zz -r flow/lib/layout_png.py`` on its
+``base_eco/6_final.def``, the command of ``make ring_stop-routed-picture``).
+It colors the cells by unit as in the placement record, with the filler
+cells in grey.
 
 
 Served-rate RTL
@@ -97,9 +96,8 @@ run ended clean. After the ECO the tile meets setup by 11.4 ps at SS
 (TNS 0) and hold by 10.0 ps at FF with no DRC marker, in the flow's own
 final report, and its views were written at 21:20 UTC.
 
-The tile's sign-off then ran in the same clone, on ``dc8a9ea``, and ended
-``SIGNOFF FAIL ring_stop`` with 22 checks passed (timing, electrical,
-clocks, routing, DRC, LVS, grid, IR, equivalence among them)::
+The tile's first sign-off ran in the same clone, on ``dc8a9ea``, and ended
+``SIGNOFF FAIL ring_stop`` with 22 checks passed::
 
    FAIL  bench        9 of 15 items passed
    FAIL  rtl          4 of 5 items passed
@@ -108,19 +106,60 @@ clocks, routing, DRC, LVS, grid, IR, equivalence among them)::
          fail power_mw: 3.8276, recorded as 3.5206 (within 0.0704)
 
 - bench, coverage, mutants and gatesim ran the testbench of ``dc8a9ea``,
-  whose replay still paced by one cycle's gap; the testbench of
-  ``cd4d627`` passes bench, coverage and mutants on the same RTL (CI).
-- rtl: 553 of 553 outputs, every clock and every reset were proved equal
-  to the RTL, but the registers were not: 35 registers of the RTL
-  (``u_arbiter.since_hold[4][*]`` and more) and 35 of the final netlist
-  (``gen_queue[0].u_queue.write_pointer[*]`` and more) found no partner,
-  and 5,823 of 7,220 next states were then not proved. The cause was not
-  found.
-- record: the tile's power at full load is 3.83 mW at TT against the
-  3.52 mW recorded for the previous RTL, about 9% more, and the power
-  ratios have not been measured on the new RTL.
+  whose replay still paced by one cycle's gap. The testbench of
+  ``cd4d627`` and later passes them on the same layout.
+- rtl proved every output, clock and reset equal to the RTL but paired the
+  wrong pacing counters. Yosys maps ``since_hold`` (eight counters of eight
+  bits) as a memory of two 32-bit rows, so the register of counter 4 bit 0
+  leaves synthesis named ``since_hold[1][0]``, and so on for every counter
+  but 0. The check paired that register with the RTL's counter 1 by its
+  name, found 8 next states that differ, and then left 35 registers on
+  each side without a partner and 5,823 next states unproved.
+- record: the tile's power at full load is 3.83 mW at TT, 9% over the
+  3.52 mW recorded for the previous RTL. The 64 pacing flops are clocked in
+  every cycle.
 
-The top's layout on the new tile had started.
+``e391ab9`` adds a stage after the ECO (``make ring_stop-names``) that
+gives the 64 registers the names of the RTL's. It finds the counter of each
+register by the one ``dst_hold`` bit in the fan-in of its D pin, takes the
+bit as the old index modulo 8, and renames the instances in a copy of the
+ECO's database and in a copy of the synthesized netlist. Cells, nets,
+places and wires are unchanged, so views, power, IR and flat timing still
+read the ECO's database. Sign-off reads the renamed copies. Both scripts
+stop on an input that does not fit. A copy of the database with
+``dst_hold[3]`` disconnected stopped the first ("has 0 dst_hold bits in its
+fan-in"), and a map applied to a netlist that had already been renamed
+stopped the second ("names not found exactly once"). A synthesis that keeps
+the RTL's register names would make the stage unneeded at the next layout.
+
+With the names, on the same layout, the tile's sign-off gave ``SIGNOFF PASS
+ring_stop`` with 27 checks, first on ``e391ab9`` and then in the ``make
+signoff`` runs on ``ff2116a`` and ``b72eb01``, with the same figures::
+
+   PASS  rtl          6 of 6 items passed, 699 s
+         note: not a full proof: 12 of 22303 compare points rest on 20000 random cycles
+   PASS  bench        15 of 15 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  slack        30 of 30 items passed
+   N/A   record       44 figures were written to runs/signoff.csv, not compared
+
+The 12 compare points that rest on random cycles are parity bits: those of
+the skid registers (``u_inject``), of the ejection entries (``u_eject``),
+two of the slot's ``par_q`` and ``ev_parity_err``. Setup is +8.0 ps at SS
+and hold +12.1 ps at FF. The power record was renewed with ``--record``
+(3.83 mW), so the check compares the next run with this one. The own
+checks (scan shift, four-state reset, Vt share, utilization) passed on the
+ECO's database in the same run.
+
+A ``make ring_stop-names`` at the default thread counts in a second clone
+of the same build folder reran the tile's stages from synthesis to global
+route, since their stamps hold the thread count, until it was stopped at
+the start of detailed routing. The synthesized netlist came out byte for
+byte the same, and the tree and global-route reports gave the recorded
+figures exactly (+2.0 ps and -15.5 ps at SS, TNS -489.7 ps). The stamps
+were then written again at the pinned 12 threads. The routed and ECO
+databases are those of the run of 19:04.
 
 
 Where the routed area goes (r10)

@@ -58,12 +58,8 @@ hold -2.0 ps (TNS -4.8 ps) at FF, insertion from the root of 426.6 to
 546.8 ps at SS and skew over every register of 120.2 ps at SS and 96.7 ps
 at FF.
 
-.. image:: ring_top_routed.png
-   :width: 600
-
-The routed r5 top (``make ring_top-routed-picture``): the eight tiles, the
-link registers in the channels (blue), and the spine's logic at the west
-end.
+The picture of this routed top was replaced by that of a later layout
+(``served_route.rst``) and was not kept.
 
 Sign-off of r5
 --------------

@@ -103,12 +103,8 @@ Global route had no overflow and took 8 minutes. Detailed route went
 The skew and insertion figures add the tile's insertion from its Liberty
 model (TOP_TILE_CLOCK_SLOW and _FAST); flat timing is below.
 
-.. image:: ring_top_routed.png
-   :width: 600
-
-The routed r6b top (``make ring_top-routed-picture TILE_VIEWS=final
-NUM_CORES=12``): the eight tiles, the link registers in the channels
-(blue), and the spine's logic at the west end.
+The picture of this routed top was replaced by that of a later layout
+(``served_route.rst``) and was not kept.
 
 Sign-off of r6b
 ---------------
