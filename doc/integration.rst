@@ -68,7 +68,7 @@ ring_top-views``: LEF, Liberty at SS, TT and FF in modes func and shift
 (each corner and mode written in a session of its own), the SDC of each
 mode, netlist, SPEF and GDS. The platform's extraction rules hold one RC
 corner, so one SPEF serves all three corners. The views record lists the
-24 files, written on the first release run's databases. The top's LEF and
+24 files, now those of the served-rate run, whose ports are the same. The top's LEF and
 Liberty carry 4,543 pins, which are the 4,541 signal pins below plus VDD
 and VSS, and the tile's carry 1,125, of which 1,123 are signal pins.
 The files are named as below, LEVEL being ``ring_stop`` or ``ring_top``.
