@@ -92,6 +92,12 @@ Flat timing improved but still fails at SS in mode func::
      setup      1.0 u_stop4/u_slot/par_q[1]$_DFF_P_/D
      setup      5.1 u_stop4/u_slot/payload_q[96]$_DFF_P_/D
 
+Every other step of the run passed, with the figures of the run on
+``ff2116a``: both levels' ``SIGNOFF PASS`` (top setup +19.3 ps at SS, hold
++12.0 ps at FF), the power ratios (13.9% and 39.9%), both IR maps (top
+1.190% and 1.182%) and the own checks. The run ended at 03:18 UTC on
+27 December 2026 with ``signoff: failed: flat-timing``.
+
 The path into stop 2 now meets with more than 5 ps. The worst path into
 stop 6 now starts at the next source bit, ``u_link5/header[260]``, whose
 INVx1 takes 49.7 ps into 6.9 fF. The edit sized the two slowest bits
