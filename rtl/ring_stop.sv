@@ -128,6 +128,7 @@ module ring_stop #(
   logic [QUEUES-1:0]      candidate_queue;
   logic [QUEUES-1:0]      queue_select;
   logic                   candidate_paced;
+  logic                   candidate_held;
   logic [ENTRY_WIDTH-1:0] candidate_data;
   logic [ENTRY_WIDTH-1:0] queue_head [QUEUES];
   logic [QUEUES-1:0]      occupied_any;
@@ -167,6 +168,7 @@ module ring_stop #(
   stop_arbiter u_arbiter (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .stop_id          (stop_number),
     .dst_hold         (dst_hold),
     .insert           (insert_buffered),
@@ -187,14 +189,20 @@ module ring_stop #(
     .candidate_queue  (candidate_queue),
     .queue_select     (queue_select),
     .candidate_paced  (candidate_paced),
+    .candidate_held   (candidate_held),
     .candidate_data   (candidate_data)
   );
 
   // SLOT DECISION AND RING STAGE
   logic       eject_allowed;
+  logic       eject_allowed_popped;
+  logic       popped;
   logic       for_this_stop;
+  logic       eject_kept;
+  logic       eject_popped;
   logic       eject;
   logic       bounced;
+  logic       token_held_here;
   logic       out_tok;
   logic       out_own;
   logic [2:0] out_own_id;
@@ -208,11 +216,16 @@ module ring_stop #(
     .ring_in         (ring_in),
     .ring_out        (ring_out),
     .eject_allowed   (eject_allowed),
+    .eject_allowed_popped (eject_allowed_popped),
+    .popped          (popped),
     .for_this_stop   (for_this_stop),
+    .eject_kept      (eject_kept),
+    .eject_popped    (eject_popped),
     .eject           (eject),
     .bounced         (bounced),
     .presented       (presented),
     .candidate_paced (candidate_paced),
+    .candidate_held  (candidate_held),
     .insert_port     (insert_port),
     .port_offered    (port_offered),
     .candidate_dst   (candidate_dst),
@@ -220,6 +233,7 @@ module ring_stop #(
     .insert          (insert),
     .insert_buffered (insert_buffered),
     .usable          (slot_usable),
+    .token_held_here (token_held_here),
     .out_tok         (out_tok),
     .out_own         (out_own),
     .out_own_id      (out_own_id),
@@ -237,8 +251,10 @@ module ring_stop #(
     .slot_own_id   (ring_in[OWN_ID_LSB +: 3]),
     .bounced       (bounced),
     .presented     (presented),
+    .candidate_held (candidate_held),
     .insert        (insert),
     .insert_buffered (insert_buffered),
+    .token_held_here (token_held_here),
     .out_tok       (out_tok),
     .out_own       (out_own),
     .out_own_id    (out_own_id),
@@ -260,6 +276,7 @@ module ring_stop #(
     .free_any      (free_any),
     .free_both     (free_both),
     .eject_allowed (eject_allowed),
+    .eject_allowed_popped (eject_allowed_popped),
     .ev_bounce     (ev_bounce),
     .ev_bouncing   (ev_bouncing)
   );
@@ -272,9 +289,11 @@ module ring_stop #(
     .scan_en         (scan_en),
     .stop_id         (stop_number),
     .ring_in         (ring_in),
-    .eject           (eject),
+    .eject_kept      (eject_kept),
+    .eject_popped    (eject_popped),
     .free_any        (free_any),
     .free_both       (free_both),
+    .popped          (popped),
     .two_held_next   (eject_two_held),
     .agent_out_valid (agent_out_valid),
     .agent_out_ready (agent_out_ready),

@@ -8,6 +8,7 @@ module stop_arbiter
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic [2:0]             stop_id,
   input  logic [STOPS-1:0]       dst_hold,
 
@@ -34,6 +35,7 @@ module stop_arbiter
   output logic [QUEUES-1:0]      candidate_queue,
   output logic [QUEUES-1:0]      queue_select,    // registered grant, zero with the bypass
   output logic                   candidate_paced, // odd cycle and the candidate's destination paced
+  output logic                   candidate_held,  // chosen while its destination was held
   output logic [ENTRY_WIDTH-1:0] candidate_data
 );
 
@@ -47,6 +49,7 @@ module stop_arbiter
   logic             cycle_odd;
   logic [7:0]       since_hold [STOPS];
   logic [STOPS-1:0] paced;
+  logic             pace_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -56,6 +59,15 @@ module stop_arbiter
     end
   end
 
+  // The counters and the hold flags below change only during a hold, while
+  // a destination is paced, and in reset, so they are clocked only then.
+  clock_gate u_pace_gate (
+    .clk       (clk),
+    .enable    ((|dst_hold) | (|paced) | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (pace_clk)
+  );
+
   // Taken from the counter alone, a cycle after the hold arrives, since
   // dst_hold comes too late for the slot decision.
   always_comb begin
@@ -64,7 +76,7 @@ module stop_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pace_clk) begin
     for (int stop = 0; stop < STOPS; stop++) begin
       if (!rst_n) begin
         since_hold[stop] <= '0;
@@ -120,18 +132,41 @@ module stop_arbiter
     end
   end
 
+  // HOLDS ALREADY SERVED
+  // A queue whose destination is held may still offer one flit in each hold,
+  // which can take only the stop's own reserved slot. The flag is kept while
+  // the hold lasts.
+  logic [QUEUES-1:0] sent_into_hold;
+  logic [QUEUES-1:0] sent_now;
+
+  assign sent_now = candidate_queue & {QUEUES{insert & candidate_held}};
+
+  always_ff @(posedge pace_clk) begin
+    if (!rst_n) begin
+      sent_into_hold <= '0;
+    end else begin
+      sent_into_hold <= held & (sent_into_hold | sent_now);
+    end
+  end
+
   // REQUESTS
   // Both outcomes of this cycle's slot decision are arbitrated in parallel,
   // and the decision only picks one at the end, because insert comes late.
+  // Queues whose destination is held are requested only when no other queue
+  // has a flit.
   logic [QUEUES-1:0] occupied_if_inserted;
   logic [QUEUES-1:0] request_if_waiting;
   logic [QUEUES-1:0] request_if_inserted;
+  logic [QUEUES-1:0] held_request_if_waiting;
+  logic [QUEUES-1:0] held_request_if_inserted;
   logic [QUEUES-1:0] from_current;
   logic [QUEUES-1:0] after_current;
 
-  assign occupied_if_inserted = (occupied_two & candidate_queue) | (occupied_any & ~candidate_queue);
-  assign request_if_waiting   = occupied_any & ~held;
-  assign request_if_inserted  = occupied_if_inserted & ~held;
+  assign occupied_if_inserted     = (occupied_two & candidate_queue) | (occupied_any & ~candidate_queue);
+  assign request_if_waiting       = occupied_any & ~held;
+  assign request_if_inserted      = occupied_if_inserted & ~held;
+  assign held_request_if_waiting  = occupied_any & held & ~sent_into_hold;
+  assign held_request_if_inserted = occupied_if_inserted & held & ~sent_into_hold & ~sent_now;
 
   always_comb begin
     logic seen;
@@ -164,21 +199,32 @@ module stop_arbiter
   logic [QUEUES-1:0] grant_if_waiting;
   logic [QUEUES-1:0] grant_if_inserted;
   logic [QUEUES-1:0] grant;
+  logic              held_if_waiting;
+  logic              held_if_inserted;
+  logic              choice_held;
 
   // Without an insert the waiting candidate keeps its turn.
-  assign grant_if_waiting  = rotate_pick(request_if_waiting, from_current);
-  assign grant_if_inserted = rotate_pick(request_if_inserted, after_current);
+  assign held_if_waiting   = ~(|request_if_waiting) & (|held_request_if_waiting);
+  assign held_if_inserted  = ~(|request_if_inserted) & (|held_request_if_inserted);
+  assign grant_if_waiting  = held_if_waiting ? rotate_pick(held_request_if_waiting, from_current)
+                                             : rotate_pick(request_if_waiting, from_current);
+  assign grant_if_inserted = held_if_inserted ? rotate_pick(held_request_if_inserted, after_current)
+                                              : rotate_pick(request_if_inserted, after_current);
   assign grant             = insert ? grant_if_inserted : grant_if_waiting;
-  assign choice_valid      = insert ? |request_if_inserted : |request_if_waiting;
+  assign choice_held       = insert ? held_if_inserted : held_if_waiting;
+  assign choice_valid      = insert ? (|request_if_inserted) | (|held_request_if_inserted)
+                                    : (|request_if_waiting) | (|held_request_if_waiting);
 
   // CHOICE
   // The bypass is offered whenever no queue is chosen, without knowing the
   // queue of next cycle's head, so that the choice never waits for agent_in.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chosen_valid <= 1'b0;
+      chosen_valid   <= 1'b0;
+      candidate_held <= 1'b0;
     end else begin
-      chosen_valid <= choice_valid;
+      chosen_valid   <= choice_valid;
+      candidate_held <= choice_held;
     end
   end
 

@@ -10,9 +10,11 @@ module stop_eject
 
   // RING
   input  logic [SLOT_WIDTH-1:0] ring_in,
-  input  logic                  eject,
-  output logic                  free_any,     // from registers, without this cycle's pop
+  input  logic                  eject_kept,     // ejected whether or not the head is taken
+  input  logic                  eject_popped,   // ejected if the head is taken this cycle
+  output logic                  free_any,       // from registers, without this cycle's pop
   output logic                  free_both,
+  output logic                  popped,
   output logic                  two_held_next,  // both entries hold a flit next cycle
 
   // AGENT
@@ -40,14 +42,17 @@ module stop_eject
   assign mismatch = lane_parity != ring_in[PAR_LSB +: PAR_WIDTH];
 
   // OCCUPANCY
-  logic popped;
+  // The ejection test counts this cycle's pop, and agent_out_ready arrives
+  // late, so it selects between the two outcomes last.
+  logic eject;
   logic two_held;
 
   assign popped    = agent_out_valid & agent_out_ready;
   assign free_both = ~agent_out_valid;
   assign free_any  = ~two_held;
+  assign eject     = popped ? eject_popped : eject_kept;
 
-  assign two_held_next = ~popped & (two_held | (agent_out_valid & eject));
+  assign two_held_next = popped ? (two_held & eject_popped) : (two_held | (agent_out_valid & eject_kept));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -65,9 +70,9 @@ module stop_eject
 
   // ENTRIES
   // agent_out is driven straight from the head entry. An ejected flit goes
-  // to the head when it is empty or popped, and to the spare entry
-  // otherwise. The spare moves up when the head is popped, and no flit is
-  // ejected in that cycle because free_any is 0 while both are held.
+  // to the head when it is empty or popped with the spare empty, and to the
+  // spare entry otherwise. The spare moves up when the head is popped, and a
+  // flit ejected in that cycle takes its place.
   logic                   head_load;
   logic                   spare_load;
   logic                   head_clk;
@@ -76,8 +81,8 @@ module stop_eject
   logic [ENTRY_WIDTH-1:0] head;
   logic [ENTRY_WIDTH-1:0] spare;
 
-  assign head_load  = (eject & (~agent_out_valid | popped)) | (popped & two_held);
-  assign spare_load = eject & agent_out_valid & ~popped;
+  assign head_load  = popped ? (eject_popped | two_held) : (eject_kept & ~agent_out_valid);
+  assign spare_load = popped ? (eject_popped & two_held) : (eject_kept & agent_out_valid);
   assign ejected    = {ring_in[PAR_LSB +: PAR_WIDTH], mismatch, ring_in[SRC_LSB +: 3], ring_in[PAYLOAD_WIDTH-1:0]};
 
   clock_gate u_head_gate (

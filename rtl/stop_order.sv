@@ -11,11 +11,12 @@ module stop_order
   input  logic       for_this_stop,    // valid flit with dst equal to this stop
   input  logic       eject,
 
-  // EJECTION BUFFER, FROM REGISTERS
-  input  logic       free_any,
+  // EJECTION BUFFER
+  input  logic       free_any,         // from registers
   input  logic       free_both,
 
-  output logic       eject_allowed,
+  output logic       eject_allowed,    // on the registered count
+  output logic       eject_allowed_popped,  // if the head is taken this cycle
   output logic       ev_bounce,
   output logic       ev_bouncing       // the tracker holds an entry
 );
@@ -66,9 +67,12 @@ module stop_order
   // fresh test is reduced to one bit per source before that source selects.
   logic [STOPS-1:0] source_clear;       // no bounced flit from the source
   logic [STOPS-1:0] fresh_allowed;
+  logic [STOPS-1:0] fresh_allowed_popped;
   logic             oldest_retried;
   logic             keep_last;
+  logic             keep_last_popped;
   logic             returning_allowed;
+  logic             returning_allowed_popped;
   logic             bounce_fresh;
   logic             bounce_returning;
   logic             eject_returning;
@@ -78,18 +82,27 @@ module stop_order
   assign returning_allowed = ahead_src_first & free_any & (~keep_last | (ahead_age_rank == 4'd0));
   assign eject_allowed     = ahead_valid ? returning_allowed : fresh_allowed[slot_src];
 
+  // With the head taken this cycle one entry is free, and both are when the
+  // spare is empty.
+  assign keep_last_popped         = ~free_any & oldest_retried;
+  assign fresh_allowed_popped     = source_clear & {STOPS{~keep_last_popped}};
+  assign returning_allowed_popped = ahead_src_first & (~keep_last_popped | (ahead_age_rank == 4'd0));
+  assign eject_allowed_popped     = ahead_valid ? returning_allowed_popped : fresh_allowed_popped[slot_src];
+
   assign bounce_fresh     = for_this_stop & ~ahead_valid & ~eject;
   assign bounce_returning = ahead_valid & ~eject;
   assign eject_returning  = ahead_valid & eject;
 
   // TRACKER GATE
   // Entries, ranks and counts change only when a flit bounces or a returning
-  // flit is ejected, so they are clocked only then and in reset.
+  // flit is ejected, so they are clocked only then and in reset. The enable
+  // takes the bounce on the registered count, which covers every bounce and
+  // stays clear of agent_out_ready.
   logic tracker_clk;
 
   clock_gate u_tracker_gate (
     .clk       (clk),
-    .enable    (bounce_fresh | ahead_valid | !rst_n),
+    .enable    ((for_this_stop & ~ahead_valid & ~eject_allowed) | ahead_valid | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (tracker_clk)
   );

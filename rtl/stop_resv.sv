@@ -15,10 +15,12 @@ module stop_resv
 
   // CANDIDATE
   input  logic       presented,
+  input  logic       candidate_held,    // takes only the reserved slot, not counted by ev_wait
   input  logic       insert,
   input  logic       insert_buffered,   // insert of a presented candidate
 
   // SLOT ON RING_OUT
+  output logic       token_held_here,   // own claimed token in the token register
   output logic       out_tok,
   output logic       out_own,
   output logic [2:0] out_own_id,
@@ -35,7 +37,8 @@ module stop_resv
   logic       token_own;
   logic [2:0] token_own_id;
 
-  assign token_present = ev_token_held | slot_tok;
+  assign token_present   = ev_token_held | slot_tok;
+  assign token_held_here = ev_token_held & (held_own_id == stop_id);
   assign token_own     = ev_token_held | slot_own;
   assign token_own_id  = ev_token_held ? held_own_id : slot_own_id;
 
@@ -107,8 +110,9 @@ module stop_resv
 
   // WAIT COUNTER
   // Counts the cycles in a row in which a candidate waits, up to one lap. A
-  // cycle without a candidate ends the run, as when every flit is for a held
-  // destination.
+  // cycle without a candidate ends the run. A candidate for a held
+  // destination counts towards the claim, but its stop is held back by the
+  // destination and not by the ring, so ev_wait leaves it out.
   logic [4:0] wait_cycles;
   logic       counting;
 
@@ -121,7 +125,7 @@ module stop_resv
       ev_wait     <= 1'b0;
     end else begin
       wait_cycles <= (insert | ~presented) ? 5'd0 : wait_cycles + 5'(counting);
-      ev_wait     <= presented & ~insert_buffered;
+      ev_wait     <= presented & ~candidate_held & ~insert_buffered;
     end
   end
 

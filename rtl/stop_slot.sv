@@ -15,14 +15,19 @@ module stop_slot
   output logic [SLOT_WIDTH-1:0]  ring_out,
 
   // EJECTION AND ORDER
-  input  logic                   eject_allowed,
+  input  logic                   eject_allowed,        // on the registered count
+  input  logic                   eject_allowed_popped, // if the head is taken this cycle
+  input  logic                   popped,
   output logic                   for_this_stop,
+  output logic                   eject_kept,
+  output logic                   eject_popped,
   output logic                   eject,
   output logic                   bounced,
 
   // CANDIDATE
   input  logic                   presented,       // a candidate from the skid buffer or a queue
-  input  logic                   candidate_paced, // the candidate may take only its reserved slot
+  input  logic                   candidate_paced, // odd cycle and the destination paced
+  input  logic                   candidate_held,  // chosen while its destination was held
   input  logic                   insert_port,     // flow-through insert of the transfer at the port
   input  logic                   port_offered,    // a transfer is offered and the slot is usable
   input  logic [2:0]             candidate_dst,
@@ -32,6 +37,7 @@ module stop_slot
   output logic                   usable,          // the slot on ring_in can take a flit
 
   // TOKEN FIELDS FROM THE RESERVATION STATE
+  input  logic                   token_held_here, // own claimed token in the token register
   input  logic                   out_tok,
   input  logic                   out_own,
   input  logic [2:0]             out_own_id,
@@ -45,18 +51,25 @@ module stop_slot
   logic free;
   logic out_valid;
 
+  // A flit ejected only because the agent takes the head in this cycle
+  // leaves its slot empty: the slot's free test stays on the registered
+  // count, so that the insert does not wait for agent_out_ready.
   assign for_this_stop = ring_in[VALID_BIT] & (ring_in[DST_LSB +: 3] == stop_id);
-  assign eject         = for_this_stop & eject_allowed;
-  assign bounced       = for_this_stop & ~eject_allowed;
-  assign free          = ~ring_in[VALID_BIT] | eject;
+  assign eject_kept    = for_this_stop & eject_allowed;
+  assign eject_popped  = for_this_stop & eject_allowed_popped;
+  assign eject         = popped ? eject_popped : eject_kept;
+  assign bounced       = for_this_stop & ~eject;
+  assign free          = ~ring_in[VALID_BIT] | eject_kept;
 
   // A slot reserved for this stop is usable whatever the claim state: the
-  // claim either releases the token or was already given up.
+  // claim either releases the token or was already given up. The stop's own
+  // token leaving its token register makes the reserved slot too.
   assign reserved_elsewhere = ring_in[TOK_BIT] & ring_in[OWN_BIT] & (ring_in[OWN_ID_LSB +: 3] != stop_id);
-  assign reserved_here      = ring_in[TOK_BIT] & ring_in[OWN_BIT] & (ring_in[OWN_ID_LSB +: 3] == stop_id);
+  assign reserved_here      = (ring_in[TOK_BIT] & ring_in[OWN_BIT] & (ring_in[OWN_ID_LSB +: 3] == stop_id))
+                            | token_held_here;
 
   assign usable          = free & ~reserved_elsewhere;
-  assign insert_buffered = presented & usable & (~candidate_paced | reserved_here);
+  assign insert_buffered = presented & usable & (~(candidate_paced | candidate_held) | reserved_here);
   assign insert          = insert_buffered | insert_port;
   assign out_valid = (ring_in[VALID_BIT] & ~eject) | insert;
 
@@ -94,12 +107,13 @@ module stop_slot
   // Clocked only when a flit leaves the stop. The select and the gate enable
   // are the slot decision, the tile's critical path. The select passes
   // ring_in only for a flit that stays on the ring, so that a flit ejected
-  // here does not toggle the multiplexer and the register inputs.
+  // here does not toggle the multiplexer and the register inputs. A flit
+  // ejected on this cycle's pop is loaded under a clear valid bit.
   logic                     payload_clk;
   logic                     passing;
   logic [PAYLOAD_WIDTH-1:0] payload_q;
 
-  assign passing = ring_in[VALID_BIT] & ~eject;
+  assign passing = ring_in[VALID_BIT] & ~eject_kept;
 
   // The gate opens for every transfer that is offered a usable slot, without
   // waiting for the destination's test, which is too late for its enable.
