@@ -73,9 +73,8 @@ module stop_order
   logic             keep_last_popped;
   logic             returning_allowed;
   logic             returning_allowed_popped;
+  logic             fresh_here;            // a fresh flit for this stop
   logic             bounce_fresh;
-  logic             bounce_returning;
-  logic             eject_returning;
 
   assign keep_last         = ~free_both & oldest_retried;
   assign fresh_allowed     = source_clear & {STOPS{free_any & ~keep_last}};
@@ -89,9 +88,8 @@ module stop_order
   assign returning_allowed_popped = ahead_src_first & (~keep_last_popped | (ahead_age_rank == 4'd0));
   assign eject_allowed_popped     = ahead_valid ? returning_allowed_popped : fresh_allowed_popped[slot_src];
 
-  assign bounce_fresh     = for_this_stop & ~ahead_valid & ~eject;
-  assign bounce_returning = ahead_valid & ~eject;
-  assign eject_returning  = ahead_valid & eject;
+  assign fresh_here   = for_this_stop & ~ahead_valid;
+  assign bounce_fresh = fresh_here & ~eject;
 
   // TRACKER GATE
   // Entries, ranks and counts change only when a flit bounces or a returning
@@ -102,28 +100,35 @@ module stop_order
 
   clock_gate u_tracker_gate (
     .clk       (clk),
-    .enable    ((for_this_stop & ~ahead_valid & ~eject_allowed) | ahead_valid | !rst_n),
+    .enable    ((fresh_here & ~eject_allowed) | ahead_valid | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (tracker_clk)
   );
 
   // RANK COUNTERS
   // Counts wrap at 16, which only happens with every entry in use, when no
-  // fresh flit can arrive to read them.
+  // fresh flit can arrive to read them. Here and below, each update is
+  // formed for both outcomes of the ejection test and selected by eject
+  // last, since eject follows agent_out_ready late in the cycle.
   logic [STOPS-1:0][3:0] source_count;
+  logic [STOPS-1:0][3:0] source_count_bounced;
+  logic [STOPS-1:0][3:0] source_count_ejected;
   logic [3:0]            total_count;
+
+  always_comb begin
+    for (int source = 0; source < STOPS; source++) begin
+      source_count_bounced[source] = source_count[source] + 4'(fresh_here & (slot_src == 3'(source)));
+      source_count_ejected[source] = source_count[source] - 4'(ahead_valid & (ahead_src == 3'(source)));
+    end
+  end
 
   always_ff @(posedge tracker_clk) begin
     if (!rst_n) begin
       source_count <= '0;
       total_count  <= '0;
     end else begin
-      for (int source = 0; source < STOPS; source++) begin
-        source_count[source] <= source_count[source]
-                              + 4'(bounce_fresh & (slot_src == 3'(source)))
-                              - 4'(eject_returning & (ahead_src == 3'(source)));
-      end
-      total_count <= total_count + 4'(bounce_fresh) - 4'(eject_returning);
+      source_count <= eject ? source_count_ejected : source_count_bounced;
+      total_count  <= eject ? total_count - 4'(ahead_valid) : total_count + 4'(fresh_here);
     end
   end
 
@@ -134,22 +139,25 @@ module stop_order
   end
 
   // ENTRIES
-  logic [ENTRIES-1:0]       entry_valid_next;
+  logic [ENTRIES-1:0]      entry_valid_bounced;
+  logic [ENTRIES-1:0]      entry_valid_ejected;
   logic [ENTRIES-1:0][2:0] entry_src;
   logic [ENTRIES-1:0][3:0] entry_src_rank;
   logic [ENTRIES-1:0][3:0] entry_age_rank;
   logic [ENTRIES-1:0]      entry_retried;    // bounced again on its return
 
   always_comb begin
-    entry_valid_next = entry_valid;
-    entry_valid_next[position] = bounce_fresh | (entry_valid[position] & ~eject_returning);
+    entry_valid_bounced = entry_valid;
+    entry_valid_ejected = entry_valid;
+    entry_valid_bounced[position] = entry_valid[position] | fresh_here;
+    entry_valid_ejected[position] = entry_valid[position] & ~ahead_valid;
   end
 
   always_ff @(posedge tracker_clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
     end else begin
-      entry_valid <= entry_valid_next;
+      entry_valid <= eject ? entry_valid_ejected : entry_valid_bounced;
     end
   end
 
@@ -158,20 +166,20 @@ module stop_order
       ev_bouncing <= 1'b0;
       ev_bounce   <= 1'b0;
     end else begin
-      ev_bouncing <= |entry_valid_next;
+      ev_bouncing <= eject ? |entry_valid_ejected : |entry_valid_bounced;
       ev_bounce   <= for_this_stop & ~eject;
     end
   end
 
   // When a returning flit leaves, the younger flits of its source and the
   // younger bounced flits move up one rank.
-  logic [ENTRIES-1:0][3:0] src_rank_after;
-  logic [ENTRIES-1:0][3:0] age_rank_after;
+  logic [ENTRIES-1:0][3:0] src_rank_ejected;
+  logic [ENTRIES-1:0][3:0] age_rank_ejected;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      src_rank_after[entry] = entry_src_rank[entry] - 4'(eject_returning & (entry_src[entry] == ahead_src));
-      age_rank_after[entry] = entry_age_rank[entry] - 4'(eject_returning & (entry_age_rank[entry] > ahead_age_rank));
+      src_rank_ejected[entry] = entry_src_rank[entry] - 4'(ahead_valid & (entry_src[entry] == ahead_src));
+      age_rank_ejected[entry] = entry_age_rank[entry] - 4'(ahead_valid & (entry_age_rank[entry] > ahead_age_rank));
     end
   end
 
@@ -183,9 +191,9 @@ module stop_order
         entry_age_rank[entry] <= total_count;
         entry_retried[entry]  <= 1'b0;
       end else begin
-        entry_src_rank[entry] <= src_rank_after[entry];
-        entry_age_rank[entry] <= age_rank_after[entry];
-        entry_retried[entry]  <= entry_retried[entry] | (bounce_returning & (position == 4'(entry)));
+        entry_src_rank[entry] <= eject ? src_rank_ejected[entry] : entry_src_rank[entry];
+        entry_age_rank[entry] <= eject ? age_rank_ejected[entry] : entry_age_rank[entry];
+        entry_retried[entry]  <= entry_retried[entry] | (~eject & ahead_valid & (position == 4'(entry)));
       end
     end
   end
@@ -210,8 +218,8 @@ module stop_order
 
   always_ff @(posedge position_clk) begin
     ahead_src       <= entry_src[next_position];
-    ahead_src_first <= src_rank_after[next_position] == 4'd0;
-    ahead_age_rank  <= age_rank_after[next_position];
+    ahead_src_first <= eject ? src_rank_ejected[next_position] == 4'd0 : entry_src_rank[next_position] == 4'd0;
+    ahead_age_rank  <= eject ? age_rank_ejected[next_position] : entry_age_rank[next_position];
   end
 
 endmodule
