@@ -94,21 +94,23 @@ cycle, what leaves on ``ring_out``. The rules apply in this order.
    releases the token (own = 0, tok stays 1).
 4. A stop waits in a cycle in which it has a candidate (a flit from its skid
    buffer or a queue, chosen by the arbiter) and finds no usable slot. A
-   transfer on agent_in does not wait in its own cycle, and a stop whose
-   flits are all for held destinations has no candidate and does not wait.
-   For a candidate whose destination is paced (see Ejection and order), a
-   slot in an odd cycle is usable only when it is reserved for the stop.
-   After 16 cycles of waiting in a row, a stop that holds no claim claims,
-   in any later cycle in which it still waits, a passing free token (tok =
-   1, own = 0) that rides a slot it cannot use, by setting own = 1 and
-   own_id = k.
+   transfer on agent_in does not wait in its own cycle, and a cycle without
+   a candidate ends a run of waiting. For a candidate whose destination is
+   paced (see Ejection and order), a slot in an odd cycle is usable only
+   when it is reserved for the stop. For a candidate whose destination is
+   held (see Injection), only the stop's own reserved slot is usable. After
+   16 cycles of waiting in a row, a stop that holds no claim claims, in any
+   later cycle in which it still waits, a passing free token (tok = 1, own
+   = 0) that rides a slot it cannot use, by setting own = 1 and own_id = k.
 5. A claimed token rides in its slot, full or empty. When its flit is ejected,
    the slot becomes the reserved slot, so no stop on the way back to the
    claimant can fill it.
 6. When a flit that carries a claimed token bounces, the stop takes the token
    into its token register and puts it on the next slot that leaves the stop
-   and does not carry a flit that bounced here. If that slot is empty, it is
-   the reserved slot, otherwise the token rides the new flit as in rule 5.
+   and does not carry a flit that bounced here. If that slot is free, it is
+   the reserved slot, and when the token is the stop's own, its candidate
+   takes it in that cycle as it takes a reserved slot on ring_in. Otherwise
+   the token rides the flit as in rule 5.
 7. A stop that holds a claim and inserts into a slot that is not its reserved
    slot cancels the claim. The next time its token passes, in any slot, it
    clears own, and the slot then serves every stop.
@@ -131,6 +133,12 @@ that does not bounce, and only an agent that stops draining can delay that
 took every claimed token off a full slot at the next stop, left the claimant
 waiting for ever when an upstream stop kept every slot full up to a
 destination beyond it.
+
+A candidate for a held destination waits and claims like any other, and
+rule 8 keeps its reservation, so a stop behind a full neighbour is served
+even when its destination is held again and again. Its run of waiting ends
+only in a hold into which it has already sent a flit, and it starts again
+when that hold ends.
 
 Ejection and order
 ~~~~~~~~~~~~~~~~~~
@@ -166,16 +174,25 @@ are ejected past a bounce, so one bounce does not make the flits of every
 source bounce while the agent drains. Once the oldest bounced flit has
 bounced a second time, the last free entry is kept for it, so it is ejected
 within one lap of an entry becoming free, even when the agent frees an entry
-once a lap just before some other flit arrives. The ejection buffer's free
-count is taken from its register, without this cycle's pop, so that the
-decision does not wait for ``agent_out_ready``.
+once a lap just before some other flit arrives.
+
+The ejection test counts a pop of the same cycle: with both entries held
+and the head taken, one entry is free, and with one held and taken, both
+are. ``agent_out_ready`` comes late in the cycle, so the slot's free test
+for an insert (rule 2) takes only the count in the register. A slot whose
+flit is ejected only because of the pop therefore leaves the stop empty,
+and a stop downstream may fill it. Without the pop an agent that accepts
+in the cycles in which paced flits arrive finds a flit bounced whenever an
+odd-cycle flit (a claimant's, in its reserved slot) has filled the spare
+entry, and every such bounce starts a hold.
 
 While stop k's tracker is not empty it raises ``ev_bouncing``. The top
 registers the eight flags and returns them to every stop as ``dst_hold``.
-A stop's arbiter does not choose a flit for a held destination, so no fresh
-flits for stop k arrive once the hold has reached every stop, and the
-tracker empties as soon as agent k accepts data. Without the hold, one short
-stall of an agent that receives every second cycle leaves the bounced and the
+A stop sends at most one flit for a held destination in each hold, into its
+own reserved slot (see Injection), so once the hold has reached every stop
+at most seven fresh flits for stop k arrive before it ends, and the tracker
+empties as soon as agent k accepts data. Without the hold, one short stall
+of an agent that receives every second cycle leaves the bounced and the
 fresh flits alternating for ever, each making a full lap.
 
 A destination is paced while it is held and for 255 cycles after its hold
@@ -233,15 +250,19 @@ and decodes ``dst`` into one of seven queues. Each queue holds QUEUE_DEPTH entri
 parity), has its own write-data bus and gives each entry its own clock gate.
 
 The arbiter chooses the candidate for the next cycle and registers the
-choice. It picks round robin among the non-empty queues. A chosen queue
-keeps its turn until its flit is inserted or its destination is held. When no queue whose
-destination is not held has a flit, it offers the bypass to the next cycle's
-skid buffer head instead, which is then inserted unless its destination is
-held. Every queue is empty in that case, so the bypass never overtakes a
-flit of its destination. The choice counts this cycle's writes and pops, so
-a flit written in one cycle can leave in the next, and a queue of two
-entries sustains one flit per cycle to one destination. A flit for a held
-destination is not chosen.
+choice. It picks round robin among the non-empty queues whose destination
+is not held. A chosen queue keeps its turn until its flit is inserted or
+its destination is held. When none of them has a flit, it picks round robin
+among the queues whose destination is held and into whose current hold the
+stop has not yet sent a flit. Such a held candidate takes only the stop's
+own reserved slot (rule 4), and its insert marks the hold as served until
+``dst_hold`` of that destination returns to 0. When no queue is chosen, the
+arbiter offers the bypass to the next cycle's skid buffer head instead,
+which is then inserted unless its destination is held. Every queue whose
+destination is not held is empty in that case, so the bypass never
+overtakes a flit of its destination. The choice counts this cycle's writes
+and pops, so a flit written in one cycle can leave in the next, and a queue
+of two entries sustains one flit per cycle to one destination.
 
 The choice never depends on ``agent_in`` within the cycle of the transfer,
 whose data arrives 420 ps after the clock. The head's destination is
@@ -336,9 +357,8 @@ cycle of the new token, as the top does.
 
 Decided while modelling:
 
-- The ejection decision takes the free count from its register, without
-  this cycle's pop, so that it does not wait for ``agent_out_ready``. The
-  models find no fault with the pop counted either.
+- The ejection test may count this cycle's pop while the slot's free test
+  for an insert does not. The models find no fault in either form.
 - The tracker lookahead must carry the cycle's rank updates. Without them,
   two returning flits ejected in a row break the density of the age ranks.
 - The hold may arrive two cycles after the tracker fills (one flop in the
