@@ -5,20 +5,23 @@
 
 MODEL_DIR     := model
 MODEL_BUILD   := build/model
-MODEL_THREADS := 4
-MODEL_TIMEOUT := 300
+MODEL_THREADS := 2
+MODEL_TIMEOUT := 600
 MODEL_CC      := cc
 MODEL_CFLAGS  := -O2 -mcx16
 RUMUR         := rumur
 
 MODEL_SLOTS_BOUNCES := PROGRESS_CHECK=true,STARVE_CHECK=false,OTHER_AGENTS_READY=true
 MODEL_SLOTS_STARVE  := PROGRESS_CHECK=true,BUSY_CHECK=false,WATCH_AGENT_READY=true,PAIR_DEPTH=4,TOKEN_DROP=true
+MODEL_SLOTS_HOT     := PROGRESS_CHECK=true,BUSY_CHECK=false,HOT_TRAFFIC=true,PAIR_DEPTH=4,FLIT_LIMIT=7
 
 MODEL_RUNS := \
   slots_safety:ring_slots::PASS \
   slots_token_drop:ring_slots:TOKEN_DROP=true,OTHER_AGENTS_READY=true:PASS \
   slots_bounces:ring_slots:$(MODEL_SLOTS_BOUNCES):PASS \
   slots_starvation:ring_slots:$(MODEL_SLOTS_STARVE):PASS \
+  slots_held_destination:ring_slots:$(MODEL_SLOTS_HOT):PASS \
+  slots_no_held_candidate:ring_slots:$(MODEL_SLOTS_HOT),HELD_CANDIDATE=false:queue.head.of.WATCH_STOP \
   slots_no_hold:ring_slots:$(MODEL_SLOTS_BOUNCES),DST_HOLD=false:tracker.of.WATCH_STOP.busy \
   slots_no_source_order:ring_slots:SOURCE_ORDER=false:delivered.ahead.of.an.older \
   slots_no_fresh_source_test:ring_slots:FRESH_SOURCE_TEST=false:delivered.ahead.of.an.older \
@@ -35,7 +38,9 @@ MODEL_RUNS := \
   pipeline_no_fresh_source_test:ring_pipeline:FRESH_SOURCE_TEST=false:delivered.ahead.of.an.older \
   pipeline_no_kept_entry:ring_pipeline:KEEP_LAST_ENTRY=false:oldest.retried.flit.bounces \
   pipeline_stale_lookahead:ring_pipeline:LOOKAHEAD_UPDATE=false:age_rank.not.dense \
-  pipeline_pop_in_free_count:ring_pipeline:REGISTERED_FREE_COUNT=false:PASS \
+  pipeline_registered_eject_test:ring_pipeline:POP_IN_EJECT_TEST=false:PASS \
+  pipeline_no_flit_limit_in_hold:ring_pipeline:ONE_FLIT_PER_HOLD=false:tracker.busy.for.DRAIN_LIMIT \
+  pipeline_no_register_reserved_slot:ring_pipeline:REGISTER_RESERVED_SLOT=false:free.reserved.slot.leaves \
   pipeline_no_pacing:ring_pipeline:PACING=false:paced.flits.reach \
   pipeline_claimant_spacing:ring_pipeline:CLAIMANT_SPACING=true:paced.flits.reach \
   pipeline_claimant_any_slot:ring_pipeline:CLAIMANT_ANY_SLOT=true:PASS
@@ -79,7 +84,7 @@ model:
 	  else \
 	    verdict="FAIL did not fail with $$expect"; \
 	  fi; \
-	  printf '%-30s %-6s %s, %s\n' $$name "$${seconds}s" "$$states" "$$verdict" | tee -a $(MODEL_BUILD)/summary.txt; \
+	  printf '%-36s %-6s %s, %s\n' $$name "$${seconds}s" "$$states" "$$verdict" | tee -a $(MODEL_BUILD)/summary.txt; \
 	  case "$$verdict" in FAIL*) failed=1;; esac; \
 	done; \
 	exit $$failed

@@ -19,17 +19,21 @@ const
   CLAIMANT_SPACING: false;         -- spacing check also counts a claimant's odd-cycle flit
 
 -- RULE SWITCHES
--- Every switch is true in the design. The model target clears one at a time
--- and expects the checker to fail, except for the free count, which no check
--- here depends on, and the paced claimant's slot, whose two forms both pass.
-  REGISTERED_FREE_COUNT: true;     -- ejection decision ignores this cycle's pop
+-- Every switch but CLAIMANT_ANY_SLOT is true in the design. The model target
+-- clears one at a time and expects the checker to fail, except for the pop
+-- in the ejection test, which no check here depends on, and the restricted
+-- claimant's slot, whose two forms both pass.
+  POP_IN_EJECT_TEST: true;         -- ejection counts this cycle's pop
   LOOKAHEAD_UPDATE: true;          -- lookahead takes this cycle's rank updates
   DST_HOLD: true;
   FRESH_SOURCE_TEST: true;         -- fresh flit needs no entry from its source
   KEEP_LAST_ENTRY: true;           -- last free entry kept for the retried oldest flit
   PACING: true;                    -- paced flits inserted in even cycles only
-  CLAIMANT_ANY_SLOT: false;        -- paced candidate in an odd cycle takes only a slot
-                                   -- that arrives reserved for it, else a claimant any slot
+  HELD_CANDIDATE: true;            -- flit for a held destination waits for its reserved slot
+  ONE_FLIT_PER_HOLD: true;         -- no held candidate once the source sent into that hold
+  REGISTER_RESERVED_SLOT: true;    -- own token leaving the token register reserves the slot
+  CLAIMANT_ANY_SLOT: false;        -- restricted candidate takes only a slot reserved
+                                   -- for it, else a claimant any slot
 
 -- TYPES
 type
@@ -64,6 +68,8 @@ type
   source_state_t: record
     queued: queue_t;               -- flits for the ejecting stop in its queue
     chosen: boolean;               -- registered arbiter choice
+    held: boolean;                 -- chosen while its destination was held
+    sent: boolean;                 -- held candidate sent into the current hold
   end;
 
   token_stop_t: 0..TOKEN_STOPS-1;
@@ -190,11 +196,20 @@ end;
 -- reach the ejecting stop on one parity. The parameters are agent_out_ready,
 -- a new flit at each source, each source's arbiter picking the queue of the
 -- ejecting stop, the end of the pacing window and a source that takes a
--- claim.
+-- claim. An offer that the source cannot take and a pick of an empty queue
+-- are left out, since they repeat another successor.
+function offer_taken(s: source_t; ready: boolean): boolean;
+begin
+  return (source[s].queued < QUEUE_DEPTH | source[s].chosen)
+         & (in_flight[s] < PAIR_DEPTH | (ready & eject[0].src = s));
+end;
+
 ruleset ready: boolean; offer1: boolean; offer2: boolean; pick1: boolean; pick2: boolean;
         window_ends: boolean; claim_by: claimant_t do
 rule "ejection cycle"
   part = PART_EJECT & (!ready | eject_count > 0)
+  & (!offer1 | offer_taken(1, ready)) & (!offer2 | offer_taken(2, ready))
+  & (!pick1 | offer1 | source[1].queued > 0) & (!pick2 | offer2 | source[2].queued > 0)
   & (!window_ends | (pacing & !(DST_HOLD & hold[HOLD_DELAY])))
   & (claim_by = 0 | (claimant = 0 & source[claim_by].chosen))
 ==>
@@ -235,7 +250,7 @@ begin
   last_paced := slot.valid & slot.paced;
   entry := lookahead;
   room := 2 - eject_count;
-  if !REGISTERED_FREE_COUNT & ready then
+  if POP_IN_EJECT_TEST & ready then
     room := room + 1;
   end;
   keep_last := KEEP_LAST_ENTRY & room < 2 & oldest_retried();
@@ -333,7 +348,7 @@ begin
   -- SOURCES
   -- Even positions and those past the last source only pass their slot on.
   -- A paced candidate waits through an odd cycle unless its source holds a
-  -- claim.
+  -- claim, and a held candidate waits for the claim in every cycle.
   for q: source_t do
     inserted[q] := false;
   end;
@@ -347,7 +362,7 @@ begin
       if writer != 0 then
         alias state: source[writer] do
           if state.chosen & !carried.valid then
-            if !(PACING & pacing & odd) | claimant = writer then
+            if (!state.held & !(PACING & pacing & odd)) | claimant = writer then
               inserted[writer] := true;
               carried.valid := true;
               carried.src := writer;
@@ -355,6 +370,7 @@ begin
               carried.paced := pacing & (!odd | claimant != writer | CLAIMANT_SPACING);
               state.queued := state.queued - 1;
               cover "flit inserted while its destination is held" dst_hold;
+              cover "held candidate inserts with its claim" !HELD_CANDIDATE | state.held;
               cover "claimant inserts a paced flit in an odd cycle" !PACING | (pacing & odd);
             else
               cover "paced candidate waits in an odd cycle" true;
@@ -376,7 +392,10 @@ begin
           in_flight[s] := in_flight[s] + 1;
         end;
       end;
-      state.chosen := choice_of(s, pick1, pick2) & state.queued > 0 & !dst_hold;
+      state.sent := ONE_FLIT_PER_HOLD & dst_hold & (state.sent | (inserted[s] & state.held));
+      state.chosen := choice_of(s, pick1, pick2) & state.queued > 0
+                      & (!dst_hold | (HELD_CANDIDATE & !state.sent));
+      state.held := state.chosen & dst_hold;
     end;
   end;
 
@@ -409,6 +428,12 @@ begin
   end;
   hold[1] := busy;
 
+  -- A served hold is forgotten once the next cycle's hold is known to be
+  -- off, which changes no outcome and saves states.
+  for s: source_t do
+    source[s].sent := source[s].sent & DST_HOLD & hold[HOLD_DELAY];
+  end;
+
   -- bounces end once the agent stops stalling
   if !tracker_busy() | stalled then
     drain := 0;
@@ -426,10 +451,11 @@ end;
 -- Stop k takes its slot from link register 2k-1 and writes stage register
 -- 2k. The ring master sits between the last stage register and the last link
 -- register. The parameters choose what happens to the token's slot at the
--- stop it reaches (0 passes, 1 ejected here, 2 bounces here), whether that
--- stop has a candidate (1) that has waited long enough to claim (2), whether
--- the candidate is paced in an odd cycle, a claim cancelled elsewhere,
--- TOKEN_DROP and whether a new token's slot is full.
+-- stop it reaches (0 passes, 1 ejected here, 2 bounces here, 3 ejected only
+-- thanks to this cycle's pop), whether that stop has a candidate (1) that has
+-- waited long enough to claim (2), whether the candidate may take only its
+-- reserved slot (paced in an odd cycle, or held), a claim cancelled
+-- elsewhere, TOKEN_DROP and whether a new token's slot is full.
 procedure clear_claims_on_pulse(pulse: boolean);
 begin
   if pulse then
@@ -439,11 +465,12 @@ begin
   end;
 end;
 
-ruleset slot_event: 0..2; candidate: 0..2; paced: boolean; cancel: 0..TOKEN_STOPS;
+ruleset slot_event: 0..3; candidate: 0..2; restricted: boolean; cancel: 0..TOKEN_STOPS;
         drop: boolean; issue_full: boolean do
 rule "token cycle"
   part = PART_TOKEN
-  & (!paced | candidate > 0)
+  & (!restricted | candidate > 0)
+  & (POP_IN_EJECT_TEST | slot_event != 3)
   & (cancel = 0 | claim[cancel - 1] = CLAIM_HELD)
   & (!drop | (where = TOKEN_RING & position = TOKEN_LAP - 2))
 ==>
@@ -457,7 +484,9 @@ var
   bounced: boolean;
   inserted: boolean;
   from_register: boolean;
+  free: boolean;
   reserved_here: boolean;
+  own_token: boolean;
   may_take: boolean;
 begin
   held := (HELD_DELAY = 0 & where = TOKEN_REGISTER) | (HELD_DELAY = 1 & held_flag);
@@ -519,7 +548,7 @@ begin
     end;
   elsif at_stop then
     alias k: stop do
-    reserved_here := !from_register & own & own_id = k;
+    reserved_here := own & own_id = k & (!from_register | REGISTER_RESERVED_SLOT);
 
     -- own token after a cancel, or at a stop without a claim
     if own & own_id = k & claim[k] != CLAIM_HELD then
@@ -528,26 +557,32 @@ begin
       claim[k] := CLAIM_NONE;
     end;
 
+    -- A slot ejected only thanks to the pop leaves empty, but the insert
+    -- takes its free test from the registered count.
     bounced := false;
+    free := !slot_full;
     if from_register then
       -- slot_event describes the slot that leaves the stop
       bounced := slot_event = 2;
       slot_full := slot_event = 0;
+      free := slot_event = 1;
     elsif slot_full then
-      if slot_event = 1 then
+      if slot_event = 1 | slot_event = 3 then
         slot_full := false;
       end;
       bounced := slot_event = 2;
+      free := slot_event = 1;
     end;
+    own_token := own & own_id = k;
 
     -- insertion into a free slot that is not reserved for another stop
     if CLAIMANT_ANY_SLOT then
-      may_take := !paced | claim[k] = CLAIM_HELD;
+      may_take := !restricted | claim[k] = CLAIM_HELD;
     else
-      may_take := !paced | reserved_here;
+      may_take := !restricted | reserved_here;
     end;
     inserted := false;
-    if !bounced & !slot_full & candidate > 0 & (!own | own_id = k) & may_take then
+    if free & candidate > 0 & (!own | own_id = k) & may_take then
       slot_full := true;
       inserted := true;
       if own then
@@ -556,7 +591,8 @@ begin
         claim[k] := CLAIM_NONE;
         cover "claimant inserts with its token" true;
       end;
-      cover "paced claimant inserts in an odd cycle" paced;
+      cover "restricted claimant inserts" restricted;
+      cover "restricted claimant inserts from its token register" restricted & from_register;
     end;
 
     if !inserted & own & candidate = 0 then
@@ -567,12 +603,18 @@ begin
       end;
     end;
 
+    if own_token & free & own then
+      error "free reserved slot leaves its claimant empty";
+    end;
+    cover "reserved slot ejected thanks to the pop leaves its claimant"
+      !POP_IN_EJECT_TEST | (own_token & slot_event = 3 & !from_register & own);
+
     -- claim on a slot that the stop cannot use
     if !pulse & !inserted & !own & !from_register & candidate = 2 & claim[k] = CLAIM_NONE then
       own := true;
       own_id := k;
       claim[k] := CLAIM_HELD;
-      cover "paced candidate claims a token on an empty slot" !slot_full & !bounced;
+      cover "restricted candidate claims a token on an empty slot" restricted & free;
     end;
 
     if own & bounced then
@@ -605,7 +647,7 @@ end;
 end;
 
 -- RESET
-startstate "ejection path"
+procedure reset_ejection();
 begin
   part := PART_EJECT;
   for i: index_t do
@@ -626,13 +668,15 @@ begin
   for s: source_t do
     source[s].queued := 0;
     source[s].chosen := false;
+    source[s].held := false;
+    source[s].sent := false;
     in_flight[s] := 0;
   end;
   drain := 0;
   kept_for_oldest := false;
 end;
 
-startstate "token path"
+procedure reset_token();
 begin
   part := PART_TOKEN;
   where := TOKEN_RING;
@@ -650,47 +694,64 @@ begin
   token_lost := false;
 end;
 
+startstate "ejection path"
+begin
+  reset_ejection();
+end;
+
+startstate "token path"
+begin
+  reset_token();
+end;
+
 -- INVARIANTS
 function ejection_consistent(): boolean;
 var
   flits: 0..LAP + 2;
   queued: -SOURCES * PAIR_DEPTH..SOURCES * QUEUE_DEPTH;
   age_mask: 0..(1 << LAP) - 1;
+  age_full: 0..(1 << LAP) - 1;
   source_mask: array [source_t] of 0..(1 << LAP) - 1;
+  source_full: array [source_t] of 0..(1 << LAP) - 1;
   distance: index_t;
 begin
   if part != PART_EJECT then
     return true;
   end;
   flits := 0;
-  queued := 0;
   for i: index_t do
     if ring[i].valid then flits := flits + 1; end;
   end;
   if eject[0].valid then flits := flits + 1; end;
   if eject[1].valid then flits := flits + 1; end;
+  queued := 0;
   for s: source_t do
-    queued := queued + source[s].queued;
+    queued := queued + source[s].queued - in_flight[s];
     source_mask[s] := 0;
-  end;
-  for s: source_t do
-    queued := queued - in_flight[s];
+    source_full[s] := 0;
   end;
   assert flits + queued = 0 "flit lost or duplicated";
 
+  -- Ranks are dense exactly when each set of ranks, as a bit mask, is all
+  -- ones below its count.
   age_mask := 0;
+  age_full := 0;
   for i: index_t do
-    if tracker[i].valid then
-      distance := (i + LAP - phase) % LAP;
-      assert ring[LAP - 1 - distance].valid & ring[LAP - 1 - distance].src = tracker[i].src
-             "tracker entry off its flit";
-      age_mask := age_mask | (1 << tracker[i].age_rank);
-      source_mask[tracker[i].src] := source_mask[tracker[i].src] | (1 << tracker[i].src_rank);
+    alias entry: tracker[i] do
+      if entry.valid then
+        distance := (i + LAP - phase) % LAP;
+        assert ring[LAP - 1 - distance].valid & ring[LAP - 1 - distance].src = entry.src
+               "tracker entry off its flit";
+        age_mask := age_mask | (1 << entry.age_rank);
+        age_full := (age_full << 1) | 1;
+        source_mask[entry.src] := source_mask[entry.src] | (1 << entry.src_rank);
+        source_full[entry.src] := (source_full[entry.src] << 1) | 1;
+      end;
     end;
   end;
-  assert age_mask = (1 << entry_count()) - 1 "age_rank not dense";
+  assert age_mask = age_full "age_rank not dense";
   for s: source_t do
-    assert source_mask[s] = (1 << source_count(s)) - 1 "src_rank not dense";
+    assert source_mask[s] = source_full[s] "src_rank not dense";
   end;
   return true;
 end;

@@ -11,14 +11,18 @@ const
 -- CHECKS
 -- The safety run lets every agent stall for ever. The drop run keeps every
 -- agent but that of WATCH_STOP ready. The progress runs bound the stalls and
--- time the queue head or the bounces of WATCH_STOP.
+-- time the queue head or the bounces of WATCH_STOP. The starvation watch
+-- leaves out the cycles of a hold into which WATCH_STOP has already sent.
   PROGRESS_CHECK: false;
   STARVE_CHECK: PROGRESS_CHECK;
   BUSY_CHECK: PROGRESS_CHECK;
   WATCH_AGENT_READY: false;        -- agent of WATCH_STOP never stalls
   OTHER_AGENTS_READY: false;       -- only the agent of WATCH_STOP stalls
+  HOT_TRAFFIC: false;              -- upstream neighbour of WATCH_STOP fills its slots
   TOKEN_DROP: false;               -- debug control that removes a claimed token
+  DROP_CHOICES: TOKEN_DROP ? 1 : 0;
   WATCH_STOP: 1;
+  HOT_STOP: (WATCH_STOP + STOPS - 1) % STOPS;
   STARVE_LIMIT: 48;                -- cycles the queue head of WATCH_STOP waits
   BUSY_LIMIT: 12;                  -- cycles the tracker of WATCH_STOP stays busy
 
@@ -31,6 +35,10 @@ const
   KEEP_LAST_ENTRY: true;           -- last free entry kept for the retried oldest flit
   TOKEN_RIDES_FULL_SLOT: true;     -- rule 5, else a claimed token leaves every full slot
   HELD_REPORT: true;               -- master pauses while a stop holds the token
+  HELD_CANDIDATE: true;            -- flit for a held destination waits for its reserved slot
+  ONE_FLIT_PER_HOLD: true;         -- no held candidate once the stop sent into that hold
+  REGISTER_RESERVED_SLOT: true;    -- own token leaving the token register reserves the slot
+  POP_IN_EJECT_TEST: true;         -- ejection counts this cycle's pop, the insert does not
 
 -- TYPES
 type
@@ -46,6 +54,7 @@ type
   starve_t: 0..STARVE_LIMIT;
   busy_t: 0..BUSY_LIMIT;
   claim_t: enum { CLAIM_NONE, CLAIM_HELD, CLAIM_CANCELLED };
+  stop_flags_t: array [stop_t] of boolean;
 
   flit_t: record
     valid: boolean;
@@ -82,10 +91,9 @@ type
     eject: array [0..1] of flit_t;
     eject_count: fill_t;
     bouncing: boolean;             -- ev_bouncing
+    sent: stop_flags_t;            -- sent into the current hold of each destination
     stall: stall_t;                -- model only
   end;
-
-  stop_flags_t: array [stop_t] of boolean;
 
 -- STATE
 var
@@ -158,6 +166,18 @@ begin
   end;
 end;
 
+-- Ejection test of the flit on ring_in with the given free entries
+function eject_allowed(entry: entry_t; fresh_clear: boolean; oldest: boolean; room: fill_t): boolean;
+var
+  keep_last: boolean;
+begin
+  keep_last := KEEP_LAST_ENTRY & room < 2 & oldest;
+  if !entry.valid then
+    return (fresh_clear | !FRESH_SOURCE_TEST) & room > 0 & !keep_last;
+  end;
+  return (entry.src_rank = 0 | !SOURCE_ORDER) & room > 0 & (!keep_last | entry.age_rank = 0);
+end;
+
 procedure lower_rank(var flit: flit_t; source: stop_t; destination: stop_t);
 begin
   if flit.valid & flit.src = source & flit.dst = destination then
@@ -225,12 +245,18 @@ var
   entry: entry_t;
   arrival: flit_t;
   room: fill_t;
+  registered_room: fill_t;
   keep_last: boolean;
+  oldest: boolean;
+  fresh_clear: boolean;
   ejected: boolean;
   bounced: boolean;
   free: boolean;
   from_register: boolean;
+  reserved_here: boolean;
   own_token: boolean;
+  held: boolean;
+  excused: boolean;
   presented: boolean;
   usable: boolean;
   inserted: boolean;
@@ -244,16 +270,24 @@ begin
   end;
 
   -- EJECTION AND ORDER
-  room := 2 - t.eject_count;
-  keep_last := KEEP_LAST_ENTRY & room < 2 & oldest_retried(k);
+  -- The insert below takes the free test from the registered count alone,
+  -- so a slot that is ejected only thanks to this cycle's pop leaves empty.
+  registered_room := 2 - t.eject_count;
+  room := registered_room;
+  if POP_IN_EJECT_TEST & ready then
+    room := room + 1;
+  end;
+  oldest := oldest_retried(k);
+  keep_last := KEEP_LAST_ENTRY & room < 2 & oldest;
   -- Once an entry is free for the retried oldest flit, it must leave on its
   -- next pass.
-  if k = WATCH_STOP & oldest_retried(k) & room > 0 then
+  if k = WATCH_STOP & oldest & room > 0 then
     kept_for_oldest := true;
   end;
   entry := t.tracker[0];
   ejected := false;
   bounced := false;
+  free := !slot.flit.valid;
   if entry.valid then
     if !slot.flit.valid then
       error "tracker entry on an empty slot";
@@ -263,9 +297,13 @@ begin
     end;
   end;
   if slot.flit.valid & slot.flit.dst = k then
+    fresh_clear := !entry.valid & source_count(k, slot.flit.src) = 0;
+    free := eject_allowed(entry, fresh_clear, oldest, registered_room);
+    ejected := eject_allowed(entry, fresh_clear, oldest, room);
+    cover "flit ejected thanks to the pop leaves the stop empty"
+      !POP_IN_EJECT_TEST | (ejected & !free);
     if !entry.valid then
-      if (source_count(k, slot.flit.src) = 0 | !FRESH_SOURCE_TEST) & room > 0 & !keep_last then
-        ejected := true;
+      if ejected then
         cover "fresh flit ejected past a bounce" t.bouncing;
       else
         bounced := true;
@@ -279,8 +317,7 @@ begin
         cover "second bounced flit from one source" entry.src_rank > 0;
       end;
     else
-      if (entry.src_rank = 0 | !SOURCE_ORDER) & room > 0 & (!keep_last | entry.age_rank = 0) then
-        ejected := true;
+      if ejected then
         if k = WATCH_STOP & entry.age_rank = 0 then
           kept_for_oldest := false;
         end;
@@ -303,7 +340,6 @@ begin
     arrival := slot.flit;
     clear_flit(slot.flit);
   end;
-  free := !slot.flit.valid;
 
   -- TOKEN AT THIS STOP
   from_register := t.token.present;
@@ -316,6 +352,10 @@ begin
     token := slot.token;
   end;
 
+  -- Like the tile, the reserved test reads the token fields alone, whatever
+  -- the claim state.
+  reserved_here := claimed_by(token, k) & (!from_register | REGISTER_RESERVED_SLOT);
+
   -- own token after a cancel, or at a stop without a claim
   if claimed_by(token, k) & t.claim != CLAIM_HELD then
     token.own := false;
@@ -327,15 +367,24 @@ begin
   -- Pacing is left out. The lap is odd and a hop is one cycle, so the cycle
   -- parity would not space the flits as it does on the ring, and a phase bit
   -- alone doubles the state count.
+  -- A held candidate takes only the stop's own reserved slot, at most once
+  -- in each hold of its destination.
   waiting := t.candidate.valid;
-  presented := waiting;
-  if presented then
-    presented := !hold[t.candidate.dst];
+  held := false;
+  excused := false;
+  if waiting then
+    held := hold[t.candidate.dst];
+    excused := held & t.sent[t.candidate.dst];
   end;
+  presented := waiting & (!held | (HELD_CANDIDATE & !excused));
   own_token := claimed_by(token, k);
   usable := free & !(slot.token.present & token.own & !own_token);
   inserted := false;
-  if presented & usable then
+  if presented & usable & (!held | reserved_here) then
+    if held then
+      t.sent[t.candidate.dst] := ONE_FLIT_PER_HOLD;
+      cover "held candidate takes its reserved slot" true;
+    end;
     slot.flit := t.candidate;
     clear_flit(t.candidate);
     inserted := true;
@@ -352,12 +401,19 @@ begin
   end;
 
   -- claimant with nothing to send
+  -- Reached only without the held candidate. A stop here has one candidate,
+  -- which leaves only by an insert, and that releases or cancels the claim.
   if !inserted & own_token & !presented then
     token.own := false;
     undefine token.own_id;
     t.claim := CLAIM_NONE;
-    cover "claimant drops its claim for want of a candidate" true;
   end;
+
+  if own_token & free & !inserted & token.own then
+    error "free reserved slot leaves its claimant empty";
+  end;
+  cover "reserved slot ejected thanks to the pop leaves its claimant"
+    !POP_IN_EJECT_TEST | (own_token & !free & !slot.flit.valid & token.own);
 
   -- CLAIM
   if !regen & t.claim = CLAIM_NONE & presented & !inserted & t.wait = WAIT_LIMIT
@@ -366,6 +422,7 @@ begin
     token.own_id := k;
     t.claim := CLAIM_HELD;
     cover "claim on a flit that bounces here" bounced;
+    cover "held candidate claims" !HELD_CANDIDATE | held;
   end;
 
   if !presented then
@@ -418,10 +475,12 @@ begin
   -- PROGRESS WATCH
   if STARVE_CHECK & k = WATCH_STOP then
     if waiting & !inserted then
-      if starve_age = STARVE_LIMIT then
-        error "queue head of WATCH_STOP waits STARVE_LIMIT cycles";
+      if !excused then
+        if starve_age = STARVE_LIMIT then
+          error "queue head of WATCH_STOP waits STARVE_LIMIT cycles";
+        end;
+        starve_age := starve_age + 1;
       end;
-      starve_age := starve_age + 1;
     else
       starve_age := 0;
       drop_done := false;
@@ -446,6 +505,16 @@ end;
 -- TOKEN_DROP. The drop is applied to a claimed token only, and in the
 -- starvation run to a token claimed by WATCH_STOP, which keeps the runs
 -- within five minutes.
+-- With HOT_TRAFFIC, HOT_STOP sends only past WATCH_STOP to the stop beyond
+-- it, the other two send only to HOT_STOP, and only agent HOT_STOP stalls.
+function hot_destination(k: stop_t): stop_t;
+begin
+  if k = HOT_STOP then
+    return (WATCH_STOP + 1) % STOPS;
+  end;
+  return HOT_STOP;
+end;
+
 function agent_allowed(k: stop_t; offer: stop_t; ready: boolean): boolean;
 begin
   alias t: tile[k] do
@@ -457,18 +526,24 @@ begin
       if PROGRESS_CHECK & t.stall = STALL_LIMIT then
         return false;
       end;
-      if (WATCH_AGENT_READY & k = WATCH_STOP) | (OTHER_AGENTS_READY & k != WATCH_STOP) then
+      if (WATCH_AGENT_READY & k = WATCH_STOP) | (OTHER_AGENTS_READY & k != WATCH_STOP)
+         | (HOT_TRAFFIC & k != HOT_STOP) then
         return false;
       end;
     end;
+    if HOT_TRAFFIC & offer != 0 & (k + offer) % STOPS != hot_destination(k) then
+      return false;
+    end;
 
     -- A new flit is taken only when the queue head can leave this cycle,
-    -- which avoids firing the same successor once per ignored offer.
+    -- which avoids firing the same successor once per ignored offer. A held
+    -- candidate can leave only into a slot reserved for its stop.
     if offer != 0 & t.candidate.valid then
-      if DST_HOLD & tile[t.candidate.dst].bouncing then
-        return false;
-      end;
       alias incoming: ring[(k + STOPS - 1) % STOPS] do
+        if DST_HOLD & tile[t.candidate.dst].bouncing then
+          return HELD_CANDIDATE & !t.sent[t.candidate.dst]
+                 & (claimed_by(incoming.token, k) | claimed_by(t.token, k));
+        end;
         if incoming.flit.valid then
           return incoming.flit.dst = k;
         end;
@@ -491,15 +566,60 @@ begin
   return offer2;
 end;
 
+-- Offers that cannot be taken are left out, since they repeat another
+-- successor.
+function offers_fit(offer: array [stop_t] of stop_t; ready: stop_flags_t): boolean;
+var
+  offers: 0..STOPS;
+  pops: 0..STOPS;
+begin
+  offers := 0;
+  pops := 0;
+  for k: stop_t do
+    if ready[k] then
+      pops := pops + 1;
+    end;
+  end;
+  for k: stop_t do
+    if offer[k] != 0 then
+      offers := offers + 1;
+      if in_flight[k][(k + offer[k]) % STOPS] = PAIR_DEPTH & !ready[(k + offer[k]) % STOPS] then
+        return false;
+      end;
+    end;
+  end;
+  return offers = 0 | offers <= FLIT_LIMIT - total_in_flight + pops;
+end;
+
+function offers_of(offer0: stop_t; offer1: stop_t; offer2: stop_t): array [stop_t] of stop_t;
+var
+  offer: array [stop_t] of stop_t;
+begin
+  offer[0] := offer0;
+  offer[1] := offer1;
+  offer[2] := offer2;
+  return offer;
+end;
+
+function readies_of(ready0: boolean; ready1: boolean; ready2: boolean): stop_flags_t;
+var
+  ready: stop_flags_t;
+begin
+  ready[0] := ready0;
+  ready[1] := ready1;
+  ready[2] := ready2;
+  return ready;
+end;
+
 ruleset offer0: stop_t; offer1: stop_t; offer2: stop_t;
-        ready0: boolean; ready1: boolean; ready2: boolean; drop: boolean do
+        ready0: boolean; ready1: boolean; ready2: boolean; drop: 0..DROP_CHOICES do
 rule "ring cycle"
-  (!drop | (TOKEN_DROP & master_started & ring[STOPS-1].token.present & ring[STOPS-1].token.own
+  (drop = 0 | (master_started & ring[STOPS-1].token.present & ring[STOPS-1].token.own
             & !drop_done & (!STARVE_CHECK | ring[STOPS-1].token.own_id = WATCH_STOP)))
-  & (offer0 + offer1 + offer2 = 0 | ready0 | ready1 | ready2 | total_in_flight < FLIT_LIMIT)
   & agent_allowed(0, offer0, ready0)
   & agent_allowed(1, offer1, ready1)
   & agent_allowed(2, offer2, ready2)
+  & offers_fit(offers_of(offer0, offer1, offer2), readies_of(ready0, ready1, ready2))
 ==>
 var
   old: array [stop_t] of slot_t;
@@ -523,7 +643,7 @@ begin
 
   -- MASTER
   -- Progress runs leave TOKEN_DROP out, so the cover also counts them.
-  cover "token dropped during a claim" !TOKEN_DROP | drop;
+  cover "token dropped during a claim" !TOKEN_DROP | drop = 1;
   slot := old[STOPS-1];
   regen := false;
   if !master_started then
@@ -533,7 +653,7 @@ begin
     loss_count := 0;
   elsif slot.token.present then
     loss_count := 0;
-    if drop then
+    if drop = 1 then
       clear_token(slot.token);
       token_lost := true;
       drop_done := PROGRESS_CHECK & starve_age > 0;
@@ -560,6 +680,16 @@ begin
       slot := old[k-1];
     end;
     stop_cycle(k, slot, regen, hold, ready[k], delivered[k]);
+  end;
+
+  -- A stop forgets a served hold in the first cycle without it. The flag
+  -- is cleared here, once the next cycle's hold is known, which saves states.
+  for d: stop_t do
+    if !(DST_HOLD & tile[d].bouncing) then
+      for k: stop_t do
+        tile[k].sent[d] := false;
+      end;
+    end;
   end;
 
   -- AGENTS
@@ -605,6 +735,9 @@ begin
       clear_flit(t.eject[1]);
       t.eject_count := 0;
       t.bouncing := false;
+      for d: stop_t do
+        t.sent[d] := false;
+      end;
       t.stall := 0;
     end;
     for d: stop_t do
