@@ -14,6 +14,7 @@ module stop_arbiter
 
   // THIS CYCLE
   input  logic                   insert,          // the candidate was inserted
+  input  logic                   insert_port,     // the transfer on agent_in flowed through
   input  logic [QUEUES-1:0]      occupied_any,
   input  logic [QUEUES-1:0]      occupied_two,
   input  logic [QUEUES-1:0]      head_queue,      // queue of the skid head, one-hot
@@ -133,13 +134,20 @@ module stop_arbiter
   end
 
   // HOLDS ALREADY SERVED
-  // A queue whose destination is held may still offer one flit in each hold,
-  // which can take only the stop's own reserved slot. The flag is kept while
-  // the hold lasts.
+  // A stop sends one flit into each hold of a destination, the first that it
+  // inserts while the hold is up, and a held candidate can take only the
+  // stop's own reserved slot. The flag is kept while the hold lasts.
   logic [QUEUES-1:0] sent_into_hold;
   logic [QUEUES-1:0] sent_now;
+  logic [QUEUES-1:0] port_queue;
 
-  assign sent_now = candidate_queue & {QUEUES{insert & candidate_held}};
+  always_comb begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      port_queue[queue] = port_dst == queue_dst[queue];
+    end
+  end
+
+  assign sent_now = held & ((candidate_queue & {QUEUES{insert}}) | (port_queue & {QUEUES{insert_port}}));
 
   always_ff @(posedge pace_clk) begin
     if (!rst_n) begin
@@ -152,21 +160,15 @@ module stop_arbiter
   // REQUESTS
   // Both outcomes of this cycle's slot decision are arbitrated in parallel,
   // and the decision only picks one at the end, because insert comes late.
-  // Queues whose destination is held are requested only when no other queue
-  // has a flit.
   logic [QUEUES-1:0] occupied_if_inserted;
   logic [QUEUES-1:0] request_if_waiting;
   logic [QUEUES-1:0] request_if_inserted;
-  logic [QUEUES-1:0] held_request_if_waiting;
-  logic [QUEUES-1:0] held_request_if_inserted;
   logic [QUEUES-1:0] from_current;
   logic [QUEUES-1:0] after_current;
 
-  assign occupied_if_inserted     = (occupied_two & candidate_queue) | (occupied_any & ~candidate_queue);
-  assign request_if_waiting       = occupied_any & ~held;
-  assign request_if_inserted      = occupied_if_inserted & ~held;
-  assign held_request_if_waiting  = occupied_any & held & ~sent_into_hold;
-  assign held_request_if_inserted = occupied_if_inserted & held & ~sent_into_hold & ~sent_now;
+  assign occupied_if_inserted = (occupied_two & candidate_queue) | (occupied_any & ~candidate_queue);
+  assign request_if_waiting   = occupied_any & ~(held & sent_into_hold);
+  assign request_if_inserted  = occupied_if_inserted & ~(held & (sent_into_hold | candidate_queue));
 
   always_comb begin
     logic seen;
@@ -199,21 +201,14 @@ module stop_arbiter
   logic [QUEUES-1:0] grant_if_waiting;
   logic [QUEUES-1:0] grant_if_inserted;
   logic [QUEUES-1:0] grant;
-  logic              held_if_waiting;
-  logic              held_if_inserted;
   logic              choice_held;
 
-  // Without an insert the waiting candidate keeps its turn.
-  assign held_if_waiting   = ~(|request_if_waiting) & (|held_request_if_waiting);
-  assign held_if_inserted  = ~(|request_if_inserted) & (|held_request_if_inserted);
-  assign grant_if_waiting  = held_if_waiting ? rotate_pick(held_request_if_waiting, from_current)
-                                             : rotate_pick(request_if_waiting, from_current);
-  assign grant_if_inserted = held_if_inserted ? rotate_pick(held_request_if_inserted, after_current)
-                                              : rotate_pick(request_if_inserted, after_current);
+  // Without an insert the waiting candidate keeps its turn, held or not.
+  assign grant_if_waiting  = rotate_pick(request_if_waiting, from_current);
+  assign grant_if_inserted = rotate_pick(request_if_inserted, after_current);
   assign grant             = insert ? grant_if_inserted : grant_if_waiting;
-  assign choice_held       = insert ? held_if_inserted : held_if_waiting;
-  assign choice_valid      = insert ? (|request_if_inserted) | (|held_request_if_inserted)
-                                    : (|request_if_waiting) | (|held_request_if_waiting);
+  assign choice_held       = insert ? |(grant_if_inserted & held) : |(grant_if_waiting & held);
+  assign choice_valid      = insert ? |request_if_inserted : |request_if_waiting;
 
   // CHOICE
   // The bypass is offered whenever no queue is chosen, without knowing the

@@ -15,7 +15,6 @@ module stop_resv
 
   // CANDIDATE
   input  logic       presented,
-  input  logic       candidate_held,    // takes only the reserved slot, not counted by ev_wait
   input  logic       insert,
   input  logic       insert_buffered,   // insert of a presented candidate
 
@@ -110,9 +109,7 @@ module stop_resv
 
   // WAIT COUNTER
   // Counts the cycles in a row in which a candidate waits, up to one lap. A
-  // cycle without a candidate ends the run. A candidate for a held
-  // destination counts towards the claim, but its stop is held back by the
-  // destination and not by the ring, so ev_wait leaves it out.
+  // cycle without a candidate ends the run.
   logic [4:0] wait_cycles;
   logic       counting;
 
@@ -125,7 +122,7 @@ module stop_resv
       ev_wait     <= 1'b0;
     end else begin
       wait_cycles <= (insert | ~presented) ? 5'd0 : wait_cycles + 5'(counting);
-      ev_wait     <= presented & ~candidate_held & ~insert_buffered;
+      ev_wait     <= presented & ~insert_buffered;
     end
   end
 
