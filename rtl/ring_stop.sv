@@ -173,6 +173,7 @@ module ring_stop #(
     .dst_hold         (dst_hold),
     .insert           (insert_buffered),
     .insert_port      (insert_port),
+    .inserted_dst     (ring_out[DST_LSB +: 3]),
     .occupied_any     (occupied_any),
     .occupied_two     (occupied_two),
     .head_queue       (head_queue),

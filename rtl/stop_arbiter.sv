@@ -15,6 +15,7 @@ module stop_arbiter
   // THIS CYCLE
   input  logic                   insert,          // the candidate was inserted
   input  logic                   insert_port,     // the transfer on agent_in flowed through
+  input  logic [2:0]             inserted_dst,    // destination on ring_out, a cycle after the insert
   input  logic [QUEUES-1:0]      occupied_any,
   input  logic [QUEUES-1:0]      occupied_two,
   input  logic [QUEUES-1:0]      head_queue,      // queue of the skid head, one-hot
@@ -137,17 +138,29 @@ module stop_arbiter
   // A stop sends one flit into each hold of a destination, the first that it
   // inserts while the hold is up, and a held candidate can take only the
   // stop's own reserved slot. The flag is kept while the hold lasts.
+  // A flow-through transfer is marked a cycle late, from ring_out and the
+  // hold that the bypass registered, to keep agent_in off the marks. Its
+  // queue was empty, so no choice is made from it in that cycle.
   logic [QUEUES-1:0] sent_into_hold;
   logic [QUEUES-1:0] sent_now;
-  logic [QUEUES-1:0] port_queue;
+  logic [QUEUES-1:0] port_sent;
+  logic              port_inserted;
 
-  always_comb begin
-    for (int queue = 0; queue < QUEUES; queue++) begin
-      port_queue[queue] = port_dst == queue_dst[queue];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_inserted <= 1'b0;
+    end else begin
+      port_inserted <= insert_port;
     end
   end
 
-  assign sent_now = held & ((candidate_queue & {QUEUES{insert}}) | (port_queue & {QUEUES{insert_port}}));
+  always_comb begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      port_sent[queue] = port_inserted & ~bypass_open[queue] & (inserted_dst == queue_dst[queue]);
+    end
+  end
+
+  assign sent_now = (held & candidate_queue & {QUEUES{insert}}) | port_sent;
 
   always_ff @(posedge pace_clk) begin
     if (!rst_n) begin
@@ -201,13 +214,11 @@ module stop_arbiter
   logic [QUEUES-1:0] grant_if_waiting;
   logic [QUEUES-1:0] grant_if_inserted;
   logic [QUEUES-1:0] grant;
-  logic              choice_held;
 
   // Without an insert the waiting candidate keeps its turn, held or not.
   assign grant_if_waiting  = rotate_pick(request_if_waiting, from_current);
   assign grant_if_inserted = rotate_pick(request_if_inserted, after_current);
   assign grant             = insert ? grant_if_inserted : grant_if_waiting;
-  assign choice_held       = insert ? |(grant_if_inserted & held) : |(grant_if_waiting & held);
   assign choice_valid      = insert ? |request_if_inserted : |request_if_waiting;
 
   // CHOICE
@@ -215,11 +226,9 @@ module stop_arbiter
   // queue of next cycle's head, so that the choice never waits for agent_in.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chosen_valid   <= 1'b0;
-      candidate_held <= 1'b0;
+      chosen_valid <= 1'b0;
     end else begin
-      chosen_valid   <= choice_valid;
-      candidate_held <= choice_held;
+      chosen_valid <= choice_valid;
     end
   end
 
@@ -227,6 +236,10 @@ module stop_arbiter
   // that it keeps counting towards a claim. A flow-through transfer for a
   // paced destination goes to the skid buffer in an odd cycle instead.
   assign candidate_paced = cycle_odd & (|(candidate_queue & queue_paced));
+
+  // A chosen queue whose destination was held when it was chosen. The grant
+  // is zero with the bypass, whose held flits are never presented.
+  assign candidate_held = |(queue_select & ~bypass_open);
 
   always_ff @(posedge clk) begin
     queue_select <= grant;

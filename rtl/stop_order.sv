@@ -109,11 +109,15 @@ module stop_order
   // Counts wrap at 16, which only happens with every entry in use, when no
   // fresh flit can arrive to read them. Here and below, each update is
   // formed for both outcomes of the ejection test and selected by eject
-  // last, since eject follows agent_out_ready late in the cycle.
+  // last, since eject follows agent_out_ready late in the cycle. The two
+  // outcomes are kept nets, so that synthesis does not merge them back
+  // into one adder behind eject.
   logic [STOPS-1:0][3:0] source_count;
-  logic [STOPS-1:0][3:0] source_count_bounced;
-  logic [STOPS-1:0][3:0] source_count_ejected;
+  (* keep *) logic [STOPS-1:0][3:0] source_count_bounced;
+  (* keep *) logic [STOPS-1:0][3:0] source_count_ejected;
   logic [3:0]            total_count;
+  (* keep *) logic [3:0] total_count_bounced;
+  (* keep *) logic [3:0] total_count_ejected;
 
   always_comb begin
     for (int source = 0; source < STOPS; source++) begin
@@ -122,13 +126,16 @@ module stop_order
     end
   end
 
+  assign total_count_bounced = total_count + 4'(fresh_here);
+  assign total_count_ejected = total_count - 4'(ahead_valid);
+
   always_ff @(posedge tracker_clk) begin
     if (!rst_n) begin
       source_count <= '0;
       total_count  <= '0;
     end else begin
       source_count <= eject ? source_count_ejected : source_count_bounced;
-      total_count  <= eject ? total_count - 4'(ahead_valid) : total_count + 4'(fresh_here);
+      total_count  <= eject ? total_count_ejected : total_count_bounced;
     end
   end
 
@@ -173,8 +180,8 @@ module stop_order
 
   // When a returning flit leaves, the younger flits of its source and the
   // younger bounced flits move up one rank.
-  logic [ENTRIES-1:0][3:0] src_rank_ejected;
-  logic [ENTRIES-1:0][3:0] age_rank_ejected;
+  (* keep *) logic [ENTRIES-1:0][3:0] src_rank_ejected;
+  (* keep *) logic [ENTRIES-1:0][3:0] age_rank_ejected;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -216,10 +223,20 @@ module stop_order
     end
   end
 
+  (* keep *) logic       next_first_ejected;
+  (* keep *) logic       next_first_bounced;
+  (* keep *) logic [3:0] next_age_ejected;
+  (* keep *) logic [3:0] next_age_bounced;
+
+  assign next_first_ejected = src_rank_ejected[next_position] == 4'd0;
+  assign next_first_bounced = entry_src_rank[next_position] == 4'd0;
+  assign next_age_ejected   = age_rank_ejected[next_position];
+  assign next_age_bounced   = entry_age_rank[next_position];
+
   always_ff @(posedge position_clk) begin
     ahead_src       <= entry_src[next_position];
-    ahead_src_first <= eject ? src_rank_ejected[next_position] == 4'd0 : entry_src_rank[next_position] == 4'd0;
-    ahead_age_rank  <= eject ? age_rank_ejected[next_position] : entry_age_rank[next_position];
+    ahead_src_first <= eject ? next_first_ejected : next_first_bounced;
+    ahead_age_rank  <= eject ? next_age_ejected : next_age_bounced;
   end
 
 endmodule
