@@ -168,11 +168,12 @@ Address  Name              Access  Reset    Description
 
 A stop waits in a cycle in which it has a flit in its skid buffer or a
 queue, chosen by its arbiter, and finds no slot that it may use. A transfer
-on ``agentN_in`` does not wait in its own cycle, and a stop whose flits are
-all for held destinations does not wait, even while one of them waits for
-the stop's reserved slot (see Ejection back-pressure). A flit for a paced
-destination may use no slot in an odd cycle but one reserved for its stop,
-so it waits then.
+on ``agentN_in`` does not wait in its own cycle. A flit for a paced
+destination (see Ejection back-pressure) may use no slot in an odd cycle
+but one reserved for its stop, and a flit for a held destination only that
+reserved slot, so they wait then. A stop whose flits are all for
+destinations whose current hold has already had a flit from it has no
+flit chosen and does not wait.
 
 The counters of stop k lie at 0x100 + 0x20 k. Each is 32 bits wide and wraps
 around.
@@ -218,14 +219,14 @@ Ejection back-pressure
     cycles) later. No flit is lost or duplicated and each agent's order is
     kept. While stop k has such flits on the ring, every stop holds back new
     flits for stop k, so the bounced flits drain as soon as agent k accepts
-    data. A stop with nothing to send but flits for stop k still sends one
-    of them in each such hold, in its own reserved slot, so that it is
-    served even when stop k is held again and again. A flit already chosen
-    for insertion when the hold arrives may still be inserted, in a cycle of
-    either parity unless stop k is still paced from an earlier hold. Stop k
-    is paced while it is held and for 255 cycles after: a flit for it is
-    then sent only in even cycles, counted from the end of the ring reset,
-    or in a slot reserved for the sending stop.
+    data. Each stop may still send one flit for stop k into each such hold,
+    so that a stop is served even when stop k is held again and again: a
+    flit already chosen when the hold arrives, in a cycle of either parity
+    unless stop k is still paced from an earlier hold, or else one that
+    waits for the stop's reserved slot. Stop k is paced while it is held and
+    for 255 cycles after: a flit for it is then sent only in even cycles,
+    counted from the end of the ring reset, or in a slot reserved for the
+    sending stop.
 
     An agent that accepts on part of the cycles is served at the rate offered
     to it while that rate is below its own. The testbench holds the ring to

@@ -87,7 +87,11 @@ cycle, what leaves on ``ring_out``. The rules apply in this order.
 1. A flit for stop k (valid, dst = k) is ejected when the ejection rule below
    allows it. Otherwise it stays on the ring and returns after exactly one lap
    (a bounce).
-2. The slot is free when it arrived empty or its flit was ejected here.
+2. The slot is free when it arrived empty or its flit was ejected here on
+   the count in the ejection buffer's register (see Ejection and order). A
+   slot whose flit is ejected only because the agent takes a flit in the
+   same cycle leaves the stop empty, with any token that it carries, but is
+   not free here.
 3. A free slot is reserved for stop j when it carries a claimed token
    (tok = 1, own = 1, own_id = j). Stop k may insert into a free slot that is
    unreserved or reserved for itself. Inserting into its own reserved slot
@@ -107,10 +111,11 @@ cycle, what leaves on ``ring_out``. The rules apply in this order.
    claimant can fill it.
 6. When a flit that carries a claimed token bounces, the stop takes the token
    into its token register and puts it on the next slot that leaves the stop
-   and does not carry a flit that bounced here. If that slot is free, it is
-   the reserved slot, and when the token is the stop's own, its candidate
-   takes it in that cycle as it takes a reserved slot on ring_in. Otherwise
-   the token rides the flit as in rule 5.
+   and does not carry a flit that bounced here. If that slot leaves empty,
+   it is the reserved slot, and when the token is the stop's own and the
+   slot is free here, its candidate takes it in that cycle as it takes a
+   reserved slot on ring_in. Otherwise the token rides the flit as in rule
+   5.
 7. A stop that holds a claim and inserts into a slot that is not its reserved
    slot cancels the claim. The next time its token passes, in any slot, it
    clears own, and the slot then serves every stop.
@@ -134,11 +139,17 @@ took every claimed token off a full slot at the next stop, left the claimant
 waiting for ever when an upstream stop kept every slot full up to a
 destination beyond it.
 
-A candidate for a held destination waits and claims like any other, and
-rule 8 keeps its reservation, so a stop behind a full neighbour is served
-even when its destination is held again and again. Its run of waiting ends
-only in a hold into which it has already sent a flit, and it starts again
-when that hold ends.
+A candidate keeps its turn until it is inserted (see Injection), so its run
+of waiting ends only with its insert. A candidate for a held destination
+waits and claims like any other, and rule 8 keeps its reservation, so a
+stop behind a full neighbour is served even when its destination is held
+again and again. Once its candidate waits, a stop claims within 16 cycles
+and the next pass of a free token. The token reaches it after at most one
+claim of each stop between the last claimant and itself, and each claim
+ends within two laps, when its reserved slot returns. The candidate is
+then inserted a lap after its own claim at the latest. This gives BOUND
+cycles from the start of the wait, apart from the time that the token
+spends in the token register of a stop whose agent stalls (rule 6).
 
 Ejection and order
 ~~~~~~~~~~~~~~~~~~
@@ -188,10 +199,10 @@ entry, and every such bounce starts a hold.
 
 While stop k's tracker is not empty it raises ``ev_bouncing``. The top
 registers the eight flags and returns them to every stop as ``dst_hold``.
-A stop sends at most one flit for a held destination in each hold, into its
-own reserved slot (see Injection), so once the hold has reached every stop
-at most seven fresh flits for stop k arrive before it ends, and the tracker
-empties as soon as agent k accepts data. Without the hold, one short stall
+A stop sends at most one flit for a held destination in each hold (see
+Injection), so once the hold has reached every stop at most seven fresh
+flits for stop k arrive before it ends, and the tracker empties as soon as
+agent k accepts data. Without the hold, one short stall
 of an agent that receives every second cycle leaves the bounced and the
 fresh flits alternating for ever, each making a full lap.
 
@@ -250,19 +261,22 @@ and decodes ``dst`` into one of seven queues. Each queue holds QUEUE_DEPTH entri
 parity), has its own write-data bus and gives each entry its own clock gate.
 
 The arbiter chooses the candidate for the next cycle and registers the
-choice. It picks round robin among the non-empty queues whose destination
-is not held. A chosen queue keeps its turn until its flit is inserted or
-its destination is held. When none of them has a flit, it picks round robin
-among the queues whose destination is held and into whose current hold the
-stop has not yet sent a flit. Such a held candidate takes only the stop's
-own reserved slot (rule 4), and its insert marks the hold as served until
-``dst_hold`` of that destination returns to 0. When no queue is chosen, the
-arbiter offers the bypass to the next cycle's skid buffer head instead,
-which is then inserted unless its destination is held. Every queue whose
-destination is not held is empty in that case, so the bypass never
-overtakes a flit of its destination. The choice counts this cycle's writes
-and pops, so a flit written in one cycle can leave in the next, and a queue
-of two entries sustains one flit per cycle to one destination.
+choice. It picks round robin among the non-empty queues, and a chosen
+queue keeps its turn until its flit is inserted. A stop sends one flit into
+each hold of a destination: the first flit for destination d that it
+inserts in a cycle in which ``dst_hold[d]`` is 1 (a candidate, the bypass
+or a flow-through transfer) marks the hold as served, and the mark is
+cleared in the first cycle in which ``dst_hold[d]`` is 0. A queue whose
+destination's hold is marked is left out of the round robin. A candidate
+chosen while its destination was held (a held candidate, from the
+registered choice, so a cycle after ``dst_hold``) takes only the stop's own
+reserved slot (rule 4). When no queue is chosen, the arbiter offers the
+bypass to the next cycle's skid buffer head instead, which is then
+inserted unless its destination is held. Every queue whose destination is
+not held is empty in that case, so the bypass never overtakes a flit of
+its destination. The choice counts this cycle's writes and pops, so a flit
+written in one cycle can leave in the next, and a queue of two entries
+sustains one flit per cycle to one destination.
 
 The choice never depends on ``agent_in`` within the cycle of the transfer,
 whose data arrives 420 ps after the clock. The head's destination is
