@@ -14,7 +14,12 @@ reviewed in the same way, on the requirements and the changed
 specification and interface only, with cases worked cycle by cycle and
 checked on a cycle model of the written rules: S1 is the defect that the
 change mends, and S2 to S6 are that review's findings. S7 was found by the
-testbench of the change, over draws other than its own.
+testbench of the change, over draws other than its own. T1 to T3 are cases
+found at the ports of both levels on the served-rate RTL. The change that
+mends them was reviewed in the same way, on the requirements and the
+changed specification and interface only, with cases worked by hand and on
+a cycle model of the written rules, and T4 to T8 are that review's
+findings.
 Each row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it, named as it is in the
 repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
@@ -333,13 +338,8 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        starvation flag is set, since a stop without a candidate does not
        wait.
      - High
-     - None in the design. Rule 4 counts 16 waiting cycles in a row, and a
-       stop whose flits are all for held destinations does not wait, as the
-       specification and the interface state. The stop is held back by its
-       destination, not by the ring, and the pacing keeps holds rare while
-       the destination's agent takes what it is offered. An agent that
-       stalls often enough can still keep such a stop from claiming.
-     - Open, listed in the README. No run.
+     - Closed by T1.
+     - See T1.
    * - S3
      - With pacing by one cycle's gap for 15 cycles after a hold, a sender
        whose backlog outlasts the window returns to one flit per cycle and
@@ -387,6 +387,104 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        draws. One sender at 0.4 left up to 22 in 9 of 64 draws, since its
        window ends with a backlog.
      - Medium
-     - None yet. The interface's bound holds for the testbench's draws
-       only, as the README and the served-rate record say.
-     - Bench run ``served`` (fixed draws). Open.
+     - Closed by T3: the flit after the odd-cycle one is ejected when the
+       agent takes the head in its cycle.
+     - See T3.
+   * - T1
+     - Stop u sends to u+2 at one flit per cycle, so every slot that passes
+       stop s = u+1 is full. Stop s sends only to k = u+4, five other stops
+       offer flits for k, and agent k accepts every second cycle, so k is
+       held again and again. Each hold took away the candidate of s and
+       ended its run of waiting before 16 cycles, so s never claimed: 2 to
+       12 flits from s in 6,000 cycles, up to 5,974 cycles apart, and no
+       starvation flag. With the run kept across holds, s claimed, but its
+       reserved slot came back while k was held, and rule 8 freed it.
+     - High
+     - A flit for a held destination can be the candidate, once in each
+       hold, and takes only the stop's own reserved slot, so it waits,
+       claims and keeps its reservation (specification, Slot decision rule
+       4 and Injection). The first flit that a stop inserts into a hold
+       marks it, so each stop sends at most one flit into each hold, and the
+       cure for C4 stands.
+     - Bench run ``reservation`` (stop behind a full neighbour with its
+       destination held again and again, agent ready on even and on odd
+       cycles) and the protocol models' held-candidate runs
+       (``runs/model.rst``).
+   * - T2
+     - A paced candidate passed up the reserved slot that its own token
+       register makes. The token reached the stop on a flit that bounced
+       there, went to the token register, and left on the next slot, which
+       was empty, in an odd cycle. The slot decision read the token fields
+       of ring_in only, so the candidate did not see its reserved slot, and
+       the slot made a lap closed to every stop (26 of 60 random runs with
+       stalling agents).
+     - Medium
+     - The stop's own token leaving its token register makes the reserved
+       slot for its candidate in that cycle (specification, Slot decision
+       rule 6), from a gate of registers.
+     - Bench run ``reservation`` (reserved slot from the token register).
+   * - T3
+     - An agent that accepts on every second cycle, overloaded by seven
+       senders, was served 0.41 to 0.43 flit per cycle when ready on the
+       ring's even cycles and 0.47 to 0.49 on the odd ones. Paced flits
+       arrive in even cycles, and when a flit in an odd reserved slot had
+       filled the spare entry, the next even flit bounced although the
+       agent took the head in the same cycle, since the free count left out
+       that pop. Each bounce started a hold. One sender at 0.4 left 20 flits
+       at its agent in 1 of 16 draws.
+     - Medium
+     - The ejection test counts the pop of the same cycle, and the slot's
+       free test for an insert keeps the registered count, so
+       agent_out_ready stays out of the insert (specification, Ejection and
+       order).
+     - Bench run ``served`` (overload and one sender at 0.4, agent ready on
+       even and on odd cycles).
+   * - T4
+     - The interface said that a stop whose flits are all for held
+       destinations does not wait even while one of them waits for the
+       reserved slot, while rule 4 counted that wait towards the claim, so
+       the starvation flag of a held candidate's stop was undefined.
+     - Medium
+     - Waiting has one meaning for the claim and ev_wait: a held candidate
+       waits. Only a stop whose flits are all for holds that it has already
+       served has no candidate (interface, Register map).
+     - Bench run ``reservation`` (starvation flags with held candidates).
+   * - T5
+     - A held candidate chosen only when no other queue had a flit lost its
+       run of waiting to every insert of another queue: a stop with a flit
+       for another stop every 10 cycles, which found odd free slots, never
+       claimed for its held destination in 20,000 cycles (cycle model of
+       the written rules).
+     - Medium
+     - A chosen queue keeps its turn until its flit is inserted, held or
+       not, so a candidate's run ends only with its own insert
+       (specification, Injection).
+     - Bench run ``reservation`` and the models' held-candidate runs.
+   * - T6
+     - A flit chosen just before the hold arrived could be inserted in the
+       first held cycle, and a held candidate of the same stop later, so a
+       stop could send two fresh flits into one hold.
+     - Low
+     - The first insert for a destination in a cycle in which it is held,
+       whatever chose it, marks the hold (specification, Injection).
+     - Bench run ``reservation``.
+   * - T7
+     - A slot emptied only by the pop of the same cycle was free by rule 2,
+       so rule 6 would have the stop's candidate take it, which the slot's
+       free test cannot do without waiting for agent_out_ready.
+     - Low
+     - Rule 2 counts a slot as free on the registered count only. A slot
+       emptied by the pop leaves empty with its token, and a reserved slot
+       made so makes one more lap.
+     - None beyond the order and served runs. The case needs a claimed
+       token on a flit ejected only by the pop.
+   * - T8
+     - No service bound was stated for a held candidate, the interface
+       promised a flit in each hold (a hold shorter than about 33 cycles
+       ends before the reservation returns), and the model section still
+       described the models before the change.
+     - Low
+     - The specification states the bound (Slot decision), the interface
+       says one flit at most in each hold, and both models carry the change
+       (Protocol models).
+     - ``make model`` (``runs/model.rst``) and the bench run ``reservation``.
