@@ -14,6 +14,8 @@ module stop_arbiter
 
   // THIS CYCLE
   input  logic                   insert,          // the candidate was inserted
+  input  logic                   insert_port,     // the transfer on agent_in flowed through
+  input  logic [2:0]             inserted_dst,    // destination on ring_out, a cycle after the insert
   input  logic [QUEUES-1:0]      occupied_any,
   input  logic [QUEUES-1:0]      occupied_two,
   input  logic [QUEUES-1:0]      head_queue,      // queue of the skid head, one-hot
@@ -133,13 +135,32 @@ module stop_arbiter
   end
 
   // HOLDS ALREADY SERVED
-  // A queue whose destination is held may still offer one flit in each hold,
-  // which can take only the stop's own reserved slot. The flag is kept while
-  // the hold lasts.
+  // A stop sends one flit into each hold of a destination, the first that it
+  // inserts while the hold is up, and a held candidate can take only the
+  // stop's own reserved slot. The flag is kept while the hold lasts.
+  // A flow-through transfer is marked a cycle late, from ring_out and the
+  // hold that the bypass registered, to keep agent_in off the marks. Its
+  // queue was empty, so no choice is made from it in that cycle.
   logic [QUEUES-1:0] sent_into_hold;
   logic [QUEUES-1:0] sent_now;
+  logic [QUEUES-1:0] port_sent;
+  logic              port_inserted;
 
-  assign sent_now = candidate_queue & {QUEUES{insert & candidate_held}};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_inserted <= 1'b0;
+    end else begin
+      port_inserted <= insert_port;
+    end
+  end
+
+  always_comb begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      port_sent[queue] = port_inserted & ~bypass_open[queue] & (inserted_dst == queue_dst[queue]);
+    end
+  end
+
+  assign sent_now = (held & candidate_queue & {QUEUES{insert}}) | port_sent;
 
   always_ff @(posedge pace_clk) begin
     if (!rst_n) begin
@@ -152,21 +173,15 @@ module stop_arbiter
   // REQUESTS
   // Both outcomes of this cycle's slot decision are arbitrated in parallel,
   // and the decision only picks one at the end, because insert comes late.
-  // Queues whose destination is held are requested only when no other queue
-  // has a flit.
   logic [QUEUES-1:0] occupied_if_inserted;
   logic [QUEUES-1:0] request_if_waiting;
   logic [QUEUES-1:0] request_if_inserted;
-  logic [QUEUES-1:0] held_request_if_waiting;
-  logic [QUEUES-1:0] held_request_if_inserted;
   logic [QUEUES-1:0] from_current;
   logic [QUEUES-1:0] after_current;
 
-  assign occupied_if_inserted     = (occupied_two & candidate_queue) | (occupied_any & ~candidate_queue);
-  assign request_if_waiting       = occupied_any & ~held;
-  assign request_if_inserted      = occupied_if_inserted & ~held;
-  assign held_request_if_waiting  = occupied_any & held & ~sent_into_hold;
-  assign held_request_if_inserted = occupied_if_inserted & held & ~sent_into_hold & ~sent_now;
+  assign occupied_if_inserted = (occupied_two & candidate_queue) | (occupied_any & ~candidate_queue);
+  assign request_if_waiting   = occupied_any & ~(held & sent_into_hold);
+  assign request_if_inserted  = occupied_if_inserted & ~(held & (sent_into_hold | candidate_queue));
 
   always_comb begin
     logic seen;
@@ -199,32 +214,21 @@ module stop_arbiter
   logic [QUEUES-1:0] grant_if_waiting;
   logic [QUEUES-1:0] grant_if_inserted;
   logic [QUEUES-1:0] grant;
-  logic              held_if_waiting;
-  logic              held_if_inserted;
-  logic              choice_held;
 
-  // Without an insert the waiting candidate keeps its turn.
-  assign held_if_waiting   = ~(|request_if_waiting) & (|held_request_if_waiting);
-  assign held_if_inserted  = ~(|request_if_inserted) & (|held_request_if_inserted);
-  assign grant_if_waiting  = held_if_waiting ? rotate_pick(held_request_if_waiting, from_current)
-                                             : rotate_pick(request_if_waiting, from_current);
-  assign grant_if_inserted = held_if_inserted ? rotate_pick(held_request_if_inserted, after_current)
-                                              : rotate_pick(request_if_inserted, after_current);
+  // Without an insert the waiting candidate keeps its turn, held or not.
+  assign grant_if_waiting  = rotate_pick(request_if_waiting, from_current);
+  assign grant_if_inserted = rotate_pick(request_if_inserted, after_current);
   assign grant             = insert ? grant_if_inserted : grant_if_waiting;
-  assign choice_held       = insert ? held_if_inserted : held_if_waiting;
-  assign choice_valid      = insert ? (|request_if_inserted) | (|held_request_if_inserted)
-                                    : (|request_if_waiting) | (|held_request_if_waiting);
+  assign choice_valid      = insert ? |request_if_inserted : |request_if_waiting;
 
   // CHOICE
   // The bypass is offered whenever no queue is chosen, without knowing the
   // queue of next cycle's head, so that the choice never waits for agent_in.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chosen_valid   <= 1'b0;
-      candidate_held <= 1'b0;
+      chosen_valid <= 1'b0;
     end else begin
-      chosen_valid   <= choice_valid;
-      candidate_held <= choice_held;
+      chosen_valid <= choice_valid;
     end
   end
 
@@ -232,6 +236,10 @@ module stop_arbiter
   // that it keeps counting towards a claim. A flow-through transfer for a
   // paced destination goes to the skid buffer in an odd cycle instead.
   assign candidate_paced = cycle_odd & (|(candidate_queue & queue_paced));
+
+  // A chosen queue whose destination was held when it was chosen. The grant
+  // is zero with the bypass, whose held flits are never presented.
+  assign candidate_held = |(queue_select & ~bypass_open);
 
   always_ff @(posedge clk) begin
     queue_select <= grant;
