@@ -69,7 +69,7 @@ type
     queued: queue_t;               -- flits for the ejecting stop in its queue
     chosen: boolean;               -- registered arbiter choice
     held: boolean;                 -- chosen while its destination was held
-    sent: boolean;                 -- held candidate sent into the current hold
+    sent: boolean;                 -- inserted during the current hold
   end;
 
   token_stop_t: 0..TOKEN_STOPS-1;
@@ -370,6 +370,7 @@ begin
               carried.paced := pacing & (!odd | claimant != writer | CLAIMANT_SPACING);
               state.queued := state.queued - 1;
               cover "flit inserted while its destination is held" dst_hold;
+              cover "flit chosen before the hold marks it" dst_hold & !state.held;
               cover "held candidate inserts with its claim" !HELD_CANDIDATE | state.held;
               cover "claimant inserts a paced flit in an odd cycle" !PACING | (pacing & odd);
             else
@@ -392,7 +393,7 @@ begin
           in_flight[s] := in_flight[s] + 1;
         end;
       end;
-      state.sent := ONE_FLIT_PER_HOLD & dst_hold & (state.sent | (inserted[s] & state.held));
+      state.sent := ONE_FLIT_PER_HOLD & dst_hold & (state.sent | inserted[s]);
       state.chosen := choice_of(s, pick1, pick2) & state.queued > 0
                       & (!dst_hold | (HELD_CANDIDATE & !state.sent));
       state.held := state.chosen & dst_hold;
