@@ -9,11 +9,11 @@ and 19 on 15 cores), so the timings are not those of a quiet machine.
 Slot-decision repair
 --------------------
 
-Both models now follow the slot decision of the tile at ``8e73b66``
-(stop_arbiter, stop_resv, stop_slot, stop_order, stop_eject). The tracker
-of ``d4953a3`` selects its updates by the ejection outcome last, which the
-models do not see. Each new rule is a switch that is true in the design,
-and ``make model`` clears one at a time.
+Both models now follow the slot decision of the tile at ``d6058a0``
+(stop_arbiter, stop_resv, stop_slot, stop_order, stop_eject). The tracker's
+updates, formed for both ejection outcomes and selected last, are timing
+only, and the models do not see them. Each new rule is a switch that is
+true in the design, and ``make model`` clears one at a time.
 
 ======================  ==================================  ==================================
 Switch                  Rule                                Run that fails without it
@@ -23,8 +23,9 @@ HELD_CANDIDATE          A flit for a held destination is    ``slots_no_held_cand
                         claim, keeps its reservation and
                         takes only the stop's own reserved
                         slot
-ONE_FLIT_PER_HOLD       No held candidate once the stop     ``pipeline_no_flit_limit_in_hold``
-                        has sent one into that hold
+ONE_FLIT_PER_HOLD       The stop's first insert into a      ``pipeline_no_flit_limit_in_hold``
+                        hold marks it, and no candidate is
+                        chosen for a marked hold
 REGISTER_RESERVED_SLOT  The stop's own token leaving its    ``pipeline_no_register_reserved_slot``
                         token register on a free slot
                         makes its reserved slot
@@ -51,22 +52,24 @@ The slot model's stop has one candidate, the head of its queues. It is
 held when its destination's tracker was busy at the start of the cycle.
 A held candidate is presented unless the stop has already sent into that
 hold, it counts towards the claim and keeps the claim through rule 8, and
-it takes only a free slot reserved for its stop. Its insert sets the
-stop's flag for that destination, which is cleared in the first cycle
-without the hold. As in stop_arbiter, only a held candidate's insert sets
-the flag. The pipeline model's sources do the same, with the held choice
-registered from ``dst_hold`` of the previous cycle and the reserved slot
-standing as the model's free claim.
+it takes only a free slot reserved for its stop. An insert for a held
+destination sets the stop's flag for it, which is cleared in the first
+cycle without the hold. The pipeline model's sources do the same, with
+the held choice registered from ``dst_hold`` of the previous cycle and the
+reserved slot standing as the model's free claim. There a flit chosen
+before the hold can still be inserted in its first cycle, and it marks the
+hold as stop_arbiter does (cover ``flit chosen before the hold marks
+it``).
 
 Abstracted in the slot model:
 
 - The hold is the destination's busy flag of the previous cycle, without
   the two flops of the tile and the top, and the choice is not registered.
   The pipeline model has both.
-- One candidate per stop, so the arbiter's preference for destinations
-  that are not held, the loss of the bypass and flow-through while a held
-  candidate is chosen, and ``ev_wait`` with the starvation count are not
-  modelled.
+- One candidate per stop, which keeps its turn until it is inserted. The
+  round robin among queues, the bypass and the flow-through transfer (and
+  their marks of a hold), and ``ev_wait`` with the starvation count are
+  not modelled.
 
 ``slots_held_destination`` sets HOT_TRAFFIC: stop 0 sends only to stop 2,
 past stop 1, stops 1 and 2 send only to stop 0, and only agent 0 stalls (at
@@ -75,19 +78,19 @@ flight. With five, as in the other runs, the old rule passes (37,513
 states, by hand), since the stream from stop 0 and the flits that fill
 agent 0 do not fit. The run passes with STARVE_LIMIT 48, and by hand with
 13 (160,137 states), while 12 fails. Without the held candidate it fails in
-51 cycles, and the trace repeats every six:
+53 cycles, and the trace repeats every six:
 
 - agent 0 takes a flit in one cycle of three, and the tracker of stop 0 is
   busy for three cycles and empty for three
-- stop 1 waits again after each hold and claims the free token in the
-  cycle in which the next hold starts
-- the token makes a lap and comes back as the reserved slot in the third
-  cycle of that hold, when stop 1 has no candidate, and rule 8 frees it
+- stop 1 waits again after each hold, but the next hold starts before a
+  free token passes it, so its run of waiting never leads to a claim
 
-This is the second form of the defect on the ring, where the claim was
-freed a lap later. An earlier run of the same configuration, on another
-thread schedule, found the first form, a wait count that every hold resets
-before the token passes.
+This is the first form of the defect on the ring, where the wait count
+never reached a lap. An earlier run of the same configuration, on another
+thread schedule, found the second form: stop 1 claims in the cycle in
+which the next hold starts, the token makes a lap and comes back as the
+reserved slot in the third cycle of that hold, when stop 1 has no
+candidate, and rule 8 frees it.
 
 Rule 8 is no longer reached in the slot model. Its stop's one candidate
 leaves only by an insert, which releases or cancels the claim, and a held
@@ -97,17 +100,17 @@ claim for want of a candidate.
 One flit per hold
 ~~~~~~~~~~~~~~~~~
 
-Without the limit, ``pipeline_no_flit_limit_in_hold`` fails in 32 cycles on
+Without the limit, ``pipeline_no_flit_limit_in_hold`` fails in 33 cycles on
 the drain check (tracker busy for 24 cycles while the agent leaves no flit
-waiting). After one flit of source 1, source 2 alone sends, and during one
-long hold it claims and sends a held candidate every three cycles. Each of
-these fresh flits bounces behind the bounced flit of its own source, so the
-tracker never empties, which is the alternation that the hold exists to
-end. The trace relies on the pipeline model's free claim. On the ring a
-claim needs 16 cycles of waiting and its reserved slot comes a lap later,
-so each stop could send about one flit in two laps, and the model shows the
-mechanism rather than a rate. The slot model, which has the real claim,
-finds no fault without the limit in the bounce run (379,744 states) or the
+waiting). Source 2 alone sends, and during one long hold it claims and
+sends a held candidate every three cycles. Each of these fresh flits
+bounces behind the bounced flit of its own source, so the tracker never
+empties, which is the alternation that the hold exists to end. The trace
+relies on the pipeline model's free claim. On the ring a claim needs 16
+cycles of waiting and its reserved slot comes a lap later, so each stop
+could send about one flit in two laps, and the model shows the mechanism
+rather than a rate. The slot model, which has the real claim, finds no
+fault without the limit in the bounce run (379,744 states) or the
 held-destination run (158,617 states, with the busy watch on), both by
 hand, so it does not show the limit to be needed.
 
@@ -160,7 +163,7 @@ Model size and speed
 
 The new rules add states, since a held candidate can claim and insert
 during a hold. ``slots_safety`` grew from 704,196 to 1,161,888 states and
-``pipeline`` from 498,408 to 1,675,800. Two changes keep the runs shorter
+``pipeline`` from 498,408 to 1,504,832. Two changes keep the runs shorter
 without changing what they check:
 
 - Offers and picks that cannot be taken are left out of the rules, since
@@ -170,12 +173,13 @@ without changing what they check:
   is known to be off, which brings ``slots_bounces`` to 377,629 states.
 
 The runs now use 2 threads. On 2 threads the old slot model's safety run
-already reached the 300 s time-out (700,000 states explored at 291 s). Four
-runs of the new models take between 396 and 496 s (``slots_safety``,
-``slots_starvation``, ``slots_token_leaves_full_slot`` and
-``pipeline_registered_eject_test``), so the time-out is 600 s. The same
-runs took 15 to 25% less in an earlier pass on a less loaded machine. The
-earlier record's times were taken on 4 threads.
+already reached the 300 s time-out (700,000 states explored at 291 s). Five
+runs of the new models take between 302 and 486 s (``slots_safety``,
+``slots_starvation``, ``slots_token_leaves_full_slot``,
+``pipeline_registered_eject_test`` and ``pipeline_claimant_any_slot``), so
+the time-out is 600 s. The times follow the machine's load: in an earlier
+pass the two largest slot runs took 360 and 399 s. The earlier record's
+times were taken on 4 threads.
 
 Pacing as built
 ---------------
@@ -233,51 +237,51 @@ Runs
 ===================================  ==========  =======  ===========  ==========================================
 Run                                  Before      Time     States       Verdict
 ===================================  ==========  =======  ===========  ==========================================
-slots_safety                         704,196     441 s    1,161,888    pass
-slots_token_drop                     361,572     163 s    543,046      pass
-slots_bounces                        278,695     104 s    377,629      pass
-slots_starvation                     1,237,188   496 s    1,222,570    pass
-slots_held_destination                           24 s     160,137      pass
-slots_no_held_candidate                          20 s     122,266      fails as expected: queue head of
+slots_safety                         704,196     444 s    1,161,888    pass
+slots_token_drop                     361,572     161 s    543,046      pass
+slots_bounces                        278,695     100 s    377,629      pass
+slots_starvation                     1,237,188   486 s    1,222,570    pass
+slots_held_destination                           25 s     160,137      pass
+slots_no_held_candidate                          19 s     113,241      fails as expected: queue head of
                                                                        WATCH_STOP waits STARVE_LIMIT cycles
-slots_no_hold                        1,242,115   209 s    957,527      fails as expected: tracker of WATCH_STOP
+slots_no_hold                        1,242,115   207 s    947,534      fails as expected: tracker of WATCH_STOP
                                                                        busy for BUSY_LIMIT cycles
-slots_no_source_order                511,822     174 s    560,087      fails as expected: flit delivered ahead of
+slots_no_source_order                511,822     172 s    566,335      fails as expected: flit delivered ahead of
                                                                        an older flit of its pair
-slots_no_fresh_source_test           199,837     68 s     247,121      fails as expected: flit delivered ahead of
+slots_no_fresh_source_test           199,837     71 s     271,322      fails as expected: flit delivered ahead of
                                                                        an older flit of its pair
-slots_no_kept_entry                  619,959     205 s    628,453      fails as expected: oldest retried flit
+slots_no_kept_entry                  619,959     201 s    628,370      fails as expected: oldest retried flit
                                                                        bounces after an entry was free
-slots_token_leaves_full_slot         807,639     417 s    1,087,360    fails as expected: queue head of
+slots_token_leaves_full_slot         807,639     362 s    1,038,056    fails as expected: queue head of
                                                                        WATCH_STOP waits STARVE_LIMIT cycles
-slots_no_held_report                 73,009      40 s     138,854      fails as expected: token regenerated while
+slots_no_held_report                 73,009      40 s     140,689      fails as expected: token regenerated while
                                                                        the old one is on the ring
-pipeline                             498,408     288 s    1,675,800    pass
-pipeline_hold_one_flop               330,304     244 s    1,371,220    pass
-pipeline_regen_same_cycle            498,379     288 s    1,675,771    pass
-pipeline_late_held_report            2,048       0 s      1,428        fails as expected: token regenerated while
+pipeline                             498,408     258 s    1,504,832    pass
+pipeline_hold_one_flop               330,304     181 s    1,068,598    pass
+pipeline_regen_same_cycle            498,379     264 s    1,504,803    pass
+pipeline_late_held_report            2,048       0 s      1,468        fails as expected: token regenerated while
                                                                        the old one is still on the ring
-pipeline_late_regen_pulse            7,530       0 s      4,218        fails as expected: claimed token without
+pipeline_late_regen_pulse            7,530       1 s      4,218        fails as expected: claimed token without
                                                                        its claim
-pipeline_short_loss_count            2,343       0 s      1,377        fails as expected: token regenerated while
+pipeline_short_loss_count            2,343       0 s      1,341        fails as expected: token regenerated while
                                                                        the old one is still on the ring
-pipeline_no_hold                     1,288,203   156 s    915,366      fails as expected: tracker busy for
+pipeline_no_hold                     1,288,203   156 s    920,404      fails as expected: tracker busy for
                                                                        DRAIN_LIMIT cycles without a stall
-pipeline_no_fresh_source_test        28,530      0 s      6,624        fails as expected: flit delivered ahead of
+pipeline_no_fresh_source_test        28,530      2 s      14,847       fails as expected: flit delivered ahead of
                                                                        an older flit of its source
-pipeline_no_kept_entry               11,640      8 s      73,788       fails as expected: oldest retried flit
+pipeline_no_kept_entry               11,640      5 s      49,517       fails as expected: oldest retried flit
                                                                        bounces after an entry was free
-pipeline_stale_lookahead             49,480      7 s      72,930       fails as expected: age_rank not dense
-pipeline_registered_eject_test                   396 s    2,311,202    pass
-pipeline_no_flit_limit_in_hold                   299 s    1,706,588    fails as expected: tracker busy for
+pipeline_stale_lookahead             49,480      4 s      49,157       fails as expected: age_rank not dense
+pipeline_registered_eject_test                   344 s    2,063,982    pass
+pipeline_no_flit_limit_in_hold                   288 s    1,684,388    fails as expected: tracker busy for
                                                                        DRAIN_LIMIT cycles without a stall
-pipeline_no_register_reserved_slot               0 s      137          fails as expected: free reserved slot
+pipeline_no_register_reserved_slot               0 s      202          fails as expected: free reserved slot
                                                                        leaves its claimant empty
-pipeline_no_pacing                   105,107     40 s     323,044      fails as expected: paced flits reach the
+pipeline_no_pacing                   105,107     57 s     414,879      fails as expected: paced flits reach the
                                                                        ejecting stop in consecutive cycles
-pipeline_claimant_spacing            95,745      29 s     244,585      fails as expected: paced flits reach the
+pipeline_claimant_spacing            95,745      5 s      52,594       fails as expected: paced flits reach the
                                                                        ejecting stop in consecutive cycles
-pipeline_claimant_any_slot           498,400     292 s    1,675,800    pass
+pipeline_claimant_any_slot           498,400     302 s    1,504,832    pass
 ===================================  ==========  =======  ===========  ==========================================
 
 Before is the state count of the previous record, on the model before the
@@ -308,11 +312,16 @@ What the models do not show
   rates are the testbench's.
 - The rates that pacing is for, and the window's length, which no check
   needs.
-- Pacing of the bypass and of a flow-through transfer, and the loss of
-  both while a held candidate is chosen. The pipeline model's sources are
-  queue counts without a skid buffer.
-- ``ev_wait``, which leaves out a held candidate, and the starvation
-  count.
+- Pacing of the bypass and of a flow-through transfer, and their marks of
+  a hold. The pipeline model's sources are queue counts without a skid
+  buffer.
+- ``ev_wait`` and the starvation count.
+- That a candidate must keep its turn until it is inserted. Neither model
+  has a second queue whose inserts could end a held candidate's run of
+  waiting.
+- That a flit chosen before the hold must mark it. The pipeline model
+  reaches the case, and it passed with only a held candidate's insert
+  marking the hold, as the tile had it at ``8e73b66`` (1,675,800 states).
 - The lap of waiting before a claim in the pipeline model.
 - Pacing in the slot model, and with it any restricted candidate there
   but the held one.
