@@ -348,21 +348,26 @@ module ring_tb;
     offering[k] = 1'b1;
   endfunction
 
+  // One of the six stops other than the source and the avoided one, drawn evenly.
+  function automatic int other_stop(int source, int avoided);
+    int other = draw(STOPS - 2);
+    for (int stop = 0; stop < STOPS; stop++)
+      if (stop != source && stop != avoided) begin
+        if (other == 0)
+          return stop;
+        other--;
+      end
+    return avoided;
+  endfunction
+
   function automatic int next_destination(int k);
-    int other;
     case (source_mode[k])
       SOURCE_FIXED: return source_dst[k];
       SOURCE_ANY:   if ($urandom_range(99) < source_self_percent[k]) return k;
       SOURCE_TOWARD: begin
         if (draw(100) < source_toward_percent[k])
           return source_dst[k];
-        other = draw(STOPS - 2);
-        for (int stop = 0; stop < STOPS; stop++)
-          if (stop != k && stop != source_dst[k]) begin
-            if (other == 0)
-              return stop;
-            other--;
-          end
+        return other_stop(k, source_dst[k]);
       end
       default:      ;
     endcase
@@ -1824,11 +1829,19 @@ module ring_tb;
 
   // SERVED RATES UNDER EJECTION BACK-PRESSURE
 
-  localparam int SERVED_CYCLES  = 4000;
-  localparam int SERVED_BACKLOG = 8;
-  localparam int SERVED_STALL   = 12;   // overload only, before the alternate cycles
-  localparam int SERVED_CASES   = 8;
-  localparam int SERVED_BOUNDED = 6;    // cases held to the interface's bounds, ahead of the overloads
+  localparam int  SERVED_CYCLES  = 4000;
+  localparam int  SERVED_BACKLOG = 8;
+  localparam int  SERVED_STALL   = 12;    // overload only, before the alternate cycles
+  localparam int  SERVED_CASES   = 8;     // the table, at stops 0 and 5
+  localparam int  SERVED_BOUNDED = 6;     // cases held to the interface's bounds, ahead of the overloads
+  localparam int  SERVED_HOT     = 8;     // seven senders that hold at most three flits each
+  localparam int  SERVED_DRAWS   = 8;     // draws of near40 and hot in each phase of the agent
+  localparam int  HOT_WARMUP     = 500;
+  localparam int  HOT_CYCLES     = 3000;
+  localparam real HOT_RATE       = 0.45;  // flit per cycle, against the agent's 0.5
+  localparam int  HOLDING_LIMIT  = 3;     // a random sender offers a new flit only while it holds fewer
+  localparam int  BEHIND_CYCLES  = 6000;
+  localparam int  BEHIND_GAP     = 2000;  // cycles between two deliveries from the stop behind a full neighbour
 
   function automatic string served_name(int index);
     case (index)
@@ -1839,26 +1852,39 @@ module ring_tb;
       4:       return "seven40";
       5:       return "random30";
       6:       return "overload";
-      default: return "single_overload";
+      7:       return "single_overload";
+      default: return "hot";
     endcase
   endfunction
 
-  // The cases of the interface note (Ejection back-pressure), then two overloads. Agent k accepts
-  // on alternate cycles, even ones at stop 0 and odd ones elsewhere, or in random30 on 70% of the
-  // cycles. near20 and near40: stop k - 1 alone offers 0.2 or 0.4 flit per cycle. far20: stop
-  // k + 1 alone, seven hops away, offers 0.2. seven30, seven40 and random30: the seven other stops
-  // offer 3/70 or 4/70 each. Each sender generates its flits into a backlog that it offers in
-  // order. overload: every other stop offers a flit every cycle, 60% of them for k, and the agent
-  // stalls first. single_overload: stop k - 1 offers a flit for k every cycle, and the agent
-  // accepts on even cycles.
-  task automatic served_case(input int index, input int k, input int seed, output real rate, output int bounces,
-                             output int longest);
+  function automatic string phase_name(bit odd);
+    return odd ? "odd" : "even";
+  endfunction
+
+  function automatic int flits_held(int source);
+    return script[source].size() + int'(offering[source]);
+  endfunction
+
+  // The cases of the interface note (Ejection back-pressure), then three overloads, with agent k
+  // ready on the cycles of the given parity, or in random30 on 70% of the cycles. near20 and
+  // near40: stop k - 1 alone offers 0.2 or 0.4 flit per cycle. far20: stop k + 1 alone, seven
+  // hops away, offers 0.2. seven30, seven40 and random30: the seven other stops offer 3/70 or
+  // 4/70 each. Each sender generates its flits into a backlog that it offers in order. overload:
+  // every other stop offers a flit every cycle, 60% of them for k, and the agent stalls first.
+  // single_overload: stop k - 1 offers a flit for k every cycle. hot: each other stop offers a
+  // flit with probability 0.5 in a cycle while it holds fewer than three, 60% of them for k, and
+  // must be served at close to the agent's rate after a settling time.
+  task automatic served_case(input int index, input int k, input bit odd, input int seed, output real rate,
+                             output int bounces, output int longest);
     string       name = served_name(index);
     logic [31:0] bounced_before;
     logic [31:0] bounced_after;
     int unsigned delivered_before;
     int unsigned delivered;
-    bit          overload = index >= SERVED_BOUNDED;
+    bit          bounded = index < SERVED_BOUNDED;
+    bit          hot = index == SERVED_HOT;
+    int          warmup = hot ? HOT_WARMUP : 0;
+    int          measured = hot ? HOT_CYCLES : SERVED_CYCLES;
     int          chance = 1;           // flits per out_of cycles at each sender
     int          out_of = 5;
     bit [7:0]    senders = '0;
@@ -1888,27 +1914,32 @@ module ring_tb;
     @(negedge clk);
     sink_ready_from[k] = cycle + 1 + (index == 6 ? SERVED_STALL : 0);
     sink_ready_percent[k] = 70;
-    sink_odd[k] = k != 0 && index != 7;
+    sink_odd[k] = odd;
     sink_mode[k] = index == 5 ? SINK_PERCENT : SINK_ALTERNATE;
     for (int s = 0; s < STOPS; s++)
-      if (senders[s] && overload) begin
+      if (senders[s] && (index == 6 || index == 7)) begin
         source_mode[s] = index == 6 ? SOURCE_TOWARD : SOURCE_FIXED;
         source_dst[s] = k;
         source_toward_percent[s] = 60;
       end
-    for (int step = 0; step < SERVED_CYCLES; step++) begin
-      if (!overload)
-        for (int s = 0; s < STOPS; s++)
-          if (senders[s] && draw(out_of) < chance)
+    for (int step = 0; step < warmup + measured; step++) begin
+      if (step == warmup)
+        delivered_before = u_ref.delivered_count[k];
+      for (int s = 0; s < STOPS; s++)
+        if (senders[s]) begin
+          if (bounded && draw(out_of) < chance)
             void'(queue_flit(s, k, cycle));
+          if (hot && flits_held(s) < HOLDING_LIMIT && draw(2) == 0)
+            void'(queue_flit(s, draw(100) < 60 ? k : other_stop(s, k), cycle));
+        end
       wait_cycles(1);
     end
 
     delivered = u_ref.delivered_count[k] - delivered_before;
     set_sources(SOURCE_OFF);
-    if (!overload)
+    if (bounded)
       for (int s = 0; s < STOPS; s++) begin
-        backlog = script[s].size() + int'(offering[s]);
+        backlog = flits_held(s);
         if (backlog > longest) begin
           longest = backlog;
           fullest = s;
@@ -1916,36 +1947,98 @@ module ring_tb;
       end
     reg_read(counter_address(k, BOUNCED), bounced_after);
     bounces = bounced_after - bounced_before;
-    rate = real'(delivered) / real'(SERVED_CYCLES);
-    $display("case %s, stop %0d: %0.3f flits per cycle delivered, %0d bounces, at most %0d flits left at a sender",
-             name, k, rate, bounces, longest);
+    rate = real'(delivered) / real'(measured);
+    $display("case %s, stop %0d ready on %s cycles, draw %0d: %0.3f flits per cycle delivered, %0d bounces, at most %0d flits left at a sender",
+             name, k, phase_name(odd), seed, rate, bounces, longest);
 
-    if (!overload) begin
+    if (bounded) begin
       if (longest > SERVED_BACKLOG)
-        fail($sformatf("case %s: agent %0d still holds %0d flits for stop %0d after %0d cycles, above %0d", name,
-                       fullest, longest, k, SERVED_CYCLES, SERVED_BACKLOG));
+        fail($sformatf("case %s: agent %0d still holds %0d flits for stop %0d (ready on %s cycles, draw %0d) after %0d cycles, above %0d",
+                       name, fullest, longest, k, phase_name(odd), seed, SERVED_CYCLES, SERVED_BACKLOG));
       if (10 * bounces >= delivered)
         fail($sformatf("case %s: stop %0d bounced %0d times for %0d flits delivered, not below a tenth", name, k,
                        bounces, delivered));
     end
+    if (hot && rate < HOT_RATE)
+      fail($sformatf("case hot: stop %0d ready on %s cycles was served %0.3f flit per cycle in draw %0d, below %0.2f",
+                     k, phase_name(odd), rate, seed, HOT_RATE));
+    wait_drained(3000);
+  endtask
+
+  // Stop u sends to u + 2 at line rate, so every slot that passes the stop behind it, u + 1, is
+  // full. That stop always has a flit for k = u + 4, whose agent accepts on alternate cycles,
+  // and the five other stops keep k busy, so that k is held again and again. The stop behind
+  // must still be served within the bound.
+  task automatic served_behind(input int k, input bit odd, input int seed, output longint longest, output int count);
+    int          feeder = stop_at(k - 4);
+    int          behind = stop_at(k - 3);
+    int unsigned first;
+    int unsigned seen;
+    longint      last;
+
+    set_sources(SOURCE_OFF);
+    set_sinks(SINK_READY, 0, 1);
+    wait_quiet(8'(1 << k) | 8'(1 << stop_at(k - 2)));
+    draw_state = 64'(seed);
+
+    @(negedge clk);
+    sink_ready_from[k] = cycle + 1;
+    sink_odd[k] = odd;
+    sink_mode[k] = SINK_ALTERNATE;
+    source_mode[feeder] = SOURCE_FIXED;
+    source_dst[feeder] = stop_at(k - 2);
+    source_mode[behind] = SOURCE_FIXED;
+    source_dst[behind] = k;
+    wait_cycles(4);
+
+    first = u_ref.delivered_from[behind];
+    seen = first;
+    last = cycle;
+    longest = 0;
+    for (int step = 0; step < BEHIND_CYCLES; step++) begin
+      for (int s = 0; s < STOPS; s++)
+        if (s != feeder && s != behind && s != k && flits_held(s) < HOLDING_LIMIT && draw(2) == 0)
+          void'(queue_flit(s, k, cycle));
+      wait_cycles(1);
+      if (u_ref.delivered_from[behind] != seen) begin
+        if (cycle - last > longest)
+          longest = cycle - last;
+        last = cycle;
+        seen = u_ref.delivered_from[behind];
+      end
+    end
+    if (cycle - last > longest)
+      longest = cycle - last;
+    count = seen - first;
+    $display("case behind, stop %0d ready on %s cycles: %0d flits from stop %0d behind stop %0d in %0d cycles, longest gap %0d cycles",
+             k, phase_name(odd), count, behind, feeder, BEHIND_CYCLES, longest);
+    if (longest > BEHIND_GAP)
+      fail($sformatf("case behind: stop %0d behind a full neighbour waited %0d cycles between deliveries to stop %0d (ready on %s cycles), above %0d",
+                     behind, longest, k, phase_name(odd), BEHIND_GAP));
+
+    set_sources(SOURCE_OFF);
     wait_drained(3000);
   endtask
 
   task automatic test_served();
-    int  stops [2] = '{0, 5};
-    real rate;
-    real lowest;
-    int  bounces;
-    int  most;
-    int  left;
-    int  longest;
+    int     stops [2] = '{0, 5};
+    real    rate;
+    real    lowest;
+    real    slowest [2];
+    int     bounces;
+    int     most;
+    int     left;
+    int     longest;
+    int     fullest [2];
+    longint gap;
+    int     count;
 
     for (int index = 0; index < SERVED_CASES; index++) begin
       lowest = 1.0;
       most = 0;
       longest = 0;
       foreach (stops[j]) begin
-        served_case(index, stops[j], 1 + STOPS * index + stops[j], rate, bounces, left);
+        served_case(index, stops[j], stops[j] != 0 && index != 7, 1 + STOPS * index + stops[j], rate, bounces, left);
         if (rate < lowest)
           lowest = rate;
         if (bounces > most)
@@ -1958,6 +2051,34 @@ module ring_tb;
       if (index < SERVED_BOUNDED)
         $display("FIGURE served_%s_backlog %0d", served_name(index), longest);
     end
+
+    // AGENT READY ON EVEN OR ODD CYCLES
+    for (int phase = 0; phase < 2; phase++) begin
+      slowest[phase] = 1.0;
+      fullest[phase] = 0;
+    end
+    for (int draw_index = 0; draw_index < SERVED_DRAWS; draw_index++)
+      for (int phase = 0; phase < 2; phase++) begin
+        int k = stop_at(3 * draw_index + 5 * phase);
+        served_case(SERVED_HOT, k, phase, 1000 + 2 * draw_index + phase, rate, bounces, left);
+        if (rate < slowest[phase])
+          slowest[phase] = rate;
+        served_case(1, stop_at(k + 4), phase, 2000 + 2 * draw_index + phase, rate, bounces, left);
+        if (left > fullest[phase])
+          fullest[phase] = left;
+      end
+    for (int phase = 0; phase < 2; phase++) begin
+      $display("FIGURE served_hot_%s_flits_per_cycle %0.3f", phase_name(phase), slowest[phase]);
+      $display("FIGURE served_near40_%s_backlog %0d", phase_name(phase), fullest[phase]);
+    end
+
+    // STOP BEHIND A FULL NEIGHBOUR
+    foreach (stops[j])
+      for (int phase = 0; phase < 2; phase++) begin
+        served_behind(stops[j], phase, 3000 + 2 * stops[j] + phase, gap, count);
+        $display("FIGURE served_behind_%0d_%s_gap %0d", stops[j], phase_name(phase), gap);
+        $display("FIGURE served_behind_%0d_%s_delivered %0d", stops[j], phase_name(phase), count);
+      end
   endtask
 
   // RESERVATION AND STARVATION
@@ -2323,6 +2444,69 @@ module ring_tb;
     sink_mode[held] = SINK_READY;
   endtask
 
+  // The claimant's candidate is for a paced stop and has waited more than a lap behind a feeder
+  // that fills every slot, and its own agent is stalled with both ejection entries full. The
+  // free token reaches it on a flit for the claimant, which bounces, so the claim takes the token
+  // into the token register (rule 6). The feeder leaves the next slot empty, and the token marks
+  // it as the claimant's reserved slot as it leaves. The claimant must insert into it at once,
+  // in an odd cycle too, since a paced candidate may take its own reserved slot in any cycle.
+  // The token moves on by one slot each time, so two rounds at a stop meet both parities.
+  task automatic reserved_from_register(int claimant);
+    int     hops = 4;
+    int     feeder = stop_at(claimant - 1);
+    int     carrier = stop_at(claimant - 2);
+    int     paced = stop_at(claimant + hops);
+    int     pacer = stop_at(paced - 1);
+    longint base;
+    longint pass;
+    longint planned;
+    longint delivered = -1;
+
+    find_token_phase(claimant);
+    wait_quiet(8'(1 << claimant) | 8'(1 << stop_at(claimant + 1)) | 8'(1 << paced));
+    u_ref.clear_logs();
+    clear_schedule(claimant);
+    clear_schedule(paced);
+
+    // Pacing of the claimant's destination, from a third flit that bounces at its stalled agent
+    base = cycle + 2;
+    repeat (3)
+      void'(queue_flit(pacer, paced, base));
+    sink_ready_from[paced] = base + 12;
+
+    // Token's pass in cycle c, once the hold has ended and the bounced flit has passed the feeder
+    pass = base + 96;
+    pass += lap_phase(token_phase + 2 * claimant - pass);
+    repeat (2)
+      void'(queue_flit(feeder, claimant, pass - 61));
+    for (longint at = pass - 58; at <= pass + 24; at++)
+      if (at < pass - 2 || at >= pass)
+        void'(queue_flit(feeder, stop_at(claimant + 1), at - 1));
+    void'(queue_flit(claimant, paced, pass - 22));
+    void'(queue_flit(carrier, claimant, pass - 5));
+    sink_ready_from[claimant] = pass + 24;
+
+    planned = pass + 2 + 2 * hops;
+    while (delivered < 0 && cycle < pass + 8 * LAP) begin
+      wait_cycles(1);
+      delivered = first_delivery(claimant, paced);
+    end
+
+    if (u_ref.accept_log[claimant].size() != 1 || u_ref.accept_log[carrier].size() != 1 ||
+        longint'(u_ref.accept_log[claimant][0].cycle) != pass - 21 || longint'(u_ref.accept_log[carrier][0].cycle) != pass - 4)
+      fail($sformatf("stops %0d and %0d did not send at cycles %0d and %0d as planned", claimant, carrier, pass - 21, pass - 4));
+    else if (delivered != planned)
+      fail($sformatf("stop %0d's flit for paced stop %0d reached agent_out at cycle %0d, not at cycle %0d: the stop did not insert into its reserved slot as it left the token register in %s cycle %0d",
+                     claimant, paced, delivered, planned, phase_name(ring_odd(pass + 1)), pass + 1));
+    else
+      $display("stop %0d inserted into the reserved slot from its token register in %s cycle %0d", claimant,
+               phase_name(ring_odd(pass + 1)), pass + 1);
+
+    wait_drained(600);
+    sink_mode[claimant] = SINK_READY;
+    sink_mode[paced] = SINK_READY;
+  endtask
+
   task automatic test_reservation();
     logic [31:0] value;
     int          claimant;
@@ -2411,6 +2595,11 @@ module ring_tb;
     // Claim freed for want of a candidate and an insert in the next cycle, every stop in turn
     for (claimant = 0; claimant < STOPS; claimant++)
       release_then_insert(claimant);
+    reg_write(STARVE_FLAGS, 32'hFF);
+
+    // Reserved slot from the token register, twice at every stop, a round of seven stops apart
+    for (int round = 0; round < 2 * STOPS; round++)
+      reserved_from_register(stop_at(round + round / STOPS));
     reg_write(STARVE_FLAGS, 32'hFF);
 
     u_ref.log_enable = 1'b0;
@@ -2803,7 +2992,7 @@ module ring_tb;
   // MAIN
 
   initial begin
-    int watchdog = 100000;
+    int watchdog = 400000;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
