@@ -510,7 +510,15 @@ module ring_ref (
       bit  ready;
       bit  keep_last = 0;
       bit  source_clear = 1;
-      int  free = 2 - buffer.size();
+      int  free;
+
+      // The ejection test counts a pop in the same cycle.
+      ready = (cycle >= ready_from);
+      foreach (ready_edges[i])
+        if (ready_edges[i] == cycle)
+          ready = 1;
+      pop = ready && buffer.size() > 0;
+      free = 2 - buffer.size() + int'(pop);
 
       if (tracked[slot]) begin
         arriving = tracked_index[slot];
@@ -566,11 +574,6 @@ module ring_ref (
         end
       end
 
-      ready = (cycle >= ready_from);
-      foreach (ready_edges[i])
-        if (ready_edges[i] == cycle)
-          ready = 1;
-      pop = ready && buffer.size() > 0;
       if (pop) begin
         delivered_at.push_back(cycle);
         delivered_index.push_back(buffer.pop_front());

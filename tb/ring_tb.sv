@@ -933,10 +933,10 @@ module ring_tb;
   // RING REPLAY
   // Replays a quiet ring cycle by cycle from the logged transfers and the agents' ready patterns:
   // each stop's injection, the slots, the destination hold and pacing, and the ejection rule.
-  // Tokens are left out, so the replay fails where a candidate waits a lap and could claim one.
-  // No slot is then reserved while it runs, and a paced flit leaves only in an even cycle. Each
-  // stop may queue flits for one destination at a time that is not held, which leaves the round
-  // robin out.
+  // Tokens are left out, so the replay fails where a candidate waits on after a lap of waiting
+  // and could claim one. No slot is then reserved while it runs, so a paced flit leaves only in
+  // an even cycle and a held candidate only once its hold has ended. Each stop may queue flits
+  // for one destination that is not held and one that is, which leaves the round robin out.
 
   localparam int PATH_NONE    = -1;
   localparam int PATH_PORT    = 0;     // flow-through insert in the cycle of the transfer
@@ -973,6 +973,7 @@ module ring_tb;
     int     head [STOPS];
     int     queue [STOPS][STOPS][$];     // by stop and destination
     int     chosen [STOPS];              // destination of the chosen queue, -1 for none
+    bit     chosen_held [STOPS];         // chosen while its destination was held
     int     waited [STOPS];
     bit     busy [STOPS][4];             // tracker not empty after an edge, by edge modulo 4
     int     pace_count [STOPS];          // the stops' pacing counter, one for all of them
@@ -1010,6 +1011,7 @@ module ring_tb;
       replay_hold_end[k] = -1;
       head[k] = -1;
       chosen[k] = -1;
+      chosen_held[k] = 1'b0;
       waited[k] = 0;
       pace_count[k] = 0;
       paced_before[k] = 1'b0;
@@ -1070,25 +1072,35 @@ module ring_tb;
         int ejected = -1;
         int candidate = -1;
         int path = PATH_NONE;
+        bit pop = buffer[k].size() > 0 && sink_ready_at(k, at);
+        bit open = arriving < 0;     // the stop may insert into the slot
         bit presented;
         bit insert;
 
         // EJECTION
+        // The test counts this cycle's pop, but a flit ejected only on the pop leaves its slot
+        // empty without opening it to this stop's candidate.
         if (arriving >= 0 && int'(transfer_log[arriving].dst) == k) begin
-          int free = 2 - buffer[k].size();
+          int free = 2 - buffer[k].size() + int'(pop);
           bit keep_last = 1'b0;
+          bit keep_last_kept = 1'b0;
           bit source_clear = 1'b1;
           bit eject;
+          bit eject_kept;
           if (replay_arrival[arriving] < 0)
             replay_arrival[arriving] = at;
           for (int other = 0; other < LAP; other++)
             if (tracked[k][other]) begin
-              if (retried[k][other] && age_rank[k][other] == 0 && free < 2)
-                keep_last = 1'b1;
+              if (retried[k][other] && age_rank[k][other] == 0) begin
+                keep_last |= free < 2;
+                keep_last_kept |= free - int'(pop) < 2;
+              end
               if (transfer_log[tracked_flit[k][other]].source == transfer_log[arriving].source)
                 source_clear = 1'b0;
             end
           if (tracked[k][position]) begin
+            eject_kept = source_rank[k][position] == 0 && free - int'(pop) >= 1 &&
+                         (!keep_last_kept || age_rank[k][position] == 0);
             eject = source_rank[k][position] == 0 && free >= 1 && (!keep_last || age_rank[k][position] == 0);
             if (eject) begin
               tracked[k][position] = 1'b0;
@@ -1104,6 +1116,7 @@ module ring_tb;
               retried[k][position] = 1'b1;
             end
           end else begin
+            eject_kept = source_clear && free - int'(pop) >= 1 && !keep_last_kept;
             eject = source_clear && free >= 1 && !keep_last;
             if (!eject) begin
               tracked[k][position] = 1'b1;
@@ -1121,13 +1134,14 @@ module ring_tb;
           if (eject) begin
             ejected = arriving;
             slot[position] = -1;
+            open = eject_kept;
           end else begin
             replay_bounces[k]++;
           end
         end
 
         // AGENT_OUT
-        if (buffer[k].size() > 0 && sink_ready_at(k, at)) begin
+        if (pop) begin
           replay_delivery[buffer[k].pop_front()] = at;
           left--;
         end
@@ -1136,7 +1150,8 @@ module ring_tb;
 
         // CANDIDATE
         // A paced candidate from a queue or the skid buffer stays presented in an odd cycle and
-        // waits, while a transfer for a paced destination then goes to the skid buffer.
+        // waits, while a transfer for a paced destination then goes to the skid buffer. A held
+        // candidate waits for a reserved slot, and no bypass or flow-through is offered past it.
         if (chosen[k] >= 0) begin
           candidate = queue[k][chosen[k]][0];
           path = PATH_QUEUE;
@@ -1154,7 +1169,8 @@ module ring_tb;
           end
         end
         presented = candidate >= 0 && path != PATH_PORT;
-        insert = candidate >= 0 && slot[position] < 0 && !(presented && odd && paced[int'(transfer_log[candidate].dst)]);
+        insert = candidate >= 0 && open && !(path == PATH_QUEUE && chosen_held[k]) &&
+                 !(presented && odd && paced[int'(transfer_log[candidate].dst)]);
 
         // A transfer does not wait in its own cycle, and a cycle without a candidate ends the run.
         if (insert) begin
@@ -1163,8 +1179,8 @@ module ring_tb;
           waited[k] = 0;
         end else if (presented) begin
           waited[k]++;
-          if (waited[k] == LAP) begin
-            fail($sformatf("ring replay: stop %0d waited a lap for a slot at cycle %0d, so it may claim the token", k, at));
+          if (waited[k] > LAP) begin
+            fail($sformatf("ring replay: stop %0d waits on after a lap of waiting at cycle %0d, so it may claim the token", k, at));
             return 1'b0;
           end
         end else begin
@@ -1185,15 +1201,18 @@ module ring_tb;
         end
         head[k] = (port[k] >= 0 && !(insert && path == PATH_PORT)) ? port[k] : -1;
         chosen[k] = -1;
-        for (int destination = 0; destination < STOPS; destination++)
-          if (queue[k][destination].size() > 0 && !held[destination]) begin
-            if (chosen[k] >= 0) begin
-              fail($sformatf("ring replay: stop %0d queues flits for stops %0d and %0d at cycle %0d", k,
-                             chosen[k], destination, at));
-              return 1'b0;
+        chosen_held[k] = 1'b0;
+        for (int round = 0; round < 2 && chosen[k] < 0; round++)
+          for (int destination = 0; destination < STOPS; destination++)
+            if (queue[k][destination].size() > 0 && held[destination] == (round == 1)) begin
+              if (chosen[k] >= 0) begin
+                fail($sformatf("ring replay: stop %0d queues flits for stops %0d and %0d at cycle %0d", k,
+                               chosen[k], destination, at));
+                return 1'b0;
+              end
+              chosen[k] = destination;
+              chosen_held[k] = round == 1;
             end
-            chosen[k] = destination;
-          end
       end
 
       for (int d = 0; d < STOPS; d++) begin
@@ -1420,7 +1439,9 @@ module ring_tb;
     reg_expect(counter_address(destination, BOUNCED), bounce_expect[destination]);
   endtask
 
-  // Two flits from one source bounce at t and t + 1 on a full buffer, and the agent pops at t + 16.
+  // Two flits A and B from one source bounce at t and t + 1 on a full buffer. The agent is ready
+  // from t + 17, so that A has bounced again when B returns with an entry freed by the pop in its
+  // own cycle, and B must not overtake A.
   task automatic order_pair(int destination);
     int     source = stop_at(destination - 4);
     longint base;
@@ -1437,7 +1458,7 @@ module ring_tb;
     while (u_ref.accept_log[source].size() == 0)
       wait_cycles(1);
     arrival = first_pass(longint'(u_ref.accept_log[source][0].cycle), 4);
-    sink_ready_from[destination] = arrival + LAP;
+    sink_ready_from[destination] = arrival + LAP + 1;
     wait_drained(400);
     compare_with_replay(destination, bounces);
     add_bounces(destination, bounces);
@@ -1630,9 +1651,12 @@ module ring_tb;
 
   // Two flits from one source bounce on a full buffer and raise the destination hold, and a third
   // stop sends to the destination some cycles after the first bounce. From the third cycle after
-  // it the hold is seen there: the flit must then wait in its queue until the tracker is empty,
-  // although the skid buffer is empty and no queue is chosen. A flit of the same stop for another
-  // destination, offered two cycles later, still flows through.
+  // it the hold is seen there: the flit then goes to its queue although the skid buffer is empty
+  // and no queue is chosen, and waits as a held candidate until the tracker is empty. A flit of
+  // the same stop for another destination, offered two cycles later, flows through when the first
+  // flit did, and otherwise must pass through its queue, since no bypass or flow-through is
+  // offered while a held candidate is chosen. The agent is ready when the bounced flits first
+  // return, so that the held candidate waits less than a lap and claims no token.
   task automatic order_held(int destination, int offset);
     int     source = stop_at(destination - 4);
     int     prober = stop_at(destination - 2);
@@ -1652,11 +1676,12 @@ module ring_tb;
     bounce = first_pass(longint'(u_ref.accept_log[source][0].cycle), 4);
     void'(queue_flit(prober, destination, bounce + offset - 1));
     void'(queue_flit(prober, stop_at(destination + 1), bounce + offset + 1));
-    sink_ready_from[destination] = bounce + 3 * LAP;
+    sink_ready_from[destination] = bounce + LAP;
     wait_drained(600);
     compare_with_replay(destination, bounces);
     add_bounces(destination, bounces);
-    if (path_of(prober, 0) != (offset >= 3 ? PATH_QUEUE : PATH_PORT) || path_of(prober, 1) != PATH_PORT)
+    if (path_of(prober, 0) != (offset >= 3 ? PATH_QUEUE : PATH_PORT) ||
+        path_of(prober, 1) != (offset >= 3 ? PATH_QUEUE : PATH_PORT))
       fail($sformatf("flits of stop %0d %0d cycles after the first bounce at stop %0d take paths %0d and %0d in the replay",
                      prober, offset, destination, path_of(prober, 0), path_of(prober, 1)));
     sink_mode[destination] = SINK_READY;
@@ -1667,10 +1692,12 @@ module ring_tb;
   // it. Once the hold ends the burst leaves in even cycles only, and so must a run of transfers
   // that a fourth stop offers around that time, whether they flow through, take the bypass or wait
   // in the queue. From the offset on, the agent accepts on every cycle, or first on alternate
-  // cycles for three laps. The rounds put the third and fourth stop, and in round 2 the source
-  // behind its bounced flits, at every distance from the destination. In round 2 the third stop
-  // is the destination's neighbour and finds even slots free only between the flits from
-  // upstream, so these are fewer, to keep its wait below a lap.
+  // cycles for three laps. The agent is ready by the time the bounced flits first return, so that
+  // the hold ends then and the third stop's held candidate waits less than a lap. The rounds put
+  // the third and fourth stop, and in round 2 the source behind its bounced flits, at every
+  // distance from the destination. In round 2 the third stop is the destination's neighbour and
+  // finds even slots free only between the flits from upstream, so these are fewer, to keep its
+  // wait below a lap.
   //
   // Round 0 probes the end of the window. A replay of the drained scenario gives the last paced
   // cycle, and the third stop then offers a skid buffer candidate in the first odd cycle from it
@@ -1746,13 +1773,13 @@ module ring_tb;
 
   // Nine flits from two sources, seven and six hops away, pass the destination in slots 0 to 3 and
   // 8 to 12 of a lap, and all bounce on a buffer that two earlier flits fill. The agent then
-  // frees one entry a lap as the oldest flit passes, so each flit in turn bounces as the oldest
-  // and has the last entry kept for it, while the next flit, from the other source, must bounce
-  // too and the oldest is ejected a lap later. No two of the flits but the first and the last
-  // lie four slots apart, so a retried mark or an age rank read from the wrong entry shows in
-  // the deliveries. The tracker's lap position is not seen at the ports. Before the scenario the
-  // upstream neighbour sends lone flits, each of which moves the position on by one, so that
-  // runs after a ring reset can place the flits at chosen positions.
+  // frees one entry a lap in the cycle after the oldest flit passes, so each flit in turn
+  // bounces as the oldest and has the last entry kept for it, while the next flit, from the
+  // other source, must bounce too and the oldest is ejected a lap later. No two of the flits but
+  // the first and the last lie four slots apart, so a retried mark or an age rank read from the
+  // wrong entry shows in the deliveries. The tracker's lap position is not seen at the ports.
+  // Before the scenario the upstream neighbour sends lone flits, each of which moves the
+  // position on by one, so that runs after a ring reset can place the flits at chosen positions.
   task automatic order_blocks(int destination, int steps);
     int     offsets [9] = '{0, 1, 2, 3, 8, 9, 10, 11, 12};
     int     upstream = stop_at(destination - 1);
@@ -1773,7 +1800,7 @@ module ring_tb;
     foreach (offsets[i]) begin
       int distance = i % 2 ? 6 : 7;
       void'(queue_flit(stop_at(destination - distance), destination, arrival + offsets[i] - 1 - 2 * distance));
-      sink_pulses[destination].push_back(arrival + LAP * (i + 1) + offsets[i]);
+      sink_pulses[destination].push_back(arrival + LAP * (i + 1) + offsets[i] + 1);
     end
     sink_ready_from[destination] = arrival + LAP * 11;
     wait_drained(600);
@@ -1807,9 +1834,9 @@ module ring_tb;
     for (int destination = 0; destination < STOPS; destination++)
       order_paced(destination, 2 * (destination % 4) + 8, 1'b1, 0);
     for (int destination = 0; destination < STOPS; destination++)
-      order_paced(destination, $urandom_range(24), 1'b1, 1);
+      order_paced(destination, $urandom_range(15), 1'b1, 1);
     for (int destination = 0; destination < STOPS; destination++)
-      order_paced(destination, $urandom_range(24), 1'b0, 2);
+      order_paced(destination, $urandom_range(16), 1'b0, 2);
     order_stall($urandom_range(STOPS - 1));
 
     // Each round starts from a ring reset, so the four rounds put the blocks at four positions
@@ -2212,12 +2239,14 @@ module ring_tb;
     sink_mode[stalled] = SINK_READY;
   endtask
 
-  // The claimant's only flit is for a stop whose destination hold rises after the claim and before
-  // the reserved slot comes back. The reserved slot then finds no candidate (rule 8) and serves
-  // every stop, so while the hold lasts the feeder fills every slot but the one that the bounced
-  // flit takes. The third flit of the next stop but one bounces 30 cycles after the claimant's
-  // transfer: the claim, between 17 and 32 cycles after it, comes before the hold is seen, and
-  // the reserved slot, a lap after the claim, after.
+  // The claimant's flits are for a stop whose hold rises after the claim and before the reserved
+  // slot comes back. The claimant's candidate then becomes a held candidate, which keeps the
+  // reservation (rule 8 does not apply to it) and inserts one flit into the reserved slot, and
+  // none after it while the hold lasts. That flit bounces at the stalled agent too, so while the
+  // hold lasts the feeder fills every slot but the two that the bounced flits take. The third
+  // flit of the next stop but one bounces 30 cycles after the claimant's transfer: the claim,
+  // between 17 and 32 cycles after it, comes before the hold is seen, and the reserved slot, a
+  // lap after the claim, after.
   task automatic claim_on_held_destination(int claimant);
     int     feeder = stop_at(claimant - 1);
     int     sender = stop_at(claimant + 2);
@@ -2232,7 +2261,8 @@ module ring_tb;
     wait_cycles(100);
     u_ref.clear_logs();
     base = cycle + 2;
-    void'(queue_flit(claimant, held, base));
+    repeat (2)
+      void'(queue_flit(claimant, held, base));
     repeat (3)
       void'(queue_flit(sender, held, base + 24));
     while (u_ref.accept_log[claimant].size() == 0)
@@ -2244,9 +2274,9 @@ module ring_tb;
       if (int'(u_ref.deliver_log[sender][i].peer) == feeder && u_ref.deliver_log[sender][i].cycle >= accepted + 56 &&
           u_ref.deliver_log[sender][i].cycle < accepted + 56 + 3 * LAP)
         sent++;
-    if (sent != 3 * (LAP - 1))
-      fail($sformatf("stop %0d sent %0d flits in three laps while stop %0d was held after a claim of stop %0d, expected %0d",
-                     feeder, sent, held, claimant, 3 * (LAP - 1)));
+    if (sent != 3 * (LAP - 2))
+      fail($sformatf("stop %0d sent %0d flits in three laps while stop %0d was held after a claim of stop %0d, expected %0d: the held candidate must keep the reservation and send exactly one flit into the hold",
+                     feeder, sent, held, claimant, 3 * (LAP - 2)));
     source_mode[feeder] = SOURCE_OFF;
     wait_drained(600);
     sink_mode[held] = SINK_READY;
@@ -2293,22 +2323,36 @@ module ring_tb;
   endtask
 
   // The claimant's only flits are for the held stop, and it waits for a slot behind a steady
-  // neighbour until the hold reaches it. The bouncer's third flit finds the stalled agent's
-  // buffer full and raises the hold, and is ejected three laps later. The bounce is placed so
-  // that the token passes the claimant the given offset of cycles after its candidate comes back.
-  task automatic wait_across_hold(int claimant, int waited, int offset);
-    int     hops = 4;
-    int     feeder = stop_at(claimant - 1);
-    int     bouncer = stop_at(claimant + hops - 1);
-    int     held = stop_at(claimant + hops);
-    int     from_bouncer = 0;
-    longint bounce;
-    longint ejected = -1;
-    longint returned;
-    longint earliest_claim;
-    longint earliest;
-    longint claim;
-    longint delivered = -1;
+  // neighbour for some cycles before the hold reaches it. The bouncer's third flit finds the
+  // stalled agent's buffer full and raises the hold, and is ejected three laps later. The
+  // candidate goes on as a held candidate, whose waiting counts towards rule 4 with the cycles
+  // before the hold, so it claims the token at its first pass after 16 waiting cycles in a row and
+  // takes its reserved slot a lap later, while the hold lasts. The bounce is placed so that the
+  // token passes the claimant the given lead of cycles after its first waiting cycle. A held
+  // candidate is held back by its destination and not by the ring, so its waiting must not reach
+  // the starvation count, whose threshold is one cycle above the wait before the hold.
+  task automatic wait_across_hold(int claimant, int waited, int lead);
+    int          hops = 4;
+    int          feeder = stop_at(claimant - 1);
+    int          bouncer = stop_at(claimant + hops - 1);
+    int          held = stop_at(claimant + hops);
+    int          from_bouncer = 0;
+    longint      bounce;
+    longint      ejected = -1;
+    longint      first_wait;
+    longint      claim;
+    longint      inserted;
+    longint      arrivals [$];
+    int          sources [$];
+    longint      delivered_at [$];
+    int          delivered_index [$];
+    longint      expected = -1;
+    longint      delivered = -1;
+    bit          on_bounced_flit;
+    logic [31:0] flags;
+
+    reg_write(STARVE_THRESHOLD, 32'(waited + 1));
+    reg_write(STARVE_FLAGS, 32'hFF);
 
     // The feeder's destination was the held stop of the case two earlier. While it is paced the
     // feeder fills only every other slot, and the claimant could send without waiting.
@@ -2321,16 +2365,46 @@ module ring_tb;
 
     // Bounce against the token's pass
     bounce = cycle + LAP;
-    bounce += lap_phase(token_phase + 2 * claimant - 3 - offset - bounce);
+    bounce += lap_phase(token_phase + 2 * claimant - 3 + waited - lead - bounce);
     repeat (3)
       void'(queue_flit(bouncer, held, bounce - 5));
     repeat (QUEUE_DEPTH + 1)
       void'(queue_flit(claimant, held, bounce + 1 - waited));
     sink_ready_from[held] = bounce + 2 * LAP + 8;
-    while (delivered < 0 && cycle < bounce + 8 * LAP) begin
+
+    // The read takes its value some 5 to 20 cycles after it starts, while the held candidate
+    // waits or has sent its flit, and before the hold ends.
+    while (cycle < bounce + 20)
+      wait_cycles(1);
+    reg_read(STARVE_FLAGS, flags);
+    if (flags[claimant])
+      fail($sformatf("stop %0d set its starvation flag at threshold %0d with a wait of %0d cycles before the hold on stop %0d: a held candidate's waiting was counted",
+                     claimant, waited + 1, waited, held));
+    while ((delivered < 0 || u_ref.deliver_log[held].size() < 4) && cycle < bounce + 8 * LAP) begin
       wait_cycles(1);
       delivered = first_delivery(claimant, held);
     end
+
+    // The hold arrives two cycles after the bounce, and the candidate is held from the cycle after.
+    // A claimed token that rides the bouncer's flit bounces with it and waits a cycle in the held
+    // stop's token register (rule 6), so the reserved slot comes back a cycle later and the token
+    // is a slot further on afterwards.
+    first_wait = bounce + 3 - waited;
+    claim = first_wait + LAP + lead;
+    on_bounced_flit = lap_phase(claim - bounce - 2 * hops) == 0;
+    inserted = claim + LAP + int'(on_bounced_flit);
+    if (on_bounced_flit)
+      token_phase = lap_phase(token_phase + 1);
+    for (int flit = 0; flit < 3; flit++) begin
+      arrivals.push_back(bounce - 2 + flit);
+      sources.push_back(bouncer);
+    end
+    arrivals.push_back(inserted + 2 * hops);
+    sources.push_back(claimant);
+    void'(u_ref.predict_ejection(arrivals, sources, sink_pulses[held], sink_ready_from[held], delivered_at, delivered_index));
+    foreach (delivered_index[n])
+      if (delivered_index[n] == 3)
+        expected = delivered_at[n];
 
     // SCENARIO AS PLANNED
     foreach (u_ref.deliver_log[held][i])
@@ -2354,24 +2428,9 @@ module ring_tb;
     else if (ejected - bounce != 3 * LAP)
       fail($sformatf("the third flit of stop %0d passed stop %0d first at cycle %0d and was ejected at %0d, planned three laps later",
                      bouncer, held, bounce, ejected));
-    else begin
-      // The hold leaves the stops two cycles after the last bounced flit is ejected, a cycle
-      // before that flit reaches agent_out, and the arbiter presents the candidate a cycle later.
-      // Rule 4 then has the claimant take the token at its first pass after 16 waiting cycles,
-      // and the reserved slot brings the flit to agent_out a lap and 2h + 1 cycles after that.
-      // The held stop is paced by then, so the candidate also waits in odd cycles, and it
-      // takes its reserved slot in a cycle of either parity.
-      returned = ejected + 3;
-      earliest_claim = returned + LAP + lap_phase(token_phase + 2 * claimant - returned - LAP);
-      earliest = earliest_claim + LAP + 2 * hops + 1;
-      claim = delivered - LAP - 2 * hops - 1;
-      if (delivered < earliest)
-        fail($sformatf("stop %0d claimed the token after %0d waiting cycles that followed the hold on stop %0d (%0d before the hold): its first flit for stop %0d reached agent_out at cycle %0d, rule 4 allows cycle %0d at the earliest",
-                       claimant, claim - returned, held, waited, held, delivered, earliest));
-      else if (delivered > earliest)
-        fail($sformatf("stop %0d's first flit for stop %0d reached agent_out at cycle %0d, not at cycle %0d: the stop did not claim the token at its first pass after 16 waiting cycles that followed the hold, or did not use its reserved slot",
-                       claimant, held, delivered, earliest));
-    end
+    else if (delivered != expected)
+      fail($sformatf("stop %0d's first flit for held stop %0d reached agent_out at cycle %0d, expected %0d: after %0d waiting cycles before the hold, the held candidate must claim the token at cycle %0d and take its reserved slot at cycle %0d",
+                     claimant, held, delivered, expected, waited, claim, inserted));
 
     source_mode[feeder] = SOURCE_OFF;
     wait_drained(600);
@@ -2380,11 +2439,14 @@ module ring_tb;
 
   // The token reaches the claimant on a flit for the claimant that bounces there, as its waiting
   // candidate's destination becomes held. The claim moves the token into the token register, and
-  // in the next cycle the claimant has no candidate and frees it (rule 8). In the cycle after that
-  // the claimant's agent sends a flit to another stop, which flows through into a slot that the
-  // feeder leaves empty. The claim was given up, so this insert cancels nothing, and once the
-  // hold ends the claimant must claim the free token again and be served behind the feeder.
-  task automatic release_then_insert(int claimant);
+  // in the next cycle the claimant's candidate is a held candidate, which keeps the claim (rule 8
+  // does not apply to it), so the token leaves on the feeder's next flit (rule 6). In the cycle
+  // after that the claimant's agent sends a flit to another stop. No flow-through is offered past
+  // the held candidate, so that flit goes to its queue, becomes the candidate as the arbiter
+  // prefers a destination that is not held, and takes the reserved slot when it comes back a lap
+  // after the claim, although the feeder leaves the slot two cycles after the claim empty. Once
+  // the hold ends the claimant must claim the free token again and be served behind the feeder.
+  task automatic claim_kept_then_insert(int claimant);
     int     feeder = stop_at(claimant - 1);
     int     filler = stop_at(claimant - 3);
     int     other = stop_at(claimant + 1);
@@ -2429,14 +2491,15 @@ module ring_tb;
       wait_cycles(1);
       delivered = first_delivery(claimant, held);
     end
-    if (first_delivery(claimant, other) != claim + 5)
-      fail($sformatf("stop %0d's flit for stop %0d, sent two cycles after the planned claim at cycle %0d, did not flow through: delivered at cycle %0d",
-                     claimant, other, claim, first_delivery(claimant, other)));
+    if (first_delivery(claimant, other) != claim + LAP + 4)
+      fail($sformatf("stop %0d's flit for stop %0d, sent two cycles after the planned claim at cycle %0d, reached agent_out at cycle %0d, not at %0d in the reserved slot that the held candidate kept",
+                     claimant, other, claim, first_delivery(claimant, other), claim + LAP + 4));
     else if (delivered < 0)
-      fail($sformatf("stop %0d was not served behind stop %0d within %0d cycles of the claim that it freed for want of a candidate",
+      fail($sformatf("stop %0d was not served behind stop %0d within %0d cycles of the claim that its held candidate kept",
                      claimant, feeder, 15 * LAP));
     else
-      $display("stop %0d freed its claim at cycle %0d and was served at cycle %0d", claimant, claim + 1, delivered);
+      $display("stop %0d kept its claim of cycle %0d for a held candidate and was served at cycle %0d", claimant, claim,
+               delivered);
 
     source_mode[feeder] = SOURCE_OFF;
     wait_drained(600);
@@ -2569,32 +2632,29 @@ module ring_tb;
       reg_write(STARVE_FLAGS, 32'hFF);
     end
 
-    // Claim given up on a held destination, every stop in turn
+    // Claim kept by a held candidate, every stop in turn
     for (claimant = 0; claimant < STOPS; claimant++) begin
       claim_on_held_destination(claimant);
       reg_write(STARVE_FLAGS, 32'hFF);
     end
 
-    // Waits of 1 to 15 cycles before a destination hold. The token passes the claimant 15
-    // cycles after its candidate comes back, and 16 - waited cycles, where a wait count kept
-    // across the hold would first allow a claim. In the last case it passes as the candidate
-    // comes back, so that the claim is due exactly 16 cycles later.
+    // Waits of 1 to 15 cycles before a destination hold. The token passes the claimant as its
+    // sixteenth waiting cycle ends, so the claim is due at once, or a cycle earlier, so that it
+    // is due a lap later.
     find_token_phase(0);
     claimant = 0;
-    for (int waited = 1; waited < LAP; waited++) begin
-      wait_across_hold(claimant, waited, LAP - 1);
-      claimant = stop_at(claimant + 1);
-      if (waited > 1) begin
-        wait_across_hold(claimant, waited, LAP - waited);
+    for (int waited = 1; waited < LAP; waited++)
+      for (int lead = 0; lead < LAP; lead += LAP - 1) begin
+        wait_across_hold(claimant, waited, lead);
         claimant = stop_at(claimant + 1);
       end
-    end
-    wait_across_hold(claimant, LAP / 2, 0);
+    reg_write(STARVE_THRESHOLD, 10);
     reg_write(STARVE_FLAGS, 32'hFF);
 
-    // Claim freed for want of a candidate and an insert in the next cycle, every stop in turn
+    // Claim kept by a held candidate as it leaves the token register, and an insert two cycles
+    // later, every stop in turn
     for (claimant = 0; claimant < STOPS; claimant++)
-      release_then_insert(claimant);
+      claim_kept_then_insert(claimant);
     reg_write(STARVE_FLAGS, 32'hFF);
 
     // Reserved slot from the token register, twice at every stop, a round of seven stops apart
