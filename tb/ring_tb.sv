@@ -2244,17 +2244,21 @@ module ring_tb;
   // reservation (rule 8 does not apply to it) and inserts one flit into the reserved slot, and
   // none after it while the hold lasts. That flit bounces at the stalled agent too, so while the
   // hold lasts the feeder fills every slot but the two that the bounced flits take. The third
-  // flit of the next stop but one bounces 30 cycles after the claimant's transfer: the claim,
-  // between 17 and 32 cycles after it, comes before the hold is seen, and the reserved slot, a
-  // lap after the claim, after.
-  task automatic claim_on_held_destination(int claimant);
+  // flit of the next stop but one bounces 30 cycles after the claimant's transfer, whatever the
+  // distance to the held stop: the claim, between 17 and 32 cycles after it, comes before the
+  // hold is seen, and the reserved slot, a lap after the claim, after. Where the reserved slot
+  // passes the sender as it sends, one of its flits leaves a cycle late, and the reserved slot
+  // comes back in the first cycle of the hold. The flit that takes it was chosen while its
+  // destination was not held, and it is the stop's one flit for that hold all the same.
+  task automatic claim_on_held_destination(int claimant, int distance);
     int     feeder = stop_at(claimant - 1);
     int     sender = stop_at(claimant + 2);
-    int     held = stop_at(claimant + 4);
+    int     held = stop_at(claimant + distance);
     longint base;
     longint accepted;
     int     sent = 0;
 
+    wait_quiet(8'(1 << sender) | 8'(1 << held));
     source_mode[feeder] = SOURCE_FIXED;
     source_dst[feeder] = sender;
     clear_schedule(held);
@@ -2264,7 +2268,7 @@ module ring_tb;
     repeat (2)
       void'(queue_flit(claimant, held, base));
     repeat (3)
-      void'(queue_flit(sender, held, base + 24));
+      void'(queue_flit(sender, held, base + 32 - 2 * distance));
     while (u_ref.accept_log[claimant].size() == 0)
       wait_cycles(1);
     accepted = longint'(u_ref.accept_log[claimant][0].cycle);
@@ -2277,6 +2281,58 @@ module ring_tb;
     if (sent != 3 * (LAP - 2))
       fail($sformatf("stop %0d sent %0d flits in three laps while stop %0d was held after a claim of stop %0d, expected %0d: the held candidate must keep the reservation and send exactly one flit into the hold",
                      feeder, sent, held, claimant, 3 * (LAP - 2)));
+    source_mode[feeder] = SOURCE_OFF;
+    wait_drained(600);
+    sink_mode[held] = SINK_READY;
+  endtask
+
+  // The hold reaches the claimant in the cycle in which its reserved slot comes back, so the
+  // candidate, chosen a cycle earlier while its destination was not held, inserts its first
+  // flit into the hold. That counts as the stop's flit for this hold, so its other flits for the
+  // held stop are no candidates until the hold ends. A held candidate would claim the token on
+  // the first flit as it passes bouncing, and send a second flit into the hold through its
+  // reserved slot about 65 cycles after the claim, which would take a third slot a lap from the
+  // feeder besides those of the two bounced flits.
+  task automatic insert_as_hold_arrives(int claimant);
+    int     feeder = stop_at(claimant - 1);
+    int     sender = stop_at(claimant + 2);
+    int     held = stop_at(claimant + 4);
+    longint accepted;
+    longint claim;
+    longint bounce;
+    int     sent = 0;
+
+    find_token_phase(claimant);
+    source_mode[feeder] = SOURCE_FIXED;
+    source_dst[feeder] = sender;
+    clear_schedule(held);
+    wait_cycles(2 * LAP);
+    u_ref.clear_logs();
+    repeat (3)
+      void'(queue_flit(claimant, held, cycle));
+    while (u_ref.accept_log[claimant].size() == 0)
+      wait_cycles(1);
+    accepted = longint'(u_ref.accept_log[claimant][0].cycle);
+    claim = accepted + LAP + 1;
+    claim += lap_phase(token_phase + 2 * claimant - claim);
+
+    // Third flit of the sender bounces two cycles before the hold is seen at the claimant
+    bounce = claim + LAP - 2;
+    repeat (3)
+      void'(queue_flit(sender, held, bounce - 7));
+    sink_ready_from[held] = claim + 8 * LAP;
+    while (cycle < claim + 7 * LAP + 4)
+      wait_cycles(1);
+
+    foreach (u_ref.deliver_log[sender][i])
+      if (int'(u_ref.deliver_log[sender][i].peer) == feeder && u_ref.deliver_log[sender][i].cycle >= claim + 5 * LAP + 4 &&
+          u_ref.deliver_log[sender][i].cycle < claim + 7 * LAP + 4)
+        sent++;
+    if (u_ref.accept_log[sender].size() != 3 || longint'(u_ref.accept_log[sender][2].cycle) != bounce - 4)
+      fail($sformatf("stop %0d did not send its third flit to stop %0d at cycle %0d as planned", sender, held, bounce - 4));
+    else if (sent != 2 * (LAP - 2))
+      fail($sformatf("stop %0d sent %0d flits in two laps while stop %0d was held, expected %0d: stop %0d inserted a flit as the hold arrived at cycle %0d and must send no other into that hold",
+                     feeder, sent, held, 2 * (LAP - 2), claimant, claim + LAP));
     source_mode[feeder] = SOURCE_OFF;
     wait_drained(600);
     sink_mode[held] = SINK_READY;
@@ -2632,11 +2688,17 @@ module ring_tb;
       reg_write(STARVE_FLAGS, 32'hFF);
     end
 
-    // Claim kept by a held candidate, every stop in turn
+    // Claim kept by a held candidate, every stop in turn and every destination beyond the sender
     for (claimant = 0; claimant < STOPS; claimant++) begin
-      claim_on_held_destination(claimant);
+      for (int distance = 3; distance < STOPS - 1; distance++)
+        claim_on_held_destination(claimant, distance);
       reg_write(STARVE_FLAGS, 32'hFF);
     end
+
+    // Flit inserted in the first cycle of a hold, every stop in turn
+    for (claimant = 0; claimant < STOPS; claimant++)
+      insert_as_hold_arrives(claimant);
+    reg_write(STARVE_FLAGS, 32'hFF);
 
     // Waits of 1 to 15 cycles before a destination hold. The token passes the claimant as its
     // sixteenth waiting cycle ends, so the claim is due at once, or a cycle earlier, so that it
