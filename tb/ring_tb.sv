@@ -935,8 +935,7 @@ module ring_tb;
   // each stop's injection, the slots, the destination hold and pacing, and the ejection rule.
   // Tokens are left out, so the replay fails where a candidate waits on after a lap of waiting
   // and could claim one. No slot is then reserved while it runs, so a paced flit leaves only in
-  // an even cycle and a held candidate only once its hold has ended. Each stop may queue flits
-  // for one destination that is not held and one that is, which leaves the round robin out.
+  // an even cycle and a held candidate only once its hold has ended.
 
   localparam int PATH_NONE    = -1;
   localparam int PATH_PORT    = 0;     // flow-through insert in the cycle of the transfer
@@ -974,6 +973,7 @@ module ring_tb;
     int     queue [STOPS][STOPS][$];     // by stop and destination
     int     chosen [STOPS];              // destination of the chosen queue, -1 for none
     bit     chosen_held [STOPS];         // chosen while its destination was held
+    bit     served [STOPS][STOPS];       // the destination's current hold has had a flit from the stop
     int     waited [STOPS];
     bit     busy [STOPS][4];             // tracker not empty after an edge, by edge modulo 4
     int     pace_count [STOPS];          // the stops' pacing counter, one for all of them
@@ -1012,6 +1012,8 @@ module ring_tb;
       head[k] = -1;
       chosen[k] = -1;
       chosen_held[k] = 1'b0;
+      for (int d = 0; d < STOPS; d++)
+        served[k][d] = 1'b0;
       waited[k] = 0;
       pace_count[k] = 0;
       paced_before[k] = 1'b0;
@@ -1074,6 +1076,9 @@ module ring_tb;
         int path = PATH_NONE;
         bit pop = buffer[k].size() > 0 && sink_ready_at(k, at);
         bit open = arriving < 0;     // the stop may insert into the slot
+        int current;                 // destination of the candidate's queue, -1 for none
+        int first;
+        int sent = -1;               // destination of the flit inserted
         bit presented;
         bit insert;
 
@@ -1188,6 +1193,12 @@ module ring_tb;
         end
 
         // NEXT CYCLE
+        // The round robin runs from the queue of this cycle's candidate, or of the skid head when
+        // no queue is chosen: past it after an insert, from it otherwise, so that a waiting
+        // candidate keeps its turn. A queue whose destination's hold has had a flit from the stop
+        // is left out, and an insert in a cycle of the hold marks it.
+        current = chosen[k] >= 0 ? chosen[k] :
+                  head[k] >= 0 && int'(transfer_log[head[k]].dst) != k ? int'(transfer_log[head[k]].dst) : -1;
         if (insert && path == PATH_QUEUE)
           void'(queue[k][chosen[k]].pop_front());
         if (head[k] >= 0) begin
@@ -1200,19 +1211,19 @@ module ring_tb;
           end
         end
         head[k] = (port[k] >= 0 && !(insert && path == PATH_PORT)) ? port[k] : -1;
+        if (insert)
+          sent = int'(transfer_log[candidate].dst);
+        first = current < 0 ? k + 1 : insert && path != PATH_PORT ? current + 1 : current;
         chosen[k] = -1;
-        chosen_held[k] = 1'b0;
-        for (int round = 0; round < 2 && chosen[k] < 0; round++)
-          for (int destination = 0; destination < STOPS; destination++)
-            if (queue[k][destination].size() > 0 && held[destination] == (round == 1)) begin
-              if (chosen[k] >= 0) begin
-                fail($sformatf("ring replay: stop %0d queues flits for stops %0d and %0d at cycle %0d", k,
-                               chosen[k], destination, at));
-                return 1'b0;
-              end
-              chosen[k] = destination;
-              chosen_held[k] = round == 1;
-            end
+        for (int step = 0; step < STOPS && chosen[k] < 0; step++) begin
+          int destination = stop_at(first + step);
+          if (destination != k && queue[k][destination].size() > 0 && !(held[destination] && served[k][destination]) &&
+              !(held[destination] && sent == destination && path != PATH_PORT))
+            chosen[k] = destination;
+        end
+        chosen_held[k] = chosen[k] >= 0 && held[chosen[k]];
+        for (int destination = 0; destination < STOPS; destination++)
+          served[k][destination] = held[destination] && (served[k][destination] || sent == destination);
       end
 
       for (int d = 0; d < STOPS; d++) begin
@@ -2384,9 +2395,9 @@ module ring_tb;
   // candidate goes on as a held candidate, whose waiting counts towards rule 4 with the cycles
   // before the hold, so it claims the token at its first pass after 16 waiting cycles in a row and
   // takes its reserved slot a lap later, while the hold lasts. The bounce is placed so that the
-  // token passes the claimant the given lead of cycles after its first waiting cycle. A held
-  // candidate is held back by its destination and not by the ring, so its waiting must not reach
-  // the starvation count, whose threshold is one cycle above the wait before the hold.
+  // token passes the claimant the given lead of cycles after its first waiting cycle. The
+  // starvation count sees the same run of waiting, held or not, up to the insert, and its
+  // threshold is that run, which must set the flag, or a cycle more, which must not.
   task automatic wait_across_hold(int claimant, int waited, int lead);
     int          hops = 4;
     int          feeder = stop_at(claimant - 1);
@@ -2404,10 +2415,12 @@ module ring_tb;
     int          delivered_index [$];
     longint      expected = -1;
     longint      delivered = -1;
-    bit          on_bounced_flit;
+    bit          on_bounced_flit = lap_phase(lead - waited - 5) == 0;
+    int          run = 2 * LAP + lead + int'(on_bounced_flit);
+    int          threshold = run + int'(lead > 0);
     logic [31:0] flags;
 
-    reg_write(STARVE_THRESHOLD, 32'(waited + 1));
+    reg_write(STARVE_THRESHOLD, 32'(threshold));
     reg_write(STARVE_FLAGS, 32'hFF);
 
     // The feeder's destination was the held stop of the case two earlier. While it is paced the
@@ -2428,14 +2441,15 @@ module ring_tb;
       void'(queue_flit(claimant, held, bounce + 1 - waited));
     sink_ready_from[held] = bounce + 2 * LAP + 8;
 
-    // The read takes its value some 5 to 20 cycles after it starts, while the held candidate
-    // waits or has sent its flit, and before the hold ends.
-    while (cycle < bounce + 20)
+    // The read takes its value some 5 to 20 cycles after it starts, after the insert, and before
+    // the claimant's next flit can wait as long once the hold has ended.
+    first_wait = bounce + 3 - waited;
+    while (cycle < first_wait + run + 1)
       wait_cycles(1);
     reg_read(STARVE_FLAGS, flags);
-    if (flags[claimant])
-      fail($sformatf("stop %0d set its starvation flag at threshold %0d with a wait of %0d cycles before the hold on stop %0d: a held candidate's waiting was counted",
-                     claimant, waited + 1, waited, held));
+    if (flags[claimant] != (threshold == run))
+      fail($sformatf("stop %0d's starvation flag is %0d at threshold %0d after a run of %0d waiting cycles, %0d of them before the hold on stop %0d",
+                     claimant, flags[claimant], threshold, run, waited, held));
     while ((delivered < 0 || u_ref.deliver_log[held].size() < 4) && cycle < bounce + 8 * LAP) begin
       wait_cycles(1);
       delivered = first_delivery(claimant, held);
@@ -2445,9 +2459,7 @@ module ring_tb;
     // A claimed token that rides the bouncer's flit bounces with it and waits a cycle in the held
     // stop's token register (rule 6), so the reserved slot comes back a cycle later and the token
     // is a slot further on afterwards.
-    first_wait = bounce + 3 - waited;
     claim = first_wait + LAP + lead;
-    on_bounced_flit = lap_phase(claim - bounce - 2 * hops) == 0;
     inserted = claim + LAP + int'(on_bounced_flit);
     if (on_bounced_flit)
       token_phase = lap_phase(token_phase + 1);
@@ -2495,13 +2507,14 @@ module ring_tb;
 
   // The token reaches the claimant on a flit for the claimant that bounces there, as its waiting
   // candidate's destination becomes held. The claim moves the token into the token register, and
-  // in the next cycle the claimant's candidate is a held candidate, which keeps the claim (rule 8
-  // does not apply to it), so the token leaves on the feeder's next flit (rule 6). In the cycle
-  // after that the claimant's agent sends a flit to another stop. No flow-through is offered past
-  // the held candidate, so that flit goes to its queue, becomes the candidate as the arbiter
-  // prefers a destination that is not held, and takes the reserved slot when it comes back a lap
-  // after the claim, although the feeder leaves the slot two cycles after the claim empty. Once
-  // the hold ends the claimant must claim the free token again and be served behind the feeder.
+  // the candidate, now held, keeps the claim (rule 8 does not apply to it) and its turn, so the
+  // token leaves on the feeder's next flit (rule 6) and the held flit takes the reserved slot
+  // when it comes back a lap after the claim. In the cycle after the claim the claimant's agent
+  // sends a flit to another stop. No flow-through is offered while a queue is chosen, so that
+  // flit goes to its queue, although the feeder leaves the slot two cycles after the claim
+  // empty, and waits for its turn. Its claimant's agent is ready by then, and the flit that
+  // brought the token is ejected on its second return, two laps after the claim, which frees
+  // its slot for the waiting flit.
   task automatic claim_kept_then_insert(int claimant);
     int     feeder = stop_at(claimant - 1);
     int     filler = stop_at(claimant - 3);
@@ -2543,16 +2556,16 @@ module ring_tb;
     sink_ready_from[claimant] = claim + 20;
     sink_ready_from[held] = claim + 20;
 
-    while (delivered < 0 && cycle < claim + 15 * LAP) begin
+    while ((delivered < 0 || first_delivery(claimant, other) < 0) && cycle < claim + 15 * LAP) begin
       wait_cycles(1);
       delivered = first_delivery(claimant, held);
     end
-    if (first_delivery(claimant, other) != claim + LAP + 4)
-      fail($sformatf("stop %0d's flit for stop %0d, sent two cycles after the planned claim at cycle %0d, reached agent_out at cycle %0d, not at %0d in the reserved slot that the held candidate kept",
-                     claimant, other, claim, first_delivery(claimant, other), claim + LAP + 4));
-    else if (delivered < 0)
-      fail($sformatf("stop %0d was not served behind stop %0d within %0d cycles of the claim that its held candidate kept",
-                     claimant, feeder, 15 * LAP));
+    if (delivered != claim + LAP + 2 * 4 + 2)
+      fail($sformatf("stop %0d's held flit for stop %0d reached agent_out at cycle %0d, not at %0d from the reserved slot of the claim at cycle %0d that its held candidate kept",
+                     claimant, held, delivered, claim + LAP + 2 * 4 + 2, claim));
+    else if (first_delivery(claimant, other) != claim + 2 * LAP + 3)
+      fail($sformatf("stop %0d's flit for stop %0d, sent two cycles after the claim at cycle %0d, reached agent_out at cycle %0d, not at %0d after the held flit's turn, in the slot of a flit ejected there",
+                     claimant, other, claim, first_delivery(claimant, other), claim + 2 * LAP + 3));
     else
       $display("stop %0d kept its claim of cycle %0d for a held candidate and was served at cycle %0d", claimant, claim,
                delivered);
@@ -2713,8 +2726,8 @@ module ring_tb;
     reg_write(STARVE_THRESHOLD, 10);
     reg_write(STARVE_FLAGS, 32'hFF);
 
-    // Claim kept by a held candidate as it leaves the token register, and an insert two cycles
-    // later, every stop in turn
+    // Claim kept by a held candidate as it leaves the token register, and a flit for another
+    // stop two cycles later, every stop in turn
     for (claimant = 0; claimant < STOPS; claimant++)
       claim_kept_then_insert(claimant);
     reg_write(STARVE_FLAGS, 32'hFF);
