@@ -2606,7 +2606,7 @@ module ring_tb;
       void'(queue_flit(pacer, paced, base));
     sink_ready_from[paced] = base + 12;
 
-    // Token's pass in cycle c, once the hold has ended and the bounced flit has passed the feeder
+    // Token's pass, once the hold has ended and the bounced flit has passed the feeder
     pass = base + 96;
     pass += lap_phase(token_phase + 2 * claimant - pass);
     repeat (2)
