@@ -2303,17 +2303,23 @@ module ring_tb;
   // held stop are no candidates until the hold ends. A held candidate would claim the token on
   // the first flit as it passes bouncing, and send a second flit into the hold through its
   // reserved slot about 65 cycles after the claim, which would take a third slot a lap from the
-  // feeder besides those of the two bounced flits.
-  task automatic insert_as_hold_arrives(int claimant);
-    int     feeder = stop_at(claimant - 1);
-    int     sender = stop_at(claimant + 2);
-    int     held = stop_at(claimant + 4);
-    longint accepted;
-    longint claim;
-    longint bounce;
-    int     sent = 0;
+  // feeder besides those of the two bounced flits. At STARVE_THRESHOLD 1 the claimant's one run
+  // of waiting, up to the insert, is one starvation event, and a candidate for the held stop in
+  // any cycle after it would be a second.
+  task automatic insert_as_hold_arrives(int claimant, int distance);
+    int          feeder = stop_at(claimant - 1);
+    int          sender = stop_at(claimant + 2);
+    int          held = stop_at(claimant + distance);
+    longint      accepted;
+    longint      claim;
+    longint      bounce;
+    int          sent = 0;
+    logic [31:0] events_before;
+    logic [31:0] events_after;
 
     find_token_phase(claimant);
+    wait_quiet(8'(1 << sender) | 8'(1 << held));
+    reg_read(counter_address(claimant, STARVE_EVENTS), events_before);
     source_mode[feeder] = SOURCE_FIXED;
     source_dst[feeder] = sender;
     clear_schedule(held);
@@ -2330,20 +2336,73 @@ module ring_tb;
     // Third flit of the sender bounces two cycles before the hold is seen at the claimant
     bounce = claim + LAP - 2;
     repeat (3)
-      void'(queue_flit(sender, held, bounce - 7));
+      void'(queue_flit(sender, held, bounce + 1 - 2 * distance));
     sink_ready_from[held] = claim + 8 * LAP;
     while (cycle < claim + 7 * LAP + 4)
       wait_cycles(1);
+    reg_read(counter_address(claimant, STARVE_EVENTS), events_after);
 
     foreach (u_ref.deliver_log[sender][i])
       if (int'(u_ref.deliver_log[sender][i].peer) == feeder && u_ref.deliver_log[sender][i].cycle >= claim + 5 * LAP + 4 &&
           u_ref.deliver_log[sender][i].cycle < claim + 7 * LAP + 4)
         sent++;
-    if (u_ref.accept_log[sender].size() != 3 || longint'(u_ref.accept_log[sender][2].cycle) != bounce - 4)
-      fail($sformatf("stop %0d did not send its third flit to stop %0d at cycle %0d as planned", sender, held, bounce - 4));
+    if (u_ref.accept_log[sender].size() != 3 || longint'(u_ref.accept_log[sender][2].cycle) != bounce + 4 - 2 * distance)
+      fail($sformatf("stop %0d did not send its third flit to stop %0d at cycle %0d as planned", sender, held,
+                     bounce + 4 - 2 * distance));
     else if (sent != 2 * (LAP - 2))
       fail($sformatf("stop %0d sent %0d flits in two laps while stop %0d was held, expected %0d: stop %0d inserted a flit as the hold arrived at cycle %0d and must send no other into that hold",
                      feeder, sent, held, 2 * (LAP - 2), claimant, claim + LAP));
+    else if (events_after - events_before != 1)
+      fail($sformatf("stop %0d counted %0d starvation events at threshold 1 for one run of waiting up to its insert into the hold of stop %0d",
+                     claimant, events_after - events_before, held));
+    source_mode[feeder] = SOURCE_OFF;
+    wait_drained(600);
+    sink_mode[held] = SINK_READY;
+  endtask
+
+  // The same with the first flit flowing through from agent_in in the first cycle of the hold,
+  // into a slot that the feeder leaves empty. The second flit, offered in the next cycle, must
+  // wait for the end of the hold.
+  task automatic flow_as_hold_arrives(int claimant, int distance);
+    int     feeder = stop_at(claimant - 1);
+    int     held = stop_at(claimant + distance);
+    int     bouncer = stop_at(held - 1);
+    longint arrival;
+    int     sent = 0;
+
+    wait_quiet(8'(1 << held) | 8'(1 << stop_at(claimant + 1)));
+    source_mode[feeder] = SOURCE_FIXED;
+    source_dst[feeder] = stop_at(claimant + 1);
+    clear_schedule(held);
+    wait_cycles(2 * LAP);
+    u_ref.clear_logs();
+
+    // Hold seen at the claimant from cycle arrival, two cycles after the bouncer's third flit
+    arrival = cycle + 2 * LAP;
+    repeat (3)
+      void'(queue_flit(bouncer, held, arrival - 7));
+    void'(queue_flit(claimant, held, arrival - 1));
+    void'(queue_flit(claimant, held, arrival));
+    sink_ready_from[held] = arrival + 8 * LAP;
+    while (cycle < arrival - 3)
+      wait_cycles(1);
+    source_mode[feeder] = SOURCE_OFF;
+    wait_cycles(1);
+    source_mode[feeder] = SOURCE_FIXED;
+    while (cycle < arrival + 7 * LAP + 4)
+      wait_cycles(1);
+
+    foreach (u_ref.deliver_log[stop_at(claimant + 1)][i])
+      if (int'(u_ref.deliver_log[stop_at(claimant + 1)][i].peer) == feeder &&
+          u_ref.deliver_log[stop_at(claimant + 1)][i].cycle >= arrival + 5 * LAP + 4 &&
+          u_ref.deliver_log[stop_at(claimant + 1)][i].cycle < arrival + 7 * LAP + 4)
+        sent++;
+    if (u_ref.accept_log[bouncer].size() != 3 || longint'(u_ref.accept_log[bouncer][2].cycle) != arrival - 4 ||
+        u_ref.accept_log[claimant].size() != 2 || longint'(u_ref.accept_log[claimant][0].cycle) != arrival)
+      fail($sformatf("stops %0d and %0d did not send at cycles %0d and %0d as planned", bouncer, claimant, arrival - 4, arrival));
+    else if (sent != 2 * (LAP - 2))
+      fail($sformatf("stop %0d sent %0d flits in two laps while stop %0d was held, expected %0d: stop %0d's flit that flowed through as the hold arrived at cycle %0d must be its only one in that hold",
+                     feeder, sent, held, 2 * (LAP - 2), claimant, arrival));
     source_mode[feeder] = SOURCE_OFF;
     wait_drained(600);
     sink_mode[held] = SINK_READY;
@@ -2708,9 +2767,15 @@ module ring_tb;
       reg_write(STARVE_FLAGS, 32'hFF);
     end
 
-    // Flit inserted in the first cycle of a hold, every stop in turn
-    for (claimant = 0; claimant < STOPS; claimant++)
-      insert_as_hold_arrives(claimant);
+    // Flit inserted in the first cycle of a hold, every stop in turn, from a queue and flowing through
+    reg_write(STARVE_THRESHOLD, 1);
+    for (claimant = 0; claimant < STOPS; claimant++) begin
+      for (int distance = 3; distance < 6; distance++)
+        insert_as_hold_arrives(claimant, distance);
+      for (int distance = 2; distance < STOPS - 1; distance++)
+        flow_as_hold_arrives(claimant, distance);
+    end
+    reg_write(STARVE_THRESHOLD, 10);
     reg_write(STARVE_FLAGS, 32'hFF);
 
     // Waits of 1 to 15 cycles before a destination hold. The token passes the claimant as its
