@@ -348,21 +348,26 @@ module ring_tb;
     offering[k] = 1'b1;
   endfunction
 
+  // One of the six stops other than the source and the avoided one, drawn evenly.
+  function automatic int other_stop(int source, int avoided);
+    int other = draw(STOPS - 2);
+    for (int stop = 0; stop < STOPS; stop++)
+      if (stop != source && stop != avoided) begin
+        if (other == 0)
+          return stop;
+        other--;
+      end
+    return avoided;
+  endfunction
+
   function automatic int next_destination(int k);
-    int other;
     case (source_mode[k])
       SOURCE_FIXED: return source_dst[k];
       SOURCE_ANY:   if ($urandom_range(99) < source_self_percent[k]) return k;
       SOURCE_TOWARD: begin
         if (draw(100) < source_toward_percent[k])
           return source_dst[k];
-        other = draw(STOPS - 2);
-        for (int stop = 0; stop < STOPS; stop++)
-          if (stop != k && stop != source_dst[k]) begin
-            if (other == 0)
-              return stop;
-            other--;
-          end
+        return other_stop(k, source_dst[k]);
       end
       default:      ;
     endcase
@@ -928,10 +933,9 @@ module ring_tb;
   // RING REPLAY
   // Replays a quiet ring cycle by cycle from the logged transfers and the agents' ready patterns:
   // each stop's injection, the slots, the destination hold and pacing, and the ejection rule.
-  // Tokens are left out, so the replay fails where a candidate waits a lap and could claim one.
-  // No slot is then reserved while it runs, and a paced flit leaves only in an even cycle. Each
-  // stop may queue flits for one destination at a time that is not held, which leaves the round
-  // robin out.
+  // Tokens are left out, so the replay fails where a candidate waits on after a lap of waiting
+  // and could claim one. No slot is then reserved while it runs, so a paced flit leaves only in
+  // an even cycle and a held candidate only once its hold has ended.
 
   localparam int PATH_NONE    = -1;
   localparam int PATH_PORT    = 0;     // flow-through insert in the cycle of the transfer
@@ -968,6 +972,8 @@ module ring_tb;
     int     head [STOPS];
     int     queue [STOPS][STOPS][$];     // by stop and destination
     int     chosen [STOPS];              // destination of the chosen queue, -1 for none
+    bit     chosen_held [STOPS];         // chosen while its destination was held
+    bit     served [STOPS][STOPS];       // the destination's current hold has had a flit from the stop
     int     waited [STOPS];
     bit     busy [STOPS][4];             // tracker not empty after an edge, by edge modulo 4
     int     pace_count [STOPS];          // the stops' pacing counter, one for all of them
@@ -1005,6 +1011,9 @@ module ring_tb;
       replay_hold_end[k] = -1;
       head[k] = -1;
       chosen[k] = -1;
+      chosen_held[k] = 1'b0;
+      for (int d = 0; d < STOPS; d++)
+        served[k][d] = 1'b0;
       waited[k] = 0;
       pace_count[k] = 0;
       paced_before[k] = 1'b0;
@@ -1065,25 +1074,38 @@ module ring_tb;
         int ejected = -1;
         int candidate = -1;
         int path = PATH_NONE;
+        bit pop = buffer[k].size() > 0 && sink_ready_at(k, at);
+        bit open = arriving < 0;     // the stop may insert into the slot
+        int current;                 // destination of the candidate's queue, -1 for none
+        int first;
+        int sent = -1;               // destination of the flit inserted
         bit presented;
         bit insert;
 
         // EJECTION
+        // The test counts this cycle's pop, but a flit ejected only on the pop leaves its slot
+        // empty without opening it to this stop's candidate.
         if (arriving >= 0 && int'(transfer_log[arriving].dst) == k) begin
-          int free = 2 - buffer[k].size();
+          int free = 2 - buffer[k].size() + int'(pop);
           bit keep_last = 1'b0;
+          bit keep_last_kept = 1'b0;
           bit source_clear = 1'b1;
           bit eject;
+          bit eject_kept;
           if (replay_arrival[arriving] < 0)
             replay_arrival[arriving] = at;
           for (int other = 0; other < LAP; other++)
             if (tracked[k][other]) begin
-              if (retried[k][other] && age_rank[k][other] == 0 && free < 2)
-                keep_last = 1'b1;
+              if (retried[k][other] && age_rank[k][other] == 0) begin
+                keep_last |= free < 2;
+                keep_last_kept |= free - int'(pop) < 2;
+              end
               if (transfer_log[tracked_flit[k][other]].source == transfer_log[arriving].source)
                 source_clear = 1'b0;
             end
           if (tracked[k][position]) begin
+            eject_kept = source_rank[k][position] == 0 && free - int'(pop) >= 1 &&
+                         (!keep_last_kept || age_rank[k][position] == 0);
             eject = source_rank[k][position] == 0 && free >= 1 && (!keep_last || age_rank[k][position] == 0);
             if (eject) begin
               tracked[k][position] = 1'b0;
@@ -1099,6 +1121,7 @@ module ring_tb;
               retried[k][position] = 1'b1;
             end
           end else begin
+            eject_kept = source_clear && free - int'(pop) >= 1 && !keep_last_kept;
             eject = source_clear && free >= 1 && !keep_last;
             if (!eject) begin
               tracked[k][position] = 1'b1;
@@ -1116,13 +1139,14 @@ module ring_tb;
           if (eject) begin
             ejected = arriving;
             slot[position] = -1;
+            open = eject_kept;
           end else begin
             replay_bounces[k]++;
           end
         end
 
         // AGENT_OUT
-        if (buffer[k].size() > 0 && sink_ready_at(k, at)) begin
+        if (pop) begin
           replay_delivery[buffer[k].pop_front()] = at;
           left--;
         end
@@ -1131,7 +1155,8 @@ module ring_tb;
 
         // CANDIDATE
         // A paced candidate from a queue or the skid buffer stays presented in an odd cycle and
-        // waits, while a transfer for a paced destination then goes to the skid buffer.
+        // waits, while a transfer for a paced destination then goes to the skid buffer. A held
+        // candidate waits for a reserved slot, and no bypass or flow-through is offered past it.
         if (chosen[k] >= 0) begin
           candidate = queue[k][chosen[k]][0];
           path = PATH_QUEUE;
@@ -1149,7 +1174,8 @@ module ring_tb;
           end
         end
         presented = candidate >= 0 && path != PATH_PORT;
-        insert = candidate >= 0 && slot[position] < 0 && !(presented && odd && paced[int'(transfer_log[candidate].dst)]);
+        insert = candidate >= 0 && open && !(path == PATH_QUEUE && chosen_held[k]) &&
+                 !(presented && odd && paced[int'(transfer_log[candidate].dst)]);
 
         // A transfer does not wait in its own cycle, and a cycle without a candidate ends the run.
         if (insert) begin
@@ -1158,8 +1184,8 @@ module ring_tb;
           waited[k] = 0;
         end else if (presented) begin
           waited[k]++;
-          if (waited[k] == LAP) begin
-            fail($sformatf("ring replay: stop %0d waited a lap for a slot at cycle %0d, so it may claim the token", k, at));
+          if (waited[k] > LAP) begin
+            fail($sformatf("ring replay: stop %0d waits on after a lap of waiting at cycle %0d, so it may claim the token", k, at));
             return 1'b0;
           end
         end else begin
@@ -1167,6 +1193,12 @@ module ring_tb;
         end
 
         // NEXT CYCLE
+        // The round robin runs from the queue of this cycle's candidate, or of the skid head when
+        // no queue is chosen: past it after an insert, from it otherwise, so that a waiting
+        // candidate keeps its turn. A queue whose destination's hold has had a flit from the stop
+        // is left out, and an insert in a cycle of the hold marks it.
+        current = chosen[k] >= 0 ? chosen[k] :
+                  head[k] >= 0 && int'(transfer_log[head[k]].dst) != k ? int'(transfer_log[head[k]].dst) : -1;
         if (insert && path == PATH_QUEUE)
           void'(queue[k][chosen[k]].pop_front());
         if (head[k] >= 0) begin
@@ -1179,16 +1211,19 @@ module ring_tb;
           end
         end
         head[k] = (port[k] >= 0 && !(insert && path == PATH_PORT)) ? port[k] : -1;
+        if (insert)
+          sent = int'(transfer_log[candidate].dst);
+        first = current < 0 ? k + 1 : insert && path != PATH_PORT ? current + 1 : current;
         chosen[k] = -1;
-        for (int destination = 0; destination < STOPS; destination++)
-          if (queue[k][destination].size() > 0 && !held[destination]) begin
-            if (chosen[k] >= 0) begin
-              fail($sformatf("ring replay: stop %0d queues flits for stops %0d and %0d at cycle %0d", k,
-                             chosen[k], destination, at));
-              return 1'b0;
-            end
+        for (int step = 0; step < STOPS && chosen[k] < 0; step++) begin
+          int destination = stop_at(first + step);
+          if (destination != k && queue[k][destination].size() > 0 && !(held[destination] && served[k][destination]) &&
+              !(held[destination] && sent == destination && path != PATH_PORT))
             chosen[k] = destination;
-          end
+        end
+        chosen_held[k] = chosen[k] >= 0 && held[chosen[k]];
+        for (int destination = 0; destination < STOPS; destination++)
+          served[k][destination] = held[destination] && (served[k][destination] || sent == destination);
       end
 
       for (int d = 0; d < STOPS; d++) begin
@@ -1415,7 +1450,9 @@ module ring_tb;
     reg_expect(counter_address(destination, BOUNCED), bounce_expect[destination]);
   endtask
 
-  // Two flits from one source bounce at t and t + 1 on a full buffer, and the agent pops at t + 16.
+  // Two flits A and B from one source bounce at t and t + 1 on a full buffer. The agent is ready
+  // from t + 17, so that A has bounced again when B returns with an entry freed by the pop in its
+  // own cycle, and B must not overtake A.
   task automatic order_pair(int destination);
     int     source = stop_at(destination - 4);
     longint base;
@@ -1432,7 +1469,7 @@ module ring_tb;
     while (u_ref.accept_log[source].size() == 0)
       wait_cycles(1);
     arrival = first_pass(longint'(u_ref.accept_log[source][0].cycle), 4);
-    sink_ready_from[destination] = arrival + LAP;
+    sink_ready_from[destination] = arrival + LAP + 1;
     wait_drained(400);
     compare_with_replay(destination, bounces);
     add_bounces(destination, bounces);
@@ -1625,9 +1662,12 @@ module ring_tb;
 
   // Two flits from one source bounce on a full buffer and raise the destination hold, and a third
   // stop sends to the destination some cycles after the first bounce. From the third cycle after
-  // it the hold is seen there: the flit must then wait in its queue until the tracker is empty,
-  // although the skid buffer is empty and no queue is chosen. A flit of the same stop for another
-  // destination, offered two cycles later, still flows through.
+  // it the hold is seen there: the flit then goes to its queue although the skid buffer is empty
+  // and no queue is chosen, and waits as a held candidate until the tracker is empty. A flit of
+  // the same stop for another destination, offered two cycles later, flows through when the first
+  // flit did, and otherwise must pass through its queue, since no bypass or flow-through is
+  // offered while a held candidate is chosen. The agent is ready when the bounced flits first
+  // return, so that the held candidate waits less than a lap and claims no token.
   task automatic order_held(int destination, int offset);
     int     source = stop_at(destination - 4);
     int     prober = stop_at(destination - 2);
@@ -1647,11 +1687,12 @@ module ring_tb;
     bounce = first_pass(longint'(u_ref.accept_log[source][0].cycle), 4);
     void'(queue_flit(prober, destination, bounce + offset - 1));
     void'(queue_flit(prober, stop_at(destination + 1), bounce + offset + 1));
-    sink_ready_from[destination] = bounce + 3 * LAP;
+    sink_ready_from[destination] = bounce + LAP;
     wait_drained(600);
     compare_with_replay(destination, bounces);
     add_bounces(destination, bounces);
-    if (path_of(prober, 0) != (offset >= 3 ? PATH_QUEUE : PATH_PORT) || path_of(prober, 1) != PATH_PORT)
+    if (path_of(prober, 0) != (offset >= 3 ? PATH_QUEUE : PATH_PORT) ||
+        path_of(prober, 1) != (offset >= 3 ? PATH_QUEUE : PATH_PORT))
       fail($sformatf("flits of stop %0d %0d cycles after the first bounce at stop %0d take paths %0d and %0d in the replay",
                      prober, offset, destination, path_of(prober, 0), path_of(prober, 1)));
     sink_mode[destination] = SINK_READY;
@@ -1662,10 +1703,12 @@ module ring_tb;
   // it. Once the hold ends the burst leaves in even cycles only, and so must a run of transfers
   // that a fourth stop offers around that time, whether they flow through, take the bypass or wait
   // in the queue. From the offset on, the agent accepts on every cycle, or first on alternate
-  // cycles for three laps. The rounds put the third and fourth stop, and in round 2 the source
-  // behind its bounced flits, at every distance from the destination. In round 2 the third stop
-  // is the destination's neighbour and finds even slots free only between the flits from
-  // upstream, so these are fewer, to keep its wait below a lap.
+  // cycles for three laps. The agent is ready by the time the bounced flits first return, so that
+  // the hold ends then and the third stop's held candidate waits less than a lap. The rounds put
+  // the third and fourth stop, and in round 2 the source behind its bounced flits, at every
+  // distance from the destination. In round 2 the third stop is the destination's neighbour and
+  // finds even slots free only between the flits from upstream, so these are fewer, to keep its
+  // wait below a lap.
   //
   // Round 0 probes the end of the window. A replay of the drained scenario gives the last paced
   // cycle, and the third stop then offers a skid buffer candidate in the first odd cycle from it
@@ -1741,13 +1784,13 @@ module ring_tb;
 
   // Nine flits from two sources, seven and six hops away, pass the destination in slots 0 to 3 and
   // 8 to 12 of a lap, and all bounce on a buffer that two earlier flits fill. The agent then
-  // frees one entry a lap as the oldest flit passes, so each flit in turn bounces as the oldest
-  // and has the last entry kept for it, while the next flit, from the other source, must bounce
-  // too and the oldest is ejected a lap later. No two of the flits but the first and the last
-  // lie four slots apart, so a retried mark or an age rank read from the wrong entry shows in
-  // the deliveries. The tracker's lap position is not seen at the ports. Before the scenario the
-  // upstream neighbour sends lone flits, each of which moves the position on by one, so that
-  // runs after a ring reset can place the flits at chosen positions.
+  // frees one entry a lap in the cycle after the oldest flit passes, so each flit in turn
+  // bounces as the oldest and has the last entry kept for it, while the next flit, from the
+  // other source, must bounce too and the oldest is ejected a lap later. No two of the flits but
+  // the first and the last lie four slots apart, so a retried mark or an age rank read from the
+  // wrong entry shows in the deliveries. The tracker's lap position is not seen at the ports.
+  // Before the scenario the upstream neighbour sends lone flits, each of which moves the
+  // position on by one, so that runs after a ring reset can place the flits at chosen positions.
   task automatic order_blocks(int destination, int steps);
     int     offsets [9] = '{0, 1, 2, 3, 8, 9, 10, 11, 12};
     int     upstream = stop_at(destination - 1);
@@ -1768,7 +1811,7 @@ module ring_tb;
     foreach (offsets[i]) begin
       int distance = i % 2 ? 6 : 7;
       void'(queue_flit(stop_at(destination - distance), destination, arrival + offsets[i] - 1 - 2 * distance));
-      sink_pulses[destination].push_back(arrival + LAP * (i + 1) + offsets[i]);
+      sink_pulses[destination].push_back(arrival + LAP * (i + 1) + offsets[i] + 1);
     end
     sink_ready_from[destination] = arrival + LAP * 11;
     wait_drained(600);
@@ -1802,9 +1845,9 @@ module ring_tb;
     for (int destination = 0; destination < STOPS; destination++)
       order_paced(destination, 2 * (destination % 4) + 8, 1'b1, 0);
     for (int destination = 0; destination < STOPS; destination++)
-      order_paced(destination, $urandom_range(24), 1'b1, 1);
+      order_paced(destination, $urandom_range(15), 1'b1, 1);
     for (int destination = 0; destination < STOPS; destination++)
-      order_paced(destination, $urandom_range(24), 1'b0, 2);
+      order_paced(destination, $urandom_range(16), 1'b0, 2);
     order_stall($urandom_range(STOPS - 1));
 
     // Each round starts from a ring reset, so the four rounds put the blocks at four positions
@@ -1824,11 +1867,19 @@ module ring_tb;
 
   // SERVED RATES UNDER EJECTION BACK-PRESSURE
 
-  localparam int SERVED_CYCLES  = 4000;
-  localparam int SERVED_BACKLOG = 8;
-  localparam int SERVED_STALL   = 12;   // overload only, before the alternate cycles
-  localparam int SERVED_CASES   = 8;
-  localparam int SERVED_BOUNDED = 6;    // cases held to the interface's bounds, ahead of the overloads
+  localparam int  SERVED_CYCLES  = 4000;
+  localparam int  SERVED_BACKLOG = 8;
+  localparam int  SERVED_STALL   = 12;    // overload only, before the alternate cycles
+  localparam int  SERVED_CASES   = 8;     // the table, at stops 0 and 5
+  localparam int  SERVED_BOUNDED = 6;     // cases held to the interface's bounds, ahead of the overloads
+  localparam int  SERVED_HOT     = 8;     // seven senders that hold at most three flits each
+  localparam int  SERVED_DRAWS   = 8;     // draws of near40 and hot in each phase of the agent
+  localparam int  HOT_WARMUP     = 500;
+  localparam int  HOT_CYCLES     = 3000;
+  localparam real HOT_RATE       = 0.45;  // flit per cycle, against the agent's 0.5
+  localparam int  HOLDING_LIMIT  = 3;     // a random sender offers a new flit only while it holds fewer
+  localparam int  BEHIND_CYCLES  = 6000;
+  localparam int  BEHIND_GAP     = 2000;  // cycles between two deliveries from the stop behind a full neighbour
 
   function automatic string served_name(int index);
     case (index)
@@ -1839,26 +1890,39 @@ module ring_tb;
       4:       return "seven40";
       5:       return "random30";
       6:       return "overload";
-      default: return "single_overload";
+      7:       return "single_overload";
+      default: return "hot";
     endcase
   endfunction
 
-  // The cases of the interface note (Ejection back-pressure), then two overloads. Agent k accepts
-  // on alternate cycles, even ones at stop 0 and odd ones elsewhere, or in random30 on 70% of the
-  // cycles. near20 and near40: stop k - 1 alone offers 0.2 or 0.4 flit per cycle. far20: stop
-  // k + 1 alone, seven hops away, offers 0.2. seven30, seven40 and random30: the seven other stops
-  // offer 3/70 or 4/70 each. Each sender generates its flits into a backlog that it offers in
-  // order. overload: every other stop offers a flit every cycle, 60% of them for k, and the agent
-  // stalls first. single_overload: stop k - 1 offers a flit for k every cycle, and the agent
-  // accepts on even cycles.
-  task automatic served_case(input int index, input int k, input int seed, output real rate, output int bounces,
-                             output int longest);
+  function automatic string phase_name(bit odd);
+    return odd ? "odd" : "even";
+  endfunction
+
+  function automatic int flits_held(int source);
+    return script[source].size() + int'(offering[source]);
+  endfunction
+
+  // The cases of the interface note (Ejection back-pressure), then three overloads, with agent k
+  // ready on the cycles of the given parity, or in random30 on 70% of the cycles. near20 and
+  // near40: stop k - 1 alone offers 0.2 or 0.4 flit per cycle. far20: stop k + 1 alone, seven
+  // hops away, offers 0.2. seven30, seven40 and random30: the seven other stops offer 3/70 or
+  // 4/70 each. Each sender generates its flits into a backlog that it offers in order. overload:
+  // every other stop offers a flit every cycle, 60% of them for k, and the agent stalls first.
+  // single_overload: stop k - 1 offers a flit for k every cycle. hot: each other stop offers a
+  // flit with probability 0.5 in a cycle while it holds fewer than three, 60% of them for k, and
+  // must be served at close to the agent's rate after a settling time.
+  task automatic served_case(input int index, input int k, input bit odd, input int seed, output real rate,
+                             output int bounces, output int longest);
     string       name = served_name(index);
     logic [31:0] bounced_before;
     logic [31:0] bounced_after;
     int unsigned delivered_before;
     int unsigned delivered;
-    bit          overload = index >= SERVED_BOUNDED;
+    bit          bounded = index < SERVED_BOUNDED;
+    bit          hot = index == SERVED_HOT;
+    int          warmup = hot ? HOT_WARMUP : 0;
+    int          measured = hot ? HOT_CYCLES : SERVED_CYCLES;
     int          chance = 1;           // flits per out_of cycles at each sender
     int          out_of = 5;
     bit [7:0]    senders = '0;
@@ -1888,27 +1952,32 @@ module ring_tb;
     @(negedge clk);
     sink_ready_from[k] = cycle + 1 + (index == 6 ? SERVED_STALL : 0);
     sink_ready_percent[k] = 70;
-    sink_odd[k] = k != 0 && index != 7;
+    sink_odd[k] = odd;
     sink_mode[k] = index == 5 ? SINK_PERCENT : SINK_ALTERNATE;
     for (int s = 0; s < STOPS; s++)
-      if (senders[s] && overload) begin
+      if (senders[s] && (index == 6 || index == 7)) begin
         source_mode[s] = index == 6 ? SOURCE_TOWARD : SOURCE_FIXED;
         source_dst[s] = k;
         source_toward_percent[s] = 60;
       end
-    for (int step = 0; step < SERVED_CYCLES; step++) begin
-      if (!overload)
-        for (int s = 0; s < STOPS; s++)
-          if (senders[s] && draw(out_of) < chance)
+    for (int step = 0; step < warmup + measured; step++) begin
+      if (step == warmup)
+        delivered_before = u_ref.delivered_count[k];
+      for (int s = 0; s < STOPS; s++)
+        if (senders[s]) begin
+          if (bounded && draw(out_of) < chance)
             void'(queue_flit(s, k, cycle));
+          if (hot && flits_held(s) < HOLDING_LIMIT && draw(2) == 0)
+            void'(queue_flit(s, draw(100) < 60 ? k : other_stop(s, k), cycle));
+        end
       wait_cycles(1);
     end
 
     delivered = u_ref.delivered_count[k] - delivered_before;
     set_sources(SOURCE_OFF);
-    if (!overload)
+    if (bounded)
       for (int s = 0; s < STOPS; s++) begin
-        backlog = script[s].size() + int'(offering[s]);
+        backlog = flits_held(s);
         if (backlog > longest) begin
           longest = backlog;
           fullest = s;
@@ -1916,36 +1985,98 @@ module ring_tb;
       end
     reg_read(counter_address(k, BOUNCED), bounced_after);
     bounces = bounced_after - bounced_before;
-    rate = real'(delivered) / real'(SERVED_CYCLES);
-    $display("case %s, stop %0d: %0.3f flits per cycle delivered, %0d bounces, at most %0d flits left at a sender",
-             name, k, rate, bounces, longest);
+    rate = real'(delivered) / real'(measured);
+    $display("case %s, stop %0d ready on %s cycles, draw %0d: %0.3f flits per cycle delivered, %0d bounces, at most %0d flits left at a sender",
+             name, k, phase_name(odd), seed, rate, bounces, longest);
 
-    if (!overload) begin
+    if (bounded) begin
       if (longest > SERVED_BACKLOG)
-        fail($sformatf("case %s: agent %0d still holds %0d flits for stop %0d after %0d cycles, above %0d", name,
-                       fullest, longest, k, SERVED_CYCLES, SERVED_BACKLOG));
+        fail($sformatf("case %s: agent %0d still holds %0d flits for stop %0d (ready on %s cycles, draw %0d) after %0d cycles, above %0d",
+                       name, fullest, longest, k, phase_name(odd), seed, SERVED_CYCLES, SERVED_BACKLOG));
       if (10 * bounces >= delivered)
         fail($sformatf("case %s: stop %0d bounced %0d times for %0d flits delivered, not below a tenth", name, k,
                        bounces, delivered));
     end
+    if (hot && rate < HOT_RATE)
+      fail($sformatf("case hot: stop %0d ready on %s cycles was served %0.3f flit per cycle in draw %0d, below %0.2f",
+                     k, phase_name(odd), rate, seed, HOT_RATE));
+    wait_drained(3000);
+  endtask
+
+  // Stop u sends to u + 2 at line rate, so every slot that passes the stop behind it, u + 1, is
+  // full. That stop always has a flit for k = u + 4, whose agent accepts on alternate cycles,
+  // and the five other stops keep k busy, so that k is held again and again. The stop behind
+  // must still be served within the bound.
+  task automatic served_behind(input int k, input bit odd, input int seed, output longint longest, output int count);
+    int          feeder = stop_at(k - 4);
+    int          behind = stop_at(k - 3);
+    int unsigned first;
+    int unsigned seen;
+    longint      last;
+
+    set_sources(SOURCE_OFF);
+    set_sinks(SINK_READY, 0, 1);
+    wait_quiet(8'(1 << k) | 8'(1 << stop_at(k - 2)));
+    draw_state = 64'(seed);
+
+    @(negedge clk);
+    sink_ready_from[k] = cycle + 1;
+    sink_odd[k] = odd;
+    sink_mode[k] = SINK_ALTERNATE;
+    source_mode[feeder] = SOURCE_FIXED;
+    source_dst[feeder] = stop_at(k - 2);
+    source_mode[behind] = SOURCE_FIXED;
+    source_dst[behind] = k;
+    wait_cycles(4);
+
+    first = u_ref.delivered_from[behind];
+    seen = first;
+    last = cycle;
+    longest = 0;
+    for (int step = 0; step < BEHIND_CYCLES; step++) begin
+      for (int s = 0; s < STOPS; s++)
+        if (s != feeder && s != behind && s != k && flits_held(s) < HOLDING_LIMIT && draw(2) == 0)
+          void'(queue_flit(s, k, cycle));
+      wait_cycles(1);
+      if (u_ref.delivered_from[behind] != seen) begin
+        if (cycle - last > longest)
+          longest = cycle - last;
+        last = cycle;
+        seen = u_ref.delivered_from[behind];
+      end
+    end
+    if (cycle - last > longest)
+      longest = cycle - last;
+    count = seen - first;
+    $display("case behind, stop %0d ready on %s cycles: %0d flits from stop %0d behind stop %0d in %0d cycles, longest gap %0d cycles",
+             k, phase_name(odd), count, behind, feeder, BEHIND_CYCLES, longest);
+    if (longest > BEHIND_GAP)
+      fail($sformatf("case behind: stop %0d behind a full neighbour waited %0d cycles between deliveries to stop %0d (ready on %s cycles), above %0d",
+                     behind, longest, k, phase_name(odd), BEHIND_GAP));
+
+    set_sources(SOURCE_OFF);
     wait_drained(3000);
   endtask
 
   task automatic test_served();
-    int  stops [2] = '{0, 5};
-    real rate;
-    real lowest;
-    int  bounces;
-    int  most;
-    int  left;
-    int  longest;
+    int     stops [2] = '{0, 5};
+    real    rate;
+    real    lowest;
+    real    slowest [2];
+    int     bounces;
+    int     most;
+    int     left;
+    int     longest;
+    int     fullest [2];
+    longint gap;
+    int     count;
 
     for (int index = 0; index < SERVED_CASES; index++) begin
       lowest = 1.0;
       most = 0;
       longest = 0;
       foreach (stops[j]) begin
-        served_case(index, stops[j], 1 + STOPS * index + stops[j], rate, bounces, left);
+        served_case(index, stops[j], stops[j] != 0 && index != 7, 1 + STOPS * index + stops[j], rate, bounces, left);
         if (rate < lowest)
           lowest = rate;
         if (bounces > most)
@@ -1958,6 +2089,34 @@ module ring_tb;
       if (index < SERVED_BOUNDED)
         $display("FIGURE served_%s_backlog %0d", served_name(index), longest);
     end
+
+    // AGENT READY ON EVEN OR ODD CYCLES
+    for (int phase = 0; phase < 2; phase++) begin
+      slowest[phase] = 1.0;
+      fullest[phase] = 0;
+    end
+    for (int draw_index = 0; draw_index < SERVED_DRAWS; draw_index++)
+      for (int phase = 0; phase < 2; phase++) begin
+        int k = stop_at(3 * draw_index + 5 * phase);
+        served_case(SERVED_HOT, k, phase, 1000 + 2 * draw_index + phase, rate, bounces, left);
+        if (rate < slowest[phase])
+          slowest[phase] = rate;
+        served_case(1, stop_at(k + 4), phase, 2000 + 2 * draw_index + phase, rate, bounces, left);
+        if (left > fullest[phase])
+          fullest[phase] = left;
+      end
+    for (int phase = 0; phase < 2; phase++) begin
+      $display("FIGURE served_hot_%s_flits_per_cycle %0.3f", phase_name(phase), slowest[phase]);
+      $display("FIGURE served_near40_%s_backlog %0d", phase_name(phase), fullest[phase]);
+    end
+
+    // STOP BEHIND A FULL NEIGHBOUR
+    foreach (stops[j])
+      for (int phase = 0; phase < 2; phase++) begin
+        served_behind(stops[j], phase, 3000 + 2 * stops[j] + phase, gap, count);
+        $display("FIGURE served_behind_%0d_%s_gap %0d", stops[j], phase_name(phase), gap);
+        $display("FIGURE served_behind_%0d_%s_delivered %0d", stops[j], phase_name(phase), count);
+      end
   endtask
 
   // RESERVATION AND STARVATION
@@ -2091,29 +2250,36 @@ module ring_tb;
     sink_mode[stalled] = SINK_READY;
   endtask
 
-  // The claimant's only flit is for a stop whose destination hold rises after the claim and before
-  // the reserved slot comes back. The reserved slot then finds no candidate (rule 8) and serves
-  // every stop, so while the hold lasts the feeder fills every slot but the one that the bounced
-  // flit takes. The third flit of the next stop but one bounces 30 cycles after the claimant's
-  // transfer: the claim, between 17 and 32 cycles after it, comes before the hold is seen, and
-  // the reserved slot, a lap after the claim, after.
-  task automatic claim_on_held_destination(int claimant);
+  // The claimant's flits are for a stop whose hold rises after the claim and before the reserved
+  // slot comes back. The claimant's candidate then becomes a held candidate, which keeps the
+  // reservation (rule 8 does not apply to it) and inserts one flit into the reserved slot, and
+  // none after it while the hold lasts. That flit bounces at the stalled agent too, so while the
+  // hold lasts the feeder fills every slot but the two that the bounced flits take. The third
+  // flit of the next stop but one bounces 30 cycles after the claimant's transfer, whatever the
+  // distance to the held stop: the claim, between 17 and 32 cycles after it, comes before the
+  // hold is seen, and the reserved slot, a lap after the claim, after. Where the reserved slot
+  // passes the sender as it sends, one of its flits leaves a cycle late, and the reserved slot
+  // comes back in the first cycle of the hold. The flit that takes it was chosen while its
+  // destination was not held, and it is the stop's one flit for that hold all the same.
+  task automatic claim_on_held_destination(int claimant, int distance);
     int     feeder = stop_at(claimant - 1);
     int     sender = stop_at(claimant + 2);
-    int     held = stop_at(claimant + 4);
+    int     held = stop_at(claimant + distance);
     longint base;
     longint accepted;
     int     sent = 0;
 
+    wait_quiet(8'(1 << sender) | 8'(1 << held));
     source_mode[feeder] = SOURCE_FIXED;
     source_dst[feeder] = sender;
     clear_schedule(held);
     wait_cycles(100);
     u_ref.clear_logs();
     base = cycle + 2;
-    void'(queue_flit(claimant, held, base));
+    repeat (2)
+      void'(queue_flit(claimant, held, base));
     repeat (3)
-      void'(queue_flit(sender, held, base + 24));
+      void'(queue_flit(sender, held, base + 32 - 2 * distance));
     while (u_ref.accept_log[claimant].size() == 0)
       wait_cycles(1);
     accepted = longint'(u_ref.accept_log[claimant][0].cycle);
@@ -2123,9 +2289,120 @@ module ring_tb;
       if (int'(u_ref.deliver_log[sender][i].peer) == feeder && u_ref.deliver_log[sender][i].cycle >= accepted + 56 &&
           u_ref.deliver_log[sender][i].cycle < accepted + 56 + 3 * LAP)
         sent++;
-    if (sent != 3 * (LAP - 1))
-      fail($sformatf("stop %0d sent %0d flits in three laps while stop %0d was held after a claim of stop %0d, expected %0d",
-                     feeder, sent, held, claimant, 3 * (LAP - 1)));
+    if (sent != 3 * (LAP - 2))
+      fail($sformatf("stop %0d sent %0d flits in three laps while stop %0d was held after a claim of stop %0d, expected %0d: the held candidate must keep the reservation and send exactly one flit into the hold",
+                     feeder, sent, held, claimant, 3 * (LAP - 2)));
+    source_mode[feeder] = SOURCE_OFF;
+    wait_drained(600);
+    sink_mode[held] = SINK_READY;
+  endtask
+
+  // The hold reaches the claimant in the cycle in which its reserved slot comes back, so the
+  // candidate, chosen a cycle earlier while its destination was not held, inserts its first
+  // flit into the hold. That counts as the stop's flit for this hold, so its other flits for the
+  // held stop are no candidates until the hold ends. A held candidate would claim the token on
+  // the first flit as it passes bouncing, and send a second flit into the hold through its
+  // reserved slot about 65 cycles after the claim, which would take a third slot a lap from the
+  // feeder besides those of the two bounced flits. At STARVE_THRESHOLD 1 the claimant's one run
+  // of waiting, up to the insert, is one starvation event, and a candidate for the held stop in
+  // any cycle after it would be a second.
+  task automatic insert_as_hold_arrives(int claimant, int distance);
+    int          feeder = stop_at(claimant - 1);
+    int          sender = stop_at(claimant + 2);
+    int          held = stop_at(claimant + distance);
+    longint      accepted;
+    longint      claim;
+    longint      bounce;
+    int          sent = 0;
+    logic [31:0] events_before;
+    logic [31:0] events_after;
+
+    find_token_phase(claimant);
+    wait_quiet(8'(1 << sender) | 8'(1 << held));
+    reg_read(counter_address(claimant, STARVE_EVENTS), events_before);
+    source_mode[feeder] = SOURCE_FIXED;
+    source_dst[feeder] = sender;
+    clear_schedule(held);
+    wait_cycles(2 * LAP);
+    u_ref.clear_logs();
+    repeat (3)
+      void'(queue_flit(claimant, held, cycle));
+    while (u_ref.accept_log[claimant].size() == 0)
+      wait_cycles(1);
+    accepted = longint'(u_ref.accept_log[claimant][0].cycle);
+    claim = accepted + LAP + 1;
+    claim += lap_phase(token_phase + 2 * claimant - claim);
+
+    // Third flit of the sender bounces two cycles before the hold is seen at the claimant
+    bounce = claim + LAP - 2;
+    repeat (3)
+      void'(queue_flit(sender, held, bounce + 1 - 2 * distance));
+    sink_ready_from[held] = claim + 8 * LAP;
+    while (cycle < claim + 7 * LAP + 4)
+      wait_cycles(1);
+    reg_read(counter_address(claimant, STARVE_EVENTS), events_after);
+
+    foreach (u_ref.deliver_log[sender][i])
+      if (int'(u_ref.deliver_log[sender][i].peer) == feeder && u_ref.deliver_log[sender][i].cycle >= claim + 5 * LAP + 4 &&
+          u_ref.deliver_log[sender][i].cycle < claim + 7 * LAP + 4)
+        sent++;
+    if (u_ref.accept_log[sender].size() != 3 || longint'(u_ref.accept_log[sender][2].cycle) != bounce + 4 - 2 * distance)
+      fail($sformatf("stop %0d did not send its third flit to stop %0d at cycle %0d as planned", sender, held,
+                     bounce + 4 - 2 * distance));
+    else if (sent != 2 * (LAP - 2))
+      fail($sformatf("stop %0d sent %0d flits in two laps while stop %0d was held, expected %0d: stop %0d inserted a flit as the hold arrived at cycle %0d and must send no other into that hold",
+                     feeder, sent, held, 2 * (LAP - 2), claimant, claim + LAP));
+    else if (events_after - events_before != 1)
+      fail($sformatf("stop %0d counted %0d starvation events at threshold 1 for one run of waiting up to its insert into the hold of stop %0d",
+                     claimant, events_after - events_before, held));
+    source_mode[feeder] = SOURCE_OFF;
+    wait_drained(600);
+    sink_mode[held] = SINK_READY;
+  endtask
+
+  // The same with the first flit flowing through from agent_in in the first cycle of the hold,
+  // into a slot that the feeder leaves empty. The second flit, offered in the next cycle, must
+  // wait for the end of the hold.
+  task automatic flow_as_hold_arrives(int claimant, int distance);
+    int     feeder = stop_at(claimant - 1);
+    int     held = stop_at(claimant + distance);
+    int     bouncer = stop_at(held - 1);
+    longint arrival;
+    int     sent = 0;
+
+    wait_quiet(8'(1 << held) | 8'(1 << stop_at(claimant + 1)));
+    source_mode[feeder] = SOURCE_FIXED;
+    source_dst[feeder] = stop_at(claimant + 1);
+    clear_schedule(held);
+    wait_cycles(2 * LAP);
+    u_ref.clear_logs();
+
+    // Hold seen at the claimant from cycle arrival, two cycles after the bouncer's third flit
+    arrival = cycle + 2 * LAP;
+    repeat (3)
+      void'(queue_flit(bouncer, held, arrival - 7));
+    void'(queue_flit(claimant, held, arrival - 1));
+    void'(queue_flit(claimant, held, arrival));
+    sink_ready_from[held] = arrival + 8 * LAP;
+    while (cycle < arrival - 3)
+      wait_cycles(1);
+    source_mode[feeder] = SOURCE_OFF;
+    wait_cycles(1);
+    source_mode[feeder] = SOURCE_FIXED;
+    while (cycle < arrival + 7 * LAP + 4)
+      wait_cycles(1);
+
+    foreach (u_ref.deliver_log[stop_at(claimant + 1)][i])
+      if (int'(u_ref.deliver_log[stop_at(claimant + 1)][i].peer) == feeder &&
+          u_ref.deliver_log[stop_at(claimant + 1)][i].cycle >= arrival + 5 * LAP + 4 &&
+          u_ref.deliver_log[stop_at(claimant + 1)][i].cycle < arrival + 7 * LAP + 4)
+        sent++;
+    if (u_ref.accept_log[bouncer].size() != 3 || longint'(u_ref.accept_log[bouncer][2].cycle) != arrival - 4 ||
+        u_ref.accept_log[claimant].size() != 2 || longint'(u_ref.accept_log[claimant][0].cycle) != arrival)
+      fail($sformatf("stops %0d and %0d did not send at cycles %0d and %0d as planned", bouncer, claimant, arrival - 4, arrival));
+    else if (sent != 2 * (LAP - 2))
+      fail($sformatf("stop %0d sent %0d flits in two laps while stop %0d was held, expected %0d: stop %0d's flit that flowed through as the hold arrived at cycle %0d must be its only one in that hold",
+                     feeder, sent, held, 2 * (LAP - 2), claimant, arrival));
     source_mode[feeder] = SOURCE_OFF;
     wait_drained(600);
     sink_mode[held] = SINK_READY;
@@ -2172,22 +2449,38 @@ module ring_tb;
   endtask
 
   // The claimant's only flits are for the held stop, and it waits for a slot behind a steady
-  // neighbour until the hold reaches it. The bouncer's third flit finds the stalled agent's
-  // buffer full and raises the hold, and is ejected three laps later. The bounce is placed so
-  // that the token passes the claimant the given offset of cycles after its candidate comes back.
-  task automatic wait_across_hold(int claimant, int waited, int offset);
-    int     hops = 4;
-    int     feeder = stop_at(claimant - 1);
-    int     bouncer = stop_at(claimant + hops - 1);
-    int     held = stop_at(claimant + hops);
-    int     from_bouncer = 0;
-    longint bounce;
-    longint ejected = -1;
-    longint returned;
-    longint earliest_claim;
-    longint earliest;
-    longint claim;
-    longint delivered = -1;
+  // neighbour for some cycles before the hold reaches it. The bouncer's third flit finds the
+  // stalled agent's buffer full and raises the hold, and is ejected three laps later. The
+  // candidate goes on as a held candidate, whose waiting counts towards rule 4 with the cycles
+  // before the hold, so it claims the token at its first pass after 16 waiting cycles in a row and
+  // takes its reserved slot a lap later, while the hold lasts. The bounce is placed so that the
+  // token passes the claimant the given lead of cycles after its first waiting cycle. The
+  // starvation count sees the same run of waiting, held or not, up to the insert, and its
+  // threshold is that run, which must set the flag, or a cycle more, which must not.
+  task automatic wait_across_hold(int claimant, int waited, int lead);
+    int          hops = 4;
+    int          feeder = stop_at(claimant - 1);
+    int          bouncer = stop_at(claimant + hops - 1);
+    int          held = stop_at(claimant + hops);
+    int          from_bouncer = 0;
+    longint      bounce;
+    longint      ejected = -1;
+    longint      first_wait;
+    longint      claim;
+    longint      inserted;
+    longint      arrivals [$];
+    int          sources [$];
+    longint      delivered_at [$];
+    int          delivered_index [$];
+    longint      expected = -1;
+    longint      delivered = -1;
+    bit          on_bounced_flit = lap_phase(lead - waited - 5) == 0;
+    int          run = 2 * LAP + lead + int'(on_bounced_flit);
+    int          threshold = run + int'(lead > 0);
+    logic [31:0] flags;
+
+    reg_write(STARVE_THRESHOLD, 32'(threshold));
+    reg_write(STARVE_FLAGS, 32'hFF);
 
     // The feeder's destination was the held stop of the case two earlier. While it is paced the
     // feeder fills only every other slot, and the claimant could send without waiting.
@@ -2200,16 +2493,45 @@ module ring_tb;
 
     // Bounce against the token's pass
     bounce = cycle + LAP;
-    bounce += lap_phase(token_phase + 2 * claimant - 3 - offset - bounce);
+    bounce += lap_phase(token_phase + 2 * claimant - 3 + waited - lead - bounce);
     repeat (3)
       void'(queue_flit(bouncer, held, bounce - 5));
     repeat (QUEUE_DEPTH + 1)
       void'(queue_flit(claimant, held, bounce + 1 - waited));
     sink_ready_from[held] = bounce + 2 * LAP + 8;
-    while (delivered < 0 && cycle < bounce + 8 * LAP) begin
+
+    // The read takes its value some 5 to 20 cycles after it starts, after the insert, and before
+    // the claimant's next flit can wait as long once the hold has ended.
+    first_wait = bounce + 3 - waited;
+    while (cycle < first_wait + run + 1)
+      wait_cycles(1);
+    reg_read(STARVE_FLAGS, flags);
+    if (flags[claimant] != (threshold == run))
+      fail($sformatf("stop %0d's starvation flag is %0d at threshold %0d after a run of %0d waiting cycles, %0d of them before the hold on stop %0d",
+                     claimant, flags[claimant], threshold, run, waited, held));
+    while ((delivered < 0 || u_ref.deliver_log[held].size() < 4) && cycle < bounce + 8 * LAP) begin
       wait_cycles(1);
       delivered = first_delivery(claimant, held);
     end
+
+    // The hold arrives two cycles after the bounce, and the candidate is held from the cycle after.
+    // A claimed token that rides the bouncer's flit bounces with it and waits a cycle in the held
+    // stop's token register (rule 6), so the reserved slot comes back a cycle later and the token
+    // is a slot further on afterwards.
+    claim = first_wait + LAP + lead;
+    inserted = claim + LAP + int'(on_bounced_flit);
+    if (on_bounced_flit)
+      token_phase = lap_phase(token_phase + 1);
+    for (int flit = 0; flit < 3; flit++) begin
+      arrivals.push_back(bounce - 2 + flit);
+      sources.push_back(bouncer);
+    end
+    arrivals.push_back(inserted + 2 * hops);
+    sources.push_back(claimant);
+    void'(u_ref.predict_ejection(arrivals, sources, sink_pulses[held], sink_ready_from[held], delivered_at, delivered_index));
+    foreach (delivered_index[n])
+      if (delivered_index[n] == 3)
+        expected = delivered_at[n];
 
     // SCENARIO AS PLANNED
     foreach (u_ref.deliver_log[held][i])
@@ -2233,24 +2555,9 @@ module ring_tb;
     else if (ejected - bounce != 3 * LAP)
       fail($sformatf("the third flit of stop %0d passed stop %0d first at cycle %0d and was ejected at %0d, planned three laps later",
                      bouncer, held, bounce, ejected));
-    else begin
-      // The hold leaves the stops two cycles after the last bounced flit is ejected, a cycle
-      // before that flit reaches agent_out, and the arbiter presents the candidate a cycle later.
-      // Rule 4 then has the claimant take the token at its first pass after 16 waiting cycles,
-      // and the reserved slot brings the flit to agent_out a lap and 2h + 1 cycles after that.
-      // The held stop is paced by then, so the candidate also waits in odd cycles, and it
-      // takes its reserved slot in a cycle of either parity.
-      returned = ejected + 3;
-      earliest_claim = returned + LAP + lap_phase(token_phase + 2 * claimant - returned - LAP);
-      earliest = earliest_claim + LAP + 2 * hops + 1;
-      claim = delivered - LAP - 2 * hops - 1;
-      if (delivered < earliest)
-        fail($sformatf("stop %0d claimed the token after %0d waiting cycles that followed the hold on stop %0d (%0d before the hold): its first flit for stop %0d reached agent_out at cycle %0d, rule 4 allows cycle %0d at the earliest",
-                       claimant, claim - returned, held, waited, held, delivered, earliest));
-      else if (delivered > earliest)
-        fail($sformatf("stop %0d's first flit for stop %0d reached agent_out at cycle %0d, not at cycle %0d: the stop did not claim the token at its first pass after 16 waiting cycles that followed the hold, or did not use its reserved slot",
-                       claimant, held, delivered, earliest));
-    end
+    else if (delivered != expected)
+      fail($sformatf("stop %0d's first flit for held stop %0d reached agent_out at cycle %0d, expected %0d: after %0d waiting cycles before the hold, the held candidate must claim the token at cycle %0d and take its reserved slot at cycle %0d",
+                     claimant, held, delivered, expected, waited, claim, inserted));
 
     source_mode[feeder] = SOURCE_OFF;
     wait_drained(600);
@@ -2259,11 +2566,15 @@ module ring_tb;
 
   // The token reaches the claimant on a flit for the claimant that bounces there, as its waiting
   // candidate's destination becomes held. The claim moves the token into the token register, and
-  // in the next cycle the claimant has no candidate and frees it (rule 8). In the cycle after that
-  // the claimant's agent sends a flit to another stop, which flows through into a slot that the
-  // feeder leaves empty. The claim was given up, so this insert cancels nothing, and once the
-  // hold ends the claimant must claim the free token again and be served behind the feeder.
-  task automatic release_then_insert(int claimant);
+  // the candidate, now held, keeps the claim (rule 8 does not apply to it) and its turn, so the
+  // token leaves on the feeder's next flit (rule 6) and the held flit takes the reserved slot
+  // when it comes back a lap after the claim. In the cycle after the claim the claimant's agent
+  // sends a flit to another stop. No flow-through is offered while a queue is chosen, so that
+  // flit goes to its queue, although the feeder leaves the slot two cycles after the claim
+  // empty, and waits for its turn. Its claimant's agent is ready by then, and the flit that
+  // brought the token is ejected on its second return, two laps after the claim, which frees
+  // its slot for the waiting flit.
+  task automatic claim_kept_then_insert(int claimant);
     int     feeder = stop_at(claimant - 1);
     int     filler = stop_at(claimant - 3);
     int     other = stop_at(claimant + 1);
@@ -2304,23 +2615,87 @@ module ring_tb;
     sink_ready_from[claimant] = claim + 20;
     sink_ready_from[held] = claim + 20;
 
-    while (delivered < 0 && cycle < claim + 15 * LAP) begin
+    while ((delivered < 0 || first_delivery(claimant, other) < 0) && cycle < claim + 15 * LAP) begin
       wait_cycles(1);
       delivered = first_delivery(claimant, held);
     end
-    if (first_delivery(claimant, other) != claim + 5)
-      fail($sformatf("stop %0d's flit for stop %0d, sent two cycles after the planned claim at cycle %0d, did not flow through: delivered at cycle %0d",
-                     claimant, other, claim, first_delivery(claimant, other)));
-    else if (delivered < 0)
-      fail($sformatf("stop %0d was not served behind stop %0d within %0d cycles of the claim that it freed for want of a candidate",
-                     claimant, feeder, 15 * LAP));
+    if (delivered != claim + LAP + 2 * 4 + 2)
+      fail($sformatf("stop %0d's held flit for stop %0d reached agent_out at cycle %0d, not at %0d from the reserved slot of the claim at cycle %0d that its held candidate kept",
+                     claimant, held, delivered, claim + LAP + 2 * 4 + 2, claim));
+    else if (first_delivery(claimant, other) != claim + 2 * LAP + 3)
+      fail($sformatf("stop %0d's flit for stop %0d, sent two cycles after the claim at cycle %0d, reached agent_out at cycle %0d, not at %0d after the held flit's turn, in the slot of a flit ejected there",
+                     claimant, other, claim, first_delivery(claimant, other), claim + 2 * LAP + 3));
     else
-      $display("stop %0d freed its claim at cycle %0d and was served at cycle %0d", claimant, claim + 1, delivered);
+      $display("stop %0d kept its claim of cycle %0d for a held candidate and was served at cycle %0d", claimant, claim,
+               delivered);
 
     source_mode[feeder] = SOURCE_OFF;
     wait_drained(600);
     sink_mode[claimant] = SINK_READY;
     sink_mode[held] = SINK_READY;
+  endtask
+
+  // The claimant's candidate is for a paced stop and has waited more than a lap behind a feeder
+  // that fills every slot, and its own agent is stalled with both ejection entries full. The
+  // free token reaches it on a flit for the claimant, which bounces, so the claim takes the token
+  // into the token register (rule 6). The feeder leaves the next slot empty, and the token marks
+  // it as the claimant's reserved slot as it leaves. The claimant must insert into it at once,
+  // in an odd cycle too, since a paced candidate may take its own reserved slot in any cycle.
+  // The token moves on by one slot each time, so two rounds at a stop meet both parities.
+  task automatic reserved_from_register(int claimant);
+    int     hops = 4;
+    int     feeder = stop_at(claimant - 1);
+    int     carrier = stop_at(claimant - 2);
+    int     paced = stop_at(claimant + hops);
+    int     pacer = stop_at(paced - 1);
+    longint base;
+    longint pass;
+    longint planned;
+    longint delivered = -1;
+
+    find_token_phase(claimant);
+    wait_quiet(8'(1 << claimant) | 8'(1 << stop_at(claimant + 1)) | 8'(1 << paced));
+    u_ref.clear_logs();
+    clear_schedule(claimant);
+    clear_schedule(paced);
+
+    // Pacing of the claimant's destination, from a third flit that bounces at its stalled agent
+    base = cycle + 2;
+    repeat (3)
+      void'(queue_flit(pacer, paced, base));
+    sink_ready_from[paced] = base + 12;
+
+    // Token's pass, once the hold has ended and the bounced flit has passed the feeder
+    pass = base + 96;
+    pass += lap_phase(token_phase + 2 * claimant - pass);
+    repeat (2)
+      void'(queue_flit(feeder, claimant, pass - 61));
+    for (longint at = pass - 58; at <= pass + 24; at++)
+      if (at < pass - 2 || at >= pass)
+        void'(queue_flit(feeder, stop_at(claimant + 1), at - 1));
+    void'(queue_flit(claimant, paced, pass - 22));
+    void'(queue_flit(carrier, claimant, pass - 5));
+    sink_ready_from[claimant] = pass + 24;
+
+    planned = pass + 2 + 2 * hops;
+    while (delivered < 0 && cycle < pass + 8 * LAP) begin
+      wait_cycles(1);
+      delivered = first_delivery(claimant, paced);
+    end
+
+    if (u_ref.accept_log[claimant].size() != 1 || u_ref.accept_log[carrier].size() != 1 ||
+        longint'(u_ref.accept_log[claimant][0].cycle) != pass - 21 || longint'(u_ref.accept_log[carrier][0].cycle) != pass - 4)
+      fail($sformatf("stops %0d and %0d did not send at cycles %0d and %0d as planned", claimant, carrier, pass - 21, pass - 4));
+    else if (delivered != planned)
+      fail($sformatf("stop %0d's flit for paced stop %0d reached agent_out at cycle %0d, not at cycle %0d: the stop did not insert into its reserved slot as it left the token register in %s cycle %0d",
+                     claimant, paced, delivered, planned, phase_name(ring_odd(pass + 1)), pass + 1));
+    else
+      $display("stop %0d inserted into the reserved slot from its token register in %s cycle %0d", claimant,
+               phase_name(ring_odd(pass + 1)), pass + 1);
+
+    wait_drained(600);
+    sink_mode[claimant] = SINK_READY;
+    sink_mode[paced] = SINK_READY;
   endtask
 
   task automatic test_reservation();
@@ -2385,32 +2760,46 @@ module ring_tb;
       reg_write(STARVE_FLAGS, 32'hFF);
     end
 
-    // Claim given up on a held destination, every stop in turn
+    // Claim kept by a held candidate, every stop in turn and every destination beyond the sender
     for (claimant = 0; claimant < STOPS; claimant++) begin
-      claim_on_held_destination(claimant);
+      for (int distance = 3; distance < STOPS - 1; distance++)
+        claim_on_held_destination(claimant, distance);
       reg_write(STARVE_FLAGS, 32'hFF);
     end
 
-    // Waits of 1 to 15 cycles before a destination hold. The token passes the claimant 15
-    // cycles after its candidate comes back, and 16 - waited cycles, where a wait count kept
-    // across the hold would first allow a claim. In the last case it passes as the candidate
-    // comes back, so that the claim is due exactly 16 cycles later.
-    find_token_phase(0);
-    claimant = 0;
-    for (int waited = 1; waited < LAP; waited++) begin
-      wait_across_hold(claimant, waited, LAP - 1);
-      claimant = stop_at(claimant + 1);
-      if (waited > 1) begin
-        wait_across_hold(claimant, waited, LAP - waited);
-        claimant = stop_at(claimant + 1);
-      end
+    // Flit inserted in the first cycle of a hold, every stop in turn, from a queue and flowing through
+    reg_write(STARVE_THRESHOLD, 1);
+    for (claimant = 0; claimant < STOPS; claimant++) begin
+      for (int distance = 3; distance < 6; distance++)
+        insert_as_hold_arrives(claimant, distance);
+      for (int distance = 2; distance < STOPS - 1; distance++)
+        flow_as_hold_arrives(claimant, distance);
     end
-    wait_across_hold(claimant, LAP / 2, 0);
+    reg_write(STARVE_THRESHOLD, 10);
     reg_write(STARVE_FLAGS, 32'hFF);
 
-    // Claim freed for want of a candidate and an insert in the next cycle, every stop in turn
+    // Waits of 1 to 15 cycles before a destination hold. The token passes the claimant as its
+    // sixteenth waiting cycle ends, so the claim is due at once, or a cycle earlier, so that it
+    // is due a lap later.
+    find_token_phase(0);
+    claimant = 0;
+    for (int waited = 1; waited < LAP; waited++)
+      for (int lead = 0; lead < LAP; lead += LAP - 1) begin
+        wait_across_hold(claimant, waited, lead);
+        claimant = stop_at(claimant + 1);
+      end
+    reg_write(STARVE_THRESHOLD, 10);
+    reg_write(STARVE_FLAGS, 32'hFF);
+
+    // Claim kept by a held candidate as it leaves the token register, and a flit for another
+    // stop two cycles later, every stop in turn
     for (claimant = 0; claimant < STOPS; claimant++)
-      release_then_insert(claimant);
+      claim_kept_then_insert(claimant);
+    reg_write(STARVE_FLAGS, 32'hFF);
+
+    // Reserved slot from the token register, twice at every stop, a round of seven stops apart
+    for (int round = 0; round < 2 * STOPS; round++)
+      reserved_from_register(stop_at(round + round / STOPS));
     reg_write(STARVE_FLAGS, 32'hFF);
 
     u_ref.log_enable = 1'b0;
@@ -2803,7 +3192,7 @@ module ring_tb;
   // MAIN
 
   initial begin
-    int watchdog = 100000;
+    int watchdog = 400000;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
