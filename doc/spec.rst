@@ -147,9 +147,10 @@ again and again. Once its candidate waits, a stop claims within 16 cycles
 and the next pass of a free token. The token reaches it after at most one
 claim of each stop between the last claimant and itself, and each claim
 ends within two laps, when its reserved slot returns. The candidate is
-then inserted a lap after its own claim at the latest. This gives BOUND
-cycles from the start of the wait, apart from the time that the token
-spends in the token register of a stop whose agent stalls (rule 6).
+then inserted a lap after its own claim at the latest. This gives at most
+16 + 16 + 7 x 32 + 16 = 272 cycles from the start of the wait, apart from
+the time that the token spends in the token register of a stop whose agent
+stalls (rule 6).
 
 Ejection and order
 ~~~~~~~~~~~~~~~~~~
@@ -187,15 +188,19 @@ bounced a second time, the last free entry is kept for it, so it is ejected
 within one lap of an entry becoming free, even when the agent frees an entry
 once a lap just before some other flit arrives.
 
-The ejection test counts a pop of the same cycle: with both entries held
-and the head taken, one entry is free, and with one held and taken, both
-are. ``agent_out_ready`` comes late in the cycle, so the slot's free test
-for an insert (rule 2) takes only the count in the register. A slot whose
-flit is ejected only because of the pop therefore leaves the stop empty,
-and a stop downstream may fill it. Without the pop an agent that accepts
-in the cycles in which paced flits arrive finds a flit bounced whenever an
-odd-cycle flit (a claimant's, in its reserved slot) has filled the spare
-entry, and every such bounce starts a hold.
+The ejection test counts a pop of the same cycle when the cycle is even:
+with both entries held and the head taken, one entry is free, and with one
+held and taken, both are. ``agent_out_ready`` comes late in the cycle, so
+the slot's free test for an insert (rule 2) takes only the count in the
+register. A slot whose flit is ejected only because of the pop therefore
+leaves the stop empty, and a stop downstream may fill it. Without the pop
+an agent that accepts in the even cycles, in which paced flits arrive,
+finds a flit bounced whenever an odd-cycle flit (a claimant's, in its
+reserved slot) has filled the spare entry, and every such bounce starts a
+hold. A pop in an odd cycle is not counted, so that the entry it frees is
+left to the next paced flit. Counted there, it let the odd-cycle flit take
+the entry, and an agent that accepts in the odd cycles then lost the next
+paced flit instead.
 
 While stop k's tracker is not empty it raises ``ev_bouncing``. The top
 registers the eight flags and returns them to every stop as ``dst_hold``.
@@ -224,12 +229,9 @@ an agent that has recovered from a stall must again be served one flit per
 cycle from one source.
 
 With this, an agent that accepts on part of the cycles is served at the
-rate offered to it while that rate is below its own. The interface note
-gives the rates that the testbench holds the ring to (Ejection
-back-pressure). When more is offered than the agent takes, it is served
-below its own rate, since each hold still leaves it idle while the bounced
-flits are a lap away, and a sender whose window has ended starts the next
-hold.
+rate offered to it while that rate is below its own, and close to its own
+rate when more is offered. The interface note gives the rates that the
+testbench holds the ring to (Ejection back-pressure).
 
 Token and ring master
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1869,6 +1869,7 @@ module ring_tb;
 
   localparam int  SERVED_CYCLES  = 4000;
   localparam int  SERVED_BACKLOG = 8;
+  localparam int  NEAR40_BACKLOG = 16;    // one sender one hop up at 0.4, its own bound in the interface
   localparam int  SERVED_STALL   = 12;    // overload only, before the alternate cycles
   localparam int  SERVED_CASES   = 8;     // the table, at stops 0 and 5
   localparam int  SERVED_BOUNDED = 6;     // cases held to the interface's bounds, ahead of the overloads
@@ -1990,9 +1991,10 @@ module ring_tb;
              name, k, phase_name(odd), seed, rate, bounces, longest);
 
     if (bounded) begin
-      if (longest > SERVED_BACKLOG)
+      if (longest > (index == 1 ? NEAR40_BACKLOG : SERVED_BACKLOG))
         fail($sformatf("case %s: agent %0d still holds %0d flits for stop %0d (ready on %s cycles, draw %0d) after %0d cycles, above %0d",
-                       name, fullest, longest, k, phase_name(odd), seed, SERVED_CYCLES, SERVED_BACKLOG));
+                       name, fullest, longest, k, phase_name(odd), seed, SERVED_CYCLES,
+                       index == 1 ? NEAR40_BACKLOG : SERVED_BACKLOG));
       if (10 * bounces >= delivered)
         fail($sformatf("case %s: stop %0d bounced %0d times for %0d flits delivered, not below a tenth", name, k,
                        bounces, delivered));
