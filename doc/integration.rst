@@ -12,8 +12,11 @@ Behaviour at the ports is specified in *Altair-RS ring interface*, and the
 design behind it in *Altair-RS ring specification*. We cite the run records
 by their titles, listed under Records at the end.
 
-A newer layout, of the served-rate RTL of ``dd8d2f2``, replaces it once it
-is signed off. In its ``make signoff`` run (tile's route record,
+The RTL has changed twice since. The head's RTL (``8213a6c``, for held
+destinations, the register's reserved slot and the pop of the same cycle)
+keeps the ports and outline and has no finished layout yet. The layout of
+the served-rate RTL of ``dd8d2f2`` came before it and is not of record. In
+its ``make signoff`` run (tile's route record,
 Served-rate RTL; top's record on the served-rate tile) both levels give
 ``SIGNOFF PASS`` and the power ratios, IR maps and own checks pass, but
 flat timing misses setup by 8.5 ps at SS on one ring_in source bit into
@@ -614,14 +617,12 @@ the chip and the agent designers must keep:
   flits stay in the ring's slots, so an agent that stops draining can fill
   every slot and lock its own responses out.
 - An agent that accepts on part of the cycles is served at the rate
-  offered to it while that rate is below its own (the interface's Ejection
-  back-pressure gives the cases held by the testbench). When it is offered
-  more than it takes, it is served below its own rate: one sender that
-  never pauses gets 0.425 flit per cycle of an agent that accepts on
-  every second cycle (``runs/served.rst``). A stop whose flits are all for
-  a destination that is held again and again, each time before the stop
-  has waited 16 cycles in a row, does not claim the token and raises no
-  starvation flag.
+  offered to it while that rate is below its own, and close to its own
+  rate when more is offered (the interface's Ejection back-pressure gives
+  the cases held by the testbench). While an agent's stop is held, each
+  other stop may still send it one flit in each hold, so a stall of up to
+  1,024 cycles adds at most seven bounced flits to those already on the
+  ring.
 - An agent must not address its own stop. Such a flit is accepted and
   dropped.
 - ``agentN_in_ready`` and ``agentN_out_valid`` come from registers.

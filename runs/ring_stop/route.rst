@@ -21,6 +21,47 @@ It colors the cells by unit as in the placement record, with the filler
 cells in grey.
 
 
+Held-destination RTL
+--------------------
+
+The RTL changed again for the held destination, the register's reserved
+slot and the pop of the same cycle (``../served.rst``). Each commit below
+was run with ``make ring_stop-global-route`` in the sign-off clone beside
+an empty build folder, at the pinned 12 threads, and stopped at the stage
+that showed its fault. The tile of ``d6058a0`` then went on through
+``make signoff`` to its ECO and views.
+
+=====================================  =======  ===========  ==========  =========================================
+RTL                                    Stage    Setup, SS    TNS (ps)    Worst paths
+=====================================  =======  ===========  ==========  =========================================
+``8e73b66``, pop in the ejection test  CTS      -21.6 ps     -819.9      agent_out_ready through eject into the
+                                                                         tracker's source counts
+``8e73b66``                            GR       -25.7 ps     -591.2      the same
+``6aa626f``, tracker by outcome        CTS      -30.9 ps     -749.3      agent_in dst into the skid head gates,
+                                                                         source counts, candidate_held
+``d6058a0``, outcomes as kept nets     CTS      -1.6 ps      -3.0        skid head gate enables
+``d6058a0``                            GR       -13.4 ps     -166.7      tracker ranks behind eject
+``d6058a0``                            routed   -26.7 ps     -523.8      eject net, 97 loads
+``d6058a0``, after the ECO             final    +0.7 ps      0           hold +8.5 ps at FF, no DRC marker
+=====================================  =======  ===========  ==========  =========================================
+
+On ``8e73b66`` synthesis had merged the two outcomes of each tracker update
+back into one adder behind eject, and ``agent_out_ready`` (440 ps) reached
+the source counts through it. Marking both outcomes as kept nets leaves the
+eject select last. The repair of ``6aa626f`` also moved candidate_held to
+a gate of registers and the hold mark of a flow-through transfer to the
+next cycle, off agent_in. The routed tile of ``d6058a0`` missed by 26.7 ps
+on the eject net, which fans out to 97 loads across the tracker. The ECO
+split four nets over their slew trigger and repaired setup to +7.3 ps
+before its route. The first route session stopped at a pin without
+access point (``u_order/position[2]`` SE) and the second ended clean.
+Global route had no overflow at any stage. The detailed route took 74
+minutes with a peak of 25.2 GB, and the ECO 76 minutes.
+
+``8213a6c`` counts the pop in even cycles only, a select of registers in
+front of the same logic, and its layout had started when this record was
+written.
+
 Served-rate RTL
 ---------------
 
