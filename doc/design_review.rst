@@ -19,7 +19,8 @@ found at the ports of both levels on the served-rate RTL. The change that
 mends them was reviewed in the same way, on the requirements and the
 changed specification and interface only, with cases worked by hand and on
 a cycle model of the written rules, and T4 to T8 are that review's
-findings.
+findings. A second review of the same kind, of the last form of the
+ejection test and the new figures, found T9 to T12.
 Each row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it, named as it is in the
 repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
@@ -488,3 +489,45 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        says one flit at most in each hold, and both models carry the change
        (Protocol models).
      - ``make model`` (``runs/model.rst``) and the bench run ``reservation``.
+   * - T9
+     - The ejection test counts the pop in even cycles only, so an agent
+       that takes every flit of a line-rate stream but for one cycle sees
+       a flit bounce in the next odd cycle, which starts a hold and 255
+       cycles of pacing, and a burst of three from one stop to an agent
+       ready on odd cycles bounces its third. With the pop counted in every
+       cycle neither bounces. On the RTL before the repair, which counted
+       no pop, both bounced as well.
+     - High
+     - None yet. Counting the odd-cycle pop except while the stop itself
+       is paced serves both cases, but left the overload case with the
+       agent ready on odd cycles at 0.438 flit per cycle in one of the
+       bench's draws, and counting it always left two draws at 0.434 and
+       0.443 (``runs/served.rst``). The rule stays as specified until one
+       form meets both.
+     - Open, listed in the README. No bench run has a one-cycle stall in a
+       line-rate stream.
+   * - T10
+     - The service bound of 272 cycles took one lap for the stop's own
+       claim, against two laps for every other claim, and left out the
+       token register's cycles.
+     - Medium
+     - 288 cycles plus the token register's cycles (specification, Slot
+       decision). The interface states the case that the testbench checks
+       and its 2,000 cycles.
+     - Bench run ``served`` (stop behind a full neighbour, longest gap 128
+       cycles).
+   * - T11
+     - The specification said that the models found no fault in either form
+       of the ejection test, though neither carries the even-cycle form.
+     - Medium
+     - The sentence names the forms that the models carry, and the README
+       lists the gap.
+     - Open: ``make model`` has no run of the even-cycle form.
+   * - T12
+     - The bound of 16 flits for one sender at 0.4 was given a reason that
+       does not follow (a backlog of 14 drains well inside a pacing
+       window), and the overload rate was claimed for both phases.
+     - Low
+     - Both figures are stated as measured on the testbench's draws, with
+       the draws outside them in the served-rate record.
+     - Bench run ``served``.

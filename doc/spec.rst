@@ -145,12 +145,12 @@ waits and claims like any other, and rule 8 keeps its reservation, so a
 stop behind a full neighbour is served even when its destination is held
 again and again. Once its candidate waits, a stop claims within 16 cycles
 and the next pass of a free token. The token reaches it after at most one
-claim of each stop between the last claimant and itself, and each claim
-ends within two laps, when its reserved slot returns. The candidate is
-then inserted a lap after its own claim at the latest. This gives at most
-16 + 16 + 7 x 32 + 16 = 272 cycles from the start of the wait, apart from
-the time that the token spends in the token register of a stop whose agent
-stalls (rule 6).
+claim of each stop between the last claimant and itself, and each claim,
+its own included, ends within two laps, when its reserved slot returns.
+This gives at most 16 + 16 + 8 x 32 = 288 cycles from the start of the
+wait, plus the cycles that the token spends in token registers (rule 6): at
+least one for each claim whose flit bounces, and as long as an agent that
+does not take data keeps its stop's flits bouncing.
 
 Ejection and order
 ~~~~~~~~~~~~~~~~~~
@@ -374,7 +374,9 @@ cycle of the new token, as the top does.
 Decided while modelling:
 
 - The ejection test may count this cycle's pop while the slot's free test
-  for an insert does not. The models find no fault in either form.
+  for an insert does not. The models find no fault with the pop counted in
+  every cycle or in none. They do not model the rule that counts it in
+  even cycles only.
 - The tracker lookahead must carry the cycle's rank updates. Without them,
   two returning flits ejected in a row break the density of the age ranks.
 - The hold may arrive two cycles after the tracker fills (one flop in the

@@ -154,7 +154,7 @@ Over ten seeds of the same run on ``8213a6c``, one sender at 0.4 left at
 most 15 flits, the stop behind a full neighbour waited at most 128 cycles,
 and the odd-phase overload fell to 0.449 in one draw (draw 1011) under
 three seeds, against 0.45 in the interface. The bench runs seed 1, where
-the lowest is 0.467. The specification derives 272 cycles as the longest
+the lowest is 0.467. The specification derives 288 cycles and the token register time as the longest
 wait of a stop behind a full neighbour, and the interface states 2,000.
 
 What is left
