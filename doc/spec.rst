@@ -364,8 +364,16 @@ entry was free for it, without pacing paced flits arrive back to back, with
 the claimed token taken off its full slot at the next stop (the earlier
 form of rule 5) the starved stop is never served, and without the
 held-token report, or with the report one cycle late, the master
-regenerates a token that is still on the ring. The models do not show the
-rates that pacing is for, which the served run of the testbench checks.
+regenerates a token that is still on the ring. Both models also carry the
+held candidate, the reserved slot from the token register and the pop in
+the ejection test, and the slot model checks that a stop behind a full
+neighbour, whose destination is held again and again, is served within
+its limit of waiting. Without the held candidate that check fails, without
+the one flit in each hold the tracker stays busy, and without the
+register's reserved slot a claimant's reserved slot leaves it empty.
+Counting the pop or not, the models find no fault. The models do not show
+the rates that pacing is for, which the served run of the testbench
+checks.
 
 A regeneration pulse two cycles late lets a stop keep a claim on a token
 that no longer carries it, so the pulse must reach every stop within one
