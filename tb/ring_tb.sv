@@ -1083,11 +1083,10 @@ module ring_tb;
         bit insert;
 
         // EJECTION
-        // The test counts this cycle's pop in an even cycle, but a flit ejected only on the pop
-        // leaves its slot empty without opening it to this stop's candidate.
+        // The test counts this cycle's pop, but a flit ejected only on the pop leaves its slot
+        // empty without opening it to this stop's candidate.
         if (arriving >= 0 && int'(transfer_log[arriving].dst) == k) begin
-          bit counted = pop && !odd;
-          int free = 2 - buffer[k].size() + int'(counted);
+          int free = 2 - buffer[k].size() + int'(pop);
           bit keep_last = 1'b0;
           bit keep_last_kept = 1'b0;
           bit source_clear = 1'b1;
@@ -1099,13 +1098,13 @@ module ring_tb;
             if (tracked[k][other]) begin
               if (retried[k][other] && age_rank[k][other] == 0) begin
                 keep_last |= free < 2;
-                keep_last_kept |= free - int'(counted) < 2;
+                keep_last_kept |= free - int'(pop) < 2;
               end
               if (transfer_log[tracked_flit[k][other]].source == transfer_log[arriving].source)
                 source_clear = 1'b0;
             end
           if (tracked[k][position]) begin
-            eject_kept = source_rank[k][position] == 0 && free - int'(counted) >= 1 &&
+            eject_kept = source_rank[k][position] == 0 && free - int'(pop) >= 1 &&
                          (!keep_last_kept || age_rank[k][position] == 0);
             eject = source_rank[k][position] == 0 && free >= 1 && (!keep_last || age_rank[k][position] == 0);
             if (eject) begin
@@ -1122,7 +1121,7 @@ module ring_tb;
               retried[k][position] = 1'b1;
             end
           end else begin
-            eject_kept = source_clear && free - int'(counted) >= 1 && !keep_last_kept;
+            eject_kept = source_clear && free - int'(pop) >= 1 && !keep_last_kept;
             eject = source_clear && free >= 1 && !keep_last;
             if (!eject) begin
               tracked[k][position] = 1'b1;
