@@ -129,7 +129,6 @@ module ring_stop #(
   logic [QUEUES-1:0]      queue_select;
   logic                   candidate_paced;
   logic                   candidate_held;
-  logic                   cycle_even;
   logic [ENTRY_WIDTH-1:0] candidate_data;
   logic [ENTRY_WIDTH-1:0] queue_head [QUEUES];
   logic [QUEUES-1:0]      occupied_any;
@@ -193,7 +192,6 @@ module ring_stop #(
     .queue_select     (queue_select),
     .candidate_paced  (candidate_paced),
     .candidate_held   (candidate_held),
-    .cycle_even       (cycle_even),
     .candidate_data   (candidate_data)
   );
 
@@ -278,7 +276,6 @@ module ring_stop #(
     .eject         (eject),
     .free_any      (free_any),
     .free_both     (free_both),
-    .pop_counted   (cycle_even),
     .eject_allowed (eject_allowed),
     .eject_allowed_popped (eject_allowed_popped),
     .ev_bounce     (ev_bounce),

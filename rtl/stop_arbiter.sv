@@ -38,7 +38,6 @@ module stop_arbiter
   output logic [QUEUES-1:0]      queue_select,    // registered grant, zero with the bypass
   output logic                   candidate_paced, // odd cycle and the candidate's destination paced
   output logic                   candidate_held,  // chosen while its destination was held
-  output logic                   cycle_even,
   output logic [ENTRY_WIDTH-1:0] candidate_data
 );
 
@@ -232,8 +231,6 @@ module stop_arbiter
       chosen_valid <= choice_valid;
     end
   end
-
-  assign cycle_even = ~cycle_odd;
 
   // A paced candidate waits through an odd cycle, as for a busy slot, so
   // that it keeps counting towards a claim. A flow-through transfer for a

@@ -14,7 +14,6 @@ module stop_order
   // EJECTION BUFFER
   input  logic       free_any,         // from registers
   input  logic       free_both,
-  input  logic       pop_counted,      // even cycle, from a register
 
   output logic       eject_allowed,    // on the registered count
   output logic       eject_allowed_popped,  // if the head is taken this cycle
@@ -83,13 +82,11 @@ module stop_order
   assign eject_allowed     = ahead_valid ? returning_allowed : fresh_allowed[slot_src];
 
   // With the head taken this cycle one entry is free, and both are when the
-  // spare is empty. A pop in an odd cycle is not counted: paced flits arrive
-  // in even cycles, and the entry that it frees is kept for the next one.
+  // spare is empty.
   assign keep_last_popped         = ~free_any & oldest_retried;
   assign fresh_allowed_popped     = source_clear & {STOPS{~keep_last_popped}};
   assign returning_allowed_popped = ahead_src_first & (~keep_last_popped | (ahead_age_rank == 4'd0));
-  assign eject_allowed_popped     = ~pop_counted ? eject_allowed
-                                  : ahead_valid ? returning_allowed_popped : fresh_allowed_popped[slot_src];
+  assign eject_allowed_popped     = ahead_valid ? returning_allowed_popped : fresh_allowed_popped[slot_src];
 
   assign fresh_here   = for_this_stop & ~ahead_valid;
   assign bounce_fresh = fresh_here & ~eject;
