@@ -490,22 +490,25 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        (Protocol models).
      - ``make model`` (``runs/model.rst``) and the bench run ``reservation``.
    * - T9
-     - The ejection test counts the pop in even cycles only, so an agent
-       that takes every flit of a line-rate stream but for one cycle sees
-       a flit bounce in the next odd cycle, which starts a hold and 255
-       cycles of pacing, and a burst of three from one stop to an agent
-       ready on odd cycles bounces its third. With the pop counted in every
-       cycle neither bounces. On the RTL before the repair, which counted
-       no pop, both bounced as well.
+     - With the pop counted in every cycle, an agent that accepts on the
+       ring's odd cycles, overloaded by seven senders, was served 0.434 to
+       0.464 flit per cycle (0.473 to 0.487 before the pop was counted),
+       2 of 8 draws below the interface's 0.45: a flit in an odd reserved
+       slot takes the entry that the pop frees, and the next paced flit,
+       due in an even cycle in which the agent takes nothing, bounces and
+       starts a hold. A second review found that counting the pop in even
+       cycles only, tried as a fix, bounces a flit after a one-cycle stall
+       in a line-rate stream and the third of a burst of three, as the RTL
+       before the repair did.
      - High
-     - None yet. Counting the odd-cycle pop except while the stop itself
-       is paced serves both cases, but left the overload case with the
-       agent ready on odd cycles at 0.438 flit per cycle in one of the
-       bench's draws, and counting it always left two draws at 0.434 and
-       0.443 (``runs/served.rst``). The rule stays as specified until one
-       form meets both.
-     - Open, listed in the README. No bench run has a one-cycle stall in a
-       line-rate stream.
+     - None yet. The pop counted in even cycles only kept both overload
+       phases at 0.467 or more but broke the order run's replay and left
+       one sender at 0.4 with 15 flits, and counted in odd cycles only
+       while the stop is paced it left one draw at 0.438
+       (``runs/served.rst``). The RTL counts the pop in every cycle, and
+       the odd phase stays unmet.
+     - Bench run ``served_odd`` (fails, kept out of the bench's run list
+       and listed in the README); the ``served`` run prints the misses.
    * - T10
      - The service bound of 272 cycles took one lap for the stop's own
        claim, against two laps for every other claim, and left out the
@@ -514,20 +517,19 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - 288 cycles plus the token register's cycles (specification, Slot
        decision). The interface states the case that the testbench checks
        and its 2,000 cycles.
-     - Bench run ``served`` (stop behind a full neighbour, longest gap 128
+     - Bench run ``served`` (stop behind a full neighbour, longest gap 126
        cycles).
    * - T11
      - The specification said that the models found no fault in either form
-       of the ejection test, though neither carries the even-cycle form.
+       of the ejection test without naming the forms.
      - Medium
-     - The sentence names the forms that the models carry, and the README
-       lists the gap.
-     - Open: ``make model`` has no run of the even-cycle form.
+     - The sentence names the forms that the models carry, the pop counted
+       in every cycle or in none.
+     - ``make model`` (``runs/model.rst``).
    * - T12
-     - The bound of 16 flits for one sender at 0.4 was given a reason that
-       does not follow (a backlog of 14 drains well inside a pacing
-       window), and the overload rate was claimed for both phases.
+     - A bound of 16 flits for one sender at 0.4 was given a reason that
+       does not follow, and the overload rate was claimed for both phases.
      - Low
-     - Both figures are stated as measured on the testbench's draws, with
-       the draws outside them in the served-rate record.
+     - With the pop counted in every cycle the bound stays 8 (3 at most
+       on the bench's draws), and the odd phase's miss is listed (T9).
      - Bench run ``served``.

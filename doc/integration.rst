@@ -12,7 +12,7 @@ Behaviour at the ports is specified in *Altair-RS ring interface*, and the
 design behind it in *Altair-RS ring specification*. We cite the run records
 by their titles, listed under Records at the end.
 
-The RTL has changed twice since. The head's RTL (``8213a6c``, for held
+The RTL has changed twice since. The head's RTL (``d6058a0``, for held
 destinations, the register's reserved slot and the pop of the same cycle)
 keeps the ports and outline and has no finished layout yet. The layout of
 the served-rate RTL of ``dd8d2f2`` came before it and is not of record. In

@@ -242,17 +242,15 @@ Ejection back-pressure
     ==========================  ============================  ==============
 
     At the end no sender's agent holds more than 8 flits that it has not
-    handed over, but 16 for stop k-1 alone at 0.4 (the largest seen over
-    the testbench's draws and ten seeds is 15), and BOUNCED of stop k is
-    below one tenth of the flits delivered to agent k. An agent that accepts every second
-    cycle, in either phase, while each of the seven other stops offers a
-    flit with probability 0.5 in any cycle in which it holds fewer than 3,
-    60% of them for stop k, is served at least 0.45 flit per cycle over
-    3,000 cycles after 500, on the testbench's draws. Stop s, whose flits
-    are all for stop k = s+3, behind stop s-1, which sends to stop s+1 at
-    one flit per cycle, while the five other stops load stop k in the same
-    way and agent k accepts every second cycle, is served at least once in
-    every 2,000 cycles.
+    handed over, and BOUNCED of stop k is below one tenth of the flits
+    delivered to agent k. An agent that accepts every second cycle, in
+    either phase, while each of the seven other stops offers a flit with
+    probability 0.5 in any cycle in which it holds fewer than 3, 60% of them
+    for stop k, is served at least 0.45 flit per cycle over 3,000 cycles
+    after 500. Stop s, whose flits are all for stop k = s+3, behind stop
+    s-1, which sends to stop s+1 at one flit per cycle, while the five other
+    stops load stop k in the same way and agent k accepts every second
+    cycle, is served at least once in every 2,000 cycles.
 
 A register access during a ring reset
     An access that the ring side performed before ``rst_n`` took effect

@@ -188,19 +188,19 @@ bounced a second time, the last free entry is kept for it, so it is ejected
 within one lap of an entry becoming free, even when the agent frees an entry
 once a lap just before some other flit arrives.
 
-The ejection test counts a pop of the same cycle when the cycle is even:
-with both entries held and the head taken, one entry is free, and with one
-held and taken, both are. ``agent_out_ready`` comes late in the cycle, so
-the slot's free test for an insert (rule 2) takes only the count in the
-register. A slot whose flit is ejected only because of the pop therefore
-leaves the stop empty, and a stop downstream may fill it. Without the pop
-an agent that accepts in the even cycles, in which paced flits arrive,
-finds a flit bounced whenever an odd-cycle flit (a claimant's, in its
-reserved slot) has filled the spare entry, and every such bounce starts a
-hold. A pop in an odd cycle is not counted, so that the entry it frees is
-left to the next paced flit. Counted there, it let the odd-cycle flit take
-the entry, and an agent that accepts in the odd cycles then lost the next
-paced flit instead.
+The ejection test counts a pop of the same cycle: with both entries held
+and the head taken, one entry is free, and with one held and taken, both
+are. ``agent_out_ready`` comes late in the cycle, so the slot's free test
+for an insert (rule 2) takes only the count in the register. A slot whose
+flit is ejected only because of the pop therefore leaves the stop empty,
+and a stop downstream may fill it. Without the pop an agent that accepts
+in the even cycles, in which paced flits arrive, finds a flit bounced
+whenever an odd-cycle flit (a claimant's, in its reserved slot) has filled
+the spare entry, and every such bounce starts a hold. With it, an agent
+that accepts in the odd cycles lets the odd-cycle flit take the entry that
+the pop frees, and the next paced flit, due in an even cycle in which the
+agent takes nothing, bounces instead, so that phase is served less when
+more is offered than the agent takes (see the interface note).
 
 While stop k's tracker is not empty it raises ``ev_bouncing``. The top
 registers the eight flags and returns them to every stop as ``dst_hold``.
@@ -383,8 +383,7 @@ Decided while modelling:
 
 - The ejection test may count this cycle's pop while the slot's free test
   for an insert does not. The models find no fault with the pop counted in
-  every cycle or in none. They do not model the rule that counts it in
-  even cycles only.
+  every cycle or in none.
 - The tracker lookahead must carry the cycle's rank updates. Without them,
   two returning flits ejected in a row break the density of the age ranks.
 - The hold may arrive two cycles after the tracker fills (one flop in the

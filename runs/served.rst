@@ -109,7 +109,7 @@ Held destinations, the register's reserved slot and the pop
 
 Three more defects of the slot decision were found at the ports on the RTL
 of ``dd8d2f2`` (``doc/design_review.rst``, T1 to T3), and the RTL of
-``8213a6c`` mends them:
+``d6058a0``, which is the head's, mends them:
 
 - A stop behind a neighbour that fills every slot, whose flits are all for
   a destination that is held again and again, never claimed the token.
@@ -121,49 +121,57 @@ of ``dd8d2f2`` (``doc/design_review.rst``, T1 to T3), and the RTL of
   makes. The register's own token now counts as a reserved slot.
 - The ejection test did not count the pop of the same cycle, so an agent
   ready on the ring's even cycles lost paced flits behind an odd-cycle one.
-  The test now counts an even-cycle pop, and the slot's free test keeps the
+  The test now counts the pop, and the slot's free test keeps the
   registered count.
 
-Counting the pop in every cycle (``d6058a0``) moved the loss to the odd
-phase: overload with the agent ready on odd cycles fell to 0.434 to 0.464,
-with 109 to 180 bounces, since the odd-cycle flit took the entry that the
-pop freed and the next paced flit bounced. Counting it only while the stop
-itself is paced left one draw at 0.438. Counting it in even cycles only
-gives the figures below. It costs the case of one sender one hop up at 0.4
-with the agent ready on odd cycles, which can end a run with 15 flits left
-at its agent (3 with every pop counted), so the interface gives that case
-a bound of 16.
-
-The served run of ``ring_tb`` on the head's testbench, with the RTL of
-``dd8d2f2`` and of ``8213a6c`` (Verilator, the bench's own build, seed 1):
+The served run of ``ring_tb`` on the testbench of ``4bdf112``, with the RTL
+of ``dd8d2f2`` and of ``d6058a0``, 8 draws per phase:
 
 ==================================  ======================  ======================
-Case                                RTL of ``dd8d2f2``      RTL of ``8213a6c``
+Case                                RTL of ``dd8d2f2``      RTL of ``d6058a0``
 ==================================  ======================  ======================
-overload (hot), ready on even       0.408 to 0.451 (fails)  0.479 to 0.486
-cycles, 8 draws
-overload (hot), ready on odd        0.473 to 0.487          0.467 to 0.482
-cycles, 8 draws
-one sender at 0.4, most left at     12 even (fails), 2 odd  1 even, 15 odd
-the sender, 8 draws each
-stop behind a full neighbour,       4 to 45 flits, 5,767    64 to 68 flits, 128
-6,000 cycles, longest gap           cycles (fails)          cycles
+overload (hot), ready on even       0.408 to 0.451, 7       0.479 to 0.485
+cycles                              below 0.45
+overload (hot), ready on odd        0.473 to 0.487          0.434 to 0.464, 2
+cycles                                                      below 0.45
+one sender at 0.4, most left at     12 even (fails), 2 odd  1 even, 3 odd
+the sender
+stop behind a full neighbour,       5,767 and 5,123 even,   112 and 126 even, 114
+6,000 cycles, longest gap           228 and 230 odd         and 114 odd
+reserved slot from the token        8 odd rounds 16 cycles  all 16 exact
+register                            late
 ==================================  ======================  ======================
 
-Over ten seeds of the same run on ``8213a6c``, one sender at 0.4 left at
-most 15 flits, the stop behind a full neighbour waited at most 128 cycles,
-and the odd-phase overload fell to 0.449 in one draw (draw 1011) under
-three seeds, against 0.45 in the interface. The bench runs seed 1, where
-the lowest is 0.467. The specification derives 288 cycles and the token register time as the longest
-wait of a stop behind a full neighbour, and the interface states 2,000.
+Uniform throughput (1.986), the neighbour pair (1.00) and the farthest
+latency (15 cycles) are unchanged.
+
+The odd phase of the overload case is a miss. Counting the pop lets a flit
+in an odd reserved slot take the entry that an odd-cycle pop frees, and
+the next paced flit, due in an even cycle in which that agent takes
+nothing, bounces and starts a hold. Two other forms were run on the same
+testbench and dropped:
+
+- The pop counted in even cycles only (``8213a6c``, reverted): the overload
+  case gave 0.467 to 0.486 in both phases, but one sender at 0.4 with the
+  agent ready on odd cycles left 15 flits at its agent, the order run's
+  replays no longer matched, and a second review of the rule showed that
+  it bounces a flit after a one-cycle stall in a line-rate stream, as the
+  RTL before the repair did.
+- The odd-cycle pop counted only while the stop itself is not paced
+  (scratch RTL, not committed): one sender at 0.4 stayed at 6 flits, but
+  the odd phase of the overload case gave 0.438 in one draw.
+
+The odd phase's check runs as ``+test=served_odd``, which fails and is
+kept out of the bench's twelve runs. The ``served`` run prints its misses.
+The tile of ``d6058a0`` was laid out through its ECO
+(``ring_stop/route.rst``, Held-destination RTL).
 
 What is left
 ------------
 
 - On the RTL of ``dd8d2f2`` the interface's backlog bound (at most 8 flits
   left at a sender) held for the testbench's fixed draws but not for every
-  draw, and the study below was not repeated on ``8213a6c``, whose bench
-  draws and ten seeds stay within the interface's bounds. Over 64 draws
+  draw, and the study below was not repeated on ``d6058a0``. Over 64 draws
   per case at stop 0, one sender one hop up at 0.4 left more than 8 flits
   in 9 draws (22 at worst), and seven senders at 0.4 in 1 draw (39); the
   other bounded cases stayed at 2 or less, and BOUNCED stayed below a
@@ -177,6 +185,6 @@ What is left
   window ends with a backlog goes back to one flit per cycle, as the
   specification intends, until the next hold.
 
-- The overload case with the agent ready on odd cycles falls just below
-  0.45 in one draw under some seeds (above).
+- The overload case with the agent ready on odd cycles is served below
+  0.45 in 2 of the bench's 8 draws (above).
 - The models do not show the rates (``model.rst``); the served run does.

@@ -58,9 +58,9 @@ access point (``u_order/position[2]`` SE) and the second ended clean.
 Global route had no overflow at any stage. The detailed route took 74
 minutes with a peak of 25.2 GB, and the ECO 76 minutes.
 
-``8213a6c`` counts the pop in even cycles only, a select of registers in
-front of the same logic, and its layout had started when this record was
-written.
+The RTL of ``d6058a0`` is the head's. A later form that counted the pop in
+even cycles only (``8213a6c``) was reverted before its layout passed the
+tree stage (``../served.rst``).
 
 Served-rate RTL
 ---------------
