@@ -19,7 +19,8 @@ found at the ports of both levels on the served-rate RTL. The change that
 mends them was reviewed in the same way, on the requirements and the
 changed specification and interface only, with cases worked by hand and on
 a cycle model of the written rules, and T4 to T8 are that review's
-findings.
+findings. A second review of the same kind, of the last form of the
+ejection test and the new figures, found T9 to T12.
 Each row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it, named as it is in the
 repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
@@ -488,3 +489,47 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        says one flit at most in each hold, and both models carry the change
        (Protocol models).
      - ``make model`` (``runs/model.rst``) and the bench run ``reservation``.
+   * - T9
+     - With the pop counted in every cycle, an agent that accepts on the
+       ring's odd cycles, overloaded by seven senders, was served 0.434 to
+       0.464 flit per cycle (0.473 to 0.487 before the pop was counted),
+       2 of 8 draws below the interface's 0.45: a flit in an odd reserved
+       slot takes the entry that the pop frees, and the next paced flit,
+       due in an even cycle in which the agent takes nothing, bounces and
+       starts a hold. A second review found that counting the pop in even
+       cycles only, tried as a fix, bounces a flit after a one-cycle stall
+       in a line-rate stream and the third of a burst of three, as the RTL
+       before the repair did.
+     - High
+     - None yet. The pop counted in even cycles only kept both overload
+       phases at 0.467 or more but broke the order run's replay and left
+       one sender at 0.4 with 15 flits, and counted in odd cycles only
+       while the stop is paced it left one draw at 0.438
+       (``runs/served.rst``). The RTL counts the pop in every cycle, and
+       the odd phase stays unmet.
+     - Bench run ``served_odd`` (fails, kept out of the bench's run list
+       and listed in the README); the ``served`` run prints the misses.
+   * - T10
+     - The service bound of 272 cycles took one lap for the stop's own
+       claim, against two laps for every other claim, and left out the
+       token register's cycles.
+     - Medium
+     - 288 cycles plus the token register's cycles (specification, Slot
+       decision). The interface states the case that the testbench checks
+       and its 2,000 cycles.
+     - Bench run ``served`` (stop behind a full neighbour, longest gap 126
+       cycles).
+   * - T11
+     - The specification said that the models found no fault in either form
+       of the ejection test without naming the forms.
+     - Medium
+     - The sentence names the forms that the models carry, the pop counted
+       in every cycle or in none.
+     - ``make model`` (``runs/model.rst``).
+   * - T12
+     - A bound of 16 flits for one sender at 0.4 was given a reason that
+       does not follow, and the overload rate was claimed for both phases.
+     - Low
+     - With the pop counted in every cycle the bound stays 8 (3 at most
+       on the bench's draws), and the odd phase's miss is listed (T9).
+     - Bench run ``served``.

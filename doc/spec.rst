@@ -145,11 +145,12 @@ waits and claims like any other, and rule 8 keeps its reservation, so a
 stop behind a full neighbour is served even when its destination is held
 again and again. Once its candidate waits, a stop claims within 16 cycles
 and the next pass of a free token. The token reaches it after at most one
-claim of each stop between the last claimant and itself, and each claim
-ends within two laps, when its reserved slot returns. The candidate is
-then inserted a lap after its own claim at the latest. This gives BOUND
-cycles from the start of the wait, apart from the time that the token
-spends in the token register of a stop whose agent stalls (rule 6).
+claim of each stop between the last claimant and itself, and each claim,
+its own included, ends within two laps, when its reserved slot returns.
+This gives at most 16 + 16 + 8 x 32 = 288 cycles from the start of the
+wait, plus the cycles that the token spends in token registers (rule 6): at
+least one for each claim whose flit bounces, and as long as an agent that
+does not take data keeps its stop's flits bouncing.
 
 Ejection and order
 ~~~~~~~~~~~~~~~~~~
@@ -193,9 +194,13 @@ are. ``agent_out_ready`` comes late in the cycle, so the slot's free test
 for an insert (rule 2) takes only the count in the register. A slot whose
 flit is ejected only because of the pop therefore leaves the stop empty,
 and a stop downstream may fill it. Without the pop an agent that accepts
-in the cycles in which paced flits arrive finds a flit bounced whenever an
-odd-cycle flit (a claimant's, in its reserved slot) has filled the spare
-entry, and every such bounce starts a hold.
+in the even cycles, in which paced flits arrive, finds a flit bounced
+whenever an odd-cycle flit (a claimant's, in its reserved slot) has filled
+the spare entry, and every such bounce starts a hold. With it, an agent
+that accepts in the odd cycles lets the odd-cycle flit take the entry that
+the pop frees, and the next paced flit, due in an even cycle in which the
+agent takes nothing, bounces instead, so that phase is served less when
+more is offered than the agent takes (see the interface note).
 
 While stop k's tracker is not empty it raises ``ev_bouncing``. The top
 registers the eight flags and returns them to every stop as ``dst_hold``.
@@ -224,12 +229,9 @@ an agent that has recovered from a stall must again be served one flit per
 cycle from one source.
 
 With this, an agent that accepts on part of the cycles is served at the
-rate offered to it while that rate is below its own. The interface note
-gives the rates that the testbench holds the ring to (Ejection
-back-pressure). When more is offered than the agent takes, it is served
-below its own rate, since each hold still leaves it idle while the bounced
-flits are a lap away, and a sender whose window has ended starts the next
-hold.
+rate offered to it while that rate is below its own, and close to its own
+rate when more is offered. The interface note gives the rates that the
+testbench holds the ring to (Ejection back-pressure).
 
 Token and ring master
 ~~~~~~~~~~~~~~~~~~~~~
@@ -362,8 +364,16 @@ entry was free for it, without pacing paced flits arrive back to back, with
 the claimed token taken off its full slot at the next stop (the earlier
 form of rule 5) the starved stop is never served, and without the
 held-token report, or with the report one cycle late, the master
-regenerates a token that is still on the ring. The models do not show the
-rates that pacing is for, which the served run of the testbench checks.
+regenerates a token that is still on the ring. Both models also carry the
+held candidate, the reserved slot from the token register and the pop in
+the ejection test, and the slot model checks that a stop behind a full
+neighbour, whose destination is held again and again, is served within
+its limit of waiting. Without the held candidate that check fails, without
+the one flit in each hold the tracker stays busy, and without the
+register's reserved slot a claimant's reserved slot leaves it empty.
+Counting the pop or not, the models find no fault. The models do not show
+the rates that pacing is for, which the served run of the testbench
+checks.
 
 A regeneration pulse two cycles late lets a stop keep a claim on a token
 that no longer carries it, so the pulse must reach every stop within one
@@ -372,7 +382,8 @@ cycle of the new token, as the top does.
 Decided while modelling:
 
 - The ejection test may count this cycle's pop while the slot's free test
-  for an insert does not. The models find no fault in either form.
+  for an insert does not. The models find no fault with the pop counted in
+  every cycle or in none.
 - The tracker lookahead must carry the cycle's rank updates. Without them,
   two returning flits ejected in a row break the density of the age ranks.
 - The hold may arrive two cycles after the tracker fills (one flop in the

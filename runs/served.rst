@@ -104,11 +104,74 @@ and the old ones from the same testbench run with Verilator on the RTL of
 Uniform throughput (1.986), the neighbour pair (1.00) and the farthest
 latency (15 cycles) are unchanged.
 
+Held destinations, the register's reserved slot and the pop
+------------------------------------------------------------
+
+Three more defects of the slot decision were found at the ports on the RTL
+of ``dd8d2f2`` (``doc/design_review.rst``, T1 to T3), and the RTL of
+``d6058a0``, which is the head's, mends them:
+
+- A stop behind a neighbour that fills every slot, whose flits are all for
+  a destination that is held again and again, never claimed the token.
+  A flit for a held destination can now be the candidate, once in each
+  hold, and takes only the stop's own reserved slot, so it waits, claims
+  and keeps its reservation. A chosen queue keeps its turn until its flit
+  is inserted, and the first flit that a stop inserts into a hold marks it.
+- A paced candidate passed up the reserved slot that its own token register
+  makes. The register's own token now counts as a reserved slot.
+- The ejection test did not count the pop of the same cycle, so an agent
+  ready on the ring's even cycles lost paced flits behind an odd-cycle one.
+  The test now counts the pop, and the slot's free test keeps the
+  registered count.
+
+The served run of ``ring_tb`` on the testbench of ``4bdf112``, with the RTL
+of ``dd8d2f2`` and of ``d6058a0``, 8 draws per phase:
+
+==================================  ======================  ======================
+Case                                RTL of ``dd8d2f2``      RTL of ``d6058a0``
+==================================  ======================  ======================
+overload (hot), ready on even       0.408 to 0.451, 7       0.479 to 0.485
+cycles                              below 0.45
+overload (hot), ready on odd        0.473 to 0.487          0.434 to 0.464, 2
+cycles                                                      below 0.45
+one sender at 0.4, most left at     12 even (fails), 2 odd  1 even, 3 odd
+the sender
+stop behind a full neighbour,       5,767 and 5,123 even,   112 and 126 even, 114
+6,000 cycles, longest gap           228 and 230 odd         and 114 odd
+reserved slot from the token        8 odd rounds 16 cycles  all 16 exact
+register                            late
+==================================  ======================  ======================
+
+Uniform throughput (1.986), the neighbour pair (1.00) and the farthest
+latency (15 cycles) are unchanged.
+
+The odd phase of the overload case is a miss. Counting the pop lets a flit
+in an odd reserved slot take the entry that an odd-cycle pop frees, and
+the next paced flit, due in an even cycle in which that agent takes
+nothing, bounces and starts a hold. Two other forms were run on the same
+testbench and dropped:
+
+- The pop counted in even cycles only (``8213a6c``, reverted): the overload
+  case gave 0.467 to 0.486 in both phases, but one sender at 0.4 with the
+  agent ready on odd cycles left 15 flits at its agent, the order run's
+  replays no longer matched, and a second review of the rule showed that
+  it bounces a flit after a one-cycle stall in a line-rate stream, as the
+  RTL before the repair did.
+- The odd-cycle pop counted only while the stop itself is not paced
+  (scratch RTL, not committed): one sender at 0.4 stayed at 6 flits, but
+  the odd phase of the overload case gave 0.438 in one draw.
+
+The odd phase's check runs as ``+test=served_odd``, which fails and is
+kept out of the bench's twelve runs. The ``served`` run prints its misses.
+The tile of ``d6058a0`` was laid out through its ECO
+(``ring_stop/route.rst``, Held-destination RTL).
+
 What is left
 ------------
 
-- The interface's backlog bound (at most 8 flits left at a sender) holds
-  for the testbench's fixed draws but not for every draw. Over 64 draws
+- On the RTL of ``dd8d2f2`` the interface's backlog bound (at most 8 flits
+  left at a sender) held for the testbench's fixed draws but not for every
+  draw, and the study below was not repeated on ``d6058a0``. Over 64 draws
   per case at stop 0, one sender one hop up at 0.4 left more than 8 flits
   in 9 draws (22 at worst), and seven senders at 0.4 in 1 draw (39); the
   other bounded cases stayed at 2 or less, and BOUNCED stayed below a
@@ -122,10 +185,6 @@ What is left
   window ends with a backlog goes back to one flit per cycle, as the
   specification intends, until the next hold.
 
-- A stop whose flits are all for one destination that is held again and
-  again, each time before the stop has waited 16 cycles in a row, does not
-  claim the token and raises no starvation flag (``doc/design_review.rst``,
-  S2). The rule is as specified.
-- When more is offered than the agent takes, it is served below its own
-  rate (overload figures above).
+- The overload case with the agent ready on odd cycles is served below
+  0.45 in 2 of the bench's 8 draws (above).
 - The models do not show the rates (``model.rst``); the served run does.
