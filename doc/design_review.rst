@@ -477,8 +477,8 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - Rule 2 counts a slot as free on the registered count only. A slot
        emptied by the pop leaves empty with its token, and a reserved slot
        made so makes one more lap.
-     - None beyond the order and served runs. The case needs a claimed
-       token on a flit ejected only by the pop.
+     - Both protocol models reach the case: the reserved slot makes a lap
+       and no flit is lost (``runs/model.rst``).
    * - T8
      - No service bound was stated for a held candidate, the interface
        promised a flit in each hold (a hold shorter than about 33 cycles

@@ -368,10 +368,13 @@ regenerates a token that is still on the ring. Both models also carry the
 held candidate, the reserved slot from the token register and the pop in
 the ejection test, and the slot model checks that a stop behind a full
 neighbour, whose destination is held again and again, is served within
-its limit of waiting. Without the held candidate that check fails, without
-the one flit in each hold the tracker stays busy, and without the
-register's reserved slot a claimant's reserved slot leaves it empty.
-Counting the pop or not, the models find no fault. The models do not show
+its limit of waiting. Without the held candidate that check fails. In the
+pipeline model only, under its free claim, the tracker stays busy without
+the one flit in each hold, and a claimant's reserved slot leaves it empty
+without the register's reserved slot. Counting the pop or not, the models
+find no fault. The slot model has one candidate a stop, so it leaves out
+the round robin, the kept turn and the hold marks of the bypass and the
+flow-through, and neither model has ev_wait. The models do not show
 the rates that pacing is for, which the served run of the testbench
 checks.
 
