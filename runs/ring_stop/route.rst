@@ -58,6 +58,10 @@ access point (``u_order/position[2]`` SE) and the second ended clean.
 Global route had no overflow at any stage. The detailed route took 74
 minutes with a peak of 25.2 GB, and the ECO 76 minutes.
 
+Its ``signoff run`` failed slack at SS in mode func by 4.0 ps on three
+endpoints, from ``agent_in_data[257]`` to the skid head gate
+``u_inject/u_head_gate/u_icg_split1`` (8.3 ps in all), where the flow's
+final report had +0.7 ps. Every check that had finished before it passed.
 The RTL of ``d6058a0`` is the head's. A later form that counted the pop in
 even cycles only (``8213a6c``) was reverted before its layout passed the
 tree stage (``../served.rst``).
