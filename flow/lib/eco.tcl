@@ -181,9 +181,14 @@ if {[info exists ::env(ECO_PRE_SETUP_TCL)] && $::env(ECO_PRE_SETUP_TCL) ne ""} {
 
 # SETUP
 # A setup miss left after detailed route is repaired on the extracted
-# parasitics, to a margin of 5 ps at SS; resized and new cells are then
-# legalized and rerouted with the rest.
+# parasitics, to a margin at SS of ECO_SETUP_MARGIN_PS (5 ps unless the
+# level sets it); resized and new cells are then legalized and rerouted
+# with the rest.
 set setup_margin 5.0
+if {[info exists ::env(ECO_SETUP_MARGIN_PS)] && $::env(ECO_SETUP_MARGIN_PS) ne ""} {
+  set setup_margin $::env(ECO_SETUP_MARGIN_PS)
+}
+puts "eco: setup margin $setup_margin ps"
 if {[sta::worst_slack -max -corner slow] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -verbose
   eco_figures setup
