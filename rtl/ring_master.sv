@@ -26,26 +26,37 @@ module ring_master
 
   // FIRST TOKEN
   // Every tile reset register loads from the same synchronizer, so stop 0
-  // leaving reset means that all eight tiles have.
+  // leaving reset means that all eight tiles have. A token is issued only
+  // in the tiles' odd cycles (issue_odd follows stop 0's count), into the
+  // slot that reaches stop 0 in the next cycle, so that it passes every
+  // stop in even cycles.
+  logic issue_odd;
+
   always_ff @(posedge clk) begin
-    issued <= tiles_running;
+    issue_odd <= tiles_running & !issue_odd;
+    issued    <= tiles_running & (issued | issue_odd);
   end
 
-  assign first_token = tiles_running & !issued;
+  assign first_token = tiles_running & !issued & issue_odd;
 
   // LOSS DETECTION
   // A lap without a pass ends with idle_cycles at 15 and still no token. A
   // held token stops the count for exactly the cycles by which it is delayed.
-  assign held  = |token_held;
-  assign lost  = !slot_tok & !held & (idle_cycles == 4'(LAP_CYCLES - 1));
-  assign issue = first_token | lost;
+  // A loss found in an even cycle keeps the count at 15 for one cycle and
+  // issues the new token in the odd cycle after it.
+  logic lap_idle;
+
+  assign held     = |token_held;
+  assign lap_idle = !slot_tok & !held & (idle_cycles == 4'(LAP_CYCLES - 1));
+  assign lost     = lap_idle & issue_odd;
+  assign issue    = first_token | lost;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle_cycles <= '0;
     end else if (slot_tok | issue) begin
       idle_cycles <= '0;
-    end else if (!held) begin
+    end else if (!held & !lap_idle) begin
       idle_cycles <= idle_cycles + 4'd1;
     end
   end

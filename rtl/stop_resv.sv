@@ -30,16 +30,34 @@ module stop_resv
 
   // TOKEN AT THIS STOP
   // The token register holds only claimed tokens, and never at the same
-  // time as a token arrives on the slot.
+  // time as a token arrives on the slot. The master issues the token into a
+  // slot that passes every stop in even cycles, and a token leaves the
+  // register only in an even cycle, so it keeps that parity: a claimant's
+  // reserved slot, and the flit that it puts there, are in even cycles like
+  // every paced flit. In an odd cycle the register keeps its token unseen.
+  logic       cycle_odd;                // counted from the end of reset, as the pacing
+  logic       held_live;                // the register's token, in an even cycle
+  logic       held_wait;                // the register's token, kept through an odd cycle
   logic [2:0] held_own_id;
   logic       token_present;
   logic       token_own;
   logic [2:0] token_own_id;
 
-  assign token_present   = ev_token_held | slot_tok;
-  assign token_held_here = ev_token_held & (held_own_id == stop_id);
-  assign token_own     = ev_token_held | slot_own;
-  assign token_own_id  = ev_token_held ? held_own_id : slot_own_id;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle_odd <= 1'b0;
+    end else begin
+      cycle_odd <= ~cycle_odd;
+    end
+  end
+
+  assign held_live = ev_token_held & ~cycle_odd;
+  assign held_wait = ev_token_held & cycle_odd;
+
+  assign token_present   = held_live | slot_tok;
+  assign token_held_here = held_live & (held_own_id == stop_id);
+  assign token_own     = held_live | slot_own;
+  assign token_own_id  = held_live ? held_own_id : slot_own_id;
 
   // CLAIM STATE
   logic claim_held;
@@ -86,10 +104,10 @@ module stop_resv
 
   // TOKEN OUT
   // A claimed token whose flit bounces here waits in the token register for
-  // the next slot that does not bounce.
+  // the next slot in an even cycle that does not bounce.
   logic to_register;
 
-  assign to_register = token_present & own_after & bounced;
+  assign to_register = (token_present & own_after & bounced) | held_wait;
 
   assign out_tok    = token_present & ~to_register;
   assign out_own    = own_after & ~bounced;
@@ -104,7 +122,7 @@ module stop_resv
   end
 
   always_ff @(posedge clk) begin
-    held_own_id <= out_own_id;
+    held_own_id <= held_wait ? held_own_id : out_own_id;
   end
 
   // WAIT COUNTER
