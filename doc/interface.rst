@@ -169,9 +169,9 @@ Address  Name              Access  Reset    Description
 A stop waits in a cycle in which it has a flit in its skid buffer or a
 queue, chosen by its arbiter, and finds no slot that it may use. A transfer
 on ``agentN_in`` does not wait in its own cycle. A flit for a paced
-destination (see Ejection back-pressure) may use no slot in an odd cycle
-but one reserved for its stop, and a flit for a held destination only that
-reserved slot, so they wait then. A stop whose flits are all for
+destination (see Ejection back-pressure) may use no slot in an odd cycle,
+and a flit for a held destination only the slot reserved for its stop, so
+they wait then. A stop whose flits are all for
 destinations whose current hold has already had a flit from it has no
 flit chosen and does not wait.
 

@@ -100,8 +100,9 @@ cycle, what leaves on ``ring_out``. The rules apply in this order.
    buffer or a queue, chosen by the arbiter) and finds no usable slot. A
    transfer on agent_in does not wait in its own cycle, and a cycle without
    a candidate ends a run of waiting. For a candidate whose destination is
-   paced (see Ejection and order), a slot in an odd cycle is usable only
-   when it is reserved for the stop. For a candidate whose destination is
+   paced (see Ejection and order), no slot in an odd cycle is usable. A
+   reserved slot always passes in an even cycle (see Token and ring
+   master), so a paced claimant is served like any other. For a candidate whose destination is
    held (see Injection), only the stop's own reserved slot is usable. After
    16 cycles of waiting in a row, a stop that holds no claim claims, in any
    later cycle in which it still waits, a passing free token (tok = 1, own
@@ -110,8 +111,10 @@ cycle, what leaves on ``ring_out``. The rules apply in this order.
    the slot becomes the reserved slot, so no stop on the way back to the
    claimant can fill it.
 6. When a flit that carries a claimed token bounces, the stop takes the token
-   into its token register and puts it on the next slot that leaves the stop
-   and does not carry a flit that bounced here. If that slot leaves empty,
+   into its token register and puts it on the next slot in an even cycle
+   that leaves the stop and does not carry a flit that bounced here. The
+   token therefore stays in the register for at least two cycles, and its
+   slot keeps the even parity. If that slot leaves empty,
    it is the reserved slot, and when the token is the stop's own and the
    slot is free here, its candidate takes it in that cycle as it takes a
    reserved slot on ring_in. Otherwise the token rides the flit as in rule
@@ -124,7 +127,8 @@ cycle, what leaves on ``ring_out``. The rules apply in this order.
    that sees its own claimed token while it holds no claim, which happens
    only after a regeneration. A token freed while it sits in the token
    register is put on the slot that leaves the stop in that cycle, whatever
-   that slot carries.
+   that slot carries. The register's token is seen only in even cycles, so
+   it is freed, released or taken only then.
 
 A free token stays in whatever slot it rides. Only rule 6 moves a token out
 of a slot, so there is never more than one token, and a token is never on the
@@ -149,7 +153,7 @@ claim of each stop between the last claimant and itself, and each claim,
 its own included, ends within two laps, when its reserved slot returns.
 This gives at most 16 + 16 + 8 x 32 = 288 cycles from the start of the
 wait, plus the cycles that the token spends in token registers (rule 6): at
-least one for each claim whose flit bounces, and as long as an agent that
+least two for each claim whose flit bounces, and as long as an agent that
 does not take data keeps its stop's flits bouncing.
 
 Ejection and order
@@ -193,14 +197,9 @@ and the head taken, one entry is free, and with one held and taken, both
 are. ``agent_out_ready`` comes late in the cycle, so the slot's free test
 for an insert (rule 2) takes only the count in the register. A slot whose
 flit is ejected only because of the pop therefore leaves the stop empty,
-and a stop downstream may fill it. Without the pop an agent that accepts
-in the even cycles, in which paced flits arrive, finds a flit bounced
-whenever an odd-cycle flit (a claimant's, in its reserved slot) has filled
-the spare entry, and every such bounce starts a hold. With it, an agent
-that accepts in the odd cycles lets the odd-cycle flit take the entry that
-the pop frees, and the next paced flit, due in an even cycle in which the
-agent takes nothing, bounces instead, so that phase is served less when
-more is offered than the agent takes (see the interface note).
+and a stop downstream may fill it. Without the pop, an agent that accepts
+in the even cycles finds a flit bounced whenever an earlier flit has
+filled the spare entry, although the head leaves in the same cycle.
 
 While stop k's tracker is not empty it raises ``ev_bouncing``. The top
 registers the eight flags and returns them to every stop as ``dst_hold``.
@@ -213,11 +212,14 @@ fresh flits alternating for ever, each making a full lap.
 
 A destination is paced while it is held and for 255 cycles after its hold
 ends. A flit for a paced destination is inserted only in an even cycle,
-counted from the end of the ring reset, or into the stop's own reserved
-slot. Every tile leaves reset in the same cycle and a hop takes two cycles,
-so paced flits reach their destination at most every other cycle, whichever
-stops send them, apart from a flit that takes a reserved slot in an odd
-cycle. A paced candidate waits through an odd cycle as it would
+counted from the end of the ring reset. Every tile leaves reset in the
+same cycle and a hop takes two cycles, so paced flits reach their
+destination at most every other cycle, whichever stops send them. The
+token passes in even cycles too, so a claimant's flit in its reserved slot
+keeps that pattern. When the token could pass in odd cycles, an overloaded
+agent that accepts in the odd cycles took the claimant's odd-cycle flit
+into the entry that its pop freed, and the next paced flit bounced and
+started a hold, nearly once a lap. A paced candidate waits through an odd cycle as it would
 for a busy slot, and a flow-through transfer for a paced destination goes
 to the skid buffer in an odd cycle. Without the pacing, the flits held back
 during a hold reach stop k one per cycle when it ends, an agent that
@@ -238,11 +240,14 @@ Token and ring master
 
 The ring master sits on link 7 to 0. It issues the first token once every
 tile is out of reset, by setting tok on the slot that enters the link
-register, and watches the token pass every lap. Each tile reports a held
+register in an odd cycle, and watches the token pass every lap. That slot
+reaches stop 0 in the next cycle, so the token passes every stop in even
+cycles, and rule 6 keeps it so. Each tile reports a held
 token (``ev_token_held``, its token register's valid flag). The master counts
 the cycles in which the token has not passed and no tile holds it. When the
 count reaches 16 without a pass, the token is lost. The master then issues a
-new one, adds one to REGEN_COUNT and pulses ``token_regen`` to every stop.
+new one in that cycle if it is odd, or else in the next, adds one to
+REGEN_COUNT and pulses ``token_regen`` to every stop.
 A stop drops its claimed or cancelled state on that pulse and makes no claim
 in that cycle. The pulse reaches every stop no later than the new token.
 
