@@ -35,8 +35,13 @@ module stop_resv
   // register only in an even cycle, so it keeps that parity: a claimant's
   // reserved slot, and the flit that it puts there, are in even cycles like
   // every paced flit. In an odd cycle the register keeps its token unseen.
+  // Bounced flits for a paced stop travel in the even slots only, so after
+  // 15 cycles in the register the token may leave in an odd cycle too, and
+  // a stalled agent cannot trap it while empty slots pass.
   logic       cycle_odd;                // counted from the end of reset, as the pacing
-  logic       held_live;                // the register's token, in an even cycle
+  logic [3:0] held_cycles;
+  logic       held_long;
+  logic       held_live;                // the register's token, seen in this cycle
   logic       held_wait;                // the register's token, kept through an odd cycle
   logic [2:0] held_own_id;
   logic       token_present;
@@ -51,8 +56,9 @@ module stop_resv
     end
   end
 
-  assign held_live = ev_token_held & ~cycle_odd;
-  assign held_wait = ev_token_held & cycle_odd;
+  assign held_long = held_cycles == 4'd15;
+  assign held_live = ev_token_held & (~cycle_odd | held_long);
+  assign held_wait = ev_token_held & cycle_odd & ~held_long;
 
   assign token_present   = held_live | slot_tok;
   assign token_held_here = held_live & (held_own_id == stop_id);
@@ -116,8 +122,10 @@ module stop_resv
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ev_token_held <= 1'b0;
+      held_cycles   <= '0;
     end else begin
       ev_token_held <= to_register;
+      held_cycles   <= (ev_token_held & to_register) ? held_cycles + 4'(~held_long) : 4'd0;
     end
   end
 

@@ -63,15 +63,15 @@ module stop_slot
 
   // A slot reserved for this stop is usable whatever the claim state: the
   // claim either releases the token or was already given up. The stop's own
-  // token leaving its token register makes the reserved slot too. The token
-  // passes in even cycles only, so a paced candidate (odd cycle) has no
-  // usable slot, and a held one only its reserved slot.
+  // token leaving its token register makes the reserved slot too. A paced
+  // candidate (odd cycle) and a held one may use only their reserved slot,
+  // which is in an odd cycle only after the token left a register late.
   assign reserved_elsewhere = ring_in[TOK_BIT] & ring_in[OWN_BIT] & (ring_in[OWN_ID_LSB +: 3] != stop_id);
   assign reserved_here      = (ring_in[TOK_BIT] & ring_in[OWN_BIT] & (ring_in[OWN_ID_LSB +: 3] == stop_id))
                             | token_held_here;
 
   assign usable          = free & ~reserved_elsewhere;
-  assign insert_buffered = presented & usable & ~candidate_paced & (~candidate_held | reserved_here);
+  assign insert_buffered = presented & usable & (~(candidate_paced | candidate_held) | reserved_here);
   assign insert          = insert_buffered | insert_port;
   assign out_valid = (ring_in[VALID_BIT] & ~eject) | insert;
 
