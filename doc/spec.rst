@@ -100,10 +100,10 @@ cycle, what leaves on ``ring_out``. The rules apply in this order.
    buffer or a queue, chosen by the arbiter) and finds no usable slot. A
    transfer on agent_in does not wait in its own cycle, and a cycle without
    a candidate ends a run of waiting. For a candidate whose destination is
-   paced (see Ejection and order), no slot in an odd cycle is usable. A
-   reserved slot always passes in an even cycle (see Token and ring
-   master), so a paced claimant is served like any other. For a candidate whose destination is
-   held (see Injection), only the stop's own reserved slot is usable. After
+   paced (see Ejection and order), a slot in an odd cycle is usable only
+   when it is reserved for the stop, which happens only after the token
+   left a token register late (rule 6). For a candidate whose destination
+   is held (see Injection), only the stop's own reserved slot is usable. After
    16 cycles of waiting in a row, a stop that holds no claim claims, in any
    later cycle in which it still waits, a passing free token (tok = 1, own
    = 0) that rides a slot it cannot use, by setting own = 1 and own_id = k.
@@ -111,10 +111,14 @@ cycle, what leaves on ``ring_out``. The rules apply in this order.
    the slot becomes the reserved slot, so no stop on the way back to the
    claimant can fill it.
 6. When a flit that carries a claimed token bounces, the stop takes the token
-   into its token register and puts it on the next slot in an even cycle
-   that leaves the stop and does not carry a flit that bounced here. The
-   token therefore stays in the register for at least two cycles, and its
-   slot keeps the even parity. If that slot leaves empty,
+   into its token register and puts it on the next slot on ring_in in an
+   even cycle that does not carry a flit that bounced here. Once the token
+   has spent 15 cycles in the register, the next such slot in a cycle of
+   either parity takes it (a late exit). The token therefore stays in the
+   register for at least two cycles and keeps the even parity, unless it
+   leaves late. Bounced flits for a paced stop travel in the even slots
+   only, and without the late exit an agent that stalls could keep the
+   token while empty odd slots pass. If that slot leaves empty,
    it is the reserved slot, and when the token is the stop's own and the
    slot is free here, its candidate takes it in that cycle as it takes a
    reserved slot on ring_in. Otherwise the token rides the flit as in rule
@@ -127,8 +131,9 @@ cycle, what leaves on ``ring_out``. The rules apply in this order.
    that sees its own claimed token while it holds no claim, which happens
    only after a regeneration. A token freed while it sits in the token
    register is put on the slot that leaves the stop in that cycle, whatever
-   that slot carries. The register's token is seen only in even cycles, so
-   it is freed, released or taken only then.
+   that slot carries. The register's token is seen only in even cycles, and
+   in every cycle after 15 in the register, so it is freed, released or
+   taken only then.
 
 A free token stays in whatever slot it rides. Only rule 6 moves a token out
 of a slot, so there is never more than one token, and a token is never on the
@@ -136,8 +141,9 @@ ring and in a token register at once.
 
 Rules 5 and 6 together guarantee that a claimant is served within a bounded
 time. A token bound to a full slot reaches the flit's destination within
-seven hops. There it becomes the reserved slot, or moves to the next slot
-that does not bounce, and only an agent that stops draining can delay that
+seven hops. There it becomes the reserved slot, or moves to the next even
+slot that does not bounce (any such slot after 15 cycles), and only an
+agent that stops draining can delay that
 (see the agent rule in the interface note). An earlier form of rule 5, which
 took every claimed token off a full slot at the next stop, left the claimant
 waiting for ever when an upstream stop kept every slot full up to a
@@ -152,9 +158,11 @@ and the next pass of a free token. The token reaches it after at most one
 claim of each stop between the last claimant and itself, and each claim,
 its own included, ends within two laps, when its reserved slot returns.
 This gives at most 16 + 16 + 8 x 32 = 288 cycles from the start of the
-wait, plus the cycles that the token spends in token registers (rule 6): at
-least two for each claim whose flit bounces, and as long as an agent that
-does not take data keeps its stop's flits bouncing.
+wait. Each claim whose flit bounces adds the cycles that its token spends
+in a token register (rule 6), from 2 up to 16 while a slot passes that did
+not bounce there, and as long as an agent that takes no data keeps every
+slot bouncing, and up to one lap more when the token then rides a full
+slot whose flit passes the claimant.
 
 Ejection and order
 ~~~~~~~~~~~~~~~~~~
@@ -211,12 +219,14 @@ of an agent that receives every second cycle leaves the bounced and the
 fresh flits alternating for ever, each making a full lap.
 
 A destination is paced while it is held and for 255 cycles after its hold
-ends. A flit for a paced destination is inserted only in an even cycle,
-counted from the end of the ring reset. Every tile leaves reset in the
+ends, from the cycle after ``dst_hold`` rises (the pacing is taken from its
+counter). A flit for a paced destination is inserted only in an even
+cycle (see Token and ring master), or into the stop's own reserved slot.
+Every tile leaves reset in the
 same cycle and a hop takes two cycles, so paced flits reach their
 destination at most every other cycle, whichever stops send them. The
-token passes in even cycles too, so a claimant's flit in its reserved slot
-keeps that pattern. When the token could pass in odd cycles, an overloaded
+token passes in even cycles too, apart from a late exit (rule 6), so a
+claimant's flit in its reserved slot keeps that pattern. When the token could pass in odd cycles, an overloaded
 agent that accepts in the odd cycles took the claimant's odd-cycle flit
 into the entry that its pop freed, and the next paced flit bounced and
 started a hold, nearly once a lap. A paced candidate waits through an odd cycle as it would
@@ -238,16 +248,20 @@ testbench holds the ring to (Ejection back-pressure).
 Token and ring master
 ~~~~~~~~~~~~~~~~~~~~~
 
-The ring master sits on link 7 to 0. It issues the first token once every
-tile is out of reset, by setting tok on the slot that enters the link
-register in an odd cycle, and watches the token pass every lap. That slot
+The ring master sits on link 7 to 0. Even and odd cycles are counted from
+the first cycle in which the tiles are out of reset, and the master counts
+them from stop 0's tile reset register, as the tiles do. It issues the
+first token by setting tok on the slot that enters the link register in an
+odd cycle, and watches the token pass every lap on that slot. The slot
 reaches stop 0 in the next cycle, so the token passes every stop in even
-cycles, and rule 6 keeps it so. Each tile reports a held
+cycles, and rule 6 keeps it so. A token that left a register late passes
+in odd cycles until it next waits in a register. Each tile reports a held
 token (``ev_token_held``, its token register's valid flag). The master counts
 the cycles in which the token has not passed and no tile holds it. When the
 count reaches 16 without a pass, the token is lost. The master then issues a
-new one in that cycle if it is odd, or else in the next, adds one to
-REGEN_COUNT and pulses ``token_regen`` to every stop.
+new one in that cycle if it is odd, or else in the next, and in the cycle
+of the issue adds one to REGEN_COUNT and raises the ``token_regen`` pulse
+to every stop.
 A stop drops its claimed or cancelled state on that pulse and makes no claim
 in that cycle. The pulse reaches every stop no later than the new token.
 
