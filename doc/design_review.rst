@@ -20,7 +20,9 @@ mends them was reviewed in the same way, on the requirements and the
 changed specification and interface only, with cases worked by hand and on
 a cycle model of the written rules, and T4 to T8 are that review's
 findings. A second review of the same kind, of the last form of the
-ejection test and the new figures, found T9 to T12.
+ejection test and the new figures, found T9 to T12, and a third, of the
+token's even-cycle parity that closes T9, found T13 to T16 and that the
+specification's model section still described the old rule.
 Each row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it, named as it is in the
 repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
@@ -501,14 +503,14 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        in a line-rate stream and the third of a burst of three, as the RTL
        before the repair did.
      - High
-     - None yet. The pop counted in even cycles only kept both overload
-       phases at 0.467 or more but broke the order run's replay and left
-       one sender at 0.4 with 15 flits, and counted in odd cycles only
-       while the stop is paced it left one draw at 0.438
-       (``runs/served.rst``). The RTL counts the pop in every cycle, and
-       the odd phase stays unmet.
-     - Bench run ``served_odd`` (fails, kept out of the bench's run list
-       and listed in the README); the ``served`` run prints the misses.
+     - The odd-cycle flits were claimants' flits in reserved slots, nearly
+       one a lap, since the token's slot passed the stops in odd cycles. The
+       token now passes every stop in even cycles (Token and ring master,
+       rule 6), so a claimant's flit arrives among the paced ones, and the
+       pop stays counted in every cycle. Forms tried before, the pop in
+       even cycles only and in odd cycles only while paced, are in
+       ``runs/served.rst``.
+     - Bench run ``served`` (both phases of the overload case).
    * - T10
      - The service bound of 272 cycles took one lap for the stop's own
        claim, against two laps for every other claim, and left out the
@@ -533,3 +535,46 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - With the pop counted in every cycle the bound stays 8 (3 at most
        on the bench's draws), and the odd phase's miss is listed (T9).
      - Bench run ``served``.
+   * - T13
+     - With the token in even cycles only, flits that bounce for a paced
+       stop travel in the same eight slots as the token. Eight of them,
+       one from each sender in a hold and one in flight, fill every even
+       slot while the agent stalls (up to 1,024 cycles), so a claimed token
+       that bounces there stays in the token register while empty odd
+       slots pass, and no stop gets a reservation. This reopens the case
+       of R6.
+     - Medium
+     - After 15 cycles in the register the token leaves on the next slot
+       of either parity that did not bounce there (rule 6, late exit), and
+       a paced candidate may use its own reserved slot in an odd cycle
+       again (rule 4).
+     - Bench run ``reservation`` (late exit behind a stalled paced agent).
+   * - T14
+     - Which cycle is even was stated as counted from the end of the ring
+       reset, while the top leaves reset a cycle before the tiles. A
+       master that counted from its own release would put the token in
+       odd cycles, and without the exception of rule 4 a paced claimant
+       would wait for ever.
+     - Medium
+     - Cycles are counted from the first cycle in which the tiles are out
+       of reset, and the master counts them from stop 0's tile reset
+       register (Token and ring master). Rule 4 keeps the exception.
+     - Bench check of the token's parity in every run.
+   * - T15
+     - The service bound added "at least two" register cycles, which is no
+       upper bound, and left out the lap that a token adds when it leaves
+       a register on a full slot whose flit passes the claimant.
+     - Low
+     - The bound gives 2 to 16 register cycles while a slot passes that
+       did not bounce, the agent stall otherwise, and one lap more for each
+       such claim.
+     - Bench run ``served`` (stop behind a full neighbour).
+   * - T16
+     - Rule 6 and rule 8 spoke of the slot that leaves the stop, which
+       could be read as ring_out, a cycle later and of the other parity,
+       and the regeneration did not say when REGEN_COUNT and
+       ``token_regen`` change.
+     - Low
+     - The rules name the slot on ring_in. The count and the pulse go with
+       the issue, in an odd cycle.
+     - Bench run ``token``.
