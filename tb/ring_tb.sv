@@ -2481,7 +2481,8 @@ module ring_tb;
     longint      expected = -1;
     longint      delivered = -1;
     bit          on_bounced_flit = lap_phase(lead - waited - 5) == 0;
-    int          run = 2 * LAP + lead + int'(on_bounced_flit);
+    int          register_cycles = on_bounced_flit ? 2 : 0;
+    int          run = 2 * LAP + lead + register_cycles;
     int          threshold = run + int'(lead > 0);
     logic [31:0] flags;
 
@@ -2521,13 +2522,12 @@ module ring_tb;
     end
 
     // The hold arrives two cycles after the bounce, and the candidate is held from the cycle after.
-    // A claimed token that rides the bouncer's flit bounces with it and waits a cycle in the held
-    // stop's token register (rule 6), so the reserved slot comes back a cycle later and the token
-    // is a slot further on afterwards.
+    // A claimed token that rides the bouncer's flit bounces with it into the held stop's token
+    // register (rule 6). It leaves in the next even cycle, on the empty slot two behind, so the
+    // reserved slot comes back two cycles later and the token stays two slots back.
     claim = first_wait + LAP + lead;
-    inserted = claim + LAP + int'(on_bounced_flit);
-    if (on_bounced_flit)
-      token_phase = lap_phase(token_phase + 1);
+    inserted = claim + LAP + register_cycles;
+    token_phase = lap_phase(token_phase + register_cycles);
     for (int flit = 0; flit < 3; flit++) begin
       arrivals.push_back(bounce - 2 + flit);
       sources.push_back(bouncer);
@@ -2572,11 +2572,12 @@ module ring_tb;
 
   // The token reaches the claimant on a flit for the claimant that bounces there, as its waiting
   // candidate's destination becomes held. The claim moves the token into the token register, and
-  // the candidate, now held, keeps the claim (rule 8 does not apply to it) and its turn, so the
-  // token leaves on the feeder's next flit (rule 6) and the held flit takes the reserved slot
-  // when it comes back a lap after the claim. In the cycle after the claim the claimant's agent
-  // sends a flit to another stop. No flow-through is offered while a queue is chosen, so that
-  // flit goes to its queue, although the feeder leaves the slot two cycles after the claim
+  // the candidate, now held, keeps the claim (rule 8 does not apply to it) and its turn. The
+  // register keeps the token through the odd cycle after the claim, and it leaves on the
+  // feeder's flit in the even cycle after that (rule 6), so the held flit takes the reserved slot
+  // when it comes back, a lap and two cycles after the claim. Three cycles after the claim the
+  // claimant's agent sends a flit to another stop. No flow-through is offered while a queue is
+  // chosen, so that flit goes to its queue, although the feeder leaves the slot of that cycle
   // empty, and waits for its turn. Its claimant's agent is ready by then, and the flit that
   // brought the token is ejected on its second return, two laps after the claim, which frees
   // its slot for the waiting flit.
@@ -2609,11 +2610,11 @@ module ring_tb;
     void'(queue_flit(filler, claimant, claim - 7));
     repeat (3)
       void'(queue_flit(sender, held, claim - 9));
-    void'(queue_flit(claimant, other, claim + 1));
+    void'(queue_flit(claimant, other, claim + 2));
 
     // The feeder's flit that finds the token's slot full waits a cycle, so two transfers are left
-    // out to free the slot that reaches the claimant two cycles after the claim.
-    while (cycle < claim - 2)
+    // out to free the slot that reaches the claimant three cycles after the claim.
+    while (cycle < claim - 1)
       wait_cycles(1);
     source_mode[feeder] = SOURCE_OFF;
     wait_cycles(2);
@@ -2625,11 +2626,11 @@ module ring_tb;
       wait_cycles(1);
       delivered = first_delivery(claimant, held);
     end
-    if (delivered != claim + LAP + 2 * 4 + 2)
+    if (delivered != claim + LAP + 2 + 2 * 4 + 1)
       fail($sformatf("stop %0d's held flit for stop %0d reached agent_out at cycle %0d, not at %0d from the reserved slot of the claim at cycle %0d that its held candidate kept",
-                     claimant, held, delivered, claim + LAP + 2 * 4 + 2, claim));
+                     claimant, held, delivered, claim + LAP + 2 + 2 * 4 + 1, claim));
     else if (first_delivery(claimant, other) != claim + 2 * LAP + 3)
-      fail($sformatf("stop %0d's flit for stop %0d, sent two cycles after the claim at cycle %0d, reached agent_out at cycle %0d, not at %0d after the held flit's turn, in the slot of a flit ejected there",
+      fail($sformatf("stop %0d's flit for stop %0d, sent three cycles after the claim at cycle %0d, reached agent_out at cycle %0d, not at %0d after the held flit's turn, in the slot of a flit ejected there",
                      claimant, other, claim, first_delivery(claimant, other), claim + 2 * LAP + 3));
     else
       $display("stop %0d kept its claim of cycle %0d for a held candidate and was served at cycle %0d", claimant, claim,
@@ -2644,10 +2645,11 @@ module ring_tb;
   // The claimant's candidate is for a paced stop and has waited more than a lap behind a feeder
   // that fills every slot, and its own agent is stalled with both ejection entries full. The
   // free token reaches it on a flit for the claimant, which bounces, so the claim takes the token
-  // into the token register (rule 6). The feeder leaves the next slot empty, and the token marks
-  // it as the claimant's reserved slot as it leaves. The claimant must insert into it at once,
-  // in an odd cycle too, since a paced candidate may take its own reserved slot in any cycle.
-  // The token moves on by one slot each time, so two rounds at a stop meet both parities.
+  // into the token register (rule 6). The feeder leaves the next two slots empty. The first
+  // passes in an odd cycle, which a paced candidate may not use, and the token register keeps
+  // its token through it. The token leaves on the second, in the even cycle, and marks it as the
+  // claimant's reserved slot, which the claimant must take at once. The token ends up two slots
+  // back each time, so the two rounds at a stop meet it in different slots.
   task automatic reserved_from_register(int claimant);
     int     hops = 4;
     int     feeder = stop_at(claimant - 1);
@@ -2677,13 +2679,13 @@ module ring_tb;
     repeat (2)
       void'(queue_flit(feeder, claimant, pass - 61));
     for (longint at = pass - 58; at <= pass + 24; at++)
-      if (at < pass - 2 || at >= pass)
+      if (at < pass - 2 || at > pass)
         void'(queue_flit(feeder, stop_at(claimant + 1), at - 1));
     void'(queue_flit(claimant, paced, pass - 22));
     void'(queue_flit(carrier, claimant, pass - 5));
     sink_ready_from[claimant] = pass + 24;
 
-    planned = pass + 2 + 2 * hops;
+    planned = pass + 3 + 2 * hops;
     while (delivered < 0 && cycle < pass + 8 * LAP) begin
       wait_cycles(1);
       delivered = first_delivery(claimant, paced);
@@ -2694,7 +2696,7 @@ module ring_tb;
       fail($sformatf("stops %0d and %0d did not send at cycles %0d and %0d as planned", claimant, carrier, pass - 21, pass - 4));
     else if (delivered != planned)
       fail($sformatf("stop %0d's flit for paced stop %0d reached agent_out at cycle %0d, not at cycle %0d: the stop did not insert into its reserved slot as it left the token register in %s cycle %0d",
-                     claimant, paced, delivered, planned, phase_name(ring_odd(pass + 1)), pass + 1));
+                     claimant, paced, delivered, planned, phase_name(ring_odd(pass + 2)), pass + 2));
     else
       $display("stop %0d inserted into the reserved slot from its token register in %s cycle %0d", claimant,
                phase_name(ring_odd(pass + 1)), pass + 1);
@@ -2798,7 +2800,7 @@ module ring_tb;
     reg_write(STARVE_FLAGS, 32'hFF);
 
     // Claim kept by a held candidate as it leaves the token register, and a flit for another
-    // stop two cycles later, every stop in turn
+    // stop three cycles later, every stop in turn
     for (claimant = 0; claimant < STOPS; claimant++)
       claim_kept_then_insert(claimant);
     reg_write(STARVE_FLAGS, 32'hFF);
