@@ -315,6 +315,20 @@ module ring_tb;
     return (at - ring_cycle_zero) % 2 != 0;
   endfunction
 
+  // TOKEN PARITY
+  // The token passes every stop in even cycles. ring_in is not a port, so the token's slot is
+  // read from a claimant's flit in its reserved slot, which is the slot that carried the token
+  // past the claimant. +token_parity=odd expects the other parity and must fail.
+  bit token_odd_expected = 1'b0;
+  int token_checks = 0;
+
+  function automatic void check_token_parity(int stop, longint at, string how);
+    token_checks++;
+    if (ring_odd(at) != token_odd_expected)
+      fail($sformatf("the token's slot was on stop %0d's ring_in in %s cycle %0d (%s), expected in %s cycles only",
+                     stop, phase_name(ring_odd(at)), at, how, phase_name(token_odd_expected)));
+  endfunction
+
   // CLOCKS
 
   task automatic run_clk();
@@ -848,9 +862,11 @@ module ring_tb;
     set_sources(SOURCE_OFF);
     set_sinks(SINK_READY, 0, 1);
     wait_drained(3000);
+    probe_token($urandom_range(STOPS - 1));
     check_ring_clear();
     u_ref.check_drained();
     check_counters();
+    $display("token parity checked %0d times", token_checks);
     $display("FIGURE cycles %0d", cycle);
   endtask
 
@@ -2449,9 +2465,20 @@ module ring_tb;
     end
     if (delivered < 0)
       fail($sformatf("stop %0d was not served behind a steady neighbour", claimant));
+    else
+      check_token_parity(claimant, delivered - 1 - 2 * hops, "reserved slot behind a steady neighbour");
     token_phase = lap_phase(delivered - 1 - 2 * hops - 2 * claimant);
     source_mode[feeder] = SOURCE_OFF;
     wait_drained(400);
+  endtask
+
+  // Parity of the token's slot on a quiet ring, with the logs kept as they were.
+  task automatic probe_token(int claimant);
+    bit logging = u_ref.log_enable;
+    u_ref.log_enable = 1'b1;
+    find_token_phase(claimant);
+    u_ref.clear_logs();
+    u_ref.log_enable = logging;
   endtask
 
   // The claimant's only flits are for the held stop, and it waits for a slot behind a steady
@@ -2699,7 +2726,9 @@ module ring_tb;
                      claimant, paced, delivered, planned, phase_name(ring_odd(pass + 2)), pass + 2));
     else
       $display("stop %0d inserted into the reserved slot from its token register in %s cycle %0d", claimant,
-               phase_name(ring_odd(pass + 1)), pass + 1);
+               phase_name(ring_odd(pass + 2)), pass + 2);
+    if (delivered >= 0)
+      check_token_parity(claimant, delivered - 1 - 2 * hops, "reserved slot from the token register");
 
     wait_drained(600);
     sink_mode[claimant] = SINK_READY;
@@ -2840,6 +2869,8 @@ module ring_tb;
     source_dst[claimant] = stop_at(claimant + 4);
     wait_cycles(100);
     u_ref.reset_gap_statistics();
+    u_ref.clear_logs();
+    u_ref.log_enable = 1'b1;
 
     // The claimant is served every 48 cycles and holds its claim for one lap of them. Requests
     // raised 8 cycles apart from its last delivery drop the token both while claimed and while free.
@@ -2861,6 +2892,14 @@ module ring_tb;
     if (u_ref.last_delivery_from[claimant] < last_drop)
       fail($sformatf("stop %0d sent nothing after the last token drop", claimant));
 
+    // Every slot that the claimant can use is its reserved slot, on the token that the master
+    // regenerated after each drop
+    foreach (u_ref.deliver_log[stop_at(claimant + 4)][i])
+      check_token_parity(claimant, longint'(u_ref.deliver_log[stop_at(claimant + 4)][i].cycle) - 9,
+                         "reserved slot behind a steady neighbour, across token drops");
+    u_ref.log_enable = 1'b0;
+    u_ref.clear_logs();
+
     source_mode[feeder] = SOURCE_OFF;
     source_mode[claimant] = SOURCE_OFF;
     wait_drained(600);
@@ -2874,12 +2913,13 @@ module ring_tb;
     for (int turn = 0; turn < STOPS; turn++)
       drop_during_claim(stop_at(claimant + turn), drops);
 
-    // REGEN_COUNT after a ring reset
+    // REGEN_COUNT after a ring reset, and the first token's parity
     @(negedge clk);
     pulse_ring_reset();
     reg_expect(REGEN_COUNT, 0);
     wait_cycles(300);
     reg_expect(REGEN_COUNT, 0);
+    probe_token(claimant);
 
     // Drop on an idle ring, then a flit through the new token's lap
     drop_token();
@@ -2887,6 +2927,7 @@ module ring_tb;
     reg_expect(REGEN_COUNT, 1);
     regen_expect = 1;
     send_lone(claimant, feeder);
+    probe_token(feeder);
   endtask
 
   // REGISTERS
@@ -3062,6 +3103,7 @@ module ring_tb;
     end
 
     quiet_reset_with_flit(0);
+    probe_token($urandom_range(STOPS - 1));
 
     // In each cycle of a register transfer
     measure_transfer(length);
@@ -3149,6 +3191,7 @@ module ring_tb;
     end
 
     quiet_reset_with_flit(2);
+    probe_token($urandom_range(STOPS - 1));
 
     // In each cycle of a register transfer
     measure_transfer(length);
@@ -3200,11 +3243,14 @@ module ring_tb;
   // MAIN
 
   initial begin
-    int watchdog = 400000;
+    int    watchdog = 400000;
+    string parity_name;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    if ($value$plusargs("token_parity=%s", parity_name))
+      token_odd_expected = parity_name == "odd";
     void'($urandom(seed));
     clk_high_ps = int'(period_ns * 500.0);
     clk_low_ps = int'(period_ns * 1000.0) - clk_high_ps;
