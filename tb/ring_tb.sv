@@ -1893,7 +1893,6 @@ module ring_tb;
   localparam int  HOT_WARMUP     = 500;
   localparam int  HOT_CYCLES     = 3000;
   localparam real HOT_RATE       = 0.45;  // flit per cycle, against the agent's 0.5
-  bit             hot_odd_checked = 1'b0;  // set by the served_odd run
   localparam int  HOLDING_LIMIT  = 3;     // a random sender offers a new flit only while it holds fewer
   localparam int  BEHIND_CYCLES  = 6000;
   localparam int  BEHIND_GAP     = 2000;  // cycles between two deliveries from the stop behind a full neighbour
@@ -2014,14 +2013,9 @@ module ring_tb;
         fail($sformatf("case %s: stop %0d bounced %0d times for %0d flits delivered, not below a tenth", name, k,
                        bounces, delivered));
     end
-    // The odd phase misses HOT_RATE on the RTL of record, so its check runs in the served_odd
-    // run, which is kept out of the bench's run list and listed as unmet in the README.
-    if (hot && rate < HOT_RATE && (!odd || hot_odd_checked))
+    if (hot && rate < HOT_RATE)
       fail($sformatf("case hot: stop %0d ready on %s cycles was served %0.3f flit per cycle in draw %0d, below %0.2f",
                      k, phase_name(odd), rate, seed, HOT_RATE));
-    else if (hot && rate < HOT_RATE)
-      $display("MISS case hot: stop %0d ready on odd cycles was served %0.3f flit per cycle in draw %0d, below %0.2f (checked in run served_odd)",
-               k, rate, seed, HOT_RATE);
     wait_drained(3000);
   endtask
 
@@ -2121,6 +2115,7 @@ module ring_tb;
       for (int phase = 0; phase < 2; phase++) begin
         int k = stop_at(3 * draw_index + 5 * phase);
         served_case(SERVED_HOT, k, phase, 1000 + 2 * draw_index + phase, rate, bounces, left);
+        $display("FIGURE served_hot_%s_draw%0d_flits_per_cycle %0.3f", phase_name(phase), draw_index, rate);
         if (rate < slowest[phase])
           slowest[phase] = rate;
         served_case(1, stop_at(k + 4), phase, 2000 + 2 * draw_index + phase, rate, bounces, left);
@@ -3303,10 +3298,6 @@ module ring_tb;
       "reset_both":  test_reset_both();
       "stress":      test_stress();
       "served":      test_served();
-      "served_odd": begin
-        hot_odd_checked = 1'b1;
-        test_served();
-      end
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
