@@ -2730,6 +2730,81 @@ module ring_tb;
     sink_mode[paced] = SINK_READY;
   endtask
 
+  // The claimant's only flit is for a paced stop, and the feeder fills every slot that passes
+  // it, so the flit waits, claims the token and takes the reserved slot. Meanwhile the stop just
+  // upstream of the destination offers it a flit in every cycle, which pacing cuts to the even
+  // cycles. The destination's agent takes each flit at once, so a flit reaches agent_out in the
+  // cycle after it reaches ring_in, and no flit of the window may arrive in an odd cycle, the
+  // claimant's included.
+  task automatic paced_behind(int claimant);
+    int           hops = 4;
+    int           feeder = stop_at(claimant - 1);
+    int           paced = stop_at(claimant + hops);
+    int           pacer = stop_at(paced - 1);
+    longint       base;
+    longint       start;
+    longint       accepted = -1;
+    longint       delivered = -1;
+    logic [255:0] probe;
+    int           arrivals = 0;
+
+    wait_quiet(8'(1 << paced) | 8'(1 << stop_at(claimant + 2)));
+    u_ref.clear_logs();
+    clear_schedule(paced);
+
+    // Hold and pacing from a third flit that bounces at the stalled agent
+    base = cycle + 2;
+    repeat (3)
+      void'(queue_flit(pacer, paced, base));
+    sink_ready_from[paced] = base + 12;
+    source_mode[feeder] = SOURCE_FIXED;
+    source_dst[feeder] = stop_at(claimant + 2);
+    while (cycle < base + 3 * LAP)
+      wait_cycles(1);
+    if (!u_ref.may_be_paced(paced, u_ref.now))
+      fail($sformatf("stop %0d is not paced after a bounce at its stalled agent", paced));
+
+    // Paced traffic
+    start = cycle;
+    probe = queue_flit(claimant, paced, cycle);
+    source_mode[pacer] = SOURCE_FIXED;
+    source_dst[pacer] = paced;
+    while (cycle < start + 6 * LAP)
+      wait_cycles(1);
+    source_mode[pacer] = SOURCE_OFF;
+    foreach (u_ref.deliver_log[paced][i])
+      if (u_ref.deliver_log[paced][i].payload == probe)
+        delivered = longint'(u_ref.deliver_log[paced][i].cycle);
+    source_mode[feeder] = SOURCE_OFF;
+
+    foreach (u_ref.accept_log[claimant][i])
+      if (u_ref.accept_log[claimant][i].payload == probe)
+        accepted = longint'(u_ref.accept_log[claimant][i].cycle);
+    foreach (u_ref.deliver_log[paced][i])
+      if (longint'(u_ref.deliver_log[paced][i].cycle) > start) begin
+        arrivals++;
+        if (ring_odd(longint'(u_ref.deliver_log[paced][i].cycle) - 1))
+          fail($sformatf("paced stop %0d took a flit from stop %0d off ring_in in odd cycle %0d", paced,
+                         u_ref.deliver_log[paced][i].peer, u_ref.deliver_log[paced][i].cycle - 1));
+      end
+    if (delivered < 0 || accepted < 0)
+      fail($sformatf("stop %0d's flit for paced stop %0d behind a full neighbour was not delivered by cycle %0d",
+                     claimant, paced, cycle));
+    else if (delivered - accepted > RESERVATION_BOUND)
+      fail($sformatf("stop %0d's flit for paced stop %0d behind a full neighbour took %0d cycles, above %0d",
+                     claimant, paced, delivered - accepted, RESERVATION_BOUND));
+    else
+      check_token_parity(claimant, delivered - 1 - 2 * hops, "reserved slot of a paced candidate");
+    if (arrivals < 2 * LAP)
+      fail($sformatf("paced stop %0d received %0d flits, too few to show the pacing", paced, arrivals));
+    else
+      $display("stop %0d behind a full neighbour served paced stop %0d in %0d cycles, %0d paced flits in even cycles",
+               claimant, paced, delivered - accepted, arrivals);
+
+    wait_drained(600);
+    sink_mode[paced] = SINK_READY;
+  endtask
+
   task automatic test_reservation();
     logic [31:0] value;
     int          claimant;
@@ -2832,6 +2907,11 @@ module ring_tb;
     // Reserved slot from the token register, twice at every stop, a round of seven stops apart
     for (int round = 0; round < 2 * STOPS; round++)
       reserved_from_register(stop_at(round + round / STOPS));
+    reg_write(STARVE_FLAGS, 32'hFF);
+
+    // Paced candidate behind a full neighbour, every stop in turn
+    for (claimant = 0; claimant < STOPS; claimant++)
+      paced_behind(claimant);
     reg_write(STARVE_FLAGS, 32'hFF);
 
     u_ref.log_enable = 1'b0;
