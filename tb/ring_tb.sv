@@ -2747,6 +2747,7 @@ module ring_tb;
     longint       delivered = -1;
     logic [255:0] probe;
     int           arrivals = 0;
+    int           odd_arrivals = 0;
 
     wait_quiet(8'(1 << paced) | 8'(1 << stop_at(claimant + 2)));
     u_ref.clear_logs();
@@ -2783,9 +2784,11 @@ module ring_tb;
     foreach (u_ref.deliver_log[paced][i])
       if (longint'(u_ref.deliver_log[paced][i].cycle) > start) begin
         arrivals++;
-        if (ring_odd(longint'(u_ref.deliver_log[paced][i].cycle) - 1))
+        if (ring_odd(longint'(u_ref.deliver_log[paced][i].cycle) - 1)) begin
+          odd_arrivals++;
           fail($sformatf("paced stop %0d took a flit from stop %0d off ring_in in odd cycle %0d", paced,
                          u_ref.deliver_log[paced][i].peer, u_ref.deliver_log[paced][i].cycle - 1));
+        end
       end
     if (delivered < 0 || accepted < 0)
       fail($sformatf("stop %0d's flit for paced stop %0d behind a full neighbour was not delivered by cycle %0d",
@@ -2797,7 +2800,7 @@ module ring_tb;
       check_token_parity(claimant, delivered - 1 - 2 * hops, "reserved slot of a paced candidate");
     if (arrivals < 2 * LAP)
       fail($sformatf("paced stop %0d received %0d flits, too few to show the pacing", paced, arrivals));
-    else
+    else if (odd_arrivals == 0 && delivered >= 0 && accepted >= 0)
       $display("stop %0d behind a full neighbour served paced stop %0d in %0d cycles, %0d paced flits in even cycles",
                claimant, paced, delivered - accepted, arrivals);
 
