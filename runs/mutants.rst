@@ -285,3 +285,130 @@ reservation    30,004            32,888            1.9 s
 
 The other ten runs are unchanged, every run passes on the RTL, and lines
 and branches stay at 100% at both levels.
+
+Draw on the even-cycle token RTL
+================================
+
+The RTL of ``d19d164`` passes the token in even cycles only, and the
+testbench of this record follows it: the reservation run's timing of
+rule 6, a token parity check in every run, both phases of the served
+run's overload case, and a paced candidate behind a full neighbour
+(``served.rst``, The token in even cycles). Commands, one at a time with
+three threads each::
+
+    signoff run -j 3 signoff/ring_top.toml --only lock,design,bench --out build/bench/ring_top
+    signoff run -j 3 signoff/ring_top.toml --only lock,design,bench,coverage,mutants --out build/mut/ring_top
+    signoff run -j 3 signoff/ring_stop.toml --only lock,design,bench,coverage,mutants --out build/mut/ring_stop
+
+The draws ran on the testbench of ``a531a39`` with the RTL of
+``d19d164``. The next commit, ``898ed12``, changes only a line that the paced
+case prints, and the first command was run again on it. All twelve runs
+pass at both levels, and lines and branches stay at 100% at both levels
+(394 lines and 167 branches at the top, 275 and 110 in the tile).
+
+=========  ========================  ========================
+Level      All                       Control
+=========  ========================  ========================
+ring_stop  30 of 30 (100%)           17 of 20 (85%)
+ring_top   28 of 30 (93.3%)          18 of 20 (90%)
+=========  ========================  ========================
+
+Both draws pass their bars, with the same scores as the draw of the
+previous head (RTL of ``d6058a0``). The runs that caught most of the top's
+mutants were ``neighbor`` (19) and ``stress`` (13), and ten of the tile's
+and twelve of the top's were caught by a hang. The top's draw took 16 min
+and the tile's 8 min.
+
+The top's figures count two mutants that sign-off proved equivalent, a
+clock gate's test pin (15) and ``ahead_valid`` stuck at 1 in the tracker
+of stop 5 (19).
+
+Token parity on a bad input
+---------------------------
+
+The bench cannot see ``ring_in``, so the check reads the token's slot from
+a claimant's flit in its reserved slot behind a neighbour that fills every
+other slot. It runs once at the end of every run, after the ring resets of
+the ``token``, ``reset_ring`` and ``reset_both`` runs, on every such flit
+of the ``token`` run's token drops and regenerations (271 checks) and in
+the ``reservation`` run (74). With ``+token_parity=odd`` the bench expects
+the other parity, and the ``workload`` and ``token`` runs fail::
+
+   BENCH FAIL cycle 2543: the token's slot was on stop 0's ring_in in even
+   cycle 2533 (reserved slot behind a steady neighbour), expected in odd
+   cycles only
+   BENCH FAIL cycle 1775: the token's slot was on stop 7's ring_in in even
+   cycle 147 (reserved slot behind a steady neighbour, across token drops),
+   expected in odd cycles only
+
+On the RTL of ``d6058a0``, whose master issues the token in cycle 0, the
+check fails as it should in every run that was tried (``workload``,
+``token``, ``reservation`` and ``served``)::
+
+   BENCH FAIL cycle 2552: the token's slot was on stop 5's ring_in in odd
+   cycle 2542 (reserved slot behind a steady neighbour), expected in even
+   cycles only
+
+The checks of the paced candidate behind a full neighbour were run on the
+RTL of ``d6058a0`` too, from a scratch copy of the bench (not in the
+repository) whose extra run has only that case, since the reservation run
+stops at 30 errors before it. Every stop fails both the arrival check and
+the parity check (16 errors), and the parity probe at the end of the run
+adds one::
+
+   BENCH FAIL cycle 198: paced stop 4 took a flit from stop 0 off ring_in
+   in odd cycle 156
+   BENCH FAIL cycle 198: the token's slot was on stop 0's ring_in in odd
+   cycle 148 (reserved slot of a paced candidate), expected in even cycles
+   only
+
+The line that the case printed after these failures on that RTL was
+wrong, and the testbench now prints it only when the case passes.
+
+Survivors
+---------
+
+No survivor got a new test, because each changes no port under legal
+inputs. Each was read against the RTL of ``d19d164``, whose change touches
+none of the seven mutated expressions, though it changes the token inputs
+of top 18 and 102.
+
+- Top 1, bit 3 of entry 7's age_rank stuck at 0 in the retried oldest
+  test of stop 7 (``stop_order``). This is mutant 18 of the served-rate
+  draw, and its argument above stands: a retried entry has returned at
+  least once, so every older entry, still held, was retried too, and an
+  entry of rank 8 is never retried while the oldest is not.
+- Top 18, ``~release_token`` inverted in ``claim_held`` of stop 2
+  (``stop_resv``), mutant 3 of the served-rate draw. The mutant drops a
+  held claim in every cycle with neither an insert nor a release, and keeps
+  it one cycle after a release without an insert. Dropping the claim is
+  harmless, because the only token is then the stop's own claimed one,
+  and when it comes back the stale path frees it and claims again under the
+  same conditions, or the candidate takes it as its reserved slot. Keeping
+  the claim after a release without an insert needs the own token to come
+  back while the stop has no candidate (rule 8), and that no longer
+  happens with a held claim. A claim is made only with a queue candidate,
+  since a waiting bypass candidate is written to its queue and chosen in
+  the next cycle. A chosen queue keeps its turn until its flit is inserted
+  (``request_if_waiting`` in ``stop_arbiter`` leaves it out only when its
+  destination is held and the stop has already sent into that hold, and
+  only an insert of its own flit, or a flow-through while no queue is
+  chosen, sets that mark). The ``release_then_insert`` scenario that caught
+  the mutant on the served-rate RTL lost its candidate to the hold, which
+  the held candidate of ``d6058a0`` keeps, so ``claim_kept_then_insert``
+  took its place and cannot reach the case. This is an argument and not a
+  proof.
+- Top 94 (control), bit 14 of stop 2's starvation counter stuck at 0, for
+  the reasons given for the first draw and the served-rate draw.
+- Top 102 (control), the cancelled term of stop 6's claim condition stuck
+  at 1, for the reason given for the served-rate draw.
+- Tile 90 and 106 (control), ``agent_in_valid`` stuck at 1 in the entry
+  gate's enable and ``choice_valid`` stuck at 1 in ``tile_active``. Both
+  hold the entry gate open, and only clock power changes, as argued for
+  90 and 105 of the served-rate draw.
+- Tile 109 (control), lost reset of ``ev_parity_err``, as argued for 106
+  of the served-rate draw.
+
+What was not done: no proof of the arguments above was run, gate-level
+simulation was not run with this testbench, and the served rates were
+not studied over draws other than the bench's.

@@ -161,10 +161,95 @@ testbench and dropped:
   (scratch RTL, not committed): one sender at 0.4 stayed at 6 flits, but
   the odd phase of the overload case gave 0.438 in one draw.
 
-The odd phase's check runs as ``+test=served_odd``, which fails and is
-kept out of the bench's twelve runs. The ``served`` run prints its misses.
-The tile of ``d6058a0`` was laid out through its ECO
-(``ring_stop/route.rst``, Held-destination RTL).
+The odd phase's check ran as ``+test=served_odd``, which failed and was
+kept out of the bench's twelve runs until the token change below. The tile
+of ``d6058a0`` was laid out through its ECO (``ring_stop/route.rst``,
+Held-destination RTL).
+
+The token in even cycles
+------------------------
+
+The miss of the odd phase came from the token's slot. The master issued
+the token in cycle 0, so it passed every stop in odd cycles, and a
+claimant's flit in its reserved slot reached a paced destination between
+the even-cycle paced flits. The RTL of ``d19d164`` issues the token in an
+odd cycle into the slot that reaches stop 0 in the next cycle, and the
+token register keeps a claimed token through odd cycles (specification,
+Slot decision rules 4, 6 and 8, Token and ring master). The token then
+passes every stop in even cycles, and a paced candidate has no usable
+slot in an odd cycle.
+
+The testbench follows the change in four places:
+
+- The served run fails when the overload case is served below 0.45 in
+  either phase, and ``+test=served_odd`` is gone.
+- The reservation run's timing of rule 6 counts at least two cycles in the
+  token register (``wait_across_hold``, ``reserved_from_register``,
+  ``claim_kept_then_insert``). Its old timing failed on the new RTL with
+  26 errors, for example::
+
+     BENCH FAIL cycle 57141: stop 3's starvation flag is 1 at threshold 49
+     after a run of 48 waiting cycles, 10 of them before the hold on stop 7
+
+- Every run checks the parity of the token's slot, which it reads from a
+  claimant's flit in its reserved slot behind a steady neighbour.
+- The reservation run has a paced candidate behind a full neighbour at
+  every stop. Its flit must take the reserved slot and reach the
+  destination in an even cycle, and the destination must receive no flit
+  in an odd cycle while its upstream neighbour offers one every cycle.
+
+The served run of ``ring_tb`` on the testbench of ``a531a39``, with the
+RTL of ``d6058a0`` and of ``d19d164`` (Verilator, one run each, the same
+draws):
+
+==================================  ======================  ======================
+Case                                RTL of ``d6058a0``      RTL of ``d19d164``
+==================================  ======================  ======================
+overload (hot), ready on even       0.479 to 0.485          0.478 to 0.487
+cycles, 8 draws
+overload (hot), ready on odd        0.434 to 0.464, 2       0.475 to 0.485
+cycles, 8 draws                     below 0.45 (fails)
+overload, every other stop at 1.0   0.462, 158 bounces      0.477, 132 bounces
+one sender at 0.4, most left at     1 even, 3 odd           2 even, 1 odd
+the sender, 8 draws per phase
+stop behind a full neighbour,       112 and 126 even, 114   112 and 112 even, 130
+6,000 cycles, longest gap           and 114 odd             and 130 odd
+token parity                        odd (fails)             even
+==================================  ======================  ======================
+
+Per draw, the hot case's rate in flit per cycle:
+
+=====  ====================  ====================
+Draw   ``d6058a0`` even/odd  ``d19d164`` even/odd
+=====  ====================  ====================
+0      0.480 / 0.455         0.487 / 0.480
+1      0.483 / 0.464         0.478 / 0.475
+2      0.479 / 0.451         0.485 / 0.485
+3      0.485 / 0.434         0.486 / 0.481
+4      0.483 / 0.443         0.479 / 0.484
+5      0.479 / 0.459         0.485 / 0.482
+6      0.485 / 0.464         0.486 / 0.482
+7      0.485 / 0.452         0.486 / 0.483
+=====  ====================  ====================
+
+The other served cases are unchanged but seven senders at 0.4, whose
+BOUNCED falls from 40 to 32. Uniform throughput falls from 1.986 to 1.981
+(limit 1.96), and the neighbour pair (1.00) and the farthest latency (15
+cycles) are unchanged. On ``d6058a0`` the served run fails with::
+
+   BENCH FAIL cycle 123853: case hot: stop 6 ready on odd cycles was
+   served 0.434 flit per cycle in draw 1007, below 0.45
+   BENCH FAIL cycle 139436: case hot: stop 1 ready on odd cycles was
+   served 0.443 flit per cycle in draw 1009, below 0.45
+   BENCH FAIL cycle 215830: the token's slot was on stop 1's ring_in in
+   odd cycle 215820 (reserved slot behind a steady neighbour), expected in
+   even cycles only
+
+Both columns come from Verilator builds of this testbench made outside
+sign-off, one for each RTL. The column of ``d19d164`` agrees figure for
+figure with ``signoff run -j 3 signoff/ring_top.toml --only
+lock,design,bench``, in which all twelve runs pass. The tile of
+``d19d164`` has not been laid out.
 
 What is left
 ------------
@@ -185,6 +270,6 @@ What is left
   window ends with a backlog goes back to one flit per cycle, as the
   specification intends, until the next hold.
 
-- The overload case with the agent ready on odd cycles is served below
-  0.45 in 2 of the bench's 8 draws (above).
+- The overload case holds 0.45 in both phases on the bench's 8 draws
+  of each. No wider study of draws was made on ``d19d164``.
 - The models do not show the rates (``model.rst``); the served run does.
