@@ -501,14 +501,17 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        in a line-rate stream and the third of a burst of three, as the RTL
        before the repair did.
      - High
-     - None yet. The pop counted in even cycles only kept both overload
-       phases at 0.467 or more but broke the order run's replay and left
-       one sender at 0.4 with 15 flits, and counted in odd cycles only
-       while the stop is paced it left one draw at 0.438
-       (``runs/served.rst``). The RTL counts the pop in every cycle, and
-       the odd phase stays unmet.
-     - Bench run ``served_odd`` (fails, kept out of the bench's run list
-       and listed in the README); the ``served`` run prints the misses.
+     - The token passes every stop in even cycles: the master issues it
+       in an odd cycle and the token register keeps a claimed token
+       through odd cycles, so a claimant's flit arrives among the
+       even-cycle paced flits, and a paced candidate has no usable slot
+       in an odd cycle (specification, Slot decision rules 4, 6 and 8,
+       Token and ring master). The pop stays counted in every cycle. Both
+       phases are served 0.475 or more on the bench's draws
+       (``runs/served.rst``).
+     - Bench run ``served`` (both phases), the token parity check in every
+       run, and the paced candidate behind a full neighbour in
+       ``reservation``.
    * - T10
      - The service bound of 272 cycles took one lap for the stop's own
        claim, against two laps for every other claim, and left out the
