@@ -505,12 +505,16 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - High
      - The odd-cycle flits were claimants' flits in reserved slots, nearly
        one a lap, since the token's slot passed the stops in odd cycles. The
-       token now passes every stop in even cycles (Token and ring master,
-       rule 6), so a claimant's flit arrives among the paced ones, and the
-       pop stays counted in every cycle. Forms tried before, the pop in
-       even cycles only and in odd cycles only while paced, are in
-       ``runs/served.rst``.
-     - Bench run ``served`` (both phases of the overload case).
+       token now passes every stop in even cycles: the master issues it in
+       an odd cycle and a token register keeps a claimed token through odd
+       cycles (Token and ring master, rule 6), so a claimant's flit arrives
+       among the paced ones. The pop stays counted in every cycle. Both
+       phases are served 0.475 or more on the bench's draws. Forms tried
+       before, the pop in even cycles only and in odd cycles only while
+       paced, are in ``runs/served.rst``.
+     - Bench run ``served`` (both phases), the token parity check in every
+       run, and the paced candidate behind a full neighbour in
+       ``reservation``.
    * - T10
      - The service bound of 272 cycles took one lap for the stop's own
        claim, against two laps for every other claim, and left out the

@@ -315,6 +315,20 @@ module ring_tb;
     return (at - ring_cycle_zero) % 2 != 0;
   endfunction
 
+  // TOKEN PARITY
+  // The token passes every stop in even cycles. ring_in is not a port, so the token's slot is
+  // read from a claimant's flit in its reserved slot, which is the slot that carried the token
+  // past the claimant. +token_parity=odd expects the other parity and must fail.
+  bit token_odd_expected = 1'b0;
+  int token_checks = 0;
+
+  function automatic void check_token_parity(int stop, longint at, string how);
+    token_checks++;
+    if (ring_odd(at) != token_odd_expected)
+      fail($sformatf("the token's slot was on stop %0d's ring_in in %s cycle %0d (%s), expected in %s cycles only",
+                     stop, phase_name(ring_odd(at)), at, how, phase_name(token_odd_expected)));
+  endfunction
+
   // CLOCKS
 
   task automatic run_clk();
@@ -848,9 +862,11 @@ module ring_tb;
     set_sources(SOURCE_OFF);
     set_sinks(SINK_READY, 0, 1);
     wait_drained(3000);
+    probe_token($urandom_range(STOPS - 1));
     check_ring_clear();
     u_ref.check_drained();
     check_counters();
+    $display("token parity checked %0d times", token_checks);
     $display("FIGURE cycles %0d", cycle);
   endtask
 
@@ -1877,7 +1893,6 @@ module ring_tb;
   localparam int  HOT_WARMUP     = 500;
   localparam int  HOT_CYCLES     = 3000;
   localparam real HOT_RATE       = 0.45;  // flit per cycle, against the agent's 0.5
-  bit             hot_odd_checked = 1'b0;  // set by the served_odd run
   localparam int  HOLDING_LIMIT  = 3;     // a random sender offers a new flit only while it holds fewer
   localparam int  BEHIND_CYCLES  = 6000;
   localparam int  BEHIND_GAP     = 2000;  // cycles between two deliveries from the stop behind a full neighbour
@@ -1998,14 +2013,9 @@ module ring_tb;
         fail($sformatf("case %s: stop %0d bounced %0d times for %0d flits delivered, not below a tenth", name, k,
                        bounces, delivered));
     end
-    // The odd phase misses HOT_RATE on the RTL of record, so its check runs in the served_odd
-    // run, which is kept out of the bench's run list and listed as unmet in the README.
-    if (hot && rate < HOT_RATE && (!odd || hot_odd_checked))
+    if (hot && rate < HOT_RATE)
       fail($sformatf("case hot: stop %0d ready on %s cycles was served %0.3f flit per cycle in draw %0d, below %0.2f",
                      k, phase_name(odd), rate, seed, HOT_RATE));
-    else if (hot && rate < HOT_RATE)
-      $display("MISS case hot: stop %0d ready on odd cycles was served %0.3f flit per cycle in draw %0d, below %0.2f (checked in run served_odd)",
-               k, rate, seed, HOT_RATE);
     wait_drained(3000);
   endtask
 
@@ -2105,6 +2115,7 @@ module ring_tb;
       for (int phase = 0; phase < 2; phase++) begin
         int k = stop_at(3 * draw_index + 5 * phase);
         served_case(SERVED_HOT, k, phase, 1000 + 2 * draw_index + phase, rate, bounces, left);
+        $display("FIGURE served_hot_%s_draw%0d_flits_per_cycle %0.3f", phase_name(phase), draw_index, rate);
         if (rate < slowest[phase])
           slowest[phase] = rate;
         served_case(1, stop_at(k + 4), phase, 2000 + 2 * draw_index + phase, rate, bounces, left);
@@ -2449,9 +2460,20 @@ module ring_tb;
     end
     if (delivered < 0)
       fail($sformatf("stop %0d was not served behind a steady neighbour", claimant));
+    else
+      check_token_parity(claimant, delivered - 1 - 2 * hops, "reserved slot behind a steady neighbour");
     token_phase = lap_phase(delivered - 1 - 2 * hops - 2 * claimant);
     source_mode[feeder] = SOURCE_OFF;
     wait_drained(400);
+  endtask
+
+  // Parity of the token's slot on a quiet ring, with the logs kept as they were.
+  task automatic probe_token(int claimant);
+    bit logging = u_ref.log_enable;
+    u_ref.log_enable = 1'b1;
+    find_token_phase(claimant);
+    u_ref.clear_logs();
+    u_ref.log_enable = logging;
   endtask
 
   // The claimant's only flits are for the held stop, and it waits for a slot behind a steady
@@ -2481,7 +2503,8 @@ module ring_tb;
     longint      expected = -1;
     longint      delivered = -1;
     bit          on_bounced_flit = lap_phase(lead - waited - 5) == 0;
-    int          run = 2 * LAP + lead + int'(on_bounced_flit);
+    int          register_cycles = on_bounced_flit ? 2 : 0;
+    int          run = 2 * LAP + lead + register_cycles;
     int          threshold = run + int'(lead > 0);
     logic [31:0] flags;
 
@@ -2521,13 +2544,12 @@ module ring_tb;
     end
 
     // The hold arrives two cycles after the bounce, and the candidate is held from the cycle after.
-    // A claimed token that rides the bouncer's flit bounces with it and waits a cycle in the held
-    // stop's token register (rule 6), so the reserved slot comes back a cycle later and the token
-    // is a slot further on afterwards.
+    // A claimed token that rides the bouncer's flit bounces with it into the held stop's token
+    // register (rule 6). It leaves in the next even cycle, on the empty slot two behind, so the
+    // reserved slot comes back two cycles later and the token stays two slots back.
     claim = first_wait + LAP + lead;
-    inserted = claim + LAP + int'(on_bounced_flit);
-    if (on_bounced_flit)
-      token_phase = lap_phase(token_phase + 1);
+    inserted = claim + LAP + register_cycles;
+    token_phase = lap_phase(token_phase + register_cycles);
     for (int flit = 0; flit < 3; flit++) begin
       arrivals.push_back(bounce - 2 + flit);
       sources.push_back(bouncer);
@@ -2572,11 +2594,12 @@ module ring_tb;
 
   // The token reaches the claimant on a flit for the claimant that bounces there, as its waiting
   // candidate's destination becomes held. The claim moves the token into the token register, and
-  // the candidate, now held, keeps the claim (rule 8 does not apply to it) and its turn, so the
-  // token leaves on the feeder's next flit (rule 6) and the held flit takes the reserved slot
-  // when it comes back a lap after the claim. In the cycle after the claim the claimant's agent
-  // sends a flit to another stop. No flow-through is offered while a queue is chosen, so that
-  // flit goes to its queue, although the feeder leaves the slot two cycles after the claim
+  // the candidate, now held, keeps the claim (rule 8 does not apply to it) and its turn. The
+  // register keeps the token through the odd cycle after the claim, and it leaves on the
+  // feeder's flit in the even cycle after that (rule 6), so the held flit takes the reserved slot
+  // when it comes back, a lap and two cycles after the claim. Three cycles after the claim the
+  // claimant's agent sends a flit to another stop. No flow-through is offered while a queue is
+  // chosen, so that flit goes to its queue, although the feeder leaves the slot of that cycle
   // empty, and waits for its turn. Its claimant's agent is ready by then, and the flit that
   // brought the token is ejected on its second return, two laps after the claim, which frees
   // its slot for the waiting flit.
@@ -2609,11 +2632,11 @@ module ring_tb;
     void'(queue_flit(filler, claimant, claim - 7));
     repeat (3)
       void'(queue_flit(sender, held, claim - 9));
-    void'(queue_flit(claimant, other, claim + 1));
+    void'(queue_flit(claimant, other, claim + 2));
 
     // The feeder's flit that finds the token's slot full waits a cycle, so two transfers are left
-    // out to free the slot that reaches the claimant two cycles after the claim.
-    while (cycle < claim - 2)
+    // out to free the slot that reaches the claimant three cycles after the claim.
+    while (cycle < claim - 1)
       wait_cycles(1);
     source_mode[feeder] = SOURCE_OFF;
     wait_cycles(2);
@@ -2625,11 +2648,11 @@ module ring_tb;
       wait_cycles(1);
       delivered = first_delivery(claimant, held);
     end
-    if (delivered != claim + LAP + 2 * 4 + 2)
+    if (delivered != claim + LAP + 2 + 2 * 4 + 1)
       fail($sformatf("stop %0d's held flit for stop %0d reached agent_out at cycle %0d, not at %0d from the reserved slot of the claim at cycle %0d that its held candidate kept",
-                     claimant, held, delivered, claim + LAP + 2 * 4 + 2, claim));
+                     claimant, held, delivered, claim + LAP + 2 + 2 * 4 + 1, claim));
     else if (first_delivery(claimant, other) != claim + 2 * LAP + 3)
-      fail($sformatf("stop %0d's flit for stop %0d, sent two cycles after the claim at cycle %0d, reached agent_out at cycle %0d, not at %0d after the held flit's turn, in the slot of a flit ejected there",
+      fail($sformatf("stop %0d's flit for stop %0d, sent three cycles after the claim at cycle %0d, reached agent_out at cycle %0d, not at %0d after the held flit's turn, in the slot of a flit ejected there",
                      claimant, other, claim, first_delivery(claimant, other), claim + 2 * LAP + 3));
     else
       $display("stop %0d kept its claim of cycle %0d for a held candidate and was served at cycle %0d", claimant, claim,
@@ -2644,10 +2667,11 @@ module ring_tb;
   // The claimant's candidate is for a paced stop and has waited more than a lap behind a feeder
   // that fills every slot, and its own agent is stalled with both ejection entries full. The
   // free token reaches it on a flit for the claimant, which bounces, so the claim takes the token
-  // into the token register (rule 6). The feeder leaves the next slot empty, and the token marks
-  // it as the claimant's reserved slot as it leaves. The claimant must insert into it at once,
-  // in an odd cycle too, since a paced candidate may take its own reserved slot in any cycle.
-  // The token moves on by one slot each time, so two rounds at a stop meet both parities.
+  // into the token register (rule 6). The feeder leaves the next two slots empty. The first
+  // passes in an odd cycle, which a paced candidate may not use, and the token register keeps
+  // its token through it. The token leaves on the second, in the even cycle, and marks it as the
+  // claimant's reserved slot, which the claimant must take at once. The token ends up two slots
+  // back each time, so the two rounds at a stop meet it in different slots.
   task automatic reserved_from_register(int claimant);
     int     hops = 4;
     int     feeder = stop_at(claimant - 1);
@@ -2677,13 +2701,13 @@ module ring_tb;
     repeat (2)
       void'(queue_flit(feeder, claimant, pass - 61));
     for (longint at = pass - 58; at <= pass + 24; at++)
-      if (at < pass - 2 || at >= pass)
+      if (at < pass - 2 || at > pass)
         void'(queue_flit(feeder, stop_at(claimant + 1), at - 1));
     void'(queue_flit(claimant, paced, pass - 22));
     void'(queue_flit(carrier, claimant, pass - 5));
     sink_ready_from[claimant] = pass + 24;
 
-    planned = pass + 2 + 2 * hops;
+    planned = pass + 3 + 2 * hops;
     while (delivered < 0 && cycle < pass + 8 * LAP) begin
       wait_cycles(1);
       delivered = first_delivery(claimant, paced);
@@ -2694,13 +2718,93 @@ module ring_tb;
       fail($sformatf("stops %0d and %0d did not send at cycles %0d and %0d as planned", claimant, carrier, pass - 21, pass - 4));
     else if (delivered != planned)
       fail($sformatf("stop %0d's flit for paced stop %0d reached agent_out at cycle %0d, not at cycle %0d: the stop did not insert into its reserved slot as it left the token register in %s cycle %0d",
-                     claimant, paced, delivered, planned, phase_name(ring_odd(pass + 1)), pass + 1));
+                     claimant, paced, delivered, planned, phase_name(ring_odd(pass + 2)), pass + 2));
     else
       $display("stop %0d inserted into the reserved slot from its token register in %s cycle %0d", claimant,
-               phase_name(ring_odd(pass + 1)), pass + 1);
+               phase_name(ring_odd(pass + 2)), pass + 2);
+    if (delivered >= 0)
+      check_token_parity(claimant, delivered - 1 - 2 * hops, "reserved slot from the token register");
 
     wait_drained(600);
     sink_mode[claimant] = SINK_READY;
+    sink_mode[paced] = SINK_READY;
+  endtask
+
+  // The claimant's only flit is for a paced stop, and the feeder fills every slot that passes
+  // it, so the flit waits, claims the token and takes the reserved slot. Meanwhile the stop just
+  // upstream of the destination offers it a flit in every cycle, which pacing cuts to the even
+  // cycles. The destination's agent takes each flit at once, so a flit reaches agent_out in the
+  // cycle after it reaches ring_in, and no flit of the window may arrive in an odd cycle, the
+  // claimant's included.
+  task automatic paced_behind(int claimant);
+    int           hops = 4;
+    int           feeder = stop_at(claimant - 1);
+    int           paced = stop_at(claimant + hops);
+    int           pacer = stop_at(paced - 1);
+    longint       base;
+    longint       start;
+    longint       accepted = -1;
+    longint       delivered = -1;
+    logic [255:0] probe;
+    int           arrivals = 0;
+    int           odd_arrivals = 0;
+
+    wait_quiet(8'(1 << paced) | 8'(1 << stop_at(claimant + 2)));
+    u_ref.clear_logs();
+    clear_schedule(paced);
+
+    // Hold and pacing from a third flit that bounces at the stalled agent
+    base = cycle + 2;
+    repeat (3)
+      void'(queue_flit(pacer, paced, base));
+    sink_ready_from[paced] = base + 12;
+    source_mode[feeder] = SOURCE_FIXED;
+    source_dst[feeder] = stop_at(claimant + 2);
+    while (cycle < base + 3 * LAP)
+      wait_cycles(1);
+    if (!u_ref.may_be_paced(paced, u_ref.now))
+      fail($sformatf("stop %0d is not paced after a bounce at its stalled agent", paced));
+
+    // Paced traffic
+    start = cycle;
+    probe = queue_flit(claimant, paced, cycle);
+    source_mode[pacer] = SOURCE_FIXED;
+    source_dst[pacer] = paced;
+    while (cycle < start + 6 * LAP)
+      wait_cycles(1);
+    source_mode[pacer] = SOURCE_OFF;
+    foreach (u_ref.deliver_log[paced][i])
+      if (u_ref.deliver_log[paced][i].payload == probe)
+        delivered = longint'(u_ref.deliver_log[paced][i].cycle);
+    source_mode[feeder] = SOURCE_OFF;
+
+    foreach (u_ref.accept_log[claimant][i])
+      if (u_ref.accept_log[claimant][i].payload == probe)
+        accepted = longint'(u_ref.accept_log[claimant][i].cycle);
+    foreach (u_ref.deliver_log[paced][i])
+      if (longint'(u_ref.deliver_log[paced][i].cycle) > start) begin
+        arrivals++;
+        if (ring_odd(longint'(u_ref.deliver_log[paced][i].cycle) - 1)) begin
+          odd_arrivals++;
+          fail($sformatf("paced stop %0d took a flit from stop %0d off ring_in in odd cycle %0d", paced,
+                         u_ref.deliver_log[paced][i].peer, u_ref.deliver_log[paced][i].cycle - 1));
+        end
+      end
+    if (delivered < 0 || accepted < 0)
+      fail($sformatf("stop %0d's flit for paced stop %0d behind a full neighbour was not delivered by cycle %0d",
+                     claimant, paced, cycle));
+    else if (delivered - accepted > RESERVATION_BOUND)
+      fail($sformatf("stop %0d's flit for paced stop %0d behind a full neighbour took %0d cycles, above %0d",
+                     claimant, paced, delivered - accepted, RESERVATION_BOUND));
+    else
+      check_token_parity(claimant, delivered - 1 - 2 * hops, "reserved slot of a paced candidate");
+    if (arrivals < 2 * LAP)
+      fail($sformatf("paced stop %0d received %0d flits, too few to show the pacing", paced, arrivals));
+    else if (odd_arrivals == 0 && delivered >= 0 && accepted >= 0)
+      $display("stop %0d behind a full neighbour served paced stop %0d in %0d cycles, %0d paced flits in even cycles",
+               claimant, paced, delivered - accepted, arrivals);
+
+    wait_drained(600);
     sink_mode[paced] = SINK_READY;
   endtask
 
@@ -2798,7 +2902,7 @@ module ring_tb;
     reg_write(STARVE_FLAGS, 32'hFF);
 
     // Claim kept by a held candidate as it leaves the token register, and a flit for another
-    // stop two cycles later, every stop in turn
+    // stop three cycles later, every stop in turn
     for (claimant = 0; claimant < STOPS; claimant++)
       claim_kept_then_insert(claimant);
     reg_write(STARVE_FLAGS, 32'hFF);
@@ -2806,6 +2910,11 @@ module ring_tb;
     // Reserved slot from the token register, twice at every stop, a round of seven stops apart
     for (int round = 0; round < 2 * STOPS; round++)
       reserved_from_register(stop_at(round + round / STOPS));
+    reg_write(STARVE_FLAGS, 32'hFF);
+
+    // Paced candidate behind a full neighbour, every stop in turn
+    for (claimant = 0; claimant < STOPS; claimant++)
+      paced_behind(claimant);
     reg_write(STARVE_FLAGS, 32'hFF);
 
     u_ref.log_enable = 1'b0;
@@ -2838,6 +2947,8 @@ module ring_tb;
     source_dst[claimant] = stop_at(claimant + 4);
     wait_cycles(100);
     u_ref.reset_gap_statistics();
+    u_ref.clear_logs();
+    u_ref.log_enable = 1'b1;
 
     // The claimant is served every 48 cycles and holds its claim for one lap of them. Requests
     // raised 8 cycles apart from its last delivery drop the token both while claimed and while free.
@@ -2859,6 +2970,14 @@ module ring_tb;
     if (u_ref.last_delivery_from[claimant] < last_drop)
       fail($sformatf("stop %0d sent nothing after the last token drop", claimant));
 
+    // Every slot that the claimant can use is its reserved slot, on the token that the master
+    // regenerated after each drop
+    foreach (u_ref.deliver_log[stop_at(claimant + 4)][i])
+      check_token_parity(claimant, longint'(u_ref.deliver_log[stop_at(claimant + 4)][i].cycle) - 9,
+                         "reserved slot behind a steady neighbour, across token drops");
+    u_ref.log_enable = 1'b0;
+    u_ref.clear_logs();
+
     source_mode[feeder] = SOURCE_OFF;
     source_mode[claimant] = SOURCE_OFF;
     wait_drained(600);
@@ -2872,12 +2991,13 @@ module ring_tb;
     for (int turn = 0; turn < STOPS; turn++)
       drop_during_claim(stop_at(claimant + turn), drops);
 
-    // REGEN_COUNT after a ring reset
+    // REGEN_COUNT after a ring reset, and the first token's parity
     @(negedge clk);
     pulse_ring_reset();
     reg_expect(REGEN_COUNT, 0);
     wait_cycles(300);
     reg_expect(REGEN_COUNT, 0);
+    probe_token(claimant);
 
     // Drop on an idle ring, then a flit through the new token's lap
     drop_token();
@@ -2885,6 +3005,7 @@ module ring_tb;
     reg_expect(REGEN_COUNT, 1);
     regen_expect = 1;
     send_lone(claimant, feeder);
+    probe_token(feeder);
   endtask
 
   // REGISTERS
@@ -3060,6 +3181,7 @@ module ring_tb;
     end
 
     quiet_reset_with_flit(0);
+    probe_token($urandom_range(STOPS - 1));
 
     // In each cycle of a register transfer
     measure_transfer(length);
@@ -3147,6 +3269,7 @@ module ring_tb;
     end
 
     quiet_reset_with_flit(2);
+    probe_token($urandom_range(STOPS - 1));
 
     // In each cycle of a register transfer
     measure_transfer(length);
@@ -3198,11 +3321,14 @@ module ring_tb;
   // MAIN
 
   initial begin
-    int watchdog = 400000;
+    int    watchdog = 400000;
+    string parity_name;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    if ($value$plusargs("token_parity=%s", parity_name))
+      token_odd_expected = parity_name == "odd";
     void'($urandom(seed));
     clk_high_ps = int'(period_ns * 500.0);
     clk_low_ps = int'(period_ns * 1000.0) - clk_high_ps;
@@ -3255,10 +3381,6 @@ module ring_tb;
       "reset_both":  test_reset_both();
       "stress":      test_stress();
       "served":      test_served();
-      "served_odd": begin
-        hot_odd_checked = 1'b1;
-        test_served();
-      end
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
