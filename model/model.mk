@@ -10,6 +10,7 @@ MODEL_TIMEOUT := 600
 MODEL_CC      := cc
 MODEL_CFLAGS  := -O2 -mcx16
 RUMUR         := rumur
+RUMUR_FLAGS   := --quiet --deadlock-detection stuck
 
 MODEL_SLOTS_BOUNCES := PROGRESS_CHECK=true,STARVE_CHECK=false,OTHER_AGENTS_READY=true
 MODEL_SLOTS_STARVE  := PROGRESS_CHECK=true,BUSY_CHECK=false,WATCH_AGENT_READY=true,PAIR_DEPTH=4,TOKEN_DROP=true
@@ -42,8 +43,8 @@ MODEL_RUNS := \
   pipeline_no_flit_limit_in_hold:ring_pipeline:ONE_FLIT_PER_HOLD=false:tracker.busy.for.DRAIN_LIMIT \
   pipeline_no_register_reserved_slot:ring_pipeline:REGISTER_RESERVED_SLOT=false:free.reserved.slot.leaves \
   pipeline_no_pacing:ring_pipeline:PACING=false:paced.flits.reach \
-  pipeline_claimant_spacing:ring_pipeline:CLAIMANT_SPACING=true:paced.flits.reach \
-  pipeline_claimant_any_slot:ring_pipeline:CLAIMANT_ANY_SLOT=true:PASS
+  pipeline_token_any_parity:ring_pipeline:EVEN_TOKEN=false,EJECTION_PATH=false:token.leaves.a.token.register.in.an.odd \
+  pipeline_claimant_odd_slot:ring_pipeline:EVEN_TOKEN=false,TOKEN_PATH=false:paced.flits.reach
 
 .PHONY: model
 model:
@@ -63,7 +64,7 @@ model:
 	    sed -i "s/^  $$constant: [^;]*;/  $$constant: $$value;/" $$model; \
 	    grep -q "^  $$constant: $$value;" $$model || { echo "model: $$name cannot set $$constant"; exit 1; }; \
 	  done; \
-	  $(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection stuck $$model -o $(MODEL_BUILD)/$$name.c; \
+	  $(RUMUR) $(RUMUR_FLAGS) --threads $(MODEL_THREADS) $$model -o $(MODEL_BUILD)/$$name.c; \
 	  $(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread; \
 	  start=$$(date +%s); \
 	  status=0; \

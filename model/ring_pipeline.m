@@ -15,14 +15,16 @@ const
   HELD_DELAY: 0;                   -- 0 when ev_token_held is the token register valid flop
   REGEN_DELAY: 1;                  -- token_regen flops between the master and the stops
 
--- CHECKS
-  CLAIMANT_SPACING: false;         -- spacing check also counts a claimant's odd-cycle flit
+-- PARTS
+-- Both parts run by default. A run that clears a switch of both parts keeps
+-- one of them, so that it fails for one reason.
+  EJECTION_PATH: true;
+  TOKEN_PATH: true;
 
 -- RULE SWITCHES
--- Every switch but CLAIMANT_ANY_SLOT is true in the design. The model target
--- clears one at a time and expects the checker to fail, except for the pop
--- in the ejection test, which no check here depends on, and the restricted
--- claimant's slot, whose two forms both pass.
+-- Every switch is true in the design. The model target clears one at a time
+-- and expects the checker to fail, except for the pop in the ejection test,
+-- which no check here depends on.
   POP_IN_EJECT_TEST: true;         -- ejection counts this cycle's pop
   LOOKAHEAD_UPDATE: true;          -- lookahead takes this cycle's rank updates
   DST_HOLD: true;
@@ -32,8 +34,8 @@ const
   HELD_CANDIDATE: true;            -- flit for a held destination waits for its reserved slot
   ONE_FLIT_PER_HOLD: true;         -- no held candidate once the source sent into that hold
   REGISTER_RESERVED_SLOT: true;    -- own token leaving the token register reserves the slot
-  CLAIMANT_ANY_SLOT: false;        -- restricted candidate takes only a slot reserved
-                                   -- for it, else a claimant any slot
+  EVEN_TOKEN: true;                -- token issued and released for even cycles only, and no
+                                   -- odd slot for a paced candidate, reserved or not
 
 -- TYPES
 type
@@ -54,7 +56,7 @@ type
     valid: boolean;
     src: source_t;
     rank: rank_t;                  -- model only, place among its source's flits
-    paced: boolean;                -- model only, inserted in an even cycle while paced
+    paced: boolean;                -- model only, inserted while paced
   end;
 
   entry_t: record
@@ -100,6 +102,7 @@ var
 
   -- TOKEN, RING MASTER AND CLAIMS
   where: where_t;
+  token_odd: boolean;              -- cycle parity, counted from the end of reset
   position: position_t;            -- ring register that holds the token
   holder: token_stop_t;            -- stop whose token register holds it
   own: boolean;
@@ -207,7 +210,7 @@ end;
 ruleset ready: boolean; offer1: boolean; offer2: boolean; pick1: boolean; pick2: boolean;
         window_ends: boolean; claim_by: claimant_t do
 rule "ejection cycle"
-  part = PART_EJECT & (!ready | eject_count > 0)
+  part = PART_EJECT & EJECTION_PATH & (!ready | eject_count > 0)
   & (!offer1 | offer_taken(1, ready)) & (!offer2 | offer_taken(2, ready))
   & (!pick1 | offer1 | source[1].queued > 0) & (!pick2 | offer2 | source[2].queued > 0)
   & (!window_ends | (pacing & !(DST_HOLD & hold[HOLD_DELAY])))
@@ -232,6 +235,7 @@ var
   odd: boolean;
   inserted: array [source_t] of boolean;
   writer: claimant_t;
+  reserved: boolean;
 begin
   start := tracker;
   busy := tracker_busy();
@@ -347,8 +351,9 @@ begin
 
   -- SOURCES
   -- Even positions and those past the last source only pass their slot on.
-  -- A paced candidate waits through an odd cycle unless its source holds a
-  -- claim, and a held candidate waits for the claim in every cycle.
+  -- A paced candidate waits through an odd cycle, and a held candidate
+  -- waits for its claim. The claim stands for the reserved slot, which
+  -- passes in even cycles only.
   for q: source_t do
     inserted[q] := false;
   end;
@@ -361,20 +366,21 @@ begin
       end;
       if writer != 0 then
         alias state: source[writer] do
+          reserved := claimant = writer & (!EVEN_TOKEN | !odd);
           if state.chosen & !carried.valid then
-            if (!state.held & !(PACING & pacing & odd)) | claimant = writer then
+            if (!state.held & !(PACING & pacing & odd)) | reserved then
               inserted[writer] := true;
               carried.valid := true;
               carried.src := writer;
               carried.rank := in_flight[writer] - state.queued;
-              carried.paced := pacing & (!odd | claimant != writer | CLAIMANT_SPACING);
+              carried.paced := pacing;
               state.queued := state.queued - 1;
               cover "flit inserted while its destination is held" dst_hold;
               cover "flit chosen before the hold marks it" dst_hold & !state.held;
               cover "held candidate inserts with its claim" !HELD_CANDIDATE | state.held;
-              cover "claimant inserts a paced flit in an odd cycle" !PACING | (pacing & odd);
             else
-              cover "paced candidate waits in an odd cycle" true;
+              cover "paced candidate waits in an odd cycle" pacing & odd;
+              cover "paced claimant waits in an odd cycle" !PACING | (pacing & odd & claimant = writer);
             end;
           end;
         end;
@@ -455,8 +461,8 @@ end;
 -- stop it reaches (0 passes, 1 ejected here, 2 bounces here, 3 ejected only
 -- thanks to this cycle's pop), whether that stop has a candidate (1) that has
 -- waited long enough to claim (2), whether the candidate may take only its
--- reserved slot (paced in an odd cycle, or held), a claim cancelled
--- elsewhere, TOKEN_DROP and whether a new token's slot is full.
+-- reserved slot (held, or paced in an odd cycle before EVEN_TOKEN), a claim
+-- cancelled elsewhere, TOKEN_DROP and whether a new token's slot is full.
 procedure clear_claims_on_pulse(pulse: boolean);
 begin
   if pulse then
@@ -469,7 +475,7 @@ end;
 ruleset slot_event: 0..3; candidate: 0..2; restricted: boolean; cancel: 0..TOKEN_STOPS;
         drop: boolean; issue_full: boolean do
 rule "token cycle"
-  part = PART_TOKEN
+  part = PART_TOKEN & TOKEN_PATH
   & (!restricted | candidate > 0)
   & (POP_IN_EJECT_TEST | slot_event != 3)
   & (cancel = 0 | claim[cancel - 1] = CLAIM_HELD)
@@ -495,13 +501,17 @@ begin
   pass := where = TOKEN_RING & position = TOKEN_LAP - 2;
 
   -- RING MASTER
+  -- A loss found in an even cycle keeps the count for one cycle and issues
+  -- the new token in the odd cycle after it.
   regen := false;
   if pass then
     loss_count := 0;
   elsif !held then
     if loss_count = LOSS_LIMIT - 1 then
-      regen := true;
-      loss_count := 0;
+      if token_odd | !EVEN_TOKEN then
+        regen := true;
+        loss_count := 0;
+      end;
     else
       loss_count := loss_count + 1;
     end;
@@ -515,12 +525,13 @@ begin
   clear_claims_on_pulse(pulse);
 
   -- token at a stop this cycle
+  -- The token register keeps its token unseen through an odd cycle.
   at_stop := false;
   from_register := false;
   if where = TOKEN_RING & position % 2 = 1 then
     at_stop := true;
     stop := ((position + 1) % TOKEN_LAP) / 2;
-  elsif where = TOKEN_REGISTER then
+  elsif where = TOKEN_REGISTER & (!token_odd | !EVEN_TOKEN) then
     at_stop := true;
     from_register := true;
     stop := holder;
@@ -577,11 +588,7 @@ begin
     own_token := own & own_id = k;
 
     -- insertion into a free slot that is not reserved for another stop
-    if CLAIMANT_ANY_SLOT then
-      may_take := !restricted | claim[k] = CLAIM_HELD;
-    else
-      may_take := !restricted | reserved_here;
-    end;
+    may_take := !restricted | reserved_here;
     inserted := false;
     if free & candidate > 0 & (!own | own_id = k) & may_take then
       slot_full := true;
@@ -644,6 +651,7 @@ begin
     slot_full := issue_full;
     token_lost := false;
   end;
+  token_odd := !token_odd;
 end;
 end;
 
@@ -681,6 +689,7 @@ procedure reset_token();
 begin
   part := PART_TOKEN;
   where := TOKEN_RING;
+  token_odd := false;
   position := TOKEN_LAP - 1;
   undefine holder;
   own := false;
@@ -695,14 +704,23 @@ begin
   token_lost := false;
 end;
 
+-- A part left out starts as the other one, so that no start state is stuck.
 startstate "ejection path"
 begin
-  reset_ejection();
+  if EJECTION_PATH then
+    reset_ejection();
+  else
+    reset_token();
+  end;
 end;
 
 startstate "token path"
 begin
-  reset_token();
+  if TOKEN_PATH then
+    reset_token();
+  else
+    reset_ejection();
+  end;
 end;
 
 -- INVARIANTS
@@ -763,6 +781,14 @@ begin
     return true;
   end;
   assert token_lost = (where = TOKEN_NONE) "token missing without a drop";
+
+  -- The token is on a stop's ring_in (odd position) only in even cycles, so
+  -- it sits in a stage register in an even cycle only if a token register
+  -- let it go in an odd one.
+  if where = TOKEN_RING then
+    assert position % 2 = 0 | !token_odd "token on ring_in of a stop in an odd cycle";
+    assert position % 2 = 1 | token_odd "token leaves a token register in an odd cycle";
+  end;
   for k: token_stop_t do
     if where != TOKEN_NONE & own & own_id = k then
       assert claim[k] != CLAIM_NONE "claimed token without its claim";

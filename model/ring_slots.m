@@ -87,6 +87,7 @@ type
     wait: wait_t;
     claim: claim_t;
     token: token_t;                -- token register
+    token_new: boolean;            -- token entered the register last cycle
     tracker: array [entry_index_t] of entry_t;    -- entry 0 is the slot on ring_in
     eject: array [0..1] of flit_t;
     eject_count: fill_t;
@@ -342,10 +343,14 @@ begin
   end;
 
   -- TOKEN AT THIS STOP
-  from_register := t.token.present;
-  if from_register & slot.token.present then
+  -- The register keeps a token unseen in the cycle after it entered, so
+  -- that it stays two cycles or more as on the ring. The lap has no cycle
+  -- parity, so the ring's wait for an even cycle is not modelled.
+  if t.token.present & slot.token.present then
     error "token on the slot and in the token register";
   end;
+  from_register := t.token.present & !t.token_new;
+  t.token_new := false;
   if from_register then
     token := t.token;
   else
@@ -433,10 +438,11 @@ begin
 
   -- TOKEN OUT
   -- A claimed token on a flit that bounces here waits in the token register
-  -- and leaves on the first slot that does not bounce here.
+  -- and leaves on the first later slot that does not bounce here.
   if token.present then
     if token.own & (bounced | (!TOKEN_RIDES_FULL_SLOT & slot.flit.valid)) then
       t.token := token;
+      t.token_new := !from_register;
       clear_token(slot.token);
       cover "claimed token taken into the token register" !from_register;
     else
@@ -542,7 +548,7 @@ begin
       alias incoming: ring[(k + STOPS - 1) % STOPS] do
         if DST_HOLD & tile[t.candidate.dst].bouncing then
           return HELD_CANDIDATE & !t.sent[t.candidate.dst]
-                 & (claimed_by(incoming.token, k) | claimed_by(t.token, k));
+                 & (claimed_by(incoming.token, k) | (claimed_by(t.token, k) & !t.token_new));
         end;
         if incoming.flit.valid then
           return incoming.flit.dst = k;
@@ -728,6 +734,7 @@ begin
       t.wait := 0;
       t.claim := CLAIM_NONE;
       clear_token(t.token);
+      t.token_new := false;
       for i: entry_index_t do
         clear_entry(t.tracker[i]);
       end;
