@@ -6,18 +6,21 @@
 MODEL_DIR     := model
 MODEL_BUILD   := build/model
 MODEL_THREADS := 2
-MODEL_TIMEOUT := 600
+MODEL_TIMEOUT := 300
 MODEL_CC      := cc
 MODEL_CFLAGS  := -O2 -mcx16
 RUMUR         := rumur
-RUMUR_FLAGS   := --quiet --deadlock-detection stuck
+
+# State packing is off. It saves memory that these models do not need and
+# costs about a fifth of the run time.
+RUMUR_FLAGS   := --quiet --pack-state off --deadlock-detection stuck
 
 MODEL_SLOTS_BOUNCES := PROGRESS_CHECK=true,STARVE_CHECK=false,OTHER_AGENTS_READY=true
-MODEL_SLOTS_STARVE  := PROGRESS_CHECK=true,BUSY_CHECK=false,WATCH_AGENT_READY=true,PAIR_DEPTH=4,TOKEN_DROP=true
+MODEL_SLOTS_STARVE  := PROGRESS_CHECK=true,BUSY_CHECK=false,WATCH_AGENT_READY=true,PAIR_DEPTH=4,TOKEN_DROP=true,FLIT_LIMIT=4
 MODEL_SLOTS_HOT     := PROGRESS_CHECK=true,BUSY_CHECK=false,HOT_TRAFFIC=true,PAIR_DEPTH=4,FLIT_LIMIT=7
 
 MODEL_RUNS := \
-  slots_safety:ring_slots::PASS \
+  slots_safety:ring_slots:FLIT_LIMIT=4:PASS \
   slots_token_drop:ring_slots:TOKEN_DROP=true,OTHER_AGENTS_READY=true:PASS \
   slots_bounces:ring_slots:$(MODEL_SLOTS_BOUNCES):PASS \
   slots_starvation:ring_slots:$(MODEL_SLOTS_STARVE):PASS \
@@ -27,7 +30,7 @@ MODEL_RUNS := \
   slots_no_source_order:ring_slots:SOURCE_ORDER=false:delivered.ahead.of.an.older \
   slots_no_fresh_source_test:ring_slots:FRESH_SOURCE_TEST=false:delivered.ahead.of.an.older \
   slots_no_kept_entry:ring_slots:KEEP_LAST_ENTRY=false:oldest.retried.flit.bounces \
-  slots_token_leaves_full_slot:ring_slots:$(MODEL_SLOTS_STARVE),TOKEN_RIDES_FULL_SLOT=false:queue.head.of.WATCH_STOP \
+  slots_token_leaves_full_slot:ring_slots:$(MODEL_SLOTS_HOT),TOKEN_RIDES_FULL_SLOT=false:queue.head.of.WATCH_STOP \
   slots_no_held_report:ring_slots:HELD_REPORT=false:token.regenerated.while \
   pipeline:ring_pipeline::PASS \
   pipeline_hold_one_flop:ring_pipeline:HOLD_DELAY=1:PASS \

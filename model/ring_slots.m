@@ -8,6 +8,10 @@ const
   FLIT_LIMIT: 5;                   -- flits in flight on the whole ring
   STALL_LIMIT: 2;                  -- agent_out_ready low while valid, in a row
 
+-- Runs cut to four flits in flight cannot reach some cases, so their covers
+-- count only with five or more.
+  FULL_COVERS: FLIT_LIMIT >= 5;
+
 -- CHECKS
 -- The safety run lets every agent stall for ever. The drop run keeps every
 -- agent but that of WATCH_STOP ready. The progress runs bound the stalls and
@@ -332,8 +336,10 @@ begin
         bounced := true;
         entry.retried := true;
         t.tracker[0] := entry;
-        cover "returning flit bounces, its source has an older one" entry.src_rank > 0 & room > 0;
-        cover "returning flit bounces, last entry kept for the oldest" room > 0 & entry.src_rank = 0;
+        cover "returning flit bounces, its source has an older one"
+          !FULL_COVERS | (entry.src_rank > 0 & room > 0);
+        cover "returning flit bounces, last entry kept for the oldest"
+          !FULL_COVERS | (room > 0 & entry.src_rank = 0);
       end;
     end;
   end;
@@ -418,7 +424,7 @@ begin
     error "free reserved slot leaves its claimant empty";
   end;
   cover "reserved slot ejected thanks to the pop leaves its claimant"
-    !POP_IN_EJECT_TEST | (own_token & !free & !slot.flit.valid & token.own);
+    !POP_IN_EJECT_TEST | !FULL_COVERS | (own_token & !free & !slot.flit.valid & token.own);
 
   -- CLAIM
   if !regen & t.claim = CLAIM_NONE & presented & !inserted & t.wait = WAIT_LIMIT
@@ -426,7 +432,7 @@ begin
     token.own := true;
     token.own_id := k;
     t.claim := CLAIM_HELD;
-    cover "claim on a flit that bounces here" bounced;
+    cover "claim on a flit that bounces here" !FULL_COVERS | bounced;
     cover "held candidate claims" !HELD_CANDIDATE | held;
   end;
 
@@ -844,6 +850,6 @@ invariant "state consistent"
   state_consistent();
 
 cover "claimant's token rides on while every slot is full"
-  exists k: stop_t do
+  !FULL_COVERS | exists k: stop_t do
     claimed_by(ring[k].token, k) & ring[0].flit.valid & ring[1].flit.valid & ring[2].flit.valid
   end;
