@@ -423,8 +423,11 @@ begin
   if own_token & free & !inserted & token.own then
     error "free reserved slot leaves its claimant empty";
   end;
+  -- With one stalling agent and the token's two cycles in the register,
+  -- this is out of reach, so those runs do not count it.
   cover "reserved slot ejected thanks to the pop leaves its claimant"
-    !POP_IN_EJECT_TEST | !FULL_COVERS | (own_token & !free & !slot.flit.valid & token.own);
+    !POP_IN_EJECT_TEST | !FULL_COVERS | OTHER_AGENTS_READY
+    | (own_token & !free & !slot.flit.valid & token.own);
 
   -- CLAIM
   if !regen & t.claim = CLAIM_NONE & presented & !inserted & t.wait = WAIT_LIMIT
