@@ -336,19 +336,22 @@ Protocol models
 ~~~~~~~~~~~~~~~
 
 The slot rules, the order rule and the token are checked in two Murphi
-models with rumur (``make model``, outside CI).
+models with rumur (``make model``, outside CI). Every run must end within
+five minutes on two threads.
 
 - ``ring_slots`` holds the slot messages at the smallest ring where requests
   collide: three stops with one slot each (no link registers, so a lap is
-  three cycles), at most five flits in flight and three of one source and
-  destination, a two-entry ejection buffer whose agent may stall, and the
-  master's loss count. A message that a state does not expect is an error.
-  It checks that there is never more than one token, that no flit is lost
-  or duplicated and that each pair's order is kept. Two further runs bound
-  the agent stalls and check progress: with every other agent ready, a busy
-  tracker empties within 12 cycles, and with the starved stop's own agent
-  ready and four flits of one pair in flight, its queue head is served
-  within 48 cycles.
+  three cycles), a two-entry ejection buffer whose agent may stall, a token
+  register that keeps a bounced claimed token for two cycles or more, and
+  the master's loss count. A message that a state does not expect is an
+  error. It checks that there is never more than one token, that no flit
+  is lost or duplicated and that each pair's order is kept, with at most
+  four flits in flight while every agent may stall for ever, and five
+  while one agent stalls. Two further runs bound the agent stalls and
+  check progress: with every other agent ready and five flits in flight,
+  a busy tracker empties within 12 cycles, and with the starved stop's own
+  agent ready and four flits in flight, up to four of them of one pair,
+  its queue head is served within 48 cycles.
 - ``ring_pipeline`` follows one ejecting stop cycle by cycle with a lap of
   four slots and two upstream sources two registers apart: the registered
   tracker lookahead with the cycle's rank updates, the registered free
@@ -357,7 +360,18 @@ models with rumur (``make model``, outside CI).
   may end in any cycle after the hold, which covers every length), and the
   master's count against the held-token report over the full 16-cycle lap.
   It checks that paced flits never reach the ejecting stop in consecutive
-  cycles, apart from a claimant's flit in its reserved slot.
+  cycles. Its token part counts the cycle parity from the end of reset,
+  issues a regenerated token only in an odd cycle and keeps a token
+  register's token unseen through odd cycles, and it checks that the
+  token is on a stop's ring_in only in even cycles and leaves a token
+  register only in even cycles.
+
+The slot model has no cycle parity, since its lap of three cycles is odd
+and a hop takes one cycle. Its token rides any slot, its master issues a
+new token as soon as it finds the loss, and its token register lets the
+token go on the first slot after the second cycle that does not bounce,
+where the ring waits for an even cycle. The odd cycles of rule 4 have no
+counterpart there, since the slot model has no pacing.
 
 To show that each rule is needed, ``make model`` clears one switch at a
 time and expects the checker to fail with that rule's error (the results of
@@ -367,21 +381,29 @@ fresh flit's source test a flit is delivered ahead of an older one, without
 the last entry kept for the retried oldest flit that flit bounces after an
 entry was free for it, without pacing paced flits arrive back to back, with
 the claimed token taken off its full slot at the next stop (the earlier
-form of rule 5) the starved stop is never served, and without the
-held-token report, or with the report one cycle late, the master
-regenerates a token that is still on the ring. Both models also carry the
+form of rule 5) a stop behind a full neighbour is never served, and
+without the held-token report, or with the report one cycle late, the
+master regenerates a token that is still on the ring. With the token free
+to pass in odd cycles (the earlier master and rule 6, and rule 4's
+reserved slot in an odd cycle), a token register lets its token go in an
+odd cycle, and a claimant's paced flit in an odd cycle reaches the
+ejecting stop right behind another paced flit. Both models also carry the
 held candidate, the reserved slot from the token register and the pop in
 the ejection test, and the slot model checks that a stop behind a full
 neighbour, whose destination is held again and again, is served within
 its limit of waiting. Without the held candidate that check fails. In the
-pipeline model only, under its free claim, the tracker stays busy without
-the one flit in each hold, and a claimant's reserved slot leaves it empty
-without the register's reserved slot. Counting the pop or not, the models
-find no fault. The slot model has one candidate a stop, so it leaves out
-the round robin, the kept turn and the hold marks of the bypass and the
-flow-through, and neither model has ev_wait. The models do not show
-the rates that pacing is for, which the served run of the testbench
-checks.
+pipeline model only, a claimant's reserved slot leaves it empty without
+the register's reserved slot. Counting the pop or not, the models find no
+fault. Neither model now shows that a stop must send only one flit into
+each hold, and the run that clears that rule is a listed miss of ``make
+model``. The pipeline model showed it with its free claim while a
+claimant could insert in odd cycles, but its lap of four has only two
+slots of the paced parity, too few for one source's held flits to keep
+the tracker busy, while the ring has eight. The slot model has one
+candidate a stop, so it leaves out the round robin, the kept turn and the
+hold marks of the bypass and the flow-through, and neither model has
+ev_wait. The models do not show the rates that pacing is for, which the
+served run of the testbench checks.
 
 A regeneration pulse two cycles late lets a stop keep a claim on a token
 that no longer carries it, so the pulse must reach every stop within one
@@ -396,14 +418,26 @@ Decided while modelling:
   two returning flits ejected in a row break the density of the age ranks.
 - The hold may arrive two cycles after the tracker fills (one flop in the
   tile and one in the top) without losing order or a flit.
-- The loss count must be exactly one lap of cycles in which the token has not
-  passed and no stop holds it.
+- The loss count is one lap of cycles in which the token has not passed
+  and no stop holds it. A count one cycle short finds the loss in an even
+  cycle, and the wait for an odd cycle then issues the token when the full
+  count would have, so the pipeline model finds no fault with it. Two
+  cycles short regenerate a token that is still on the ring.
+- With the full count a loss is always found in an odd cycle, so the
+  master's wait for an odd cycle is never used. TOKEN_DROP removes the
+  token as it passes the master, in an odd cycle, and the count pauses
+  only while a token register holds the token, which is always an even
+  number of cycles.
 
 Left out: the payload, parity, counters, registers and resets, more than
 three stops in the slot model, queue depths other than 2, the skid
-buffer's timing, pacing in the slot model (its lap of three cycles has no
-even parity), the pacing of the bypass and the flow-through transfer, and
-a token drop while flits bounce at two stops at once.
+buffer's timing, pacing and cycle parity in the slot model, the pacing of
+the bypass and the flow-through transfer, and a token drop while flits
+bounce at two stops at once. To end within five minutes the slot model
+also leaves out five flits in flight while more than one agent stalls,
+and five flits in the starvation run. The full-neighbour run, with seven
+flits, is the only starvation run past four flits, and the earlier form
+of rule 5 is shown to fail only there.
 
 Top
 ---

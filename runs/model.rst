@@ -1,49 +1,196 @@
 Protocol models
 ===============
 
-``make model`` on the model files of the commit that adds this record,
-rumur 2025.02.02 with 2 threads under ``nice -n 19`` and a 600 s time-out
-for each run. The machine was shared with other long runs (load between 9
-and 19 on 15 cores), so the timings are not those of a quiet machine.
+``make model`` on the model files of ``f0d38ff``, rumur 2025.02.02 from
+Debian's package, with 2 threads under ``nice -n 19`` and a 300 s time-out
+for each run. The machine was shared with a layout run on 12 threads and
+testbench builds (load between 8 and 15 on 15 cores), so the times are
+those of a loaded machine.
 
-Slot-decision repair
+Token in even cycles
 --------------------
 
-Both models now follow the slot decision of the tile at ``d6058a0``
-(stop_arbiter, stop_resv, stop_slot, stop_order, stop_eject). The tracker's
-updates, formed for both ejection outcomes and selected last, are timing
-only, and the models do not see them. Each new rule is a switch that is
-true in the design, and ``make model`` clears one at a time.
+The tile at ``d19d164`` passes the token to every stop in even cycles only.
+The master issues it in an odd cycle into the slot that reaches stop 0 next,
+a token register lets its token go only in an even cycle, and a paced
+candidate has no usable slot in an odd cycle, reserved or not. The pipeline
+model follows this in both parts:
 
-======================  ==================================  ==================================
-Switch                  Rule                                Run that fails without it
-======================  ==================================  ==================================
-HELD_CANDIDATE          A flit for a held destination is    ``slots_no_held_candidate``
-                        presented, counts towards the
-                        claim, keeps its reservation and
-                        takes only the stop's own reserved
-                        slot
-ONE_FLIT_PER_HOLD       The stop's first insert into a      ``pipeline_no_flit_limit_in_hold``
-                        hold marks it, and no candidate is
-                        chosen for a marked hold
-REGISTER_RESERVED_SLOT  The stop's own token leaving its    ``pipeline_no_register_reserved_slot``
-                        token register on a free slot
-                        makes its reserved slot
-POP_IN_EJECT_TEST       The ejection test counts this       none, ``pipeline_registered_eject_test``
-                        cycle's pop, the insert's free      passes
-                        test does not
-======================  ==================================  ==================================
+- The token part counts the cycle parity from the end of reset, so its
+  first token is on stop 0's ring_in in an even cycle. The master issues a
+  regenerated token only in an odd cycle, and a loss found in an even cycle
+  keeps the count for one more cycle.
+- A token in a token register is not seen in an odd cycle. It is freed,
+  released, taken or sent on only in an even cycle, so it stays in the
+  register for two cycles or more.
+- In the ejection part a source's claim stands for its reserved slot, and
+  that slot is usable only in an even cycle. A paced candidate waits
+  through every odd cycle, claim or not.
+- The spacing check follows every flit inserted while its destination is
+  paced. A claimant's flit is no longer an exception.
 
-Two checks are new:
+A new invariant checks that the token is on a stop's ring_in only in even
+cycles, and that it stands in a stage register only in odd cycles, which
+is to say that it leaves a stop or a token register only in even cycles.
 
-- A free slot that arrives reserved for its claimant, on ring_in or from
-  its token register, never leaves the claimant empty with the claim
-  still on it (both models). Rule 3 fills it or rule 8 frees it.
-- In the slot model, a stop behind a neighbour that fills every slot, whose
-  flits are all for one destination that is held again and again, is
-  served within STARVE_LIMIT cycles of waiting. Cycles of a hold into which
-  the stop has already sent its flit are not counted, since the stop is
-  then held back by design.
+The new rule is the switch EVEN_TOKEN, true in the design. Cleared, the
+model has the earlier master, the one-cycle token register and rule 4's
+reserved slot in an odd cycle. Each part fails with it cleared, so each
+run that clears it keeps one part (EJECTION_PATH or TOKEN_PATH set false)
+to fail for one reason.
+
+==========================  ========================================  =========================
+Run                         Error                                     Trace
+==========================  ========================================  =========================
+pipeline_token_any_parity   token leaves a token register in an odd   4 cycles
+                            cycle
+pipeline_claimant_odd_slot  paced flits reach the ejecting stop in    13 cycles
+                            consecutive cycles
+==========================  ========================================  =========================
+
+In ``pipeline_token_any_parity`` stop 0 inserts into the token's empty slot
+in cycle 0. In cycle 2 the flit bounces at stop 1, whose candidate has
+waited, so stop 1 claims the token into its register. In cycle 3, an odd
+one, the earlier register shows the token to stop 1, which has no
+candidate then, so rule 8 frees the token and it leaves on that cycle's
+slot.
+
+In ``pipeline_claimant_odd_slot`` the agent stalls with both entries full,
+a flit of source 2 bounces and the hold reaches both sources, which then
+hold their candidates. Source 1 inserts its held flit under its claim in
+an even cycle, and the flit reaches the ejecting stop three cycles later,
+in an odd cycle, where it bounces. In that odd cycle source 2 inserts its
+own held flit under its claim into the register in front of the ejecting
+stop, which sees it in the next cycle, right behind the first. This is
+the overload case that the change in the tile removes. A claimant's flit
+in an odd cycle arrives among the flits of the other parity, so an agent
+that accepts on those cycles takes it, and the next paced flit bounces.
+
+The slot model has no cycle parity, since its lap of three cycles is odd
+and a hop takes one cycle. It now keeps a token in the token register
+unseen in the cycle after it entered, so the token stays two cycles or
+more, and then lets it go on the first slot that does not bounce. The
+ring waits for an even cycle instead, which the slot model cannot
+express. There the token still rides any slot, the master issues a new
+token as soon as it finds the loss, and the odd-cycle case of rule 4 has
+no counterpart, since there is no pacing.
+
+Loss count
+~~~~~~~~~~
+
+With the exact lap as its count, the master finds a loss only in odd
+cycles. TOKEN_DROP removes the token as it passes the master, which is
+always in an odd cycle, and the count pauses only while a token register
+holds the token, which is always an even number of cycles. A cover of a
+loss found in an even cycle stayed unhit in a probe of the pipeline run
+(927,852 states), so the master's wait for an odd cycle is never used and
+the cover is not part of the model.
+
+The wait makes room for a count one cycle short. ``pipeline_short_loss_count``
+(LOSS_LIMIT 15) no longer fails: it explored all 927,852 states in the
+first full pass. The short count finds the loss one cycle early, in an
+even cycle, and the wait issues the token in the odd cycle in which the
+exact count would have. The run is now ``pipeline_loss_count_one_short``
+and is expected to pass, and ``pipeline_loss_count_two_short`` (LOSS_LIMIT
+14) regenerates a token that is still on the ring, two cycles before it
+passes the master. The tile's count is the exact lap.
+
+Switches retired
+----------------
+
+- CLAIMANT_SPACING let the spacing check pass over a claimant's flit
+  inserted in an odd cycle, and its run showed that counting that flit
+  fails. Under the new rule 4 no paced flit is inserted in an odd cycle,
+  so the check counts every paced flit. The run that showed the fault is
+  now ``pipeline_claimant_odd_slot``, which clears the rule itself.
+- CLAIMANT_ANY_SLOT let a claimant insert a restricted candidate into any
+  free slot instead of only its reserved slot, and both forms passed. The
+  case it varied was a paced candidate in an odd cycle, which no longer
+  has any usable slot. What remains is the held candidate, which rule 4
+  gives only its own reserved slot, so the any-slot form is no longer a
+  form of the design. Its run was one of the five that took more than
+  300 s.
+
+One flit per hold no longer shown
+---------------------------------
+
+``pipeline_no_flit_limit_in_hold`` no longer fails. It explores 1,038,150
+states without an error, so ``make model`` reports it as a miss. Before
+the change it failed in 33 cycles: source 2 claimed and sent a held
+candidate every three cycles, and each fresh flit bounced behind the
+bounced flit of its own source, so the tracker never emptied. Held flits
+now go only into even cycles, and the lap of four has only two
+slots that reach the ejecting stop on that parity. Two flits of one
+source can hold them, and the agent, ready in every cycle, takes each
+returning oldest flit, so the tracker empties. A probe with covers on the
+drain count found the longest busy run at 10 or 11 cycles with the limit
+and without it (927,852 and 1,038,150 states), well inside DRAIN_LIMIT
+(24), so no smaller limit tells the two apart either.
+
+The ring has eight slots of that parity in a lap, so the alternation may
+still be possible there, and the limit stays in the design. Showing it
+needs a larger lap in the pipeline model or a held flit in the slot model
+that is paced, and both cost states. The slot model did not show the
+limit before the change either.
+
+Runs cut to five minutes
+------------------------
+
+On the last record five runs took 302 to 486 s on 2 threads. Two of them
+no longer exist or no longer need a cut (``pipeline_claimant_any_slot`` is
+retired, and ``pipeline_registered_eject_test`` fell from 2,063,982 to
+1,268,028 states with the new rule). The other three are cut:
+
+==============================  ====================  ==========================  ===================  ==================================
+Run                             Before                Cut                         After                Left out
+==============================  ====================  ==========================  ===================  ==================================
+slots_safety                    1,161,888 states,     FLIT_LIMIT 4                141,857 states,      five flits in flight while more
+                                444 s                                             35 s                 than one agent stalls
+slots_starvation                1,222,570 states,     FLIT_LIMIT 4                171,249 states,      five flits in flight in the
+                                486 s                                             52 s                 starvation run of ordinary traffic
+slots_token_leaves_full_slot    1,038,056 states,     the full-neighbour traffic  158,376 states,      the earlier rule 5 under ordinary
+                                362 s                 of slots_held_destination   22 s                 traffic
+==============================  ====================  ==========================  ===================  ==================================
+
+- ``slots_safety`` lets every agent stall for ever, and the fifth flit
+  multiplies its states by eight. Five flits are still checked with one
+  stalling agent (``slots_token_drop``, ``slots_bounces``) and in
+  ``slots_held_destination``.
+- ``slots_starvation`` keeps the token drop and four flits of one pair, so
+  a pair can still fill the ring while the starved stop is idle, but the
+  starved stop's own flit and four others no longer fit. Five flits with
+  the pair depth cut to three, with the other agents' stalls cut to one
+  cycle, or without the drop still had at least 920,000, 460,000 and
+  660,000 states (explored and queued when each probe was stopped). Seven
+  flits are checked behind a full neighbour in ``slots_held_destination``.
+- ``slots_token_leaves_full_slot`` fails under the full-neighbour traffic
+  in about 50 cycles (54 in the run below, 51 in a probe). Stop 1 claims
+  the token on a flit from stop 0 to stop 2, takes it into its token
+  register because the slot is full, and stop 0 fills every slot that
+  stop 2 empties, so the token never finds an empty slot and stop 1
+  waits 48 cycles. Under ordinary traffic at four flits the earlier rule
+  passes (153,410 states), so the run needs the full-neighbour traffic
+  or five flits.
+
+Five covers need five flits in flight (a claim on a flit that bounces at
+the claimant, a claimant's token on a full ring, a returning flit that
+bounces again while its source has an older one or while the last entry is
+kept, and a reserved slot ejected thanks to the pop). FULL_COVERS makes
+them count only in runs with five or more. ``slots_token_drop`` and
+``slots_bounces`` reach the first four. The last one they no longer reach
+since the token register keeps its token two cycles: the first full run of
+``make model`` on ``dff0a07`` failed both on that cover alone, where the
+previous record's runs had reached it. Only the agent of WATCH_STOP stalls
+in those runs, so the cover no longer counts in a run with
+OTHER_AGENTS_READY. ``slots_held_destination`` (seven flits) and the
+pipeline model still reach it.
+
+State packing is off in the generated checker. It only saves memory, and
+these models need little (about 120 MB at most). The pipeline run took 156
+s packed and 122 s unpacked on a machine with a rising load.
+
+Earlier rules
+-------------
 
 Held candidate
 ~~~~~~~~~~~~~~
@@ -61,252 +208,154 @@ before the hold can still be inserted in its first cycle, and it marks the
 hold as stop_arbiter does (cover ``flit chosen before the hold marks
 it``).
 
-Abstracted in the slot model:
-
-- The hold is the destination's busy flag of the previous cycle, without
-  the two flops of the tile and the top, and the choice is not registered.
-  The pipeline model has both.
-- One candidate per stop, which keeps its turn until it is inserted. The
-  round robin among queues, the bypass and the flow-through transfer (and
-  their marks of a hold), and ``ev_wait`` with the starvation count are
-  not modelled.
+In the slot model the hold is the destination's busy flag of the previous
+cycle, without the two flops of the tile and the top, and the choice is
+not registered. The pipeline model has both.
 
 ``slots_held_destination`` sets HOT_TRAFFIC: stop 0 sends only to stop 2,
 past stop 1, stops 1 and 2 send only to stop 0, and only agent 0 stalls (at
 most two cycles in a row). Four flits of a pair and seven in all may be in
-flight. With five, as in the other runs, the old rule passes (37,513
-states, by hand), since the stream from stop 0 and the flits that fill
-agent 0 do not fit. The run passes with STARVE_LIMIT 48, and by hand with
-13 (160,137 states), while 12 fails. Without the held candidate it fails in
-53 cycles, and the trace repeats every six:
+flight. Without the held candidate, ``slots_no_held_candidate`` fails on
+the starvation watch. In the trace of the earlier record agent 0 took a
+flit in one cycle of three, its tracker was busy for three cycles and
+empty for three, and stop 1 waited again after each hold but never long
+enough to claim before the next hold started.
 
-- agent 0 takes a flit in one cycle of three, and the tracker of stop 0 is
-  busy for three cycles and empty for three
-- stop 1 waits again after each hold, but the next hold starts before a
-  free token passes it, so its run of waiting never leads to a claim
-
-This is the first form of the defect on the ring, where the wait count
-never reached a lap. An earlier run of the same configuration, on another
-thread schedule, found the second form: stop 1 claims in the cycle in
-which the next hold starts, the token makes a lap and comes back as the
-reserved slot in the third cycle of that hold, when stop 1 has no
-candidate, and rule 8 frees it.
-
-Rule 8 is no longer reached in the slot model. Its stop's one candidate
-leaves only by an insert, which releases or cancels the claim, and a held
+Rule 8 is not reached in the slot model. Its stop's one candidate leaves
+only by an insert, which releases or cancels the claim, and a held
 candidate stays presented. The pipeline model's token part still frees a
 claim for want of a candidate.
-
-One flit per hold
-~~~~~~~~~~~~~~~~~
-
-Without the limit, ``pipeline_no_flit_limit_in_hold`` fails in 33 cycles on
-the drain check (tracker busy for 24 cycles while the agent leaves no flit
-waiting). Source 2 alone sends, and during one long hold it claims and
-sends a held candidate every three cycles. Each of these fresh flits
-bounces behind the bounced flit of its own source, so the tracker never
-empties, which is the alternation that the hold exists to end. The trace
-relies on the pipeline model's free claim. On the ring a claim needs 16
-cycles of waiting and its reserved slot comes a lap later, so each stop
-could send about one flit in two laps, and the model shows the mechanism
-rather than a rate. The slot model, which has the real claim, finds no
-fault without the limit in the bounce run (379,744 states) or the
-held-destination run (158,617 states, with the busy watch on), both by
-hand, so it does not show the limit to be needed.
 
 Reserved slot from the token register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both models take the reserved test from the token fields alone, whatever
 the claim state, on ring_in or in the stop's own token register. Without
-the register's case, ``pipeline_no_register_reserved_slot`` fails in four
-cycles. A flit of stop 0 carries the token to stop 1, bounces there, and
-stop 1 claims the token into its register. In the next cycle its
-restricted candidate (paced in an odd cycle, or held) lets the free slot
-leave with the claim on it.
-
-The slot model does not reach this case. Its only restricted candidate is
-the held one, since it has no pacing, so the case needs a held destination
-and, at the claimant, a full ejection buffer and a bouncing flit that
-carries the free token. A cover of the case stayed unhit in the safety run
-with every agent free to stall (1,388,463 states, on the model before the
-hold flags were cleared early), with five flits in flight.
+the register's case, ``pipeline_no_register_reserved_slot`` fails in five
+cycles. A flit of stop 0 carries the token to stop 1 and bounces there,
+and stop 1 claims the token into its register in cycle 2. The register
+keeps it unseen through cycle 3, and in cycle 4 the held candidate of stop
+1 lets the free slot leave with the claim on it. The slot model does not
+reach this case.
 
 Pop in the ejection test
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both models count this cycle's pop in the ejection test, with one entry
-free when both are held and both when one is held, and the kept entry
-taken on the same count. The slot's free test for an insert uses the
-count in the register, so a slot ejected only thanks to the pop leaves
-the slot model's stop empty, and the pipeline model's token part has a
-fourth slot event for it. The pipeline model's ejecting stop never
-inserts.
+Both models count this cycle's pop in the ejection test, and the slot's
+free test for an insert uses the count in the register, so a slot ejected
+only thanks to the pop leaves the stop empty. No check depends on the pop:
+``pipeline_registered_eject_test`` passes with the registered count. What
+the pop is for, the rate at which an agent that accepts in every second
+cycle is served, is for the testbench to measure (served run).
 
-No check depends on the pop. ``pipeline_registered_eject_test`` passes with
-the registered count, as the earlier design had it, and so does the slot
-model's bounce run (486,607 states, by hand). What the pop is for, the rate
-at which an agent that accepts in every second cycle is served, is for the
-testbench to measure (served run).
+Pacing
+~~~~~~
 
-One outcome of the split is reached in both models (cover ``reserved slot
-ejected thanks to the pop leaves its claimant``). A claimed token that
-reaches its claimant on a flit for the claimant, which is ejected only
-thanks to the pop, leaves on an empty slot that is still reserved. The
-claimant cannot use it, since its free test does not count the pop, so
-the slot goes round a lap closed to every stop. The claimed token reaches
-a flit for its claimant only after a bounce elsewhere (rule 6), so this is
-rare, and it costs a lap, not a flit.
-
-Model size and speed
-~~~~~~~~~~~~~~~~~~~~
-
-The new rules add states, since a held candidate can claim and insert
-during a hold. ``slots_safety`` grew from 704,196 to 1,161,888 states and
-``pipeline`` from 498,408 to 1,504,832. Two changes keep the runs shorter
-without changing what they check:
-
-- Offers and picks that cannot be taken are left out of the rules, since
-  they only repeat another successor. ``slots_bounces`` keeps its 405,801
-  states with 42% fewer firings.
-- The flags of a served hold are cleared as soon as the next cycle's hold
-  is known to be off, which brings ``slots_bounces`` to 377,629 states.
-
-The runs now use 2 threads. On 2 threads the old slot model's safety run
-already reached the 300 s time-out (700,000 states explored at 291 s). Five
-runs of the new models take between 302 and 486 s (``slots_safety``,
-``slots_starvation``, ``slots_token_leaves_full_slot``,
-``pipeline_registered_eject_test`` and ``pipeline_claimant_any_slot``), so
-the time-out is 600 s. The times follow the machine's load: in an earlier
-pass the two largest slot runs took 360 and 399 s. The earlier record's
-times were taken on 4 threads.
-
-Pacing as built
----------------
-
-The stop tile paces a destination from one cycle after its hold arrives
-until 255 cycles after the hold ends. A flit for a paced destination is
-inserted only in an even cycle, or into the stop's own reserved slot. In
-an odd cycle a paced candidate stays presented and waits, so its wait
-count keeps running towards a claim. Every stop resets its phase bit in
-the same cycle and a hop takes two cycles, so flits that are paced by
-parity reach their destination at most every other cycle, apart from a
-flit inserted into a reserved slot in an odd cycle.
-
-- ``ring_pipeline`` abstracts the 8-bit count as a flag that is set in
-  every held cycle and that a rule parameter may clear in any cycle once
-  the hold has ended. This covers a window of every length, 255 among
-  them.
-- The cycle parity is the low bit of the slot counter, which runs in every
-  cycle from reset. The lap is four slots, so a bounced flit comes back on
-  the parity of its first pass.
-- The two sources write positions 1 and 3, two registers apart as stops
-  are on the ring. With positions 1 and 2 both can insert in one even
-  cycle and their flits reach the ejecting stop back to back.
-- A source may take a claim in any cycle in which its candidate waits, one
-  source at a time, and keeps it until it inserts. The ring needs a lap of
-  waiting before a claim, so the model allows more claims than the design.
-  In the ejection part this free claim stands for the reserved slot of a
-  restricted candidate.
-- The spacing check follows every flit inserted in an even cycle while its
-  destination is paced (a model-only mark kept through bounces). No two
-  such flits may reach the ejecting stop in consecutive cycles. A
-  claimant's flit inserted in an odd cycle is not marked unless
-  CLAIMANT_SPACING is set.
-
-A restricted candidate in the token part cannot use a free slot unless it
-is reserved for its stop, so it waits and claims a free token that rides
-an empty slot. The token then leaves as an empty slot reserved for the
-claimant, which returns a lap later unless the claim has been cancelled.
-
-CLAIMANT_ANY_SLOT lets a stop that holds a claim insert a restricted
-candidate into any free slot instead of only its reserved slot, and both
-forms pass. With the register's reserved slot they now differ only for a
-stop whose claim was cancelled and which sees its own token again: the
-reserved-slot form may insert into that slot, and the any-slot form may
-not.
-
-``ring_slots`` still has no pacing. Its lap of three slots is odd and a hop
-is one cycle, so a bounced flit returns on the other parity and parity
-pacing would not space flits as it does on the ring, and a phase bit
-alone doubles the state count.
+``ring_pipeline`` abstracts the 8-bit pacing count as a flag that is set in
+every held cycle and that a rule parameter may clear in any cycle once the
+hold has ended, which covers a window of every length. The cycle parity
+of the ejection part is the low bit of the slot counter, which runs in
+every cycle from reset, and the lap of four brings a bounced flit back on
+the parity of its first pass. The two sources write positions 1 and 3, two
+registers apart as stops are on the ring. A source may take a claim in
+any cycle in which its candidate waits, one source at a time, and keeps it
+until it inserts, so the model allows more claims than the ring, where a
+claim needs a lap of waiting.
 
 Runs
 ----
 
-===================================  ==========  =======  ===========  ==========================================
-Run                                  Before      Time     States       Verdict
-===================================  ==========  =======  ===========  ==========================================
-slots_safety                         704,196     444 s    1,161,888    pass
-slots_token_drop                     361,572     161 s    543,046      pass
-slots_bounces                        278,695     100 s    377,629      pass
-slots_starvation                     1,237,188   486 s    1,222,570    pass
-slots_held_destination                           25 s     160,137      pass
-slots_no_held_candidate                          19 s     113,241      fails as expected: queue head of
-                                                                       WATCH_STOP waits STARVE_LIMIT cycles
-slots_no_hold                        1,242,115   207 s    947,534      fails as expected: tracker of WATCH_STOP
-                                                                       busy for BUSY_LIMIT cycles
-slots_no_source_order                511,822     172 s    566,335      fails as expected: flit delivered ahead of
-                                                                       an older flit of its pair
-slots_no_fresh_source_test           199,837     71 s     271,322      fails as expected: flit delivered ahead of
-                                                                       an older flit of its pair
-slots_no_kept_entry                  619,959     201 s    628,370      fails as expected: oldest retried flit
-                                                                       bounces after an entry was free
-slots_token_leaves_full_slot         807,639     362 s    1,038,056    fails as expected: queue head of
-                                                                       WATCH_STOP waits STARVE_LIMIT cycles
-slots_no_held_report                 73,009      40 s     140,689      fails as expected: token regenerated while
-                                                                       the old one is on the ring
-pipeline                             498,408     258 s    1,504,832    pass
-pipeline_hold_one_flop               330,304     181 s    1,068,598    pass
-pipeline_regen_same_cycle            498,379     264 s    1,504,803    pass
-pipeline_late_held_report            2,048       0 s      1,468        fails as expected: token regenerated while
-                                                                       the old one is still on the ring
-pipeline_late_regen_pulse            7,530       1 s      4,218        fails as expected: claimed token without
-                                                                       its claim
-pipeline_short_loss_count            2,343       0 s      1,341        fails as expected: token regenerated while
-                                                                       the old one is still on the ring
-pipeline_no_hold                     1,288,203   156 s    920,404      fails as expected: tracker busy for
-                                                                       DRAIN_LIMIT cycles without a stall
-pipeline_no_fresh_source_test        28,530      2 s      14,847       fails as expected: flit delivered ahead of
-                                                                       an older flit of its source
-pipeline_no_kept_entry               11,640      5 s      49,517       fails as expected: oldest retried flit
-                                                                       bounces after an entry was free
-pipeline_stale_lookahead             49,480      4 s      49,157       fails as expected: age_rank not dense
-pipeline_registered_eject_test                   344 s    2,063,982    pass
-pipeline_no_flit_limit_in_hold                   288 s    1,684,388    fails as expected: tracker busy for
-                                                                       DRAIN_LIMIT cycles without a stall
-pipeline_no_register_reserved_slot               0 s      202          fails as expected: free reserved slot
-                                                                       leaves its claimant empty
-pipeline_no_pacing                   105,107     57 s     414,879      fails as expected: paced flits reach the
-                                                                       ejecting stop in consecutive cycles
-pipeline_claimant_spacing            95,745      5 s      52,594       fails as expected: paced flits reach the
-                                                                       ejecting stop in consecutive cycles
-pipeline_claimant_any_slot           498,400     302 s    1,504,832    pass
-===================================  ==========  =======  ===========  ==========================================
+==================================  ======  =============  =====  =========  ==========================================
+Run                                 Before  States before  Time   States     Verdict
+==================================  ======  =============  =====  =========  ==========================================
+slots_safety                        444 s   1,161,888      35 s   141,857    pass
+slots_token_drop                    161 s   543,046        164 s  618,016    pass
+slots_bounces                       100 s   377,629        98 s   388,895    pass
+slots_starvation                    486 s   1,222,570      52 s   171,249    pass
+slots_held_destination              25 s    160,137        23 s   169,496    pass
+slots_no_held_candidate             19 s    113,241        19 s   126,020    fails as expected: queue head of
+                                                                             WATCH_STOP waits STARVE_LIMIT cycles
+slots_no_hold                       207 s   947,534        214 s  1,059,495  fails as expected: tracker of WATCH_STOP
+                                                                             busy for BUSY_LIMIT cycles
+slots_no_source_order               172 s   566,335        171 s  629,844    fails as expected: flit delivered ahead of
+                                                                             an older flit of its pair
+slots_no_fresh_source_test          71 s    271,322        43 s   163,556    fails as expected: flit delivered ahead of
+                                                                             an older flit of its pair
+slots_no_kept_entry                 201 s   628,370        197 s  686,469    fails as expected: oldest retried flit
+                                                                             bounces after an entry was free
+slots_token_leaves_full_slot        362 s   1,038,056      22 s   158,376    fails as expected: queue head of
+                                                                             WATCH_STOP waits STARVE_LIMIT cycles
+slots_no_held_report                40 s    140,689        37 s   139,260    fails as expected: token regenerated while
+                                                                             the old one is on the ring
+pipeline                            258 s   1,504,832      123 s  927,852    pass
+pipeline_hold_one_flop              181 s   1,068,598      91 s   689,564    pass
+pipeline_regen_same_cycle           264 s   1,504,803      121 s  927,823    pass
+pipeline_late_held_report           0 s     1,468          0 s    1,500      fails as expected: token regenerated while
+                                                                             the old one is still on the ring
+pipeline_late_regen_pulse           1 s     4,218          0 s    4,542      fails as expected: claimed token without
+                                                                             its claim
+pipeline_loss_count_one_short       0 s     1,341          120 s  927,852    pass
+pipeline_loss_count_two_short                              0 s    1,266      fails as expected: token regenerated while
+                                                                             the old one is still on the ring
+pipeline_no_hold                    156 s   920,404        116 s  929,664    fails as expected: tracker busy for
+                                                                             DRAIN_LIMIT cycles without a stall
+pipeline_no_fresh_source_test       2 s     14,847         0 s    7,352      fails as expected: flit delivered ahead of
+                                                                             an older flit of its source
+pipeline_no_kept_entry              5 s     49,517         8 s    93,854     fails as expected: oldest retried flit
+                                                                             bounces after an entry was free
+pipeline_stale_lookahead            4 s     49,157         6 s    78,869     fails as expected: age_rank not dense
+pipeline_registered_eject_test      344 s   2,063,982      157 s  1,268,028  pass
+pipeline_no_flit_limit_in_hold      288 s   1,684,388      135 s  1,038,150  miss: no error found, expected tracker
+                                                                             busy for DRAIN_LIMIT cycles
+pipeline_no_register_reserved_slot  0 s     202            1 s    202        fails as expected: free reserved slot
+                                                                             leaves its claimant empty
+pipeline_no_pacing                  57 s    414,879        6 s    81,602     fails as expected: paced flits reach the
+                                                                             ejecting stop in consecutive cycles
+pipeline_token_any_parity                                  0 s    21         fails as expected: token leaves a token
+                                                                             register in an odd cycle
+pipeline_claimant_odd_slot                                 23 s   248,875    fails as expected: paced flits reach the
+                                                                             ejecting stop in consecutive cycles
+==================================  ======  =============  =====  =========  ==========================================
 
-Before is the state count of the previous record, on the model before the
-repair. ``pipeline_registered_eject_test`` replaces
-``pipeline_pop_in_free_count``, which set the pop that is now the design
-(357,988 states then). Every run has the verdict that ``make model``
-expects. The states of a failing run depend on the thread schedule.
-No run of the design's rules found an error.
+Before is the time and state count of the previous record, on the model
+before the token moved to even cycles and before the cuts, on 2 threads
+with state packing. ``pipeline_loss_count_one_short`` was
+``pipeline_short_loss_count`` there. The states of a failing run depend on
+the thread schedule. Every run has the verdict that ``make model`` expects
+except ``pipeline_no_flit_limit_in_hold``, the listed miss above, so
+``make model`` ends with an error. No run of the design's rules found an
+error. One run is past the 200 s that we aim for, ``slots_no_hold`` (214
+s), and ``slots_no_kept_entry`` (197 s) is close. Both fail as expected,
+and their errors lie deep in their state spaces.
+
+In the first full pass, on ``dff0a07``, the passing runs took the same
+times to within a few seconds. Four runs missed their verdicts there:
+``slots_token_drop`` and ``slots_bounces`` on the cover of the reserved
+slot ejected thanks to the pop, ``pipeline_short_loss_count``, which
+passed, and ``pipeline_no_flit_limit_in_hold``. ``f0d38ff`` changed the
+first three as described above.
 
 The other failing runs find the errors of the previous record, by the same
 mechanisms: without the hold the tracker stays busy, without the source
 rank or the fresh flit's source test a flit is delivered ahead of an older
 one, without the kept entry the oldest retried flit bounces after an entry
-was free, without pacing or with a claimant's odd-cycle flit counted paced
-flits reach the ejecting stop back to back, with the claimed token taken
-off every full slot the starved stop waits STARVE_LIMIT cycles, and with
-the held-token report missing or late, a regeneration pulse late or a
-short loss count, the master regenerates a token that is still on the
-ring or a stop keeps a claim on a token that no longer carries it.
+was free, without pacing paced flits reach the ejecting stop back to back,
+with the claimed token taken off every full slot the stop behind a full
+neighbour waits STARVE_LIMIT cycles, and with the held-token report missing or late, a
+regeneration pulse late or a count two cycles short, the master regenerates a
+token that is still on the ring or a stop keeps a claim on a token that no
+longer carries it.
 
 What the models do not show
 ---------------------------
 
-- That the one-flit limit is needed, in the slot model. The pipeline model
-  shows it with its free claim only.
+- That the one-flit limit is needed. The pipeline model no longer shows it
+  (see above), and the slot model never did.
+- The ring's wait for an even cycle in the token register, in the slot
+  model, which has no cycle parity. It keeps only the two cycles.
+- The master's wait for an odd cycle after a loss, which no run of the
+  design's count reaches, and that the count must be the full lap, since
+  one cycle short passes.
 - The reserved slot from the token register, in the slot model.
 - That the pop in the ejection test is needed. Both forms pass, and the
   rates are the testbench's.
@@ -321,15 +370,15 @@ What the models do not show
   waiting.
 - That a flit chosen before the hold must mark it. The pipeline model
   reaches the case, and it passed with only a held candidate's insert
-  marking the hold, as the tile had it at ``8e73b66`` (1,675,800 states).
+  marking the hold, as the tile had it at ``8e73b66``.
 - The lap of waiting before a claim in the pipeline model.
 - Pacing in the slot model, and with it any restricted candidate there
   but the held one.
 - Starvation of the oldest bounced flit without the kept entry. The models
   show only that the one-lap bound needs it.
 - A token drop while flits bounce at two stops at once.
-- A fresh flit that bounces because the last entry is kept, in the slot
-  model. The pipeline model reaches this case.
+- Five flits in flight while more than one agent stalls, and five flits
+  in the starvation run of ordinary traffic (the cuts above).
 
 Also left out, as before: the payload, parity, counters, registers and
 resets, more than three stops in the slot model, queue depths other than 2
