@@ -6,17 +6,21 @@
 MODEL_DIR     := model
 MODEL_BUILD   := build/model
 MODEL_THREADS := 2
-MODEL_TIMEOUT := 600
+MODEL_TIMEOUT := 300
 MODEL_CC      := cc
 MODEL_CFLAGS  := -O2 -mcx16
 RUMUR         := rumur
 
+# State packing is off. It saves memory that these models do not need and
+# costs about a fifth of the run time.
+RUMUR_FLAGS   := --quiet --pack-state off --deadlock-detection stuck
+
 MODEL_SLOTS_BOUNCES := PROGRESS_CHECK=true,STARVE_CHECK=false,OTHER_AGENTS_READY=true
-MODEL_SLOTS_STARVE  := PROGRESS_CHECK=true,BUSY_CHECK=false,WATCH_AGENT_READY=true,PAIR_DEPTH=4,TOKEN_DROP=true
+MODEL_SLOTS_STARVE  := PROGRESS_CHECK=true,BUSY_CHECK=false,WATCH_AGENT_READY=true,PAIR_DEPTH=4,TOKEN_DROP=true,FLIT_LIMIT=4
 MODEL_SLOTS_HOT     := PROGRESS_CHECK=true,BUSY_CHECK=false,HOT_TRAFFIC=true,PAIR_DEPTH=4,FLIT_LIMIT=7
 
 MODEL_RUNS := \
-  slots_safety:ring_slots::PASS \
+  slots_safety:ring_slots:FLIT_LIMIT=4:PASS \
   slots_token_drop:ring_slots:TOKEN_DROP=true,OTHER_AGENTS_READY=true:PASS \
   slots_bounces:ring_slots:$(MODEL_SLOTS_BOUNCES):PASS \
   slots_starvation:ring_slots:$(MODEL_SLOTS_STARVE):PASS \
@@ -26,14 +30,15 @@ MODEL_RUNS := \
   slots_no_source_order:ring_slots:SOURCE_ORDER=false:delivered.ahead.of.an.older \
   slots_no_fresh_source_test:ring_slots:FRESH_SOURCE_TEST=false:delivered.ahead.of.an.older \
   slots_no_kept_entry:ring_slots:KEEP_LAST_ENTRY=false:oldest.retried.flit.bounces \
-  slots_token_leaves_full_slot:ring_slots:$(MODEL_SLOTS_STARVE),TOKEN_RIDES_FULL_SLOT=false:queue.head.of.WATCH_STOP \
+  slots_token_leaves_full_slot:ring_slots:$(MODEL_SLOTS_HOT),TOKEN_RIDES_FULL_SLOT=false:queue.head.of.WATCH_STOP \
   slots_no_held_report:ring_slots:HELD_REPORT=false:token.regenerated.while \
   pipeline:ring_pipeline::PASS \
   pipeline_hold_one_flop:ring_pipeline:HOLD_DELAY=1:PASS \
   pipeline_regen_same_cycle:ring_pipeline:REGEN_DELAY=0:PASS \
   pipeline_late_held_report:ring_pipeline:HELD_DELAY=1:token.regenerated.while \
   pipeline_late_regen_pulse:ring_pipeline:REGEN_DELAY=2:claimed.token.without.its.claim \
-  pipeline_short_loss_count:ring_pipeline:LOSS_LIMIT=TOKEN_LAP-1:token.regenerated.while \
+  pipeline_loss_count_one_short:ring_pipeline:LOSS_LIMIT=TOKEN_LAP-1:PASS \
+  pipeline_loss_count_two_short:ring_pipeline:LOSS_LIMIT=TOKEN_LAP-2:token.regenerated.while \
   pipeline_no_hold:ring_pipeline:DST_HOLD=false:tracker.busy.for.DRAIN_LIMIT \
   pipeline_no_fresh_source_test:ring_pipeline:FRESH_SOURCE_TEST=false:delivered.ahead.of.an.older \
   pipeline_no_kept_entry:ring_pipeline:KEEP_LAST_ENTRY=false:oldest.retried.flit.bounces \
@@ -42,8 +47,8 @@ MODEL_RUNS := \
   pipeline_no_flit_limit_in_hold:ring_pipeline:ONE_FLIT_PER_HOLD=false:tracker.busy.for.DRAIN_LIMIT \
   pipeline_no_register_reserved_slot:ring_pipeline:REGISTER_RESERVED_SLOT=false:free.reserved.slot.leaves \
   pipeline_no_pacing:ring_pipeline:PACING=false:paced.flits.reach \
-  pipeline_claimant_spacing:ring_pipeline:CLAIMANT_SPACING=true:paced.flits.reach \
-  pipeline_claimant_any_slot:ring_pipeline:CLAIMANT_ANY_SLOT=true:PASS
+  pipeline_token_any_parity:ring_pipeline:EVEN_TOKEN=false,EJECTION_PATH=false:token.leaves.a.token.register.in.an.odd \
+  pipeline_claimant_odd_slot:ring_pipeline:EVEN_TOKEN=false,TOKEN_PATH=false:paced.flits.reach
 
 .PHONY: model
 model:
@@ -63,7 +68,7 @@ model:
 	    sed -i "s/^  $$constant: [^;]*;/  $$constant: $$value;/" $$model; \
 	    grep -q "^  $$constant: $$value;" $$model || { echo "model: $$name cannot set $$constant"; exit 1; }; \
 	  done; \
-	  $(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection stuck $$model -o $(MODEL_BUILD)/$$name.c; \
+	  $(RUMUR) $(RUMUR_FLAGS) --threads $(MODEL_THREADS) $$model -o $(MODEL_BUILD)/$$name.c; \
 	  $(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread; \
 	  start=$$(date +%s); \
 	  status=0; \

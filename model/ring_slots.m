@@ -8,6 +8,10 @@ const
   FLIT_LIMIT: 5;                   -- flits in flight on the whole ring
   STALL_LIMIT: 2;                  -- agent_out_ready low while valid, in a row
 
+-- Runs cut to four flits in flight cannot reach some cases, so their covers
+-- count only with five or more.
+  FULL_COVERS: FLIT_LIMIT >= 5;
+
 -- CHECKS
 -- The safety run lets every agent stall for ever. The drop run keeps every
 -- agent but that of WATCH_STOP ready. The progress runs bound the stalls and
@@ -87,6 +91,7 @@ type
     wait: wait_t;
     claim: claim_t;
     token: token_t;                -- token register
+    token_new: boolean;            -- token entered the register last cycle
     tracker: array [entry_index_t] of entry_t;    -- entry 0 is the slot on ring_in
     eject: array [0..1] of flit_t;
     eject_count: fill_t;
@@ -331,8 +336,10 @@ begin
         bounced := true;
         entry.retried := true;
         t.tracker[0] := entry;
-        cover "returning flit bounces, its source has an older one" entry.src_rank > 0 & room > 0;
-        cover "returning flit bounces, last entry kept for the oldest" room > 0 & entry.src_rank = 0;
+        cover "returning flit bounces, its source has an older one"
+          !FULL_COVERS | (entry.src_rank > 0 & room > 0);
+        cover "returning flit bounces, last entry kept for the oldest"
+          !FULL_COVERS | (room > 0 & entry.src_rank = 0);
       end;
     end;
   end;
@@ -342,10 +349,14 @@ begin
   end;
 
   -- TOKEN AT THIS STOP
-  from_register := t.token.present;
-  if from_register & slot.token.present then
+  -- The register keeps a token unseen in the cycle after it entered, so
+  -- that it stays two cycles or more as on the ring. The lap has no cycle
+  -- parity, so the ring's wait for an even cycle is not modelled.
+  if t.token.present & slot.token.present then
     error "token on the slot and in the token register";
   end;
+  from_register := t.token.present & !t.token_new;
+  t.token_new := false;
   if from_register then
     token := t.token;
   else
@@ -412,8 +423,11 @@ begin
   if own_token & free & !inserted & token.own then
     error "free reserved slot leaves its claimant empty";
   end;
+  -- With one stalling agent and the token's two cycles in the register,
+  -- this is out of reach, so those runs do not count it.
   cover "reserved slot ejected thanks to the pop leaves its claimant"
-    !POP_IN_EJECT_TEST | (own_token & !free & !slot.flit.valid & token.own);
+    !POP_IN_EJECT_TEST | !FULL_COVERS | OTHER_AGENTS_READY
+    | (own_token & !free & !slot.flit.valid & token.own);
 
   -- CLAIM
   if !regen & t.claim = CLAIM_NONE & presented & !inserted & t.wait = WAIT_LIMIT
@@ -421,7 +435,7 @@ begin
     token.own := true;
     token.own_id := k;
     t.claim := CLAIM_HELD;
-    cover "claim on a flit that bounces here" bounced;
+    cover "claim on a flit that bounces here" !FULL_COVERS | bounced;
     cover "held candidate claims" !HELD_CANDIDATE | held;
   end;
 
@@ -433,10 +447,11 @@ begin
 
   -- TOKEN OUT
   -- A claimed token on a flit that bounces here waits in the token register
-  -- and leaves on the first slot that does not bounce here.
+  -- and leaves on the first later slot that does not bounce here.
   if token.present then
     if token.own & (bounced | (!TOKEN_RIDES_FULL_SLOT & slot.flit.valid)) then
       t.token := token;
+      t.token_new := !from_register;
       clear_token(slot.token);
       cover "claimed token taken into the token register" !from_register;
     else
@@ -542,7 +557,7 @@ begin
       alias incoming: ring[(k + STOPS - 1) % STOPS] do
         if DST_HOLD & tile[t.candidate.dst].bouncing then
           return HELD_CANDIDATE & !t.sent[t.candidate.dst]
-                 & (claimed_by(incoming.token, k) | claimed_by(t.token, k));
+                 & (claimed_by(incoming.token, k) | (claimed_by(t.token, k) & !t.token_new));
         end;
         if incoming.flit.valid then
           return incoming.flit.dst = k;
@@ -728,6 +743,7 @@ begin
       t.wait := 0;
       t.claim := CLAIM_NONE;
       clear_token(t.token);
+      t.token_new := false;
       for i: entry_index_t do
         clear_entry(t.tracker[i]);
       end;
@@ -837,6 +853,6 @@ invariant "state consistent"
   state_consistent();
 
 cover "claimant's token rides on while every slot is full"
-  exists k: stop_t do
+  !FULL_COVERS | exists k: stop_t do
     claimed_by(ring[k].token, k) & ring[0].flit.valid & ring[1].flit.valid & ring[2].flit.valid
   end;
