@@ -173,10 +173,13 @@ eco_figures slew
 
 # THE LEVEL'S OWN EDITS
 # A level may edit its database further before the setup repair: the tile
-# clocks its parity registers later (ECO_PRE_SETUP_TCL).
-if {[info exists ::env(ECO_PRE_SETUP_TCL)] && $::env(ECO_PRE_SETUP_TCL) ne ""} {
-  source $::env(ECO_PRE_SETUP_TCL)
-  eco_figures own
+# clocks its parity registers and its tracker later (ECO_PRE_SETUP_TCL, a
+# list of scripts).
+if {[info exists ::env(ECO_PRE_SETUP_TCL)]} {
+  foreach script $::env(ECO_PRE_SETUP_TCL) {
+    source $script
+    eco_figures own
+  }
 }
 
 # SETUP
@@ -192,6 +195,19 @@ puts "eco: setup margin $setup_margin ps"
 if {[sta::worst_slack -max -corner slow] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -verbose
   eco_figures setup
+}
+
+# HOLD
+# Sizing for setup can speed up a short path too. A level that sets
+# ECO_HOLD_MARGIN_PS has hold repaired to that margin at FF; the routed
+# 7ce05f4 tile went from +8.0 to -13.0 ps in its setup repair.
+if {[info exists ::env(ECO_HOLD_MARGIN_PS)] && $::env(ECO_HOLD_MARGIN_PS) ne ""} {
+  set hold_margin $::env(ECO_HOLD_MARGIN_PS)
+  puts "eco: hold margin $hold_margin ps"
+  if {[sta::worst_slack -min -corner fast] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    eco_figures hold
+  }
 }
 
 # LEGALIZATION
