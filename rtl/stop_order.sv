@@ -109,15 +109,17 @@ module stop_order
   // Counts wrap at 16, which only happens with every entry in use, when no
   // fresh flit can arrive to read them. Here and below, each update is
   // formed for both outcomes of the ejection test and selected by eject
-  // last, since eject follows agent_out_ready late in the cycle. The two
-  // outcomes are kept nets, so that synthesis does not merge them back
-  // into one adder behind eject.
+  // last, since eject follows agent_out_ready late in the cycle. The
+  // selects are instances of order_select, a module of their own, because
+  // synthesis merged kept nets back into one adder behind eject.
   logic [STOPS-1:0][3:0] source_count;
-  (* keep *) logic [STOPS-1:0][3:0] source_count_bounced;
-  (* keep *) logic [STOPS-1:0][3:0] source_count_ejected;
+  logic [STOPS-1:0][3:0] source_count_bounced;
+  logic [STOPS-1:0][3:0] source_count_ejected;
+  logic [STOPS-1:0][3:0] source_count_next;
   logic [3:0]            total_count;
-  (* keep *) logic [3:0] total_count_bounced;
-  (* keep *) logic [3:0] total_count_ejected;
+  logic [3:0]            total_count_bounced;
+  logic [3:0]            total_count_ejected;
+  logic [3:0]            total_count_next;
 
   always_comb begin
     for (int source = 0; source < STOPS; source++) begin
@@ -129,13 +131,27 @@ module stop_order
   assign total_count_bounced = total_count + 4'(fresh_here);
   assign total_count_ejected = total_count - 4'(ahead_valid);
 
+  order_select #(.WIDTH (STOPS * 4)) u_source_count_select (
+    .eject    (eject),
+    .ejected  (source_count_ejected),
+    .bounced  (source_count_bounced),
+    .selected (source_count_next)
+  );
+
+  order_select #(.WIDTH (4)) u_total_count_select (
+    .eject    (eject),
+    .ejected  (total_count_ejected),
+    .bounced  (total_count_bounced),
+    .selected (total_count_next)
+  );
+
   always_ff @(posedge tracker_clk) begin
     if (!rst_n) begin
       source_count <= '0;
       total_count  <= '0;
     end else begin
-      source_count <= eject ? source_count_ejected : source_count_bounced;
-      total_count  <= eject ? total_count_ejected : total_count_bounced;
+      source_count <= source_count_next;
+      total_count  <= total_count_next;
     end
   end
 
@@ -148,6 +164,7 @@ module stop_order
   // ENTRIES
   logic [ENTRIES-1:0]      entry_valid_bounced;
   logic [ENTRIES-1:0]      entry_valid_ejected;
+  logic [ENTRIES-1:0]      entry_valid_next;
   logic [ENTRIES-1:0][2:0] entry_src;
   logic [ENTRIES-1:0][3:0] entry_src_rank;
   logic [ENTRIES-1:0][3:0] entry_age_rank;
@@ -160,28 +177,46 @@ module stop_order
     entry_valid_ejected[position] = entry_valid[position] & ~ahead_valid;
   end
 
+  order_select #(.WIDTH (ENTRIES)) u_entry_valid_select (
+    .eject    (eject),
+    .ejected  (entry_valid_ejected),
+    .bounced  (entry_valid_bounced),
+    .selected (entry_valid_next)
+  );
+
   always_ff @(posedge tracker_clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
     end else begin
-      entry_valid <= eject ? entry_valid_ejected : entry_valid_bounced;
+      entry_valid <= entry_valid_next;
     end
   end
+
+  logic bouncing_next;
+
+  order_select #(.WIDTH (1)) u_bouncing_select (
+    .eject    (eject),
+    .ejected  (|entry_valid_ejected),
+    .bounced  (|entry_valid_bounced),
+    .selected (bouncing_next)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ev_bouncing <= 1'b0;
       ev_bounce   <= 1'b0;
     end else begin
-      ev_bouncing <= eject ? |entry_valid_ejected : |entry_valid_bounced;
+      ev_bouncing <= bouncing_next;
       ev_bounce   <= for_this_stop & ~eject;
     end
   end
 
   // When a returning flit leaves, the younger flits of its source and the
   // younger bounced flits move up one rank.
-  (* keep *) logic [ENTRIES-1:0][3:0] src_rank_ejected;
-  (* keep *) logic [ENTRIES-1:0][3:0] age_rank_ejected;
+  logic [ENTRIES-1:0][3:0] src_rank_ejected;
+  logic [ENTRIES-1:0][3:0] age_rank_ejected;
+  logic [ENTRIES-1:0][3:0] src_rank_next;
+  logic [ENTRIES-1:0][3:0] age_rank_next;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -189,6 +224,20 @@ module stop_order
       age_rank_ejected[entry] = entry_age_rank[entry] - 4'(ahead_valid & (entry_age_rank[entry] > ahead_age_rank));
     end
   end
+
+  order_select #(.WIDTH (ENTRIES * 4)) u_src_rank_select (
+    .eject    (eject),
+    .ejected  (src_rank_ejected),
+    .bounced  (entry_src_rank),
+    .selected (src_rank_next)
+  );
+
+  order_select #(.WIDTH (ENTRIES * 4)) u_age_rank_select (
+    .eject    (eject),
+    .ejected  (age_rank_ejected),
+    .bounced  (entry_age_rank),
+    .selected (age_rank_next)
+  );
 
   always_ff @(posedge tracker_clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -198,8 +247,8 @@ module stop_order
         entry_age_rank[entry] <= total_count;
         entry_retried[entry]  <= 1'b0;
       end else begin
-        entry_src_rank[entry] <= eject ? src_rank_ejected[entry] : entry_src_rank[entry];
-        entry_age_rank[entry] <= eject ? age_rank_ejected[entry] : entry_age_rank[entry];
+        entry_src_rank[entry] <= src_rank_next[entry];
+        entry_age_rank[entry] <= age_rank_next[entry];
         entry_retried[entry]  <= entry_retried[entry] | (~eject & ahead_valid & (position == 4'(entry)));
       end
     end
@@ -223,20 +272,42 @@ module stop_order
     end
   end
 
-  (* keep *) logic       next_first_ejected;
-  (* keep *) logic       next_first_bounced;
-  (* keep *) logic [3:0] next_age_ejected;
-  (* keep *) logic [3:0] next_age_bounced;
+  logic       next_first_ejected;
+  logic       next_first_bounced;
+  logic [3:0] next_age_ejected;
+  logic [3:0] next_age_bounced;
+  logic [4:0] next_ahead;
 
   assign next_first_ejected = src_rank_ejected[next_position] == 4'd0;
   assign next_first_bounced = entry_src_rank[next_position] == 4'd0;
   assign next_age_ejected   = age_rank_ejected[next_position];
   assign next_age_bounced   = entry_age_rank[next_position];
 
+  order_select #(.WIDTH (5)) u_ahead_select (
+    .eject    (eject),
+    .ejected  ({next_first_ejected, next_age_ejected}),
+    .bounced  ({next_first_bounced, next_age_bounced}),
+    .selected (next_ahead)
+  );
+
   always_ff @(posedge position_clk) begin
     ahead_src       <= entry_src[next_position];
-    ahead_src_first <= eject ? next_first_ejected : next_first_bounced;
-    ahead_age_rank  <= eject ? next_age_ejected : next_age_bounced;
+    ahead_src_first <= next_ahead[4];
+    ahead_age_rank  <= next_ahead[3:0];
   end
+
+endmodule
+
+// Tracker update chosen by the ejection outcome.
+module order_select #(
+  parameter int WIDTH = 1
+) (
+  input  logic             eject,
+  input  logic [WIDTH-1:0] ejected,
+  input  logic [WIDTH-1:0] bounced,
+  output logic [WIDTH-1:0] selected
+);
+
+  assign selected = eject ? ejected : bounced;
 
 endmodule

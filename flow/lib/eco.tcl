@@ -173,8 +173,7 @@ eco_figures slew
 
 # THE LEVEL'S OWN EDITS
 # A level may edit its database further before the setup repair: the tile
-# clocks its parity registers and its tracker later (ECO_PRE_SETUP_TCL, a
-# list of scripts).
+# clocks its parity registers later (ECO_PRE_SETUP_TCL, a list of scripts).
 if {[info exists ::env(ECO_PRE_SETUP_TCL)]} {
   foreach script $::env(ECO_PRE_SETUP_TCL) {
     source $script

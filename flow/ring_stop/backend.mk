@@ -124,20 +124,18 @@ ring_stop-routed-picture: $(STOP_FINAL_RESULTS)/6_final.gds
 # final report and GDS steps run. Ahead of its setup repair, the ECO clocks
 # the slot's parity registers later (flow/ring_stop/parity_skew.tcl), within
 # 39 ps of the mean arrival (the port skew limit, 47.15 ps, less 8 ps) and
-# with 6 ps of hold left at FF, and then the tracker later where that
-# helps setup (flow/ring_stop/order_skew.tcl), within the same bounds. Its
-# setup repair aims 12 ps over SS: the d6058a0 tile, repaired to 5 ps, read
-# +0.7 ps in the flow's final report and -4.0 ps in sign-off after its
-# route (runs/ring_stop/route.rst). Hold is then repaired to 6 ps at FF.
-STOP_ECO_SKEW = ECO_PRE_SETUP_TCL='$(PROJECT_DIR)/flow/ring_stop/parity_skew.tcl $(PROJECT_DIR)/flow/ring_stop/order_skew.tcl' \
-  PARITY_SKEW_LIMIT_PS=39 PARITY_SKEW_HOLD_PS=6 ORDER_SKEW_LIMIT_PS=39 ORDER_SKEW_HOLD_PS=6 \
-  ECO_SETUP_MARGIN_PS=12 ECO_HOLD_MARGIN_PS=6
+# with 6 ps of hold left at FF. Its setup repair aims 12 ps over SS: the
+# d6058a0 tile, repaired to 5 ps, read +0.7 ps in the flow's final report
+# and -4.0 ps in sign-off after its route (runs/ring_stop/route.rst). Hold
+# is then repaired to 6 ps at FF.
+STOP_ECO_SKEW = ECO_PRE_SETUP_TCL=$(PROJECT_DIR)/flow/ring_stop/parity_skew.tcl \
+  PARITY_SKEW_LIMIT_PS=39 PARITY_SKEW_HOLD_PS=6 ECO_SETUP_MARGIN_PS=12 ECO_HOLD_MARGIN_PS=6
 
 $(STOP_STAMPS)/eco: $(STOP_RESULTS)/6_final.gds FORCE
 	@$(STAMP) $@ $(STOP_CONFIG) "SETUP CLOCK TREE DETAILED ROUTE FINAL" "$(STOP_BACKEND_SETTINGS) $(STOP_ECO_SKEW)" \
 	  $(STOP_RESULTS)/6_final.odb $(STOP_RESULTS)/6_final.sdc $(STOP_RESULTS)/6_final.spef \
 	  flow/lib/eco.tcl flow/lib/eco_route.tcl flow/ring_stop/final.tcl \
-	  flow/ring_stop/stage_report.tcl flow/lib/port_nets.tcl flow/ring_stop/parity_skew.tcl flow/ring_stop/order_skew.tcl
+	  flow/ring_stop/stage_report.tcl flow/lib/port_nets.tcl flow/ring_stop/parity_skew.tcl
 
 $(STOP_ECO_RESULTS)/6_final.gds: $(STOP_STAMPS)/eco
 	rm -f $(STOP_ECO_RESULTS)/eco_access_nets.txt $(STOP_ECO_RESULTS)/eco_retry

@@ -1,3 +1,6 @@
+# Retired: ran in the tile ECO of 9e6632e only. It found the tracker already
+# 41.7 ps after the mean clock arrival at SS, against the 39 ps bound for
+# port registers, so it left no buffer (runs/ring_stop/route.rst).
 # TRACKER CLOCK SKEW (tile ECO, sourced by flow/lib/eco.tcl after the parity
 # skew and before its setup repair)
 # The ejection test counts the pop of the same cycle, so agent_out_ready (a
