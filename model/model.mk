@@ -18,6 +18,7 @@ RUMUR_FLAGS   := --quiet --pack-state off --deadlock-detection stuck
 MODEL_SLOTS_BOUNCES := PROGRESS_CHECK=true,STARVE_CHECK=false,OTHER_AGENTS_READY=true
 MODEL_SLOTS_STARVE  := PROGRESS_CHECK=true,BUSY_CHECK=false,WATCH_AGENT_READY=true,PAIR_DEPTH=4,TOKEN_DROP=true,FLIT_LIMIT=4
 MODEL_SLOTS_HOT     := PROGRESS_CHECK=true,BUSY_CHECK=false,HOT_TRAFFIC=true,PAIR_DEPTH=4,FLIT_LIMIT=7
+MODEL_PIPE_EVEN     := LATE_CLAIM=false
 
 MODEL_RUNS := \
   slots_safety:ring_slots:FLIT_LIMIT=4:PASS \
@@ -32,23 +33,26 @@ MODEL_RUNS := \
   slots_no_kept_entry:ring_slots:KEEP_LAST_ENTRY=false:oldest.retried.flit.bounces \
   slots_token_leaves_full_slot:ring_slots:$(MODEL_SLOTS_HOT),TOKEN_RIDES_FULL_SLOT=false:queue.head.of.WATCH_STOP \
   slots_no_held_report:ring_slots:HELD_REPORT=false:token.regenerated.while \
-  pipeline:ring_pipeline::PASS \
-  pipeline_hold_one_flop:ring_pipeline:HOLD_DELAY=1:PASS \
-  pipeline_regen_same_cycle:ring_pipeline:REGEN_DELAY=0:PASS \
+  pipeline:ring_pipeline:$(MODEL_PIPE_EVEN):PASS \
+  pipeline_late_claim:ring_pipeline:PAIR_DEPTH=2:PASS \
+  pipeline_hold_one_flop:ring_pipeline:$(MODEL_PIPE_EVEN),HOLD_DELAY=1:PASS \
+  pipeline_regen_same_cycle:ring_pipeline:$(MODEL_PIPE_EVEN),REGEN_DELAY=0:PASS \
   pipeline_late_held_report:ring_pipeline:HELD_DELAY=1:token.regenerated.while \
   pipeline_late_regen_pulse:ring_pipeline:REGEN_DELAY=2:claimed.token.without.its.claim \
-  pipeline_loss_count_one_short:ring_pipeline:LOSS_LIMIT=TOKEN_LAP-1:PASS \
+  pipeline_loss_count_one_short:ring_pipeline:LOSS_LIMIT=TOKEN_LAP-1:token.regenerated.while \
   pipeline_loss_count_two_short:ring_pipeline:LOSS_LIMIT=TOKEN_LAP-2:token.regenerated.while \
-  pipeline_no_hold:ring_pipeline:DST_HOLD=false:tracker.busy.for.DRAIN_LIMIT \
+  pipeline_no_hold:ring_pipeline:$(MODEL_PIPE_EVEN),DST_HOLD=false:tracker.busy.for.DRAIN_LIMIT \
   pipeline_no_fresh_source_test:ring_pipeline:FRESH_SOURCE_TEST=false:delivered.ahead.of.an.older \
   pipeline_no_kept_entry:ring_pipeline:KEEP_LAST_ENTRY=false:oldest.retried.flit.bounces \
   pipeline_stale_lookahead:ring_pipeline:LOOKAHEAD_UPDATE=false:age_rank.not.dense \
-  pipeline_registered_eject_test:ring_pipeline:POP_IN_EJECT_TEST=false:PASS \
-  pipeline_no_flit_limit_in_hold:ring_pipeline:ONE_FLIT_PER_HOLD=false:tracker.busy.for.DRAIN_LIMIT \
+  pipeline_registered_eject_test:ring_pipeline:$(MODEL_PIPE_EVEN),POP_IN_EJECT_TEST=false:PASS \
+  pipeline_no_flit_limit_in_hold:ring_pipeline:$(MODEL_PIPE_EVEN),ONE_FLIT_PER_HOLD=false:tracker.busy.for.DRAIN_LIMIT \
   pipeline_no_register_reserved_slot:ring_pipeline:REGISTER_RESERVED_SLOT=false:free.reserved.slot.leaves \
   pipeline_no_pacing:ring_pipeline:PACING=false:paced.flits.reach \
   pipeline_token_any_parity:ring_pipeline:EVEN_TOKEN=false,EJECTION_PATH=false:token.leaves.a.token.register.in.an.odd \
-  pipeline_claimant_odd_slot:ring_pipeline:EVEN_TOKEN=false,TOKEN_PATH=false:paced.flits.reach
+  pipeline_claimant_odd_slot:ring_pipeline:EVEN_TOKEN=false,TOKEN_PATH=false:paced.flits.reach \
+  pipeline_no_late_exit:ring_pipeline:LATE_EXIT=false,EJECTION_PATH=false:token.kept.in.a.token.register \
+  pipeline_claimant_spacing:ring_pipeline:CLAIMANT_SPACING=true,TOKEN_PATH=false:paced.flits.reach
 
 .PHONY: model
 model:

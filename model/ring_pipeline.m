@@ -9,6 +9,7 @@ const
   TOKEN_STOPS: 8;
   TOKEN_LAP: 2 * TOKEN_STOPS;      -- stage and link register per hop
   LOSS_LIMIT: TOKEN_LAP;           -- master count that declares the token lost
+  LATE_LIMIT: 15;                  -- held_cycles of a token register that allow a late exit
 
 -- PIPELINE
   HOLD_DELAY: 2;                   -- ev_bouncing flop in the tile, dst_hold flop in the top
@@ -20,6 +21,10 @@ const
 -- one of them, so that it fails for one reason.
   EJECTION_PATH: true;
   TOKEN_PATH: true;
+
+-- CHECKS
+  CLAIMANT_SPACING: false;         -- spacing check also counts a flit inserted in an odd
+                                   -- cycle into a reserved slot after a late exit
 
 -- RULE SWITCHES
 -- Every switch is true in the design. The model target clears one at a time
@@ -35,7 +40,14 @@ const
   ONE_FLIT_PER_HOLD: true;         -- no held candidate once the source sent into that hold
   REGISTER_RESERVED_SLOT: true;    -- own token leaving the token register reserves the slot
   EVEN_TOKEN: true;                -- token issued and released for even cycles only, and no
-                                   -- odd slot for a paced candidate, reserved or not
+                                   -- odd slot for a paced candidate but a reserved one
+  LATE_EXIT: true;                 -- token register lets its token go in an odd cycle too
+                                   -- once held_cycles reaches LATE_LIMIT
+
+-- A claim of the ejection part may have its reserved slot in odd cycles, as
+-- after a late exit. At three flits of a source that runs past five
+-- minutes, so the runs at that depth clear it.
+  LATE_CLAIM: LATE_EXIT;
 
 -- TYPES
 type
@@ -51,6 +63,7 @@ type
   drain_t: 0..DRAIN_LIMIT;
   hold_stage_t: 1..HOLD_DELAY;
   claimant_t: 0..SOURCES;
+  held_t: 0..LATE_LIMIT;
 
   flit_t: record
     valid: boolean;
@@ -94,6 +107,7 @@ var
   hold: array [hold_stage_t] of boolean;   -- ev_bouncing, then dst_hold
   pacing: boolean;                 -- pacing count of every source's arbiter not zero
   claimant: claimant_t;            -- source that holds a claim, 0 for none
+  claim_late: boolean;             -- the claim's reserved slot passes in odd cycles
   last_paced: boolean;             -- model only, paced flit on ring_in last cycle
   source: array [source_t] of source_state_t;
   in_flight: array [source_t] of depth_t;  -- model only
@@ -105,6 +119,9 @@ var
   token_odd: boolean;              -- cycle parity, counted from the end of reset
   position: position_t;            -- ring register that holds the token
   holder: token_stop_t;            -- stop whose token register holds it
+  held_cycles: held_t;             -- as in stop_resv, 0 outside the register
+  late: boolean;                   -- model only, left a register in an odd cycle and has
+                                   -- not waited in one since
   own: boolean;
   own_id: token_stop_t;
   slot_full: boolean;              -- the token's slot carries a flit
@@ -198,9 +215,11 @@ end;
 -- are two registers apart, as stops are on the ring, and their even cycles
 -- reach the ejecting stop on one parity. The parameters are agent_out_ready,
 -- a new flit at each source, each source's arbiter picking the queue of the
--- ejecting stop, the end of the pacing window and a source that takes a
--- claim. An offer that the source cannot take and a pick of an empty queue
--- are left out, since they repeat another successor.
+-- ejecting stop, the end of the pacing window, a source that takes a claim
+-- and whether that claim's reserved slot passes in odd cycles, which a token
+-- does after a late exit from a token register. An offer that the source
+-- cannot take and a pick of an empty queue are left out, since they repeat
+-- another successor.
 function offer_taken(s: source_t; ready: boolean): boolean;
 begin
   return (source[s].queued < QUEUE_DEPTH | source[s].chosen)
@@ -208,13 +227,14 @@ begin
 end;
 
 ruleset ready: boolean; offer1: boolean; offer2: boolean; pick1: boolean; pick2: boolean;
-        window_ends: boolean; claim_by: claimant_t do
+        window_ends: boolean; claim_by: claimant_t; late_claim: boolean do
 rule "ejection cycle"
   part = PART_EJECT & EJECTION_PATH & (!ready | eject_count > 0)
   & (!offer1 | offer_taken(1, ready)) & (!offer2 | offer_taken(2, ready))
   & (!pick1 | offer1 | source[1].queued > 0) & (!pick2 | offer2 | source[2].queued > 0)
   & (!window_ends | (pacing & !(DST_HOLD & hold[HOLD_DELAY])))
   & (claim_by = 0 | (claimant = 0 & source[claim_by].chosen))
+  & (!late_claim | (claim_by != 0 & EVEN_TOKEN & LATE_CLAIM))
 ==>
 var
   start: array [index_t] of entry_t;
@@ -353,7 +373,9 @@ begin
   -- Even positions and those past the last source only pass their slot on.
   -- A paced candidate waits through an odd cycle, and a held candidate
   -- waits for its claim. The claim stands for the reserved slot, which
-  -- passes in even cycles only.
+  -- passes in even cycles, or in odd ones after a late exit. A paced flit in
+  -- that odd slot is left out of the spacing check, since it can arrive
+  -- right behind an even one.
   for q: source_t do
     inserted[q] := false;
   end;
@@ -366,18 +388,20 @@ begin
       end;
       if writer != 0 then
         alias state: source[writer] do
-          reserved := claimant = writer & (!EVEN_TOKEN | !odd);
+          reserved := claimant = writer & (!EVEN_TOKEN | odd = claim_late);
           if state.chosen & !carried.valid then
             if (!state.held & !(PACING & pacing & odd)) | reserved then
               inserted[writer] := true;
               carried.valid := true;
               carried.src := writer;
               carried.rank := in_flight[writer] - state.queued;
-              carried.paced := pacing;
+              carried.paced := pacing & (!(reserved & claim_late) | CLAIMANT_SPACING);
               state.queued := state.queued - 1;
               cover "flit inserted while its destination is held" dst_hold;
               cover "flit chosen before the hold marks it" dst_hold & !state.held;
               cover "held candidate inserts with its claim" !HELD_CANDIDATE | state.held;
+              cover "paced claimant inserts in an odd cycle after a late exit"
+                !PACING | !EVEN_TOKEN | !LATE_CLAIM | (pacing & odd & reserved);
             else
               cover "paced candidate waits in an odd cycle" pacing & odd;
               cover "paced claimant waits in an odd cycle" !PACING | (pacing & odd & claimant = writer);
@@ -412,9 +436,11 @@ begin
   -- inserts.
   if claimant != 0 & inserted[claimant] then
     claimant := 0;
+    claim_late := false;
   end;
   if claim_by != 0 & !inserted[claim_by] then
     claimant := claim_by;
+    claim_late := late_claim;
   end;
 
   -- PACING
@@ -461,8 +487,10 @@ end;
 -- stop it reaches (0 passes, 1 ejected here, 2 bounces here, 3 ejected only
 -- thanks to this cycle's pop), whether that stop has a candidate (1) that has
 -- waited long enough to claim (2), whether the candidate may take only its
--- reserved slot (held, or paced in an odd cycle before EVEN_TOKEN), a claim
--- cancelled elsewhere, TOKEN_DROP and whether a new token's slot is full.
+-- reserved slot (held, or paced in an odd cycle), a claim cancelled
+-- elsewhere, TOKEN_DROP and whether a new token's slot is full. While a token
+-- register keeps its token unseen, the slot event is that of the slot that
+-- passes the register's stop.
 procedure clear_claims_on_pulse(pulse: boolean);
 begin
   if pulse then
@@ -495,6 +523,8 @@ var
   reserved_here: boolean;
   own_token: boolean;
   may_take: boolean;
+  seen_late: boolean;
+  clear_slot_passes: boolean;
 begin
   held := (HELD_DELAY = 0 & where = TOKEN_REGISTER) | (HELD_DELAY = 1 & held_flag);
   held_flag := where = TOKEN_REGISTER;
@@ -508,6 +538,7 @@ begin
     loss_count := 0;
   elsif !held then
     if loss_count = LOSS_LIMIT - 1 then
+      cover "loss found in an even cycle" !EVEN_TOKEN | !token_odd;
       if token_odd | !EVEN_TOKEN then
         regen := true;
         loss_count := 0;
@@ -525,13 +556,16 @@ begin
   clear_claims_on_pulse(pulse);
 
   -- token at a stop this cycle
-  -- The token register keeps its token unseen through an odd cycle.
+  -- The token register keeps its token unseen through an odd cycle until
+  -- held_cycles reaches the late-exit limit.
+  seen_late := LATE_EXIT & where = TOKEN_REGISTER & held_cycles = LATE_LIMIT;
+  clear_slot_passes := where = TOKEN_REGISTER & held_cycles = LATE_LIMIT & slot_event != 2;
   at_stop := false;
   from_register := false;
   if where = TOKEN_RING & position % 2 = 1 then
     at_stop := true;
     stop := ((position + 1) % TOKEN_LAP) / 2;
-  elsif where = TOKEN_REGISTER & (!token_odd | !EVEN_TOKEN) then
+  elsif where = TOKEN_REGISTER & (!token_odd | !EVEN_TOKEN | seen_late) then
     at_stop := true;
     from_register := true;
     stop := holder;
@@ -545,7 +579,11 @@ begin
   end;
 
   -- MOVE
-  if where = TOKEN_RING & !at_stop then
+  if where = TOKEN_REGISTER & !at_stop then
+    if held_cycles < LATE_LIMIT then
+      held_cycles := held_cycles + 1;
+    end;
+  elsif where = TOKEN_RING & !at_stop then
     if pass & drop then
       where := TOKEN_NONE;
       undefine position;
@@ -553,6 +591,8 @@ begin
       undefine own_id;
       undefine slot_full;
       token_lost := true;
+      cover "token dropped after a late exit" late;
+      late := false;
       cover "claimed token dropped" claim[0] != CLAIM_NONE | claim[1] != CLAIM_NONE
                                     | claim[2] != CLAIM_NONE | claim[3] != CLAIM_NONE;
     else
@@ -626,17 +666,41 @@ begin
     end;
 
     if own & bounced then
+      if from_register then
+        if held_cycles < LATE_LIMIT then
+          held_cycles := held_cycles + 1;
+        end;
+      else
+        held_cycles := 0;
+      end;
       where := TOKEN_REGISTER;
       holder := k;
       undefine position;
       cover "token held in a register" true;
+      cover "late token waits in a register again" late;
+      late := false;
     else
+      if from_register & token_odd then
+        if held_cycles < LATE_LIMIT then
+          error "token leaves a token register in an odd cycle before the late-exit limit";
+        end;
+        late := true;
+        cover "reserved slot leaves a register late" own;
+      end;
       where := TOKEN_RING;
       position := 2 * k;
       undefine holder;
+      held_cycles := 0;
       cover "token leaves a register on an empty slot" from_register & !slot_full & own;
+      cover "restricted claimant inserts in an odd cycle" restricted & inserted & token_odd;
     end;
     end;
+  end;
+
+  -- A slot that did not bounce at the register's stop would have taken the
+  -- token after the limit.
+  if clear_slot_passes & where = TOKEN_REGISTER then
+    error "claimed token kept in a token register while a slot that did not bounce passes";
   end;
 
   -- NEW TOKEN
@@ -649,6 +713,7 @@ begin
     own := false;
     undefine own_id;
     slot_full := issue_full;
+    late := false;
     token_lost := false;
   end;
   token_odd := !token_odd;
@@ -673,6 +738,7 @@ begin
   end;
   pacing := false;
   claimant := 0;
+  claim_late := false;
   last_paced := false;
   for s: source_t do
     source[s].queued := 0;
@@ -692,6 +758,8 @@ begin
   token_odd := false;
   position := TOKEN_LAP - 1;
   undefine holder;
+  held_cycles := 0;
+  late := false;
   own := false;
   slot_full := false;
   for k: token_stop_t do
@@ -782,12 +850,18 @@ begin
   end;
   assert token_lost = (where = TOKEN_NONE) "token missing without a drop";
 
-  -- The token is on a stop's ring_in (odd position) only in even cycles, so
-  -- it sits in a stage register in an even cycle only if a token register
-  -- let it go in an odd one.
+  -- The token is on a stop's ring_in (odd position) only in even cycles,
+  -- and so leaves a stop for its stage register only in even cycles, unless
+  -- it left a token register late and has not waited in one since. Then both
+  -- are in odd cycles.
   if where = TOKEN_RING then
-    assert position % 2 = 0 | !token_odd "token on ring_in of a stop in an odd cycle";
-    assert position % 2 = 1 | token_odd "token leaves a token register in an odd cycle";
+    assert position % 2 = 0 | token_odd = late "token on ring_in of a stop off its parity";
+    assert position % 2 = 1 | token_odd != late "token leaves a stop off its parity";
+  else
+    assert !late "late flag without the token on the ring";
+  end;
+  if where != TOKEN_REGISTER then
+    assert held_cycles = 0 "held_cycles without a held token";
   end;
   for k: token_stop_t do
     if where != TOKEN_NONE & own & own_id = k then
