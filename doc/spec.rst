@@ -373,19 +373,31 @@ five minutes on two threads.
   pacing by cycle parity (its 255-cycle window abstracted as a flag that
   may end in any cycle after the hold, which covers every length), and the
   master's count against the held-token report over the full 16-cycle lap.
-  It checks that paced flits never reach the ejecting stop in consecutive
-  cycles. Its token part counts the cycle parity from the end of reset,
-  issues a regenerated token only in an odd cycle and keeps a token
-  register's token unseen through odd cycles, and it checks that the
-  token is on a stop's ring_in only in even cycles and leaves a token
-  register only in even cycles.
+  A source's claim stands for its reserved slot, which passes in even
+  cycles, or in odd cycles as after a late exit. It checks that paced
+  flits never reach the ejecting stop in consecutive cycles, except a
+  paced flit in an odd reserved slot.
+- The token part of ``ring_pipeline`` has the eight stops and counts the
+  cycle parity from the end of reset. The master issues a regenerated
+  token only in an odd cycle. A token register keeps its token unseen
+  through odd cycles until it has spent 15 cycles there, as the tile's
+  ``held_cycles`` counts them, and then lets it go on the next slot of
+  either parity that did not bounce there. The limit is the ring's own,
+  since this part has the full lap. It checks that the token is on a
+  stop's ring_in only in even cycles unless it left a register late, and
+  then only in odd cycles until it next waits in a register, that a token
+  leaves a register in an odd cycle only after the limit, and that a
+  claimed token never stays in its register after the limit while a slot
+  that did not bounce passes.
 
 The slot model has no cycle parity, since its lap of three cycles is odd
 and a hop takes one cycle. Its token rides any slot, its master issues a
 new token as soon as it finds the loss, and its token register lets the
 token go on the first slot after the second cycle that does not bounce,
-where the ring waits for an even cycle. The odd cycles of rule 4 have no
-counterpart there, since the slot model has no pacing.
+where the ring waits for an even cycle. That register already behaves as
+after a late exit, so the late exit has no counterpart to switch there,
+and neither have the odd cycles of rule 4, since the slot model has no
+pacing.
 
 To show that each rule is needed, ``make model`` clears one switch at a
 time and expects the checker to fail with that rule's error (the results of
@@ -399,25 +411,37 @@ form of rule 5) a stop behind a full neighbour is never served, and
 without the held-token report, or with the report one cycle late, the
 master regenerates a token that is still on the ring. With the token free
 to pass in odd cycles (the earlier master and rule 6, and rule 4's
-reserved slot in an odd cycle), a token register lets its token go in an
-odd cycle, and a claimant's paced flit in an odd cycle reaches the
-ejecting stop right behind another paced flit. Both models also carry the
-held candidate, the reserved slot from the token register and the pop in
-the ejection test, and the slot model checks that a stop behind a full
-neighbour, whose destination is held again and again, is served within
-its limit of waiting. Without the held candidate that check fails. In the
-pipeline model only, a claimant's reserved slot leaves it empty without
-the register's reserved slot. Counting the pop or not, the models find no
-fault. Neither model now shows that a stop must send only one flit into
-each hold, and the run that clears that rule is a listed miss of ``make
-model``. The pipeline model showed it with its free claim while a
+reserved slot in an odd cycle for every claim), a token register lets its
+token go in an odd cycle, and a claimant's paced flit in an odd cycle
+reaches the ejecting stop right behind another paced flit. Without the
+late exit, a claimed token stays in its register while slots that did not
+bounce pass, because the model may bounce every even slot as the paced
+flits of a stalled agent do. Both models also carry the held candidate,
+the reserved slot from the token register and the pop in the ejection
+test, and the slot model checks that a stop behind a full neighbour,
+whose destination is held again and again, is served within its limit of
+waiting. Without the held candidate that check fails. In the pipeline
+model only, a claimant's reserved slot leaves it empty without the
+register's reserved slot. Counting the pop or not, the models find no
+fault.
+
+The late exit has a cost that the pipeline model shows. Counted by the
+spacing check, a claimant's paced flit in an odd reserved slot reaches
+the ejecting stop right behind an even one, which is the overload case
+that the even-cycle token removed. It now needs a token that has waited
+15 cycles in a register, so the check passes over that flit.
+
+Neither model now shows that a stop must send only one flit into each
+hold, and the run that clears that rule is a listed miss of ``make
+model``. The pipeline model showed it with its free claim while every
 claimant could insert in odd cycles, but its lap of four has only two
 slots of the paced parity, too few for one source's held flits to keep
-the tracker busy, while the ring has eight. The slot model has one
-candidate a stop, so it leaves out the round robin, the kept turn and the
-hold marks of the bypass and the flow-through, and neither model has
-ev_wait. The models do not show the rates that pacing is for, which the
-served run of the testbench checks.
+the tracker busy, while the ring has eight. With odd claims at two flits
+of a source it finds no fault either. The slot model has one candidate a
+stop, so it leaves out the round robin, the kept turn and the hold marks
+of the bypass and the flow-through, and neither model has ev_wait. The
+models do not show the rates that pacing is for, which the served run of
+the testbench checks.
 
 A regeneration pulse two cycles late lets a stop keep a claim on a token
 that no longer carries it, so the pulse must reach every stop within one
@@ -433,25 +457,28 @@ Decided while modelling:
 - The hold may arrive two cycles after the tracker fills (one flop in the
   tile and one in the top) without losing order or a flit.
 - The loss count is one lap of cycles in which the token has not passed
-  and no stop holds it. A count one cycle short finds the loss in an even
-  cycle, and the wait for an odd cycle then issues the token when the full
-  count would have, so the pipeline model finds no fault with it. Two
-  cycles short regenerate a token that is still on the ring.
-- With the full count a loss is always found in an odd cycle, so the
-  master's wait for an odd cycle is never used. TOKEN_DROP removes the
-  token as it passes the master, in an odd cycle, and the count pauses
-  only while a token register holds the token, which is always an even
-  number of cycles.
+  and no stop holds it. A token that left a register late passes the
+  master in an even cycle, so a count one cycle short finds the loss in
+  an odd cycle, one cycle before that pass, and regenerates a token that
+  is still on the ring.
+- The master's wait for an odd cycle after a loss is used. TOKEN_DROP
+  removes a token that left a register late at its pass, in an even
+  cycle, and the loss is then found in an even cycle. Before the late
+  exit every pass was in an odd cycle and the wait was never used.
 
 Left out: the payload, parity, counters, registers and resets, more than
 three stops in the slot model, queue depths other than 2, the skid
-buffer's timing, pacing and cycle parity in the slot model, the pacing of
-the bypass and the flow-through transfer, and a token drop while flits
-bounce at two stops at once. To end within five minutes the slot model
-also leaves out five flits in flight while more than one agent stalls,
-and five flits in the starvation run. The full-neighbour run, with seven
-flits, is the only starvation run past four flits, and the earlier form
-of rule 5 is shown to fail only there.
+buffer's timing, pacing, cycle parity and the late exit in the slot
+model, the pacing of the bypass and the flow-through transfer, the lap of
+waiting before a claim and the 15 cycles that a late claim needs in the
+ejection part, and a token drop while flits bounce at two stops at once.
+To end within five minutes the slot model also leaves out five flits in
+flight while more than one agent stalls, and five flits in the
+starvation run. The full-neighbour run, with seven flits, is the only
+starvation run past four flits, and the earlier form of rule 5 is shown
+to fail only there. The pipeline runs at three flits of a source keep
+every claim's reserved slot in even cycles, and odd claims are checked at
+two flits of a source.
 
 Top
 ---

@@ -1,145 +1,216 @@
 Protocol models
 ===============
 
-``make model`` on the model files of ``f0d38ff``, rumur 2025.02.02 from
+``make model`` on the model files of ``cfabe61``, rumur 2025.02.02 from
 Debian's package, with 2 threads under ``nice -n 19`` and a 300 s time-out
 for each run. The machine was shared with a layout run on 12 threads and
-testbench builds (load between 8 and 15 on 15 cores), so the times are
-those of a loaded machine.
+testbench builds (load between 8 and 15 on 15 cores), so the times are those
+of a loaded machine.
 
-Token in even cycles
---------------------
-
-The tile at ``d19d164`` passes the token to every stop in even cycles only.
-The master issues it in an odd cycle into the slot that reaches stop 0 next,
-a token register lets its token go only in an even cycle, and a paced
-candidate has no usable slot in an odd cycle, reserved or not. The pipeline
-model follows this in both parts:
-
-- The token part counts the cycle parity from the end of reset, so its
-  first token is on stop 0's ring_in in an even cycle. The master issues a
-  regenerated token only in an odd cycle, and a loss found in an even cycle
-  keeps the count for one more cycle.
-- A token in a token register is not seen in an odd cycle. It is freed,
-  released, taken or sent on only in an even cycle, so it stays in the
-  register for two cycles or more.
-- In the ejection part a source's claim stands for its reserved slot, and
-  that slot is usable only in an even cycle. A paced candidate waits
-  through every odd cycle, claim or not.
-- The spacing check follows every flit inserted while its destination is
-  paced. A claimant's flit is no longer an exception.
-
-A new invariant checks that the token is on a stop's ring_in only in even
-cycles, and that it stands in a stage register only in odd cycles, which
-is to say that it leaves a stop or a token register only in even cycles.
-
-The new rule is the switch EVEN_TOKEN, true in the design. Cleared, the
-model has the earlier master, the one-cycle token register and rule 4's
-reserved slot in an odd cycle. Each part fails with it cleared, so each
-run that clears it keeps one part (EJECTION_PATH or TOKEN_PATH set false)
-to fail for one reason.
-
-==========================  ========================================  =========================
-Run                         Error                                     Trace
-==========================  ========================================  =========================
-pipeline_token_any_parity   token leaves a token register in an odd   4 cycles
-                            cycle
-pipeline_claimant_odd_slot  paced flits reach the ejecting stop in    13 cycles
-                            consecutive cycles
-==========================  ========================================  =========================
-
-In ``pipeline_token_any_parity`` stop 0 inserts into the token's empty slot
-in cycle 0. In cycle 2 the flit bounces at stop 1, whose candidate has
-waited, so stop 1 claims the token into its register. In cycle 3, an odd
-one, the earlier register shows the token to stop 1, which has no
-candidate then, so rule 8 frees the token and it leaves on that cycle's
-slot.
-
-In ``pipeline_claimant_odd_slot`` the agent stalls with both entries full,
-a flit of source 2 bounces and the hold reaches both sources, which then
-hold their candidates. Source 1 inserts its held flit under its claim in
-an even cycle, and the flit reaches the ejecting stop three cycles later,
-in an odd cycle, where it bounces. In that odd cycle source 2 inserts its
-own held flit under its claim into the register in front of the ejecting
-stop, which sees it in the next cycle, right behind the first. This is
-the overload case that the change in the tile removes. A claimant's flit
-in an odd cycle arrives among the flits of the other parity, so an agent
-that accepts on those cycles takes it, and the next paced flit bounces.
-
-The slot model has no cycle parity, since its lap of three cycles is odd
-and a hop takes one cycle. It now keeps a token in the token register
-unseen in the cycle after it entered, so the token stays two cycles or
-more, and then lets it go on the first slot that does not bounce. The
-ring waits for an even cycle instead, which the slot model cannot
-express. There the token still rides any slot, the master issues a new
-token as soon as it finds the loss, and the odd-cycle case of rule 4 has
-no counterpart, since there is no pacing.
-
-Loss count
-~~~~~~~~~~
-
-With the exact lap as its count, the master finds a loss only in odd
-cycles. TOKEN_DROP removes the token as it passes the master, which is
-always in an odd cycle, and the count pauses only while a token register
-holds the token, which is always an even number of cycles. A cover of a
-loss found in an even cycle stayed unhit in a probe of the pipeline run
-(927,852 states), so the master's wait for an odd cycle is never used and
-the cover is not part of the model.
-
-The wait makes room for a count one cycle short. ``pipeline_short_loss_count``
-(LOSS_LIMIT 15) no longer fails: it explored all 927,852 states in the
-first full pass. The short count finds the loss one cycle early, in an
-even cycle, and the wait issues the token in the odd cycle in which the
-exact count would have. The run is now ``pipeline_loss_count_one_short``
-and is expected to pass, and ``pipeline_loss_count_two_short`` (LOSS_LIMIT
-14) regenerates a token that is still on the ring, two cycles before it
-passes the master. The tile's count is the exact lap.
-
-Switches retired
-----------------
-
-- CLAIMANT_SPACING let the spacing check pass over a claimant's flit
-  inserted in an odd cycle, and its run showed that counting that flit
-  fails. Under the new rule 4 no paced flit is inserted in an odd cycle,
-  so the check counts every paced flit. The run that showed the fault is
-  now ``pipeline_claimant_odd_slot``, which clears the rule itself.
-- CLAIMANT_ANY_SLOT let a claimant insert a restricted candidate into any
-  free slot instead of only its reserved slot, and both forms passed. The
-  case it varied was a paced candidate in an odd cycle, which no longer
-  has any usable slot. What remains is the held candidate, which rule 4
-  gives only its own reserved slot, so the any-slot form is no longer a
-  form of the design. Its run was one of the five that took more than
-  300 s.
-
-One flit per hold no longer shown
+Late exit from the token register
 ---------------------------------
 
-``pipeline_no_flit_limit_in_hold`` no longer fails. It explores 1,038,150
-states without an error, so ``make model`` reports it as a miss. Before
-the change it failed in 33 cycles: source 2 claimed and sent a held
-candidate every three cycles, and each fresh flit bounced behind the
-bounced flit of its own source, so the tracker never emptied. Held flits
-now go only into even cycles, and the lap of four has only two
-slots that reach the ejecting stop on that parity. Two flits of one
-source can hold them, and the agent, ready in every cycle, takes each
-returning oldest flit, so the tracker empties. A probe with covers on the
-drain count found the longest busy run at 10 or 11 cycles with the limit
-and without it (927,852 and 1,038,150 states), well inside DRAIN_LIMIT
-(24), so no smaller limit tells the two apart either.
+The tile at ``7ce05f4`` lets a token that has spent 15 cycles in a token
+register leave on the next slot of either parity that did not bounce there
+(``held_cycles`` and ``held_long`` in stop_resv). Before that it still
+leaves only in an even cycle. Flits that bounce for a paced stop travel in
+the even slots only, so without the late exit they could fill every even
+slot while the agent stalls and keep a claimed token in its register while
+empty odd slots pass. After a late exit the token passes in odd cycles
+until it next waits in a register, and a paced candidate may again use its
+own reserved slot in an odd cycle (rule 4).
 
-The ring has eight slots of that parity in a lap, so the alternation may
-still be possible there, and the limit stays in the design. Showing it
-needs a larger lap in the pipeline model or a held flit in the slot model
-that is paced, and both cost states. The slot model did not show the
-limit before the change either.
+The pipeline model follows this in both parts:
 
-Runs cut to five minutes
-------------------------
+- The token part counts ``held_cycles`` as the tile does (0 in the first
+  cycle in the register, saturating at 15) and shows the register's token
+  in an odd cycle once the count is 15. The limit is not scaled, since
+  this part has the ring's eight stops and 16-cycle lap.
+- While the register keeps its token unseen, the slot event parameter
+  describes the slot that passes the register's stop. A claimed token that
+  stays in its register after the limit while that slot did not bounce is
+  an error. With the late exit this cannot happen, since such a slot takes
+  the token.
+- A claim of the ejection part has a parity, chosen when it is taken: its
+  reserved slot passes in even cycles, or in odd ones as after a late
+  exit. A paced or held candidate of the claimant may use that slot in
+  either case.
+- The spacing check passes over a paced flit that a claimant put into an
+  odd reserved slot. Counted, that flit fails the check (below).
 
-On the last record five runs took 302 to 486 s on 2 threads. Two of them
-no longer exist or no longer need a cut (``pipeline_claimant_any_slot`` is
-retired, and ``pipeline_registered_eject_test`` fell from 2,063,982 to
-1,268,028 states with the new rule). The other three are cut:
+The parity invariant changes with it. The token is on a stop's ring_in
+only in even cycles, unless it left a register late, and then only in odd
+cycles until it next waits in a register. A model-only flag marks the late
+token. A token that leaves a register in an odd cycle before the limit is
+an error in the rule.
+
+The late exit is the switch LATE_EXIT, true in the design. Cleared, the
+register shows its token in even cycles only. The new and changed runs
+that fail:
+
+=================================  ==========================================  =========
+Run                                Error                                       Trace
+=================================  ==========================================  =========
+pipeline_no_late_exit              claimed token kept in a token register      24 cycles
+                                   while a slot that did not bounce passes
+pipeline_claimant_spacing          paced flits reach the ejecting stop in      13 cycles
+                                   consecutive cycles
+pipeline_loss_count_one_short      token regenerated while the old one is      32 cycles
+                                   still on the ring
+=================================  ==========================================  =========
+
+In ``pipeline_no_late_exit`` stop 1 claims the token on a flit of stop 0
+in cycle 2 and cancels the claim by an insert elsewhere in cycle 4. The
+flit bounces at stop 3 in cycle 6, and stop 3 takes the token, still
+claimed, into its register. Every slot that passes stop 3 in an even cycle
+then bounces there, as the even slots do behind a stalled paced agent.
+``held_cycles`` reaches 15 after cycle 21, and in cycle 23, an odd one, a
+slot that did not bounce passes stop 3 while the token stays unseen. A
+probe on one thread found the same error in 20 cycles with a claim that
+had not been cancelled.
+
+In ``pipeline_claimant_spacing`` source 2 sends three flits while the
+agent stalls with both entries full, and the third bounces and raises the
+hold. Source 1 claims and puts its held flit into its reserved slot in
+cycle 8, an even cycle. Source 2 takes a late claim in cycle 10 and puts
+its held flit into its odd reserved slot in cycle 11, into the register in
+front of the ejecting stop, which sees it in cycle 12, right behind the
+flit of source 1. This is the case of design review T9, now after a late
+exit only.
+
+In ``pipeline_loss_count_one_short`` (LOSS_LIMIT 15) stop 6 claims the
+token on a flit that bounces there in cycle 12. Every even slot bounces
+until ``held_cycles`` is 15, and in cycle 29, an odd one, stop 6 has no
+candidate and frees the token onto a slot that passes, so the token leaves
+late. The count, paused while the register held the token, reaches 14 in
+cycle 30 and finds the loss in cycle 31, an odd cycle, one cycle before
+the token would pass the master. The master regenerates it while the old
+one is on link 6 to 7. Before the late exit every pass was in an odd
+cycle, a short count found the loss in an even one, and the wait for an
+odd cycle covered the missing cycle, so the run passed. The tile's count
+is the exact lap.
+
+Master's wait for an odd cycle
+------------------------------
+
+The wait (``lap_idle & !issue_odd`` in ring_master) is now reachable. A
+token that left a register late passes the master in an even cycle, and
+TOKEN_DROP removes it at that pass, so the count reaches the lap in an even
+cycle and the master issues the new token in the next one. The pipeline
+run hits the covers ``token dropped after a late exit`` and ``loss found
+in an even cycle``, and every token check passes with the wait in use. On
+the ring only TOKEN_DROP can lose a token, so the wait is used only after
+a drop of a token that left late and has not waited in a register since.
+
+Switches brought back or kept retired
+-------------------------------------
+
+- CLAIMANT_SPACING is back, as a check switch. In the design form the
+  spacing check passes over a paced flit in an odd reserved slot, which
+  needs a late exit, and ``pipeline_claimant_spacing`` counts that flit
+  and fails. Before ``d19d164`` it was the flit of any claim, nearly one a
+  lap (design review T9). Now it takes a token that has waited 15 cycles
+  in a register behind bouncing even slots, but the model cannot bound how
+  often, since its claims are free. The overload case of T9 can therefore
+  come back once after each late exit, and the served run of the testbench
+  is what measures its cost.
+- CLAIMANT_ANY_SLOT stays retired. It let a claimant's restricted
+  candidate take any free slot, and it varied only the token part, where
+  no check depends on which free slot is taken (both forms passed before).
+  In the ejection part the any-slot form is the odd slot of every claim,
+  which ``pipeline_claimant_odd_slot`` already shows failing, since a
+  claimant's paced flit then reaches the ejecting stop right behind
+  another. Rule 4 gives the odd slot to the reserved slot alone, and that
+  is the form modelled.
+
+Odd claims cut
+--------------
+
+Claims with an odd reserved slot take the ejection part past five minutes
+at three flits of a source. A probe of the ``pipeline`` run had explored
+1,620,000 states, with 110,000 queued on one thread, when the time-out
+stopped it after 300 s. At two flits of a source the ejection part has
+137,128 states with odd claims and 77,254 without. So the runs at three
+flits of a source clear LATE_CLAIM (MODEL_PIPE_EVEN in ``model.mk``), and
+``pipeline_late_claim`` checks both parts with odd claims at two flits of
+a source, where two bounced flits from one source still fit. The token
+part keeps the late exit in every run.
+
+=================  ======================================  ==============================
+Cut                Runs                                    Left out
+=================  ======================================  ==============================
+LATE_CLAIM false   pipeline, pipeline_hold_one_flop,       odd claims with three flits of
+                   pipeline_regen_same_cycle,              a source
+                   pipeline_no_hold,
+                   pipeline_registered_eject_test,
+                   pipeline_no_flit_limit_in_hold
+PAIR_DEPTH 2       pipeline_late_claim                     a third flit of a source
+=================  ======================================  ==============================
+
+The other runs find their errors early and keep odd claims, apart from
+those that clear EVEN_TOKEN or LATE_EXIT, which have none.
+
+One flit per hold still not shown
+---------------------------------
+
+``pipeline_no_flit_limit_in_hold`` stays a listed miss: 1,042,670 states
+without an error. Odd claims did not show it either. A probe with odd claims
+at three flits of a source found no error in 300 s, and one at two flits
+(108,312 states) explored every state without one. Before ``d19d164`` the
+run failed in 33 cycles, with source 2 sending a held candidate under a
+claim every three cycles. Now each claim keeps one parity until its
+insert, and in the lap of four only two slots of that parity reach the
+ejecting stop. The ring has eight slots of that parity in a lap, so the
+alternation may still be possible there, and the limit stays in the
+design.
+
+A larger lap for this run alone does not fit in five minutes. A probe with
+LAP 8 (four slots of each parity, LATE_CLAIM false, token part left out)
+had explored 2,830,000 states without an error, with about 410,000 queued
+on one thread, when the time-out stopped it after 300 s. The miss stays
+listed.
+
+Slot model
+----------
+
+``ring_slots`` is unchanged. It has no cycle parity, and its token
+register already lets the token go on the first slot after its second
+cycle that does not bounce, which is how the ring's register behaves
+after the late exit's limit. So the slot runs check the same model as on
+``f0d38ff``.
+
+Earlier rules
+-------------
+
+Token in even cycles
+~~~~~~~~~~~~~~~~~~~~
+
+Since ``d19d164`` the master issues the token in an odd cycle into the slot
+that reaches stop 0 next, and a token register keeps its token unseen
+through odd cycles, so the token passes every stop in even cycles. The
+pipeline model's token part counts the cycle parity from the end of reset
+and issues a regenerated token only in an odd cycle. EVEN_TOKEN, true in
+the design, gives the earlier master, the one-cycle token register and an
+odd reserved slot for every claim when cleared. Each part fails with it
+cleared, so each run that clears it keeps one part:
+
+- In ``pipeline_token_any_parity`` stop 0 inserts into the token's empty
+  slot in cycle 0, the flit bounces at stop 1 in cycle 2 and stop 1 claims
+  the token into its register. In cycle 3 the register shows the token to
+  stop 1, which has no candidate then, so rule 8 frees it and it leaves in
+  an odd cycle, before the late-exit limit.
+- In ``pipeline_claimant_odd_slot`` the sources hold their candidates
+  behind a bounced flit, and one claimant's held flit inserted in an odd
+  cycle reaches the ejecting stop right behind another paced flit.
+
+The slot model keeps a token in its register unseen in the cycle after it
+entered, so it stays two cycles or more.
+
+Slot runs cut to five minutes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three slot runs were cut on ``dff0a07``, when they took 362 to 486 s on
+2 threads:
 
 ==============================  ====================  ==========================  ===================  ==================================
 Run                             Before                Cut                         After                Left out
@@ -190,7 +261,6 @@ these models need little (about 120 MB at most). The pipeline run took 156
 s packed and 122 s unpacked on a machine with a rising load.
 
 Earlier rules
--------------
 
 Held candidate
 ~~~~~~~~~~~~~~
@@ -268,72 +338,74 @@ Runs
 ==================================  ======  =============  =====  =========  ==========================================
 Run                                 Before  States before  Time   States     Verdict
 ==================================  ======  =============  =====  =========  ==========================================
-slots_safety                        444 s   1,161,888      35 s   141,857    pass
-slots_token_drop                    161 s   543,046        164 s  618,016    pass
-slots_bounces                       100 s   377,629        98 s   388,895    pass
-slots_starvation                    486 s   1,222,570      52 s   171,249    pass
-slots_held_destination              25 s    160,137        23 s   169,496    pass
-slots_no_held_candidate             19 s    113,241        19 s   126,020    fails as expected: queue head of
+slots_safety                        35 s    141,857        36 s   141,857    pass
+slots_token_drop                    164 s   618,016        167 s  618,016    pass
+slots_bounces                       98 s    388,895        97 s   388,895    pass
+slots_starvation                    52 s    171,249        53 s   171,249    pass
+slots_held_destination              23 s    169,496        23 s   169,496    pass
+slots_no_held_candidate             19 s    126,020        16 s   111,768    fails as expected: queue head of
                                                                              WATCH_STOP waits STARVE_LIMIT cycles
-slots_no_hold                       207 s   947,534        214 s  1,059,495  fails as expected: tracker of WATCH_STOP
+slots_no_hold                       214 s   1,059,495      215 s  1,070,198  fails as expected: tracker of WATCH_STOP
                                                                              busy for BUSY_LIMIT cycles
-slots_no_source_order               172 s   566,335        171 s  629,844    fails as expected: flit delivered ahead of
+slots_no_source_order               171 s   629,844        168 s  608,496    fails as expected: flit delivered ahead of
                                                                              an older flit of its pair
-slots_no_fresh_source_test          71 s    271,322        43 s   163,556    fails as expected: flit delivered ahead of
+slots_no_fresh_source_test          43 s    163,556        50 s   204,347    fails as expected: flit delivered ahead of
                                                                              an older flit of its pair
-slots_no_kept_entry                 201 s   628,370        197 s  686,469    fails as expected: oldest retried flit
+slots_no_kept_entry                 197 s   686,469        195 s  684,699    fails as expected: oldest retried flit
                                                                              bounces after an entry was free
-slots_token_leaves_full_slot        362 s   1,038,056      22 s   158,376    fails as expected: queue head of
+slots_token_leaves_full_slot        22 s    158,376        21 s   159,307    fails as expected: queue head of
                                                                              WATCH_STOP waits STARVE_LIMIT cycles
-slots_no_held_report                40 s    140,689        37 s   139,260    fails as expected: token regenerated while
+slots_no_held_report                37 s    139,260        36 s   139,240    fails as expected: token regenerated while
                                                                              the old one is on the ring
-pipeline                            258 s   1,504,832      123 s  927,852    pass
-pipeline_hold_one_flop              181 s   1,068,598      91 s   689,564    pass
-pipeline_regen_same_cycle           264 s   1,504,803      121 s  927,823    pass
-pipeline_late_held_report           0 s     1,468          0 s    1,500      fails as expected: token regenerated while
+pipeline                            123 s   927,852        154 s  932,372    pass
+pipeline_late_claim                                        19 s   143,236    pass
+pipeline_hold_one_flop              91 s    689,564        113 s  694,084    pass
+pipeline_regen_same_cycle           121 s   927,823        153 s  932,343    pass
+pipeline_late_held_report           0 s     1,500          0 s    1,747      fails as expected: token regenerated while
                                                                              the old one is still on the ring
-pipeline_late_regen_pulse           1 s     4,218          0 s    4,542      fails as expected: claimed token without
+pipeline_late_regen_pulse           0 s     4,542          1 s    8,520      fails as expected: claimed token without
                                                                              its claim
-pipeline_loss_count_one_short       0 s     1,341          120 s  927,852    pass
-pipeline_loss_count_two_short                              0 s    1,266      fails as expected: token regenerated while
+pipeline_loss_count_one_short       120 s   927,852        1 s    7,811      fails as expected: token regenerated while
                                                                              the old one is still on the ring
-pipeline_no_hold                    156 s   920,404        116 s  929,664    fails as expected: tracker busy for
+pipeline_loss_count_two_short       0 s     1,266          0 s    1,178      fails as expected: token regenerated while
+                                                                             the old one is still on the ring
+pipeline_no_hold                    116 s   929,664        148 s  945,534    fails as expected: tracker busy for
                                                                              DRAIN_LIMIT cycles without a stall
-pipeline_no_fresh_source_test       2 s     14,847         0 s    7,352      fails as expected: flit delivered ahead of
+pipeline_no_fresh_source_test       0 s     7,352          2 s    17,414     fails as expected: flit delivered ahead of
                                                                              an older flit of its source
-pipeline_no_kept_entry              5 s     49,517         8 s    93,854     fails as expected: oldest retried flit
+pipeline_no_kept_entry              8 s     93,854         6 s    73,751     fails as expected: oldest retried flit
                                                                              bounces after an entry was free
-pipeline_stale_lookahead            4 s     49,157         6 s    78,869     fails as expected: age_rank not dense
-pipeline_registered_eject_test      344 s   2,063,982      157 s  1,268,028  pass
-pipeline_no_flit_limit_in_hold      288 s   1,684,388      135 s  1,038,150  miss: no error found, expected tracker
+pipeline_stale_lookahead            6 s     78,869         17 s   164,903    fails as expected: age_rank not dense
+pipeline_registered_eject_test      157 s   1,268,028      197 s  1,272,540  pass
+pipeline_no_flit_limit_in_hold      135 s   1,038,150      162 s  1,042,670  miss: no error found, expected tracker
                                                                              busy for DRAIN_LIMIT cycles
-pipeline_no_register_reserved_slot  0 s     202            1 s    202        fails as expected: free reserved slot
+pipeline_no_register_reserved_slot  1 s     202            0 s    177        fails as expected: free reserved slot
                                                                              leaves its claimant empty
-pipeline_no_pacing                  57 s    414,879        6 s    81,602     fails as expected: paced flits reach the
+pipeline_no_pacing                  6 s     81,602         23 s   213,796    fails as expected: paced flits reach the
                                                                              ejecting stop in consecutive cycles
-pipeline_token_any_parity                                  0 s    21         fails as expected: token leaves a token
-                                                                             register in an odd cycle
-pipeline_claimant_odd_slot                                 23 s   248,875    fails as expected: paced flits reach the
+pipeline_token_any_parity           0 s     21             0 s    21         fails as expected: token leaves a token
+                                                                             register in an odd cycle before the
+                                                                             late-exit limit
+pipeline_claimant_odd_slot          23 s    248,875        28 s   250,871    fails as expected: paced flits reach the
+                                                                             ejecting stop in consecutive cycles
+pipeline_no_late_exit                                      0 s    277        fails as expected: claimed token kept in a
+                                                                             token register while a slot that did not
+                                                                             bounce passes
+pipeline_claimant_spacing                                  43 s   364,733    fails as expected: paced flits reach the
                                                                              ejecting stop in consecutive cycles
 ==================================  ======  =============  =====  =========  ==========================================
 
 Before is the time and state count of the previous record, on the model
-before the token moved to even cycles and before the cuts, on 2 threads
-with state packing. ``pipeline_loss_count_one_short`` was
-``pipeline_short_loss_count`` there. The states of a failing run depend on
-the thread schedule. Every run has the verdict that ``make model`` expects
-except ``pipeline_no_flit_limit_in_hold``, the listed miss above, so
-``make model`` ends with an error. No run of the design's rules found an
-error. One run is past the 200 s that we aim for, ``slots_no_hold`` (214
-s), and ``slots_no_kept_entry`` (197 s) is close. Both fail as expected,
-and their errors lie deep in their state spaces.
-
-In the first full pass, on ``dff0a07``, the passing runs took the same
-times to within a few seconds. Four runs missed their verdicts there:
-``slots_token_drop`` and ``slots_bounces`` on the cover of the reserved
-slot ejected thanks to the pop, ``pipeline_short_loss_count``, which
-passed, and ``pipeline_no_flit_limit_in_hold``. ``f0d38ff`` changed the
-first three as described above.
+files of ``f0d38ff``. The states of a failing run depend on the thread
+schedule. Every run has the verdict that ``make model`` expects except
+``pipeline_no_flit_limit_in_hold``, the listed miss above, so ``make
+model`` ends with an error. No run of the design's rules found an error.
+One run is past the 200 s that we aim for, ``slots_no_hold`` (215 s), and
+``pipeline_registered_eject_test`` (197 s) and ``slots_no_kept_entry``
+(195 s) are close. The pipeline runs at three flits of a source grew by
+the late exit's ``held_cycles`` (932,372 states against 927,852) and took
+20 to 40 s more on a more heavily loaded machine. The slot model is
+unchanged, and its runs took the same times to within a few seconds.
 
 The other failing runs find the errors of the previous record, by the same
 mechanisms: without the hold the tracker stays busy, without the source
@@ -341,21 +413,28 @@ rank or the fresh flit's source test a flit is delivered ahead of an older
 one, without the kept entry the oldest retried flit bounces after an entry
 was free, without pacing paced flits reach the ejecting stop back to back,
 with the claimed token taken off every full slot the stop behind a full
-neighbour waits STARVE_LIMIT cycles, and with the held-token report missing or late, a
-regeneration pulse late or a count two cycles short, the master regenerates a
-token that is still on the ring or a stop keeps a claim on a token that no
-longer carries it.
+neighbour waits STARVE_LIMIT cycles, and with the held-token report
+missing or late, a regeneration pulse late or a count two cycles short,
+the master regenerates a token that is still on the ring or a stop keeps
+a claim on a token that no longer carries it.
 
 What the models do not show
 ---------------------------
 
 - That the one-flit limit is needed. The pipeline model no longer shows it
   (see above), and the slot model never did.
-- The ring's wait for an even cycle in the token register, in the slot
-  model, which has no cycle parity. It keeps only the two cycles.
-- The master's wait for an odd cycle after a loss, which no run of the
-  design's count reaches, and that the count must be the full lap, since
-  one cycle short passes.
+- How often a late exit happens. The pipeline model's claims are free and
+  its token part bounces any slot, so a late claim may follow every
+  claim there, where the ring needs 15 cycles of bouncing even slots for
+  each. The rate that the claimant's odd paced flit costs an overloaded
+  agent is the served run's.
+- That the even slots of a paced stop can all bounce at once. The token
+  part takes that as a free choice, and the ejection part's lap of four
+  has two slots of a parity.
+- Odd claims with three flits of a source (the cut above).
+- The ring's wait for an even cycle in the token register and the late
+  exit, in the slot model, which has no cycle parity. It keeps only the
+  two cycles.
 - The reserved slot from the token register, in the slot model.
 - That the pop in the ejection test is needed. Both forms pass, and the
   rates are the testbench's.
@@ -378,7 +457,7 @@ What the models do not show
   show only that the one-lap bound needs it.
 - A token drop while flits bounce at two stops at once.
 - Five flits in flight while more than one agent stalls, and five flits
-  in the starvation run of ordinary traffic (the cuts above).
+  in the starvation run of ordinary traffic (the slot model's cuts).
 
 Also left out, as before: the payload, parity, counters, registers and
 resets, more than three stops in the slot model, queue depths other than 2
