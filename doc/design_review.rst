@@ -508,7 +508,8 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        token now passes every stop in even cycles: the master issues it in
        an odd cycle and a token register keeps a claimed token through odd
        cycles (Token and ring master, rule 6), so a claimant's flit arrives
-       among the paced ones. The pop stays counted in every cycle. Both
+       among the paced ones, but after a late exit (T13). The pop stays
+       counted in every cycle. Both
        phases are served 0.475 or more on the bench's draws. Forms tried
        before, the pop in even cycles only and in odd cycles only while
        paced, are in ``runs/served.rst``.
@@ -552,7 +553,8 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        of either parity that did not bounce there (rule 6, late exit), and
        a paced candidate may use its own reserved slot in an odd cycle
        again (rule 4).
-     - Bench run ``reservation`` (late exit behind a stalled paced agent).
+     - Bench run ``reservation`` (late exit behind a stalled paced agent);
+       ``make model``, ``pipeline_no_late_exit``.
    * - T14
      - Which cycle is even was stated as counted from the end of the ring
        reset, while the top leaves reset a cycle before the tiles. A
