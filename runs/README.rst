@@ -77,6 +77,17 @@ ring_top on the dd8d2f2 tile               global route    +0.7      0          
 ring_top on the dd8d2f2 tile               GDS             +25.8     0           +12.6 FF   0         0
 ring_top on the dd8d2f2 tile, ECO          GDS, sign-off   +19.3     0           +12.0 FF   0         0      3,518 own
 same, flat timing                          flat, SS func   -14.3     -19.7       +6.9 FF
+ring_stop d6058a0, held destination        clock tree      -1.6      -3.0
+ring_stop d6058a0                          global route    -13.4     -166.7                 0
+ring_stop d6058a0                          GDS             -26.7     -523.8
+ring_stop d6058a0 after its ECO            sign-off        -4.0      -8.3        +8.5 FF    0         0
+ring_stop 7ce05f4, even-cycle token        clock tree      -19.3     -333.3      +6.1 FF                     4,659 (69%)
+ring_stop 7ce05f4                          global route    -25.5     -796.4      +14.5 FF   0                4,720 (70%)
+ring_stop 7ce05f4                          GDS             -31.1     -1,143.7    +8.0 FF    0         0      4,720 (70%)
+ring_stop 7ce05f4, ECO, no hold step       ECO             -7.2      -10.4       -13.0 FF                    stopped
+ring_stop 7ce05f4, ECO, hold repair        ECO             -8.3      -13.1       +8.0 FF                     stopped
+ring_stop da87754, tracker selects kept    clock tree      -15.3     -82.5       +6.0 FF                     4,674 (69%)
+ring_stop da87754                          global route    -10.1     -67.6       +15.0 FF   0                4,729 (70%)
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 
 Function checks on the frozen RTL: ``make ci-function`` on commit
