@@ -80,7 +80,8 @@ same, flat timing                          flat, SS func   -14.3     -19.7      
 ring_stop d6058a0, held destination        clock tree      -1.6      -3.0
 ring_stop d6058a0                          global route    -13.4     -166.7                 0
 ring_stop d6058a0                          GDS             -26.7     -523.8
-ring_stop d6058a0 after its ECO            sign-off        -4.0      -8.3        +8.5 FF    0         0
+ring_stop d6058a0 after its ECO            GDS             +0.7      0           +8.5 FF              0
+ring_stop d6058a0 after its ECO            sign-off        -4.0      -8.3
 ring_stop 7ce05f4, even-cycle token        clock tree      -19.3     -333.3      +6.1 FF                     4,659 (69%)
 ring_stop 7ce05f4                          global route    -25.5     -796.4      +14.5 FF   0                4,720 (70%)
 ring_stop 7ce05f4                          GDS             -31.1     -1,143.7    +8.0 FF    0         0      4,720 (70%)
