@@ -125,7 +125,7 @@ module stop_resv
       held_cycles   <= '0;
     end else begin
       ev_token_held <= to_register;
-      held_cycles   <= (ev_token_held & to_register) ? held_cycles + 4'(~held_long) : 4'd0;
+      held_cycles   <= (ev_token_held & to_register) ? held_cycles + {3'd0, ~held_long} : 4'd0;
     end
   end
 
