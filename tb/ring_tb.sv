@@ -316,17 +316,53 @@ module ring_tb;
   endfunction
 
   // TOKEN PARITY
-  // The token passes every stop in even cycles. ring_in is not a port, so the token's slot is
-  // read from a claimant's flit in its reserved slot, which is the slot that carried the token
-  // past the claimant. +token_parity=odd expects the other parity and must fail.
-  bit token_odd_expected = 1'b0;
-  int token_checks = 0;
+  // The token passes every stop in even cycles, and after a late exit from a token register in
+  // odd cycles until it next waits in one. ring_in is not a port, so the token's slot is read
+  // from a claimant's flit in its reserved slot. +token_parity=odd expects the other parity and
+  // must fail.
+  //
+  // A late exit at stop k needs a bounced flit for k in all eight even slots, and a bounce needs a
+  // stall of agent k. The parity is therefore held to its value at the ring reset or the last
+  // check until a stop that has stalled has eight flits outstanding, or, with the token in odd
+  // cycles, until any agent stalls. The next check takes the parity that it finds.
+  localparam int LATE_EXIT_FLITS = 8;
 
-  function automatic void check_token_parity(int stop, longint at, string how);
+  bit     token_odd_expected = 1'b0;
+  bit     token_odd_now = 1'b0;         // parity that the checks hold the token to
+  longint token_known_from = 0;         // cycle from which that parity is known
+  longint token_open_at = -1;           // last cycle in which the token may have changed parity
+  int     token_checks = 0;
+  int     token_checks_open = 0;
+  int     token_found_late = 0;         // open checks that found the token in the other parity
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      token_odd_now = token_odd_expected;
+      token_known_from = cycle;
+    end else begin
+      for (int k = 0; k < STOPS; k++)
+        if (u_ref.pace_open[k] && (u_ref.flits_for(k) >= LATE_EXIT_FLITS || token_odd_now != token_odd_expected))
+          token_open_at = cycle;
+    end
+  end
+
+  // A case that has shown where the token is passes its parity, which is then checked whatever
+  // happened before.
+  function automatic void check_token_parity(int stop, longint at, string how, int odd = -1);
+    bit expected = odd < 0 ? token_odd_now : odd[0];
     token_checks++;
-    if (ring_odd(at) != token_odd_expected)
-      fail($sformatf("the token's slot was on stop %0d's ring_in in %s cycle %0d (%s), expected in %s cycles only",
-                     stop, phase_name(ring_odd(at)), at, how, phase_name(token_odd_expected)));
+    if (odd < 0 && token_open_at >= token_known_from) begin
+      token_checks_open++;
+      token_found_late += int'(ring_odd(at) != token_odd_expected);
+    end else if (ring_odd(at) != expected) begin
+      fail($sformatf("the token's slot was on stop %0d's ring_in in %s cycle %0d (%s), expected in %s cycles",
+                     stop, phase_name(ring_odd(at)), at, how, phase_name(expected)));
+      return;
+    end
+    if (at > token_open_at) begin
+      token_odd_now = ring_odd(at);
+      token_known_from = at;
+    end
   endfunction
 
   // CLOCKS
@@ -866,7 +902,8 @@ module ring_tb;
     check_ring_clear();
     u_ref.check_drained();
     check_counters();
-    $display("token parity checked %0d times", token_checks);
+    $display("token parity checked %0d times, %0d of them after a possible late exit, which found it in %s cycles %0d times",
+             token_checks, token_checks_open, phase_name(!token_odd_expected), token_found_late);
     $display("FIGURE cycles %0d", cycle);
   endtask
 
