@@ -2771,9 +2771,10 @@ module ring_tb;
   // it, so the flit waits, claims the token and takes the reserved slot. Meanwhile the stop just
   // upstream of the destination offers it a flit in every cycle, which pacing cuts to the even
   // cycles. The destination's agent takes each flit at once, so a flit reaches agent_out in the
-  // cycle after it reaches ring_in, and no flit of the window may arrive in an odd cycle, the
-  // claimant's included.
-  task automatic paced_behind(int claimant);
+  // cycle after it reaches ring_in, and no flit of the window but the claimant's may arrive in an
+  // odd cycle. The claimant's arrives in the token's parity, which is odd after a late exit, and
+  // then only the reserved slot lets the paced candidate leave in an odd cycle.
+  task automatic paced_behind(int claimant, bit after_late_exit = 1'b0);
     int           hops = 4;
     int           feeder = stop_at(claimant - 1);
     int           paced = stop_at(claimant + hops);
@@ -2821,7 +2822,7 @@ module ring_tb;
     foreach (u_ref.deliver_log[paced][i])
       if (longint'(u_ref.deliver_log[paced][i].cycle) > start) begin
         arrivals++;
-        if (ring_odd(longint'(u_ref.deliver_log[paced][i].cycle) - 1)) begin
+        if (ring_odd(longint'(u_ref.deliver_log[paced][i].cycle) - 1) && u_ref.deliver_log[paced][i].payload != probe) begin
           odd_arrivals++;
           fail($sformatf("paced stop %0d took a flit from stop %0d off ring_in in odd cycle %0d", paced,
                          u_ref.deliver_log[paced][i].peer, u_ref.deliver_log[paced][i].cycle - 1));
@@ -2833,16 +2834,146 @@ module ring_tb;
     else if (delivered - accepted > RESERVATION_BOUND)
       fail($sformatf("stop %0d's flit for paced stop %0d behind a full neighbour took %0d cycles, above %0d",
                      claimant, paced, delivered - accepted, RESERVATION_BOUND));
+    else if (after_late_exit)
+      check_token_parity(claimant, delivered - 1 - 2 * hops, "reserved slot of a paced candidate after a late exit",
+                         int'(!token_odd_expected));
     else
       check_token_parity(claimant, delivered - 1 - 2 * hops, "reserved slot of a paced candidate");
     if (arrivals < 2 * LAP)
       fail($sformatf("paced stop %0d received %0d flits, too few to show the pacing", paced, arrivals));
     else if (odd_arrivals == 0 && delivered >= 0 && accepted >= 0)
-      $display("stop %0d behind a full neighbour served paced stop %0d in %0d cycles, %0d paced flits in even cycles",
-               claimant, paced, delivered - accepted, arrivals);
+      $display("stop %0d behind a full neighbour served paced stop %0d in %0d cycles, its flit in the %s cycle %0d, %0d other paced flits in even cycles",
+               claimant, paced, delivered - accepted, phase_name(ring_odd(delivered - 1)), delivered - 1, arrivals - 1);
 
     wait_drained(600);
     sink_mode[paced] = SINK_READY;
+  endtask
+
+  // LATE EXIT OF THE TOKEN REGISTER
+  // Agent k stalls with both ejection entries full, and stop k + 1, seven hops up, sends it ten
+  // flits: two in odd cycles that fill the entries, then one in each even slot. Those eight
+  // bounce at k every lap, and k is held and paced. The claimant, three hops before k, waits
+  // behind a feeder whose flits leave the ring before k, so the odd slots reach k empty. The
+  // claimant's wait is timed so that it claims the free token as it passes on the fourth of the
+  // eight flits. The token bounces with that flit into k's token register at cycle t, every
+  // even slot after it brings a bounced flit, and the one at t + 16 is the token's own flit again. It must
+  // leave on the empty odd slot at t + 17 as the claimant's reserved slot, and the claimant must
+  // be served a lap later while agent k still stalls. The stall then ends, and every flit for k
+  // must be delivered as the ejection replay gives it, with BOUNCED to match.
+  localparam int LATE_EXIT_CYCLES = 17;   // 15 in the register, its own flit at 16, the odd slot at 17
+  localparam int LATE_EXIT_STALL  = 150;
+
+  task automatic late_exit(int k);
+    int           sender = stop_at(k + 1);
+    int           feeder = stop_at(k - 4);
+    int           claimant = stop_at(k - 3);
+    int           target = stop_at(k - 2);
+    int           carrier = 3;                  // the even flit that carries the token
+    longint       base;
+    longint       first;                        // first even flit on the sender's ring_in
+    longint       pass;                         // token past the claimant on the carrier
+    longint       entry;                        // token into k's register
+    longint       planned;
+    longint       delivered = -1;
+    longint       exited;
+    longint       plan [$];
+    longint       arrivals [$];
+    int           sources [$];
+    longint       delivered_at [$];
+    int           delivered_index [$];
+    int           bounces;
+    logic [255:0] probe;
+    logic [31:0]  bounced_before;
+    logic [31:0]  bounced_after;
+    bit           as_planned = 1'b1;
+
+    find_token_phase(claimant);
+    wait_quiet(8'(1 << k) | 8'(1 << target) | 8'(1 << stop_at(k - 1)));
+    reg_read(counter_address(k, BOUNCED), bounced_before);
+    u_ref.clear_logs();
+    clear_schedule(k);
+    source_mode[feeder] = SOURCE_FIXED;
+    source_dst[feeder] = stop_at(k - 1);
+
+    // Ten flits from the sender, the carrier's slot on the token's
+    base = cycle + 4 * LAP;
+    first = base + lap_phase(token_phase + 2 * sender - 2 * carrier - base);
+    plan.push_back(first - 9);
+    plan.push_back(first - 7);
+    for (int flit = 0; flit < 8; flit++)
+      plan.push_back(first + 2 * flit);
+    foreach (plan[i]) begin
+      void'(queue_flit(sender, k, plan[i] - 1));
+      arrivals.push_back(plan[i] + 2 * (STOPS - 1));
+      sources.push_back(sender);
+    end
+    pass = first + 2 * carrier + 2 * 4;
+    entry = pass + 2 * 3;
+    sink_ready_from[k] = entry + LATE_EXIT_STALL;
+
+    // The claimant's wait fills half a lap before the carrier passes, after the token's last pass
+    probe = queue_flit(claimant, target, pass - 26);
+    planned = entry + LATE_EXIT_CYCLES + 2 * 5 + 2 + 1;
+
+    while ((delivered < 0 || u_ref.deliver_log[k].size() < plan.size()) && cycle < entry + LATE_EXIT_STALL + 4 * LAP) begin
+      wait_cycles(1);
+      foreach (u_ref.deliver_log[target][i])
+        if (u_ref.deliver_log[target][i].payload == probe)
+          delivered = longint'(u_ref.deliver_log[target][i].cycle);
+    end
+    source_mode[feeder] = SOURCE_OFF;
+    wait_drained(600);
+    reg_read(counter_address(k, BOUNCED), bounced_after);
+
+    // SCENARIO AS PLANNED
+    if (u_ref.accept_log[sender].size() != plan.size() || u_ref.accept_log[claimant].size() != 1 ||
+        longint'(u_ref.accept_log[claimant][0].cycle) != pass - 25)
+      as_planned = 1'b0;
+    else
+      foreach (plan[i])
+        if (longint'(u_ref.accept_log[sender][i].cycle) != plan[i])
+          as_planned = 1'b0;
+    if (!as_planned) begin
+      fail($sformatf("stops %0d and %0d did not send to stops %0d and %0d as planned for the late exit at stop %0d",
+                     sender, claimant, k, target, k));
+      return;
+    end
+
+    // CLAIMANT SERVED WHILE AGENT K STALLS
+    exited = delivered - 1 - 2 - 2 * 5;
+    if (delivered < 0)
+      fail($sformatf("stop %0d was not served after its claimed token bounced into stop %0d's token register at cycle %0d",
+                     claimant, k, entry));
+    else if (delivered != planned)
+      fail($sformatf("stop %0d was served at cycle %0d, not at %0d: its claimed token entered stop %0d's token register at cycle %0d with a bounced flit in every even slot and must leave on the odd slot %0d cycles later (late exit), not %0d",
+                     claimant, delivered, planned, k, entry, LATE_EXIT_CYCLES, exited - entry));
+    else if (u_ref.deliver_log[k].size() == 0 || longint'(u_ref.deliver_log[k][0].cycle) <= delivered ||
+             delivered >= sink_ready_from[k])
+      fail($sformatf("agent %0d did not stall until stop %0d was served at cycle %0d", k, claimant, delivered));
+    else begin
+      check_token_parity(claimant, exited + 2 * 5, "reserved slot after a late exit", int'(!token_odd_expected));
+      $display("late exit at stop %0d: the token left its register %0d cycles after entering, in %s cycle %0d, and stop %0d was served %0d cycles after its first waiting cycle while agent %0d stalled",
+               k, exited - entry, phase_name(ring_odd(exited)), exited, claimant, exited + 2 * 5 - (pass - 24), k);
+    end
+
+    // EVERY FLIT FOR K, IN ORDER
+    bounces = u_ref.predict_ejection(arrivals, sources, sink_pulses[k], sink_ready_from[k], delivered_at, delivered_index);
+    if (u_ref.deliver_log[k].size() != plan.size())
+      fail($sformatf("stop %0d received %0d of the %0d flits of stop %0d", k, u_ref.deliver_log[k].size(), plan.size(),
+                     sender));
+    else
+      foreach (delivered_at[n])
+        if (longint'(u_ref.deliver_log[k][n].cycle) != delivered_at[n] ||
+            u_ref.deliver_log[k][n].payload != u_ref.accept_log[sender][delivered_index[n]].payload) begin
+          fail($sformatf("stop %0d delivery %0d after the late exit: cycle %0d, the ejection replay gives flit %0d at cycle %0d",
+                         k, n, u_ref.deliver_log[k][n].cycle, delivered_index[n], delivered_at[n]));
+          break;
+        end
+    if (bounced_after - bounced_before != bounces)
+      fail($sformatf("stop %0d BOUNCED rose by %0d across the late exit, the ejection replay gives %0d", k,
+                     bounced_after - bounced_before, bounces));
+    reg_expect(REGEN_COUNT, 0);
+    sink_mode[k] = SINK_READY;
   endtask
 
   task automatic test_reservation();
@@ -2953,6 +3084,17 @@ module ring_tb;
     for (claimant = 0; claimant < STOPS; claimant++)
       paced_behind(claimant);
     reg_write(STARVE_FLAGS, 32'hFF);
+
+    // Late exit behind every stop's stalled agent in turn, then a paced claimant with the token in
+    // odd cycles. A ring reset before each round puts the token back in even cycles.
+    for (int k = 0; k < STOPS; k++) begin
+      @(negedge clk);
+      pulse_ring_reset();
+      late_exit(k);
+      paced_behind(stop_at(k + 1), 1'b1);
+    end
+    @(negedge clk);
+    pulse_ring_reset();
 
     u_ref.log_enable = 1'b0;
   endtask
