@@ -2860,15 +2860,20 @@ module ring_tb;
   // leave on the empty odd slot at t + 17 as the claimant's reserved slot, and the claimant must
   // be served a lap later while agent k still stalls. The stall then ends, and every flit for k
   // must be delivered as the ejection replay gives it, with BOUNCED to match.
+  //
+  // With the odd slot blocked, the sender also puts a ninth flit into the odd slot that reaches k
+  // at t + 1, which bounces there again at t + 17, and the token must leave on the empty odd slot
+  // at t + 19.
   localparam int LATE_EXIT_CYCLES = 17;   // 15 in the register, its own flit at 16, the odd slot at 17
   localparam int LATE_EXIT_STALL  = 150;
 
-  task automatic late_exit(int k);
+  task automatic late_exit(int k, bit odd_blocked = 1'b0);
     int           sender = stop_at(k + 1);
     int           feeder = stop_at(k - 4);
     int           claimant = stop_at(k - 3);
     int           target = stop_at(k - 2);
     int           carrier = 3;                  // the even flit that carries the token
+    int           register_cycles = odd_blocked ? LATE_EXIT_CYCLES + 2 : LATE_EXIT_CYCLES;
     longint       base;
     longint       first;                        // first even flit on the sender's ring_in
     longint       pass;                         // token past the claimant on the carrier
@@ -2900,8 +2905,11 @@ module ring_tb;
     first = base + lap_phase(token_phase + 2 * sender - 2 * carrier - base);
     plan.push_back(first - 9);
     plan.push_back(first - 7);
-    for (int flit = 0; flit < 8; flit++)
+    for (int flit = 0; flit < 8; flit++) begin
       plan.push_back(first + 2 * flit);
+      if (odd_blocked && flit == carrier)
+        plan.push_back(first + 2 * flit + 1);
+    end
     foreach (plan[i]) begin
       void'(queue_flit(sender, k, plan[i] - 1));
       arrivals.push_back(plan[i] + 2 * (STOPS - 1));
@@ -2913,7 +2921,7 @@ module ring_tb;
 
     // The claimant's wait fills half a lap before the carrier passes, after the token's last pass
     probe = queue_flit(claimant, target, pass - 26);
-    planned = entry + LATE_EXIT_CYCLES + 2 * 5 + 2 + 1;
+    planned = entry + register_cycles + 2 * 5 + 2 + 1;
 
     while ((delivered < 0 || u_ref.deliver_log[k].size() < plan.size()) && cycle < entry + LATE_EXIT_STALL + 4 * LAP) begin
       wait_cycles(1);
@@ -2945,8 +2953,9 @@ module ring_tb;
       fail($sformatf("stop %0d was not served after its claimed token bounced into stop %0d's token register at cycle %0d",
                      claimant, k, entry));
     else if (delivered != planned)
-      fail($sformatf("stop %0d was served at cycle %0d, not at %0d: its claimed token entered stop %0d's token register at cycle %0d with a bounced flit in every even slot and must leave on the odd slot %0d cycles later (late exit), not %0d",
-                     claimant, delivered, planned, k, entry, LATE_EXIT_CYCLES, exited - entry));
+      fail($sformatf("stop %0d was served at cycle %0d, not at %0d: its claimed token entered stop %0d's token register at cycle %0d with a bounced flit in every even slot%s and must leave on the odd slot %0d cycles later (late exit), not %0d",
+                     claimant, delivered, planned, k, entry, odd_blocked ? string'(" and in the odd slot 17 cycles later") : string'(""),
+                     register_cycles, exited - entry));
     else if (u_ref.deliver_log[k].size() == 0 || longint'(u_ref.deliver_log[k][0].cycle) <= delivered ||
              delivered >= sink_ready_from[k])
       fail($sformatf("agent %0d did not stall until stop %0d was served at cycle %0d", k, claimant, delivered));
@@ -2974,6 +2983,21 @@ module ring_tb;
                      bounced_after - bounced_before, bounces));
     reg_expect(REGEN_COUNT, 0);
     sink_mode[k] = SINK_READY;
+  endtask
+
+  // Late exit with the first odd slot blocked, every stop in turn. Kept out of the run list while
+  // the RTL sees the register's token in odd cycles only 17 cycles after its entry and every 30
+  // cycles after that.
+  task automatic test_late_exit_blocked();
+    u_ref.log_enable = 1'b1;
+    for (int k = 0; k < STOPS; k++) begin
+      @(negedge clk);
+      pulse_ring_reset();
+      late_exit(k, 1'b1);
+    end
+    @(negedge clk);
+    pulse_ring_reset();
+    u_ref.log_enable = 1'b0;
   endtask
 
   task automatic test_reservation();
@@ -3553,6 +3577,7 @@ module ring_tb;
       "latency":     test_latency();
       "order":       test_order();
       "reservation": test_reservation();
+      "late_exit_blocked": test_late_exit_blocked();
       "token":       test_token();
       "registers":   test_registers();
       "reset_ring":  test_reset_ring();
