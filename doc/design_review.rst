@@ -552,7 +552,11 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        of either parity that did not bounce there (rule 6, late exit), and
        a paced candidate may use its own reserved slot in an odd cycle
        again (rule 4).
-     - Bench run ``reservation`` (late exit behind a stalled paced agent).
+     - Bench run ``reservation`` (late exit behind a stalled paced agent
+       at every stop, then a paced claimant in an odd reserved slot). Run
+       ``late_exit_blocked``, with the first odd slot after the late exit
+       bounced too, fails on the RTL of ``7ce05f4`` and is kept out of the
+       run list (``runs/mutants.rst``, Draw on the late-exit RTL).
    * - T14
      - Which cycle is even was stated as counted from the end of the ring
        reset, while the top leaves reset a cycle before the tiles. A
@@ -563,7 +567,9 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - Cycles are counted from the first cycle in which the tiles are out
        of reset, and the master counts them from stop 0's tile reset
        register (Token and ring master). Rule 4 keeps the exception.
-     - Bench check of the token's parity in every run.
+     - Bench check of the token's parity in every run, held from each
+       ring reset until a late exit becomes possible, and the paced
+       claimant after a late exit in ``reservation``.
    * - T15
      - The service bound added "at least two" register cycles, which is no
        upper bound, and left out the lap that a token adds when it leaves

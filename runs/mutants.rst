@@ -412,3 +412,224 @@ of top 18 and 102.
 What was not done: no proof of the arguments above was run, gate-level
 simulation was not run with this testbench, and the served rates were
 not studied over draws other than the bench's.
+
+Draw on the late-exit RTL
+=========================
+
+The RTL of ``7ce05f4`` adds the late exit of rule 6: a token that has spent
+15 cycles in a token register leaves on the next slot of either parity
+that did not bounce there, and a paced candidate may use its own reserved
+slot in an odd cycle again (rule 4). The testbench follows it in three
+commits:
+
+- ``0c8b185``: the token parity check is held to the parity of the ring
+  reset, or of its last check, only while no late exit is possible (see
+  below).
+- ``9263e88``: the late exit behind a stalled paced agent (T13) at the end
+  of the ``reservation`` run, at every stop, each round after a ring reset
+  and followed by a paced claimant with the token in odd cycles.
+- ``0426a7a``: ``+test=late_exit_blocked``, the same case with the first
+  odd slot after the late exit bounced too. It fails on the RTL and is
+  kept out of the run list (The register's count, below).
+
+Commands, one at a time with three threads each::
+
+    signoff run -j 3 signoff/ring_top.toml --only lock,design,bench --out build/bench/ring_top
+    signoff run -j 3 signoff/ring_top.toml --only lock,design,bench,coverage,mutants --out build/mut/ring_top
+    signoff run -j 3 signoff/ring_stop.toml --only lock,design,bench,coverage,mutants --out build/mut/ring_stop
+
+The first ran on ``9263e88``. The draws ran with the testbench of
+``0426a7a``, written while the top's draw was starting, whose twelve runs
+are those of ``9263e88``. All twelve runs pass at both levels, and lines
+and branches stay at 100% (396 lines and 169 branches at the top, 277 and
+112 in the tile).
+
+=========  ========================  ========================
+Level      All                       Control
+=========  ========================  ========================
+ring_stop  30 of 30 (100%)           17 of 20 (85%)
+ring_top   28 of 30 (93.3%)          18 of 20 (90%)
+=========  ========================  ========================
+
+The top's figures count two mutants that sign-off proved equivalent, a
+clock gate's test pin (15) and ``ahead_valid`` stuck at 1 in the tracker
+of stop 5 (19). Two top mutants fall on the new logic of ``stop_resv``:
+``held_long`` stuck at 1 (105, caught in ``reservation``) and
+``~held_long`` stuck at 0 in ``held_wait`` (95, caught in ``stress`` by
+REGEN_COUNT). The top's draw took 17 min and the tile's 9 min.
+
+The late exit at the ports
+--------------------------
+
+Agent k stalls with both ejection entries full, and stop k + 1 sends it
+ten flits from seven hops up, two in odd cycles that fill the entries and
+one in each of the eight even slots. A feeder fills every slot that passes
+the claimant, three hops before k, with flits that leave the ring before
+k, so the odd slots reach k empty. The claimant's wait is timed to claim
+the free token as it passes on one of the eight flits, which bounces at k
+with the token at cycle t. The case checks:
+
+- the claimant's flit reaches its destination at the cycle that a late
+  exit on the empty odd slot at t + 17 gives (the even slot at t + 16
+  brings the token's own flit back), in an odd cycle, before agent k takes
+  any data;
+- every flit for k, once the stall ends, at the cycle and in the order of
+  the ejection replay, with BOUNCED rising by the replay's count and
+  REGEN_COUNT still 0;
+- then a paced claimant behind a full neighbour, with the token in odd
+  cycles, whose flit must reach the paced stop in an odd cycle and within
+  80 cycles, while every other paced flit arrives in an even cycle.
+
+On the head every stop gives 17 cycles in the register and 57 cycles of
+service, and the paced claimants after it took 43 to 48 cycles::
+
+   late exit at stop 0: the token left its register 17 cycles after entering,
+   in odd cycle 69429, and stop 5 was served 57 cycles after its first
+   waiting cycle while agent 0 stalled
+   stop 1 behind a full neighbour served paced stop 5 in 45 cycles, its
+   flit in the odd cycle 69775, 46 other paced flits in even cycles
+
+57 cycles from the first waiting cycle is far inside the specification's
+bound (288 cycles plus the 17 in the register and a lap).
+
+On the RTL of ``d19d164``, checked out into a scratch folder outside the
+repository and built with this testbench, the reservation run fails with
+16 errors, two at each stop. The token stays in k's register until agent
+k takes data again, 154 cycles, and the paced claimant then finds the
+token in even cycles::
+
+   BENCH FAIL cycle 69638: stop 5 was served at cycle 69579, not at 69442:
+   its claimed token entered stop 0's token register at cycle 69412 with a
+   bounced flit in every even slot and must leave on the odd slot 17
+   cycles later (late exit), not 154
+   BENCH FAIL cycle 69826: the token's slot was on stop 1's ring_in in even
+   cycle 69776 (reserved slot of a paced candidate after a late exit),
+   expected in odd cycles
+
+Mutants of the new logic were also written by hand into a scratch copy
+of the RTL, each selected by a plusarg, and the reservation run was
+repeated on each:
+
+==========================================================  ==================================
+Change                                                      Reservation run
+==========================================================  ==================================
+``held_long`` never set (the RTL of ``d19d164``)            fails, 16 errors
+``held_long`` at a count of 14                              fails, 8 errors (exit after 3)
+bit 3 of ``held_cycles`` stuck at 0                         fails, 16 errors
+bit 0 of ``held_cycles`` stuck at 1                         passes (equivalent, see below)
+``held_cycles`` restarted only by ``to_register``           fails (``wait_across_hold``)
+``held_wait`` without ``~held_long``                        fails, 16 errors
+odd reserved-slot term removed from ``insert_buffered``     fails, 8 errors (paced claimant
+                                                            after a late exit not served)
+==========================================================  ==================================
+
+The register's count
+--------------------
+
+``held_cycles`` is meant to count up and stop at 15, but its increment,
+``4'(~held_long)``, is sized before it is inverted. It is 15 while
+``held_long`` is 0 and 14 while it is 1, so the count runs down. Verilator,
+Icarus and Yosys all give it so. From 0 in the first cycle in the
+register, it reads 15 in the second, then 13, 12 and down to 0, and 15
+again in the seventeenth. ``held_long`` is therefore set in cycles t + 2,
+t + 17, t + 32 and t + 47 of a token that entered at t, and the register's
+token is seen in an odd cycle only in t + 17 and every 30 cycles after it.
+The specification sees it in every cycle after 15 in the register (rules 6
+and 8). Two cases follow:
+
+- When the odd slot at t + 17 also brings a bounced flit, the RTL keeps the
+  token until t + 47 while empty odd slots pass at t + 19, t + 21 and so on.
+- A token that entered in an odd cycle, after a late exit, is seen in the
+  odd cycle t + 2, so it can leave in an odd cycle after two cycles.
+
+The first case is ``+test=late_exit_blocked``, which fails at every stop on
+the head::
+
+   BENCH FAIL cycle 587: stop 5 was served at cycle 422, not at 394: its
+   claimed token entered stop 0's token register at cycle 362 with a
+   bounced flit in every even slot and in the odd slot 17 cycles later and
+   must leave on the odd slot 19 cycles later (late exit), not 47
+
+The seven other stops fail in the same way, and the run's other checks
+(the ejection replay at k, BOUNCED, REGEN_COUNT) pass.
+
+A scratch copy of the RTL whose count adds ``{3'd0, ~held_long}`` passes
+the run, with the token 19 cycles in the register and the claimant served
+59 cycles after its first waiting cycle at every stop, and all twelve runs
+pass on it. The
+second case was found by reading and has no test. The late exit of
+``9263e88`` passes on the head because t + 17 is a moment at which both
+counts set ``held_long``, and the same holds for bit 0 stuck at 1, which
+no value of the falling count reaches. The RTL is not changed here, and
+the run stays out of the run list while it fails, as the odd phase of the
+served run did (``served.rst``).
+
+Token parity after a late exit
+------------------------------
+
+A late exit at stop k needs a bounced flit for k in all eight even slots,
+so eight flits for k on the ring at once, and a bounce needs a stall of
+agent k first. A token in odd cycles goes back to even ones when a claimed
+token next bounces. The check therefore holds the token to the parity of
+the ring reset, or of its last check, until a stop whose agent has
+stalled has eight flits outstanding, or, with the token in odd cycles,
+until any agent stalls. The first check after that takes the parity that
+it finds. The stall and the outstanding count come from the reference
+model (``pace_open`` and ``flits_for``).
+
+=============  ================  ==================================
+Run            Checks            Open to a late exit
+=============  ================  ==================================
+reservation    98                none (the late-exit cases state
+                                 their own parity)
+token          271               none
+workload,      1 each            none
+idle,
+neighbor,
+registers,
+reset_port
+reset_ring,    2 each            the end of the run
+reset_both
+order, stress, 1 each            the end of the run
+served
+=============  ================  ==================================
+
+Every open check found the token in even cycles. A fault that moves the
+token to odd cycles in such a run before its end would pass there. With
+``+token_parity=odd`` the ``workload``, ``token`` and ``reservation`` runs
+still fail::
+
+   BENCH FAIL cycle 2543: the token's slot was on stop 0's ring_in in even
+   cycle 2533 (reserved slot behind a steady neighbour), expected in odd
+   cycles
+
+Survivors
+---------
+
+None got a new test. Each was read against the RTL of ``7ce05f4``.
+
+- Tile 90 and 106 (control), ``agent_in_valid`` stuck at 1 in the entry
+  gate's enable and ``choice_valid`` stuck at 1 in ``tile_active``. Both
+  hold the entry gate open, and only clock power changes, as argued for
+  90 and 105 of the served-rate draw.
+- Tile 109 (control), lost reset of ``ev_parity_err``, as argued for 106
+  of the served-rate draw.
+- Top 1, bit 3 of entry 7's age_rank stuck at 0 in the retried oldest
+  test of stop 7 (``stop_order``). The argument of the served-rate draw
+  stands, and the change does not touch the tracker.
+- Top 18, ``~release_token`` inverted in ``claim_held`` of stop 2. The
+  argument of the even-cycle draw stands. In the late-exit case the
+  mutant drops the claimant's claim while its token waits in k's register,
+  and the reserved slot from the late exit is then taken as a stale own
+  token, freed and filled by the waiting candidate in the same cycle, so
+  the claimant is served at the same cycle.
+- Top 94 (control), bit 14 of stop 2's starvation counter stuck at 0, for
+  the reasons given for the first draw. The late exit makes the wait
+  behind a stalled agent shorter still.
+- Top 103 (control), the cancelled term of stop 6's claim condition stuck
+  at 1, mutant 102 of the served-rate draw, for the reason given there.
+  The late exit does not add a token.
+
+What was not done: no proof of the arguments above was run, gate-level
+simulation was not run with this testbench, and the served rates were not
+studied over draws other than the bench's.

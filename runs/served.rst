@@ -251,6 +251,33 @@ figure with ``signoff run -j 3 signoff/ring_top.toml --only
 lock,design,bench``, in which all twelve runs pass. The tile of
 ``d19d164`` has not been laid out.
 
+The late exit
+-------------
+
+The RTL of ``7ce05f4`` lets a token that has spent 15 cycles in a token
+register leave in a slot of either parity, and a paced candidate use its
+own reserved slot in an odd cycle again (specification, Slot decision
+rules 4, 6 and 8; ``doc/design_review.rst``, T13). The served run's
+figures do not change:
+
+==================================  ======================  ======================
+Case                                RTL of ``d19d164``      RTL of ``7ce05f4``
+==================================  ======================  ======================
+overload (hot), lowest of 8 draws   0.478 even, 0.475 odd   0.478 even, 0.475 odd
+near40, most left at the sender     2 even, 1 odd           2 even, 1 odd
+stop behind a full neighbour,       112 and 112 even, 130   112 and 112 even, 130
+longest gap (stops 0 and 5)         and 130 odd             and 130 odd
+overload, every other stop at 1.0   0.477, 132 bounces      0.477, 132 bounces
+==================================  ======================  ======================
+
+The column of ``7ce05f4`` is from ``signoff run -j 3 signoff/ring_top.toml
+--only lock,design,bench`` on the testbench of ``9263e88``, in which all
+twelve runs pass, and every draw of the hot case gives the rate of the
+earlier table. Uniform throughput (1.981), the neighbour pair (1.00) and
+the farthest latency (15 cycles) are unchanged. The token parity check at
+the end of the served run is open to a late exit (``runs/mutants.rst``,
+Draw on the late-exit RTL) and found the token in even cycles.
+
 What is left
 ------------
 
