@@ -2863,17 +2863,24 @@ module ring_tb;
   //
   // With the odd slot blocked, the sender also puts a ninth flit into the odd slot that reaches k
   // at t + 1, which bounces there again at t + 17, and the token must leave on the empty odd slot
-  // at t + 19.
+  // at t + 19. With the token in odd cycles, the sender puts its flit into the token's slot and
+  // one into the even slot behind it, and the token must wait through the odd slot at t + 2 and
+  // leave on the even one at t + 3.
   localparam int LATE_EXIT_CYCLES = 17;   // 15 in the register, its own flit at 16, the odd slot at 17
   localparam int LATE_EXIT_STALL  = 150;
 
-  task automatic late_exit(int k, bit odd_blocked = 1'b0);
+  localparam int LATE_PLAIN   = 0;
+  localparam int LATE_BLOCKED = 1;
+  localparam int LATE_ODD     = 2;
+
+  task automatic late_exit(int k, int mode = LATE_PLAIN);
     int           sender = stop_at(k + 1);
     int           feeder = stop_at(k - 4);
     int           claimant = stop_at(k - 3);
     int           target = stop_at(k - 2);
     int           carrier = 3;                  // the even flit that carries the token
-    int           register_cycles = odd_blocked ? LATE_EXIT_CYCLES + 2 : LATE_EXIT_CYCLES;
+    int           register_cycles = mode == LATE_ODD ? 3 : mode == LATE_BLOCKED ? LATE_EXIT_CYCLES + 2 : LATE_EXIT_CYCLES;
+    longint       carry;                        // the token's slot on the sender's ring_in
     longint       base;
     longint       first;                        // first even flit on the sender's ring_in
     longint       pass;                         // token past the claimant on the carrier
@@ -2902,20 +2909,26 @@ module ring_tb;
 
     // Ten flits from the sender, the carrier's slot on the token's
     base = cycle + 4 * LAP;
-    first = base + lap_phase(token_phase + 2 * sender - 2 * carrier - base);
-    plan.push_back(first - 9);
-    plan.push_back(first - 7);
-    for (int flit = 0; flit < 8; flit++) begin
-      plan.push_back(first + 2 * flit);
-      if (odd_blocked && flit == carrier)
-        plan.push_back(first + 2 * flit + 1);
+    carry = base + lap_phase(token_phase + 2 * sender - base);
+    first = carry - 2 * carrier;
+    plan.push_back(carry - 2 * carrier - 9);
+    plan.push_back(carry - 2 * carrier - 7);
+    if (mode == LATE_ODD) begin
+      plan.push_back(carry);
+      plan.push_back(carry + 1);
+    end else begin
+      for (int flit = 0; flit < 8; flit++) begin
+        plan.push_back(first + 2 * flit);
+        if (mode == LATE_BLOCKED && flit == carrier)
+          plan.push_back(first + 2 * flit + 1);
+      end
     end
     foreach (plan[i]) begin
       void'(queue_flit(sender, k, plan[i] - 1));
       arrivals.push_back(plan[i] + 2 * (STOPS - 1));
       sources.push_back(sender);
     end
-    pass = first + 2 * carrier + 2 * 4;
+    pass = carry + 2 * 4;
     entry = pass + 2 * 3;
     sink_ready_from[k] = entry + LATE_EXIT_STALL;
 
@@ -2953,16 +2966,20 @@ module ring_tb;
       fail($sformatf("stop %0d was not served after its claimed token bounced into stop %0d's token register at cycle %0d",
                      claimant, k, entry));
     else if (delivered != planned)
-      fail($sformatf("stop %0d was served at cycle %0d, not at %0d: its claimed token entered stop %0d's token register at cycle %0d with a bounced flit in every even slot%s and must leave on the odd slot %0d cycles later (late exit), not %0d",
-                     claimant, delivered, planned, k, entry, odd_blocked ? string'(" and in the odd slot 17 cycles later") : string'(""),
-                     register_cycles, exited - entry));
+      fail($sformatf("stop %0d was served at cycle %0d, not at %0d: its claimed token entered stop %0d's token register in %s cycle %0d with %s and must leave on the %s slot %0d cycles later, not %0d",
+                     claimant, delivered, planned, k, phase_name(ring_odd(entry)), entry,
+                     mode == LATE_ODD ? string'("a bounced flit in the even slot behind it") :
+                     mode == LATE_BLOCKED ? string'("a bounced flit in every even slot and in the odd slot 17 cycles later") :
+                     string'("a bounced flit in every even slot"),
+                     phase_name(ring_odd(entry + register_cycles)), register_cycles, exited - entry));
     else if (u_ref.deliver_log[k].size() == 0 || longint'(u_ref.deliver_log[k][0].cycle) <= delivered ||
              delivered >= sink_ready_from[k])
       fail($sformatf("agent %0d did not stall until stop %0d was served at cycle %0d", k, claimant, delivered));
     else begin
-      check_token_parity(claimant, exited + 2 * 5, "reserved slot after a late exit", int'(!token_odd_expected));
-      $display("late exit at stop %0d: the token left its register %0d cycles after entering, in %s cycle %0d, and stop %0d was served %0d cycles after its first waiting cycle while agent %0d stalled",
-               k, exited - entry, phase_name(ring_odd(exited)), exited, claimant, exited + 2 * 5 - (pass - 24), k);
+      check_token_parity(claimant, exited + 2 * 5, "reserved slot after the token register", int'(ring_odd(exited)));
+      $display("%s at stop %0d: the token left its register %0d cycles after entering, in %s cycle %0d, and stop %0d was served %0d cycles after its first waiting cycle while agent %0d stalled",
+               mode == LATE_ODD ? "odd entry" : "late exit", k, exited - entry, phase_name(ring_odd(exited)), exited, claimant,
+               exited + 2 * 5 - (pass - 24), k);
     end
 
     // EVERY FLIT FOR K, IN ORDER
@@ -2985,15 +3002,17 @@ module ring_tb;
     sink_mode[k] = SINK_READY;
   endtask
 
-  // Late exit with the first odd slot blocked, every stop in turn. Kept out of the run list while
-  // the RTL sees the register's token in odd cycles only 17 cycles after its entry and every 30
-  // cycles after that.
+  // Late exit with the first odd slot blocked, then a token in odd cycles into the register,
+  // every stop in turn. Kept out of the run list while the RTL sees the register's token in
+  // cycles 2, 17, 32 and so on after its entry, whatever their parity, and not in every cycle
+  // after 15 nor only in even cycles before.
   task automatic test_late_exit_blocked();
     u_ref.log_enable = 1'b1;
     for (int k = 0; k < STOPS; k++) begin
       @(negedge clk);
       pulse_ring_reset();
-      late_exit(k, 1'b1);
+      late_exit(k, LATE_BLOCKED);
+      late_exit(k, LATE_ODD);
     end
     @(negedge clk);
     pulse_ring_reset();
