@@ -555,8 +555,9 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - Bench run ``reservation`` (late exit behind a stalled paced agent
        at every stop, then a paced claimant in an odd reserved slot). Run
        ``late_exit_blocked``, with the first odd slot after the late exit
-       bounced too, fails on the RTL of ``7ce05f4`` and is kept out of the
-       run list (``runs/mutants.rst``, Draw on the late-exit RTL).
+       bounced too and then a token in odd cycles entering a register,
+       fails on the RTL of ``7ce05f4`` and is kept out of the run list
+       (``runs/mutants.rst``, The register's count).
    * - T14
      - Which cycle is even was stated as counted from the end of the ring
        reset, while the top leaves reset a cycle before the tiles. A

@@ -428,9 +428,10 @@ commits:
 - ``9263e88``: the late exit behind a stalled paced agent (T13) at the end
   of the ``reservation`` run, at every stop, each round after a ring reset
   and followed by a paced claimant with the token in odd cycles.
-- ``0426a7a``: ``+test=late_exit_blocked``, the same case with the first
-  odd slot after the late exit bounced too. It fails on the RTL and is
-  kept out of the run list (The register's count, below).
+- ``0426a7a`` and ``06ab9b0``: ``+test=late_exit_blocked``, the same case
+  with the first odd slot after the late exit bounced too, then a token in
+  odd cycles that enters a register. It fails on the RTL and is kept out
+  of the run list (The register's count, below).
 
 Commands, one at a time with three threads each::
 
@@ -438,7 +439,8 @@ Commands, one at a time with three threads each::
     signoff run -j 3 signoff/ring_top.toml --only lock,design,bench,coverage,mutants --out build/mut/ring_top
     signoff run -j 3 signoff/ring_stop.toml --only lock,design,bench,coverage,mutants --out build/mut/ring_stop
 
-The first ran on ``9263e88``. The draws ran with the testbench of
+The first ran on ``9263e88`` and again on ``06ab9b0``, with the same
+figures, and all twelve runs passed both times. The draws ran with the testbench of
 ``0426a7a``, written while the top's draw was starting, whose twelve runs
 are those of ``9263e88``. All twelve runs pass at both levels, and lines
 and branches stay at 100% (396 lines and 169 branches at the top, 277 and
@@ -542,27 +544,38 @@ and 8). Two cases follow:
 - A token that entered in an odd cycle, after a late exit, is seen in the
   odd cycle t + 2, so it can leave in an odd cycle after two cycles.
 
-The first case is ``+test=late_exit_blocked``, which fails at every stop on
-the head::
+Both cases are ``+test=late_exit_blocked``, at every stop after a ring
+reset. The first part adds a ninth flit that bounces in the odd slot at
+t + 1 and t + 17. The second follows with the token in odd cycles: the
+sender puts a flit into the token's slot and one into the even slot behind
+it, and the token must wait through the odd slot at t + 2 and leave on the
+even one at t + 3. On the head the first part fails at every stop::
 
    BENCH FAIL cycle 587: stop 5 was served at cycle 422, not at 394: its
    claimed token entered stop 0's token register at cycle 362 with a
    bounced flit in every even slot and in the odd slot 17 cycles later and
    must leave on the odd slot 19 cycles later (late exit), not 47
 
-The seven other stops fail in the same way, and the run's other checks
-(the ejection replay at k, BOUNCED, REGEN_COUNT) pass.
+That was run on ``0426a7a``, before the second part. The second part was
+run on a scratch copy of the RTL that differs from the head only in the
+plusarg that selects a hand-written mutant, with none selected, and fails
+at every stop as well (16 errors in the run)::
 
-A scratch copy of the RTL whose count adds ``{3'd0, ~held_long}`` passes
-the run, with the token 19 cycles in the register and the claimant served
-59 cycles after its first waiting cycle at every stop, and all twelve runs
-pass on it. The
-second case was found by reading and has no test. The late exit of
-``9263e88`` passes on the head because t + 17 is a moment at which both
-counts set ``held_long``, and the same holds for bit 0 stuck at 1, which
-no value of the falling count reaches. The RTL is not changed here, and
-the run stays out of the run list while it fails, as the odd phase of the
-served run did (``served.rst``).
+   BENCH FAIL cycle 1122: stop 5 was served at cycle 920, not at 921: its
+   claimed token entered stop 0's token register in odd cycle 905 with a
+   bounced flit in the even slot behind it and must leave on the even slot
+   3 cycles later, not 2
+
+The run's other checks (the ejection replay at k, BOUNCED, REGEN_COUNT)
+pass. With the count in the scratch copy adding ``{3'd0, ~held_long}`` the
+whole run passes: 19 cycles in the register and the claimant served 59
+cycles after its first waiting cycle for the first part, 3 cycles and 43
+for the second, at every stop. All twelve runs pass on that copy too. The
+late exit of ``9263e88`` passes on the head because t + 17 is a moment at
+which both counts set ``held_long``, and the same holds for bit 0 stuck at
+1, which no value of the falling count reaches. The RTL is not changed
+here, and the run stays out of the run list while it fails, as the odd
+phase of the served run did (``served.rst``).
 
 Token parity after a late exit
 ------------------------------
@@ -622,7 +635,7 @@ None got a new test. Each was read against the RTL of ``7ce05f4``.
   mutant drops the claimant's claim while its token waits in k's register,
   and the reserved slot from the late exit is then taken as a stale own
   token, freed and filled by the waiting candidate in the same cycle, so
-  the claimant is served at the same cycle.
+  the ports see the same (read, not simulated).
 - Top 94 (control), bit 14 of stop 2's starvation counter stuck at 0, for
   the reasons given for the first draw. The late exit makes the wait
   behind a stalled agent shorter still.
@@ -630,6 +643,18 @@ None got a new test. Each was read against the RTL of ``7ce05f4``.
   at 1, mutant 102 of the served-rate draw, for the reason given there.
   The late exit does not add a token.
 
-What was not done: no proof of the arguments above was run, gate-level
-simulation was not run with this testbench, and the served rates were not
-studied over draws other than the bench's.
+What was not done:
+
+- No proof of the survivor arguments, nor of the argument that bounds
+  where the parity check is open, was run.
+- The late-exit case fills the even slots with flits of one sender seven
+  hops up, sent before the hold, and not with one flit of each sender in
+  a hold as the design review's case has it.
+- Not tested: a late exit onto a full odd slot whose flit does not
+  bounce, a late exit at t + 16, a late exit of the stop's own token or
+  of a token freed there (rule 8), and a token drop or regeneration while
+  a token waits long in a register.
+- The second part of ``late_exit_blocked`` ran only on the scratch copy
+  of the RTL, not on a build of the head itself.
+- Gate-level simulation was not run with this testbench, and the served
+  rates were not studied over draws other than the bench's.

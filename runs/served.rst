@@ -271,8 +271,8 @@ overload, every other stop at 1.0   0.477, 132 bounces      0.477, 132 bounces
 ==================================  ======================  ======================
 
 The column of ``7ce05f4`` is from ``signoff run -j 3 signoff/ring_top.toml
---only lock,design,bench`` on the testbench of ``9263e88``, in which all
-twelve runs pass, and every draw of the hot case gives the rate of the
+--only lock,design,bench`` on the testbenches of ``9263e88`` and
+``06ab9b0``, in which all twelve runs pass, and every draw of the hot case gives the rate of the
 earlier table. Uniform throughput (1.981), the neighbour pair (1.00) and
 the farthest latency (15 cycles) are unchanged. The token parity check at
 the end of the served run is open to a late exit (``runs/mutants.rst``,
