@@ -577,6 +577,12 @@ which both counts set ``held_long``, and the same holds for bit 0 stuck at
 here, and the run stays out of the run list while it fails, as the odd
 phase of the served run did (``served.rst``).
 
+The specification's own wording has a smaller gap. Rule 6 says that the
+token therefore stays at least two cycles in the register, but a token
+that entered in an odd cycle meets the next even slot after one cycle,
+and the rule's first sentence puts it there when that slot did not
+bounce. The testbench does not test that case.
+
 Token parity after a late exit
 ------------------------------
 
