@@ -67,7 +67,8 @@
       "+test=reset_port",
       "+test=reset_both",
       "+test=stress",
-      "+test=served"
+      "+test=served",
+      "+test=late_exit_blocked"
     ]
   },
   "spec": "doc/spec.rst",

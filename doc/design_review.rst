@@ -553,8 +553,12 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        of either parity that did not bounce there (rule 6, late exit), and
        a paced candidate may use its own reserved slot in an odd cycle
        again (rule 4).
-     - Bench run ``reservation`` (late exit behind a stalled paced agent);
-       ``make model``, ``pipeline_no_late_exit``.
+     - Bench runs ``reservation`` (late exit behind a stalled paced agent
+       at every stop, then a paced claimant in an odd reserved slot) and
+       ``late_exit_blocked`` (the first odd slot after the late exit bounced
+       too, and a token in odd cycles entering a register), which failed on
+       the count of ``7ce05f4`` and passes since ``edc30d0``; ``make
+       model``, ``pipeline_no_late_exit``.
    * - T14
      - Which cycle is even was stated as counted from the end of the ring
        reset, while the top leaves reset a cycle before the tiles. A
@@ -565,7 +569,9 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - Cycles are counted from the first cycle in which the tiles are out
        of reset, and the master counts them from stop 0's tile reset
        register (Token and ring master). Rule 4 keeps the exception.
-     - Bench check of the token's parity in every run.
+     - Bench check of the token's parity in every run, held from each
+       ring reset until a late exit becomes possible, and the paced
+       claimant after a late exit in ``reservation``.
    * - T15
      - The service bound added "at least two" register cycles, which is no
        upper bound, and left out the lap that a token adds when it leaves

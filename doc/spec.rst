@@ -114,9 +114,11 @@ cycle, what leaves on ``ring_out``. The rules apply in this order.
    into its token register and puts it on the next slot on ring_in in an
    even cycle that does not carry a flit that bounced here. Once the token
    has spent 15 cycles in the register, the next such slot in a cycle of
-   either parity takes it (a late exit). The token therefore stays in the
-   register for at least two cycles and keeps the even parity, unless it
-   leaves late. Bounced flits for a paced stop travel in the even slots
+   either parity takes it (a late exit). A token that enters in an even
+   cycle therefore stays in the register for at least two cycles and keeps
+   the even parity, unless it leaves late. One that enters in an odd
+   cycle, after a late exit, leaves on an even slot and so returns to the
+   even parity. Bounced flits for a paced stop travel in the even slots
    only, and without the late exit an agent that stalls could keep the
    token while empty odd slots pass. If that slot leaves empty,
    it is the reserved slot, and when the token is the stop's own and the
