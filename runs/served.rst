@@ -278,6 +278,13 @@ the farthest latency (15 cycles) are unchanged. The token parity check at
 the end of the served run is open to a late exit (``runs/mutants.rst``,
 Draw on the late-exit RTL) and found the token in even cycles.
 
+The RTL of ``edc30d0``, the head's, mends the late exit's count
+(``runs/mutants.rst``, The register's count) and moves the tracker's selects
+into a module of their own for synthesis. A Verilator build of the
+testbench of ``c709531`` with it, made outside sign-off, gives the figures
+of the table above and passes the thirteen runs. ``signoff run`` has not
+run the bench on it.
+
 What is left
 ------------
 
