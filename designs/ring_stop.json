@@ -56,8 +56,7 @@
       "+test=reset_port",
       "+test=reset_both",
       "+test=stress",
-      "+test=served",
-      "+test=late_exit_blocked"
+      "+test=served"
     ]
   },
   "spec": "doc/spec.rst",

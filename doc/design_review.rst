@@ -553,12 +553,12 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        of either parity that did not bounce there (rule 6, late exit), and
        a paced candidate may use its own reserved slot in an odd cycle
        again (rule 4).
-     - Bench runs ``reservation`` (late exit behind a stalled paced agent
-       at every stop, then a paced claimant in an odd reserved slot) and
-       ``late_exit_blocked`` (the first odd slot after the late exit bounced
-       too, and a token in odd cycles entering a register), which failed on
-       the count of ``7ce05f4`` and passes since ``edc30d0``; ``make
-       model``, ``pipeline_no_late_exit``.
+     - Bench run ``reservation`` (late exit behind a stalled paced agent
+       at every stop, then a paced claimant in an odd reserved slot, then
+       the cases of ``late_exit_blocked``: the first odd slot after the
+       late exit bounced too, and a token in odd cycles entering a
+       register, which failed on the count of ``7ce05f4`` and pass since
+       ``edc30d0``); ``make model``, ``pipeline_no_late_exit``.
    * - T14
      - Which cycle is even was stated as counted from the end of the ring
        reset, while the top leaves reset a cycle before the tiles. A

@@ -580,8 +580,10 @@ phase of the served run did (``served.rst``).
 The count was then mended in the RTL (``edc30d0``, the increment
 ``{3'd0, ~held_long}``). On a Verilator build of this testbench with the
 RTL of ``edc30d0``, made outside sign-off, ``late_exit_blocked`` and the
-twelve runs pass with the figures above, and the run is now in the run
-list of both levels. ``signoff run`` has not run the bench, coverage or
+twelve runs pass with the figures above, and its cases now run at the end
+of the reservation run too, since sign-off's bench takes at most twelve
+runs (``design: bench/runs: 13 runs (at most 12)`` when it was added as a
+thirteenth). ``signoff run`` has not run the bench, coverage or
 mutants on ``edc30d0``.
 
 The specification's own wording had a smaller gap. Rule 6 said that the

@@ -282,7 +282,7 @@ The RTL of ``edc30d0``, the head's, mends the late exit's count
 (``runs/mutants.rst``, The register's count) and moves the tracker's selects
 into a module of their own for synthesis. A Verilator build of the
 testbench of ``c709531`` with it, made outside sign-off, gives the figures
-of the table above and passes the thirteen runs. ``signoff run`` has not
+of the table above and passes the twelve runs. ``signoff run`` has not
 run the bench on it.
 
 What is left

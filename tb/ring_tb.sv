@@ -3003,9 +3003,7 @@ module ring_tb;
   endtask
 
   // Late exit with the first odd slot blocked, then a token in odd cycles into the register,
-  // every stop in turn. Kept out of the run list while the RTL sees the register's token in
-  // cycles 2, 17, 32 and so on after its entry, whatever their parity, and not in every cycle
-  // after 15 nor only in even cycles before.
+  // every stop in turn. Part of the reservation run, and a run of its own too.
   task automatic test_late_exit_blocked();
     u_ref.log_enable = 1'b1;
     for (int k = 0; k < STOPS; k++) begin
@@ -3138,6 +3136,7 @@ module ring_tb;
     end
     @(negedge clk);
     pulse_ring_reset();
+    test_late_exit_blocked();
 
     u_ref.log_enable = 1'b0;
   endtask
