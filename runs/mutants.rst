@@ -583,8 +583,30 @@ RTL of ``edc30d0``, made outside sign-off, ``late_exit_blocked`` and the
 twelve runs pass with the figures above, and its cases now run at the end
 of the reservation run too, since sign-off's bench takes at most twelve
 runs (``design: bench/runs: 13 runs (at most 12)`` when it was added as a
-thirteenth). ``signoff run`` has not run the bench, coverage or
-mutants on ``edc30d0``.
+thirteenth). ``signoff run`` then ran them on ``edc30d0`` (Draw on the
+head, below).
+
+Draw on the head
+----------------
+
+``make ci`` on a clean clone of ``8872ecd`` (RTL of ``edc30d0``, the
+late-exit cases inside the reservation run) ran the bench, coverage and
+mutants of both levels through ``signoff run``, with every check passed:
+
+=============  ==========  ===============  ==================  ==================
+Level          Bench runs  Lines, branches  Mutants (all)       Mutants (control)
+=============  ==========  ===============  ==================  ==================
+ring_top       12 of 12    100%, 100%       28 of 30 (93.3%)    18 of 20 (90%)
+ring_stop      12 of 12    100%, 100%       30 of 30 (100%)     17 of 20 (85%)
+=============  ==========  ===============  ==================  ==================
+
+The survivors are of the kinds argued above: top 1 (bit 3 of an age rank
+stuck at 0 in the retried-oldest test, now read through the input of
+``u_age_rank_select``) and 19 (``~release_token`` inverted in
+``claim_held``) of the whole draw, 94 (a starvation counter's bit 14) and
+103 (the cancelled term of the claim) of the control draw, and tile 90,
+106 and 109 of the control draw (the entry gate's enable, ``tile_active``
+and the reset of ``ev_parity_err``). No new test was written for them.
 
 The specification's own wording had a smaller gap. Rule 6 said that the
 token therefore stays at least two cycles in the register, but a token

@@ -280,10 +280,9 @@ Draw on the late-exit RTL) and found the token in even cycles.
 
 The RTL of ``edc30d0``, the head's, mends the late exit's count
 (``runs/mutants.rst``, The register's count) and moves the tracker's selects
-into a module of their own for synthesis. A Verilator build of the
-testbench of ``c709531`` with it, made outside sign-off, gives the figures
-of the table above and passes the twelve runs. ``signoff run`` has not
-run the bench on it.
+into a module of their own for synthesis. ``make ci`` on a clean clone of
+``8872ecd`` ran the bench on it through ``signoff run``: the twelve runs
+pass, and every figure of the table above, draw by draw, is the same.
 
 What is left
 ------------
