@@ -91,6 +91,8 @@ ring_stop da87754, tracker selects kept    clock tree      -15.3     -82.5      
 ring_stop da87754                          global route    -10.1     -67.6       +15.0 FF   0                4,729 (70%)
 ring_stop edc30d0, late exit count         clock tree      +8.2      0           +6.0 FF                     4,674 (69%)
 ring_stop edc30d0                          global route    -5.6      -15.5       +12.0 FF   0                4,717 (70%)
+ring_stop edc30d0                          GDS             -13.1     -15.1       +9.8 FF    0         0      4,717 (70%)
+ring_stop edc30d0, ECO before its route    ECO             +12.2     0           +9.8 FF                     9 cells
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 
 Function checks on the frozen RTL: ``make ci-function`` on commit
