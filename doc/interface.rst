@@ -169,9 +169,9 @@ Address  Name              Access  Reset    Description
 A stop waits in a cycle in which it has a flit in its skid buffer or a
 queue, chosen by its arbiter, and finds no slot that it may use. A transfer
 on ``agentN_in`` does not wait in its own cycle. A flit for a paced
-destination (see Ejection back-pressure) may use no slot in an odd cycle,
-and a flit for a held destination only the slot reserved for its stop, so
-they wait then. A stop whose flits are all for
+destination (see Ejection back-pressure) may use no slot in an odd cycle
+but the slot reserved for its stop, and a flit for a held destination only
+the slot reserved for its stop, so they wait then. A stop whose flits are all for
 destinations whose current hold has already had a flit from it has no
 flit chosen and does not wait.
 
@@ -226,7 +226,11 @@ Ejection back-pressure
     waits for the stop's reserved slot. Stop k is paced while it is held and
     for 255 cycles after: a flit for it is then sent only in even cycles,
     counted from the end of the ring reset, or in a slot reserved for the
-    sending stop.
+    sending stop. A hold of stop k that starts while it is paced, or less
+    than 255 cycles after its pacing ended, makes the next window, and the
+    time after it in which a hold has this effect, 2,033 to 2,040 cycles
+    long. They are 255 cycles again once that time has passed without a
+    hold.
 
     An agent that accepts on part of the cycles is served at the rate offered
     to it while that rate is below its own. The testbench holds the ring to

@@ -127,7 +127,9 @@ cycle, what leaves on ``ring_out``. The rules apply in this order.
    5.
 7. A stop that holds a claim and inserts into a slot that is not its reserved
    slot cancels the claim. The next time its token passes, in any slot, it
-   clears own, and the slot then serves every stop.
+   clears own, and the slot then serves every stop. The token that it
+   clears is not free when it arrives, so the stop may claim only a later
+   pass of the token (rule 4).
 8. When the claimant's reserved slot, or its own token in its token register,
    reaches it with no candidate to send, the stop clears own. So does a stop
    that sees its own claimed token while it holds no claim, which happens
@@ -164,7 +166,9 @@ wait. Each claim whose flit bounces adds the cycles that its token spends
 in a token register (rule 6), from 2 up to 16 while a slot passes that did
 not bounce there, and as long as an agent that takes no data keeps every
 slot bouncing, and up to one lap more when the token then rides a full
-slot whose flit passes the claimant.
+slot whose flit passes the claimant. A late exit is followed by at most
+one move at the master (see Token and ring master), which adds a cycle,
+and a lap when it puts a claimed token on a full slot.
 
 Ejection and order
 ~~~~~~~~~~~~~~~~~~
@@ -242,6 +246,18 @@ goes back to one flit per cycle and starts the next hold. It ends, because
 an agent that has recovered from a stall must again be served one flit per
 cycle from one source.
 
+After the window the destination is watched for as long again. A hold
+that rises while its destination is paced or watched makes the window
+after it, and the watch after that, eight times as long: each stop then
+counts them in steps of eight cycles, so each lasts 2,033 to 2,040 cycles.
+A watch that ends without a hold makes both 255 cycles again. A single
+sender at 0.4 flit per cycle to an agent that accepts every second cycle
+otherwise sent in bursts each time a 255-cycle window ended, and a flit
+bounced within about 100 cycles. Its agent then held up to 14 flits at the
+end of a hold of two laps, since a stop sends one flit into each hold. With
+the long window such a hold comes about once in 2,100 cycles instead of
+once in 300.
+
 With this, an agent that accepts on part of the cycles is served at the
 rate offered to it while that rate is below its own, and close to its own
 rate when more is offered. The interface note gives the rates that the
@@ -257,9 +273,21 @@ first token by setting tok on the slot that enters the link register in an
 odd cycle, and watches the token pass every lap on that slot. The slot
 reaches stop 0 in the next cycle, so the token passes every stop in even
 cycles, and rule 6 keeps it so. A token that left a register late passes
-in odd cycles until it next waits in a register. Each tile reports a held
-token (``ev_token_held``, its token register's valid flag). The master counts
-the cycles in which the token has not passed and no tile holds it. When the
+in odd cycles until it next waits in a register or reaches the master.
+The master takes a token that enters the link register in an even cycle
+off its slot and puts it, with own and own_id, on the slot that enters
+the link register in the next cycle, which restores the even parity. It
+leaves the token where it is when the slot behind, on ``ring_in`` of stop
+7, carries a flit for a held stop, since a claimed token on that flit
+would bounce there and wait in a register again, and it tries again at
+the token's next pass. Without the move, a token that left a register
+late while an agent stalled stayed in odd cycles for thousands of cycles
+in an overload, and claimants' flits reached the agent between the paced
+ones.
+
+Each tile reports a held token (``ev_token_held``, its token register's
+valid flag). The master counts the cycles in which the token has not
+passed, is not being moved and no tile holds it. When the
 count reaches 16 without a pass, the token is lost. The master then issues a
 new one in that cycle if it is odd, or else in the next, and in the cycle
 of the issue adds one to REGEN_COUNT and raises the ``token_regen`` pulse
@@ -268,7 +296,8 @@ A stop drops its claimed or cancelled state on that pulse and makes no claim
 in that cycle. The pulse reaches every stop no later than the new token.
 
 TOKEN_DROP removes the token at its next pass (tok and own are cleared in the
-slot, and the slot's flit goes on). The next regeneration follows one lap
+slot, and the slot's flit goes on), or, while the master moves it, instead
+of putting it on the slot behind. The next regeneration follows one lap
 later.
 
 Injection

@@ -8,10 +8,13 @@ module ring_master
   input  logic             tiles_running,   // reset register of stop 0
   input  logic             slot_tok,        // slot entering link 7
   input  logic             slot_own,
+  input  logic [2:0]       slot_own_id,
+  input  logic             behind_held,     // slot behind, on link 6, carries a flit for a held stop
   input  logic [STOPS-1:0] token_held,
   input  logic             drop_request,    // CTRL.TOKEN_DROP
   output logic             link_tok,
   output logic             link_own,
+  output logic [2:0]       link_own_id,
   output logic             drop_done,
   output logic             token_regen,
   output logic [31:0]      regen_count
@@ -54,17 +57,43 @@ module ring_master
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle_cycles <= '0;
-    end else if (slot_tok | issue) begin
+    end else if (slot_tok | moved | issue) begin
       idle_cycles <= '0;
     end else if (!held & !lap_idle) begin
       idle_cycles <= idle_cycles + 4'd1;
     end
   end
 
+  // PARITY OF THE TOKEN
+  // A token that left a token register late passes in the tiles' odd
+  // cycles. It is moved to the slot behind it, which restores the even
+  // parity, unless that slot carries a flit for a held stop, which would
+  // take a claimed token back into a register there.
+  logic       move;
+  logic       moved;
+  logic       moved_own;
+  logic [2:0] moved_own_id;
+
+  assign move = slot_tok & !issue_odd & !drop_request & !behind_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      moved <= 1'b0;
+    end else begin
+      moved <= move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    moved_own    <= slot_own;
+    moved_own_id <= slot_own_id;
+  end
+
   // SLOT HEADER
-  assign drop_done = drop_request & slot_tok;
-  assign link_tok  = issue | (slot_tok & !drop_request);
-  assign link_own  = slot_own & !drop_request;
+  assign drop_done   = drop_request & (slot_tok | moved);
+  assign link_tok    = issue | ((moved | (slot_tok & !move)) & !drop_request);
+  assign link_own    = (moved ? moved_own : slot_own & !move) & !drop_request;
+  assign link_own_id = moved ? moved_own_id : slot_own_id;
 
   // REGENERATION
   // The pulse is registered, so it reaches stop 0 in the same cycle as the

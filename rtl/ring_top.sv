@@ -95,6 +95,8 @@ module ring_top (
 
   logic                  link_tok;
   logic                  link_own;
+  logic [2:0]            link_own_id;
+  logic                  behind_held;
   logic                  token_drop;
   logic                  drop_done;
   logic [31:0]           regen_count;
@@ -434,16 +436,20 @@ module ring_top (
     .tiles_running (rst_tile_q[0]),
     .slot_tok      (ring_out[7][TOK_BIT]),
     .slot_own      (ring_out[7][OWN_BIT]),
+    .slot_own_id   (ring_out[7][OWN_ID_LSB +: 3]),
+    .behind_held   (behind_held),
     .token_held    (ev_token_held),
     .drop_request  (token_drop),
     .link_tok      (link_tok),
     .link_own      (link_own),
+    .link_own_id   (link_own_id),
     .drop_done     (drop_done),
     .token_regen   (token_regen),
     .regen_count   (regen_count)
   );
 
-  assign master_slot = {ring_out[7][SLOT_WIDTH-1:OWN_ID_LSB], link_own, link_tok, ring_out[7][TOK_BIT-1:0]};
+  assign behind_held = ring_in[7][VALID_BIT] & dst_hold[0][ring_in[7][DST_LSB +: 3]];
+  assign master_slot = {ring_out[7][SLOT_WIDTH-1:PAR_LSB], link_own_id, link_own, link_tok, ring_out[7][TOK_BIT-1:0]};
 
   // DESTINATION HOLD
   // One copy for each column of facing tiles (stops c and 7-c). A single

@@ -48,9 +48,15 @@ module stop_arbiter
   // cycle, whichever stops send them. Otherwise the flits held back during
   // the hold arrive one per cycle when it ends and bounce again, and an
   // agent that accepts on alternate cycles is served a few flits a lap.
+  // A long window is counted in steps of eight cycles.
   logic             cycle_odd;
   logic [7:0]       since_hold [STOPS];
+  logic [STOPS-1:0] active;           // paced, or watched after the window
+  logic [STOPS-1:0] watched;
+  logic [STOPS-1:0] long_window;
   logic [STOPS-1:0] paced;
+  logic [STOPS-1:0] tick;
+  logic [2:0]       prescale;
   logic             pace_clk;
 
   always_ff @(posedge clk) begin
@@ -62,10 +68,11 @@ module stop_arbiter
   end
 
   // The counters and the hold flags below change only during a hold, while
-  // a destination is paced, and in reset, so they are clocked only then.
+  // a destination is paced or watched, and in reset, so they are clocked
+  // only then.
   clock_gate u_pace_gate (
     .clk       (clk),
-    .enable    ((|dst_hold) | (|paced) | !rst_n),
+    .enable    ((|dst_hold) | (|active) | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (pace_clk)
   );
@@ -74,18 +81,45 @@ module stop_arbiter
   // dst_hold comes too late for the slot decision.
   always_comb begin
     for (int stop = 0; stop < STOPS; stop++) begin
-      paced[stop] = since_hold[stop] != 8'd0;
+      active[stop] = since_hold[stop] != 8'd0;
+      paced[stop]  = active[stop] & ~watched[stop];
+      tick[stop]   = ~long_window[stop] | (prescale == 3'd0);
+    end
+  end
+
+  // WINDOW AND WATCH
+  // After the window the destination is watched for as long again. A hold
+  // that rises while it is paced or watched makes both eight times as
+  // long, since its agent then takes fewer flits than the senders offer in
+  // bursts once the window ends. A watch that ends without a hold makes
+  // them short again, so a sender to an agent that has recovered goes back
+  // to one flit per cycle.
+  always_ff @(posedge pace_clk) begin
+    if (!rst_n) begin
+      prescale <= '0;
+    end else begin
+      prescale <= prescale + 3'd1;
     end
   end
 
   always_ff @(posedge pace_clk) begin
     for (int stop = 0; stop < STOPS; stop++) begin
       if (!rst_n) begin
-        since_hold[stop] <= '0;
+        since_hold[stop]  <= '0;
+        watched[stop]     <= 1'b0;
+        long_window[stop] <= 1'b0;
       end else if (dst_hold[stop]) begin
-        since_hold[stop] <= PACE_CYCLES;
-      end else if (paced[stop]) begin
-        since_hold[stop] <= since_hold[stop] - 8'd1;
+        since_hold[stop]  <= PACE_CYCLES;
+        watched[stop]     <= 1'b0;
+        long_window[stop] <= long_window[stop] | (active[stop] & (watched[stop] | since_hold[stop] != PACE_CYCLES));
+      end else if (active[stop] & tick[stop]) begin
+        if (since_hold[stop] == 8'd1) begin
+          since_hold[stop]  <= watched[stop] ? 8'd0 : PACE_CYCLES;
+          watched[stop]     <= ~watched[stop];
+          long_window[stop] <= long_window[stop] & ~watched[stop];
+        end else begin
+          since_hold[stop] <= since_hold[stop] - 8'd1;
+        end
       end
     end
   end

@@ -93,8 +93,8 @@ module stop_resv
   // token fields take insert_buffered and stay clear of agent_in.
   assign release_token = own_token & (insert_buffered | ~presented);
 
-  assign claim_now = ~token_regen & ~held_now & (~cancelled_now | stale) & presented & ~insert_buffered
-                   & wait_full & token_present & (~token_own | stale);
+  assign claim_now = ~token_regen & ~held_now & ~cancelled_now & presented & ~insert_buffered
+                   & wait_full & token_present & ~token_own;
 
   assign own_after = (token_own & ~stale & ~release_token) | claim_now;
 
