@@ -284,6 +284,143 @@ into a module of their own for synthesis. ``make ci`` on a clean clone of
 ``8872ecd`` ran the bench on it through ``signoff run``: the twelve runs
 pass, and every figure of the table above, draw by draw, is the same.
 
+A stall under the hot load, and the backlog of one sender
+---------------------------------------------------------
+
+The interface note (Ejection back-pressure) holds the hot load to 0.45
+flit per cycle in either phase, and its agent rule (Agent ports) lets an
+agent hold ``agent_out_ready`` at 0 for up to 1,024 cycles. The served run
+had no case with both. Its new case, ``hot_stall``, is the hot load with
+agent k taking nothing for 150 to 350 cycles once, 100 cycles into the
+load, and then accepting on every second cycle of the same parity again.
+Deliveries are counted over the 3,000 cycles that start 500 cycles after
+the stall.
+
+The bound of 8 flits left at the sender with one sender at 0.4 (near40)
+fails in too few draws for the bench's 8 draws a phase to show it, so the
+run also has near40 draws picked for that.
+
+Each of these draws starts from a ring reset and waits a fixed 128 cycles
+after it, so its figures stay the same wherever it runs and whatever the
+phase of ``reg_clk``. Stop k is the seed modulo 8. We scanned draws on a
+scratch copy of the bench that runs them the same way, on the head's RTL
+(``edc30d0``) and on a scratch RTL that is not in the repository:
+
+==========================  ==========================  ==========================
+Case, agent ready on        RTL of ``edc30d0``          Scratch RTL
+==========================  ==========================  ==========================
+hot_stall, even cycles,     0.479 to 0.490              0.477 to 0.490
+200 draws
+hot_stall, odd cycles,      0.426 to 0.486, 32 below    0.469 to 0.490
+200 draws                   0.45
+near40, even cycles,        8 draws above 8 flits       the same, draw by draw
+500 draws                   (9 to 14)
+near40, odd cycles,         4 draws above 8 flits       the same, draw by draw
+500 draws                   (9 to 14)
+==========================  ==========================  ==========================
+
+The seeds of the bench were picked from these scans. The odd-cycle
+hot_stall draws are ones served below 0.45 on ``edc30d0``, and the near40
+draws are ones that left more than 8 flits there. The even-cycle hot_stall
+draws are the first four seeds.
+
+=================  ========================  ==================  ==================
+Case and phase     Seed (stop, stall)        ``edc30d0``         Scratch RTL
+=================  ========================  ==================  ==================
+hot_stall, even    4000 (0, 313 cycles)      0.486               0.481
+hot_stall, even    4002 (2, 324 cycles)      0.486               0.485
+hot_stall, even    4004 (4, 338 cycles)      0.482               0.482
+hot_stall, even    4006 (6, 221 cycles)      0.485               0.479
+hot_stall, odd     4144 (0, 265 cycles)      0.428               0.481
+hot_stall, odd     4002 (2, 324 cycles)      0.434               0.480
+hot_stall, odd     4171 (3, 345 cycles)      0.426               0.478
+hot_stall, odd     4094 (6, 206 cycles)      0.430               0.474
+near40, even       5176 (0)                  13 flits left       13 flits left
+near40, even       5313 (1)                  14                  14
+near40, even       5484 (4)                  13                  13
+near40, even       5222 (6)                  12                  12
+near40, odd        5032 (0)                  10                  10
+near40, odd        5313 (1)                  14                  14
+near40, odd        5495 (7)                  9                   9
+near40, odd        5015 (7)                  10                  10
+=================  ========================  ==================  ==================
+
+The run prints the lowest hot_stall rate of each phase
+(``served_hot_stall_even_flits_per_cycle``, ``served_hot_stall_odd_flits_per_cycle``),
+the rate of each draw, and the largest near40 backlog of each phase
+(``served_near40_reset_even_backlog``, ``served_near40_reset_odd_backlog``).
+Every figure of the cases before these draws is unchanged, draw by draw,
+on both RTLs.
+
+The scratch RTL has two changes. The claim condition of ``stop_resv``
+no longer claims the stop's own stale token (next section), and the ring
+master moves a token that passes link 7 to 0 in odd cycles, as after a
+late exit, to the slot behind it, unless that slot carries a flit for a
+held stop. With the claim change alone, every figure of the served run is
+that of ``edc30d0``, so the master's change is what lifts the odd phase.
+That points at the token's odd parity after a late exit, which a long
+stall can bring about (specification, Token and ring master), but we did
+not trace it at the ports.
+
+On ``edc30d0`` the served run fails with 12 errors, for example::
+
+   BENCH FAIL cycle 236213: case hot_stall: stop 0 ready on odd cycles
+   after a stall of 265 cycles was served 0.428 flit per cycle in draw
+   4144, below 0.45
+   BENCH FAIL cycle 253037: case near40: agent 7 still holds 13 flits for
+   stop 0 (ready on even cycles, draw 5176) after 4000 cycles, above 8
+
+On the scratch RTL it fails with the 8 near40 errors alone. No RTL change
+for the near40 backlog has been written, so the run stays failed on every
+RTL that we have. ``signoff run -j 3 signoff/ring_top.toml --only
+lock,design,bench`` on ``edc30d0`` passes ten runs and fails the token and
+served runs, with every figure as on the Verilator build outside
+sign-off.
+
+The claim after a cancel
+------------------------
+
+The token run has a case at every stop in which a stop's own claimed
+token comes back after the stop cancelled the claim (specification, Slot
+decision, rules 4, 7 and 8). The stop claims the free token on its
+feeder's flit for a stalled agent and inserts into the empty slot right
+behind it, which cancels the claim. The token bounces into the stalled
+stop's register and leaves on a flit of that stop's own agent, which
+passes the claimant 22 cycles after the claim, while the claimant's next
+flit has waited 20 cycles. The stop must clear own there and claim only
+the next pass of the free token, which its feeder fills, so that flit is
+served from the reserved slot two laps later. On ``edc30d0`` the stop
+claims its own token again in the cycle in which it clears it, and all 8
+rounds are served a lap early::
+
+   BENCH FAIL cycle 15943: stop 7's flit for stop 1 reached agent_out at
+   cycle 15942, a lap before 15958: after the claim of cycle 15899 was
+   cancelled, the stop claimed its own token again as it came back in
+   cycle 15921 instead of clearing own
+
+On the scratch RTL, and with its claim change alone, every round is served
+at the planned cycle. The same rule after a regeneration (rule 8) has no
+case, since no port sequence was found that leaves a claimed token on the
+ring across a regeneration.
+
+Run times
+---------
+
+The new cases lengthen two runs. The times are the best of three, with
+sign-off's build of the bench on the RTL of ``edc30d0``, one run at a
+time on a machine that other jobs kept busy, so they are high for both
+testbenches.
+
+==============  ======================  ======================
+Run             Before                  After
+==============  ======================  ======================
+token           17,607 cycles, 0.36 s   20,688 cycles, 0.42 s
+served          217,581 cycles, 5.2 s   284,564 cycles, 6.7 s
+all twelve      9.9 s                   11.6 s
+==============  ======================  ======================
+
+The served run stays below the testbench's watchdog of 400,000 cycles.
+
 What is left
 ------------
 
@@ -304,5 +441,25 @@ What is left
   specification intends, until the next hold.
 
 - The overload case holds 0.45 in both phases on the bench's 8 draws
-  of each. No wider study of draws was made on ``d19d164``.
+  of each. No wider study of draws was made on ``d19d164``. The scans of
+  hot_stall above are the only wider study on ``edc30d0``.
+- One sender at 0.4 leaves more than 8 flits at the sender in about 1% of
+  draws on ``edc30d0`` and on the scratch RTL, and the served run fails on
+  the 8 near40 draws picked for that until the ring is mended.
+- On the scratch RTL the reservation run fails 16 checks of the late-exit
+  cases. After a late exit the token passes in odd cycles until it next
+  waits in a register (specification, Token and ring master), and the
+  master's move puts it back in even cycles at its next pass of link 7 to
+  0::
+
+     BENCH FAIL cycle 69826: the token's slot was on stop 1's ring_in in
+     even cycle 69768 (reserved slot of a paced candidate after a late
+     exit), expected in odd cycles
+
+  The specification and those checks must follow the master's change
+  before it can land.
+- The scans and the scratch RTL ran on Verilator builds outside sign-off.
+  Gate-level simulation and the mutant check were not run with this
+  testbench. The mutant check cannot pass while a run fails without a
+  mutant.
 - The models do not show the rates (``model.rst``); the served run does.

@@ -1926,6 +1926,7 @@ module ring_tb;
   localparam int  SERVED_CASES   = 8;     // the table, at stops 0 and 5
   localparam int  SERVED_BOUNDED = 6;     // cases held to the interface's bounds, ahead of the overloads
   localparam int  SERVED_HOT     = 8;     // seven senders that hold at most three flits each
+  localparam int  SERVED_STALLED = 9;     // hot, with one stall of agent k
   localparam int  SERVED_DRAWS   = 8;     // draws of near40 and hot in each phase of the agent
   localparam int  HOT_WARMUP     = 500;
   localparam int  HOT_CYCLES     = 3000;
@@ -1933,6 +1934,10 @@ module ring_tb;
   localparam int  HOLDING_LIMIT  = 3;     // a random sender offers a new flit only while it holds fewer
   localparam int  BEHIND_CYCLES  = 6000;
   localparam int  BEHIND_GAP     = 2000;  // cycles between two deliveries from the stop behind a full neighbour
+  localparam int  STALL_FROM     = 100;   // cycles of load before the stall
+  localparam int  STALL_SHORTEST = 150;
+  localparam int  STALL_LONGEST  = 350;
+  localparam int  RESET_TO_START = 128;   // cycles from a ring reset to the start of a draw that follows it
 
   function automatic string served_name(int index);
     case (index)
@@ -1944,6 +1949,7 @@ module ring_tb;
       5:       return "random30";
       6:       return "overload";
       7:       return "single_overload";
+      9:       return "hot_stall";
       default: return "hot";
     endcase
   endfunction
@@ -1964,16 +1970,21 @@ module ring_tb;
   // every other stop offers a flit every cycle, 60% of them for k, and the agent stalls first.
   // single_overload: stop k - 1 offers a flit for k every cycle. hot: each other stop offers a
   // flit with probability 0.5 in a cycle while it holds fewer than three, 60% of them for k, and
-  // must be served at close to the agent's rate after a settling time.
+  // must be served at close to the agent's rate after a settling time. hot_stall: the same, with
+  // agent k taking nothing for 150 to 350 cycles once, 100 cycles into the load, and the settling
+  // time counted from the end of the stall. A case that follows a ring reset starts a fixed
+  // number of cycles after it.
   task automatic served_case(input int index, input int k, input bit odd, input int seed, output real rate,
-                             output int bounces, output int longest);
+                             output int bounces, output int longest, input bit from_reset = 1'b0);
     string       name = served_name(index);
     logic [31:0] bounced_before;
     logic [31:0] bounced_after;
     int unsigned delivered_before;
     int unsigned delivered;
     bit          bounded = index < SERVED_BOUNDED;
-    bit          hot = index == SERVED_HOT;
+    bit          hot = index >= SERVED_HOT;
+    bit          stalls = index == SERVED_STALLED;
+    int          stall = 0;
     int          warmup = hot ? HOT_WARMUP : 0;
     int          measured = hot ? HOT_CYCLES : SERVED_CYCLES;
     int          chance = 1;           // flits per out_of cycles at each sender
@@ -1999,8 +2010,22 @@ module ring_tb;
         default: senders[s] = s != k;
       endcase
     draw_state = 64'(seed);
+    if (stalls) begin
+      stall = STALL_SHORTEST + draw(STALL_LONGEST - STALL_SHORTEST + 1);
+      warmup += STALL_FROM + stall;
+    end
     reg_read(counter_address(k, BOUNCED), bounced_before);
     delivered_before = u_ref.delivered_count[k];
+
+    // The read's length in ring cycles follows the phase of reg_clk, so a case after a ring reset
+    // waits for a fixed cycle counted from it, to give the same figures on every start.
+    if (from_reset) begin
+      if (cycle - ring_cycle_zero >= RESET_TO_START)
+        fail($sformatf("case %s: the register read ended %0d cycles after the ring reset, past the start at %0d",
+                       name, cycle - ring_cycle_zero, RESET_TO_START));
+      while (cycle - ring_cycle_zero < RESET_TO_START)
+        wait_cycles(1);
+    end
 
     @(negedge clk);
     sink_ready_from[k] = cycle + 1 + (index == 6 ? SERVED_STALL : 0);
@@ -2016,6 +2041,10 @@ module ring_tb;
     for (int step = 0; step < warmup + measured; step++) begin
       if (step == warmup)
         delivered_before = u_ref.delivered_count[k];
+      if (stalls && step == STALL_FROM) begin
+        sink_ready_from[k] = cycle + 1 + stall;
+        $display("case %s, stop %0d: agent takes nothing for %0d cycles from cycle %0d", name, k, stall, cycle + 1);
+      end
       for (int s = 0; s < STOPS; s++)
         if (senders[s]) begin
           if (bounded && draw(out_of) < chance)
@@ -2051,8 +2080,9 @@ module ring_tb;
                        bounces, delivered));
     end
     if (hot && rate < HOT_RATE)
-      fail($sformatf("case hot: stop %0d ready on %s cycles was served %0.3f flit per cycle in draw %0d, below %0.2f",
-                     k, phase_name(odd), rate, seed, HOT_RATE));
+      fail($sformatf("case %s: stop %0d ready on %s cycles%s was served %0.3f flit per cycle in draw %0d, below %0.2f",
+                     name, k, phase_name(odd), stalls ? $sformatf(" after a stall of %0d cycles", stall) : string'(""), rate,
+                     seed, HOT_RATE));
     wait_drained(3000);
   endtask
 
@@ -2123,6 +2153,8 @@ module ring_tb;
     int     fullest [2];
     longint gap;
     int     count;
+    int     stall_seeds [2][4] = '{'{4000, 4002, 4004, 4006}, '{4144, 4002, 4171, 4094}};
+    int     near40_seeds [2][4] = '{'{5176, 5313, 5484, 5222}, '{5032, 5313, 5495, 5015}};
 
     for (int index = 0; index < SERVED_CASES; index++) begin
       lowest = 1.0;
@@ -2171,6 +2203,36 @@ module ring_tb;
         $display("FIGURE served_behind_%0d_%s_gap %0d", stops[j], phase_name(phase), gap);
         $display("FIGURE served_behind_%0d_%s_delivered %0d", stops[j], phase_name(phase), count);
       end
+
+    // DRAWS FROM A RING RESET
+    // Each draw starts from a ring reset, so that its figures stay the same whatever runs before
+    // it. Stop k is the seed modulo 8. The seeds were picked from scans of 200 to 500 draws a
+    // phase on the RTL of edc30d0. The odd-cycle hot_stall draws are ones served below 0.45
+    // there, and the near40 draws are ones that left more than 8 flits at the sender.
+    for (int phase = 0; phase < 2; phase++) begin
+      slowest[phase] = 1.0;
+      foreach (stall_seeds[phase][n]) begin
+        @(negedge clk);
+        pulse_ring_reset();
+        served_case(SERVED_STALLED, stop_at(stall_seeds[phase][n]), phase, stall_seeds[phase][n], rate, bounces,
+                    left, 1'b1);
+        $display("FIGURE served_hot_stall_%s_draw%0d_flits_per_cycle %0.3f", phase_name(phase), n, rate);
+        if (rate < slowest[phase])
+          slowest[phase] = rate;
+      end
+      $display("FIGURE served_hot_stall_%s_flits_per_cycle %0.3f", phase_name(phase), slowest[phase]);
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      fullest[phase] = 0;
+      foreach (near40_seeds[phase][n]) begin
+        @(negedge clk);
+        pulse_ring_reset();
+        served_case(1, stop_at(near40_seeds[phase][n]), phase, near40_seeds[phase][n], rate, bounces, left, 1'b1);
+        if (left > fullest[phase])
+          fullest[phase] = left;
+      end
+      $display("FIGURE served_near40_reset_%s_backlog %0d", phase_name(phase), fullest[phase]);
+    end
   endtask
 
   // RESERVATION AND STARVATION
@@ -3204,6 +3266,94 @@ module ring_tb;
     wait_drained(600);
   endtask
 
+  // The claimant waits behind a feeder that fills every slot and claims the free token as it
+  // passes on the feeder's flit for a stalled agent three hops on. The feeder leaves the next slot
+  // empty, and the claimant's insert there cancels the claim (rule 7). The token's flit bounces
+  // at the stalled stop, and so do the two flits of the feeder behind it, so the token stays in
+  // that stop's register up to the third even slot (rule 6), which the stop's own agent fills
+  // with a flit for the feeder's destination. That flit brings the token back past the claimant
+  // with own set in its name, after its next flit has waited 20 cycles. The claimant must clear
+  // own and claim only the next pass of the free token, which the feeder fills a lap later, so
+  // that flit takes the reserved slot two laps after the token came back. Claimed again at once,
+  // the token would bring the reserved slot a lap earlier and keep the feeder out of it.
+  task automatic own_token_after_cancel(int claimant);
+    int           feeder = stop_at(claimant - 1);
+    int           next = stop_at(claimant + 1);
+    int           target = stop_at(claimant + 2);
+    int           stalled = stop_at(claimant + 3);
+    longint       base;
+    longint       claim;                // free token past the claimant on the feeder's flit
+    longint       entry;                // token into the stalled stop's register
+    longint       back;                 // token past the claimant again
+    longint       planned;
+    longint       cancelled = -1;
+    longint       delivered = -1;
+    logic [255:0] first;
+    logic [255:0] probe;
+
+    probe_token(claimant);
+    wait_quiet(8'(1 << next) | 8'(1 << target) | 8'(1 << stalled));
+    u_ref.clear_logs();
+    u_ref.log_enable = 1'b1;
+    clear_schedule(stalled);
+
+    // Both ejection entries of the stalled agent full
+    base = cycle + 2;
+    repeat (2)
+      void'(queue_flit(target, stalled, base));
+
+    // Feeder from three laps before the claim, with its flits for the stalled stop in the token's
+    // slot and two even slots behind it, and the slot after the token's left empty
+    claim = base + 5 * LAP;
+    claim += lap_phase(token_phase + 2 * claimant - claim);
+    entry = claim + 2 * 3;
+    back = entry + 6 + 2 * 5;
+    for (longint at = claim - 2 - 3 * LAP; at <= back + 3 * LAP; at++)
+      if (at != claim - 1)
+        void'(queue_flit(feeder, at == claim - 2 || at == claim || at == claim + 2 ? stalled : next, at - 1));
+    first = queue_flit(claimant, target, claim - 26);
+    probe = queue_flit(claimant, target, claim - 25);
+    void'(queue_flit(stalled, next, entry + 5));
+    sink_ready_from[stalled] = claim + 12;
+    planned = back + 2 * LAP + 2 * 2 + 1;
+
+    while (delivered < 0 && cycle < back + 6 * LAP) begin
+      wait_cycles(1);
+      foreach (u_ref.deliver_log[target][i])
+        if (u_ref.deliver_log[target][i].payload == probe)
+          delivered = longint'(u_ref.deliver_log[target][i].cycle);
+    end
+    foreach (u_ref.deliver_log[target][i])
+      if (u_ref.deliver_log[target][i].payload == first)
+        cancelled = longint'(u_ref.deliver_log[target][i].cycle) - 1 - 2 * 2;
+
+    if (u_ref.accept_log[claimant].size() != 2 || u_ref.accept_log[stalled].size() != 1 ||
+        longint'(u_ref.accept_log[claimant][0].cycle) != claim - 25 ||
+        longint'(u_ref.accept_log[claimant][1].cycle) != claim - 24 ||
+        longint'(u_ref.accept_log[stalled][0].cycle) != entry + 6)
+      fail($sformatf("stops %0d and %0d did not send at cycles %0d, %0d and %0d as planned", claimant, stalled,
+                     claim - 25, claim - 24, entry + 6));
+    else if (cancelled != claim + 1)
+      fail($sformatf("stop %0d inserted its first flit for stop %0d at cycle %0d, planned at %0d right after its claim",
+                     claimant, target, cancelled, claim + 1));
+    else if (delivered == planned - LAP)
+      fail($sformatf("stop %0d's flit for stop %0d reached agent_out at cycle %0d, a lap before %0d: after the claim of cycle %0d was cancelled, the stop claimed its own token again as it came back in cycle %0d instead of clearing own",
+                     claimant, target, delivered, planned, claim, back));
+    else if (delivered != planned)
+      fail($sformatf("stop %0d's flit for stop %0d reached agent_out at cycle %0d, not at %0d: its token came back in cycle %0d after a cancelled claim, and the stop must clear own and claim the next pass",
+                     claimant, target, delivered, planned, back));
+    else begin
+      check_token_parity(claimant, delivered - 1 - 2 * 2, "reserved slot after a cancelled claim");
+      $display("stop %0d cleared its own token in cycle %0d after a cancelled claim and was served at cycle %0d",
+               claimant, back, delivered);
+    end
+
+    wait_drained(600);
+    u_ref.log_enable = 1'b0;
+    u_ref.clear_logs();
+    sink_mode[stalled] = SINK_READY;
+  endtask
+
   task automatic test_token();
     int claimant = $urandom_range(STOPS - 1);
     int feeder = stop_at(claimant - 1);
@@ -3227,6 +3377,11 @@ module ring_tb;
     regen_expect = 1;
     send_lone(claimant, feeder);
     probe_token(feeder);
+
+    // Own token back after a cancelled claim, every stop in turn, three apart so that the stalled
+    // stop of a round is no longer paced when a later round needs it
+    for (int turn = 0; turn < STOPS; turn++)
+      own_token_after_cancel(stop_at(claimant + 3 * turn));
   endtask
 
   // REGISTERS
