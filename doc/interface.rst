@@ -226,11 +226,9 @@ Ejection back-pressure
     waits for the stop's reserved slot. Stop k is paced while it is held and
     for 255 cycles after: a flit for it is then sent only in even cycles,
     counted from the end of the ring reset, or in a slot reserved for the
-    sending stop. A hold of stop k that starts while it is paced, or less
-    than 255 cycles after its pacing ended, makes the next window, and the
-    time after it in which a hold has this effect, 2,033 to 2,040 cycles
-    long. They are 255 cycles again once that time has passed without a
-    hold.
+    sending stop. A hold of stop k that starts less than 255 cycles after
+    its pacing ended makes the pacing after that hold 2,033 to 2,040 cycles
+    long instead of 255.
 
     An agent that accepts on part of the cycles is served at the rate offered
     to it while that rate is below its own. The testbench holds the ring to

@@ -107,7 +107,8 @@ cycle, what leaves on ``ring_out``. The rules apply in this order.
    16 cycles of waiting in a row, a stop that holds no claim claims, in any
    later cycle in which it still waits, a passing free token (tok = 1, own
    = 0) that rides a slot it cannot use, by setting own = 1 and own_id = k.
-5. A claimed token rides in its slot, full or empty. When its flit is ejected,
+5. A claimed token rides in its slot, full or empty, unless the master
+   moves it (see Token and ring master). When its flit is ejected,
    the slot becomes the reserved slot, so no stop on the way back to the
    claimant can fill it.
 6. When a flit that carries a claimed token bounces, the stop takes the token
@@ -139,9 +140,10 @@ cycle, what leaves on ``ring_out``. The rules apply in this order.
    in every cycle after 15 in the register, so it is freed, released or
    taken only then.
 
-A free token stays in whatever slot it rides. Only rule 6 moves a token out
-of a slot, so there is never more than one token, and a token is never on the
-ring and in a token register at once.
+A free token stays in whatever slot it rides, unless the master moves it.
+Only rule 6 and the master's move take a token off its slot, and each puts
+it on exactly one slot later, so there is never more than one token, and a
+token is never on the ring and in a token register at once.
 
 Rules 5 and 6 together guarantee that a claimant is served within a bounded
 time. A token bound to a full slot reaches the flit's destination within
@@ -160,15 +162,18 @@ stop behind a full neighbour is served even when its destination is held
 again and again. Once its candidate waits, a stop claims within 16 cycles
 and the next pass of a free token. The token reaches it after at most one
 claim of each stop between the last claimant and itself, and each claim,
-its own included, ends within two laps, when its reserved slot returns.
-This gives at most 16 + 16 + 8 x 32 = 288 cycles from the start of the
-wait. Each claim whose flit bounces adds the cycles that its token spends
+its own included, ends within two laps, when its reserved slot returns. A
+claim of its own that it cancelled just before the wait began counts too,
+since the stop only frees that token when it passes (rule 7). This gives
+at most 16 + 16 + 9 x 32 = 320 cycles from the start of the wait. Each claim whose flit bounces adds the cycles that its token spends
 in a token register (rule 6), from 2 up to 16 while a slot passes that did
 not bounce there, and as long as an agent that takes no data keeps every
 slot bouncing, and up to one lap more when the token then rides a full
 slot whose flit passes the claimant. A late exit is followed by at most
-one move at the master (see Token and ring master), which adds a cycle,
-and a lap when it puts a claimed token on a full slot.
+one move at the master (see Token and ring master). A move onto an empty
+slot adds a cycle. A move of a claimed token onto a full slot adds up to a
+lap, and the register cycles above when that flit bounces at its
+destination.
 
 Ejection and order
 ~~~~~~~~~~~~~~~~~~
@@ -246,17 +251,19 @@ goes back to one flit per cycle and starts the next hold. It ends, because
 an agent that has recovered from a stall must again be served one flit per
 cycle from one source.
 
-After the window the destination is watched for as long again. A hold
-that rises while its destination is paced or watched makes the window
-after it, and the watch after that, eight times as long: each stop then
-counts them in steps of eight cycles, so each lasts 2,033 to 2,040 cycles.
-A watch that ends without a hold makes both 255 cycles again. A single
-sender at 0.4 flit per cycle to an agent that accepts every second cycle
+After the window the destination is watched for 255 cycles. A hold that
+rises in the watch makes the window after it eight times as long: each
+stop counts it in steps of eight cycles, so it ends 2,033 to 2,040 cycles
+after the hold. A hold that rises while the destination is paced, or with
+no window or watch running, gives the 255-cycle window. A single sender
+at 0.4 flit per cycle to an agent that accepts every second cycle
 otherwise sent in bursts each time a 255-cycle window ended, and a flit
 bounced within about 100 cycles. Its agent then held up to 14 flits at the
 end of a hold of two laps, since a stop sends one flit into each hold. With
-the long window such a hold comes about once in 2,100 cycles instead of
-once in 300.
+the long window such a hold comes about once in 2,300 cycles instead of
+once in 300. A hold while paced does not lengthen the window, so that an
+agent that stalls now and then does not keep a sender to it at half its
+rate for good.
 
 With this, an agent that accepts on part of the cycles is served at the
 rate offered to it while that rate is below its own, and close to its own
@@ -273,14 +280,18 @@ first token by setting tok on the slot that enters the link register in an
 odd cycle, and watches the token pass every lap on that slot. The slot
 reaches stop 0 in the next cycle, so the token passes every stop in even
 cycles, and rule 6 keeps it so. A token that left a register late passes
-in odd cycles until it next waits in a register or reaches the master.
+in odd cycles until it next waits in a register or the master moves it.
 The master takes a token that enters the link register in an even cycle
 off its slot and puts it, with own and own_id, on the slot that enters
 the link register in the next cycle, which restores the even parity. It
 leaves the token where it is when the slot behind, on ``ring_in`` of stop
 7, carries a flit for a held stop, since a claimed token on that flit
 would bounce there and wait in a register again, and it tries again at
-the token's next pass. Without the move, a token that left a register
+the token's next pass. While that stop's agent stalls, the slot behind a
+token that left its register late has usually bounced there too, so the
+token stays in odd cycles until the stall ends and the slot's flit is
+ejected. The test is made before stop 7 decides on that slot, so a flit
+that stop 7 puts into it is not tested. Without the move, a token that left a register
 late while an agent stalled stayed in odd cycles for thousands of cycles
 in an overload, and claimants' flits reached the agent between the paced
 ones.

@@ -83,17 +83,17 @@ module stop_arbiter
     for (int stop = 0; stop < STOPS; stop++) begin
       active[stop] = since_hold[stop] != 8'd0;
       paced[stop]  = active[stop] & ~watched[stop];
-      tick[stop]   = ~long_window[stop] | (prescale == 3'd0);
+      tick[stop]   = ~long_window[stop] | watched[stop] | (prescale == 3'd0);
     end
   end
 
   // WINDOW AND WATCH
-  // After the window the destination is watched for as long again. A hold
-  // that rises while it is paced or watched makes both eight times as
-  // long, since its agent then takes fewer flits than the senders offer in
-  // bursts once the window ends. A watch that ends without a hold makes
-  // them short again, so a sender to an agent that has recovered goes back
-  // to one flit per cycle.
+  // The window is followed by a watch of 255 cycles. A hold that rises in
+  // the watch makes the window after it eight times as long, since the
+  // destination's agent then takes fewer flits than its senders offer in
+  // bursts once they are no longer paced. A hold that rises while the
+  // destination is paced gives a short window, so that an agent that
+  // stalls now and then cannot keep its senders paced for good.
   always_ff @(posedge pace_clk) begin
     if (!rst_n) begin
       prescale <= '0;
@@ -111,12 +111,12 @@ module stop_arbiter
       end else if (dst_hold[stop]) begin
         since_hold[stop]  <= PACE_CYCLES;
         watched[stop]     <= 1'b0;
-        long_window[stop] <= long_window[stop] | (active[stop] & (watched[stop] | since_hold[stop] != PACE_CYCLES));
+        long_window[stop] <= watched[stop] | (long_window[stop] & since_hold[stop] == PACE_CYCLES);
       end else if (active[stop] & tick[stop]) begin
         if (since_hold[stop] == 8'd1) begin
           since_hold[stop]  <= watched[stop] ? 8'd0 : PACE_CYCLES;
           watched[stop]     <= ~watched[stop];
-          long_window[stop] <= long_window[stop] & ~watched[stop];
+          long_window[stop] <= 1'b0;
         end else begin
           since_hold[stop] <= since_hold[stop] - 8'd1;
         end
