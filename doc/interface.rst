@@ -226,9 +226,11 @@ Ejection back-pressure
     waits for the stop's reserved slot. Stop k is paced while it is held and
     for 255 cycles after: a flit for it is then sent only in even cycles,
     counted from the end of the ring reset, or in a slot reserved for the
-    sending stop. A hold of stop k that starts less than 255 cycles after
-    its pacing ended makes the pacing after that hold 2,033 to 2,040 cycles
-    long instead of 255.
+    sending stop. When agent k is slow as the hold ends, the pacing after
+    it lasts 2,033 to 2,040 cycles instead of 255. Agent k is slow while a
+    count of its refusals is 8 or more: each cycle in which it refuses a
+    flit (``agentN_out_valid`` 1 and ``agentN_out_ready`` 0) adds three, up
+    to 15, and each flit that it takes takes one away, down to 0.
 
     An agent that accepts on part of the cycles is served at the rate offered
     to it while that rate is below its own. The testbench holds the ring to

@@ -170,10 +170,10 @@ in a token register (rule 6), from 2 up to 16 while a slot passes that did
 not bounce there, and as long as an agent that takes no data keeps every
 slot bouncing, and up to one lap more when the token then rides a full
 slot whose flit passes the claimant. A late exit is followed by at most
-one move at the master (see Token and ring master). A move onto an empty
-slot adds a cycle. A move of a claimed token onto a full slot adds up to a
-lap, and the register cycles above when that flit bounces at its
-destination.
+one move at the master (see Token and ring master). A move onto a slot
+that leaves stop 7 empty adds a cycle. A move of a claimed token onto a
+slot that leaves stop 7 full adds up to a lap and a cycle, and the
+register cycles above when that flit bounces at its destination.
 
 Ejection and order
 ~~~~~~~~~~~~~~~~~~
@@ -251,19 +251,28 @@ goes back to one flit per cycle and starts the next hold. It ends, because
 an agent that has recovered from a stall must again be served one flit per
 cycle from one source.
 
-After the window the destination is watched for 255 cycles. A hold that
-rises in the watch makes the window after it eight times as long: each
-stop counts it in steps of eight cycles, so it ends 2,033 to 2,040 cycles
-after the hold. A hold that rises while the destination is paced, or with
-no window or watch running, gives the 255-cycle window. A single sender
-at 0.4 flit per cycle to an agent that accepts every second cycle
-otherwise sent in bursts each time a 255-cycle window ended, and a flit
-bounced within about 100 cycles. Its agent then held up to 14 flits at the
-end of a hold of two laps, since a stop sends one flit into each hold. With
-the long window such a hold comes about once in 2,300 cycles instead of
-once in 300. A hold while paced does not lengthen the window, so that an
-agent that stalls now and then does not keep a sender to it at half its
-rate for good.
+When the destination's agent is slow as its hold ends, the window is
+counted in steps of eight cycles instead, so it ends 2,033 to 2,040 cycles
+after the hold. The steps are taken in the cycles whose number since the
+end of reset is a multiple of eight, in every stop at once. Stop k keeps a
+count of its agent's refusals: a cycle in which ``agent_out_valid`` is 1
+and ``agent_out_ready`` is 0 adds three, up to 15, and a cycle in which the
+agent takes a flit takes one away, down to 0. The agent is slow while the
+count is 8 or more, so it rises while the agent takes fewer than three of
+four flits offered. The stop reports this as ``ev_slow``, the top registers
+the eight flags beside the holds and returns them as ``dst_slow``, and a
+sender takes the flag of the last cycle of the hold. A single sender at
+0.4 flit per cycle to an agent that accepts every second cycle otherwise
+sent in bursts each time a 255-cycle window ended, and a flit bounced
+within about 100 cycles. Its agent then held up to 14 flits at the end of
+a hold of two laps, since a stop sends one flit into each hold. With the
+long window such a hold comes about once in 2,100 cycles instead of once
+in 300. An agent that stalls for a few cycles and then takes every flit
+is not slow by the time its hold ends, so a sender at line rate to it is
+paced for 255 cycles after each hold, as before. Lengthening the window
+after any hold that came soon after the last one, whatever the agent's
+rate, kept such a sender at half its rate when short stalls fell at the
+wrong times.
 
 With this, an agent that accepts on part of the cycles is served at the
 rate offered to it while that rate is below its own, and close to its own

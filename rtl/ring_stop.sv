@@ -8,6 +8,7 @@ module ring_stop #(
   input  logic [2:0]   stop_id,
   input  logic         token_regen,     // pulse: the master issued a new token
   input  logic [7:0]   dst_hold,        // destinations whose trackers hold bounced flits
+  input  logic [7:0]   dst_slow,        // destinations whose agents take fewer than 3 of 4 flits
   input  logic         parity_inject,   // pulse: invert par[0] of the next accepted flit
   output logic         ev_inject,
   output logic         ev_eject,
@@ -16,6 +17,7 @@ module ring_stop #(
   output logic         ev_wait,
   output logic         ev_token_held,
   output logic         ev_bouncing,
+  output logic         ev_slow,
 
   // SCAN (south edge)
   input  logic         scan_en,
@@ -171,6 +173,7 @@ module ring_stop #(
     .scan_en          (scan_en),
     .stop_id          (stop_number),
     .dst_hold         (dst_hold),
+    .dst_slow         (dst_slow),
     .insert           (insert_buffered),
     .insert_port      (insert_port),
     .inserted_dst     (ring_out[DST_LSB +: 3]),
@@ -300,7 +303,8 @@ module ring_stop #(
     .agent_out_ready (agent_out_ready),
     .agent_out_data  (agent_out_data),
     .ev_eject        (ev_eject),
-    .ev_parity_err   (ev_parity_err)
+    .ev_parity_err   (ev_parity_err),
+    .ev_slow         (ev_slow)
   );
 
 endmodule

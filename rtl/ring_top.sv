@@ -89,7 +89,9 @@ module ring_top (
   logic [STOPS-1:0]      ev_wait;
   logic [STOPS-1:0]      ev_token_held;
   logic [STOPS-1:0]      ev_bouncing;
+  logic [STOPS-1:0]      ev_slow;
   logic [STOPS-1:0]      dst_hold [STOPS/2];
+  logic [STOPS-1:0]      dst_slow [STOPS/2];
   logic [STOPS-1:0]      parity_inject;
   logic                  token_regen;
 
@@ -153,6 +155,7 @@ module ring_top (
     .stop_id         (3'd0),
     .token_regen     (token_regen),
     .dst_hold        (dst_hold[0]),
+    .dst_slow        (dst_slow[0]),
     .parity_inject   (parity_inject[0]),
     .ev_inject       (ev_inject[0]),
     .ev_eject        (ev_eject[0]),
@@ -161,6 +164,7 @@ module ring_top (
     .ev_wait         (ev_wait[0]),
     .ev_token_held   (ev_token_held[0]),
     .ev_bouncing     (ev_bouncing[0]),
+    .ev_slow         (ev_slow[0]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[3:0]),
     .scan_out        (scan_out[3:0]),
@@ -180,6 +184,7 @@ module ring_top (
     .stop_id         (3'd1),
     .token_regen     (token_regen),
     .dst_hold        (dst_hold[1]),
+    .dst_slow        (dst_slow[1]),
     .parity_inject   (parity_inject[1]),
     .ev_inject       (ev_inject[1]),
     .ev_eject        (ev_eject[1]),
@@ -188,6 +193,7 @@ module ring_top (
     .ev_wait         (ev_wait[1]),
     .ev_token_held   (ev_token_held[1]),
     .ev_bouncing     (ev_bouncing[1]),
+    .ev_slow         (ev_slow[1]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[7:4]),
     .scan_out        (scan_out[7:4]),
@@ -207,6 +213,7 @@ module ring_top (
     .stop_id         (3'd2),
     .token_regen     (token_regen),
     .dst_hold        (dst_hold[2]),
+    .dst_slow        (dst_slow[2]),
     .parity_inject   (parity_inject[2]),
     .ev_inject       (ev_inject[2]),
     .ev_eject        (ev_eject[2]),
@@ -215,6 +222,7 @@ module ring_top (
     .ev_wait         (ev_wait[2]),
     .ev_token_held   (ev_token_held[2]),
     .ev_bouncing     (ev_bouncing[2]),
+    .ev_slow         (ev_slow[2]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[11:8]),
     .scan_out        (scan_out[11:8]),
@@ -234,6 +242,7 @@ module ring_top (
     .stop_id         (3'd3),
     .token_regen     (token_regen),
     .dst_hold        (dst_hold[3]),
+    .dst_slow        (dst_slow[3]),
     .parity_inject   (parity_inject[3]),
     .ev_inject       (ev_inject[3]),
     .ev_eject        (ev_eject[3]),
@@ -242,6 +251,7 @@ module ring_top (
     .ev_wait         (ev_wait[3]),
     .ev_token_held   (ev_token_held[3]),
     .ev_bouncing     (ev_bouncing[3]),
+    .ev_slow         (ev_slow[3]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[15:12]),
     .scan_out        (scan_out[15:12]),
@@ -261,6 +271,7 @@ module ring_top (
     .stop_id         (3'd4),
     .token_regen     (token_regen),
     .dst_hold        (dst_hold[3]),
+    .dst_slow        (dst_slow[3]),
     .parity_inject   (parity_inject[4]),
     .ev_inject       (ev_inject[4]),
     .ev_eject        (ev_eject[4]),
@@ -269,6 +280,7 @@ module ring_top (
     .ev_wait         (ev_wait[4]),
     .ev_token_held   (ev_token_held[4]),
     .ev_bouncing     (ev_bouncing[4]),
+    .ev_slow         (ev_slow[4]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[19:16]),
     .scan_out        (scan_out[19:16]),
@@ -288,6 +300,7 @@ module ring_top (
     .stop_id         (3'd5),
     .token_regen     (token_regen),
     .dst_hold        (dst_hold[2]),
+    .dst_slow        (dst_slow[2]),
     .parity_inject   (parity_inject[5]),
     .ev_inject       (ev_inject[5]),
     .ev_eject        (ev_eject[5]),
@@ -296,6 +309,7 @@ module ring_top (
     .ev_wait         (ev_wait[5]),
     .ev_token_held   (ev_token_held[5]),
     .ev_bouncing     (ev_bouncing[5]),
+    .ev_slow         (ev_slow[5]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[23:20]),
     .scan_out        (scan_out[23:20]),
@@ -315,6 +329,7 @@ module ring_top (
     .stop_id         (3'd6),
     .token_regen     (token_regen),
     .dst_hold        (dst_hold[1]),
+    .dst_slow        (dst_slow[1]),
     .parity_inject   (parity_inject[6]),
     .ev_inject       (ev_inject[6]),
     .ev_eject        (ev_eject[6]),
@@ -323,6 +338,7 @@ module ring_top (
     .ev_wait         (ev_wait[6]),
     .ev_token_held   (ev_token_held[6]),
     .ev_bouncing     (ev_bouncing[6]),
+    .ev_slow         (ev_slow[6]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[27:24]),
     .scan_out        (scan_out[27:24]),
@@ -342,6 +358,7 @@ module ring_top (
     .stop_id         (3'd7),
     .token_regen     (token_regen),
     .dst_hold        (dst_hold[0]),
+    .dst_slow        (dst_slow[0]),
     .parity_inject   (parity_inject[7]),
     .ev_inject       (ev_inject[7]),
     .ev_eject        (ev_eject[7]),
@@ -350,6 +367,7 @@ module ring_top (
     .ev_wait         (ev_wait[7]),
     .ev_token_held   (ev_token_held[7]),
     .ev_bouncing     (ev_bouncing[7]),
+    .ev_slow         (ev_slow[7]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[31:28]),
     .scan_out        (scan_out[31:28]),
@@ -459,7 +477,9 @@ module ring_top (
     ring_hold u_hold (
       .clk         (clk),
       .ev_bouncing (ev_bouncing),
-      .dst_hold    (dst_hold[column])
+      .ev_slow     (ev_slow),
+      .dst_hold    (dst_hold[column]),
+      .dst_slow    (dst_slow[column])
     );
   end
 

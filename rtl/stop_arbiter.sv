@@ -11,6 +11,7 @@ module stop_arbiter
   input  logic                   scan_en,
   input  logic [2:0]             stop_id,
   input  logic [STOPS-1:0]       dst_hold,
+  input  logic [STOPS-1:0]       dst_slow,
 
   // THIS CYCLE
   input  logic                   insert,          // the candidate was inserted
@@ -48,31 +49,29 @@ module stop_arbiter
   // cycle, whichever stops send them. Otherwise the flits held back during
   // the hold arrive one per cycle when it ends and bounce again, and an
   // agent that accepts on alternate cycles is served a few flits a lap.
-  // A long window is counted in steps of eight cycles.
+  logic [2:0]       cycle_count;      // counted from the end of reset, as the pacing
   logic             cycle_odd;
   logic [7:0]       since_hold [STOPS];
-  logic [STOPS-1:0] active;           // paced, or watched after the window
-  logic [STOPS-1:0] watched;
   logic [STOPS-1:0] long_window;
   logic [STOPS-1:0] paced;
   logic [STOPS-1:0] tick;
-  logic [2:0]       prescale;
   logic             pace_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cycle_odd <= 1'b0;
+      cycle_count <= '0;
     end else begin
-      cycle_odd <= ~cycle_odd;
+      cycle_count <= cycle_count + 3'd1;
     end
   end
 
+  assign cycle_odd = cycle_count[0];
+
   // The counters and the hold flags below change only during a hold, while
-  // a destination is paced or watched, and in reset, so they are clocked
-  // only then.
+  // a destination is paced, and in reset, so they are clocked only then.
   clock_gate u_pace_gate (
     .clk       (clk),
-    .enable    ((|dst_hold) | (|active) | !rst_n),
+    .enable    ((|dst_hold) | (|paced) | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (pace_clk)
   );
@@ -81,45 +80,26 @@ module stop_arbiter
   // dst_hold comes too late for the slot decision.
   always_comb begin
     for (int stop = 0; stop < STOPS; stop++) begin
-      active[stop] = since_hold[stop] != 8'd0;
-      paced[stop]  = active[stop] & ~watched[stop];
-      tick[stop]   = ~long_window[stop] | watched[stop] | (prescale == 3'd0);
+      paced[stop] = since_hold[stop] != 8'd0;
+      tick[stop]  = ~long_window[stop] | (cycle_count == 3'd0);
     end
   end
 
-  // WINDOW AND WATCH
-  // The window is followed by a watch of 255 cycles. A hold that rises in
-  // the watch makes the window after it eight times as long, since the
-  // destination's agent then takes fewer flits than its senders offer in
-  // bursts once they are no longer paced. A hold that rises while the
-  // destination is paced gives a short window, so that an agent that
-  // stalls now and then cannot keep its senders paced for good.
-  always_ff @(posedge pace_clk) begin
-    if (!rst_n) begin
-      prescale <= '0;
-    end else begin
-      prescale <= prescale + 3'd1;
-    end
-  end
-
+  // LONG WINDOW
+  // When the destination's agent is slow as its hold ends, the window is
+  // counted in steps of eight cycles, since such an agent cannot take the
+  // bursts that its senders send once the window ends. The steps start
+  // from the end of reset, so every stop takes them in the same cycles.
   always_ff @(posedge pace_clk) begin
     for (int stop = 0; stop < STOPS; stop++) begin
       if (!rst_n) begin
         since_hold[stop]  <= '0;
-        watched[stop]     <= 1'b0;
         long_window[stop] <= 1'b0;
       end else if (dst_hold[stop]) begin
         since_hold[stop]  <= PACE_CYCLES;
-        watched[stop]     <= 1'b0;
-        long_window[stop] <= watched[stop] | (long_window[stop] & since_hold[stop] == PACE_CYCLES);
-      end else if (active[stop] & tick[stop]) begin
-        if (since_hold[stop] == 8'd1) begin
-          since_hold[stop]  <= watched[stop] ? 8'd0 : PACE_CYCLES;
-          watched[stop]     <= ~watched[stop];
-          long_window[stop] <= 1'b0;
-        end else begin
-          since_hold[stop] <= since_hold[stop] - 8'd1;
-        end
+        long_window[stop] <= dst_slow[stop];
+      end else if (paced[stop] & tick[stop]) begin
+        since_hold[stop] <= since_hold[stop] - 8'd1;
       end
     end
   end

@@ -24,7 +24,8 @@ module stop_eject
 
   // EVENTS
   output logic                  ev_eject,
-  output logic                  ev_parity_err
+  output logic                  ev_parity_err,
+  output logic                  ev_slow
 );
 
   localparam int ENTRY_WIDTH = PAYLOAD_WIDTH + PAR_WIDTH + 4;
@@ -67,6 +68,26 @@ module stop_eject
       ev_parity_err   <= eject & mismatch;
     end
   end
+
+  // AGENT RATE
+  // A cycle in which the agent refuses a flit counts three up and one in
+  // which it takes a flit counts one down, so the count rises while the
+  // agent takes fewer than three of four flits offered to it. An agent
+  // that stalls for two cycles stays below the top half, which marks it
+  // as slow.
+  logic [3:0] refused;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refused <= '0;
+    end else if (agent_out_valid & ~agent_out_ready) begin
+      refused <= (refused > 4'd12) ? 4'd15 : refused + 4'd3;
+    end else if (popped & (refused != 4'd0)) begin
+      refused <= refused - 4'd1;
+    end
+  end
+
+  assign ev_slow = refused[3];
 
   // ENTRIES
   // agent_out is driven straight from the head entry. An ejected flit goes

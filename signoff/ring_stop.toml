@@ -49,7 +49,7 @@ input_ns = [0.0, 0.42]
 output_ns = [0.0, 0.42]
 
 [[timing.port]]
-name = ["rst_n", "stop_id*", "token_regen", "dst_hold*", "parity_inject"]
+name = ["rst_n", "stop_id*", "token_regen", "dst_hold*", "dst_slow*", "parity_inject"]
 modes = ["func"]
 input_ns = [0.0, 0.3]
 

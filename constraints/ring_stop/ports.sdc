@@ -62,7 +62,7 @@ if {$mode eq "shift"} {
   set_output_delay {*}$ring -max 420 [get_ports {agent_in_ready agent_out_valid agent_out_data[*]}]
 
   # CONTROL FROM THE TOP
-  set_input_delay {*}$ring -max 300 [get_ports {rst_n stop_id[*] token_regen dst_hold[*] parity_inject}]
+  set_input_delay {*}$ring -max 300 [get_ports {rst_n stop_id[*] token_regen dst_hold[*] dst_slow[*] parity_inject}]
   set_output_delay {*}$ring -max 500 [get_ports {ev_*}]
 
   # SCAN

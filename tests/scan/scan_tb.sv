@@ -55,7 +55,7 @@ module scan_tb;
     .scan_en (scan_en), .scan_in (scan_in), .scan_out (scan_out)
   );
 `else
-  wire [6:0]   events;
+  wire [7:0]   events;
   wire [271:0] ring_out;
   wire         agent_in_ready;
   wire         agent_out_valid;
@@ -63,10 +63,10 @@ module scan_tb;
 
   ring_stop dut (
     .clk (clk), .rst_n (1'b1), .stop_id (3'd0), .token_regen (1'b0),
-    .dst_hold (8'h00), .parity_inject (1'b0),
+    .dst_hold (8'h00), .dst_slow (8'h00), .parity_inject (1'b0),
     .ev_inject (events[0]), .ev_eject (events[1]), .ev_bounce (events[2]),
     .ev_parity_err (events[3]), .ev_wait (events[4]), .ev_token_held (events[5]),
-    .ev_bouncing (events[6]),
+    .ev_bouncing (events[6]), .ev_slow (events[7]),
     .scan_en (scan_en), .scan_in (scan_in), .scan_out (scan_out),
     .ring_in (272'h0), .ring_out (ring_out),
     .agent_in_valid (1'b0), .agent_in_ready (agent_in_ready), .agent_in_data (272'h0),

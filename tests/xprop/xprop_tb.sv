@@ -66,14 +66,14 @@ module xprop_tb;
   wire [271:0] agent_out_data;
   wire [271:0] ring_out;
   wire [3:0]   scan_out;
-  wire         ev_inject, ev_eject, ev_bounce, ev_parity_err, ev_wait, ev_token_held, ev_bouncing;
+  wire         ev_inject, ev_eject, ev_bounce, ev_parity_err, ev_wait, ev_token_held, ev_bouncing, ev_slow;
 
   ring_stop dut (
     .clk (clk), .rst_n (rst_n), .stop_id (STOP), .token_regen (1'b0),
-    .dst_hold (8'h00), .parity_inject (1'b0),
+    .dst_hold (8'h00), .dst_slow (8'h00), .parity_inject (1'b0),
     .ev_inject (ev_inject), .ev_eject (ev_eject), .ev_bounce (ev_bounce),
     .ev_parity_err (ev_parity_err), .ev_wait (ev_wait), .ev_token_held (ev_token_held),
-    .ev_bouncing (ev_bouncing),
+    .ev_bouncing (ev_bouncing), .ev_slow (ev_slow),
     .scan_en (1'b0), .scan_in (4'b1010), .scan_out (scan_out),
     .ring_in (ring_in), .ring_out (ring_out),
     .agent_in_valid (agent_in_valid), .agent_in_ready (agent_in_ready), .agent_in_data (agent_in_data),
@@ -123,6 +123,7 @@ module xprop_tb;
       if (unknown_bits(ev_wait, 1))         unknown("ev_wait", 1);
       if (unknown_bits(ev_token_held, 1))   unknown("ev_token_held", 1);
       if (unknown_bits(ev_bouncing, 1))     unknown("ev_bouncing", 1);
+      if (unknown_bits(ev_slow, 1))         unknown("ev_slow", 1);
       if (ring_out[256] === 1'b1 && unknown_bits(ring_out[271:256], 16))
         unknown("ring_out header of a valid slot", unknown_bits(ring_out[271:256], 16));
       if (ring_out[264] === 1'b1 && unknown_bits(ring_out[267:265], 3))
