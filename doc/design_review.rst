@@ -22,7 +22,12 @@ a cycle model of the written rules, and T4 to T8 are that review's
 findings. A second review of the same kind, of the last form of the
 ejection test and the new figures, found T9 to T12, and a third, of the
 token's even-cycle parity that closes T9, found T13 to T16 and that the
-specification's model section still described the old rule.
+specification's model section still described the old rule. T17 to T19
+were found at the ports of both levels on the RTL of ``edc30d0``. Their
+change was reviewed twice in the same way, on the requirements, the
+specification and the interface only, with cases worked by hand and on
+cycle models of the written rules: T20 to T24 are the first review's
+findings and T25 to T27 the second's.
 Each row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it, named as it is in the
 repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
@@ -390,9 +395,9 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        draws. One sender at 0.4 left up to 22 in 9 of 64 draws, since its
        window ends with a backlog.
      - Medium
-     - Closed by T3: the flit after the odd-cycle one is ejected when the
-       agent takes the head in its cycle.
-     - See T3.
+     - T3 closed the case of seven senders. One sender's backlog came back
+       in more draws as T19.
+     - See T3 and T19.
    * - T1
      - Stop u sends to u+2 at one flit per cycle, so every slot that passes
        stop s = u+1 is full. Stop s sends only to k = u+4, five other stops
@@ -590,3 +595,91 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - The rules name the slot on ring_in. The count and the pulse go with
        the issue, in an odd cycle.
      - Bench run ``token``.
+   * - T17
+     - A stop whose claim was cancelled (rule 7), or that sees its own
+       claimed token with no claim (rule 8), cleared own and claimed the
+       token again in the same cycle when it was waiting, so the stops
+       downstream never saw it free. Seen at a tile's ports in 6 of 64
+       random runs.
+     - Medium
+     - A stop claims only a passing free token (rule 4), so it may claim
+       only a later pass. Rule 7 says so.
+     - Bench run ``token`` (the claim after a cancel, at every stop).
+   * - T18
+     - After one stall of an overloaded agent ready on odd cycles, the
+       token left a register late and stayed in odd cycles for the whole
+       3,500 cycles, and the agent was served 0.425 to 0.449 flit per
+       cycle in 15 of 64 draws.
+     - Medium
+     - The master moves a token that enters link 7 in an even cycle to the
+       slot behind it, unless that slot carries a flit for a held stop
+       (Token and ring master).
+     - Bench run ``served`` (``hot_stall``, both phases).
+   * - T19
+     - One sender at 0.4 to an agent on alternate cycles left 9 to 14
+       flits at its agent in 8 of 160 draws: each 255-cycle window ended
+       in bursts that bounced, and a stop sends one flit into each hold.
+       S7 had been given as closed.
+     - Medium
+     - The window after a hold is counted in steps of eight cycles when
+       the destination's agent is slow as the hold ends (Ejection and
+       order).
+     - Bench run ``served`` (near40 draws from a ring reset, both
+       phases).
+   * - T20
+     - The first form of the long window (a hold while paced or in a
+       watch after the window) kept a line-rate sender to an agent with
+       rare short stalls at half rate for good.
+     - High
+     - Replaced, with T25, by the agent's own rate (ev_slow).
+     - Bench run ``served`` (line-rate sender to a stalling agent).
+   * - T21
+     - The master's move is turned down for the whole stall that caused a
+       late exit, since the slot behind has bounced at that stop, and the
+       test is made before stop 7 decides on the slot.
+     - Medium
+     - None in the RTL: during the stall a claimant is served through its
+       odd reserved slot (T13), and the move follows once the slot's flit
+       is ejected. The specification states both.
+     - Bench run ``reservation`` (the late-exit cases and the move).
+   * - T22
+     - A move of a claimed token onto a full slot costs up to a lap and a
+       cycle, more when that flit bounces, against "a cycle" stated.
+     - Low
+     - The service bound states it.
+     - Bench run ``served`` (stop behind a full neighbour).
+   * - T23
+     - The service bound did not count a claim that the stop cancelled
+       just before its wait, which it now frees without claiming.
+     - Low
+     - 16 + 16 + 9 x 32 = 320 cycles.
+     - Bench run ``served`` (stop behind a full neighbour).
+   * - T24
+     - Token uniqueness, rule 5 and the parity statements ignored the
+       move, and the protocol models had no move.
+     - Medium
+     - Reworded; the models carry the move (``runs/model.rst``).
+     - ``make model``.
+   * - T25
+     - The watch rule that replaced T20's still kept a line-rate sender
+       at 0.51 flit per cycle when 2-cycle stalls fell in the watch (t mod
+       2,100 = 0 and 400), and at 0.66 against 0.81 with random 2-cycle
+       stalls one in 500.
+     - High
+     - The long window follows the destination agent's refusal count
+       (ev_slow, dst_slow), so a fast agent's stall gives 255 cycles.
+     - Bench run ``served`` (line-rate sender to a stalling agent).
+   * - T26
+     - The window's boundaries and the phase of the steps of eight were
+       not stated, so the end of a long window could not be checked.
+     - Low
+     - The steps are taken in cycles that are multiples of eight from
+       the end of reset, in every stop, and the flag of the last cycle of
+       the hold decides.
+     - Bench runs through the reference model's pacing.
+   * - T27
+     - A move onto a slot that stop 7 then fills was counted as onto an
+       empty slot.
+     - Low
+     - The cost is judged on the slot as it leaves stop 7.
+     - None beyond T22's.
