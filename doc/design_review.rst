@@ -27,7 +27,8 @@ were found at the ports of both levels on the RTL of ``edc30d0``. Their
 change was reviewed twice in the same way, on the requirements, the
 specification and the interface only, with cases worked by hand and on
 cycle models of the written rules: T20 to T24 are the first review's
-findings and T25 to T27 the second's.
+findings, T25 to T27 the second's, and T28 to T31 those of a third, of
+the agent's refusal count alone.
 Each row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it, named as it is in the
 repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
@@ -683,3 +684,34 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - Low
      - The cost is judged on the slot as it leaves stop 7.
      - None beyond T22's.
+   * - T28
+     - With the count stopping at 15, a fast agent that stalled for 5
+       cycles or more was still counted slow when its hold ended, since it
+       had taken only the buffered and bounced flits by then, so its
+       line-rate neighbour got half rate for 2,040 cycles (0.58 against
+       0.94).
+     - High
+     - The count stops at 11, three above the threshold of 8.
+     - Bench run ``served`` (line-rate sender to a stalling agent).
+   * - T29
+     - An agent ready on more than half but fewer than three of four
+       cycles is served at most about half a flit per cycle while holds
+       come often: one stop offering 0.45 to an agent ready on 70% of the
+       cycles is served about 0.44, and flits wait at the sender. The
+       255-cycle rule did the same.
+     - Medium
+     - None: pacing by cycle parity caps a paced destination at half a
+       flit per cycle. The specification and the interface now claim the
+       offered rate only up to half a flit per cycle.
+     - Listed in the README as open, with no bench case.
+   * - T30
+     - The count was said to rise while the agent takes fewer than three
+       of four flits, but it counts cycles in which a flit waits.
+     - Low
+     - Reworded.
+     - None.
+   * - T31
+     - The spine paragraph still counted seven event bits a stop.
+     - Low
+     - Eight bits a stop (64 wires), and the hold and slow flags back.
+     - None.

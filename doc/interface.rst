@@ -230,11 +230,12 @@ Ejection back-pressure
     it lasts 2,033 to 2,040 cycles instead of 255. Agent k is slow while a
     count of its refusals is 8 or more: each cycle in which it refuses a
     flit (``agentN_out_valid`` 1 and ``agentN_out_ready`` 0) adds three, up
-    to 15, and each flit that it takes takes one away, down to 0.
+    to 11, and each flit that it takes takes one away, down to 0.
 
     An agent that accepts on part of the cycles is served at the rate offered
-    to it while that rate is below its own. The testbench holds the ring to
-    this over 4,000 cycles of random traffic in each of these cases:
+    to it while that rate is below its own and below half a flit per cycle.
+    The testbench holds the ring to this over 4,000 cycles of random
+    traffic in each of these cases:
 
     ==========================  ============================  ==============
     Agent k accepts             Offered by                    Flit per cycle

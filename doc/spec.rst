@@ -256,10 +256,12 @@ counted in steps of eight cycles instead, so it ends 2,033 to 2,040 cycles
 after the hold. The steps are taken in the cycles whose number since the
 end of reset is a multiple of eight, in every stop at once. Stop k keeps a
 count of its agent's refusals: a cycle in which ``agent_out_valid`` is 1
-and ``agent_out_ready`` is 0 adds three, up to 15, and a cycle in which the
+and ``agent_out_ready`` is 0 adds three, up to 11, and a cycle in which the
 agent takes a flit takes one away, down to 0. The agent is slow while the
-count is 8 or more, so it rises while the agent takes fewer than three of
-four flits offered. The stop reports this as ``ev_slow``, the top registers
+count is 8 or more, so the count rises while the agent is ready in fewer
+than three of four cycles in which a flit waits. The count stops at 11,
+so that a fast agent that stalled for long has left it below 8 by the
+time it has taken the flits that bounced. The stop reports this as ``ev_slow``, the top registers
 the eight flags beside the holds and returns them as ``dst_slow``, and a
 sender takes the flag of the last cycle of the hold. A single sender at
 0.4 flit per cycle to an agent that accepts every second cycle otherwise
@@ -267,17 +269,22 @@ sent in bursts each time a 255-cycle window ended, and a flit bounced
 within about 100 cycles. Its agent then held up to 14 flits at the end of
 a hold of two laps, since a stop sends one flit into each hold. With the
 long window such a hold comes about once in 2,100 cycles instead of once
-in 300. An agent that stalls for a few cycles and then takes every flit
-is not slow by the time its hold ends, so a sender at line rate to it is
-paced for 255 cycles after each hold, as before. Lengthening the window
+in 300. An agent that stalls and then takes every flit is not slow by the
+time its hold ends, so a sender at line rate to it is paced for 255 cycles
+after each hold, as before. Lengthening the window
 after any hold that came soon after the last one, whatever the agent's
 rate, kept such a sender at half its rate when short stalls fell at the
 wrong times.
 
 With this, an agent that accepts on part of the cycles is served at the
-rate offered to it while that rate is below its own, and close to its own
-rate when more is offered. The interface note gives the rates that the
-testbench holds the ring to (Ejection back-pressure).
+rate offered to it while that rate is below its own and below half a
+flit per cycle, and close to half a flit per cycle when more is offered.
+A paced destination takes flits in even cycles only, so an agent ready on
+more than half of the cycles is not served above half a flit per cycle
+while holds come often. One stop offering 0.45 to an agent ready on 70% of
+the cycles is served about 0.44, and flits wait at the sender. The
+interface note gives the rates that the testbench holds the ring to
+(Ejection back-pressure).
 
 Token and ring master
 ~~~~~~~~~~~~~~~~~~~~~
@@ -687,9 +694,10 @@ data flow. The register port's pins are on the west edge, and every read
 goes from the register file through one 32-bit multiplexer over the
 8 x 5 counters, so the counters sit with the register file and the read
 path stays short. What crosses the spine instead are the stops' event
-outputs, seven single bits a stop (56 wires in all), each launched by a
+outputs, eight single bits a stop (64 wires in all), each launched by a
 register in its tile with 500 ps of its 943 ps budget for the wire, and
-the master's few control lines back to the stops. If the counters were
+the master's few control lines back to the stops, among them the hold and
+slow-agent flags (16 lines into each tile). If the counters were
 spread beside their stops, the event wires would shorten, but the read
 path would become 32-bit multiplexers at each of the four tile columns
 joined by a read bus along the spine, and the counters would join four

@@ -72,16 +72,17 @@ module stop_eject
   // AGENT RATE
   // A cycle in which the agent refuses a flit counts three up and one in
   // which it takes a flit counts one down, so the count rises while the
-  // agent takes fewer than three of four flits offered to it. An agent
-  // that stalls for two cycles stays below the top half, which marks it
-  // as slow.
+  // agent is ready in fewer than three of four cycles in which a flit
+  // waits. From 8 the agent is slow. The count stops at 11, so that a fast
+  // agent is no longer slow once it has taken the flits that bounced
+  // during a long stall.
   logic [3:0] refused;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       refused <= '0;
     end else if (agent_out_valid & ~agent_out_ready) begin
-      refused <= (refused > 4'd12) ? 4'd15 : refused + 4'd3;
+      refused <= (refused > 4'd8) ? 4'd11 : refused + 4'd3;
     end else if (popped & (refused != 4'd0)) begin
       refused <= refused - 4'd1;
     end
