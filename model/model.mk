@@ -33,6 +33,7 @@ MODEL_RUNS := \
   slots_no_kept_entry:ring_slots:KEEP_LAST_ENTRY=false:oldest.retried.flit.bounces \
   slots_token_leaves_full_slot:ring_slots:$(MODEL_SLOTS_HOT),TOKEN_RIDES_FULL_SLOT=false:queue.head.of.WATCH_STOP \
   slots_no_held_report:ring_slots:HELD_REPORT=false:token.regenerated.while \
+  slots_stale_token_claim:ring_slots:$(MODEL_SLOTS_BOUNCES),CLAIM_STALE_TOKEN=true:stop.clears.leaves.it.claimed \
   pipeline:ring_pipeline:$(MODEL_PIPE_EVEN):PASS \
   pipeline_late_claim:ring_pipeline:PAIR_DEPTH=2:PASS \
   pipeline_hold_one_flop:ring_pipeline:$(MODEL_PIPE_EVEN),HOLD_DELAY=1:PASS \
@@ -52,7 +53,9 @@ MODEL_RUNS := \
   pipeline_token_any_parity:ring_pipeline:EVEN_TOKEN=false,EJECTION_PATH=false:token.leaves.a.token.register.in.an.odd \
   pipeline_claimant_odd_slot:ring_pipeline:EVEN_TOKEN=false,TOKEN_PATH=false:paced.flits.reach \
   pipeline_no_late_exit:ring_pipeline:LATE_EXIT=false,EJECTION_PATH=false:token.kept.in.a.token.register \
-  pipeline_claimant_spacing:ring_pipeline:CLAIMANT_SPACING=true,TOKEN_PATH=false:paced.flits.reach
+  pipeline_claimant_spacing:ring_pipeline:CLAIMANT_SPACING=true,TOKEN_PATH=false:paced.flits.reach \
+  pipeline_stale_token_claim:ring_pipeline:CLAIM_STALE_TOKEN=true:stop.clears.leaves.it.claimed \
+  pipeline_move_not_a_pass:ring_pipeline:MOVE_IS_PASS=false:token.regenerated.while
 
 .PHONY: model
 model:

@@ -28,8 +28,8 @@ const
 
 -- RULE SWITCHES
 -- Every switch is true in the design. The model target clears one at a time
--- and expects the checker to fail, except for the pop in the ejection test,
--- which no check here depends on.
+-- and expects the checker to fail, except for the pop in the ejection test
+-- and the master's move, which no check here depends on.
   POP_IN_EJECT_TEST: true;         -- ejection counts this cycle's pop
   LOOKAHEAD_UPDATE: true;          -- lookahead takes this cycle's rank updates
   DST_HOLD: true;
@@ -43,6 +43,13 @@ const
                                    -- odd slot for a paced candidate but a reserved one
   LATE_EXIT: true;                 -- token register lets its token go in an odd cycle too
                                    -- once held_cycles reaches LATE_LIMIT
+  MASTER_MOVE: true;               -- master puts a token that passes in an even cycle on
+                                   -- the slot behind
+  MOVE_IS_PASS: true;              -- the move resets the loss count as a pass does
+
+-- EARLIER RULES
+-- False in the design. A run that sets one expects the checker to fail.
+  CLAIM_STALE_TOKEN: false;        -- a stop claims its own stale token as it clears it
 
 -- A claim of the ejection part may have its reserved slot in odd cycles, as
 -- after a late exit. At three flits of a source that runs past five
@@ -91,7 +98,7 @@ type
   position_t: 0..TOKEN_LAP-1;
   loss_t: 0..LOSS_LIMIT-1;
   claim_t: enum { CLAIM_NONE, CLAIM_HELD, CLAIM_CANCELLED };
-  where_t: enum { TOKEN_NONE, TOKEN_RING, TOKEN_REGISTER };
+  where_t: enum { TOKEN_NONE, TOKEN_RING, TOKEN_REGISTER, TOKEN_MASTER };
 
 -- STATE
 var
@@ -115,7 +122,7 @@ var
   kept_for_oldest: boolean;        -- model only, an entry was free for the retried oldest flit
 
   -- TOKEN, RING MASTER AND CLAIMS
-  where: where_t;
+  where: where_t;                  -- TOKEN_MASTER in the cycle after the master takes it
   token_odd: boolean;              -- cycle parity, counted from the end of reset
   position: position_t;            -- ring register that holds the token
   holder: token_stop_t;            -- stop whose token register holds it
@@ -488,9 +495,11 @@ end;
 -- thanks to this cycle's pop), whether that stop has a candidate (1) that has
 -- waited long enough to claim (2), whether the candidate may take only its
 -- reserved slot (held, or paced in an odd cycle), a claim cancelled
--- elsewhere, TOKEN_DROP and whether a new token's slot is full. While a token
--- register keeps its token unseen, the slot event is that of the slot that
--- passes the register's stop.
+-- elsewhere, TOKEN_DROP, whether the slot behind a token that passes the
+-- master in an even cycle carries a flit for a held stop, and whether the
+-- slot that takes a new or moved token is full. While a token register
+-- keeps its token unseen, the slot event is that of the slot that passes
+-- the register's stop.
 procedure clear_claims_on_pulse(pulse: boolean);
 begin
   if pulse then
@@ -501,16 +510,19 @@ begin
 end;
 
 ruleset slot_event: 0..3; candidate: 0..2; restricted: boolean; cancel: 0..TOKEN_STOPS;
-        drop: boolean; issue_full: boolean do
+        drop: boolean; behind_held: boolean; new_slot_full: boolean do
 rule "token cycle"
   part = PART_TOKEN & TOKEN_PATH
   & (!restricted | candidate > 0)
   & (POP_IN_EJECT_TEST | slot_event != 3)
   & (cancel = 0 | claim[cancel - 1] = CLAIM_HELD)
-  & (!drop | (where = TOKEN_RING & position = TOKEN_LAP - 2))
+  & (!drop | (where = TOKEN_RING & position = TOKEN_LAP - 2) | where = TOKEN_MASTER)
+  & (!behind_held | (MASTER_MOVE & !drop & !token_odd & where = TOKEN_RING
+                     & position = TOKEN_LAP - 2))
 ==>
 var
   held: boolean;
+  moving: boolean;
   pass: boolean;
   regen: boolean;
   pulse: boolean;
@@ -522,10 +534,13 @@ var
   free: boolean;
   reserved_here: boolean;
   own_token: boolean;
+  arrived_own: boolean;
+  stale: boolean;
   may_take: boolean;
   seen_late: boolean;
   clear_slot_passes: boolean;
 begin
+  moving := where = TOKEN_MASTER;
   held := (HELD_DELAY = 0 & where = TOKEN_REGISTER) | (HELD_DELAY = 1 & held_flag);
   held_flag := where = TOKEN_REGISTER;
   pass := where = TOKEN_RING & position = TOKEN_LAP - 2;
@@ -534,7 +549,7 @@ begin
   -- A loss found in an even cycle keeps the count for one cycle and issues
   -- the new token in the odd cycle after it.
   regen := false;
-  if pass then
+  if pass | (moving & MOVE_IS_PASS) then
     loss_count := 0;
   elsif !held then
     if loss_count = LOSS_LIMIT - 1 then
@@ -595,15 +610,37 @@ begin
       late := false;
       cover "claimed token dropped" claim[0] != CLAIM_NONE | claim[1] != CLAIM_NONE
                                     | claim[2] != CLAIM_NONE | claim[3] != CLAIM_NONE;
+    elsif pass & MASTER_MOVE & !token_odd & !behind_held then
+      -- The master keeps own and own_id and puts the token on the slot that
+      -- enters the link register in the next cycle.
+      where := TOKEN_MASTER;
+      undefine position;
+      undefine slot_full;
+      late := false;
     else
       position := position + 1;
+    end;
+    cover "master moves a claimed token" !MASTER_MOVE | (where = TOKEN_MASTER & own);
+    cover "master leaves a late token on a slot behind a held flit" !MASTER_MOVE | behind_held;
+  elsif where = TOKEN_MASTER then
+    if drop then
+      where := TOKEN_NONE;
+      undefine own;
+      undefine own_id;
+      token_lost := true;
+    else
+      where := TOKEN_RING;
+      position := TOKEN_LAP - 1;
+      slot_full := new_slot_full;
     end;
   elsif at_stop then
     alias k: stop do
     reserved_here := own & own_id = k & (!from_register | REGISTER_RESERVED_SLOT);
+    arrived_own := own;
 
     -- own token after a cancel, or at a stop without a claim
-    if own & own_id = k & claim[k] != CLAIM_HELD then
+    stale := own & own_id = k & claim[k] != CLAIM_HELD;
+    if stale then
       own := false;
       undefine own_id;
       claim[k] := CLAIM_NONE;
@@ -658,12 +695,19 @@ begin
       !POP_IN_EJECT_TEST | (own_token & slot_event = 3 & !from_register & own);
 
     -- claim on a slot that the stop cannot use
-    if !pulse & !inserted & !own & !from_register & candidate = 2 & claim[k] = CLAIM_NONE then
+    -- The token must arrive free. A token in a register never is, since the
+    -- register holds only claimed tokens.
+    if !pulse & !inserted & !own & (!arrived_own | (CLAIM_STALE_TOKEN & stale))
+       & candidate = 2 & claim[k] = CLAIM_NONE then
       own := true;
       own_id := k;
       claim[k] := CLAIM_HELD;
       cover "restricted candidate claims a token on an empty slot" restricted & free;
     end;
+    if stale & own then
+      error "token that a stop clears leaves it claimed";
+    end;
+    cover "cleared token leaves free while its stop waits to claim" stale & candidate = 2;
 
     if own & bounced then
       if from_register then
@@ -703,6 +747,8 @@ begin
     error "claimed token kept in a token register while a slot that did not bounce passes";
   end;
 
+  cover "token dropped while the master moves it" !MASTER_MOVE | (moving & drop);
+
   -- NEW TOKEN
   if regen then
     if where != TOKEN_NONE then
@@ -712,7 +758,7 @@ begin
     position := TOKEN_LAP - 1;
     own := false;
     undefine own_id;
-    slot_full := issue_full;
+    slot_full := new_slot_full;
     late := false;
     token_lost := false;
   end;
@@ -852,13 +898,17 @@ begin
 
   -- The token is on a stop's ring_in (odd position) only in even cycles,
   -- and so leaves a stop for its stage register only in even cycles, unless
-  -- it left a token register late and has not waited in one since. Then both
-  -- are in odd cycles.
+  -- it left a token register late and has not since waited in one or been
+  -- moved by the master. Then both are in odd cycles. The master holds a
+  -- moved token through an odd cycle.
   if where = TOKEN_RING then
     assert position % 2 = 0 | token_odd = late "token on ring_in of a stop off its parity";
     assert position % 2 = 1 | token_odd != late "token leaves a stop off its parity";
   else
     assert !late "late flag without the token on the ring";
+  end;
+  if where = TOKEN_MASTER then
+    assert token_odd "token moved by the master off its parity";
   end;
   if where != TOKEN_REGISTER then
     assert held_cycles = 0 "held_cycles without a held token";

@@ -44,6 +44,10 @@ const
   REGISTER_RESERVED_SLOT: true;    -- own token leaving the token register reserves the slot
   POP_IN_EJECT_TEST: true;         -- ejection counts this cycle's pop, the insert does not
 
+-- EARLIER RULES
+-- False in the design. A run that sets one expects the checker to fail.
+  CLAIM_STALE_TOKEN: false;        -- a stop claims its own stale token as it clears it
+
 -- TYPES
 type
   stop_t: 0..STOPS-1;
@@ -260,6 +264,8 @@ var
   from_register: boolean;
   reserved_here: boolean;
   own_token: boolean;
+  arrived_free: boolean;
+  stale: boolean;
   held: boolean;
   excused: boolean;
   presented: boolean;
@@ -366,9 +372,11 @@ begin
   -- Like the tile, the reserved test reads the token fields alone, whatever
   -- the claim state.
   reserved_here := claimed_by(token, k) & (!from_register | REGISTER_RESERVED_SLOT);
+  arrived_free := token.present & !token.own;
 
   -- own token after a cancel, or at a stop without a claim
-  if claimed_by(token, k) & t.claim != CLAIM_HELD then
+  stale := claimed_by(token, k) & t.claim != CLAIM_HELD;
+  if stale then
     token.own := false;
     undefine token.own_id;
     t.claim := CLAIM_NONE;
@@ -430,13 +438,18 @@ begin
     | (own_token & !free & !slot.flit.valid & token.own);
 
   -- CLAIM
+  -- Only a token that arrived free. One that the stop has just cleared goes
+  -- on free, so that the stops downstream can claim it.
   if !regen & t.claim = CLAIM_NONE & presented & !inserted & t.wait = WAIT_LIMIT
-     & token.present & !token.own then
+     & token.present & !token.own & (arrived_free | (CLAIM_STALE_TOKEN & stale)) then
     token.own := true;
     token.own_id := k;
     t.claim := CLAIM_HELD;
     cover "claim on a flit that bounces here" !FULL_COVERS | bounced;
     cover "held candidate claims" !HELD_CANDIDATE | held;
+  end;
+  if stale & token.own then
+    error "token that a stop clears leaves it claimed";
   end;
 
   if !presented then

@@ -1,11 +1,181 @@
 Protocol models
 ===============
 
-``make model`` on the model files of ``cfabe61``, rumur 2025.02.02 from
-Debian's package, with 2 threads under ``nice -n 19`` and a 300 s time-out
-for each run. The machine was shared with a layout run on 12 threads and
-testbench builds (load between 8 and 15 on 15 cores), so the times are those
-of a loaded machine.
+``make model`` on the model files of this change, on top of ``888063f``,
+rumur 2025.02.02 from Debian's package, with 2 threads under ``nice -n 19``
+and a 300 s time-out for each run. The machine was shared with other work
+(load average between 4 and 16 on 15 cores), so the times are those of a
+loaded machine.
+
+Stale token, master's move and long window
+------------------------------------------
+
+The RTL at ``888063f`` changes three things. A stop no longer claims its
+own stale token as it clears it (rules 4, 7 and 8). The ring master moves
+a token that passes it in an even cycle, after a late exit, to the slot
+behind. A hold that rises while its destination is paced or watched makes
+the next window and watch eight times as long.
+
+Stale own token
+~~~~~~~~~~~~~~~
+
+Both models had the earlier form. A stop that cleared own on its own token,
+after a cancel or without a claim, then found a free token in its claim
+test, and with a candidate that had waited long enough it claimed it again
+in the same cycle. The token left with own 1 for that stop, and no stop
+downstream saw it free. Every earlier run of the design passed with this,
+the starvation runs of the slot model included, so no check caught it. The
+pipeline model allowed it on ring_in only, while the tile also allowed it
+from the token register.
+
+Now a claim needs a token that arrived free, in both models. The switch
+CLAIM_STALE_TOKEN, false in the design, brings back the earlier form in
+both places. A new check fails when a token that a stop clears leaves that
+stop claimed. A token is freed only at its claimant and passes the stops in
+ring order, so this is the same as saying that a stop claims again only
+after every other stop has seen the token free.
+
+- ``pipeline_stale_token_claim`` fails in 5 cycles. Stop 0 fills the
+  token's slot in cycle 0. In cycle 2 stop 1 claims the token on that flit,
+  which bounces there, so the token waits in stop 1's token register. Stop 1
+  inserts elsewhere in cycle 3 and cancels the claim. In cycle 4, an even
+  cycle, the register shows the token, and stop 1 clears own and claims it
+  again.
+- ``slots_stale_token_claim`` (the ``slots_bounces`` setting) fails in 14
+  cycles. Stop 2 claims the token in cycle 8 on a flit from stop 0 to stop
+  1, and cancels the claim in cycle 9 by inserting its flit for stop 0
+  elsewhere. The flit for stop 1 bounces there in cycle 10, and the token
+  waits in stop 1's register until cycle 12, when it leaves on stop 1's new
+  flit for stop 0. In cycle 13 stop 2, whose new candidate has waited a
+  cycle, clears own and claims the token again.
+
+In the slot model the earlier form explored 141,857 states without an
+error at four flits in flight (the ``slots_safety`` setting), and found
+none within 300 s on one thread at five flits with every agent stalling.
+Its run therefore uses the ``slots_bounces`` setting, five flits with only
+the agent of WATCH_STOP stalling. The slot model's runs of the design reach
+the same state counts as in the previous record.
+
+Master's move
+~~~~~~~~~~~~~
+
+Only the token part of ``ring_pipeline`` has the cycle parity and the
+master, so the move is modelled there, behind the switch MASTER_MOVE (true
+in the design). A token in stop 7's stage register in an even cycle is
+taken off its slot, spends the next cycle, an odd one, in the master with
+own and own_id, and is then in the link register in front of stop 0. A
+rule parameter leaves it on its slot instead, which stands for a slot
+behind that carries a flit for a held stop. The token part does not know
+where flits go, so that choice is free, and so is whether the slot that
+takes the token is full. TOKEN_DROP removes the token at that pass or in
+the master's cycle. The master's cycle resets the loss count as a pass
+does (MOVE_IS_PASS, true in the design).
+
+The parity invariant now reads as follows. The token is on a stop's
+ring_in only in even cycles, unless it left a register late, and then
+only in odd cycles until it next waits in a register or is moved by the
+master. A token in the master is there only in an odd cycle. The invariant
+allows the token in stop 7's stage register in an even cycle only when it
+is late, and the move clears that, so a late exit is followed by at most
+one move.
+
+Without the move no check fails. A probe with MASTER_MOVE false in the
+``pipeline_late_claim`` setting found no error in 143,236 states, against
+143,253 with the move. Even in the design form the free choice of the slot
+behind can keep a late token in odd cycles for ever, so what the move
+changes, how long a late token stays in odd cycles, is a rate. The served
+run of the testbench measures it, and there is no failing run for the old
+form.
+
+The master's wait for an odd cycle is still reached. TOKEN_DROP at the
+even pass of a late token removes it instead of moving it, and the loss is
+then found in an even cycle (cover ``loss found in an even cycle``). The
+new covers ``master moves a claimed token``, ``master leaves a late token
+on a slot behind a held flit`` and ``token dropped while the master moves
+it`` are hit in every run of the design.
+
+The count must take the move as a pass. ``pipeline_move_not_a_pass``
+fails in 66 cycles:
+
+- Stop 7 claims the token in cycle 14 on a flit that bounces there. With
+  no candidate it frees the token in cycle 31, an odd cycle, after 15
+  cycles in its register, so the token leaves late.
+- The master takes the token in cycle 32 and holds it in cycle 33, which
+  the count now takes as an idle cycle.
+- Stop 6 holds the token from cycle 46 until a late exit in cycle 63.
+- The count, one cycle ahead, reaches 15 in cycle 64 and finds the loss in
+  cycle 65, an odd cycle, while the token is on link 6 to 7. The master
+  regenerates it, as with a count one cycle short.
+
+A claim of the ejection part keeps the parity chosen when it is taken. On
+the ring a held claim can change parity, since a late exit turns it odd
+and a wait in a register or the master's move turns it even. A probe that
+let a held claim change parity in any cycle reached no new state in the
+``pipeline_late_claim`` setting (143,253 states with and without), so the
+model stays as it was.
+
+The slot model has no cycle parity, so the move has no counterpart there,
+as the late exit has none.
+
+Pacing window and watch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline model's pacing flag is set in every held cycle and may clear
+in any cycle once the hold is over, so it covers a window of every length.
+The window and the watch stay inside that abstraction:
+
+- The watch paces nothing, and a hold during the watch sets the flag as
+  any hold does.
+- The long window changes only how long the flag stays set.
+- Every tile counts the same ``dst_hold`` from the same reset, and each
+  tile's prescaler runs under the same enable, so a window ends in the same
+  cycle at every source, as the single flag has it.
+
+We changed nothing for it. The lengths of the window and the watch, and
+the rates that they are for, are left to the testbench.
+
+New runs and probes
+~~~~~~~~~~~~~~~~~~~
+
+The checker's own lines for the new runs:
+
+::
+
+  slots_stale_token_claim
+        token that a stop clears leaves it claimed
+        1 error(s) found.
+        276230 states, 3702653 rules fired in 65s.
+
+  pipeline_stale_token_claim
+        token that a stop clears leaves it claimed
+        1 error(s) found.
+        225 states, 2120 rules fired in 0s.
+
+  pipeline_move_not_a_pass
+        token regenerated while the old one is still on the ring
+        1 error(s) found.
+        33282 states, 849822 rules fired in 4s.
+
+==========================  ==========================  ======  =========  ==============================
+Run                         Setting                     Time    States     Result
+==========================  ==========================  ======  =========  ==============================
+slots_stale_token_claim     ``slots_bounces``,          65 s    276,230    fails as expected, 14 cycles
+                            CLAIM_STALE_TOKEN true
+pipeline_stale_token_claim  CLAIM_STALE_TOKEN true      0 s     225        fails as expected, 5 cycles
+pipeline_move_not_a_pass    MOVE_IS_PASS false          4 s     33,282     fails as expected, 66 cycles
+probe                       ``slots_safety``,           36 s    141,857    no error
+                            CLAIM_STALE_TOKEN true
+probe                       CLAIM_STALE_TOKEN true,     300 s   not        time-out without an error
+                            five flits, every agent             reported   (one thread)
+                            stalls
+probe                       ``pipeline_late_claim``,    35 s    143,236    no error
+                            MASTER_MOVE false
+probe                       ``pipeline_late_claim``,    37 s    143,253    no error
+                            held claim changes parity
+==========================  ==========================  ======  =========  ==============================
+
+The probes ran by hand on one or two threads and are not part of ``make
+model``.
 
 Late exit from the token register
 ---------------------------------
@@ -173,11 +343,11 @@ listed.
 Slot model
 ----------
 
-``ring_slots`` is unchanged. It has no cycle parity, and its token
-register already lets the token go on the first slot after its second
-cycle that does not bounce, which is how the ring's register behaves
-after the late exit's limit. So the slot runs check the same model as on
-``f0d38ff``.
+The late exit left ``ring_slots`` unchanged. It has no cycle parity, and
+its token register already lets the token go on the first slot after its
+second cycle that does not bounce, which is how the ring's register
+behaves after the late exit's limit. So the slot runs on ``cfabe61``
+checked the same model as on ``f0d38ff``.
 
 Earlier rules
 -------------
@@ -338,74 +508,91 @@ Runs
 ==================================  ======  =============  =====  =========  ==========================================
 Run                                 Before  States before  Time   States     Verdict
 ==================================  ======  =============  =====  =========  ==========================================
-slots_safety                        35 s    141,857        36 s   141,857    pass
-slots_token_drop                    164 s   618,016        167 s  618,016    pass
-slots_bounces                       98 s    388,895        97 s   388,895    pass
-slots_starvation                    52 s    171,249        53 s   171,249    pass
+slots_safety                        36 s    141,857        36 s   141,857    pass
+slots_token_drop                    167 s   618,016        161 s  618,016    pass
+slots_bounces                       97 s    388,895        98 s   388,895    pass
+slots_starvation                    53 s    171,249        53 s   171,249    pass
 slots_held_destination              23 s    169,496        23 s   169,496    pass
-slots_no_held_candidate             19 s    126,020        16 s   111,768    fails as expected: queue head of
+slots_no_held_candidate             16 s    111,768        18 s   126,028    fails as expected: queue head of
                                                                              WATCH_STOP waits STARVE_LIMIT cycles
-slots_no_hold                       214 s   1,059,495      215 s  1,070,198  fails as expected: tracker of WATCH_STOP
+slots_no_hold                       215 s   1,070,198      194 s  1,017,417  fails as expected: tracker of WATCH_STOP
                                                                              busy for BUSY_LIMIT cycles
-slots_no_source_order               171 s   629,844        168 s  608,496    fails as expected: flit delivered ahead of
+slots_no_source_order               168 s   608,496        168 s  609,143    fails as expected: flit delivered ahead of
                                                                              an older flit of its pair
-slots_no_fresh_source_test          43 s    163,556        50 s   204,347    fails as expected: flit delivered ahead of
+slots_no_fresh_source_test          50 s    204,347        65 s   257,853    fails as expected: flit delivered ahead of
                                                                              an older flit of its pair
-slots_no_kept_entry                 197 s   686,469        195 s  684,699    fails as expected: oldest retried flit
+slots_no_kept_entry                 195 s   684,699        196 s  649,383    fails as expected: oldest retried flit
                                                                              bounces after an entry was free
-slots_token_leaves_full_slot        22 s    158,376        21 s   159,307    fails as expected: queue head of
+slots_token_leaves_full_slot        21 s    159,307        23 s   158,302    fails as expected: queue head of
                                                                              WATCH_STOP waits STARVE_LIMIT cycles
-slots_no_held_report                37 s    139,260        36 s   139,240    fails as expected: token regenerated while
+slots_no_held_report                36 s    139,240        36 s   139,232    fails as expected: token regenerated while
                                                                              the old one is on the ring
-pipeline                            123 s   927,852        154 s  932,372    pass
-pipeline_late_claim                                        19 s   143,236    pass
-pipeline_hold_one_flop              91 s    689,564        113 s  694,084    pass
-pipeline_regen_same_cycle           121 s   927,823        153 s  932,343    pass
-pipeline_late_held_report           0 s     1,500          0 s    1,747      fails as expected: token regenerated while
+slots_stale_token_claim                                    65 s   276,230    fails as expected: token that a stop
+                                                                             clears leaves it claimed
+pipeline                            154 s   932,372        199 s  932,389    pass
+pipeline_late_claim                 19 s    143,236        24 s   143,253    pass
+pipeline_hold_one_flop              113 s   694,084        134 s  694,101    pass
+pipeline_regen_same_cycle           153 s   932,343        173 s  932,360    pass
+pipeline_late_held_report           0 s     1,747          0 s    1,771      fails as expected: token regenerated while
                                                                              the old one is still on the ring
-pipeline_late_regen_pulse           0 s     4,542          1 s    8,520      fails as expected: claimed token without
+pipeline_late_regen_pulse           1 s     8,520          2 s    9,764      fails as expected: claimed token without
                                                                              its claim
-pipeline_loss_count_one_short       120 s   927,852        1 s    7,811      fails as expected: token regenerated while
+pipeline_loss_count_one_short       1 s     7,811          1 s    9,263      fails as expected: token regenerated while
                                                                              the old one is still on the ring
-pipeline_loss_count_two_short       0 s     1,266          0 s    1,178      fails as expected: token regenerated while
+pipeline_loss_count_two_short       0 s     1,178          0 s    1,445      fails as expected: token regenerated while
                                                                              the old one is still on the ring
-pipeline_no_hold                    116 s   929,664        148 s  945,534    fails as expected: tracker busy for
+pipeline_no_hold                    148 s   945,534        169 s  908,369    fails as expected: tracker busy for
                                                                              DRAIN_LIMIT cycles without a stall
-pipeline_no_fresh_source_test       0 s     7,352          2 s    17,414     fails as expected: flit delivered ahead of
+pipeline_no_fresh_source_test       2 s     17,414         2 s    20,591     fails as expected: flit delivered ahead of
                                                                              an older flit of its source
-pipeline_no_kept_entry              8 s     93,854         6 s    73,751     fails as expected: oldest retried flit
+pipeline_no_kept_entry              6 s     73,751         7 s    52,826     fails as expected: oldest retried flit
                                                                              bounces after an entry was free
-pipeline_stale_lookahead            6 s     78,869         17 s   164,903    fails as expected: age_rank not dense
-pipeline_registered_eject_test      157 s   1,268,028      197 s  1,272,540  pass
-pipeline_no_flit_limit_in_hold      135 s   1,038,150      162 s  1,042,670  miss: no error found, expected tracker
+pipeline_stale_lookahead            17 s    164,903        4 s    41,618     fails as expected: age_rank not dense
+pipeline_registered_eject_test      197 s   1,272,540      246 s  1,272,557  pass
+pipeline_no_flit_limit_in_hold      162 s   1,042,670      209 s  1,042,687  miss: no error found, expected tracker
                                                                              busy for DRAIN_LIMIT cycles
-pipeline_no_register_reserved_slot  1 s     202            0 s    177        fails as expected: free reserved slot
+pipeline_no_register_reserved_slot  0 s     177            0 s    187        fails as expected: free reserved slot
                                                                              leaves its claimant empty
-pipeline_no_pacing                  6 s     81,602         23 s   213,796    fails as expected: paced flits reach the
+pipeline_no_pacing                  23 s    213,796        12 s   100,679    fails as expected: paced flits reach the
                                                                              ejecting stop in consecutive cycles
 pipeline_token_any_parity           0 s     21             0 s    21         fails as expected: token leaves a token
                                                                              register in an odd cycle before the
                                                                              late-exit limit
-pipeline_claimant_odd_slot          23 s    248,875        28 s   250,871    fails as expected: paced flits reach the
+pipeline_claimant_odd_slot          28 s    250,871        34 s   251,995    fails as expected: paced flits reach the
                                                                              ejecting stop in consecutive cycles
-pipeline_no_late_exit                                      0 s    277        fails as expected: claimed token kept in a
+pipeline_no_late_exit               0 s     277            0 s    575        fails as expected: claimed token kept in a
                                                                              token register while a slot that did not
                                                                              bounce passes
-pipeline_claimant_spacing                                  43 s   364,733    fails as expected: paced flits reach the
+pipeline_claimant_spacing           43 s    364,733        68 s   463,062    fails as expected: paced flits reach the
                                                                              ejecting stop in consecutive cycles
+pipeline_stale_token_claim                                 0 s    225        fails as expected: token that a stop
+                                                                             clears leaves it claimed
+pipeline_move_not_a_pass                                   4 s    33,282     fails as expected: token regenerated while
+                                                                             the old one is still on the ring
 ==================================  ======  =============  =====  =========  ==========================================
 
 Before is the time and state count of the previous record, on the model
-files of ``f0d38ff``. The states of a failing run depend on the thread
+files of ``cfabe61``. The states of a failing run depend on the thread
 schedule. Every run has the verdict that ``make model`` expects except
 ``pipeline_no_flit_limit_in_hold``, the listed miss above, so ``make
-model`` ends with an error. No run of the design's rules found an error.
-One run is past the 200 s that we aim for, ``slots_no_hold`` (215 s), and
-``pipeline_registered_eject_test`` (197 s) and ``slots_no_kept_entry``
-(195 s) are close. The pipeline runs at three flits of a source grew by
-the late exit's ``held_cycles`` (932,372 states against 927,852) and took
-20 to 40 s more on a more heavily loaded machine. The slot model is
-unchanged, and its runs took the same times to within a few seconds.
+model`` ends with an error:
+
+::
+
+  pipeline_no_flit_limit_in_hold       209s   1042687 states, 17821508 rules fired, FAIL did not fail with tracker.busy.for.DRAIN_LIMIT
+  make: *** [model/model.mk:63: model] Error 1
+
+No run of the design's rules found an error, and every run ended within
+the time-out. Two runs are past the 200 s that we aim for,
+``pipeline_registered_eject_test`` (246 s) and
+``pipeline_no_flit_limit_in_hold`` (209 s), and ``pipeline`` (199 s),
+``slots_no_kept_entry`` (196 s) and ``slots_no_hold`` (194 s) are close. A
+heavier load could take ``pipeline_registered_eject_test`` past the 300 s.
+The ejection part is unchanged in the design runs and the token part grew
+by 17 states (932,389 against 932,372 in ``pipeline``), so the 20 to 50 s
+that the pipeline runs at three flits of a source gained most likely come
+from the load. The slot model's runs of the design took the same times as
+before to within a few seconds.
 
 The other failing runs find the errors of the previous record, by the same
 mechanisms: without the hold the tracker stays busy, without the source
@@ -432,14 +619,20 @@ What the models do not show
   part takes that as a free choice, and the ejection part's lap of four
   has two slots of a parity.
 - Odd claims with three flits of a source (the cut above).
-- The ring's wait for an even cycle in the token register and the late
-  exit, in the slot model, which has no cycle parity. It keeps only the
-  two cycles.
+- The ring's wait for an even cycle in the token register, the late exit
+  and the master's move, in the slot model, which has no cycle parity. It
+  keeps only the two cycles.
+- How often the master moves a token, and the rate that the move gives
+  back to an agent that accepts on odd cycles. The token part chooses
+  freely whether the slot behind carries a flit for a held stop.
+- That a claim's reserved slot changes parity while the claim is held.
+  The ejection part keeps the parity chosen at the claim, and a probe that
+  let it change reached no new state at two flits of a source.
 - The reserved slot from the token register, in the slot model.
 - That the pop in the ejection test is needed. Both forms pass, and the
   rates are the testbench's.
-- The rates that pacing is for, and the window's length, which no check
-  needs.
+- The rates that pacing is for, and the lengths of the window and the
+  watch, which no check needs.
 - Pacing of the bypass and of a flow-through transfer, and their marks of
   a hold. The pipeline model's sources are queue counts without a skid
   buffer.
