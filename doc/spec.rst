@@ -128,9 +128,7 @@ cycle, what leaves on ``ring_out``. The rules apply in this order.
    5.
 7. A stop that holds a claim and inserts into a slot that is not its reserved
    slot cancels the claim. The next time its token passes, in any slot, it
-   clears own, and the slot then serves every stop. The token that it
-   clears is not free when it arrives, so the stop may claim only a later
-   pass of the token (rule 4).
+   clears own, and the slot then serves every stop.
 8. When the claimant's reserved slot, or its own token in its token register,
    reaches it with no candidate to send, the stop clears own. So does a stop
    that sees its own claimed token while it holds no claim, which happens
@@ -138,7 +136,9 @@ cycle, what leaves on ``ring_out``. The rules apply in this order.
    register is put on the slot that leaves the stop in that cycle, whatever
    that slot carries. The register's token is seen only in even cycles, and
    in every cycle after 15 in the register, so it is freed, released or
-   taken only then.
+   taken only then. A stop that clears own on a stale token, here or by
+   rule 7, may claim only a later pass of the token, since the token was
+   not free when it arrived (rule 4).
 
 A free token stays in whatever slot it rides, unless the master moves it.
 Only rule 6 and the master's move take a token off its slot, and each puts
@@ -428,8 +428,9 @@ five minutes on two threads.
   four slots and two upstream sources two registers apart: the registered
   tracker lookahead with the cycle's rank updates, the registered free
   count of the ejection buffer, the two flops of the destination hold, the
-  pacing by cycle parity (its 255-cycle window abstracted as a flag that
-  may end in any cycle after the hold, which covers every length), and the
+  pacing by cycle parity (its window, 255 cycles or about 2,040 after a
+  slow agent, abstracted as a flag that may end in any cycle after the
+  hold, which covers every length), and the
   master's count against the held-token report over the full 16-cycle lap.
   A source's claim stands for its reserved slot, which passes in even
   cycles, or in odd cycles as after a late exit. It checks that paced
@@ -441,9 +442,13 @@ five minutes on two threads.
   through odd cycles until it has spent 15 cycles there, as the tile's
   ``held_cycles`` counts them, and then lets it go on the next slot of
   either parity that did not bounce there. The limit is the ring's own,
-  since this part has the full lap. It checks that the token is on a
-  stop's ring_in only in even cycles unless it left a register late, and
-  then only in odd cycles until it next waits in a register, that a token
+  since this part has the full lap. The master moves a token that passes
+  it in an even cycle to the next slot, keeping own and own_id, unless a
+  free choice of the model says that the slot behind carries a flit for a
+  held stop. It checks that the token is on a stop's ring_in only in even
+  cycles unless it left a register late, and then only in odd cycles until
+  it next waits in a register or the master moves it, that a token held in
+  the master is there in an odd cycle, that a token
   leaves a register in an odd cycle only after the limit, and that a
   claimed token never stays in its register after the limit while a slot
   that did not bounce passes.
@@ -467,7 +472,14 @@ entry was free for it, without pacing paced flits arrive back to back, with
 the claimed token taken off its full slot at the next stop (the earlier
 form of rule 5) a stop behind a full neighbour is never served, and
 without the held-token report, or with the report one cycle late, the
-master regenerates a token that is still on the ring. With the token free
+master regenerates a token that is still on the ring. With a stop allowed
+to claim its own stale token in the cycle in which it clears it (the
+earlier form of rule 7), a token that a stop clears leaves it claimed,
+which both models find. Without the move counted as a pass, the master's
+count runs a cycle ahead after a move and regenerates a token that is
+still on the ring. Without the move itself no property fails, since its
+effect is a rate: the model's free choice can keep a late token in odd
+cycles for ever. With the token free
 to pass in odd cycles (the earlier master and rule 6, and rule 4's
 reserved slot in an odd cycle for every claim), a token register lets its
 token go in an odd cycle, and a claimant's paced flit in an odd cycle
@@ -519,6 +531,7 @@ Decided while modelling:
   master in an even cycle, so a count one cycle short finds the loss in
   an odd cycle, one cycle before that pass, and regenerates a token that
   is still on the ring.
+- The master's move must reset the loss count as a pass does.
 - The master's wait for an odd cycle after a loss is used. TOKEN_DROP
   removes a token that left a register late at its pass, in an even
   cycle, and the loss is then found in an even cycle. Before the late
