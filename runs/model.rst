@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-``make model`` on the model files of this change, on top of ``888063f``,
+``make model`` on the model files of ``ae6c42b``, on top of ``888063f``,
 rumur 2025.02.02 from Debian's package, with 2 threads under ``nice -n 19``
 and a 300 s time-out for each run. The machine was shared with other work
 (load average between 4 and 16 on 15 cores), so the times are those of a
@@ -13,8 +13,9 @@ Stale token, master's move and long window
 The RTL at ``888063f`` changes three things. A stop no longer claims its
 own stale token as it clears it (rules 4, 7 and 8). The ring master moves
 a token that passes it in an even cycle, after a late exit, to the slot
-behind. A hold that rises while its destination is paced or watched makes
-the next window and watch eight times as long.
+behind. The pacing window gets longer after some holds; its final form,
+in ``7320e67``, counts the window in steps of eight cycles when the
+destination's agent is slow as the hold ends.
 
 Stale own token
 ~~~~~~~~~~~~~~~
@@ -117,22 +118,18 @@ model stays as it was.
 The slot model has no cycle parity, so the move has no counterpart there,
 as the late exit has none.
 
-Pacing window and watch
-~~~~~~~~~~~~~~~~~~~~~~~
+Pacing window
+~~~~~~~~~~~~~
 
 The pipeline model's pacing flag is set in every held cycle and may clear
 in any cycle once the hold is over, so it covers a window of every length.
-The window and the watch stay inside that abstraction:
-
-- The watch paces nothing, and a hold during the watch sets the flag as
-  any hold does.
-- The long window changes only how long the flag stays set.
-- Every tile counts the same ``dst_hold`` from the same reset, and each
-  tile's prescaler runs under the same enable, so a window ends in the same
-  cycle at every source, as the single flag has it.
-
-We changed nothing for it. The lengths of the window and the watch, and
-the rates that they are for, are left to the testbench.
+The long window changes only how long the flag stays set. Every tile
+counts the same ``dst_hold`` and ``dst_slow`` from the same reset, with
+steps of eight taken in the same cycles, so a window ends in the same
+cycle at every source, as the single flag has it. We changed nothing for
+it. The window's lengths, and the rates that they are for, are left to
+the testbench. These runs were made while the RTL had the watch form of
+``888063f``; the model files are the same for ``7320e67``.
 
 New runs and probes
 ~~~~~~~~~~~~~~~~~~~
