@@ -697,3 +697,110 @@ What was not done:
   of the RTL, not on a build of the head itself.
 - Gate-level simulation was not run with this testbench, and the served
   rates were not studied over draws other than the bench's.
+
+Draw on 103ea8a
+===============
+
+``888063f`` and ``103ea8a`` change three parts of the RTL: the claim
+condition of ``stop_resv`` (no claim of the stop's own stale token), the
+master's move of a token in odd cycles (``ring_master``), and the window
+and watch of the pacing (``stop_arbiter``). The testbench follows them in
+the late-exit cases, the pacing of the reference model and a new served
+case (``served.rst``, from The late exit under the master's move on).
+Both levels were run on ``103ea8a`` with this testbench, one after the
+other, with four threads each::
+
+    signoff run -j 4 signoff/ring_top.toml --only lock,design,bench,coverage,mutants --out build/x/ring_top
+    signoff run -j 4 signoff/ring_stop.toml --only lock,design,bench,coverage,mutants --out build/x/ring_stop
+
+Every check passed (SIGNOFF PARTIAL, since the other groups were left
+out), and all twelve runs pass at both levels. The top took 12.7 min and
+the tile 8.3 min.
+
+=========  ===================  ====================  ====================
+Level      Lines, branches      Mutants (all)         Mutants (control)
+=========  ===================  ====================  ====================
+ring_top   422 and 165, 100%    29 of 30 (96.7%)      19 of 20 (95%)
+ring_stop  294 and 104, 100%    30 of 30 (100%)       17 of 20 (85%)
+=========  ===================  ====================  ====================
+
+The top's figures count two mutants that sign-off proved equivalent, a
+clock gate's test pin (15) and ``ahead_valid`` stuck at 1 in the tracker
+of stop 5 (21).
+
+Mutants in the changed RTL
+--------------------------
+
+None of them survived. The draws put these on the changed logic:
+
+=====  ========  ==================================================  ===============
+Level  Number    Change                                              Caught by
+=====  ========  ==================================================  ===============
+top    0         ``dst_hold[2]`` stuck at 1 in the hold branch of    order
+                 ``since_hold`` (stop 7)
+top    16        ``!issue_odd`` stuck at 0 in the master's parity,   neighbor
+                 which the move reads
+top    101       the count's step stuck at 0 in ``since_hold``       token
+top    20        ``~release_token`` inverted in ``claim_held``       reservation
+                 (stop 2)
+tile   1, 17     ``~watched`` inverted and stuck at 0 in ``paced``   order
+tile   11        lost reset of ``long_window``                       served
+tile   29        ``own_token`` stuck at 0                            reservation
+tile   97        ``cancelled_now`` inverted, in the claim            neighbor
+=====  ========  ==================================================  ===============
+
+Mutant 20 is the survivor 18 and 19 of the earlier draws. It drops a held
+claim in a cycle with neither an insert nor a release, which was harmless
+while the stale path claimed the stop's own token again as it freed it.
+The claim condition of ``888063f`` frees that token without a claim, so
+the held candidate of ``claim_kept_then_insert`` now waits a lap longer::
+
+   BENCH FAIL cycle 65623: stop 2's held flit for stop 6 reached agent_out
+   at cycle 65580, not at 65564 from the reserved slot of the claim at
+   cycle 65537 that its held candidate kept
+
+Survivors
+---------
+
+None is in the changed RTL, and none got a new test. Each is of a kind
+argued for an earlier draw.
+
+- Top 2, bit 3 of an age rank stuck at 0 in the retried-oldest test of
+  stop 7 (``stop_order``), as top 1 of the late-exit draw.
+- Top 93 (control), bit 14 of stop 2's starvation counter stuck at 0, as
+  top 94 of the earlier draws.
+- Tile 90 and 103 (control), ``agent_in_valid`` stuck at 1 in the entry
+  gate's enable and ``choice_valid`` stuck at 1 in ``tile_active``. Both
+  hold the entry gate open, and only clock power changes.
+- Tile 106 (control), lost reset of ``ev_parity_err``, as 109 of the
+  late-exit draw.
+
+Token parity
+------------
+
+The parity check now also takes the token as even once no agent has
+stalled for two laps, since the master then has moved a token left in odd
+cycles. The check at the end of the order, stress, served, reset_ring and
+reset_both runs, open to a late exit before, is now made, and no check of
+any run is left open: 138 in reservation, 287 in token, 2 in reset_ring
+and reset_both, and 1 in each other run. With ``+token_parity=odd`` the
+workload, token and reservation runs still fail, and the order run now
+fails too::
+
+   BENCH FAIL cycle 35097: the token's slot was on stop 6's ring_in in even
+   cycle 35087 (reserved slot behind a steady neighbour), expected in odd
+   cycles
+
+What was not done
+-----------------
+
+- The master's move under TOKEN_DROP has no case. The write would have to
+  reach the master within the lap between the token's last pass of link 7
+  to 0 with a held flit behind it and its first pass without, and no case
+  was written for that. No run drops the token while it passes in odd
+  cycles, so a mutant of ``!drop_request`` in the move would go uncaught.
+- The long window's eight-cycle steps are checked only as far as the
+  stalls case shows (at least 1,900 paced cycles after a hold in the
+  watch). Its end to the cycle is not seen at the ports.
+- Gate-level simulation was not run with this testbench, and the hand
+  mutants of ``served.rst`` ran on Verilator builds outside sign-off.

@@ -302,12 +302,14 @@ run also has near40 draws picked for that.
 
 Each of these draws starts from a ring reset and waits a fixed 128 cycles
 after it, so its figures stay the same wherever it runs and whatever the
-phase of ``reg_clk``. Stop k is the seed modulo 8. We scanned draws on a
-scratch copy of the bench that runs them the same way, on the head's RTL
-(``edc30d0``) and on a scratch RTL that is not in the repository:
+phase of ``reg_clk``. Stop k is the seed modulo 8. The seeds were picked
+from scans on a scratch copy of the bench that runs the draws the same
+way, on ``edc30d0`` and on ``edc30d0`` with the claim and master changes
+that ``888063f`` later brought in:
 
 ==========================  ==========================  ==========================
-Case, agent ready on        RTL of ``edc30d0``          Scratch RTL
+Case, agent ready on        RTL of ``edc30d0``          ``edc30d0``, claim and
+                                                        master changes
 ==========================  ==========================  ==========================
 hot_stall, even cycles,     0.479 to 0.490              0.477 to 0.490
 200 draws
@@ -319,63 +321,55 @@ near40, odd cycles,         4 draws above 8 flits       the same, draw by draw
 500 draws                   (9 to 14)
 ==========================  ==========================  ==========================
 
-The seeds of the bench were picked from these scans. The odd-cycle
-hot_stall draws are ones served below 0.45 on ``edc30d0``, and the near40
-draws are ones that left more than 8 flits there. The even-cycle hot_stall
-draws are the first four seeds.
+The odd-cycle hot_stall draws are ones served below 0.45 on ``edc30d0``,
+and the near40 draws are ones that left more than 8 flits there. The
+even-cycle hot_stall draws are the first four seeds. With the claim change
+alone every figure of the served run was that of ``edc30d0``, so the
+master's move is what lifts the odd phase.
 
-=================  ========================  ==================  ==================
-Case and phase     Seed (stop, stall)        ``edc30d0``         Scratch RTL
-=================  ========================  ==================  ==================
-hot_stall, even    4000 (0, 313 cycles)      0.486               0.481
-hot_stall, even    4002 (2, 324 cycles)      0.486               0.485
-hot_stall, even    4004 (4, 338 cycles)      0.482               0.482
-hot_stall, even    4006 (6, 221 cycles)      0.485               0.479
-hot_stall, odd     4144 (0, 265 cycles)      0.428               0.481
-hot_stall, odd     4002 (2, 324 cycles)      0.434               0.480
-hot_stall, odd     4171 (3, 345 cycles)      0.426               0.478
-hot_stall, odd     4094 (6, 206 cycles)      0.430               0.474
-near40, even       5176 (0)                  13 flits left       13 flits left
-near40, even       5313 (1)                  14                  14
-near40, even       5484 (4)                  13                  13
-near40, even       5222 (6)                  12                  12
-near40, odd        5032 (0)                  10                  10
-near40, odd        5313 (1)                  14                  14
-near40, odd        5495 (7)                  9                   9
-near40, odd        5015 (7)                  10                  10
-=================  ========================  ==================  ==================
+``888063f`` brought the claim change and the master's move into the
+repository, with a long window after a hold that comes soon after the
+last. ``103ea8a`` keeps the long window only for a hold that rises in the
+watch after a window. The picked draws on the three RTLs, from Verilator
+builds of this testbench:
 
-The run prints the lowest hot_stall rate of each phase
-(``served_hot_stall_even_flits_per_cycle``, ``served_hot_stall_odd_flits_per_cycle``),
-the rate of each draw, and the largest near40 backlog of each phase
-(``served_near40_reset_even_backlog``, ``served_near40_reset_odd_backlog``).
-Every figure of the cases before these draws is unchanged, draw by draw,
-on both RTLs.
+=================  ======================  ============  ============  ============
+Case and phase     Seed (stop, stall)      ``edc30d0``   ``888063f``   ``103ea8a``
+=================  ======================  ============  ============  ============
+hot_stall, even    4000 (0, 313 cycles)    0.486         0.496         0.497
+hot_stall, even    4002 (2, 324 cycles)    0.486         0.495         0.495
+hot_stall, even    4004 (4, 338 cycles)    0.482         0.497         0.495
+hot_stall, even    4006 (6, 221 cycles)    0.485         0.496         0.495
+hot_stall, odd     4144 (0, 265 cycles)    0.428         0.498         0.496
+hot_stall, odd     4002 (2, 324 cycles)    0.434         0.496         0.492
+hot_stall, odd     4171 (3, 345 cycles)    0.426         0.494         0.496
+hot_stall, odd     4094 (6, 206 cycles)    0.430         0.495         0.496
+near40, even       5176 (0)                13 flits      0             0
+near40, even       5313 (1)                14            6             6
+near40, even       5484 (4)                13            1             1
+near40, even       5222 (6)                12            1             1
+near40, odd        5032 (0)                10            3             3
+near40, odd        5313 (1)                14            6             6
+near40, odd        5495 (7)                9             1             1
+near40, odd        5015 (7)                10            1             1
+=================  ======================  ============  ============  ============
 
-The scratch RTL has two changes. The claim condition of ``stop_resv``
-no longer claims the stop's own stale token (next section), and the ring
-master moves a token that passes link 7 to 0 in odd cycles, as after a
-late exit, to the slot behind it, unless that slot carries a flit for a
-held stop. With the claim change alone, every figure of the served run is
-that of ``edc30d0``, so the master's change is what lifts the odd phase.
-That points at the token's odd parity after a late exit, which a long
-stall can bring about (specification, Token and ring master), but we did
-not trace it at the ports.
+The long window takes every picked near40 draw to 6 flits or fewer. On
+``edc30d0`` the served run fails with the 12 errors of these draws, and
+with the long-window check of the stalls case below, for example::
 
-On ``edc30d0`` the served run fails with 12 errors, for example::
-
-   BENCH FAIL cycle 236213: case hot_stall: stop 0 ready on odd cycles
+   BENCH FAIL cycle 241531: case hot_stall: stop 0 ready on odd cycles
    after a stall of 265 cycles was served 0.428 flit per cycle in draw
    4144, below 0.45
-   BENCH FAIL cycle 253037: case near40: agent 7 still holds 13 flits for
+   BENCH FAIL cycle 258355: case near40: agent 7 still holds 13 flits for
    stop 0 (ready on even cycles, draw 5176) after 4000 cycles, above 8
 
-On the scratch RTL it fails with the 8 near40 errors alone. No RTL change
-for the near40 backlog has been written, so the run stays failed on every
-RTL that we have. ``signoff run -j 3 signoff/ring_top.toml --only
-lock,design,bench`` on ``edc30d0`` passes ten runs and fails the token and
-served runs, with every figure as on the Verilator build outside
-sign-off.
+On ``888063f`` it fails the stalls case alone, and on ``103ea8a`` it
+passes. The run prints the lowest hot_stall rate of each phase
+(``served_hot_stall_even_flits_per_cycle``,
+``served_hot_stall_odd_flits_per_cycle``), the rate of each draw, and the
+largest near40 backlog of each phase
+(``served_near40_reset_even_backlog``, ``served_near40_reset_odd_backlog``).
 
 The claim after a cancel
 ------------------------
@@ -398,28 +392,178 @@ rounds are served a lap early::
    cancelled, the stop claimed its own token again as it came back in
    cycle 15921 instead of clearing own
 
-On the scratch RTL, and with its claim change alone, every round is served
-at the planned cycle. The same rule after a regeneration (rule 8) has no
-case, since no port sequence was found that leaves a claimed token on the
-ring across a regeneration.
+On ``888063f`` and ``103ea8a``, and on ``edc30d0`` with the claim change
+alone, every round is served at the planned cycle. The same rule after a
+regeneration (rule 8) has no case, since no port sequence was found that
+leaves a claimed token on the ring across a regeneration.
+
+The late exit under the master's move
+-------------------------------------
+
+The master of ``888063f`` moves a token that passes link 7 to 0 in odd
+cycles, after a late exit, onto the slot behind it, unless that slot
+carries a flit for a held stop (specification, Token and ring master).
+The reservation run still held the token to odd cycles until it next
+waited in a register, and failed 16 checks on ``103ea8a``::
+
+   BENCH FAIL cycle 69832: the token's slot was on stop 1's ring_in in
+   even cycle 69774 (reserved slot of a paced candidate after a late
+   exit), expected in odd cycles
+   BENCH FAIL cycle 76080: stop 5 was served at cycle 75876, not at 75877:
+   its claimed token entered stop 0's token register in even cycle 75861
+   with a bounced flit in the even slot behind it and must leave on the
+   odd slot 3 cycles later, not 2
+
+Both cases ran in a scenario after the late exit's stall had ended, when
+the master had already moved the token. The late-exit cases now make
+their checks while agent k still stalls. Its eight bounced flits fill
+every even slot all the way round, so the slot behind the token carries
+a flit for held stop k at every pass of link 7 to 0, and the master
+leaves the token in odd cycles:
+
+- The claimant behind the stalled agent (T13) is served from the late
+  exit's odd reserved slot as before. Its flit is now for a stop that a
+  bounce at its own agent paces just before the case, so that slot is the
+  only one that it may take. This replaces the paced claimant of the
+  scenario after the late exit.
+- The first odd slot after the late exit bounced too
+  (``late_exit_blocked``), unchanged.
+- The token in odd cycles that enters a register follows its own late
+  exit in the same stall. The claimant's first flit is for k, chosen
+  before the hold and so only paced by it, and takes the odd reserved
+  slot, which frees the token on a flit that bounces at k. Its second
+  flit claims the token on that flit two laps later, and agent k takes one
+  flit in the lap before, so that the oldest bounced flit leaves its even
+  slot. The token enters k's register in an odd cycle with a bounced flit
+  behind it, and must wait through the empty odd slot and leave on the
+  even slot that the oldest flit left.
+
+The last case has one opening of its own. A token that left on the odd
+slot would be moved at link 7 to 0 onto the even slot behind it, which is
+the slot of a correct exit, so the reserved slot must reach the claimant
+before that link. The claimant is stop 7 for an odd entry at stops 3 and
+4, and three hops before k at stops 0 to 2. At stops 5 to 7 no claimant
+fits, and the case there checks the paced flit in the odd reserved slot
+and the ejection replay, but not the exit.
+
+After the late exit and after the blocked one, once agent k has taken
+its flits, the token is found behind a steady neighbour and must pass in
+even cycles: no stop is held then, so the master has moved it. The token
+parity check of every run also takes the token as even once no agent has
+stalled for two laps.
+
+===================================  ==============  ==============  ==============
+Reservation run                      ``edc30d0``     ``888063f``     ``103ea8a``
+===================================  ==============  ==============  ==============
+testbench of ``c230a49``             passes          not run         fails 16
+this testbench                       fails (30,      passes          passes
+                                     stopped)
+===================================  ==============  ==============  ==============
+
+On ``edc30d0``, which has no move, the token stays in odd cycles::
+
+   BENCH FAIL cycle 79244: the token's slot was on stop 5's ring_in in odd
+   cycle 79234 (after a late exit, once no stop is held), expected in even
+   cycles
+
+We also ran the reservation run on two scratch copies of ``103ea8a``
+outside the repository. With the odd reserved slot closed to a paced
+candidate, the late exit fails at all 8 stops, and so does the odd entry,
+whose first flit is paced too. With the falling count of ``7ce05f4`` in the token register, the blocked
+late exit fails at all 8 stops and the odd entry at stops 0 to 4::
+
+   BENCH FAIL cycle 90173: stop 7 was served at cycle 90025, not at 90026:
+   after a late exit at cycle 89966 its claimed token entered stop 4's
+   token register in odd cycle 90014 with a bounced flit in the even slot
+   behind it and an empty odd slot after that, and must leave on the even
+   slot 3 cycles later, not 2
+
+Pacing in the reference model
+-----------------------------
+
+``103ea8a`` paces a destination while it is held and for 255 cycles
+after, and then watches it for 255 cycles. A hold that rises in the watch
+makes the window after it 2,033 to 2,040 cycles long (specification,
+Ejection and order). The model ended every window 255 cycles after the
+last delivery, so the check at the end of the served run sent a
+line-rate burst to a stop that was still paced::
+
+   BENCH FAIL cycle 282247: stop 7 received 24 flits at line rate in 47 cycles
+
+The ports show neither when a hold rises nor the phase of the long
+window's eight-cycle steps. The model now takes a window as long when the
+stall that led to it began before the latest end of the last watch, or
+when the stalls ran on for longer than a window, and then ends it at the
+latest, 2,041 cycles after the last delivery. The watch follows for 255
+cycles. The order run's ring replay counts the window and the watch
+itself, and fails a scenario whose hold rises in a watch, since the end
+of the long window that follows is not known to the cycle.
+``begin_replay`` therefore waits for the watch of its destinations to
+end. No scenario of the order run now meets that.
+
+The longer waits move the start of some later cases. Of the served
+figures before the draws from a ring reset only the stop behind a full
+neighbour changes: its longest gaps are 98 to 128 cycles, against 112 to
+120 before, within the bound of 2,000. The reset and stress runs grow by
+about 1,800 cycles at their end.
+
+A line-rate sender to an agent that stalls now and then
+-------------------------------------------------------
+
+The first form of the long window (``888063f``) also lengthened the window
+after a hold that rose while the destination was paced. A stop sending
+downstream at one flit per cycle, which the requirements ask for, then
+stayed at half rate for good once its agent stalled a few cycles now and
+then, which the agent rule allows. The served run has a case for it: from
+a ring reset, stop 0 sends to stop 1 at line rate, and agent 1 stalls for
+5 cycles at cycles 1,000 and 1,400 of the load and every 2,000 cycles
+after. The second stall falls in the watch, so the window after it is
+long, and the third comes while that window runs. The case checks:
+
+- that from 100 cycles after the second stall up to the third the sender
+  delivers at most one flit in two cycles, since the long window lasts at
+  least 2,033 cycles after its hold;
+- that over the two periods after the third stall it delivers at least
+  0.9 flit per cycle. A period then loses at most the stall, a hold of two
+  laps and half of a 255-cycle window, which leaves 0.917.
+
+============================  ==============  ==============  ==============
+Flit per cycle                ``edc30d0``     ``888063f``     ``103ea8a``
+============================  ==============  ==============  ==============
+long window, 1,900 cycles     0.952 (fails)   0.500           0.500
+after the third stall,        0.926           0.495 (fails)   0.925
+4,000 cycles
+============================  ==============  ==============  ==============
+
+::
+
+   BENCH FAIL cycle 293712: case stalls: stop 0 sending to stop 1 at line
+   rate was served 0.495 flit per cycle with agent 1 stalling 5 cycles
+   every 2000, below 0.90
+
+The run prints both rates (``served_stalls_long_window_flits_per_cycle``,
+``served_stalls_flits_per_cycle``).
 
 Run times
 ---------
 
-The new cases lengthen two runs. The times are the best of three, with
-sign-off's build of the bench on the RTL of ``edc30d0``, one run at a
-time on a machine that other jobs kept busy, so they are high for both
-testbenches.
+The late-exit rounds, the move checks, the stalls case and the model's
+longer waits lengthen the runs. The times are the best of three, one run
+at a time, on Verilator builds of the testbench of ``c230a49`` and of this
+one with the RTL of ``103ea8a``, made outside sign-off on a machine that
+other jobs kept busy:
 
 ==============  ======================  ======================
 Run             Before                  After
 ==============  ======================  ======================
-token           17,607 cycles, 0.36 s   20,688 cycles, 0.42 s
-served          217,581 cycles, 5.2 s   284,564 cycles, 6.7 s
-all twelve      9.9 s                   11.6 s
+reservation     85,481 cycles, 2.8 s    95,481 cycles, 3.5 s
+served          284,028 cycles, 5.9 s   297,703 cycles, 6.2 s
+all twelve      476,193 cycles, 11.2 s  505,577 cycles, 12.4 s
 ==============  ======================  ======================
 
-The served run stays below the testbench's watchdog of 400,000 cycles.
+In ``signoff run`` on ``103ea8a``, with mutant runs beside it, the twelve
+runs took 16.8 s together. The served run stays below the testbench's
+watchdog of 400,000 cycles.
 
 What is left
 ------------
@@ -441,25 +585,20 @@ What is left
   specification intends, until the next hold.
 
 - The overload case holds 0.45 in both phases on the bench's 8 draws
-  of each. No wider study of draws was made on ``d19d164``. The scans of
-  hot_stall above are the only wider study on ``edc30d0``.
-- One sender at 0.4 leaves more than 8 flits at the sender in about 1% of
-  draws on ``edc30d0`` and on the scratch RTL, and the served run fails on
-  the 8 near40 draws picked for that until the ring is mended.
-- On the scratch RTL the reservation run fails 16 checks of the late-exit
-  cases. After a late exit the token passes in odd cycles until it next
-  waits in a register (specification, Token and ring master), and the
-  master's move puts it back in even cycles at its next pass of link 7 to
-  0::
-
-     BENCH FAIL cycle 69826: the token's slot was on stop 1's ring_in in
-     even cycle 69768 (reserved slot of a paced candidate after a late
-     exit), expected in odd cycles
-
-  The specification and those checks must follow the master's change
-  before it can land.
-- The scans and the scratch RTL ran on Verilator builds outside sign-off.
-  Gate-level simulation and the mutant check were not run with this
-  testbench. The mutant check cannot pass while a run fails without a
-  mutant.
+  of each. The scans of hot_stall above are the only wider study, and
+  they were not repeated on ``103ea8a``.
+- One sender at 0.4 left more than 8 flits at the sender in about 1% of
+  draws on ``edc30d0``. On ``103ea8a`` the picked draws leave 6 at most,
+  but no new scan was made.
+- The odd entry into a token register is not told apart from an exit on
+  the odd slot at stops 5 to 7 (see The late exit under the master's
+  move).
+- A hold that rises again within the first eight cycles after a hold in a
+  long window ends keeps the long window in ``stop_arbiter``, since the
+  count still reads 255 until its first step. The specification gives
+  such a hold, which rises while the destination is paced, the 255-cycle
+  window. No case of the testbench shows this at the ports, and the model
+  takes the long window there.
+- The scans and the builds of ``edc30d0`` and ``888063f`` ran on Verilator
+  outside sign-off. Gate-level simulation was not run with this testbench.
 - The models do not show the rates (``model.rst``); the served run does.

@@ -317,20 +317,26 @@ module ring_tb;
 
   // TOKEN PARITY
   // The token passes every stop in even cycles, and after a late exit from a token register in
-  // odd cycles until it next waits in one. ring_in is not a port, so the token's slot is read
-  // from a claimant's flit in its reserved slot. +token_parity=odd expects the other parity and
-  // must fail.
+  // odd cycles until it next waits in one or the master moves it. ring_in is not a port, so the
+  // token's slot is read from a claimant's flit in its reserved slot. +token_parity=odd expects
+  // the other parity and must fail.
   //
   // A late exit at stop k needs a bounced flit for k in all eight even slots, and a bounce needs a
   // stall of agent k. The parity is therefore held to its value at the ring reset or the last
   // check until a stop that has stalled has eight flits outstanding, or, with the token in odd
   // cycles, until any agent stalls. The next check takes the parity that it finds.
+  //
+  // No stop is held without a stall, and the master moves a token in odd cycles at its first pass
+  // of link 7 to 0 with no flit for a held stop behind it. Two laps after every agent's stall has
+  // drained, the token is back in even cycles.
   localparam int LATE_EXIT_FLITS = 8;
+  localparam int TOKEN_SETTLE    = 2 * LAP;
 
   bit     token_odd_expected = 1'b0;
   bit     token_odd_now = 1'b0;         // parity that the checks hold the token to
   longint token_known_from = 0;         // cycle from which that parity is known
   longint token_open_at = -1;           // last cycle in which the token may have changed parity
+  longint token_stall_at = -1;          // last cycle in which a stop may have been held
   int     token_checks = 0;
   int     token_checks_open = 0;
   int     token_found_late = 0;         // open checks that found the token in the other parity
@@ -343,15 +349,22 @@ module ring_tb;
       for (int k = 0; k < STOPS; k++)
         if (u_ref.pace_open[k] && (u_ref.flits_for(k) >= LATE_EXIT_FLITS || token_odd_now != token_odd_expected))
           token_open_at = cycle;
+      if (u_ref.pace_open != 8'h00) begin
+        token_stall_at = cycle;
+      end else if (cycle == token_stall_at + TOKEN_SETTLE &&
+                   (token_odd_now != token_odd_expected || token_open_at >= token_known_from)) begin
+        token_odd_now = token_odd_expected;
+        token_known_from = cycle;
+      end
     end
   end
 
   // A case that has shown where the token is passes its parity, which is then checked whatever
-  // happened before.
+  // happened before. A check of a cycle before the parity was last settled is left open.
   function automatic void check_token_parity(int stop, longint at, string how, int odd = -1);
     bit expected = odd < 0 ? token_odd_now : odd[0];
     token_checks++;
-    if (odd < 0 && token_open_at >= token_known_from) begin
+    if (odd < 0 && (token_open_at >= token_known_from || at < token_known_from)) begin
       token_checks_open++;
       token_found_late += int'(ring_odd(at) != token_odd_expected);
     end else if (ring_odd(at) != expected) begin
@@ -576,18 +589,19 @@ module ring_tb;
     wait_cycles(4);
   endtask
 
-  function automatic bit pacing_left(bit [7:0] stops);
+  function automatic bit pacing_left(bit [7:0] unpaced, bit [7:0] unwatched);
     for (int k = 0; k < STOPS; k++)
-      if (stops[k] && u_ref.may_be_paced(k, u_ref.now))
+      if ((unpaced[k] && u_ref.may_be_paced(k, u_ref.now)) || (unwatched[k] && u_ref.may_be_watched(k, u_ref.now)))
         return 1'b1;
     return 1'b0;
   endfunction
 
-  // A destination stays paced for 255 cycles after its hold, far longer than the quiet time, so
-  // the destinations that the next traffic needs unpaced are waited for one by one.
-  task automatic wait_quiet(bit [7:0] unpaced = 8'h00);
+  // A destination stays paced for 255 cycles after its hold, or up to 2,040 after a hold in its
+  // watch, far longer than the quiet time, so the destinations that the next traffic needs
+  // unpaced are waited for one by one. A case that times a window waits for the watch to end too.
+  task automatic wait_quiet(bit [7:0] unpaced = 8'h00, bit [7:0] unwatched = 8'h00);
     while (!(sources_idle() && u_ref.outstanding == 0 && u_ref.now - u_ref.last_activity >= QUIET_CYCLES &&
-             !pacing_left(unpaced)))
+             !pacing_left(unpaced, unwatched)))
       wait_cycles(1);
   endtask
 
@@ -996,7 +1010,7 @@ module ring_tb;
   localparam int PATH_QUEUE   = 2;
   localparam int PATH_DROPPED = 3;     // addressed to its own stop
   localparam int REPLAY_LIMIT = 4000;
-  localparam int PACE_CYCLES  = 255;   // cycles that a destination stays paced after its hold
+  localparam int PACE_CYCLES  = 255;   // cycles that a destination stays paced after its hold, and watched after that
 
   int     replay_path [$];
   longint replay_arrival [$];          // first slot decision at the destination
@@ -1004,6 +1018,7 @@ module ring_tb;
   int     replay_bounces [STOPS];
   longint replay_hold_end [STOPS];     // last cycle of dst_hold, -1 for none
   bit [7:0] replay_unpaced;            // destinations known to be unpaced when the scenario began
+  longint replay_watch_end [STOPS];    // latest end of a watch left from earlier traffic
 
   // Edge of the first slot decision at a stop h hops away, for a flit that flows through.
   function automatic longint first_pass(longint accepted, int h);
@@ -1030,6 +1045,7 @@ module ring_tb;
     int     waited [STOPS];
     bit     busy [STOPS][4];             // tracker not empty after an edge, by edge modulo 4
     int     pace_count [STOPS];          // the stops' pacing counter, one for all of them
+    int     watch_count [STOPS];
     bit     paced_before [STOPS];
     bit     tracked [STOPS][LAP];
     bit     retried [STOPS][LAP];
@@ -1069,6 +1085,7 @@ module ring_tb;
         served[k][d] = 1'b0;
       waited[k] = 0;
       pace_count[k] = 0;
+      watch_count[k] = 0;
       paced_before[k] = 1'b0;
       tracked_count[k] = 0;
       for (int edge_index = 0; edge_index < 4; edge_index++)
@@ -1111,12 +1128,18 @@ module ring_tb;
       // HOLD AND PACING
       // dst_hold in a cycle is the tracker state two edges back. Every stop reloads its counter
       // while the hold is seen and counts it down after, so pacing starts a cycle after the hold
-      // arrives and ends PACE_CYCLES cycles after it leaves. The flow-through test is a register
-      // loaded in the previous cycle, so it takes that cycle's pacing.
+      // arrives and ends PACE_CYCLES cycles after it leaves. The watch follows for as long. The
+      // flow-through test is a register loaded in the previous cycle, so it takes that cycle's
+      // pacing. A hold that rises in a watch gives a window whose end the ports do not show.
       for (int d = 0; d < STOPS; d++) begin
         held_before[d] = busy[d][int'((at - start + 1) % 4)];
         held[d] = busy[d][int'((at - start + 2) % 4)];
         paced[d] = pace_count[d] != 0;
+        if (held[d] && pace_count[d] == 0 && (watch_count[d] != 0 || at < replay_watch_end[d])) begin
+          fail($sformatf("ring replay: stop %0d is held at cycle %0d while it may be watched, so the window after the hold may be long",
+                         d, at));
+          return 1'b0;
+        end
         if (held[d])
           replay_hold_end[d] = at;
       end
@@ -1282,7 +1305,16 @@ module ring_tb;
       for (int d = 0; d < STOPS; d++) begin
         busy[d][int'((at - start) % 4)] = tracked_count[d] > 0;
         paced_before[d] = paced[d];
-        pace_count[d] = held[d] ? PACE_CYCLES : paced[d] ? pace_count[d] - 1 : 0;
+        if (held[d]) begin
+          pace_count[d] = PACE_CYCLES;
+          watch_count[d] = 0;
+        end else if (paced[d]) begin
+          pace_count[d]--;
+          if (pace_count[d] == 0)
+            watch_count[d] = PACE_CYCLES;
+        end else if (watch_count[d] != 0) begin
+          watch_count[d]--;
+        end
       end
     end
     return 1'b1;
@@ -1290,10 +1322,12 @@ module ring_tb;
 
   // Starts a replayed scenario on a quiet ring, with the destinations that it sends to unpaced.
   task automatic begin_replay(bit [7:0] destinations);
-    wait_quiet(destinations);
+    wait_quiet(destinations, destinations);
     replay_unpaced = '0;
-    for (int k = 0; k < STOPS; k++)
+    for (int k = 0; k < STOPS; k++) begin
       replay_unpaced[k] = !u_ref.may_be_paced(k, u_ref.now);
+      replay_watch_end[k] = u_ref.pace_open[k] ? NEVER : u_ref.unwatched_from[k];
+    end
     u_ref.clear_logs();
     u_ref.log_enable = 1'b1;
     transfer_log.delete();
@@ -2141,10 +2175,72 @@ module ring_tb;
     wait_drained(3000);
   endtask
 
+  // LINE-RATE SENDER TO AN AGENT THAT STALLS NOW AND THEN
+  // From a ring reset, stop k sends to k + 1 at one flit per cycle, and agent k + 1 takes a flit
+  // in every cycle but in stalls of 5 cycles, at cycles 1,000 and 1,400 of the load and every
+  // 2,000 cycles after that (the agent rule allows stalls of up to 1,024). Each stall bounces a
+  // few flits and holds k + 1. The second stall comes in the watch after the first window, so the
+  // window after it is long, and the third comes while that window runs. A hold while paced gives
+  // the 255-cycle window, so from the third stall on a period loses at most the stall, the hold,
+  // which ends once the bounced flits have come round (two laps at most), and half of the window:
+  // at least 2,000 - 5 - 32 - 128 = 1,835 flits in 2,000 cycles, 0.917 flit per cycle, and the
+  // bound is set a little below. A long window after every hold while paced would keep the sender
+  // at half rate for good.
+  //
+  // The long window itself ends at least 2,033 cycles after the second hold, so from a lap after
+  // that hold up to the third stall the sender may use even cycles only, and delivers at most
+  // one flit in two cycles.
+  localparam int  STALLS_FIRST   = 1000;
+  localparam int  STALLS_SECOND  = 1400;
+  localparam int  STALLS_PERIOD  = 2000;
+  localparam int  STALLS_LENGTH  = 5;
+  localparam int  STALLS_PERIODS = 2;     // measured from the third stall
+  localparam int  STALLS_SETTLE  = 100;   // from the second stall to the long window's measure
+  localparam real STALLS_RATE    = 0.9;
+
+  task automatic served_stalls(input int k, output real rate, output real paced_rate);
+    int          agent = stop_at(k + 1);
+    int          paced_from = STALLS_SECOND + STALLS_SETTLE;
+    int          measured_from = STALLS_SECOND + STALLS_PERIOD;
+    int          load = measured_from + STALLS_PERIODS * STALLS_PERIOD;
+    int unsigned paced_before = 0;
+    int unsigned delivered_before = 0;
+
+    @(negedge clk);
+    pulse_ring_reset();
+    while (ring_cycle_zero < 0 || cycle - ring_cycle_zero < RESET_TO_START)
+      wait_cycles(1);
+    source_mode[k] = SOURCE_FIXED;
+    source_dst[k] = agent;
+    for (int step = 0; step < load; step++) begin
+      bit stalled = (step >= STALLS_FIRST && step < STALLS_FIRST + STALLS_LENGTH) ||
+                    (step >= STALLS_SECOND && (step - STALLS_SECOND) % STALLS_PERIOD < STALLS_LENGTH);
+      if (step == paced_from)
+        paced_before = u_ref.delivered_count[agent];
+      if (step == measured_from)
+        delivered_before = u_ref.delivered_count[agent];
+      sink_mode[agent] = stalled ? SINK_STALL : SINK_READY;
+      wait_cycles(1);
+    end
+    paced_rate = real'(delivered_before - paced_before) / real'(measured_from - paced_from);
+    rate = real'(u_ref.delivered_count[agent] - delivered_before) / real'(load - measured_from);
+    set_sources(SOURCE_OFF);
+    $display("case stalls, stop %0d to stop %0d: %0.3f flits per cycle in the long window, %0.3f over %0d cycles from the third stall of agent %0d",
+             k, agent, paced_rate, rate, load - measured_from, agent);
+    if (2 * (delivered_before - paced_before) > measured_from - paced_from + 1)
+      fail($sformatf("case stalls: stop %0d sent %0d flits to stop %0d in the %0d cycles from %0d cycles after the second stall, which came in the watch, more than one in two cycles: the long window must last 2,033 cycles after that hold",
+                     k, delivered_before - paced_before, agent, measured_from - paced_from, STALLS_SETTLE));
+    if (rate < STALLS_RATE)
+      fail($sformatf("case stalls: stop %0d sending to stop %0d at line rate was served %0.3f flit per cycle with agent %0d stalling %0d cycles every %0d, below %0.2f",
+                     k, agent, rate, agent, STALLS_LENGTH, STALLS_PERIOD, STALLS_RATE));
+    wait_drained(3000);
+  endtask
+
   task automatic test_served();
     int     stops [2] = '{0, 5};
     real    rate;
     real    lowest;
+    real    paced_rate;
     real    slowest [2];
     int     bounces;
     int     most;
@@ -2233,6 +2329,11 @@ module ring_tb;
       end
       $display("FIGURE served_near40_reset_%s_backlog %0d", phase_name(phase), fullest[phase]);
     end
+
+    // LINE-RATE SENDER, AGENT STALLING NOW AND THEN
+    served_stalls(0, rate, paced_rate);
+    $display("FIGURE served_stalls_long_window_flits_per_cycle %0.3f", paced_rate);
+    $display("FIGURE served_stalls_flits_per_cycle %0.3f", rate);
   endtask
 
   // RESERVATION AND STARVATION
@@ -2541,7 +2642,7 @@ module ring_tb;
 
   // Behind a steady neighbour a flit can only take its stop's reserved slot, which is the
   // token's slot. A free token stays in its slot, which passes stop k 2k cycles after stop 0.
-  task automatic find_token_phase(int claimant);
+  task automatic find_token_phase(int claimant, int odd = -1, string how = "reserved slot behind a steady neighbour");
     int     hops = 4;
     int     feeder = stop_at(claimant - 1);
     int     destination = stop_at(claimant + hops);
@@ -2560,7 +2661,7 @@ module ring_tb;
     if (delivered < 0)
       fail($sformatf("stop %0d was not served behind a steady neighbour", claimant));
     else
-      check_token_parity(claimant, delivered - 1 - 2 * hops, "reserved slot behind a steady neighbour");
+      check_token_parity(claimant, delivered - 1 - 2 * hops, how, odd);
     token_phase = lap_phase(delivered - 1 - 2 * hops - 2 * claimant);
     source_mode[feeder] = SOURCE_OFF;
     wait_drained(400);
@@ -2834,9 +2935,8 @@ module ring_tb;
   // upstream of the destination offers it a flit in every cycle, which pacing cuts to the even
   // cycles. The destination's agent takes each flit at once, so a flit reaches agent_out in the
   // cycle after it reaches ring_in, and no flit of the window but the claimant's may arrive in an
-  // odd cycle. The claimant's arrives in the token's parity, which is odd after a late exit, and
-  // then only the reserved slot lets the paced candidate leave in an odd cycle.
-  task automatic paced_behind(int claimant, bit after_late_exit = 1'b0);
+  // odd cycle.
+  task automatic paced_behind(int claimant);
     int           hops = 4;
     int           feeder = stop_at(claimant - 1);
     int           paced = stop_at(claimant + hops);
@@ -2896,9 +2996,6 @@ module ring_tb;
     else if (delivered - accepted > RESERVATION_BOUND)
       fail($sformatf("stop %0d's flit for paced stop %0d behind a full neighbour took %0d cycles, above %0d",
                      claimant, paced, delivered - accepted, RESERVATION_BOUND));
-    else if (after_late_exit)
-      check_token_parity(claimant, delivered - 1 - 2 * hops, "reserved slot of a paced candidate after a late exit",
-                         int'(!token_odd_expected));
     else
       check_token_parity(claimant, delivered - 1 - 2 * hops, "reserved slot of a paced candidate");
     if (arrivals < 2 * LAP)
@@ -2916,18 +3013,36 @@ module ring_tb;
   // flits: two in odd cycles that fill the entries, then one in each even slot. Those eight
   // bounce at k every lap, and k is held and paced. The claimant, three hops before k, waits
   // behind a feeder whose flits leave the ring before k, so the odd slots reach k empty. The
-  // claimant's wait is timed so that it claims the free token as it passes on the fourth of the
-  // eight flits. The token bounces with that flit into k's token register at cycle t, every
-  // even slot after it brings a bounced flit, and the one at t + 16 is the token's own flit again. It must
-  // leave on the empty odd slot at t + 17 as the claimant's reserved slot, and the claimant must
-  // be served a lap later while agent k still stalls. The stall then ends, and every flit for k
-  // must be delivered as the ejection replay gives it, with BOUNCED to match.
+  // claimant's wait is timed so that it claims the free token as it passes on one of the eight
+  // flits, the carrier. The token bounces with that flit into k's token register at cycle t,
+  // every even slot after it brings a bounced flit, and the one at t + 16 is the token's own flit
+  // again. It must leave on the empty odd slot at t + 17 as the claimant's reserved slot, and the
+  // claimant must be served a lap later while agent k still stalls. The claimant's flit is for
+  // stop k - 2, which a bounce at its stalled agent paces from just before the case, so the
+  // reserved slot is the only one that it may take in that odd cycle. The stall then ends, and
+  // every flit for k must be delivered as the ejection replay gives it, with BOUNCED to match.
+  //
+  // The slot behind the token carries a bounced flit for k all the way round, so the master
+  // leaves the token in odd cycles while agent k stalls. Once k has taken its flits no stop is
+  // held, and the token must pass in even cycles again.
   //
   // With the odd slot blocked, the sender also puts a ninth flit into the odd slot that reaches k
   // at t + 1, which bounces there again at t + 17, and the token must leave on the empty odd slot
-  // at t + 19. With the token in odd cycles, the sender puts its flit into the token's slot and
-  // one into the even slot behind it, and the token must wait through the odd slot at t + 2 and
-  // leave on the even one at t + 3.
+  // at t + 19. The claimant's destination is not paced then.
+  //
+  // With an odd entry, the carrier is the seventh of the eight flits, and the claimant's first
+  // flit is for k itself, chosen before the hold and paced by it. It takes the reserved slot from
+  // the late exit, which frees the token on a flit that bounces at k. The claimant's second flit
+  // claims the token on that flit two laps later, and agent k takes one flit in the lap before,
+  // so that the oldest bounced flit, the first of the eight, leaves the ring. The token then
+  // enters k's register in odd cycle u with the eighth flit bouncing behind it at u + 1, and
+  // must wait through the empty odd slot at u + 2 and leave on the even slot at u + 3, which the
+  // first flit left, as the claimant's reserved slot. The bounced flits keep the master from
+  // moving the token meanwhile. The reserved slot must reach the claimant before link 7 to 0,
+  // where the master would move a token that left on the odd slot onto the even slot behind it,
+  // which is the slot of a correct exit. The claimant is therefore stop 7 for an odd entry at
+  // stops 3 and 4, and at stops 5 to 7, where no stop fits, the case checks the paced flit in
+  // the odd reserved slot but cannot tell the two exits apart.
   localparam int LATE_EXIT_CYCLES = 17;   // 15 in the register, its own flit at 16, the odd slot at 17
   localparam int LATE_EXIT_STALL  = 150;
 
@@ -2935,28 +3050,44 @@ module ring_tb;
   localparam int LATE_BLOCKED = 1;
   localparam int LATE_ODD     = 2;
 
+  // Flits that agent k has taken up to an edge.
+  function automatic int taken_before(int k, longint at);
+    int taken = 0;
+    foreach (u_ref.deliver_log[k][i])
+      if (longint'(u_ref.deliver_log[k][i].cycle) <= at)
+        taken++;
+    return taken;
+  endfunction
+
   task automatic late_exit(int k, int mode = LATE_PLAIN);
+    int           hops = mode == LATE_ODD && k > 2 && k < 5 ? STOPS - 1 - k : 5;   // from k to the claimant
     int           sender = stop_at(k + 1);
-    int           feeder = stop_at(k - 4);
-    int           claimant = stop_at(k - 3);
-    int           target = stop_at(k - 2);
-    int           carrier = 3;                  // the even flit that carries the token
-    int           register_cycles = mode == LATE_ODD ? 3 : mode == LATE_BLOCKED ? LATE_EXIT_CYCLES + 2 : LATE_EXIT_CYCLES;
+    int           claimant = stop_at(k + hops);
+    int           feeder = stop_at(claimant - 1);
+    int           target = stop_at(claimant + 1);
+    int           carrier = mode == LATE_ODD ? 6 : 3;   // the even flit that carries the token
+    int           register_cycles = mode == LATE_BLOCKED ? LATE_EXIT_CYCLES + 2 : LATE_EXIT_CYCLES;
     longint       carry;                        // the token's slot on the sender's ring_in
     longint       base;
     longint       first;                        // first even flit on the sender's ring_in
     longint       pass;                         // token past the claimant on the carrier
     longint       entry;                        // token into k's register
+    longint       reserved;                     // reserved slot of the late exit on the claimant's ring_in
+    longint       odd_entry = -1;               // token into k's register in an odd cycle
+    longint       paced_until = -1;
     longint       planned;
     longint       delivered = -1;
     longint       exited;
     longint       plan [$];
     longint       arrivals [$];
     int           sources [$];
+    logic [255:0] payloads [$];
     longint       delivered_at [$];
     int           delivered_index [$];
+    longint       accepted [$];
     int           bounces;
     logic [255:0] probe;
+    logic [255:0] opener;
     logic [31:0]  bounced_before;
     logic [31:0]  bounced_after;
     bit           as_planned = 1'b1;
@@ -2966,6 +3097,14 @@ module ring_tb;
     reg_read(counter_address(k, BOUNCED), bounced_before);
     u_ref.clear_logs();
     clear_schedule(k);
+
+    // Pacing of the claimant's destination, from a third flit that bounces at its stalled agent
+    if (mode == LATE_PLAIN) begin
+      clear_schedule(target);
+      repeat (3)
+        void'(queue_flit(feeder, target, cycle + 2));
+      sink_ready_from[target] = cycle + 14;
+    end
     source_mode[feeder] = SOURCE_FIXED;
     source_dst[feeder] = stop_at(k - 1);
 
@@ -2973,32 +3112,42 @@ module ring_tb;
     base = cycle + 4 * LAP;
     carry = base + lap_phase(token_phase + 2 * sender - base);
     first = carry - 2 * carrier;
-    plan.push_back(carry - 2 * carrier - 9);
-    plan.push_back(carry - 2 * carrier - 7);
-    if (mode == LATE_ODD) begin
-      plan.push_back(carry);
-      plan.push_back(carry + 1);
-    end else begin
-      for (int flit = 0; flit < 8; flit++) begin
-        plan.push_back(first + 2 * flit);
-        if (mode == LATE_BLOCKED && flit == carrier)
-          plan.push_back(first + 2 * flit + 1);
-      end
+    plan.push_back(first - 9);
+    plan.push_back(first - 7);
+    for (int flit = 0; flit < 8; flit++) begin
+      plan.push_back(first + 2 * flit);
+      if (mode == LATE_BLOCKED && flit == carrier)
+        plan.push_back(first + 2 * flit + 1);
     end
+    foreach (plan[i])
+      payloads.push_back(queue_flit(sender, k, plan[i] - 1));
     foreach (plan[i]) begin
-      void'(queue_flit(sender, k, plan[i] - 1));
       arrivals.push_back(plan[i] + 2 * (STOPS - 1));
       sources.push_back(sender);
     end
-    pass = carry + 2 * 4;
-    entry = pass + 2 * 3;
+    pass = carry + 2 * (hops - 1);
+    entry = pass + 2 * (STOPS - hops);
+    reserved = entry + register_cycles + 2 * hops;
     sink_ready_from[k] = entry + LATE_EXIT_STALL;
 
-    // The claimant's wait fills half a lap before the carrier passes, after the token's last pass
-    probe = queue_flit(claimant, target, pass - 26);
-    planned = entry + register_cycles + 2 * 5 + 2 + 1;
+    // The claimant's wait fills half a lap before the carrier passes, after the token's last pass.
+    // With an odd entry its second flit starts waiting after the token's next pass.
+    if (mode == LATE_ODD) begin
+      opener = queue_flit(claimant, k, pass - 26);
+      probe = queue_flit(claimant, target, reserved + 3);
+      arrivals.push_back(reserved + 2 * (STOPS - hops));
+      sources.push_back(claimant);
+      payloads.push_back(opener);
+      odd_entry = reserved + 2 * LAP + 2 * (STOPS - hops);
+      sink_pulses[k].push_back(odd_entry + 3 - LAP);
+      planned = odd_entry + 3 + 2 * hops + 2 + 1;
+    end else begin
+      probe = queue_flit(claimant, target, pass - 26);
+      planned = reserved + 2 + 1;
+    end
 
-    while ((delivered < 0 || u_ref.deliver_log[k].size() < plan.size()) && cycle < entry + LATE_EXIT_STALL + 4 * LAP) begin
+    while ((delivered < 0 || u_ref.deliver_log[k].size() < arrivals.size()) &&
+           cycle < entry + LATE_EXIT_STALL + 4 * LAP) begin
       wait_cycles(1);
       foreach (u_ref.deliver_log[target][i])
         if (u_ref.deliver_log[target][i].payload == probe)
@@ -3009,50 +3158,76 @@ module ring_tb;
     reg_read(counter_address(k, BOUNCED), bounced_after);
 
     // SCENARIO AS PLANNED
-    if (u_ref.accept_log[sender].size() != plan.size() || u_ref.accept_log[claimant].size() != 1 ||
-        longint'(u_ref.accept_log[claimant][0].cycle) != pass - 25)
+    foreach (u_ref.accept_log[claimant][i])
+      accepted.push_back(longint'(u_ref.accept_log[claimant][i].cycle));
+    if (u_ref.accept_log[sender].size() != plan.size() || accepted.size() != (mode == LATE_ODD ? 2 : 1) ||
+        accepted[0] != pass - 25 || (mode == LATE_ODD && accepted[1] != reserved + 4))
       as_planned = 1'b0;
     else
       foreach (plan[i])
         if (longint'(u_ref.accept_log[sender][i].cycle) != plan[i])
           as_planned = 1'b0;
+
+    // The paced destination's third flit bounced once, so its hold ended less than two cycles
+    // before that flit reached agent_out, and it stays paced for 255 cycles after.
+    if (mode == LATE_PLAIN) begin
+      longint third = -1;
+      int     pacers = 0;
+      foreach (u_ref.deliver_log[target][i])
+        if (int'(u_ref.deliver_log[target][i].peer) == feeder) begin
+          pacers++;
+          if (pacers == 3)
+            third = longint'(u_ref.deliver_log[target][i].cycle);
+        end
+      paced_until = third + PACE_CYCLES - 2;
+      if (u_ref.accept_log[feeder].size() < 3 || third < longint'(u_ref.accept_log[feeder][2].cycle) + 2 * 2 + LAP + 1 ||
+          paced_until < reserved)
+        as_planned = 1'b0;
+    end
     if (!as_planned) begin
-      fail($sformatf("stops %0d and %0d did not send to stops %0d and %0d as planned for the late exit at stop %0d",
-                     sender, claimant, k, target, k));
+      fail($sformatf("stops %0d, %0d and %0d did not send to stops %0d and %0d as planned for the late exit at stop %0d",
+                     sender, claimant, feeder, k, target, k));
       return;
     end
 
     // CLAIMANT SERVED WHILE AGENT K STALLS
-    exited = delivered - 1 - 2 - 2 * 5;
+    exited = delivered - 1 - 2 - 2 * hops;
     if (delivered < 0)
       fail($sformatf("stop %0d was not served after its claimed token bounced into stop %0d's token register at cycle %0d",
-                     claimant, k, entry));
+                     claimant, k, mode == LATE_ODD ? odd_entry : entry));
+    else if (delivered != planned && mode == LATE_ODD)
+      fail($sformatf("stop %0d was served at cycle %0d, not at %0d: after a late exit at cycle %0d its claimed token entered stop %0d's token register in %s cycle %0d with a bounced flit in the even slot behind it and an empty odd slot after that, and must leave on the %s slot 3 cycles later, not %0d",
+                     claimant, delivered, planned, reserved - 2 * hops, k, phase_name(ring_odd(odd_entry)), odd_entry,
+                     phase_name(ring_odd(odd_entry + 3)), exited - odd_entry));
     else if (delivered != planned)
       fail($sformatf("stop %0d was served at cycle %0d, not at %0d: its claimed token entered stop %0d's token register in %s cycle %0d with %s and must leave on the %s slot %0d cycles later, not %0d",
                      claimant, delivered, planned, k, phase_name(ring_odd(entry)), entry,
-                     mode == LATE_ODD ? string'("a bounced flit in the even slot behind it") :
                      mode == LATE_BLOCKED ? string'("a bounced flit in every even slot and in the odd slot 17 cycles later") :
                      string'("a bounced flit in every even slot"),
                      phase_name(ring_odd(entry + register_cycles)), register_cycles, exited - entry));
-    else if (u_ref.deliver_log[k].size() == 0 || longint'(u_ref.deliver_log[k][0].cycle) <= delivered ||
-             delivered >= sink_ready_from[k])
-      fail($sformatf("agent %0d did not stall until stop %0d was served at cycle %0d", k, claimant, delivered));
+    else if (taken_before(k, delivered) != sink_pulses[k].size() || delivered >= sink_ready_from[k])
+      fail($sformatf("agent %0d took %0d flits before stop %0d was served at cycle %0d, planned %0d", k,
+                     taken_before(k, delivered), claimant, delivered, sink_pulses[k].size()));
     else begin
-      check_token_parity(claimant, exited + 2 * 5, "reserved slot after the token register", int'(ring_odd(exited)));
-      $display("%s at stop %0d: the token left its register %0d cycles after entering, in %s cycle %0d, and stop %0d was served %0d cycles after its first waiting cycle while agent %0d stalled",
-               mode == LATE_ODD ? "odd entry" : "late exit", k, exited - entry, phase_name(ring_odd(exited)), exited, claimant,
-               exited + 2 * 5 - (pass - 24), k);
+      check_token_parity(claimant, exited + 2 * hops, mode == LATE_ODD ? "reserved slot after an odd entry into the token register" :
+                         "reserved slot after the token register", int'(ring_odd(exited)));
+      if (mode == LATE_ODD)
+        $display("odd entry at stop %0d: the token left its register %0d cycles after entering in odd cycle %0d, in %s cycle %0d, and stop %0d was served from its reserved slot at cycle %0d while agent %0d stalled",
+                 k, exited - odd_entry, odd_entry, phase_name(ring_odd(exited)), exited, claimant, exited + 2 * hops, k);
+      else
+        $display("late exit at stop %0d: the token left its register %0d cycles after entering, in %s cycle %0d, and stop %0d was served %0d cycles after its first waiting cycle while agent %0d stalled%s",
+                 k, exited - entry, phase_name(ring_odd(exited)), exited, claimant, exited + 2 * hops - (pass - 24), k,
+                 mode == LATE_PLAIN ? $sformatf(", its destination paced until cycle %0d at least", paced_until) : string'(""));
     end
 
     // EVERY FLIT FOR K, IN ORDER
     bounces = u_ref.predict_ejection(arrivals, sources, sink_pulses[k], sink_ready_from[k], delivered_at, delivered_index);
-    if (u_ref.deliver_log[k].size() != plan.size())
-      fail($sformatf("stop %0d received %0d of the %0d flits of stop %0d", k, u_ref.deliver_log[k].size(), plan.size(),
-                     sender));
+    if (u_ref.deliver_log[k].size() != arrivals.size())
+      fail($sformatf("stop %0d received %0d of the %0d flits sent to it", k, u_ref.deliver_log[k].size(), arrivals.size()));
     else
       foreach (delivered_at[n])
         if (longint'(u_ref.deliver_log[k][n].cycle) != delivered_at[n] ||
-            u_ref.deliver_log[k][n].payload != u_ref.accept_log[sender][delivered_index[n]].payload) begin
+            u_ref.deliver_log[k][n].payload != payloads[delivered_index[n]]) begin
           fail($sformatf("stop %0d delivery %0d after the late exit: cycle %0d, the ejection replay gives flit %0d at cycle %0d",
                          k, n, u_ref.deliver_log[k][n].cycle, delivered_index[n], delivered_at[n]));
           break;
@@ -3062,6 +3237,11 @@ module ring_tb;
                      bounced_after - bounced_before, bounces));
     reg_expect(REGEN_COUNT, 0);
     sink_mode[k] = SINK_READY;
+    sink_mode[target] = SINK_READY;
+
+    // MASTER'S MOVE
+    if (mode != LATE_ODD)
+      find_token_phase(claimant, int'(token_odd_expected), "after a late exit, once no stop is held");
   endtask
 
   // Late exit with the first odd slot blocked, then a token in odd cycles into the register,
@@ -3188,13 +3368,12 @@ module ring_tb;
       paced_behind(claimant);
     reg_write(STARVE_FLAGS, 32'hFF);
 
-    // Late exit behind every stop's stalled agent in turn, then a paced claimant with the token in
-    // odd cycles. A ring reset before each round puts the token back in even cycles.
+    // Late exit behind every stop's stalled agent in turn, with a paced claimant, and the token
+    // back in even cycles after it. A ring reset before each round clears the pacing of the last.
     for (int k = 0; k < STOPS; k++) begin
       @(negedge clk);
       pulse_ring_reset();
       late_exit(k);
-      paced_behind(stop_at(k + 1), 1'b1);
     end
     @(negedge clk);
     pulse_ring_reset();
