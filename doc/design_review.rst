@@ -691,8 +691,12 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        line-rate neighbour got half rate for 2,040 cycles (0.58 against
        0.94).
      - High
-     - The count stops at 11, three above the threshold of 8.
-     - Bench run ``served`` (line-rate sender to a stalling agent).
+     - A run of refusals counts three once, however long, and the count
+       stops at 11. With the count stopping at 11 alone, a fast agent that
+       stalled with few flits waiting was still slow when its hold ended,
+       which the reservation run's held-destination cases showed.
+     - Bench runs ``served`` (line-rate sender to a stalling agent) and
+       ``reservation``.
    * - T29
      - An agent ready on more than half but fewer than three of four
        cycles is served at most about half a flit per cycle while holds

@@ -228,9 +228,10 @@ Ejection back-pressure
     counted from the end of the ring reset, or in a slot reserved for the
     sending stop. When agent k is slow as the hold ends, the pacing after
     it lasts 2,033 to 2,040 cycles instead of 255. Agent k is slow while a
-    count of its refusals is 8 or more: each cycle in which it refuses a
-    flit (``agentN_out_valid`` 1 and ``agentN_out_ready`` 0) adds three, up
-    to 11, and each flit that it takes takes one away, down to 0.
+    count of its refusals is 8 or more: each run of cycles in which it
+    refuses a flit (``agentN_out_valid`` 1 and ``agentN_out_ready`` 0) adds
+    three when it starts, up to 11, and each flit that it takes takes one
+    away, down to 0.
 
     An agent that accepts on part of the cycles is served at the rate offered
     to it while that rate is below its own and below half a flit per cycle.

@@ -255,13 +255,13 @@ When the destination's agent is slow as its hold ends, the window is
 counted in steps of eight cycles instead, so it ends 2,033 to 2,040 cycles
 after the hold. The steps are taken in the cycles whose number since the
 end of reset is a multiple of eight, in every stop at once. Stop k keeps a
-count of its agent's refusals: a cycle in which ``agent_out_valid`` is 1
-and ``agent_out_ready`` is 0 adds three, up to 11, and a cycle in which the
-agent takes a flit takes one away, down to 0. The agent is slow while the
-count is 8 or more, so the count rises while the agent is ready in fewer
-than three of four cycles in which a flit waits. The count stops at 11,
-so that a fast agent that stalled for long has left it below 8 by the
-time it has taken the flits that bounced. The stop reports this as ``ev_slow``, the top registers
+count of its agent's refusals. A run of cycles in which
+``agent_out_valid`` is 1 and ``agent_out_ready`` is 0 adds three, up to
+11, when it starts, and a cycle in which the agent takes a flit takes one
+away, down to 0. The agent is slow while the count is 8 or more. An agent
+ready every second cycle while flits wait for it gains one with every
+flit and is soon slow, while a stall of any length adds three only, so a
+fast agent that stalled is not slow when its hold ends. The stop reports this as ``ev_slow``, the top registers
 the eight flags beside the holds and returns them as ``dst_slow``, and a
 sender takes the flag of the last cycle of the hold. A single sender at
 0.4 flit per cycle to an agent that accepts every second cycle otherwise

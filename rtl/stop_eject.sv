@@ -70,21 +70,28 @@ module stop_eject
   end
 
   // AGENT RATE
-  // A cycle in which the agent refuses a flit counts three up and one in
-  // which it takes a flit counts one down, so the count rises while the
-  // agent is ready in fewer than three of four cycles in which a flit
-  // waits. From 8 the agent is slow. The count stops at 11, so that a fast
-  // agent is no longer slow once it has taken the flits that bounced
-  // during a long stall.
+  // Each run of cycles in which the agent refuses a flit counts three up,
+  // and each flit taken counts one down. An agent that is ready every
+  // second cycle while flits wait gains one a flit and is slow from 8,
+  // while a stall of any length counts once, so a fast agent is not slow
+  // after it. The count stops at 11.
   logic [3:0] refused;
+  logic       refusing;
+  logic       refused_last;
+
+  assign refusing = agent_out_valid & ~agent_out_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      refused <= '0;
-    end else if (agent_out_valid & ~agent_out_ready) begin
-      refused <= (refused > 4'd8) ? 4'd11 : refused + 4'd3;
-    end else if (popped & (refused != 4'd0)) begin
-      refused <= refused - 4'd1;
+      refused      <= '0;
+      refused_last <= 1'b0;
+    end else begin
+      refused_last <= refusing;
+      if (refusing & ~refused_last) begin
+        refused <= (refused > 4'd8) ? 4'd11 : refused + 4'd3;
+      end else if (popped & (refused != 4'd0)) begin
+        refused <= refused - 4'd1;
+      end
     end
   end
 
