@@ -14,8 +14,10 @@ module ring_ref (
   localparam int RESET_GRACE       = 6;     // clk edges from rst_n low until the stops must be in reset
   localparam int READY_AFTER_RESET = 24;
   localparam int QUIET_CYCLES      = 40;    // idle time after which no claim or reserved slot is left
-  localparam int PACE_CYCLES       = 255;   // window after a hold, and the watch after a window
-  localparam int LONG_PACE_CYCLES  = 2040;  // latest end of the window after a hold in the watch
+  localparam int PACE_CYCLES       = 255;   // window after a hold
+  localparam int LONG_PACE_CYCLES  = 2040;  // latest end of the window after a hold that ends with the agent slow
+  localparam int REFUSAL_TOP       = 11;
+  localparam int SLOW_FROM         = 8;
   localparam int MAX_AGE           = 2048;
   localparam int STALL_LIMIT       = 1024;
   localparam int ERROR_LIMIT       = 30;
@@ -69,18 +71,17 @@ module ring_ref (
   // A flit bounces only while its ejection buffer is full, which takes a stall of the agent, or
   // behind an earlier bounce. Once no flit for the stop is left, its tracker is empty and its hold
   // ends within two cycles of the last ejection, a cycle before that flit can reach agent_out, so
-  // the stop is no longer paced from PACE_CYCLES + 1 cycles after its last delivery, and no
-  // longer watched PACE_CYCLES later.
+  // the stop is no longer paced from PACE_CYCLES + 1 cycles after its last delivery.
   //
-  // The ports do not show when a hold rose. The window is taken as long when the stall came
-  // before the latest end of the last watch, or when the stalls ran long enough for a window and
-  // a watch to pass between two holds. A long window ends 2,033 to 2,040 cycles after its hold,
-  // on a prescaler that the ports do not show, so its latest end is taken.
+  // The refusal count is kept exactly, but the ports do not show the hold's last cycle, so the
+  // window is taken as long when the agent was slow in any cycle of the stall episode, and its
+  // latest end is taken.
   bit [7:0]    pace_open = '0;            // stalled since it was last known to be unpaced
-  longint      pace_open_from [STOPS];    // first stall cycle of the open episode
+  bit [7:0]    slow_in_episode = '0;
   longint      unpaced_from [STOPS];
-  longint      unwatched_from [STOPS];
   longint      last_delivery_to [STOPS];
+  int          refusals [STOPS];          // the stop's count of its agent's refusal runs
+  bit [7:0]    refused_before = '0;
 
   int          lone_latency [STOPS];     // by distance h, -1 when none measured
   int unsigned lone_count [STOPS];
@@ -118,9 +119,8 @@ module ring_ref (
       lone_count[k] = 0;
       last_delivery_from[k] = -1;
       max_gap_from[k] = 0;
-      pace_open_from[k] = 0;
       unpaced_from[k] = 0;
-      unwatched_from[k] = 0;
+      refusals[k] = 0;
       last_delivery_to[k] = 0;
       window_close_after[k] = 0;
       window_total[k] = 0;
@@ -175,9 +175,11 @@ module ring_ref (
     last_activity = -1000000;
     stalled = '0;
     pace_open = '0;
+    slow_in_episode = '0;
+    refused_before = '0;
     for (int k = 0; k < STOPS; k++) begin
       unpaced_from[k] = 0;
-      unwatched_from[k] = 0;
+      refusals[k] = 0;
     end
     window_open = '0;
     out_waiting = '0;
@@ -372,8 +374,6 @@ module ring_ref (
 
       if (out_valid[k] && !out_ready[k] && !idle_ports) begin
         stalled[k] = 1'b1;
-        if (!pace_open[k])
-          pace_open_from[k] = now;
         pace_open[k] = 1'b1;
         ready_low_run[k]++;
         if (ready_low_run[k] == STALL_LIMIT + 1)
@@ -385,6 +385,17 @@ module ring_ref (
       if (idle_ports)
         continue;
 
+      // REFUSAL COUNT
+      if (out_valid[k] && !out_ready[k]) begin
+        if (!refused_before[k])
+          refusals[k] = refusals[k] + 3 > REFUSAL_TOP ? REFUSAL_TOP : refusals[k] + 3;
+      end else if (out_valid[k] && out_ready[k] && refusals[k] > 0) begin
+        refusals[k]--;
+      end
+      refused_before[k] = out_valid[k] && !out_ready[k];
+      if (pace_open[k] && refusals[k] >= SLOW_FROM)
+        slow_in_episode[k] = 1'b1;
+
       // DELIVERY
       if (out_valid[k] && !out_pending[k])
         first_seen[k] = now;
@@ -394,12 +405,14 @@ module ring_ref (
     end
 
     // PACING WINDOWS
+    // A stall with no hold leaves an earlier window running, so the later end is kept.
     for (int k = 0; k < STOPS; k++)
       if (pace_open[k] && !out_valid[k] && flits_for(k) == 0) begin
-        bit long_window = pace_open_from[k] < unwatched_from[k] || last_delivery_to[k] - pace_open_from[k] > PACE_CYCLES;
+        longint paced_until = last_delivery_to[k] + 1 + (slow_in_episode[k] ? LONG_PACE_CYCLES : PACE_CYCLES);
         pace_open[k] = 1'b0;
-        unpaced_from[k] = last_delivery_to[k] + 1 + (long_window ? LONG_PACE_CYCLES : PACE_CYCLES);
-        unwatched_from[k] = unpaced_from[k] + PACE_CYCLES;
+        slow_in_episode[k] = 1'b0;
+        if (paced_until > unpaced_from[k])
+          unpaced_from[k] = paced_until;
       end
 
     // ACCEPTANCE
@@ -436,9 +449,8 @@ module ring_ref (
     return pace_open[k] || at < unpaced_from[k];
   endfunction
 
-  // A hold that rises in the watch gives the long window.
-  function automatic bit may_be_watched(int k, longint at);
-    return pace_open[k] || at < unwatched_from[k];
+  function automatic bit agent_slow(int k);
+    return refusals[k] >= SLOW_FROM;
   endfunction
 
   function automatic void open_parity_window(int k);

@@ -804,3 +804,95 @@ What was not done
   watch). Its end to the cycle is not seen at the ports.
 - Gate-level simulation was not run with this testbench, and the hand
   mutants of ``served.rst`` ran on Verilator builds outside sign-off.
+
+Draw on cc27c73
+===============
+
+``981bcc7``, ``7320e67`` and ``cc27c73`` replace the watch of ``103ea8a``
+with the agent's refusal count: ``stop_eject`` counts the refusal runs and
+raises ``ev_slow``, ``ring_hold`` registers it as ``dst_slow``, and
+``stop_arbiter`` counts the window in steps of eight cycles when
+``dst_slow`` is set in the hold's last cycle. The testbench follows them in
+the reference model, the ring replay and the served run (``served.rst``,
+from Pacing by the agent's refusal count on). Both levels were run side by
+side with three threads each::
+
+    signoff run -j 3 signoff/ring_top.toml --only lock,design,bench,coverage,mutants --out build/x/ring_top
+    signoff run -j 3 signoff/ring_stop.toml --only lock,design,bench,coverage,mutants --out build/x/ring_stop
+
+Every check passed (SIGNOFF PARTIAL, since the other groups were left
+out), and all twelve runs pass at both levels, in 19.0 s at the top and
+18.4 s at the tile.
+
+=========  ===================  ====================  ====================
+Level      Lines, branches      Mutants (all)         Mutants (control)
+=========  ===================  ====================  ====================
+ring_top   420 and 166, 100%    29 of 30 (96.7%)      19 of 20 (95%)
+ring_stop  291 and 105, 100%    30 of 30 (100%)       17 of 20 (85%)
+=========  ===================  ====================  ====================
+
+The top's figures count two mutants that sign-off proved equivalent, a
+clock gate's test pin (16) and ``ahead_valid`` stuck at 1 in the tracker
+of stop 5 (20).
+
+Mutants in the changed RTL
+--------------------------
+
+=====  ========  ==================================================  ===============
+Level  Number    Change                                              Caught by
+=====  ========  ==================================================  ===============
+top    14        ``dst_slow[2]`` stuck at 0 in ``ring_hold``         order
+top    95        bit 0 of ``refused`` inverted in ``refused + 3``    served
+                 (stop 4)
+top    92        ``~long_window`` stuck at 0 in ``tick`` of stop 1   served
+                 for destination 0
+top    105       reset value of ``since_hold`` inverted (stop 1)     token
+top    108       ``paced[7]`` stuck at 0 (stop 3)                    order
+tile   2         lost reset of ``long_window``                       order
+tile   25        bit 2 of ``since_hold`` stuck at 0 in ``paced``     order
+tile   96, 102   ``paced[4]`` and ``paced[1]`` stuck at 1            neighbor
+tile   8         bit 0 of ``refused - 1`` stuck at 0                 served
+tile   108       bit 0 of ``refused`` stuck at 0 in the decrement    served
+=====  ========  ==================================================  ===============
+
+The first run of the top, on an earlier form of the served run, left 92
+and 95, and the second left 92. Each changes the window of a single pair
+of stops: 92 makes stop 1's window to stop 0 always long, and 95 makes
+stop 4's count rise by 4 from an even count and by 2 from an odd one. The
+first form checked the short window from stop 0 to stop 1 only, and the
+second added each upstream neighbour. ``served_windows`` now checks it for
+every sender and destination, and brings each agent to a count of 5
+first, so that the stall takes it to 8 and the two flits taken after it
+to 6. Copies of the RTL with each mutant fail the served run, 92 at stop 1
+to stop 0 (2,049 cycles against 271) and 95 at stop 3 to stop 4 (2,040
+against 260), and the top's run on this testbench catches both.
+
+The tile's run on the form with every pair left 8 and 108, two faults of the count's
+decrement. Both drop the count by two from some values, so an agent that
+has taken three flits since a count of 11 is fast, where the count gives
+8. The window case now also brings agent 1 to a count of 7 before the
+stall, which gives 10 while it stalls and 8 when its hold ends, and
+checks the long window. With 8 the count then reads 6, and with 108 it
+reads 7. The tile's run on this testbench catches both in the served
+run.
+
+Survivors
+---------
+
+- Top 1, bit 3 of an age rank stuck at 0 in the retried-oldest test of
+  stop 7 (``stop_order``), and top 94 (control), bit 14 of stop 2's
+  starvation counter stuck at 0, as in the earlier draws.
+- Tile 90 and 105 (control), ``agent_in_valid`` stuck at 1 in the entry
+  gate's enable and ``choice_valid`` stuck at 1 in ``tile_active``. Both
+  hold the entry gate open, and only clock power changes.
+- Tile 109 (control), lost reset of ``ev_parity_err``, as 106 of the
+  draw on ``103ea8a``.
+
+What was not done
+-----------------
+
+- The count's saturation at 11 and the long window from a count of 7 are
+  checked at agent 1 only, so a fault of one stop's count elsewhere that
+  shows only near 8 from above can survive a draw of the top.
+- Gate-level simulation was not run with this testbench, and the hand
+  mutants ran on Verilator builds outside sign-off.

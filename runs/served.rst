@@ -330,33 +330,35 @@ master's move is what lifts the odd phase.
 ``888063f`` brought the claim change and the master's move into the
 repository, with a long window after a hold that comes soon after the
 last. ``103ea8a`` keeps the long window only for a hold that rises in the
-watch after a window. The picked draws on the three RTLs, from Verilator
-builds of this testbench:
+watch after a window, and ``cc27c73`` only for a hold that ends with the
+agent slow. The picked draws, from Verilator builds of the testbench of
+``5150d41`` on the first three RTLs and of this one on ``cc27c73``:
 
-=================  ======================  ============  ============  ============
-Case and phase     Seed (stop, stall)      ``edc30d0``   ``888063f``   ``103ea8a``
-=================  ======================  ============  ============  ============
-hot_stall, even    4000 (0, 313 cycles)    0.486         0.496         0.497
-hot_stall, even    4002 (2, 324 cycles)    0.486         0.495         0.495
-hot_stall, even    4004 (4, 338 cycles)    0.482         0.497         0.495
-hot_stall, even    4006 (6, 221 cycles)    0.485         0.496         0.495
-hot_stall, odd     4144 (0, 265 cycles)    0.428         0.498         0.496
-hot_stall, odd     4002 (2, 324 cycles)    0.434         0.496         0.492
-hot_stall, odd     4171 (3, 345 cycles)    0.426         0.494         0.496
-hot_stall, odd     4094 (6, 206 cycles)    0.430         0.495         0.496
-near40, even       5176 (0)                13 flits      0             0
-near40, even       5313 (1)                14            6             6
-near40, even       5484 (4)                13            1             1
-near40, even       5222 (6)                12            1             1
-near40, odd        5032 (0)                10            3             3
-near40, odd        5313 (1)                14            6             6
-near40, odd        5495 (7)                9             1             1
-near40, odd        5015 (7)                10            1             1
-=================  ======================  ============  ============  ============
+=================  ======================  ============  ============  ============  ============
+Case and phase     Seed (stop, stall)      ``edc30d0``   ``888063f``   ``103ea8a``   ``cc27c73``
+=================  ======================  ============  ============  ============  ============
+hot_stall, even    4000 (0, 313 cycles)    0.486         0.496         0.497         0.495
+hot_stall, even    4002 (2, 324 cycles)    0.486         0.495         0.495         0.494
+hot_stall, even    4004 (4, 338 cycles)    0.482         0.497         0.495         0.496
+hot_stall, even    4006 (6, 221 cycles)    0.485         0.496         0.495         0.496
+hot_stall, odd     4144 (0, 265 cycles)    0.428         0.498         0.496         0.494
+hot_stall, odd     4002 (2, 324 cycles)    0.434         0.496         0.492         0.491
+hot_stall, odd     4171 (3, 345 cycles)    0.426         0.494         0.496         0.492
+hot_stall, odd     4094 (6, 206 cycles)    0.430         0.495         0.496         0.495
+near40, even       5176 (0)                13 flits      0             0             0
+near40, even       5313 (1)                14            6             6             6
+near40, even       5484 (4)                13            1             1             1
+near40, even       5222 (6)                12            1             1             1
+near40, odd        5032 (0)                10            3             3             3
+near40, odd        5313 (1)                14            6             6             6
+near40, odd        5495 (7)                9             1             1             1
+near40, odd        5015 (7)                10            1             1             1
+=================  ======================  ============  ============  ============  ============
 
-The long window takes every picked near40 draw to 6 flits or fewer. On
-``edc30d0`` the served run fails with the 12 errors of these draws, and
-with the long-window check of the stalls case below, for example::
+The long window takes every picked near40 draw to 6 flits or fewer, and
+the draws give the same figures on ``7320e67`` as on ``cc27c73``. On
+``edc30d0`` the served run fails with the 12 errors of these draws, for
+example::
 
    BENCH FAIL cycle 241531: case hot_stall: stop 0 ready on odd cycles
    after a stall of 265 cycles was served 0.428 flit per cycle in draw
@@ -364,8 +366,7 @@ with the long-window check of the stalls case below, for example::
    BENCH FAIL cycle 258355: case near40: agent 7 still holds 13 flits for
    stop 0 (ready on even cycles, draw 5176) after 4000 cycles, above 8
 
-On ``888063f`` it fails the stalls case alone, and on ``103ea8a`` it
-passes. The run prints the lowest hot_stall rate of each phase
+The run prints the lowest hot_stall rate of each phase
 (``served_hot_stall_even_flits_per_cycle``,
 ``served_hot_stall_odd_flits_per_cycle``), the rate of each draw, and the
 largest near40 backlog of each phase
@@ -478,92 +479,174 @@ late exit fails at all 8 stops and the odd entry at stops 0 to 4::
    behind it and an empty odd slot after that, and must leave on the even
    slot 3 cycles later, not 2
 
-Pacing in the reference model
------------------------------
+Pacing by the agent's refusal count
+-----------------------------------
 
-``103ea8a`` paces a destination while it is held and for 255 cycles
-after, and then watches it for 255 cycles. A hold that rises in the watch
-makes the window after it 2,033 to 2,040 cycles long (specification,
-Ejection and order). The model ended every window 255 cycles after the
-last delivery, so the check at the end of the served run sent a
-line-rate burst to a stop that was still paced::
+``103ea8a`` watched a destination for 255 cycles after its window and
+made the window after a hold in the watch long. ``981bcc7`` replaced the
+watch by a flag of the destination's agent, and ``7320e67`` and
+``cc27c73`` changed its count (specification, Ejection and order). On
+``cc27c73`` a destination is paced while it is held and for 255 cycles
+after. When its agent is slow in the hold's last cycle, as the senders see
+``dst_slow``, the window is counted in steps of eight cycles, taken in the
+cycles whose number since the end of reset is a multiple of eight, and
+ends 2,033 to 2,040 cycles after the hold. Stop k counts its agent's
+refusals. A run of cycles with ``agentN_out_valid`` 1 and
+``agentN_out_ready`` 0 adds three when it starts, up to 11, a flit taken
+takes one away, and the agent is slow from 8.
 
-   BENCH FAIL cycle 282247: stop 7 received 24 flits at line rate in 47 cycles
+The testbench of ``5150d41`` failed two runs on ``cc27c73``. The order run
+failed 31 checks, since its ring replay paced for 255 cycles with a watch
+after, and the served run failed the long-window check of the stalls
+case, which expected the watch::
 
-The ports show neither when a hold rises nor the phase of the long
-window's eight-cycle steps. The model now takes a window as long when the
-stall that led to it began before the latest end of the last watch, or
-when the stalls ran on for longer than a window, and then ends it at the
-latest, 2,041 cycles after the last delivery. The watch follows for 255
-cycles. The order run's ring replay counts the window and the watch
-itself, and fails a scenario whose hold rises in a watch, since the end
-of the long window that follows is not known to the cycle.
-``begin_replay`` therefore waits for the watch of its destinations to
-end. No scenario of the order run now meets that.
+   BENCH FAIL cycle 7588: stop 1 delivery 2: cycle 7462 from stop 3, the
+   ring replay gives cycle 7462 from stop 2 (accepted at 7403)
+   BENCH FAIL cycle 293378: case stalls: stop 0 sent 1809 flits to stop 1
+   in the 1900 cycles from 100 cycles after the second stall, which came
+   in the watch, more than one in two cycles
 
-The longer waits move the start of some later cases. Of the served
-figures before the draws from a ring reset only the stop behind a full
-neighbour changes: its longest gaps are 98 to 128 cycles, against 112 to
-120 before, within the bound of 2,000. The reset and stress runs grow by
-about 1,800 cycles at their end.
+The reference model now keeps every agent's refusal count from the ports,
+as the stop does, and the watch is gone. The ports do not show a hold's
+last cycle, so the model takes a window as long when the agent was slow in
+any cycle of the stall episode that led to it, and ends it at the latest,
+2,041 cycles after the last delivery. A stall without a hold leaves an
+earlier window running, so the later end is kept.
+
+The ring replay knows every hold to the cycle. It keeps each
+destination's count from the replayed ready pattern, starting from the
+model's counts, reads ``dst_slow`` two edges after the count as it reads
+``dst_hold`` after the tracker, and takes a long window's steps from ring
+cycle 0, which it already had from ``agent_in_ready``. The probes of
+``order_paced`` at the end of a window now meet the long window, since
+the agent on alternate cycles is slow when the hold ends, and they land
+on it to the cycle about 2,000 cycles after the hold.
 
 A line-rate sender to an agent that stalls now and then
 -------------------------------------------------------
 
-The first form of the long window (``888063f``) also lengthened the window
-after a hold that rose while the destination was paced. A stop sending
-downstream at one flit per cycle, which the requirements ask for, then
-stayed at half rate for good once its agent stalled a few cycles now and
-then, which the agent rule allows. The served run has a case for it: from
-a ring reset, stop 0 sends to stop 1 at line rate, and agent 1 stalls for
-5 cycles at cycles 1,000 and 1,400 of the load and every 2,000 cycles
-after. The second stall falls in the watch, so the window after it is
-long, and the third comes while that window runs. The case checks:
+A stop sending downstream at one flit per cycle, which the requirements
+ask for, must not stay at half rate because its agent stalls a few cycles
+now and then, which the agent rule allows. From a ring reset, stop 0
+sends to stop 1 at line rate, and agent 1 stalls for 5 cycles at cycles 0
+and 400 of every 2,100, the first stall 500 cycles into the load.
+Deliveries are counted over four periods (8,400 cycles) from 500 cycles
+after the first stall and must reach 0.8 flit per cycle. A stall adds
+three to the count once, so the agent is never slow and each hold gives
+the 255-cycle window. A period of 2,100 cycles then loses two holds of about 20 cycles,
+in which the sender sends one flit, and two windows at half rate, about
+2 x (20 + 128) = 296 cycles, which leaves 0.86. A long window after
+either stall keeps the sender near half rate.
 
-- that from 100 cycles after the second stall up to the third the sender
-  delivers at most one flit in two cycles, since the long window lasts at
-  least 2,033 cycles after its hold;
-- that over the two periods after the third stall it delivers at least
-  0.9 flit per cycle. A period then loses at most the stall, a hold of two
-  laps and half of a 255-cycle window, which leaves 0.917.
+A second case, ``served_windows``, checks the window's length at both
+ends of the count:
 
-============================  ==============  ==============  ==============
-Flit per cycle                ``edc30d0``     ``888063f``     ``103ea8a``
-============================  ==============  ==============  ==============
-long window, 1,900 cycles     0.952 (fails)   0.500           0.500
-after the third stall,        0.926           0.495 (fails)   0.925
-4,000 cycles
-============================  ==============  ==============  ==============
+- Agent 1 takes every second cycle while stop 0 sends it 12 flits at line
+  rate, which brings the count to 8 or more. The agent then stalls while
+  stop 0 sends three flits, and the third bounces. The agent takes every
+  flit again 2h + 26 cycles after the third transfer (h = 1 here), between
+  two passes of the bounced flit, so the two waiting flits leave first and
+  the count is 9 two cycles before the hold ends. The bounced flit reaches
+  ``agent_out`` in the hold's last cycle H, the cycle after its ejection.
+- Stop 0 then sends at line rate. A flit inserted in cycle t reaches the
+  agent in t + 1 + 2h, so the first two deliveries in consecutive cycles
+  come from the last even cycle of the window and the first odd cycle
+  after it: 2,037 to 2,044 cycles after H, and exactly 2,036 cycles after
+  the first step. The sender must then stay at line rate for 32 cycles.
+- Once the count has run down to 0, one refusal run in which agent 1
+  takes two flits and then three flits refused for a cycle each bring it
+  to 7. The stall takes it to 10 and the two flits taken after it to 8 as
+  the hold ends, so the same long window must follow.
+- Each stop paces each destination by its own counter, so the short
+  window is then checked for every sender and destination. Each agent in
+  turn is brought to a count of 5, by one refusal run in which it takes
+  two flits and then two flits refused for a cycle each. The count is 8
+  while the agent stalls and 6 when its hold ends, so its upstream
+  neighbour must get the 255-cycle window. The six other stops follow
+  with the count at 0, since the stall adds three only. The first
+  deliveries in consecutive cycles must come 259 or 260 cycles after the
+  hold, plus 2h - 2, and the sender must then stay at line rate for 32
+  cycles.
 
-::
+The count of 7 and the last part came from the mutant draws
+(``mutants.rst``, Draw on cc27c73). In the top's, stop 1's window steps
+for destination 0 (``tick`` with ``~long_window`` stuck at 0) and stop
+4's refusal count survived an earlier form of the case. Copies of the RTL
+with each, in its one stop, fail the last part and nothing else in the
+served run, the second on the form with the short windows of stop 0 to 1
+and of each upstream neighbour::
 
-   BENCH FAIL cycle 293712: case stalls: stop 0 sending to stop 1 at line
-   rate was served 0.495 flit per cycle with agent 1 stalling 5 cycles
-   every 2000, below 0.90
+   BENCH FAIL cycle 302080: case windows: stop 1 first delivered to stop 0
+   in consecutive cycles 2049 cycles after the hold that followed a stall
+   of a fast agent, not 271: the window must be the 255-cycle one
+   BENCH FAIL cycle 309813: case windows: stop 3 first delivered to stop 4
+   in consecutive cycles 2040 cycles after the hold that followed a stall
+   of an agent with a count of 5, not 260: the window must be the 255-cycle
+   one
 
-The run prints both rates (``served_stalls_long_window_flits_per_cycle``,
-``served_stalls_flits_per_cycle``).
+Verilator builds of this testbench, outside sign-off, give:
+
+=================================  ==============  ==============  ==============  ==============
+Served run                         ``888063f``     ``103ea8a``     ``7320e67``     ``cc27c73``
+=================================  ==============  ==============  ==============  ==============
+line rate, agent stalling, flit    0.492 (fails)   0.517 (fails)   0.870           0.870
+per cycle over 12,000 cycles
+slow agent, first pair of          2,043 (fails,   259 (fails)     2,041           2,041
+deliveries, cycles after the hold  2,041 due)
+fast agent's stall, stop 0 to 1,   2,038 (fails)   2,038 (fails)   2,038 (fails)   260
+first pair, cycles after the hold
+=================================  ==============  ==============  ==============  ==============
+
+On ``888063f`` the eight-cycle steps run on a prescaler that is clocked
+only while a destination is paced, so the long window ends two cycles off
+the steps counted from the end of reset::
+
+   BENCH FAIL cycle 301227: case windows: stop 0 first delivered to stop 1
+   in consecutive cycles at cycle 301151, but the steps of eight from the
+   end of reset give 301149
+
+On ``7320e67`` every refused cycle adds three, so the stall of the fast
+agent leaves it slow when its hold ends::
+
+   BENCH FAIL cycle 303553: case windows: stop 0 first delivered to stop 1
+   in consecutive cycles 2038 cycles after the hold that followed a stall
+   of a fast agent, not 260: the window must be the 255-cycle one
+
+The line-rate rate does not tell ``7320e67`` from ``cc27c73``. About seven
+flits bounce in each stall of a line-rate stream, and the agent takes them
+before its hold ends, so the count is below 8 then under either count.
+
+The older RTL was run on an earlier form of the two cases, which
+measured the rate over 12,000 cycles and checked the short window from
+stop 0 alone. With the rate over 8,400 cycles ``cc27c73`` gives 0.860, and
+every short window of the 56 pairs lands on its bound (260 to 272 cycles
+after the hold). The run prints ``served_stalls_flits_per_cycle``,
+``served_long_window_end`` and ``served_short_window_end``, the latest
+first pair after a short window.
 
 Run times
 ---------
 
-The late-exit rounds, the move checks, the stalls case and the model's
-longer waits lengthen the runs. The times are the best of three, one run
-at a time, on Verilator builds of the testbench of ``c230a49`` and of this
-one with the RTL of ``103ea8a``, made outside sign-off on a machine that
-other jobs kept busy:
+The stalls case grows from 7,400 to 9,400 cycles of load, the window
+case adds about 23,000, and the order run's probes wait for the long
+window. The figures below are from Verilator builds made outside
+sign-off. Before is the testbench of ``5150d41`` on ``103ea8a``, as
+recorded for it, and after is this testbench on ``cc27c73``, six runs at a
+time beside a sign-off run and served alone:
 
 ==============  ======================  ======================
 Run             Before                  After
 ==============  ======================  ======================
-reservation     85,481 cycles, 2.8 s    95,481 cycles, 3.5 s
-served          284,028 cycles, 5.9 s   297,703 cycles, 6.2 s
-all twelve      476,193 cycles, 11.2 s  505,577 cycles, 12.4 s
+order           not recorded            59,691 cycles, 1.7 s
+reservation     95,481 cycles, 3.5 s    86,027 cycles, 2.9 s
+served          297,703 cycles, 6.2 s   322,284 cycles, 8.0 s alone
+all twelve      505,577 cycles, 12.4 s  539,543 cycles, about 14.3 s
 ==============  ======================  ======================
 
-In ``signoff run`` on ``103ea8a``, with mutant runs beside it, the twelve
-runs took 16.8 s together. The served run stays below the testbench's
-watchdog of 400,000 cycles.
+In ``signoff run`` on ``cc27c73``, with both levels running side by side
+beside a layout run, the twelve runs took 19.0 s together at the top and
+18.4 s at the tile, served 9.8 s and 10.5 s of them. The served run
+stays below the testbench's watchdog of 400,000 cycles.
 
 What is left
 ------------
@@ -586,19 +669,20 @@ What is left
 
 - The overload case holds 0.45 in both phases on the bench's 8 draws
   of each. The scans of hot_stall above are the only wider study, and
-  they were not repeated on ``103ea8a``.
+  they were not repeated on ``cc27c73``.
 - One sender at 0.4 left more than 8 flits at the sender in about 1% of
-  draws on ``edc30d0``. On ``103ea8a`` the picked draws leave 6 at most,
+  draws on ``edc30d0``. On ``cc27c73`` the picked draws leave 6 at most,
   but no new scan was made.
 - The odd entry into a token register is not told apart from an exit on
   the odd slot at stops 5 to 7 (see The late exit under the master's
   move).
-- A hold that rises again within the first eight cycles after a hold in a
-  long window ends keeps the long window in ``stop_arbiter``, since the
-  count still reads 255 until its first step. The specification gives
-  such a hold, which rises while the destination is paced, the 255-cycle
-  window. No case of the testbench shows this at the ports, and the model
-  takes the long window there.
-- The scans and the builds of ``edc30d0`` and ``888063f`` ran on Verilator
-  outside sign-off. Gate-level simulation was not run with this testbench.
+- The model takes a window as long whenever the agent was slow in the
+  stall episode, also when it was fast again by the hold's last cycle.
+  That only lengthens the waits of ``wait_quiet``, and the ring replay,
+  which knows the hold, is exact.
+- ``served_windows`` sees two offsets of the first step, 5 and 8 cycles
+  after the hold, and the long window at agent 1 only. The saturation at
+  11 is not checked on its own.
+- The builds of the older RTL ran on Verilator outside sign-off.
+  Gate-level simulation was not run with this testbench.
 - The models do not show the rates (``model.rst``); the served run does.

@@ -589,19 +589,19 @@ module ring_tb;
     wait_cycles(4);
   endtask
 
-  function automatic bit pacing_left(bit [7:0] unpaced, bit [7:0] unwatched);
+  function automatic bit pacing_left(bit [7:0] unpaced);
     for (int k = 0; k < STOPS; k++)
-      if ((unpaced[k] && u_ref.may_be_paced(k, u_ref.now)) || (unwatched[k] && u_ref.may_be_watched(k, u_ref.now)))
+      if (unpaced[k] && u_ref.may_be_paced(k, u_ref.now))
         return 1'b1;
     return 1'b0;
   endfunction
 
-  // A destination stays paced for 255 cycles after its hold, or up to 2,040 after a hold in its
-  // watch, far longer than the quiet time, so the destinations that the next traffic needs
-  // unpaced are waited for one by one. A case that times a window waits for the watch to end too.
-  task automatic wait_quiet(bit [7:0] unpaced = 8'h00, bit [7:0] unwatched = 8'h00);
+  // A destination stays paced for 255 cycles after its hold, or up to 2,040 when its agent was
+  // slow, far longer than the quiet time, so the destinations that the next traffic needs unpaced
+  // are waited for one by one.
+  task automatic wait_quiet(bit [7:0] unpaced = 8'h00);
     while (!(sources_idle() && u_ref.outstanding == 0 && u_ref.now - u_ref.last_activity >= QUIET_CYCLES &&
-             !pacing_left(unpaced, unwatched)))
+             !pacing_left(unpaced)))
       wait_cycles(1);
   endtask
 
@@ -1010,15 +1010,19 @@ module ring_tb;
   localparam int PATH_QUEUE   = 2;
   localparam int PATH_DROPPED = 3;     // addressed to its own stop
   localparam int REPLAY_LIMIT = 4000;
-  localparam int PACE_CYCLES  = 255;   // cycles that a destination stays paced after its hold, and watched after that
+  localparam int PACE_CYCLES  = 255;   // steps of the window after a hold
+  localparam int PACE_STEP    = 8;     // cycles a step when the agent was slow as the hold ended
+  localparam int SLOW_FROM    = 8;
+  localparam int REFUSAL_TOP  = 11;
 
   int     replay_path [$];
   longint replay_arrival [$];          // first slot decision at the destination
   longint replay_delivery [$];
   int     replay_bounces [STOPS];
   longint replay_hold_end [STOPS];     // last cycle of dst_hold, -1 for none
+  bit     replay_long_window [STOPS];  // dst_slow in that cycle
   bit [7:0] replay_unpaced;            // destinations known to be unpaced when the scenario began
-  longint replay_watch_end [STOPS];    // latest end of a watch left from earlier traffic
+  int     replay_refusals [STOPS];     // agents' refusal counts when the scenario began
 
   // Edge of the first slot decision at a stop h hops away, for a flit that flows through.
   function automatic longint first_pass(longint accepted, int h);
@@ -1045,7 +1049,10 @@ module ring_tb;
     int     waited [STOPS];
     bit     busy [STOPS][4];             // tracker not empty after an edge, by edge modulo 4
     int     pace_count [STOPS];          // the stops' pacing counter, one for all of them
-    int     watch_count [STOPS];
+    bit     long_window [STOPS];
+    int     refusals [STOPS];
+    bit     refused_before [STOPS];
+    bit     slow [STOPS][4];             // refusal count of 8 or more after an edge, by edge modulo 4
     bit     paced_before [STOPS];
     bit     tracked [STOPS][LAP];
     bit     retried [STOPS][LAP];
@@ -1078,6 +1085,7 @@ module ring_tb;
     for (int k = 0; k < STOPS; k++) begin
       replay_bounces[k] = 0;
       replay_hold_end[k] = -1;
+      replay_long_window[k] = 1'b0;
       head[k] = -1;
       chosen[k] = -1;
       chosen_held[k] = 1'b0;
@@ -1085,11 +1093,15 @@ module ring_tb;
         served[k][d] = 1'b0;
       waited[k] = 0;
       pace_count[k] = 0;
-      watch_count[k] = 0;
+      long_window[k] = 1'b0;
+      refusals[k] = replay_refusals[k];
+      refused_before[k] = 1'b0;
       paced_before[k] = 1'b0;
       tracked_count[k] = 0;
-      for (int edge_index = 0; edge_index < 4; edge_index++)
+      for (int edge_index = 0; edge_index < 4; edge_index++) begin
         busy[k][edge_index] = 1'b0;
+        slow[k][edge_index] = refusals[k] >= SLOW_FROM;
+      end
       for (int position = 0; position < LAP; position++) begin
         tracked[k][position] = 1'b0;
         retried[k][position] = 1'b0;
@@ -1111,6 +1123,7 @@ module ring_tb;
       int port [STOPS];
       bit held_before [STOPS];     // dst_hold in the previous cycle, for the bypass and the port
       bit held [STOPS];            // dst_hold in this cycle, for the next choice
+      bit slow_now [STOPS];        // dst_slow in this cycle
       bit paced [STOPS];
       bit odd = ring_odd(at);
 
@@ -1126,22 +1139,20 @@ module ring_tb;
       end
 
       // HOLD AND PACING
-      // dst_hold in a cycle is the tracker state two edges back. Every stop reloads its counter
-      // while the hold is seen and counts it down after, so pacing starts a cycle after the hold
-      // arrives and ends PACE_CYCLES cycles after it leaves. The watch follows for as long. The
-      // flow-through test is a register loaded in the previous cycle, so it takes that cycle's
-      // pacing. A hold that rises in a watch gives a window whose end the ports do not show.
+      // dst_hold and dst_slow in a cycle are the tracker state and the refusal count two edges
+      // back. Every stop reloads its counter while the hold is seen and counts it down after, so
+      // pacing starts a cycle after the hold arrives and ends PACE_CYCLES cycles after it leaves,
+      // or PACE_CYCLES steps when dst_slow was set in the hold's last cycle. The flow-through test
+      // is a register loaded in the previous cycle, so it takes that cycle's pacing.
       for (int d = 0; d < STOPS; d++) begin
         held_before[d] = busy[d][int'((at - start + 1) % 4)];
         held[d] = busy[d][int'((at - start + 2) % 4)];
+        slow_now[d] = slow[d][int'((at - start + 2) % 4)];
         paced[d] = pace_count[d] != 0;
-        if (held[d] && pace_count[d] == 0 && (watch_count[d] != 0 || at < replay_watch_end[d])) begin
-          fail($sformatf("ring replay: stop %0d is held at cycle %0d while it may be watched, so the window after the hold may be long",
-                         d, at));
-          return 1'b0;
-        end
-        if (held[d])
+        if (held[d]) begin
           replay_hold_end[d] = at;
+          replay_long_window[d] = slow_now[d];
+        end
       end
 
       for (int k = 0; k < STOPS; k++) begin
@@ -1222,6 +1233,12 @@ module ring_tb;
         end
 
         // AGENT_OUT
+        // A run of refused cycles adds three when it starts, and a flit taken takes one away.
+        if (buffer[k].size() > 0 && !pop && !refused_before[k])
+          refusals[k] = refusals[k] + 3 > REFUSAL_TOP ? REFUSAL_TOP : refusals[k] + 3;
+        else if (pop && refusals[k] > 0)
+          refusals[k]--;
+        refused_before[k] = buffer[k].size() > 0 && !pop;
         if (pop) begin
           replay_delivery[buffer[k].pop_front()] = at;
           left--;
@@ -1304,29 +1321,36 @@ module ring_tb;
 
       for (int d = 0; d < STOPS; d++) begin
         busy[d][int'((at - start) % 4)] = tracked_count[d] > 0;
+        slow[d][int'((at - start) % 4)] = refusals[d] >= SLOW_FROM;
         paced_before[d] = paced[d];
         if (held[d]) begin
           pace_count[d] = PACE_CYCLES;
-          watch_count[d] = 0;
-        end else if (paced[d]) begin
+          long_window[d] = slow_now[d];
+        end else if (paced[d] && (!long_window[d] || (at - ring_cycle_zero) % PACE_STEP == 0)) begin
           pace_count[d]--;
-          if (pace_count[d] == 0)
-            watch_count[d] = PACE_CYCLES;
-        end else if (watch_count[d] != 0) begin
-          watch_count[d]--;
         end
       end
     end
     return 1'b1;
   endfunction
 
+  // Last paced cycle after the last hold of the replay.
+  function automatic longint last_paced_cycle(int d);
+    longint first_step = replay_hold_end[d] + 1;
+    if (!replay_long_window[d])
+      return replay_hold_end[d] + PACE_CYCLES;
+    while ((first_step - ring_cycle_zero) % PACE_STEP != 0)
+      first_step++;
+    return first_step + PACE_STEP * (PACE_CYCLES - 1);
+  endfunction
+
   // Starts a replayed scenario on a quiet ring, with the destinations that it sends to unpaced.
   task automatic begin_replay(bit [7:0] destinations);
-    wait_quiet(destinations, destinations);
+    wait_quiet(destinations);
     replay_unpaced = '0;
     for (int k = 0; k < STOPS; k++) begin
       replay_unpaced[k] = !u_ref.may_be_paced(k, u_ref.now);
-      replay_watch_end[k] = u_ref.pace_open[k] ? NEVER : u_ref.unwatched_from[k];
+      replay_refusals[k] = u_ref.refusals[k];
     end
     u_ref.clear_logs();
     u_ref.log_enable = 1'b1;
@@ -1802,7 +1826,8 @@ module ring_tb;
   // on, the fourth a transfer in the first odd cycle after it. The flow-through test is
   // registered a cycle earlier, so one of them finds the destination still paced and the other
   // not, and the window is checked to the cycle whichever the parity of its end. A candidate
-  // still paced goes to its queue.
+  // still paced goes to its queue. The agent on alternate cycles is slow as the hold ends, so
+  // this is the long window, and the probes wait about 2,000 cycles for its end.
   task automatic order_paced(int destination, int offset, bit alternate, int round);
     int     distances [3][2] = '{'{2, 6}, '{3, 7}, '{1, 5}};
     bit     probes = round == 0;
@@ -1846,7 +1871,7 @@ module ring_tb;
     if (probes) begin
       if (!replay_ring())
         return;
-      last_paced = replay_hold_end[destination] + PACE_CYCLES;
+      last_paced = last_paced_cycle(destination);
       end_odd = ring_odd(last_paced);
       first_odd = end_odd ? last_paced : last_paced + 1;
       if (first_odd - 3 <= cycle) begin
@@ -1856,7 +1881,7 @@ module ring_tb;
       void'(queue_flit(prober, destination, first_odd - 3));
       void'(queue_flit(prober, destination, first_odd - 2));
       void'(queue_flit(follower, destination, (end_odd ? last_paced + 2 : last_paced + 1) - 1));
-      wait_drained(600);
+      wait_drained(int'(last_paced - cycle) + 600);
     end
     compare_with_replay(destination, bounces);
     add_bounces(destination, bounces);
@@ -2177,33 +2202,25 @@ module ring_tb;
 
   // LINE-RATE SENDER TO AN AGENT THAT STALLS NOW AND THEN
   // From a ring reset, stop k sends to k + 1 at one flit per cycle, and agent k + 1 takes a flit
-  // in every cycle but in stalls of 5 cycles, at cycles 1,000 and 1,400 of the load and every
-  // 2,000 cycles after that (the agent rule allows stalls of up to 1,024). Each stall bounces a
-  // few flits and holds k + 1. The second stall comes in the watch after the first window, so the
-  // window after it is long, and the third comes while that window runs. A hold while paced gives
-  // the 255-cycle window, so from the third stall on a period loses at most the stall, the hold,
-  // which ends once the bounced flits have come round (two laps at most), and half of the window:
-  // at least 2,000 - 5 - 32 - 128 = 1,835 flits in 2,000 cycles, 0.917 flit per cycle, and the
-  // bound is set a little below. A long window after every hold while paced would keep the sender
-  // at half rate for good.
-  //
-  // The long window itself ends at least 2,033 cycles after the second hold, so from a lap after
-  // that hold up to the third stall the sender may use even cycles only, and delivers at most
-  // one flit in two cycles.
-  localparam int  STALLS_FIRST   = 1000;
-  localparam int  STALLS_SECOND  = 1400;
-  localparam int  STALLS_PERIOD  = 2000;
+  // in every cycle but in stalls of 5 cycles, at cycles 0 and 400 of every 2,100 from the first
+  // stall on. A stall of any length counts three refusals once, so the agent is never slow and
+  // every window is 255 cycles. A period then loses at most two holds of about 20 cycles, the
+  // stall and the lap that the bounced flits take, in which the sender sends one flit, and two
+  // windows at half rate: 2 x (20 + 128) = 296 cycles, so at least 0.86 flit per cycle. The bound
+  // is set lower to leave room for a hold of two laps. A long window after the second stall of a
+  // period keeps the sender near half rate. Four periods are measured.
+  localparam int  STALLS_FIRST   = 500;   // cycles of load before the first stall
+  localparam int  STALLS_PERIOD  = 2100;
+  localparam int  STALLS_SECOND  = 400;   // the second stall in each period
   localparam int  STALLS_LENGTH  = 5;
-  localparam int  STALLS_PERIODS = 2;     // measured from the third stall
-  localparam int  STALLS_SETTLE  = 100;   // from the second stall to the long window's measure
-  localparam real STALLS_RATE    = 0.9;
+  localparam int  STALLS_SETTLE  = 500;   // from the first stall to the measure
+  localparam int  STALLS_CYCLES  = 8400;
+  localparam real STALLS_RATE    = 0.8;
 
-  task automatic served_stalls(input int k, output real rate, output real paced_rate);
+  task automatic served_stalls(input int k, output real rate);
     int          agent = stop_at(k + 1);
-    int          paced_from = STALLS_SECOND + STALLS_SETTLE;
-    int          measured_from = STALLS_SECOND + STALLS_PERIOD;
-    int          load = measured_from + STALLS_PERIODS * STALLS_PERIOD;
-    int unsigned paced_before = 0;
+    int          measured_from = STALLS_FIRST + STALLS_SETTLE;
+    int          load = measured_from + STALLS_CYCLES;
     int unsigned delivered_before = 0;
 
     @(negedge clk);
@@ -2213,34 +2230,274 @@ module ring_tb;
     source_mode[k] = SOURCE_FIXED;
     source_dst[k] = agent;
     for (int step = 0; step < load; step++) begin
-      bit stalled = (step >= STALLS_FIRST && step < STALLS_FIRST + STALLS_LENGTH) ||
-                    (step >= STALLS_SECOND && (step - STALLS_SECOND) % STALLS_PERIOD < STALLS_LENGTH);
-      if (step == paced_from)
-        paced_before = u_ref.delivered_count[agent];
+      int phase = (step - STALLS_FIRST) % STALLS_PERIOD;
+      bit stalled = step >= STALLS_FIRST &&
+                    (phase < STALLS_LENGTH || (phase >= STALLS_SECOND && phase < STALLS_SECOND + STALLS_LENGTH));
       if (step == measured_from)
         delivered_before = u_ref.delivered_count[agent];
       sink_mode[agent] = stalled ? SINK_STALL : SINK_READY;
       wait_cycles(1);
     end
-    paced_rate = real'(delivered_before - paced_before) / real'(measured_from - paced_from);
-    rate = real'(u_ref.delivered_count[agent] - delivered_before) / real'(load - measured_from);
+    rate = real'(u_ref.delivered_count[agent] - delivered_before) / real'(STALLS_CYCLES);
     set_sources(SOURCE_OFF);
-    $display("case stalls, stop %0d to stop %0d: %0.3f flits per cycle in the long window, %0.3f over %0d cycles from the third stall of agent %0d",
-             k, agent, paced_rate, rate, load - measured_from, agent);
-    if (2 * (delivered_before - paced_before) > measured_from - paced_from + 1)
-      fail($sformatf("case stalls: stop %0d sent %0d flits to stop %0d in the %0d cycles from %0d cycles after the second stall, which came in the watch, more than one in two cycles: the long window must last 2,033 cycles after that hold",
-                     k, delivered_before - paced_before, agent, measured_from - paced_from, STALLS_SETTLE));
+    $display("case stalls, stop %0d to stop %0d: %0.3f flits per cycle over %0d cycles, agent stalling %0d cycles at 0 and %0d of every %0d",
+             k, agent, rate, STALLS_CYCLES, STALLS_LENGTH, STALLS_SECOND, STALLS_PERIOD);
     if (rate < STALLS_RATE)
-      fail($sformatf("case stalls: stop %0d sending to stop %0d at line rate was served %0.3f flit per cycle with agent %0d stalling %0d cycles every %0d, below %0.2f",
+      fail($sformatf("case stalls: stop %0d sending to stop %0d at line rate was served %0.3f flit per cycle with agent %0d stalling %0d cycles twice every %0d, below %0.2f",
                      k, agent, rate, agent, STALLS_LENGTH, STALLS_PERIOD, STALLS_RATE));
     wait_drained(3000);
+  endtask
+
+  // WINDOW AFTER A HOLD, SLOW AND FAST AGENT
+  // From a ring reset, agent k + 1 takes every second cycle while stop k sends it a burst at line
+  // rate, so its refusal count reaches 8 or more. The agent then stalls while stop k sends three
+  // flits, the third of which bounces and holds k + 1. The agent takes every flit again 2h + 26
+  // cycles after the third transfer, h being the sender's distance, when the bounced flit is
+  // between two passes, so the two waiting flits leave first and the count is 9 two cycles
+  // before the hold ends.
+  //
+  // The bounced flit is ejected into an empty buffer at cycle E. The tracker empties at that
+  // edge, so dst_hold is last seen in E + 1, the cycle in which the flit is first on agent_out.
+  // That cycle, H, is taken from its delivery. The long window takes 255 steps of eight cycles,
+  // in the cycles whose number since the end of reset is a multiple of eight, the first of them
+  // 1 to 8 cycles after H, so the last paced cycle lies 2,033 to 2,040 cycles after H. The short
+  // one ends with cycle H + 255. The sender then sends at line rate, in even cycles while paced,
+  // and a flit inserted in cycle t reaches the agent in t + 1 + 2h. The first two deliveries in
+  // consecutive cycles therefore come from the inserts in the last even cycle of the window and
+  // the first odd cycle after it: for h = 1, 2,037 to 2,044 cycles after H for the long window,
+  // exactly 2,036 after its first step, and 259 or 260 for the short one.
+  //
+  // Once the count has run down, one refusal run with two flits taken and three flits refused once
+  // each bring it to 7. It is 10 while the agent stalls and 8 when its hold ends, so the window
+  // is long again.
+  //
+  // Every stop paces each destination by its own counter, so every sender to every destination
+  // is then checked for the short window. Each agent in turn is brought to a count of 5, by one
+  // refusal run with two flits taken and then two flits refused once each. It is 8 while it
+  // stalls and 6 when its hold ends, so its upstream neighbour gets the short window. The other
+  // six stops follow with the count at 0, since a stall adds three only.
+  localparam int  WINDOW_BURST    = 12;
+  localparam int  WINDOW_HELD     = 3;
+  localparam int  LONG_SHORTEST   = 2033;  // paced cycles after the hold, at least
+  localparam int  LONG_LONGEST    = 2040;
+  localparam int  WINDOW_AFTER    = 32;    // cycles at line rate checked after the window
+  localparam int  WINDOW_COUNT    = 5;     // count before the stall in the last part
+
+  task automatic hold_after_stall(input int k, input int agent, output longint hold_end);
+    int unsigned accepted = u_ref.accepted_count[k] + WINDOW_HELD;
+    int unsigned delivered = u_ref.delivered_count[agent] + WINDOW_HELD;
+    longint      third;
+    longint      resumed;
+
+    hold_end = -1;
+    sink_mode[agent] = SINK_STALL;
+    repeat (WINDOW_HELD)
+      void'(queue_flit(k, agent, cycle));
+    while (u_ref.accepted_count[k] < accepted)
+      wait_cycles(1);
+    third = cycle;
+    while (cycle < third + 2 * distance_of(k, agent) + 25)
+      wait_cycles(1);
+    sink_mode[agent] = SINK_READY;
+    resumed = cycle + 1;
+    while (u_ref.delivered_count[agent] < delivered && cycle < resumed + 2 * LAP)
+      wait_cycles(1);
+    if (u_ref.delivered_count[agent] != delivered || u_ref.last_delivery_to[agent] < resumed + 3)
+      fail($sformatf("case windows: the bounced flit from stop %0d to stop %0d did not reach an empty ejection buffer after cycle %0d as planned",
+                     k, agent, resumed + 1));
+    else
+      hold_end = u_ref.last_delivery_to[agent];
+  endtask
+
+  function automatic int distance_of(int source, int destination);
+    return stop_at(destination - source);
+  endfunction
+
+  // Cycle of the second of the first two deliveries in consecutive cycles, with stop k sending
+  // at line rate, and the flits delivered in the WINDOW_AFTER cycles after it.
+  task automatic first_pair(input int k, input int agent, input longint limit, output longint pair,
+                            output int unsigned after);
+    int unsigned seen = u_ref.delivered_count[agent];
+    longint      previous = -1;
+
+    pair = -1;
+    source_mode[k] = SOURCE_FIXED;
+    source_dst[k] = agent;
+    while (pair < 0 && cycle < limit) begin
+      wait_cycles(1);
+      if (u_ref.delivered_count[agent] != seen) begin
+        seen = u_ref.delivered_count[agent];
+        if (u_ref.last_delivery_to[agent] == previous + 1)
+          pair = u_ref.last_delivery_to[agent];
+        previous = u_ref.last_delivery_to[agent];
+      end
+    end
+    after = u_ref.delivered_count[agent];
+    wait_cycles(WINDOW_AFTER);
+    after = u_ref.delivered_count[agent] - after;
+    set_sources(SOURCE_OFF);
+    wait_drained(3000);
+  endtask
+
+  // A stall of the agent, then stop k at line rate, which must get the short window.
+  task automatic short_window(input int k, input int agent, input string how, output longint pair_after);
+    longint      hold_end;
+    longint      short_end;
+    longint      pair;
+    int unsigned after;
+    int          path = 1 + 2 * distance_of(k, agent);
+
+    pair_after = -1;
+    hold_after_stall(k, agent, hold_end);
+    if (hold_end < 0)
+      return;
+    short_end = hold_end + PACE_CYCLES + 1;
+    if (!ring_odd(short_end))
+      short_end++;
+    first_pair(k, agent, hold_end + LONG_LONGEST + path + 2 * LAP, pair, after);
+    pair_after = pair < 0 ? -1 : pair - hold_end;
+    if (pair != short_end + path)
+      fail($sformatf("case windows: stop %0d first delivered to stop %0d in consecutive cycles %0d cycles after the hold that followed a stall of %s, not %0d: the window must be the 255-cycle one",
+                     k, agent, pair_after, how, short_end + path - hold_end));
+    if (pair >= 0 && after < WINDOW_AFTER - 1)
+      fail($sformatf("case windows: stop %0d delivered %0d flits to stop %0d in the %0d cycles after its window ended",
+                     k, after, agent, WINDOW_AFTER));
+  endtask
+
+  // One refusal run with two flits taken, then flits refused for one cycle each.
+  task automatic bring_count(input int k, input int agent, input int singles);
+    int unsigned delivered = u_ref.delivered_count[agent] + 2;
+    int unsigned accepted = u_ref.accepted_count[k] + 2;
+
+    sink_mode[agent] = SINK_STALL;
+    repeat (2)
+      void'(queue_flit(k, agent, cycle));
+    while (u_ref.accepted_count[k] < accepted)
+      wait_cycles(1);
+    wait_cycles(2 * distance_of(k, agent) + 4);
+    sink_mode[agent] = SINK_READY;
+    while (u_ref.delivered_count[agent] < delivered)
+      wait_cycles(1);
+    repeat (singles) begin
+      delivered++;
+      sink_mode[agent] = SINK_STALL;
+      void'(queue_flit(k, agent, cycle));
+      while (!out_valid[agent])
+        wait_cycles(1);
+      sink_mode[agent] = SINK_READY;
+      while (u_ref.delivered_count[agent] < delivered)
+        wait_cycles(1);
+    end
+    wait_cycles(4);
+  endtask
+
+  // A stall of a slow agent, then stop k at line rate, which must get the long window.
+  task automatic long_window(input int k, input int agent, input string how, output longint pair_after);
+    longint      hold_end;
+    longint      first_step;
+    longint      pair;
+    int unsigned after;
+
+    pair_after = -1;
+    hold_after_stall(k, agent, hold_end);
+    if (hold_end < 0)
+      return;
+    first_step = hold_end + 1;
+    while ((first_step - ring_cycle_zero) % PACE_STEP != 0)
+      first_step++;
+    first_pair(k, agent, hold_end + LONG_LONGEST + 3 + 2 * LAP, pair, after);
+    pair_after = pair < 0 ? -1 : pair - hold_end;
+    $display("case windows, stop %0d to stop %0d: hold of %s ended in cycle %0d, first step %0d cycles later, first deliveries in consecutive cycles %0d cycles after the hold",
+             k, agent, how, hold_end, first_step - hold_end, pair_after);
+    if (pair < 0)
+      fail($sformatf("case windows: stop %0d sent at most one flit in two cycles to stop %0d for more than %0d cycles after a hold that ended in cycle %0d",
+                     k, agent, LONG_LONGEST + 3 + 2 * LAP, hold_end));
+    else if (pair_after < LONG_SHORTEST + 1 + 3)
+      fail($sformatf("case windows: stop %0d delivered to stop %0d in consecutive cycles %0d cycles after the hold of %s, before %0d: the window must last at least %0d cycles",
+                     k, agent, pair_after, how, LONG_SHORTEST + 1 + 3, LONG_SHORTEST));
+    else if (pair_after > LONG_LONGEST + 1 + 3)
+      fail($sformatf("case windows: stop %0d first delivered to stop %0d in consecutive cycles %0d cycles after the hold of %s, later than %0d",
+                     k, agent, pair_after, how, LONG_LONGEST + 1 + 3));
+    else if (pair != first_step + PACE_STEP * (PACE_CYCLES - 1) + 1 + 3)
+      fail($sformatf("case windows: stop %0d first delivered to stop %0d in consecutive cycles at cycle %0d, but the steps of eight from the end of reset give %0d",
+                     k, agent, pair, first_step + PACE_STEP * (PACE_CYCLES - 1) + 1 + 3));
+    if (pair >= 0 && after < WINDOW_AFTER - 1)
+      fail($sformatf("case windows: stop %0d delivered %0d flits to stop %0d in the %0d cycles after its window ended",
+                     k, after, agent, WINDOW_AFTER));
+  endtask
+
+  task automatic served_windows(input int k, output longint long_after, output longint short_after);
+    int          agent = stop_at(k + 1);
+    longint      pair_after;
+
+    long_after = -1;
+    short_after = 0;
+    @(negedge clk);
+    pulse_ring_reset();
+    while (ring_cycle_zero < 0 || cycle - ring_cycle_zero < RESET_TO_START)
+      wait_cycles(1);
+
+    // SLOW AGENT
+    sink_ready_from[agent] = cycle + 1;
+    sink_odd[agent] = 1'b0;
+    sink_mode[agent] = SINK_ALTERNATE;
+    repeat (WINDOW_BURST)
+      void'(queue_flit(k, agent, cycle));
+    wait_drained(1000);
+    if (!u_ref.agent_slow(agent)) begin
+      fail($sformatf("case windows: agent %0d taking every second cycle has a refusal count of %0d after %0d flits, not 8 or more",
+                     agent, u_ref.refusals[agent], WINDOW_BURST));
+      return;
+    end
+
+    // LONG WINDOW
+    long_window(k, agent, "a slow agent", long_after);
+
+    // LONG WINDOW FROM A COUNT OF 7
+    if (u_ref.refusals[agent] != 0) begin
+      fail($sformatf("case windows: agent %0d taking every flit still has a refusal count of %0d", agent, u_ref.refusals[agent]));
+      return;
+    end
+    bring_count(k, agent, 3);
+    if (u_ref.refusals[agent] != WINDOW_COUNT + 2) begin
+      fail($sformatf("case windows: agent %0d has a refusal count of %0d, not %0d as planned", agent, u_ref.refusals[agent],
+                     WINDOW_COUNT + 2));
+      return;
+    end
+    long_window(k, agent, "an agent with a count of 7", pair_after);
+
+    // SHORT WINDOWS, EVERY AGENT AND SENDER
+    // The upstream neighbour goes first, from a count of 5, and the six others after it, from a
+    // count of 0.
+    for (int target = 0; target < STOPS; target++)
+      for (int h = 1; h < STOPS; h++) begin
+        int sender = stop_at(target - h);
+        if (h == 1) begin
+          bring_count(sender, target, 2);
+          if (u_ref.refusals[target] != WINDOW_COUNT) begin
+            fail($sformatf("case windows: agent %0d has a refusal count of %0d, not %0d as planned", target,
+                           u_ref.refusals[target], WINDOW_COUNT));
+            return;
+          end
+        end else if (u_ref.refusals[target] != 0) begin
+          fail($sformatf("case windows: agent %0d taking every flit still has a refusal count of %0d", target,
+                         u_ref.refusals[target]));
+          return;
+        end
+        short_window(sender, target, h == 1 ? "an agent with a count of 5" : "a fast agent", pair_after);
+        if (pair_after > short_after)
+          short_after = pair_after;
+      end
+    $display("case windows: short windows of every stop to every other, first deliveries in consecutive cycles at most %0d cycles after the hold",
+             short_after);
   endtask
 
   task automatic test_served();
     int     stops [2] = '{0, 5};
     real    rate;
     real    lowest;
-    real    paced_rate;
+    longint long_after;
+    longint short_after;
     real    slowest [2];
     int     bounces;
     int     most;
@@ -2331,9 +2588,11 @@ module ring_tb;
     end
 
     // LINE-RATE SENDER, AGENT STALLING NOW AND THEN
-    served_stalls(0, rate, paced_rate);
-    $display("FIGURE served_stalls_long_window_flits_per_cycle %0.3f", paced_rate);
+    served_stalls(0, rate);
     $display("FIGURE served_stalls_flits_per_cycle %0.3f", rate);
+    served_windows(0, long_after, short_after);
+    $display("FIGURE served_long_window_end %0d", long_after);
+    $display("FIGURE served_short_window_end %0d", short_after);
   endtask
 
   // RESERVATION AND STARVATION
