@@ -560,11 +560,11 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        a paced candidate may use its own reserved slot in an odd cycle
        again (rule 4).
      - Bench run ``reservation`` (late exit behind a stalled paced agent
-       at every stop, then a paced claimant in an odd reserved slot, then
-       the cases of ``late_exit_blocked``: the first odd slot after the
-       late exit bounced too, and a token in odd cycles entering a
-       register, which failed on the count of ``7ce05f4`` and pass since
-       ``edc30d0``); ``make model``, ``pipeline_no_late_exit``.
+       at every stop, with the claimant's paced flit in its odd reserved
+       slot, and the cases of ``late_exit_blocked`` inside the same stall:
+       the first odd slot after the late exit bounced too, and a token in
+       odd cycles entering a register); ``make model``,
+       ``pipeline_no_late_exit``.
    * - T14
      - Which cycle is even was stated as counted from the end of the ring
        reset, while the top leaves reset a cycle before the tiles. A
@@ -633,7 +633,7 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        rare short stalls at half rate for good.
      - High
      - Replaced, with T25, by the agent's own rate (ev_slow).
-     - Bench run ``served`` (line-rate sender to a stalling agent).
+     - Bench run ``served`` (the stalls case and ``served_windows``).
    * - T21
      - The master's move is turned down for the whole stall that caused a
        late exit, since the slot behind has bounced at that stop, and the
@@ -642,7 +642,8 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - None in the RTL: during the stall a claimant is served through its
        odd reserved slot (T13), and the move follows once the slot's flit
        is ejected. The specification states both.
-     - Bench run ``reservation`` (the late-exit cases and the move).
+     - Bench run ``reservation`` (the late-exit cases inside the stall, and
+       the even parity once the stall has ended).
    * - T22
      - A move of a claimed token onto a full slot costs up to a lap and a
        cycle, more when that flit bounces, against "a cycle" stated.
@@ -669,7 +670,8 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - High
      - The long window follows the destination agent's refusal count
        (ev_slow, dst_slow), so a fast agent's stall gives 255 cycles.
-     - Bench run ``served`` (line-rate sender to a stalling agent).
+     - Bench run ``served`` (the stalls case, 5-cycle stalls at t mod
+       2,100 = 0 and 400, and ``served_windows`` for every pair).
    * - T26
      - The window's boundaries and the phase of the steps of eight were
        not stated, so the end of a long window could not be checked.
@@ -677,7 +679,9 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
      - The steps are taken in cycles that are multiples of eight from
        the end of reset, in every stop, and the flag of the last cycle of
        the hold decides.
-     - Bench runs through the reference model's pacing.
+     - Bench run ``served`` (``served_windows``: a slow agent's window
+       ends on the steps of eight, 2,033 to 2,040 cycles after its hold)
+       and ``order`` (the replay's windows).
    * - T27
      - A move onto a slot that stop 7 then fills was counted as onto an
        empty slot.
@@ -695,8 +699,9 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        stops at 11. With the count stopping at 11 alone, a fast agent that
        stalled with few flits waiting was still slow when its hold ended,
        which the reservation run's held-destination cases showed.
-     - Bench runs ``served`` (line-rate sender to a stalling agent) and
-       ``reservation``.
+     - Bench runs ``served`` (``served_windows``: a fast agent's stall gives
+       255 cycles at every pair, a count of 7 still gives the long window)
+       and ``reservation``.
    * - T29
      - An agent ready on more than half but fewer than three of four
        cycles is served at most about half a flit per cycle while holds

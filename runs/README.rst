@@ -93,6 +93,12 @@ ring_stop edc30d0, late exit count         clock tree      +8.2      0          
 ring_stop edc30d0                          global route    -5.6      -15.5       +12.0 FF   0                4,717 (70%)
 ring_stop edc30d0                          GDS             -13.1     -15.1       +9.8 FF    0         0      4,717 (70%)
 ring_stop edc30d0, ECO before its route    ECO             +12.2     0           +9.8 FF                     9 cells
+ring_stop 7320e67, refusal count to 11     clock tree      -9.7      -34.6       +6.1 FF                     4,687 (70%)
+ring_stop 7320e67                          global route    -3.1      -6.7        +14.4 FF   0                4,740 (70%)
+ring_stop cc27c73, a stall counts once     clock tree      +0.6      0           +6.1 FF                     4,695 (70%)
+ring_stop cc27c73                          global route    -2.4      -3.3        +15.4 FF   0                4,739 (70%)
+ring_stop cc27c73                          GDS             -2.7      -3.4        +11.2 FF   0         0      4,739 (70%)
+ring_stop cc27c73, ECO before its route    ECO             +12.0     0           +8.8 FF                     19 cells
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 
 Function checks on the frozen RTL: ``make ci-function`` on commit
