@@ -99,6 +99,7 @@ ring_stop cc27c73, a stall counts once     clock tree      +0.6      0          
 ring_stop cc27c73                          global route    -2.4      -3.3        +15.4 FF   0                4,739 (70%)
 ring_stop cc27c73                          GDS             -2.7      -3.4        +11.2 FF   0         0      4,739 (70%)
 ring_stop cc27c73, ECO before its route    ECO             +12.0     0           +8.8 FF                     19 cells
+ring_stop cc27c73, ECO routed              GDS             -68.8     -850.8      +11.2 FF   0         0      4,740 (70%)
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 
 Function checks on the frozen RTL: ``make ci-function`` on commit
