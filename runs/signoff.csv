@@ -1,34 +1,77 @@
 name,figure,value
-ring_stop,bench_cycles,4283
+ring_stop,bench_cycles,4410
 ring_stop,bench_far_latency_cycles,15
 ring_stop,bench_idle_end_ns,2029.3
 ring_stop,bench_idle_start_ns,143.3
 ring_stop,bench_neighbor_end_ns,1180.6
 ring_stop,bench_neighbor_flits_per_cycle,1
 ring_stop,bench_neighbor_start_ns,237.6
+ring_stop,bench_served_behind_0_even_delivered,66
+ring_stop,bench_served_behind_0_even_gap,98
+ring_stop,bench_served_behind_0_odd_delivered,65
+ring_stop,bench_served_behind_0_odd_gap,112
+ring_stop,bench_served_behind_5_even_delivered,65
+ring_stop,bench_served_behind_5_even_gap,112
+ring_stop,bench_served_behind_5_odd_delivered,65
+ring_stop,bench_served_behind_5_odd_gap,114
 ring_stop,bench_served_far20_backlog,0
-ring_stop,bench_served_far20_bounces,39
+ring_stop,bench_served_far20_bounces,4
 ring_stop,bench_served_far20_flits_per_cycle,0.195
+ring_stop,bench_served_hot_even_draw0_flits_per_cycle,0.496
+ring_stop,bench_served_hot_even_draw1_flits_per_cycle,0.494
+ring_stop,bench_served_hot_even_draw2_flits_per_cycle,0.494
+ring_stop,bench_served_hot_even_draw3_flits_per_cycle,0.494
+ring_stop,bench_served_hot_even_draw4_flits_per_cycle,0.492
+ring_stop,bench_served_hot_even_draw5_flits_per_cycle,0.495
+ring_stop,bench_served_hot_even_draw6_flits_per_cycle,0.495
+ring_stop,bench_served_hot_even_draw7_flits_per_cycle,0.493
+ring_stop,bench_served_hot_even_flits_per_cycle,0.492
+ring_stop,bench_served_hot_odd_draw0_flits_per_cycle,0.492
+ring_stop,bench_served_hot_odd_draw1_flits_per_cycle,0.494
+ring_stop,bench_served_hot_odd_draw2_flits_per_cycle,0.495
+ring_stop,bench_served_hot_odd_draw3_flits_per_cycle,0.495
+ring_stop,bench_served_hot_odd_draw4_flits_per_cycle,0.493
+ring_stop,bench_served_hot_odd_draw5_flits_per_cycle,0.496
+ring_stop,bench_served_hot_odd_draw6_flits_per_cycle,0.49
+ring_stop,bench_served_hot_odd_draw7_flits_per_cycle,0.494
+ring_stop,bench_served_hot_odd_flits_per_cycle,0.49
+ring_stop,bench_served_hot_stall_even_draw0_flits_per_cycle,0.495
+ring_stop,bench_served_hot_stall_even_draw1_flits_per_cycle,0.494
+ring_stop,bench_served_hot_stall_even_draw2_flits_per_cycle,0.496
+ring_stop,bench_served_hot_stall_even_draw3_flits_per_cycle,0.496
+ring_stop,bench_served_hot_stall_even_flits_per_cycle,0.494
+ring_stop,bench_served_hot_stall_odd_draw0_flits_per_cycle,0.494
+ring_stop,bench_served_hot_stall_odd_draw1_flits_per_cycle,0.491
+ring_stop,bench_served_hot_stall_odd_draw2_flits_per_cycle,0.492
+ring_stop,bench_served_hot_stall_odd_draw3_flits_per_cycle,0.495
+ring_stop,bench_served_hot_stall_odd_flits_per_cycle,0.491
+ring_stop,bench_served_long_window_end,2041
 ring_stop,bench_served_near20_backlog,0
-ring_stop,bench_served_near20_bounces,15
+ring_stop,bench_served_near20_bounces,2
 ring_stop,bench_served_near20_flits_per_cycle,0.196
 ring_stop,bench_served_near40_backlog,1
-ring_stop,bench_served_near40_bounces,40
+ring_stop,bench_served_near40_bounces,8
+ring_stop,bench_served_near40_even_backlog,1
 ring_stop,bench_served_near40_flits_per_cycle,0.4
-ring_stop,bench_served_overload_bounces,229
-ring_stop,bench_served_overload_flits_per_cycle,0.424
+ring_stop,bench_served_near40_odd_backlog,1
+ring_stop,bench_served_near40_reset_even_backlog,6
+ring_stop,bench_served_near40_reset_odd_backlog,6
+ring_stop,bench_served_overload_bounces,27
+ring_stop,bench_served_overload_flits_per_cycle,0.489
 ring_stop,bench_served_random30_backlog,0
-ring_stop,bench_served_random30_bounces,48
+ring_stop,bench_served_random30_bounces,19
 ring_stop,bench_served_random30_flits_per_cycle,0.303
 ring_stop,bench_served_seven30_backlog,0
-ring_stop,bench_served_seven30_bounces,34
+ring_stop,bench_served_seven30_bounces,6
 ring_stop,bench_served_seven30_flits_per_cycle,0.291
 ring_stop,bench_served_seven40_backlog,1
-ring_stop,bench_served_seven40_bounces,64
+ring_stop,bench_served_seven40_bounces,6
 ring_stop,bench_served_seven40_flits_per_cycle,0.394
-ring_stop,bench_served_single_overload_bounces,117
-ring_stop,bench_served_single_overload_flits_per_cycle,0.425
-ring_stop,bench_uniform_flits_per_cycle,1.986
+ring_stop,bench_served_short_window_end,272
+ring_stop,bench_served_single_overload_bounces,12
+ring_stop,bench_served_single_overload_flits_per_cycle,0.492
+ring_stop,bench_served_stalls_flits_per_cycle,0.86
+ring_stop,bench_uniform_flits_per_cycle,1.981
 ring_stop,bench_workload_end_ns,2217.9
 ring_stop,bench_workload_start_ns,331.9
 ring_stop,cell_area_um2,4620.11
@@ -43,36 +86,79 @@ ring_stop,setup_slack_ns,0.007985
 ring_stop,synth_cells,22050
 ring_stop,timed_endpoints,30192
 ring_stop,wire_length_um,239080
-ring_top,bench_cycles,4283
+ring_top,bench_cycles,4410
 ring_top,bench_far_latency_cycles,15
 ring_top,bench_idle_end_ns,2029.3
 ring_top,bench_idle_start_ns,143.3
 ring_top,bench_neighbor_end_ns,1180.6
 ring_top,bench_neighbor_flits_per_cycle,1
 ring_top,bench_neighbor_start_ns,237.6
+ring_top,bench_served_behind_0_even_delivered,66
+ring_top,bench_served_behind_0_even_gap,98
+ring_top,bench_served_behind_0_odd_delivered,65
+ring_top,bench_served_behind_0_odd_gap,112
+ring_top,bench_served_behind_5_even_delivered,65
+ring_top,bench_served_behind_5_even_gap,112
+ring_top,bench_served_behind_5_odd_delivered,65
+ring_top,bench_served_behind_5_odd_gap,114
 ring_top,bench_served_far20_backlog,0
-ring_top,bench_served_far20_bounces,39
+ring_top,bench_served_far20_bounces,4
 ring_top,bench_served_far20_flits_per_cycle,0.195
+ring_top,bench_served_hot_even_draw0_flits_per_cycle,0.496
+ring_top,bench_served_hot_even_draw1_flits_per_cycle,0.494
+ring_top,bench_served_hot_even_draw2_flits_per_cycle,0.494
+ring_top,bench_served_hot_even_draw3_flits_per_cycle,0.494
+ring_top,bench_served_hot_even_draw4_flits_per_cycle,0.492
+ring_top,bench_served_hot_even_draw5_flits_per_cycle,0.495
+ring_top,bench_served_hot_even_draw6_flits_per_cycle,0.495
+ring_top,bench_served_hot_even_draw7_flits_per_cycle,0.493
+ring_top,bench_served_hot_even_flits_per_cycle,0.492
+ring_top,bench_served_hot_odd_draw0_flits_per_cycle,0.492
+ring_top,bench_served_hot_odd_draw1_flits_per_cycle,0.494
+ring_top,bench_served_hot_odd_draw2_flits_per_cycle,0.495
+ring_top,bench_served_hot_odd_draw3_flits_per_cycle,0.495
+ring_top,bench_served_hot_odd_draw4_flits_per_cycle,0.493
+ring_top,bench_served_hot_odd_draw5_flits_per_cycle,0.496
+ring_top,bench_served_hot_odd_draw6_flits_per_cycle,0.49
+ring_top,bench_served_hot_odd_draw7_flits_per_cycle,0.494
+ring_top,bench_served_hot_odd_flits_per_cycle,0.49
+ring_top,bench_served_hot_stall_even_draw0_flits_per_cycle,0.495
+ring_top,bench_served_hot_stall_even_draw1_flits_per_cycle,0.494
+ring_top,bench_served_hot_stall_even_draw2_flits_per_cycle,0.496
+ring_top,bench_served_hot_stall_even_draw3_flits_per_cycle,0.496
+ring_top,bench_served_hot_stall_even_flits_per_cycle,0.494
+ring_top,bench_served_hot_stall_odd_draw0_flits_per_cycle,0.494
+ring_top,bench_served_hot_stall_odd_draw1_flits_per_cycle,0.491
+ring_top,bench_served_hot_stall_odd_draw2_flits_per_cycle,0.492
+ring_top,bench_served_hot_stall_odd_draw3_flits_per_cycle,0.495
+ring_top,bench_served_hot_stall_odd_flits_per_cycle,0.491
+ring_top,bench_served_long_window_end,2041
 ring_top,bench_served_near20_backlog,0
-ring_top,bench_served_near20_bounces,15
+ring_top,bench_served_near20_bounces,2
 ring_top,bench_served_near20_flits_per_cycle,0.196
 ring_top,bench_served_near40_backlog,1
-ring_top,bench_served_near40_bounces,40
+ring_top,bench_served_near40_bounces,8
+ring_top,bench_served_near40_even_backlog,1
 ring_top,bench_served_near40_flits_per_cycle,0.4
-ring_top,bench_served_overload_bounces,229
-ring_top,bench_served_overload_flits_per_cycle,0.424
+ring_top,bench_served_near40_odd_backlog,1
+ring_top,bench_served_near40_reset_even_backlog,6
+ring_top,bench_served_near40_reset_odd_backlog,6
+ring_top,bench_served_overload_bounces,27
+ring_top,bench_served_overload_flits_per_cycle,0.489
 ring_top,bench_served_random30_backlog,0
-ring_top,bench_served_random30_bounces,48
+ring_top,bench_served_random30_bounces,19
 ring_top,bench_served_random30_flits_per_cycle,0.303
 ring_top,bench_served_seven30_backlog,0
-ring_top,bench_served_seven30_bounces,34
+ring_top,bench_served_seven30_bounces,6
 ring_top,bench_served_seven30_flits_per_cycle,0.291
 ring_top,bench_served_seven40_backlog,1
-ring_top,bench_served_seven40_bounces,64
+ring_top,bench_served_seven40_bounces,6
 ring_top,bench_served_seven40_flits_per_cycle,0.394
-ring_top,bench_served_single_overload_bounces,117
-ring_top,bench_served_single_overload_flits_per_cycle,0.425
-ring_top,bench_uniform_flits_per_cycle,1.986
+ring_top,bench_served_short_window_end,272
+ring_top,bench_served_single_overload_bounces,12
+ring_top,bench_served_single_overload_flits_per_cycle,0.492
+ring_top,bench_served_stalls_flits_per_cycle,0.86
+ring_top,bench_uniform_flits_per_cycle,1.981
 ring_top,bench_workload_end_ns,2217.9
 ring_top,bench_workload_start_ns,331.9
 ring_top,cell_area_um2,3517.95
