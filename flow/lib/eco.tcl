@@ -13,6 +13,10 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $source/6_final.odb
 read_sdc $source/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Every net is first given placement parasitics, which the extracted ones
+# then replace: a net that an edit makes or changes takes the estimate,
+# where it would otherwise have no wire at all while the repairs judge it.
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $source/6_final.spef
 }
@@ -171,6 +175,25 @@ dict for {net_name dummy} $slew_nets {
 }
 eco_figures slew
 
+# A split can leave the driver's own net long, when the groups lie far from
+# it. The nets that the splits made or changed carry estimated wires by now,
+# so any pin still over the check limit is found here and handed to
+# repair_design, which aims 10% under the 320 ps limit.
+set slew_left {}
+foreach corner {slow fast} {
+  foreach name [eco_slew_pins $corner $slew_check_limit] { dict set slew_left $name 1 }
+}
+set_max_transition 320 [current_design]
+puts "eco: [dict size $slew_left] pins over $slew_check_limit ps after the splits: [dict keys $slew_left]"
+if {[dict size $slew_left]} {
+  repair_design -slew_margin 10
+  eco_figures design
+  foreach corner {slow fast} {
+    puts "eco: [llength [eco_slew_pins $corner $slew_check_limit]] pins over $slew_check_limit ps at $corner after repair_design"
+  }
+  set_max_transition 320 [current_design]
+}
+
 # THE LEVEL'S OWN EDITS
 # A level may edit its database further before the setup repair: the tile
 # clocks its parity registers later (ECO_PRE_SETUP_TCL, a list of scripts).
@@ -191,20 +214,24 @@ if {[info exists ::env(ECO_SETUP_MARGIN_PS)] && $::env(ECO_SETUP_MARGIN_PS) ne "
   set setup_margin $::env(ECO_SETUP_MARGIN_PS)
 }
 puts "eco: setup margin $setup_margin ps"
+# Gate cloning is left out: a clone moves part of a net's loads to a new
+# net, off the wire that detailed route laid, and may split the buffer of
+# an input port.
 if {[sta::worst_slack -max -corner slow] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -verbose
+  repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
   eco_figures setup
 }
 
 # HOLD
 # Sizing for setup can speed up a short path too. A level that sets
 # ECO_HOLD_MARGIN_PS has hold repaired to that margin at FF; the routed
-# 7ce05f4 tile went from +8.0 to -13.0 ps in its setup repair.
+# 7ce05f4 tile went from +8.0 to -13.0 ps in its setup repair. The hold
+# repair keeps the setup margin on the paths that it lengthens.
 if {[info exists ::env(ECO_HOLD_MARGIN_PS)] && $::env(ECO_HOLD_MARGIN_PS) ne ""} {
   set hold_margin $::env(ECO_HOLD_MARGIN_PS)
   puts "eco: hold margin $hold_margin ps"
   if {[sta::worst_slack -min -corner fast] < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -verbose
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
     eco_figures hold
   }
 }

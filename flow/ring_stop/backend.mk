@@ -121,21 +121,24 @@ ring_stop-routed-picture: $(STOP_FINAL_RESULTS)/6_final.gds
 # of what it touched in sessions of its own (flow/lib/eco_route.tcl,
 # at most four, each rerouting the nets of the pins that stopped the one
 # before), written as 6_1_fill.odb of its own variant, from which the stock
-# final report and GDS steps run. Ahead of its setup repair, the ECO clocks
+# final report and GDS steps run. Ahead of its setup repair, the ECO sizes
+# the delay chain ahead of the ungated registers' tree until they lie within
+# 39 ps of the mean arrival (flow/ring_stop/free_branch_skew.tcl), and clocks
 # the slot's parity registers later (flow/ring_stop/parity_skew.tcl), within
-# 39 ps of the mean arrival (the port skew limit, 47.15 ps, less 8 ps) and
-# with 6 ps of hold left at FF. Its setup repair aims 12 ps over SS: the
+# the same 39 ps and with 6 ps of hold left at FF; 39 ps is the port skew
+# limit, 47.15 ps, less 8 ps. Its setup repair aims 12 ps over SS: the
 # d6058a0 tile, repaired to 5 ps, read +0.7 ps in the flow's final report
 # and -4.0 ps in sign-off after its route (runs/ring_stop/route.rst). Hold
 # is then repaired to 6 ps at FF.
-STOP_ECO_SKEW = ECO_PRE_SETUP_TCL=$(PROJECT_DIR)/flow/ring_stop/parity_skew.tcl \
-  PARITY_SKEW_LIMIT_PS=39 PARITY_SKEW_HOLD_PS=6 ECO_SETUP_MARGIN_PS=12 ECO_HOLD_MARGIN_PS=6
+STOP_ECO_SKEW = ECO_PRE_SETUP_TCL='$(PROJECT_DIR)/flow/ring_stop/free_branch_skew.tcl $(PROJECT_DIR)/flow/ring_stop/parity_skew.tcl' \
+  FREE_BRANCH_SKEW_LIMIT_PS=39 PARITY_SKEW_LIMIT_PS=39 PARITY_SKEW_HOLD_PS=6 ECO_SETUP_MARGIN_PS=12 ECO_HOLD_MARGIN_PS=6
 
 $(STOP_STAMPS)/eco: $(STOP_RESULTS)/6_final.gds FORCE
 	@$(STAMP) $@ $(STOP_CONFIG) "SETUP CLOCK TREE DETAILED ROUTE FINAL" "$(STOP_BACKEND_SETTINGS) $(STOP_ECO_SKEW)" \
 	  $(STOP_RESULTS)/6_final.odb $(STOP_RESULTS)/6_final.sdc $(STOP_RESULTS)/6_final.spef \
 	  flow/lib/eco.tcl flow/lib/eco_route.tcl flow/ring_stop/final.tcl \
-	  flow/ring_stop/stage_report.tcl flow/lib/port_nets.tcl flow/ring_stop/parity_skew.tcl
+	  flow/ring_stop/stage_report.tcl flow/lib/port_nets.tcl flow/ring_stop/parity_skew.tcl \
+	  flow/ring_stop/free_branch_skew.tcl
 
 $(STOP_ECO_RESULTS)/6_final.gds: $(STOP_STAMPS)/eco
 	rm -f $(STOP_ECO_RESULTS)/eco_access_nets.txt $(STOP_ECO_RESULTS)/eco_retry
