@@ -63,11 +63,16 @@ proc free_branch_skew {} {
   set block [ord::get_db_block]
   set limit $::env(FREE_BRANCH_SKEW_LIMIT_PS)
 
-  # The chain, from the root of clk_regs back to the clock port.
+  # The chain, from the buffer that drives clk_regs back to the clock port.
   set root_net [$block findNet clk_regs]
   if {$root_net eq "NULL"} { error "free_branch_skew: no net clk_regs" }
+  set root ""
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} { set root [$iterm getInst] }
+  }
+  if {$root eq ""} { error "free_branch_skew: clk_regs has no driver" }
   set chain {}
-  set net $root_net
+  set net [[$root findITerm A] getNet]
   while 1 {
     set driver ""
     foreach iterm [$net getITerms] {
