@@ -13,13 +13,13 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $source/6_final.odb
 read_sdc $source/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-# Every net is first given placement parasitics, which the extracted ones
-# then replace: a net that an edit makes or changes takes the estimate,
-# where it would otherwise have no wire at all while the repairs judge it.
-estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $source/6_final.spef
 }
+# The extracted parasitics stay on every net that no edit touches, and a net
+# that an edit makes or changes is estimated from its placement, where it
+# would otherwise have no wire at all while the repairs judge it.
+est::set_parasitics_src placement
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
