@@ -16,9 +16,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $source/6_final.spef
 }
-# The extracted parasitics stay on every net that no edit touches, and a net
-# that an edit makes or changes is estimated from its placement, where it
-# would otherwise have no wire at all while the repairs judge it.
+# The extracted parasitics stay on every net that no edit touches. While
+# the parasitics' source is placement, a net that an edit makes or changes
+# is estimated from its placement, where it would otherwise have no wire at
+# all; while it is detailed routing, a resized cell's nets keep their extracted wires.
+# New nets come from the slew splits, the level's own edits and the hold
+# repair, which run with the source at placement; the setup repair only
+# sizes cells and swaps pins, and runs with it at detailed routing.
 est::set_parasitics_src placement
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -214,11 +218,12 @@ if {[info exists ::env(ECO_SETUP_MARGIN_PS)] && $::env(ECO_SETUP_MARGIN_PS) ne "
   set setup_margin $::env(ECO_SETUP_MARGIN_PS)
 }
 puts "eco: setup margin $setup_margin ps"
-# Gate cloning is left out: a clone moves part of a net's loads to a new
-# net, off the wire that detailed route laid, and may split the buffer of
-# an input port.
+# Gate cloning and buffering are left out: they move part of a net's loads
+# to a new net, off the wire that detailed route laid.
 if {[sta::worst_slack -max -corner slow] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
+  est::set_parasitics_src detailed_routing
+  repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffering -verbose
+  est::set_parasitics_src placement
   eco_figures setup
 }
 
