@@ -6,7 +6,7 @@ design = "designs/ring_stop.json"
 # (flow/ring_stop/backend.mk, RING_STOP REGISTER NAMES).
 synth = "build/ring_stop/results/asap7/ring_stop/base_names/1_2_yosys.v"
 odb = "build/ring_stop/results/asap7/ring_stop/base_names/6_final.odb"
-gds = "build/ring_stop/results/asap7/ring_stop/base_eco/6_final.gds"
+gds = "build/ring_stop/results/asap7/ring_stop/base_eco2/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -6,13 +6,16 @@ STOP_BACKEND_SETTINGS := $(STOP_SETTINGS) BACKEND_CORES=$(STOP_BACKEND_CORES)
 STOP_BACKEND = $(STOP_ORFS) NUM_CORES=$(STOP_BACKEND_CORES)
 STOP_SDC := constraints/ring_stop/flow.sdc constraints/ring_stop/clocks.sdc constraints/ring_stop/ports.sdc
 STOP_VIEWS := $(STOP_WORK)/views
-# The tile's final database is the ECO's (RING_STOP ECO below): views,
-# sign-off and the own checks read it.
+# The tile's final database is that of the ECO's second round (RING_STOP
+# ECO below): views, sign-off and the own checks read it.
 STOP_ECO_VARIANT := $(STOP_VARIANT)_eco
 STOP_ECO_RESULTS := $(STOP_WORK)/results/asap7/ring_stop/$(STOP_ECO_VARIANT)
 STOP_ECO = $(STOP_BACKEND) FLOW_VARIANT=$(STOP_ECO_VARIANT)
-STOP_FINAL_VARIANT := $(STOP_ECO_VARIANT)
-STOP_FINAL_RESULTS := $(STOP_ECO_RESULTS)
+STOP_ECO2_VARIANT := $(STOP_VARIANT)_eco2
+STOP_ECO2_RESULTS := $(STOP_WORK)/results/asap7/ring_stop/$(STOP_ECO2_VARIANT)
+STOP_ECO2 = $(STOP_BACKEND) FLOW_VARIANT=$(STOP_ECO2_VARIANT)
+STOP_FINAL_VARIANT := $(STOP_ECO2_VARIANT)
+STOP_FINAL_RESULTS := $(STOP_ECO2_RESULTS)
 
 # RING_STOP CLOCK TREE
 $(STOP_STAMPS)/cts: $(STOP_RESULTS)/3_place.odb FORCE
@@ -152,8 +155,33 @@ $(STOP_ECO_RESULTS)/6_final.gds: $(STOP_STAMPS)/eco
 	done
 	$(STOP_ECO) do-6_report do-gds
 
+# Second round: the first round's repair is judged on an estimate, and on
+# the cc27c73 tile its route lost 11.6 ps of setup at SS against it (+10.7
+# estimated, -0.9 ps routed, runs/ring_stop/route.rst). The second round
+# repairs what is left on the first round's extracted parasitics, to the
+# same margins, without the level's own edits, which are made once.
+STOP_ECO2_SETTINGS = ECO_SETUP_MARGIN_PS=12 ECO_HOLD_MARGIN_PS=6
+
+$(STOP_STAMPS)/eco2: $(STOP_ECO_RESULTS)/6_final.gds FORCE
+	@$(STAMP) $@ $(STOP_CONFIG) "SETUP CLOCK TREE DETAILED ROUTE FINAL" "$(STOP_BACKEND_SETTINGS) $(STOP_ECO2_SETTINGS)" \
+	  $(STOP_ECO_RESULTS)/6_final.odb $(STOP_ECO_RESULTS)/6_final.sdc $(STOP_ECO_RESULTS)/6_final.spef \
+	  flow/lib/eco.tcl flow/lib/eco_route.tcl flow/ring_stop/final.tcl \
+	  flow/ring_stop/stage_report.tcl flow/lib/port_nets.tcl
+
+$(STOP_ECO2_RESULTS)/6_final.gds: $(STOP_STAMPS)/eco2
+	rm -f $(STOP_ECO2_RESULTS)/eco_access_nets.txt $(STOP_ECO2_RESULTS)/eco_retry
+	$(STOP_ECO2) run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE_DIR=$(PROJECT_DIR)/$(STOP_ECO_RESULTS) $(STOP_ECO2_SETTINGS)
+	for attempt in 1 2 3 4; do \
+	  rm -f $(STOP_ECO2_RESULTS)/eco_retry; \
+	  $(STOP_ECO2) run RUN_SCRIPT=$(PROJECT_DIR)/flow/lib/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt && break; \
+	  test -f $(STOP_ECO2_RESULTS)/eco_retry && test $$attempt -lt 4 || exit 1; \
+	done
+	$(STOP_ECO2) do-6_report do-gds
+
 .PHONY: ring_stop-eco
-ring_stop-eco: $(STOP_ECO_RESULTS)/6_final.gds
+ring_stop-eco: $(STOP_FINAL_RESULTS)/6_final.gds
 
 # RING_STOP REGISTER NAMES
 # Sign-off's database and synthesized netlist: the ECO's database and the
@@ -163,14 +191,14 @@ ring_stop-eco: $(STOP_ECO_RESULTS)/6_final.gds
 # read the ECO's database.
 STOP_NAMES_RESULTS := $(STOP_WORK)/results/asap7/ring_stop/$(STOP_VARIANT)_names
 
-$(STOP_STAMPS)/names: $(STOP_ECO_RESULTS)/6_final.gds FORCE
+$(STOP_STAMPS)/names: $(STOP_FINAL_RESULTS)/6_final.gds FORCE
 	@$(STAMP) $@ $(STOP_CONFIG) "" "" \
-	  $(STOP_ECO_RESULTS)/6_final.odb $(STOP_RESULTS)/1_2_yosys.v \
+	  $(STOP_FINAL_RESULTS)/6_final.odb $(STOP_RESULTS)/1_2_yosys.v \
 	  flow/ring_stop/register_names.tcl flow/ring_stop/apply_names.py
 
 $(STOP_NAMES_RESULTS)/6_final.odb: $(STOP_STAMPS)/names
 	rm -rf $(STOP_NAMES_RESULTS) && mkdir -p $(STOP_NAMES_RESULTS)
-	NAMES_SOURCE_ODB=$(STOP_ECO_RESULTS)/6_final.odb NAMES_OUT_ODB=$(STOP_NAMES_RESULTS)/names.odb \
+	NAMES_SOURCE_ODB=$(STOP_FINAL_RESULTS)/6_final.odb NAMES_OUT_ODB=$(STOP_NAMES_RESULTS)/names.odb \
 	  NAMES_MAP=$(STOP_NAMES_RESULTS)/register_names.tsv \
 	  openroad -no_splash -exit flow/ring_stop/register_names.tcl > $(STOP_NAMES_RESULTS)/register_names.log 2>&1 \
 	  || { tail -5 $(STOP_NAMES_RESULTS)/register_names.log; exit 1; }
