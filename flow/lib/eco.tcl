@@ -1,8 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # ECO ON A ROUTED DATABASE
-# Edits a routed database of either level (the base variant, or the
-# tile's first ECO round) and
+# Edits the routed database of the base variant of either level and
 # globally reroutes what the edits touch. flow/lib/eco_route.tcl then routes
 # the touched nets in detail, in a session of its own. Global route's
 # repair aims 15% under the slew limit (SLEW_MARGIN), so this stage finds
