@@ -100,6 +100,12 @@ ring_stop cc27c73                          global route    -2.4      -3.3       
 ring_stop cc27c73                          GDS             -2.7      -3.4        +11.2 FF   0         0      4,739 (70%)
 ring_stop cc27c73, ECO before its route    ECO             +12.0     0           +8.8 FF                     19 cells
 ring_stop cc27c73, ECO routed              GDS             -68.8     -850.8      +11.2 FF   0         0      4,740 (70%)
+ring_stop cc27c73, ECO first round         ECO             +10.7     0           +8.7 FF                     92 cells
+ring_stop cc27c73, first round routed      GDS             -0.9      -0.9        +10.8 FF   0         0      4,742 (70%)
+ring_stop cc27c73, first round             sign-off        +7.9      0           +2.6 FF    0         0      4,742 (70%)
+ring_stop cc27c73, ECO second round        ECO             +11.4     0           +10.8 FF                    7 cells
+ring_stop cc27c73, second round routed     GDS             +0.1      0           +10.8 FF   0         0      4,742 (70%)
+ring_stop cc27c73, second round            sign-off        +7.0      0           +3.0 FF    0         0      4,742 (70.4%)
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 
 Function checks on the frozen RTL: ``make ci-function`` on commit

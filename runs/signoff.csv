@@ -74,18 +74,18 @@ ring_stop,bench_served_stalls_flits_per_cycle,0.86
 ring_stop,bench_uniform_flits_per_cycle,1.981
 ring_stop,bench_workload_end_ns,2217.9
 ring_stop,bench_workload_start_ns,331.9
-ring_stop,cell_area_um2,4620.11
+ring_stop,cell_area_um2,4710.56
 ring_stop,core_area_um2,6737.13
 ring_stop,die_area_um2,7096.38
 ring_stop,excepted_endpoints,0
 ring_stop,exceptions,2
-ring_stop,hold_slack_ns,0.012139
+ring_stop,hold_slack_ns,0.002975
 ring_stop,period_ns,0.943
-ring_stop,power_mw,3.8276
-ring_stop,setup_slack_ns,0.007985
-ring_stop,synth_cells,22050
-ring_stop,timed_endpoints,30192
-ring_stop,wire_length_um,239080
+ring_stop,power_mw,3.68118
+ring_stop,setup_slack_ns,0.006985
+ring_stop,synth_cells,23002
+ring_stop,timed_endpoints,30308
+ring_stop,wire_length_um,241121
 ring_top,bench_cycles,4410
 ring_top,bench_far_latency_cycles,15
 ring_top,bench_idle_end_ns,2029.3
