@@ -161,16 +161,16 @@ ring_top,bench_served_stalls_flits_per_cycle,0.86
 ring_top,bench_uniform_flits_per_cycle,1.981
 ring_top,bench_workload_end_ns,2217.9
 ring_top,bench_workload_start_ns,331.9
-ring_top,cell_area_um2,3517.95
+ring_top,cell_area_um2,3497.03
 ring_top,core_area_um2,104029
 ring_top,die_area_um2,105600
 ring_top,excepted_endpoints,424
 ring_top,exceptions,11
-ring_top,hold_slack_ns,0.012049
-ring_top,max_delays_ns,38.1796
+ring_top,hold_slack_ns,0.01029
+ring_top,max_delays_ns,38.132
 ring_top,period_ns,0.943
-ring_top,power_mw,41.6387
-ring_top,setup_slack_ns,0.019317
-ring_top,synth_cells,14999
-ring_top,timed_endpoints,28626
-ring_top,wire_length_um,341075
+ring_top,power_mw,40.5134
+ring_top,setup_slack_ns,0.025206
+ring_top,synth_cells,15139
+ring_top,timed_endpoints,28906
+ring_top,wire_length_um,341437
