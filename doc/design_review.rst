@@ -225,7 +225,8 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        only its last BUFx16f, the others becoming BUFx2 or BUFx4f. The input hold
        buffers are P2.
      - ``make power-estimate``, gate level on the routed netlists with
-       SPEF: pair 37.4% and idle 10.6% in the first release run
+       SPEF: pair 37.4% and idle 10.6% in the first release run, 38.0%
+       and 11.7% on the head's layout in the run on ``3a1d035``
        (``runs/power.rst``).
    * - P2
      - Port budgets count from the mean clock arrival with a minimum of 0,
@@ -237,7 +238,9 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        The agent inputs keep a minimum of -15 ps for the end columns'
        later tiles. The port registers were not moved to branches at or
        after the mean.
-     - Flat hold at FF, +3.3 ps (``make flat-timing``). The release run's
+     - Flat hold at FF, +3.3 ps in the first release run and +3.4 ps on
+       the head's layout in the run on ``3a1d035`` (``make flat-timing``).
+       The release run's
        tile after its ECO still holds 766 hold buffers (1.0 point of its
        68.6%), 416 of them behind input port buffers (count on that
        database, 26 December 2026). Removing them is area and power work
@@ -254,9 +257,11 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        ``runs/ring_top/r6_route.rst``). The logic stays at the west end,
        beside the clk, register port and scan pins on the west edge; it
        was not moved beside the stops.
-     - ``signoff`` clocks of the top: port skew 15.3 ps against 47.2 ps.
+     - ``signoff`` clocks of the top: port skew 15.3 ps against 47.15 ps.
        ``make flat-timing``: skew over every register 76.3 ps at SS and
-       58.3 ps at FF against 100 ps, in the first release run.
+       58.3 ps at FF against 100 ps, in the first release run. On the
+       head's layout in the run on ``3a1d035``: port skew 14.8 ps, skew
+       over every register 86.1 ps at SS and 55.2 ps at FF.
    * - P4
      - ``make signoff`` takes about 7 hours, and the build host stops every
        job after 8 hours, so the release run could never finish.

@@ -7,7 +7,8 @@ DRC columns stay empty where a run did not reach routing. The records are
 in ``ring_stop/placement.rst``, ``ring_stop/route.rst``,
 ``ring_top/placement.rst``, ``ring_top/route.rst``,
 ``ring_top/first_route.rst``, ``ring_top/frozen_route.rst``, ``ring_top/r6_route.rst``,
-``ring_top/served_route.rst``, ``power.rst``, ``rtl_power.rst``,
+``ring_top/served_route.rst``, ``ring_top/slow_agent_route.rst``,
+``power.rst``, ``rtl_power.rst``,
 ``served.rst``,
 ``ir.rst``, ``ir_top.rst``, ``flat_timing.rst``, ``scripts.rst``,
 ``release-1.0.rst``,
@@ -106,6 +107,12 @@ ring_stop cc27c73, first round             sign-off        +7.9      0          
 ring_stop cc27c73, ECO second round        ECO             +11.4     0           +10.8 FF                    7 cells
 ring_stop cc27c73, second round routed     GDS             +0.1      0           +10.8 FF   0         0      4,742 (70%)
 ring_stop cc27c73, second round            sign-off        +7.0      0           +3.0 FF    0         0      4,742 (70.4%)
+ring_top on the cc27c73 tile               clock tree      -11.7     -74.1       +8.9 FF
+ring_top on the cc27c73 tile               global route    +14.3     0           +20.0 FF   0
+ring_top on the cc27c73 tile               GDS             +26.3     0           +9.2 FF    0         0
+ring_top on the cc27c73 tile, ECO          ECO             +26.3     0           +9.2 FF                     113 cells
+ring_top on the cc27c73 tile, ECO          GDS, sign-off   +25.2     0           +10.3 FF   0         0      3,497 own
+same, flat timing                          flat, SS func   +0.6      0           +3.4 FF
 =========================================  ==============  ========  ==========  =========  ========  =====  ===========
 
 Function checks on the frozen RTL: ``make ci-function`` on commit

@@ -219,3 +219,22 @@ The drop is 0.29% where r10 read 0.50% on about the same power, and the
 worst point has moved from the east edge's port buffers to the middle of
 the tile. Why the east edge no longer leads was not examined. The pictures
 ``ir_vdd.png`` and ``ir_vss.png`` are now this run's.
+
+Slow-agent RTL
+--------------
+
+The ``make signoff SIGNOFF_RECORD=--record`` run on ``3a1d035`` mapped the
+``cc27c73`` tile after its ECO's second round with u_stop0's full-load VCD
+from the run's own power estimate:
+
+.. code-block:: text
+
+   ir_map: 96262 of 97694 pins (98.5%) from build/power/gates_top_final_out/workload/u_stop0.vcd, scope u_stop0
+   ir_map: power 6.030 mW at full load, 7.537 mW at 1.25 times
+   ir_map: PASS VDD worst drop 0.402% at 1.25 times full load (limit 0.8%), 2.82 mV, output3455 at (82.92, 59.67) um, 98605 nodes
+   ir_map: PASS VSS worst drop 0.441% at 1.25 times full load (limit 0.8%), 3.08 mV, output3455 at (82.92, 59.40) um, 98605 nodes
+
+The worst point of both rails is again an output port buffer on the east
+edge, as in r6 and r10, at the same power as the served-rate map. Why
+that run's worst point lay in the middle of the tile was not examined.
+The pictures ``ir_vdd.png`` and ``ir_vss.png`` are now this run's.

@@ -352,3 +352,24 @@ default activity, as the script prints:
 With the tile's own 0.286% and 0.298%, the drop at a tile's cells is at
 most 1.00% on VDD and 1.05% on VSS, against 3%. The pictures
 ``ir_top_vdd.png`` and ``ir_top_vss.png`` are now this run's.
+
+Slow-agent RTL
+--------------
+
+The ``make signoff SIGNOFF_RECORD=--record`` run on ``3a1d035`` mapped the
+top after its ECO on the ``cc27c73`` tiles, each tile drawing its own
+full-load power from the run's gate-level estimate (6.20 to 6.55 mW). The
+VCD again named 89.3% of the top's own pins, under the script's 95%, so
+the top's cells took the default activity:
+
+.. code-block:: text
+
+   ir_map: power 69.928 mW at full load, 87.411 mW at 1.25 times
+   ir_map: VDD worst drop at the tile pins 0.688% at 1.25 times full load, u_stop3
+   ir_map: PASS VDD worst drop 1.297% at 1.25 times full load (limit 1.6%), 9.08 mV, clkbuf_0_u_counters\/g_stop\[6\].g_counter\[3\].count_clk at (61.94, 125.01) um, 1422163 nodes
+   ir_map: VSS worst drop at the tile pins 0.748% at 1.25 times full load, u_stop6
+   ir_map: PASS VSS worst drop 1.220% at 1.25 times full load (limit 1.6%), 8.54 mV, FILLER_442_174 at (10.53, 120.42) um, 1422163 nodes
+
+With the tile's own 0.402% and 0.441%, the drop at a tile's cells is at
+most 1.09% on VDD and 1.19% on VSS, against 3%. The pictures
+``ir_top_vdd.png`` and ``ir_top_vss.png`` are now this run's.

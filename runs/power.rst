@@ -598,3 +598,41 @@ registers of each tile (``u_arbiter`` ``since_hold``) take 0.68 mW more,
 since they are clocked in every cycle while they hold 0. A clock gate on
 the counters, enabled by a hold or a count that is not 0, would take most
 of both back. It is an RTL change and waits for the next layout.
+
+Slow-agent RTL, routed
+----------------------
+
+The ``make signoff SIGNOFF_RECORD=--record`` run on ``3a1d035``
+(``ring_top/slow_agent_route.rst``) estimated the three workloads on the
+routed ``cc27c73`` tile after its ECO's second round and the routed top
+after its ECO, both with their extracted SPEF. The gate-level VCD matched
+98.5% of each tile's leaf pins and ports (24,952 of 25,668 nets
+annotated, the rest propagated) and 99.4% of the top's (26,952 of 31,640
+nets annotated).
+
+============  ==========  ==========  ==========  ============  ============
+Run           Full (mW)   Idle (mW)   Pair (mW)   Idle ratio    Pair ratio
+============  ==========  ==========  ==========  ============  ============
+served-rate   68.813      9.558       27.475      13.9% (PASS)  39.9% (PASS)
+slow-agent    68.572      8.043       26.024      11.7% (PASS)  38.0% (PASS)
+============  ==========  ==========  ==========  ============  ============
+
+By level, in mW:
+
+=========  ==============  =======  ======  ======  ========  =========  =======  =========
+Workload   One tile        8 tiles  Top     Total   Internal  Switching  Leakage  Port nets
+=========  ==============  =======  ======  ======  ========  =========  =======  =========
+workload   6.200 to 6.550  50.928   17.643  68.572  36.937    28.664     0.418    2.554
+idle       0.670           5.364    2.679   8.043   5.433     2.049      0.499    0.062
+neighbor   0.719 to 4.372  18.629   7.395   26.024  14.453    9.762      0.490    1.320
+=========  ==============  =======  ======  ======  ========  =========  =======  =========
+
+The idle tile fell from 0.884 to 0.670 mW: the head's RTL puts the pacing
+registers and the hold marks behind a clock gate that opens only during a
+hold, while a destination is paced and in reset, which outweighs the seven
+registers a tile that it adds in every cycle (the refusal count and the
+long window's step counter). The two effects were not measured apart. At
+idle the tiles' clock trees take 3.73 mW (46.3%), the top's logic
+1.17 mW and its clock tree 1.07 mW. In the pair the tiles' clock trees
+(4.07 mW) and port buffers (3.45 mW) lead. The pair ratio keeps 2.0
+points of margin, against 0.1 on the served-rate layout.
