@@ -12,68 +12,60 @@ Behaviour at the ports is specified in *Altair-RS ring interface*, and the
 design behind it in *Altair-RS ring specification*. We cite the run records
 by their titles, listed under Records at the end.
 
-The RTL has changed twice since. The head's RTL (``d6058a0``, for held
-destinations, the register's reserved slot and the pop of the same cycle)
-keeps the ports and outline and has no finished layout yet. The layout of
-the served-rate RTL of ``dd8d2f2`` came before it and is not of record. In
-its ``make signoff`` run (tile's route record,
-Served-rate RTL; top's record on the served-rate tile) both levels give
-``SIGNOFF PASS`` and the power ratios, IR maps and own checks pass, but
-flat timing misses setup by 8.5 ps at SS on one ring_in source bit into
-stop 6, so it is not yet of record. Its views have the same ports and
-outline as r10's. Its tile draws 3.83 mW at full load against 3.52 mW, and
-its idle tile 0.88 mW against 0.59 mW (power record, Served-rate RTL,
-routed).
+The layout handed off is that of the head's RTL (``cc27c73``), built by
+``make signoff SIGNOFF_RECORD=--record`` on ``3a1d035`` from an empty build
+folder, and it is the design of record for integration. In that run the
+tile gives ``SIGNOFF PASS ring_stop`` with 26 checks on its database after
+the second round of its ECO, with setup +7.0 ps at SS and hold +3.0 ps at
+FF (tile's route record, Stale claim, master's move and slow-agent RTL).
+The top gives ``SIGNOFF PASS ring_top`` with 28 checks on its database
+after its ECO, with setup +25.2 ps at SS and hold +10.3 ps at FF (top's
+route record on the slow-agent tile). Flat timing passes at SS and FF in
+modes func and shift. Both power ratios, both IR maps and the own checks
+of both levels (scan shift, four-state reset, Vt share and the tile's
+utilization) pass in the same run.
 
-The design of record is the r10 design as the first release run built it
-(release record, First release run resumed again: the top rebuilt):
+Release 1.0 is not declared, because that run began on earlier commits of
+the same RTL and was resumed on later ones up to ``3a1d035`` from the
+stamps of the stages already done, with the tile's ECO rounds started by
+hand as make targets, so it is not a release run of one commit (release
+record).
 
-- the flow-through RTL of ``a8835fb``
-- the tile with its agent inputs budgeted at 440 ps max and -15 ps min, its
-  skid head clock gate split into eight copies after global placement, and
-  the slot's parity registers clocked later by a buffer that its ECO
-  inserts
-- the top built from synthesis against that tile's views, which leave the
-  ports' load out since ``3485187``, then an ECO on its routed database.
+The head's layout holds:
 
-The first release run is a ``make signoff`` started from a clean checkout
-of ``3b366de`` with an empty build folder at 07:37 UTC on 25 December
-2026, and taken up twice more on the same build folder, the last time on
-``7a3fd1b`` at 19:53 UTC. Its host is much slower than r10's (the
-tile's detailed route took 2 hours 59 minutes against 78 minutes) and
-stops every job after 8 hours, so the run was stopped twice and resumed.
-The tile up to and including its ECO was made in its first two parts
-(``3b366de`` and ``a639a8f``, the same tile flow) and repeats r10 figure
-for figure. The tile's views and the whole top were made on ``7a3fd1b``,
-so the run mixed commits. The release run of release 1.0 is a new one, of
-``af3a483`` alone, in progress (release record, Release run of af3a483).
+- the RTL of ``cc27c73``, which mends defects of the stop's slot decision
+  and its pacing that were found at the ports after the first release
+  run, and gives the tile one more flag (``ev_slow``, returned to the
+  tiles as ``dst_slow``)
+- the tile with its agent inputs budgeted at 440 ps max and -15 ps min and
+  its skid head clock gate split into eight copies after global placement,
+  then an ECO in two rounds on the routed database, whose setup repair
+  sizes cells and swaps pins only and which sizes up the delay chain ahead
+  of the ungated registers' tree for the port skew limit
+- the top built from synthesis against the views of the tile's second
+  round, then an ECO on its routed database that sized the drivers of
+  every header bit 256 to 262 on all eight links.
 
-In the first release run the tile gives ``SIGNOFF PASS ring_stop`` with 27
-checks on its database after its ECO (setup +7.5 ps at SS, hold +9.8 ps at
-FF), and the top ``SIGNOFF PASS ring_top`` with 29 checks on its database
-after its ECO (setup +23.5 ps at SS, hold +12.0 ps at FF). The top's ECO
-found nothing to repair, and flat timing passes at SS and FF in modes func
-and shift. The own checks pass at both levels (scan shift, four-state
-reset, Vt share with 0% SLVT, both power ratios and both IR maps), except
-the tile's utilization. The ring is not signed off and release 1.0 is not
-declared, because two of the project's own targets are missed (Known
-limits).
+The ring's ports and outline are the same as those of the previous design
+of record, the r10 design (the flow-through RTL of ``a8835fb``).
 
-Every figure below names its run. r10 is the whole ``make signoff`` from a
-clean checkout of ``5bb9114`` on 24 December 2026 (own-scripts record, The
-second whole run, r10), whose build folder was lost with its machine. Its
-figures are given only where the first release run has none, and r6 is the
-tile of the same RTL before the agent budget change (tile's route record).
-Where no run gives a figure, we say that it is not measured.
+Every figure below names its run, and the head's run is the one on
+``3a1d035``. Where it gives no figure, we keep that of the first release
+run, the ``make signoff`` of the r10 design started from a clean checkout
+of ``3b366de`` on 25 December 2026 and taken up again on ``7a3fd1b``
+(release record, First release run resumed again: the top rebuilt), or of
+r10 itself, the whole ``make signoff`` from a clean checkout of
+``5bb9114`` on 24 December 2026 (own-scripts record, The second whole run,
+r10). Where no run gives a figure, we say that it is not measured.
 
 The hand-off views come from ``make ring_stop-views`` and ``make
 ring_top-views``: LEF, Liberty at SS, TT and FF in modes func and shift
 (each corner and mode written in a session of its own), the SDC of each
 mode, netlist, SPEF and GDS. The platform's extraction rules hold one RC
 corner, so one SPEF serves all three corners. The views record lists the
-24 files, now those of the served-rate run, whose ports are the same. The top's LEF and
-Liberty carry 4,543 pins, which are the 4,541 signal pins below plus VDD
-and VSS, and the tile's carry 1,125, of which 1,123 are signal pins.
+24 files as the head's run wrote them. The top's LEF and Liberty carry
+4,543 pins, which are the 4,541 signal pins below plus VDD and VSS, and
+the tile's carry 1,134, of which 1,132 are signal pins.
 The files are named as below, LEVEL being ``ring_stop`` or ``ring_top``.
 
 =======================  ===========================  ==================================
@@ -98,13 +90,15 @@ The Liberty's setup and hold arcs are nominal, since ``make signoff``
 writes the views with ``VIEWS_OCV`` off. ``write_timing_model`` leaves the
 level's 5% derates out of them, so they are 10 to 48 ps kinder than the
 level itself, the most on a tile's ``ring_in`` and ``agent_in`` (flat
-timing record, Fifth attempt). In the first release run the top on the
-tile's nominal views reads its worst setup at +21.7 ps at SS (an
-``agent_in_valid`` endpoint), where flat timing reads +3.3 ps on an
-``agent_in_data`` bit. On flat timing's worst path, from
-``agent5_in_data[259]``, the top reads +30.0 ps with the nominal arc and
-+2.8 ps with the derated one, within 0.5 ps of flat timing (flat timing
-record, Sixth attempt). ``make ring_stop-views VIEWS_OCV=hold`` (or
+timing record, Fifth attempt). In the head's run the top's sign-off, on
+the tile's nominal views, reads its worst setup at +25.2 ps at SS, from
+``agent5_in_data[258]`` into stop 5, where flat timing reads +0.6 ps on
+the same input. The head's views were written without derated arcs, and
+the comparison with them was made on the first release run. On flat
+timing's worst path there, from ``agent5_in_data[259]``, the top read
++30.0 ps with the nominal arc and +2.8 ps with the derated one, within
+0.5 ps of flat timing (flat timing record, Sixth attempt).
+``make ring_stop-views VIEWS_OCV=hold`` (or
 ``all``, with the setup arcs) writes derated arcs in the func views, and
 so does ``make ring_top-views``. In the top's derated views the two resets, ``rst_n``
 and ``reg_rst_n``, keep their nominal arcs. They are
@@ -113,7 +107,7 @@ check, so the derated figure cannot be derived for them. Views written
 before ``3485187`` also gave each input pin the 5 fF of the block's own
 ``set_load`` on top of its real capacitance (5.74 fF on ``ring_in[42]``
 against 0.74 fF), which made a driver at the level above look slower than
-it is. The first release run's views leave it out. Until the check arcs
+it is. The head's views leave it out. Until the check arcs
 are derated too, time the ring flat (netlists and SPEF) where its inputs'
 margins matter. Flat timing is the reading that counts.
 
@@ -161,8 +155,8 @@ Pins
 ~~~~
 
 The ring has 4,541 signal pins: 4,384 agent pins, 123 on the west edge and
-34 on the east edge. The table is read from the LEF of the first release
-run's top.
+34 on the east edge. The table is read from the LEF of the top in the
+head's run.
 
 .. list-table::
    :header-rows: 1
@@ -283,11 +277,10 @@ The grid, from the bumps down:
      - M1, M2
      - Rails on every row
 
-One ring's power at TT (0.70 V) from ``make power-estimate`` in the first
-release run, on both levels'
-routed netlists after their ECOs with SPEF, and gate-level activity from
-the bench's workloads. The VCDs match 98.5% of each tile's leaf pins and
-ports and 99.4% of the top's.
+One ring's power at TT (0.70 V) from ``make power-estimate`` in the head's
+run, on both levels' routed netlists after their ECOs with SPEF, and
+gate-level activity from the bench's workloads. The VCDs match 98.5% of
+each tile's leaf pins and ports and 99.4% of the top's.
 
 .. list-table::
    :header-rows: 1
@@ -298,25 +291,26 @@ ports and 99.4% of the top's.
      - Idle
      - Pair
    * - Ring
-     - 66.880 mW
-     - 7.118 mW (10.6%)
-     - 24.985 mW (37.4%)
+     - 68.572 mW
+     - 8.043 mW (11.7%)
+     - 26.024 mW (38.0%)
    * - Eight tiles
-     - 49.563 mW
-     - 4.702 mW
-     - 17.886 mW
+     - 50.928 mW
+     - 5.364 mW
+     - 18.629 mW
    * - One tile
-     - 6.064 to 6.375 mW
-     - 0.588 mW
-     - 0.638 to 4.380 mW
+     - 6.200 to 6.550 mW
+     - 0.670 mW
+     - 0.719 to 4.372 mW
    * - Top's own cells
-     - 17.318 mW
-     - 2.416 mW
-     - 7.099 mW
+     - 17.643 mW
+     - 2.679 mW
+     - 7.395 mW
 
 The idle ratio meets the specification's 15% and the neighbour-pair ratio
-its 40%. r10 gave 66.76 mW at full load with ratios of 10.8% and 37.4%
-(own-scripts record, The second whole run, r10).
+its 40%, the latter with 2.0 points to spare (power record, Slow-agent
+RTL, routed). The first release run gave 66.880 mW at full load with
+ratios of 10.6% and 37.4% (power record, r10 and the first release run).
 
 IR drop
 ~~~~~~~
@@ -327,7 +321,7 @@ bumps to the tile pins, and judge both shares at 1.25 times full load. That
 leaves 0.6% for the chip, which covers everything ahead of the M9 straps
 (bump, pad and any redistribution wiring). Our maps feed the M9 straps
 from an ideal source over a 16 um pad at each of the 36 VDD and 30 VSS
-bump positions. The figures are those of the first release run.
+bump positions. The figures are those of the head's run.
 
 .. list-table::
    :header-rows: 1
@@ -339,20 +333,20 @@ bump positions. The figures are those of the first release run.
      - Source
    * - Tile, cells to its M6 pins
      - 0.8%
-     - 0.500% VDD (3.50 mV), 0.504% VSS (3.53 mV), with the activity of
-       u_stop0 (5.800 mW at full load)
-     - tile's IR record, r10 and the first release run
+     - 0.402% VDD (2.82 mV), 0.441% VSS (3.08 mV), with the activity of
+       u_stop0 (6.030 mW at full load)
+     - tile's IR record, Slow-agent RTL
    * - Top, bumps to the tile pins
      - 1.6%
-     - 0.685% VDD at u_stop3, 0.729% VSS at u_stop1
-     - top's IR record, First release run
+     - 0.688% VDD at u_stop3, 0.748% VSS at u_stop6
+     - top's IR record, Slow-agent RTL
    * - Top, bumps to its own worst cell
      - 1.6%
-     - 1.274% VDD (8.92 mV), 1.241% VSS (8.69 mV)
-     - top's IR record, First release run
+     - 1.297% VDD (9.08 mV), 1.220% VSS (8.54 mV)
+     - top's IR record, Slow-agent RTL
    * - Ring, bumps to the worst tile cell
      - 2.4%
-     - 1.185% VDD, 1.233% VSS, the sum of the tile's map and the top's
+     - 1.090% VDD, 1.189% VSS, the sum of the tile's map and the top's
        drop at the tile pins
      - no single solution
    * - Chip, ahead of the M9 straps
@@ -363,13 +357,14 @@ bump positions. The figures are those of the first release run.
 Note that the plan states the 0.8% and 1.6% at full-load power, which would
 spend the whole 3% at 1.25 times and leave the chip nothing. The limits and
 the maps use the stricter reading above. Every map is at TT only. The
-tile's worst points lie among the ``ring_out`` port buffers on its east
-edge, and the top's are leaf buffers under column0's clock gate, at the
-west end of the spine. The top's map fed 68.163 mW at full load. It gave
+tile's worst point on both rails is an output port buffer on its east
+edge. The top's worst point on VDD is the clock buffer of a counter's
+gated clock (``u_counters``, stop 6) and on VSS a filler cell, both in the
+west part of the spine. The top's map fed 69.928 mW at full load. It gave
 the top's own cells a default activity of 0.1 toggles a cycle, because the
 map found only 89.3% of their pins in the VCD, under the 95% it asks for.
-This puts them at 18.6 mW against 16.8 mW from the VCD, so the top's drop
-is overstated.
+This puts them at 19.000 mW against 17.200 mW from the VCD, so the top's
+drop is overstated.
 
 
 Clocks
@@ -398,8 +393,8 @@ logic.
 Flat timing (``make flat-timing``) reads every tile's netlist and SPEF,
 so its rows include the tiles' own trees. The tile ``clk`` pins come from
 the top's final report and the tile's insertion from the tile's, both in
-the flow. Every figure in the table is from the first release run, on the
-top after its ECO and the tiles after theirs.
+the flow. Every figure in the table is from the head's run, on the top
+after its ECO and the tiles after the second round of theirs.
 
 .. list-table::
    :header-rows: 1
@@ -410,49 +405,51 @@ top after its ECO and the tiles after theirs.
      - FF
      - Source
    * - ``clk`` pin to the root (``clk_root/A``)
-     - 109.3 ps
-     - 76.0 ps
+     - 96.2 ps
+     - 65.0 ps
      - ``make flat-timing``
    * - Insertion from the root, every register
-     - 413.7 to 490.0 ps
-     - 254.3 to 312.6 ps
-     - flat timing record, Sixth attempt
-   * - Insertion from the ``clk`` pin, every register (61,105)
-     - 523.0 to 599.3 ps
-     - 330.3 to 388.6 ps
+     - 409.3 to 495.4 ps
+     - 252.8 to 308.1 ps
+     - flat timing record, Slow-agent layout
+   * - Insertion from the ``clk`` pin, every register (62,015)
+     - 505.5 to 591.6 ps
+     - 317.8 to 373.0 ps
      - ``make flat-timing``
    * - Skew over every register
-     - 76.3 ps
-     - 58.3 ps
-     - flat timing record, Sixth attempt
-   * - Top's own registers from the ``clk`` pin
-     - 535.4 to 574.7 ps
-     - 330.3 to 358.8 ps
+     - 86.1 ps
+     - 55.2 ps
+     - flat timing record, Slow-agent layout
+   * - Top's own registers from the ``clk`` pin (3,791)
+     - 519.8 to 573.3 ps
+     - 317.8 to 362.6 ps
      - ``make flat-timing``
    * - Tile ``clk`` pins from the ``clk`` pin
-     - 227.9 to 237.5 ps
-     - 154.4 to 162.3 ps
+     - 213.1 to 228.3 ps
+     - 142.4 to 155.1 ps
      - top's final report
    * - Reference of the agent budgets, late arrival from ``clk``
-     - 594.2 ps
-     - 379.2 ps
-     - flat timing record, Sixth attempt, and ``make flat-timing``
+     - 578.4 ps
+     - 365.9 ps
+     - ``make flat-timing``
    * - Tile: insertion from its ``clk`` pin
-     - 318.1 to 384.5 ps
-     - 187.7 to 236.1 ps
-     - release record, First release run resumed
+     - 315.5 to 384.3 ps
+     - 186.9 to 226.8 ps
+     - tile's final report
    * - Tile: skew inside the tile
-     - 66.0 to 66.2 ps (66.4 ps in the tile's own report)
-     - 48.3 ps
-     - flat timing record, Sixth attempt
+     - 68.8 ps, as in the tile's own report
+     - 39.8 ps
+     - flat timing record, Slow-agent layout
 
 Insertion from the root and skew over every register meet 595 ps and 100 ps
 at both corners, and the skew inside each tile meets 80 ps. The tile
-``clk`` pins lie 9.6 ps apart at SS, where r10's lay 21.0 ps apart. Port
-skew is 15.3 ps in the top's sign-off and 42.2 ps in the tile's, both of
-the first release run at SS, against 47.2 ps and 47.15 ps. The tile's own insertion reaches 384.5 ps at
-SS, over the 350 ps that the plan gives it. Before its ECO, which clocks
-the parity registers one buffer later, it reached 376.7 ps.
+``clk`` pins lie 15.2 ps apart at SS. Port skew is 14.8 ps in the top's
+sign-off and 44.5 ps in the tile's, both of the head's run at SS, against
+47.15 ps. The tile's mean insertion, which its sign-off holds to the
+plan's 350 ps, is 339.8 ps at SS, and its latest register is clocked
+384.3 ps after the tile's ``clk`` pin. In this run the tile's ECO added no
+buffer ahead of the slot's parity registers, which met setup without one
+(tile's route record, Stale claim, master's move and slow-agent RTL).
 
 Clock gates
 ~~~~~~~~~~~
@@ -466,37 +463,40 @@ model the gate's enable latch.
 =====  =====  ==================================================================
 Level  Gates  Where
 =====  =====  ==================================================================
-tile   36     Entry gate beside the ``clk`` pin (ring_in valid, agent_in_valid
+tile   37     Entry gate beside the ``clk`` pin (ring_in valid, agent_in_valid
               and registered activity), one control gate and three entry gates
               for each of the seven queues, two skid entries, two ejection
-              entries, the ring stage payload, two in the bounce tracker
+              entries, the ring stage payload, two in the bounce tracker, and
+              the arbiter's pacing gate (open during a hold, while a
+              destination is paced, and in reset)
 top    59     Eight link payload gates (enabled by the upstream tile's ring_out
               valid), 40 counter gates, eight starvation wait gates,
               REGEN_COUNT, the read-data hold and STARVE_THRESHOLD
 =====  =====  ==================================================================
 
-The counts are those of the RTL and match the freeze record (Frozen RTL).
-The flow splits the skid head's gate after global placement into eight
-copies on the same enable, each driving one group of the head's registers,
-so the first release run's routed tile holds 43 ICGx2 cells.
+The counts are those of the head's synthesized netlists. The freeze
+record (Frozen RTL) counts 36 in the tile, before the pacing gate was
+added. The flow splits the skid head's gate after global placement into
+eight copies on the same enable, each driving one group of the head's
+registers, so the routed tile of the head's run holds 44 ICGx2 cells.
 
 Register clock
 ~~~~~~~~~~~~~~
 
 ``reg_clk`` runs at 200 MHz (5 ns) in mode func and at 10 ns in mode shift.
 It is asynchronous to ``clk`` and clocks only the ``reg_clk`` side of the
-register port and its synchronizers (67 flops in the first release run's
-chain trace). It has a tree of its own, whose insertion and skew are not
+register port and its synchronizers (67 flops in the top's chain report
+of the head's run). It has a tree of its own, whose insertion and skew are not
 measured in any run, since flat timing and the flow's reports count
 ``clk`` only.
 
 Every crossing is either a two-flop synchronizer or held data qualified by a
 synchronized handshake. The constraints bound each crossing path to one
 ``clk`` period (943 ps) without clock latency and drop its hold check.
-The crossings check of sign-off passes on the r10 top (own-scripts
-record, The second whole run, r10). The number of crossings is recorded
-for r5 only, where sign-off found 601 register-port crossings (top's r5
-route record, Sign-off of r5).
+The crossings check of the top's sign-off passes in the head's run, with
+601 crossings: 3 at the request's synchronizer, 1 at ``rst_n``'s and 2 at
+``reg_rst_n``'s, 563 from the held request and 32 from the read-data
+hold.
 
 ==============  =================================  ================================
 Direction       Signal                             Method
@@ -593,9 +593,9 @@ to their reset values.
 The bench covers each reset alone and both together at their minimum
 lengths, from random traffic, in each cycle of a register transfer and with
 a flit in the first cycles after the reset (runs ``reset_ring``,
-``reset_port`` and ``reset_both``). The four-state simulation starts both
-resets together from all flops unknown and finds no control output unknown
-at either level.
+``reset_port`` and ``reset_both``). The four-state simulation (``make
+xprop``) starts both resets together from all flops unknown, and in the
+head's run it finds no control output unknown at either level.
 
 
 Ports
@@ -617,9 +617,10 @@ the chip and the agent designers must keep:
   flits stay in the ring's slots, so an agent that stops draining can fill
   every slot and lock its own responses out.
 - An agent that accepts on part of the cycles is served at the rate
-  offered to it while that rate is below its own, and close to its own
-  rate when more is offered (the interface's Ejection back-pressure gives
-  the cases held by the testbench). While an agent's stop is held, each
+  offered to it while that rate is below its own and below half a flit
+  per cycle, and close to half a flit per cycle when more is offered (the
+  interface's Ejection back-pressure gives the cases held by the
+  testbench). While an agent's stop is held, each
   other stop may still send it one flit in each hold, so a stall of up to
   1,024 cycles adds at most seven bounced flits to those already on the
   ring.
@@ -666,14 +667,16 @@ The 380 ps is the agent's share of the 943 ps period, and the ring keeps
 the rest. Both ends count from the mean clock arrival at the top's
 registers, not from the ``clk`` pin, so each agent's registers must be
 clocked at that arrival. Flat timing takes the tiles' registers into the
-mean as well. In the first release run its reference for the budgets is
-clocked 594.2 ps after ``clk`` at SS (a register of u_stop6) and 379.2 ps
-at FF, late arrivals with the derates (Clocks). A hold budget of
-0 means that an agent's outputs must not change before that arrival. In
-the first release run flat timing meets every agent port at both corners
-in both modes. Its worst setup at SS is an agent input,
-``agent5_in_data[259]`` into a copy of the skid head's clock gate in
-u_stop5, at +3.3 ps.
+mean as well. In the head's run its reference for the budgets is clocked
+578.4 ps after ``clk`` at SS and 365.9 ps at FF, late arrivals with the
+derates (Clocks). A hold budget of 0 means that an agent's outputs must
+not change before that arrival. In the head's run flat timing meets every
+agent port at both corners in both modes, with little to spare. Its worst
+setup at SS is an agent input, ``agent5_in_data[258]`` into the enable of
+``u_icg_split7``, a copy of the skid head's clock gate in u_stop5, at
++0.6 ps. Its worst hold at FF is also an agent input, into
+``u_inject/spare_data[239]`` of u_stop0, at +3.4 ps. The ring has no
+margin to give an agent that overruns its budgets.
 
 Register port
 ~~~~~~~~~~~~~
@@ -723,32 +726,37 @@ Scan port map
    * - bit 4k + j (k = 0 to 7, j = 0 to 3)
      - chain j of u_stopk
      - clk
-     - 1,793, 1,793, 1,793 and 1,790 for j = 0 to 3, first release run
+     - 1,820, 1,820, 1,820 and 1,818 for j = 0 to 3
    * - bits 32, 33, 34
      - the top's own, west, middle and east third of its flops
      - clk
-     - 1,251 each, first release run
+     - 1,264, 1,264 and 1,263
    * - bit 35
      - the top's own
      - reg_clk
-     - 67, first release run
+     - 67
 
-The shift simulation traces every chain in the netlist and shifts it at
-100 MHz. In the first release run it passed on the tile (4 of 4 chains,
-7,169 flops) and on the top (36 of 36 chains, 61,172 flops), and each tile
-chain came out on the bit that the map gives it. The SDFH has only a QN
-output, so a chain inverts once for each flop, and the 1,790-flop chains
-come out not inverted. The pattern tool must take each chain's inversion
-from the trace rather than assume it.
+The flop counts are those of the flow's chain reports in the head's run.
+The shift simulation (``make scan-shift``) traces every chain in the
+netlist and shifts it at 100 MHz. It passed at both levels in the head's
+run, whose logs of it were not kept. The ``make signoff`` run on
+``6b04cea`` (RTL of ``cc27c73``), which followed on the same build folder
+and layout, ran it again. It passed on the tile (4 of 4 chains, 7,278
+flops) and on the top (36 of 36 chains, 62,082 flops), each chain coming
+out on its own ``scan_out`` bit. The SDFH has only a QN output, so a chain
+inverts once for each flop. In that run the tile's chains and the top's
+chains 32 and 33 come out not inverted, and chains 34 and 35 inverted.
+The pattern tool must take each chain's inversion from the trace rather
+than assume it.
 
 Shift and capture
 ~~~~~~~~~~~~~~~~~
 
 Both clocks shift at 100 MHz (10 ns), with ``scan_en`` at 1 and every port
-budgeted at 40% of the period. The longest chain is a tile chain of 1,793
-flops (first release run), so one pattern load takes 1,793 shifts,
-17.93 us. Unload overlaps the next load, so V patterns take (V + 1) x
-17.93 us plus
+budgeted at 40% of the period. The longest chain is a tile chain of 1,820
+flops in the head's run, so one pattern load takes 1,820 shifts,
+18.20 us. Unload overlaps the next load, so V patterns take (V + 1) x
+18.20 us plus
 their capture cycles (*Reducing ATE Cost in System-on-Chip Test*, Section
 2, Channel Assignment). No ATPG has been run, so the pattern count and the
 fault coverage are not known. Shift power with every clock gate open is not
@@ -796,7 +804,7 @@ Logic*, Section II does not apply.
 One ring has 36 scan inputs and 36 scan outputs, so four rings have 144 of
 each, plus four ``scan_en`` pins. How the chip maps them to tester channels
 (in parallel, concatenated or multiplexed) is its own choice. Testing the
-four rings in parallel keeps 17.93 us a pattern, while concatenating the
+four rings in parallel keeps 18.20 us a pattern, while concatenating the
 chains of two rings doubles it.
 
 
@@ -805,60 +813,72 @@ Known limits
 
 These items are open.
 
-- Release 1.0 is not declared until its release run, one ``make signoff``
-  of ``af3a483`` resumed on the same build folder whenever the host stops
-  it, has reached its last check (release record).
-- ``make signoff`` took 5 hours 13 minutes whole in r10. The tile's ECO
-  takes 76 minutes of it, 14 of them in two detailed-route runs that stop
-  at pins without access point on nets that the ECO did not touch. The
-  first release run met the same two pins. Its host is slower at the same
-  12 threads (the top's detailed route took 1 hour 21 minutes against
-  42 minutes in r10, and the tile's is below), and its stage times put
-  9 hours 42 minutes on the critical path of a whole ``make signoff``
-  (release record, Why the release run cannot run whole here). The length
-  has no limit of its own.
-- The tile's routed utilization is 68.6% in the first release run, as in
-  r10, reported beside the 60% outline without a bar (specification,
-  Sizes and floorplan). The flow-through RTL synthesizes to 60.8% with
-  scan. Of the 7.8 points added after synthesis, the clock tree takes 4.4
-  (860 BUFx16f), port and repair buffers 3.1, and the hold buffers left
-  in the routed tile only 1.0 (tile's route record, Where the routed area
-  goes). Recovering the tree's buffers and the input hold buffers is area
-  and power work after release 1.0.
+- Release 1.0 is not declared. It needs a release run, one ``make
+  signoff`` of one commit from an empty build folder taken to its last
+  check (release record). The head's run is not one, since it was resumed
+  across commits.
+- The agent inputs have thin margins. Flat setup at SS is +0.6 ps, into
+  the enable of the skid head's clock gate ``u_icg_split7`` of u_stop5
+  from ``agent5_in_data[258]``, where the tile's own sign-off reads
+  +7.0 ps on its port budget. Flat hold at FF is +3.4 ps into
+  ``u_inject/spare_data[239]`` of u_stop0, and the tile's own hold is
+  +3.0 ps. A later layout that loses a few picoseconds on these inputs
+  fails sign-off or flat timing (flat timing record, Slow-agent layout).
+- An agent ready on more than half but fewer than three of four cycles is
+  served at most about half a flit per cycle while holds come often,
+  since a paced destination takes flits in even cycles only. One stop
+  offering 0.45 to an agent ready on 70% of the cycles is served about
+  0.44, and flits wait at the sender. The interface claims the offered
+  rate only up to half a flit per cycle, and the testbench has no such
+  case (*Altair-RS ring specification*, Ejection and order).
+- ``make signoff`` has no limit on its length. r10 took 5 hours
+  13 minutes whole, and on the first release run's host the stage times
+  put 9 hours 42 minutes on the critical path (release record, Why the
+  release run cannot run whole here). The head's run was resumed, so it
+  gives no whole length. In it each round of the tile's ECO routed in one
+  session, while the top's ECO route stopped twice at pins without access
+  point, on nets that the ECO did not touch, and ended clean in its third
+  session (top's route record on the slow-agent tile).
+- The tile's routed utilization is 70.4% in the head's run, reported
+  beside the 60% outline without a bar (specification, Sizes and
+  floorplan). The head's RTL synthesizes to 62.7% with scan on the same
+  outline. Of the routed figure, registers take 39.4 points, logic 22.2,
+  the clock tree and gates 4.5, repair buffers 1.7, port buffers 1.3,
+  hold buffers 0.8 and taps 0.5 (tile's route record, Stale claim,
+  master's move and slow-agent RTL). In r10 the clock tree held 860
+  BUFx16f, 4.4 points of its routed 68.6% (tile's route record, Where the
+  routed area goes). The head's tile was not counted that way. Recovering
+  the tree's buffers and the input hold buffers is area and power work
+  after release 1.0.
 - The tile's detailed route took 78 minutes in r10 and 2 hours 59 minutes
   in the first release run, with 16,247 violations after its first pass
-  and a last pass of 56 minutes on one thread. It ends on M3 markers (24
-  of the 25 left before that last pass), as it did in r6, where they lay
-  beside the rail via stacks, whose M3 pads end a quarter of a pitch off
-  the track grid. That cause was not settled (tile's route record,
-  Flow-through RTL (r6)).
-- The shift views were written after the release run, on its databases
-  (views record). A tool that times mode shift on them must treat the
-  clock gates as open, as the views did, or it leaves the gated registers
-  untimed. Flat timing in mode shift gives +5,440.3 ps of setup at SS and
-  +3.3 ps of hold at FF in the first release run.
-- Seven mutants survive on the flow-through RTL, four in the tile's control
-  draw and three in the top's. None of them changes a port in any bench
-  run.
+  and a last pass of 56 minutes on one thread there. In the head's run it
+  had 15,906 violations after its first pass and none at the end. In r6
+  its long tail was M3 markers beside the rail via stacks, whose M3 pads
+  end a quarter of a pitch off the track grid. That cause was not settled
+  (tile's route record, Flow-through RTL (r6)).
+- The shift views of the head's run were written in that run, on its
+  databases (views record). A tool that times mode shift on them must
+  treat the clock gates as open, as the views did, or it leaves the gated
+  registers untimed. Flat timing in mode shift gives +5,437.6 ps of setup
+  at SS and +3.4 ps of hold at FF in the head's run.
+- In the head's run five mutants survive, one in each of the top's two
+  draws and three in the tile's control draw. Each is argued in the
+  mutant record to change no port under legal inputs.
 
-Flat setup and hold are met in the first release run at both corners in
-both modes (+3.3 ps of setup at SS and +3.3 ps of hold at FF in mode func,
-flat timing record, Sixth attempt), so the agent input budgets of the
-Ports section hold across both levels. Its worst hold endpoint is
-``u_link2/payload[1]`` into ``u_eject/spare[1]`` of u_stop3. r10's flat
-hold miss (-1.3 ps into ``u_eject/spare[42]`` of u_stop7) is gone. It came
-from the 5 fF pin load of the old views and their nominal check arcs,
-which showed the top more hold on that pin than flat timing finds.
+Flat setup and hold are met in the head's run at both corners in both
+modes (flat timing record, Slow-agent layout), so the agent budgets of the
+Ports section hold across both levels, within the thin margins above.
 
 
-Not measured in the release run
--------------------------------
+Not measured on the head's layout
+---------------------------------
 
-These are not known from the first release run:
+These are not known from the head's run:
 
 - insertion and skew of ``reg_clk`` over all its registers (the top's
-  sign-off gives only its 62 port registers, 79.5 ps mean at SS and
-  2.3 ps of skew)
+  sign-off gives only its 62 port registers, 78.3 ps mean at SS and
+  1.2 ps of skew)
 - shift power, ATPG patterns and fault coverage
 - the ring's drop solved as one grid, and power or drop at any corner but
   TT
@@ -877,14 +897,14 @@ release record                 *Release 1.0*
 own-scripts record             *Own sign-off scripts: first runs*
 flat timing record             *Flat timing across the hierarchy*
 tile's route record            *ring_stop: clock tree, routing and sign-off*
-top's record on the            *ring_top on the served-rate tile*
-served-rate tile
+top's route record on the      *ring_top on the slow-agent tile*
+slow-agent tile
 top's r6 route record          *ring_top: the flow-through RTL against the r6 tile*
-top's r5 route record          *ring_top: frozen RTL against the frozen tile (r5)*
 top's placement record         *ring_top: floorplan, placement and first clock tree*
 top's IR record                *Static IR drop of the top, fed at the bumps*
 tile's IR record               *Static IR drop of the routed tile*
 views record                   *Hand-off views*
 freeze record                  *RTL freeze*
 power record                   *Power estimate of the three workloads*
+mutant record                  *Mutant survivors of the first draw*
 =============================  ================================================================
