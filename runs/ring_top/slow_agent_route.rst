@@ -81,3 +81,9 @@ Flat timing, the power estimate, both IR maps and the top's own checks
 RTL). The run printed ``signoff: every step passed``, and its figures are
 recorded in ``runs/signoff.csv``.
 
+
+``make signoff`` without ``--record`` on ``6b04cea``, whose only change
+was the recorded figures, ran next on the same build folder from 03:33 to
+05:20 UTC on 29 December 2026. No layout stage ran again, and every step
+passed, with the record check comparing the figures above (90 of 90 items
+at the top, 89 of 89 at the tile).
