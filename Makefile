@@ -200,6 +200,23 @@ ci-early: $(STOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/1_2_yosys.v
 # POWER ESTIMATE
 include flow/lib/power.mk
 
+# SERVED RATE, AGENT READY AT RANDOM
+# The bench's served_random run, outside CI and sign-off, since the head
+# misses it (README, Open). Verilator builds the bench in about two minutes
+# at -O0, where its default takes twenty, and the run takes about nine.
+SERVED_RANDOM_WORK := build/bench/served_random
+
+$(SERVED_RANDOM_WORK)/obj/ring_tb: tests/power/cells.sv $(POWER_RTL) model/ring_ref.sv tb/ring_tb.sv
+	@mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O0 \
+	  --top-module ring_tb --Mdir $(@D) -o ring_tb -j 4 $^ > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+.PHONY: served-random
+served-random: $(SERVED_RANDOM_WORK)/obj/ring_tb
+	timeout 3600 $< +test=served_random > $(SERVED_RANDOM_WORK)/served_random.log 2>&1 || true
+	@grep -h "^FIGURE served_random\|^BENCH" $(SERVED_RANDOM_WORK)/served_random.log
+	@grep -q "^BENCH PASS" $(SERVED_RANDOM_WORK)/served_random.log
+
 # OWN SIGN-OFF SCRIPTS
 include tests/scripts.mk
 

@@ -100,3 +100,12 @@ model:
 	  case "$$verdict" in FAIL*) failed=1;; esac; \
 	done; \
 	exit $$failed
+
+# EJECTION CAPACITY
+# A cycle model of one sender, the ejection buffer, the bounce lap and the
+# hold, for an agent ready at random. It takes about ten seconds.
+.PHONY: capacity
+capacity:
+	@mkdir -p $(MODEL_BUILD)
+	python3 $(MODEL_DIR)/eject_capacity.py > $(MODEL_BUILD)/capacity.txt
+	@cat $(MODEL_BUILD)/capacity.txt

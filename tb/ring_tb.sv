@@ -1997,6 +1997,12 @@ module ring_tb;
   localparam int  STALL_SHORTEST = 150;
   localparam int  STALL_LONGEST  = 350;
   localparam int  RESET_TO_START = 128;   // cycles from a ring reset to the start of a draw that follows it
+  localparam int  SERVED_RANDOM  = 10;    // first of the cases with agent k ready at random
+  localparam int  RANDOM_CASES   = 8;
+  localparam int  RANDOM_DRAWS   = 32;
+
+  int unsigned served_delivered;          // flits delivered to agent k in the last case
+  bit          served_missed;             // the last random case broke a bound
 
   function automatic string served_name(int index);
     case (index)
@@ -2009,6 +2015,14 @@ module ring_tb;
       6:       return "overload";
       7:       return "single_overload";
       9:       return "hot_stall";
+      10:      return "random60_up40";
+      11:      return "random60_down45";
+      12:      return "random60_seven45";
+      13:      return "random60_up30";
+      14:      return "random70_up45";
+      15:      return "random70_down45";
+      16:      return "random80_up45";
+      17:      return "random90_up45";
       default: return "hot";
     endcase
   endfunction
@@ -2031,8 +2045,10 @@ module ring_tb;
   // flit with probability 0.5 in a cycle while it holds fewer than three, 60% of them for k, and
   // must be served at close to the agent's rate after a settling time. hot_stall: the same, with
   // agent k taking nothing for 150 to 350 cycles once, 100 cycles into the load, and the settling
-  // time counted from the end of the stall. A case that follows a ring reset starts a fixed
-  // number of cycles after it.
+  // time counted from the end of the stall. random60_up40 to random90_up45: agent k is ready on
+  // 60 to 90% of the cycles at random, and stop k + 1, stop k - 1 or the seven other stops offer
+  // 0.3 to 0.45 flit per cycle in all. A case that follows a ring reset starts a fixed number of
+  // cycles after it.
   task automatic served_case(input int index, input int k, input bit odd, input int seed, output real rate,
                              output int bounces, output int longest, input bit from_reset = 1'b0);
     string       name = served_name(index);
@@ -2040,8 +2056,9 @@ module ring_tb;
     logic [31:0] bounced_after;
     int unsigned delivered_before;
     int unsigned delivered;
-    bit          bounded = index < SERVED_BOUNDED;
-    bit          hot = index >= SERVED_HOT;
+    bit          at_random = index >= SERVED_RANDOM;
+    bit          bounded = index < SERVED_BOUNDED || at_random;
+    bit          hot = index == SERVED_HOT || index == SERVED_STALLED;
     bit          stalls = index == SERVED_STALLED;
     int          stall = 0;
     int          warmup = hot ? HOT_WARMUP : 0;
@@ -2051,6 +2068,8 @@ module ring_tb;
     bit [7:0]    senders = '0;
     int          backlog;
     int          fullest = 0;
+    int          percent = 70;         // agent k's ready cycles in the SINK_PERCENT cases
+    string       readiness;
 
     longest = 0;
     set_sources(SOURCE_OFF);
@@ -2060,14 +2079,26 @@ module ring_tb;
       1:       chance = 2;
       3, 5:    begin chance = 3; out_of = 70; end
       4:       begin chance = 4; out_of = 70; end
+      10:      begin chance = 2; out_of = 5; end
+      12:      begin chance = 9; out_of = 140; end
+      13:      begin chance = 3; out_of = 10; end
+      11, 14, 15, 16, 17: begin chance = 9; out_of = 20; end
       default: ;
     endcase
     for (int s = 0; s < STOPS; s++)
       case (index)
-        0, 1, 7: senders[s] = s == stop_at(k - 1);
-        2:       senders[s] = s == stop_at(k + 1);
-        default: senders[s] = s != k;
+        0, 1, 7, 11, 15:       senders[s] = s == stop_at(k - 1);
+        2, 10, 13, 14, 16, 17: senders[s] = s == stop_at(k + 1);
+        default:               senders[s] = s != k;
       endcase
+    case (index)
+      10, 11, 12, 13: percent = 60;
+      14, 15:         percent = 70;
+      16:             percent = 80;
+      17:             percent = 90;
+      default: ;
+    endcase
+    readiness = at_random ? $sformatf("%0d%% of", percent) : phase_name(odd);
     draw_state = 64'(seed);
     if (stalls) begin
       stall = STALL_SHORTEST + draw(STALL_LONGEST - STALL_SHORTEST + 1);
@@ -2088,9 +2119,9 @@ module ring_tb;
 
     @(negedge clk);
     sink_ready_from[k] = cycle + 1 + (index == 6 ? SERVED_STALL : 0);
-    sink_ready_percent[k] = 70;
+    sink_ready_percent[k] = percent;
     sink_odd[k] = odd;
-    sink_mode[k] = index == 5 ? SINK_PERCENT : SINK_ALTERNATE;
+    sink_mode[k] = index == 5 || at_random ? SINK_PERCENT : SINK_ALTERNATE;
     for (int s = 0; s < STOPS; s++)
       if (senders[s] && (index == 6 || index == 7)) begin
         source_mode[s] = index == 6 ? SOURCE_TOWARD : SOURCE_FIXED;
@@ -2128,15 +2159,17 @@ module ring_tb;
     bounces = bounced_after - bounced_before;
     rate = real'(delivered) / real'(measured);
     $display("case %s, stop %0d ready on %s cycles, draw %0d: %0.3f flits per cycle delivered, %0d bounces, at most %0d flits left at a sender",
-             name, k, phase_name(odd), seed, rate, bounces, longest);
+             name, k, readiness, seed, rate, bounces, longest);
 
+    served_delivered = delivered;
+    served_missed = 1'b0;
     if (bounded) begin
       if (longest > SERVED_BACKLOG)
-        fail($sformatf("case %s: agent %0d still holds %0d flits for stop %0d (ready on %s cycles, draw %0d) after %0d cycles, above %0d",
-                       name, fullest, longest, k, phase_name(odd), seed, SERVED_CYCLES, SERVED_BACKLOG));
+        served_bound(at_random, $sformatf("case %s: agent %0d still holds %0d flits for stop %0d (ready on %s cycles, draw %0d) after %0d cycles, above %0d",
+                                          name, fullest, longest, k, readiness, seed, SERVED_CYCLES, SERVED_BACKLOG));
       if (10 * bounces >= delivered)
-        fail($sformatf("case %s: stop %0d bounced %0d times for %0d flits delivered, not below a tenth", name, k,
-                       bounces, delivered));
+        served_bound(at_random, $sformatf("case %s: stop %0d bounced %0d times for %0d flits delivered, not below a tenth", name,
+                                          k, bounces, delivered));
     end
     if (hot && rate < HOT_RATE)
       fail($sformatf("case %s: stop %0d ready on %s cycles%s was served %0.3f flit per cycle in draw %0d, below %0.2f",
@@ -2144,6 +2177,17 @@ module ring_tb;
                      seed, HOT_RATE));
     wait_drained(3000);
   endtask
+
+  // A random case prints a broken bound and marks its draw, and its run fails once per case, so
+  // that the bench's error limit cannot stop the run before every draw is reported.
+  function automatic void served_bound(bit at_random, string message);
+    if (at_random) begin
+      $display("DRAW FAIL cycle %0d: %s", cycle, message);
+      served_missed = 1'b1;
+    end else begin
+      fail(message);
+    end
+  endfunction
 
   // Stop u sends to u + 2 at line rate, so every slot that passes the stop behind it, u + 1, is
   // full. That stop always has a flit for k = u + 4, whose agent accepts on alternate cycles,
@@ -2593,6 +2637,55 @@ module ring_tb;
     served_windows(0, long_after, short_after);
     $display("FIGURE served_long_window_end %0d", long_after);
     $display("FIGURE served_short_window_end %0d", short_after);
+  endtask
+
+  // AGENT READY AT RANDOM
+  // +served_random=NAME runs the named case alone.
+  task automatic test_served_random();
+    string only = "";
+    int    run = 0;
+    real   rate;
+    int    bounces;
+    int    left;
+    real   share;
+    real   lowest;
+    int    fullest;
+    real   highest;
+    int    failed;
+
+    void'($value$plusargs("served_random=%s", only));
+    for (int index = SERVED_RANDOM; index < SERVED_RANDOM + RANDOM_CASES; index++) begin
+      if (only != "" && only != served_name(index))
+        continue;
+      run++;
+      lowest = 1.0;
+      fullest = 0;
+      highest = 0.0;
+      failed = 0;
+
+      // Draw n of case i runs at stop n mod 8 with seed 10000 + 100 i + n.
+      for (int n = 0; n < RANDOM_DRAWS; n++) begin
+        served_case(index, n % STOPS, 1'b0, 10000 + 100 * index + n, rate, bounces, left);
+        share = real'(bounces) / real'(served_delivered > 0 ? served_delivered : 1);
+        if (rate < lowest)
+          lowest = rate;
+        if (left > fullest)
+          fullest = left;
+        if (share > highest)
+          highest = share;
+        failed += int'(served_missed);
+      end
+
+      $display("FIGURE served_%s_flits_per_cycle %0.3f", served_name(index), lowest);
+      $display("FIGURE served_%s_backlog %0d", served_name(index), fullest);
+      $display("FIGURE served_%s_bounce_share %0.3f", served_name(index), highest);
+      $display("FIGURE served_%s_failed_draws %0d", served_name(index), failed);
+      if (failed > 0)
+        fail($sformatf("case %s: %0d of %0d draws broke a bound, lowest %0.3f flit per cycle, up to %0d flits left at a sender, up to %0.3f bounces per flit delivered",
+                       served_name(index), failed, RANDOM_DRAWS, lowest, fullest, highest));
+    end
+    if (run == 0)
+      fail($sformatf("unknown served_random case %s", only));
   endtask
 
   // RESERVATION AND STARVATION
@@ -4144,6 +4237,8 @@ module ring_tb;
     if ($value$plusargs("token_parity=%s", parity_name))
       token_odd_expected = parity_name == "odd";
     void'($urandom(seed));
+    if (test_name == "served_random")
+      watchdog = 2500000;   // 256 draws of about 4,500 cycles
     clk_high_ps = int'(period_ns * 500.0);
     clk_low_ps = int'(period_ns * 1000.0) - clk_high_ps;
     reg_phase_ps = $urandom_range(4999);
@@ -4196,6 +4291,7 @@ module ring_tb;
       "reset_both":  test_reset_both();
       "stress":      test_stress();
       "served":      test_served();
+      "served_random": test_served_random();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
