@@ -28,7 +28,9 @@ change was reviewed twice in the same way, on the requirements, the
 specification and the interface only, with cases worked by hand and on
 cycle models of the written rules: T20 to T24 are the first review's
 findings, T25 to T27 the second's, and T28 to T31 those of a third, of
-the agent's refusal count alone.
+the agent's refusal count alone. T29 was found again at the ports of
+``ring_top`` on ``cc27c73`` with agents ready at random, and its row now
+gives the bound that the ejection buffer sets.
 Each row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it, named as it is in the
 repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
@@ -708,16 +710,30 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        255 cycles at every pair, a count of 7 still gives the long window)
        and ``reservation``.
    * - T29
-     - An agent ready on more than half but fewer than three of four
-       cycles is served at most about half a flit per cycle while holds
-       come often: one stop offering 0.45 to an agent ready on 70% of the
-       cycles is served about 0.44, and flits wait at the sender. The
-       255-cycle rule did the same.
+     - An agent ready at random on 60% to 90% of the cycles is served
+       below the rate offered to it, though that rate is below its own and
+       below half a flit per cycle. One stop seven hops up offering 0.4 to
+       an agent ready on 60% of the cycles was served 0.315 flit per cycle
+       at the lowest of 32 draws, left up to 362 flits at the sender, and
+       BOUNCED reached 0.288 of the flits delivered. The pacing's cap of
+       half a flit per cycle is not the cause, since these cases are
+       offered less.
      - Medium
-     - None: pacing by cycle parity caps a paced destination at half a
-       flit per cycle. The specification and the interface now claim the
-       offered rate only up to half a flit per cycle.
-     - Listed in the README as open, with no bench case.
+     - None in the design. A bounce of a flit from the only sender leaves
+       the agent the two buffered flits until it returns a lap later,
+       since every later flit of that sender must bounce behind it. On a
+       cycle model of one sender, the two ejection entries, the lap and the
+       hold, a sender one cycle away that sees the hold at once gets at
+       most 0.383 flit per cycle to an agent ready on 60% of the cycles and
+       0.455 on 70%, with arrivals in every second cycle, the best of the
+       patterns tried. So with the requirements' two ejection entries
+       neither those pacings nor any hold rule gives such an agent 0.4 or
+       0.45 from one sender. With four entries the model gives 0.481 and
+       0.498. The specification and the interface state the limit, and
+       the README lists it as open.
+     - Bench run ``served_random`` (``make served-random``, outside CI),
+       eight cases of 32 draws, which misses the measure in every case on
+       ``cc27c73``; ``make capacity`` for the model.
    * - T30
      - The count was said to rise while the agent takes fewer than three
        of four flits, but it counts cycles in which a flit waits.

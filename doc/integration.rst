@@ -616,11 +616,11 @@ the chip and the agent designers must keep:
   while ``agentN_out_valid`` is 1 for at most 1,024 cycles in a row. Bounced
   flits stay in the ring's slots, so an agent that stops draining can fill
   every slot and lock its own responses out.
-- An agent that accepts on part of the cycles is served at the rate
-  offered to it while that rate is below its own and below half a flit
-  per cycle, and close to half a flit per cycle when more is offered (the
-  interface's Ejection back-pressure gives the cases held by the
-  testbench). While an agent's stop is held, each
+- An agent that accepts in every second cycle is served at the rate
+  offered to it while that rate is below half a flit per cycle, and close
+  to half a flit per cycle when more is offered (the interface's Ejection
+  back-pressure gives the cases held by the testbench). An agent ready at
+  random is served less, see the known limits below. While an agent's stop is held, each
   other stop may still send it one flit in each hold, so a stall of up to
   1,024 cycles adds at most seven bounced flits to those already on the
   ring.
@@ -824,13 +824,17 @@ These items are open.
   ``u_inject/spare_data[239]`` of u_stop0, and the tile's own hold is
   +3.0 ps. A later layout that loses a few picoseconds on these inputs
   fails sign-off or flat timing (flat timing record, Slow-agent layout).
-- An agent ready on more than half but fewer than three of four cycles is
-  served at most about half a flit per cycle while holds come often,
-  since a paced destination takes flits in even cycles only. One stop
-  offering 0.45 to an agent ready on 70% of the cycles is served about
-  0.44, and flits wait at the sender. The interface claims the offered
-  rate only up to half a flit per cycle, and the testbench has no such
-  case (*Altair-RS ring specification*, Ejection and order).
+- An agent ready at random on more than half of the cycles is not served
+  at every rate below its own and below half a flit per cycle. A bounce of
+  a flit from the only sender leaves the agent the two buffered flits for
+  a lap, so one sender gets at most about 0.38 flit per cycle to an agent
+  ready on 60% of the cycles and about 0.455 on 70%, less from farther
+  away. The testbench's ``served_random`` run misses the interface's
+  measure in all eight of its cases, 60% to 90% ready, on the head's RTL
+  (*Altair-RS ring specification*, Ejection and order). An agent that
+  accepts in every second cycle is served up to half a flit per cycle,
+  while more for an agent ready at random needs an ejection buffer deeper
+  than the two entries of the requirements.
 - ``make signoff`` has no limit on its length. r10 took 5 hours
   13 minutes whole, and on the first release run's host the stage times
   put 9 hours 42 minutes on the critical path (release record, Why the

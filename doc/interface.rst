@@ -233,10 +233,11 @@ Ejection back-pressure
     three when it starts, up to 11, and each flit that it takes takes one
     away, down to 0.
 
-    An agent that accepts on part of the cycles is served at the rate offered
-    to it while that rate is below its own and below half a flit per cycle.
-    The testbench holds the ring to this over 4,000 cycles of random
-    traffic in each of these cases:
+    An agent that accepts in every second cycle is served at the rate
+    offered to it while that rate is below half a flit per cycle. The
+    testbench holds the ring to this over 4,000 cycles of random traffic in
+    each of these cases, and to the same measure for an agent ready at
+    random in the last:
 
     ==========================  ============================  ==============
     Agent k accepts             Offered by                    Flit per cycle
@@ -257,6 +258,26 @@ Ejection back-pressure
     s-1, which sends to stop s+1 at one flit per cycle, while the five other
     stops load stop k in the same way and agent k accepts every second
     cycle, is served at least once in every 2,000 cycles.
+
+    An agent ready at random on more than half of the cycles is not served
+    at every rate below its own and below half a flit per cycle. A bounce
+    of a flit from the only sender leaves the agent the two buffered flits
+    for a lap, which limits one sender to about 0.38 flit per cycle to an
+    agent ready on 60% of the cycles and about 0.455 on 70% (specification,
+    Ejection and order). The testbench's ``served_random`` run applies the
+    measure above to 32 draws of each of these cases, and the ring misses
+    it in some or all draws of every one:
+
+    ==========================  ============================  ==============
+    Agent k ready at random     Offered by                    Flit per cycle
+    ==========================  ============================  ==============
+    60% of cycles               stop k+1 alone                0.3 and 0.4
+    60% of cycles               stop k-1 alone                0.45
+    60% of cycles               the seven other stops         0.45
+    70% of cycles               stop k+1 alone                0.45
+    70% of cycles               stop k-1 alone                0.45
+    80% and 90% of cycles       stop k+1 alone                0.45
+    ==========================  ============================  ==============
 
 A register access during a ring reset
     An access that the ring side performed before ``rst_n`` took effect

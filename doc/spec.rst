@@ -276,14 +276,27 @@ after any hold that came soon after the last one, whatever the agent's
 rate, kept such a sender at half its rate when short stalls fell at the
 wrong times.
 
-With this, an agent that accepts on part of the cycles is served at the
-rate offered to it while that rate is below its own and below half a
-flit per cycle, and close to half a flit per cycle when more is offered.
-A paced destination takes flits in even cycles only, so an agent ready on
-more than half of the cycles is not served above half a flit per cycle
-while holds come often. One stop offering 0.45 to an agent ready on 70% of
-the cycles is served about 0.44, and flits wait at the sender. The
-interface note gives the rates that the testbench holds the ring to
+With this, an agent that accepts in every second cycle is served at the
+rate offered to it while that rate is below half a flit per cycle, and
+close to half a flit per cycle when more is offered.
+
+An agent ready at random is served less. When a flit from the only sender
+finds both ejection entries full, every later flit of that sender must
+bounce behind it, so the agent gets at most the two buffered flits until
+the bounced flit returns a lap later, and the sender is held meanwhile.
+How often this happens depends on the agent's readiness and on the
+spacing of the arrivals, not on the hold. We bound it on a cycle model of
+one sender, the two entries, the lap and the hold (``make capacity``). Its
+ideal sender is one cycle away and sees the hold at once, which no stop
+can better, and of the arrival patterns tried (every cycle, three of
+four, two of three, three of five and every second cycle) every second
+cycle gives the most. It gets at most 0.383 flit per cycle to an agent
+ready on 60% of the cycles, with a first bounce about once in 26 flits,
+and 0.455 on 70%. A sender seven hops up gets 0.328 and 0.422 in the same
+model, since the flits already on their way when the hold reaches it
+bounce too and it sees the hold end later. With four ejection entries
+the ideal sender would get 0.481 and 0.498. The interface note gives the
+rates that the testbench holds the ring to and the cases that it misses
 (Ejection back-pressure).
 
 Token and ring master

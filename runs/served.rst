@@ -648,6 +648,114 @@ beside a layout run, the twelve runs took 19.0 s together at the top and
 18.4 s at the tile, served 9.8 s and 10.5 s of them. The served run
 stays below the testbench's watchdog of 400,000 cycles.
 
+Agents ready at random
+----------------------
+
+At the ports of ``ring_top`` on the RTL of ``cc27c73``, an agent ready at
+random on 60% of the cycles, offered 0.4 flit per cycle by the stop seven
+hops up, was served about 0.33 flit per cycle, the sender's backlog grew
+for as long as the load lasted, and BOUNCED came to a fifth to a third of
+the flits delivered. The interface claimed the offered rate for any agent
+while that rate is below its own and below half a flit per cycle.
+
+We added the bench run ``served_random``: eight cases of agents ready at
+random on 60% to 90% of the cycles, with the interface's measure applied
+to 32 draws of each (at most 8 flits left at a sender after 4,000 cycles,
+BOUNCED below a tenth of the flits delivered). It is run by ``make
+served-random`` on a Verilator build outside sign-off, since it fails.
+On ``ce37339`` (RTL of ``cc27c73``) it took 1,141,759 cycles and gave::
+
+   FIGURE served_random60_up40_flits_per_cycle 0.315
+   FIGURE served_random60_up40_backlog 362
+   FIGURE served_random60_up40_bounce_share 0.288
+   BENCH FAIL cycle 1139716: case random90_up45: 4 of 32 draws broke a
+   bound, lowest 0.428 flit per cycle, up to 24 flits left at a sender, up
+   to 0.049 bounces per flit delivered
+   BENCH FAIL: 8 errors
+
+=================  ====================  ========  =======  ======  =======
+Agent k ready      Offered by            Lowest    Most     Most    Draws
+                                         rate      left     bounce  missed
+                                                            share
+=================  ====================  ========  =======  ======  =======
+60%                stop k+1, 0.4         0.315     362      0.288   32
+60%                stop k-1, 0.45        0.344     435      0.134   32
+60%                seven stops, 0.45     0.380     173      0.123   32
+60%                stop k+1, 0.3         0.280     43       0.293   32
+70%                stop k+1, 0.45        0.389     265      0.200   32
+70%                stop k-1, 0.45        0.419     115      0.060   28
+80%                stop k+1, 0.45        0.427     78       0.131   19
+90%                stop k+1, 0.45        0.428     24       0.049   4
+=================  ====================  ========  =======  ======  =======
+
+The served run's figures did not change with the new cases, compared line
+by line on the same build.
+
+Cause
+~~~~~
+
+The pacing's cap of half a flit per cycle, which design review T29 gave as
+the cause, does not explain cases offered less than that. The lap lost at
+each bounce does. When a flit from the only sender finds both ejection
+entries full and the agent not ready, the order rule bounces every later
+flit of that sender until the first one returns 16 cycles later, so the
+agent takes the two buffered flits and then waits, and the hold keeps the
+sender back meanwhile. A sender seven hops up has about seven flits on
+their way when the hold reaches it, which bounce too, and its flits
+reach the destination again only about 17 cycles after the tracker
+empties. Each first bounce thus costs a
+lap or more of the sender's even-cycle slots, and at 0.4 or 0.45 offered
+the pacing's half a flit per cycle leaves too little to make it up.
+
+To see whether any rule of ours could do better, we wrote a cycle model of
+one sender, the two ejection entries with the pop counted, the lap and the
+hold (``model/eject_capacity.py``, ``make capacity``, about 10 s). Its
+ideal sender is one cycle from the destination and sees the hold at once.
+Capacity is the rate of a sender that always has a flit, and the draws
+are 64 of 4,000 cycles on the interface's measure:
+
+======  =====  =======  =======  ========  ======  =======
+Sender  Ready  Offered  Entries  Capacity  Bounce  Draws
+                                           share   missed
+======  =====  =======  =======  ========  ======  =======
+ideal   60%    0.40     2        0.383     0.038   63
+ideal   70%    0.45     2        0.455     0.012   42
+ideal   80%    0.45     2        0.491     0.002   3
+k+1     60%    0.40     2        0.328     0.258   64
+k-1     60%    0.45     2        0.370     0.105   64
+k+1     70%    0.45     2        0.422     0.092   64
+k+1     90%    0.45     2        0.499     0.001   4
+ideal   60%    0.40     4        0.481     0.005   3
+ideal   70%    0.45     4        0.498     0.000   0
+k+1     60%    0.40     4        0.466     0.036   5
+======  =====  =======  =======  ========  ======  =======
+
+With arrivals in every second cycle the ideal sender reaches 0.383 to an
+agent ready on 60% of the cycles. Every other arrival pattern tried gives
+less (three of five 0.351, two of three 0.331, three of four 0.297, every
+cycle 0.259), since denser arrivals fill the two entries more often. The
+model's figures for a sender seven hops up lie within the bench's draws
+(0.328 against 0.315 to 0.355 in the 32 draws), so it takes the ring's losses about right.
+
+Fix
+~~~
+
+None was made. Neither the pacing nor the hold can give one sender 0.4
+to an agent ready on 60% of the cycles while the ejection buffer has two
+entries, and a deeper buffer departs from the requirements, which fix it
+at two. The model puts four entries near the measure for these agents.
+The specification (Ejection and order), the interface (Ejection
+back-pressure), the integration notes and design review T29 now state
+the limit, and the README lists the rule as open. The RTL, its layout and
+its sign-off are unchanged, so the layout of record stays the one of
+``make signoff`` on ``3a1d035``.
+
+Not done: no RTL was tried against the cases of 80% and 90%, which the
+ideal sender meets in most draws, since the cases at 60% and 70% would
+still miss and any change would need a new layout of both levels. The
+model leaves out the one flit that each stop may send into a hold, the
+long pacing window's end and every sender but one.
+
 What is left
 ------------
 
