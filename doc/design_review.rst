@@ -726,9 +726,10 @@ repository. Bench runs are ``ring_tb`` runs by their ``+test`` name.
        hold, a sender one cycle away that sees the hold at once gets at
        most 0.383 flit per cycle to an agent ready on 60% of the cycles and
        0.455 on 70%, with arrivals in every second cycle, the best of the
-       patterns tried. So with the requirements' two ejection entries
-       neither those pacings nor any hold rule gives such an agent 0.4 or
-       0.45 from one sender. With four entries the model gives 0.481 and
+       patterns tried. So with the requirements' two ejection entries,
+       and the hold as a sender's only news of the destination, neither
+       those pacings nor any hold rule gives such an agent 0.4 or 0.45
+       from one sender. With four entries the model gives 0.481 and
        0.498. The specification and the interface state the limit, and
        the README lists it as open.
      - Bench run ``served_random`` (``make served-random``, outside CI),

@@ -285,17 +285,21 @@ finds both ejection entries full, every later flit of that sender must
 bounce behind it, so the agent gets at most the two buffered flits until
 the bounced flit returns a lap later, and the sender is held meanwhile.
 How often this happens depends on the agent's readiness and on the
-spacing of the arrivals, not on the hold. We bound it on a cycle model of
-one sender, the two entries, the lap and the hold (``make capacity``). Its
-ideal sender is one cycle away and sees the hold at once, which no stop
-can better, and of the arrival patterns tried (every cycle, three of
-four, two of three, three of five and every second cycle) every second
-cycle gives the most. It gets at most 0.383 flit per cycle to an agent
+spacing of the arrivals. A sender learns of the destination only from its
+hold, so it cannot aim its flits at free entries. We bound the rate on a
+cycle model of one sender, the two entries, the lap and the hold (``make
+capacity``). Its ideal sender is one cycle away and sees the hold at
+once, which no stop can better, and of the arrival patterns tried (every
+cycle, three of four, two of three, three of five and every second
+cycle) every second cycle gives the most. It gets at most 0.383 flit per cycle to an agent
 ready on 60% of the cycles, with a first bounce about once in 26 flits,
 and 0.455 on 70%. A sender seven hops up gets 0.328 and 0.422 in the same
 model, since the flits already on their way when the hold reaches it
 bounce too and it sees the hold end later. With four ejection entries
-the ideal sender would get 0.481 and 0.498. The interface note gives the
+the ideal sender would get 0.481 and 0.498. A sender that saw the
+entries' occupancy a cycle later could send only when its flit is sure
+of an entry and never bounce, but the ring carries no such signal, and
+the nearest sender, one hop up, would see it three cycles late. The interface note gives the
 rates that the testbench holds the ring to and the cases that it misses
 (Ejection back-pressure).
 

@@ -742,8 +742,11 @@ Fix
 
 None was made. Neither the pacing nor the hold can give one sender 0.4
 to an agent ready on 60% of the cycles while the ejection buffer has two
-entries, and a deeper buffer departs from the requirements, which fix it
-at two. The model puts four entries near the measure for these agents.
+entries and a sender learns of the destination only from its hold, and a
+deeper buffer departs from the requirements, which fix it at two. A
+sender that saw the entries' occupancy a cycle later could send only
+into a sure entry and never bounce, but no such signal exists on the
+ring, and the nearest sender would see it three cycles late. The model puts four entries near the measure for these agents.
 The specification (Ejection and order), the interface (Ejection
 back-pressure), the integration notes and design review T29 now state
 the limit, and the README lists the rule as open. The RTL, its layout and
